@@ -35,14 +35,207 @@ module rce_regs #(
   input  logic        ev_alc_error
 );
 
-  assign ring_ack = 1'b0;
-  assign ring_err = 1'b0;
-  assign ring_rdata = '0;
-  assign core_in_reset = rst;
-  assign cfg_cq_we = 1'b0;
-  assign cfg_cq_index = '0;
-  assign cfg_cq_enable = 1'b0;
-  assign cfg_cq_size = '0;
-  assign stat_index = '0;
+  localparam int COUNTERS = 5;
+  localparam logic [31:0] ID_VALUE = 32'h52434501;
+  localparam logic [15:0] STAGE_ENTRIES = 16'd128;
+  localparam logic [7:0] QUEUE_LIMIT = 8'(NUM_QP);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    DECODE,
+    ANSWER,
+    RELEASE
+  } access_state_t;
+
+  access_state_t state;
+  logic request_seen;
+
+  logic        access_we;
+  logic [21:0] access_addr;
+  logic        access_enable;
+  logic [15:0] access_size;
+
+  logic [9:0] queue;
+  logic [1:0] field;
+  logic       hit_id;
+  logic       hit_param;
+  logic       hit_counter;
+  logic       hit_credits;
+  logic       hit_staged;
+  logic       hit_queue;
+  logic       writable;
+  logic       access_error;
+  logic [31:0] read_data;
+
+  logic [COUNTERS-1:0] counter_select;
+  logic [COUNTERS-1:0] counter_clear;
+  logic [7:0]  increment [COUNTERS];
+  logic [31:0] counter [COUNTERS];
+  logic [31:0] counter_read;
+
+  // core reset seen by the ring
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      core_in_reset <= 1'b1;
+    end else begin
+      core_in_reset <= 1'b0;
+    end
+  end
+
+  // ring request crossing
+  rce_sync u_req_sync (
+    .clk (clk),
+    .d   (ring_req),
+    .q   (request_seen)
+  );
+
+  // the ring holds address, data and write flag while its request is high,
+  // so they are taken once, in the cycle the synchronized request is seen
+  always_ff @(posedge clk) begin
+    if (state == IDLE && request_seen) begin
+      access_we <= ring_we;
+      access_addr <= ring_addr;
+      access_enable <= ring_wdata[31];
+      access_size <= ring_wdata[15:0];
+      stat_index <= ring_addr[9:2];
+    end
+  end
+
+  // access sequence
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= IDLE;
+      ring_ack <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (request_seen) begin
+            state <= DECODE;
+          end
+        end
+        DECODE: begin
+          state <= ANSWER;
+        end
+        ANSWER: begin
+          ring_ack <= 1'b1;
+          state <= RELEASE;
+        end
+        default: begin
+          if (!request_seen) begin
+            ring_ack <= 1'b0;
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // address decode
+  assign queue = access_addr[11:2];
+  assign field = access_addr[1:0];
+  assign hit_id = access_addr == 22'h000000;
+  assign hit_param = access_addr == 22'h000001;
+  assign hit_counter = access_addr[21:3] == 19'h2 && access_addr[2:0] < 3'(COUNTERS);
+  assign hit_credits = access_addr == 22'h000018;
+  assign hit_staged = access_addr == 22'h000019;
+  assign hit_queue = access_addr[21:12] == 10'h001 && queue < 10'(QUEUE_LIMIT);
+  assign writable = hit_counter || (hit_queue && field == 2'd0);
+  assign access_error = !(hit_id || hit_param || hit_counter || hit_credits || hit_staged || hit_queue) || (access_we && !writable);
+
+  always_comb begin
+    for (int i = 0; i < COUNTERS; i++) begin
+      counter_select[i] = hit_counter && access_addr[2:0] == 3'(i);
+      counter_clear[i] = state == DECODE && access_we && counter_select[i];
+    end
+  end
+
+  // queue configuration strobe
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cfg_cq_we <= 1'b0;
+    end else begin
+      cfg_cq_we <= state == DECODE && access_we && hit_queue && field == 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == DECODE) begin
+      cfg_cq_index <= queue[7:0];
+      cfg_cq_enable <= access_enable;
+      cfg_cq_size <= access_size;
+    end
+  end
+
+  // event counters
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int i = 0; i < COUNTERS; i++) begin
+        increment[i] <= '0;
+      end
+    end else begin
+      increment[0] <= 8'(ev_cmd_miss);
+      increment[1] <= 8'(ev_key_mismatch);
+      increment[2] <= ev_disabled_drop;
+      increment[3] <= 8'(ev_db_error);
+      increment[4] <= 8'(ev_alc_error);
+    end
+  end
+
+  // a clear and an event in one cycle leave the event counted
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (rst) begin
+        counter[i] <= '0;
+      end else begin
+        counter[i] <= saturated_sum(counter_clear[i] ? 32'd0 : counter[i], increment[i]);
+      end
+    end
+  end
+
+  always_comb begin
+    counter_read = '0;
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (counter_select[i]) begin
+        counter_read = counter[i];
+      end
+    end
+  end
+
+  // read data
+  always_comb begin
+    read_data = '0;
+    if (hit_id) begin
+      read_data = ID_VALUE;
+    end else if (hit_param) begin
+      read_data = {8'd0, STAGE_ENTRIES, QUEUE_LIMIT};
+    end else if (hit_counter) begin
+      read_data = counter_read;
+    end else if (hit_credits) begin
+      read_data = {24'd0, credits_avail};
+    end else if (hit_staged) begin
+      read_data = {24'd0, stage_used};
+    end else if (hit_queue) begin
+      case (field)
+        2'd0: read_data = {stat_cq_enable, 15'd0, stat_cq_size};
+        2'd1: read_data = {15'd0, stat_cq_phase, stat_cq_tail};
+        2'd2: read_data = {16'd0, stat_cq_head};
+        default: read_data = {16'd0, stat_qp_outstanding};
+      endcase
+    end
+  end
+
+  // answer, held while the acknowledge is high
+  always_ff @(posedge clk) begin
+    if (state == ANSWER) begin
+      ring_err <= access_error;
+      ring_rdata <= read_data;
+    end
+  end
+
+  function automatic logic [31:0] saturated_sum(logic [31:0] base, logic [7:0] amount);
+    logic [32:0] sum;
+    sum = {1'b0, base} + {25'd0, amount};
+    return sum[32] ? 32'hffffffff : sum[31:0];
+  endfunction
 
 endmodule
