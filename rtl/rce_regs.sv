@@ -94,12 +94,22 @@ module rce_regs #(
   always_ff @(posedge clk) begin
     if (state == IDLE && request_seen) begin
       access_we <= ring_we;
-      access_addr <= ring_addr;
       access_enable <= ring_wdata[31];
       access_size <= ring_wdata[15:0];
-      stat_index <= ring_addr[9:2];
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      access_addr <= '0;
+    end else if (state == IDLE && request_seen) begin
+      access_addr <= ring_addr;
+    end
+  end
+
+  // the status inputs are sampled two cycles after the index is set, so
+  // they may come through one register
+  assign stat_index = access_addr[9:2];
 
   // access sequence
   always_ff @(posedge clk) begin

@@ -109,8 +109,10 @@ module rce_ring (
     end else begin
       case (state)
         IDLE: begin
-          if (frame_ours) begin
-            state <= address_mapped ? HOLD : ANSWER;
+          if (frame_ours && address_mapped) begin
+            state <= HOLD;
+          end else if (frame_ours) begin
+            state <= ANSWER;
           end
         end
         HOLD: begin
