@@ -6,7 +6,6 @@ package rce_pkg;
   localparam int STAGE_ENTRIES = 128;
   localparam int CMD_BANKS = 8;
   localparam int KEY_BANKS = 4;
-  localparam int BANK_WORDS = 128;
   localparam int RETIRE_DEPTH = 16;
   localparam int KEY_QUEUE_DEPTH = 16;
   localparam int ALLOC_DEPTH = 4;
