@@ -1,0 +1,503 @@
+Response and completion engine specification
+============================================
+
+The response and completion engine (``rce``) closes NVMe-oF commands on the
+initiator side of the NIC. The receive transport hands it parsed response
+capsules, and the submission engine hands it one allocate for every command it
+sends. For each response the engine finds the outstanding command by its
+command identifier, retires the send work request linked to it, frees the
+remote key that the capsule invalidates and posts the host completion in slot
+and phase order on the command's completion queue. It accepts one response and
+one allocate in every core cycle, 830.08 million a second, including
+back-to-back responses on one queue pair.
+
+The NIC holds two engines, one per 400GbE port, which differ only in their
+ring node number. Each is placed flat in ASAP7 as the single level ``rce``, in
+an L-shaped outline whose notch holds the receive packet buffer. Ports, fields,
+protocols, registers and reset behaviour as seen from outside are given in the
+Response and completion engine interface. The number of queue pairs,
+``NUM_QP``, is 64 as planned and may be set from 48 to 96 once trial synthesis
+gives the area. Completion queue q belongs to queue pair q.
+
+Units
+-----
+
+Every unit is one module in its own file. SRAMs, clock gates, clock muxes and
+synchronizers sit behind the wrappers ``rce_sram_128x64``, ``rce_icg``,
+``rce_clk_mux`` and ``rce_sync``. Common sizes and types are in ``rce_pkg``.
+
+=================== ===== ===========================================================
+Unit                Group Function
+=================== ===== ===========================================================
+``rce_rsp_in``      0     response port register, field split, ``rsp_ready``
+``rce_cmd_table``   0     eight command banks, command valid bits, match, forwarding
+``rce_alloc``       1     allocate port register and FIFO, table writes, A1 hold
+``rce_key_table``   1     four key banks, key valid bits, key check, freed-key queue
+``rce_cq``          2     per-queue size, enable, tail, phase and head, doorbells,
+                          post or stage decision
+``rce_stage``       2     staging banks, per-queue lists, free list, drain arbiter
+``rce_cpl_out``     2     completion register, credit register and counter
+``rce_retire``      3     send-retire queue, outstanding count per queue pair
+``rce_regs``        3     register map in the core domain, core side of the crossing
+``rce_ring``        3     ring node on the ring root, ring side of the crossing
+``rce_clk_ctrl``    3     group and ring clock roots, reset synchronizers
+=================== ===== ===========================================================
+
+The group is the scan and test clock group of the unit's flops (see Clocks and
+test). The completion path (``rce_cq`` with ``rce_stage``) carries the
+ordering protocol and is model-checked before its RTL is written.
+
+Response pipeline
+-----------------
+
+A response accepted at edge n moves one stage per cycle and never stalls. Each
+stage is named by the edge that registers its result.
+
+====== ======== ==============================================================
+Stage  Edge     Work registered at the edge
+====== ======== ==============================================================
+R0     n        capsule in the port register
+R1     n + 1    index decode, read address taken by one command bank
+R2     n + 2    read data, bank select, allocate forwarding into the entry
+                register
+R3     n + 3    generation and queue-pair compare, command valid bit read and
+                cleared, retire pushed, outstanding count decremented
+R4     n + 4    read address taken by one key bank
+R5     n + 5    key record selected and forwarded into the record register
+R6     n + 6    key compare, key valid bit read and cleared, freed key pushed,
+                completion entry built
+R7     n + 7    entry, queue number and key barrier carried to the queue state
+                at the south edge
+R8     n + 8    queue state read and written, post or stage, completion
+                register loaded for a direct post
+====== ======== ==============================================================
+
+Three state loops close in one cycle: the command valid bits at R3, the key
+valid bits at R6 and the queue tail and phase at R8. Each loop reads and writes
+its state in the same cycle, so the next response sees the previous one's
+update without a bypass. A response that misses at R3 goes no further. The key
+bank is read at R4 only for a matched response that carries a key and whose
+command has one.
+
+Allocate forwarding keeps the R3 compare on the entry whose valid bit it
+reads. An allocate write that lands on the command bank's read edge (n + 1), or
+on the entry register's edge (n + 2), replaces the read data with the
+allocate's entry. The first case also hides the unknown data that the macro
+gives when one edge reads and writes the same word. The key record register
+forwards in the same way at R5 for a key write landing at edge n + 5.
+
+``rsp_ready`` is a flop. It is loaded high only when each of the staging
+buffer, the send-retire queue and the freed-key queue has room for every
+response that has not yet reached its push stage (R8, R3 and R6), plus the
+response accepted at the coming edge and the one that the new value admits.
+The staging buffer needs at most 10 free entries by this rule, the freed-key
+queue 8 and the send-retire queue 5, and a slightly larger count is allowed.
+
+Allocate path
+-------------
+
+An allocate accepted at edge m is held in the A0 port register. Stage A1 takes
+the allocate from A0, or from the head of the four-entry allocate FIFO when
+earlier allocates wait there, and writes at edge m + 1 when nothing waits. A1
+writes the command word, writes the key record as a masked half word when the
+allocate has a key, sets the command valid bit and, with a key, the key valid
+bit, and increments the outstanding count. An allocate whose queue pair is
+``NUM_QP`` or more writes nothing and is counted.
+
+A1 holds its allocate for one cycle when its key write would land on the edge
+at which R4 reads the same key bank and word, and checks again in the next
+cycle. The macro returns unknown data for the whole word when a read and a
+write meet on one edge, so without the hold the other record of the pair would
+be read wrongly. The command banks need no hold, because forwarding replaces
+the read. ``alc_ready`` is a flop, loaded high only when the FIFO can take the
+allocate in A0, the one accepted at the coming edge and the one that the new
+value admits.
+
+Memories
+--------
+
+All fourteen macros are ``fakeregfile_128x64`` (128 words of 64 bits, one read
+and one write port, bit write mask), each instantiated as ``u_macro`` inside an
+``rce_sram_128x64`` that ties the read and write clocks together. The kit
+provides no usable behavioural model, so ``models/fakeregfile_128x64.sv`` is the
+project's own. It registers read data at the read edge when the read enable is
+high and holds it otherwise, writes under the mask at the write edge and
+returns an unknown word when one edge reads and writes the same address. Memory
+contents are not initialized.
+
+=================== ====== ================================= ============ ================
+Memory              Macros Contents                          Read at      Written by
+=================== ====== ================================= ============ ================
+Command table       8      1,024 command entries             R1           A1
+Key records         4      1,024 remote keys, two a word     R4           A1, half word
+Completion staging  2      128 completion entries, 128 bits  drain pick   R8 push
+=================== ====== ================================= ============ ================
+
+The instances are ``u_cmd_bank0`` to ``u_cmd_bank7`` in ``rce_cmd_table``,
+``u_key_bank0`` to ``u_key_bank3`` in ``rce_key_table`` and ``u_stage_lo`` and
+``u_stage_hi`` (bits 63:0 and 127:64) in ``rce_stage``. Command index i lives in
+bank i[2:0], word i[9:3]. Key index k lives in bank k[2:1], word k[9:3], and in
+bits 31:0 of the word for k[0] = 0 or bits 63:32 for k[0] = 1.
+
+=========== ====================================
+Bits        Command entry field
+=========== ====================================
+15:0        host tag
+23:16       queue pair
+39:24       send work request index
+49:40       key index
+55:50       generation
+56          key present
+63:57       zero
+=========== ====================================
+
+The 2,048 valid bits of commands and key records are flops. Invalidation
+clears a flop and never writes a macro, so every macro has exactly one writer
+and one reader. A staging entry freed by a drain pick returns to the free list
+at the edge of its read, so a push can never write it on that edge.
+
+Completion ordering
+-------------------
+
+Each completion queue has an enable, a size (2 to 65,535 slots), a tail, a
+phase and a head. Enabling a queue sets tail 0, head 0 and phase 1. A queue is
+full when (tail + 1) mod size equals head. Posting a completion reserves the
+slot at the tail, the current phase and one credit at the moment of the
+decision, not when the completion leaves. The tail then advances, and the phase
+inverts when the tail wraps to 0. Because the tail already counts every
+reservation, "full" is always judged after reservations.
+
+A completion reaches its queue decision in cycle n + 7 and is handled in one of
+three ways.
+
+1. When the queue is disabled, the completion is dropped and counted.
+2. It is posted directly, and the completion register is loaded at edge
+   n + 8, when every condition below holds.
+
+   - The queue's staging list is empty.
+   - The queue is not full.
+   - No queue was picked by the drain in the previous cycle, so the output
+     cycle is free.
+   - A credit is available, or two while any completion is staged in any
+     queue.
+   - The response freed no key.
+
+3. Otherwise it is pushed onto its queue's list in the staging buffer at edge
+   n + 8. A completion whose response freed a key carries that key's sequence
+   number as its key barrier.
+
+The drain arbiter picks at most one queue a cycle. A queue is eligible when it
+is enabled, its list is not empty, its head entry has no barrier or its freed
+key has been accepted on the freed-key link, it is not full and a credit is
+available. The search is round-robin in increasing queue number, starting after
+the queue picked last, so one queue can be picked in consecutive cycles and a
+single staged queue drains at one completion a cycle. A pick in cycle t
+reserves slot, phase and credit, pops the list head and presents its address to
+both staging banks, which read at edge t + 1. The entry is loaded into the
+completion register at edge t + 2 with the reserved phase in bit 112. A direct
+post decided in cycle t + 1 would load on the same edge, so it is staged
+instead. A pick and a direct post in one cycle take two credits, which the
+two-credit rule provides.
+
+A queue counts as draining from its first pick until its last picked entry is
+loaded into the completion register. It takes no direct post meanwhile,
+because its list is not empty in the cycle of a pick and the output cycle is
+taken in the cycle after it. A new completion therefore never overtakes a
+staged one, and completions of one
+queue leave in the order of their responses. When a pop empties a list in the
+same cycle as a push to it, the head takes the pushed entry.
+
+The staging buffer holds 128 entries of 128 bits in ``u_stage_lo`` and
+``u_stage_hi``. Next pointers (7 bits an entry), per-queue head and tail
+pointers and counts, the free list and the key barriers are flops. Disabling a
+queue splices its whole list onto the free list in one cycle and counts every
+entry freed as a drop. Entries already picked still leave.
+
+Freed keys are numbered in push order modulo 64. A barrier has passed unless
+its number lies in the window from the count of accepted keys up to the count
+of pushed keys. At most 17 keys (16 in the queue and one in the output stage)
+are pushed and not yet accepted, so a key that is still waiting always lies in
+the window and no completion leaves before its key. An entry whose key was
+accepted 47 or more keys earlier can fall into the window again and then waits
+until the keys in the window have been accepted. This delays it but never
+blocks it for good.
+
+Credits are counted in ``rce_cpl_out`` by an 8-bit counter that is zero after
+reset, rises by one for every credit taken into the credit port register and
+falls by one for every reservation, up to two in a cycle.
+
+Output links
+------------
+
+The send-retire and freed-key links each have a 16-entry FIFO in flops and an
+output stage at their west pins. ``sr_ready`` and ``key_ready`` drive the
+advance of their output stage directly, with no register between the pin and
+the stage's load enable. A registered ready would see each transfer a cycle
+late, so the stage would either repeat an item or run at half rate and hold
+``rsp_ready`` to one response in two cycles. Every freed-key transfer also
+advances the count of accepted keys used by the key barrier.
+
+Register ring
+-------------
+
+The ring node in ``rce_ring`` runs on the ring root. It passes foreign frames
+with one cycle of delay, consumes write and read frames addressed to its
+``rng_node_id`` and answers them in the first idle slot. Accesses to the core
+registers cross between the two domains through a four-phase request and
+acknowledge handshake. Each handshake signal passes a two-flop ``rce_sync`` in
+the receiving domain. The address, write data and write flag are held stable
+while the request is high, and the core's status and read data are held while
+the acknowledge is high, so the multi-bit fields are qualified by the
+handshake and need no synchronizer. The ring raises a new request only while
+its synchronized acknowledge is low. The core's reset state reaches the node
+through one more ``rce_sync`` on the ring root, and while the node sees the
+core in reset it answers every access with an error and never raises the
+request.
+
+Every path of the crossing, from its launching flop to its first capturing
+flop, is bounded at 1.2 ns without clock latency and is excluded from hold
+analysis. The receiving domain uses a held field no earlier than two of its own
+edges after the request or acknowledge has reached its first synchronizer flop,
+so a held field may arrive up to nearly two core periods after the request. The
+1.2 ns bound keeps every field within one core period of the handshake signal
+that qualifies it.
+
+Clocks and test
+---------------
+
+============== ========== ================================================================
+Clock          Period     Source and use
+============== ========== ================================================================
+``clk``        1.2047 ns  core clock, 830.08 MHz, the 106.25 Gb/s lane rate over 128 bits
+``ring_clk``   8.0 ns     register ring, 125 MHz, asynchronous to ``clk``
+``test_clk0``  10.0 ns    shift group 0, rising at 0 ns, falling at 5 ns
+``test_clk1``  10.0 ns    shift group 1, rising at 2.5 ns, falling at 7.5 ns
+``test_clk2``  10.0 ns    shift group 2, rising at 5 ns, falling at 10 ns
+``test_clk3``  10.0 ns    shift group 3 and the ring root, rising at 7.5 ns, falling at 12.5 ns
+============== ========== ================================================================
+
+``rce_clk_ctrl`` builds five clock roots with ``rce_clk_mux``. Group root g
+(``clk_g0`` to ``clk_g3``) selects ``clk`` when ``test_mode`` is low and
+``test_clk<g>`` when it is high. The ring root selects ``ring_clk`` in
+``func`` and ``test_clk3`` in test mode, so the ring flops shift with group 3.
+The four test clock phases come from the chip's test clock controller at
+100 MHz, and their waveforms are the same in ``shift`` and ``capture``, which
+differ only in ``scan_en``.
+
+The flops are divided into the four groups by unit (see Units), each about a
+quarter of the flops. Each group holds four scan chains, sixteen in all,
+balanced in length within the group. No chain crosses a group, so no chain
+needs a lock-up latch. The four reset synchronizer flops are the only flops
+outside the chains. Functional clock gating uses ``rce_icg``, a wrapper around
+``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``, and synthesis may
+infer further gates of the same cell with the test enable tied to ``scan_en``.
+
+Every path between groups is timed in every mode. With the 2.5 ns stagger, the
+shortest setup window between groups is 2.5 ns, more than twice the core
+period that the paths are built for. The tightest hold check between groups
+keeps 2.5 ns less the difference in tree latency between the two roots, so
+hold between groups is met at FF in ``shift`` and ``capture`` without hold
+buffers. Keeping the stagger in ``capture`` avoids a hold check that would
+depend on four separate clock pins switching within the 8 ps hold uncertainty.
+In a capture cycle the groups capture in the order 0, 1, 2, 3, and pattern
+generation must model that order. The ring root and the group 3 root both
+carry ``test_clk3`` in test mode and exchange data on the same edge, so the
+tree balances them against each other.
+
+The macro clock pins are taken from their group's tree ahead of the registers
+that launch the macro inputs. At FF they must arrive at least 45 ps before
+those registers after derates, which is about 100 ps at SS (see Budgets).
+
+Resets
+------
+
+``rst_n`` is synchronized by two flops on the group 0 root and ``ring_rst_n``
+by two flops on the ring root. Each synchronized reset is applied
+synchronously, and no flop has an asynchronous reset. In test mode the reset
+pins replace the synchronized resets, so every other flop stays controllable
+from the chains. A core reset clears every valid bit, queue state and size,
+credit, staging list, FIFO and counter, and the core side of the crossing.
+Data registers and macro contents are not reset.
+
+A two-flop synchronizer takes ``rst_n`` at its first edge high (E0), or one
+edge later when the first flop resolves late. Its output then changes one edge
+after that, and the logic loads its first state from inputs at the next edge,
+which is E0 + 2 or at worst E0 + 3. Every port register therefore takes its
+input normally from E0 + 3 on. The interface admits inputs from E0 + 4, which
+leaves one edge for a link partner whose own synchronizer sees ``rst_n`` one
+edge later or earlier. The same count applies to ``ring_rst_n`` on the ring
+root, and entry into reset takes the same two or three edges.
+
+The minimum length of ``rst_n`` comes from the request that the ring node may
+hold into the core when the core reset begins. The node must see the core
+reset, drop its request, and the low request must pass the core's synchronizer
+before the core leaves reset, or the core would perform a stale access.
+
+=================================================================== ==========
+Step after ``rst_n`` falls                                          Worst time
+=================================================================== ==========
+core reset applied and core reset flag set (4 ``clk`` edges)        4.8 ns
+flag seen by the node through its synchronizer (3 ring edges)       24 ns
+request dropped at the next ring edge                               8 ns
+low request through the core synchronizer (3 ``clk`` edges)         3.6 ns
+total                                                               40.4 ns
+=================================================================== ==========
+
+The core stays in reset for at least two edges after ``rst_n`` rises, so
+``rst_n`` must be low for at least 40.4 ns less 2.4 ns, or 32 ``clk`` cycles.
+The specification's minimum of 40 cycles (48.2 ns, more than five ring cycles)
+leaves eight cycles of margin. The pipeline, FIFOs and lists need one applied
+edge, and the link partners clear the credit loop because they share
+``rst_n``.
+
+``ring_rst_n`` must be low for at least 4 ``ring_clk`` cycles. The node needs
+one applied edge and the synchronizer can take one cycle of the low time. The
+core sees the request fall and drops its acknowledge within about six ``clk``
+cycles (7.2 ns), inside one ring cycle, so three ring cycles would suffice and the
+fourth is margin. An access whose request rose before the ring reset was
+applied has already been taken by the core, which samples the held fields
+within four ``clk`` cycles of the request, and it completes there.
+
+Floorplan
+---------
+
+The outline is an L whose notch, at the north-east corner, holds the receive
+packet buffer. The trial outline is a 176 um square less an 88 um square notch,
+23,232 um2. The L keeps these proportions when it is resized.
+
+Utilization counts standard cells, scan flops and tap cells included, and
+macros over the core area of the L. It is taken on the scan-inserted netlist
+after global placement and before timing repair, because the scan swap, the
+taps and the repair buffers would otherwise push a netlist-based figure over
+the target. The L is resized from the trial placement so that this figure is
+54%, and the outline is fixed at RTL freeze. Routed utilization is reported
+beside it. The fourteen macros take 14 x 8.36 um x 33.6 um = 3,933 um2, so the
+trial outline allows 23,232 um2 x 0.54 - 3,933 um2 = 8,612 um2 of standard
+cells.
+
+================================= ====================== ========= ============
+Pins                              Edge                   Signals   Per um
+================================= ====================== ========= ============
+response                          notch south side       194       2.2
+allocate                          notch west side        130       1.5
+completion and doorbell           south                  195       1.1
+ring, send retire, freed key,     west                   246       1.4
+clocks, resets, test
+================================= ====================== ========= ============
+
+The notch south side is the top edge of the south arm under the notch, and the
+notch west side is the east edge of the west arm beside it. Both pin groups are
+packed from the inner corner outward. Pins on horizontal edges use M5 and M7,
+and pins on vertical edges M4 and M6. At most 2.2 pins per um is less than a
+tenth of the track density of those layers.
+
+- The response and allocate port registers, the command valid bits and the
+  match logic lie at the inner corner.
+- Command banks 0 to 3 and key banks 0 and 1 lie in the south arm, and command
+  banks 4 to 7 and key banks 2 and 3 in the west arm, so both arms see the
+  response bus at about the same distance from the inner corner.
+- The queue state, the staging banks and the completion register lie along the
+  south edge, near the completion and doorbell pins.
+- The ring node, the send-retire queue and the freed-key queue, with their
+  output stages, lie along the west edge.
+- Macros are placed unrotated (R0 or MY), with their pin edge facing the logic
+  and a channel of at least 10 um on that side. The pin edge carries 210
+  signals, which 10 um of M5 alone (208 tracks) almost takes, and M7 adds the
+  rest.
+- No 50 um bump cell holds more than two macros, counting each macro in the
+  cell that contains its centre. Bump cells are the 50 um squares centred on the
+  VDD bumps.
+
+Power grid
+----------
+
+The supply is 0.7 V at the typical corner. The bumps of each rail lie on a
+50 um pitch over the whole outline, VDD at (25 + 50i, 25 + 50j) um from the
+lower left corner and VSS offset from it by 25 um in x and y. Each bump feeds
+the M9 straps under a 20 um pad. M9 and M8 carry only the power mesh. The grid
+reaches the cell rails through M7 and M5 straps and feeds the M4 supply pins of
+every macro from M5 above. The NIC top level must place the block so that its
+bumps fall on the same lattice, or the IR analysis is repeated.
+
+The static drop limit is 3% per rail at 1.25 times the power of each
+workload. Drop is linear in current, so the grid is built for 3% / 1.25 = 2.4%
+(16.8 mV) at the measured power. The block is placed flat directly under its
+bumps, so no other level of this design shares the limit. The two workloads are
+a flood of minimum-size responses in ``func`` and random data shifting through
+every chain in ``shift``. Each macro counts 3 mW in both, because in ``shift``
+the macro enables come from flops that are shifting.
+
+The first estimate is 30 to 50 mW of logic and clock in the flood workload and
+42 mW of macros, 72 to 92 mW over the 0.0232 mm2 trial outline, or 3.1 to
+4.0 W/mm2. At 0.7 V this is 103 to 131 mA a rail, about 11 to 14 mA for each
+of the 9.3 bumps a rail over the L. Six macros in one place would put 18 mW
+under about two bumps, which is why no bump cell holds more than two. At this
+density the kit's measured grids exceed the limit, so the strap widths and
+pitches are sized from an IR run on the floorplanned grid with an estimated
+power map at 1.25 times, before RTL freeze.
+
+Budgets
+-------
+
+The core period is 128 bits at the 106.25 Gb/s lane rate, 1,204.7 ps or
+830.08 MHz. Timing is signed off at SS, 0.63 V, 100 C for setup and at SS and FF for hold,
+with 36 ps of setup and 8 ps of hold uncertainty and derates of 5% on cells and
+nets. The macros have only a typical view, so their instances carry a 10%
+derate and every figure through a macro is an estimate. A register-to-register
+path has 1,204.7 ps - 36 ps - 60 ps = 1,108 ps, where 60 ps is 5% of the
+period held back for the derates on the clock and data paths.
+
+================================ ========= ========== ==============
+Port path                        Outside   Window     After derate
+================================ ========= ========== ==============
+response and allocate inputs     480 ps    688 ps     628 ps
+``rsp_ready``, ``alc_ready``     480 ps    688 ps     628 ps
+doorbell input, send-retire data 600 ps    568 ps     508 ps
+``sr_ready`` to stage advance    600 ps    568 ps     508 ps
+completion and freed-key outputs 660 ps    508 ps     448 ps
+``cpl_credit`` input             660 ps    508 ps     448 ps
+``key_ready`` to stage advance   660 ps    508 ps     448 ps
+================================ ========= ========== ==============
+
+The window is the period less the outside delay and the setup uncertainty.
+Inputs therefore go straight to a port register, and outputs leave a flop
+through at most one buffer. ``sr_ready`` and ``key_ready`` each fan out to
+their output stage's load enable and FIFO read pointer, and the output stages
+sit at the west pins to keep that path short.
+
+============================== ==================================================================
+Figure                         Derivation
+============================== ==================================================================
+Latency                        direct post 8 cycles, so 3 of the specification's 11 remain.
+                               A completion that freed a key waits for the key transfer at
+                               n + 8 and leaves at n + 10, so 1 cycle remains
+In-flight responses            8 stages before the staging push plus the response at the
+                               coming edge and the one the new ready admits, 10 in all
+Staging buffer                 128 entries (the specification's 2 macros). At most 10 are kept
+                               free for responses in flight, so 118 completions can wait
+                               before ``rsp_ready`` falls
+Send-retire and freed-key FIFO 16 each. At most 8 entries are kept for responses in flight,
+                               so each absorbs 8 cycles of a low ready before ``rsp_ready``
+                               falls
+Allocate FIFO                  4 entries. The allocate in A0, the one at the coming edge and
+                               the one the new ready admits need 3, so one A1 hold passes
+                               without ``alc_ready`` falling
+Credit counter                 8 bits, up to 255 credits. The engine's share of the credit
+                               loop is about 4 cycles (decision to ``cpl_valid``, then the
+                               credit register and the counter), so a writer buffer of 255
+                               sustains one completion a cycle with a writer turnaround of up
+                               to about 250 cycles
+Outstanding count              11 bits for up to 1,024 commands on one queue pair
+Key sequence number            6 bits, against at most 17 keys pushed and not accepted
+Macro read (estimate)          218 ps typical, 240 ps with the 10% derate
+Macro clock offset             macro hold 50 ps plus 8 ps of uncertainty is 58 ps. With the
+                               clock pins at least 45 ps ahead at FF after derates, the
+                               launching flop and wire must add 13 ps, which the flop's own
+                               clock-to-output delay normally gives. At SS the offset is about
+                               100 ps, so the address and write paths keep about 1,108 ps -
+                               100 ps - 55 ps = 953 ps, and the read paths gain 100 ps
+                               (estimates)
+Hold buffers                   at most 10% of cell area in every mode
+Threshold voltage mix          SLVT at most 32% of cells, aimed under 20%
+Size                           about 50,000 cells, ``NUM_QP`` set from trial synthesis
+============================== ==================================================================
