@@ -42,7 +42,7 @@ module rce_regs #(
 
   typedef enum logic [1:0] {
     IDLE,
-    DECODE,
+    SETTLE,
     ANSWER,
     RELEASE
   } access_state_t;
@@ -63,6 +63,8 @@ module rce_regs #(
   logic       hit_credits;
   logic       hit_staged;
   logic       hit_queue;
+  logic       hit_config;
+  logic       size_error;
   logic       writable;
   logic       access_error;
   logic [31:0] read_data;
@@ -120,10 +122,10 @@ module rce_regs #(
       case (state)
         IDLE: begin
           if (request_seen) begin
-            state <= DECODE;
+            state <= SETTLE;
           end
         end
-        DECODE: begin
+        SETTLE: begin
           state <= ANSWER;
         end
         ANSWER: begin
@@ -149,13 +151,17 @@ module rce_regs #(
   assign hit_credits = access_addr == 22'h000018;
   assign hit_staged = access_addr == 22'h000019;
   assign hit_queue = access_addr[21:12] == 10'h001 && queue < 10'(QUEUE_LIMIT);
-  assign writable = hit_counter || (hit_queue && field == 2'd0);
-  assign access_error = !(hit_id || hit_param || hit_counter || hit_credits || hit_staged || hit_queue) || (access_we && !writable);
+  assign hit_config = hit_queue && field == 2'd0;
+  assign writable = hit_counter || hit_config;
+
+  // enabling a disabled queue needs a size of at least two
+  assign size_error = access_we && hit_config && access_enable && !stat_cq_enable && access_size < 16'd2;
+  assign access_error = !(hit_id || hit_param || hit_counter || hit_credits || hit_staged || hit_queue) || (access_we && !writable) || size_error;
 
   always_comb begin
     for (int i = 0; i < COUNTERS; i++) begin
       counter_select[i] = hit_counter && access_addr[2:0] == 3'(i);
-      counter_clear[i] = state == DECODE && access_we && counter_select[i];
+      counter_clear[i] = state == ANSWER && access_we && counter_select[i];
     end
   end
 
@@ -164,12 +170,12 @@ module rce_regs #(
     if (rst) begin
       cfg_cq_we <= 1'b0;
     end else begin
-      cfg_cq_we <= state == DECODE && access_we && hit_queue && field == 2'd0;
+      cfg_cq_we <= state == ANSWER && access_we && hit_config && !size_error;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (state == DECODE) begin
+    if (state == ANSWER) begin
       cfg_cq_index <= queue[7:0];
       cfg_cq_enable <= access_enable;
       cfg_cq_size <= access_size;
