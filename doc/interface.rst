@@ -431,6 +431,14 @@ A write to ``CQ_CONFIG(q)`` acts as follows.
 After a disable, every matched response of the queue gives either a completion
 or one count in ``DISABLED_DROP``, never both and never neither.
 
+A completion picked or posted before a disable is still written by the DMA
+writer into the queue's old memory. Software must not re-enable the queue, or
+give its memory to another queue, until every such completion has been
+written, which takes no longer than the writer's turnaround after the disable.
+The host rings no doorbell for the queue from the disable until the re-enable,
+and every doorbell rung before the disable must have reached the engine before
+the re-enable, because the engine applies it to the new queue.
+
 Resets
 ------
 
