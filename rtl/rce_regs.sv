@@ -182,7 +182,8 @@ module rce_regs #(
     end
   end
 
-  // event counters
+  // the events are registered first because their sources sit far from
+  // the counters, at the inner corner and along the south edge
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int i = 0; i < COUNTERS; i++) begin
@@ -251,7 +252,7 @@ module rce_regs #(
   function automatic logic [31:0] saturated_sum(logic [31:0] base, logic [7:0] amount);
     logic [32:0] sum;
     sum = {1'b0, base} + {25'd0, amount};
-    return sum[32] ? 32'hffffffff : sum[31:0];
+    return sum[31:0] | {32{sum[32]}};
   endfunction
 
 endmodule
