@@ -157,8 +157,8 @@ specification, section Floorplan.
      - west
 
 Every output is driven by a flop through at most one buffer. Every data and
-valid input is captured in a port register as its first cell. The exceptions
-are ``sr_ready`` and ``key_ready``, which drive the advance of their output
+valid input on ``clk`` is captured in a port register as its first cell. The
+exceptions are ``sr_ready`` and ``key_ready``, which drive the advance of their output
 stage directly. ``rsp_ready`` and ``alc_ready`` are flops, and ``cpl_credit``
 is registered like the other inputs. The module header lists the ports in the
 order clocks, resets, response, allocate, doorbell, completion, send retire,
@@ -492,9 +492,12 @@ Core reset alone
 Ring reset alone
    The core keeps running and traffic is not disturbed. Frames that reach the
    node during the ring reset are discarded and ``rng_out_valid`` is low. An
-   access whose request has crossed into the core before the ring reset is
-   applied completes in the core and keeps its effect, but its answer is lost.
-   The master repeats the access after the ring reset. Every write is safe to
+   access whose request to the core has risen before the ring reset is applied
+   completes in the core and keeps its effect, but its answer is lost. An
+   access that the node has taken but not yet passed to the core is discarded
+   without effect. Seen from outside, an access in progress at a ring reset
+   gets no answer and may or may not have taken effect, so the master repeats
+   it after the ring reset. Every write is safe to
    repeat, except that a repeated counter clear also clears the events counted
    between the two writes.
 

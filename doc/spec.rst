@@ -203,8 +203,8 @@ A queue counts as draining from its first pick until its last picked entry is
 loaded into the completion register. It takes no direct post meanwhile,
 because its list is not empty in the cycle of a pick and the output cycle is
 taken in the cycle after it. A new completion therefore never overtakes a
-staged one, and completions of one
-queue leave in the order of their responses. When a pop empties a list in the
+staged one, and completions of one queue leave in the order of their
+responses. When a pop empties a list in the
 same cycle as a push to it, the head takes the pushed entry.
 
 The staging buffer holds 128 entries of 128 bits in ``u_stage_lo`` and
@@ -296,8 +296,8 @@ Every path between groups is timed in every mode. With the 2.5 ns stagger, the
 shortest setup window between groups is 2.5 ns, more than twice the core
 period that the paths are built for. The tightest hold check between groups
 keeps 2.5 ns less the difference in tree latency between the two roots, so
-hold between groups is met at FF in ``shift`` and ``capture`` without hold
-buffers. Keeping the stagger in ``capture`` avoids a hold check that would
+the paths between groups need no hold buffers for ``shift`` and ``capture``
+at FF. Keeping the stagger in ``capture`` avoids a hold check that would
 depend on four separate clock pins switching within the 8 ps hold uncertainty.
 In a capture cycle the groups capture in the order 0, 1, 2, 3, and pattern
 generation must model that order. The ring root and the group 3 root both
@@ -312,7 +312,9 @@ Resets
 ------
 
 ``rst_n`` is synchronized by two flops on the group 0 root and ``ring_rst_n``
-by two flops on the ring root. Each synchronized reset is applied
+by two flops on the ring root. Both synchronizers belong to ``rce_clk_ctrl``
+but sit in no chain, so the group of that unit applies only to any other flop
+it may hold. Each synchronized reset is applied
 synchronously, and no flop has an asynchronous reset. In test mode the reset
 pins replace the synchronized resets, so every other flop stays controllable
 from the chains. A core reset clears every valid bit, queue state and size,
@@ -352,9 +354,9 @@ edge, and the link partners clear the credit loop because they share
 
 ``ring_rst_n`` must be low for at least 4 ``ring_clk`` cycles. The node needs
 one applied edge and the synchronizer can take one cycle of the low time. The
-core sees the request fall and drops its acknowledge within about six ``clk``
-cycles (7.2 ns), inside one ring cycle, so three ring cycles would suffice and the
-fourth is margin. An access whose request rose before the ring reset was
+core sees the request fall and drops its acknowledge within about six
+``clk`` cycles (7.2 ns), inside one ring cycle, so three ring cycles would
+suffice and the fourth is margin. An access whose request rose before the ring reset was
 applied has already been taken by the core, which samples the held fields
 within four ``clk`` cycles of the request, and it completes there.
 
