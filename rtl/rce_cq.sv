@@ -49,27 +49,240 @@ module rce_cq #(
   output logic [127:0]        cpl_load_entry
 );
 
-  assign stat_cq_enable = 1'b0;
-  assign stat_cq_size = '0;
-  assign stat_cq_tail = '0;
-  assign stat_cq_phase = 1'b0;
-  assign stat_cq_head = '0;
-  assign ev_db_error = 1'b0;
-  assign push_valid = 1'b0;
+  logic [NUM_QP-1:0] enable;
+  logic [NUM_QP-1:0] phase;
+  logic [NUM_QP-1:0] full;
+  logic [15:0]       size [NUM_QP];
+  logic [15:0]       tail [NUM_QP];
+  logic [15:0]       next_slot [NUM_QP];
+  logic [15:0]       head [NUM_QP];
+
+  logic [15:0]       slot_after [NUM_QP];
+  logic [15:0]       head_update [NUM_QP];
+  logic [NUM_QP-1:0] advance;
+
+  logic              db_valid_port;
+  logic [31:0]       db_data_port;
+  logic [15:0]       db_queue;
+  logic [15:0]       db_head;
+  logic [NUM_QP-1:0] db_select;
+  logic              db_enable;
+  logic [15:0]       db_size;
+  logic              db_accept;
+  logic [NUM_QP-1:0] db_write;
+  logic [15:0]       db_write_head;
+
+  logic [NUM_QP-1:0] cfg_select;
+  logic [NUM_QP-1:0] cfg_turn_on;
+
+  logic [NUM_QP-1:0] r7_select;
+  logic              r7_enable;
+  logic              r7_full;
+  logic              r7_staged;
+  logic [15:0]       r7_slot;
+  logic              r7_phase;
+  logic              credit_ok;
+  logic              direct_post;
+
+  logic              drain_prev;
+  logic [7:0]        drain_queue;
+  logic [15:0]       drain_slot;
+  logic              drain_phase;
+  logic [7:0]        pick_queue;
+  logic [15:0]       pick_slot;
+  logic              pick_phase;
+
+  logic [NUM_QP-1:0] stat_select;
+
+  // doorbell port register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      db_valid_port <= 1'b0;
+    end else begin
+      db_valid_port <= db_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    db_data_port <= db_data;
+  end
+
+  // doorbell check
+  assign db_queue = db_data_port[31:16];
+  assign db_head = db_data_port[15:0];
+
+  always_comb begin
+    db_size = '0;
+    for (int q = 0; q < NUM_QP; q++) begin
+      db_select[q] = db_queue == 16'(q);
+      db_size = db_size | ({16{db_select[q]}} & size[q]);
+    end
+  end
+
+  assign db_enable = |(db_select & enable);
+  assign db_accept = db_valid_port && db_enable && db_head < db_size;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      db_write <= '0;
+      ev_db_error <= 1'b0;
+    end else begin
+      db_write <= {NUM_QP{db_accept}} & db_select;
+      ev_db_error <= db_valid_port && !db_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    db_write_head <= db_head;
+  end
+
+  // post or stage at r7
+  always_comb begin
+    r7_slot = '0;
+    for (int q = 0; q < NUM_QP; q++) begin
+      r7_select[q] = cq_in_queue == 8'(q);
+      r7_slot = r7_slot | ({16{r7_select[q]}} & tail[q]);
+    end
+  end
+
+  assign r7_enable = |(r7_select & enable);
+  assign r7_full = |(r7_select & full);
+  assign r7_staged = |(r7_select & queue_staged);
+  assign r7_phase = |(r7_select & phase);
+
+  // a drain pick in this cycle may spend a credit too, and it can only
+  // happen while something is staged
+  assign credit_ok = stage_any ? credits_avail > 8'd1 : credits_avail != 8'd0;
+
+  assign direct_post = cq_in_valid && r7_enable && !r7_full && !r7_staged && credit_ok && !drain_prev && !cq_in_keyed;
+
+  assign push_valid = cq_in_valid && r7_enable && !direct_post;
   assign push_queue = cq_in_queue;
   assign push_entry = cq_in_entry;
   assign push_keyed = cq_in_keyed;
   assign push_key_seq = cq_in_key_seq;
-  assign drop_disabled = 1'b0;
-  assign flush_valid = 1'b0;
-  assign flush_queue = '0;
-  assign queue_open = '0;
-  assign credit_take_post = 1'b0;
-  assign cpl_load = 1'b0;
-  assign cpl_load_stage = 1'b0;
-  assign cpl_load_queue = '0;
-  assign cpl_load_slot = '0;
-  assign cpl_load_phase = 1'b0;
-  assign cpl_load_entry = '0;
+  assign drop_disabled = cq_in_valid && !r7_enable;
+
+  assign advance = drain_pick | ({NUM_QP{direct_post}} & r7_select);
+
+  // queue state
+  always_comb begin
+    for (int q = 0; q < NUM_QP; q++) begin
+      slot_after[q] = next_slot[q] + 16'd1 == size[q] ? 16'd0 : next_slot[q] + 16'd1;
+      head_update[q] = db_write[q] ? db_write_head : head[q];
+      cfg_select[q] = cfg_cq_we && cfg_cq_index == 8'(q);
+      cfg_turn_on[q] = cfg_select[q] && cfg_cq_enable && !enable[q];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < NUM_QP; q++) begin
+      if (rst) begin
+        enable[q] <= 1'b0;
+        size[q] <= '0;
+        tail[q] <= '0;
+        next_slot[q] <= '0;
+        head[q] <= '0;
+        phase[q] <= 1'b0;
+        full[q] <= 1'b0;
+      end else if (cfg_turn_on[q]) begin
+        enable[q] <= 1'b1;
+        size[q] <= cfg_cq_size;
+        tail[q] <= '0;
+        next_slot[q] <= cfg_cq_size == 16'd1 ? 16'd0 : 16'd1;
+        head[q] <= '0;
+        phase[q] <= 1'b1;
+        full[q] <= cfg_cq_size == 16'd1;
+      end else begin
+        if (cfg_select[q]) begin
+          enable[q] <= cfg_cq_enable;
+        end
+        if (cfg_select[q] && !(enable[q] && cfg_cq_enable)) begin
+          size[q] <= cfg_cq_size;
+        end
+        if (advance[q]) begin
+          tail[q] <= next_slot[q];
+          next_slot[q] <= slot_after[q];
+        end
+        if (advance[q] && next_slot[q] == 16'd0) begin
+          phase[q] <= !phase[q];
+        end
+        head[q] <= head_update[q];
+        full[q] <= advance[q] ? slot_after[q] == head_update[q] : next_slot[q] == head_update[q];
+      end
+    end
+  end
+
+  assign queue_open = enable & ~full;
+
+  // staged list of a queue that is switched off is freed in the next cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush_valid <= 1'b0;
+    end else begin
+      flush_valid <= |(cfg_select & enable) && !cfg_cq_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flush_queue <= cfg_cq_index;
+  end
+
+  // slot reserved by the drain pick
+  always_comb begin
+    pick_queue = '0;
+    pick_slot = '0;
+    for (int q = 0; q < NUM_QP; q++) begin
+      pick_queue = pick_queue | ({8{drain_pick[q]}} & 8'(q));
+      pick_slot = pick_slot | ({16{drain_pick[q]}} & tail[q]);
+    end
+  end
+
+  assign pick_phase = |(drain_pick & phase);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_prev <= 1'b0;
+    end else begin
+      drain_prev <= |drain_pick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drain_queue <= pick_queue;
+    drain_slot <= pick_slot;
+    drain_phase <= pick_phase;
+  end
+
+  // completion register load; a drain pick of the previous cycle owns it
+  assign credit_take_post = direct_post;
+  assign cpl_load = direct_post || drain_prev;
+  assign cpl_load_stage = drain_prev;
+  assign cpl_load_queue = drain_prev ? drain_queue : cq_in_queue;
+  assign cpl_load_slot = drain_prev ? drain_slot : r7_slot;
+  assign cpl_load_phase = drain_prev ? drain_phase : r7_phase;
+  assign cpl_load_entry = cq_in_entry;
+
+  // status read
+  always_comb begin
+    for (int q = 0; q < NUM_QP; q++) begin
+      stat_select[q] = stat_index == 8'(q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stat_cq_enable <= |(stat_select & enable);
+    stat_cq_phase <= |(stat_select & phase);
+    stat_cq_size <= '0;
+    stat_cq_tail <= '0;
+    stat_cq_head <= '0;
+    for (int q = 0; q < NUM_QP; q++) begin
+      if (stat_select[q]) begin
+        stat_cq_size <= size[q];
+        stat_cq_tail <= tail[q];
+        stat_cq_head <= head[q];
+      end
+    end
+  end
 
 endmodule
