@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# each step logs to build/ci/STEP.log; a step that cannot run counts as failed
+set -u
+cd "$(dirname "$0")/.."
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" >"$out/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL $name ($((SECONDS - start)) s)"
+        tail -n 40 "$out/$name.log"
+    fi
+}
+
+# signoff exits 0 on OPEN and PARTIAL too, so the last line decides
+signoff_step() {
+    local text status
+    text=$(signoff run signoff/rce.toml -j "${CI_CORES:-8}" "$@" 2>&1)
+    status=$?
+    echo "$text"
+    [ $status -eq 0 ] && tail -n 1 <<<"$text" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+function_checks=${SIGNOFF_FUNCTION:-lock,design,bench}
+
+step function signoff_step --only "$function_checks" --out "$out/signoff-function"
+step sdc-check make sdc-check
+step place make place
+step place-check make place-check
+step place-check-fails make place-check-bad
+step early signoff_step --early build/pnr/place.odb --out "$out/signoff-early"
+
+echo
+[ $failed -eq 0 ] || echo "failed: ${failures[*]}"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
