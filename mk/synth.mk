@@ -1,0 +1,54 @@
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_SOURCES = $(sort $(wildcard rtl/*.sv))
+
+# flops and ties take the first threshold; slvt is left to timing repair
+SYNTH_VT ?= LVT RVT
+SYNTH_DELAY_PS ?= 1000
+SYNTH_GATE_MIN ?= 8
+
+.PHONY: synth FORCE
+FORCE:
+
+synth: $(SYNTH_DIR)/rce.v
+
+$(SYNTH_DIR)/inputs.stamp: FORCE
+	@STAMP_EXTRA="$(SYNTH_VT) $(SYNTH_DELAY_PS) $(SYNTH_GATE_MIN)" scripts/stamp.sh $@ flow/synth.tcl $(SYNTH_SOURCES)
+
+$(SYNTH_DIR)/rce.v: $(SYNTH_DIR)/inputs.stamp
+	@mkdir -p $(SYNTH_DIR)
+	SYNTH_DIR=$(SYNTH_DIR) SYNTH_VT="$(SYNTH_VT)" SYNTH_DELAY_PS=$(SYNTH_DELAY_PS) SYNTH_GATE_MIN=$(SYNTH_GATE_MIN) \
+		/usr/bin/time -f "synthesis %e s, %M kB" -o $(SYNTH_DIR)/time.txt \
+		yosys -c flow/synth.tcl -l $(SYNTH_DIR)/synth.log >/dev/null || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/time.txt >> $(SYNTH_DIR)/stat.txt
+	@head -n 10 $(SYNTH_DIR)/stat.txt
+
+SDC_DIR := $(BUILD)/sdc
+SDC_MODES := func shift capture flow
+SDC_BAD := $(wildcard tests/cases/sdc_*.sdc)
+SDC_RUN = sta -no_init -no_splash -threads 2 -exit flow/sdc_check.tcl
+
+.PHONY: sdc-check sdc-check-bad
+sdc-check: $(SDC_MODES:%=$(SDC_DIR)/%.ok)
+
+$(SDC_DIR)/inputs.stamp: FORCE
+	@STAMP_EXTRA="$(SDC_MODES)" scripts/stamp.sh $@ flow/sdc_check.tcl $(wildcard constraints/*.sdc) $(SYNTH_DIR)/rce.v
+
+# the flow's constraints alone may give a register a functional and a test clock
+$(SDC_DIR)/%.ok: $(SDC_DIR)/inputs.stamp $(SYNTH_DIR)/rce.v
+	@rm -f $@
+	@SDC_ONE_CLOCK=$(if $(filter flow,$*),0,1) SDC_NETLIST=$(SYNTH_DIR)/rce.v SDC_FILE=constraints/rce_$*.sdc SDC_OUT=$(SDC_DIR)/$* \
+		$(SDC_RUN) > $(SDC_DIR)/$*.out 2>&1 || { cat $(SDC_DIR)/$*.log; tail -n 5 $(SDC_DIR)/$*.out; exit 1; }
+	@tail -n 1 $(SDC_DIR)/$*.out | tee $@
+
+# every case under tests/cases must fail the check
+sdc-check-bad: $(SYNTH_DIR)/rce.v
+	@mkdir -p $(SDC_DIR)/bad
+	@for case in $(SDC_BAD); do \
+		name=$$(basename $$case .sdc); \
+		if SDC_ONE_CLOCK=1 SDC_NETLIST=$(SYNTH_DIR)/rce.v SDC_FILE=$$case SDC_OUT=$(SDC_DIR)/bad/$$name \
+			$(SDC_RUN) > $(SDC_DIR)/bad/$$name.out 2>&1; then \
+			echo "$$case passed the constraint check"; exit 1; \
+		fi; \
+		grep -h "^Warning\|^Error" $(SDC_DIR)/bad/$$name.log $(SDC_DIR)/bad/$$name.out | grep -v "^Warning 1212" | head -n 3; \
+		echo "$$case fails as it must"; \
+	done
