@@ -1,0 +1,22 @@
+set_thread_count 4
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build [expr {[info exists ::env(PNR_BUILD)] ? $::env(PNR_BUILD) : "build/pnr"}]
+
+# technology and cells
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeregfile_128x64.lef
+
+# one corner a session, the slow one (0.63 V, 100 C) unless a stage sets another
+if {![info exists corner]} {
+    set corner SS
+}
+foreach flavour {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+        read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*]] 0]
+    }
+}
+read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
