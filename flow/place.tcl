@@ -1,0 +1,71 @@
+source flow/common.tcl
+read_db $build/pdn.odb
+source flow/rc.tcl
+
+# constraints
+# Every SDC warning is a name that matched nothing, so the stage stops on one.
+utl::teeStringBegin
+read_sdc $::env(SDC)
+set sdc_messages [utl::teeStringEnd]
+if {[regexp {WARNING STA} $sdc_messages]} {
+    error "the SDC names objects that are not in the design"
+}
+
+set_routing_layers -signal M1-M7 -clock M2-M7
+
+# Repair keeps to LVT and RVT buffers and never adds flops or gates, so the
+# SLVT share stays for timing repair to spend.
+set_dont_use [get_lib_cells {*_ASAP7_75t_SL *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF* DFF* ICG* DHL* DLL*}]
+
+# global placement
+global_placement -timing_driven -routability_driven -keep_resize_below_overflow 0 -density 0.64 -pad_left 1 -pad_right 1
+write_db $build/global_place.odb
+
+# utilization over the L, counted before any repair
+set block [ord::get_db_block]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set cell_area [expr {$cell_area + [$box getDX] * double([$box getDY])}]
+}
+set outline [[$block getCoreAreaPolygon] getPoints]
+set core_area 0.0
+for {set i 0} {$i < [$outline size]} {incr i} {
+    set a [$outline get $i]
+    set b [$outline get [expr {($i + 1) % [$outline size]}]]
+    set core_area [expr {$core_area + ([$a x] * double([$b y]) - [$b x] * double([$a y])) / 2.0}]
+}
+puts [format "utilization at global placement %.2f%% (%.0f of %.0f um2)" \
+    [expr {100.0 * $cell_area / abs($core_area)}] [expr {$cell_area / 1e6}] [expr {abs($core_area) / 1e6}]]
+
+# scan chains, stitched by placement so that repair sees their wires
+source flow/scan_stitch.tcl
+
+# electrical repair and legalization
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $build/place.odb
+write_def $build/place.def
+
+# slow corner timing with estimated parasitics
+estimate_parasitics -placement
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints -no_clock
+set setup_messages [utl::teeStringEnd]
+if {[regexp {unconstrained|unclocked} $setup_messages]} {
+    error "the design has unconstrained endpoints or unclocked registers"
+}
+
+set report $build/place_timing.txt
+report_wns > $report
+report_tns >> $report
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 >> $report
+report_worst_slack -max
+report_tns
