@@ -1,0 +1,470 @@
+import os
+import random
+
+from rce_model import (Engine, Command, rsp_data, ring_frame, bits, cq_config,
+                       STATUS_DONE, STATUS_DATA, STATUS_ERROR, OP_WRITE, OP_READ,
+                       OP_ANSWER, OP_IDLE, CMD_ENTRIES, KEY_ENTRIES, GENERATIONS)
+
+NODE_ID = 5
+
+# script operations, mirrored in tb/rce_tb.sv
+OP_END = 0
+OP_WAIT = 1
+OP_MARK = 2
+OP_QUIET = 3
+OP_POLICY = 4
+OP_CORE_RESET = 5
+OP_RING_RESET = 6
+OP_HOST = 7
+OP_HOST_QUEUE = 8
+OP_DMA_RETURN = 9
+OP_WAIT_RSP = 10
+OP_WAIT_ALC = 11
+OP_RING = 12
+OP_WAIT_RING = 13
+OP_WINDOW_START = 14
+OP_WINDOW_END = 15
+OP_SHIFT = 16
+OP_DOORBELL = 17
+OP_EXPECT_STALL = 18
+OP_WAIT_CPL = 19
+
+# policy knobs
+KNOB_RSP_GAP = 1
+KNOB_ALC_GAP = 2
+KNOB_SR_READY = 3
+KNOB_KEY_READY = 4
+KNOB_DMA_DELAY = 5
+KNOB_DMA_HOLD = 6
+KNOB_DMA_BUFFER = 7
+KNOB_DB_SKIP = 8
+KNOB_RING_FILL = 9
+
+READY_HIGH = 0
+READY_RANDOM = 1
+READY_LOW = 2
+
+HOST_PROMPT = 0
+HOST_HOLD = 1
+HOST_CONSUME = 2
+
+# window flags
+WINDOW_FLOOD_FIGURES = 1
+WINDOW_LATENCY = 2
+
+# ring item flags
+RING_NO_ANSWER = 1
+RING_FIRST_IDLE = 2
+RING_ABORTABLE = 4
+
+SOURCE_LITERAL = 0
+SOURCE_STAGED = 1
+SOURCE_CREDITS = 2
+
+# first cycle after an allocate or response that a dependent item may be offered
+RSP_AFTER_ALC = 10
+ALC_AFTER_RSP = 8
+
+DMA_BUFFER = 32
+
+
+class HostQueue:
+    def __init__(self):
+        self.size = 0
+        self.mode = HOST_PROMPT
+        self.consumed = 0
+        self.written = 0
+
+
+class Case:
+    def __init__(self, name, seed=1, num_qp=64):
+        self.name = name
+        self.num_qp = num_qp
+        self.random = random.Random(seed)
+        self.engine = Engine(num_qp)
+        self.alc = []
+        self.rsp = []
+        self.ring = []
+        self.script = []
+        self.sr = []
+        self.key = []
+        self.cpl = []
+        self.epoch = 0
+        self.marks = 0
+        self.ring_released = 0
+        self.next_generation = [self.random.randrange(GENERATIONS) for _ in range(CMD_ENTRIES)]
+        self.sequential_index = 0
+        self.dma_buffer = DMA_BUFFER
+        self.reset_partners()
+
+    def reset_partners(self):
+        self.host = [HostQueue() for _ in range(self.num_qp)]
+        self.dma_hold = False
+        self.credits = self.dma_buffer
+        self.key_hold = False
+        self.keys_freed = 0
+        self.keys_accepted = 0
+        self.ambiguous = False
+        self.alc_of_index = [None] * CMD_ENTRIES
+        self.last_rsp_of_index = [-1] * CMD_ENTRIES
+        self.last_rsp_of_key = [-1] * KEY_ENTRIES
+        self.key_busy = [False] * KEY_ENTRIES
+
+    # script
+
+    def op(self, code, a=0, b=0, c=0, d=0):
+        self.script.append((code, a, b, c, d))
+
+    def wait(self, cycles):
+        self.op(OP_WAIT, cycles)
+
+    def mark(self):
+        self.marks += 1
+        assert self.marks < 256
+        self.op(OP_MARK, self.marks)
+        return self.marks
+
+    def new_mark(self):
+        self.marks += 1
+        assert self.marks < 256
+        return self.marks
+
+    def set_mark(self, mark):
+        self.op(OP_MARK, mark)
+
+    def quiet(self, cycles=40, stalled=False):
+        self.op(OP_QUIET, cycles, int(stalled))
+        self.settle()
+
+    def policy(self, knob, b=0, c=0):
+        self.op(OP_POLICY, knob, b, c)
+        if knob == KNOB_DMA_HOLD:
+            # a hold is set only on a quiet engine, which then owns every credit
+            self.dma_hold = bool(b)
+            if b:
+                self.credits = self.dma_buffer
+            self.settle()
+        if knob == KNOB_KEY_READY:
+            if b == READY_LOW:
+                self.key_hold = True
+            else:
+                self.key_hold = False
+                self.keys_accepted = self.keys_freed
+                self.settle()
+        if knob == KNOB_DMA_BUFFER:
+            self.dma_buffer = b
+
+    def dma_return(self, count):
+        self.op(OP_DMA_RETURN, count)
+        self.credits += count
+        self.settle()
+
+    def wait_rsp(self, count):
+        self.op(OP_WAIT_RSP, count)
+
+    def wait_alc(self, count):
+        self.op(OP_WAIT_ALC, count)
+
+    def wait_cpl(self, count):
+        self.op(OP_WAIT_CPL, count)
+
+    def window_start(self, window):
+        self.op(OP_WINDOW_START, window)
+
+    def window_end(self, window, rsp_rate=0, cpl_rate=0, flags=0):
+        self.op(OP_WINDOW_END, window, rsp_rate, cpl_rate, flags)
+
+    def expect_stall(self):
+        self.op(OP_EXPECT_STALL)
+
+    def host_mode(self, queue, mode, count=0):
+        self.op(OP_HOST, queue, mode, count)
+        host = self.host[queue]
+        host.mode = mode
+        if mode == HOST_CONSUME:
+            host.consumed = min(host.written, host.consumed + count)
+            self.engine.doorbell(queue, host.consumed % host.size)
+        if mode == HOST_PROMPT:
+            host.consumed = host.written
+            if host.size:
+                self.engine.doorbell(queue, host.consumed % host.size)
+        self.settle()
+
+    def doorbell(self, queue, head):
+        self.op(OP_DOORBELL, queue, head)
+        assert not self.engine.doorbell(queue, head), "a raw doorbell must be one that is ignored"
+
+    def shift(self, cycles):
+        self.op(OP_SHIFT, cycles)
+
+    def core_reset(self, length=40, ring_length=0, ring_offset=0):
+        self.op(OP_CORE_RESET, length, ring_length, ring_offset)
+        self.engine.reset()
+        self.epoch += 1
+        assert self.epoch < 256
+        self.reset_partners()
+
+    def ring_reset(self, length=4, delay=0):
+        self.op(OP_RING_RESET, length, delay)
+
+    # completions
+
+    def settle(self):
+        engine = self.engine
+        while True:
+            postable = {}
+            for q in range(self.num_qp):
+                queue = engine.queues[q]
+                eligible = 0
+                for completion in queue.waiting:
+                    if completion.barrier > self.keys_accepted:
+                        break
+                    eligible += 1
+                count = min(eligible, queue.free_slots())
+                if count:
+                    postable[q] = count
+            if not postable:
+                break
+            if self.dma_hold:
+                if sum(postable.values()) > self.credits and len(postable) > 1:
+                    self.ambiguous = True
+                if self.credits == 0:
+                    break
+            for q in postable:
+                if self.dma_hold and self.credits == 0:
+                    break
+                completion = engine.post(q, limit=1)[0]
+                if self.dma_hold:
+                    self.credits -= 1
+                self.emit_completion(completion)
+                host = self.host[q]
+                host.written += 1
+                if host.mode == HOST_PROMPT:
+                    host.consumed = host.written
+                    engine.doorbell(q, host.consumed % host.size)
+        if engine.staged() == 0:
+            self.ambiguous = False
+
+    def emit_completion(self, completion):
+        self.cpl.append((completion.cpl_data(), completion.rsp_index,
+                         completion.barrier, self.epoch))
+
+    # streams
+
+    def pick_index(self, index=None, sequential=False):
+        if index is not None:
+            return index
+        if sequential:
+            for _ in range(CMD_ENTRIES):
+                index = self.sequential_index
+                self.sequential_index = (self.sequential_index + 1) % CMD_ENTRIES
+                if not self.engine.cmd_valid[index]:
+                    return index
+            raise RuntimeError("command table full")
+        free = [i for i in range(CMD_ENTRIES) if not self.engine.cmd_valid[i]]
+        return self.random.choice(free)
+
+    def pick_key_index(self, key_index=None):
+        if key_index is not None:
+            return key_index
+        while True:
+            k = self.random.randrange(KEY_ENTRIES)
+            if not self.key_busy[k]:
+                return k
+
+    def allocate(self, queue_pair, key=False, index=None, key_index=None,
+                 sequential=False, mark=0, delay=0, exact=False, gap=0,
+                 ring_dep=0, depend=True, after_rsp=None):
+        index = self.pick_index(index, sequential)
+        k = self.pick_key_index(key_index)
+        generation = self.next_generation[index]
+        self.next_generation[index] = (generation + 1) % GENERATIONS
+        remote_key = self.random.randrange(1, 1 << 32) if key else self.random.randrange(1 << 32)
+        command = Command(index, generation, self.random.randrange(1 << 16), queue_pair,
+                          self.random.randrange(1 << 16), k, remote_key, key)
+        dep = -1
+        if depend:
+            dep = max(self.last_rsp_of_index[index], self.last_rsp_of_key[k])
+        if after_rsp is not None:
+            dep = max(dep, after_rsp)
+        word = command.alc_data(self.random.randrange(1 << 29))
+        accepted = self.engine.allocate(word)
+        position = len(self.alc)
+        self.alc.append((word, dep, mark, delay, self.epoch, int(exact), ring_dep, gap,
+                         len(self.script)))
+        if accepted is not None:
+            self.alc_of_index[index] = position
+            if key:
+                self.key_busy[k] = True
+        command.alc_position = position
+        command.valid = accepted is not None
+        return command
+
+    def respond(self, command=None, cid=None, queue_pair=None, key=None, status=0,
+                mark=0, delay=0, exact=False, gap=0, ring_dep=0, depend=True,
+                after_alc=None, reserved=None):
+        if command is not None:
+            cid = command.cid if cid is None else cid
+            queue_pair = command.queue_pair if queue_pair is None else queue_pair
+        index = cid & 0x3FF
+        dep = -1
+        if depend and self.alc_of_index[index] is not None:
+            dep = self.alc_of_index[index]
+        if after_alc is not None:
+            dep = max(dep, after_alc)
+        if reserved is None:
+            reserved = self.random.randrange(1 << 31)
+        word = rsp_data(cid, queue_pair, status=status, phase=self.random.randrange(2),
+                        sq_head=self.random.randrange(1 << 16),
+                        specific=self.random.randrange(1 << 64), key=key,
+                        reserved=reserved)
+        position = len(self.rsp)
+        self.rsp.append((word, dep, mark, delay, self.epoch, int(exact), ring_dep, gap,
+                         len(self.script)))
+        self.last_rsp_of_index[index] = max(self.last_rsp_of_index[index], position)
+        outcome = self.engine.respond(word)
+        if outcome.matched:
+            entry = self.engine.table[index]
+            self.last_rsp_of_key[entry.key_index] = position
+            self.key_busy[entry.key_index] = False
+            self.sr.append((outcome.retire, position, self.epoch))
+        if outcome.freed_key is not None:
+            self.key.append((outcome.freed_key, position, self.epoch))
+            self.keys_freed += 1
+            if not self.key_hold:
+                self.keys_accepted = self.keys_freed
+        if outcome.completion is not None:
+            outcome.completion.rsp_index = position
+            outcome.completion.barrier = self.keys_freed if outcome.freed_key is not None else 0
+            self.settle()
+        return outcome
+
+    # register ring
+
+    def ring_op(self, frame, expect=0, mask=0xFFFFFFFF, allowed=0, source=SOURCE_LITERAL,
+                mark=0, delay=0, flags=0, fill=0, background=False):
+        self.ring.append((frame, expect, mask, allowed, source, mark, delay, flags, fill))
+        self.ring_released = len(self.ring)
+        self.op(OP_RING, self.ring_released)
+        if not background:
+            self.op(OP_WAIT_RING, self.ring_released)
+        return self.ring_released
+
+    def ring_write(self, address, data, allowed=None, apply=True, **options):
+        status = self.engine.write_register(address, data) if apply else STATUS_DONE
+        if allowed is None:
+            allowed = 1 << status
+        frame = ring_frame(OP_WRITE, NODE_ID, address, data)
+        return self.ring_op(frame, 0, 0xFFFFFFFF, allowed, **options)
+
+    def ring_read(self, address, expect=None, mask=0xFFFFFFFF, allowed=None, **options):
+        if options.get("source", SOURCE_LITERAL) == SOURCE_LITERAL and address in (0x19, 0x18):
+            assert not self.ambiguous, "staged count depends on the drain order"
+        status, value = self.engine.read_register(address)
+        if allowed is None:
+            allowed = 1 << status
+        if expect is None:
+            expect = value
+        frame = ring_frame(OP_READ, NODE_ID, address, 0)
+        return self.ring_op(frame, expect, mask, allowed, **options)
+
+    def ring_pass(self, frame, **options):
+        return self.ring_op(frame, flags=RING_NO_ANSWER, **options)
+
+    def enable(self, queue, size):
+        if self.engine.queues[queue].enabled:
+            self.disable(queue)
+        self.ring_write(cq_config(queue), (1 << 31) | size)
+        self.op(OP_HOST_QUEUE, queue, size)
+        host = self.host[queue]
+        host.size = size
+        host.mode = HOST_PROMPT
+        host.consumed = 0
+        host.written = 0
+
+    def disable(self, queue, size=None, **options):
+        assert not self.ambiguous, "staged entries at a disable depend on the drain order"
+        size = self.engine.queues[queue].size if size is None else size
+        position = self.ring_write(cq_config(queue), size, **options)
+        self.op(OP_HOST_QUEUE, queue, 0)
+        self.host[queue].size = 0
+        return position
+
+    def check_counters(self, queues=()):
+        for address in (0x10, 0x11, 0x12, 0x13, 0x14):
+            self.ring_read(address)
+        self.ring_read(0x19)
+        self.ring_read(0x18, source=SOURCE_CREDITS)
+        for q in queues:
+            for field in range(4):
+                self.ring_read(cq_config(q) + field)
+
+    def preamble(self):
+        self.ring_read(0x000000)
+        self.ring_read(0x000001)
+
+    def finish(self, queues=()):
+        if self.dma_hold:
+            self.policy(KNOB_DMA_HOLD, 0)
+        for q in range(self.num_qp):
+            if self.host[q].size and self.host[q].mode != HOST_PROMPT:
+                self.host_mode(q, HOST_PROMPT)
+        self.quiet(60)
+        assert self.engine.staged() == 0, "completions left staged at the end"
+        self.check_counters(queues)
+        self.op(OP_END)
+
+    # output
+
+    def write(self, root):
+        folder = os.path.join(root, self.name)
+        os.makedirs(folder, exist_ok=True)
+        header = "// generated by model/gen_cases.py\n"
+
+        def dump(name, width, words):
+            with open(os.path.join(folder, name), "w") as handle:
+                handle.write(header)
+                for word in words:
+                    handle.write("%0*x\n" % (width // 4, word))
+
+        alc_words = []
+        for word, dep, mark, delay, epoch, exact, ring_dep, gap, step in self.alc:
+            assert delay < 256 and gap < 16
+            alc_words.append(word | ((dep + 1) << 128) | (mark << 144) | (delay << 152)
+                             | (epoch << 160) | (exact << 168) | (ring_dep << 172)
+                             | (gap << 188) | (step << 192))
+        rsp_words = []
+        for word, dep, mark, delay, epoch, exact, ring_dep, gap, step in self.rsp:
+            assert delay < 256 and gap < 16
+            rsp_words.append(word | ((dep + 1) << 192) | (mark << 208) | (delay << 216)
+                             | (epoch << 224) | (exact << 232) | (ring_dep << 236)
+                             | (gap << 252) | (step << 256))
+        ring_words = []
+        for frame, expect, mask, allowed, source, mark, delay, flags, fill in self.ring:
+            ring_words.append(frame | (expect << 64) | (mask << 96) | (allowed << 128)
+                              | (source << 132) | (mark << 136) | (delay << 144)
+                              | (flags << 156) | (fill << 160))
+        script_words = []
+        for code, a, b, c, d in self.script:
+            script_words.append((code << 120) | ((a & 0xFFFFFF) << 96) | ((b & 0xFFFFFFFF) << 64)
+                                | ((c & 0xFFFFFFFF) << 32) | (d & 0xFFFFFFFF))
+        cpl_words = []
+        for data, rsp_index, barrier, epoch in self.cpl:
+            cpl_words.append(data | (rsp_index << 160) | (barrier << 176) | (epoch << 192))
+        sr_words = [value | (rsp_index << 32) | (epoch << 48) for value, rsp_index, epoch in self.sr]
+        key_words = [value | (rsp_index << 32) | (epoch << 48) for value, rsp_index, epoch in self.key]
+        for name, count, limit in (("alc", len(alc_words), 16384), ("rsp", len(rsp_words), 16384),
+                                   ("ring", len(ring_words), 2048), ("script", len(script_words), 4096),
+                                   ("cpl", len(cpl_words), 16384), ("sr", len(sr_words), 16384),
+                                   ("key", len(key_words), 16384)):
+            assert count <= limit, "%s: %d %s items over the bench's %d" % (self.name, count, name, limit)
+        meta = [len(alc_words), len(rsp_words), len(ring_words), len(script_words),
+                len(cpl_words), len(sr_words), len(key_words), self.num_qp, NODE_ID]
+        dump("meta.hex", 32, meta)
+        dump("alc.hex", 224, alc_words)
+        dump("rsp.hex", 288, rsp_words)
+        dump("ring.hex", 192, ring_words)
+        dump("script.hex", 128, script_words)
+        dump("cpl.hex", 256, cpl_words)
+        dump("sr.hex", 56, sr_words)
+        dump("key.hex", 56, key_words)
