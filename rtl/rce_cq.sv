@@ -70,7 +70,6 @@ module rce_cq #(
   logic [15:0]       db_size;
   logic              db_accept;
   logic [NUM_QP-1:0] db_write;
-  logic [15:0]       db_write_head;
 
   logic [NUM_QP-1:0] cfg_select;
   logic [NUM_QP-1:0] cfg_turn_on;
@@ -121,19 +120,14 @@ module rce_cq #(
 
   assign db_enable = |(db_select & enable);
   assign db_accept = db_valid_port && db_enable && db_head < db_size;
+  assign db_write = {NUM_QP{db_accept}} & db_select;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      db_write <= '0;
       ev_db_error <= 1'b0;
     end else begin
-      db_write <= {NUM_QP{db_accept}} & db_select;
       ev_db_error <= db_valid_port && !db_accept;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    db_write_head <= db_head;
   end
 
   // post or stage at r7
@@ -169,7 +163,7 @@ module rce_cq #(
   always_comb begin
     for (int q = 0; q < NUM_QP; q++) begin
       slot_after[q] = next_slot[q] + 16'd1 == size[q] ? 16'd0 : next_slot[q] + 16'd1;
-      head_update[q] = db_write[q] ? db_write_head : head[q];
+      head_update[q] = db_write[q] ? db_head : head[q];
       cfg_select[q] = cfg_cq_we && cfg_cq_index == 8'(q);
       cfg_turn_on[q] = cfg_select[q] && cfg_cq_enable && !enable[q];
     end
@@ -183,7 +177,7 @@ module rce_cq #(
         tail[q] <= '0;
         next_slot[q] <= '0;
         head[q] <= '0;
-        phase[q] <= 1'b0;
+        phase[q] <= 1'b1;
         full[q] <= 1'b0;
       end else if (cfg_turn_on[q]) begin
         enable[q] <= 1'b1;

@@ -149,7 +149,7 @@ module rce_stage #(
 
   // drain arbiter
   assign drain_allowed = credits_avail != 8'd0 && !flush_valid;
-  assign request = queue_staged & queue_open & ~first_wait & {NUM_QP{drain_allowed}};
+  assign request = queue_staged & queue_open & ~first_wait_now & {NUM_QP{drain_allowed}};
   assign masked = request & rr_mask;
   assign candidates = |masked ? masked : request;
   assign drain_pick = candidates & ~(prefix_or(candidates) << 1);
