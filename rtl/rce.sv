@@ -59,10 +59,13 @@ module rce
   logic       in_valid;
   capsule_t   in_capsule;
 
+  logic        ret_valid;
+  logic [7:0]  ret_queue;
+  logic [15:0] ret_swr_index;
+
   logic        hit_valid;
   logic [15:0] hit_host_tag;
   logic [7:0]  hit_queue;
-  logic [15:0] hit_swr_index;
   logic        hit_key_present;
   logic [9:0]  hit_key_index;
   capsule_t    hit_capsule;
@@ -183,10 +186,12 @@ module rce
     .wr_valid        (wr_valid),
     .wr_index        (wr_index),
     .wr_entry        (wr_entry),
+    .ret_valid       (ret_valid),
+    .ret_queue       (ret_queue),
+    .ret_swr_index   (ret_swr_index),
     .hit_valid       (hit_valid),
     .hit_host_tag    (hit_host_tag),
     .hit_queue       (hit_queue),
-    .hit_swr_index   (hit_swr_index),
     .hit_key_present (hit_key_present),
     .hit_key_index   (hit_key_index),
     .hit_capsule     (hit_capsule),
@@ -338,9 +343,9 @@ module rce
   ) u_retire (
     .clk                 (clk_g3),
     .rst                 (rst_core),
-    .ret_valid           (hit_valid),
-    .ret_queue           (hit_queue),
-    .ret_swr_index       (hit_swr_index),
+    .ret_valid           (ret_valid),
+    .ret_queue           (ret_queue),
+    .ret_swr_index       (ret_swr_index),
     .inc_valid           (inc_valid),
     .inc_queue           (inc_queue),
     .sr_valid            (sr_valid),

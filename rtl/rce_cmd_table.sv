@@ -11,10 +11,13 @@ module rce_cmd_table
   input  logic [9:0] wr_index,
   input  cmd_entry_t wr_entry,
 
+  output logic        ret_valid,
+  output logic [7:0]  ret_queue,
+  output logic [15:0] ret_swr_index,
+
   output logic        hit_valid,
   output logic [15:0] hit_host_tag,
   output logic [7:0]  hit_queue,
-  output logic [15:0] hit_swr_index,
   output logic        hit_key_present,
   output logic [9:0]  hit_key_index,
   output capsule_t    hit_capsule,
@@ -204,6 +207,10 @@ module rce_cmd_table
   assign queue_pair_equal = {8'd0, r2_entry.queue_pair} == r2_capsule.entry[95:80];
   assign match = r2_valid && cmd_valid[r2_index] && generation_equal && queue_pair_equal;
 
+  assign ret_valid = match;
+  assign ret_queue = r2_entry.queue_pair;
+  assign ret_swr_index = r2_entry.swr_index;
+
   // the clear leaves out the valid bit itself, since clearing a clear bit is
   // harmless, and an allocate setting the same index on this edge wins
   always_ff @(posedge clk) begin
@@ -234,7 +241,6 @@ module rce_cmd_table
     if (r2_valid) begin
       hit_host_tag <= r2_entry.host_tag;
       hit_queue <= r2_entry.queue_pair;
-      hit_swr_index <= r2_entry.swr_index;
       hit_key_present <= r2_entry.key_present;
       hit_key_index <= r2_entry.key_index;
       hit_capsule <= r2_capsule;

@@ -41,13 +41,13 @@ module rce_rsp_in
 
   // each queue must take every response that has not yet pushed into it, plus the
   // one accepted on the coming edge and the one that the new ready admits
-  // (retire pushes leave r3, freed keys r6 and staged completions r7)
+  // (retire pushes land at r3, freed keys at r6 and staged completions at r8)
   always_comb begin
     retire_need = 4'(rsp_ready) + 4'd1;
     key_need = 4'(rsp_ready) + 4'd1;
     stage_need = 4'(rsp_ready) + 4'd1;
     for (int i = 0; i < 8; i++) begin
-      if (i < 4) begin
+      if (i < 3) begin
         retire_need = retire_need + 4'(in_flight[i]);
       end
       if (i < 6) begin
