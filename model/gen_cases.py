@@ -6,7 +6,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from rce_model import (ring_frame, cq_config, cq_tail, cq_head, qp_outstanding,
+from rce_model import (Command, ring_frame, cq_config, cq_tail, cq_head, qp_outstanding,
                        STATUS_DONE, STATUS_DATA, STATUS_ERROR, OP_WRITE, OP_READ,
                        OP_ANSWER, OP_IDLE, REG_STAGED, REG_CREDITS)
 from rce_cases import *
@@ -57,7 +57,7 @@ def flood(num_qp):
     first, last = stream(case, lambda n: 3 if n < single else order[n - single],
                          single + spread, start_window=0)
     case.wait_rsp(last)
-    case.window_end(0, 1000, 1000, WINDOW_FLOOD_FIGURES | WINDOW_LATENCY)
+    case.window_end(0, 1000, 1000, WINDOW_FLOOD_FIGURES | WINDOW_LATENCY | WINDOW_ALC_READY)
     case.finish(queues=(3, 0, num_qp - 1))
     return case
 
@@ -254,6 +254,30 @@ def stale(num_qp):
         case.set_mark(mark)
         case.quiet()
         case.respond(new)
+        case.quiet()
+
+    # a response racing the allocate of its own command, seen up to m = n + 1
+    for offset in range(-3, 4):
+        old = case.allocate(0)
+        case.respond(old)
+        case.quiet()
+        mark = case.new_mark()
+        alc_delay = base + max(offset, 0)
+        rsp_delay = base + max(-offset, 0)
+        if offset <= 1:
+            new = case.allocate(0, index=old.index, mark=mark, delay=alc_delay, exact=True,
+                                depend=False)
+            case.respond(new, mark=mark, delay=rsp_delay, exact=True, depend=False)
+            case.set_mark(mark)
+        else:
+            new = Command(old.index, case.next_generation[old.index], 0, 0, 0, 0, 0, False)
+            case.respond(cid=new.cid, queue_pair=0, mark=mark, delay=rsp_delay, exact=True,
+                         depend=False)
+            new = case.allocate(0, index=old.index, mark=mark, delay=alc_delay, exact=True,
+                                depend=False)
+            case.set_mark(mark)
+            case.quiet()
+            case.respond(new)
         case.quiet()
 
     # duplicates at every spacing
@@ -536,6 +560,10 @@ def ring(num_qp):
                     0xC01000, 0x400010):
         case.ring_read(address)
         case.ring_write(address, 0xA5A5A5A5)
+
+    # a second request before the first is answered is dropped
+    for address in (0x0, 0x1, cq_config(4), 0x10):
+        case.ring_read(address, flags=RING_DOUBLE)
 
     # answer held behind occupied frames
     for fill in (1, 5, 40):

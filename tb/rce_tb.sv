@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+`include "rce_tb_sink.sv"
+`include "rce_tb_host.sv"
+`include "rce_tb_dma.sv"
+`include "rce_tb_ring.sv"
+
 module rce_tb;
 
   localparam int MAX_ALC = 16384;
@@ -49,6 +54,7 @@ module rce_tb;
 
   localparam int WINDOW_FLOOD_FIGURES = 1;
   localparam int WINDOW_LATENCY = 2;
+  localparam int WINDOW_ALC_READY = 4;
 
   // clocks
   real  period_ns;
@@ -215,7 +221,8 @@ module rce_tb;
   int window_first_rsp   [8];
   int window_first_offer [8];
   logic window_open      [8];
-  logic flood_figures;
+  int window_alc_stalls  [8];
+  int alc_stalls;
 
   // link partners
   logic sr_fire;
@@ -515,6 +522,10 @@ module rce_tb;
         end
       end
 
+      if (alc_valid && !alc_ready) begin
+        alc_stalls = alc_stalls + 1;
+      end
+
       if (rsp_valid && !rsp_ready && rsp_mem[rsp_ptr][232]) begin
         fail($sformatf("response %0d was timed to an edge but rsp_ready was low", rsp_ptr));
       end
@@ -714,6 +725,7 @@ module rce_tb;
     int waited;
     logic complete;
     logic measure;
+    int late;
     first = window_first_rsp[w];
     last = rsp_ptr - 1;
     count = last - first + 1;
@@ -745,6 +757,7 @@ module rce_tb;
     end
     cpl_first = MAX_CYCLES;
     cpl_last = -1;
+    late = -1;
     for (int j = first; j <= last; j++) begin
       if (measure && rsp_has_cpl[j]) begin
         if (rsp_cpl_cycle[j] < cpl_first) begin
@@ -753,10 +766,9 @@ module rce_tb;
         if (rsp_cpl_cycle[j] > cpl_last) begin
           cpl_last = rsp_cpl_cycle[j];
         end
-        if ((flags & WINDOW_LATENCY) != 0 && !rsp_keyed[j]
+        if ((flags & WINDOW_LATENCY) != 0 && !rsp_keyed[j] && late < 0
             && rsp_cpl_cycle[j] - rsp_accept_cycle[j] - 1 != 8) begin
-          fail($sformatf("response %0d left %0d cycles after acceptance without contention", j,
-                         rsp_cpl_cycle[j] - rsp_accept_cycle[j] - 1));
+          late = j;
         end
       end
     end
@@ -768,9 +780,9 @@ module rce_tb;
     $display("window %0d: %0d responses in %0d cycles, %0d per kcycle; completions %0d per kcycle",
              w, count, span, rsp_rate, cpl_rate);
     if ((flags & WINDOW_FLOOD_FIGURES) != 0) begin
-      flood_figures = 1'b1;
       $display("FIGURE flood_rsp_per_kcycle %0d", rsp_rate);
       $display("FIGURE flood_cpl_per_kcycle %0d", cpl_rate);
+      $display("FIGURE latency_max_cycles %0d", latency_max);
       $display("FIGURE flood_start_ns %0.1f", (real'(window_first_offer[w]) + 0.5) * period_ns);
       $display("FIGURE flood_end_ns %0.1f", (real'(cpl_last) + 0.5) * period_ns);
     end
@@ -779,6 +791,14 @@ module rce_tb;
     end
     if (cpl_rate < min_cpl) begin
       fail($sformatf("window %0d: %0d completions per kcycle, below %0d", w, cpl_rate, min_cpl));
+    end
+    if ((flags & WINDOW_ALC_READY) != 0 && alc_stalls != window_alc_stalls[w]) begin
+      fail($sformatf("window %0d: alc_ready low in %0d cycles with an allocate offered", w,
+                     alc_stalls - window_alc_stalls[w]));
+    end
+    if (late >= 0) begin
+      fail($sformatf("response %0d left %0d cycles after acceptance without contention", late,
+                     rsp_cpl_cycle[late] - rsp_accept_cycle[late] - 1));
     end
   endtask
 
@@ -829,9 +849,6 @@ module rce_tb;
     end
     if (ring_done != n_ring) begin
       fail($sformatf("ring accesses done %0d of %0d", ring_done, n_ring));
-    end
-    if (flood_figures) begin
-      $display("FIGURE latency_max_cycles %0d", latency_max);
     end
     $display("%0d responses, %0d allocates, %0d completions, %0d ring accesses in %0d cycles",
              n_rsp, n_alc, cpl_total, n_ring, cycle);
@@ -956,6 +973,7 @@ module rce_tb;
           window_start_cycle[a] = cycle;
           window_first_rsp[a] = rsp_ptr;
           window_first_offer[a] = -1;
+          window_alc_stalls[a] = alc_stalls;
         end
         OP_WINDOW_END: begin
           window_end(a, b, c, d);
@@ -1048,6 +1066,7 @@ module rce_tb;
       window_first_offer[w] = -1;
       window_first_rsp[w] = 0;
       window_start_cycle[w] = 0;
+      window_alc_stalls[w] = 0;
     end
 
     cycle = 0;
@@ -1091,7 +1110,7 @@ module rce_tb;
     cpl_total = 0;
     pending_cpl = 0;
     latency_max = 0;
-    flood_figures = 1'b0;
+    alc_stalls = 0;
     host_command_valid = 1'b0;
     host_command_kind = 2'd0;
     host_command_queue = '0;

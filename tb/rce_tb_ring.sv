@@ -35,6 +35,7 @@ module rce_tb_ring #(
 
   localparam logic [3:0] FLAG_NO_ANSWER = 4'd1;
   localparam logic [3:0] FLAG_ABORTABLE = 4'd4;
+  localparam logic [3:0] FLAG_DOUBLE = 4'd8;
 
   localparam int SOURCE_STAGED = 1;
   localparam int SOURCE_CREDITS = 2;
@@ -67,6 +68,7 @@ module rce_tb_ring #(
   logic [3:0]  source;
   logic [3:0]  flags;
   int          fill_left;
+  logic        double_left;
   int          request_edge;
   int          request_resets;
   logic        error_required;
@@ -114,6 +116,7 @@ module rce_tb_ring #(
     source = '0;
     flags = '0;
     fill_left = 0;
+    double_left = 1'b0;
     request_edge = 0;
     request_resets = 0;
     error_required = 1'b0;
@@ -328,11 +331,18 @@ module rce_tb_ring #(
             source = item[135:132];
             flags = item[159:156];
             fill_left = int'(item[175:160]);
+            double_left = (item[159:156] & FLAG_DOUBLE) != 0;
             request_edge = ring_cycle + 1;
             error_required = 1'b0;
             answer_required = 1'b0;
           end
         end
+      end
+      else if (waiting && double_left) begin
+        // a second access to this node while the first is unanswered
+        double_left = 1'b0;
+        drive_valid = 1'b1;
+        drive_data = request ^ (64'd1 << 32);
       end
       else if (waiting && fill_left > 0) begin
         fill_left = fill_left - 1;
