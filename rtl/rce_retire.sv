@@ -29,8 +29,6 @@ module rce_retire
   logic        advance;
   logic [23:0] head;
 
-  localparam int QUEUE_INDEX_W = $clog2(NUM_QP);
-
   logic [OUTSTANDING_W-1:0] outstanding [NUM_QP];
 
   // send-retire queue
@@ -86,10 +84,11 @@ module rce_retire
   end
 
   always_ff @(posedge clk) begin
-    if (stat_index < 8'(NUM_QP)) begin
-      stat_qp_outstanding <= 16'(outstanding[stat_index[QUEUE_INDEX_W-1:0]]);
-    end else begin
-      stat_qp_outstanding <= '0;
+    stat_qp_outstanding <= '0;
+    for (int q = 0; q < NUM_QP; q++) begin
+      if (stat_index == 8'(q)) begin
+        stat_qp_outstanding <= 16'(outstanding[q]);
+      end
     end
   end
 
