@@ -172,6 +172,26 @@ def order(num_qp):
     case.policy(KNOB_DMA_HOLD, 0)
     case.quiet()
 
+    # one credit returned at every offset around a direct post
+    q = 11
+    case.enable(q, 64)
+    case.quiet()
+    case.policy(KNOB_DMA_HOLD, 1)
+    for command in [case.allocate(7) for _ in range(DMA_BUFFER)]:
+        case.respond(command)
+    case.quiet()
+    for offset in range(0, 16):
+        command = case.allocate(q)
+        case.quiet()
+        mark = case.new_mark()
+        case.respond(command, mark=mark, delay=2 + offset)
+        case.set_mark(mark)
+        case.wait(10)
+        case.dma_return(1)
+        case.quiet()
+    case.policy(KNOB_DMA_HOLD, 0)
+    case.quiet()
+
     # zero credits
     q = 10
     case.enable(q, 64)

@@ -28,6 +28,10 @@ module rce_tb_dma #(
   int          last_release;
   int          to_return;
   int          forced;
+  int          returned_1;
+  int          returned_2;
+  int          returned_3;
+  int          returned_4;
   logic [31:0] random_state;
 
   initial begin
@@ -42,6 +46,10 @@ module rce_tb_dma #(
     forced = 0;
     returned = 0;
     used = 0;
+    returned_1 = 0;
+    returned_2 = 0;
+    returned_3 = 0;
+    returned_4 = 0;
     random_state = SEED;
     cpl_credit = 1'b0;
     busy = 1'b0;
@@ -60,7 +68,17 @@ module rce_tb_dma #(
       forced = 0;
       returned = 0;
       used = 0;
+      returned_1 = 0;
+      returned_2 = 0;
+      returned_3 = 0;
+      returned_4 = 0;
     end
+
+    // a completion seen at this edge may use credits driven four edges ago
+    returned_4 = returned_3;
+    returned_3 = returned_2;
+    returned_2 = returned_1;
+    returned_1 = returned;
 
     random_state = random_state ^ (random_state << 13);
     random_state = random_state ^ (random_state >> 17);
@@ -68,9 +86,9 @@ module rce_tb_dma #(
 
     if (judge && cpl_fire) begin
       used = used + 1;
-      if (used > returned) begin
+      if (used > returned_4) begin
         $display("BENCH FAIL dma: completion without a credit (%0d used, %0d returned) at %0t",
-                 used, returned, $time);
+                 used, returned_4, $time);
         $finish;
       end
       delay = delay_min;

@@ -39,6 +39,7 @@ module rce_tb_host #(
   int rung_1   [QUEUES];
   int rung_2   [QUEUES];
   int rung_3   [QUEUES];
+  int rung_4   [QUEUES];
 
   logic [31:0] random_state;
   logic        raw_pending;
@@ -56,6 +57,7 @@ module rce_tb_host #(
       rung_1[q] = 0;
       rung_2[q] = 0;
       rung_3[q] = 0;
+      rung_4[q] = 0;
     end
   endtask
 
@@ -80,8 +82,9 @@ module rce_tb_host #(
       raw_pending = 1'b0;
     end
 
-    // doorbells as the engine can see them, three edges late
+    // a completion seen at this edge was decided on doorbells driven four edges ago
     for (q = 0; q < num_qp; q++) begin
+      rung_4[q] = rung_3[q];
       rung_3[q] = rung_2[q];
       rung_2[q] = rung_1[q];
       rung_1[q] = rung[q];
@@ -94,9 +97,9 @@ module rce_tb_host #(
         $display("BENCH FAIL host: completion for queue %0d, which is disabled, at %0t", q, $time);
         $finish;
       end
-      if (written[q] - rung_3[q] >= size[q] - 1) begin
+      if (written[q] - rung_4[q] >= size[q] - 1) begin
         $display("BENCH FAIL host: queue %0d written past its head (%0d written, %0d released, size %0d) at %0t",
-                 q, written[q], rung_3[q], size[q], $time);
+                 q, written[q], rung_4[q], size[q], $time);
         $finish;
       end
       written[q] = written[q] + 1;
@@ -134,6 +137,7 @@ module rce_tb_host #(
           rung_1[q] = 0;
           rung_2[q] = 0;
           rung_3[q] = 0;
+          rung_4[q] = 0;
         end
         default: begin
           raw_pending = 1'b1;
