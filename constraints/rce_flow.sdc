@@ -27,7 +27,7 @@ array set group_clock {0 clk 1 clk 2 clk 3 clk}
 set ring_clock ring_clk
 source [file join [file dirname [info script]] rce_common.sdc]
 foreach g {0 1 2 3} {
-    set phase($g) [at_mean_arrival test_clk$g]
+    set phase_arrival($g) [at_mean_arrival test_clk$g]
 }
 
 # ring and core crossing
@@ -40,14 +40,14 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # resets
 # timed as in test mode, where the pins drive the flops past the synchronizers
-set_input_delay {*}$phase(0) -max 1000 [get_ports rst_n]
-set_input_delay {*}$phase(0) -min 0 [get_ports rst_n]
-set_input_delay {*}$phase(3) -max 1000 [get_ports ring_rst_n]
-set_input_delay {*}$phase(3) -min 0 [get_ports ring_rst_n]
+set_input_delay {*}$phase_arrival(0) -max 1000 [get_ports rst_n]
+set_input_delay {*}$phase_arrival(0) -min 0 [get_ports rst_n]
+set_input_delay {*}$phase_arrival(3) -max 1000 [get_ports ring_rst_n]
+set_input_delay {*}$phase_arrival(3) -min 0 [get_ports ring_rst_n]
 
 # test controls
-set_input_delay {*}$phase(0) -max 1000 [get_ports {test_mode scan_en}]
-set_input_delay {*}$phase(0) -min 0 [get_ports {test_mode scan_en}]
+set_input_delay {*}$phase_arrival(0) -max 1000 [get_ports {test_mode scan_en}]
+set_input_delay {*}$phase_arrival(0) -min 0 [get_ports {test_mode scan_en}]
 
 # node strap
 # rng_node_id is tied at the top and holds while ring_clk runs, so it is bounded

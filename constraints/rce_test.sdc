@@ -22,11 +22,11 @@ source [file join [file dirname [info script]] rce_common.sdc]
 
 # resets
 # the reset pins bypass the synchronizers in test mode, so they are timed as
-# tester inputs against the phase of the groups that they start with
-set_input_delay {*}$group(0) -max 1000 [get_ports rst_n]
-set_input_delay {*}$group(0) -min 0 [get_ports rst_n]
-set_input_delay {*}$group(3) -max 1000 [get_ports ring_rst_n]
-set_input_delay {*}$group(3) -min 0 [get_ports ring_rst_n]
+# tester inputs, rst_n against the first phase and ring_rst_n against the ring's
+set_input_delay {*}$group_arrival(0) -max 1000 [get_ports rst_n]
+set_input_delay {*}$group_arrival(0) -min 0 [get_ports rst_n]
+set_input_delay {*}$group_arrival(3) -max 1000 [get_ports ring_rst_n]
+set_input_delay {*}$group_arrival(3) -min 0 [get_ports ring_rst_n]
 
 # node strap
 # rng_node_id is tied at the top and never changes, so it is bounded by one
@@ -35,5 +35,5 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports {rng_node_id[*]}]
 set_false_path -hold -from [get_ports {rng_node_id[*]}]
 
 # scan chains
-array set phase [array get group]
+array set phase_arrival [array get group_arrival]
 source [file join [file dirname [info script]] rce_scan.sdc]
