@@ -587,8 +587,8 @@ def ring(num_qp):
 
     # answer held behind occupied frames
     for fill in (1, 5, 40):
-        case.ring_read(0x0, fill=fill, flags=RING_FIRST_IDLE)
-        case.ring_read(cq_config(2), fill=fill, flags=RING_FIRST_IDLE)
+        case.ring_read(0x0, fill=fill)
+        case.ring_read(cq_config(2), fill=fill)
 
     # traffic for other nodes, then accesses among random traffic
     for n in range(40):

@@ -27,7 +27,6 @@ OP_WINDOW_END = 15
 OP_SHIFT = 16
 OP_DOORBELL = 17
 OP_EXPECT_STALL = 18
-OP_WAIT_CPL = 19
 
 # policy knobs
 KNOB_RSP_GAP = 1
@@ -36,7 +35,6 @@ KNOB_SR_READY = 3
 KNOB_KEY_READY = 4
 KNOB_DMA_DELAY = 5
 KNOB_DMA_HOLD = 6
-KNOB_DMA_BUFFER = 7
 KNOB_DB_SKIP = 8
 KNOB_RING_FILL = 9
 
@@ -55,7 +53,6 @@ WINDOW_ALC_READY = 4
 
 # ring item flags
 RING_NO_ANSWER = 1
-RING_FIRST_IDLE = 2
 RING_ABORTABLE = 4
 RING_DOUBLE = 8
 
@@ -153,8 +150,6 @@ class Case:
                 self.key_hold = False
                 self.keys_accepted = self.keys_freed
                 self.settle()
-        if knob == KNOB_DMA_BUFFER:
-            self.dma_buffer = b
 
     def dma_return(self, count):
         self.op(OP_DMA_RETURN, count)
@@ -166,9 +161,6 @@ class Case:
 
     def wait_alc(self, count):
         self.op(OP_WAIT_ALC, count)
-
-    def wait_cpl(self, count):
-        self.op(OP_WAIT_CPL, count)
 
     def window_start(self, window):
         self.op(OP_WINDOW_START, window)

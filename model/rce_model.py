@@ -1,7 +1,5 @@
-# Transaction-level model: requests are taken in the order in which the engine
-# sees their effects, and cycle timing is not modelled. A completion waits on its
-# queue until the case builder posts it, which is how the engine looks once
-# traffic has stopped.
+# Requests are applied in the order in which the engine sees their effects, with no
+# cycle timing. A completion waits on its queue until the case builder posts it.
 
 NUM_QP = 64
 CMD_ENTRIES = 1024

@@ -40,7 +40,6 @@ module rce_tb;
   localparam int OP_SHIFT = 16;
   localparam int OP_DOORBELL = 17;
   localparam int OP_EXPECT_STALL = 18;
-  localparam int OP_WAIT_CPL = 19;
 
   localparam int KNOB_RSP_GAP = 1;
   localparam int KNOB_ALC_GAP = 2;
@@ -48,7 +47,6 @@ module rce_tb;
   localparam int KNOB_KEY_READY = 4;
   localparam int KNOB_DMA_DELAY = 5;
   localparam int KNOB_DMA_HOLD = 6;
-  localparam int KNOB_DMA_BUFFER = 7;
   localparam int KNOB_DB_SKIP = 8;
   localparam int KNOB_RING_FILL = 9;
 
@@ -193,8 +191,6 @@ module rce_tb;
   // stream positions
   int rsp_ptr;
   int alc_ptr;
-  int rsp_offer_cycle;
-  int alc_offer_cycle;
   int rsp_last_accept;
   int alc_last_accept;
   int rsp_accept_cycle [MAX_RSP];
@@ -217,7 +213,6 @@ module rce_tb;
   int latency_max;
 
   // windows
-  int window_start_cycle [8];
   int window_first_rsp   [8];
   int window_first_offer [8];
   logic window_open      [8];
@@ -554,7 +549,6 @@ module rce_tb;
           if (exact || driver_random[7:0] >= rsp_gap_chance) begin
             rsp_valid <= 1'b1;
             rsp_data <= rsp_mem[rsp_ptr][191:0];
-            rsp_offer_cycle = cycle;
           end
         end
       end
@@ -565,7 +559,6 @@ module rce_tb;
           if (exact || driver_random[15:8] >= alc_gap_chance) begin
             alc_valid <= 1'b1;
             alc_data <= alc_mem[alc_ptr][127:0];
-            alc_offer_cycle = cycle;
           end
         end
       end
@@ -913,7 +906,6 @@ module rce_tb;
               dma_delay_extra = c;
             end
             KNOB_DMA_HOLD: dma_hold = b != 0;
-            KNOB_DMA_BUFFER: dma_buffer = b;
             KNOB_DB_SKIP: db_skip = 8'(b);
             KNOB_RING_FILL: begin
               ring_fill_mode = 2'(b);
@@ -970,7 +962,6 @@ module rce_tb;
         end
         OP_WINDOW_START: begin
           window_open[a] = 1'b1;
-          window_start_cycle[a] = cycle;
           window_first_rsp[a] = rsp_ptr;
           window_first_offer[a] = -1;
           window_alc_stalls[a] = alc_stalls;
@@ -985,11 +976,6 @@ module rce_tb;
           @(negedge clk);
           if (!(rsp_valid && !rsp_ready)) begin
             fail("rsp_ready high with the staging buffer or an output queue full");
-          end
-        end
-        OP_WAIT_CPL: begin
-          while (cpl_total < a) begin
-            @(negedge clk);
           end
         end
         default: fail($sformatf("unknown script operation %0d", code));
@@ -1065,7 +1051,6 @@ module rce_tb;
       window_open[w] = 1'b0;
       window_first_offer[w] = -1;
       window_first_rsp[w] = 0;
-      window_start_cycle[w] = 0;
       window_alc_stalls[w] = 0;
     end
 
@@ -1099,8 +1084,6 @@ module rce_tb;
     ring_fill_chance = 8'd0;
     rsp_ptr = 0;
     alc_ptr = 0;
-    rsp_offer_cycle = 0;
-    alc_offer_cycle = 0;
     rsp_last_accept = 0;
     alc_last_accept = 0;
     driver_random = 32'hC0FF_EE01 ^ seed;
