@@ -74,6 +74,11 @@ module rce_cq #(
   logic [NUM_QP-1:0] cfg_select;
   logic [NUM_QP-1:0] cfg_turn_on;
 
+  logic              r7_valid;
+  logic [7:0]        r7_queue;
+  logic [127:0]      r7_entry;
+  logic              r7_keyed;
+  logic [5:0]        r7_key_seq;
   logic [NUM_QP-1:0] r7_select;
   logic              r7_enable;
   logic              r7_full;
@@ -130,11 +135,30 @@ module rce_cq #(
     end
   end
 
-  // post or stage at r7
+  // r7 carries the completion from the key banks to the queue state
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      r7_valid <= 1'b0;
+      r7_keyed <= 1'b0;
+    end else begin
+      r7_valid <= cq_in_valid;
+      r7_keyed <= cq_in_valid && cq_in_keyed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cq_in_valid) begin
+      r7_queue <= cq_in_queue;
+      r7_entry <= cq_in_entry;
+      r7_key_seq <= cq_in_key_seq;
+    end
+  end
+
+  // post or stage, registered at r8
   always_comb begin
     r7_slot = '0;
     for (int q = 0; q < NUM_QP; q++) begin
-      r7_select[q] = cq_in_queue == 8'(q);
+      r7_select[q] = r7_queue == 8'(q);
       r7_slot = r7_slot | ({16{r7_select[q]}} & tail[q]);
     end
   end
@@ -148,14 +172,14 @@ module rce_cq #(
   // happen while something is staged
   assign credit_ok = stage_any ? credits_avail > 8'd1 : credits_avail != 8'd0;
 
-  assign direct_post = cq_in_valid && r7_enable && !r7_full && !r7_staged && credit_ok && !drain_prev && !cq_in_keyed;
+  assign direct_post = r7_valid && r7_enable && !r7_full && !r7_staged && credit_ok && !drain_prev && !r7_keyed;
 
-  assign push_valid = cq_in_valid && r7_enable && !direct_post;
-  assign push_queue = cq_in_queue;
-  assign push_entry = cq_in_entry;
-  assign push_keyed = cq_in_keyed;
-  assign push_key_seq = cq_in_key_seq;
-  assign drop_disabled = cq_in_valid && !r7_enable;
+  assign push_valid = r7_valid && r7_enable && !direct_post;
+  assign push_queue = r7_queue;
+  assign push_entry = r7_entry;
+  assign push_keyed = r7_keyed;
+  assign push_key_seq = r7_key_seq;
+  assign drop_disabled = r7_valid && !r7_enable;
 
   assign advance = drain_pick | ({NUM_QP{direct_post}} & r7_select);
 
@@ -252,10 +276,10 @@ module rce_cq #(
   assign credit_take_post = direct_post;
   assign cpl_load = direct_post || drain_prev;
   assign cpl_load_stage = drain_prev;
-  assign cpl_load_queue = drain_prev ? drain_queue : cq_in_queue;
+  assign cpl_load_queue = drain_prev ? drain_queue : r7_queue;
   assign cpl_load_slot = drain_prev ? drain_slot : r7_slot;
   assign cpl_load_phase = drain_prev ? drain_phase : r7_phase;
-  assign cpl_load_entry = cq_in_entry;
+  assign cpl_load_entry = r7_entry;
 
   // status read
   always_comb begin
