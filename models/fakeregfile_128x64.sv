@@ -18,8 +18,8 @@ module fakeregfile_128x64 (
     end
   end
 
-  // the macro gives no defined data when one edge reads and writes the same word,
-  // so the whole read word goes unknown; the check assumes rclk and wclk are one clock
+  // return an unknown word when one edge reads and writes the same address, since
+  // the macro defines no data then (the check assumes rclk and wclk are one clock)
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       if (wen_in && waddr_in == raddr_in) begin

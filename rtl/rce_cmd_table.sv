@@ -173,9 +173,9 @@ module rce_cmd_table
   assign r1_index = r1_capsule.entry[105:96];
   assign read_entry = bank_rdata[r1_index[2:0]];
 
-  // the write of this cycle lands after the read and the write of the last cycle
-  // landed on the read edge itself, where the macro gives no data; both are taken
-  // from the allocate so that r3 compares the entry whose valid bit it reads
+  // take the entry from an allocate that writes on the read edge, where the macro
+  // gives no data, or on the entry edge after it, so that r3 compares the entry
+  // whose valid bit it reads
   always_comb begin
     if (wr_valid && wr_index == r1_index) begin
       forward_entry = wr_entry;

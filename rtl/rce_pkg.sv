@@ -1,6 +1,5 @@
 package rce_pkg;
 
-  localparam int QW = 8;
   localparam int CMD_ENTRIES = 1024;
   localparam int KEY_ENTRIES = 1024;
   localparam int STAGE_ENTRIES = 128;
