@@ -202,7 +202,7 @@ module rce
   rce_alloc #(
     .NUM_QP (NUM_QP)
   ) u_alloc (
-    .clk          (clk_g1),
+    .clk          (clk_g3),
     .rst          (rst_core),
     .alc_valid    (alc_valid),
     .alc_ready    (alc_ready),
@@ -221,7 +221,7 @@ module rce
   );
 
   rce_key_table u_key_table (
-    .clk              (clk_g1),
+    .clk              (clk_g0),
     .rst              (rst_core),
     .hit_valid        (hit_valid),
     .hit_host_tag     (hit_host_tag),
@@ -251,7 +251,7 @@ module rce
   rce_cq #(
     .NUM_QP (NUM_QP)
   ) u_cq (
-    .clk              (clk_g2),
+    .clk              (clk_g1),
     .rst              (rst_core),
     .cq_in_valid      (cq_in_valid),
     .cq_in_queue      (cq_in_queue),
@@ -320,7 +320,7 @@ module rce
   );
 
   rce_cpl_out u_cpl_out (
-    .clk               (clk_g2),
+    .clk               (clk_g3),
     .rst               (rst_core),
     .cpl_credit        (cpl_credit),
     .cpl_valid         (cpl_valid),
