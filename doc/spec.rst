@@ -31,12 +31,12 @@ Unit                Group Function
 =================== ===== ===========================================================
 ``rce_rsp_in``      0     response port register, field split, ``rsp_ready``
 ``rce_cmd_table``   0     eight command banks, command valid bits, match, forwarding
-``rce_alloc``       1     allocate port register and FIFO, table writes, A1 hold
-``rce_key_table``   1     four key banks, key valid bits, key check, freed-key queue
-``rce_cq``          2     per-queue size, enable, tail, phase and head, doorbells,
+``rce_alloc``       3     allocate port register and FIFO, table writes, A1 hold
+``rce_key_table``   0     four key banks, key valid bits, key check, freed-key queue
+``rce_cq``          1     per-queue size, enable, tail, phase and head, doorbells,
                           post or stage decision
 ``rce_stage``       2     staging banks, per-queue lists, free list, drain arbiter
-``rce_cpl_out``     2     completion register, credit register and counter
+``rce_cpl_out``     3     completion register, credit register and counter
 ``rce_retire``      3     send-retire queue, outstanding count per queue pair
 ``rce_regs``        3     register map in the core domain, core side of the crossing
 ``rce_ring``        3     ring node on the ring root, ring side of the crossing
@@ -284,8 +284,10 @@ The four test clock phases come from the chip's test clock controller at
 100 MHz, and their waveforms are the same in ``shift`` and ``capture``, which
 differ only in ``scan_en``.
 
-The flops are divided into the four groups by unit (see Units), each about a
-quarter of the flops. Each group holds four scan chains, sixteen in all,
+The flops are divided into the four groups by unit (see Units), so that no group
+holds much more than a quarter of the flops. At NUM_QP = 64 the groups hold
+about 3,900, 4,500, 4,800 and 2,200 flops before scan (Yosys count on the RTL),
+since a unit is never split and the ring must stay in group 3. Each group holds four scan chains, sixteen in all,
 balanced in length within the group. No chain crosses a group, so no chain
 needs a lock-up latch. The four reset synchronizer flops are the only flops
 outside the chains. Functional clock gating uses ``rce_icg``, a wrapper around
