@@ -48,8 +48,9 @@ def stream(case, queues, count, lead=128, keyed=0.0, start_window=None):
 def flood(num_qp):
     case = Case("flood", seed=11, num_qp=num_qp)
     case.preamble()
+    # queue 3 takes the single-queue stretch past slot 2048, the others wrap twice or more
     for q in range(num_qp):
-        case.enable(q, 1024)
+        case.enable(q, 4096 if q == 3 else 32)
     case.quiet()
     single = 3000
     spread = 5000
@@ -217,9 +218,9 @@ def order(num_qp):
     case.host_mode(q, HOST_PROMPT)
     case.quiet()
 
-    # single-queue flood with a credit gap
-    q = 2
-    case.enable(q, 1024)
+    # single-queue flood with a credit gap, wrapping a large queue twice
+    q = 5
+    case.enable(q, 4096)
     case.quiet()
     count = 10000
     first, last = stream(case, lambda n: q, count, start_window=0)
@@ -232,7 +233,7 @@ def order(num_qp):
     case.wait_rsp(last)
     case.window_end(1, 1000, 1000)
     case.window_end(0, 1000, 0)
-    case.finish(queues=(1, 2, 4, 9))
+    case.finish(queues=(1, 4, 5, 9))
     return case
 
 
@@ -332,6 +333,13 @@ def stale(num_qp):
     commands = [case.allocate(0, index=8 * n) for n in range(1, 33)]
     for command in commands:
         case.respond(command)
+    case.quiet()
+
+    # every command index missed once while live, then matched, and every key record freed
+    for index in range(1024):
+        command = case.allocate(index % 4, key=True, index=index, key_index=index)
+        case.respond(cid=command.cid ^ (1 << 10), queue_pair=command.queue_pair)
+        case.respond(command, key=key_of(command))
     case.quiet()
 
     # key write on the word that a response reads
@@ -485,6 +493,52 @@ def disable(num_qp):
     for command in [case.allocate(q) for _ in range(20)]:
         case.respond(command)
     case.quiet()
+    # lists several deep with key barriers on every queue, in batches that fit the buffer
+    for q in range(num_qp):
+        case.enable(q, 4)
+    case.quiet()
+    for flush in (False, True):
+        for batch in (list(range(num_qp))[n::3] for n in range(3)):
+            for q in batch:
+                case.host_mode(q, HOST_HOLD)
+            case.policy(KNOB_KEY_READY, READY_LOW)
+            plan = []
+            for depth in range(8):
+                for n, q in enumerate(batch):
+                    plan.append(case.allocate(q, key=depth == 4 and n < 5))
+            for command in plan:
+                case.respond(command, key=key_of(command) if command.key_present else None)
+            case.quiet()
+            case.ring_read(REG_STAGED)
+            victims = batch if flush else batch[:1]
+            for q in victims:
+                case.disable(q)
+            case.quiet()
+            case.ring_read(REG_STAGED)
+            case.ring_read(0x12)
+            for q in victims:
+                case.enable(q, 4)
+            for q in batch[len(victims):]:
+                case.host_mode(q, HOST_PROMPT)
+            case.quiet()
+            case.ring_read(REG_STAGED)
+            case.policy(KNOB_KEY_READY, READY_HIGH)
+            case.quiet()
+
+    # every queue disabled once, then a burst on each whose keyed entries make the
+    # list drain while later completions are pushed onto it
+    for q in range(num_qp):
+        case.disable(q)
+        case.enable(q, 64)
+    case.quiet()
+    pattern = (1, 0, 0, 1, 0, 1, 1, 0, 0, 0, 1, 0)
+    plan = [case.allocate(q, key=bool(keyed)) for q in range(num_qp) for keyed in pattern]
+    case.policy(KNOB_KEY_READY, READY_RANDOM, 230)
+    for command in plan:
+        case.respond(command, key=key_of(command) if command.key_present else None)
+    case.quiet()
+    case.policy(KNOB_KEY_READY, READY_HIGH)
+    case.quiet()
     case.finish(queues=(5, 6, victim))
     return case
 
@@ -511,6 +565,18 @@ def backpressure(num_qp):
     case.expect_stall()
     case.policy(KNOB_SR_READY, READY_HIGH)
     case.quiet()
+
+    # the staging buffer filled from one queue, on every eighth queue
+    for q in range(7, num_qp, 8):
+        case.enable(q, 4)
+        case.host_mode(q, HOST_HOLD)
+        for command in [case.allocate(q) for _ in range(160)]:
+            case.respond(command)
+        case.quiet(60, stalled=True)
+        case.expect_stall()
+        case.ring_read(REG_STAGED, source=SOURCE_STAGED)
+        case.host_mode(q, HOST_PROMPT)
+        case.quiet()
 
     # random back-pressure everywhere, credits returned late
     case.policy(KNOB_SR_READY, READY_RANDOM, 100)
@@ -552,6 +618,12 @@ def ring(num_qp):
         case.ring_read(cq_config(q))
         case.enable(q, 64)
         case.ring_read(cq_config(q))
+
+    # a head equal to the size is refused on every queue
+    for q in range(num_qp):
+        case.doorbell(q, case.engine.queues[q].size)
+    case.quiet()
+    case.ring_read(0x13)
 
     # read-only registers written
     for address in (0x0, 0x1, 0x18, 0x19, cq_tail(3), cq_head(3), qp_outstanding(3)):
