@@ -7,8 +7,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from rce_model import (Command, ring_frame, cq_config, cq_tail, cq_head, qp_outstanding,
-                       STATUS_DONE, STATUS_DATA, STATUS_ERROR, OP_WRITE, OP_READ,
-                       OP_ANSWER, OP_IDLE, REG_STAGED, REG_CREDITS)
+                       STATUS_DONE, STATUS_DATA, STATUS_ERROR, OP_ANSWER, REG_STAGED,
+                       REG_CREDITS)
 from rce_cases import *
 
 ERROR = 1 << STATUS_ERROR
@@ -28,7 +28,6 @@ def stream(case, queues, count, lead=128, keyed=0.0, start_window=None):
     """Allocate ahead and answer every command once, one response a cycle."""
     ahead = collections.deque()
     plan = [queues(n) for n in range(count)]
-    first_alc = len(case.alc)
     first_rsp = len(case.rsp)
     for n in range(min(lead, count)):
         ahead.append(case.allocate(plan[n], key=case.random.random() < keyed, sequential=True))
@@ -55,7 +54,7 @@ def flood(num_qp):
     single = 3000
     spread = 5000
     order = [case.random.randrange(num_qp) for _ in range(spread)]
-    first, last = stream(case, lambda n: 3 if n < single else order[n - single],
+    _, last = stream(case, lambda n: 3 if n < single else order[n - single],
                          single + spread, start_window=0)
     case.wait_rsp(last)
     case.window_end(0, 1000, 1000, WINDOW_FLOOD_FIGURES | WINDOW_LATENCY | WINDOW_ALC_READY)
@@ -551,7 +550,7 @@ def backpressure(num_qp):
     case.quiet()
 
     # both readies high, every response frees a key
-    first, last = stream(case, lambda n: n % 16, 600, lead=64, keyed=1.0, start_window=0)
+    _, last = stream(case, lambda n: n % 16, 600, lead=64, keyed=1.0, start_window=0)
     case.wait_rsp(last)
     case.window_end(0, 1000, 0)
     case.quiet()
@@ -663,7 +662,7 @@ def ring(num_qp):
         case.ring_read(cq_config(2), fill=fill)
 
     # traffic for other nodes, then accesses among random traffic
-    for n in range(40):
+    for _ in range(40):
         node = (NODE_ID + 1 + case.random.randrange(63)) % 64
         opcode = case.random.randrange(4)
         case.ring_pass(ring_frame(opcode, node, case.random.randrange(1 << 24),

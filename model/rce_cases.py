@@ -1,9 +1,8 @@
 import os
 import random
 
-from rce_model import (Engine, Command, rsp_data, ring_frame, bits, cq_config,
-                       STATUS_DONE, STATUS_DATA, STATUS_ERROR, OP_WRITE, OP_READ,
-                       OP_ANSWER, OP_IDLE, CMD_ENTRIES, KEY_ENTRIES, GENERATIONS)
+from rce_model import (Engine, Command, rsp_data, ring_frame, cq_config, STATUS_DONE,
+                       OP_WRITE, OP_READ, CMD_ENTRIES, KEY_ENTRIES, GENERATIONS)
 
 NODE_ID = 5
 
