@@ -104,6 +104,10 @@ abc {*}$abc_libs -constr $constraints -D $::env(SYNTH_DELAY_PS) \
 opt_clean -purge
 
 # ties and port buffers
+# a register's own net name would win over a bus port and leave an assign, which
+# costs a buffer, so the names that alias output ports are dropped first
+yosys rename -hide o:* %a o:* %d
+opt_clean -purge
 hilomap -hicell TIEHIx1_ASAP7_75t_$suffix($first) H -locell TIELOx1_ASAP7_75t_$suffix($first) L
 opt_clean
 insbuf -buf BUFx2_ASAP7_75t_$suffix($first) A Y
