@@ -66,8 +66,7 @@ module rce_cq #(
   logic [15:0]       db_queue;
   logic [15:0]       db_head;
   logic [NUM_QP-1:0] db_select;
-  logic              db_enable;
-  logic [15:0]       db_size;
+  logic [NUM_QP-1:0] db_fits;
   logic              db_accept;
   logic [NUM_QP-1:0] db_write;
 
@@ -115,17 +114,17 @@ module rce_cq #(
   assign db_queue = db_data_port[31:16];
   assign db_head = db_data_port[15:0];
 
+  // every queue compares the new head with its own size, to keep a size mux
+  // out of the path from the doorbell port to the full flags
   always_comb begin
-    db_size = '0;
     for (int q = 0; q < NUM_QP; q++) begin
       db_select[q] = db_queue == 16'(q);
-      db_size = db_size | ({16{db_select[q]}} & size[q]);
+      db_fits[q] = db_head < size[q];
     end
   end
 
-  assign db_enable = |(db_select & enable);
-  assign db_accept = db_valid_port && db_enable && db_head < db_size;
-  assign db_write = {NUM_QP{db_accept}} & db_select;
+  assign db_write = {NUM_QP{db_valid_port}} & db_select & enable & db_fits;
+  assign db_accept = |db_write;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -147,6 +146,12 @@ module rce_cq #(
   end
 
   always_ff @(posedge clk) begin
+    for (int q = 0; q < NUM_QP; q++) begin
+      r7_select[q] <= cq_in_queue == 8'(q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (cq_in_valid) begin
       r7_queue <= cq_in_queue;
       r7_entry <= cq_in_entry;
@@ -158,7 +163,6 @@ module rce_cq #(
   always_comb begin
     r7_slot = '0;
     for (int q = 0; q < NUM_QP; q++) begin
-      r7_select[q] = r7_queue == 8'(q);
       r7_slot = r7_slot | ({16{r7_select[q]}} & tail[q]);
     end
   end

@@ -68,7 +68,8 @@ module rce_stage #(
   logic               drain_allowed;
   logic [NUM_QP-1:0]  request;
   logic [NUM_QP-1:0]  masked;
-  logic [NUM_QP-1:0]  candidates;
+  logic [NUM_QP-1:0]  masked_prefix;
+  logic [NUM_QP-1:0]  request_prefix;
   logic [NUM_QP-1:0]  rr_mask;
   logic               read_enable;
   logic [6:0]         read_addr;
@@ -86,7 +87,8 @@ module rce_stage #(
   logic               append;
   logic [6:0]         append_head;
   logic [6:0]         append_tail;
-  logic [7:0]         append_count;
+  logic [7:0]         free_after_pop;
+  logic [7:0]         free_after_flush;
   logic               free_link;
 
   function automatic logic [NUM_QP-1:0] prefix_or(input logic [NUM_QP-1:0] value);
@@ -99,9 +101,9 @@ module rce_stage #(
   endfunction
 
   // key barriers
-  // a staged completion can wait behind any number of key transfers, so the
-  // mod 64 distance test is applied only at the push, while the key is at most
-  // a freed-key queue away; later each barrier is cleared by its own key number
+  // a staged completion can wait behind any number of key transfers, so the mod 64
+  // test is made only at the push, while its key is at most a queue away. after that
+  // a barrier is cleared when its own key number is accepted.
   always_ff @(posedge clk) begin
     if (rst) begin
       key_seen <= '0;
@@ -151,8 +153,11 @@ module rce_stage #(
   assign drain_allowed = credits_avail != 8'd0 && !flush_valid;
   assign request = queue_staged & queue_open & ~first_wait_now & {NUM_QP{drain_allowed}};
   assign masked = request & rr_mask;
-  assign candidates = |masked ? masked : request;
-  assign drain_pick = candidates & ~(prefix_or(candidates) << 1);
+  assign masked_prefix = prefix_or(masked);
+  assign request_prefix = prefix_or(request);
+
+  // both searches run at once and the upper one wins when it finds a queue
+  assign drain_pick = masked_prefix[NUM_QP-1] ? masked & ~(masked_prefix << 1) : request & ~(request_prefix << 1);
   assign credit_take_drain = read_enable;
 
   always_ff @(posedge clk) begin
@@ -272,11 +277,12 @@ module rce_stage #(
   assign append = read_enable || flush_count != 8'd0;
   assign append_head = read_enable ? read_addr : flush_first;
   assign append_tail = read_enable ? read_addr : flush_last;
-  assign append_count = read_enable ? 8'd1 : flush_count;
 
   assign free_left_empty = stage_free_count == 8'(push_valid);
   assign free_link = append && !free_left_empty;
-  assign free_count_next = stage_free_count - 8'(push_valid) + append_count;
+  assign free_after_pop = stage_free_count - 8'(push_valid) + 8'd1;
+  assign free_after_flush = stage_free_count - 8'(push_valid) + flush_count;
+  assign free_count_next = read_enable ? free_after_pop : free_after_flush;
 
   // the popped entry joins the free list on the edge that reads it, so a push
   // can write it one edge later at the earliest and never on its read edge
@@ -325,8 +331,8 @@ module rce_stage #(
       ev_disabled_drop <= '0;
     end else begin
       stage_free_count <= free_count_next;
-      stage_used <= 8'(ENTRIES) - free_count_next;
-      stage_any <= free_count_next != 8'(ENTRIES);
+      stage_used <= 8'(ENTRIES) - stage_free_count;
+      stage_any <= read_enable ? free_after_pop != 8'(ENTRIES) : free_after_flush != 8'(ENTRIES);
       ev_disabled_drop <= flush_count + 8'(drop_disabled);
     end
   end
