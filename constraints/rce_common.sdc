@@ -26,20 +26,20 @@ set_output_delay {*}$group_arrival(0) -max 480 [get_ports rsp_ready]
 set_output_delay {*}$group_arrival(0) -min 0 [get_ports rsp_ready]
 
 # allocate
-set_input_delay {*}$group_arrival(1) -max 480 [get_ports {alc_valid alc_data[*]}]
-set_input_delay {*}$group_arrival(1) -min 0 [get_ports {alc_valid alc_data[*]}]
-set_output_delay {*}$group_arrival(1) -max 480 [get_ports alc_ready]
-set_output_delay {*}$group_arrival(1) -min 0 [get_ports alc_ready]
+set_input_delay {*}$group_arrival(3) -max 480 [get_ports {alc_valid alc_data[*]}]
+set_input_delay {*}$group_arrival(3) -min 0 [get_ports {alc_valid alc_data[*]}]
+set_output_delay {*}$group_arrival(3) -max 480 [get_ports alc_ready]
+set_output_delay {*}$group_arrival(3) -min 0 [get_ports alc_ready]
 
 # doorbell
-set_input_delay {*}$group_arrival(2) -max 600 [get_ports {db_valid db_data[*]}]
-set_input_delay {*}$group_arrival(2) -min 0 [get_ports {db_valid db_data[*]}]
+set_input_delay {*}$group_arrival(1) -max 600 [get_ports {db_valid db_data[*]}]
+set_input_delay {*}$group_arrival(1) -min 0 [get_ports {db_valid db_data[*]}]
 
 # completion
-set_input_delay {*}$group_arrival(2) -max 660 [get_ports cpl_credit]
-set_input_delay {*}$group_arrival(2) -min 0 [get_ports cpl_credit]
-set_output_delay {*}$group_arrival(2) -max 660 [get_ports {cpl_valid cpl_data[*]}]
-set_output_delay {*}$group_arrival(2) -min 0 [get_ports {cpl_valid cpl_data[*]}]
+set_input_delay {*}$group_arrival(3) -max 660 [get_ports cpl_credit]
+set_input_delay {*}$group_arrival(3) -min 0 [get_ports cpl_credit]
+set_output_delay {*}$group_arrival(3) -max 660 [get_ports {cpl_valid cpl_data[*]}]
+set_output_delay {*}$group_arrival(3) -min 0 [get_ports {cpl_valid cpl_data[*]}]
 
 # send retire
 set_input_delay {*}$group_arrival(3) -max 600 [get_ports sr_ready]
@@ -48,10 +48,10 @@ set_output_delay {*}$group_arrival(3) -max 600 [get_ports {sr_valid sr_data[*]}]
 set_output_delay {*}$group_arrival(3) -min 0 [get_ports {sr_valid sr_data[*]}]
 
 # freed key
-set_input_delay {*}$group_arrival(1) -max 660 [get_ports key_ready]
-set_input_delay {*}$group_arrival(1) -min 0 [get_ports key_ready]
-set_output_delay {*}$group_arrival(1) -max 660 [get_ports {key_valid key_data[*]}]
-set_output_delay {*}$group_arrival(1) -min 0 [get_ports {key_valid key_data[*]}]
+set_input_delay {*}$group_arrival(0) -max 660 [get_ports key_ready]
+set_input_delay {*}$group_arrival(0) -min 0 [get_ports key_ready]
+set_output_delay {*}$group_arrival(0) -max 660 [get_ports {key_valid key_data[*]}]
+set_output_delay {*}$group_arrival(0) -min 0 [get_ports {key_valid key_data[*]}]
 
 # register ring
 # the neighbouring node and the wire between take 6000 ps of the 8000 ps ring

@@ -75,10 +75,45 @@ foreach name $listed {
     }
 }
 
+# port phases
+# each port must be timed against a clock of the registers behind it, since the
+# groups can move between roots and a port left on another phase keeps no real
+# hold check
+proc tag_clock {path} {
+    return [lindex [split [$path tag]] 3]
+}
+
+set phased 0
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {[get_property $port direction] eq "input"} {
+        set ends [find_timing_paths -from $port -path_delay max]
+    } else {
+        set ends [find_timing_paths -to $port -path_delay max]
+    }
+    if {![llength $ends] || [[lindex $ends 0] is_path_delay]} {
+        continue
+    }
+    set end [lindex $ends 0]
+    if {[get_property $port direction] eq "input"} {
+        set reference [tag_clock [[$end path] start_path]]
+        set behind [find_timing_paths -from $port -to [get_clocks $reference] -path_delay max]
+    } else {
+        set reference [get_name [$end target_clk]]
+        set behind [find_timing_paths -from [get_clocks $reference] -to $port -path_delay max]
+    }
+    if {[llength $behind]} {
+        incr phased
+    } else {
+        puts "Error: $name is timed against $reference, which clocks none of its registers"
+        incr problems
+    }
+}
+
 # timing summary
 report_checks -path_delay max -format end -group_path_count 5 > $out.timing
 report_wns >> $out.timing
 report_tns >> $out.timing
 
-puts "[file tail $sdc]: $problems problems, $bounded endpoints bounded by set_max_delay alone"
+puts "[file tail $sdc]: $problems problems, $bounded endpoints bounded by set_max_delay alone, $phased ports on their registers' clocks"
 exit [expr {$problems > 0}]
