@@ -37,6 +37,8 @@ module rce_stage #(
   logic [6:0]         first [NUM_QP];
   logic [NUM_QP-1:0]  first_wait;
   logic [5:0]         first_seq [NUM_QP];
+  logic [5:0]         first_seq_next [NUM_QP];
+  logic [NUM_QP-1:0]  first_key_match;
   logic [6:0]         second [NUM_QP];
   logic [NUM_QP-1:0]  second_wait;
   logic [5:0]         second_seq [NUM_QP];
@@ -142,7 +144,7 @@ module rce_stage #(
       has_many[q] = count[q] > 8'd2;
       push_select[q] = push_valid && push_queue == 8'(q);
       flush_select[q] = flush_valid && flush_queue == 8'(q);
-      first_wait_now[q] = first_wait[q] && !(key_event && key_seen == first_seq[q]);
+      first_wait_now[q] = first_wait[q] && !(key_event && first_key_match[q]);
       second_now[q] = refill_select[q] ? refill_next : second[q];
       second_now_wait[q] = refill_select[q] ? refill_wait : second_wait[q] && !(key_event && key_seen == second_seq[q]);
       second_now_seq[q] = refill_select[q] ? refill_seq : second_seq[q];
@@ -212,10 +214,8 @@ module rce_stage #(
       if (drain_pick[q]) begin
         if (has_one[q]) begin
           first[q] <= free_head;
-          first_seq[q] <= push_key_seq;
         end else begin
           first[q] <= second_now[q];
-          first_seq[q] <= second_now_seq[q];
         end
         if (has_two[q]) begin
           second[q] <= free_head;
@@ -228,7 +228,6 @@ module rce_stage #(
         end
         if (push_select[q] && !queue_staged[q]) begin
           first[q] <= free_head;
-          first_seq[q] <= push_key_seq;
         end
         if (push_select[q] && has_one[q]) begin
           second[q] <= free_head;
@@ -238,6 +237,27 @@ module rce_stage #(
       if (push_select[q]) begin
         last[q] <= free_head;
       end
+    end
+  end
+
+  // the head's key number is compared with the accept count ahead of time, so
+  // the drain request sees a flop and one broadcast instead of 64 comparators
+  always_comb begin
+    for (int q = 0; q < NUM_QP; q++) begin
+      if (drain_pick[q]) begin
+        first_seq_next[q] = has_one[q] ? push_key_seq : second_now_seq[q];
+      end else if (push_select[q] && !queue_staged[q]) begin
+        first_seq_next[q] = push_key_seq;
+      end else begin
+        first_seq_next[q] = first_seq[q];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < NUM_QP; q++) begin
+      first_seq[q] <= first_seq_next[q];
+      first_key_match[q] <= first_seq_next[q] == key_accept_count;
     end
   end
 
