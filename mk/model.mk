@@ -1,0 +1,30 @@
+MODEL_BUILD := $(BUILD)/model
+MODEL_RUN := $(PYTHON) murphi/run_model.py --build $(MODEL_BUILD) --threads 2 --limit 300
+
+.PHONY: model model-faults
+
+# each model is checked twice, once for order and once for progress after traffic stops
+model: model-faults
+	$(MODEL_RUN) murphi/rce_cpl_order.m order_marks --set STOP_TRAFFIC=false
+	$(MODEL_RUN) murphi/rce_cpl_order.m order_progress --set MARK_ORDER=false
+	$(MODEL_RUN) murphi/rce_cpl_pipe.m pipe_marks --set STOP_TRAFFIC=false
+	$(MODEL_RUN) murphi/rce_cpl_pipe.m pipe_progress --set MARK_ORDER=false
+
+# every rule that the models rely on, taken out, must give its counterexample
+model-faults:
+	$(MODEL_RUN) murphi/rce_cpl_order.m order_without_fence --set MARK_ORDER=false \
+	  --set COMPLETION_FENCE=false --expect "written into a later queue"
+	$(MODEL_RUN) murphi/rce_cpl_order.m order_counter_compare --set MARK_ORDER=false \
+	  --set BARRIER_WINDOW=false --set KEY_MOD=4 --expect deadlock
+	$(MODEL_RUN) murphi/rce_cpl_order.m order_late_doorbell --set MARK_ORDER=false \
+	  --set DOORBELL_QUIET=false --expect deadlock
+	$(MODEL_RUN) murphi/rce_cpl_pipe.m pipe_reserve_at_load --set MARK_ORDER=false \
+	  --set RESERVE_AT_PICK=false --expect "credit spent twice"
+	$(MODEL_RUN) murphi/rce_cpl_pipe.m pipe_head_from_pointer --set MARK_ORDER=false \
+	  --set HEAD_TAKES_PUSH=false --expect "staging entry lost"
+	$(MODEL_RUN) murphi/rce_cpl_pipe.m pipe_one_credit --set MARK_ORDER=false \
+	  --set TWO_CREDITS=false --expect "credit spent twice"
+	$(MODEL_RUN) murphi/rce_cpl_pipe.m pipe_shared_output_cycle --set MARK_ORDER=false \
+	  --set OUTPUT_CYCLE_OWNED=false --expect "two completions in one output cycle"
+	$(MODEL_RUN) murphi/rce_cpl_pipe.m pipe_same_cycle_flush --set MARK_ORDER=false \
+	  --set DEFERRED_FLUSH=false --expect "staging entry lost"

@@ -1,0 +1,616 @@
+const
+  QUEUES : 2;
+  SIZE : 3;
+  ENTRIES : 3;
+  CREDITS : 2;
+
+  -- plan rules, each false shows its counterexample
+  RESERVE_AT_PICK : true;
+  HEAD_TAKES_PUSH : true;
+  TWO_CREDITS : true;
+  OUTPUT_CYCLE_OWNED : true;
+  DEFERRED_FLUSH : true;
+
+  -- order marks and the traffic stop are checked in separate runs to keep each short
+  MARK_ORDER : true;
+  STOP_TRAFFIC : true;
+
+type
+  queue_t : scalarset(QUEUES);
+  entry_t : scalarset(ENTRIES);
+  slot_t : 0..SIZE-1;
+  fill_t : 0..SIZE;
+  count_t : 0..ENTRIES;
+  credit_t : 0..CREDITS;
+  mark_t : 0..2;
+
+  completion_t : record
+    queue : queue_t;
+    mark : mark_t;
+  end;
+
+  -- the macro read data, the completion register and the writer buffer
+  posted_t : record
+    valid : boolean;
+    queue : queue_t;
+    mark : mark_t;
+  end;
+
+  cq_t : record
+    enabled : boolean;
+    tail : slot_t;
+    head : slot_t;
+    phase : boolean;
+    count : count_t;
+    first : entry_t;
+    last : entry_t;
+    draining : boolean;
+    flush : boolean;
+  end;
+
+  host_t : record
+    active : boolean;
+    tail : slot_t;
+    phase : boolean;
+    owned : fill_t;
+  end;
+
+var
+  cq : array [queue_t] of cq_t;
+  host : array [queue_t] of host_t;
+  stage : array [entry_t] of completion_t;
+  next : array [entry_t] of entry_t;
+  free_first : entry_t;
+  free_count : count_t;
+
+  -- one response between acceptance and R7 stands for R0 to R6
+  ahead : boolean;
+  rsp_ready : boolean;
+  read : posted_t;
+  out : posted_t;
+
+  credits : credit_t;
+  credit_port : boolean;
+  writer : array [0..CREDITS-1] of posted_t;
+  writer_count : 0..CREDITS;
+
+  doorbell_valid : boolean;
+  doorbell_queue : queue_t;
+  doorbell_head : slot_t;
+
+  mark_queue : queue_t;
+  marked : mark_t;
+  seen : mark_t;
+  dropped : mark_t;
+
+  closing : boolean;
+
+-- start-of-cycle queries
+
+function full(q : queue_t) : boolean;
+begin
+  return (cq[q].tail + 1) % SIZE = cq[q].head;
+end;
+
+function eligible(q : queue_t) : boolean;
+begin
+  return cq[q].enabled & cq[q].count > 0 & !full(q) & credits > 0;
+end;
+
+function unwritten(q : queue_t) : fill_t;
+var n : fill_t;
+begin
+  n := 0;
+  if read.valid then
+    if read.queue = q then
+      n := n + 1;
+    end;
+  end;
+  if out.valid then
+    if out.queue = q then
+      n := n + 1;
+    end;
+  end;
+  for i : 0..CREDITS-1 do
+    if i < writer_count then
+      if writer[i].queue = q then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+procedure settle();
+begin
+  if marked > 0 & seen + dropped = marked then
+    marked := 0;
+    seen := 0;
+    dropped := 0;
+    undefine mark_queue;
+  end;
+end;
+
+-- slot, phase and credit reserved together, checked against the host view
+
+procedure reserve(q : queue_t);
+begin
+  assert credits > 0 "credit spent twice or below zero";
+  credits := credits - 1;
+
+  alias h : host[q] do
+    assert cq[q].tail = h.tail "completion placed out of slot order";
+    assert cq[q].phase = h.phase "completion placed with the wrong phase";
+    assert h.owned < SIZE "host slot written while the host owns it";
+    assert h.owned < SIZE - 1 "completion queue filled beyond size minus one";
+    h.owned := h.owned + 1;
+    if h.tail = SIZE - 1 then
+      h.tail := 0;
+      h.phase := !h.phase;
+    else
+      h.tail := h.tail + 1;
+    end;
+  end;
+
+  if cq[q].tail = SIZE - 1 then
+    cq[q].tail := 0;
+    cq[q].phase := !cq[q].phase;
+  else
+    cq[q].tail := cq[q].tail + 1;
+  end;
+end;
+
+procedure idle(var p : posted_t);
+begin
+  undefine p;
+  p.valid := false;
+end;
+
+startstate
+var previous : entry_t;
+    started : boolean;
+begin
+  for q : queue_t do
+    cq[q].enabled := true;
+    cq[q].tail := 0;
+    cq[q].head := 0;
+    cq[q].phase := true;
+    cq[q].count := 0;
+    undefine cq[q].first;
+    undefine cq[q].last;
+    cq[q].draining := false;
+    cq[q].flush := false;
+    host[q].active := true;
+    host[q].tail := 0;
+    host[q].phase := true;
+    host[q].owned := 0;
+  end;
+
+  undefine stage;
+  undefine next;
+  started := false;
+  for e : entry_t do
+    if started then
+      next[previous] := e;
+    else
+      free_first := e;
+      started := true;
+    end;
+    previous := e;
+  end;
+  free_count := ENTRIES;
+
+  ahead := false;
+  rsp_ready := false;
+  idle(read);
+  idle(out);
+
+  credits := CREDITS;
+  credit_port := false;
+  undefine writer;
+  writer_count := 0;
+
+  doorbell_valid := false;
+  undefine doorbell_queue;
+  undefine doorbell_head;
+
+  undefine mark_queue;
+  marked := 0;
+  seen := 0;
+  dropped := 0;
+  closing := false;
+end;
+
+-- one core clock cycle
+
+ruleset rq : queue_t; marking : boolean; pq : queue_t; accept : boolean;
+        dq : queue_t; disable : boolean do
+  -- unused queue parameters are tied to rq so that each cycle is enumerated once
+  rule "clock cycle"
+    (accept -> rsp_ready & !closing) &
+    (disable -> !closing & cq[dq].enabled) &
+    (!disable -> dq = rq) &
+    (MARK_ORDER | !marking) &
+    (ahead | !marking) &
+    (eligible(pq) | (pq = rq & forall q : queue_t do !eligible(q) end))
+  ==>
+  var arrive : boolean;
+      drain : boolean;
+      direct : boolean;
+      push : boolean;
+      same_queue : boolean;
+      c : completion_t;
+      loaded : posted_t;
+      popped : entry_t;
+      after_pop : entry_t;
+      allocated : entry_t;
+      free_after : entry_t;
+      free_left : count_t;
+      flushing : boolean;
+      flush_queue : queue_t;
+      flush_first : entry_t;
+      flush_last : entry_t;
+      flush_count : count_t;
+      e : entry_t;
+  begin
+    -- decisions from start-of-cycle state
+    arrive := ahead;
+    drain := eligible(pq);
+    direct := false;
+    push := false;
+    if arrive & cq[rq].enabled then
+      c.queue := rq;
+      c.mark := 0;
+      if marking then
+        if marked = 0 then
+          mark_queue := rq;
+          marked := 1;
+          c.mark := 1;
+        elsif marked = 1 & mark_queue = rq then
+          marked := 2;
+          c.mark := 2;
+        end;
+      end;
+      direct := cq[rq].count = 0 & !cq[rq].draining & !full(rq) &
+                credits >= ((TWO_CREDITS & free_count < ENTRIES) ? 2 : 1) &
+                (!OUTPUT_CYCLE_OWNED | !read.valid);
+      push := !direct;
+    end;
+
+    if drain then
+      popped := cq[pq].first;
+      if cq[pq].count > 1 then
+        after_pop := next[popped];
+      end;
+    end;
+    same_queue := push & drain & rq = pq;
+
+    -- the list to splice, a flush pending or, without the deferral, this cycle's disable
+    flushing := false;
+    for q : queue_t do
+      if (DEFERRED_FLUSH & cq[q].flush) | (!DEFERRED_FLUSH & disable & dq = q) then
+        flushing := true;
+        flush_queue := q;
+        flush_count := cq[q].count;
+        if flush_count > 0 then
+          flush_first := cq[q].first;
+          flush_last := cq[q].last;
+        end;
+      end;
+    end;
+    if flushing & DEFERRED_FLUSH then
+      assert !(push & rq = flush_queue) & !(drain & pq = flush_queue) "staging list changed during its flush";
+    end;
+
+    cover "one queue picked in consecutive cycles" drain & read.valid & read.queue = pq;
+    cover "direct post and drain pick in one cycle" direct & drain;
+    cover "pop empties a list in the cycle of a push" same_queue & cq[pq].count = 1;
+    cover "disable meets a push or pick on its queue" disable & ((push & rq = dq) | (drain & pq = dq));
+    cover "direct post staged for an owned output cycle" push & cq[rq].count = 0 & !cq[rq].draining & read.valid;
+
+    -- reservations at the decision
+    if RESERVE_AT_PICK & drain then
+      reserve(pq);
+    end;
+    if !RESERVE_AT_PICK & read.valid then
+      if cq[read.queue].enabled then
+        reserve(read.queue);
+      else
+        credits := credits - 1;
+      end;
+    end;
+    if direct then
+      reserve(rq);
+    end;
+
+    -- completion register and writer
+    if out.valid then
+      assert writer_count < CREDITS "writer buffer overflow";
+      writer[writer_count] := out;
+      writer_count := writer_count + 1;
+    end;
+    idle(loaded);
+    if direct then
+      loaded.valid := true;
+      loaded.queue := c.queue;
+      loaded.mark := c.mark;
+    end;
+    if read.valid then
+      assert !loaded.valid "two completions in one output cycle";
+      loaded := read;
+    end;
+    out := loaded;
+
+    if drain then
+      read.valid := true;
+      read.queue := stage[popped].queue;
+      read.mark := stage[popped].mark;
+    else
+      idle(read);
+    end;
+
+    -- staging buffer: allocate, release the popped entry, splice a flushed list
+    free_left := free_count;
+    if free_count > 0 then
+      free_after := free_first;
+    end;
+    if push then
+      assert free_count > 0 "staging buffer overflow";
+      allocated := free_first;
+      if free_count > 1 then
+        free_after := next[allocated];
+      else
+        undefine free_after;
+      end;
+      free_left := free_count - 1;
+      undefine next[allocated];
+      stage[allocated] := c;
+      if cq[rq].count > 0 & !(same_queue & cq[rq].count = 1) then
+        next[cq[rq].last] := allocated;
+      end;
+    end;
+
+    if drain then
+      undefine stage[popped];
+      if free_left > 0 then
+        next[popped] := free_after;
+      else
+        undefine next[popped];
+      end;
+      free_after := popped;
+      free_left := free_left + 1;
+    end;
+
+    if same_queue & cq[pq].count = 1 then
+      if HEAD_TAKES_PUSH then
+        cq[pq].first := allocated;
+      else
+        -- the pop takes the next pointer that the push writes on the same edge
+        cq[pq].first := popped;
+      end;
+      cq[pq].last := allocated;
+    else
+      if drain then
+        if cq[pq].count > 1 then
+          cq[pq].first := after_pop;
+        else
+          undefine cq[pq].first;
+          undefine cq[pq].last;
+        end;
+        cq[pq].count := cq[pq].count - 1;
+      end;
+      if push then
+        if cq[rq].count = 0 then
+          cq[rq].first := allocated;
+        end;
+        cq[rq].last := allocated;
+        cq[rq].count := cq[rq].count + 1;
+      end;
+    end;
+
+    if flushing then
+      if flush_count > 0 then
+        e := flush_first;
+        for i : 1..ENTRIES do
+          if i <= flush_count then
+            if !isundefined(stage[e].mark) then
+              if stage[e].mark > 0 then
+                dropped := dropped + 1;
+              end;
+            end;
+            undefine stage[e];
+            if i < flush_count then
+              e := next[e];
+            end;
+          end;
+        end;
+        if free_left > 0 then
+          next[flush_last] := free_after;
+        end;
+        free_after := flush_first;
+        free_left := free_left + flush_count;
+      end;
+      cq[flush_queue].count := 0;
+      undefine cq[flush_queue].first;
+      undefine cq[flush_queue].last;
+      cq[flush_queue].flush := false;
+      settle();
+    end;
+
+    free_count := free_left;
+    if free_left > 0 then
+      free_first := free_after;
+    else
+      undefine free_first;
+    end;
+
+    -- draining lasts from the first pick until the last picked entry is loaded
+    for q : queue_t do
+      cq[q].draining := (drain & pq = q) | (cq[q].draining & cq[q].count > 0);
+    end;
+
+    -- credit from the port register
+    if credit_port then
+      assert credits < CREDITS "credit beyond the writer buffer";
+      credits := credits + 1;
+    end;
+    credit_port := false;
+
+    -- doorbell writes the head for the next cycle
+    if doorbell_valid then
+      if cq[doorbell_queue].enabled then
+        cq[doorbell_queue].head := doorbell_head;
+      end;
+      doorbell_valid := false;
+      undefine doorbell_queue;
+      undefine doorbell_head;
+    end;
+
+    -- register write
+    if disable then
+      cq[dq].enabled := false;
+      cq[dq].flush := DEFERRED_FLUSH;
+      undefine cq[dq].tail;
+      undefine cq[dq].head;
+      undefine cq[dq].phase;
+      host[dq].active := false;
+      undefine host[dq].tail;
+      undefine host[dq].phase;
+      undefine host[dq].owned;
+    end;
+
+    -- response pipeline ahead of R7
+    ahead := accept;
+    rsp_ready := free_count >= (accept ? 2 : 1);
+  end;
+end;
+
+-- dma writer, its credit pulse follows through the port register, one a cycle
+
+rule "writer writes host slot"
+  writer_count > 0 & !credit_port
+==>
+var p : posted_t;
+begin
+  p := writer[0];
+  for i : 0..CREDITS-2 do
+    writer[i] := writer[i + 1];
+  end;
+  undefine writer[CREDITS - 1];
+  writer_count := writer_count - 1;
+
+  if p.mark > 0 then
+    assert seen + 1 = p.mark "completion written out of response order";
+    seen := p.mark;
+    settle();
+  end;
+  credit_port := true;
+end;
+
+-- host
+
+ruleset q : queue_t do
+  rule "host consumes and rings doorbell"
+    host[q].active & !doorbell_valid & host[q].owned > unwritten(q)
+  ==>
+  begin
+    alias h : host[q] do
+      doorbell_valid := true;
+      doorbell_queue := q;
+      doorbell_head := (h.tail + SIZE - h.owned + 1) % SIZE;
+      h.owned := h.owned - 1;
+    end;
+  end;
+end;
+
+-- after the stop a cycle either makes progress or repeats the state, so a completion that cannot leave ends in a deadlock
+
+function quiet() : boolean;
+begin
+  return free_count = ENTRIES & !read.valid & !out.valid & writer_count = 0 & !ahead;
+end;
+
+rule "stop traffic"
+  STOP_TRAFFIC & !closing
+==>
+begin
+  closing := true;
+end;
+
+rule "resume traffic"
+  closing & quiet()
+==>
+begin
+  closing := false;
+end;
+
+-- invariants
+
+function staging_sound() : boolean;
+var listed : array [entry_t] of boolean;
+    e : entry_t;
+begin
+  for x : entry_t do
+    listed[x] := false;
+  end;
+
+  if free_count > 0 then
+    e := free_first;
+    for i : 1..ENTRIES do
+      if i <= free_count then
+        if listed[e] | !isundefined(stage[e].queue) then
+          return false;
+        end;
+        listed[e] := true;
+        if i < free_count then
+          e := next[e];
+        end;
+      end;
+    end;
+  end;
+
+  for q : queue_t do
+    if cq[q].count > 0 then
+      e := cq[q].first;
+      for i : 1..ENTRIES do
+        if i <= cq[q].count then
+          if listed[e] | isundefined(stage[e].queue) then
+            return false;
+          end;
+          if stage[e].queue != q then
+            return false;
+          end;
+          listed[e] := true;
+          if i < cq[q].count then
+            e := next[e];
+          end;
+        end;
+      end;
+      if e != cq[q].last then
+        return false;
+      end;
+    end;
+  end;
+
+  for x : entry_t do
+    if !listed[x] then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+invariant "staging entry lost, listed twice or on a foreign list"
+  staging_sound();
+
+invariant "credits lost or created"
+  credits + (credit_port ? 1 : 0) + writer_count +
+  (out.valid ? 1 : 0) + ((RESERVE_AT_PICK & read.valid) ? 1 : 0) = CREDITS;
+
+invariant "marked completion neither written nor dropped"
+  quiet() -> marked = 0;
+
+invariant "draining flag outlives the staged list and the read"
+  forall q : queue_t do
+    cq[q].draining -> (cq[q].count > 0 | (read.valid & read.queue = q))
+  end;
