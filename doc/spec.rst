@@ -16,8 +16,9 @@ ring node number. Each is placed flat in ASAP7 as the single level ``rce``, in
 an L-shaped outline whose notch holds the receive packet buffer. Ports, fields,
 protocols, registers and reset behaviour as seen from outside are given in the
 Response and completion engine interface. The number of queue pairs,
-``NUM_QP``, is 64 as planned and may be set from 48 to 96 once trial synthesis
-gives the area. Completion queue q belongs to queue pair q.
+``NUM_QP``, may be set from 48 to 96. It was planned at 64 and is set to 48,
+the value nearest to 50,000 cells in the trial synthesis (see the run records).
+Completion queue q belongs to queue pair q.
 
 Units
 -----

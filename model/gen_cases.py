@@ -940,7 +940,7 @@ BUILDERS = {
 def main():
     parser = argparse.ArgumentParser(description="write the bench's stimulus and expected results")
     parser.add_argument("--out", default="tests/cases")
-    parser.add_argument("--num-qp", type=int, default=64)
+    parser.add_argument("--num-qp", type=int, default=48)
     parser.add_argument("cases", nargs="*", default=sorted(BUILDERS))
     args = parser.parse_args()
     for name in args.cases:

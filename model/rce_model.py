@@ -1,7 +1,7 @@
 # Requests are applied in the order in which the engine sees their effects, with no
 # cycle timing. A completion waits on its queue until the case builder posts it.
 
-NUM_QP = 64
+NUM_QP = 48
 CMD_ENTRIES = 1024
 KEY_ENTRIES = 1024
 STAGE_ENTRIES = 128

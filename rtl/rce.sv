@@ -1,7 +1,7 @@
 module rce
   import rce_pkg::*;
 #(
-  parameter int NUM_QP = 64
+  parameter int NUM_QP = 48
 ) (
   input  logic         clk,
   input  logic         ring_clk,
