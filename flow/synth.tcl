@@ -88,28 +88,46 @@ dfflibmap -liberty $flop_lib -dont_use DFFHQx4* -dont_use DFFLQ* -dont_use DFFAS
     -dont_use SDF* -dont_use ICG* -dont_use DHL* -dont_use DLL*
 
 # gates
-set constraints $out/abc.constr
-set file [open $constraints w]
-puts $file "set_driving_cell BUFx2_ASAP7_75t_$suffix($first)"
-puts $file "set_load 3.0"
-close $file
+# abc maps by delay and buffers nothing, because its buffer chains ignore the
+# wires, so the high-fanout trees are left to repair after placement
 set abc_libs {}
 foreach lib $gate_libs {
     lappend abc_libs -liberty $lib
 }
-# the platform's fractional drives are left out, and the adders stay generic logic for abc to map by delay
-abc {*}$abc_libs -constr $constraints -D $::env(SYNTH_DELAY_PS) \
+abc {*}$abc_libs -D $::env(SYNTH_DELAY_PS) \
     -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -dont_use FAx1* -dont_use HAxp5* \
     -dont_use SDF* -dont_use ICG* -dont_use DFF* -dont_use DHL* -dont_use DLL*
 opt_clean -purge
 
-# ties and port buffers
+# port names
 # a register's own net name would win over a bus port and leave an assign, which
 # costs a buffer, so the names that alias output ports are dropped first
 yosys rename -hide o:* %a o:* %d
 opt_clean -purge
+
+# ties
 hilomap -hicell TIEHIx1_ASAP7_75t_$suffix($first) H -locell TIELOx1_ASAP7_75t_$suffix($first) L
 opt_clean
+
+# idle clock gates
+# clock gates whose enable abc reduced to a tie-high serve no function, and the
+# timer passes no rising edge through them, so their registers go back onto the
+# ungated clock
+select -set high t:TIEHI* {%x:+[H]} t:TIEHI* %d
+tee -q -o $out/idle_gates.txt select -list @high {%co:+[ENA]} t:$gate_cell %i n:*clockgate* %i
+set idle 0
+foreach gate [split [string trim [exec cat $out/idle_gates.txt]] "\n"] {
+    tee -q -o $out/gate_net.txt select -list $gate {%x:+[CLK]} $gate %d
+    set clock [lindex [split [string trim [exec cat $out/gate_net.txt]] /] end]
+    tee -q -o $out/gate_net.txt select -list $gate {%x:+[GCLK]} $gate %d
+    set gated [lindex [split [string trim [exec cat $out/gate_net.txt]] /] end]
+    delete $gate
+    connect -set $gated $clock
+    incr idle
+}
+opt_clean
+
+# port buffers
 insbuf -buf BUFx2_ASAP7_75t_$suffix($first) A Y
 opt_clean -purge
 
@@ -136,6 +154,7 @@ puts $file "cells [counted {t:*_ASAP7_75t_* t:fakeregfile_128x64}]"
 puts $file "flops [counted {t:DFF*}]"
 puts $file "clock_gates [counted {t:ICG*}]"
 puts $file "inferred_clock_gates $inferred"
+puts $file "idle_clock_gates_removed $idle"
 puts $file "macros [counted {t:fakeregfile_128x64}]"
 puts $file "buffers [counted {t:BUF* t:HB*}]"
 puts $file "ties [counted {t:TIE*}]"
