@@ -12,8 +12,8 @@ model: model-faults
 
 # every rule that the models rely on, taken out, must give its counterexample
 model-faults:
-	$(MODEL_RUN) murphi/rce_cpl_order.m order_without_fence --set MARK_ORDER=false \
-	  --set COMPLETION_FENCE=false --expect "written into a later queue"
+	$(MODEL_RUN) murphi/rce_cpl_order.m order_early_enable --set MARK_ORDER=false \
+	  --set ENABLE_AFTER_WRITES=false --expect "written into a later queue"
 	$(MODEL_RUN) murphi/rce_cpl_order.m order_counter_compare --set MARK_ORDER=false \
 	  --set BARRIER_WINDOW=false --set KEY_MOD=4 --expect deadlock
 	$(MODEL_RUN) murphi/rce_cpl_order.m order_late_doorbell --set MARK_ORDER=false \

@@ -7,7 +7,7 @@ const
   KEY_MOD : 2;
 
   -- protocol choices, each false shows its counterexample
-  COMPLETION_FENCE : true;
+  ENABLE_AFTER_WRITES : true;
   BARRIER_WINDOW : true;
   DOORBELL_QUIET : true;
 
@@ -47,7 +47,6 @@ type
     count : count_t;
     first : entry_t;
     last : entry_t;
-    fence : credit_t;
   end;
 
   -- the host view of one completion queue, reserved slots counted as owned
@@ -66,6 +65,7 @@ var
   stage : array [entry_t] of completion_t;
   next : array [entry_t] of entry_t;
   free_first : entry_t;
+  free_last : entry_t;
   free_count : count_t;
   credits : credit_t;
   key_push : keyseq_t;
@@ -174,6 +174,7 @@ begin
     free_first := next[e];
   else
     undefine free_first;
+    undefine free_last;
   end;
   free_count := free_count - 1;
   undefine next[e];
@@ -202,16 +203,17 @@ begin
   cq[q].count := cq[q].count - 1;
 
   undefine stage[e];
+  undefine next[e];
   if free_count > 0 then
-    next[e] := free_first;
+    next[free_last] := e;
   else
-    undefine next[e];
+    free_first := e;
   end;
-  free_first := e;
+  free_last := e;
   free_count := free_count + 1;
 end;
 
--- disable puts the whole list onto the front of the free list
+-- disable appends the whole list to the free list
 procedure flush(q : queue_t);
 var e : entry_t;
 begin
@@ -230,9 +232,11 @@ begin
       end;
     end;
     if free_count > 0 then
-      next[cq[q].last] := free_first;
+      next[free_last] := cq[q].first;
+    else
+      free_first := cq[q].first;
     end;
-    free_first := cq[q].first;
+    free_last := cq[q].last;
     free_count := free_count + cq[q].count;
   end;
   cq[q].count := 0;
@@ -249,7 +253,6 @@ begin
     undefine cq[q];
     cq[q].enabled := false;
     cq[q].count := 0;
-    cq[q].fence := 0;
     undefine host[q];
     host[q].active := false;
     host[q].ring := false;
@@ -267,6 +270,7 @@ begin
     end;
     previous := e;
   end;
+  free_last := previous;
   free_count := ENTRIES;
 
   credits := CREDITS;
@@ -288,7 +292,7 @@ end;
 ruleset q : queue_t do
   rule "enable queue"
     !closing & !cq[q].enabled &
-    (!COMPLETION_FENCE | cq[q].fence = 0) &
+    (!ENABLE_AFTER_WRITES | !exists i : 0..CREDITS-1 do i < writer_count & writer[i].queue = q end) &
     (!DOORBELL_QUIET | !host[q].ring)
   ==>
   begin
@@ -323,9 +327,6 @@ ruleset q : queue_t do
     undefine cq[q].tail;
     undefine cq[q].head;
     undefine cq[q].phase;
-    if COMPLETION_FENCE then
-      cq[q].fence := CREDITS - credits;
-    end;
     host[q].active := false;
     undefine host[q].tail;
     undefine host[q].phase;
@@ -433,14 +434,8 @@ begin
     settle();
   end;
 
-  -- the credit returns with the write, which the fence relies on
   assert credits < CREDITS "credit beyond the writer buffer";
   credits := credits + 1;
-  for q : queue_t do
-    if cq[q].fence > 0 then
-      cq[q].fence := cq[q].fence - 1;
-    end;
-  end;
 end;
 
 -- host
@@ -525,6 +520,9 @@ begin
           e := next[e];
         end;
       end;
+    end;
+    if e != free_last then
+      return false;
     end;
   end;
 

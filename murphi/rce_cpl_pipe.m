@@ -61,6 +61,7 @@ var
   stage : array [entry_t] of completion_t;
   next : array [entry_t] of entry_t;
   free_first : entry_t;
+  free_last : entry_t;
   free_count : count_t;
 
   -- one response between acceptance and R7 stands for R0 to R6
@@ -198,6 +199,7 @@ begin
     end;
     previous := e;
   end;
+  free_last := previous;
   free_count := ENTRIES;
 
   ahead := false;
@@ -244,7 +246,8 @@ ruleset rq : queue_t; marking : boolean; pq : queue_t; accept : boolean;
       popped : entry_t;
       after_pop : entry_t;
       allocated : entry_t;
-      free_after : entry_t;
+      free_head : entry_t;
+      free_tail : entry_t;
       free_left : count_t;
       flushing : boolean;
       flush_queue : queue_t;
@@ -349,23 +352,25 @@ ruleset rq : queue_t; marking : boolean; pq : queue_t; accept : boolean;
       idle(read);
     end;
 
-    -- staging buffer: allocate, release the popped entry, splice a flushed list
+    -- staging buffer: allocate at the free head, append the popped entry and a flushed list at the free tail
     free_left := free_count;
     if free_count > 0 then
-      free_after := free_first;
+      free_head := free_first;
+      free_tail := free_last;
     end;
     if push then
       assert free_count > 0 "staging buffer overflow";
       allocated := free_first;
       if free_count > 1 then
-        free_after := next[allocated];
+        free_head := next[allocated];
       else
-        undefine free_after;
+        undefine free_head;
+        undefine free_tail;
       end;
       free_left := free_count - 1;
       undefine next[allocated];
       stage[allocated] := c;
-      if cq[rq].count > 0 & !(same_queue & cq[rq].count = 1) then
+      if cq[rq].count > 0 then
         next[cq[rq].last] := allocated;
       end;
     end;
@@ -373,11 +378,12 @@ ruleset rq : queue_t; marking : boolean; pq : queue_t; accept : boolean;
     if drain then
       undefine stage[popped];
       if free_left > 0 then
-        next[popped] := free_after;
+        next[free_tail] := popped;
       else
-        undefine next[popped];
+        free_head := popped;
       end;
-      free_after := popped;
+      free_tail := popped;
+      undefine next[popped];
       free_left := free_left + 1;
     end;
 
@@ -425,9 +431,12 @@ ruleset rq : queue_t; marking : boolean; pq : queue_t; accept : boolean;
           end;
         end;
         if free_left > 0 then
-          next[flush_last] := free_after;
+          next[free_tail] := flush_first;
+        else
+          free_head := flush_first;
         end;
-        free_after := flush_first;
+        free_tail := flush_last;
+        undefine next[flush_last];
         free_left := free_left + flush_count;
       end;
       cq[flush_queue].count := 0;
@@ -439,9 +448,11 @@ ruleset rq : queue_t; marking : boolean; pq : queue_t; accept : boolean;
 
     free_count := free_left;
     if free_left > 0 then
-      free_first := free_after;
+      free_first := free_head;
+      free_last := free_tail;
     else
       undefine free_first;
+      undefine free_last;
     end;
 
     -- draining lasts from the first pick until the last picked entry is loaded
@@ -566,6 +577,9 @@ begin
           e := next[e];
         end;
       end;
+    end;
+    if e != free_last then
+      return false;
     end;
   end;
 

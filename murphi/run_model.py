@@ -53,6 +53,9 @@ def main():
     found = re.search(r"error trace for the error:\s*\n\s*(.+)", text)
     if found:
         error = found.group(1).strip()
+    missed = re.search(r"(cover \".+\" not hit)", text)
+    if missed and not error:
+        error = missed.group(1)
     explored = re.search(r"(\d+) states, (\d+) rules fired", text)
     states = explored.group(1) if explored else "?"
     passed = result.returncode == 0 and "No error found." in text
