@@ -10,13 +10,16 @@ foreach flavour {R L SL} {
 }
 read_lef $platform/lef/fakeregfile_128x64.lef
 
-# one corner a session, the slow one (0.63 V, 100 C) unless a stage sets another
+# one corner a session, the slow one (0.63 V, 100 C) unless a stage sets
+# another, or none where no Liberty may be read
 if {![info exists corner]} {
     set corner SS
 }
-foreach flavour {LVT RVT SLVT} {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-        read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*]] 0]
+if {$corner ne "none"} {
+    foreach flavour {LVT RVT SLVT} {
+        foreach library {AO INVBUF OA SEQ SIMPLE} {
+            read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${library}_${flavour}_${corner}_nldm_*.lib*]] 0]
+        }
     }
+    read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 }
-read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib

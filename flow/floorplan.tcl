@@ -130,12 +130,12 @@ proc place_bank {pattern x y orientation} {
 }
 
 # The banks leave a channel of at least 12 um on their pin side and 16 um
-# between columns, so that every column centre lands in its own 50 um bump
-# cell pair and no cell holds more than two macros.
+# between columns, so that no 50 um bump cell holds more than two bank centres.
 set channel 12.0
 set column_pitch [expr {$macro_width + 16.0}]
 set south_top [expr {$inner - $macro_height}]
-set west_bottom [expr {$corner + 0.56}]
+# Banks snap down to the grid, so the west arm's low row aims one step above the corner.
+set west_bottom [expr {$corner + 2.16}]
 # The rows left above the west arm's top banks must reach an M8 strap, so
 # the banks stay one M8 pitch (5.4 um) below the core's top edge.
 set west_top [expr {$outer - $macro_height - 5.4}]

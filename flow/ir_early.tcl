@@ -1,9 +1,7 @@
-# power is taken at the typical corner, as sign-off takes it
-set corner TT
+# the solver reads no Liberty, so each cell draws exactly the estimated power
+set corner none
 source flow/common.tcl
-read_db $build/global_place.odb
-source flow/rc.tcl
-read_sdc $::env(SDC)
+read_db $build/place.odb
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -16,44 +14,13 @@ foreach {layer ohms} {M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.380 M7 0
     [$tech findLayer $layer] setResistance $ohms
 }
 
-# flood power estimate
-# A flood of minimum-size responses moves a new 192-bit capsule through the
-# response pipeline every cycle, with random data toggling half its bits, while
-# the valid bits, queue state and counters (about three quarters of the flops)
-# change rarely: 0.2 toggles per cycle on every signal net covers both.
-set activity 0.2
-set_power_activity -global -activity $activity
-set_power_activity -input -activity $activity
-
-set macro_mw 3.0
-set logic_w 0.0
-set macro_count 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        incr macro_count
-        continue
-    }
-    set sta_inst [sta::find_instance [string map {\\ {}} [$inst getName]]]
-    if {$sta_inst ne "NULL"} {
-        set logic_w [expr {$logic_w + [lindex [sta::instance_power $sta_inst [sta::cmd_scene]] 3]}]
-    }
+# power map of the estimate, without Liberty
+set map [open $build/ir_early_power.tsv]
+while {[gets $map line] >= 0} {
+    lassign [split $line \t] name watts
+    psm::set_inst_power [$block findInst $name] [sta::cmd_scene] $watts
 }
-
-# The tree is not built yet, so the logic is taken at no less than the
-# plan's upper estimate of 50 mW for logic and clock together.
-set planned_w 0.050
-set logic_scale [expr {1.25 * max(1.0, $planned_w / $logic_w)}]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        psm::set_inst_power $inst [sta::cmd_scene] [expr {1.25 * $macro_mw * 1e-3}]
-        continue
-    }
-    set sta_inst [sta::find_instance [string map {\\ {}} [$inst getName]]]
-    if {$sta_inst ne "NULL"} {
-        psm::set_inst_power $inst [sta::cmd_scene] [expr {$logic_scale * [lindex [sta::instance_power $sta_inst [sta::cmd_scene]] 3]}]
-    }
-}
-set total_mw [expr {1e3 * ($logic_scale * $logic_w + 1.25 * $macro_count * $macro_mw * 1e-3)}]
+close $map
 
 # sources at the bumps
 # The grid's M9 pins become plain straps, and each feed point of bumps.txt a
@@ -109,12 +76,9 @@ foreach net {VDD VSS} {
     lappend results $net $worst
 }
 
-set record [open $build/ir_early.txt w]
-puts $record [format "logic power at activity %.2f: %.1f mW (STA, typical corner)" $activity [expr {1e3 * $logic_w}]]
-puts $record [format "analysed power: %.1f mW (1.25 times logic of at least %.0f mW, plus %d macros at %.1f mW)" \
-    $total_mw [expr {1e3 * $planned_w}] $macro_count $macro_mw]
+set record [open $build/ir_early.txt a]
 foreach {net worst} $results {
     puts $record [format "%s worst drop %.2f mV, %.2f%% of %.2f V (limit 3%% at 1.25 times)" $net [expr {1e3 * $worst}] [expr {100 * $worst / $supply}] $supply]
 }
 close $record
-puts [exec cat $build/ir_early.txt]
+

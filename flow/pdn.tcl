@@ -17,6 +17,9 @@ set m9_width 1.6
 set m9_pitch 5.4
 
 # standard cell grid
+# M5 and M7 both run north to south in this kit, so M7 straps could reach M5
+# only through straps on M6. M5 climbs to the M8 mesh on stacked vias instead,
+# two cuts high, which leaves M6 and M7 to signals apart from small via pads.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -spacing [expr {$m5_pitch / 2.0 - $m5_width}] -offset 1.08

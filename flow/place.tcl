@@ -13,6 +13,11 @@ if {[regexp {WARNING STA} $sdc_messages]} {
 
 set_routing_layers -signal M1-M7 -clock M2-M7
 
+# Synthesis buffered wide fanouts into trees of BUFx2 with ten loads each,
+# before any placement; one trial path crossed seventeen of them (2.3 ns).
+# They are removed here, and repair buffers each net by its placement.
+remove_buffers
+
 # Repair keeps to LVT and RVT buffers and never adds flops or gates, so the
 # SLVT share stays for timing repair to spend.
 set_dont_use [get_lib_cells {*_ASAP7_75t_SL *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF* DFF* ICG* DHL* DLL*}]

@@ -4,7 +4,7 @@ PNR_SDC ?= constraints/rce_flow.sdc
 PNR_SDC_FILES = $(PNR_SDC) $(filter-out $(PNR_SDC),$(wildcard constraints/rce_common.sdc constraints/rce_scan.sdc))
 
 # outline, sized so that the scan-inserted cells, taps and macros fill 54% of the L
-DIE_SIZE ?= 209.0
+DIE_SIZE ?= 196.6
 NOTCH_SIZE ?= $(shell echo "scale = 3; $(DIE_SIZE) / 2" | bc)
 UTILIZATION ?= 54
 UTILIZATION_TOLERANCE ?= 1
@@ -36,7 +36,7 @@ $(PNR_DIR)/place.inputs: FORCE
 	@scripts/stamp.sh $@ $(PNR_COMMON) flow/place.tcl flow/scan_stitch.tcl $(PNR_SDC_FILES) scripts/layout_image.py
 
 $(PNR_DIR)/ir_early.inputs: FORCE
-	@scripts/stamp.sh $@ $(PNR_COMMON) flow/ir_early.tcl $(PNR_SDC_FILES)
+	@scripts/stamp.sh $@ $(PNR_COMMON) flow/ir_power.tcl flow/ir_early.tcl $(PNR_SDC_FILES)
 
 $(PNR_DIR)/floorplan.odb: $(PNR_DIR)/floorplan.inputs
 	$(PNR_ENV) $(OPENROAD) flow/floorplan.tcl > $(PNR_DIR)/floorplan.log 2>&1 || { tail -n 20 $(PNR_DIR)/floorplan.log; exit 1; }
@@ -57,6 +57,7 @@ $(PNR_DIR)/place.odb: $(PNR_DIR)/place.inputs $(PNR_DIR)/pdn.odb
 	@cat $(PNR_DIR)/place_time.txt
 
 $(PNR_DIR)/ir_early.txt: $(PNR_DIR)/ir_early.inputs $(PNR_DIR)/place.odb
+	$(PNR_ENV) $(OPENROAD) flow/ir_power.tcl > $(PNR_DIR)/ir_power.log 2>&1 || { tail -n 20 $(PNR_DIR)/ir_power.log; exit 1; }
 	$(PNR_ENV) $(OPENROAD) flow/ir_early.tcl > $(PNR_DIR)/ir_early.log 2>&1 || { tail -n 20 $(PNR_DIR)/ir_early.log; exit 1; }
 	@cat $@
 

@@ -36,11 +36,14 @@ for name, master, x, y, orientation in re.findall(r"^\s*- (\S+) (\S+).*?\+ (?:PL
         "buffer" if re.match(r"(BUF|HB)", master) else "cell"
     top.shapes(layers[kind]).insert(db.Box(int(x), int(y), int(x) + width, int(y) + height))
 
-# pins
+# signal pins
 pins = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)[1]
-for x1, y1, x2, y2, x, y in re.findall(r"\+ LAYER M\d \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*?\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \)", pins, re.S):
-    size = 1500
-    top.shapes(layers["pin"]).insert(db.Box(int(x) - size, int(y) - size, int(x) + size, int(y) + size))
+for pin in re.split(r"\n\s*- ", pins)[1:]:
+    placed = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \)", pin)
+    if re.search(r"\+ USE (POWER|GROUND)", pin) or not placed:
+        continue
+    x, y, size = int(placed[1]), int(placed[2]), 1500
+    top.shapes(layers["pin"]).insert(db.Box(x - size, y - size, x + size, y + size))
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
