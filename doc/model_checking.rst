@@ -259,7 +259,7 @@ differs from run to run with the thread timing.
    * - ``pipe_one_credit``
      - two credits while staged (DR14)
      - a pick and a direct post share one credit
-   * - ``pipe_shared_output_cycle``
+   * - ``pipe_double_load``
      - pick owns the output cycle
      - two completions in one output cycle
    * - ``pipe_same_cycle_flush``

@@ -24,7 +24,7 @@ model-faults:
 	  --set HEAD_TAKES_PUSH=false --expect "staging entry lost"
 	$(MODEL_RUN) murphi/rce_cpl_pipe.m pipe_one_credit --set MARK_ORDER=false \
 	  --set TWO_CREDITS=false --expect "credit spent twice"
-	$(MODEL_RUN) murphi/rce_cpl_pipe.m pipe_shared_output_cycle --set MARK_ORDER=false \
+	$(MODEL_RUN) murphi/rce_cpl_pipe.m pipe_double_load --set MARK_ORDER=false \
 	  --set OUTPUT_CYCLE_OWNED=false --expect "two completions in one output cycle"
 	$(MODEL_RUN) murphi/rce_cpl_pipe.m pipe_same_cycle_flush --set MARK_ORDER=false \
 	  --set DEFERRED_FLUSH=false --expect "staging entry lost"
