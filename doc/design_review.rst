@@ -28,10 +28,10 @@ run that does not exist yet is marked planned.
      - Slot, phase and credit are reserved when the completion is decided, at
        the queue decision for a direct post or at the drain pick. The drain may
        pick one queue in consecutive cycles.
-     - ``order``, directed case against a host-slot scoreboard (planned).
+     - ``order``, directed case against a host-slot scoreboard (passes on the RTL at commit aeef6a7).
        ``flood``, a single-queue flood of 10,000 responses with a credit gap,
-       held at one completion a cycle (planned). Back-to-back picks in the
-       completion pipeline model (planned).
+       held at one completion a cycle (passes on the RTL at commit aeef6a7). Back-to-back picks in the
+       completion pipeline model (passes in ``make model``).
    * - DR2
      - ``sr_ready`` and ``key_ready`` were registered at the port like every
        input. The output stage saw each transfer a cycle late and repeated it,
@@ -41,15 +41,15 @@ run that does not exist yet is marked planned.
      - Both readies drive the advance of their output stage directly, and the
        stages sit at the west pins (508 ps and 448 ps of budget).
      - ``backpressure``, readies held high and random with a scoreboard that
-       sees each item once (planned). Throughput in ``flood`` (planned).
+       sees each item once (passes on the RTL at commit aeef6a7). Throughput in ``flood`` (passes on the RTL at commit aeef6a7).
    * - DR3
      - A pop that emptied a staging list in the same cycle as a push to it left
        the head on a null pointer. The pushed entry never drained, and the
        queue blocked until the buffer filled.
      - medium
      - The head takes the pushed entry.
-     - Completion pipeline model with one queue and two entries (planned).
-       Directed case in ``order`` (planned).
+     - Completion pipeline model with one queue and two entries (passes in ``make model``).
+       Directed case in ``order`` (passes on the RTL at commit aeef6a7).
    * - DR4
      - The ring had no ready. A second access to the node arriving while the
        first crossed into the core was lost, and a read answer had no frame to
@@ -58,7 +58,7 @@ run that does not exist yet is marked planned.
      - One access per node at a time. The master waits for the answer, and the
        node puts it in the first idle slot.
      - ``ring``, back-to-back accesses and a read with every frame occupied
-       (planned).
+       (passes on the RTL at commit aeef6a7).
    * - DR5
      - Completions for a disabled queue were staged, and then either drained
        into the deleted queue's memory or held for good. About 120 of them
@@ -68,7 +68,7 @@ run that does not exist yet is marked planned.
        queue frees its staged list.
      - ``disable``, a queue disabled with 200 commands outstanding during
        full-rate traffic on the others, giving 200 counted drops and no loss
-       of throughput (planned).
+       of throughput (passes on the RTL at commit aeef6a7).
    * - DR6
      - A core reset zeroed the credit count while the DMA writer, which held no
        credit to return, sent none. Every later completion was staged and the
@@ -79,7 +79,7 @@ run that does not exist yet is marked planned.
        as the first at which credits, doorbells and transfers may be sent.
      - ``core_reset``, a reset of minimum length in mid-traffic with none, one
        and all credits outstanding. Every later completion arrives and the
-       writer model never holds more than its buffer (planned).
+       writer model never holds more than its buffer (passes on the RTL at commit aeef6a7).
    * - DR7
      - During a core reset the ring node consumed accesses that the core could
        not take. A ring reset could not abort an access whose request had
@@ -90,7 +90,7 @@ run that does not exist yet is marked planned.
        master repeats it after a ring reset.
      - ``core_reset`` with a ring access in every ring cycle of the reset, and
        ``ring_reset`` in each ring cycle of a read and of a write, checking
-       registers and answers (planned).
+       registers and answers (passes on the RTL at commit aeef6a7).
    * - DR8
      - The ring flops ran on the ungated test clock while the groups shifted
        one cycle in four, so a ring flop in a chain added no stage and the
@@ -108,7 +108,8 @@ run that does not exist yet is marked planned.
      - Each rail has its own 50 um bump lattice, no bump cell holds more than
        two macros, and the straps are sized from an IR run on the floorplanned
        grid with an estimated power map at 1.25 times, before RTL freeze.
-     - Early IR run at floorplan, then the sign-off IR check on the flood and
+     - Early IR run on the placed grid at 1.25 times an estimated power, 1.70%
+       on VDD (``make ir-early``). The sign-off IR check on the flood and
        shift workloads (planned).
    * - DR10
      - An outline sized to 54% from the synthesized netlist reached about 58%
@@ -151,8 +152,8 @@ run that does not exist yet is marked planned.
        read, that edge included, and its R3 check replaces the response's
        entry.
      - ``stale``, an allocate and a stale response on one index at every offset
-       from -3 to +3 cycles (planned). The same offsets in the completion
-       pipeline model (planned).
+       from -3 to +3 cycles (passes on the RTL at commit aeef6a7). The completion pipeline model starts at
+       R7, so it does not cover this case.
    * - DR14
      - One credit left and an eligible staged entry on one queue, while a
        completion on another queue could be posted directly in the cycle of
@@ -162,8 +163,8 @@ run that does not exist yet is marked planned.
      - While any completion is staged, a direct post needs at least two
        credits.
      - ``backpressure`` with credit gaps under traffic on several queues,
-       ``random`` with seeds 1 and 2, and the completion pipeline model
-       (planned).
+       ``random`` with seeds 1 and 2 (passes on the RTL at commit aeef6a7), and the completion pipeline
+       model (passes in ``make model``).
    * - DR15
      - A response that freed a key was posted directly and left eight cycles
        after acceptance, while its key still waited in the freed-key queue
@@ -173,8 +174,8 @@ run that does not exist yet is marked planned.
      - A completion whose response freed a key is always staged with a key
        barrier, and drains only after the key's transfer.
      - ``keys``, with ``key_ready`` held low and random, checking that no
-       completion comes before its key (planned). The completion ordering
-       model (planned).
+       completion comes before its key (passes on the RTL at commit aeef6a7). The completion ordering
+       model (passes in ``make model``).
    * - DR16
      - With the four test clock phases pulsing together in capture, paths
        between groups were same-edge paths between four separately driven
@@ -194,7 +195,7 @@ run that does not exist yet is marked planned.
        of the same bank and word. The project's SRAM model returns an unknown
        word for that read, so a missing hold shows in the bench.
      - ``keys``, an allocate on the other record of the word at every offset
-       from -3 to +3 cycles of the key read (planned).
+       from -3 to +3 cycles of the key read (passes on the RTL at commit aeef6a7).
    * - DR18
      - Every answer frame was a read response, so the master could not tell a
        write acknowledge or an error from read data.
@@ -202,4 +203,4 @@ run that does not exist yet is marked planned.
      - Answers carry a status in address bits 55:54 (write done, read data or
        error) and repeat the request address.
      - ``ring``, an answer of each status, including unmapped addresses and
-       writes to read-only registers (planned).
+       writes to read-only registers (passes on the RTL at commit aeef6a7).

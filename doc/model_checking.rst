@@ -1,5 +1,5 @@
 Completion ordering model checking
-==================================
+----------------------------------
 
 The completion ordering protocol of the specification (section Completion
 ordering) is checked by two Murphi models in ``murphi/``. The message model
@@ -28,7 +28,7 @@ completions, so two credits. Queues and staging entries are scalarsets, so
 states that differ only by renaming are explored once.
 
 Message model
--------------
+~~~~~~~~~~~~~
 
 The message model holds, for each completion queue, the enable, tail, head
 and phase, the staging list with its head and tail pointers and count, and a
@@ -56,7 +56,7 @@ writes its oldest completion and returns its credit in the same step. The
 freed-key link accepts a key at any time or not for as long as it likes.
 
 Pipeline model
---------------
+~~~~~~~~~~~~~~
 
 Every step of the pipeline model is one core cycle in which every stage acts
 on the state at the start of the cycle. The free choices of a cycle are the
@@ -92,7 +92,7 @@ disabled, and the key barrier is left to the message model. The writer
 presents its credit through the port register, one credit a cycle.
 
 Properties
-----------
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -157,7 +157,7 @@ meets a push or a pick on its queue and a direct post staged because a pick
 owns the output cycle.
 
 Results
--------
+~~~~~~~
 
 ================== ======== ==================================== =========== ========
 Run                Model    Checks                               States      Time
@@ -173,7 +173,7 @@ times vary by a few seconds. ``make model`` takes about seven and a half
 minutes with the rule-removed runs and the compilation of twelve verifiers.
 
 Findings
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -228,7 +228,7 @@ further stall, which the pipeline model does not need, because it appends the
 popped entry and the flushed list to the free tail in one cycle.
 
 Rules taken out
----------------
+~~~~~~~~~~~~~~~
 
 Each rule below is set false in one run of ``make model``, which must then fail
 as listed. The traces are in ``build/model/<run>.log``, and their length
@@ -267,7 +267,7 @@ differs from run to run with the thread timing.
      - pushed entry lost (M1)
 
 Limits of the models
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 The models leave the following out, and the testbench covers them.
 
@@ -297,7 +297,7 @@ The models leave the following out, and the testbench covers them.
   is written.
 
 Testbench cases
----------------
+~~~~~~~~~~~~~~~
 
 Each counterexample gives one directed case. Responses are accepted at edge n,
 so they reach the queue decision in cycle n + 7. Every case checks the

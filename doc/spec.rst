@@ -211,8 +211,10 @@ same cycle as a push to it, the head takes the pushed entry.
 The staging buffer holds 128 entries of 128 bits in ``u_stage_lo`` and
 ``u_stage_hi``. Next pointers (7 bits an entry), per-queue head and tail
 pointers and counts, the free list and the key barriers are flops. Disabling a
-queue splices its whole list onto the free list in one cycle and counts every
-entry freed as a drop. Entries already picked still leave.
+queue splices its whole list onto the free list in the cycle after the
+disabling write, in which the drain picks nothing, and counts every entry freed
+as a drop. Splicing in the write's own cycle would lose an entry pushed or free
+an entry popped in that cycle (finding M1 of the model checking). Entries already picked still leave.
 
 Freed keys are numbered in push order modulo 64. A barrier has passed unless
 its number lies in the window from the count of accepted keys up to the count
@@ -506,3 +508,5 @@ Hold buffers                   at most 10% of cell area in every mode
 Threshold voltage mix          SLVT at most 32% of cells, aimed under 20%
 Size                           about 50,000 cells, ``NUM_QP`` set from trial synthesis
 ============================== ==================================================================
+
+.. include:: model_checking.rst
