@@ -43,7 +43,9 @@ set_max_delay 8000 -ignore_clock_latency -from [get_ports {rng_node_id[*]}]
 set_false_path -hold -from [get_ports {rng_node_id[*]}]
 
 # scan ports
-# with scan_en low no scan input is selected and the chain outputs carry no
-# function, so the scan ports are not timed in this mode
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# with scan_en low every scan input is deselected and the chain ends drive no
+# function, so these delays time no path here and only keep the ports constrained
+set_input_delay {*}$group_arrival(0) -max 600 [get_ports {scan_in[*]}]
+set_input_delay {*}$group_arrival(0) -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$group_arrival(0) -max 600 [get_ports {scan_out[*]}]
+set_output_delay {*}$group_arrival(0) -min 0 [get_ports {scan_out[*]}]
