@@ -315,11 +315,11 @@ freed key.
 
 Without contention, the completion of a response accepted at edge n is loaded
 into the completion register at edge n + 8 and ``cpl_valid`` is high in cycle
-n + 8. A completion whose response freed a key is loaded at edge n + 10 when
+n + 8. A completion whose response freed a key is loaded at edge n + 11 when
 ``key_ready`` is high and the freed-key queue is empty. Both stay within the
 specification's bound of 11 cycles. Contention here means any of these: other
-completions of the queue are staged or draining, a drain pick in the previous
-cycle, fewer than two credits while any completion is staged, no credit, or a
+completions of the queue are staged or draining, a drain pick two cycles
+before, fewer than two credits while any completion is staged, no credit, or a
 full host queue.
 
 Doorbell
@@ -550,8 +550,10 @@ resource. A response is accepted at edge n, and an allocate writes at edge w.
      - The doorbell is checked against the configuration before the write, and
        the write then applies. An enable sets head 0 over the doorbell's head.
    * - Drain pick and direct post for one output cycle
-     - A drain pick owns the output cycle two edges after it, and a completion
-       that would be posted directly in the next cycle is staged instead.
+     - A drain pick owns the output cycle three edges after it, and a
+       completion that would be posted directly two cycles after the pick is
+       staged instead. A completion of the picked queue that would be posted
+       directly in the cycle after the pick is staged too.
    * - Drain pick and direct post on the last credit
      - While any completion is staged, a direct post needs at least two
        credits, so a pick and a post in one cycle never take the same credit.

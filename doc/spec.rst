@@ -131,7 +131,7 @@ Memory              Macros Contents                          Read at      Writte
 =================== ====== ================================= ============ ================
 Command table       8      1,024 command entries             R1           A1
 Key records         4      1,024 remote keys, two a word     R4           A1, half word
-Completion staging  2      128 completion entries, 128 bits  drain pick   R8 push
+Completion staging  2      128 completion entries, 128 bits  drain read   R8 push
 =================== ====== ================================= ============ ================
 
 The instances are ``u_cmd_bank0`` to ``u_cmd_bank7`` in ``rce_cmd_table``,
@@ -177,8 +177,9 @@ three ways.
 
    - The queue's staging list is empty.
    - The queue is not full.
-   - No queue was picked by the drain in the previous cycle, so the output
+   - No queue was picked by the drain two cycles before, so the output
      cycle is free.
+   - The queue was not picked by the drain in the previous cycle.
    - A credit is available, or two while any completion is staged in any
      queue.
    - The response freed no key.
@@ -193,17 +194,19 @@ key has been accepted on the freed-key link, it is not full and a credit is
 available. The search is round-robin in increasing queue number, starting after
 the queue picked last, so one queue can be picked in consecutive cycles and a
 single staged queue drains at one completion a cycle. A pick in cycle t
-reserves slot, phase and credit, pops the list head and presents its address to
-both staging banks, which read at edge t + 1. The entry is loaded into the
-completion register at edge t + 2 with the reserved phase in bit 112. A direct
-post decided in cycle t + 1 would load on the same edge, so it is staged
-instead. A pick and a direct post in one cycle take two credits, which the
-two-credit rule provides.
+reserves slot, phase and credit and pops the list head at edge t + 1, where the
+popped address is registered. Both staging banks read that address at edge
+t + 2, and the entry is loaded into the completion register at edge t + 3 with
+the reserved phase in bit 112. The read stage keeps the pointer select of the
+pick out of the bank address and the free list. A direct post decided in cycle
+t + 2 would load on the same edge, so it is staged instead. A pick and a
+direct post in one cycle take two credits, which the two-credit rule provides.
 
 A queue counts as draining from its first pick until its last picked entry is
 loaded into the completion register. It takes no direct post meanwhile,
-because its list is not empty in the cycle of a pick and the output cycle is
-taken in the cycle after it. A new completion therefore never overtakes a
+because its list is not empty in the cycle of a pick, its last entry is in the
+read stage in the next cycle, and the output cycle is taken in the cycle after
+that. A new completion therefore never overtakes a
 staged one, and completions of one queue leave in the order of their
 responses. When a pop empties a list in the
 same cycle as a push to it, the head takes the pushed entry.
@@ -211,10 +214,12 @@ same cycle as a push to it, the head takes the pushed entry.
 The staging buffer holds 128 entries of 128 bits in ``u_stage_lo`` and
 ``u_stage_hi``. Next pointers (7 bits an entry), per-queue head and tail
 pointers and counts, the free list and the key barriers are flops. Disabling a
-queue splices its whole list onto the free list in the cycle after the
-disabling write, in which the drain picks nothing, and counts every entry freed
-as a drop. Splicing in the write's own cycle would lose an entry pushed or free
-an entry popped in that cycle (finding M1 of the model checking). Entries already picked still leave.
+queue splices its whole list onto the free list two cycles after the
+disabling write and counts every entry freed as a drop. The drain picks nothing
+in the two cycles after the write, so the read of a pick made in the write's
+own cycle frees its entry before the splice. Splicing in the write's own cycle
+would lose an entry pushed or free an entry popped in that cycle (finding M1 of
+the model checking). Entries already picked still leave.
 
 Freed keys are numbered in push order modulo 64. A barrier has passed unless
 its number lies in the window from the count of accepted keys up to the count
@@ -477,7 +482,7 @@ Figure                         Derivation
 ============================== ==================================================================
 Latency                        direct post 8 cycles, so 3 of the specification's 11 remain.
                                A completion that freed a key waits for the key transfer at
-                               n + 8 and leaves at n + 10, so 1 cycle remains
+                               n + 8 and leaves at n + 11, so none remains
 In-flight responses            8 stages before the staging push plus the response at the
                                coming edge and the one the new ready admits, 10 in all
 Staging buffer                 128 entries (the specification's 2 macros). At most 10 are kept

@@ -87,10 +87,16 @@ module rce_cq #(
   logic              credit_ok;
   logic              direct_post;
 
+  logic [NUM_QP-1:0] pick_prev;
+  logic              r7_reading;
   logic              drain_prev;
   logic [7:0]        drain_queue;
   logic [15:0]       drain_slot;
   logic              drain_phase;
+  logic              drain_load;
+  logic [7:0]        load_queue;
+  logic [15:0]       load_slot;
+  logic              load_phase;
   logic [7:0]        pick_queue;
   logic [15:0]       pick_slot;
   logic              pick_phase;
@@ -171,12 +177,14 @@ module rce_cq #(
   assign r7_full = |(r7_select & full);
   assign r7_staged = |(r7_select & queue_staged);
   assign r7_phase = |(r7_select & phase);
+  assign r7_reading = |(r7_select & pick_prev);
 
   // a drain pick in this cycle may spend a credit too, and it can only
   // happen while something is staged
   assign credit_ok = stage_any ? credits_avail > 8'd1 : credits_avail != 8'd0;
 
-  assign direct_post = r7_valid && r7_enable && !r7_full && !r7_staged && credit_ok && !drain_prev && !r7_keyed;
+  // a queue picked in the previous cycle still has its entry in the read stage
+  assign direct_post = r7_valid && r7_enable && !r7_full && !r7_staged && !r7_reading && credit_ok && !drain_load && !r7_keyed;
 
   assign push_valid = r7_valid && r7_enable && !direct_post;
   assign push_queue = r7_queue;
@@ -264,9 +272,13 @@ module rce_cq #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      pick_prev <= '0;
       drain_prev <= 1'b0;
+      drain_load <= 1'b0;
     end else begin
+      pick_prev <= drain_pick;
       drain_prev <= |drain_pick;
+      drain_load <= drain_prev;
     end
   end
 
@@ -274,15 +286,18 @@ module rce_cq #(
     drain_queue <= pick_queue;
     drain_slot <= pick_slot;
     drain_phase <= pick_phase;
+    load_queue <= drain_queue;
+    load_slot <= drain_slot;
+    load_phase <= drain_phase;
   end
 
-  // completion register load; a drain pick of the previous cycle owns it
+  // completion register load; a drain pick of two cycles before owns it
   assign credit_take_post = direct_post;
-  assign cpl_load = direct_post || drain_prev;
-  assign cpl_load_stage = drain_prev;
-  assign cpl_load_queue = drain_prev ? drain_queue : r7_queue;
-  assign cpl_load_slot = drain_prev ? drain_slot : r7_slot;
-  assign cpl_load_phase = drain_prev ? drain_phase : r7_phase;
+  assign cpl_load = direct_post || drain_load;
+  assign cpl_load_stage = drain_load;
+  assign cpl_load_queue = drain_load ? load_queue : r7_queue;
+  assign cpl_load_slot = drain_load ? load_slot : r7_slot;
+  assign cpl_load_phase = drain_load ? load_phase : r7_phase;
   assign cpl_load_entry = r7_entry;
 
   // status read

@@ -67,15 +67,20 @@ module rce_stage #(
   logic [5:0]         refill_seq;
   logic               refill_wait;
 
+  logic               flush_go;
+  logic [7:0]         flush_go_queue;
+
   logic               drain_allowed;
   logic [NUM_QP-1:0]  request;
   logic [NUM_QP-1:0]  masked;
   logic [NUM_QP-1:0]  masked_prefix;
   logic [NUM_QP-1:0]  request_prefix;
   logic [NUM_QP-1:0]  rr_mask;
+  logic               pick_any;
+  logic [6:0]         pick_first;
+  logic [6:0]         pick_second;
   logic               read_enable;
   logic [6:0]         read_addr;
-  logic [6:0]         pick_second;
 
   logic [6:0]         free_head;
   logic [6:0]         free_tail;
@@ -92,6 +97,8 @@ module rce_stage #(
   logic [7:0]         free_after_pop;
   logic [7:0]         free_after_flush;
   logic               free_link;
+  logic [7:0]         listed;
+  logic [7:0]         listed_after_push;
 
   function automatic logic [NUM_QP-1:0] prefix_or(input logic [NUM_QP-1:0] value);
     logic [NUM_QP-1:0] result;
@@ -114,7 +121,8 @@ module rce_stage #(
     end
   end
 
-  assign key_event = key_seen != key_accept_count;
+  // the accept count moves by at most one a cycle, so its low bit alone shows a change
+  assign key_event = key_seen[0] != key_accept_count[0];
   assign key_distance = key_accept_count - push_key_seq - 6'd1;
   assign push_wait = push_keyed && key_distance >= 6'd32;
 
@@ -143,7 +151,7 @@ module rce_stage #(
       has_two[q] = count[q] == 8'd2;
       has_many[q] = count[q] > 8'd2;
       push_select[q] = push_valid && push_queue == 8'(q);
-      flush_select[q] = flush_valid && flush_queue == 8'(q);
+      flush_select[q] = flush_go && flush_go_queue == 8'(q);
       first_wait_now[q] = first_wait[q] && !(key_event && first_key_match[q]);
       second_now[q] = refill_select[q] ? refill_next : second[q];
       second_now_wait[q] = refill_select[q] ? refill_wait : second_wait[q] && !(key_event && key_seen == second_seq[q]);
@@ -151,8 +159,23 @@ module rce_stage #(
     end
   end
 
+  // flush a cycle late
+  // the read of a pick made just before the flush frees its entry in the flush
+  // cycle, so the splice waits one cycle and the arbiter stays off for both
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush_go <= 1'b0;
+    end else begin
+      flush_go <= flush_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flush_go_queue <= flush_queue;
+  end
+
   // drain arbiter
-  assign drain_allowed = credits_avail != 8'd0 && !flush_valid;
+  assign drain_allowed = credits_avail != 8'd0 && !flush_valid && !flush_go;
   assign request = queue_staged & queue_open & ~first_wait_now & {NUM_QP{drain_allowed}};
   assign masked = request & rr_mask;
   assign masked_prefix = prefix_or(masked);
@@ -160,26 +183,41 @@ module rce_stage #(
 
   // both searches run at once and the upper one wins when it finds a queue
   assign drain_pick = masked_prefix[NUM_QP-1] ? masked & ~(masked_prefix << 1) : request & ~(request_prefix << 1);
-  assign credit_take_drain = read_enable;
+  // every request is served, so the pick flag and the next mask skip the pick itself
+  assign pick_any = |request;
+  assign credit_take_drain = pick_any;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       rr_mask <= '0;
-    end else if (read_enable) begin
-      rr_mask <= prefix_or(drain_pick) << 1;
+    end else if (pick_any) begin
+      rr_mask <= (masked_prefix[NUM_QP-1] ? masked_prefix : request_prefix) << 1;
     end
   end
 
   always_comb begin
-    read_addr = '0;
+    pick_first = '0;
     pick_second = '0;
     for (int q = 0; q < NUM_QP; q++) begin
-      read_addr = read_addr | ({7{drain_pick[q]}} & first[q]);
+      pick_first = pick_first | ({7{drain_pick[q]}} & first[q]);
       pick_second = pick_second | ({7{drain_pick[q]}} & second_now[q]);
     end
   end
 
-  assign read_enable = |drain_pick;
+  // read stage
+  // the popped entry is read from the banks and freed one cycle after its pick,
+  // which keeps the pointer select out of the bank address and the free list
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_enable <= 1'b0;
+    end else begin
+      read_enable <= pick_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_addr <= pick_first;
+  end
 
   // list pointers
   always_ff @(posedge clk) begin
@@ -293,7 +331,7 @@ module rce_stage #(
   // tail linked, which does no harm because that entry is being freed
   assign push_link = push_valid && |(push_select & queue_staged);
 
-  // a drain pick and a flush never meet, since a flush holds the arbiter
+  // a read and a flush never meet, since the arbiter is off in the cycle before a flush
   assign append = read_enable || flush_count != 8'd0;
   assign append_head = read_enable ? read_addr : flush_first;
   assign append_tail = read_enable ? read_addr : flush_last;
@@ -304,7 +342,7 @@ module rce_stage #(
   assign free_after_flush = stage_free_count - 8'(push_valid) + flush_count;
   assign free_count_next = read_enable ? free_after_pop : free_after_flush;
 
-  // the popped entry joins the free list on the edge that reads it, so a push
+  // the read entry joins the free list on the edge that reads it, so a push
   // can write it one edge later at the earliest and never on its read edge
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -352,8 +390,23 @@ module rce_stage #(
     end else begin
       stage_free_count <= free_count_next;
       stage_used <= 8'(ENTRIES) - stage_free_count;
-      stage_any <= read_enable ? free_after_pop != 8'(ENTRIES) : free_after_flush != 8'(ENTRIES);
+      stage_any <= pick_any ? listed_after_push != 8'd1 : listed_after_push != flush_count;
       ev_disabled_drop <= flush_count + 8'(drop_disabled);
+    end
+  end
+
+  // entries on the queue lists
+  // stage_any counts list entries only, since an entry in its read cycle has
+  // already spent its credit
+  assign listed_after_push = listed + 8'(push_valid);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      listed <= '0;
+    end else if (pick_any) begin
+      listed <= listed_after_push - 8'd1;
+    end else begin
+      listed <= listed_after_push - flush_count;
     end
   end
 
