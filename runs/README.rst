@@ -1,0 +1,67 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command on the commit that
+it names. Slacks are at the slow corner (SS, 0.63 V, 100 C) with 5% derates and
+36 ps of setup uncertainty, from estimated parasitics at placement. Every
+figure through a macro rests on the typical-only view of fakeregfile_128x64 and
+is an estimate. Dashes mark a figure that the run did not produce.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Cells
+     - Record
+   * - trial synthesis, NUM_QP = 64
+     - 1944acf
+     - synthesis
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 15,341 (macros included)
+     - 85,252
+     - synth_trial.rst
+   * - trial synthesis, NUM_QP = 48
+     - 1944acf
+     - synthesis
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 13,700 (macros included)
+     - 72,556
+     - synth_trial.rst
+   * - first placement, NUM_QP = 64
+     - c3489b4
+     - placement, stopped at the unconstrained-endpoint check
+     - -2,327
+     - -9,429
+     - ``-``
+     - ``-``
+     - ``-``
+     - 16,679 at global placement
+     - 86,589
+     - place_first.rst
+   * - placement, NUM_QP = 48
+     - aeef6a7 (RTL), 7090b2c (flow)
+     - placement, legalized
+     - -1,451
+     - -7,134
+     - ``-``
+     - ``-``
+     - ``-``
+     - 14,827 at global placement
+     - 69,976
+     - place_48.rst

@@ -1,0 +1,52 @@
+Trial placements at the slow corner
+===================================
+
+Each run is make place: global placement (timing-driven and
+routability-driven, density 0.64), the scan stitch, repair_design, detailed
+placement, then setup at SS with estimated parasitics, 36 ps of uncertainty,
+5% derate and 10% on the macros. No timing repair runs at this stage, so the
+figures show the RTL and the floorplan as they are.
+
+======= ========== =========== ========== ============== ============ ========
+Run     Netlist    Outline um  WNS ps     TNS ns         Utilization  Time s
+======= ========== =========== ========== ============== ============ ========
+1       64 queues  209         -2,327     -9,429         53.81%       3,413
+2       64 queues  209         -1,605     -8,226         53.15%       960
+3       48 queues  196.6       -1,451     -7,134         54.26%       845
+======= ========== =========== ========== ============== ============ ========
+
+Run 1. The worst path crossed seventeen BUFx2 of a synthesis buffer tree,
+ten loads each, from u_stage.refill_addr to u_stage.first_wait (3,473 ps of
+arrival against 1,146 ps required). Global placement spent 45 minutes
+rebuffering these trees in its timing-driven passes::
+
+    [INFO GPL-0106] Timing-driven: worst slack -1.5e-08
+        final |     +2.2% |    8656 |    14137 |         0
+
+The stage then stopped, as it must, on 1,536 unconstrained scan inputs. They
+all lay behind 128 clock gates whose enable synthesis had reduced to a tie-high
+cell, through which OpenSTA passes no clock edge. Synthesis now removes those
+gates and maps without buffering.
+
+Run 2. Placement now removes any buffer from synthesis before placing
+(``[INFO RSZ-0026] Removed 5573 buffers.``) and repair buffers each net by
+its placement. The stage took 16 minutes and the worst slack rose by 722 ps.
+
+Run 3, on the 48-queue netlist at its 54% outline. The worst paths are all in
+the completion path and cannot be closed by placement:
+
+- u_key_table.key_accept_count to u_stage.link_next (-1,451 ps): the key
+  barrier compare of every list head, the drain pick, the pop and the
+  next-pointer write in one cycle, about 40 levels of logic.
+- u_cq.next_slot, u_cq.tail, u_cq.full (down to -1,297 ps in run 2): the
+  slot reservation behind the drain pick.
+- u_cmd_table.cmd_valid (-1,148 ps in run 2): the synchronized core reset
+  reaches 1,024 valid bits through one buffered net (827 ps to the first
+  gate).
+
+In shift and capture the worst figures of run 3 were -632 ps at test_clk1
+(test_mode into u_cq.next_slot) and positive on the other test clocks.
+
+Not checked here: hold, the fast corner, routing congestion (no global route
+was run), and the clock tree. The 20 worst paths of each run are in
+build/pnr/place_timing.txt.
