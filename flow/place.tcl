@@ -13,9 +13,9 @@ if {[regexp {WARNING STA} $sdc_messages]} {
 
 set_routing_layers -signal M1-M7 -clock M2-M7
 
-# Synthesis buffered wide fanouts into trees of BUFx2 with ten loads each,
-# before any placement; one trial path crossed seventeen of them (2.3 ns).
-# They are removed here, and repair buffers each net by its placement.
+# Buffers from synthesis are sized without placement. A trial netlist's
+# trees of BUFx2, ten loads each, put one path 2.3 ns over the period, so
+# any that synthesis leaves go, and repair buffers each net as placed.
 remove_buffers
 
 # Repair keeps to LVT and RVT buffers and never adds flops or gates, so the
@@ -71,6 +71,20 @@ if {[regexp {unconstrained|unclocked} $setup_messages]} {
 set report $build/place_timing.txt
 report_wns > $report
 report_tns >> $report
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 >> $report
+set file [open $report a]
+foreach clock {clk ring_clk test_clk0 test_clk1 test_clk2 test_clk3} {
+    set worst [find_timing_paths -path_group $clock -path_delay max]
+    if {[llength $worst] > 0} {
+        puts $file [format "worst slack %s %.1f" $clock [get_property [lindex $worst 0] slack]]
+    }
+}
+close $file
+
+# the twenty worst setup paths over every group
+set worst [lrange [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] 0 19]
+sta::set_report_path_fields 0 0 0 1 1 1 0 0
+sta::redirect_file_append_begin $report
+sta::report_path_ends $worst
+sta::redirect_file_end
 report_worst_slack -max
 report_tns
