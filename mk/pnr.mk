@@ -11,6 +11,8 @@ UTILIZATION_TOLERANCE ?= 1
 
 PNR_ENV = PNR_BUILD=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) DIE_SIZE=$(DIE_SIZE) NOTCH_SIZE=$(NOTCH_SIZE)
 OPENROAD = openroad -no_init -exit
+# the picture needs KLayout's Python module
+PNR_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PNR_COMMON = flow/common.tcl flow/rc.tcl
 
 .PHONY: floorplan scan pdn place place-check place-check-bad ir-early FORCE
@@ -51,7 +53,7 @@ $(PNR_DIR)/pdn.odb: $(PNR_DIR)/pdn.inputs $(PNR_DIR)/scan.odb
 $(PNR_DIR)/place.odb: $(PNR_DIR)/place.inputs $(PNR_DIR)/pdn.odb
 	/usr/bin/time -f "placement %e s, %M kB" -o $(PNR_DIR)/place_time.txt \
 		env $(PNR_ENV) $(OPENROAD) flow/place.tcl > $(PNR_DIR)/place.log 2>&1 || { tail -n 20 $(PNR_DIR)/place.log; exit 1; }
-	$(PYTHON_EXE) scripts/layout_image.py $(PNR_DIR)/place.def $(PNR_DIR)/place.png
+	$(PNR_PYTHON) scripts/layout_image.py $(PNR_DIR)/place.def $(PNR_DIR)/place.png
 	@grep "utilization at global" $(PNR_DIR)/place.log
 	@head -n 2 $(PNR_DIR)/place_timing.txt
 	@cat $(PNR_DIR)/place_time.txt
