@@ -56,6 +56,14 @@ In shift and capture, run 4's worst slacks are -182 ps at test_clk1 and -73 ps
 at test_clk3 (functional paths between groups timed on the staggered test
 clocks), and positive at test_clk0 and test_clk2. ring_clk has 1,516 ps.
 
-Not checked here: hold, the fast corner, routing congestion (no global route
-was run), and the clock tree. The 20 worst paths of each run are in
-build/pnr/place_timing.txt.
+A global route of run 4's placement (M1 to M7, 0.25 of each layer held back)
+ended with no overflow, 27.3% of the resources used (M3 at 50.2%, M2 at
+42.7%, M7 at 2.5%) and 807 mm of wire in 3 minutes::
+
+    Total          4105873       1121050           27.30%             0 /  0 /  0
+
+So the channels at the banks' mouths need no blockage beyond the rows cut
+around each bank.
+
+Not checked here: hold, the fast corner and the clock tree. The 20 worst
+setup paths are in build/pnr/place_timing.txt.
