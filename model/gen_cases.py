@@ -422,8 +422,59 @@ def keys(num_qp):
     case.quiet()
     case.policy(KNOB_KEY_READY, READY_HIGH)
     case.quiet()
+    barrier_lists(case)
     case.finish(queues=(0, 4))
     return case
+
+
+def barrier_lists(case):
+    # lists are built with no credit, so each one drains only when credits are returned
+    for q in (6, 7, 8):
+        case.enable(q, 64)
+    case.quiet()
+
+    # the first key held lands on 6 modulo 64, so its number has bit 1 set and bit 5 clear
+    while case.keys_freed % 64 != 6:
+        command = case.allocate(0, key=True)
+        case.respond(command, key=key_of(command))
+    case.quiet()
+    case.policy(KNOB_DMA_HOLD, 1)
+    for _ in range(DMA_BUFFER):
+        case.respond(case.allocate(4))
+    case.quiet()
+    case.policy(KNOB_KEY_READY, READY_LOW)
+
+    # keyed second entry while the accept count already equals its key number
+    case.respond(case.allocate(5))
+    command = case.allocate(5, key=True)
+    case.respond(command, key=key_of(command))
+    case.quiet()
+    case.dma_return(1)
+    case.quiet()
+
+    # unkeyed third entry, numbered as the key behind it
+    for _ in range(3):
+        case.respond(case.allocate(7))
+    command = case.allocate(7, key=True)
+    case.respond(command, key=key_of(command))
+    case.quiet()
+    case.dma_return(3)
+    case.wait(30)
+    case.expect_left()
+    case.quiet()
+
+    # keyed third entry reaches the head by two picks in consecutive cycles
+    for _ in range(2):
+        case.respond(case.allocate(8))
+    command = case.allocate(8, key=True)
+    case.respond(command, key=key_of(command))
+    case.quiet()
+    case.dma_return(8)
+    case.wait(30)
+    case.expect_left()
+    case.quiet()
+    case.policy(KNOB_KEY_READY, READY_HIGH)
+    case.quiet()
 
 
 def disable(num_qp):

@@ -26,6 +26,7 @@ OP_WINDOW_END = 15
 OP_SHIFT = 16
 OP_DOORBELL = 17
 OP_EXPECT_STALL = 18
+OP_EXPECT_LEFT = 19
 
 # policy knobs
 KNOB_RSP_GAP = 1
@@ -169,6 +170,9 @@ class Case:
 
     def expect_stall(self):
         self.op(OP_EXPECT_STALL)
+
+    def expect_left(self):
+        self.op(OP_EXPECT_LEFT, len(self.cpl))
 
     def host_mode(self, queue, mode, count=0):
         self.op(OP_HOST, queue, mode, count)

@@ -40,6 +40,7 @@ module rce_tb;
   localparam int OP_SHIFT = 16;
   localparam int OP_DOORBELL = 17;
   localparam int OP_EXPECT_STALL = 18;
+  localparam int OP_EXPECT_LEFT = 19;
 
   localparam int KNOB_RSP_GAP = 1;
   localparam int KNOB_ALC_GAP = 2;
@@ -976,6 +977,14 @@ module rce_tb;
           @(negedge clk);
           if (!(rsp_valid && !rsp_ready)) begin
             fail("rsp_ready high with the staging buffer or an output queue full");
+          end
+        end
+        OP_EXPECT_LEFT: begin
+          for (int n = 0; n < a; n++) begin
+            if (int'(cpl_mem[n][199:192]) == epoch && rsp_cpl_cycle[int'(cpl_mem[n][175:160])] < 0) begin
+              fail($sformatf("completion of response %0d held with its queue eligible",
+                             int'(cpl_mem[n][175:160])));
+            end
           end
         end
         default: fail($sformatf("unknown script operation %0d", code));
