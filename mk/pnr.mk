@@ -25,7 +25,7 @@ place: $(PNR_DIR)/place.odb
 ir-early: $(PNR_DIR)/ir_early.txt
 
 # each stage reruns when the content of its inputs or settings changes
-$(PNR_DIR)/floorplan.inputs: FORCE
+$(PNR_DIR)/floorplan.inputs: FORCE $(PNR_NETLIST)
 	@STAMP_EXTRA="$(DIE_SIZE) $(NOTCH_SIZE)" scripts/stamp.sh $@ $(PNR_COMMON) flow/floorplan.tcl $(PNR_NETLIST)
 
 $(PNR_DIR)/scan.inputs: FORCE

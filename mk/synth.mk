@@ -30,7 +30,7 @@ SDC_RUN = sta -no_init -no_splash -threads 2 -exit flow/sdc_check.tcl
 .PHONY: sdc-check sdc-check-bad
 sdc-check: $(SDC_MODES:%=$(SDC_DIR)/%.ok)
 
-$(SDC_DIR)/inputs.stamp: FORCE
+$(SDC_DIR)/inputs.stamp: FORCE $(SYNTH_DIR)/rce.v
 	@STAMP_EXTRA="$(SDC_MODES)" scripts/stamp.sh $@ flow/sdc_check.tcl $(wildcard constraints/*.sdc) $(SYNTH_DIR)/rce.v
 
 # the flow's constraints alone may give a register a functional and a test clock
