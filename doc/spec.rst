@@ -427,8 +427,12 @@ The supply is 0.7 V at the typical corner. The bumps of each rail lie on a
 50 um pitch over the whole outline, VDD at (25 + 50i, 25 + 50j) um from the
 lower left corner and VSS offset from it by 25 um in x and y. Each bump feeds
 the M9 straps under a 20 um pad. M9 and M8 carry only the power mesh. The grid
-reaches the cell rails through M7 and M5 straps and feeds the M4 supply pins of
-every macro from M5 above. The NIC top level must place the block so that its
+reaches the M1 cell rails through M5 straps (0.12 um on a 5.4 um pitch for each
+rail) that connect straight up to the M8 and M9 mesh (1.6 um on 5.4 um), and
+feeds the M4 supply pins of every macro from M5 straps at 2.16 um pitch above
+it. The plan's M7 straps are left out: M5 and M7 run in the same direction in
+this kit, so M7 would only double M5, and the early IR run (see the run
+records) meets the budget without it. M7 is then free for signals. The NIC top level must place the block so that its
 bumps fall on the same lattice, or the IR analysis is repeated.
 
 The static drop limit is 3% per rail at 1.25 times the power of each
