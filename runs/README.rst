@@ -43,25 +43,58 @@ is an estimate. Dashes mark a figure that the run did not produce.
      - 13,700 (macros included)
      - 72,556
      - synth_trial.rst
-   * - first placement, NUM_QP = 64
-     - c3489b4
+   * - placement run 1, NUM_QP = 64
+     - see the record
      - placement, stopped at the unconstrained-endpoint check
      - -2,327
      - -9,429
      - ``-``
      - ``-``
      - ``-``
-     - 16,679 at global placement
-     - 86,589
-     - place_first.rst
-   * - placement, NUM_QP = 48
-     - aeef6a7 (RTL), 7090b2c (flow)
+     - ``-``
+     - 85,774
+     - placement_trial.rst
+   * - placement run 2, NUM_QP = 64
+     - see the record
      - placement, legalized
+     - -1,605
+     - -8,226
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 86,709
+     - placement_trial.rst
+   * - placement run 3, NUM_QP = 48
+     - see the record
+     - placement, legalized
+     - -1,484
+     - -5,755
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 69,146
+     - placement_trial.rst
+   * - placement run 4, NUM_QP = 48
+     - see the record
+     - placement, legalized; global route 0 overflow
      - -1,451
      - -7,134
      - ``-``
      - ``-``
      - ``-``
-     - 14,827 at global placement
+     - ``-``
      - 69,976
-     - place_48.rst
+     - placement_trial.rst
+   * - early IR on the run 4 grid
+     - 7090b2c
+     - power grid
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ir_early.rst
