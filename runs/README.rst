@@ -98,3 +98,14 @@ is an estimate. Dashes mark a figure that the run did not produce.
      - ``-``
      - ``-``
      - ir_early.rst
+   * - trial repair_timing on run 4
+     - see the record
+     - placement, repaired by hand, stopped at 40 min
+     - -339
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - +0.6%
+     - ``-``
+     - repair_trial.rst
