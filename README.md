@@ -4,7 +4,7 @@
 
 ![placement](runs/place.png)
 
-The specification is in `doc/` (reStructuredText): the plan with floorplan and clocking (`doc/spec.rst`, which includes the model-checking section), the ports, fields, protocols, register-ring map and reset behaviour (`doc/interface.rst`), and the review table (`doc/design_review.rst`). Runs and their records are in `runs/`.
+The documents are in `doc/`, in reStructuredText: the Response and completion engine specification (the plan, with floorplan, clocking and the derivation of the main sizes, and its section on model checking), the Response and completion engine interface (ports, fields, protocols, the register-ring map and reset behaviour) and the Response and completion engine design review. Run records are in `runs/`, one for each run that decided something, named in the table below by record and run.
 
 ## Status
 
@@ -15,13 +15,13 @@ The block is **not signed off**. The RTL, the testbench, the protocol models, th
 | Responses accepted per 1,000 cycles, flood | 1000 | 1000 | b855a67, `signoff --only bench` |
 | Completions issued per 1,000 cycles, flood | 1000 | 1000 | b855a67, `signoff --only bench` |
 | Latency, response to completion | at most 11 cycles | 8 for a direct post; a completion that freed a key loads at edge n + 11 | b855a67, bench runs `flood` and `keys` |
-| Core clock at SS, 0.63 V, 100 C | 1204.7 ps | not met: placed WNS -1,451 ps with no timing repair; -339 ps after a 40-minute trial repair_timing on that database | runs/placement_trial.rst run 4, runs/repair_trial.rst |
+| Core clock at SS, 0.63 V, 100 C | 1204.7 ps | not met: placed WNS -1,451 ps with no timing repair; -339 ps after a 40-minute trial repair_timing on that database | trial placements, run 4; trial timing repair |
 | Hold at FF | no violation | not measured (no clock tree yet) | |
 | SLVT share of cells | at most 32% | 0% at synthesis (SLVT is left to timing repair) | `make synth` |
 | Hold-buffer area, every mode | at most 10% of cell area | not measured | |
-| Static IR drop per rail at 1.25 x power | at most 3% | 1.31% (VDD), 1.44% (VSS), early estimate on the placed grid | runs/ir_early.rst |
-| Utilization over the L | 54% | 54.26% at global placement (196.6 um L, 27,324 um2) | runs/placement_trial.rst run 4 |
-| Cells | about 50,000 (bar 100,000) | 69,976 at synthesis with NUM_QP = 48 (85,252 at 64 in the trial synthesis) | runs/synth_trial.rst, runs/placement_trial.rst |
+| Static IR drop per rail at 1.25 x power | at most 3% | 1.31% (VDD), 1.44% (VSS), early estimate on the placed grid | early IR record |
+| Utilization over the L | 54% | 54.26% at global placement (196.6 um L, 27,324 um2) | trial placements, run 4 |
+| Cells | about 50,000 (bar 100,000) | 69,976 at synthesis with NUM_QP = 48 (85,252 at 64 in the trial synthesis) | trial synthesis; trial placements, run 4 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 25 of 30 (83%), 17 of 20 (85%): pending | b855a67, `signoff --only mutants` |
 
 Open, in the order of the next work:
