@@ -7,6 +7,13 @@ it names. Slacks are at the slow corner (SS, 0.63 V, 100 C) with 5% derates and
 figure through a macro rests on the typical-only view of fakeregfile_128x64 and
 is an estimate. Dashes mark a figure that the run did not produce.
 
+Placement run 5 is the CI run of ``.ci/run`` on a clean checkout of commit
+5db9810, the first with the drain read stage of commit 6978178. It placed in
+873 s at 54.27% over the L, with the worst path still from
+``u_stage.refill_addr[2]`` into the key-barrier flag ``u_stage.second_wait[6]``
+(worst slack by clock: clk -1,346.5 ps, test_clk1 -103.2 ps, every other clock
+positive).
+
 .. list-table::
    :header-rows: 1
 
@@ -109,3 +116,14 @@ is an estimate. Dashes mark a figure that the run did not produce.
      - +0.6%
      - ``-``
      - repair_trial.rst
+   * - placement run 5, CI from a clean checkout
+     - 5db9810
+     - placement, legalized
+     - -1,347
+     - -5,319
+     - ``-``
+     - ``-``
+     - ``-``
+     - 14,829 at global placement
+     - 70,061
+     - this table

@@ -15,7 +15,7 @@ The block is **not signed off**. The RTL, the testbench, the protocol models, th
 | Responses accepted per 1,000 cycles, flood | 1000 | 1000 | b855a67, `signoff --only bench` |
 | Completions issued per 1,000 cycles, flood | 1000 | 1000 | b855a67, `signoff --only bench` |
 | Latency, response to completion | at most 11 cycles | 8 for a direct post; a completion that freed a key loads at edge n + 11 | b855a67, bench runs `flood` and `keys` |
-| Core clock at SS, 0.63 V, 100 C | 1204.7 ps | not met: placed WNS -1,451 ps with no timing repair; -339 ps after a 40-minute trial repair_timing on that database | trial placements, run 4; trial timing repair |
+| Core clock at SS, 0.63 V, 100 C | 1204.7 ps | not met: placed WNS -1,347 ps with no timing repair (run 5); on run 4 (-1,451 ps) a 40-minute trial repair_timing reached -339 ps | 5db9810, run table, placement run 5; trial timing repair |
 | Hold at FF | no violation | not measured (no clock tree yet) | |
 | SLVT share of cells | at most 32% | 0% at synthesis (SLVT is left to timing repair) | `make synth` |
 | Hold-buffer area, every mode | at most 10% of cell area | not measured | |
