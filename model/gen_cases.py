@@ -427,6 +427,19 @@ def keys(num_qp):
     return case
 
 
+def keyed_list(case, queue, unkeyed, credits, settle=None):
+    for _ in range(unkeyed):
+        case.respond(case.allocate(queue))
+    command = case.allocate(queue, key=True)
+    case.respond(command, key=key_of(command))
+    case.quiet()
+    case.dma_return(credits)
+    if settle is not None:
+        case.wait(settle)
+        case.expect_left()
+    case.quiet()
+
+
 def barrier_lists(case):
     # lists are built with no credit, so each one drains only when credits are returned
     for q in (6, 7, 8):
@@ -445,34 +458,13 @@ def barrier_lists(case):
     case.policy(KNOB_KEY_READY, READY_LOW)
 
     # keyed second entry while the accept count already equals its key number
-    case.respond(case.allocate(5))
-    command = case.allocate(5, key=True)
-    case.respond(command, key=key_of(command))
-    case.quiet()
-    case.dma_return(1)
-    case.quiet()
+    keyed_list(case, 5, unkeyed=1, credits=1)
 
     # unkeyed third entry, numbered as the key behind it
-    for _ in range(3):
-        case.respond(case.allocate(7))
-    command = case.allocate(7, key=True)
-    case.respond(command, key=key_of(command))
-    case.quiet()
-    case.dma_return(3)
-    case.wait(30)
-    case.expect_left()
-    case.quiet()
+    keyed_list(case, 7, unkeyed=3, credits=3, settle=30)
 
     # keyed third entry reaches the head by two picks in consecutive cycles
-    for _ in range(2):
-        case.respond(case.allocate(8))
-    command = case.allocate(8, key=True)
-    case.respond(command, key=key_of(command))
-    case.quiet()
-    case.dma_return(8)
-    case.wait(30)
-    case.expect_left()
-    case.quiet()
+    keyed_list(case, 8, unkeyed=2, credits=8, settle=30)
     case.policy(KNOB_KEY_READY, READY_HIGH)
     case.quiet()
 
