@@ -52,3 +52,12 @@ sdc-check-bad: $(SYNTH_DIR)/rce.v
 		grep -h "^Warning\|^Error" $(SDC_DIR)/bad/$$name.log $(SDC_DIR)/bad/$$name.out | grep -v "^Warning 1212" | head -n 3; \
 		echo "$$case fails as it must"; \
 	done
+
+# timing of the synthesized netlist with buffer trees and no wires, for RTL work
+SYNTH_TIMING_DIR := $(BUILD)/synth_timing
+.PHONY: synth-timing
+synth-timing: $(SYNTH_DIR)/rce.v
+	@mkdir -p $(SYNTH_TIMING_DIR)
+	SYNTH_NETLIST=$(SYNTH_DIR)/rce.v SYNTH_TIMING_OUT=$(SYNTH_TIMING_DIR)/rce.txt \
+		openroad -no_init -exit -threads 4 flow/synth_timing.tcl > $(SYNTH_TIMING_DIR)/log 2>&1 || { tail -n 20 $(SYNTH_TIMING_DIR)/log; exit 1; }
+	@head -n 14 $(SYNTH_TIMING_DIR)/rce.txt
