@@ -34,9 +34,14 @@ signoff_step() {
 
 function_checks=${SIGNOFF_FUNCTION:-lock,design,bench,mutants}
 
-step function signoff_step --only "$function_checks" --out "$out/signoff-function"
+# the function checks run beside synthesis and placement, on four cores each
+CI_CORES=4 step function signoff_step --only "$function_checks" --out "$out/signoff-function" > "$out/function.step" &
+function_pid=$!
 step sdc-check make sdc-check
 step place make place
+wait $function_pid
+cat "$out/function.step"
+grep -q "^PASS function" "$out/function.step" && passed=$((passed + 1)) || { failed=$((failed + 1)); failures+=(function); }
 step place-check make place-check
 step place-check-fails make place-check-bad
 step early signoff_step --early build/pnr/place.odb --out "$out/signoff-early"
