@@ -94,7 +94,7 @@ module rce
   logic [7:0] stage_used;
 
   logic              push_valid;
-  logic [7:0]        push_queue;
+  logic [NUM_QP-1:0] push_queue_select;
   logic [127:0]      push_entry;
   logic              push_keyed;
   logic [5:0]        push_key_seq;
@@ -109,6 +109,8 @@ module rce
   logic [127:0]      drain_entry;
 
   logic [7:0]   credits_avail;
+  logic         credit_any;
+  logic         credit_two;
   logic         credit_take_post;
   logic         cpl_load;
   logic         cpl_load_stage;
@@ -272,7 +274,7 @@ module rce
     .stat_cq_head     (stat_cq_head),
     .ev_db_error      (ev_db_error),
     .push_valid       (push_valid),
-    .push_queue       (push_queue),
+    .push_queue_select (push_queue_select),
     .push_entry       (push_entry),
     .push_keyed       (push_keyed),
     .push_key_seq     (push_key_seq),
@@ -283,7 +285,8 @@ module rce
     .queue_staged     (queue_staged),
     .stage_any        (stage_any),
     .drain_pick       (drain_pick),
-    .credits_avail    (credits_avail),
+    .credit_any       (credit_any),
+    .credit_two       (credit_two),
     .credit_take_post (credit_take_post),
     .cpl_load         (cpl_load),
     .cpl_load_stage   (cpl_load_stage),
@@ -299,7 +302,7 @@ module rce
     .clk               (clk_g2),
     .rst               (rst_core),
     .push_valid        (push_valid),
-    .push_queue        (push_queue),
+    .push_queue_select (push_queue_select),
     .push_entry        (push_entry),
     .push_keyed        (push_keyed),
     .push_key_seq      (push_key_seq),
@@ -307,7 +310,7 @@ module rce
     .flush_valid       (flush_valid),
     .flush_queue       (flush_queue),
     .queue_open        (queue_open),
-    .credits_avail     (credits_avail),
+    .credit_any        (credit_any),
     .key_accept_count  (key_accept_count),
     .queue_staged      (queue_staged),
     .stage_any         (stage_any),
@@ -326,6 +329,8 @@ module rce
     .cpl_valid         (cpl_valid),
     .cpl_data          (cpl_data),
     .credits_avail     (credits_avail),
+    .credit_any        (credit_any),
+    .credit_two        (credit_two),
     .credit_take_post  (credit_take_post),
     .credit_take_drain (credit_take_drain),
     .cpl_load          (cpl_load),

@@ -27,7 +27,7 @@ module rce_cq #(
   output logic                ev_db_error,
 
   output logic                push_valid,
-  output logic [7:0]          push_queue,
+  output logic [NUM_QP-1:0]   push_queue_select,
   output logic [127:0]        push_entry,
   output logic                push_keyed,
   output logic [5:0]          push_key_seq,
@@ -39,7 +39,8 @@ module rce_cq #(
   input  logic                stage_any,
   input  logic [NUM_QP-1:0]   drain_pick,
 
-  input  logic [7:0]          credits_avail,
+  input  logic                credit_any,
+  input  logic                credit_two,
   output logic                credit_take_post,
   output logic                cpl_load,
   output logic                cpl_load_stage,
@@ -181,13 +182,13 @@ module rce_cq #(
 
   // a drain pick in this cycle may spend a credit too, and it can only
   // happen while something is staged
-  assign credit_ok = stage_any ? credits_avail > 8'd1 : credits_avail != 8'd0;
+  assign credit_ok = stage_any ? credit_two : credit_any;
 
   // a queue picked in the previous cycle still has its entry in the read stage
   assign direct_post = r7_valid && r7_enable && !r7_full && !r7_staged && !r7_reading && credit_ok && !drain_load && !r7_keyed;
 
   assign push_valid = r7_valid && r7_enable && !direct_post;
-  assign push_queue = r7_queue;
+  assign push_queue_select = r7_select;
   assign push_entry = r7_entry;
   assign push_keyed = r7_keyed;
   assign push_key_seq = r7_key_seq;

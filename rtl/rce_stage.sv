@@ -5,7 +5,7 @@ module rce_stage #(
   input  logic                rst,
 
   input  logic                push_valid,
-  input  logic [7:0]          push_queue,
+  input  logic [NUM_QP-1:0]   push_queue_select,
   input  logic [127:0]        push_entry,
   input  logic                push_keyed,
   input  logic [5:0]          push_key_seq,
@@ -13,7 +13,7 @@ module rce_stage #(
   input  logic                flush_valid,
   input  logic [7:0]          flush_queue,
   input  logic [NUM_QP-1:0]   queue_open,
-  input  logic [7:0]          credits_avail,
+  input  logic                credit_any,
   input  logic [5:0]          key_accept_count,
 
   output logic [NUM_QP-1:0]   queue_staged,
@@ -28,20 +28,34 @@ module rce_stage #(
 );
 
   localparam int ENTRIES = rce_pkg::STAGE_ENTRIES;
+  localparam int GROUP = 8;
+  localparam int GROUPS = (NUM_QP + GROUP - 1) / GROUP;
+  localparam int SLOTS = GROUPS * GROUP;
 
   logic [6:0]         link_next [ENTRIES];
   logic [ENTRIES-1:0] link_wait;
   logic [5:0]         link_seq [ENTRIES];
+  logic [ENTRIES-1:0] link_barrier;
+  logic [ENTRIES-1:0] link_cleared;
+  logic [ENTRIES-1:0] link_rearm;
+  logic [ENTRIES-1:0] link_barrier_now;
 
   logic [7:0]         count [NUM_QP];
+  logic [7:0]         count_up [NUM_QP];
+  logic [7:0]         count_down [NUM_QP];
+  logic [NUM_QP-1:0]  over_three;
+  logic [NUM_QP-1:0]  multi;
+  logic [NUM_QP-1:0]  many;
   logic [6:0]         first [NUM_QP];
   logic [NUM_QP-1:0]  first_wait;
   logic [5:0]         first_seq [NUM_QP];
-  logic [5:0]         first_seq_next [NUM_QP];
   logic [NUM_QP-1:0]  first_key_match;
+  logic [NUM_QP-1:0]  first_seq_current;
   logic [6:0]         second [NUM_QP];
   logic [NUM_QP-1:0]  second_wait;
   logic [5:0]         second_seq [NUM_QP];
+  logic [NUM_QP-1:0]  second_key_match;
+  logic [NUM_QP-1:0]  second_seq_current;
   logic [6:0]         last [NUM_QP];
 
   logic [NUM_QP-1:0]  has_one;
@@ -51,31 +65,43 @@ module rce_stage #(
   logic [NUM_QP-1:0]  flush_select;
   logic [6:0]         second_now [NUM_QP];
   logic [NUM_QP-1:0]  second_now_wait;
-  logic [5:0]         second_now_seq [NUM_QP];
+  logic [NUM_QP-1:0]  second_now_current;
   logic [NUM_QP-1:0]  first_wait_now;
 
   logic [5:0]         key_seen;
   logic               key_event;
   logic [5:0]         key_distance;
   logic               push_wait;
-  logic [63:0]        key_pending;
+  logic               push_current;
 
   logic [NUM_QP-1:0]  refill_select;
   logic [6:0]         refill_addr;
   logic [6:0]         refill_next;
-  logic               refill_linked_wait;
   logic [5:0]         refill_seq;
   logic               refill_wait;
+  logic               refill_current;
 
   logic               flush_go;
   logic [7:0]         flush_go_queue;
 
   logic               drain_allowed;
   logic [NUM_QP-1:0]  request;
-  logic [NUM_QP-1:0]  masked;
-  logic [NUM_QP-1:0]  masked_prefix;
-  logic [NUM_QP-1:0]  request_prefix;
   logic [NUM_QP-1:0]  rr_mask;
+  logic [SLOTS-1:0]   request_slots;
+  logic [SLOTS-1:0]   masked_slots;
+  logic [SLOTS-1:0]   masked_lowest;
+  logic [SLOTS-1:0]   request_lowest;
+  logic [SLOTS-1:0]   chosen_lowest;
+  logic [SLOTS-1:0]   chosen_above;
+  logic [GROUPS-1:0]  masked_groups;
+  logic [GROUPS-1:0]  request_groups;
+  logic [GROUPS-1:0]  masked_group_first;
+  logic [GROUPS-1:0]  request_group_first;
+  logic [GROUPS-1:0]  group_pick;
+  logic [GROUPS-1:0]  group_above;
+  logic               masked_any;
+  logic [SLOTS-1:0]   pick_slots;
+  logic [SLOTS-1:0]   mask_next;
   logic               pick_any;
   logic [6:0]         pick_first;
   logic [6:0]         pick_second;
@@ -100,19 +126,54 @@ module rce_stage #(
   logic [7:0]         listed;
   logic [7:0]         listed_after_push;
 
-  function automatic logic [NUM_QP-1:0] prefix_or(input logic [NUM_QP-1:0] value);
-    logic [NUM_QP-1:0] result;
-    result = value;
-    for (int span = 1; span < NUM_QP; span = span * 2) begin
-      result = result | (result << span);
+  function automatic logic [GROUP-1:0] lowest_in_group(input logic [GROUP-1:0] value);
+    logic [GROUP-1:0] result;
+    logic seen;
+    seen = 1'b0;
+    for (int i = 0; i < GROUP; i++) begin
+      result[i] = value[i] && !seen;
+      seen = seen || value[i];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [GROUP-1:0] above_in_group(input logic [GROUP-1:0] value);
+    logic [GROUP-1:0] result;
+    logic seen;
+    seen = 1'b0;
+    for (int i = 0; i < GROUP; i++) begin
+      result[i] = seen;
+      seen = seen || value[i];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [GROUPS-1:0] lowest_group(input logic [GROUPS-1:0] value);
+    logic [GROUPS-1:0] result;
+    logic seen;
+    seen = 1'b0;
+    for (int g = 0; g < GROUPS; g++) begin
+      result[g] = value[g] && !seen;
+      seen = seen || value[g];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [GROUPS-1:0] above_group(input logic [GROUPS-1:0] value);
+    logic [GROUPS-1:0] result;
+    logic seen;
+    seen = 1'b0;
+    for (int g = 0; g < GROUPS; g++) begin
+      result[g] = seen;
+      seen = seen || value[g];
     end
     return result;
   endfunction
 
   // key barriers
   // a staged completion can wait behind any number of key transfers, so the mod 64
-  // test is made only at the push, while its key is at most a queue away. after that
-  // a barrier is cleared when its own key number is accepted.
+  // test is made only at the push. after that a barrier is cleared when its own key
+  // number is accepted, and set again when a later push waits on the same number.
   always_ff @(posedge clk) begin
     if (rst) begin
       key_seen <= '0;
@@ -125,37 +186,52 @@ module rce_stage #(
   assign key_event = key_seen[0] != key_accept_count[0];
   assign key_distance = key_accept_count - push_key_seq - 6'd1;
   assign push_wait = push_keyed && key_distance >= 6'd32;
+  assign push_current = push_key_seq == key_accept_count;
+
+  // every link keeps the barrier of the entry behind it up to date, so the refill
+  // reads one flag instead of looking up the key number and then its key
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      link_cleared[e] = key_event && key_seen == link_seq[e];
+      link_rearm[e] = push_wait && link_wait[e] && push_key_seq == link_seq[e];
+      link_barrier_now[e] = link_barrier[e] && !link_cleared[e];
+    end
+  end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 64; k++) begin
-      if (rst) begin
-        key_pending[k] <= 1'b0;
-      end else if (push_valid && push_wait && push_key_seq == 6'(k)) begin
-        key_pending[k] <= 1'b1;
-      end else if (key_event && key_seen == 6'(k)) begin
-        key_pending[k] <= 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (push_link && push_last == 7'(e)) begin
+        link_barrier[e] <= push_wait;
+      end else if (push_valid && link_rearm[e]) begin
+        link_barrier[e] <= 1'b1;
+      end else if (link_cleared[e]) begin
+        link_barrier[e] <= 1'b0;
       end
     end
   end
 
   // list state per queue
   assign refill_next = link_next[refill_addr];
-  assign refill_linked_wait = link_wait[refill_addr];
   assign refill_seq = link_seq[refill_addr];
-  assign refill_wait = refill_linked_wait && key_pending[refill_seq] && !(key_event && key_seen == refill_seq);
+  assign refill_wait = link_barrier_now[refill_addr];
+  assign refill_current = refill_seq == key_accept_count;
 
   always_comb begin
     for (int q = 0; q < NUM_QP; q++) begin
-      queue_staged[q] = count[q] != 8'd0;
-      has_one[q] = count[q] == 8'd1;
-      has_two[q] = count[q] == 8'd2;
-      has_many[q] = count[q] > 8'd2;
-      push_select[q] = push_valid && push_queue == 8'(q);
+      has_one[q] = queue_staged[q] && !multi[q];
+      has_two[q] = multi[q] && !many[q];
+      has_many[q] = many[q];
+      push_select[q] = push_valid && push_queue_select[q];
       flush_select[q] = flush_go && flush_go_queue == 8'(q);
+      count_up[q] = count[q] + 8'd1;
+      count_down[q] = count[q] - 8'd1;
+      over_three[q] = count[q] > 8'd3;
+      first_seq_current[q] = first_seq[q] == key_accept_count;
+      second_seq_current[q] = second_seq[q] == key_accept_count;
       first_wait_now[q] = first_wait[q] && !(key_event && first_key_match[q]);
       second_now[q] = refill_select[q] ? refill_next : second[q];
-      second_now_wait[q] = refill_select[q] ? refill_wait : second_wait[q] && !(key_event && key_seen == second_seq[q]);
-      second_now_seq[q] = refill_select[q] ? refill_seq : second_seq[q];
+      second_now_wait[q] = refill_select[q] ? refill_wait : second_wait[q] && !(key_event && second_key_match[q]);
+      second_now_current[q] = refill_select[q] ? refill_current : second_seq_current[q];
     end
   end
 
@@ -175,23 +251,49 @@ module rce_stage #(
   end
 
   // drain arbiter
-  assign drain_allowed = credits_avail != 8'd0 && !flush_valid && !flush_go;
+  // round robin after the last pick, searched in groups of eight: the first group
+  // with a request above the last pick wins, else the first group with any request
+  assign drain_allowed = credit_any && !flush_valid && !flush_go;
   assign request = queue_staged & queue_open & ~first_wait_now & {NUM_QP{drain_allowed}};
-  assign masked = request & rr_mask;
-  assign masked_prefix = prefix_or(masked);
-  assign request_prefix = prefix_or(request);
+  assign request_slots = SLOTS'(request);
+  assign masked_slots = SLOTS'(request & rr_mask);
 
-  // both searches run at once and the upper one wins when it finds a queue
-  assign drain_pick = masked_prefix[NUM_QP-1] ? masked & ~(masked_prefix << 1) : request & ~(request_prefix << 1);
-  // every request is served, so the pick flag and the next mask skip the pick itself
-  assign pick_any = |request;
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      masked_groups[g] = |masked_slots[g*GROUP +: GROUP];
+      request_groups[g] = |request_slots[g*GROUP +: GROUP];
+      masked_lowest[g*GROUP +: GROUP] = lowest_in_group(masked_slots[g*GROUP +: GROUP]);
+      request_lowest[g*GROUP +: GROUP] = lowest_in_group(request_slots[g*GROUP +: GROUP]);
+    end
+  end
+
+  assign masked_any = |masked_groups;
+  assign masked_group_first = lowest_group(masked_groups);
+  assign request_group_first = lowest_group(request_groups);
+  assign group_pick = masked_any ? masked_group_first : request_group_first;
+  assign chosen_lowest = masked_any ? masked_lowest : request_lowest;
+  assign group_above = above_group(group_pick);
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      chosen_above[g*GROUP +: GROUP] = above_in_group(chosen_lowest[g*GROUP +: GROUP]);
+      for (int i = 0; i < GROUP; i++) begin
+        pick_slots[g*GROUP+i] = group_pick[g] && chosen_lowest[g*GROUP+i];
+        mask_next[g*GROUP+i] = group_above[g] || (group_pick[g] && chosen_above[g*GROUP+i]);
+      end
+    end
+  end
+
+  assign drain_pick = pick_slots[NUM_QP-1:0];
+  assign pick_any = |request_groups;
   assign credit_take_drain = pick_any;
 
+  // the next mask holds every queue above the pick
   always_ff @(posedge clk) begin
     if (rst) begin
       rr_mask <= '0;
     end else if (pick_any) begin
-      rr_mask <= (masked_prefix[NUM_QP-1] ? masked_prefix : request_prefix) << 1;
+      rr_mask <= mask_next[NUM_QP-1:0];
     end
   end
 
@@ -219,19 +321,30 @@ module rce_stage #(
     read_addr <= pick_first;
   end
 
-  // list pointers
+  // list counts
+  // the flags hold count >= 1, >= 2 and >= 3, so the arbiter starts from flops
   always_ff @(posedge clk) begin
     for (int q = 0; q < NUM_QP; q++) begin
-      if (rst) begin
+      if (rst || flush_select[q]) begin
         count[q] <= '0;
-      end else if (flush_select[q]) begin
-        count[q] <= '0;
-      end else begin
-        count[q] <= count[q] + 8'(push_select[q]) - 8'(drain_pick[q]);
+        queue_staged[q] <= 1'b0;
+        multi[q] <= 1'b0;
+        many[q] <= 1'b0;
+      end else if (push_select[q] && !drain_pick[q]) begin
+        count[q] <= count_up[q];
+        queue_staged[q] <= 1'b1;
+        multi[q] <= queue_staged[q];
+        many[q] <= multi[q];
+      end else if (drain_pick[q] && !push_select[q]) begin
+        count[q] <= count_down[q];
+        queue_staged[q] <= multi[q];
+        multi[q] <= many[q];
+        many[q] <= over_three[q];
       end
     end
   end
 
+  // list pointers
   always_ff @(posedge clk) begin
     for (int q = 0; q < NUM_QP; q++) begin
       if (rst) begin
@@ -257,19 +370,16 @@ module rce_stage #(
         end
         if (has_two[q]) begin
           second[q] <= free_head;
-          second_seq[q] <= push_key_seq;
         end
       end else begin
         if (refill_select[q]) begin
           second[q] <= refill_next;
-          second_seq[q] <= refill_seq;
         end
         if (push_select[q] && !queue_staged[q]) begin
           first[q] <= free_head;
         end
         if (push_select[q] && has_one[q]) begin
           second[q] <= free_head;
-          second_seq[q] <= push_key_seq;
         end
       end
       if (push_select[q]) begin
@@ -278,24 +388,42 @@ module rce_stage #(
     end
   end
 
-  // the head's key number is compared with the accept count ahead of time, so
-  // the drain request sees a flop and one broadcast instead of 64 comparators
-  always_comb begin
-    for (int q = 0; q < NUM_QP; q++) begin
-      if (drain_pick[q]) begin
-        first_seq_next[q] = has_one[q] ? push_key_seq : second_now_seq[q];
-      end else if (push_select[q] && !queue_staged[q]) begin
-        first_seq_next[q] = push_key_seq;
-      end else begin
-        first_seq_next[q] = first_seq[q];
-      end
-    end
-  end
-
+  // key numbers of the two head entries
+  // each is compared with the accept count a cycle ahead, so the clear of a
+  // barrier sees a flop and one broadcast instead of a comparator
   always_ff @(posedge clk) begin
     for (int q = 0; q < NUM_QP; q++) begin
-      first_seq[q] <= first_seq_next[q];
-      first_key_match[q] <= first_seq_next[q] == key_accept_count;
+      if (drain_pick[q]) begin
+        if (has_one[q]) begin
+          first_seq[q] <= push_key_seq;
+          first_key_match[q] <= push_current;
+        end else begin
+          first_seq[q] <= refill_select[q] ? refill_seq : second_seq[q];
+          first_key_match[q] <= second_now_current[q];
+        end
+        if (has_two[q]) begin
+          second_seq[q] <= push_key_seq;
+          second_key_match[q] <= push_current;
+        end else begin
+          second_key_match[q] <= second_seq_current[q];
+        end
+      end else begin
+        if (push_select[q] && !queue_staged[q]) begin
+          first_seq[q] <= push_key_seq;
+          first_key_match[q] <= push_current;
+        end else begin
+          first_key_match[q] <= first_seq_current[q];
+        end
+        if (push_select[q] && has_one[q]) begin
+          second_seq[q] <= push_key_seq;
+          second_key_match[q] <= push_current;
+        end else if (refill_select[q]) begin
+          second_seq[q] <= refill_seq;
+          second_key_match[q] <= refill_current;
+        end else begin
+          second_key_match[q] <= second_seq_current[q];
+        end
+      end
     end
   end
 
@@ -320,7 +448,7 @@ module rce_stage #(
     flush_first = '0;
     flush_last = '0;
     for (int q = 0; q < NUM_QP; q++) begin
-      push_last = push_last | ({7{push_select[q]}} & last[q]);
+      push_last = push_last | ({7{push_queue_select[q]}} & last[q]);
       flush_count = flush_count | ({8{flush_select[q]}} & count[q]);
       flush_first = flush_first | ({7{flush_select[q]}} & first[q]);
       flush_last = flush_last | ({7{flush_select[q]}} & last[q]);
@@ -329,7 +457,7 @@ module rce_stage #(
 
   // a list that is popped to empty while it is pushed still gets its old
   // tail linked, which does no harm because that entry is being freed
-  assign push_link = push_valid && |(push_select & queue_staged);
+  assign push_link = push_valid && |(push_queue_select & queue_staged);
 
   // a read and a flush never meet, since the arbiter is off in the cycle before a flush
   assign append = read_enable || flush_count != 8'd0;
