@@ -1,5 +1,5 @@
 MODEL_BUILD := $(BUILD)/model
-MODEL_RUN := $(PYTHON) murphi/run_model.py --build $(MODEL_BUILD) --threads 2 --limit 300
+MODEL_RUN := $(PYTHON) murphi/run_model.py --build $(MODEL_BUILD) --threads 4 --limit 300
 
 .PHONY: model model-faults
 
@@ -26,5 +26,13 @@ model-faults:
 	  --set TWO_CREDITS=false --expect "credit spent twice"
 	$(MODEL_RUN) murphi/rce_cpl_pipe.m pipe_double_load --set MARK_ORDER=false \
 	  --set OUTPUT_CYCLE_OWNED=false --expect "two completions in one output cycle"
+	$(MODEL_RUN) murphi/rce_cpl_pipe.m pipe_post_behind_read --set MARK_ORDER=false \
+	  --set PICKED_QUEUE_STAGED=false --expect "direct post on a draining queue"
+	$(MODEL_RUN) murphi/rce_cpl_pipe.m pipe_free_at_pick --set MARK_ORDER=false \
+	  --set FREE_AT_READ=false --expect "staging entry lost"
 	$(MODEL_RUN) murphi/rce_cpl_pipe.m pipe_same_cycle_flush --set MARK_ORDER=false \
-	  --set DEFERRED_FLUSH=false --expect "staging entry lost"
+	  --set FLUSH_DELAY=0 --expect "staging entry lost"
+	$(MODEL_RUN) murphi/rce_cpl_pipe.m pipe_flush_after_one --set MARK_ORDER=false \
+	  --set FLUSH_DELAY=1 --expect "read and splice"
+	$(MODEL_RUN) murphi/rce_cpl_pipe.m pipe_pick_before_flush --set MARK_ORDER=false \
+	  --set HOLD_PICKS=false --expect "read and splice"

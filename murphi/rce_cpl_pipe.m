@@ -4,12 +4,17 @@ const
   ENTRIES : 3;
   CREDITS : 2;
 
-  -- plan rules, each false shows its counterexample
+  -- cycles from a disable write to the splice of its list
+  FLUSH_DELAY : 2;
+
+  -- design rules, each false shows its counterexample
   RESERVE_AT_PICK : true;
   HEAD_TAKES_PUSH : true;
   TWO_CREDITS : true;
   OUTPUT_CYCLE_OWNED : true;
-  DEFERRED_FLUSH : true;
+  PICKED_QUEUE_STAGED : true;
+  FREE_AT_READ : true;
+  HOLD_PICKS : true;
 
   -- order marks and the traffic stop are checked in separate runs to keep each short
   MARK_ORDER : true;
@@ -29,11 +34,18 @@ type
     mark : mark_t;
   end;
 
-  -- the macro read data, the completion register and the writer buffer
+  -- the bank read data, the completion register and the writer buffer
   posted_t : record
     valid : boolean;
     queue : queue_t;
     mark : mark_t;
+  end;
+
+  -- the popped address between the pick and the bank read
+  picked_t : record
+    valid : boolean;
+    entry : entry_t;
+    queue : queue_t;
   end;
 
   cq_t : record
@@ -45,7 +57,7 @@ type
     first : entry_t;
     last : entry_t;
     draining : boolean;
-    flush : boolean;
+    splice_in : 0..2;
   end;
 
   host_t : record
@@ -67,6 +79,7 @@ var
   -- one response between acceptance and R7 stands for R0 to R6
   ahead : boolean;
   rsp_ready : boolean;
+  picked : picked_t;
   read : posted_t;
   out : posted_t;
 
@@ -93,15 +106,34 @@ begin
   return (cq[q].tail + 1) % SIZE = cq[q].head;
 end;
 
+function staged_any() : boolean;
+begin
+  return exists q : queue_t do cq[q].count > 0 end;
+end;
+
+-- the arbiter is off from the cycle after a disable write up to its splice
+function holding() : boolean;
+begin
+  return HOLD_PICKS & exists q : queue_t do cq[q].splice_in > 0 end;
+end;
+
 function eligible(q : queue_t) : boolean;
 begin
-  return cq[q].enabled & cq[q].count > 0 & !full(q) & credits > 0;
+  return !holding() & cq[q].enabled & cq[q].count > 0 & !full(q) & credits > 0;
+end;
+
+function reading(q : queue_t) : boolean;
+begin
+  return picked.valid & picked.queue = q;
 end;
 
 function unwritten(q : queue_t) : fill_t;
 var n : fill_t;
 begin
   n := 0;
+  if reading(q) then
+    n := n + 1;
+  end;
   if read.valid then
     if read.queue = q then
       n := n + 1;
@@ -180,7 +212,7 @@ begin
     undefine cq[q].first;
     undefine cq[q].last;
     cq[q].draining := false;
-    cq[q].flush := false;
+    cq[q].splice_in := 0;
     host[q].active := true;
     host[q].tail := 0;
     host[q].phase := true;
@@ -204,6 +236,8 @@ begin
 
   ahead := false;
   rsp_ready := false;
+  undefine picked;
+  picked.valid := false;
   idle(read);
   idle(out);
 
@@ -225,7 +259,7 @@ end;
 
 -- one core clock cycle
 
-ruleset rq : queue_t; marking : boolean; pq : queue_t; accept : boolean;
+ruleset rq : queue_t; keyed : boolean; marking : boolean; pq : queue_t; accept : boolean;
         dq : queue_t; disable : boolean do
   -- unused queue parameters are tied to rq so that each cycle is enumerated once
   rule "clock cycle"
@@ -233,19 +267,24 @@ ruleset rq : queue_t; marking : boolean; pq : queue_t; accept : boolean;
     (disable -> !closing & cq[dq].enabled) &
     (!disable -> dq = rq) &
     (MARK_ORDER | !marking) &
-    (ahead | !marking) &
+    ((ahead & cq[rq].enabled) | (!marking & !keyed)) &
+    (ahead | rq = pq) &
     (eligible(pq) | (pq = rq & forall q : queue_t do !eligible(q) end))
   ==>
   var arrive : boolean;
       drain : boolean;
+      postable : boolean;
       direct : boolean;
       push : boolean;
       same_queue : boolean;
       c : completion_t;
+      fetched : posted_t;
       loaded : posted_t;
       popped : entry_t;
       after_pop : entry_t;
       allocated : entry_t;
+      freed : boolean;
+      freed_entry : entry_t;
       free_head : entry_t;
       free_tail : entry_t;
       free_left : count_t;
@@ -257,11 +296,12 @@ ruleset rq : queue_t; marking : boolean; pq : queue_t; accept : boolean;
       e : entry_t;
   begin
     -- decisions from start-of-cycle state
-    arrive := ahead;
+    arrive := ahead & cq[rq].enabled;
     drain := eligible(pq);
+    postable := false;
     direct := false;
     push := false;
-    if arrive & cq[rq].enabled then
+    if arrive then
       c.queue := rq;
       c.mark := 0;
       if marking then
@@ -274,9 +314,11 @@ ruleset rq : queue_t; marking : boolean; pq : queue_t; accept : boolean;
           c.mark := 2;
         end;
       end;
-      direct := cq[rq].count = 0 & !cq[rq].draining & !full(rq) &
-                credits >= ((TWO_CREDITS & free_count < ENTRIES) ? 2 : 1) &
-                (!OUTPUT_CYCLE_OWNED | !read.valid);
+      postable := !keyed & cq[rq].count = 0 & !full(rq) &
+                  credits >= ((TWO_CREDITS & staged_any()) ? 2 : 1);
+      direct := postable &
+                (!OUTPUT_CYCLE_OWNED | !read.valid) &
+                (!PICKED_QUEUE_STAGED | !reading(rq));
       push := !direct;
     end;
 
@@ -288,10 +330,10 @@ ruleset rq : queue_t; marking : boolean; pq : queue_t; accept : boolean;
     end;
     same_queue := push & drain & rq = pq;
 
-    -- the list to splice, a flush pending or, without the deferral, this cycle's disable
+    -- the list to splice this cycle
     flushing := false;
     for q : queue_t do
-      if (DEFERRED_FLUSH & cq[q].flush) | (!DEFERRED_FLUSH & disable & dq = q) then
+      if cq[q].splice_in = 1 | (FLUSH_DELAY = 0 & disable & dq = q) then
         flushing := true;
         flush_queue := q;
         flush_count := cq[q].count;
@@ -301,15 +343,19 @@ ruleset rq : queue_t; marking : boolean; pq : queue_t; accept : boolean;
         end;
       end;
     end;
-    if flushing & DEFERRED_FLUSH then
+    if flushing & FLUSH_DELAY > 0 then
       assert !(push & rq = flush_queue) & !(drain & pq = flush_queue) "staging list changed during its flush";
     end;
 
-    cover "one queue picked in consecutive cycles" drain & read.valid & read.queue = pq;
+    cover "one queue picked in consecutive cycles" drain & reading(pq);
     cover "direct post and drain pick in one cycle" direct & drain;
     cover "pop empties a list in the cycle of a push" same_queue & cq[pq].count = 1;
     cover "disable meets a push or pick on its queue" disable & ((push & rq = dq) | (drain & pq = dq));
-    cover "direct post staged for an owned output cycle" push & cq[rq].count = 0 & !cq[rq].draining & read.valid;
+    cover "direct post staged for an owned output cycle" postable & read.valid & !reading(rq);
+    cover "direct post staged behind a read of its queue" postable & reading(rq);
+    cover "keyed completion staged on an idle queue" arrive & keyed & cq[rq].count = 0 & !cq[rq].draining;
+    cover "read in the cycle after a disable write" picked.valid &
+      exists q : queue_t do cq[q].splice_in = 2 & cq[q].count > 0 end;
 
     -- reservations at the decision
     if RESERVE_AT_PICK & drain then
@@ -324,6 +370,14 @@ ruleset rq : queue_t; marking : boolean; pq : queue_t; accept : boolean;
     end;
     if direct then
       reserve(rq);
+    end;
+
+    -- bank read of the address popped in the previous cycle
+    idle(fetched);
+    if picked.valid then
+      fetched.valid := true;
+      fetched.queue := stage[picked.entry].queue;
+      fetched.mark := stage[picked.entry].mark;
     end;
 
     -- completion register and writer
@@ -343,16 +397,23 @@ ruleset rq : queue_t; marking : boolean; pq : queue_t; accept : boolean;
       loaded := read;
     end;
     out := loaded;
+    read := fetched;
+    assert !(direct & cq[rq].draining) "direct post on a draining queue";
 
-    if drain then
-      read.valid := true;
-      read.queue := stage[popped].queue;
-      read.mark := stage[popped].mark;
-    else
-      idle(read);
+    -- staging buffer: allocate at the free head, one append at the free tail
+    freed := false;
+    if FREE_AT_READ & picked.valid then
+      freed := true;
+      freed_entry := picked.entry;
+    end;
+    if !FREE_AT_READ & drain then
+      freed := true;
+      freed_entry := popped;
+    end;
+    if picked.valid then
+      undefine stage[picked.entry];
     end;
 
-    -- staging buffer: allocate at the free head, append the popped entry and a flushed list at the free tail
     free_left := free_count;
     if free_count > 0 then
       free_head := free_first;
@@ -375,15 +436,15 @@ ruleset rq : queue_t; marking : boolean; pq : queue_t; accept : boolean;
       end;
     end;
 
-    if drain then
-      undefine stage[popped];
+    if freed then
+      assert !(flushing & flush_count > 0) "read and splice append to the free list in one cycle";
       if free_left > 0 then
-        next[free_tail] := popped;
+        next[free_tail] := freed_entry;
       else
-        free_head := popped;
+        free_head := freed_entry;
       end;
-      free_tail := popped;
-      undefine next[popped];
+      free_tail := freed_entry;
+      undefine next[freed_entry];
       free_left := free_left + 1;
     end;
 
@@ -414,6 +475,16 @@ ruleset rq : queue_t; marking : boolean; pq : queue_t; accept : boolean;
       end;
     end;
 
+    if drain then
+      picked.valid := true;
+      picked.entry := popped;
+      picked.queue := pq;
+    else
+      undefine picked;
+      picked.valid := false;
+    end;
+
+    -- splice of a disabled queue's list
     if flushing then
       if flush_count > 0 then
         e := flush_first;
@@ -442,7 +513,6 @@ ruleset rq : queue_t; marking : boolean; pq : queue_t; accept : boolean;
       cq[flush_queue].count := 0;
       undefine cq[flush_queue].first;
       undefine cq[flush_queue].last;
-      cq[flush_queue].flush := false;
       settle();
     end;
 
@@ -457,7 +527,8 @@ ruleset rq : queue_t; marking : boolean; pq : queue_t; accept : boolean;
 
     -- draining lasts from the first pick until the last picked entry is loaded
     for q : queue_t do
-      cq[q].draining := (drain & pq = q) | (cq[q].draining & cq[q].count > 0);
+      cq[q].draining := reading(q) |
+        (cq[q].draining & (cq[q].count > 0 | (read.valid & read.queue = q)));
     end;
 
     -- credit from the port register
@@ -478,9 +549,14 @@ ruleset rq : queue_t; marking : boolean; pq : queue_t; accept : boolean;
     end;
 
     -- register write
+    for q : queue_t do
+      if cq[q].splice_in > 0 then
+        cq[q].splice_in := cq[q].splice_in - 1;
+      end;
+    end;
     if disable then
       cq[dq].enabled := false;
-      cq[dq].flush := DEFERRED_FLUSH;
+      cq[dq].splice_in := FLUSH_DELAY;
       undefine cq[dq].tail;
       undefine cq[dq].head;
       undefine cq[dq].phase;
@@ -538,7 +614,7 @@ end;
 
 function quiet() : boolean;
 begin
-  return free_count = ENTRIES & !read.valid & !out.valid & writer_count = 0 & !ahead;
+  return free_count = ENTRIES & !picked.valid & !read.valid & !out.valid & writer_count = 0 & !ahead;
 end;
 
 rule "stop traffic"
@@ -606,6 +682,18 @@ begin
     end;
   end;
 
+  -- the entry in the read stage is on no list until its read
+  if picked.valid then
+    e := picked.entry;
+    if listed[e] | isundefined(stage[e].queue) then
+      return false;
+    end;
+    if stage[e].queue != picked.queue then
+      return false;
+    end;
+    listed[e] := true;
+  end;
+
   for x : entry_t do
     if !listed[x] then
       return false;
@@ -618,13 +706,8 @@ invariant "staging entry lost, listed twice or on a foreign list"
   staging_sound();
 
 invariant "credits lost or created"
-  credits + (credit_port ? 1 : 0) + writer_count +
-  (out.valid ? 1 : 0) + ((RESERVE_AT_PICK & read.valid) ? 1 : 0) = CREDITS;
+  credits + (credit_port ? 1 : 0) + writer_count + (out.valid ? 1 : 0) +
+  ((RESERVE_AT_PICK & picked.valid) ? 1 : 0) + ((RESERVE_AT_PICK & read.valid) ? 1 : 0) = CREDITS;
 
 invariant "marked completion neither written nor dropped"
   quiet() -> marked = 0;
-
-invariant "draining flag outlives the staged list and the read"
-  forall q : queue_t do
-    cq[q].draining -> (cq[q].count > 0 | (read.valid & read.queue = q))
-  end;
