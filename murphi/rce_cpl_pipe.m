@@ -2,7 +2,7 @@ const
   QUEUES : 2;
   SIZE : 3;
   ENTRIES : 3;
-  CREDITS : 2;
+  CREDITS : 3;
 
   -- cycles from a disable write to the splice of its list
   FLUSH_DELAY : 2;
@@ -56,7 +56,6 @@ type
     count : count_t;
     first : entry_t;
     last : entry_t;
-    draining : boolean;
     splice_in : 0..2;
   end;
 
@@ -125,6 +124,13 @@ end;
 function reading(q : queue_t) : boolean;
 begin
   return picked.valid & picked.queue = q;
+end;
+
+-- a queue drains from its first pick until its last picked entry is loaded, and
+-- while its list is not empty a direct post is ruled out anyway
+function draining(q : queue_t) : boolean;
+begin
+  return reading(q) | (read.valid & read.queue = q);
 end;
 
 function unwritten(q : queue_t) : fill_t;
@@ -211,7 +217,6 @@ begin
     cq[q].count := 0;
     undefine cq[q].first;
     undefine cq[q].last;
-    cq[q].draining := false;
     cq[q].splice_in := 0;
     host[q].active := true;
     host[q].tail := 0;
@@ -266,7 +271,7 @@ ruleset rq : queue_t; keyed : boolean; marking : boolean; pq : queue_t; accept :
     (accept -> rsp_ready & !closing) &
     (disable -> !closing & cq[dq].enabled) &
     (!disable -> dq = rq) &
-    (MARK_ORDER | !marking) &
+    (!marking | (MARK_ORDER & (marked = 0 | (marked = 1 & mark_queue = rq)))) &
     ((ahead & cq[rq].enabled) | (!marking & !keyed)) &
     (ahead | rq = pq) &
     (eligible(pq) | (pq = rq & forall q : queue_t do !eligible(q) end))
@@ -348,12 +353,13 @@ ruleset rq : queue_t; keyed : boolean; marking : boolean; pq : queue_t; accept :
     end;
 
     cover "one queue picked in consecutive cycles" drain & reading(pq);
+    cover "pick, read and load in one cycle" drain & picked.valid & read.valid;
     cover "direct post and drain pick in one cycle" direct & drain;
     cover "pop empties a list in the cycle of a push" same_queue & cq[pq].count = 1;
     cover "disable meets a push or pick on its queue" disable & ((push & rq = dq) | (drain & pq = dq));
     cover "direct post staged for an owned output cycle" postable & read.valid & !reading(rq);
     cover "direct post staged behind a read of its queue" postable & reading(rq);
-    cover "keyed completion staged on an idle queue" arrive & keyed & cq[rq].count = 0 & !cq[rq].draining;
+    cover "keyed completion staged on an idle queue" arrive & keyed & cq[rq].count = 0 & !draining(rq);
     cover "read in the cycle after a disable write" picked.valid &
       exists q : queue_t do cq[q].splice_in = 2 & cq[q].count > 0 end;
 
@@ -365,6 +371,7 @@ ruleset rq : queue_t; keyed : boolean; marking : boolean; pq : queue_t; accept :
       if cq[read.queue].enabled then
         reserve(read.queue);
       else
+        assert credits > 0 "credit spent twice or below zero";
         credits := credits - 1;
       end;
     end;
@@ -398,7 +405,7 @@ ruleset rq : queue_t; keyed : boolean; marking : boolean; pq : queue_t; accept :
     end;
     out := loaded;
     read := fetched;
-    assert !(direct & cq[rq].draining) "direct post on a draining queue";
+    assert !(direct & draining(rq)) "direct post on a draining queue";
 
     -- staging buffer: allocate at the free head, one append at the free tail
     freed := false;
@@ -523,12 +530,6 @@ ruleset rq : queue_t; keyed : boolean; marking : boolean; pq : queue_t; accept :
     else
       undefine free_first;
       undefine free_last;
-    end;
-
-    -- draining lasts from the first pick until the last picked entry is loaded
-    for q : queue_t do
-      cq[q].draining := reading(q) |
-        (cq[q].draining & (cq[q].count > 0 | (read.valid & read.queue = q)));
     end;
 
     -- credit from the port register
