@@ -5,27 +5,33 @@ The completion ordering protocol of the specification (section Completion
 ordering) is checked by two Murphi models in ``murphi/``. The message model
 ``rce_cpl_order.m`` treats every decision of the engine as one atomic step and
 lets the host, the DMA writer, the freed-key link and software act in any
-order. The pipeline model ``rce_cpl_pipe.m`` steps R7, R8 and the drain one core
-cycle at a time, with the tables of ``rce_cq`` and ``rce_stage``. Both are
-checked with rumur 2025.02.02 from the Debian package. The C that rumur writes is
-compiled with ``cc -std=c11 -O2 -mcx16`` and run on two threads.
+order. The pipeline model ``rce_cpl_pipe.m`` steps R7, R8 and the drain (pick,
+read and load) one core cycle at a time, with the tables of ``rce_cq`` and
+``rce_stage``. Both are checked with rumur 2025.02.02 from the Debian package.
+The C that rumur writes is compiled with ``cc -std=c11 -O2 -mcx16``.
 
 ``make model`` runs both models and is not part of CI. Each model is run twice,
 once with order marks and once with the traffic stop that checks progress,
-because the two together would exceed five minutes. Before that, every plan
-rule that the models rely on is taken out in turn, and the run must fail with
-the expected counterexample. A run that passes where it should fail, fails
-where it should pass, leaves a cover unreached or takes longer than 300 s fails
-``make model``. ``murphi/run_model.py`` sets the model constants for each run,
-and the generated files and logs are written to ``build/model/``.
+because the two together would exceed five minutes. These four runs use four
+threads. Before them, every rule of the specification that the models rely on
+is taken out in turn, and the run must fail with the expected counterexample.
+The rule-removed runs use one thread, so that the search order and the
+counterexample are the same in every run. A run that passes where it should
+fail, fails where it should pass, leaves a cover unreached or takes longer than
+300 s fails ``make model``. ``murphi/run_model.py`` sets the model constants for
+each run, and the generated files and logs are written to ``build/model/``.
 
 Size
 ----
 
 Both models use the smallest size at which requests meet: two completion
-queues of three slots, three staging entries and a DMA writer buffer of two
-completions, so two credits. Queues and staging entries are scalarsets, so
-states that differ only by renaming are explored once.
+queues of three slots and three staging entries. The DMA writer buffer holds
+two completions in the message model and three in the pipeline model, which
+gives two and three credits. With two credits the drain never has a pick, a
+read and a load in one cycle, because each of them holds a credit. The cover
+of that cycle is not reached at two credits and is reached at three. Queues and
+staging entries are scalarsets, so states that differ only by renaming are
+explored once.
 
 Message model
 ~~~~~~~~~~~~~
@@ -65,31 +71,58 @@ the drain picks among the eligible ones and a disable write. The host and the
 writer act between cycles, and their doorbells and credits enter through the
 doorbell and credit port registers. Within the cycle the model
 
-1. picks a queue when any queue is eligible,
+1. picks a queue when any queue is eligible and no splice is pending,
 2. decides post or stage at R7,
 3. reserves slot, phase and credit for the pick and the direct post,
-4. passes the completion register to the writer and loads it from the
-   direct post or from the read data of the pick one cycle earlier,
-5. takes a staging entry at the free head for a push, appends the popped
-   entry and a flushed list at the free tail, and updates the list pointers,
-6. counts the credit and writes the head from the doorbell port register,
-7. applies a disable and computes ``rsp_ready`` for the next cycle.
+4. reads the staging entry at the address that the pick of the previous cycle
+   registered,
+5. passes the completion register to the writer and loads it from the
+   direct post or from the read data of the pick two cycles earlier,
+6. takes a staging entry at the free head for a push, appends either the
+   entry read in this cycle or a spliced list at the free tail, and updates
+   the list pointers,
+7. counts the credit and writes the head from the doorbell port register,
+8. applies a disable and computes ``rsp_ready`` for the next cycle.
 
-The stalls and bypasses are those that the plan states. The slot, the phase
-and the credit are reserved at the decision, and one queue may be picked in
-consecutive cycles. A direct post is staged when a pick in the previous cycle
-owns the output cycle, and it needs two credits while any entry is staged.
-When a pop empties a list in the cycle of a push to it, the head takes the
-pushed entry. The draining flag is kept as the plan defines it. A flush
-splices the list of a disabled queue in the cycle after the write (see
-Findings). The responses R0 to R6 are represented by one stage between
+The stalls and bypasses are those that the specification states. The slot,
+the phase and the credit are reserved at the pick, and one queue may be picked
+in consecutive cycles. The pick pops the list head at its edge, and the
+popped entry is on no list until the edge of its read, where it joins the free
+list. A direct post is staged when any queue was picked two cycles before,
+because that pick owns the output cycle, and when its own queue was picked in
+the previous cycle, because that entry is still in the read stage. It needs
+two credits while any completion is on a list. A completion whose response
+freed a key is always staged. When a pop empties a list in the cycle of a push
+to it, the head takes the pushed entry. A disabled queue's list is spliced two
+cycles after the write, and the drain picks nothing in the two cycles after
+the write. The responses R0 to R6 are represented by one stage between
 acceptance and R7, and ``rsp_ready`` is asserted only while the free entries
 cover that stage and the one response that the registered ready may still
 admit. This is the rule of the specification with its depth scaled down.
 
-Both queues start enabled with credits returned, a disabled queue stays
-disabled, and the key barrier is left to the message model. The writer
-presents its credit through the port register, one credit a cycle.
+The specification leaves four points open, which the model settles as
+follows.
+
+- The free list takes one append a cycle, either the entry read in that cycle
+  or a spliced list, as in ``rce_stage``. The specification gives the splice
+  delay so that the two never meet, and the model asserts that they do not
+  (see M6).
+- "Staged" in the two-credit rule means on a queue's list, which is what
+  ``rce_stage`` counts. An entry in the read stage or in the read data has
+  already reserved its credit, and while every list is empty no pick can take
+  a second credit in the same cycle.
+- A queue counts as draining while one of its picked entries is in the read
+  stage or in the read data. In the other cycles in which the specification
+  calls it draining, its list is not empty, which rules out a direct post by
+  itself, so the flag is not kept as state.
+- The key barrier is taken as passed when the completion is pushed, which is
+  the case of an empty freed-key queue and ``key_ready`` high. A keyed
+  completion therefore stages and drains with the timing that gives its load at
+  n + 11. The barrier itself is checked in the message model.
+
+Both queues start enabled with credits returned, and a disabled queue stays
+disabled. The writer presents its credit through the port register, one credit
+a cycle.
 
 Properties
 ~~~~~~~~~~
@@ -105,9 +138,11 @@ Properties
      - At each reservation the slot equals the host's next slot, the host owns
        fewer than size - 1 slots and the phase equals the host's pass
      - both
-   * - Staging entries
-     - Every entry is exactly once on the free list or on the list of its own
-       queue, every list ends at its tail pointer, and free entries hold no data
+   * - Staging entries and their data
+     - Every entry is exactly once on the free list, on the list of its own
+       queue or, in the pipeline model, in the read stage. Every list ends at
+       its tail pointer, free entries hold no data, and the entry in the read
+       stage holds a completion of the queue that was picked
      - both
    * - Order
      - A first and a second marked completion of one queue (any two, chosen by
@@ -128,6 +163,14 @@ Properties
      - message
    * - One completion per output cycle
      - The completion register is never loaded twice in one cycle
+     - pipeline
+   * - No post while draining
+     - No direct post goes to a queue whose picked entry is in the read stage
+       or in the read data
+     - pipeline
+   * - One append to the free list
+     - The entry read in a cycle and a spliced list are never appended to the
+       free list in the same cycle
      - pipeline
    * - Credit spent once
      - Two reservations in one cycle never find one credit
@@ -151,26 +194,37 @@ direct post while another queue has staged entries, a completion staged for
 want of a second credit, a pick that takes the last free slot with more
 entries staged, a keyed completion drained after its key, a disable that frees
 a staged list and a doorbell that reaches a disabled queue. The pipeline model
-reaches one queue picked in consecutive cycles, a direct post and a pick in one
-cycle, a pop that empties a list in the cycle of a push to it, a disable that
-meets a push or a pick on its queue and a direct post staged because a pick
-owns the output cycle.
+reaches one queue picked in consecutive cycles, a pick, a read and a load in
+one cycle, a direct post and a pick in one cycle, a pop that empties a list in
+the cycle of a push to it, a disable that meets a push or a pick on its queue,
+a direct post staged because a pick owns the output cycle, a direct post staged
+because its queue's entry is in the read stage, a keyed completion staged on a
+queue with nothing staged or in flight, and a read in the cycle after a disable
+write while the disabled list is not empty.
 
 Results
 ~~~~~~~
 
+The figures below are from one ``make model`` run on four threads, with the
+machine shared with other jobs.
+
 ================== ======== ==================================== =========== ========
 Run                Model    Checks                               States      Time
 ================== ======== ==================================== =========== ========
-``order_marks``    message  safety and order                     6,191,698   169 s
-``order_progress`` message  safety and progress                  1,135,460   23 s
-``pipe_marks``     pipeline safety and order                     1,157,795   105 s
-``pipe_progress``  pipeline safety and progress                  285,858     15 s
+``order_marks``    message  safety and order                     6,191,698   94 s
+``order_progress`` message  safety and progress                  1,135,460   12 s
+``pipe_marks``     pipeline safety and order                     1,465,729   81 s
+``pipe_progress``  pipeline safety and progress                  332,122     13 s
 ================== ======== ==================================== =========== ========
 
-Every run passes. The state counts repeat exactly from run to run, and the
-times vary by a few seconds. ``make model`` takes about seven and a half
-minutes with the rule-removed runs and the compilation of twelve verifiers.
+Every run passes and every cover is reached. The state counts repeat exactly
+from run to run, and the times vary with the load of the machine. ``make
+model`` took 360 s in all, with the twelve rule-removed runs and the
+compilation of sixteen verifiers.
+
+Before the read stage, the pipeline model had two credits and kept the
+draining flag as state. It explored 1,157,795 states in ``pipe_marks`` (105 s)
+and 285,858 in ``pipe_progress`` (15 s), on two threads.
 
 Findings
 ~~~~~~~~
@@ -187,9 +241,9 @@ Findings
        or the drain pops it. A splice from the pointers at the start of that
        cycle loses the pushed entry (it is in no list and never freed) or frees
        the popped entry a second time
-     - The list is spliced in the cycle after the write. The write clears the
-       enable at its edge, so in that cycle R7 drops the queue's completions and
-       the drain cannot pick it. ``rce_cq`` already does this.
+     - The list is spliced after the write. The write clears the enable at its
+       edge, so from then on R7 drops the queue's completions and the drain
+       cannot pick it. Since the read stage the splice waits two cycles (M6)
    * - M2
      - A completion posted or picked before a disable was still in the writer
        when software enabled the queue again. The writer put it into slot 0 of
@@ -215,24 +269,36 @@ Findings
        ``rce_stage`` compares at the push and then clears a pending bit per key
        number, which is equivalent
    * - M5
-     - The draining flag is never set without a non-empty list or a pick in the
-       previous cycle (invariant of the pipeline model), so it adds nothing to
-       the direct-post rule
-     - None needed. The direct post may use the list count and the pick of the
-       previous cycle, as ``rce_cq`` does
-
-The specification (section Completion ordering) still describes the disable
-as splicing the list in one cycle. It should give the cycle after the write,
-as in M1. ``rce_stage`` also holds every pick in the flush cycle. That is a
-further stall, which the pipeline model does not need, because it appends the
-popped entry and the flushed list to the free tail in one cycle.
+     - With the read stage, a completion of a queue picked in the previous
+       cycle would be loaded one edge ahead of the picked entry if it were
+       posted directly, although the queue's list is empty by then
+     - The direct post also requires that its queue was not picked in the
+       previous cycle. With that rule and the output cycle rule, no direct
+       post reaches a draining queue, so no draining flag is needed.
+       ``rce_cq`` checks the pick of the previous cycle per queue
+   * - M6
+     - A disable written in the cycle of a pick of any queue, with the splice
+       in the cycle after the write. The pick's read frees its entry in that
+       cycle, and the free list takes only one append a cycle
+     - The splice waits until two cycles after the write, and the drain picks
+       nothing in the two cycles after the write. Both are needed only because
+       of the single append. A trial of the model that appends the read entry
+       and the spliced list in one cycle, with the splice one cycle after the
+       write, found no error in either run (1,342,418 and 307,058 states). Its
+       cover of a read in the cycle after the write cannot be reached there
+   * - M7
+     - The pick hold in the second cycle after the write, the cycle of the
+       splice, is a further stall. A pick in that cycle reads in the next one,
+       after the splice
+     - None needed. A trial with the hold in the first cycle only found no
+       error in either run (1,467,303 and 332,502 states). ``rce_stage`` holds
+       both cycles, as the specification states
 
 Rules taken out
 ~~~~~~~~~~~~~~~
 
 Each rule below is set false in one run of ``make model``, which must then fail
-as listed. The traces are in ``build/model/<run>.log``, and their length
-differs from run to run with the thread timing.
+as listed. The traces are in ``build/model/<run>.log``.
 
 .. list-table::
    :header-rows: 1
@@ -252,24 +318,37 @@ differs from run to run with the thread timing.
      - deadlock (M3)
    * - ``pipe_reserve_at_load``
      - reservation at the pick (DR1)
-     - one credit spent by two picks of one queue
+     - the credit that a pick found is spent by direct posts before its load
    * - ``pipe_head_from_pointer``
      - head takes the pushed entry (DR3)
-     - the popped entry stays at the head and is also free
+     - the popped entry stays at the head of its list while it is read
    * - ``pipe_one_credit``
      - two credits while staged (DR14)
      - a pick and a direct post share one credit
    * - ``pipe_double_load``
-     - pick owns the output cycle
+     - pick owns the output cycle two cycles later
      - two completions in one output cycle
+   * - ``pipe_post_behind_read``
+     - no direct post on a queue picked in the previous cycle
+     - direct post while the queue's entry is in the read stage (M5)
+   * - ``pipe_free_at_pick``
+     - entry freed at its read
+     - entry on the free list while the banks read it, so a push in that cycle
+       could write it on the read edge
    * - ``pipe_same_cycle_flush``
-     - flush in the cycle after the write
+     - splice after the write (delay 0)
      - pushed entry lost (M1)
+   * - ``pipe_flush_after_one``
+     - splice two cycles after the write (delay 1)
+     - read and splice append to the free list in one cycle (M6)
+   * - ``pipe_pick_before_flush``
+     - no pick in the two cycles after the write
+     - a pick in the cycle after the write reads in the splice cycle (M6)
 
 Limits of the models
 ~~~~~~~~~~~~~~~~~~~~
 
-The models leave the following out, and the testbench covers them.
+The models leave the following out.
 
 - Resets. Both models start from the state after a core reset, with the
   credits returned. The pipeline model starts with both queues enabled.
@@ -278,23 +357,28 @@ The models leave the following out, and the testbench covers them.
   high.
 - The width of the counters. Key numbers run modulo 2 with a freed-key queue of
   one place, and modulo 4 in ``order_counter_compare``. The credit counter
-  holds two credits, not 255.
+  holds two credits in the message model and three in the pipeline model, not
+  255.
 - More than two queues, so the round-robin order and the bound of ``NUM_QP``
   picks before an eligible queue is served. Both models let the drain pick any
   eligible queue.
-- The sustained drain rate. With two credits and three slots, at most two picks
-  of one queue follow each other before a slot and a credit come back, so the
-  model reaches two picks in a row, not a long run. The rate of one
-  completion a cycle at full size rests on the ``flood`` bench test.
-- The key barrier, the enabling of a queue and the timing of register writes
-  in the pipeline model. Register writes there are taken to be at least two
-  cycles apart, which the ring crossing guarantees.
+- The sustained drain rate. With three slots, at most two picks of one queue
+  follow each other before the host frees a slot, and three picks in a row
+  alternate between the queues. The rate of one completion a cycle at full
+  size rests on the ``flood`` bench test.
+- In the pipeline model, the key barrier, the enabling of a queue and every
+  register write other than a disable. A disable may come in any cycle, also
+  in the cycle after another, which is more often than the ring crossing
+  allows.
 - The response pipeline ahead of R7, which is one stage in the pipeline model
-  and none in the message model, and the send-retire link.
+  and none in the message model, so the latencies of n + 8 and n + 11 are
+  not checked. The send-retire link is left out too.
 - The data of a completion. Only its queue and its order mark are kept, and
   the phase and slot are checked when they are reserved. That is equivalent
   because the writer writes in order and a reserved slot stays free until it
-  is written.
+  is written. The macro's unknown word for a read and a write of one address
+  is not modelled. The model shows instead that an entry in the read stage is
+  on no list, so no push can write it.
 
 Testbench cases
 ~~~~~~~~~~~~~~~
@@ -324,7 +408,7 @@ to the matched responses.
    the next credit. ``CREDITS`` must never read more than the writer's buffer.
 4. Pick owns the output cycle. The drain picks queue 0 in cycle t, and a
    response on idle queue 1, with two credits available, reaches the decision
-   in cycle t + 1. It must be staged, and ``cpl_valid`` must carry the queue 0
+   in cycle t + 2. It must be staged, and ``cpl_valid`` must carry the queue 0
    completion first and the queue 1 completion in a later cycle.
 5. Disable in the cycle of a push or a pick (M1). With the writer holding back
    credits, queue 0 receives one response every cycle for 20 cycles around the
@@ -351,3 +435,24 @@ to the matched responses.
    key is accepted, while queue 0 stays full. All traffic stops and the host
    rings queue 0. The staged completion must leave within a few cycles with no
    further key transfer.
+9. No post behind a read. Queue 0 has one staged completion, whose response
+   freed a key that is accepted at once, and the engine has two credits. The
+   drain picks queue 0 in cycle t, which empties its list, and a response on
+   queue 0 without a key reaches the decision in cycle t + 1. It must be
+   staged and must leave after the picked completion, in the next slot.
+10. Read in the cycle after a disable (M6). Queue 1 has two staged
+    completions and queue 0 one. A credit is returned so that the drain picks
+    queue 0 in the cycle of a ``CQ_CONFIG(1)`` write that disables queue 1.
+    The queue 0 completion must leave, ``DISABLED_DROP`` must count both
+    queue 1 completions, and ``STAGED`` must read 0 afterwards. The case is
+    repeated with the credit returned one and two cycles later, so that queue
+    0 is eligible in the cycles in which the drain picks nothing. Its
+    completion must still leave, and a fill of queue 0 must then reach the
+    same ``STAGED`` value as after reset.
+11. Entry freed at its read. The writer holds back credits until ``rsp_ready``
+    falls and the responses in flight have been staged. Credits then return
+    one a cycle while responses are accepted again, so that the drain picks
+    with few free entries and responses are pushed in the cycles of the
+    reads. Every completion must leave with its own entry. The project's SRAM
+    model returns an unknown word when one edge reads and writes one address,
+    so a push onto an entry on its read edge shows as unknown data.
