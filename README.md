@@ -42,7 +42,7 @@ The project needs these installed tools, used where they lie: `signoff` (the sig
 | `make ci` | the test command: `signoff run --only lock,design,bench,mutants`, the constraint check, the flow through placement with its checks, the floorplan and scan check (and its failing case), and `signoff run --early` on the placed database |
 | `make bench` | builds the testbench with Verilator and runs its twelve runs (`make bench RUN=flood` for one) |
 | `make bench-cases` | regenerates the stimulus and expected results in `tests/cases/` from the reference model |
-| `make model` | runs the Murphi models of the completion ordering protocol (outside CI, about 8 minutes) |
+| `make model` | runs the Murphi models of the completion ordering protocol (outside CI, about 6 minutes) |
 | `make synth` | synthesis to `build/synth/rce.v` |
 | `make sdc-check` | reads every mode's constraints against the netlist and fails on any warning |
 | `make floorplan`, `make pdn`, `make place` | the flow stages, each saving a database in `build/pnr/` |
