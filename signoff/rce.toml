@@ -1,4 +1,4 @@
-include = ["signoff/rce.limits.toml", "signoff/workload_$variant.toml"]
+include = ["signoff/rce.limits.toml", "signoff/workload_$variant.toml", "signoff/rce_bumps.toml"]
 name = "rce-$variant"
 design = "design.json"
 patience = 4
