@@ -1,12 +1,12 @@
 SHELL := /bin/bash
 BUILD ?= build
-THREADS ?= 8
+THREADS ?= 4
 PYTHON ?= python3
 
 .PHONY: all help
 all: help
 
 help:
-	@echo "targets: bench model synth floorplan place ci signoff"
+	@echo "targets: bench model synth floorplan place ci targets signoff"
 
 include $(sort $(wildcard mk/*.mk))

@@ -1,0 +1,101 @@
+TARGETS_DIR := $(BUILD)/targets
+TARGETS_BAD := $(TARGETS_DIR)/bad
+TARGETS_DB ?= $(PNR_DIR)/final.odb
+TARGETS = openroad -python -no_init -exit scripts/targets.py
+TARGET_CHECKS := sources vt hold utilization pins clocks
+
+# written by the clock tree stage of the flow
+CLOCK_REPORT_SCRIPT ?= flow/clock_report.tcl
+CLOCK_REPORT ?= $(PNR_DIR)/clock_report.txt
+
+SIGNOFF_DIR := $(BUILD)/signoff
+SIGNOFF_VARIANTS ?= flood shift
+
+.PHONY: signoff targets targets-bad $(TARGET_CHECKS:%=targets-%)
+
+# runs one check into its log and shows its figures; name, command
+define target_run
+@mkdir -p $(TARGETS_DIR)
+@$(2) > $(TARGETS_DIR)/$(1).log 2>&1; status=$$?; \
+	grep -E '^(ok  |MISS|     )' $(TARGETS_DIR)/$(1).log; \
+	[ $$status -eq 0 ] || grep -q '^MISS' $(TARGETS_DIR)/$(1).log || tail -n 10 $(TARGETS_DIR)/$(1).log; \
+	exit $$status
+endef
+
+# passes only when the check fails with a MISS line; name, command
+define expect_miss
+@mkdir -p $(TARGETS_BAD)
+@if $(2) > $(TARGETS_BAD)/$(1).log 2>&1; then \
+	echo "the $(1) check passed a bad input"; exit 1; \
+fi; \
+grep -m 3 '^MISS' $(TARGETS_BAD)/$(1).log || { echo "the $(1) check failed with no MISS line"; tail -n 10 $(TARGETS_BAD)/$(1).log; exit 1; }; \
+echo "the $(1) check fails on its bad input, as it must"
+endef
+
+# every check runs, so one miss does not hide the others
+targets:
+	@$(MAKE) --no-print-directory -k $(TARGET_CHECKS:%=targets-%)
+
+targets-sources: $(PNR_DIR)/pdn.odb
+	$(call target_run,sources,$(PYTHON) scripts/signoff_sources.py $(PNR_DIR)/bumps.txt --check signoff/rce_bumps.toml)
+
+targets-vt: $(TARGETS_DB)
+	$(call target_run,vt,$(TARGETS) vt $(TARGETS_DB))
+
+targets-hold: $(TARGETS_DB)
+	$(call target_run,hold,$(TARGETS) hold $(TARGETS_DB))
+
+# the specification's figure is counted by the placement stage, before repair
+targets-utilization: $(TARGETS_DB) $(PNR_DIR)/place.odb
+	$(call target_run,utilization,$(TARGETS) utilization $(TARGETS_DB) --report $(PNR_DIR)/place.log \
+		--target $(UTILIZATION) --tolerance $(UTILIZATION_TOLERANCE))
+
+targets-pins: $(TARGETS_DB)
+	$(call target_run,pins,$(TARGETS) pins $(TARGETS_DB))
+
+# A report left from an earlier run would pass, so it is removed before the
+# script runs, and a missing script leaves no report at all.
+targets-clocks: $(TARGETS_DB)
+	@mkdir -p $(TARGETS_DIR)
+	@rm -f $(CLOCK_REPORT)
+	@if [ -f $(CLOCK_REPORT_SCRIPT) ]; then \
+		$(PNR_ENV) $(OPENROAD) $(CLOCK_REPORT_SCRIPT) > $(TARGETS_DIR)/clock_script.log 2>&1 \
+			|| { echo "MISS clock report: $(CLOCK_REPORT_SCRIPT) failed"; tail -n 10 $(TARGETS_DIR)/clock_script.log; exit 1; }; \
+	else \
+		echo "MISS clock report: $(CLOCK_REPORT_SCRIPT) does not exist"; \
+	fi
+	$(call target_run,clocks,$(TARGETS) clock-report $(CLOCK_REPORT))
+
+# each check must fail once on its case under tests/cases
+targets-bad: $(TARGETS_DB) $(PNR_DIR)/pdn.odb $(PNR_DIR)/place.odb
+	@mkdir -p $(TARGETS_BAD)
+	sed -f tests/cases/targets_bump_moved.sed $(PNR_DIR)/bumps.txt > $(TARGETS_BAD)/bumps.txt
+	$(call expect_miss,sources,$(PYTHON) scripts/signoff_sources.py $(TARGETS_BAD)/bumps.txt --check signoff/rce_bumps.toml)
+	TARGETS_DB=$(TARGETS_DB) TARGETS_BAD=$(TARGETS_BAD)/slvt.odb $(OPENROAD) tests/cases/targets_slvt_swap.tcl > $(TARGETS_BAD)/slvt_case.log 2>&1
+	$(call expect_miss,vt,$(TARGETS) vt $(TARGETS_BAD)/slvt.odb)
+	TARGETS_DB=$(TARGETS_DB) TARGETS_BAD=$(TARGETS_BAD)/hold.odb $(OPENROAD) tests/cases/targets_hold_flood.tcl > $(TARGETS_BAD)/hold_case.log 2>&1
+	$(call expect_miss,hold,$(TARGETS) hold $(TARGETS_BAD)/hold.odb)
+	$(call expect_miss,utilization,$(TARGETS) utilization $(TARGETS_DB) --report tests/cases/targets_utilization_over.txt \
+		--target $(UTILIZATION) --tolerance $(UTILIZATION_TOLERANCE))
+	TARGETS_DB=$(TARGETS_DB) TARGETS_BAD=$(TARGETS_BAD)/pins.odb $(OPENROAD) tests/cases/targets_pins_moved.tcl > $(TARGETS_BAD)/pins_case.log 2>&1
+	$(call expect_miss,pins,$(TARGETS) pins $(TARGETS_BAD)/pins.odb)
+	$(call expect_miss,clocks,$(TARGETS) clock-report tests/cases/targets_clock_report_empty.txt)
+
+# Both workloads get a whole run of their own, since the variant changes the
+# power and IR checks and a partial run is never a pass. The own checks run
+# even where signoff fails.
+signoff: $(BUILD)/synth/rce.v $(PNR_DIR)/final.odb $(PNR_DIR)/final.gds
+	@mkdir -p $(SIGNOFF_DIR)
+	@failed=""; \
+	for variant in $(SIGNOFF_VARIANTS); do \
+		signoff run signoff/rce.toml -D variant=$$variant -j $(THREADS) --out $(SIGNOFF_DIR)/rce-$$variant \
+			> $(SIGNOFF_DIR)/rce-$$variant.log 2>&1; \
+		grep -E '^(FAIL|OPEN|ERROR) ' $(SIGNOFF_DIR)/rce-$$variant.log; \
+		verdict=$$(tail -n 1 $(SIGNOFF_DIR)/rce-$$variant.log); \
+		echo "$$verdict"; \
+		case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed="$$failed rce-$$variant" ;; esac; \
+	done; \
+	$(MAKE) --no-print-directory -k targets targets-bad || failed="$$failed targets"; \
+	echo; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
+	echo "make signoff passed: signoff on $(SIGNOFF_VARIANTS) and the own checks"
