@@ -3,6 +3,9 @@ name = "rce-$variant"
 design = "design.json"
 patience = 4
 
+# the four test clock phases come from one controller at a fixed stagger
+related_clocks = [["test_clk0", "test_clk1", "test_clk2", "test_clk3"]]
+
 [vars]
 variant = "flood"
 
@@ -22,6 +25,48 @@ sdc = ["constraints/rce_shift.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["constraints/rce_capture.sdc"]
+
+# ring and core crossing
+# The ring holds write flag, address and data while its request is high, and the
+# core holds error and read data while its acknowledge is high, so each side
+# takes them in the cycle that its synchronized handshake arrives.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.ring_req_reg", "u_regs.ring_ack_reg", "u_regs.core_in_reset_reg"]
+reason = "request, acknowledge and the core's reset state each pass one rce_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.ring_we_reg", "u_ring.ring_addr[*]_reg", "u_ring.ring_wdata[*]_reg", "u_regs.ring_err_reg", "u_regs.ring_rdata[*]_reg"]
+reason = "held by the sending side for the whole handshake and loaded on the synchronized request or acknowledge"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset is synchronized in its own domain and applied synchronously"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift", "capture"]
+reason = "test mode takes the reset pins past the synchronizers to every flop, timed as tester inputs on the test clocks"
+
+# A chain of group 3 can end on a ring flop, whose scan output the functional
+# constraints time against clk. Nothing samples scan_out while scan_en is low.
+[[crossing]]
+scheme = "other"
+from = ["u_ring.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "a scan chain end, which drives only its test output in functional mode"
+
+# node strap
+[[crossing]]
+scheme = "static"
+from = ["rng_node_id"]
+reason = "tied at the top of the NIC, so it never changes while a clock runs"
 
 [[macro]]
 name = "fakeregfile_128x64"
