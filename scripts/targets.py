@@ -35,8 +35,8 @@ def area(instance):
     return box.getDX() * box.getDY()
 
 
+# fill and decap cells are both spacers in the kit's LEF
 def kind(instance):
-    """Sorts an instance into macro, tap, filler (fill and decap) or logic."""
     master = instance.getMaster()
     if master.isBlock():
         return "macro"
@@ -129,7 +129,6 @@ def utilization(arguments):
 
 # pin edges
 def edges(block):
-    """Names the L's edges: south, west and the two inner edges of the notch."""
     points = [(point.x(), point.y()) for point in block.getDieAreaPolygon().getPoints()]
     if points and points[0] == points[-1]:
         points.pop()
