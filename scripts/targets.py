@@ -4,6 +4,8 @@ import sys
 from collections import Counter
 from pathlib import Path
 
+import odb
+
 misses = []
 
 
@@ -18,8 +20,6 @@ def note(text):
 
 
 def load(path):
-    import odb
-
     if not Path(path).is_file():
         raise SystemExit(f"MISS database: {path} does not exist")
     db = odb.dbDatabase.create()
