@@ -232,8 +232,65 @@ def order(num_qp):
     case.wait_rsp(last)
     case.window_end(1, 1000, 1000)
     case.window_end(0, 1000, 0)
+    case.quiet()
+
+    pick_push_waves(case, num_qp, passes=(0, 1, 2), offsets=range(3, 8))
     case.finish(queues=(1, 4, 5, 9))
     return case
+
+
+def pick_push_wave(case, queues, offset, second):
+    # one keyed head per queue, released one an edge, while a keyed completion of
+    # each queue reaches its push at about the cycle of that queue's pick. A held
+    # host slot keeps the unkeyed second entry from being picked after the head,
+    # so each queue is picked exactly once in the wave.
+    if second:
+        for q in queues:
+            case.host_mode(q, HOST_HOLD)
+    for q in queues:
+        head = case.allocate(q, key=True)
+        case.respond(head, key=key_of(head))
+        if second:
+            case.respond(case.allocate(q))
+    pushed = [case.allocate(q, key=True) for q in queues]
+    case.wait_rsp(len(case.rsp))
+    case.wait(12)
+    first = len(case.rsp)
+    for command in pushed:
+        case.respond(command, key=key_of(command))
+    case.wait_rsp(first + 1)
+    case.wait(offset)
+    case.take_keys(len(queues))
+    case.wait(20)
+    case.expect_left()
+    if second:
+        for q in queues:
+            case.host_mode(q, HOST_PROMPT)
+        case.wait(20)
+        case.expect_left()
+
+    # one key at a time, so a completion released one key late is seen too
+    for _ in queues:
+        case.take_keys(1)
+        case.wait(10)
+        case.expect_left()
+
+
+def pick_push_waves(case, num_qp, passes, offsets):
+    # pass p starts at key number 21p, so each pushed completion meets every bit of
+    # its key number both set and clear over three passes
+    for q in range(num_qp):
+        case.enable(q, 2)
+    case.quiet()
+    for number in passes:
+        burn_keys(case, 0, 21 * number)
+        case.policy(KNOB_KEY_READY, READY_LOW)
+        for second in (True, False):
+            for offset in offsets:
+                for start in range(0, num_qp, 6):
+                    pick_push_wave(case, range(start, min(start + 6, num_qp)), offset, second)
+        case.policy(KNOB_KEY_READY, READY_HIGH)
+        case.quiet()
 
 
 def stale(num_qp):
@@ -423,7 +480,9 @@ def keys(num_qp):
     case.policy(KNOB_KEY_READY, READY_HIGH)
     case.quiet()
     barrier_lists(case)
-    case.finish(queues=(0, 4))
+    barrier_drills(case, num_qp, passes=(0, 1, 2))
+    entry_sweep(case, queues=(9, 10, 11, 12))
+    case.finish(queues=(0, 4, num_qp - 1))
     return case
 
 
@@ -465,6 +524,106 @@ def barrier_lists(case):
 
     # keyed third entry reaches the head by two picks in consecutive cycles
     keyed_list(case, 8, unkeyed=2, credits=8, settle=30)
+    case.policy(KNOB_KEY_READY, READY_HIGH)
+    case.quiet()
+
+
+def burn_keys(case, queue, number):
+    # keys freed with the link open until the next one gets the wanted number modulo 64
+    count = (number - case.keys_freed) % 64
+    if count:
+        stream(case, lambda n: queue, count, lead=32, keyed=1.0)
+    case.quiet()
+
+
+def barrier_drill(case, queue, offset):
+    # the queue is filled first, so every later completion is staged and a pick
+    # happens only when a slot or a key is released
+    case.host_mode(queue, HOST_HOLD)
+    fill = [case.allocate(queue) for _ in range(3)]
+    keyed = (True, True, False, True, False, False, True, True, False)
+    listed = [case.allocate(queue, key=k) for k in keyed]
+    for command in fill + listed:
+        case.respond(command, key=key_of(command) if command.key_present else None)
+    case.wait_rsp(len(case.rsp))
+    case.wait(offset)
+
+    # head key taken while the head waits for a slot, so the accept count equals
+    # the number of the keyed second entry
+    case.take_keys(1)
+    case.wait(offset % 4)
+    case.host_mode(queue, HOST_CONSUME, 2)
+    case.quiet(12)
+    case.expect_left()
+
+    # keyed second entry released at the head, keyed fourth entry refilled behind
+    # an unkeyed entry that carries its number
+    case.take_keys(1)
+    case.quiet(12)
+    case.expect_left()
+    case.host_mode(queue, HOST_CONSUME, 3)
+    case.quiet(12)
+    case.expect_left()
+
+    # two keys on consecutive edges, the second one for an entry two places back
+    case.take_keys(2)
+    case.quiet(12)
+    case.expect_left()
+    case.host_mode(queue, HOST_CONSUME, 3)
+    case.quiet(12)
+    case.expect_left()
+
+    # key of a two-entry list taken near a keyed push onto it
+    late = case.allocate(queue, key=True)
+    case.respond(late, key=key_of(late))
+    case.wait_rsp(len(case.rsp))
+    case.wait(offset % 7)
+    case.take_keys(1)
+    case.quiet(12)
+    case.expect_left()
+    case.take_keys(1)
+    case.host_mode(queue, HOST_PROMPT)
+    case.quiet(12)
+
+
+def barrier_drills(case, num_qp, passes):
+    # every queue runs the same drill at size 4, one queue at a time. Pass p starts
+    # at key number 21p, and the drills follow in queue order, so that over passes
+    # 0, 1 and 2 each keyed entry of a queue's drill sees every bit of its key
+    # number both set and clear.
+    if case.dma_hold:
+        case.policy(KNOB_DMA_HOLD, 0)
+    for q in range(num_qp):
+        case.enable(q, 4)
+    case.quiet()
+    for number in passes:
+        burn_keys(case, 0, 21 * number)
+        case.policy(KNOB_KEY_READY, READY_LOW)
+        for q in range(num_qp):
+            barrier_drill(case, q, (q + 5 * number) % 12)
+        case.policy(KNOB_KEY_READY, READY_HIGH)
+        case.quiet()
+
+
+def entry_sweep(case, queues):
+    # a held head key and 100 unkeyed entries numbered as the keyed entry behind
+    # them, so each staging entry in turn holds a link to an entry that must not wait
+    case.policy(KNOB_KEY_READY, READY_LOW)
+    for q in queues:
+        case.enable(q, 256)
+        case.quiet()
+        plan = [True] + [False] * 100 + [True] + [False] * 4
+        commands = [case.allocate(q, key=k) for k in plan]
+        for command in commands:
+            case.respond(command, key=key_of(command) if command.key_present else None)
+        case.quiet()
+        case.expect_left()
+        case.take_keys(1)
+        case.quiet()
+        case.expect_left()
+        case.take_keys(1)
+        case.quiet()
+        case.expect_left()
     case.policy(KNOB_KEY_READY, READY_HIGH)
     case.quiet()
 

@@ -151,6 +151,17 @@ class Case:
                 self.keys_accepted = self.keys_freed
                 self.settle()
 
+    def take_keys(self, count):
+        # ready high for exactly count edges while the freed-key link is held, so
+        # address translation takes the next count keys one an edge
+        assert self.key_hold and self.keys_freed - self.keys_accepted >= count
+        self.op(OP_POLICY, KNOB_KEY_READY, READY_HIGH)
+        if count > 1:
+            self.wait(count - 1)
+        self.op(OP_POLICY, KNOB_KEY_READY, READY_LOW)
+        self.keys_accepted += count
+        self.settle()
+
     def dma_return(self, count):
         self.op(OP_DMA_RETURN, count)
         self.credits += count
@@ -451,7 +462,7 @@ class Case:
         sr_words = [value | (rsp_index << 32) | (epoch << 48) for value, rsp_index, epoch in self.sr]
         key_words = [value | (rsp_index << 32) | (epoch << 48) for value, rsp_index, epoch in self.key]
         for name, count, limit in (("alc", len(alc_words), 16384), ("rsp", len(rsp_words), 16384),
-                                   ("ring", len(ring_words), 2048), ("script", len(script_words), 4096),
+                                   ("ring", len(ring_words), 2048), ("script", len(script_words), 16384),
                                    ("cpl", len(cpl_words), 16384), ("sr", len(sr_words), 16384),
                                    ("key", len(key_words), 16384)):
             assert count <= limit, "%s: %d %s items over the bench's %d" % (self.name, count, name, limit)

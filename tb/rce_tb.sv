@@ -9,7 +9,7 @@ module rce_tb;
 
   localparam int MAX_ALC = 16384;
   localparam int MAX_RSP = 16384;
-  localparam int MAX_SCRIPT = 4096;
+  localparam int MAX_SCRIPT = 16384;
   localparam int MAX_CPL = 16384;
   localparam int MAX_SR = 16384;
   localparam int MAX_KEY = 16384;
