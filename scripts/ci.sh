@@ -32,7 +32,7 @@ signoff_step() {
     [ $status -eq 0 ] && tail -n 1 <<<"$text" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
-function_checks=${SIGNOFF_FUNCTION:-lock,design,bench,mutants}
+function_checks=${SIGNOFF_FUNCTION:-lock,design,bench,mutants,coverage}
 
 step function signoff_step --only "$function_checks" --out "$out/signoff-function"
 step sdc-check make sdc-check
