@@ -62,8 +62,9 @@ R1     n + 1    index decode, read address taken by one command bank
 R2     n + 2    read data, bank select, allocate forwarding into the entry
                 register
 R3     n + 3    generation and queue-pair compare, command valid bit read and
-                cleared, retire pushed, outstanding count decremented
-R4     n + 4    read address taken by one key bank
+                cleared, retire pushed
+R4     n + 4    read address taken by one key bank, outstanding count
+                decremented
 R5     n + 5    key record selected and forwarded into the record register
 R6     n + 6    key compare, key valid bit read and cleared, freed key pushed,
                 completion entry built
@@ -79,6 +80,11 @@ its state in the same cycle, so the next response sees the previous one's
 update without a bypass. A response that misses at R3 goes no further. The key
 bank is read at R4 only for a matched response that carries a key and whose
 command has one.
+
+The outstanding count is decremented at R4 from a registered copy of the
+R3 match, which keeps the valid-bit read out of the count adders. A status
+read of the count subtracts a decrement that is still waiting, so
+``QP_OUTSTANDING`` reads as if the count had changed at R3.
 
 Allocate forwarding keeps the R3 compare on the entry whose valid bit it
 reads. An allocate write that lands on the command bank's read edge (n + 1), or
@@ -269,6 +275,14 @@ edges after the request or acknowledge has reached its first synchronizer flop,
 so a held field may arrive up to nearly two core periods after the request. The
 1.2 ns bound keeps every field within one core period of the handshake signal
 that qualifies it.
+
+The five event counters of the register map take each event one edge after
+its source registers it. A counter clear is decoded in the cycle before the
+answer and registered, so it still acts in the answer cycle. Bits 31:8 of a
+counter change only on a carry out of the low byte. Each nibble of them has a
+flag that is set while the nibble is all ones, so the next value of bits 31:8
+is prepared from flops alone and the carry only selects it, instead of running
+a 32-bit carry chain behind the event.
 
 Clocks and test
 ---------------

@@ -33,6 +33,7 @@ module rce_alloc
   logic [2:0] fifo_rd_ptr;
   logic [2:0] fifo_count;
   logic       fifo_empty;
+  logic       fifo_last;
   logic       push;
   logic       pop;
 
@@ -59,8 +60,8 @@ module rce_alloc
   end
 
   // a1: the queue head, or the port register when the queue is empty
-  assign fifo_empty = fifo_wr_ptr == fifo_rd_ptr;
   assign fifo_count = fifo_wr_ptr - fifo_rd_ptr;
+  assign fifo_last = fifo_count == 3'd1;
   assign a1_valid = a0_valid || !fifo_empty;
   assign a1 = fifo_empty ? a0 : fifo[fifo_rd_ptr[1:0]];
   assign queue_legal = a1.queue_pair < 8'(NUM_QP);
@@ -72,6 +73,18 @@ module rce_alloc
 
   assign push = a0_valid && !(fifo_empty && leave);
   assign pop = !fifo_empty && leave;
+
+  // the empty flag is kept in a flop, because a pointer compare in front of
+  // the a1 select would lengthen every table write path
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fifo_empty <= 1'b1;
+    end else if (push) begin
+      fifo_empty <= 1'b0;
+    end else if (pop) begin
+      fifo_empty <= fifo_last;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

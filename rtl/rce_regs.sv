@@ -73,6 +73,13 @@ module rce_regs #(
   logic [COUNTERS-1:0] counter_clear;
   logic [7:0]  increment [COUNTERS];
   logic [31:0] counter [COUNTERS];
+  logic [6:1]  nibble_full [COUNTERS];
+  logic [8:0]  low_sum [COUNTERS];
+  logic [7:1]  lower_full [COUNTERS];
+  logic [31:8] upper_next [COUNTERS];
+  logic [6:1]  upper_next_full [COUNTERS];
+  logic [31:0] counter_next [COUNTERS];
+  logic [6:1]  nibble_full_next [COUNTERS];
   logic [31:0] counter_read;
 
   // core reset seen by the ring
@@ -161,7 +168,18 @@ module rce_regs #(
   always_comb begin
     for (int i = 0; i < COUNTERS; i++) begin
       counter_select[i] = hit_counter && access_addr[2:0] == 3'(i);
-      counter_clear[i] = state == ANSWER && access_we && counter_select[i];
+    end
+  end
+
+  // the address is stable from the settle cycle on, so the clear is decoded
+  // there and registered for the answer cycle
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (rst) begin
+        counter_clear[i] <= 1'b0;
+      end else begin
+        counter_clear[i] <= state == SETTLE && access_we && counter_select[i];
+      end
     end
   end
 
@@ -198,13 +216,46 @@ module rce_regs #(
     end
   end
 
+  // saturating sum
+  // bits 31:8 change only on a carry out of the low byte. their next value is
+  // built from flops and a flag per nibble that is set while the nibble is all
+  // ones, so the carry only selects it and no 32-bit chain follows the event
+  always_comb begin
+    for (int i = 0; i < COUNTERS; i++) begin
+      low_sum[i] = {1'b0, counter[i][7:0]} + {1'b0, increment[i]};
+      lower_full[i][1] = 1'b1;
+      for (int k = 1; k < 7; k++) begin
+        lower_full[i][k+1] = lower_full[i][k] && nibble_full[i][k];
+      end
+      for (int k = 1; k < 7; k++) begin
+        upper_next[i][4*k+4 +: 4] = counter[i][4*k+4 +: 4] + 4'(lower_full[i][k]);
+        upper_next_full[i][k] = upper_next[i][4*k+4 +: 4] == 4'hf;
+      end
+      if (!low_sum[i][8]) begin
+        counter_next[i] = {counter[i][31:8], low_sum[i][7:0]};
+        nibble_full_next[i] = nibble_full[i];
+      end else if (lower_full[i][7]) begin
+        counter_next[i] = 32'hffffffff;
+        nibble_full_next[i] = '1;
+      end else begin
+        counter_next[i] = {upper_next[i], low_sum[i][7:0]};
+        nibble_full_next[i] = upper_next_full[i];
+      end
+    end
+  end
+
   // a clear and an event in one cycle leave the event counted
   always_ff @(posedge clk) begin
     for (int i = 0; i < COUNTERS; i++) begin
       if (rst) begin
         counter[i] <= '0;
+        nibble_full[i] <= '0;
+      end else if (counter_clear[i]) begin
+        counter[i] <= 32'(increment[i]);
+        nibble_full[i] <= '0;
       end else begin
-        counter[i] <= saturated_sum(counter_clear[i] ? 32'd0 : counter[i], increment[i]);
+        counter[i] <= counter_next[i];
+        nibble_full[i] <= nibble_full_next[i];
       end
     end
   end
@@ -248,11 +299,5 @@ module rce_regs #(
       ring_rdata <= read_data;
     end
   end
-
-  function automatic logic [31:0] saturated_sum(logic [31:0] base, logic [7:0] amount);
-    logic [32:0] sum;
-    sum = {1'b0, base} + {25'd0, amount};
-    return sum[31:0] | {32{sum[32]}};
-  endfunction
 
 endmodule

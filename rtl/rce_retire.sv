@@ -30,6 +30,9 @@ module rce_retire
   logic [23:0] head;
 
   logic [OUTSTANDING_W-1:0] outstanding [NUM_QP];
+  logic       decrement_valid;
+  logic [7:0] decrement_queue;
+  logic [OUTSTANDING_W-1:0] stat_outstanding;
 
   // send-retire queue
   assign queue_count = queue_wr_ptr - queue_rd_ptr;
@@ -73,23 +76,44 @@ module rce_retire
   end
 
   // outstanding commands per queue pair
+  // the decrement is applied a cycle after the match, which keeps the match
+  // out of the count adders, and the status read subtracts it while it waits
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      decrement_valid <= 1'b0;
+    end else begin
+      decrement_valid <= ret_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ret_valid) begin
+      decrement_queue <= ret_queue;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int q = 0; q < NUM_QP; q++) begin
       if (rst) begin
         outstanding[q] <= '0;
       end else begin
-        outstanding[q] <= outstanding[q] + OUTSTANDING_W'(inc_valid && inc_queue == 8'(q)) - OUTSTANDING_W'(ret_valid && ret_queue == 8'(q));
+        outstanding[q] <= outstanding[q] + OUTSTANDING_W'(inc_valid && inc_queue == 8'(q)) - OUTSTANDING_W'(decrement_valid && decrement_queue == 8'(q));
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    stat_qp_outstanding <= '0;
+  always_comb begin
+    stat_outstanding = '0;
     for (int q = 0; q < NUM_QP; q++) begin
       if (stat_index == 8'(q)) begin
-        stat_qp_outstanding <= 16'(outstanding[q]);
+        stat_outstanding = outstanding[q];
       end
     end
+    stat_outstanding = stat_outstanding - OUTSTANDING_W'(decrement_valid && decrement_queue == stat_index);
+  end
+
+  always_ff @(posedge clk) begin
+    stat_qp_outstanding <= 16'(stat_outstanding);
   end
 
 endmodule
