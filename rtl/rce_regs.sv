@@ -78,6 +78,8 @@ module rce_regs #(
   logic [7:1]  lower_full [COUNTERS];
   logic [31:8] upper_next [COUNTERS];
   logic [6:1]  upper_next_full [COUNTERS];
+  logic        carry [COUNTERS];
+  logic        saturate [COUNTERS];
   logic [31:0] counter_next [COUNTERS];
   logic [6:1]  nibble_full_next [COUNTERS];
   logic [31:0] counter_read;
@@ -231,16 +233,11 @@ module rce_regs #(
         upper_next[i][4*k+4 +: 4] = counter[i][4*k+4 +: 4] + 4'(lower_full[i][k]);
         upper_next_full[i][k] = upper_next[i][4*k+4 +: 4] == 4'hf;
       end
-      if (!low_sum[i][8]) begin
-        counter_next[i] = {counter[i][31:8], low_sum[i][7:0]};
-        nibble_full_next[i] = nibble_full[i];
-      end else if (lower_full[i][7]) begin
-        counter_next[i] = 32'hffffffff;
-        nibble_full_next[i] = '1;
-      end else begin
-        counter_next[i] = {upper_next[i], low_sum[i][7:0]};
-        nibble_full_next[i] = upper_next_full[i];
-      end
+      carry[i] = low_sum[i][8];
+      saturate[i] = carry[i] && lower_full[i][7];
+      counter_next[i][31:8] = (upper_next[i] & {24{carry[i]}}) | (counter[i][31:8] & {24{!carry[i]}}) | {24{saturate[i]}};
+      counter_next[i][7:0] = low_sum[i][7:0] | {8{saturate[i]}};
+      nibble_full_next[i] = (upper_next_full[i] & {6{carry[i]}}) | (nibble_full[i] & {6{!carry[i]}}) | {6{saturate[i]}};
     end
   end
 
