@@ -34,7 +34,8 @@ module rce_cq #(
   output logic                drop_disabled,
   output logic                flush_valid,
   output logic [7:0]          flush_queue,
-  output logic [NUM_QP-1:0]   queue_open,
+  output logic [NUM_QP-1:0]   open_if_picked,
+  output logic [NUM_QP-1:0]   open_if_held,
   input  logic [NUM_QP-1:0]   queue_staged,
   input  logic                stage_any,
   input  logic [NUM_QP-1:0]   drain_pick,
@@ -53,12 +54,22 @@ module rce_cq #(
   logic [NUM_QP-1:0] enable;
   logic [NUM_QP-1:0] phase;
   logic [NUM_QP-1:0] full;
+  logic [NUM_QP-1:0] advanced;
+  logic [NUM_QP-1:0] full_if_advanced;
+  logic [NUM_QP-1:0] full_if_held;
+  logic [NUM_QP-1:0] full_advanced_now;
+  logic [NUM_QP-1:0] full_held_now;
+  logic [NUM_QP-1:0] enable_next;
+  logic [NUM_QP-1:0] post_advance;
   logic [15:0]       size [NUM_QP];
   logic [15:0]       tail [NUM_QP];
   logic [15:0]       next_slot [NUM_QP];
   logic [15:0]       head [NUM_QP];
 
+  logic [15:0]       after_slot [NUM_QP];
   logic [15:0]       slot_after [NUM_QP];
+  logic [15:0]       open_slot;
+  logic [15:0]       open_after;
   logic [15:0]       head_update [NUM_QP];
   logic [NUM_QP-1:0] advance;
 
@@ -103,6 +114,31 @@ module rce_cq #(
   logic              pick_phase;
 
   logic [NUM_QP-1:0] stat_select;
+
+  // selects are reductions of whole vectors, which synthesis builds as trees
+  function automatic logic [15:0] slot_of(input logic [NUM_QP-1:0] select, input logic [15:0] slots [NUM_QP]);
+    logic [NUM_QP-1:0] column;
+    logic [15:0] result;
+    for (int b = 0; b < 16; b++) begin
+      for (int q = 0; q < NUM_QP; q++) begin
+        column[q] = slots[q][b];
+      end
+      result[b] = |(select & column);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [7:0] queue_of(input logic [NUM_QP-1:0] select);
+    logic [NUM_QP-1:0] column;
+    logic [7:0] result;
+    for (int b = 0; b < 8; b++) begin
+      for (int q = 0; q < NUM_QP; q++) begin
+        column[q] = q[b];
+      end
+      result[b] = |(select & column);
+    end
+    return result;
+  endfunction
 
   // doorbell port register
   always_ff @(posedge clk) begin
@@ -167,12 +203,7 @@ module rce_cq #(
   end
 
   // post or stage, registered at r8
-  always_comb begin
-    r7_slot = '0;
-    for (int q = 0; q < NUM_QP; q++) begin
-      r7_slot = r7_slot | ({16{r7_select[q]}} & tail[q]);
-    end
-  end
+  assign r7_slot = slot_of(r7_select, tail);
 
   assign r7_enable = |(r7_select & enable);
   assign r7_full = |(r7_select & full);
@@ -199,12 +230,19 @@ module rce_cq #(
   // queue state
   always_comb begin
     for (int q = 0; q < NUM_QP; q++) begin
-      slot_after[q] = next_slot[q] + 16'd1 == size[q] ? 16'd0 : next_slot[q] + 16'd1;
+      slot_after[q] = after_slot[q] + 16'd1 == size[q] ? 16'd0 : after_slot[q] + 16'd1;
       head_update[q] = db_write[q] ? db_head : head[q];
       cfg_select[q] = cfg_cq_we && cfg_cq_index == 8'(q);
       cfg_turn_on[q] = cfg_select[q] && cfg_cq_enable && !enable[q];
+      full_advanced_now[q] = after_slot[q] == head_update[q];
+      full_held_now[q] = next_slot[q] == head_update[q];
     end
   end
+
+  // the slot after the next one is kept in flops, so the full flag compares
+  // flops with the head instead of waiting for an increment and a wrap test
+  assign open_slot = cfg_cq_size == 16'd1 ? 16'd0 : 16'd1;
+  assign open_after = open_slot + 16'd1 == cfg_cq_size ? 16'd0 : open_slot + 16'd1;
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < NUM_QP; q++) begin
@@ -213,17 +251,21 @@ module rce_cq #(
         size[q] <= '0;
         tail[q] <= '0;
         next_slot[q] <= '0;
+        after_slot[q] <= '0;
         head[q] <= '0;
         phase[q] <= 1'b1;
-        full[q] <= 1'b0;
+        advanced[q] <= 1'b0;
+        full_if_held[q] <= 1'b0;
       end else if (cfg_turn_on[q]) begin
         enable[q] <= 1'b1;
         size[q] <= cfg_cq_size;
         tail[q] <= '0;
-        next_slot[q] <= cfg_cq_size == 16'd1 ? 16'd0 : 16'd1;
+        next_slot[q] <= open_slot;
+        after_slot[q] <= open_after;
         head[q] <= '0;
         phase[q] <= 1'b1;
-        full[q] <= cfg_cq_size == 16'd1;
+        advanced[q] <= 1'b0;
+        full_if_held[q] <= cfg_cq_size == 16'd1;
       end else begin
         if (cfg_select[q]) begin
           enable[q] <= cfg_cq_enable;
@@ -233,18 +275,40 @@ module rce_cq #(
         end
         if (advance[q]) begin
           tail[q] <= next_slot[q];
-          next_slot[q] <= slot_after[q];
+          next_slot[q] <= after_slot[q];
+          after_slot[q] <= slot_after[q];
         end
         if (advance[q] && next_slot[q] == 16'd0) begin
           phase[q] <= !phase[q];
         end
         head[q] <= head_update[q];
-        full[q] <= advance[q] ? slot_after[q] == head_update[q] : next_slot[q] == head_update[q];
+        advanced[q] <= advance[q];
+        full_if_advanced[q] <= full_advanced_now[q];
+        full_if_held[q] <= full_held_now[q];
       end
     end
   end
 
-  assign queue_open = enable & ~full;
+  // both outcomes of the full test are registered and the advance picks one
+  // after the edge, so the late drain pick reaches a flop and no comparator
+  assign full = advanced & full_if_advanced | ~advanced & full_if_held;
+
+  // open flags after the coming edge, with and without a drain pick of the
+  // queue, so that the drain requests can be registered
+  assign post_advance = {NUM_QP{direct_post}} & r7_select;
+
+  always_comb begin
+    for (int q = 0; q < NUM_QP; q++) begin
+      enable_next[q] = cfg_select[q] ? cfg_cq_enable : enable[q];
+      if (cfg_turn_on[q]) begin
+        open_if_picked[q] = cfg_cq_size != 16'd1;
+        open_if_held[q] = cfg_cq_size != 16'd1;
+      end else begin
+        open_if_picked[q] = enable_next[q] && !full_advanced_now[q];
+        open_if_held[q] = enable_next[q] && !(post_advance[q] ? full_advanced_now[q] : full_held_now[q]);
+      end
+    end
+  end
 
   // staged list of a queue that is switched off is freed in the next cycle
   always_ff @(posedge clk) begin
@@ -260,14 +324,8 @@ module rce_cq #(
   end
 
   // slot reserved by the drain pick
-  always_comb begin
-    pick_queue = '0;
-    pick_slot = '0;
-    for (int q = 0; q < NUM_QP; q++) begin
-      pick_queue = pick_queue | ({8{drain_pick[q]}} & 8'(q));
-      pick_slot = pick_slot | ({16{drain_pick[q]}} & tail[q]);
-    end
-  end
+  assign pick_queue = queue_of(drain_pick);
+  assign pick_slot = slot_of(drain_pick, tail);
 
   assign pick_phase = |(drain_pick & phase);
 

@@ -12,9 +12,12 @@ module rce_stage #(
   input  logic                drop_disabled,
   input  logic                flush_valid,
   input  logic [7:0]          flush_queue,
-  input  logic [NUM_QP-1:0]   queue_open,
+  input  logic [NUM_QP-1:0]   open_if_picked,
+  input  logic [NUM_QP-1:0]   open_if_held,
   input  logic                credit_any,
   input  logic [5:0]          key_accept_count,
+  input  logic                key_valid,
+  input  logic                key_ready,
 
   output logic [NUM_QP-1:0]   queue_staged,
   output logic                stage_any,
@@ -41,8 +44,8 @@ module rce_stage #(
   logic [ENTRIES-1:0] link_barrier_now;
 
   logic [7:0]         count [NUM_QP];
-  logic [7:0]         count_up [NUM_QP];
-  logic [7:0]         count_down [NUM_QP];
+  logic [NUM_QP-1:0]  count_push;
+  logic [NUM_QP-1:0]  count_pop;
   logic [NUM_QP-1:0]  over_three;
   logic [NUM_QP-1:0]  multi;
   logic [NUM_QP-1:0]  many;
@@ -70,6 +73,7 @@ module rce_stage #(
 
   logic [5:0]         key_seen;
   logic               key_event;
+  logic               key_taken;
   logic [5:0]         key_distance;
   logic               push_wait;
   logic               push_current;
@@ -86,6 +90,9 @@ module rce_stage #(
 
   logic               drain_allowed;
   logic [NUM_QP-1:0]  request;
+  logic [NUM_QP-1:0]  request_if_picked;
+  logic [NUM_QP-1:0]  request_if_held;
+  logic               key_taken_next;
   logic [NUM_QP-1:0]  rr_mask;
   logic [SLOTS-1:0]   request_slots;
   logic [SLOTS-1:0]   masked_slots;
@@ -126,46 +133,61 @@ module rce_stage #(
   logic [7:0]         listed;
   logic [7:0]         listed_after_push;
 
+  // the searches and selects below are written as reductions of whole vectors,
+  // which synthesis builds as balanced trees, and not as running sums, which
+  // it keeps as chains
   function automatic logic [GROUP-1:0] lowest_in_group(input logic [GROUP-1:0] value);
     logic [GROUP-1:0] result;
-    logic seen;
-    seen = 1'b0;
     for (int i = 0; i < GROUP; i++) begin
-      result[i] = value[i] && !seen;
-      seen = seen || value[i];
+      result[i] = value[i] && !(|(value & GROUP'((1 << i) - 1)));
     end
     return result;
   endfunction
 
   function automatic logic [GROUP-1:0] above_in_group(input logic [GROUP-1:0] value);
     logic [GROUP-1:0] result;
-    logic seen;
-    seen = 1'b0;
     for (int i = 0; i < GROUP; i++) begin
-      result[i] = seen;
-      seen = seen || value[i];
+      result[i] = |(value & GROUP'((1 << i) - 1));
     end
     return result;
   endfunction
 
   function automatic logic [GROUPS-1:0] lowest_group(input logic [GROUPS-1:0] value);
     logic [GROUPS-1:0] result;
-    logic seen;
-    seen = 1'b0;
     for (int g = 0; g < GROUPS; g++) begin
-      result[g] = value[g] && !seen;
-      seen = seen || value[g];
+      result[g] = value[g] && !(|(value & GROUPS'((1 << g) - 1)));
     end
     return result;
   endfunction
 
   function automatic logic [GROUPS-1:0] above_group(input logic [GROUPS-1:0] value);
     logic [GROUPS-1:0] result;
-    logic seen;
-    seen = 1'b0;
     for (int g = 0; g < GROUPS; g++) begin
-      result[g] = seen;
-      seen = seen || value[g];
+      result[g] = |(value & GROUPS'((1 << g) - 1));
+    end
+    return result;
+  endfunction
+
+  function automatic logic [6:0] pointer_of(input logic [NUM_QP-1:0] select, input logic [6:0] pointers [NUM_QP]);
+    logic [NUM_QP-1:0] column;
+    logic [6:0] result;
+    for (int b = 0; b < 7; b++) begin
+      for (int q = 0; q < NUM_QP; q++) begin
+        column[q] = pointers[q][b];
+      end
+      result[b] = |(select & column);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [7:0] count_of(input logic [NUM_QP-1:0] select, input logic [7:0] counts [NUM_QP]);
+    logic [NUM_QP-1:0] column;
+    logic [7:0] result;
+    for (int b = 0; b < 8; b++) begin
+      for (int q = 0; q < NUM_QP; q++) begin
+        column[q] = counts[q][b];
+      end
+      result[b] = |(select & column);
     end
     return result;
   endfunction
@@ -184,6 +206,16 @@ module rce_stage #(
 
   // the accept count moves by at most one a cycle, so its low bit alone shows a change
   assign key_event = key_seen[0] != key_accept_count[0];
+
+  // the same change, registered from the link itself, for the drain requests,
+  // where the comparison of the two counts would delay the arbiter
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      key_taken <= 1'b0;
+    end else begin
+      key_taken <= key_valid && key_ready;
+    end
+  end
   assign key_distance = key_accept_count - push_key_seq - 6'd1;
   assign push_wait = push_keyed && key_distance >= 6'd32;
   assign push_current = push_key_seq == key_accept_count;
@@ -223,14 +255,12 @@ module rce_stage #(
       has_many[q] = many[q];
       push_select[q] = push_valid && push_queue_select[q];
       flush_select[q] = flush_go && flush_go_queue == 8'(q);
-      count_up[q] = count[q] + 8'd1;
-      count_down[q] = count[q] - 8'd1;
-      over_three[q] = count[q] > 8'd3;
+      over_three[q] = count[q] + 8'(count_push[q]) - 8'(count_pop[q]) > 8'd3;
       first_seq_current[q] = first_seq[q] == key_accept_count;
       second_seq_current[q] = second_seq[q] == key_accept_count;
-      first_wait_now[q] = first_wait[q] && !(key_event && first_key_match[q]);
+      first_wait_now[q] = first_wait[q] && !(key_taken && first_key_match[q]);
       second_now[q] = refill_select[q] ? refill_next : second[q];
-      second_now_wait[q] = refill_select[q] ? refill_wait : second_wait[q] && !(key_event && second_key_match[q]);
+      second_now_wait[q] = refill_select[q] ? refill_wait : second_wait[q] && !(key_taken && second_key_match[q]);
       second_now_current[q] = refill_select[q] ? refill_current : second_seq_current[q];
     end
   end
@@ -252,16 +282,46 @@ module rce_stage #(
 
   // drain arbiter
   // round robin after the last pick, searched in groups of eight: the first group
-  // with a request above the last pick wins, else the first group with any request
+  // with a request above the last pick wins, else the first group with any request.
+  // the credit and flush gate acts on the group flags, which have fewer loads
   assign drain_allowed = credit_any && !flush_valid && !flush_go;
-  assign request = queue_staged & queue_open & ~first_wait_now & {NUM_QP{drain_allowed}};
+
+  // the requests are registered. each is formed for the next cycle twice, for a
+  // pick of its queue in this cycle and without one, from the same terms that
+  // load the list flags, the head barrier and the open flag, and the pick selects
+  assign key_taken_next = key_valid && key_ready;
+
+  always_comb begin
+    for (int q = 0; q < NUM_QP; q++) begin
+      if (flush_select[q]) begin
+        request_if_picked[q] = 1'b0;
+        request_if_held[q] = 1'b0;
+      end else begin
+        request_if_picked[q] = (push_select[q] || multi[q]) && open_if_picked[q]
+          && !(has_one[q] ? push_wait && !(key_taken_next && push_current)
+                          : second_now_wait[q] && !(key_taken_next && second_now_current[q]));
+        request_if_held[q] = (push_select[q] || queue_staged[q]) && open_if_held[q]
+          && !(push_select[q] && !queue_staged[q] ? push_wait && !(key_taken_next && push_current)
+                                                  : first_wait_now[q] && !(key_taken_next && first_seq_current[q]));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request <= '0;
+    end else begin
+      request <= drain_pick & request_if_picked | ~drain_pick & request_if_held;
+    end
+  end
+
   assign request_slots = SLOTS'(request);
   assign masked_slots = SLOTS'(request & rr_mask);
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      masked_groups[g] = |masked_slots[g*GROUP +: GROUP];
-      request_groups[g] = |request_slots[g*GROUP +: GROUP];
+      masked_groups[g] = drain_allowed && |masked_slots[g*GROUP +: GROUP];
+      request_groups[g] = drain_allowed && |request_slots[g*GROUP +: GROUP];
       masked_lowest[g*GROUP +: GROUP] = lowest_in_group(masked_slots[g*GROUP +: GROUP]);
       request_lowest[g*GROUP +: GROUP] = lowest_in_group(request_slots[g*GROUP +: GROUP]);
     end
@@ -297,14 +357,8 @@ module rce_stage #(
     end
   end
 
-  always_comb begin
-    pick_first = '0;
-    pick_second = '0;
-    for (int q = 0; q < NUM_QP; q++) begin
-      pick_first = pick_first | ({7{drain_pick[q]}} & first[q]);
-      pick_second = pick_second | ({7{drain_pick[q]}} & second_now[q]);
-    end
-  end
+  assign pick_first = pointer_of(drain_pick, first);
+  assign pick_second = pointer_of(drain_pick, second_now);
 
   // read stage
   // the popped entry is read from the banks and freed one cycle after its pick,
@@ -322,24 +376,45 @@ module rce_stage #(
   end
 
   // list counts
-  // the flags hold count >= 1, >= 2 and >= 3, so the arbiter starts from flops
+  // the flags hold count >= 1, >= 2 and >= 3, so the arbiter starts from flops.
+  // the full count is needed only by a flush and for the next flag after a pop,
+  // so it takes each push and pop one cycle late, out of the pick's path.
+  // a flush sees every change in time, because the arbiter is off in the cycle
+  // before it and its queue, disabled by then, takes no push
   always_ff @(posedge clk) begin
     for (int q = 0; q < NUM_QP; q++) begin
       if (rst || flush_select[q]) begin
-        count[q] <= '0;
         queue_staged[q] <= 1'b0;
         multi[q] <= 1'b0;
         many[q] <= 1'b0;
       end else if (push_select[q] && !drain_pick[q]) begin
-        count[q] <= count_up[q];
         queue_staged[q] <= 1'b1;
         multi[q] <= queue_staged[q];
         many[q] <= multi[q];
       end else if (drain_pick[q] && !push_select[q]) begin
-        count[q] <= count_down[q];
         queue_staged[q] <= multi[q];
         multi[q] <= many[q];
         many[q] <= over_three[q];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_push <= '0;
+      count_pop <= '0;
+    end else begin
+      count_push <= push_select;
+      count_pop <= drain_pick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < NUM_QP; q++) begin
+      if (rst || flush_select[q]) begin
+        count[q] <= '0;
+      end else begin
+        count[q] <= count[q] + 8'(count_push[q]) - 8'(count_pop[q]);
       end
     end
   end
@@ -442,18 +517,10 @@ module rce_stage #(
   end
 
   // free list
-  always_comb begin
-    push_last = '0;
-    flush_count = '0;
-    flush_first = '0;
-    flush_last = '0;
-    for (int q = 0; q < NUM_QP; q++) begin
-      push_last = push_last | ({7{push_queue_select[q]}} & last[q]);
-      flush_count = flush_count | ({8{flush_select[q]}} & count[q]);
-      flush_first = flush_first | ({7{flush_select[q]}} & first[q]);
-      flush_last = flush_last | ({7{flush_select[q]}} & last[q]);
-    end
-  end
+  assign push_last = pointer_of(push_queue_select, last);
+  assign flush_count = count_of(flush_select, count);
+  assign flush_first = pointer_of(flush_select, first);
+  assign flush_last = pointer_of(flush_select, last);
 
   // a list that is popped to empty while it is pushed still gets its old
   // tail linked, which does no harm because that entry is being freed
