@@ -92,6 +92,11 @@ foreach inst [$block getInsts] {
         }
         continue
     }
+
+    # a synchronizer flop under another name would lose its first-stage guard
+    if {[regexp {sync[^.]*\.} $name]} {
+        error "$name looks like a synchronizer flop but not like a stage"
+    }
     lappend units($group) [list [hilbert [expr {int($x * $scale)}] [expr {int($y * $scale)}]] [list $inst]]
 }
 foreach key [array names stages] {

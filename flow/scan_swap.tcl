@@ -48,6 +48,11 @@ foreach inst [$block getInsts] {
 puts $report "swapped $swapped"
 puts $report "plain $kept"
 close $report
+
+# A renamed synchronizer would otherwise be swapped and stitched like any flop.
+if {$kept != 4} {
+    error "$kept plain flops, where the two reset synchronizers have four"
+}
 puts "scan flops $swapped, plain flops $kept"
 
 write_db $build/scan.odb
