@@ -1,7 +1,4 @@
 #!/usr/bin/env bash
-# usage: scan_sim.sh shift NETLIST CELLS OUT CHAINS
-#        scan_sim.sh reset NETLIST CELLS OUT
-# The last line of the log decides, so a run that stops early fails.
 set -euo pipefail
 
 if [ $# -lt 4 ]; then
@@ -56,7 +53,7 @@ esac
 
 iverilog -g2012 -o "$out/$mode.vvp" -s $top "tb/scan/$top.sv" "$design" "$cells" $models \
     > "$out/${mode}_build.log" 2>&1 || { tail -n 20 "$out/${mode}_build.log"; echo "FAIL the simulation did not build"; exit 1; }
-# shellcheck disable=SC2086
+# the last line decides, so a run that stops early or hangs fails
 timeout 600 vvp -n "$out/$mode.vvp" $plusargs > "$out/$mode.log" 2>&1 || true
 grep -v '\$finish called' "$out/$mode.log" | tail -n 24
 [ "$(grep -v '\$finish called' "$out/$mode.log" | tail -n 1 | cut -d' ' -f1-2)" = "$pass" ]

@@ -7,7 +7,8 @@ module rce_reset_tb;
   localparam int CORE_RESET_CYCLES = 40;
   localparam int RING_RESET_CYCLES = 4;
 
-  // the synchronizer takes two edges, and a late resolution a third
+  // The core loads its reset state at the third edge with the reset pin low
+  // (F0 + 2), and the outputs are known from then on.
   localparam int APPLIED_EDGES = 3;
 
   logic clk;
