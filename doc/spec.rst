@@ -60,8 +60,8 @@ Stage  Edge     Work registered at the edge
 R0     n        capsule in the port register
 R1     n + 1    index decode, read address taken by one command bank
 R2     n + 2    read data, bank select, allocate forwarding into the entry
-                register
-R3     n + 3    generation and queue-pair compare, command valid bit read and
+                register, command valid bit read
+R3     n + 3    generation and queue-pair compare, command valid bit
                 cleared, retire pushed
 R4     n + 4    read address taken by one key bank, outstanding count
                 decremented
@@ -75,16 +75,20 @@ R8     n + 8    queue state read and written, post or stage, completion
 ====== ======== ==============================================================
 
 Three state loops close in one cycle: the command valid bits at R3, the key
-valid bits at R6 and the queue tail and phase at R8. Each loop reads and writes
-its state in the same cycle, so the next response sees the previous one's
-update without a bypass. A response that misses at R3 goes no further. The key
-bank is read at R4 only for a matched response that carries a key and whose
-command has one.
+valid bits at R6 and the queue tail and phase at R8. Each loop writes its state
+in the cycle that it is read, so the next response sees the previous one's
+update. A response that misses at R3 goes no further. The key bank is read at
+R4 only for a matched response that carries a key and whose command has one.
 
-The outstanding count is decremented at R4 from a registered copy of the
-R3 match, which keeps the valid-bit read out of the count adders. A status
-read of the count subtracts a decrement that is still waiting, so
-``QP_OUTSTANDING`` reads as if the count had changed at R3.
+The command valid bit is read one stage early. R2 takes it into a flop
+together with the clear that the response ahead makes on the same edge and
+with an allocate set on that edge, so the R3 match starts from a flop instead
+of a 1,024-way select and still sees every update.
+
+The outstanding count is decremented at R4 from a registered copy of the R3
+match, which keeps the match out of the count adders. A status read of the
+count subtracts a decrement that is still waiting, so ``QP_OUTSTANDING`` reads
+as if the count had changed at R3.
 
 Allocate forwarding keeps the R3 compare on the entry whose valid bit it
 reads. An allocate write that lands on the command bank's read edge (n + 1), or

@@ -41,6 +41,9 @@ module rce_alloc
   alloc_t     a1;
   logic       queue_legal;
   logic       hold;
+  logic [ALLOC_DEPTH-1:0] fifo_key_meet;
+  logic       a0_key_meet;
+  logic       key_meet;
   logic       leave;
   logic [2:0] pending;
 
@@ -68,7 +71,17 @@ module rce_alloc
 
   // a key write to the word that r4 reads on the same edge would leave the read
   // data unknown for both records, so the allocate waits a cycle
-  assign hold = a1_valid && queue_legal && a1.key_present && key_rd_valid && key_rd_word == a1.key_index[9:1];
+  // each candidate is compared with the read word before the a1 select, to
+  // keep the compare off the path from the select to the table writes
+  always_comb begin
+    for (int e = 0; e < ALLOC_DEPTH; e++) begin
+      fifo_key_meet[e] = fifo[e].key_index[9:1] == key_rd_word;
+    end
+  end
+
+  assign a0_key_meet = a0.key_index[9:1] == key_rd_word;
+  assign key_meet = fifo_empty ? a0_key_meet : fifo_key_meet[fifo_rd_ptr[1:0]];
+  assign hold = a1_valid && queue_legal && a1.key_present && key_rd_valid && key_meet;
   assign leave = a1_valid && !hold;
 
   assign push = a0_valid && !(fifo_empty && leave);

@@ -42,6 +42,8 @@ module rce_cmd_table
   capsule_t   r2_capsule;
   cmd_entry_t r2_entry;
   logic [9:0] r2_index;
+  logic       r2_cmd_valid;
+  logic       r2_clear;
   logic       generation_equal;
   logic       queue_pair_equal;
   logic       match;
@@ -201,11 +203,21 @@ module rce_cmd_table
     end
   end
 
+  // the valid bit is read a cycle early, with the clear by the response ahead
+  // and an allocate set on the same edge applied to it, so the r3 match starts
+  // from a flop rather than from a 1,024-way select
+  always_ff @(posedge clk) begin
+    if (r1_valid) begin
+      r2_cmd_valid <= (wr_valid && wr_index == r1_index) || (cmd_valid[r1_index] && !(r2_clear && r2_index == r1_index));
+    end
+  end
+
   // r3: match and retire
   assign r2_index = r2_capsule.entry[105:96];
   assign generation_equal = r2_entry.generation == r2_capsule.entry[111:106];
   assign queue_pair_equal = {8'd0, r2_entry.queue_pair} == r2_capsule.entry[95:80];
-  assign match = r2_valid && cmd_valid[r2_index] && generation_equal && queue_pair_equal;
+  assign r2_clear = r2_valid && generation_equal && queue_pair_equal;
+  assign match = r2_clear && r2_cmd_valid;
 
   assign ret_valid = match;
   assign ret_queue = r2_entry.queue_pair;
@@ -220,7 +232,7 @@ module rce_cmd_table
       for (int i = 0; i < CMD_ENTRIES; i++) begin
         if (wr_valid && wr_index == 10'(i)) begin
           cmd_valid[i] <= 1'b1;
-        end else if (r2_valid && generation_equal && queue_pair_equal && r2_index == 10'(i)) begin
+        end else if (r2_clear && r2_index == 10'(i)) begin
           cmd_valid[i] <= 1'b0;
         end
       end
