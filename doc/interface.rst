@@ -123,19 +123,19 @@ specification, section Floorplan.
      - in
      - 1, 64
      - ``ring_clk``
-     - 4.0 ns
+     - 6.0 ns
      - west
    * - ``rng_out_valid``, ``rng_out_data``
      - out
      - 1, 64
      - ``ring_clk``
-     - 4.0 ns
+     - 6.0 ns
      - west
    * - ``rng_node_id``
      - in
      - 6
      - static
-     - 4.0 ns against ``ring_clk``
+     - none, the path is bounded by one ``ring_clk`` period (8.0 ns)
      - west
    * - ``test_mode``, ``scan_en``
      - in
@@ -147,13 +147,13 @@ specification, section Floorplan.
      - in
      - 16
      - ``test_clk0`` to ``test_clk3``
-     - 3.0 ns against its group's clock
+     - 7.5 ns against its group's clock
      - west
    * - ``scan_out``
      - out
      - 16
      - ``test_clk0`` to ``test_clk3``
-     - 3.0 ns against its group's clock
+     - 7.5 ns against its group's clock
      - west
 
 Every output is driven by a flop through at most one buffer. Every data and
@@ -592,6 +592,7 @@ Scan chain c of group g runs from ``scan_in[4g + c]`` to ``scan_out[4g + c]``,
 with c from 0 to 3, and is clocked by ``test_clk<g>``. The test clock
 controller stops the four test clocks while ``scan_en`` changes between the
 last shift cycle and the capture cycle. In ``shift``, ``rst_n`` and
-``ring_rst_n`` are held high. In ``capture`` they are inputs with a 3.0 ns
-budget against every test clock. Before scan insertion, the RTL ties
+``ring_rst_n`` are held high. In ``capture`` they are inputs with a 1.0 ns
+budget, ``rst_n`` against ``test_clk0`` and ``ring_rst_n`` against
+``test_clk3``. Before scan insertion, the RTL ties
 ``scan_out`` low and leaves ``scan_in`` unread.

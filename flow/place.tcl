@@ -47,6 +47,10 @@ puts [format "utilization at global placement %.2f%% (%.0f of %.0f um2)" \
 source flow/scan_stitch.tcl
 
 # electrical repair and legalization
+# Without a fanout limit, repair_design strings a wide net's loads on one
+# serial chain of slew buffers (18 deep on a lookup address), which only
+# timing repair undoes. A limit of 16 gives it a tree instead.
+set_max_fanout 16 [current_design]
 estimate_parasitics -placement
 repair_design
 detailed_placement

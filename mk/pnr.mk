@@ -15,13 +15,14 @@ OPENROAD = openroad -no_init -exit
 PNR_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PNR_COMMON = flow/common.tcl flow/rc.tcl
 
-.PHONY: floorplan scan pdn place place-check place-check-bad ir-early FORCE
+.PHONY: floorplan scan pdn place repair place-check place-check-bad ir-early FORCE
 FORCE:
 
 floorplan: $(PNR_DIR)/floorplan.odb
 scan: $(PNR_DIR)/scan.odb
 pdn: $(PNR_DIR)/pdn.odb
 place: $(PNR_DIR)/place.odb
+repair: $(PNR_DIR)/repair.odb
 ir-early: $(PNR_DIR)/ir_early.txt
 
 # each stage reruns when the content of its inputs or settings changes
@@ -36,6 +37,9 @@ $(PNR_DIR)/pdn.inputs: FORCE
 
 $(PNR_DIR)/place.inputs: FORCE
 	@scripts/stamp.sh $@ $(PNR_COMMON) flow/place.tcl flow/scan_stitch.tcl $(PNR_SDC_FILES) scripts/layout_image.py
+
+$(PNR_DIR)/repair.inputs: FORCE
+	@scripts/stamp.sh $@ $(PNR_COMMON) flow/repair.tcl $(PNR_SDC_FILES)
 
 $(PNR_DIR)/ir_early.inputs: FORCE
 	@scripts/stamp.sh $@ $(PNR_COMMON) flow/ir_power.tcl flow/ir_early.tcl $(PNR_SDC_FILES)
@@ -57,6 +61,12 @@ $(PNR_DIR)/place.odb: $(PNR_DIR)/place.inputs $(PNR_DIR)/pdn.odb
 	@grep "utilization at global" $(PNR_DIR)/place.log
 	@head -n 2 $(PNR_DIR)/place_timing.txt
 	@cat $(PNR_DIR)/place_time.txt
+
+$(PNR_DIR)/repair.odb: $(PNR_DIR)/repair.inputs $(PNR_DIR)/place.odb
+	/usr/bin/time -f "timing repair %e s, %M kB" -o $(PNR_DIR)/repair_time.txt \
+		env $(PNR_ENV) $(OPENROAD) flow/repair.tcl > $(PNR_DIR)/repair.log 2>&1 || { tail -n 20 $(PNR_DIR)/repair.log; exit 1; }
+	@head -n 8 $(PNR_DIR)/repair_timing.txt
+	@cat $(PNR_DIR)/repair_time.txt
 
 $(PNR_DIR)/ir_early.txt: $(PNR_DIR)/ir_early.inputs $(PNR_DIR)/place.odb
 	$(PNR_ENV) $(OPENROAD) flow/ir_power.tcl > $(PNR_DIR)/ir_power.log 2>&1 || { tail -n 20 $(PNR_DIR)/ir_power.log; exit 1; }
