@@ -7,7 +7,7 @@ source flow/rc.tcl
 # outline
 # The die is an L drawn as one polygon, so rows, pins and the grid follow its
 # edges and the notch has no rows at all.
-set die [expr {[info exists ::env(DIE_SIZE)] ? $::env(DIE_SIZE) : 196.6}]
+set die [expr {[info exists ::env(DIE_SIZE)] ? $::env(DIE_SIZE) : 205.2}]
 set notch [expr {[info exists ::env(NOTCH_SIZE)] ? $::env(NOTCH_SIZE) : $die / 2.0}]
 set corner [expr {$die - $notch}]
 set margin 2.16

@@ -4,7 +4,7 @@ PNR_SDC ?= constraints/rce_flow.sdc
 PNR_SDC_FILES = $(PNR_SDC) $(filter-out $(PNR_SDC),$(wildcard constraints/rce_common.sdc constraints/rce_scan.sdc))
 
 # outline, sized so that the scan-inserted cells, taps and macros fill 54% of the L
-DIE_SIZE ?= 196.6
+DIE_SIZE ?= 205.2
 NOTCH_SIZE ?= $(shell echo "scale = 3; $(DIE_SIZE) / 2" | bc)
 UTILIZATION ?= 54
 UTILIZATION_TOLERANCE ?= 1
