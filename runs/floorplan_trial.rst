@@ -21,6 +21,10 @@ NUM_QP 64   209, notch 104 30,996      16,679         53.81%
 NUM_QP 64   209, notch 104 30,996      16,474         53.15% (buffers removed)
 NUM_QP 48   196.6, notch   27,324      14,827         54.26%
             98.3
+retimed     196.6, notch   27,324      15,344         56.16%
+            98.3
+retimed     205.2, notch   29,826      16,089         53.94%
+            102.6
 =========== ============== =========== ============== ==================
 
 At 176 um the scan-swapped netlist of 85,774 cells would have filled 77% of
@@ -29,6 +33,12 @@ the L, so it was not placed. The side was solved from the core area,
 48-queue netlist (69,976 cells, 13,754 flops), which gives 196.6 um with the
 notch at half the side. The scan swap adds 0.073 um2 a flop (DFFHQNx1 to
 SDFHx1), about 1,000 um2, and the 4,400 taps and end caps add about 130 um2.
+
+The retiming of the completion path and the register counters (placement runs
+6 and 7 in the table of runs) took the netlist to 74,213 cells and then to
+78,167 cells with 15,067 flops, which filled 56.16% of the 196.6 um L. Solving
+again for the scan-inserted area of 16,076 um2 gave 205.0 um, rounded up to
+205.2 um with the notch at half the side, and run 7 placed at 53.94%.
 
 The trial floorplan check (make place-check) at 196.6 um met every target:
 utilization 54.26% within one point of 54%, no cell in the notch or a bank's
