@@ -79,3 +79,66 @@ place-check-bad: $(PNR_DIR)/place.odb
 	fi
 	@grep "^MISS" $(PNR_DIR)/bad/check.log
 	@echo "the floorplan check fails on a flipped bank, as it must"
+
+# clock tree, routing and GDS
+.PHONY: cts grt route gds eco eco-gds clock-report
+cts: $(PNR_DIR)/cts.odb
+grt: $(PNR_DIR)/grt.odb
+route: $(PNR_DIR)/route.odb
+gds: $(PNR_DIR)/final.gds
+eco: $(PNR_DIR)/eco.odb
+eco-gds: $(PNR_DIR)/eco/final.gds
+clock-report: $(PNR_DIR)/clock_SS.txt $(PNR_DIR)/clock_FF.txt
+
+PNR_STAGE = flow/corners.tcl flow/stage.tcl
+# setup repair after the tree, in iterations of repair_timing
+SETUP_ITERATIONS ?= 60
+TIMED = /usr/bin/time -f "%C: %e s, %M kB" -a -o $(PNR_DIR)/stage_time.txt
+
+$(PNR_DIR)/cts.inputs: FORCE
+	@STAMP_EXTRA="$(SETUP_ITERATIONS)" scripts/stamp.sh $@ $(PNR_COMMON) $(PNR_STAGE) flow/cts.tcl $(PNR_SDC_FILES)
+
+$(PNR_DIR)/grt.inputs: FORCE
+	@scripts/stamp.sh $@ $(PNR_COMMON) $(PNR_STAGE) flow/grt.tcl $(PNR_SDC_FILES)
+
+$(PNR_DIR)/route.inputs: FORCE
+	@scripts/stamp.sh $@ $(PNR_COMMON) $(PNR_STAGE) flow/drt.tcl
+
+$(PNR_DIR)/final.inputs: FORCE
+	@scripts/stamp.sh $@ $(PNR_COMMON) $(PNR_STAGE) flow/finish.tcl scripts/stream_gds.py scripts/route_image.py $(PNR_SDC_FILES)
+
+$(PNR_DIR)/clock.inputs: FORCE
+	@scripts/stamp.sh $@ $(PNR_COMMON) scripts/clock_report.tcl $(PNR_SDC_FILES)
+
+$(PNR_DIR)/cts.odb: $(PNR_DIR)/cts.inputs $(PNR_DIR)/place.odb
+	$(PNR_ENV) SETUP_ITERATIONS=$(SETUP_ITERATIONS) $(TIMED) $(OPENROAD) flow/cts.tcl > $(PNR_DIR)/cts.log 2>&1 || { tail -n 20 $(PNR_DIR)/cts.log; exit 1; }
+	@cat $(PNR_DIR)/cts_timing.txt
+
+$(PNR_DIR)/clock_%.txt: $(PNR_DIR)/clock.inputs $(PNR_DIR)/cts.odb
+	$(PNR_ENV) CLOCK_CORNER=$* CLOCK_DB=$(PNR_DIR)/cts.odb $(OPENROAD) scripts/clock_report.tcl > $(PNR_DIR)/clock_$*.log 2>&1 || { tail -n 20 $(PNR_DIR)/clock_$*.log; exit 1; }
+	@cat $@
+
+$(PNR_DIR)/grt.odb: $(PNR_DIR)/grt.inputs $(PNR_DIR)/cts.odb
+	$(PNR_ENV) $(TIMED) $(OPENROAD) flow/grt.tcl > $(PNR_DIR)/grt.log 2>&1 || { tail -n 20 $(PNR_DIR)/grt.log; exit 1; }
+	@cat $(PNR_DIR)/grt_timing.txt
+
+$(PNR_DIR)/route.odb: $(PNR_DIR)/route.inputs $(PNR_DIR)/grt.odb
+	$(PNR_ENV) $(TIMED) $(OPENROAD) flow/drt.tcl > $(PNR_DIR)/drt.log 2>&1 || { tail -n 20 $(PNR_DIR)/drt.log; exit 1; }
+	@grep -i "number of violations" $(PNR_DIR)/drt.log | tail -n 1
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.inputs $(PNR_DIR)/route.odb
+	$(PNR_ENV) FINISH_DB=$(PNR_DIR)/route.odb FINISH_DIR=$(PNR_DIR) $(TIMED) $(OPENROAD) flow/finish.tcl > $(PNR_DIR)/finish.log 2>&1 || { tail -n 20 $(PNR_DIR)/finish.log; exit 1; }
+	$(PNR_PYTHON) scripts/stream_gds.py $(PNR_DIR)/final.def $@
+	$(PNR_PYTHON) scripts/route_image.py $@ $(PNR_DIR)/final.png
+	@cat $(PNR_DIR)/final_timing.txt
+
+$(PNR_DIR)/eco.odb: $(PNR_DIR)/route.inputs $(PNR_DIR)/route.odb flow/eco.tcl
+	$(PNR_ENV) SETUP_ITERATIONS=$(SETUP_ITERATIONS) $(TIMED) $(OPENROAD) flow/eco.tcl > $(PNR_DIR)/eco.log 2>&1 || { tail -n 20 $(PNR_DIR)/eco.log; exit 1; }
+	@cat $(PNR_DIR)/eco_timing.txt
+
+$(PNR_DIR)/eco/final.gds: $(PNR_DIR)/final.inputs $(PNR_DIR)/eco.odb
+	@mkdir -p $(PNR_DIR)/eco
+	$(PNR_ENV) FINISH_DB=$(PNR_DIR)/eco.odb FINISH_DIR=$(PNR_DIR)/eco $(TIMED) $(OPENROAD) flow/finish.tcl > $(PNR_DIR)/eco/finish.log 2>&1 || { tail -n 20 $(PNR_DIR)/eco/finish.log; exit 1; }
+	$(PNR_PYTHON) scripts/stream_gds.py $(PNR_DIR)/eco/final.def $@
+	$(PNR_PYTHON) scripts/route_image.py $@ $(PNR_DIR)/eco/final.png
+	@cat $(PNR_DIR)/eco/final_timing.txt

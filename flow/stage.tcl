@@ -1,0 +1,41 @@
+# Every SDC warning is a name that matched nothing, so the stage stops on one.
+# Once the tree is built the port budgets count from the propagated mean
+# arrival.
+proc read_constraints {built} {
+    set ::clock_tree_built $built
+    utl::teeStringBegin
+    read_sdc $::env(SDC)
+    set messages [utl::teeStringEnd]
+    if {[regexp {WARNING STA} $messages]} {
+        error "the SDC names objects that are not in the design"
+    }
+    if {$built} {
+        set_propagated_clock [all_clocks]
+    }
+}
+
+# slack at both corners, cell count and area, written to one file a stage
+proc report_stage {stage file} {
+    set out [open $file w]
+    foreach corner {SS FF} {
+        set scene [sta::find_scene $corner]
+        foreach {check side} {setup max hold min} {
+            puts $out [format "%s %s %s wns %.1f tns %.1f ps" $stage $corner $check \
+                [expr {1e12 * [sta::worst_slack_scene $scene $side]}] \
+                [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $side]}]]
+        }
+    }
+    set count 0
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} {
+            continue
+        }
+        incr count
+        set area [expr {$area + [$master getWidth] * double([$master getHeight]) / 1e6}]
+    }
+    puts $out [format "%s cells %d area %.1f um2" $stage $count $area]
+    close $out
+    puts [exec cat $file]
+}
