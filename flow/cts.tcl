@@ -28,8 +28,8 @@ foreach inst [$block getInsts] {
 
 # tree
 # One tree a group root, rooted behind its clock mux, and the clock gates'
-# branches balanced against the free ones. Non-default rules come after
-# repair, on the trunks only.
+# branches balanced against the free ones. Non-default rules are given at
+# global route, on the long trunks only.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
     -balance_levels -repair_clock_nets -apply_ndr none
@@ -154,25 +154,6 @@ if {$setup_iterations > 0} {
 repair_timing -hold -hold_margin 5 -verbose
 detailed_placement
 check_placement -verbose
-
-# trunk rules
-# Nets of the tree that drive no register, the long trunks between the roots
-# and the leaf buffers, get double width and spacing.
-create_ndr -name clock_double -width {*2} -spacing {*2}
-set trunks 0
-foreach net [sta::find_all_clk_nets] {
-    set leaf 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
-            set leaf 1
-        }
-    }
-    if {!$leaf} {
-        $net setNonDefaultRule [$block findNonDefaultRule clock_double]
-        incr trunks
-    }
-}
-puts "clock trunks with the double rule: $trunks"
 
 write_db $build/cts.odb
 
