@@ -4,7 +4,7 @@ source flow/corners.tcl
 source flow/stage.tcl
 set_thread_count 8
 
-read_db $build/place.odb
+read_db $build/repair.odb
 source flow/rc.tcl
 read_constraints 0
 set_routing_layers -signal M1-M7 -clock M2-M7

@@ -120,7 +120,7 @@ $(PNR_DIR)/final.inputs: FORCE
 $(PNR_DIR)/clock.inputs: FORCE
 	@scripts/stamp.sh $@ $(PNR_COMMON) scripts/clock_report.tcl $(PNR_SDC_FILES)
 
-$(PNR_DIR)/cts.odb: $(PNR_DIR)/cts.inputs $(PNR_DIR)/place.odb
+$(PNR_DIR)/cts.odb: $(PNR_DIR)/cts.inputs $(PNR_DIR)/repair.odb
 	$(PNR_ENV) SETUP_ITERATIONS=$(SETUP_ITERATIONS) $(TIMED) $(OPENROAD) flow/cts.tcl > $(PNR_DIR)/cts.log 2>&1 || { tail -n 20 $(PNR_DIR)/cts.log; exit 1; }
 	@cat $(PNR_DIR)/cts_timing.txt
 
