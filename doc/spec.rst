@@ -221,6 +221,21 @@ own cycle frees its entry before the splice. Splicing in the write's own cycle
 would lose an entry pushed or free an entry popped in that cycle (finding M1 of
 the model checking). Entries already picked still leave.
 
+The post decision and the drain pick each close a loop through the queue state
+in one cycle, so the state they read is registered ahead. The list flags (one,
+two, three or more entries), the drain request of every queue, the full flag
+and the credit flags (one, two or more credits) are flops. Each is loaded from
+values formed before the pick or the post of the cycle is known, and the pick
+or the post only selects among them. A request is formed for the next cycle
+twice, with and without a pick of its queue. The full test is registered for
+both outcomes of the advance, against the next slot and against the slot after
+it, which each queue keeps in flops. The entry count of a list follows each
+push and pop one cycle late, because only the splice of a disabled queue reads
+it, and the drain is held off for two cycles before the splice. The arbiter
+searches in groups of eight queues. The first group that holds a request above
+the queue picked last wins, or else the first group with any request, and the
+lowest such queue in that group is picked.
+
 Freed keys are numbered in push order modulo 64. A barrier has passed unless
 its number lies in the window from the count of accepted keys up to the count
 of pushed keys. At most 17 keys (16 in the queue and one in the output stage)
@@ -230,9 +245,18 @@ accepted 47 or more keys earlier can fall into the window again and then waits
 until the keys in the window have been accepted. This delays it but never
 blocks it for good.
 
+The window test is made once, at the push. After that, every staging entry
+that links to a waiting completion holds that completion's barrier flag. The
+flag is cleared when the key with its number is accepted and set again when a
+later completion with the same number is pushed and waits, so a list refilled
+after a pick reads one flag and no key number. The two head entries of every
+list keep their numbers and flags in per-queue flops.
+
 Credits are counted in ``rce_cpl_out`` by an 8-bit counter that is zero after
 reset, rises by one for every credit taken into the credit port register and
-falls by one for every reservation, up to two in a cycle.
+falls by one for every reservation, up to two in a cycle. The next count and
+the two credit flags are chosen from values formed before the reservations of
+the cycle are known.
 
 Output links
 ------------

@@ -101,8 +101,7 @@ module rce
   logic              drop_disabled;
   logic              flush_valid;
   logic [7:0]        flush_queue;
-  logic [NUM_QP-1:0] open_if_picked;
-  logic [NUM_QP-1:0] open_if_held;
+  logic [NUM_QP-1:0] queue_open;
   logic [NUM_QP-1:0] queue_staged;
   logic              stage_any;
   logic [NUM_QP-1:0] drain_pick;
@@ -282,8 +281,7 @@ module rce
     .drop_disabled    (drop_disabled),
     .flush_valid      (flush_valid),
     .flush_queue      (flush_queue),
-    .open_if_picked   (open_if_picked),
-    .open_if_held     (open_if_held),
+    .queue_open       (queue_open),
     .queue_staged     (queue_staged),
     .stage_any        (stage_any),
     .drain_pick       (drain_pick),
@@ -311,8 +309,7 @@ module rce
     .drop_disabled     (drop_disabled),
     .flush_valid       (flush_valid),
     .flush_queue       (flush_queue),
-    .open_if_picked    (open_if_picked),
-    .open_if_held      (open_if_held),
+    .queue_open        (queue_open),
     .credit_any        (credit_any),
     .key_accept_count  (key_accept_count),
     .key_valid         (key_valid),

@@ -34,8 +34,7 @@ module rce_cq #(
   output logic                drop_disabled,
   output logic                flush_valid,
   output logic [7:0]          flush_queue,
-  output logic [NUM_QP-1:0]   open_if_picked,
-  output logic [NUM_QP-1:0]   open_if_held,
+  output logic [NUM_QP-1:0]   queue_open,
   input  logic [NUM_QP-1:0]   queue_staged,
   input  logic                stage_any,
   input  logic [NUM_QP-1:0]   drain_pick,
@@ -59,8 +58,6 @@ module rce_cq #(
   logic [NUM_QP-1:0] full_if_held;
   logic [NUM_QP-1:0] full_advanced_now;
   logic [NUM_QP-1:0] full_held_now;
-  logic [NUM_QP-1:0] enable_next;
-  logic [NUM_QP-1:0] post_advance;
   logic [15:0]       size [NUM_QP];
   logic [15:0]       tail [NUM_QP];
   logic [15:0]       next_slot [NUM_QP];
@@ -79,6 +76,10 @@ module rce_cq #(
   logic [15:0]       db_head;
   logic [NUM_QP-1:0] db_select;
   logic [NUM_QP-1:0] db_fits;
+  logic [15:0]       db_next_slot;
+  logic [15:0]       db_after_slot;
+  logic              db_full_held;
+  logic              db_full_advanced;
   logic              db_accept;
   logic [NUM_QP-1:0] db_write;
 
@@ -92,15 +93,13 @@ module rce_cq #(
   logic [5:0]        r7_key_seq;
   logic [NUM_QP-1:0] r7_select;
   logic              r7_enable;
-  logic              r7_full;
-  logic              r7_staged;
+  logic              r7_blocked;
   logic [15:0]       r7_slot;
   logic              r7_phase;
   logic              credit_ok;
   logic              direct_post;
 
   logic [NUM_QP-1:0] pick_prev;
-  logic              r7_reading;
   logic              drain_prev;
   logic [7:0]        drain_queue;
   logic [15:0]       drain_slot;
@@ -167,6 +166,13 @@ module rce_cq #(
   end
 
   assign db_write = {NUM_QP{db_valid_port}} & db_select & enable & db_fits;
+
+  // the full test against the new head is made once, on the slots of the rung
+  // queue, so that it runs beside the size check instead of after it
+  assign db_next_slot = slot_of(db_select, next_slot);
+  assign db_after_slot = slot_of(db_select, after_slot);
+  assign db_full_held = db_next_slot == db_head;
+  assign db_full_advanced = db_after_slot == db_head;
   assign db_accept = |db_write;
 
   always_ff @(posedge clk) begin
@@ -206,17 +212,16 @@ module rce_cq #(
   assign r7_slot = slot_of(r7_select, tail);
 
   assign r7_enable = |(r7_select & enable);
-  assign r7_full = |(r7_select & full);
-  assign r7_staged = |(r7_select & queue_staged);
+  assign r7_blocked = |(r7_select & (full | queue_staged | pick_prev));
   assign r7_phase = |(r7_select & phase);
-  assign r7_reading = |(r7_select & pick_prev);
 
   // a drain pick in this cycle may spend a credit too, and it can only
   // happen while something is staged
   assign credit_ok = stage_any ? credit_two : credit_any;
 
-  // a queue picked in the previous cycle still has its entry in the read stage
-  assign direct_post = r7_valid && r7_enable && !r7_full && !r7_staged && !r7_reading && credit_ok && !drain_load && !r7_keyed;
+  // the queue is blocked when full, when its list is not empty, or when it was
+  // picked in the previous cycle and still has its entry in the read stage
+  assign direct_post = r7_valid && r7_enable && !r7_blocked && credit_ok && !drain_load && !r7_keyed;
 
   assign push_valid = r7_valid && r7_enable && !direct_post;
   assign push_queue_select = r7_select;
@@ -234,8 +239,8 @@ module rce_cq #(
       head_update[q] = db_write[q] ? db_head : head[q];
       cfg_select[q] = cfg_cq_we && cfg_cq_index == 8'(q);
       cfg_turn_on[q] = cfg_select[q] && cfg_cq_enable && !enable[q];
-      full_advanced_now[q] = after_slot[q] == head_update[q];
-      full_held_now[q] = next_slot[q] == head_update[q];
+      full_advanced_now[q] = db_write[q] ? db_full_advanced : after_slot[q] == head[q];
+      full_held_now[q] = db_write[q] ? db_full_held : next_slot[q] == head[q];
     end
   end
 
@@ -293,22 +298,7 @@ module rce_cq #(
   // after the edge, so the late drain pick reaches a flop and no comparator
   assign full = advanced & full_if_advanced | ~advanced & full_if_held;
 
-  // open flags after the coming edge, with and without a drain pick of the
-  // queue, so that the drain requests can be registered
-  assign post_advance = {NUM_QP{direct_post}} & r7_select;
-
-  always_comb begin
-    for (int q = 0; q < NUM_QP; q++) begin
-      enable_next[q] = cfg_select[q] ? cfg_cq_enable : enable[q];
-      if (cfg_turn_on[q]) begin
-        open_if_picked[q] = cfg_cq_size != 16'd1;
-        open_if_held[q] = cfg_cq_size != 16'd1;
-      end else begin
-        open_if_picked[q] = enable_next[q] && !full_advanced_now[q];
-        open_if_held[q] = enable_next[q] && !(post_advance[q] ? full_advanced_now[q] : full_held_now[q]);
-      end
-    end
-  end
+  assign queue_open = enable & ~full;
 
   // staged list of a queue that is switched off is freed in the next cycle
   always_ff @(posedge clk) begin

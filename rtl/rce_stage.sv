@@ -12,8 +12,7 @@ module rce_stage #(
   input  logic                drop_disabled,
   input  logic                flush_valid,
   input  logic [7:0]          flush_queue,
-  input  logic [NUM_QP-1:0]   open_if_picked,
-  input  logic [NUM_QP-1:0]   open_if_held,
+  input  logic [NUM_QP-1:0]   queue_open,
   input  logic                credit_any,
   input  logic [5:0]          key_accept_count,
   input  logic                key_valid,
@@ -46,6 +45,7 @@ module rce_stage #(
   logic [7:0]         count [NUM_QP];
   logic [NUM_QP-1:0]  count_push;
   logic [NUM_QP-1:0]  count_pop;
+  logic [7:0]         count_now [NUM_QP];
   logic [NUM_QP-1:0]  over_three;
   logic [NUM_QP-1:0]  multi;
   logic [NUM_QP-1:0]  many;
@@ -90,8 +90,9 @@ module rce_stage #(
 
   logic               drain_allowed;
   logic [NUM_QP-1:0]  request;
-  logic [NUM_QP-1:0]  request_if_picked;
-  logic [NUM_QP-1:0]  request_if_held;
+  logic [NUM_QP-1:0]  head_ready;
+  logic [NUM_QP-1:0]  ready_if_picked;
+  logic [NUM_QP-1:0]  ready_if_held;
   logic               key_taken_next;
   logic [NUM_QP-1:0]  rr_mask;
   logic [SLOTS-1:0]   request_slots;
@@ -111,6 +112,8 @@ module rce_stage #(
   logic [SLOTS-1:0]   mask_next;
   logic               pick_any;
   logic [6:0]         pick_first;
+  logic [6:0]         group_first [GROUPS];
+  logic [6:0]         group_second [GROUPS];
   logic [6:0]         pick_second;
   logic               read_enable;
   logic [6:0]         read_addr;
@@ -130,6 +133,10 @@ module rce_stage #(
   logic [7:0]         free_after_pop;
   logic [7:0]         free_after_flush;
   logic               free_link;
+  logic               free_link_if_push;
+  logic               free_link_if_idle;
+  logic               staged_hit;
+  logic [NUM_QP-1:0]  flush_pending;
   logic [7:0]         listed;
   logic [7:0]         listed_after_push;
 
@@ -255,7 +262,8 @@ module rce_stage #(
       has_many[q] = many[q];
       push_select[q] = push_valid && push_queue_select[q];
       flush_select[q] = flush_go && flush_go_queue == 8'(q);
-      over_three[q] = count[q] + 8'(count_push[q]) - 8'(count_pop[q]) > 8'd3;
+      count_now[q] = count[q] + 8'(count_push[q]) - 8'(count_pop[q]);
+      over_three[q] = count_now[q] > 8'd3;
       first_seq_current[q] = first_seq[q] == key_accept_count;
       second_seq_current[q] = second_seq[q] == key_accept_count;
       first_wait_now[q] = first_wait[q] && !(key_taken && first_key_match[q]);
@@ -286,21 +294,22 @@ module rce_stage #(
   // the credit and flush gate acts on the group flags, which have fewer loads
   assign drain_allowed = credit_any && !flush_valid && !flush_go;
 
-  // the requests are registered. each is formed for the next cycle twice, for a
-  // pick of its queue in this cycle and without one, from the same terms that
-  // load the list flags, the head barrier and the open flag, and the pick selects
+  // the list part of each request is registered. it is formed for the next
+  // cycle twice, for a pick of its queue in this cycle and without one, from the
+  // same terms that load the list flags and the head barrier, and the pick
+  // selects. the open flag of the queue is added from the queue state flops.
   assign key_taken_next = key_valid && key_ready;
 
   always_comb begin
     for (int q = 0; q < NUM_QP; q++) begin
       if (flush_select[q]) begin
-        request_if_picked[q] = 1'b0;
-        request_if_held[q] = 1'b0;
+        ready_if_picked[q] = 1'b0;
+        ready_if_held[q] = 1'b0;
       end else begin
-        request_if_picked[q] = (push_select[q] || multi[q]) && open_if_picked[q]
+        ready_if_picked[q] = (push_select[q] || multi[q])
           && !(has_one[q] ? push_wait && !(key_taken_next && push_current)
                           : second_now_wait[q] && !(key_taken_next && second_now_current[q]));
-        request_if_held[q] = (push_select[q] || queue_staged[q]) && open_if_held[q]
+        ready_if_held[q] = (push_select[q] || queue_staged[q])
           && !(push_select[q] && !queue_staged[q] ? push_wait && !(key_taken_next && push_current)
                                                   : first_wait_now[q] && !(key_taken_next && first_seq_current[q]));
       end
@@ -309,12 +318,13 @@ module rce_stage #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      request <= '0;
+      head_ready <= '0;
     end else begin
-      request <= drain_pick & request_if_picked | ~drain_pick & request_if_held;
+      head_ready <= drain_pick & ready_if_picked | ~drain_pick & ready_if_held;
     end
   end
 
+  assign request = head_ready & queue_open;
   assign request_slots = SLOTS'(request);
   assign masked_slots = SLOTS'(request & rr_mask);
 
@@ -357,8 +367,24 @@ module rce_stage #(
     end
   end
 
-  assign pick_first = pointer_of(drain_pick, first);
-  assign pick_second = pointer_of(drain_pick, second_now);
+  // the pointers of the picked queue are selected within each group first, so
+  // that only the group pick, which is found last, remains for the final select
+  always_comb begin
+    pick_first = '0;
+    pick_second = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_first[g] = '0;
+      group_second[g] = '0;
+      for (int i = 0; i < GROUP; i++) begin
+        if (g * GROUP + i < NUM_QP) begin
+          group_first[g] = group_first[g] | ({7{chosen_lowest[g*GROUP+i]}} & first[g*GROUP+i]);
+          group_second[g] = group_second[g] | ({7{chosen_lowest[g*GROUP+i]}} & second_now[g*GROUP+i]);
+        end
+      end
+      pick_first = pick_first | ({7{group_pick[g]}} & group_first[g]);
+      pick_second = pick_second | ({7{group_pick[g]}} & group_second[g]);
+    end
+  end
 
   // read stage
   // the popped entry is read from the banks and freed one cycle after its pick,
@@ -414,7 +440,7 @@ module rce_stage #(
       if (rst || flush_select[q]) begin
         count[q] <= '0;
       end else begin
-        count[q] <= count[q] + 8'(count_push[q]) - 8'(count_pop[q]);
+        count[q] <= count_now[q];
       end
     end
   end
@@ -518,13 +544,31 @@ module rce_stage #(
 
   // free list
   assign push_last = pointer_of(push_queue_select, last);
-  assign flush_count = count_of(flush_select, count);
-  assign flush_first = pointer_of(flush_select, first);
-  assign flush_last = pointer_of(flush_select, last);
+  // the flushed list is read in the cycle before the splice, when it can no
+  // longer change: its queue is disabled and the arbiter is off
+  always_comb begin
+    for (int q = 0; q < NUM_QP; q++) begin
+      flush_pending[q] = flush_valid && flush_queue == 8'(q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush_count <= '0;
+    end else begin
+      flush_count <= count_of(flush_pending, count_now);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flush_first <= pointer_of(flush_pending, first);
+    flush_last <= pointer_of(flush_pending, last);
+  end
 
   // a list that is popped to empty while it is pushed still gets its old
   // tail linked, which does no harm because that entry is being freed
-  assign push_link = push_valid && |(push_queue_select & queue_staged);
+  assign staged_hit = |(push_queue_select & queue_staged);
+  assign push_link = push_valid && staged_hit;
 
   // a read and a flush never meet, since the arbiter is off in the cycle before a flush
   assign append = read_enable || flush_count != 8'd0;
@@ -533,6 +577,8 @@ module rce_stage #(
 
   assign free_left_empty = stage_free_count == 8'(push_valid);
   assign free_link = append && !free_left_empty;
+  assign free_link_if_push = append && stage_free_count != 8'd1;
+  assign free_link_if_idle = append && stage_free_count != 8'd0;
   assign free_after_pop = stage_free_count - 8'(push_valid) + 8'd1;
   assign free_after_flush = stage_free_count - 8'(push_valid) + flush_count;
   assign free_count_next = read_enable ? free_after_pop : free_after_flush;
@@ -559,9 +605,13 @@ module rce_stage #(
     for (int e = 0; e < ENTRIES; e++) begin
       if (rst) begin
         link_next[e] <= 7'(e + 1);
-      end else if (push_link && push_last == 7'(e)) begin
-        link_next[e] <= free_head;
-      end else if (free_link && free_tail == 7'(e)) begin
+      end else if (push_valid) begin
+        if (staged_hit && push_last == 7'(e)) begin
+          link_next[e] <= free_head;
+        end else if (free_link_if_push && free_tail == 7'(e)) begin
+          link_next[e] <= append_head;
+        end
+      end else if (free_link_if_idle && free_tail == 7'(e)) begin
         link_next[e] <= append_head;
       end
     end
