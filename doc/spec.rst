@@ -223,18 +223,19 @@ the model checking). Entries already picked still leave.
 
 The post decision and the drain pick each close a loop through the queue state
 in one cycle, so the state they read is registered ahead. The list flags (one,
-two, three or more entries), the drain request of every queue, the full flag
-and the credit flags (one, two or more credits) are flops. Each is loaded from
-values formed before the pick or the post of the cycle is known, and the pick
-or the post only selects among them. A request is formed for the next cycle
-twice, with and without a pick of its queue. The full test is registered for
-both outcomes of the advance, against the next slot and against the slot after
-it, which each queue keeps in flops. The entry count of a list follows each
-push and pop one cycle late, because only the splice of a disabled queue reads
-it, and the drain is held off for two cycles before the splice. The arbiter
-searches in groups of eight queues. The first group that holds a request above
-the queue picked last wins, or else the first group with any request, and the
-lowest such queue in that group is picked.
+two, three or more entries), the readiness of every list head, the full test of
+every queue and the credit flags (one, two or more credits) are flops. Each is
+loaded from values formed before the pick or the post of the cycle is known,
+and the pick or the post only selects among them. The readiness of a head is
+formed for the next cycle twice, with and without a pick of its queue. The full
+test is made for both outcomes of the advance, against the next slot and
+against the slot after it, which each queue keeps in flops. A doorbell is
+tested once, on the slots of the queue that it names. The entry count of a list
+follows each push and pop one cycle late, because only the splice of a disabled
+queue reads it, and the drain is held off for two cycles before the splice. The
+arbiter searches in groups of eight queues. The first group that holds a
+request above the queue picked last wins, or else the first group with any
+request, and the lowest such queue in that group is picked.
 
 Freed keys are numbered in push order modulo 64. A barrier has passed unless
 its number lies in the window from the count of accepted keys up to the count
