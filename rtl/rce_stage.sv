@@ -94,6 +94,9 @@ module rce_stage #(
   logic [NUM_QP-1:0]  ready_if_picked;
   logic [NUM_QP-1:0]  ready_if_held;
   logic               key_taken_next;
+  logic               push_blocked;
+  logic [NUM_QP-1:0]  first_blocked;
+  logic [NUM_QP-1:0]  second_blocked;
   logic [NUM_QP-1:0]  rr_mask;
   logic [SLOTS-1:0]   request_slots;
   logic [SLOTS-1:0]   masked_slots;
@@ -132,7 +135,6 @@ module rce_stage #(
   logic [6:0]         append_tail;
   logic [7:0]         free_after_pop;
   logic [7:0]         free_after_flush;
-  logic               free_link;
   logic               free_link_if_push;
   logic               free_link_if_idle;
   logic               staged_hit;
@@ -213,19 +215,21 @@ module rce_stage #(
 
   // the accept count moves by at most one a cycle, so its low bit alone shows a change
   assign key_event = key_seen[0] != key_accept_count[0];
+  assign key_distance = key_accept_count - push_key_seq - 6'd1;
+  assign push_wait = push_keyed && key_distance >= 6'd32;
+  assign push_current = push_key_seq == key_accept_count;
 
-  // the same change, registered from the link itself, for the drain requests,
-  // where the comparison of the two counts would delay the arbiter
+  // the same change registered from the link itself, which is earlier than the
+  // comparison of the two counts
+  assign key_taken_next = key_valid && key_ready;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       key_taken <= 1'b0;
     end else begin
-      key_taken <= key_valid && key_ready;
+      key_taken <= key_taken_next;
     end
   end
-  assign key_distance = key_accept_count - push_key_seq - 6'd1;
-  assign push_wait = push_keyed && key_distance >= 6'd32;
-  assign push_current = push_key_seq == key_accept_count;
 
   // every link keeps the barrier of the entry behind it up to date, so the refill
   // reads one flag instead of looking up the key number and then its key
@@ -288,30 +292,22 @@ module rce_stage #(
     flush_go_queue <= flush_queue;
   end
 
-  // drain arbiter
-  // round robin after the last pick, searched in groups of eight: the first group
-  // with a request above the last pick wins, else the first group with any request.
-  // the credit and flush gate acts on the group flags, which have fewer loads
-  assign drain_allowed = credit_any && !flush_valid && !flush_go;
-
-  // the list part of each request is registered. it is formed for the next
-  // cycle twice, for a pick of its queue in this cycle and without one, from the
-  // same terms that load the list flags and the head barrier, and the pick
-  // selects. the open flag of the queue is added from the queue state flops.
-  assign key_taken_next = key_valid && key_ready;
+  // head readiness
+  // registered for the drain requests. it is formed for the next cycle with and
+  // without a pick of the queue, from the terms that load the list flags and
+  // the head barrier, and the pick selects
+  assign push_blocked = push_wait && !(key_taken_next && push_current);
 
   always_comb begin
     for (int q = 0; q < NUM_QP; q++) begin
+      first_blocked[q] = first_wait_now[q] && !(key_taken_next && first_seq_current[q]);
+      second_blocked[q] = second_now_wait[q] && !(key_taken_next && second_now_current[q]);
       if (flush_select[q]) begin
         ready_if_picked[q] = 1'b0;
         ready_if_held[q] = 1'b0;
       end else begin
-        ready_if_picked[q] = (push_select[q] || multi[q])
-          && !(has_one[q] ? push_wait && !(key_taken_next && push_current)
-                          : second_now_wait[q] && !(key_taken_next && second_now_current[q]));
-        ready_if_held[q] = (push_select[q] || queue_staged[q])
-          && !(push_select[q] && !queue_staged[q] ? push_wait && !(key_taken_next && push_current)
-                                                  : first_wait_now[q] && !(key_taken_next && first_seq_current[q]));
+        ready_if_picked[q] = (push_select[q] || multi[q]) && !(has_one[q] ? push_blocked : second_blocked[q]);
+        ready_if_held[q] = (push_select[q] || queue_staged[q]) && !(push_select[q] && !queue_staged[q] ? push_blocked : first_blocked[q]);
       end
     end
   end
@@ -324,6 +320,11 @@ module rce_stage #(
     end
   end
 
+  // drain arbiter
+  // round robin after the last pick, searched in groups of eight: the first group
+  // with a request above the last pick wins, else the first group with any request.
+  // the credit and flush gate acts on the group flags, which have fewer loads
+  assign drain_allowed = credit_any && !flush_valid && !flush_go;
   assign request = head_ready & queue_open;
   assign request_slots = SLOTS'(request);
   assign masked_slots = SLOTS'(request & rr_mask);
@@ -576,7 +577,6 @@ module rce_stage #(
   assign append_tail = read_enable ? read_addr : flush_last;
 
   assign free_left_empty = stage_free_count == 8'(push_valid);
-  assign free_link = append && !free_left_empty;
   assign free_link_if_push = append && stage_free_count != 8'd1;
   assign free_link_if_idle = append && stage_free_count != 8'd0;
   assign free_after_pop = stage_free_count - 8'(push_valid) + 8'd1;
