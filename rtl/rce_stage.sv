@@ -12,8 +12,7 @@ module rce_stage #(
   input  logic                drop_disabled,
   input  logic                flush_valid,
   input  logic [7:0]          flush_queue,
-  input  logic [NUM_QP-1:0]   open_if_picked,
-  input  logic [NUM_QP-1:0]   open_if_held,
+  input  logic [NUM_QP-1:0]   queue_open,
   input  logic                credit_any,
   input  logic [5:0]          key_accept_count,
   input  logic                key_valid,
@@ -46,6 +45,7 @@ module rce_stage #(
   logic [7:0]         count [NUM_QP];
   logic [NUM_QP-1:0]  count_push;
   logic [NUM_QP-1:0]  count_pop;
+  logic [7:0]         count_now [NUM_QP];
   logic [NUM_QP-1:0]  over_three;
   logic [NUM_QP-1:0]  multi;
   logic [NUM_QP-1:0]  many;
@@ -90,9 +90,13 @@ module rce_stage #(
 
   logic               drain_allowed;
   logic [NUM_QP-1:0]  request;
-  logic [NUM_QP-1:0]  request_if_picked;
-  logic [NUM_QP-1:0]  request_if_held;
+  logic [NUM_QP-1:0]  head_ready;
+  logic [NUM_QP-1:0]  ready_if_picked;
+  logic [NUM_QP-1:0]  ready_if_held;
   logic               key_taken_next;
+  logic               push_blocked;
+  logic [NUM_QP-1:0]  first_blocked;
+  logic [NUM_QP-1:0]  second_blocked;
   logic [NUM_QP-1:0]  rr_mask;
   logic [SLOTS-1:0]   request_slots;
   logic [SLOTS-1:0]   masked_slots;
@@ -111,6 +115,8 @@ module rce_stage #(
   logic [SLOTS-1:0]   mask_next;
   logic               pick_any;
   logic [6:0]         pick_first;
+  logic [6:0]         group_first [GROUPS];
+  logic [6:0]         group_second [GROUPS];
   logic [6:0]         pick_second;
   logic               read_enable;
   logic [6:0]         read_addr;
@@ -129,7 +135,10 @@ module rce_stage #(
   logic [6:0]         append_tail;
   logic [7:0]         free_after_pop;
   logic [7:0]         free_after_flush;
-  logic               free_link;
+  logic               free_link_if_push;
+  logic               free_link_if_idle;
+  logic               staged_hit;
+  logic [NUM_QP-1:0]  flush_pending;
   logic [7:0]         listed;
   logic [7:0]         listed_after_push;
 
@@ -206,19 +215,21 @@ module rce_stage #(
 
   // the accept count moves by at most one a cycle, so its low bit alone shows a change
   assign key_event = key_seen[0] != key_accept_count[0];
+  assign key_distance = key_accept_count - push_key_seq - 6'd1;
+  assign push_wait = push_keyed && key_distance >= 6'd32;
+  assign push_current = push_key_seq == key_accept_count;
 
-  // the same change, registered from the link itself, for the drain requests,
-  // where the comparison of the two counts would delay the arbiter
+  // the same change registered from the link itself, which is earlier than the
+  // comparison of the two counts
+  assign key_taken_next = key_valid && key_ready;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       key_taken <= 1'b0;
     end else begin
-      key_taken <= key_valid && key_ready;
+      key_taken <= key_taken_next;
     end
   end
-  assign key_distance = key_accept_count - push_key_seq - 6'd1;
-  assign push_wait = push_keyed && key_distance >= 6'd32;
-  assign push_current = push_key_seq == key_accept_count;
 
   // every link keeps the barrier of the entry behind it up to date, so the refill
   // reads one flag instead of looking up the key number and then its key
@@ -255,7 +266,8 @@ module rce_stage #(
       has_many[q] = many[q];
       push_select[q] = push_valid && push_queue_select[q];
       flush_select[q] = flush_go && flush_go_queue == 8'(q);
-      over_three[q] = count[q] + 8'(count_push[q]) - 8'(count_pop[q]) > 8'd3;
+      count_now[q] = count[q] + 8'(count_push[q]) - 8'(count_pop[q]);
+      over_three[q] = count_now[q] > 8'd3;
       first_seq_current[q] = first_seq[q] == key_accept_count;
       second_seq_current[q] = second_seq[q] == key_accept_count;
       first_wait_now[q] = first_wait[q] && !(key_taken && first_key_match[q]);
@@ -280,41 +292,40 @@ module rce_stage #(
     flush_go_queue <= flush_queue;
   end
 
-  // drain arbiter
-  // round robin after the last pick, searched in groups of eight: the first group
-  // with a request above the last pick wins, else the first group with any request.
-  // the credit and flush gate acts on the group flags, which have fewer loads
-  assign drain_allowed = credit_any && !flush_valid && !flush_go;
-
-  // the requests are registered. each is formed for the next cycle twice, for a
-  // pick of its queue in this cycle and without one, from the same terms that
-  // load the list flags, the head barrier and the open flag, and the pick selects
-  assign key_taken_next = key_valid && key_ready;
+  // head readiness
+  // registered for the drain requests. it is formed for the next cycle with and
+  // without a pick of the queue, from the terms that load the list flags and
+  // the head barrier, and the pick selects
+  assign push_blocked = push_wait && !(key_taken_next && push_current);
 
   always_comb begin
     for (int q = 0; q < NUM_QP; q++) begin
+      first_blocked[q] = first_wait_now[q] && !(key_taken_next && first_seq_current[q]);
+      second_blocked[q] = second_now_wait[q] && !(key_taken_next && second_now_current[q]);
       if (flush_select[q]) begin
-        request_if_picked[q] = 1'b0;
-        request_if_held[q] = 1'b0;
+        ready_if_picked[q] = 1'b0;
+        ready_if_held[q] = 1'b0;
       end else begin
-        request_if_picked[q] = (push_select[q] || multi[q]) && open_if_picked[q]
-          && !(has_one[q] ? push_wait && !(key_taken_next && push_current)
-                          : second_now_wait[q] && !(key_taken_next && second_now_current[q]));
-        request_if_held[q] = (push_select[q] || queue_staged[q]) && open_if_held[q]
-          && !(push_select[q] && !queue_staged[q] ? push_wait && !(key_taken_next && push_current)
-                                                  : first_wait_now[q] && !(key_taken_next && first_seq_current[q]));
+        ready_if_picked[q] = (push_select[q] || multi[q]) && !(has_one[q] ? push_blocked : second_blocked[q]);
+        ready_if_held[q] = (push_select[q] || queue_staged[q]) && !(push_select[q] && !queue_staged[q] ? push_blocked : first_blocked[q]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      request <= '0;
+      head_ready <= '0;
     end else begin
-      request <= drain_pick & request_if_picked | ~drain_pick & request_if_held;
+      head_ready <= drain_pick & ready_if_picked | ~drain_pick & ready_if_held;
     end
   end
 
+  // drain arbiter
+  // round robin after the last pick, searched in groups of eight: the first group
+  // with a request above the last pick wins, else the first group with any request.
+  // the credit and flush gate acts on the group flags, which have fewer loads
+  assign drain_allowed = credit_any && !flush_valid && !flush_go;
+  assign request = head_ready & queue_open;
   assign request_slots = SLOTS'(request);
   assign masked_slots = SLOTS'(request & rr_mask);
 
@@ -357,8 +368,24 @@ module rce_stage #(
     end
   end
 
-  assign pick_first = pointer_of(drain_pick, first);
-  assign pick_second = pointer_of(drain_pick, second_now);
+  // the pointers of the picked queue are selected within each group first, so
+  // that only the group pick, which is found last, remains for the final select
+  always_comb begin
+    pick_first = '0;
+    pick_second = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_first[g] = '0;
+      group_second[g] = '0;
+      for (int i = 0; i < GROUP; i++) begin
+        if (g * GROUP + i < NUM_QP) begin
+          group_first[g] = group_first[g] | ({7{chosen_lowest[g*GROUP+i]}} & first[g*GROUP+i]);
+          group_second[g] = group_second[g] | ({7{chosen_lowest[g*GROUP+i]}} & second_now[g*GROUP+i]);
+        end
+      end
+      pick_first = pick_first | ({7{group_pick[g]}} & group_first[g]);
+      pick_second = pick_second | ({7{group_pick[g]}} & group_second[g]);
+    end
+  end
 
   // read stage
   // the popped entry is read from the banks and freed one cycle after its pick,
@@ -414,7 +441,7 @@ module rce_stage #(
       if (rst || flush_select[q]) begin
         count[q] <= '0;
       end else begin
-        count[q] <= count[q] + 8'(count_push[q]) - 8'(count_pop[q]);
+        count[q] <= count_now[q];
       end
     end
   end
@@ -518,13 +545,31 @@ module rce_stage #(
 
   // free list
   assign push_last = pointer_of(push_queue_select, last);
-  assign flush_count = count_of(flush_select, count);
-  assign flush_first = pointer_of(flush_select, first);
-  assign flush_last = pointer_of(flush_select, last);
+  // the flushed list is read in the cycle before the splice, when it can no
+  // longer change: its queue is disabled and the arbiter is off
+  always_comb begin
+    for (int q = 0; q < NUM_QP; q++) begin
+      flush_pending[q] = flush_valid && flush_queue == 8'(q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush_count <= '0;
+    end else begin
+      flush_count <= count_of(flush_pending, count_now);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flush_first <= pointer_of(flush_pending, first);
+    flush_last <= pointer_of(flush_pending, last);
+  end
 
   // a list that is popped to empty while it is pushed still gets its old
   // tail linked, which does no harm because that entry is being freed
-  assign push_link = push_valid && |(push_queue_select & queue_staged);
+  assign staged_hit = |(push_queue_select & queue_staged);
+  assign push_link = push_valid && staged_hit;
 
   // a read and a flush never meet, since the arbiter is off in the cycle before a flush
   assign append = read_enable || flush_count != 8'd0;
@@ -532,7 +577,8 @@ module rce_stage #(
   assign append_tail = read_enable ? read_addr : flush_last;
 
   assign free_left_empty = stage_free_count == 8'(push_valid);
-  assign free_link = append && !free_left_empty;
+  assign free_link_if_push = append && stage_free_count != 8'd1;
+  assign free_link_if_idle = append && stage_free_count != 8'd0;
   assign free_after_pop = stage_free_count - 8'(push_valid) + 8'd1;
   assign free_after_flush = stage_free_count - 8'(push_valid) + flush_count;
   assign free_count_next = read_enable ? free_after_pop : free_after_flush;
@@ -559,9 +605,13 @@ module rce_stage #(
     for (int e = 0; e < ENTRIES; e++) begin
       if (rst) begin
         link_next[e] <= 7'(e + 1);
-      end else if (push_link && push_last == 7'(e)) begin
-        link_next[e] <= free_head;
-      end else if (free_link && free_tail == 7'(e)) begin
+      end else if (push_valid) begin
+        if (staged_hit && push_last == 7'(e)) begin
+          link_next[e] <= free_head;
+        end else if (free_link_if_push && free_tail == 7'(e)) begin
+          link_next[e] <= append_head;
+        end
+      end else if (free_link_if_idle && free_tail == 7'(e)) begin
         link_next[e] <= append_head;
       end
     end
