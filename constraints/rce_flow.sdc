@@ -45,6 +45,11 @@ set_input_delay {*}$phase_arrival(0) -min 0 [get_ports rst_n]
 set_input_delay {*}$phase_arrival(3) -max 1000 [get_ports ring_rst_n]
 set_input_delay {*}$phase_arrival(3) -min 0 [get_ports ring_rst_n]
 
+# The first stage of each reset synchronizer samples its pin asynchronously, so
+# it has no hold requirement. In test mode the pins reach every other flop past
+# the synchronizers, and those paths keep their hold checks.
+set_false_path -hold -to [get_pins {u_clk_ctrl.u_rst_core_sync.stage\[0\]_reg/D u_clk_ctrl.u_rst_ring_sync.stage\[0\]_reg/D}]
+
 # test controls
 set_input_delay {*}$phase_arrival(0) -max 1000 [get_ports {test_mode scan_en}]
 set_input_delay {*}$phase_arrival(0) -min 0 [get_ports {test_mode scan_en}]

@@ -28,6 +28,11 @@ set_input_delay {*}$group_arrival(0) -min 0 [get_ports rst_n]
 set_input_delay {*}$group_arrival(3) -max 1000 [get_ports ring_rst_n]
 set_input_delay {*}$group_arrival(3) -min 0 [get_ports ring_rst_n]
 
+# The first stage of each reset synchronizer samples its pin asynchronously, so
+# it has no hold requirement. In test mode the pins reach every other flop past
+# the synchronizers, and those paths keep their hold checks.
+set_false_path -hold -to [get_pins {u_clk_ctrl.u_rst_core_sync.stage\[0\]_reg/D u_clk_ctrl.u_rst_ring_sync.stage\[0\]_reg/D}]
+
 # node strap
 # rng_node_id is tied at the top and never changes, so it is bounded by one
 # test period and has no hold check
