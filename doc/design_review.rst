@@ -98,8 +98,11 @@ run that does not exist yet is marked planned.
      - medium
      - The ring root takes ``test_clk3`` in test mode, so the ring flops belong
        to group 3.
-     - Scan shift simulation comparing each chain's measured length with its
-       stitch list (planned).
+     - ``make scan-sim``, the gate-level shift simulation at 100 MHz with the
+       four phases staggered and each phase alone, comparing each chain's
+       measured length and polarity with its stitch list (passes on the
+       timing-repaired placement of commit 3368a12, all 16 chains). Its run
+       on the routed netlist is planned.
    * - DR9
      - At 3 to 4 W/mm2 the kit's best measured grid scales to 3.2 to 4.1% drop
        before the 1.25 factor. A checkerboard gave each rail one bump per
@@ -120,7 +123,8 @@ run that does not exist yet is marked planned.
        placement, cells, taps and macros over the L, and the L is sized from
        that trial placement.
      - Trial synthesis, scan swap and global placement, then the CI floorplan
-       check (planned).
+       check ``make place-check`` (passes at 53.94% on the 205.2 um L, commit
+       3368a12).
    * - DR11
      - Clocking the macros 60 ps early at SS left about 19 ps at FF after the
        uncommon tree paths and derates, against 58 ps of macro hold and
@@ -140,8 +144,9 @@ run that does not exist yet is marked planned.
      - Four test clock phases ``test_clk0`` to ``test_clk3`` at 100 MHz,
        staggered by 2.5 ns, one per group. DR16 sets their capture waveform.
      - Shift-mode timing at FF with the staggered clocks, the scan shift
-       simulation at 100 MHz, and ``shift`` for the shift IR workload with
-       every chain shifting (planned).
+       simulation at 100 MHz (``make scan-sim``, passes on the placement of
+       commit 3368a12), and ``shift`` for the shift IR workload with every
+       chain shifting (planned).
    * - DR13
      - An allocate accepted one cycle after a response to the same index set
        the valid bit before the response's R3 check, while the response still
