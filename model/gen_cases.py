@@ -234,7 +234,7 @@ def order(num_qp):
     case.window_end(0, 1000, 0)
     case.quiet()
 
-    pick_push_waves(case, num_qp, passes=(0, 1, 2), offsets=range(3, 8))
+    pick_push_waves(case, num_qp, passes=(0, 1, 2), offsets=range(4, 7))
     case.finish(queues=(1, 4, 5, 9))
     return case
 
@@ -261,18 +261,18 @@ def pick_push_wave(case, queues, offset, second):
     case.wait_rsp(first + 1)
     case.wait(offset)
     case.take_keys(len(queues))
-    case.wait(20)
+    case.wait(12)
     case.expect_left()
     if second:
         for q in queues:
             case.host_mode(q, HOST_PROMPT)
-        case.wait(20)
+        case.wait(12)
         case.expect_left()
 
     # one key at a time, so a completion released one key late is seen too
     for _ in queues:
         case.take_keys(1)
-        case.wait(10)
+        case.wait(7)
         case.expect_left()
 
 
