@@ -398,6 +398,15 @@ def stale(num_qp):
         case.respond(command, key=key_of(command))
     case.quiet()
 
+    # two commands on every key record, the second allocate replacing the key, so
+    # the first response frees the record and the second finds it invalid
+    for k in range(1024):
+        first = case.allocate(k % 4, key=True, key_index=k)
+        second = case.allocate(k % 4, key=True, key_index=k)
+        case.respond(first, key=key_of(second), after_alc=second.alc_position)
+        case.respond(second, key=key_of(second))
+    case.quiet()
+
     # key write on the word that a response reads
     for offset in range(0, 10):
         for half in (0, 1):
@@ -819,6 +828,18 @@ def ring(num_qp):
         case.ring_read(cq_config(q))
         case.enable(q, 64)
         case.ring_read(cq_config(q))
+
+    # a different outstanding count on every queue pair, so that a read of one
+    # queue pair never shows the count of a neighbour one bit away
+    held = []
+    for q in range(num_qp):
+        held += [case.allocate(q) for _ in range(1 + q % 21)]
+    case.quiet()
+    for q in range(num_qp):
+        case.ring_read(qp_outstanding(q))
+    for command in held:
+        case.respond(command)
+    case.quiet()
 
     # a head equal to the size is refused on every queue
     for q in range(num_qp):
