@@ -490,7 +490,20 @@ def keys(num_qp):
     case.quiet()
     barrier_lists(case)
     barrier_drills(case, num_qp, passes=(0, 1, 2))
+    interleaved_lists(case, queues=(13, 14, 15, 16))
     entry_sweep(case, queues=(9, 10, 11, 12))
+
+    # the free list rebuilt by the interleaved drains is used to its last entry
+    q = 17
+    case.enable(q, 4)
+    case.host_mode(q, HOST_HOLD)
+    for command in [case.allocate(q) for _ in range(200)]:
+        case.respond(command)
+    case.quiet(80, stalled=True)
+    case.expect_stall()
+    case.ring_read(REG_STAGED, source=SOURCE_STAGED)
+    case.host_mode(q, HOST_PROMPT)
+    case.quiet()
     case.finish(queues=(0, 4, num_qp - 1))
     return case
 
@@ -635,6 +648,30 @@ def entry_sweep(case, queues):
         case.expect_left()
     case.policy(KNOB_KEY_READY, READY_HIGH)
     case.quiet()
+
+
+def interleaved_lists(case, queues):
+    # four lists pushed in turn fill the staging buffer, and one of them is held by
+    # its full host queue while the other three drain and free the entries around it
+    for q in queues:
+        case.enable(q, 4)
+    case.quiet()
+    for held in queues:
+        for q in queues:
+            case.host_mode(q, HOST_HOLD)
+            for command in [case.allocate(q) for _ in range(3)]:
+                case.respond(command)
+        plan = [case.allocate(q) for _ in range(25) for q in queues]
+        for command in plan:
+            case.respond(command)
+        case.quiet()
+        for q in queues:
+            if q != held:
+                case.host_mode(q, HOST_PROMPT)
+        case.quiet()
+        case.expect_left()
+        case.host_mode(held, HOST_PROMPT)
+        case.quiet()
 
 
 def disable(num_qp):
