@@ -812,6 +812,23 @@ module rce_tb;
     $display("FIGURE shift_end_ns %0.1f", $realtime);
     test_run = 1'b0;
     #10.0;
+
+    // capture cycles with the core reset straight from its pin, which every
+    // group's test clock must apply
+    scan_en = 1'b0;
+    rst_n = 1'b0;
+    #1.0;
+    test_run = 1'b1;
+    repeat (4) @(posedge test_clk3);
+    test_run = 1'b0;
+    #10.0;
+    if (rsp_ready !== 1'b0 || alc_ready !== 1'b0 || cpl_valid !== 1'b0 || sr_valid !== 1'b0
+        || key_valid !== 1'b0) begin
+      fail($sformatf("capture reset left rsp_ready %b alc_ready %b cpl_valid %b sr_valid %b key_valid %b",
+                     rsp_ready, alc_ready, cpl_valid, sr_valid, key_valid));
+    end
+    rst_n = 1'b1;
+    #1.0;
     @(negedge clk);
     test_mode = 1'b0;
     scan_en = 1'b0;
