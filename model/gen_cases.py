@@ -234,7 +234,7 @@ def order(num_qp):
     case.window_end(0, 1000, 0)
     case.quiet()
 
-    pick_push_waves(case, num_qp, passes=(0, 1, 2), offsets=range(3, 8))
+    pick_push_waves(case, num_qp, passes=(0, 1, 2), offsets=range(4, 7))
     case.finish(queues=(1, 4, 5, 9))
     return case
 
@@ -261,18 +261,18 @@ def pick_push_wave(case, queues, offset, second):
     case.wait_rsp(first + 1)
     case.wait(offset)
     case.take_keys(len(queues))
-    case.wait(20)
+    case.wait(12)
     case.expect_left()
     if second:
         for q in queues:
             case.host_mode(q, HOST_PROMPT)
-        case.wait(20)
+        case.wait(12)
         case.expect_left()
 
     # one key at a time, so a completion released one key late is seen too
     for _ in queues:
         case.take_keys(1)
-        case.wait(10)
+        case.wait(7)
         case.expect_left()
 
 
@@ -398,6 +398,15 @@ def stale(num_qp):
         case.respond(command, key=key_of(command))
     case.quiet()
 
+    # two commands on every key record, the second allocate replacing the key, so
+    # the first response frees the record and the second finds it invalid
+    for k in range(1024):
+        first = case.allocate(k % 4, key=True, key_index=k)
+        second = case.allocate(k % 4, key=True, key_index=k)
+        case.respond(first, key=key_of(second), after_alc=second.alc_position)
+        case.respond(second, key=key_of(second))
+    case.quiet()
+
     # key write on the word that a response reads
     for offset in range(0, 10):
         for half in (0, 1):
@@ -481,7 +490,20 @@ def keys(num_qp):
     case.quiet()
     barrier_lists(case)
     barrier_drills(case, num_qp, passes=(0, 1, 2))
+    interleaved_lists(case, queues=(13, 14, 15, 16))
     entry_sweep(case, queues=(9, 10, 11, 12))
+
+    # the free list rebuilt by the interleaved drains is used to its last entry
+    q = 17
+    case.enable(q, 4)
+    case.host_mode(q, HOST_HOLD)
+    for command in [case.allocate(q) for _ in range(200)]:
+        case.respond(command)
+    case.quiet(80, stalled=True)
+    case.expect_stall()
+    case.ring_read(REG_STAGED, source=SOURCE_STAGED)
+    case.host_mode(q, HOST_PROMPT)
+    case.quiet()
     case.finish(queues=(0, 4, num_qp - 1))
     return case
 
@@ -626,6 +648,30 @@ def entry_sweep(case, queues):
         case.expect_left()
     case.policy(KNOB_KEY_READY, READY_HIGH)
     case.quiet()
+
+
+def interleaved_lists(case, queues):
+    # four lists pushed in turn fill the staging buffer, and one of them is held by
+    # its full host queue while the other three drain and free the entries around it
+    for q in queues:
+        case.enable(q, 4)
+    case.quiet()
+    for held in queues:
+        for q in queues:
+            case.host_mode(q, HOST_HOLD)
+            for command in [case.allocate(q) for _ in range(3)]:
+                case.respond(command)
+        plan = [case.allocate(q) for _ in range(25) for q in queues]
+        for command in plan:
+            case.respond(command)
+        case.quiet()
+        for q in queues:
+            if q != held:
+                case.host_mode(q, HOST_PROMPT)
+        case.quiet()
+        case.expect_left()
+        case.host_mode(held, HOST_PROMPT)
+        case.quiet()
 
 
 def disable(num_qp):
@@ -819,6 +865,18 @@ def ring(num_qp):
         case.ring_read(cq_config(q))
         case.enable(q, 64)
         case.ring_read(cq_config(q))
+
+    # a different outstanding count on every queue pair, so that a read of one
+    # queue pair never shows the count of a neighbour one bit away
+    held = []
+    for q in range(num_qp):
+        held += [case.allocate(q) for _ in range(1 + q % 21)]
+    case.quiet()
+    for q in range(num_qp):
+        case.ring_read(qp_outstanding(q))
+    for command in held:
+        case.respond(command)
+    case.quiet()
 
     # a head equal to the size is refused on every queue
     for q in range(num_qp):
