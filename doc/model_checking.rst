@@ -266,8 +266,8 @@ Findings
        key traffic it never leaves
      - The barrier is judged by whether its number lies between the accepted and
        the pushed count (specification, section Completion ordering).
-       ``rce_stage`` compares at the push and then clears a pending bit per key
-       number, which is equivalent
+       ``rce_stage`` compares at the push and then keeps a barrier flag per
+       staging entry, cleared when its key is accepted, which is equivalent
    * - M5
      - With the read stage, a completion of a queue picked in the previous
        cycle would be loaded one edge ahead of the picked entry if it were

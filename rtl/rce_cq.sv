@@ -300,7 +300,7 @@ module rce_cq #(
 
   assign queue_open = enable & ~full;
 
-  // staged list of a queue that is switched off is freed in the next cycle
+  // a queue that is switched off has its staged list spliced two cycles later
   always_ff @(posedge clk) begin
     if (rst) begin
       flush_valid <= 1'b0;
