@@ -93,6 +93,8 @@ clock-report: $(PNR_DIR)/clock_SS.txt $(PNR_DIR)/clock_FF.txt
 PNR_STAGE = flow/corners.tcl flow/stage.tcl
 # setup repair after the tree, in iterations of repair_timing
 SETUP_ITERATIONS ?= 60
+# last detailed-route iteration
+DRT_END_ITERATION ?= 64
 TIMED = /usr/bin/time -f "%C: %e s, %M kB" -a -o $(PNR_DIR)/stage_time.txt
 
 $(PNR_DIR)/cts.inputs: FORCE
@@ -102,7 +104,7 @@ $(PNR_DIR)/grt.inputs: FORCE
 	@scripts/stamp.sh $@ $(PNR_COMMON) $(PNR_STAGE) flow/grt.tcl $(PNR_SDC_FILES)
 
 $(PNR_DIR)/route.inputs: FORCE
-	@scripts/stamp.sh $@ $(PNR_COMMON) $(PNR_STAGE) flow/drt.tcl
+	@STAMP_EXTRA="$(DRT_END_ITERATION)" scripts/stamp.sh $@ $(PNR_COMMON) $(PNR_STAGE) flow/drt.tcl
 
 $(PNR_DIR)/final.inputs: FORCE
 	@scripts/stamp.sh $@ $(PNR_COMMON) $(PNR_STAGE) flow/finish.tcl scripts/stream_gds.py scripts/route_image.py $(PNR_SDC_FILES)
@@ -123,7 +125,7 @@ $(PNR_DIR)/grt.odb: $(PNR_DIR)/grt.inputs $(PNR_DIR)/cts.odb
 	@cat $(PNR_DIR)/grt_timing.txt
 
 $(PNR_DIR)/route.odb: $(PNR_DIR)/route.inputs $(PNR_DIR)/grt.odb
-	$(PNR_ENV) $(TIMED) $(OPENROAD) flow/drt.tcl > $(PNR_DIR)/drt.log 2>&1 || { tail -n 20 $(PNR_DIR)/drt.log; exit 1; }
+	$(PNR_ENV) DRT_END_ITERATION=$(DRT_END_ITERATION) $(TIMED) $(OPENROAD) flow/drt.tcl > $(PNR_DIR)/drt.log 2>&1 || { tail -n 20 $(PNR_DIR)/drt.log; exit 1; }
 	@grep -i "number of violations" $(PNR_DIR)/drt.log | tail -n 1
 
 $(PNR_DIR)/final.gds: $(PNR_DIR)/final.inputs $(PNR_DIR)/route.odb
@@ -133,7 +135,7 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.inputs $(PNR_DIR)/route.odb
 	@cat $(PNR_DIR)/final_timing.txt
 
 $(PNR_DIR)/eco.odb: $(PNR_DIR)/route.inputs $(PNR_DIR)/route.odb flow/eco.tcl
-	$(PNR_ENV) SETUP_ITERATIONS=$(SETUP_ITERATIONS) $(TIMED) $(OPENROAD) flow/eco.tcl > $(PNR_DIR)/eco.log 2>&1 || { tail -n 20 $(PNR_DIR)/eco.log; exit 1; }
+	$(PNR_ENV) SETUP_ITERATIONS=$(SETUP_ITERATIONS) DRT_END_ITERATION=$(DRT_END_ITERATION) $(TIMED) $(OPENROAD) flow/eco.tcl > $(PNR_DIR)/eco.log 2>&1 || { tail -n 20 $(PNR_DIR)/eco.log; exit 1; }
 	@cat $(PNR_DIR)/eco_timing.txt
 
 $(PNR_DIR)/eco/final.gds: $(PNR_DIR)/final.inputs $(PNR_DIR)/eco.odb

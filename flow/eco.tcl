@@ -1,0 +1,96 @@
+set corner none
+source flow/common.tcl
+source flow/corners.tcl
+source flow/stage.tcl
+set_thread_count 8
+
+read_db $build/route.odb
+source flow/rc.tcl
+read_constraints 1
+set block [ord::get_db_block]
+
+# extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco_route.spef
+read_spef -corner SS $build/eco_route.spef
+read_spef -corner FF $build/eco_route.spef
+report_stage route $build/eco_before.txt
+
+# pins of every net and place of every cell before the repair
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    return [lsort $pins]
+}
+foreach net [$block getNets] {
+    set before_pins([$net getName]) [net_pins $net]
+}
+foreach inst [$block getInsts] {
+    set before_cell([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+
+# repair
+set_dont_use [get_lib_cells {*_ASAP7_75t_SL *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF* DFF* ICG* DHL* DLL*}]
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
+set_routing_layers -signal M2-M7 -clock M2-M7
+global_route -start_incremental
+if {$::env(SETUP_ITERATIONS) > 0} {
+    repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations $::env(SETUP_ITERATIONS)
+}
+repair_timing -hold -hold_margin 5
+
+# Only new cells may move, so the unchanged ones are locked for legalization.
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+
+# Wires go from every net whose pins changed and from every net on a new,
+# resized or moved cell, and the router lays them again.
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {![info exists before_cell($name)] || $before_cell($name) ne $now} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                dict set touched [[$iterm getNet] getName] 1
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![info exists before_pins($name)] || $before_pins($name) ne [net_pins $net]} {
+        dict set touched $name 1
+    }
+}
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "nets rerouted: [dict size $touched]"
+global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+
+detailed_route -droute_end_iter $::env(DRT_END_ITERATION) \
+    -output_drc $build/eco_drc.rpt -verbose 1
+check_antennas -report_file $build/eco_antenna.txt
+
+write_db $build/eco.odb
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco.spef
+read_spef -corner SS $build/eco.spef
+read_spef -corner FF $build/eco.spef
+report_stage eco $build/eco_timing.txt

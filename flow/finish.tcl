@@ -1,0 +1,40 @@
+set corner none
+source flow/common.tcl
+source flow/corners.tcl
+source flow/stage.tcl
+set_thread_count 8
+set finish $::env(FINISH_DIR)
+
+read_db $::env(FINISH_DB)
+source flow/rc.tcl
+read_constraints 1
+
+# fill and supplies
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+write_db $finish/final.odb
+write_def $finish/final.def
+# The netlist is for the scan and reset simulations, so fill, decap and taps
+# are left out.
+write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $finish/final.v
+set netlist [open $finish/final.v]
+if {[regexp {\m(FILLER|DECAP|TAPCELL)\w*_ASAP7} [read $netlist]]} {
+    error "fill, decap or tap cells are left in the netlist"
+}
+close $netlist
+
+# extracted timing at both corners
+# the kit has one extraction rule set, read at both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $finish/final.spef
+read_spef -corner SS $finish/final.spef
+read_spef -corner FF $finish/final.spef
+report_stage final $finish/final_timing.txt
+report_checks -path_delay max -group_path_count 10 -format end -scenes SS
+report_checks -path_delay min -group_path_count 10 -format end -scenes FF
