@@ -3,9 +3,18 @@ Runs
 
 Each row is one run of the flow or of the sign-off command on the commit that
 it names. Slacks are at the slow corner (SS, 0.63 V, 100 C) with 5% derates and
-36 ps of setup uncertainty, from estimated parasitics at placement. Every
+36 ps of setup uncertainty, from estimated parasitics at placement with ideal
+clocks, except the clock tree and global route rows, whose clocks are
+propagated and whose hold figures are at SS and FF (global route parasitics
+in the last). Every
 figure through a macro rests on the typical-only view of fakeregfile_128x64 and
 is an estimate. Dashes mark a figure that the run did not produce.
+
+Runs 6 to 8 are on the retimed RTL and the 205.2 um L, with the timing repair
+stage after placement. Runs 7 and 8 meet the placed timing bar of -60 ps
+(timing_closure.rst). Run 7's database went on to the clock tree and global
+route, stages run by hand on the database of commit 3368a12 with the scripts
+of commit 7a2f997.
 
 Placement run 5 is the CI run of ``.ci/run`` on a clean checkout of commit
 5db9810, the first with the drain read stage of commit 6978178. It placed in
@@ -127,3 +136,91 @@ positive).
      - 14,829 at global placement
      - 70,061
      - this table
+   * - placement run 6, first retimed completion path
+     - 3e73344
+     - placement, legalized
+     - -1,334
+     - -6,544
+     - ``-``
+     - ``-``
+     - ``-``
+     - 15,344 at global placement (56.16%)
+     - 74,213
+     - timing_closure.rst
+   * - repair trial on run 6, stopped at 3,546 moves
+     - 3e73344
+     - timing repair, not saved
+     - -53.6
+     - -89
+     - ``-``
+     - ``-``
+     - ``-``
+     - +0.2%
+     - 74,213
+     - timing_closure.rst
+   * - placement run 7, 205.2 um L
+     - 3368a12
+     - placement, legalized
+     - -1,424
+     - -4,923
+     - ``-``
+     - ``-``
+     - ``-``
+     - 16,089 at global placement (53.94%)
+     - 78,167
+     - timing_closure.rst
+   * - run 7, make repair
+     - 3368a12
+     - timing repair, legalized
+     - -43.3
+     - -4.3
+     - ``-``
+     - ``-``
+     - ``-``
+     - +0.2%
+     - 78,167
+     - timing_closure.rst
+   * - run 7, clock tree (hand run, no setup repair)
+     - 7a2f997
+     - clock tree, hold repair at SS and FF
+     - -243.1 (SS)
+     - -387
+     - -2.2 (SS), -3.7 (FF)
+     - ``-``
+     - ``-``
+     - 13,515 (standard cells, +2.0% hold buffers)
+     - 90,880 with taps
+     - route_trial.rst
+   * - run 7, global route
+     - 7a2f997
+     - global route
+     - -266.7 (SS)
+     - -532
+     - -32.6 (SS), -24.0 (FF)
+     - 0
+     - ``-``
+     - 13,515 (standard cells)
+     - 90,880 with taps
+     - route_trial.rst
+   * - placement run 8, last completion-path step
+     - 24775b3
+     - placement, legalized
+     - -1,347
+     - -4,419
+     - ``-``
+     - ``-``
+     - ``-``
+     - 16,264 at global placement (54.53%)
+     - 79,239
+     - timing_closure.rst
+   * - run 8, make repair
+     - 24775b3
+     - timing repair, legalized
+     - -49.4
+     - -12.6
+     - ``-``
+     - ``-``
+     - ``-``
+     - +0.2%
+     - 79,239
+     - timing_closure.rst

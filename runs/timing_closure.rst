@@ -104,6 +104,17 @@ The remaining worst paths after repair, each within 45 ps::
    u_key_table.key_accept_count[0] -> u_stage.request[31]    -40.6
    u_cq.r7_key_seq[0]          -> u_stage.link_barrier[68]   -39.5
 
+Run 8 repeats the flow on commit 24775b3, the last step of the completion
+path (79,239 cells, 15,089 flops), at the same outline. It placed at 54.53%
+over the L and -1,346.7 ps, and make repair took it to -49.4 ps in 21.6
+minutes (TNS -12.6 ns, 1,047 endpoints, SLVT 2.23% of cells). Its worst
+paths after repair::
+
+   u_stage.free_head[5]        -> u_stage.free_head[1]        -49.4
+   u_stage.refill_addr[2]      -> u_stage.refill_addr[6]      -48.9
+   u_regs.access_addr[6]       -> u_cq.stat_cq_size[6]        -48.5
+   u_regs.access_addr[8]       -> u_retire.stat_qp_outstanding[10]  -48.4
+
 Not covered here: the clock tree, hold, the fast corner and extracted
 parasitics. The slacks are from estimated placement parasitics with ideal
 clocks, and every path through a macro rests on its typical-only view.
