@@ -188,7 +188,7 @@ positive).
      - -2.2 (SS), -3.7 (FF)
      - ``-``
      - ``-``
-     - 13,515 (standard cells, +2.0% hold buffers)
+     - 13,515 (standard cells, 2.55% hold buffers)
      - 90,880 with taps
      - route_trial.rst
    * - run 7, global route

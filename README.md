@@ -8,38 +8,39 @@ The documents are in `doc/`, in reStructuredText: the Response and completion en
 
 ## Status
 
-The block is **not signed off**. The RTL, the testbench, the protocol models, the constraints and the flow through placement exist; the clock tree, routing, GDS and the full sign-off run do not yet. The table gives the specification's targets against what has been measured, with the commit and run that gave each figure.
+The block is **not signed off**. The RTL, the testbench, the protocol models, the constraints and the flow through placement and timing repair meet their targets at placement. The clock tree and global route have run on the placement of run 7; detailed routing, GDS and the full sign-off run have not completed. The table gives the specification's targets against what has been measured, with the commit and run that gave each figure.
 
 | Target | Specification | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Responses accepted per 1,000 cycles, flood | 1000 | 1000 | b855a67, `signoff --only bench` |
-| Completions issued per 1,000 cycles, flood | 1000 | 1000 | b855a67, `signoff --only bench` |
-| Latency, response to completion | at most 11 cycles | 8 for a direct post; a completion that freed a key loads at edge n + 11 | b855a67, bench runs `flood` and `keys` |
-| Core clock at SS, 0.63 V, 100 C | 1204.7 ps | not met: placed WNS -1,347 ps with no timing repair (run 5); on run 4 (-1,451 ps) a 40-minute trial repair_timing reached -339 ps | 5db9810, run table, placement run 5; trial timing repair |
-| Hold at FF | no violation | not measured (no clock tree yet) | |
-| SLVT share of cells | at most 32% | 0% at synthesis (SLVT is left to timing repair) | `make synth` |
-| Hold-buffer area, every mode | at most 10% of cell area | not measured | |
-| Static IR drop per rail at 1.25 x power | at most 3% | 1.31% (VDD), 1.44% (VSS), early estimate on the placed grid | early IR record |
-| Utilization over the L | 54% | 54.26% at global placement (196.6 um L, 27,324 um2) | trial placements, run 4 |
-| Cells | about 50,000 (bar 100,000) | 69,976 at synthesis with NUM_QP = 48 (85,252 at 64 in the trial synthesis) | trial synthesis; trial placements, run 4 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 25 of 30 (83%), 17 of 20 (85%): pending | b855a67, `signoff --only mutants` |
+| Responses accepted per 1,000 cycles, flood | 1000 | 1000 | 67ee9b5, `signoff --only lock,design,bench,mutants,coverage` |
+| Completions issued per 1,000 cycles, flood | 1000 | 1000 | 67ee9b5, same run |
+| Latency, response to completion | at most 11 cycles | 8 for a direct post; a completion that freed a key loads at edge n + 11 | 67ee9b5, same run, bench runs `flood` and `keys` |
+| Core clock at SS, 0.63 V, 100 C | 1204.7 ps (placed bar -60 ps) | -49.4 ps after placement and timing repair (run 8), -43.3 ps (run 7); -266.7 ps on run 7 after the clock tree and global route, with no setup repair after the tree | 24775b3 and 3368a12, run table |
+| Hold at FF | no violation | -24.0 ps at global route (run 7), -3.7 ps after the tree's hold repair | 7a2f997 scripts, run table |
+| SLVT share of cells | at most 32% | 2.23% after timing repair (run 8) | 24775b3, `scripts/targets.py vt` |
+| Hold-buffer area, every mode | at most 10% of cell area | 2.55% after the tree (run 7, 3,379 hold buffers, one repair for all modes) | 7a2f997 scripts, `scripts/targets.py hold` |
+| Static IR drop per rail at 1.25 x power | at most 3% | 1.31% (VDD), 1.44% (VSS), early estimate on the placed grid of the trial netlist | early IR record |
+| Utilization over the L | 54% | 54.53% at global placement (205.2 um L, 29,826 um2, run 8) | 24775b3, run table |
+| Cells | about 50,000 (bar 100,000) | 79,239 at synthesis with NUM_QP = 48 (85,252 at 64 in the trial synthesis) | 24775b3, run 8 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 16 of 20 (80%) | 67ee9b5, same run |
+| Coverage | 90% of lines and branches | 100% of lines (909), 99.48% of branches (384 of 386) | 67ee9b5, same run |
 
 Open, in the order of the next work:
 
-- Timing closure. The worst paths lie in the completion path (the key-barrier refill and list links of `rce_stage`, the full flags of `rce_cq`, the credit counter of `rce_cpl_out`) and in the outstanding counts of `rce_retire`, and the synchronized core reset reaches the 1,024 command valid bits through one buffered net. The flow has no timing repair stage yet.
-- Mutants. Five survivors in the key barrier of `rce_stage` (`signoff/pending`), which the added `keys` stimulus catches when built by hand on every queue but not as `signoff` draws them.
-- Known weaknesses. Keyed completions meet the 11-cycle bound with no cycle to spare. Shift group 3 holds about half the flops of the others (chains of 515 against 899 to 1,035). The power estimate rests on an assumed activity of 0.2, not on the flood workload. `signoff`'s own `utilisation_pct` divides by the square core, so the project's check (`make place-check`) counts over the L.
-- Not built: the clock tree, routing, GDS, every post-layout check of `signoff`, coverage, the gate-level scan shift simulation and the four-state reset check, and the power sources of the sign-off configuration (the bump list is written by `flow/pdn.tcl`).
+- Routing and sign-off. Detailed routing of run 7 is under way with the stages of the flow (`make route`, `make gds`); no routed GDS and no full `signoff run` exist yet. After the tree, the clock gates' enable paths lose about 280 ps to the tree's insertion delay (574 ps to the deepest flops against 291 ps at the gates), which makes the setup miss of -243 ps; the tree, and setup repair after it, are the next work.
+- Mutants. Three survivors of 30 (in the outstanding count of `rce_retire`, a barrier re-arm bit of `rce_stage` and the size-one full test of `rce_cq`) and four of 20 in control logic need better tests, although both scores meet their bars.
+- Known weaknesses. Keyed completions meet the 11-cycle bound with no cycle to spare. Shift group 3 holds about half the flops of the others (chains of 527 against 988 to 1,136). The power estimate rests on an assumed activity of 0.2, not on the flood workload. `signoff`'s own `utilisation_pct` divides by the square core, so the project's check (`make place-check`) counts over the L. The bench never reads an outstanding count across its 11-bit wrap, and a register counter's upper bits never roll over in it. Some random case seeds outside the committed set expect a wrong `STAGED` register value from the case generator (the RTL before and after retiming agrees on them). Chains 12 and 13 switch between the ring root and the group 3 root several times.
+- Not built: the scan and reset simulations on the routed netlist (both pass on the placed netlist of run 7), the IR run of each workload, and RTL freeze.
 
 ## Tools
 
-The project needs these installed tools, used where they lie: `signoff` (the sign-off command; only `SIGNOFF PASS` is signed off), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, KLayout (through `$PYTHON_EXE`), Python 3, GNU make, and rumur (Debian package `rumur`, only for `make model`). The ASAP7 platform files are read from `$FLOW_HOME/platforms/asap7`.
+The project needs these installed tools, used where they lie: `signoff` (the sign-off command; only `SIGNOFF PASS` is signed off), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog (`iverilog`, for the scan and reset simulations), KLayout (through `$PYTHON_EXE`), Python 3, GNU make, and rumur (Debian package `rumur`, only for `make model`). The ASAP7 platform files are read from `$FLOW_HOME/platforms/asap7`.
 
 ## Use
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: `signoff run --only lock,design,bench,mutants`, the constraint check, the flow through placement with its checks, the floorplan and scan check (and its failing case), and `signoff run --early` on the placed database |
+| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage` beside synthesis, the constraint check and the flow through placement, then the floorplan and scan check (and its failing case), and `signoff run --early` on the placed database |
 | `make bench` | builds the testbench with Verilator and runs its twelve runs (`make bench RUN=flood` for one) |
 | `make bench-cases` | regenerates the stimulus and expected results in `tests/cases/` from the reference model |
 | `make model` | runs the Murphi models of the completion ordering protocol (outside CI, about 6 minutes) |
@@ -47,6 +48,11 @@ The project needs these installed tools, used where they lie: `signoff` (the sig
 | `make sdc-check` | reads every mode's constraints against the netlist and fails on any warning |
 | `make floorplan`, `make pdn`, `make place` | the flow stages, each saving a database in `build/pnr/` |
 | `make place-check` | holds the placed design to the floorplan and scan targets |
+| `make synth-timing` | times the synthesized netlist at SS with buffer trees and no wires, worst path by unit, for judging RTL changes |
+| `make repair` | timing repair after placement, `build/pnr/repair.odb` |
+| `make cts`, `make grt`, `make route`, `make gds` | clock tree with hold repair, global route, detailed route, and fill with the GDS stream (`build/pnr/final.gds`) |
+| `make eco`, `make eco-gds` | a timing ECO on the routed database and its GDS |
+| `make scan-sim`, `make reset-sim` | the gate-level scan shift simulation of every chain and the four-state reset check in Icarus, on `build/pnr/final.v` (or `SCAN_NETLIST`); `make scan-sim-bad` and `make reset-sim-bad` show each failing on its cases |
 | `make ir-early` | the early IR estimate on the placed grid |
 | `make targets` | the project's own target checks on `build/pnr/final.odb` (or `TARGETS_DB`): SLVT share, hold-buffer area, utilization over the L, port edges, the flow's clock report and the bump feed points of the sign-off configuration; `make targets-bad` shows each one failing on its case in `tests/cases/` |
 | `make signoff` | builds to `build/pnr/final.gds`, runs `signoff` once for each workload (flood and shift, reports in `build/signoff/rce-flood` and `build/signoff/rce-shift`) and then the own checks, on `THREADS` threads; it fails unless both runs give `SIGNOFF PASS` and every own check passes |
