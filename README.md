@@ -12,9 +12,9 @@ The block is **not signed off**. The RTL, the testbench, the protocol models, th
 
 | Target | Specification | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Responses accepted per 1,000 cycles, flood | 1000 | 1000 | 67ee9b5, `signoff --only lock,design,bench,mutants,coverage` |
-| Completions issued per 1,000 cycles, flood | 1000 | 1000 | 67ee9b5, same run |
-| Latency, response to completion | at most 11 cycles | 8 for a direct post; a completion that freed a key loads at edge n + 11 | 67ee9b5, same run, bench runs `flood` and `keys` |
+| Responses accepted per 1,000 cycles, flood | 1000 | 1000 | e7ab2ae, `signoff --only lock,design,bench,mutants,coverage` |
+| Completions issued per 1,000 cycles, flood | 1000 | 1000 | e7ab2ae, same run |
+| Latency, response to completion | at most 11 cycles | 8 for a direct post; a completion that freed a key loads at edge n + 11 | e7ab2ae, same run, bench runs `flood` and `keys` |
 | Core clock at SS, 0.63 V, 100 C | 1204.7 ps (placed bar -60 ps) | -49.4 ps after placement and timing repair (run 8), -43.3 ps (run 7); -266.7 ps on run 7 after the clock tree and global route, with no setup repair after the tree | 24775b3 and 3368a12, run table |
 | Hold at FF | no violation | -24.0 ps at global route (run 7), -3.7 ps after the tree's hold repair | 7a2f997 scripts, run table |
 | SLVT share of cells | at most 32% | 2.23% after timing repair (run 8) | 24775b3, `scripts/targets.py vt` |
@@ -22,8 +22,8 @@ The block is **not signed off**. The RTL, the testbench, the protocol models, th
 | Static IR drop per rail at 1.25 x power | at most 3% | 1.31% (VDD), 1.44% (VSS), early estimate on the placed grid of the trial netlist | early IR record |
 | Utilization over the L | 54% | 54.53% at global placement (205.2 um L, 29,826 um2, run 8) | 24775b3, run table |
 | Cells | about 50,000 (bar 100,000) | 79,239 at synthesis with NUM_QP = 48 (85,252 at 64 in the trial synthesis) | 24775b3, run 8 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 16 of 20 (80%) | 67ee9b5, same run |
-| Coverage | 90% of lines and branches | 100% of lines (909), 99.48% of branches (384 of 386) | 67ee9b5, same run |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 16 of 20 (80%) | e7ab2ae, same run |
+| Coverage | 90% of lines and branches | 100% of lines (909), 99.48% of branches (384 of 386) | e7ab2ae, same run |
 
 Open, in the order of the next work:
 
