@@ -1,0 +1,139 @@
+Route trial on placement run 4
+==============================
+
+The stages after placement were run once, through ``make cts``, ``make grt``,
+``make route`` and ``make gds``, on the placed database of placement run 4
+(RTL of commit aeef6a7, before the drain read stage). Its worst setup slack
+at placement is -1,451 ps, so this run proves the flow to a routed GDS and
+does not judge timing. The placed database was taken as it stood in the
+build folder, with ``make -o build/pnr/place.odb``, because the synthesis
+stamp no longer matched the checkout and make would have synthesized and
+placed again. Every stage ran with eight threads and read both corners, SS
+and FF, with the macro's typical view at both.
+
+Clock tree
+----------
+
+``clock_tree_synthesis`` builds one tree for each group root behind its
+``rce_clk_mux`` (clk_g0 to clk_g3 and clk_ring), with a BUFx12f root buffer,
+BUFx12f branches and the clock gates' branches balanced against the free
+ones. The 28 macro clock pins are taken off before the tree and hooked back
+after it, each macro through a BUFx6f of its own on the buffer of its
+group's tree that arrives about 120 ps (SS, late) ahead of the earliest
+register launching into it. From build/pnr/macro_hook.txt::
+
+   u_cmd_table.u_cmd_bank0.u_macro tap clknet_0_clk_g0_regs arrival 275.3 launch 429.5
+   u_stage.u_stage_hi.u_macro tap clk_g2 arrival 268.0 launch 440.8
+
+The tree builder also inserted 75 delay buffers to balance the groups'
+latencies (``[INFO CTS-0037] Total number of delay buffers: 75``).
+
+Setup repair after the tree ran at about 45 s an iteration on this design
+with both corners loaded (ten iterations took the worst slack from -1,473 ps
+to -1,408 ps in eight minutes), so the run was stopped and the stage now
+bounds setup repair by ``SETUP_ITERATIONS``. This run used 0, leaving setup
+to the repair stage before the tree. Hold repair with a 5 ps margin and the
+HB cells freed inserted 3,027 buffers (1.9% of cell area) in about
+15 minutes and converged::
+
+       final |       2 |    3027 |            0 |    +1.9% |   5.004 |   0.000 | u_stage.last[1][34]_reg/SI
+
+After legalization the estimate shows -31 ps of hold at FF on scan inputs
+of u_key_table.record_valid, which were left to global route.
+
+Global route
+------------
+
+The first global route gave the double width and spacing rule to every
+clock net that drives no register (646 nets). Its extra congestion
+iterations took 40 to 80 s each and had not cleared the overflow after 15 of
+them, so the run was stopped. A short route of the same database with three
+iterations showed 35 gcells over by one track around the notch's inner
+corner, where the rule's trunks cross the response bus::
+
+   M6              528592         87416           16.54%             2 /  0 / 25
+   Total          3870331       1179822           30.48%             5 /  0 / 35
+   [WARNING GRT-0704] Try reduce the layer adjustment from 25% to 11%
+
+The rule now goes only to trunks that span 50 um or more (43 nets), and the
+adjustments are 0.3 on M2 and 0.15 on M3 to M7. The route then reached zero
+overflow in four extra iterations::
+
+   Total          4318902       1158386           26.82%             0 /  0 /  0
+
+Signals and clock are routed on M2 to M7, since M1 holds the cells' pins and
+rails. The kit's LEF has no antenna rules, so check_antennas finds nothing
+(``[INFO ANT-0002] Found 0 net violations.``) and no repair runs.
+
+Detailed route and GDS
+----------------------
+
+The first detailed route stopped after its first iteration, 47 minutes in,
+with 26,029 violations and 77 allocate inputs left open::
+
+   [WARNING DRT-0421] Term alc_data[0] has no pins on routing grid
+   Error: alc_data[0] 1 pin not visited #guides = 21
+   [ERROR DRT-0206] checkConnectivity error.
+
+The floorplan places the port pins at a 0.192 um pitch from the notch's
+corner, which puts 527 of them between the M4 and M5 tracks. The router
+reached all but these, whose first cell is a hold buffer beside the pin. The
+route stage now moves each port pin onto the nearest track of its layer
+(16 nm for alc_data[0]) before routing. Because the deadline left no room
+for a full route, the second run stopped after the first iteration
+(``DRT_END_ITERATION=1``), so the routed database keeps the violations of
+that iteration.
+
+The second run, with the pins on their tracks, gave no DRT-0421 warning and
+ended its first iteration in 39 minutes of routing (about 50 minutes with pin
+access) at 20.6 GB peak, with 35,263 violations, most of them end-of-line
+keep-outs and spacing on M2::
+
+   [INFO DRT-0199]   Number of violations = 35263.
+   eolKeepOut           0  11092      0   1992      0    679      0     77      0      7      0      0
+   Short                0   3000    214    990     26    255      7     39      0     27      0      0
+
+``DRT_END_ITERATION=1`` runs iterations 0 and 1, not iteration 0 alone, so
+the run went on into its second iteration. It had not ended when this
+record was written, so there is no routed database, DRC count after the last
+iteration, GDS or routed picture from this run yet.
+
+Results
+-------
+
+Slacks are in ps, SS with 5% derates and 36 ps of setup uncertainty, FF with
+8 ps of hold uncertainty. Placement and tree figures use placement
+parasitics, global route its own, and the final ones extracted parasitics.
+Cell area counts standard cells without taps, fill and macros.
+
+=============== ============ ============ ============ ============ ============ ========= ======== ========= ======== ==========
+Stage           SS WNS       SS TNS (ns)  SS hold      FF WNS       FF hold      Overflow  DRC      Cells     Area um2 Time, peak
+=============== ============ ============ ============ ============ ============ ========= ======== ========= ======== ==========
+placement run 4 -1,451       -7,134       ``-``        ``-``        ``-``        ``-``     ``-``    ``-``     ``-``    844 s
+tree, no repair -1,473       -7,782       -132         -246         -101         ``-``     ``-``    78,490    12,333   ``-``
+cts             -1,481       -7,808       -15          -256         -31          ``-``     ``-``    81,517    12,642   1,769 s, 3.6 GB
+grt             -1,637       -8,593       -1           -393         -19          0         ``-``    81,517    12,642   440 s, 4.1 GB
+route, iter. 0  ``-``        ``-``        ``-``        ``-``        ``-``        ``-``     35,263   81,517    12,642   about 50 min, 20.6 GB
+=============== ============ ============ ============ ============ ============ ========= ======== ========= ======== ==========
+
+Not done or not checked
+-----------------------
+
+- The route had not finished, so finish, the GDS stream, the routed picture,
+  extracted timing and the ECO stage were not run. The GDS stream was tried
+  on the placed DEF only (83 masters, the macro kept as its LEF outline and
+  M4 pins), and it fails, as it must, on a DEF stripped of its vias.
+- Setup is 1.6 ns short at SS after global route. No setup repair ran after
+  the tree (``SETUP_ITERATIONS=0``), and detailed routing started with setup
+  far from met, which the plan does not allow for a real run.
+- The clock report (scripts/clock_report.tcl: skew and insertion by group
+  and mode, and each macro's lead over its launching registers, DR11) was
+  written but not run, so the FF lead of the macro clock pins is unchecked.
+- cts.odb was built by commit 8bceaa2, which still gave the double rule to
+  646 trunks. The global route stage of commit 5ed2f2e resets it to 43, so
+  its result equals a run of the committed scripts only if the tree builder
+  is unaffected by the rule, which holds because the tree is built with
+  ``-apply_ndr none``.
+- The port pins are put on tracks at routing, not in the floorplan, so the
+  placed and routed databases differ in pin position by up to 24 nm.
+- No IR analysis, decap sizing, signoff run or congestion picture.
