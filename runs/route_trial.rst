@@ -94,9 +94,11 @@ keep-outs and spacing on M2::
    Short                0   3000    214    990     26    255      7     39      0     27      0      0
 
 ``DRT_END_ITERATION=1`` runs iterations 0 and 1, not iteration 0 alone, so
-the run went on into its second iteration. It had not ended when this
-record was written, so there is no routed database, DRC count after the last
-iteration, GDS or routed picture from this run yet.
+the run went on into its second iteration. Its second iteration was 20%
+done after 10 minutes, and it had not ended when this record was written,
+so there is no routed database, DRC count after the last iteration, GDS or
+routed picture from this run yet. ``make gds`` and ``make clock-report``
+are queued to run on its database when it ends.
 
 Results
 -------
