@@ -67,6 +67,14 @@ these sizes: halving the mesh would save no signal track, since M8 and M9
 carry power only, and the drop grows with the current, so the margin covers logic and
 clock power of up to about 150 mW before the 1.25 factor.
 
+The estimate was repeated on placement run 8 (commit 24775b3, 79,239 cells,
+205.2 um L) with the same scripts and grid, run by hand on build/run8::
+
+   logic power at activity 0.20: 35.7 mW (STA, typical corner), of which 3.6 mW from clock roots and gates spread over the flops
+   analysed power: 115.0 mW (1.25 times logic of at least 50 mW, plus 14 macros at 3.0 mW)
+   VDD worst drop 9.49 mV, 1.36% of 0.70 V (limit 3% at 1.25 times)
+   VSS worst drop 8.69 mV, 1.24% of 0.70 V (limit 3% at 1.25 times)
+
 Not done: the shift workload (random data through every chain at 100 MHz,
 well below the flood's switching), current density, and the drop of the real
 workloads with the built tree, which sign-off's ir check measures on the final

@@ -14,8 +14,8 @@ set block [ord::get_db_block]
 
 # clock root of a net, through the tree's buffers and gates to its mux
 proc root_of {net} {
-    if {[info exists ::root($net)]} {
-        return $::root($net)
+    if {[info exists ::root_of_net($net)]} {
+        return $::root_of_net($net)
     }
     set root ""
     foreach iterm [$net getITerms] {
@@ -34,7 +34,7 @@ proc root_of {net} {
             set root [root_of [[$inst findITerm A] getNet]]
         }
     }
-    set ::root($net) $root
+    set ::root_of_net($net) $root
     return $root
 }
 
@@ -103,6 +103,11 @@ foreach inst [$block getInsts] {
     }
     set arrival [expr {max([get_property [get_pins $macro/wclk] arrival_max_rise], \
         [get_property [get_pins $macro/rclk] arrival_max_rise])}]
-    puts $out [format "%-6s %-36s %8.1f %8.1f %8.1f" $corner $macro $launch $arrival [expr {$launch - $arrival}]]
+    set lead [expr {$launch - $arrival}]
+    puts $out [format "%-6s %-36s %8.1f %8.1f %8.1f" $corner $macro $launch $arrival $lead]
+    # the macro's typical-only hold needs a lead of 45 ps at FF after derates
+    if {$corner eq "FF" && $lead < 45.0} {
+        puts $out [format "MISS %s leads its launching registers by %.1f ps at FF, under 45 ps" $macro $lead]
+    }
 }
 close $out

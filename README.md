@@ -19,7 +19,7 @@ The block is **not signed off**. The RTL, the testbench, the protocol models, th
 | Hold at FF | no violation | -24.0 ps at global route (run 7), -3.7 ps after the tree's hold repair | 7a2f997 scripts, run table |
 | SLVT share of cells | at most 32% | 2.23% after timing repair (run 8) | 24775b3, `scripts/targets.py vt` |
 | Hold-buffer area, every mode | at most 10% of cell area | 2.55% after the tree (run 7, 3,379 hold buffers, one repair for all modes) | 7a2f997 scripts, `scripts/targets.py hold` |
-| Static IR drop per rail at 1.25 x power | at most 3% | 1.31% (VDD), 1.44% (VSS), early estimate on the placed grid of the trial netlist | early IR record |
+| Static IR drop per rail at 1.25 x power | at most 3% | 1.36% (VDD), 1.24% (VSS), early estimate at 115 mW on the placed grid of run 8 | 24775b3, early IR record |
 | Utilization over the L | 54% | 54.53% at global placement (205.2 um L, 29,826 um2, run 8) | 24775b3, run table |
 | Cells | about 50,000 (bar 100,000) | 79,239 at synthesis with NUM_QP = 48 (85,252 at 64 in the trial synthesis) | 24775b3, run 8 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 16 of 20 (80%) | e7ab2ae, same run |
