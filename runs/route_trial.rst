@@ -139,3 +139,61 @@ Not done or not checked
 - The port pins are put on tracks at routing, not in the floorplan, so the
   placed and routed databases differ in pin position by up to 24 nm.
 - No IR analysis, decap sizing, signoff run or congestion picture.
+
+Run 7: clock tree and global route on the retimed design
+---------------------------------------------------------
+
+The same stages ran on the timing-repaired placement of run 7 (commit
+3368a12, -43.3 ps at SS with ideal clocks), by hand with the scripts of
+commit 7a2f997 and ``SETUP_ITERATIONS=0``. The first tree's hold repair
+stalled at -71 ps on the D pin of the core reset synchronizer's first stage,
+which samples ``rst_n`` asynchronously, and had added 2,700 buffers
+elsewhere when it was stopped. Commit 7a2f997 takes that pin out of the hold
+checks, and the second run converged with 3,379 hold buffers (2.55% of cell
+area, 1,488 s for the stage). Global route then reached zero overflow::
+
+   Total          4754761       1428313           30.04%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1010561 um
+
+=============== ============ ============ ============ ============ ============ =========
+Stage           SS WNS       SS TNS (ns)  SS hold      FF WNS       FF hold      Overflow
+=============== ============ ============ ============ ============ ============ =========
+repair, ideal   -43.3        -4.3         ``-``        ``-``        ``-``        ``-``
+tree, no repair -238.1       -326         -156.6       +155.8       -109.8       ``-``
+cts             -243.1       -387         -2.2         +68.0        -3.7         ``-``
+grt             -266.7       -532         -32.6        +115.3       -24.0        0
+=============== ============ ============ ============ ============ ============ =========
+
+The tree costs about 200 ps of setup. Its insertion delay is 420 to 576 ps
+at SS in func mode, while each clock gate's own clock pin sits higher in the
+tree, so the gates' enable paths start late and end early::
+
+   _138166_/ENA (ICGx1_ASAP7_75t_R)     1422.56 1665.61 -243.05 (VIOLATED)
+    573.78 source latency u_stage.stage_any_reg/CLK ^
+   -291.17 target latency _138207_/CLK ^
+
+The clock report (scripts/clock_report.tcl, fixed to run in commit 3c1f7b8 or
+later) gives, in func mode:
+
+====== ========== ============= ============= =========
+Root   Registers  SS min-max    FF min-max    SS skew
+====== ========== ============= ============= =========
+g0     3,956      420.9-551.3   243.5-357.0   130.4
+g1     4,461      427.0-512.0   245.7-297.7   85.0
+g2     4,541      542.9-575.8   305.1-326.5   32.9
+g3     1,959      428.1-500.7   242.2-301.0   72.6
+ring   150        198.9-210.2   110.1-117.0   11.2
+====== ========== ============= ============= =========
+
+The macro clock pins miss DR11. Against the earliest register launching into
+each macro, early and derated, the leads at FF lie between +20.5 ps
+(u_cmd_bank0) and -57.8 ps (u_stage_hi), against 45 ps, and the report
+prints a MISS line for all 14 macros. The hook chose its tap against the
+launching registers' late arrival at SS, not their early arrival at FF, and
+the two staging macros hang on group 2's tree, the latest of the five. Hold
+at the macro inputs is met after repair by buffers instead. The next tree
+must hook the macros against the early FF arrival and keep the gates low in
+the tree or cloned beside their registers, with setup repair after it.
+
+The detailed route of this database was started with the same scripts and
+had not ended when this record was written.
