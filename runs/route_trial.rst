@@ -172,8 +172,8 @@ tree, so the gates' enable paths start late and end early::
     573.78 source latency u_stage.stage_any_reg/CLK ^
    -291.17 target latency _138207_/CLK ^
 
-The clock report (scripts/clock_report.tcl, fixed to run in commit 3c1f7b8 or
-later) gives, in func mode:
+The clock report (scripts/clock_report.tcl, as fixed in commit 76c7cd4, run by hand on cts.odb at
+each corner) gives, in func mode:
 
 ====== ========== ============= ============= =========
 Root   Registers  SS min-max    FF min-max    SS skew
