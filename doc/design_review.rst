@@ -134,7 +134,9 @@ run that does not exist yet is marked planned.
      - The macro clock pins arrive at least 45 ps ahead of the launching
        registers at FF after derates, about 100 ps at SS.
      - FF hold report at every macro input pin after the clock tree, in
-       ``func`` and ``capture`` (planned).
+       ``func`` and ``capture`` (planned). The clock report
+       (``make clock-report``) measures each macro's lead at FF and fails on
+       the tree of run 7, where all 14 leads are under 45 ps (route record).
    * - DR12
      - The groups shifted one test cycle in four, 25 MHz each, instead of at
        the 100 MHz test clock with the groups staggered by 2.5 ns. Shift took
