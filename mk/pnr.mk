@@ -36,10 +36,10 @@ $(PNR_DIR)/pdn.inputs: FORCE
 	@scripts/stamp.sh $@ $(PNR_COMMON) flow/pdn.tcl
 
 $(PNR_DIR)/place.inputs: FORCE
-	@scripts/stamp.sh $@ $(PNR_COMMON) flow/place.tcl flow/scan_stitch.tcl $(PNR_SDC_FILES) scripts/layout_image.py
+	@scripts/stamp.sh $@ $(PNR_COMMON) flow/place.tcl flow/setup_report.tcl flow/scan_stitch.tcl $(PNR_SDC_FILES) scripts/layout_image.py
 
 $(PNR_DIR)/repair.inputs: FORCE
-	@scripts/stamp.sh $@ $(PNR_COMMON) flow/repair.tcl $(PNR_SDC_FILES)
+	@scripts/stamp.sh $@ $(PNR_COMMON) flow/repair.tcl flow/setup_report.tcl $(PNR_SDC_FILES)
 
 $(PNR_DIR)/ir_early.inputs: FORCE
 	@scripts/stamp.sh $@ $(PNR_COMMON) flow/ir_power.tcl flow/ir_early.tcl $(PNR_SDC_FILES)
