@@ -75,19 +75,7 @@ foreach {inst name root} $macro_clock_pins {
         continue
     }
     set macro [string map {\\ {}} [$inst getName]]
-    set inputs {}
-    foreach pin [get_pins $macro/*] {
-        if {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] ni {wclk rclk}} {
-            lappend inputs $pin
-        }
-    }
-    set launch inf
-    foreach cell [get_fanin -to $inputs -flat -only_cells -startpoints_only] {
-        set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
-        if {[llength $clock_pin] == 1} {
-            set launch [expr {min($launch, [get_property $clock_pin arrival_max_rise])}]
-        }
-    }
+    set launch [macro_launch $macro arrival_max_rise]
     set target [expr {$launch - $lead - $hook_delay}]
     set pin_box [[$inst findITerm wclk] getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]

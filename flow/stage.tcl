@@ -39,3 +39,22 @@ proc report_stage {stage file} {
     close $out
     puts [exec cat $file]
 }
+
+# earliest clock arrival, by the given property, of the registers that launch
+# into a macro's data, address and enable pins
+proc macro_launch {macro property} {
+    set inputs {}
+    foreach pin [get_pins $macro/*] {
+        if {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] ni {wclk rclk}} {
+            lappend inputs $pin
+        }
+    }
+    set launch inf
+    foreach cell [get_fanin -to $inputs -flat -only_cells -startpoints_only] {
+        set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+        if {[llength $clock_pin] == 1} {
+            set launch [expr {min($launch, [get_property $clock_pin $property])}]
+        }
+    }
+    return $launch
+}

@@ -1,5 +1,6 @@
 set corner $::env(CLOCK_CORNER)
 source flow/common.tcl
+source flow/stage.tcl
 read_db $::env(CLOCK_DB)
 source flow/rc.tcl
 set ::clock_tree_built 1
@@ -88,19 +89,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set macro [string map {\\ {}} [$inst getName]]
-    set inputs {}
-    foreach pin [get_pins $macro/*] {
-        if {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] ni {wclk rclk}} {
-            lappend inputs $pin
-        }
-    }
-    set launch inf
-    foreach cell [get_fanin -to $inputs -flat -only_cells -startpoints_only] {
-        set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
-        if {[llength $clock_pin] == 1} {
-            set launch [expr {min($launch, [get_property $clock_pin arrival_min_rise])}]
-        }
-    }
+    set launch [macro_launch $macro arrival_min_rise]
     set arrival [expr {max([get_property [get_pins $macro/wclk] arrival_max_rise], \
         [get_property [get_pins $macro/rclk] arrival_max_rise])}]
     set lead [expr {$launch - $arrival}]
