@@ -191,7 +191,9 @@ run that does not exist yet is marked planned.
      - medium
      - Capture keeps the 2.5 ns stagger of shift, so no path between groups is
        a same-edge path.
-     - Capture-mode hold at FF after the clock tree (planned).
+     - Capture-mode hold at FF after the clock tree, read by hand on run 7's
+       tree (route record): worst -48.6 ps at the ``key_data`` outputs, so not
+       yet met. The sign-off run in ``capture`` is planned.
    * - DR17
      - An allocate writing key record 2j + 1 on the edge at which a response
        read record 2j of the same word. The macro gives no defined data for

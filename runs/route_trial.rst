@@ -195,5 +195,21 @@ at the macro inputs is met after repair by buffers instead. The next tree
 must hook the macros against the early FF arrival and keep the gates low in
 the tree or cloned beside their registers, with setup repair after it.
 
+Hold in the sign-off modes was read once on run 7's tree, at FF with
+placement parasitics and each mode's own constraints (a hand session, not a
+flow stage). The flow's hold repair works on its own constraints, in which
+scan_en and test_mode are free, and left these:
+
+=========== ============ =========================================== ================
+Mode        Worst hold   Endpoint                                    Worst macro input
+=========== ============ =========================================== ================
+func        -54.4 ps     u_stage.stage_free_count[7]_reg/SI          +6.0 ps
+capture     -48.6 ps     key_data[13] (output, port budget)          +43.2 ps
+=========== ============ =========================================== ================
+
+So the flow must also repair hold against each sign-off mode's constraints,
+or the scan inputs and the ports, whose budgets follow the built tree, stay
+short.
+
 The detailed route of this database was started with the same scripts and
 had not ended when this record was written.
