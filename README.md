@@ -16,7 +16,7 @@ The block is **not signed off**. The RTL, the testbench, the protocol models, th
 | Completions issued per 1,000 cycles, flood | 1000 | 1000 | e7ab2ae, same run |
 | Latency, response to completion | at most 11 cycles | 8 for a direct post; a completion that freed a key loads at edge n + 11 | e7ab2ae, same run, bench runs `flood` and `keys` |
 | Core clock at SS, 0.63 V, 100 C | 1204.7 ps (placed bar -60 ps) | -49.4 ps after placement and timing repair (run 8), -43.3 ps (run 7); -266.7 ps on run 7 after the clock tree and global route, with no setup repair after the tree | 24775b3 and 3368a12, run table |
-| Hold at FF | no violation | -24.0 ps at global route (run 7), -3.7 ps after the tree's hold repair | 7a2f997 scripts, run table |
+| Hold at FF | no violation | -3.7 ps after the tree's hold repair and -24.0 ps at global route with the flow's constraints (run 7); -54.4 ps in `func` and -48.6 ps in `capture` with the sign-off modes' constraints on the same tree | 7a2f997 scripts, run table, route record |
 | SLVT share of cells | at most 32% | 2.23% after timing repair (run 8) | 24775b3, `scripts/targets.py vt` |
 | Hold-buffer area, every mode | at most 10% of cell area | 2.55% after the tree (run 7, 3,379 hold buffers, one repair for all modes) | 7a2f997 scripts, `scripts/targets.py hold` |
 | Static IR drop per rail at 1.25 x power | at most 3% | 1.36% (VDD), 1.24% (VSS), early estimate at 115 mW on the placed grid of run 8 | 24775b3, early IR record |
@@ -27,7 +27,7 @@ The block is **not signed off**. The RTL, the testbench, the protocol models, th
 
 Open, in the order of the next work:
 
-- Routing and sign-off. Detailed routing of run 7 is under way with the stages of the flow (`make route`, `make gds`); no routed GDS and no full `signoff run` exist yet. After the tree, the clock gates' enable paths lose about 280 ps to the tree's insertion delay (574 ps to the deepest flops against 291 ps at the gates), which makes the setup miss of -243 ps; the tree, and setup repair after it, are the next work.
+- Routing and sign-off. Detailed routing of run 7 is under way with the stages of the flow (`make route`, `make gds`); no routed GDS and no full `signoff run` exist yet. After the tree, the clock gates' enable paths lose about 280 ps to the tree's insertion delay (574 ps to the deepest flops against 291 ps at the gates), which makes the setup miss of -243 ps; the tree, and setup repair after it, are the next work, with hold repair against each sign-off mode's constraints.
 - Mutants. Three survivors of 30 (in the outstanding count of `rce_retire`, a barrier re-arm bit of `rce_stage` and the size-one full test of `rce_cq`) and four of 20 in control logic need better tests, although both scores meet their bars.
 - Known weaknesses. Keyed completions meet the 11-cycle bound with no cycle to spare. Shift group 3 holds about half the flops of the others (chains of 527 against 988 to 1,136). The power estimate rests on an assumed activity of 0.2, not on the flood workload. `signoff`'s own `utilisation_pct` divides by the square core, so the project's check (`make place-check`) counts over the L. The bench never reads an outstanding count across its 11-bit wrap, and a register counter's upper bits never roll over in it. Some random case seeds outside the committed set expect a wrong `STAGED` register value from the case generator (the RTL before and after retiming agrees on them). Chains 12 and 13 switch between the ring root and the group 3 root several times.
 - Not built: the scan and reset simulations on the routed netlist (both pass on the placed netlist of run 7), the IR run of each workload, and RTL freeze.
