@@ -211,5 +211,19 @@ So the flow must also repair hold against each sign-off mode's constraints,
 or the scan inputs and the ports, whose budgets follow the built tree, stay
 short.
 
-The detailed route of this database was started with the same scripts and
-had not ended when this record was written.
+The detailed route of this database was started by hand with the same
+scripts (flow/drt.tcl, ``DRT_END_ITERATION=64``, eight threads) at 03:17.
+Its first iteration ended after about 55 minutes, with the machine shared,
+with 41,681 violations, most of them on M2 (the columns alternate layers and
+cut layers from M1)::
+
+   [INFO DRT-0199]   Number of violations = 41681.
+   Metal Spacing      501      0   1528      0   2222      0    473      0     31      0    131
+   Short                0      1   3896    278   1281     16    413      7     41      0     32
+   eolKeepOut           0      0  13035      0   2598      0    997      0     81      0      8
+
+Its second iteration was running at 24 GB when the session stopped, which
+ends the run, so there is no routed database, DRC count, GDS, extracted
+timing or sign-off run from it. M2 carries 190 mm of the 837 mm of wire and
+most of the violations, so the next route should hold more of M2 back at
+global route.

@@ -27,7 +27,7 @@ The block is **not signed off**. The RTL, the testbench, the protocol models, th
 
 Open, in the order of the next work:
 
-- Routing and sign-off. Detailed routing of run 7 is under way with the stages of the flow (`make route`, `make gds`); no routed GDS and no full `signoff run` exist yet. After the tree, the clock gates' enable paths lose about 280 ps to the tree's insertion delay (574 ps to the deepest flops against 291 ps at the gates), which makes the setup miss of -243 ps; the tree, and setup repair after it, are the next work, with hold repair against each sign-off mode's constraints. The macro clock pins miss the 45 ps lead of DR11 at FF on all 14 macros (`signoff/pending`).
+- Routing and sign-off. Detailed routing of run 7 (`make route`) ended its first iteration with 41,681 violations, most on M2, and was stopped with the session in its second, so no routed GDS and no full `signoff run` exist yet. After the tree, the clock gates' enable paths lose about 280 ps to the tree's insertion delay (574 ps to the deepest flops against 291 ps at the gates), which makes the setup miss of -243 ps; the tree, and setup repair after it, are the next work, with hold repair against each sign-off mode's constraints. The macro clock pins miss the 45 ps lead of DR11 at FF on all 14 macros (`signoff/pending`).
 - Mutants. Three survivors of 30 (in the outstanding count of `rce_retire`, a barrier re-arm bit of `rce_stage` and the size-one full test of `rce_cq`) and four of 20 in control logic need better tests, although both scores meet their bars.
 - Known weaknesses. Keyed completions meet the 11-cycle bound with no cycle to spare. Shift group 3 holds about half the flops of the others (chains of 527 against 988 to 1,136). The power estimate rests on an assumed activity of 0.2, not on the flood workload. `signoff`'s own `utilisation_pct` divides by the square core, so the project's check (`make place-check`) counts over the L. The bench never reads an outstanding count across its 11-bit wrap, and a register counter's upper bits never roll over in it. Some random case seeds outside the committed set expect a wrong `STAGED` register value from the case generator (the RTL before and after retiming agrees on them). Chains 12 and 13 switch between the ring root and the group 3 root several times.
 - Not built: the scan and reset simulations on the routed netlist (both pass on the placed netlist of run 7), the IR run of each workload, and RTL freeze.
