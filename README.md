@@ -57,6 +57,6 @@ The project needs these installed tools, used where they lie: `signoff` (the sig
 | `make targets` | the project's own target checks on `build/pnr/final.odb` (or `TARGETS_DB`): SLVT share, hold-buffer area, utilization over the L, port edges, the flow's clock report and the bump feed points of the sign-off configuration; `make targets-bad` shows each one failing on its case in `tests/cases/` |
 | `make signoff` | builds to `build/pnr/final.gds`, runs `signoff` once for each workload (flood and shift, reports in `build/signoff/rce-flood` and `build/signoff/rce-shift`) and then the own checks, on `THREADS` threads; it fails unless both runs give `SIGNOFF PASS` and every own check passes |
 
-On a clean checkout of commit 8949561, `make ci` passed its six steps in 32 minutes on this machine (function checks 1,071 s beside synthesis, the constraint check and placement, then the checks and `signoff run --early` in 273 s), over the 20-minute aim.
+On a clean checkout of commit 913bfde, `make ci` passed its six steps in 29 minutes on this machine (function checks 825 s beside synthesis, the constraint check and placement, then the checks and `signoff run --early` in 283 s), over the 20-minute aim.
 
 `build/` is a working folder and is never committed. Each stage reruns when the content of its inputs changes (`scripts/stamp.sh`).
