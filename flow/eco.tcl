@@ -11,10 +11,7 @@ set block [ord::get_db_block]
 
 # extracted parasitics
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco_route.spef
-read_spef -corner SS $build/eco_route.spef
-read_spef -corner FF $build/eco_route.spef
+read_extracted $build/eco_route.spef
 report_stage route $build/eco_before.txt
 
 # pins of every net and place of every cell before the repair
@@ -89,8 +86,5 @@ check_antennas -report_file $build/eco_antenna.txt
 
 write_db $build/eco.odb
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco.spef
-read_spef -corner SS $build/eco.spef
-read_spef -corner FF $build/eco.spef
+read_extracted $build/eco.spef
 report_stage eco $build/eco_timing.txt

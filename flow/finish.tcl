@@ -29,12 +29,8 @@ if {[regexp {\m(FILLER|DECAP|TAPCELL)\w*_ASAP7} [read $netlist]]} {
 close $netlist
 
 # extracted timing at both corners
-# the kit has one extraction rule set, read at both corners
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $finish/final.spef
-read_spef -corner SS $finish/final.spef
-read_spef -corner FF $finish/final.spef
+read_extracted $finish/final.spef
 report_stage final $finish/final_timing.txt
 report_checks -path_delay max -group_path_count 10 -format end -scenes SS
 report_checks -path_delay min -group_path_count 10 -format end -scenes FF

@@ -12,11 +12,11 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 
-# setup, worst paths first, then the rest
+# setup
 set_max_fanout 16 [current_design]
 # Each move retimes the whole design, so the number of moves bounds the run.
-# On placement run 6, 3,500 moves took the worst path from -1,334 to -56 ps
-# in 40 minutes.
+# On placement run 6, 3,546 moves took the worst path from -1,334 to -54 ps
+# in 29 minutes.
 set max_iterations [expr {[info exists ::env(REPAIR_ITERATIONS)] ? $::env(REPAIR_ITERATIONS) : 5000}]
 set start [clock seconds]
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70 -max_iterations $max_iterations -verbose

@@ -29,7 +29,7 @@ proc report_stage {stage file} {
     set area 0.0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} {
+        if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
             continue
         }
         incr count
@@ -57,4 +57,13 @@ proc macro_launch {macro property} {
         }
     }
     return $launch
+}
+
+# extracted parasitics, written once and read at both corners, since the kit
+# has one extraction rule set
+proc read_extracted {spef} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef -corner SS $spef
+    read_spef -corner FF $spef
 }

@@ -120,7 +120,10 @@ $(PNR_DIR)/final.inputs: FORCE
 	@scripts/stamp.sh $@ $(PNR_COMMON) $(PNR_STAGE) flow/finish.tcl scripts/stream_gds.py scripts/route_image.py $(PNR_SDC_FILES)
 
 $(PNR_DIR)/clock.inputs: FORCE
-	@scripts/stamp.sh $@ $(PNR_COMMON) scripts/clock_report.tcl $(PNR_SDC_FILES)
+	@scripts/stamp.sh $@ $(PNR_COMMON) flow/stage.tcl scripts/clock_report.tcl $(PNR_SDC_FILES)
+
+$(PNR_DIR)/eco.inputs: FORCE
+	@STAMP_EXTRA="$(SETUP_ITERATIONS) $(DRT_END_ITERATION)" scripts/stamp.sh $@ $(PNR_COMMON) $(PNR_STAGE) flow/eco.tcl $(PNR_SDC_FILES)
 
 $(PNR_DIR)/cts.odb: $(PNR_DIR)/cts.inputs $(PNR_DIR)/repair.odb
 	$(PNR_ENV) SETUP_ITERATIONS=$(SETUP_ITERATIONS) $(TIMED) $(OPENROAD) flow/cts.tcl > $(PNR_DIR)/cts.log 2>&1 || { tail -n 20 $(PNR_DIR)/cts.log; exit 1; }
@@ -138,19 +141,21 @@ $(PNR_DIR)/route.odb: $(PNR_DIR)/route.inputs $(PNR_DIR)/grt.odb
 	$(PNR_ENV) DRT_END_ITERATION=$(DRT_END_ITERATION) $(TIMED) $(OPENROAD) flow/drt.tcl > $(PNR_DIR)/drt.log 2>&1 || { tail -n 20 $(PNR_DIR)/drt.log; exit 1; }
 	@grep -i "number of violations" $(PNR_DIR)/drt.log | tail -n 1
 
-$(PNR_DIR)/final.gds: $(PNR_DIR)/final.inputs $(PNR_DIR)/route.odb
-	$(PNR_ENV) FINISH_DB=$(PNR_DIR)/route.odb FINISH_DIR=$(PNR_DIR) $(TIMED) $(OPENROAD) flow/finish.tcl > $(PNR_DIR)/finish.log 2>&1 || { tail -n 20 $(PNR_DIR)/finish.log; exit 1; }
-	$(PNR_PYTHON) scripts/stream_gds.py $(PNR_DIR)/final.def $@
-	$(PNR_PYTHON) scripts/route_image.py $@ $(PNR_DIR)/final.png
-	@cat $(PNR_DIR)/final_timing.txt
+# fill, netlist, extracted timing and GDS of a routed database ($1) in a folder ($2)
+define finish_gds
+	@mkdir -p $(2)
+	$(PNR_ENV) FINISH_DB=$(1) FINISH_DIR=$(2) $(TIMED) $(OPENROAD) flow/finish.tcl > $(2)/finish.log 2>&1 || { tail -n 20 $(2)/finish.log; exit 1; }
+	$(PNR_PYTHON) scripts/stream_gds.py $(2)/final.def $(2)/final.gds
+	$(PNR_PYTHON) scripts/route_image.py $(2)/final.gds $(2)/final.png
+	@cat $(2)/final_timing.txt
+endef
 
-$(PNR_DIR)/eco.odb: $(PNR_DIR)/route.inputs $(PNR_DIR)/route.odb flow/eco.tcl
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.inputs $(PNR_DIR)/route.odb
+	$(call finish_gds,$(PNR_DIR)/route.odb,$(PNR_DIR))
+
+$(PNR_DIR)/eco.odb: $(PNR_DIR)/eco.inputs $(PNR_DIR)/route.odb
 	$(PNR_ENV) SETUP_ITERATIONS=$(SETUP_ITERATIONS) DRT_END_ITERATION=$(DRT_END_ITERATION) $(TIMED) $(OPENROAD) flow/eco.tcl > $(PNR_DIR)/eco.log 2>&1 || { tail -n 20 $(PNR_DIR)/eco.log; exit 1; }
 	@cat $(PNR_DIR)/eco_timing.txt
 
 $(PNR_DIR)/eco/final.gds: $(PNR_DIR)/final.inputs $(PNR_DIR)/eco.odb
-	@mkdir -p $(PNR_DIR)/eco
-	$(PNR_ENV) FINISH_DB=$(PNR_DIR)/eco.odb FINISH_DIR=$(PNR_DIR)/eco $(TIMED) $(OPENROAD) flow/finish.tcl > $(PNR_DIR)/eco/finish.log 2>&1 || { tail -n 20 $(PNR_DIR)/eco/finish.log; exit 1; }
-	$(PNR_PYTHON) scripts/stream_gds.py $(PNR_DIR)/eco/final.def $@
-	$(PNR_PYTHON) scripts/route_image.py $@ $(PNR_DIR)/eco/final.png
-	@cat $(PNR_DIR)/eco/final_timing.txt
+	$(call finish_gds,$(PNR_DIR)/eco.odb,$(PNR_DIR)/eco)
