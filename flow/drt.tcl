@@ -6,9 +6,9 @@ read_db $build/grt.odb
 set block [ord::get_db_block]
 
 # port pins on tracks
-# Pins laid out at the ports' 0.192 um pitch fall between the routing tracks
-# (DRT-0421), and the router left 77 allocate inputs open (DRT-0206). Each pin
-# moves to the nearest track of its layer, at most half a pitch.
+# The floorplan puts every pin on a track of its layer; a pin between tracks
+# is not reached by the router (DRT-0421), so the stage stops on one.
+set off_track {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
         continue
@@ -17,22 +17,21 @@ foreach bterm [$block getBTerms] {
         foreach box [$bpin getBoxes] {
             set layer [$box getTechLayer]
             set grid [$block findTrackGrid $layer]
-            set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2}]
             if {[$layer getDirection] eq "HORIZONTAL"} {
                 set tracks [$grid getGridY]
-                set step [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
-                set y [expr {[lindex $tracks 0] + round(double($y - [lindex $tracks 0]) / $step) * $step}]
+                set at [expr {([$box yMin] + [$box yMax]) / 2}]
             } else {
                 set tracks [$grid getGridX]
-                set step [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
-                set x [expr {[lindex $tracks 0] + round(double($x - [lindex $tracks 0]) / $step) * $step}]
+                set at [expr {([$box xMin] + [$box xMax]) / 2}]
             }
-            place_pin -pin_name [$bterm getName] -layer [$layer getName] \
-                -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-                -pin_size [list [expr {[$box getDX] / 1000.0}] [expr {[$box getDY] / 1000.0}]]
+            if {[lsearch -exact -integer $tracks $at] < 0} {
+                lappend off_track [$bterm getName]
+            }
         }
     }
+}
+if {[llength $off_track] > 0} {
+    error "[llength $off_track] port pins lie between tracks: [lrange $off_track 0 9]"
 }
 
 # detailed route on the global route's guides, within the same layers

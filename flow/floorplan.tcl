@@ -48,8 +48,24 @@ proc bits {name high low} {
 # A pin is centred on its location, so the location sits half a pin inside
 # the edge: -force_to_die_boundary would move the notch's pins out to the
 # bounding box.
+# The start moves to the nearest track of the pin's layer, and the pitches
+# (0.192 and 0.96 um) are whole multiples of the M4 and M5 track pitch
+# (0.048 um), so every pin lies on a track; off-track pins left 77 allocate
+# inputs open at detailed route (DRT-0421, DRT-0206).
+proc on_track {layer value} {
+    set grid [$::block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    set tracks [expr {$layer eq "M5" ? [$grid getGridX] : [$grid getGridY]}]
+    set first [lindex $tracks 0]
+    set step [expr {[lindex $tracks 1] - $first}]
+    set units [expr {round($value * 1000)}]
+    return [expr {($first + round(double($units - $first) / $step) * $step) / 1000.0}]
+}
+
 proc place_along {ports edge position inward start pitch} {
-    set at $start
+    set at [on_track [expr {$edge eq "x" ? "M5" : "M4"}] $start]
+    if {abs($pitch / 0.048 - round($pitch / 0.048)) > 1e-6} {
+        error "pin pitch $pitch is not a multiple of the 0.048 um track pitch"
+    }
     set depth 0.24
     set position [expr {$position + $inward * $depth / 2.0}]
     foreach port $ports {
