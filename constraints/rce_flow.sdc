@@ -26,6 +26,7 @@ set_clock_groups -logically_exclusive -group {clk ring_clk} -group {test_clk0 te
 array set group_clock {0 clk 1 clk 2 clk 3 clk}
 set ring_clock ring_clk
 source [file join [file dirname [info script]] rce_common.sdc]
+set functional_arrival $group_arrival(0)
 foreach g {0 1 2 3} {
     set phase_arrival($g) [at_mean_arrival test_clk$g]
 }
@@ -62,3 +63,22 @@ set_false_path -hold -from [get_ports {rng_node_id[*]}]
 
 # scan chains
 source [file join [file dirname [info script]] rce_scan.sdc]
+
+# every mode's port budgets
+# Sign-off times each port in every mode: against the functional clocks in
+# func, the scan ports too, and against the test clocks in shift and capture.
+# The budgets above are the functional ones and the test ones of the resets,
+# test controls and scan ports; here the scan ports get their functional
+# budgets and the other ports their test ones, each added beside the first,
+# so that hold repair sees the port paths of all three modes. Run 7's tree
+# missed hold by 54.4 ps (scan_in[8] in func) and 48.6 ps (key_data[13] in
+# capture) at FF on the two budgets that the flow did not set.
+set_input_delay {*}$functional_arrival -add_delay -max 600 [get_ports {scan_in[*]}]
+set_input_delay {*}$functional_arrival -add_delay -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$functional_arrival -add_delay -max 600 [get_ports {scan_out[*]}]
+set_output_delay {*}$functional_arrival -add_delay -min 0 [get_ports {scan_out[*]}]
+array set group_clock {0 test_clk0 1 test_clk1 2 test_clk2 3 test_clk3}
+set ring_clock test_clk3
+set port_options -add_delay
+source [file join [file dirname [info script]] rce_common.sdc]
+set port_options {}
