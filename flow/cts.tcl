@@ -26,25 +26,62 @@ foreach inst [$block getInsts] {
     }
 }
 
+# clock roots
+# Placement leaves each root mux beside its clock pins, but the tree builder
+# moves a mux toward its registers: on run 8's repaired placement it took
+# g2's from (2.4, 82.4) to (51.3, 133.3) um and g0's to (66.1, 75.6) um, so the
+# clk pin drove the four muxes over 200 um of wire, through chains of seven
+# balancing buffers, and g2's mux output slewed 204 ps at SS. Each mux is
+# set beside its test clock pin, a few microns from the clk and ring_clk
+# pins, and fixed there; the tree then carries the distance in buffers.
+foreach {root pin} {g0 test_clk0 g1 test_clk1 g2 test_clk2 g3 test_clk3 ring ring_clk} {
+    set mux [$block findInst u_clk_ctrl.u_mux_$root.u_cell]
+    if {$mux eq "NULL"} {
+        error "no clock mux for root $root"
+    }
+    set box [[lindex [[$block findBTerm $pin] getBPins] 0] getBBox]
+    $mux setLocation [expr {[$box xMax] + 3000}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $mux setPlacementStatus PLACED
+}
+detailed_placement
+foreach root {g0 g1 g2 g3 ring} {
+    [$block findInst u_clk_ctrl.u_mux_$root.u_cell] setPlacementStatus FIXED
+}
+
+# clock gates
+# Wide gates are split before the tree, so that each gated branch is short
+# and the gate's clock pin arrives close to its registers (flow/clock_gates.tcl).
+source flow/clock_gates.tcl
+set gate_sinks 24
+set clones [clone_clock_gates $gate_sinks $build/clock_gates.txt]
+puts "clock gate clones: $clones"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # tree
 # One tree a group root, rooted behind its clock mux, and the clock gates'
-# branches balanced against the free ones. Non-default rules are given at
-# global route, on the long trunks only.
+# branches balanced against the free ones. The builder chooses its own sink
+# clusters. Non-default rules are given at global route, on the long trunks
+# only.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L} \
-    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
-    -balance_levels -repair_clock_nets -apply_ndr none
+    -sink_clustering_enable -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # macro hook
 # Each macro hangs on the buffer of its group's tree that lets its clock pins
-# arrive about 120 ps (SS, late) ahead of the earliest register launching into
-# it, with a buffer of its own beside the pins. The lead leaves 45 ps at FF
-# after derates for the macro's typical-only hold.
+# lead the earliest register launching into it by 45 ps at FF, late against
+# early and after derates (DR11), with a buffer of its own beside the pins.
+# The timer gives the fast corner's early arrival (arrival_min); the late
+# one is 1.05 / 0.95 of it, since both corners' derates scale every delay of
+# the path. A margin of 15 ps covers the hook buffer's own delay and the
+# estimate of its wire; the clock report measures the built lead.
 set_case_analysis 0 [get_ports test_mode]
-sta::worst_slack_cmd max
-set lead 120.0
-set hook_delay 30.0
+sta::worst_slack_cmd min
+set lead 45.0
+set hook_margin 15.0
+set late_over_early [expr {1.05 / 0.95}]
 
 proc tree_taps {net} {
     set taps [list $net]
@@ -63,20 +100,21 @@ proc driver_arrival {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
-            return [list [get_property $pin arrival_max_rise] [[$iterm getInst] getLocation]]
+            return [list [get_property $pin arrival_min_rise] [[$iterm getInst] getLocation]]
         }
     }
 }
 
 set hook_report [open $build/macro_hook.txt w]
+puts $hook_report [format "%-36s %-28s %9s %9s %9s" macro tap "tap late" launch target]
 set hooks {}
 foreach {inst name root} $macro_clock_pins {
     if {$name ne "wclk"} {
         continue
     }
     set macro [string map {\\ {}} [$inst getName]]
-    set launch [macro_launch $macro arrival_max_rise]
-    set target [expr {$launch - $lead - $hook_delay}]
+    set launch [macro_launch $macro arrival_min_rise]
+    set target [expr {$launch - $lead - $hook_margin}]
     set pin_box [[$inst findITerm wclk] getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -87,22 +125,24 @@ foreach {inst name root} $macro_clock_pins {
             continue
         }
         lassign [driver_arrival $net] arrival location
+        set late [expr {$arrival * $late_over_early}]
         lassign $location x y
         set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
-        # half a picosecond a micron of M5 wire to the hook buffer
-        if {$arrival <= $target} {
-            set cost [expr {$target - $arrival + 0.5 * $distance}]
+        # the latest tap that meets the target, near the pins: a fifth of a
+        # picosecond a micron of wire to the hook buffer at FF
+        if {$late <= $target} {
+            set cost [expr {$target - $late + 0.2 * $distance}]
         } else {
-            set cost [expr {1000.0 + $arrival - $target}]
+            set cost [expr {1000.0 + $late - $target}]
         }
         if {$cost < $best_cost} {
             set best $net
             set best_cost $cost
-            set best_arrival $arrival
+            set best_late $late
         }
     }
     lappend hooks $inst $best $pin_y
-    puts $hook_report [format "%s tap %s arrival %.1f launch %.1f" $macro [$best getName] $best_arrival $launch]
+    puts $hook_report [format "%-36s %-28s %9.1f %9.1f %9.1f" $macro [$best getName] $best_late $launch $target]
 }
 close $hook_report
 unset_case_analysis [get_ports test_mode]
@@ -125,6 +165,8 @@ foreach {inst tap pin_y} $hooks {
     [$inst findITerm rclk] connect $hook_net
     incr hook_count
 }
+global_connect
+detailed_placement
 
 # repair
 # The SDC is read again so that the port budgets follow the built tree. Hold
@@ -139,7 +181,11 @@ set setup_iterations $::env(SETUP_ITERATIONS)
 if {$setup_iterations > 0} {
     repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations $setup_iterations
 }
-repair_timing -hold -hold_margin 5 -verbose
+# The port budgets count from a register chosen at the mean arrival, which
+# with both corners loaded is not the one that a fast-corner session picks:
+# on run 7's tree the flow read scan_in[8] at -44.1 ps and a one-corner FF
+# session at -54.4. The margin of 12 ps covers that difference.
+repair_timing -hold -hold_margin 12 -verbose
 detailed_placement
 check_placement -verbose
 

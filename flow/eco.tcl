@@ -35,12 +35,13 @@ foreach inst [$block getInsts] {
 # repair
 set_dont_use [get_lib_cells {*_ASAP7_75t_SL *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF* DFF* ICG* DHL* DLL*}]
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 if {$::env(SETUP_ITERATIONS) > 0} {
     repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations $::env(SETUP_ITERATIONS)
 }
-repair_timing -hold -hold_margin 5
+# the margin of the tree stage (flow/cts.tcl)
+repair_timing -hold -hold_margin 12
 
 # Only new cells may move, so the unchanged ones are locked for legalization.
 detailed_placement

@@ -10,12 +10,19 @@ read_constraints 1
 
 # layers
 # Signals stay off M1, which holds the cells' pins and rails and is reached
-# from M2. M8 and M9 carry the power mesh only.
-set_routing_layers -signal M2-M7 -clock M2-M7
-# At 0.35 on M2 and 0.25 above, 35 gcells overflowed by one track; usage
-# stays under half on every layer at the adjustments below.
-set_global_routing_layer_adjustment M2 0.3
-set_global_routing_layer_adjustment M3-M7 0.15
+# from M2. M8 and M9 carry the power mesh only. The clock keeps to M4 and
+# above, the layers that the tree was estimated on (M5), and leaves the
+# crowded M2 and M3 to the pin access of the signals.
+set_routing_layers -signal M2-M7 -clock M4-M7
+# Run 7 at 0.3 on M2 and 0.15 above used 50% of M2 and M3 and 2 to 28% of
+# M4 to M7, and its detailed route began with 41,681 violations, most of them
+# end-of-line spacing and shorts on M2. On run 7's tree, M2 at 0.55 and M3 at
+# 0.4 cut M2's demand by 30% (-269.8 ps SS), and 0.65 and 0.5 by 44% (-292.1
+# ps), both with no overflow; the second is taken, since the detailed route
+# is the long stage, and the 22 ps go to repair.
+foreach {layers adjustment} $::env(GRT_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
 
 # trunk rules
 # Nets of the tree that drive no register and span 50 um or more get double

@@ -91,18 +91,19 @@ place-check-bad: $(PNR_DIR)/place.odb
 	@echo "the floorplan check fails on a flipped bank, as it must"
 
 # clock tree, routing and GDS
-.PHONY: cts grt route gds eco eco-gds clock-report
+.PHONY: cts grt route gds eco clock-report
 cts: $(PNR_DIR)/cts.odb
 grt: $(PNR_DIR)/grt.odb
 route: $(PNR_DIR)/route.odb
 gds: $(PNR_DIR)/final.gds
 eco: $(PNR_DIR)/eco.odb
-eco-gds: $(PNR_DIR)/eco/final.gds
 clock-report: $(PNR_DIR)/clock_SS.txt $(PNR_DIR)/clock_FF.txt
 
 PNR_STAGE = flow/corners.tcl flow/stage.tcl
 # setup repair after the tree, in iterations of repair_timing
 SETUP_ITERATIONS ?= 60
+# global-route capacity held back, by layer
+GRT_ADJUSTMENT ?= M2 0.65 M3 0.5 M4-M7 0.15
 # last detailed-route iteration
 DRT_END_ITERATION ?= 64
 TIMED = /usr/bin/time -f "%C: %e s, %M kB" -a -o $(PNR_DIR)/stage_time.txt
@@ -111,7 +112,7 @@ $(PNR_DIR)/cts.inputs: FORCE
 	@STAMP_EXTRA="$(SETUP_ITERATIONS)" scripts/stamp.sh $@ $(PNR_COMMON) $(PNR_STAGE) flow/cts.tcl $(PNR_SDC_FILES)
 
 $(PNR_DIR)/grt.inputs: FORCE
-	@scripts/stamp.sh $@ $(PNR_COMMON) $(PNR_STAGE) flow/grt.tcl $(PNR_SDC_FILES)
+	@STAMP_EXTRA="$(GRT_ADJUSTMENT)" scripts/stamp.sh $@ $(PNR_COMMON) $(PNR_STAGE) flow/grt.tcl $(PNR_SDC_FILES)
 
 $(PNR_DIR)/route.inputs: FORCE
 	@STAMP_EXTRA="$(DRT_END_ITERATION)" scripts/stamp.sh $@ $(PNR_COMMON) $(PNR_STAGE) flow/drt.tcl
@@ -134,7 +135,7 @@ $(PNR_DIR)/clock_%.txt: $(PNR_DIR)/clock.inputs $(PNR_DIR)/cts.odb
 	@cat $@
 
 $(PNR_DIR)/grt.odb: $(PNR_DIR)/grt.inputs $(PNR_DIR)/cts.odb
-	$(PNR_ENV) $(TIMED) $(OPENROAD) flow/grt.tcl > $(PNR_DIR)/grt.log 2>&1 || { tail -n 20 $(PNR_DIR)/grt.log; exit 1; }
+	$(PNR_ENV) GRT_ADJUSTMENT="$(GRT_ADJUSTMENT)" $(TIMED) $(OPENROAD) flow/grt.tcl > $(PNR_DIR)/grt.log 2>&1 || { tail -n 20 $(PNR_DIR)/grt.log; exit 1; }
 	@cat $(PNR_DIR)/grt_timing.txt
 
 $(PNR_DIR)/route.odb: $(PNR_DIR)/route.inputs $(PNR_DIR)/grt.odb
@@ -150,12 +151,14 @@ define finish_gds
 	@cat $(2)/final_timing.txt
 endef
 
-$(PNR_DIR)/final.gds: $(PNR_DIR)/final.inputs $(PNR_DIR)/route.odb
-	$(call finish_gds,$(PNR_DIR)/route.odb,$(PNR_DIR))
-
+# The routed database always passes the ECO stage, which repairs what the
+# extracted timing still misses; with nothing to repair it reroutes nothing.
 $(PNR_DIR)/eco.odb: $(PNR_DIR)/eco.inputs $(PNR_DIR)/route.odb
 	$(PNR_ENV) SETUP_ITERATIONS=$(SETUP_ITERATIONS) DRT_END_ITERATION=$(DRT_END_ITERATION) $(TIMED) $(OPENROAD) flow/eco.tcl > $(PNR_DIR)/eco.log 2>&1 || { tail -n 20 $(PNR_DIR)/eco.log; exit 1; }
-	@cat $(PNR_DIR)/eco_timing.txt
+	@cat $(PNR_DIR)/eco_before.txt $(PNR_DIR)/eco_timing.txt
 
-$(PNR_DIR)/eco/final.gds: $(PNR_DIR)/final.inputs $(PNR_DIR)/eco.odb
-	$(call finish_gds,$(PNR_DIR)/eco.odb,$(PNR_DIR)/eco)
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.inputs $(PNR_DIR)/eco.odb
+	$(call finish_gds,$(PNR_DIR)/eco.odb,$(PNR_DIR))
+
+# written with the GDS
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.v: $(PNR_DIR)/final.gds

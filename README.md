@@ -50,8 +50,7 @@ The project needs these installed tools, used where they lie: `signoff` (the sig
 | `make place-check` | holds the placed design to the floorplan and scan targets |
 | `make synth-timing` | times the synthesized netlist at SS with buffer trees and no wires, worst path by unit, for judging RTL changes |
 | `make repair` | timing repair after placement, `build/pnr/repair.odb` |
-| `make cts`, `make grt`, `make route`, `make gds` | clock tree with hold repair, global route, detailed route, and fill with the GDS stream (`build/pnr/final.gds`) |
-| `make eco`, `make eco-gds` | a timing ECO on the routed database and its GDS |
+| `make cts`, `make grt`, `make route`, `make eco`, `make gds` | clock tree with hold repair, global route, detailed route, the timing ECO on the routed database (extracted parasitics), and fill with the GDS stream (`build/pnr/final.gds`, from the ECO's database) |
 | `make scan-sim`, `make reset-sim` | the gate-level scan shift simulation of every chain and the four-state reset check in Icarus, on `build/pnr/final.v` (or `SCAN_NETLIST`); `make scan-sim-bad` and `make reset-sim-bad` show each failing on its cases |
 | `make ir-early` | the early IR estimate on the placed grid |
 | `make targets` | the project's own target checks on `build/pnr/final.odb` (or `TARGETS_DB`): SLVT share, hold-buffer area, utilization over the L, port edges, the flow's clock report and the bump feed points of the sign-off configuration; `make targets-bad` shows each one failing on its case in `tests/cases/` |
