@@ -45,7 +45,7 @@ foreach {root pin} {g0 test_clk0 g1 test_clk1 g2 test_clk2 g3 test_clk3 ring rin
 }
 detailed_placement
 foreach root {g0 g1 g2 g3 ring} {
-    [$block findInst u_clk_ctrl.u_mux_$root.u_cell] setPlacementStatus FIXED
+    [$block findInst u_clk_ctrl.u_mux_$root.u_cell] setPlacementStatus FIRM
 }
 
 # clock gates
