@@ -102,6 +102,9 @@ clock-report: $(PNR_DIR)/clock_SS.txt $(PNR_DIR)/clock_FF.txt
 PNR_STAGE = flow/corners.tcl flow/stage.tcl
 # setup repair after the tree, in iterations of repair_timing
 SETUP_ITERATIONS ?= 60
+# setup repair on the routed database, in iterations of repair_timing with
+# extracted parasitics at both corners
+ECO_SETUP_ITERATIONS ?= 10
 # global-route capacity held back, by layer
 GRT_ADJUSTMENT ?= M2 0.65 M3 0.5 M4-M7 0.15
 # last detailed-route iteration
@@ -124,7 +127,7 @@ $(PNR_DIR)/clock.inputs: FORCE
 	@scripts/stamp.sh $@ $(PNR_COMMON) flow/stage.tcl scripts/clock_report.tcl $(PNR_SDC_FILES)
 
 $(PNR_DIR)/eco.inputs: FORCE
-	@STAMP_EXTRA="$(SETUP_ITERATIONS) $(DRT_END_ITERATION)" scripts/stamp.sh $@ $(PNR_COMMON) $(PNR_STAGE) flow/eco.tcl $(PNR_SDC_FILES)
+	@STAMP_EXTRA="$(ECO_SETUP_ITERATIONS) $(DRT_END_ITERATION)" scripts/stamp.sh $@ $(PNR_COMMON) $(PNR_STAGE) flow/eco.tcl $(PNR_SDC_FILES)
 
 $(PNR_DIR)/cts.odb: $(PNR_DIR)/cts.inputs $(PNR_DIR)/repair.odb
 	$(PNR_ENV) SETUP_ITERATIONS=$(SETUP_ITERATIONS) $(TIMED) $(OPENROAD) flow/cts.tcl > $(PNR_DIR)/cts.log 2>&1 || { tail -n 20 $(PNR_DIR)/cts.log; exit 1; }
@@ -154,7 +157,7 @@ endef
 # The routed database always passes the ECO stage, which repairs what the
 # extracted timing still misses; with nothing to repair it reroutes nothing.
 $(PNR_DIR)/eco.odb: $(PNR_DIR)/eco.inputs $(PNR_DIR)/route.odb
-	$(PNR_ENV) SETUP_ITERATIONS=$(SETUP_ITERATIONS) DRT_END_ITERATION=$(DRT_END_ITERATION) $(TIMED) $(OPENROAD) flow/eco.tcl > $(PNR_DIR)/eco.log 2>&1 || { tail -n 20 $(PNR_DIR)/eco.log; exit 1; }
+	$(PNR_ENV) SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) DRT_END_ITERATION=$(DRT_END_ITERATION) $(TIMED) $(OPENROAD) flow/eco.tcl > $(PNR_DIR)/eco.log 2>&1 || { tail -n 20 $(PNR_DIR)/eco.log; exit 1; }
 	@cat $(PNR_DIR)/eco_before.txt $(PNR_DIR)/eco_timing.txt
 
 $(PNR_DIR)/final.gds: $(PNR_DIR)/final.inputs $(PNR_DIR)/eco.odb
