@@ -1157,6 +1157,9 @@ def random_mix(num_qp, seed):
             for h in queues:
                 if case.host[h].mode != HOST_PROMPT:
                     case.host_mode(h, HOST_PROMPT)
+            # a released small queue drains one slot per doorbell, which can outlast
+            # the counter read, so the staged count waits for it
+            case.quiet()
         case.ring_read(0x10)
         case.ring_read(REG_STAGED)
         if phase == 3:
