@@ -866,6 +866,16 @@ def ring(num_qp):
         case.enable(q, 64)
         case.ring_read(cq_config(q))
 
+    # a size of one is refused by an enable, and written by a disable
+    q = 3
+    case.disable(q)
+    case.ring_write(cq_config(q), (1 << 31) | 1)
+    case.ring_read(cq_config(q))
+    case.ring_write(cq_config(q), 1)
+    case.ring_read(cq_config(q))
+    case.enable(q, 64)
+    case.ring_read(cq_config(q))
+
     # a different outstanding count on every queue pair, so that a read of one
     # queue pair never shows the count of a neighbour one bit away
     held = []
@@ -877,6 +887,31 @@ def ring(num_qp):
     for command in held:
         case.respond(command)
     case.quiet()
+    for q in range(num_qp):
+        case.ring_read(qp_outstanding(q))
+
+    # allocates over live commands carry one count up across its 11-bit wrap, and a
+    # response brings it back down across the wrap
+    pair = 6
+    pool = [index for index in range(CMD_ENTRIES - 16, CMD_ENTRIES)]
+    live = {}
+    for n in range(2046):
+        command = case.allocate(pair, index=pool[n % len(pool)])
+        live[command.index] = command
+    case.quiet()
+    case.ring_read(qp_outstanding(pair))
+    for n in range(2):
+        command = case.allocate(pair, index=pool[n])
+        live[command.index] = command
+        case.quiet()
+        case.ring_read(qp_outstanding(pair))
+    case.respond(live.pop(pool[0]))
+    case.quiet()
+    case.ring_read(qp_outstanding(pair))
+    for command in live.values():
+        case.respond(command)
+    case.quiet()
+    case.ring_read(qp_outstanding(pair))
 
     # a head equal to the size is refused on every queue
     for q in range(num_qp):

@@ -6,6 +6,7 @@ CMD_ENTRIES = 1024
 KEY_ENTRIES = 1024
 STAGE_ENTRIES = 128
 GENERATIONS = 64
+OUTSTANDING_BITS = 11
 KEY_FAIL_STATUS = 0x4701
 ID_VALUE = 0x52434501
 COUNTER_MAX = 0xFFFFFFFF
@@ -322,4 +323,5 @@ class Engine:
             return STATUS_DATA, (queue.phase << 16) | queue.tail
         if field == 2:
             return STATUS_DATA, queue.head
-        return STATUS_DATA, self.outstanding[queue_number]
+        # the count wraps, since an allocate over a live command adds to it again
+        return STATUS_DATA, self.outstanding[queue_number] % (1 << OUTSTANDING_BITS)
