@@ -192,6 +192,30 @@ def order(num_qp):
     case.policy(KNOB_DMA_HOLD, 0)
     case.quiet()
 
+    # a staged entry released by a doorbell at every offset in a stream of direct
+    # posts on another queue, so that its pick meets a post and a returned credit.
+    # Each post of the stream must leave eight cycles after its response unless the
+    # pick took its output cycle or its queue is still draining.
+    single, stream_queue = 12, 13
+    case.enable(single, 2)
+    case.enable(stream_queue, 4096)
+    case.quiet()
+    case.host_mode(single, HOST_HOLD)
+    case.respond(case.allocate(single))
+    for offset in range(0, 20):
+        case.respond(case.allocate(single))
+        commands = [case.allocate(stream_queue) for _ in range(12)]
+        case.quiet()
+        mark = case.new_mark()
+        for n, command in enumerate(commands):
+            case.respond(command, mark=mark if n == 0 else 0, exact=True, timed=True)
+        case.set_mark(mark)
+        case.wait(offset)
+        case.host_mode(single, HOST_CONSUME, 1)
+        case.quiet()
+    case.host_mode(single, HOST_PROMPT)
+    case.quiet()
+
     # zero credits
     q = 10
     case.enable(q, 64)

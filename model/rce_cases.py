@@ -310,7 +310,7 @@ class Case:
 
     def respond(self, command=None, cid=None, queue_pair=None, key=None, status=0,
                 mark=0, delay=0, exact=False, gap=0, ring_dep=0, depend=True,
-                after_alc=None, reserved=None):
+                after_alc=None, reserved=None, timed=False):
         if command is not None:
             cid = command.cid if cid is None else cid
             queue_pair = command.queue_pair if queue_pair is None else queue_pair
@@ -328,7 +328,7 @@ class Case:
                         reserved=reserved)
         position = len(self.rsp)
         self.rsp.append((word, dep, mark, delay, self.epoch, int(exact), ring_dep, gap,
-                         len(self.script)))
+                         len(self.script), int(timed)))
         self.last_rsp_of_index[index] = max(self.last_rsp_of_index[index], position)
         outcome = self.engine.respond(word)
         if outcome.matched:
@@ -442,11 +442,11 @@ class Case:
                              | (epoch << 160) | (exact << 168) | (ring_dep << 172)
                              | (gap << 188) | (step << 192))
         rsp_words = []
-        for word, dep, mark, delay, epoch, exact, ring_dep, gap, step in self.rsp:
+        for word, dep, mark, delay, epoch, exact, ring_dep, gap, step, timed in self.rsp:
             assert delay < 256 and gap < 16
             rsp_words.append(word | ((dep + 1) << 192) | (mark << 208) | (delay << 216)
-                             | (epoch << 224) | (exact << 232) | (ring_dep << 236)
-                             | (gap << 252) | (step << 256))
+                             | (epoch << 224) | (exact << 232) | (timed << 233)
+                             | (ring_dep << 236) | (gap << 252) | (step << 256))
         ring_words = []
         for frame, expect, mask, allowed, source, mark, delay, flags, fill in self.ring:
             ring_words.append(frame | (expect << 64) | (mask << 96) | (allowed << 128)

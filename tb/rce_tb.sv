@@ -197,6 +197,7 @@ module rce_tb;
   int rsp_accept_cycle [MAX_RSP];
   int alc_accept_cycle [MAX_ALC];
   int rsp_cpl_cycle    [MAX_RSP];
+  int rsp_at_cycle     [MAX_CYCLES];
   logic rsp_has_cpl    [MAX_RSP];
   logic rsp_keyed      [MAX_RSP];
   logic [31:0] driver_random;
@@ -207,6 +208,8 @@ module rce_tb;
   int key_epoch_base;
   int key_cycle [MAX_KEY];
   int cpl_next  [MAX_CPL];
+  int cpl_prev  [MAX_CPL];
+  int cpl_of_rsp [MAX_RSP];
   int cpl_head  [QUEUES];
   int cpl_total;
   int cpl_total_at [MAX_CYCLES];
@@ -531,6 +534,7 @@ module rce_tb;
 
       if (rsp_fire) begin
         rsp_accept_cycle[rsp_ptr] = cycle;
+        rsp_at_cycle[cycle] = rsp_ptr;
         rsp_last_accept = cycle;
         if (rsp_has_cpl[rsp_ptr]) begin
           pending_cpl = pending_cpl + 1;
@@ -618,6 +622,7 @@ module rce_tb;
     int response;
     int barrier;
     int latency;
+    int previous;
     if (!judge) begin
       for (q = 0; q < QUEUES; q++) begin
         while (cpl_head[q] >= 0 && int'(cpl_mem[cpl_head[q]][199:192]) < epoch) begin
@@ -656,6 +661,19 @@ module rce_tb;
       cpl_head[q] = cpl_next[index];
       cpl_total = cpl_total + 1;
       pending_cpl = pending_cpl - 1;
+    end
+
+    // a timed response leaves eight cycles after its acceptance, unless another
+    // completion holds that output cycle or its queue's previous one has not left
+    if (judge && cycle >= 9 && rsp_at_cycle[cycle - 9] >= 0) begin
+      response = rsp_at_cycle[cycle - 9];
+      index = cpl_of_rsp[response];
+      if (rsp_mem[response][233] && index >= 0 && rsp_cpl_cycle[response] != cycle && !cpl_valid) begin
+        previous = cpl_prev[index];
+        if (previous < 0 || rsp_cpl_cycle[int'(cpl_mem[previous][175:160])] >= 0) begin
+          fail($sformatf("timed response %0d not completed eight cycles after its acceptance", response));
+        end
+      end
     end
     cpl_total_at[cycle] = cpl_total;
   end
@@ -1047,6 +1065,7 @@ module rce_tb;
     for (int n = 0; n < MAX_RSP; n++) begin
       rsp_accept_cycle[n] = -1;
       rsp_cpl_cycle[n] = -1;
+      cpl_of_rsp[n] = -1;
       rsp_has_cpl[n] = 1'b0;
       rsp_keyed[n] = 1'b0;
     end
@@ -1066,9 +1085,19 @@ module rce_tb;
       cpl_next[n] = cpl_head[int'(cpl_mem[n][159:144])];
       cpl_head[int'(cpl_mem[n][159:144])] = n;
       rsp_has_cpl[int'(cpl_mem[n][175:160])] = 1'b1;
+      cpl_of_rsp[int'(cpl_mem[n][175:160])] = n;
+    end
+    for (int n = 0; n < n_cpl; n++) begin
+      cpl_prev[n] = -1;
+    end
+    for (int n = 0; n < n_cpl; n++) begin
+      if (cpl_next[n] >= 0 && cpl_mem[cpl_next[n]][199:192] == cpl_mem[n][199:192]) begin
+        cpl_prev[cpl_next[n]] = n;
+      end
     end
     for (int n = 0; n < MAX_CYCLES; n++) begin
       cpl_total_at[n] = 0;
+      rsp_at_cycle[n] = -1;
     end
     for (int m = 0; m < 256; m++) begin
       mark_time[m] = 0;
