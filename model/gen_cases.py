@@ -827,6 +827,30 @@ def backpressure(num_qp):
     case.window_end(0, 1000, 0)
     case.quiet()
 
+    # two queues in turn through a credit gap, so their lists drain in turns while
+    # pushes go on, and each read entry joins the free list behind an entry of the
+    # other list; the buffer is then filled to its last entry
+    for q in (0, 1):
+        case.enable(q, 4096)
+    case.quiet()
+    first, last = stream(case, lambda n: n % 2, 4000)
+    case.wait_rsp(first + 300)
+    case.op(OP_POLICY, KNOB_DMA_HOLD, 1)
+    case.wait(80)
+    case.op(OP_POLICY, KNOB_DMA_HOLD, 0)
+    case.wait_rsp(last)
+    case.quiet()
+    q = 16
+    case.enable(q, 4)
+    case.host_mode(q, HOST_HOLD)
+    for command in [case.allocate(q) for _ in range(200)]:
+        case.respond(command)
+    case.quiet(80, stalled=True)
+    case.expect_stall()
+    case.ring_read(REG_STAGED, source=SOURCE_STAGED)
+    case.host_mode(q, HOST_PROMPT)
+    case.quiet()
+
     # send retire held low until the queue backs up
     case.policy(KNOB_SR_READY, READY_LOW)
     commands = [case.allocate(n % 16) for n in range(64)]
