@@ -514,6 +514,9 @@ def keys(num_qp):
     case.quiet()
     barrier_lists(case)
     barrier_drills(case, num_qp, passes=(0, 1, 2))
+    neighbour_picks(case, num_qp)
+    relinked_barriers(case, lists=range(20, 29), steps=80, other=29)
+    unwaited_links(case, queue=30, other=31, lengths=range(36, 44))
     interleaved_lists(case, queues=(13, 14, 15, 16))
     entry_sweep(case, queues=(9, 10, 11, 12))
 
@@ -647,6 +650,108 @@ def barrier_drills(case, num_qp, passes):
         case.policy(KNOB_KEY_READY, READY_LOW)
         for q in range(num_qp):
             barrier_drill(case, q, (q + 5 * number) % 12)
+        case.policy(KNOB_KEY_READY, READY_HIGH)
+        case.quiet()
+
+
+def neighbour_picks(case, num_qp):
+    # a two-entry list whose keyed second entry waits while the queue numbered one
+    # bit 0 away is picked, with a later key number in the pipeline at that pick
+    for q in range(num_qp):
+        case.enable(q, 2)
+    case.quiet()
+    case.policy(KNOB_KEY_READY, READY_LOW)
+    for side in (0, 1):
+        for start in range(0, num_qp, 6):
+            waiting = [q for q in range(start, min(start + 6, num_qp)) if q % 2 == side]
+            picked = [q ^ 1 for q in waiting]
+            for q in waiting + picked:
+                case.host_mode(q, HOST_HOLD)
+            for q in waiting:
+                case.respond(case.allocate(q))
+                case.respond(case.allocate(q))
+                command = case.allocate(q, key=True)
+                case.respond(command, key=key_of(command))
+            for q in picked:
+                case.respond(case.allocate(q))
+                case.respond(case.allocate(q))
+            case.quiet(12)
+            for q in picked:
+                case.host_mode(q, HOST_PROMPT)
+            case.quiet(12)
+            case.take_keys(len(waiting))
+            case.quiet(12)
+            for q in waiting:
+                case.host_mode(q, HOST_PROMPT)
+            case.quiet(12)
+            case.expect_left()
+    case.policy(KNOB_KEY_READY, READY_HIGH)
+    case.quiet()
+
+
+def relinked_barriers(case, lists, steps, other):
+    # each step builds a held list of two unkeyed and eight keyed entries, whose key
+    # numbers start on a multiple of 8, and takes every key. The list of eight steps
+    # before, on another of the nine queues, has the same numbers, so the step's first six keyed pushes wait on the
+    # numbers of its first six entries. It is released after them and must drain,
+    # since the links to its last two entries, numbered 6 and 7 modulo 8, were
+    # cleared by their own keys and no push has waited on those numbers since. An
+    # unkeyed response after every batch puts a later key number in the pipeline.
+    case.enable(other, 64)
+    for q in lists:
+        case.enable(q, 2)
+    case.quiet()
+    burn_keys(case, other, 0)
+    case.policy(KNOB_KEY_READY, READY_LOW)
+    for step in range(steps):
+        queue = lists[step % len(lists)]
+        case.host_mode(queue, HOST_HOLD)
+        for _ in range(3):
+            case.respond(case.allocate(queue))
+        for batch, release in ((4, False), (2, True), (2, False)):
+            for _ in range(batch):
+                command = case.allocate(queue, key=True)
+                case.respond(command, key=key_of(command))
+            case.respond(case.allocate(other))
+            case.quiet(12)
+            case.take_keys(batch)
+            case.quiet(12)
+            if release and step >= 8:
+                case.host_mode(lists[(step - 8) % len(lists)], HOST_PROMPT)
+                case.quiet(12)
+                case.expect_left()
+    for q in lists:
+        case.host_mode(q, HOST_PROMPT)
+    case.policy(KNOB_KEY_READY, READY_HIGH)
+    case.quiet()
+
+
+def unwaited_links(case, queue, other, lengths):
+    # a held list of unkeyed entries carries the number of the next key. Much later
+    # a key with that number is pushed right behind another waiting push, and the
+    # list must still drain before that key is taken, since none of its entries
+    # waited at its own push. Each list is one entry longer than the one before, so
+    # the lists start at different places of the free list.
+    case.enable(queue, 2)
+    case.enable(other, 64)
+    case.quiet()
+    for length in lengths:
+        case.host_mode(queue, HOST_HOLD)
+        for _ in range(length):
+            case.respond(case.allocate(queue))
+        case.quiet(12)
+        burn_keys(case, other, (case.keys_freed - 2) % 64)
+        case.policy(KNOB_KEY_READY, READY_LOW)
+        commands = [case.allocate(other, key=True) for _ in range(3)]
+        for command in commands:
+            case.respond(command, key=key_of(command))
+        case.quiet(12)
+        case.take_keys(2)
+        case.quiet(12)
+        case.host_mode(queue, HOST_PROMPT)
+        case.quiet(12)
+        case.expect_left()
+        case.take_keys(1)
         case.policy(KNOB_KEY_READY, READY_HIGH)
         case.quiet()
 
