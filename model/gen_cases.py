@@ -24,6 +24,28 @@ def wrong_key(case, command):
     return (command.remote_key ^ (1 << case.random.randrange(32))) & 0xFFFFFFFF
 
 
+def respond_with_key(case, command, **options):
+    return case.respond(command, key=key_of(command) if command.key_present else None, **options)
+
+
+def check_left(case, idle=12):
+    case.quiet(idle)
+    case.expect_left()
+
+
+def fill_staging(case, queue, count=200, idle=80):
+    # a held queue of size 4 takes completions until rsp_ready falls
+    case.enable(queue, 4)
+    case.host_mode(queue, HOST_HOLD)
+    for command in [case.allocate(queue) for _ in range(count)]:
+        case.respond(command)
+    case.quiet(idle, stalled=True)
+    case.expect_stall()
+    case.ring_read(REG_STAGED, source=SOURCE_STAGED)
+    case.host_mode(queue, HOST_PROMPT)
+    case.quiet()
+
+
 def stream(case, queues, count, lead=128, keyed=0.0, start_window=None):
     """Allocate ahead and answer every command once, one response a cycle."""
     ahead = collections.deque()
@@ -40,7 +62,7 @@ def stream(case, queues, count, lead=128, keyed=0.0, start_window=None):
             ahead.append(case.allocate(plan[n + lead], key=case.random.random() < keyed,
                                        sequential=True, after_rsp=first_rsp + n))
         command = ahead.popleft()
-        case.respond(command, key=key_of(command) if command.key_present else None)
+        respond_with_key(case, command)
     return first_rsp, len(case.rsp)
 
 
@@ -230,16 +252,7 @@ def order(num_qp):
     case.quiet()
 
     # staging buffer full
-    q = 9
-    case.enable(q, 4)
-    case.host_mode(q, HOST_HOLD)
-    for command in [case.allocate(q) for _ in range(200)]:
-        case.respond(command)
-    case.quiet(80, stalled=True)
-    case.expect_stall()
-    case.ring_read(REG_STAGED, source=SOURCE_STAGED)
-    case.host_mode(q, HOST_PROMPT)
-    case.quiet()
+    fill_staging(case, 9)
 
     # single-queue flood with a credit gap, wrapping a large queue twice
     q = 5
@@ -272,8 +285,7 @@ def pick_push_wave(case, queues, offset, second):
         for q in queues:
             case.host_mode(q, HOST_HOLD)
     for q in queues:
-        head = case.allocate(q, key=True)
-        case.respond(head, key=key_of(head))
+        respond_with_key(case, case.allocate(q, key=True))
         if second:
             case.respond(case.allocate(q))
     pushed = [case.allocate(q, key=True) for q in queues]
@@ -461,8 +473,7 @@ def keys(num_qp):
 
     # pass and fail
     for n in range(8):
-        command = case.allocate(n % 4, key=True)
-        case.respond(command, key=key_of(command))
+        respond_with_key(case, case.allocate(n % 4, key=True))
         command = case.allocate(n % 4, key=True)
         case.respond(command, key=wrong_key(case, command))
         command = case.allocate(n % 4, key=True)
@@ -521,16 +532,7 @@ def keys(num_qp):
     entry_sweep(case, queues=(9, 10, 11, 12))
 
     # the free list rebuilt by the interleaved drains is used to its last entry
-    q = 17
-    case.enable(q, 4)
-    case.host_mode(q, HOST_HOLD)
-    for command in [case.allocate(q) for _ in range(200)]:
-        case.respond(command)
-    case.quiet(80, stalled=True)
-    case.expect_stall()
-    case.ring_read(REG_STAGED, source=SOURCE_STAGED)
-    case.host_mode(q, HOST_PROMPT)
-    case.quiet()
+    fill_staging(case, 17)
     case.finish(queues=(0, 4, num_qp - 1))
     return case
 
@@ -538,8 +540,7 @@ def keys(num_qp):
 def keyed_list(case, queue, unkeyed, credits, settle=None):
     for _ in range(unkeyed):
         case.respond(case.allocate(queue))
-    command = case.allocate(queue, key=True)
-    case.respond(command, key=key_of(command))
+    respond_with_key(case, case.allocate(queue, key=True))
     case.quiet()
     case.dma_return(credits)
     if settle is not None:
@@ -556,8 +557,7 @@ def barrier_lists(case):
 
     # the first key held lands on 6 modulo 64, so its number has bit 1 set and bit 5 clear
     while case.keys_freed % 64 != 6:
-        command = case.allocate(0, key=True)
-        case.respond(command, key=key_of(command))
+        respond_with_key(case, case.allocate(0, key=True))
     case.quiet()
     case.policy(KNOB_DMA_HOLD, 1)
     for _ in range(DMA_BUFFER):
@@ -593,7 +593,7 @@ def barrier_drill(case, queue, offset):
     keyed = (True, True, False, True, False, False, True, True, False)
     listed = [case.allocate(queue, key=k) for k in keyed]
     for command in fill + listed:
-        case.respond(command, key=key_of(command) if command.key_present else None)
+        respond_with_key(case, command)
     case.wait_rsp(len(case.rsp))
     case.wait(offset)
 
@@ -602,34 +602,27 @@ def barrier_drill(case, queue, offset):
     case.take_keys(1)
     case.wait(offset % 4)
     case.host_mode(queue, HOST_CONSUME, 2)
-    case.quiet(12)
-    case.expect_left()
+    check_left(case)
 
     # keyed second entry released at the head, keyed fourth entry refilled behind
     # an unkeyed entry that carries its number
     case.take_keys(1)
-    case.quiet(12)
-    case.expect_left()
+    check_left(case)
     case.host_mode(queue, HOST_CONSUME, 3)
-    case.quiet(12)
-    case.expect_left()
+    check_left(case)
 
     # two keys on consecutive edges, the second one for an entry two places back
     case.take_keys(2)
-    case.quiet(12)
-    case.expect_left()
+    check_left(case)
     case.host_mode(queue, HOST_CONSUME, 3)
-    case.quiet(12)
-    case.expect_left()
+    check_left(case)
 
     # key of a two-entry list taken near a keyed push onto it
-    late = case.allocate(queue, key=True)
-    case.respond(late, key=key_of(late))
+    respond_with_key(case, case.allocate(queue, key=True))
     case.wait_rsp(len(case.rsp))
     case.wait(offset % 7)
     case.take_keys(1)
-    case.quiet(12)
-    case.expect_left()
+    check_left(case)
     case.take_keys(1)
     case.host_mode(queue, HOST_PROMPT)
     case.quiet(12)
@@ -670,8 +663,7 @@ def neighbour_picks(case, num_qp):
             for q in waiting:
                 case.respond(case.allocate(q))
                 case.respond(case.allocate(q))
-                command = case.allocate(q, key=True)
-                case.respond(command, key=key_of(command))
+                respond_with_key(case, case.allocate(q, key=True))
             for q in picked:
                 case.respond(case.allocate(q))
                 case.respond(case.allocate(q))
@@ -683,8 +675,7 @@ def neighbour_picks(case, num_qp):
             case.quiet(12)
             for q in waiting:
                 case.host_mode(q, HOST_PROMPT)
-            case.quiet(12)
-            case.expect_left()
+            check_left(case)
     case.policy(KNOB_KEY_READY, READY_HIGH)
     case.quiet()
 
@@ -710,16 +701,14 @@ def relinked_barriers(case, lists, steps, other):
             case.respond(case.allocate(queue))
         for batch, release in ((4, False), (2, True), (2, False)):
             for _ in range(batch):
-                command = case.allocate(queue, key=True)
-                case.respond(command, key=key_of(command))
+                respond_with_key(case, case.allocate(queue, key=True))
             case.respond(case.allocate(other))
             case.quiet(12)
             case.take_keys(batch)
             case.quiet(12)
             if release and step >= 8:
                 case.host_mode(lists[(step - 8) % len(lists)], HOST_PROMPT)
-                case.quiet(12)
-                case.expect_left()
+                check_left(case)
     for q in lists:
         case.host_mode(q, HOST_PROMPT)
     case.policy(KNOB_KEY_READY, READY_HIGH)
@@ -749,8 +738,7 @@ def unwaited_links(case, queue, other, lengths):
         case.take_keys(2)
         case.quiet(12)
         case.host_mode(queue, HOST_PROMPT)
-        case.quiet(12)
-        case.expect_left()
+        check_left(case)
         case.take_keys(1)
         case.policy(KNOB_KEY_READY, READY_HIGH)
         case.quiet()
@@ -766,7 +754,7 @@ def entry_sweep(case, queues):
         plan = [True] + [False] * 100 + [True] + [False] * 4
         commands = [case.allocate(q, key=k) for k in plan]
         for command in commands:
-            case.respond(command, key=key_of(command) if command.key_present else None)
+            respond_with_key(case, command)
         case.quiet()
         case.expect_left()
         case.take_keys(1)
@@ -856,7 +844,7 @@ def disable(num_qp):
     case.enable(q, 8)
     case.host_mode(q, HOST_HOLD)
     for command in [case.allocate(q, key=n % 2 == 0) for n in range(20)]:
-        case.respond(command, key=key_of(command) if command.key_present else None)
+        respond_with_key(case, command)
     for command in [case.allocate(5) for _ in range(10)]:
         case.respond(command)
     case.quiet()
@@ -883,7 +871,7 @@ def disable(num_qp):
                 for n, q in enumerate(batch):
                     plan.append(case.allocate(q, key=depth == 4 and n < 5))
             for command in plan:
-                case.respond(command, key=key_of(command) if command.key_present else None)
+                respond_with_key(case, command)
             case.quiet()
             case.ring_read(REG_STAGED)
             victims = batch if flush else batch[:1]
@@ -911,7 +899,7 @@ def disable(num_qp):
     plan = [case.allocate(q, key=bool(keyed)) for q in range(num_qp) for keyed in pattern]
     case.policy(KNOB_KEY_READY, READY_RANDOM, 230)
     for command in plan:
-        case.respond(command, key=key_of(command) if command.key_present else None)
+        respond_with_key(case, command)
     case.quiet()
     case.policy(KNOB_KEY_READY, READY_HIGH)
     case.quiet()
@@ -945,16 +933,7 @@ def backpressure(num_qp):
     case.op(OP_POLICY, KNOB_DMA_HOLD, 0)
     case.wait_rsp(last)
     case.quiet()
-    q = 16
-    case.enable(q, 4)
-    case.host_mode(q, HOST_HOLD)
-    for command in [case.allocate(q) for _ in range(200)]:
-        case.respond(command)
-    case.quiet(80, stalled=True)
-    case.expect_stall()
-    case.ring_read(REG_STAGED, source=SOURCE_STAGED)
-    case.host_mode(q, HOST_PROMPT)
-    case.quiet()
+    fill_staging(case, 16)
 
     # send retire held low until the queue backs up
     case.policy(KNOB_SR_READY, READY_LOW)
@@ -968,15 +947,7 @@ def backpressure(num_qp):
 
     # the staging buffer filled from one queue, on every eighth queue
     for q in range(7, num_qp, 8):
-        case.enable(q, 4)
-        case.host_mode(q, HOST_HOLD)
-        for command in [case.allocate(q) for _ in range(160)]:
-            case.respond(command)
-        case.quiet(60, stalled=True)
-        case.expect_stall()
-        case.ring_read(REG_STAGED, source=SOURCE_STAGED)
-        case.host_mode(q, HOST_PROMPT)
-        case.quiet()
+        fill_staging(case, q, count=160, idle=60)
 
     # random back-pressure everywhere, credits returned late
     case.policy(KNOB_SR_READY, READY_RANDOM, 100)
@@ -1171,7 +1142,7 @@ def core_reset(num_qp):
         case.quiet()
         commands = [case.allocate(n % 3, key=n % 2 == 0) for n in range(60)]
         for command in commands:
-            case.respond(command, key=key_of(command) if command.key_present else None)
+            respond_with_key(case, command)
         case.quiet()
         case.ring_read(REG_CREDITS, source=SOURCE_CREDITS)
         case.ring_read(0x12)
