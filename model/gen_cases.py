@@ -24,6 +24,28 @@ def wrong_key(case, command):
     return (command.remote_key ^ (1 << case.random.randrange(32))) & 0xFFFFFFFF
 
 
+def respond_with_key(case, command, **options):
+    return case.respond(command, key=key_of(command) if command.key_present else None, **options)
+
+
+def check_left(case, idle=12):
+    case.quiet(idle)
+    case.expect_left()
+
+
+def fill_staging(case, queue, count=200, idle=80):
+    # a held queue of size 4 takes completions until rsp_ready falls
+    case.enable(queue, 4)
+    case.host_mode(queue, HOST_HOLD)
+    for command in [case.allocate(queue) for _ in range(count)]:
+        case.respond(command)
+    case.quiet(idle, stalled=True)
+    case.expect_stall()
+    case.ring_read(REG_STAGED, source=SOURCE_STAGED)
+    case.host_mode(queue, HOST_PROMPT)
+    case.quiet()
+
+
 def stream(case, queues, count, lead=128, keyed=0.0, start_window=None):
     """Allocate ahead and answer every command once, one response a cycle."""
     ahead = collections.deque()
@@ -40,7 +62,7 @@ def stream(case, queues, count, lead=128, keyed=0.0, start_window=None):
             ahead.append(case.allocate(plan[n + lead], key=case.random.random() < keyed,
                                        sequential=True, after_rsp=first_rsp + n))
         command = ahead.popleft()
-        case.respond(command, key=key_of(command) if command.key_present else None)
+        respond_with_key(case, command)
     return first_rsp, len(case.rsp)
 
 
@@ -192,6 +214,30 @@ def order(num_qp):
     case.policy(KNOB_DMA_HOLD, 0)
     case.quiet()
 
+    # a staged entry released by a doorbell at every offset in a stream of direct
+    # posts on another queue, so that its pick meets a post and a returned credit.
+    # Each post of the stream must leave eight cycles after its response unless the
+    # pick took its output cycle or its queue is still draining.
+    single, stream_queue = 12, 13
+    case.enable(single, 2)
+    case.enable(stream_queue, 4096)
+    case.quiet()
+    case.host_mode(single, HOST_HOLD)
+    case.respond(case.allocate(single))
+    for offset in range(0, 20):
+        case.respond(case.allocate(single))
+        commands = [case.allocate(stream_queue) for _ in range(12)]
+        case.quiet()
+        mark = case.new_mark()
+        for n, command in enumerate(commands):
+            case.respond(command, mark=mark if n == 0 else 0, exact=True, timed=True)
+        case.set_mark(mark)
+        case.wait(offset)
+        case.host_mode(single, HOST_CONSUME, 1)
+        case.quiet()
+    case.host_mode(single, HOST_PROMPT)
+    case.quiet()
+
     # zero credits
     q = 10
     case.enable(q, 64)
@@ -206,16 +252,7 @@ def order(num_qp):
     case.quiet()
 
     # staging buffer full
-    q = 9
-    case.enable(q, 4)
-    case.host_mode(q, HOST_HOLD)
-    for command in [case.allocate(q) for _ in range(200)]:
-        case.respond(command)
-    case.quiet(80, stalled=True)
-    case.expect_stall()
-    case.ring_read(REG_STAGED, source=SOURCE_STAGED)
-    case.host_mode(q, HOST_PROMPT)
-    case.quiet()
+    fill_staging(case, 9)
 
     # single-queue flood with a credit gap, wrapping a large queue twice
     q = 5
@@ -248,8 +285,7 @@ def pick_push_wave(case, queues, offset, second):
         for q in queues:
             case.host_mode(q, HOST_HOLD)
     for q in queues:
-        head = case.allocate(q, key=True)
-        case.respond(head, key=key_of(head))
+        respond_with_key(case, case.allocate(q, key=True))
         if second:
             case.respond(case.allocate(q))
     pushed = [case.allocate(q, key=True) for q in queues]
@@ -437,8 +473,7 @@ def keys(num_qp):
 
     # pass and fail
     for n in range(8):
-        command = case.allocate(n % 4, key=True)
-        case.respond(command, key=key_of(command))
+        respond_with_key(case, case.allocate(n % 4, key=True))
         command = case.allocate(n % 4, key=True)
         case.respond(command, key=wrong_key(case, command))
         command = case.allocate(n % 4, key=True)
@@ -490,20 +525,14 @@ def keys(num_qp):
     case.quiet()
     barrier_lists(case)
     barrier_drills(case, num_qp, passes=(0, 1, 2))
+    neighbour_picks(case, num_qp)
+    relinked_barriers(case, lists=range(20, 29), steps=80, other=29)
+    unwaited_links(case, queue=30, other=31, lengths=range(36, 44))
     interleaved_lists(case, queues=(13, 14, 15, 16))
     entry_sweep(case, queues=(9, 10, 11, 12))
 
     # the free list rebuilt by the interleaved drains is used to its last entry
-    q = 17
-    case.enable(q, 4)
-    case.host_mode(q, HOST_HOLD)
-    for command in [case.allocate(q) for _ in range(200)]:
-        case.respond(command)
-    case.quiet(80, stalled=True)
-    case.expect_stall()
-    case.ring_read(REG_STAGED, source=SOURCE_STAGED)
-    case.host_mode(q, HOST_PROMPT)
-    case.quiet()
+    fill_staging(case, 17)
     case.finish(queues=(0, 4, num_qp - 1))
     return case
 
@@ -511,8 +540,7 @@ def keys(num_qp):
 def keyed_list(case, queue, unkeyed, credits, settle=None):
     for _ in range(unkeyed):
         case.respond(case.allocate(queue))
-    command = case.allocate(queue, key=True)
-    case.respond(command, key=key_of(command))
+    respond_with_key(case, case.allocate(queue, key=True))
     case.quiet()
     case.dma_return(credits)
     if settle is not None:
@@ -529,8 +557,7 @@ def barrier_lists(case):
 
     # the first key held lands on 6 modulo 64, so its number has bit 1 set and bit 5 clear
     while case.keys_freed % 64 != 6:
-        command = case.allocate(0, key=True)
-        case.respond(command, key=key_of(command))
+        respond_with_key(case, case.allocate(0, key=True))
     case.quiet()
     case.policy(KNOB_DMA_HOLD, 1)
     for _ in range(DMA_BUFFER):
@@ -566,7 +593,7 @@ def barrier_drill(case, queue, offset):
     keyed = (True, True, False, True, False, False, True, True, False)
     listed = [case.allocate(queue, key=k) for k in keyed]
     for command in fill + listed:
-        case.respond(command, key=key_of(command) if command.key_present else None)
+        respond_with_key(case, command)
     case.wait_rsp(len(case.rsp))
     case.wait(offset)
 
@@ -575,34 +602,27 @@ def barrier_drill(case, queue, offset):
     case.take_keys(1)
     case.wait(offset % 4)
     case.host_mode(queue, HOST_CONSUME, 2)
-    case.quiet(12)
-    case.expect_left()
+    check_left(case)
 
     # keyed second entry released at the head, keyed fourth entry refilled behind
     # an unkeyed entry that carries its number
     case.take_keys(1)
-    case.quiet(12)
-    case.expect_left()
+    check_left(case)
     case.host_mode(queue, HOST_CONSUME, 3)
-    case.quiet(12)
-    case.expect_left()
+    check_left(case)
 
     # two keys on consecutive edges, the second one for an entry two places back
     case.take_keys(2)
-    case.quiet(12)
-    case.expect_left()
+    check_left(case)
     case.host_mode(queue, HOST_CONSUME, 3)
-    case.quiet(12)
-    case.expect_left()
+    check_left(case)
 
     # key of a two-entry list taken near a keyed push onto it
-    late = case.allocate(queue, key=True)
-    case.respond(late, key=key_of(late))
+    respond_with_key(case, case.allocate(queue, key=True))
     case.wait_rsp(len(case.rsp))
     case.wait(offset % 7)
     case.take_keys(1)
-    case.quiet(12)
-    case.expect_left()
+    check_left(case)
     case.take_keys(1)
     case.host_mode(queue, HOST_PROMPT)
     case.quiet(12)
@@ -627,6 +647,103 @@ def barrier_drills(case, num_qp, passes):
         case.quiet()
 
 
+def neighbour_picks(case, num_qp):
+    # a two-entry list whose keyed second entry waits while the queue numbered one
+    # bit 0 away is picked, with a later key number in the pipeline at that pick
+    for q in range(num_qp):
+        case.enable(q, 2)
+    case.quiet()
+    case.policy(KNOB_KEY_READY, READY_LOW)
+    for side in (0, 1):
+        for start in range(0, num_qp, 6):
+            waiting = [q for q in range(start, min(start + 6, num_qp)) if q % 2 == side]
+            picked = [q ^ 1 for q in waiting]
+            for q in waiting + picked:
+                case.host_mode(q, HOST_HOLD)
+            for q in waiting:
+                case.respond(case.allocate(q))
+                case.respond(case.allocate(q))
+                respond_with_key(case, case.allocate(q, key=True))
+            for q in picked:
+                case.respond(case.allocate(q))
+                case.respond(case.allocate(q))
+            case.quiet(12)
+            for q in picked:
+                case.host_mode(q, HOST_PROMPT)
+            case.quiet(12)
+            case.take_keys(len(waiting))
+            case.quiet(12)
+            for q in waiting:
+                case.host_mode(q, HOST_PROMPT)
+            check_left(case)
+    case.policy(KNOB_KEY_READY, READY_HIGH)
+    case.quiet()
+
+
+def relinked_barriers(case, lists, steps, other):
+    # each step builds a held list of two unkeyed and eight keyed entries, whose key
+    # numbers start on a multiple of 8, and takes every key. The list of eight steps
+    # before, on another of the nine queues, has the same numbers, so the step's first six keyed pushes wait on the
+    # numbers of its first six entries. It is released after them and must drain,
+    # since the links to its last two entries, numbered 6 and 7 modulo 8, were
+    # cleared by their own keys and no push has waited on those numbers since. An
+    # unkeyed response after every batch puts a later key number in the pipeline.
+    case.enable(other, 64)
+    for q in lists:
+        case.enable(q, 2)
+    case.quiet()
+    burn_keys(case, other, 0)
+    case.policy(KNOB_KEY_READY, READY_LOW)
+    for step in range(steps):
+        queue = lists[step % len(lists)]
+        case.host_mode(queue, HOST_HOLD)
+        for _ in range(3):
+            case.respond(case.allocate(queue))
+        for batch, release in ((4, False), (2, True), (2, False)):
+            for _ in range(batch):
+                respond_with_key(case, case.allocate(queue, key=True))
+            case.respond(case.allocate(other))
+            case.quiet(12)
+            case.take_keys(batch)
+            case.quiet(12)
+            if release and step >= 8:
+                case.host_mode(lists[(step - 8) % len(lists)], HOST_PROMPT)
+                check_left(case)
+    for q in lists:
+        case.host_mode(q, HOST_PROMPT)
+    case.policy(KNOB_KEY_READY, READY_HIGH)
+    case.quiet()
+
+
+def unwaited_links(case, queue, other, lengths):
+    # a held list of unkeyed entries carries the number of the next key. Much later
+    # a key with that number is pushed right behind another waiting push, and the
+    # list must still drain before that key is taken, since none of its entries
+    # waited at its own push. Each list is one entry longer than the one before, so
+    # the lists start at different places of the free list.
+    case.enable(queue, 2)
+    case.enable(other, 64)
+    case.quiet()
+    for length in lengths:
+        case.host_mode(queue, HOST_HOLD)
+        for _ in range(length):
+            case.respond(case.allocate(queue))
+        case.quiet(12)
+        burn_keys(case, other, (case.keys_freed - 2) % 64)
+        case.policy(KNOB_KEY_READY, READY_LOW)
+        commands = [case.allocate(other, key=True) for _ in range(3)]
+        for command in commands:
+            case.respond(command, key=key_of(command))
+        case.quiet(12)
+        case.take_keys(2)
+        case.quiet(12)
+        case.host_mode(queue, HOST_PROMPT)
+        check_left(case)
+        case.take_keys(1)
+        case.policy(KNOB_KEY_READY, READY_HIGH)
+        case.quiet()
+
+
 def entry_sweep(case, queues):
     # a held head key and 100 unkeyed entries numbered as the keyed entry behind
     # them, so each staging entry in turn holds a link to an entry that must not wait
@@ -637,7 +754,7 @@ def entry_sweep(case, queues):
         plan = [True] + [False] * 100 + [True] + [False] * 4
         commands = [case.allocate(q, key=k) for k in plan]
         for command in commands:
-            case.respond(command, key=key_of(command) if command.key_present else None)
+            respond_with_key(case, command)
         case.quiet()
         case.expect_left()
         case.take_keys(1)
@@ -727,7 +844,7 @@ def disable(num_qp):
     case.enable(q, 8)
     case.host_mode(q, HOST_HOLD)
     for command in [case.allocate(q, key=n % 2 == 0) for n in range(20)]:
-        case.respond(command, key=key_of(command) if command.key_present else None)
+        respond_with_key(case, command)
     for command in [case.allocate(5) for _ in range(10)]:
         case.respond(command)
     case.quiet()
@@ -754,7 +871,7 @@ def disable(num_qp):
                 for n, q in enumerate(batch):
                     plan.append(case.allocate(q, key=depth == 4 and n < 5))
             for command in plan:
-                case.respond(command, key=key_of(command) if command.key_present else None)
+                respond_with_key(case, command)
             case.quiet()
             case.ring_read(REG_STAGED)
             victims = batch if flush else batch[:1]
@@ -782,7 +899,7 @@ def disable(num_qp):
     plan = [case.allocate(q, key=bool(keyed)) for q in range(num_qp) for keyed in pattern]
     case.policy(KNOB_KEY_READY, READY_RANDOM, 230)
     for command in plan:
-        case.respond(command, key=key_of(command) if command.key_present else None)
+        respond_with_key(case, command)
     case.quiet()
     case.policy(KNOB_KEY_READY, READY_HIGH)
     case.quiet()
@@ -803,6 +920,21 @@ def backpressure(num_qp):
     case.window_end(0, 1000, 0)
     case.quiet()
 
+    # two queues in turn through a credit gap, so their lists drain in turns while
+    # pushes go on, and each read entry joins the free list behind an entry of the
+    # other list; the buffer is then filled to its last entry
+    for q in (0, 1):
+        case.enable(q, 4096)
+    case.quiet()
+    first, last = stream(case, lambda n: n % 2, 4000)
+    case.wait_rsp(first + 300)
+    case.op(OP_POLICY, KNOB_DMA_HOLD, 1)
+    case.wait(80)
+    case.op(OP_POLICY, KNOB_DMA_HOLD, 0)
+    case.wait_rsp(last)
+    case.quiet()
+    fill_staging(case, 16)
+
     # send retire held low until the queue backs up
     case.policy(KNOB_SR_READY, READY_LOW)
     commands = [case.allocate(n % 16) for n in range(64)]
@@ -815,15 +947,7 @@ def backpressure(num_qp):
 
     # the staging buffer filled from one queue, on every eighth queue
     for q in range(7, num_qp, 8):
-        case.enable(q, 4)
-        case.host_mode(q, HOST_HOLD)
-        for command in [case.allocate(q) for _ in range(160)]:
-            case.respond(command)
-        case.quiet(60, stalled=True)
-        case.expect_stall()
-        case.ring_read(REG_STAGED, source=SOURCE_STAGED)
-        case.host_mode(q, HOST_PROMPT)
-        case.quiet()
+        fill_staging(case, q, count=160, idle=60)
 
     # random back-pressure everywhere, credits returned late
     case.policy(KNOB_SR_READY, READY_RANDOM, 100)
@@ -866,6 +990,16 @@ def ring(num_qp):
         case.enable(q, 64)
         case.ring_read(cq_config(q))
 
+    # a size of one is refused by an enable, and written by a disable
+    q = 3
+    case.disable(q)
+    case.ring_write(cq_config(q), (1 << 31) | 1)
+    case.ring_read(cq_config(q))
+    case.ring_write(cq_config(q), 1)
+    case.ring_read(cq_config(q))
+    case.enable(q, 64)
+    case.ring_read(cq_config(q))
+
     # a different outstanding count on every queue pair, so that a read of one
     # queue pair never shows the count of a neighbour one bit away
     held = []
@@ -877,6 +1011,31 @@ def ring(num_qp):
     for command in held:
         case.respond(command)
     case.quiet()
+    for q in range(num_qp):
+        case.ring_read(qp_outstanding(q))
+
+    # allocates over live commands carry one count up across its 11-bit wrap, and a
+    # response brings it back down across the wrap
+    pair = 6
+    pool = [index for index in range(CMD_ENTRIES - 16, CMD_ENTRIES)]
+    live = {}
+    for n in range(2046):
+        command = case.allocate(pair, index=pool[n % len(pool)])
+        live[command.index] = command
+    case.quiet()
+    case.ring_read(qp_outstanding(pair))
+    for n in range(2):
+        command = case.allocate(pair, index=pool[n])
+        live[command.index] = command
+        case.quiet()
+        case.ring_read(qp_outstanding(pair))
+    case.respond(live.pop(pool[0]))
+    case.quiet()
+    case.ring_read(qp_outstanding(pair))
+    for command in live.values():
+        case.respond(command)
+    case.quiet()
+    case.ring_read(qp_outstanding(pair))
 
     # a head equal to the size is refused on every queue
     for q in range(num_qp):
@@ -983,7 +1142,7 @@ def core_reset(num_qp):
         case.quiet()
         commands = [case.allocate(n % 3, key=n % 2 == 0) for n in range(60)]
         for command in commands:
-            case.respond(command, key=key_of(command) if command.key_present else None)
+            respond_with_key(case, command)
         case.quiet()
         case.ring_read(REG_CREDITS, source=SOURCE_CREDITS)
         case.ring_read(0x12)
@@ -1157,6 +1316,9 @@ def random_mix(num_qp, seed):
             for h in queues:
                 if case.host[h].mode != HOST_PROMPT:
                     case.host_mode(h, HOST_PROMPT)
+            # a released small queue drains one slot per doorbell, which can outlast
+            # the counter read, so the staged count waits for it
+            case.quiet()
         case.ring_read(0x10)
         case.ring_read(REG_STAGED)
         if phase == 3:
