@@ -37,6 +37,9 @@ set_dont_use [get_lib_cells {*_ASAP7_75t_SL *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* S
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
+# Routed wires are longer than placement estimated them: run 9's global route
+# had an INVx1 on 26.6 fF slewing 419 ps, so slew and load come first.
+repair_design
 if {$::env(SETUP_ITERATIONS) > 0} {
     repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations $::env(SETUP_ITERATIONS)
 }
