@@ -361,6 +361,14 @@ The macro clock pins are taken from their group's tree ahead of the registers
 that launch the macro inputs. At FF they must arrive at least 45 ps before
 those registers after derates, which is about 100 ps at SS (see Budgets).
 
+In the layout each root mux stands beside its clock pins on the west edge,
+fixed before the tree is built, and the tree's buffers carry the distance to
+the group's registers. A clock gate that synthesis gives more than 24
+registers is split into clones of the same cell, one for each group of at most
+24 registers by place. Each clone takes the gate's clock, enable and test
+enable, so the gated branches stay short and the gate's clock pin arrives
+close to the registers that launch its enable.
+
 Resets
 ------
 

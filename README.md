@@ -56,6 +56,6 @@ The project needs these installed tools, used where they lie: `signoff` (the sig
 | `make targets` | the project's own target checks on `build/pnr/final.odb` (or `TARGETS_DB`): SLVT share, hold-buffer area, utilization over the L, port edges, the flow's clock report and the bump feed points of the sign-off configuration; `make targets-bad` shows each one failing on its case in `tests/cases/` |
 | `make signoff` | builds to `build/pnr/final.gds`, runs `signoff` once for each workload (flood and shift, reports in `build/signoff/rce-flood` and `build/signoff/rce-shift`) and then the own checks, on `THREADS` threads; it fails unless both runs give `SIGNOFF PASS` and every own check passes |
 
-On a clean checkout of commit 913bfde, `make ci` passed its six steps in 29 minutes on this machine (function checks 825 s beside synthesis, the constraint check and placement, then the checks and `signoff run --early` in 283 s), over the 20-minute aim.
+On a clean checkout of commit 20db0c8, `make ci` passed its six steps in 30 minutes on this machine (function checks 792 s beside synthesis with the constraint check in 574 s and placement in 858 s, then the checks and `signoff run --early` in 351 s), over the 20-minute aim. A run of the stages after placement was going on beside it.
 
 `build/` is a working folder and is never committed. Each stage reruns when the content of its inputs changes (`scripts/stamp.sh`).
