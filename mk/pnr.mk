@@ -121,7 +121,7 @@ $(PNR_DIR)/route.inputs: FORCE
 	@STAMP_EXTRA="$(DRT_END_ITERATION)" scripts/stamp.sh $@ $(PNR_COMMON) $(PNR_STAGE) flow/drt.tcl
 
 $(PNR_DIR)/final.inputs: FORCE
-	@scripts/stamp.sh $@ $(PNR_COMMON) $(PNR_STAGE) flow/finish.tcl scripts/stream_gds.py scripts/route_image.py $(PNR_SDC_FILES)
+	@STAMP_EXTRA="$(FINAL_STAGE)" scripts/stamp.sh $@ $(PNR_COMMON) $(PNR_STAGE) flow/finish.tcl scripts/stream_gds.py scripts/route_image.py $(PNR_SDC_FILES)
 
 $(PNR_DIR)/clock.inputs: FORCE
 	@scripts/stamp.sh $@ $(PNR_COMMON) flow/stage.tcl scripts/clock_report.tcl $(PNR_SDC_FILES)
@@ -154,14 +154,17 @@ define finish_gds
 	@cat $(2)/final_timing.txt
 endef
 
-# The routed database always passes the ECO stage, which repairs what the
-# extracted timing still misses; with nothing to repair it reroutes nothing.
+# The routed database passes the ECO stage, which repairs what the extracted
+# timing still misses; with nothing to repair it reroutes nothing.
 $(PNR_DIR)/eco.odb: $(PNR_DIR)/eco.inputs $(PNR_DIR)/route.odb
 	$(PNR_ENV) SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) DRT_END_ITERATION=$(DRT_END_ITERATION) $(TIMED) $(OPENROAD) flow/eco.tcl > $(PNR_DIR)/eco.log 2>&1 || { tail -n 20 $(PNR_DIR)/eco.log; exit 1; }
 	@cat $(PNR_DIR)/eco_before.txt $(PNR_DIR)/eco_timing.txt
 
-$(PNR_DIR)/final.gds: $(PNR_DIR)/final.inputs $(PNR_DIR)/eco.odb
-	$(call finish_gds,$(PNR_DIR)/eco.odb,$(PNR_DIR))
+# FINAL_STAGE=route takes the GDS straight from the detailed route, for a
+# run that has no time for the ECO
+FINAL_STAGE ?= eco
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.inputs $(PNR_DIR)/$(FINAL_STAGE).odb
+	$(call finish_gds,$(PNR_DIR)/$(FINAL_STAGE).odb,$(PNR_DIR))
 
 # written with the GDS
 $(PNR_DIR)/final.odb $(PNR_DIR)/final.v: $(PNR_DIR)/final.gds
