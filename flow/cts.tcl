@@ -61,11 +61,11 @@ estimate_parasitics -placement
 
 # tree
 # One tree a group root, rooted behind its clock mux, and the clock gates'
-# branches balanced against the free ones. The builder chooses its own sink
-# clusters. Non-default rules are given at global route, on the long trunks
-# only.
+# branches balanced against the free ones. Non-default rules are given at
+# global route, on the long trunks only.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L} \
-    -sink_clustering_enable -repair_clock_nets -apply_ndr none
+    -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
+    -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -167,6 +167,25 @@ foreach {inst tap pin_y} $hooks {
 }
 global_connect
 detailed_placement
+
+# reset synchronizer
+# The synchronized core reset reaches every unit through about 1 ns of
+# buffers, and run 9's worst path after the tree ran from the second stage,
+# clocked at 537.7 ps on a slow g0 leaf, to a clock gate's enable in g1. Both
+# stages take their clock from the g0 root net instead, ahead of the tree.
+set root_net [[[$block findInst u_clk_ctrl.u_mux_g0.u_cell] findITerm Y] getNet]
+set early 0
+foreach inst [$block getInsts] {
+    if {[string match {u_clk_ctrl.u_rst_core_sync.stage*} [string map {\\ {}} [$inst getName]]]} {
+        set iterm [$inst findITerm CLK]
+        $iterm disconnect
+        $iterm connect $root_net
+        incr early
+    }
+}
+if {$early != 2} {
+    error "expected the two stages of the core reset synchronizer, found $early"
+}
 
 # repair
 # The SDC is read again so that the port budgets follow the built tree. Hold

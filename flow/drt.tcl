@@ -35,7 +35,7 @@ if {[llength $off_track] > 0} {
 }
 
 # detailed route on the global route's guides, within the same layers
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M2-M7
 set end_iteration $::env(DRT_END_ITERATION)
 detailed_route -droute_end_iter $end_iteration \
     -output_drc $build/route_drc.rpt -verbose 1

@@ -35,7 +35,7 @@ foreach inst [$block getInsts] {
 # repair
 set_dont_use [get_lib_cells {*_ASAP7_75t_SL *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF* DFF* ICG* DHL* DLL*}]
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M2-M7
 global_route -start_incremental
 # Routed wires are longer than placement estimated them: run 9's global route
 # had an INVx1 on 26.6 fF slewing 419 ps, so slew and load come first.

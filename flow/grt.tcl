@@ -10,16 +10,12 @@ read_constraints 1
 
 # layers
 # Signals stay off M1, which holds the cells' pins and rails and is reached
-# from M2. M8 and M9 carry the power mesh only. The clock keeps to M4 and
-# above, the layers that the tree was estimated on (M5), and leaves the
-# crowded M2 and M3 to the pin access of the signals.
-set_routing_layers -signal M2-M7 -clock M4-M7
-# Run 7 at 0.3 on M2 and 0.15 above used 50% of M2 and M3 and 2 to 28% of
-# M4 to M7, and its detailed route began with 41,681 violations, most of them
-# end-of-line spacing and shorts on M2. On run 7's tree, M2 at 0.55 and M3 at
-# 0.4 cut M2's demand by 30% (-269.8 ps SS), and 0.65 and 0.5 by 44% (-292.1
-# ps), both with no overflow; the second is taken, since the detailed route
-# is the long stage, and the 22 ps go to repair.
+# from M2. M8 and M9 carry the power mesh only.
+set_routing_layers -signal M2-M7 -clock M2-M7
+# Run 9 held M2 back at 0.65 and M3 at 0.5 and kept the clock on M4 to M7,
+# which cut M2's demand by 44% on run 7's tree for 25 ps. On run 9's tree it
+# cost 337 ps (-504.2 against -166.8 ps at 0.3 and 0.15 with the clock on M2
+# to M7), and the detailed route still began with 34,703 violations.
 foreach {layers adjustment} $::env(GRT_ADJUSTMENT) {
     set_global_routing_layer_adjustment $layers $adjustment
 }
@@ -63,6 +59,23 @@ if {$antenna_nets > 0} {
     repair_antennas -jumper_only -iterations 3
     check_antennas -report_file $build/grt_antenna.txt
 }
+
+# repair on the routed wires
+# Placement sized the drivers for its estimated wires, and on run 9's route
+# an INVx1 drove 26.6 fF with a slew of 419 ps. With the routes' parasitics,
+# slew and load are repaired first and then setup and hold, and the router
+# follows each change.
+estimate_parasitics -global_routing
+report_stage routed $build/grt_routed_timing.txt
+set_dont_use [get_lib_cells {*_ASAP7_75t_SL *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF* DFF* ICG* DHL* DLL*}]
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations $::env(GRT_SETUP_ITERATIONS)
+repair_timing -hold -hold_margin 12
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build/grt_repair_congestion.rpt
 
 write_db $build/grt.odb
 write_guides $build/grt.guide

@@ -106,7 +106,9 @@ SETUP_ITERATIONS ?= 60
 # extracted parasitics at both corners
 ECO_SETUP_ITERATIONS ?= 10
 # global-route capacity held back, by layer
-GRT_ADJUSTMENT ?= M2 0.65 M3 0.5 M4-M7 0.15
+GRT_ADJUSTMENT ?= M2 0.3 M3-M7 0.15
+# setup repair on the global route, in iterations of repair_timing
+GRT_SETUP_ITERATIONS ?= 30
 # last detailed-route iteration
 DRT_END_ITERATION ?= 64
 TIMED = /usr/bin/time -f "%C: %e s, %M kB" -a -o $(PNR_DIR)/stage_time.txt
@@ -115,7 +117,7 @@ $(PNR_DIR)/cts.inputs: FORCE
 	@STAMP_EXTRA="$(SETUP_ITERATIONS)" scripts/stamp.sh $@ $(PNR_COMMON) $(PNR_STAGE) flow/cts.tcl $(PNR_SDC_FILES)
 
 $(PNR_DIR)/grt.inputs: FORCE
-	@STAMP_EXTRA="$(GRT_ADJUSTMENT)" scripts/stamp.sh $@ $(PNR_COMMON) $(PNR_STAGE) flow/grt.tcl $(PNR_SDC_FILES)
+	@STAMP_EXTRA="$(GRT_ADJUSTMENT) $(GRT_SETUP_ITERATIONS)" scripts/stamp.sh $@ $(PNR_COMMON) $(PNR_STAGE) flow/grt.tcl $(PNR_SDC_FILES)
 
 $(PNR_DIR)/route.inputs: FORCE
 	@STAMP_EXTRA="$(DRT_END_ITERATION)" scripts/stamp.sh $@ $(PNR_COMMON) $(PNR_STAGE) flow/drt.tcl
@@ -138,7 +140,7 @@ $(PNR_DIR)/clock_%.txt: $(PNR_DIR)/clock.inputs $(PNR_DIR)/cts.odb
 	@cat $@
 
 $(PNR_DIR)/grt.odb: $(PNR_DIR)/grt.inputs $(PNR_DIR)/cts.odb
-	$(PNR_ENV) GRT_ADJUSTMENT="$(GRT_ADJUSTMENT)" $(TIMED) $(OPENROAD) flow/grt.tcl > $(PNR_DIR)/grt.log 2>&1 || { tail -n 20 $(PNR_DIR)/grt.log; exit 1; }
+	$(PNR_ENV) GRT_ADJUSTMENT="$(GRT_ADJUSTMENT)" GRT_SETUP_ITERATIONS=$(GRT_SETUP_ITERATIONS) $(TIMED) $(OPENROAD) flow/grt.tcl > $(PNR_DIR)/grt.log 2>&1 || { tail -n 20 $(PNR_DIR)/grt.log; exit 1; }
 	@cat $(PNR_DIR)/grt_timing.txt
 
 $(PNR_DIR)/route.odb: $(PNR_DIR)/route.inputs $(PNR_DIR)/grt.odb
