@@ -224,3 +224,80 @@ positive).
      - +0.2%
      - 79,239
      - timing_closure.rst
+   * - placement run 9, first whole make
+     - 9ced0fc
+     - placement, legalized
+     - -1,085
+     - -4,635
+     - ``-``
+     - ``-``
+     - ``-``
+     - 16,264 at global placement (54.53%)
+     - 79,239
+     - route_run9.rst
+   * - run 9, make repair
+     - 9ced0fc
+     - timing repair, legalized
+     - -43.5
+     - -15.5
+     - ``-``
+     - ``-``
+     - ``-``
+     - 17,039 with macros and taps
+     - 79,239
+     - route_run9.rst
+   * - run 9, clock tree
+     - 00c119a
+     - clock tree, 60 setup iterations, hold repair at a 12 ps margin
+     - -131.6 (SS)
+     - -210
+     - 21.1 (SS), 11.5 (FF)
+     - ``-``
+     - ``-``
+     - 13,895 (standard cells, 4,279 hold cells, 3.14%)
+     - 93,540 with taps
+     - route_run9.rst
+   * - run 9, global route
+     - 00c119a
+     - global route, clock on M4 to M7, M2 0.65, M3 0.5
+     - -504.2 (SS)
+     - -766
+     - -49.7 (SS), -42.2 (FF)
+     - 0
+     - ``-``
+     - 13,895
+     - 93,540
+     - route_run9.rst
+   * - trial on run 9's tree
+     - 00c119a
+     - global route, clock on M2 to M7, M2 0.3, M3 to M7 0.15
+     - -166.8 (SS)
+     - -295
+     - -45.7 (SS), -31.6 (FF)
+     - 0
+     - ``-``
+     - 13,895
+     - 93,540
+     - route_run9.rst
+   * - trial on run 9's repaired placement
+     - 00c119a
+     - clock tree with clusters of 16 within 30 um and the core reset synchronizer on the g0 root net, 60 setup iterations, hold repair
+     - -128.4 (SS)
+     - -133
+     - 11.6 (SS), 10.0 (FF)
+     - ``-``
+     - ``-``
+     - 13,874
+     - 93,200
+     - route_run9.rst
+   * - the same trial, global route and repair on the routed wires
+     - 00c119a
+     - global route, clock on M2 to M7, M2 0.3, M3 to M7 0.15, then slew, setup and hold repair
+     - -115.4 (SS)
+     - -111
+     - 12.7 (SS), 11.4 (FF)
+     - 0
+     - ``-``
+     - 13,935
+     - 93,742
+     - route_run9.rst

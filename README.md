@@ -8,29 +8,33 @@ The documents are in `doc/`, in reStructuredText: the Response and completion en
 
 ## Status
 
-The block is **not signed off**. The RTL, the testbench, the protocol models, the constraints and the flow through placement and timing repair meet their targets at placement. The clock tree and global route have run on the placement of run 7; detailed routing, GDS and the full sign-off run have not completed. The table gives the specification's targets against what has been measured, with the commit and run that gave each figure.
+The block is **not signed off**. The RTL, the testbench, the protocol models and the constraints meet their targets, and the RTL is frozen (below). Run 9, the first whole `make` from an empty build folder on the final RTL, went through placement, timing repair, the clock tree and global route, and its detailed route was still converging (484 violations after its seventh iteration) when the session ended it. No routed GDS exists yet, so `signoff run` has not run on a layout. The table gives the specification's targets against what has been measured, with the commit and run that gave each figure.
 
 | Target | Specification | Measured | Commit, run |
 | --- | --- | --- | --- |
 | Responses accepted per 1,000 cycles, flood | 1000 | 1000 | e7ab2ae, `signoff --only lock,design,bench,mutants,coverage` |
 | Completions issued per 1,000 cycles, flood | 1000 | 1000 | e7ab2ae, same run |
 | Latency, response to completion | at most 11 cycles | 8 for a direct post; a completion that freed a key loads at edge n + 11 | e7ab2ae, same run, bench runs `flood` and `keys` |
-| Core clock at SS, 0.63 V, 100 C | 1204.7 ps (placed bar -60 ps) | -49.4 ps after placement and timing repair (run 8), -43.3 ps (run 7); -266.7 ps on run 7 after the clock tree and global route, with no setup repair after the tree | 24775b3 and 3368a12, run table |
-| Hold at FF | no violation | -3.7 ps after the tree's hold repair and -24.0 ps at global route with the flow's constraints (run 7); -54.4 ps in `func` and -48.6 ps in `capture` with the sign-off modes' constraints on the same tree | 7a2f997 scripts, run table, route record |
-| SLVT share of cells | at most 32% | 2.23% after timing repair (run 8) | 24775b3, `scripts/targets.py vt` |
-| Hold-buffer area, every mode | at most 10% of cell area | 2.55% after the tree (run 7, 3,379 hold buffers, one repair for all modes) | 7a2f997 scripts, `scripts/targets.py hold` |
+| Core clock at SS, 0.63 V, 100 C | 1204.7 ps | -43.5 ps after placement and timing repair, -131.6 ps after the clock tree, -504.2 ps at global route (run 9); -115.4 ps at global route after repair on the routed wires (trial on run 9's placement, see the route record) | 9ced0fc and 00c119a, run 9 |
+| Hold at FF | no violation | +11.5 ps after the tree's hold repair, -42.2 ps at global route, with every mode's port budgets in the flow's constraints (run 9) | 00c119a, run 9 |
+| SLVT share of cells | at most 32% | 2.43% after the tree (run 9) | 00c119a, `scripts/targets.py vt` |
+| Hold-buffer area, every mode | at most 10% of cell area | 3.14% after the tree (run 9, 4,279 hold cells, one repair for all modes) | 00c119a, `scripts/targets.py hold` |
 | Static IR drop per rail at 1.25 x power | at most 3% | 1.36% (VDD), 1.24% (VSS), early estimate at 115 mW on the placed grid of run 8 | 24775b3, early IR record |
-| Utilization over the L | 54% | 54.53% at global placement (205.2 um L, 29,826 um2, run 8) | 24775b3, run table |
-| Cells | about 50,000 (bar 100,000) | 79,239 at synthesis with NUM_QP = 48 (85,252 at 64 in the trial synthesis) | 24775b3, run 8 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 16 of 20 (80%) | e7ab2ae, same run |
-| Coverage | 90% of lines and branches | 100% of lines (909), 99.48% of branches (384 of 386) | e7ab2ae, same run |
+| Utilization over the L | 54% | 54.53% at global placement (205.2 um L, 29,826 um2, run 9) | 9ced0fc, run table |
+| Cells | about 50,000 (bar 100,000) | 79,239 at synthesis with NUM_QP = 48, 93,540 with taps after the tree (run 9) | 9ced0fc, run 9 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 19 of 20 (95%) | 6c34e1f, `signoff --only lock,design,bench,mutants,coverage` |
+| Coverage | 90% of lines and branches | 100% of lines (909), 99.74% of branches (385 of 386) | 6c34e1f, same run |
+
+### RTL freeze
+
+The RTL is frozen at commit 24775b3; later commits change only a comment in `rtl/rce_cq.sv`. The freeze rests on the reports through run 9's global route, in which the one structural miss (the core reset's fanout) is met in the flow by clocking the synchronizer early; a layout sign-off run may still call for a change. A later RTL change needs a reason from a report, a review finding or a failing test. On the scan-inserted placement of run 9 the outline is a 205.2 x 205.2 um bounding box (42,107 um2) with a 102.6 x 102.6 um notch, which leaves an L of 31,580 um2 of die and 29,826 um2 of core inside the 2.16 um margin. The cells, taps and macros fill 16,264 um2 of it, 54.53% at global placement (run 9, `build/pnr/place.log`). The die area as `signoff` reports it is not known yet, since no sign-off run has read a layout.
 
 Open, in the order of the next work:
 
-- Routing and sign-off. Detailed routing of run 7 (`make route`) ended its first iteration with 41,681 violations, most on M2, and was stopped with the session in its second, so no routed GDS and no full `signoff run` exist yet. After the tree, the clock gates' enable paths lose about 280 ps to the tree's insertion delay (574 ps to the deepest flops against 291 ps at the gates), which makes the setup miss of -243 ps; the tree, and setup repair after it, are the next work, with hold repair against each sign-off mode's constraints. The macro clock pins miss the 45 ps lead of DR11 at FF on all 14 macros (`signoff/pending`).
-- Mutants. Three survivors of 30 (in the outstanding count of `rce_retire`, a barrier re-arm bit of `rce_stage` and the size-one full test of `rce_cq`) and four of 20 in control logic need better tests, although both scores meet their bars.
-- Known weaknesses. Keyed completions meet the 11-cycle bound with no cycle to spare. Shift group 3 holds about half the flops of the others (chains of 527 against 988 to 1,136). The power estimate rests on an assumed activity of 0.2, not on the flood workload. `signoff`'s own `utilisation_pct` divides by the square core, so the project's check (`make place-check`) counts over the L. The bench never reads an outstanding count across its 11-bit wrap, and a register counter's upper bits never roll over in it. Some random case seeds outside the committed set expect a wrong `STAGED` register value from the case generator (the RTL before and after retiming agrees on them). Chains 12 and 13 switch between the ring root and the group 3 root several times.
-- Not built: the scan and reset simulations on the routed netlist (both pass on the placed netlist of run 7), the IR run of each workload, and RTL freeze.
+- Routing and sign-off. Run 9's global route held M2 and M3 back hard and kept the clock on M4 to M7, which cost 337 ps against the earlier settings on the same tree, and its detailed route still began with 34,703 violations. The next run takes the tree trial of the route record (clusters of 16 within 30 um, the core reset synchronizer on the g0 root net), the clock back on M2 to M7 at adjustments of 0.3 and 0.15, and a repair step on the routed wires, then the detailed route, the ECO, the GDS, `make signoff` for both workloads, the scan and reset simulations on the final netlist and the IR of each workload.
+- Clock. The g0 tree has 234 ps of skew at SS (run 9). The macro clock pins miss the 45 ps lead of DR11 at FF on all 14 macros, by -12.2 to -70.6 ps (`signoff/pending`), because the registers that launch into them are the earliest on their trees.
+- Mutants. Two survivors remain, the size-one full test of `rce_cq` (line 273) and a second-entry sequence load of `rce_stage` (line 498), both argued equivalent in the merge of the bench work (no port-visible change); no test catches them.
+- Known weaknesses. Keyed completions meet the 11-cycle bound with no cycle to spare. Shift group 3 holds about half the flops of the others (chains of 527 against 988 to 1,136). The power estimate rests on an assumed activity of 0.2, not on the flood workload. `signoff`'s own `utilisation_pct` divides by the square core, so the project's check (`make place-check`) counts over the L. The synchronized core reset is one buffered net to every unit, about 1 ns of buffers at SS. Chains 12 and 13 switch between the ring root and the group 3 root several times. The case generator does not model the key barrier's re-entry delay, so a new test that leaves one pending can fail on correct RTL.
 
 ## Tools
 
