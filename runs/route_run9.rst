@@ -8,7 +8,8 @@ and global and detailed route at 20db0c8 (the makes were restarted between
 stages without rerunning any stage). Every stage after placement read SS and
 FF in one session, with the macro's typical view at both, on eight threads.
 The detailed route had not ended when the session stopped it, so run 9 has no
-GDS and no sign-off run.
+GDS and no sign-off run. The picture in ``runs/place.png`` is run 9's
+placement (``scripts/layout_image.py``).
 
 Port pins
 ---------
