@@ -162,6 +162,17 @@ early), and even a hook on the root's first nets arrives later:
 The banks lost about 40 ps against run 7, because run 9's earliest launching
 registers arrive 31 ps sooner (176.0 against 207.4 ps), with g0's wider skew.
 
+The scan shift and reset simulations pass on the tree's netlist (``make
+build/scan/netlist/cts.v``, then ``make scan-sim`` and ``make reset-sim`` with
+``SCAN_NETLIST`` on it), with the clones, the macro hooks and the hold
+buffers in place::
+
+   chain  0  group 0  listed   989  measured   989  inverted   pass
+   chain  8  group 2  listed  1141  measured  1141  inverted   pass
+   chain 12  group 3  listed   527  measured   527  inverted   pass
+   SCAN PASS 16 chains in five passes, 16866 group shift cycles
+   RESET PASS 6 control outputs known after every reset
+
 Global route
 ------------
 
