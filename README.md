@@ -31,7 +31,7 @@ The RTL is frozen at commit 24775b3; later commits change only a comment in `rtl
 
 Open, in the order of the next work:
 
-- Routing and sign-off. Run 9's global route held M2 and M3 back hard and kept the clock on M4 to M7, which cost 337 ps against the earlier settings on the same tree, and its detailed route still began with 34,703 violations. The next run takes the tree trial of the route record (clusters of 16 within 30 um, the core reset synchronizer on the g0 root net), the clock back on M2 to M7 at adjustments of 0.3 and 0.15, and a repair step on the routed wires, then the detailed route, the ECO, the GDS, `make signoff` for both workloads, the scan and reset simulations on the final netlist and the IR of each workload.
+- Routing and sign-off. Run 9's global route held M2 and M3 back hard and kept the clock on M4 to M7, which cost 337 ps against the earlier settings on the same tree, and its detailed route still began with 34,703 violations. The next run takes the tree trial of the route record (clusters of 16 within 30 um, the core reset synchronizer on the g0 root net), the clock back on M2 to M7 at adjustments of 0.3 and 0.15, and a repair step on the routed wires, then the detailed route, the ECO, the GDS, `make signoff` for both workloads, the scan and reset simulations on the final netlist (both pass on run 9's tree netlist: 16 chains, and 6 control outputs known after every reset) and the IR of each workload.
 - Clock. The g0 tree has 234 ps of skew at SS (run 9). The macro clock pins miss the 45 ps lead of DR11 at FF on all 14 macros, by -12.2 to -70.6 ps (`signoff/pending`), because the registers that launch into them are the earliest on their trees.
 - Mutants. Two survivors remain, the size-one full test of `rce_cq` (line 273) and a second-entry sequence load of `rce_stage` (line 498), both argued equivalent in the merge of the bench work (no port-visible change); no test catches them.
 - Known weaknesses. Keyed completions meet the 11-cycle bound with no cycle to spare. Shift group 3 holds about half the flops of the others (chains of 527 against 988 to 1,136). The power estimate rests on an assumed activity of 0.2, not on the flood workload. `signoff`'s own `utilisation_pct` divides by the square core, so the project's check (`make place-check`) counts over the L. The synchronized core reset is one buffered net to every unit, about 1 ns of buffers at SS. Chains 12 and 13 switch between the ring root and the group 3 root several times. The case generator does not model the key barrier's re-entry delay, so a new test that leaves one pending can fail on correct RTL.
