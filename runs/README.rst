@@ -268,6 +268,17 @@ positive).
      - 13,895
      - 93,540
      - route_run9.rst
+   * - run 9, detailed route, stopped in iteration 12
+     - 20db0c8
+     - detailed route, 12 iterations
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 378 (34,703 after iteration 0)
+     - 13,895
+     - 93,540
+     - route_run9.rst
    * - trial on run 9's tree
      - 00c119a
      - global route, clock on M2 to M7, M2 0.3, M3 to M7 0.15

@@ -288,6 +288,9 @@ The detailed route ran on run 9's global route with eight threads, at up to
    * - 6
      - 484
      - 8
+   * - 7 to 11
+     - 456, 428, 414, 388, 378
+     - 5 to 8 each
 
 The first iteration's violations were mostly on M2 (10,167 end-of-line
 keep-out, 1,418 shorts, 1,027 end-of-line spacing), as in run 7, so holding
@@ -295,6 +298,6 @@ M2 back in global route did not clear them. After iteration 6 the rest were
 on M4 and M5 (198 and 224 of the rect-only rule, 11 and 4 of metal spacing),
 the layers of the port pins and the macros' pins. The router writes no
 marker report until it ends, so their places are not known. The run was
-still converging at about one violation in eight an iteration, and it was
-stopped with the session in iteration 7, so run 9 has no routed database,
-no GDS and no sign-off run. The ECO and finish stages did not run.
+still converging, by 3 to 7% an iteration from iteration 6 on, and was
+stopped in iteration 12 to land the session (3 h 15 min after it started),
+so run 9 has no routed database, no GDS and no sign-off run. The ECO and finish stages did not run.

@@ -8,7 +8,7 @@ The documents are in `doc/`, in reStructuredText: the Response and completion en
 
 ## Status
 
-The block is **not signed off**. The RTL, the testbench, the protocol models and the constraints meet their targets, and the RTL is frozen (below). Run 9, the first whole `make` from an empty build folder on the final RTL, went through placement, timing repair, the clock tree and global route, and its detailed route was still converging (484 violations after its seventh iteration) when the session ended it. No routed GDS exists yet, so `signoff run` has not run on a layout. The table gives the specification's targets against what has been measured, with the commit and run that gave each figure.
+The block is **not signed off**. The RTL, the testbench, the protocol models and the constraints meet their targets, and the RTL is frozen (below). Run 9, the first whole `make` from an empty build folder on the final RTL, went through placement, timing repair, the clock tree and global route, and its detailed route was still converging (378 violations after its twelfth iteration, 34,703 after its first) when it was stopped to land the session. No routed GDS exists yet, so `signoff run` has not run on a layout. The table gives the specification's targets against what has been measured, with the commit and run that gave each figure.
 
 | Target | Specification | Measured | Commit, run |
 | --- | --- | --- | --- |
