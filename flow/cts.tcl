@@ -188,23 +188,12 @@ if {$early != 2} {
 }
 
 # repair
-# The SDC is read again so that the port budgets follow the built tree. Hold
-# may take the HB delay cells, which placement kept out.
+# The SDC is read again so that the port budgets follow the built tree.
 read_constraints 1
 estimate_parasitics -placement
 report_stage tree $build/cts_tree_timing.txt
-unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
-# Setup repair is bounded by its iterations, at about 45 s each on this size
-# of design with both corners loaded, and left to the stage before when zero.
-set setup_iterations $::env(SETUP_ITERATIONS)
-if {$setup_iterations > 0} {
-    repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations $setup_iterations
-}
-# The port budgets count from a register chosen at the mean arrival, which
-# with both corners loaded is not the one that a fast-corner session picks:
-# on run 7's tree the flow read scan_in[8] at -44.1 ps and a one-corner FF
-# session at -54.4. The margin of 12 ps covers that difference.
-repair_timing -hold -hold_margin 12 -verbose
+repair_cells
+repair_slack $::env(SETUP_ITERATIONS)
 detailed_placement
 check_placement -verbose
 

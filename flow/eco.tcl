@@ -33,18 +33,13 @@ foreach inst [$block getInsts] {
 }
 
 # repair
-set_dont_use [get_lib_cells {*_ASAP7_75t_SL *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF* DFF* ICG* DHL* DLL*}]
-unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
+repair_cells
 set_routing_layers -signal M2-M7 -clock M2-M7
 global_route -start_incremental
 # Routed wires are longer than placement estimated them: run 9's global route
 # had an INVx1 on 26.6 fF slewing 419 ps, so slew and load come first.
 repair_design
-if {$::env(SETUP_ITERATIONS) > 0} {
-    repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations $::env(SETUP_ITERATIONS)
-}
-# the margin of the tree stage (flow/cts.tcl)
-repair_timing -hold -hold_margin 12
+repair_slack $::env(SETUP_ITERATIONS)
 
 # Only new cells may move, so the unchanged ones are locked for legalization.
 detailed_placement

@@ -67,12 +67,10 @@ if {$antenna_nets > 0} {
 # follows each change.
 estimate_parasitics -global_routing
 report_stage routed $build/grt_routed_timing.txt
-set_dont_use [get_lib_cells {*_ASAP7_75t_SL *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF* DFF* ICG* DHL* DLL*}]
-unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
+repair_cells
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations $::env(GRT_SETUP_ITERATIONS)
-repair_timing -hold -hold_margin 12
+repair_slack $::env(GRT_SETUP_ITERATIONS)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/grt_repair_congestion.rpt

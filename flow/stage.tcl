@@ -67,3 +67,23 @@ proc read_extracted {spef} {
     read_spef -corner SS $spef
     read_spef -corner FF $spef
 }
+
+# Repair after the tree keeps to LVT and RVT, adds no flops or gates, and may
+# take the HB delay cells for hold, which placement kept out.
+proc repair_cells {} {
+    set_dont_use [get_lib_cells {*_ASAP7_75t_SL *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF* DFF* ICG* DHL* DLL*}]
+    unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
+}
+
+# Setup repair is bounded by its iterations, at about 45 s each on this size
+# of design with both corners loaded, and left to the stage before when zero.
+# The port budgets count from a register chosen at the mean arrival, which
+# with both corners loaded is not the one that a fast-corner session picks:
+# on run 7's tree the flow read scan_in[8] at -44.1 ps and a one-corner FF
+# session at -54.4. The hold margin of 12 ps covers that difference.
+proc repair_slack {setup_iterations} {
+    if {$setup_iterations > 0} {
+        repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations $setup_iterations
+    }
+    repair_timing -hold -hold_margin 12 -verbose
+}
