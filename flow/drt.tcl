@@ -1,6 +1,8 @@
 set corner none
 source flow/common.tcl
-set_thread_count 8
+# The router is the long stage and repeats exactly at a fixed thread count,
+# which the make variable DRT_THREADS pins (12 of the 15 cores).
+set_thread_count $::env(DRT_THREADS)
 
 read_db $build/grt.odb
 set block [ord::get_db_block]
@@ -37,8 +39,11 @@ if {[llength $off_track] > 0} {
 # detailed route on the global route's guides, within the same layers
 set_routing_layers -signal M2-M7 -clock M2-M7
 set end_iteration $::env(DRT_END_ITERATION)
+# The marker report is also written every fourth iteration
+# (route_drc.rpt-N), so that a run that stops or is stopped still shows where
+# its last violations lie.
 detailed_route -droute_end_iter $end_iteration \
-    -output_drc $build/route_drc.rpt -verbose 1
+    -output_drc $build/route_drc.rpt -drc_report_iter_step 4 -verbose 1
 check_antennas -report_file $build/route_antenna.txt
 
 write_db $build/route.odb

@@ -111,6 +111,8 @@ GRT_ADJUSTMENT ?= M2 0.3 M3-M7 0.15
 GRT_SETUP_ITERATIONS ?= 30
 # last detailed-route iteration
 DRT_END_ITERATION ?= 64
+# detailed-route threads; the result repeats only at the same count
+DRT_THREADS ?= 12
 TIMED = /usr/bin/time -f "%C: %e s, %M kB" -a -o $(PNR_DIR)/stage_time.txt
 
 $(PNR_DIR)/cts.inputs: FORCE
@@ -120,7 +122,7 @@ $(PNR_DIR)/grt.inputs: FORCE
 	@STAMP_EXTRA="$(GRT_ADJUSTMENT) $(GRT_SETUP_ITERATIONS)" scripts/stamp.sh $@ $(PNR_COMMON) $(PNR_STAGE) flow/grt.tcl $(PNR_SDC_FILES)
 
 $(PNR_DIR)/route.inputs: FORCE
-	@STAMP_EXTRA="$(DRT_END_ITERATION)" scripts/stamp.sh $@ $(PNR_COMMON) $(PNR_STAGE) flow/drt.tcl
+	@STAMP_EXTRA="$(DRT_END_ITERATION) $(DRT_THREADS)" scripts/stamp.sh $@ $(PNR_COMMON) $(PNR_STAGE) flow/drt.tcl
 
 $(PNR_DIR)/final.inputs: FORCE
 	@STAMP_EXTRA="$(FINAL_STAGE)" scripts/stamp.sh $@ $(PNR_COMMON) $(PNR_STAGE) flow/finish.tcl scripts/stream_gds.py scripts/route_image.py $(PNR_SDC_FILES)
@@ -144,7 +146,7 @@ $(PNR_DIR)/grt.odb: $(PNR_DIR)/grt.inputs $(PNR_DIR)/cts.odb
 	@cat $(PNR_DIR)/grt_timing.txt
 
 $(PNR_DIR)/route.odb: $(PNR_DIR)/route.inputs $(PNR_DIR)/grt.odb
-	$(PNR_ENV) DRT_END_ITERATION=$(DRT_END_ITERATION) $(TIMED) $(OPENROAD) flow/drt.tcl > $(PNR_DIR)/drt.log 2>&1 || { tail -n 20 $(PNR_DIR)/drt.log; exit 1; }
+	$(PNR_ENV) DRT_END_ITERATION=$(DRT_END_ITERATION) DRT_THREADS=$(DRT_THREADS) $(TIMED) $(OPENROAD) flow/drt.tcl > $(PNR_DIR)/drt.log 2>&1 || { tail -n 20 $(PNR_DIR)/drt.log; exit 1; }
 	@grep -i "number of violations" $(PNR_DIR)/drt.log | tail -n 1
 
 # fill, netlist, extracted timing and GDS of a routed database ($1) in a folder ($2)
