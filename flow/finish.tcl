@@ -10,8 +10,16 @@ source flow/rc.tcl
 read_constraints 1
 
 # fill and supplies
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The placer fills each gap with cells of its neighbours' implant, so every
+# threshold flavour in the design needs its own decap and filler cells (with
+# LVT ones only, it stops on the first RVT gap: DPL-0050).
+set fill {}
+foreach flavour {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill ${cell}_ASAP7_75t_$flavour
+    }
+}
+filler_placement $fill
 check_placement -verbose
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

@@ -4,9 +4,11 @@ TARGETS_DB ?= $(PNR_DIR)/final.odb
 TARGETS = openroad -python -no_init -exit scripts/targets.py
 TARGET_CHECKS := sources vt hold utilization pins clocks
 
-# written by the clock tree stage of the flow
-CLOCK_REPORT_SCRIPT ?= flow/clock_report.tcl
-CLOCK_REPORT ?= $(PNR_DIR)/clock_report.txt
+# skew, insertion delay and macro clock lead of the final database, at both
+# corners on its extracted parasitics
+CLOCK_REPORT_SCRIPT ?= scripts/clock_report.tcl
+CLOCK_REPORT ?= $(TARGETS_DIR)/clock_report.txt
+TARGETS_SPEF ?= $(PNR_DIR)/final.spef
 
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_VARIANTS ?= flood shift
@@ -53,17 +55,21 @@ targets-utilization: $(TARGETS_DB) $(PNR_DIR)/place.odb
 targets-pins: $(TARGETS_DB)
 	$(call target_run,pins,$(TARGETS) pins $(TARGETS_DB))
 
-# A report left from an earlier run would pass, so it is removed before the
-# script runs, and a missing script leaves no report at all.
+# A report left from an earlier run would pass, so the reports are removed
+# before the script runs, and a missing script or a failed corner leaves no
+# report at all.
 targets-clocks: $(TARGETS_DB)
 	@mkdir -p $(TARGETS_DIR)
-	@rm -f $(CLOCK_REPORT)
-	@if [ -f $(CLOCK_REPORT_SCRIPT) ]; then \
-		$(PNR_ENV) $(OPENROAD) $(CLOCK_REPORT_SCRIPT) > $(TARGETS_DIR)/clock_script.log 2>&1 \
-			|| { echo "MISS clock report: $(CLOCK_REPORT_SCRIPT) failed"; tail -n 10 $(TARGETS_DIR)/clock_script.log; exit 1; }; \
-	else \
+	@rm -f $(CLOCK_REPORT) $(TARGETS_DIR)/clock_SS.txt $(TARGETS_DIR)/clock_FF.txt
+	@if [ ! -f $(CLOCK_REPORT_SCRIPT) ]; then \
 		echo "MISS clock report: $(CLOCK_REPORT_SCRIPT) does not exist"; \
 	fi
+	@for corner in SS FF; do \
+		{ $(PNR_ENV) PNR_BUILD=$(TARGETS_DIR) CLOCK_CORNER=$$corner CLOCK_DB=$(TARGETS_DB) CLOCK_SPEF=$(TARGETS_SPEF) \
+			$(OPENROAD) $(CLOCK_REPORT_SCRIPT) > $(TARGETS_DIR)/clock_$$corner.log 2>&1 \
+			|| { echo "MISS clock report at $$corner: $(CLOCK_REPORT_SCRIPT) failed"; tail -n 3 $(TARGETS_DIR)/clock_$$corner.log; rm -f $(TARGETS_DIR)/clock_$$corner.txt; }; } & \
+	done; wait
+	@cat $(TARGETS_DIR)/clock_SS.txt $(TARGETS_DIR)/clock_FF.txt > $(CLOCK_REPORT) 2>/dev/null || rm -f $(CLOCK_REPORT)
 	$(call target_run,clocks,$(TARGETS) clock-report $(CLOCK_REPORT))
 
 # each check must fail once on its case under tests/cases
