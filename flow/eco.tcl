@@ -41,7 +41,15 @@ global_route -start_incremental
 repair_design
 repair_slack $::env(SETUP_ITERATIONS)
 
-# Only new cells may move, so the unchanged ones are locked for legalization.
+# Only new and resized cells may move, so the unchanged ones stay locked for
+# legalization. A resized cell grows in place and can overlap a locked
+# neighbour (DPL-0033 on run 10's first ECO, five overlaps).
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before_cell($name)] && [lindex $before_cell($name) 0] ne [[$inst getMaster] getName]} {
+        $inst setPlacementStatus PLACED
+    }
+}
 detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
