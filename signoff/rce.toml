@@ -26,6 +26,17 @@ sdc = ["constraints/rce_shift.sdc"]
 name = "capture"
 sdc = ["constraints/rce_capture.sdc"]
 
+# A chain of group 3 can end on a ring flop, whose scan output the functional
+# constraints time against clk. Nothing samples scan_out while scan_en is low.
+# The entry stands ahead of the ring's qualified data, which would take the
+# path first.
+[[crossing]]
+scheme = "other"
+from = ["u_ring.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "a scan chain end, which drives only its test output in functional mode"
+
 # ring and core crossing
 # The ring holds write flag, address and data while its request is high, and the
 # core holds error and read data while its acknowledge is high, so each side
@@ -53,20 +64,22 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["shift", "capture"]
 reason = "test mode takes the reset pins past the synchronizers to every flop, timed as tester inputs on the test clocks"
 
-# A chain of group 3 can end on a ring flop, whose scan output the functional
-# constraints time against clk. Nothing samples scan_out while scan_en is low.
-[[crossing]]
-scheme = "other"
-from = ["u_ring.*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "a scan chain end, which drives only its test output in functional mode"
-
 # node strap
 [[crossing]]
 scheme = "static"
 from = ["rng_node_id"]
 reason = "tied at the top of the NIC, so it never changes while a clock runs"
+
+# reserved fields and zero extension
+[[allow]]
+what = "unread_input"
+names = ["alc_data[99]", "alc_data[100]", "alc_data[101]", "alc_data[102]", "alc_data[103]", "alc_data[104]", "alc_data[105]", "alc_data[106]", "alc_data[107]", "alc_data[108]", "alc_data[109]", "alc_data[110]", "alc_data[111]", "alc_data[112]", "alc_data[113]", "alc_data[114]", "alc_data[115]", "alc_data[116]", "alc_data[117]", "alc_data[118]", "alc_data[119]", "alc_data[120]", "alc_data[121]", "alc_data[122]", "alc_data[123]", "alc_data[124]", "alc_data[125]", "alc_data[126]", "alc_data[127]", "rsp_data[161]", "rsp_data[162]", "rsp_data[163]", "rsp_data[164]", "rsp_data[165]", "rsp_data[166]", "rsp_data[167]", "rsp_data[168]", "rsp_data[169]", "rsp_data[170]", "rsp_data[171]", "rsp_data[172]", "rsp_data[173]", "rsp_data[174]", "rsp_data[175]", "rsp_data[176]", "rsp_data[177]", "rsp_data[178]", "rsp_data[179]", "rsp_data[180]", "rsp_data[181]", "rsp_data[182]", "rsp_data[183]", "rsp_data[184]", "rsp_data[185]", "rsp_data[186]", "rsp_data[187]", "rsp_data[188]", "rsp_data[189]", "rsp_data[190]", "rsp_data[191]"]
+reason = "reserved bits of the allocate and response entries, ignored by the interface specification"
+
+[[allow]]
+what = "constant_output"
+names = ["cpl_data[152]", "cpl_data[153]", "cpl_data[154]", "cpl_data[155]", "cpl_data[156]", "cpl_data[157]", "cpl_data[158]", "cpl_data[159]", "sr_data[24]", "sr_data[25]", "sr_data[26]", "sr_data[27]", "sr_data[28]", "sr_data[29]", "sr_data[30]", "sr_data[31]"]
+reason = "the upper byte of the 16-bit queue pair fields, zero-extended from the 8-bit queue pair"
 
 [[macro]]
 name = "fakeregfile_128x64"
