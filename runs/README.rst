@@ -312,3 +312,25 @@ positive).
      - 13,935
      - 93,742
      - route_run9.rst
+   * - run 10, detailed route on trial C's global route
+     - 763833e
+     - detailed route, 7 iterations (``DRT_END_ITERATION=6``), twelve threads
+     - -196.3 (SS, extracted)
+     - -199
+     - 5.8 (SS), -24.1 (FF)
+     - 0
+     - 517 router markers (47,838 after iteration 0)
+     - 13,935
+     - 93,742
+     - route_run10.rst
+   * - run 10, ECO, stopped before its detailed route
+     - 74a5395
+     - slew, setup and hold repair on the extracted route, trunks at single width
+     - -121.7 (SS, estimate)
+     - -150
+     - 10.1 (repair's figure)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - route_run10.rst

@@ -1,0 +1,140 @@
+Run 10: the first routed GDS and sign-off run
+=============================================
+
+Run 10 takes run 9's repaired placement (commit 9ced0fc, RTL 24775b3)
+through the tree and global route of trial C in the run 9 record, then the
+detailed route, the ECO, fill, the GDS stream and ``signoff`` for both
+workloads. The tree and the global route are trial C's databases. They were
+made by copies of ``flow/cts.tcl`` and ``flow/grt.tcl`` at the settings of
+commit 73e59f5 on four threads instead of eight, and differ from the
+committed scripts only in comments and in the repair lines that commit
+b1657d9 later moved into procs. They were copied into ``build/pnr`` with
+fresh stamps, so ``make`` took them as its own and ran the stages from the
+detailed route on (commit 763833e and later). A ``make`` from an empty build
+folder would rebuild them on eight threads, which need not repeat trial C's
+figures exactly.
+
+Tree and global route
+---------------------
+
+From trial C's reports (``cts_timing.txt``, ``grt_routed_timing.txt`` before
+the repair on the routed wires, ``grt_timing.txt`` after it)::
+
+   cts SS setup wns -128.4 tns -132501.7 ps
+   cts SS hold wns 11.6 tns 0.0 ps
+   cts FF hold wns 10.0 tns 0.0 ps
+   grt_routed SS setup wns -160.2 tns -279431.2 ps
+   grt_routed FF hold wns -10.2 tns -43.2 ps
+   grt SS setup wns -115.4 tns -110950.3 ps
+   grt SS hold wns 12.7 tns 0.0 ps
+   grt FF hold wns 11.4 tns 0.0 ps
+   grt cells 93742 area 13934.6 um2
+
+Global route used 50.9% of M2, 52.8% of M3, 29.8% of M4, 22.3% of M5,
+22.7% of M6 and 3.0% of M7, with no overflow.
+
+Detailed route
+--------------
+
+The first attempt, bounded at 24 iterations on twelve threads, began with
+47,838 violations after iteration 0 (run 9: 34,703), since the lower
+adjustments leave more wire on M2 and M3. At run 9's pace it would have
+needed about five hours, so it was stopped in iteration 1 and run again
+bounded at ``DRT_END_ITERATION=6`` (iterations 0 to 6), which repeats
+iteration 0 exactly at the same thread count. The bound is set on make's
+command line for this run; the flow's default stays 64. The stage took
+7,790 s on twelve threads, at up to 29 GB. Violations after each iteration,
+from ``build/pnr/drt.log``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - violations
+     - 47,838
+     - 10,820
+     - 9,597
+     - 1,995
+     - 989
+     - 635
+     - 517
+   * - minutes
+     - 29
+     - 36
+     - 25
+     - 15
+     - 8
+     - 5
+     - 5
+
+The marker report that the stage now writes every fourth iteration
+(``route_drc.rpt-4.rpt``) placed the rest. Of the 989 markers after
+iteration 4, 509 were of the rect-only rule, and every one of them lay on a
+clock net, most on the 43 trunks that global route gives double width and
+spacing (``clknet_1_1_0_clk_g0``, ``delaynet_30_clk``, ``delaynet_33_clk``
+and ``clk_g2`` among them). A double-width wire that meets a via or a
+single-width branch makes a shape that is not a rectangle, which M2 to M5
+forbid (``LEF58_RECTONLY``). The final report (``route_drc.rpt``) has 517
+markers::
+
+   210 Rect Only M5          14 Short M2
+   162 Rect Only M2          12 Short M3
+    33 EolKeepOut M2         10 EolKeepOut M3
+    24 Rect Only M4           9 SpacingEndOfLine M2
+    15 Metal Spacing M2       6 Metal Spacing M3
+
+399 of them are rect-only markers, and 416 lie on clock nets. Run 9's
+residue of rect-only markers on M4 and M5 (with the clock on M4 to M7) has
+the same cause. The ECO stage now gives the trunks double spacing at the
+default width (rule ``clock_spaced``) and routes them again (commit
+864214e). The global-route stage still gives them double width, so the next
+run needs the same change there.
+
+ECO
+---
+
+The ECO stage read the routed database with its extracted parasitics
+(``eco_before.txt``)::
+
+   route SS setup wns -196.3 tns -198896.2 ps
+   route SS hold wns 5.8 tns 0.0 ps
+   route FF hold wns -24.1 tns -221.1 ps
+
+Its first attempt stopped in ``check_placement`` after the repair, with five
+overlaps (DPL-0033). Every placed cell had been locked before the repair,
+and a cell that the repair resized grew in place over a locked neighbour
+(``scan_out_buffer14`` over ``_115168_`` among them). Resized cells are now
+unlocked for legalization with the new ones (commit 74a5395). On the second
+attempt ``repair_design`` fixed 90 slew and one capacitance miss with 122
+buffers, ten setup iterations resized 567 cells (562 of them to a faster
+threshold) and took the estimate from -196.3 to -121.7 ps, and hold repair
+added 467 buffers (+10.1 ps). Legalization passed, the 43 trunks took the
+spaced rule, and 2,704 nets were to be routed again. Note that the repair
+timed the new buffers' nets without parasitics (EST-0027), so its figures
+are estimates. The stage's detailed route was held while the sign-off runs
+needed the memory, and then stopped, so run 10 has no ECO database; the GDS
+and the sign-off runs below are from the detailed route
+(``FINAL_STAGE=route``).
+
+Fill and GDS
+------------
+
+A trial of the finish stage on trial C's global route stopped in
+``filler_placement`` with DPL-0050 (no fillers for RVTN), since the stage
+offered only LVT decap and filler cells and the placer keeps each gap to its
+neighbours' implant. It now offers the decap and filler cells of all three
+flavours, and the same trial placed 109,264 of them.
+
+FINISH_PLACEHOLDER
+
+Sign-off
+--------
+
+SIGNOFF_PLACEHOLDER
