@@ -87,17 +87,19 @@ targets-bad: $(TARGETS_DB) $(PNR_DIR)/pdn.odb $(PNR_DIR)/place.odb
 	$(call expect_miss,pins,$(TARGETS) pins $(TARGETS_BAD)/pins.odb)
 	$(call expect_miss,clocks,$(TARGETS) clock-report tests/cases/targets_clock_report_empty.txt)
 
-# Both workloads get a whole run of their own, side by side on half the
-# threads each, since the variant changes the power and IR checks and a
-# partial run is never a pass. The own checks run even where signoff fails.
-SIGNOFF_JOBS ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+# Both workloads get a whole run of their own, one after the other, since the
+# variant changes the power and IR checks and a partial run is never a pass.
+# Side by side on run 10's database they needed more than the machine's 47 GB
+# (each run's own process reached 15 GB beside its timing sessions), and one
+# was ended for memory. The own checks run even where signoff fails.
+SIGNOFF_JOBS ?= $(THREADS)
 
 signoff: $(BUILD)/synth/rce.v $(PNR_DIR)/final.odb $(PNR_DIR)/final.gds
 	@mkdir -p $(SIGNOFF_DIR)
 	@for variant in $(SIGNOFF_VARIANTS); do \
 		signoff run signoff/rce.toml -D variant=$$variant -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/rce-$$variant \
-			> $(SIGNOFF_DIR)/rce-$$variant.log 2>&1 & \
-	done; wait
+			> $(SIGNOFF_DIR)/rce-$$variant.log 2>&1; \
+	done
 	@failed=""; \
 	for variant in $(SIGNOFF_VARIANTS); do \
 		grep -E '^(FAIL|OPEN|ERROR) ' $(SIGNOFF_DIR)/rce-$$variant.log; \
