@@ -132,9 +132,118 @@ offered only LVT decap and filler cells and the placer keeps each gap to its
 neighbours' implant. It now offers the decap and filler cells of all three
 flavours, and the same trial placed 109,264 of them.
 
-FINISH_PLACEHOLDER
+The finish stage, on the detailed route (``make gds FINAL_STAGE=route``),
+placed 109,264 filler and decap cells, extracted the route and wrote the
+netlist, and the GDS stream found every cell's layout and 1,332,538 vias
+(``build/pnr/final.gds``, 155 MB). Its extracted timing (``final_timing.txt``)
+equals the ECO's starting figures above. The picture in ``runs/route.png``
+is this GDS, M2 to M7.
+
+The scan shift and reset simulations pass on the final netlist::
+
+   SCAN PASS 16 chains in five passes, 16866 group shift cycles
+   RESET PASS 6 control outputs known after every reset
 
 Sign-off
 --------
 
-SIGNOFF_PLACEHOLDER
+``make signoff FINAL_STAGE=route THREADS=12`` started both workloads side
+by side on six threads each, beside the ECO. About seven minutes in, the
+machine ran out of memory and the kernel ended the flood run (the shift
+run's own process grew to 15 GB, each timing session to about 2.8 GB). The
+shift run went on to its verdict in about 87 minutes::
+
+   SIGNOFF FAIL rce-shift (not signed off): 19 passed; failed: rtl,
+   structure, crossings, routing, drc, lvs, slack, clocks, electrical, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on run 10 (shift workload)
+   * - structure
+     - 16 constant outputs and 60 unread inputs not listed; all are reserved
+       or zero-extended bits of the interface, now under ``[[allow]]``
+       (commit 0a29832), and the check passes 7 of 7 on the same database
+   * - crossings
+     - the scan chain end at ``scan_out[12]`` was taken by the ring's
+       qualified data entry; with the chain end entry first (0a29832) the
+       check passes 10 of 10
+   * - slack
+     - setup -196.3 ps at SS in func (4,021 of 31,747 endpoints), +101.4 ps
+       at TT; shift and capture +113.8 ps at SS; hold -24.1 ps at FF in func,
+       -20.5 ps in shift and capture, -1.5 ps at TT, -0.2 ps at SS; output
+       hold -8.1 ps at FF at two ring outputs
+   * - electrical
+     - 557 pins over the 0.32 ns slew limit at SS (worst 0.402 ns), one
+       output over its capacitance limit (24.41 fF against 23.04)
+   * - clocks
+     - port skew 63.7 ps at SS in func against 60.2, clock slew 172.3 ps at
+       TT on six pins (``u_key_table.key_accept_count[0]_reg/CLK``) against
+       60
+   * - routing
+     - 509 markers by the command's own checker, most on M2 and M3 around
+       (67 to 75, 46 to 62) um, beside the second macro of the bottom row
+   * - drc
+     - 578 markers in 9 rules that stock blocks do not break, on 89 of the
+       441 windows: width and bend rules of M4 to M7 (W.3, AUX.3, W.5) at
+       the double-width trunks, M4.S.2 (316), V1.S.3 (107)
+   * - lvs
+     - 23 shorts (traced metal, no LVS deck in the kit)
+   * - rtl
+     - 2,304 of 13,582 next states differ and 1,330 RTL registers have no
+       partner, because synthesis flattens unpacked register arrays into
+       one vector each (``u_cq.head[0][0]`` to ``[767]`` for
+       ``head[47:0][15:0]``)
+   * - record
+     - no recorded run in ``runs/signoff.csv``
+
+Passed: lock, size, placement, grid, design, macros, bench, equiv,
+coverage (100% of lines, 99.74% of branches), parasitics, corners,
+gatesim, power, ir, mutants (96.7%, control 95%), exceptions,
+constrained, sdc, goals. ``signoff`` reports the die as the bounding box,
+42,107.04 um2, the core as 40,352.8 um2 and utilisation as 44.74% of that
+square core, with 893.6 mm of signal wire and 1,252,909 vias.
+
+The flood workload's power and IR were then run alone (``--only power,ir``,
+commit 0a29832). Power by group, from the two runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (mW)
+     - flood
+     - shift
+   * - macros
+     - 106.4
+     - 51.3
+   * - clock
+     - 12.4
+     - 2.0
+   * - sequential
+     - 13.8
+     - 5.1
+   * - combinational
+     - 5.2
+     - 4.8
+   * - total (internal, switching, leakage)
+     - 137.9 (83.7, 10.2, 2.0)
+     - 63.2 (14.2, 5.1, 1.9)
+   * - IR drop VDD, VSS
+     - 3.00%, 3.38%
+     - 0.83%, 1.27%
+
+The flood workload's drop is over the 2.4% limit on both rails, with the
+worst points at clock buffers near (125.7, 24.6) um (VDD) and (150.1,
+72.9) um (VSS). The macros carry three quarters of the power, their
+Liberty power beside the 3 mW each that the limits add. The early
+estimate at 115 mW and an activity of 0.2 read 1.36% and 1.24%.
+
+The project's own checks (``make targets``) on the final database: SLVT
+3.12% of cells (limit 32%), hold cells 3.46% of cell area (4,722 cells,
+limit 10%), utilization over the L 54.53% at global placement and 60.53% on
+the final database, no port off its edge.
+
+Not run on run 10: the flood workload's whole sign-off run, a recorded run
+(``--record``), the ECO's detailed route and everything after it, and the
+hand-off views (``make views``, tried on a filled unrouted database only).

@@ -2,39 +2,42 @@
 
 `rce` is the NVMe-oF response and completion engine of a storage initiator NIC. It takes parsed response capsules from the receive transport, matches each to its outstanding command (1,024 entries in eight 128x64 macros), checks and frees the remote key that the capsule invalidates (four key macros), retires the linked send work request, and posts the host completion in slot and phase order on its completion queue, staging up to 128 completions in two macros. It accepts one response and one allocate every cycle of its 830.08 MHz core clock and takes its configuration from a register ring on its own 125 MHz clock. The block is implemented flat in ASAP7 in an L-shaped outline, with full scan in four shift groups, clock gating and a static IR target.
 
-![placement](runs/place.png)
+![routed layout, run 10](runs/route.png)
 
 The documents are in `doc/`, in reStructuredText: the Response and completion engine specification (the plan, with floorplan, clocking and the derivation of the main sizes, and its section on model checking), the Response and completion engine interface (ports, fields, protocols, the register-ring map and reset behaviour) and the Response and completion engine design review. Run records are in `runs/`, one for each run that decided something, named in the table below by record and run.
 
 ## Status
 
-The block is **not signed off**. The RTL, the testbench, the protocol models and the constraints meet their targets, and the RTL is frozen (below). Run 9, the first whole `make` from an empty build folder on the final RTL, went through placement, timing repair, the clock tree and global route, and its detailed route was still converging (378 violations after its twelfth iteration, 34,703 after its first) when it was stopped to land the session. No routed GDS exists yet, so `signoff run` has not run on a layout. The table gives the specification's targets against what has been measured, with the commit and run that gave each figure.
+The block is **not signed off**. Run 10 is the first routed layout and the first `signoff` run on one. It took run 9's repaired placement through the tree and global route of the run 9 record's trial, a detailed route bounded at seven iterations (517 router markers left), fill and the GDS stream, and `signoff` on the shift workload ran to its verdict, SIGNOFF FAIL (`runs/route_run10.rst`). The flood workload's whole run was ended by the machine running out of memory, with its power and IR checks run alone after it. The ECO on the routed database repaired setup to -121.7 ps (its own estimate) but was stopped before its detailed route, so the GDS is the detailed route's. Every failing class has a row in `signoff/pending`. The table gives the specification's targets against what has been measured, with the commit and run that gave each figure.
 
 | Target | Specification | Measured | Commit, run |
 | --- | --- | --- | --- |
 | Responses accepted per 1,000 cycles, flood | 1000 | 1000 | e7ab2ae, `signoff --only lock,design,bench,mutants,coverage` |
 | Completions issued per 1,000 cycles, flood | 1000 | 1000 | e7ab2ae, same run |
 | Latency, response to completion | at most 11 cycles | 8 for a direct post; a completion that freed a key loads at edge n + 11 | e7ab2ae, same run, bench runs `flood` and `keys` |
-| Core clock at SS, 0.63 V, 100 C | 1204.7 ps | -43.5 ps after placement and timing repair, -131.6 ps after the clock tree, -504.2 ps at global route (run 9); -115.4 ps at global route after repair on the routed wires (trial on run 9's placement, see the route record) | 9ced0fc and 00c119a, run 9 |
-| Hold at FF | no violation | +11.5 ps after the tree's hold repair, -42.2 ps at global route, with every mode's port budgets in the flow's constraints (run 9) | 00c119a, run 9 |
-| SLVT share of cells | at most 32% | 2.43% after the tree (run 9) | 00c119a, `scripts/targets.py vt` |
-| Hold-buffer area, every mode | at most 10% of cell area | 3.14% after the tree (run 9, 4,279 hold cells, one repair for all modes) | 00c119a, `scripts/targets.py hold` |
-| Static IR drop per rail at 1.25 x power | at most 3% | 1.36% (VDD), 1.24% (VSS), early estimate at 115 mW on the placed grid of run 8 | 24775b3, early IR record |
-| Utilization over the L | 54% | 54.53% at global placement (205.2 um L, 29,826 um2, run 9) | 9ced0fc, run table |
-| Cells | about 50,000 (bar 100,000) | 79,239 at synthesis with NUM_QP = 48, 93,540 with taps after the tree (run 9) | 9ced0fc, run 9 |
+| Core clock at SS, 0.63 V, 100 C | 1204.7 ps | -196.3 ps by `signoff` on run 10's detailed route (func, SS, 4,021 of 31,747 endpoints); -115.4 ps at global route before it (estimate), -121.7 ps after the ECO's repair, not routed | 864214e, run 10 |
+| Hold at FF | no violation | -24.1 ps in func and -20.5 ps in shift and capture by `signoff` on run 10's route (29 and 17 endpoints), -8.1 ps at two ring outputs | 864214e, run 10 |
+| SLVT share of cells | at most 32% | 3.12% (2,927 of 93,742) on run 10's final database | 864214e, `make targets` |
+| Hold-buffer area, every mode | at most 10% of cell area | 3.46% (4,722 hold cells, 481.9 of 13,934.6 um2, one repair for all modes) on run 10's final database | 864214e, `make targets` |
+| Static IR drop per rail at 1.25 x power | at most 3% (2.4% at the measured power) | flood 3.00% (VDD) and 3.38% (VSS) at 137.9 mW, shift 0.83% and 1.27% at 63.2 mW, by `signoff` on run 10's route | 864214e (shift), 0a29832 (flood, power and IR only), run 10 |
+| Power, flood workload | none set | 137.9 mW: macros 106.4, clock 12.4, sequential 13.8, combinational 5.2 (internal 83.7, switching 10.2, leakage 2.0) | 0a29832, run 10, power and IR only |
+| DRC and LVS | no class beyond a stock block's | 578 markers in 9 rules that stock blocks do not break (89 of 441 windows), 23 shorts, on run 10's route (517 router markers left) | 864214e, run 10 |
+| Utilization over the L | 54% | 54.53% at global placement (205.2 um L, 29,826 um2, run 9's placement, which run 10 routed), 60.53% on the final database with the tree, repair and hold cells | 9ced0fc, run table; 864214e, `make targets` |
+| Cells | about 50,000 (bar 100,000) | 79,225 at synthesis with NUM_QP = 48, 93,742 placed on run 10's final database (fill, decap and taps aside) | 864214e, run 10 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 19 of 20 (95%) | 6c34e1f, `signoff --only lock,design,bench,mutants,coverage` |
 | Coverage | 90% of lines and branches | 100% of lines (909), 99.74% of branches (385 of 386) | 6c34e1f, same run |
 
 ### RTL freeze
 
-The RTL is frozen at commit 24775b3; later commits change only a comment in `rtl/rce_cq.sv`. The freeze rests on the reports through run 9's global route, in which the one structural miss (the core reset's fanout) is met in the flow by clocking the synchronizer early; a layout sign-off run may still call for a change. A later RTL change needs a reason from a report, a review finding or a failing test. On the scan-inserted placement of run 9 the outline is a 205.2 x 205.2 um bounding box (42,107 um2) with a 102.6 x 102.6 um notch, which leaves an L of 31,580 um2 of die and 29,826 um2 of core inside the 2.16 um margin. The cells, taps and macros fill 16,264 um2 of it, 54.53% at global placement (run 9, `build/pnr/place.log`). The die area as `signoff` reports it is not known yet, since no sign-off run has read a layout.
+The RTL is frozen at commit 24775b3; later commits change only a comment in `rtl/rce_cq.sv`. The freeze rests on the reports through run 9's global route, in which the one structural miss (the core reset's fanout) is met in the flow by clocking the synchronizer early. Run 10's sign-off run calls for one change of names, not of function: synthesis flattens unpacked register arrays into one vector each (`u_cq.head[0][0]` to `[767]`), so `signoff`'s register check finds no partner for 1,330 RTL registers and fails (`rce:rtl:registers` in `signoff/pending`). A later RTL change needs a reason from a report, a review finding or a failing test. On the scan-inserted placement of run 9 the outline is a 205.2 x 205.2 um bounding box (42,107 um2) with a 102.6 x 102.6 um notch, which leaves an L of 31,580 um2 of die and 29,826 um2 of core inside the 2.16 um margin. The cells, taps and macros fill 16,264 um2 of it, 54.53% at global placement (run 9, `build/pnr/place.log`). `signoff` reports the die as the bounding box, 42,107.04 um2 (205.2 x 205.2 um), and the core as 40,352.8 um2 with a utilisation of 44.74% over that square core (run 10, shift workload); the project's figure over the L stands above.
 
 Open, in the order of the next work:
 
-- Routing and sign-off. Run 9's global route held M2 and M3 back hard and kept the clock on M4 to M7, which cost 337 ps against the earlier settings on the same tree, and its detailed route still began with 34,703 violations. The next run takes the tree trial of the route record (clusters of 16 within 30 um, the core reset synchronizer on the g0 root net), the clock back on M2 to M7 at adjustments of 0.3 and 0.15, and a repair step on the routed wires, then the detailed route, the ECO, the GDS, `make signoff` for both workloads, the scan and reset simulations on the final netlist (both pass on run 9's tree netlist: 16 chains, and 6 control outputs known after every reset) and the IR of each workload.
-- Clock. The g0 tree has 234 ps of skew at SS (run 9). The macro clock pins miss the 45 ps lead of DR11 at FF on all 14 macros, by -12.2 to -70.6 ps (`signoff/pending`), because the registers that launch into them are the earliest on their trees.
+- Routing. Global route still gives the 43 long clock trunks double width, which breaks the rect-only rule and the kit's width rules (399 of run 10's 517 router markers, and W.3 and AUX.3 in DRC); the ECO stage now gives them single width, and the global-route stage needs the same rule. The detailed route needs more than seven iterations, and the ECO stage must route its repair (setup -121.7 ps and hold +10.1 ps before its route).
+- Sign-off. Run the flood workload's whole run alone (two side by side ran out of memory; `make signoff` now runs them one after the other), record a run with `--record`, and close the classes in `signoff/pending`: setup -196.3 ps at SS, hold -24.1 ps at FF, slew (557 pins at SS), port skew 63.7 ps, clock slew 172.3 ps at TT on six pins, the flood workload's IR (3.38% at 137.9 mW, 106.4 mW of it in the macros), DRC, LVS shorts and the register names for the RTL check.
+- Clock. The g0 tree has 234 ps of skew at SS (run 9). The macro clock pins miss the 45 ps lead of DR11 at FF on all 14 macros, by -12.2 to -70.6 ps (`signoff/pending`), because the registers that launch into them are the earliest on their trees. A buffered branch from each group root met it on the two staging banks only, for 36 to 59 ps of setup (`runs/dr11_trial.rst`), and was not taken.
 - Mutants. Two survivors remain, the size-one full test of `rce_cq` (line 273) and a second-entry sequence load of `rce_stage` (line 498), both argued equivalent in the merge of the bench work (no port-visible change); no test catches them.
-- Known weaknesses. Keyed completions meet the 11-cycle bound with no cycle to spare. Shift group 3 holds about half the flops of the others (chains of 527 against 988 to 1,136). The power estimate rests on an assumed activity of 0.2, not on the flood workload. `signoff`'s own `utilisation_pct` divides by the square core, so the project's check (`make place-check`) counts over the L. The synchronized core reset is one buffered net to every unit, about 1 ns of buffers at SS. Chains 12 and 13 switch between the ring root and the group 3 root several times. The case generator does not model the key barrier's re-entry delay, so a new test that leaves one pending can fail on correct RTL.
+- Known weaknesses. Keyed completions meet the 11-cycle bound with no cycle to spare. Shift group 3 holds about half the flops of the others (chains of 527 against 988 to 1,136). `signoff`'s own `utilisation_pct` divides by the square core, so the project's check (`make place-check`) counts over the L. The synchronized core reset is one buffered net to every unit, about 1 ns of buffers at SS. Chains 12 and 13 switch between the ring root and the group 3 root several times. The case generator does not model the key barrier's re-entry delay, so a new test that leaves one pending can fail on correct RTL.
 
 ## Tools
 
@@ -54,11 +57,12 @@ The project needs these installed tools, used where they lie: `signoff` (the sig
 | `make place-check` | holds the placed design to the floorplan and scan targets |
 | `make synth-timing` | times the synthesized netlist at SS with buffer trees and no wires, worst path by unit, for judging RTL changes |
 | `make repair` | timing repair after placement, `build/pnr/repair.odb` |
-| `make cts`, `make grt`, `make route`, `make eco`, `make gds` | clock tree with hold repair, global route, detailed route, the timing ECO on the routed database (extracted parasitics), and fill with the GDS stream (`build/pnr/final.gds`, from the ECO's database) |
+| `make cts`, `make grt`, `make route`, `make eco`, `make gds` | clock tree with hold repair, global route with repair on its wires, detailed route (`DRT_END_ITERATION`, `DRT_THREADS`), the timing ECO on the routed database (extracted parasitics), and fill with the GDS stream (`build/pnr/final.gds`, from the ECO's database, or from the detailed route with `FINAL_STAGE=route`) |
 | `make scan-sim`, `make reset-sim` | the gate-level scan shift simulation of every chain and the four-state reset check in Icarus, on `build/pnr/final.v` (or `SCAN_NETLIST`); `make scan-sim-bad` and `make reset-sim-bad` show each failing on its cases |
 | `make ir-early` | the early IR estimate on the placed grid |
 | `make targets` | the project's own target checks on `build/pnr/final.odb` (or `TARGETS_DB`): SLVT share, hold-buffer area, utilization over the L, port edges, the flow's clock report and the bump feed points of the sign-off configuration; `make targets-bad` shows each one failing on its case in `tests/cases/` |
-| `make signoff` | builds to `build/pnr/final.gds`, runs `signoff` once for each workload (flood and shift, reports in `build/signoff/rce-flood` and `build/signoff/rce-shift`) and then the own checks, on `THREADS` threads; it fails unless both runs give `SIGNOFF PASS` and every own check passes |
+| `make signoff` | builds to `build/pnr/final.gds`, runs `signoff` once for each workload, one after the other (flood and shift, reports in `build/signoff/rce-flood` and `build/signoff/rce-shift`), and then the own checks, on `THREADS` threads; it fails unless both runs give `SIGNOFF PASS` and every own check passes |
+| `make views` | the hand-off views of the final database in `build/views`: timing models at SS, TT and FF (each written in a session of its own), the abstract LEF, the functional constraints, and copies of the GDS, netlist and SPEF |
 
 On a clean checkout of commit 20db0c8, `make ci` passed its six steps in 30 minutes on this machine (function checks 792 s beside synthesis with the constraint check in 574 s and placement in 858 s, then the checks and `signoff run --early` in 351 s), over the 20-minute aim. A run of the stages after placement was going on beside it.
 
