@@ -22,13 +22,16 @@ foreach {layers adjustment} $::env(GRT_ADJUSTMENT) {
 
 # trunk rules
 # Nets of the tree that drive no register and span 50 um or more get double
-# width and spacing. Given to every trunk, 646 nets, the rule left overflow
-# around the notch's inner corner that the router's iterations did not clear.
+# spacing. Given to every trunk, 646 nets, the rule left overflow around the
+# notch's inner corner that the router's iterations did not clear. Double
+# width broke the rect-only rule of M2 to M5 and the kit's width rules (W.3,
+# AUX.3) wherever a trunk met a via or a branch (399 of run 10's 517 router
+# markers), so the trunks keep the default width.
 set block [ord::get_db_block]
-if {[$block findNonDefaultRule clock_double] eq "NULL"} {
-    create_ndr -name clock_double -width {*2} -spacing {*2}
+if {[$block findNonDefaultRule clock_spaced] eq "NULL"} {
+    create_ndr -name clock_spaced -spacing {*2} -width {*1}
 }
-set double [$block findNonDefaultRule clock_double]
+set spaced [$block findNonDefaultRule clock_spaced]
 set trunks 0
 foreach net [sta::find_all_clk_nets] {
     set leaf 0
@@ -39,13 +42,13 @@ foreach net [sta::find_all_clk_nets] {
     }
     set box [$net getTermBBox]
     if {!$leaf && [$box dx] + [$box dy] >= 50000} {
-        $net setNonDefaultRule $double
+        $net setNonDefaultRule $spaced
         incr trunks
     } else {
         $net setNonDefaultRule NULL
     }
 }
-puts "clock trunks with the double rule: $trunks"
+puts "clock trunks with double spacing: $trunks"
 
 # global route
 # The router stops on any overflow left after its congestion iterations.
