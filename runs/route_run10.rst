@@ -244,6 +244,31 @@ The project's own checks (``make targets``) on the final database: SLVT
 limit 10%), utilization over the L 54.53% at global placement and 60.53% on
 the final database, no port off its edge.
 
+The clock report of the final database (``make targets``, extracted
+parasitics, late arrivals at SS)::
+
+   corner mode  root  registers      min     mean      max   skew
+   SS     func  g0         3956    125.1    437.1    491.7  366.6
+   SS     func  g1         4461    384.9    409.2    431.2   46.3
+   SS     func  g2         4563    442.1    464.5    495.0   53.0
+   SS     func  g3         1959    351.8    409.7    447.9   96.1
+   SS     func  ring        150    198.7    201.7    206.0    7.3
+
+The earliest g0 registers are the two stages of the core reset
+synchronizer, which the tree stage clocks from the g0 root net on purpose,
+so g0's skew figure counts them. Every macro still misses the 45 ps lead of
+DR11 at FF, by -13.3 ps (``u_stage_lo``) to -67.4 ps (``u_key_bank3``),
+against -12.2 to -70.6 ps on run 9's tree. The six clock pins over the
+slew limit at TT sit on ``clknet_4_5__leaf_clk_g0_regs``, a net one level
+above the leaves that the tree builder gave five clock gates and one
+register (``u_key_table.key_accept_count[0]_reg``).
+
+The same check of the power sources found that ``signoff/rce_bumps.toml``
+no longer matched the grid. It had been written for the 196.6 um outline
+and held 146 VSS feed points, against 200 on the 205.2 um L, so the IR
+figures above read VSS with the bumps of the top row missing. The file is
+now written again from run 9's grid (commit bab97b1).
+
 Not run on run 10: the flood workload's whole sign-off run, a recorded run
 (``--record``), the ECO's detailed route and everything after it, and the
 hand-off views (``make views``, tried on a filled unrouted database only).
