@@ -229,7 +229,7 @@ commit 0a29832). Power by group, from the two runs:
    * - total (internal, switching, leakage)
      - 137.9 (83.7, 10.2, 2.0)
      - 63.2 (14.2, 5.1, 1.9)
-   * - IR drop VDD, VSS
+   * - IR drop VDD, VSS (146 VSS feed points)
      - 3.00%, 3.38%
      - 0.83%, 1.27%
 
@@ -267,7 +267,14 @@ The same check of the power sources found that ``signoff/rce_bumps.toml``
 no longer matched the grid. It had been written for the 196.6 um outline
 and held 146 VSS feed points, against 200 on the 205.2 um L, so the IR
 figures above read VSS with the bumps of the top row missing. The file is
-now written again from run 9's grid (commit bab97b1).
+now written again from run 9's grid (commit bab97b1), and the power and IR
+checks of both workloads were run again with it (``--only power,ir``)::
+
+   flood   137.9 mW   VDD 3.00%   VSS 3.31% (was 3.38%)
+   shift    63.2 mW   VDD 0.83%   VSS 0.86% (was 1.27%)
+
+The flood workload's drop stays over the limit on both rails, at the same
+clock buffers.
 
 Not run on run 10: the flood workload's whole sign-off run, a recorded run
 (``--record``), the ECO's detailed route and everything after it, and the

@@ -19,7 +19,7 @@ The block is **not signed off**. Run 10 is the first routed layout and the first
 | Hold at FF | no violation | -24.1 ps in func and -20.5 ps in shift and capture by `signoff` on run 10's route (29 and 17 endpoints), -8.1 ps at two ring outputs | 864214e, run 10 |
 | SLVT share of cells | at most 32% | 3.12% (2,927 of 93,742) on run 10's final database | 864214e, `make targets` |
 | Hold-buffer area, every mode | at most 10% of cell area | 3.46% (4,722 hold cells, 481.9 of 13,934.6 um2, one repair for all modes) on run 10's final database | 864214e, `make targets` |
-| Static IR drop per rail at 1.25 x power | at most 3% (2.4% at the measured power) | flood 3.00% (VDD) and 3.38% (VSS) at 137.9 mW, shift 0.83% and 1.27% at 63.2 mW, by `signoff` on run 10's route | 864214e (shift), 0a29832 (flood, power and IR only), run 10 |
+| Static IR drop per rail at 1.25 x power | at most 3% (2.4% at the measured power) | flood 3.00% (VDD) and 3.31% (VSS) at 137.9 mW, shift 0.83% and 0.86% at 63.2 mW, by `signoff --only power,ir` on run 10's route with the corrected feed points | bab97b1, run 10 |
 | Power, flood workload | none set | 137.9 mW: macros 106.4, clock 12.4, sequential 13.8, combinational 5.2 (internal 83.7, switching 10.2, leakage 2.0) | 0a29832, run 10, power and IR only |
 | DRC and LVS | no class beyond a stock block's | 578 markers in 9 rules that stock blocks do not break (89 of 441 windows), 23 shorts, on run 10's route (517 router markers left) | 864214e, run 10 |
 | Utilization over the L | 54% | 54.53% at global placement (205.2 um L, 29,826 um2, run 9's placement, which run 10 routed), 60.53% on the final database with the tree, repair and hold cells | 9ced0fc, run table; 864214e, `make targets` |
@@ -34,7 +34,7 @@ The RTL is frozen at commit 24775b3; later commits change only a comment in `rtl
 Open, in the order of the next work:
 
 - Routing. Global route still gives the 43 long clock trunks double width, which breaks the rect-only rule and the kit's width rules (399 of run 10's 517 router markers, and W.3 and AUX.3 in DRC); the ECO stage now gives them single width, and the global-route stage needs the same rule. The detailed route needs more than seven iterations, and the ECO stage must route its repair (setup -121.7 ps and hold +10.1 ps before its route).
-- Sign-off. Run the flood workload's whole run alone (two side by side ran out of memory; `make signoff` now runs them one after the other), record a run with `--record`, and close the classes in `signoff/pending`: setup -196.3 ps at SS, hold -24.1 ps at FF, slew (557 pins at SS), port skew 63.7 ps, clock slew 172.3 ps at TT on six pins, the flood workload's IR (3.38% at 137.9 mW, 106.4 mW of it in the macros), DRC, LVS shorts and the register names for the RTL check.
+- Sign-off. Run the flood workload's whole run alone (two side by side ran out of memory; `make signoff` now runs them one after the other), record a run with `--record`, and close the classes in `signoff/pending`: setup -196.3 ps at SS, hold -24.1 ps at FF, slew (557 pins at SS), port skew 63.7 ps, clock slew 172.3 ps at TT on six pins, the flood workload's IR (3.31% at 137.9 mW, 106.4 mW of it in the macros), DRC, LVS shorts and the register names for the RTL check.
 - Clock. The g0 tree has 234 ps of skew at SS (run 9). The macro clock pins miss the 45 ps lead of DR11 at FF on all 14 macros, by -12.2 to -70.6 ps (`signoff/pending`), because the registers that launch into them are the earliest on their trees. A buffered branch from each group root met it on the two staging banks only, for 36 to 59 ps of setup (`runs/dr11_trial.rst`), and was not taken.
 - Mutants. Two survivors remain, the size-one full test of `rce_cq` (line 273) and a second-entry sequence load of `rce_stage` (line 498), both argued equivalent in the merge of the bench work (no port-visible change); no test catches them.
 - Known weaknesses. Keyed completions meet the 11-cycle bound with no cycle to spare. Shift group 3 holds about half the flops of the others (chains of 527 against 988 to 1,136). `signoff`'s own `utilisation_pct` divides by the square core, so the project's check (`make place-check`) counts over the L. The synchronized core reset is one buffered net to every unit, about 1 ns of buffers at SS. Chains 12 and 13 switch between the ring root and the group 3 root several times. The case generator does not model the key barrier's re-entry delay, so a new test that leaves one pending can fail on correct RTL.
@@ -64,6 +64,6 @@ The project needs these installed tools, used where they lie: `signoff` (the sig
 | `make signoff` | builds to `build/pnr/final.gds`, runs `signoff` once for each workload, one after the other (flood and shift, reports in `build/signoff/rce-flood` and `build/signoff/rce-shift`), and then the own checks, on `THREADS` threads; it fails unless both runs give `SIGNOFF PASS` and every own check passes |
 | `make views` | the hand-off views of the final database in `build/views`: timing models at SS, TT and FF (each written in a session of its own), the abstract LEF, the functional constraints, and copies of the GDS, netlist and SPEF |
 
-On a clean checkout of commit 20db0c8, `make ci` passed its six steps in 30 minutes on this machine (function checks 792 s beside synthesis with the constraint check in 574 s and placement in 858 s, then the checks and `signoff run --early` in 351 s), over the 20-minute aim. A run of the stages after placement was going on beside it.
+On a clean checkout of commit aaa2434 with an empty home folder, `make ci` passed its six steps in 25 minutes 42 seconds on this machine (the function checks in 655 s beside the constraint check in 526 s and placement in 738 s, then the floorplan checks and `signoff run --early` in 278 s), over the 20-minute aim. Sign-off runs on run 10's layout were going on beside it.
 
 `build/` is a working folder and is never committed. Each stage reruns when the content of its inputs changes (`scripts/stamp.sh`).
