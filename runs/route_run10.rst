@@ -94,8 +94,8 @@ markers::
 residue of rect-only markers on M4 and M5 (with the clock on M4 to M7) has
 the same cause. The ECO stage now gives the trunks double spacing at the
 default width (rule ``clock_spaced``) and routes them again (commit
-864214e). The global-route stage still gives them double width, so the next
-run needs the same change there.
+864214e), and the global-route stage now gives them the same rule (commit
+7cf47b9), which has not yet run through a global route.
 
 ECO
 ---
