@@ -137,7 +137,9 @@ placed 109,264 filler and decap cells, extracted the route and wrote the
 netlist, and the GDS stream found every cell's layout and 1,332,538 vias
 (``build/pnr/final.gds``, 155 MB). Its extracted timing (``final_timing.txt``)
 equals the ECO's starting figures above. The picture in ``runs/route.png``
-is this GDS, M2 to M7.
+is this GDS, M2 to M7, a colour a layer. M6 and M7 (red and purple) crowd
+over the bottom middle of the L, from about 60 to 95 um in x and 20 to 90
+um in y, where most of the sign-off router markers lie.
 
 The scan shift and reset simulations pass on the final netlist::
 
