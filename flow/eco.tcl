@@ -58,31 +58,9 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# clock trunk rule
-# The double-width trunks of global route broke the rect-only rule of M2 to
-# M5 wherever they met a via or a branch (509 of run 10's 989 router markers
-# after its fifth iteration, all on clock nets). They keep double spacing at
-# the default width and are routed again.
-if {[$block findNonDefaultRule clock_spaced] eq "NULL"} {
-    create_ndr -name clock_spaced -spacing {*2} -width {*1}
-}
-set spaced [$block findNonDefaultRule clock_spaced]
-set trunks {}
-foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [$rule getName] eq "clock_double"} {
-        $net setNonDefaultRule $spaced
-        lappend trunks [$net getName]
-    }
-}
-puts "clock trunks at double spacing and single width: [llength $trunks]"
-
-# Wires go from every net whose pins changed, from every net on a new,
-# resized or moved cell and from the trunks, and the router lays them again.
+# Wires go from every net whose pins changed and from every net on a new,
+# resized or moved cell, and the router lays them again.
 set touched {}
-foreach name $trunks {
-    dict set touched $name 1
-}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]

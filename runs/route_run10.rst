@@ -92,10 +92,11 @@ markers::
 
 399 of them are rect-only markers, and 416 lie on clock nets. Run 9's
 residue of rect-only markers on M4 and M5 (with the clock on M4 to M7) has
-the same cause. The ECO stage now gives the trunks double spacing at the
-default width (rule ``clock_spaced``) and routes them again (commit
-864214e), and the global-route stage now gives them the same rule (commit
-7cf47b9), which has not yet run through a global route.
+the same cause. The ECO stage gave run 10's trunks double spacing at the
+default width (rule ``clock_spaced``) to route them again (commit 864214e).
+The global-route stage now gives them that rule from the start (commit
+7cf47b9, not yet run through a global route), and the ECO's conversion,
+which no database built by ``make`` can use any more, was taken out.
 
 ECO
 ---

@@ -33,7 +33,7 @@ The RTL is frozen at commit 24775b3; later commits change only a comment in `rtl
 
 Open, in the order of the next work:
 
-- Routing. Run 10's global route gave the 43 long clock trunks double width, which breaks the rect-only rule and the kit's width rules (399 of its 517 router markers, and W.3 and AUX.3 in DRC); the global-route and ECO stages now give them double spacing at the default width (not yet run through a global route), so the next `make` reruns from global route. The detailed route needs more than seven iterations, and the ECO stage must route its repair (setup -121.7 ps and hold +10.1 ps before its route).
+- Routing. Run 10's global route gave the 43 long clock trunks double width, which breaks the rect-only rule and the kit's width rules (399 of its 517 router markers, and W.3 and AUX.3 in DRC); the global-route stage now gives them double spacing at the default width (not yet run through a global route), so the next `make` reruns from global route. The detailed route needs more than seven iterations, and the ECO stage must route its repair (setup -121.7 ps and hold +10.1 ps before its route).
 - Sign-off. Run the flood workload's whole run alone (two side by side ran out of memory; `make signoff` now runs them one after the other), record a run with `--record`, and close the classes in `signoff/pending`: setup -196.3 ps at SS, hold -24.1 ps at FF, slew (557 pins at SS), port skew 63.7 ps, clock slew 172.3 ps at TT on six pins, the flood workload's IR (3.31% at 137.9 mW, 106.4 mW of it in the macros), DRC, LVS shorts and the register names for the RTL check.
 - Clock. The g0 tree has 366.6 ps of skew at SS on run 10's final database, measured from its earliest arrival (125.1 ps) at the two reset synchronizer stages that are clocked from the root on purpose; the figure without them was not computed. The macro clock pins miss the 45 ps lead of DR11 at FF on all 14 macros, by -13.3 to -67.4 ps (`signoff/pending`), because the registers that launch into them are the earliest on their trees. A buffered branch from each group root met it on the two staging banks only, for 36 to 59 ps of setup (`runs/dr11_trial.rst`), and was not taken.
 - Mutants. Two survivors remain, the size-one full test of `rce_cq` (line 273) and a second-entry sequence load of `rce_stage` (line 498), both argued equivalent in the merge of the bench work (no port-visible change); no test catches them.
