@@ -94,7 +94,16 @@ targets-bad: $(TARGETS_DB) $(PNR_DIR)/pdn.odb $(PNR_DIR)/place.odb
 # was ended for memory. The own checks run even where signoff fails.
 SIGNOFF_JOBS ?= $(THREADS)
 
-signoff: $(BUILD)/synth/rce.v $(PNR_DIR)/final.odb $(PNR_DIR)/final.gds
+MACRO_LIB := $(BUILD)/macro/fakeregfile_128x64.lib
+
+.PHONY: macro-lib
+macro-lib: $(MACRO_LIB)
+
+$(MACRO_LIB): scripts/macro_lib.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/macro_lib.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $@
+
+signoff: $(BUILD)/synth/rce.v $(PNR_DIR)/final.odb $(PNR_DIR)/final.gds $(MACRO_LIB)
 	@mkdir -p $(SIGNOFF_DIR)
 	@for variant in $(SIGNOFF_VARIANTS); do \
 		signoff run signoff/rce.toml -D variant=$$variant -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/rce-$$variant \

@@ -34,6 +34,8 @@ signoff_step() {
 
 function_checks=${SIGNOFF_FUNCTION:-lock,design,bench,mutants,coverage}
 
+step macro-lib make macro-lib
+
 # the function checks run beside synthesis and placement, on four cores each
 CI_CORES=4 step function signoff_step --only "$function_checks" --out "$out/signoff-function" > "$out/function.step" &
 function_pid=$!

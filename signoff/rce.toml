@@ -81,9 +81,12 @@ what = "constant_output"
 names = ["cpl_data[152]", "cpl_data[153]", "cpl_data[154]", "cpl_data[155]", "cpl_data[156]", "cpl_data[157]", "cpl_data[158]", "cpl_data[159]", "sr_data[24]", "sr_data[25]", "sr_data[26]", "sr_data[27]", "sr_data[28]", "sr_data[29]", "sr_data[30]", "sr_data[31]"]
 reason = "the upper byte of the 16-bit queue pair fields, zero-extended from the 8-bit queue pair"
 
+# the kit's view with its placeholder power removed, so that the register
+# file counts only the specification's 3 mW for power and IR (make macro-lib)
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
+lib = "build/macro/fakeregfile_128x64.lib"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
