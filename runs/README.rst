@@ -334,3 +334,14 @@ positive).
      - ``-``
      - ``-``
      - route_run10.rst
+   * - run 10, sign-off on the flood workload
+     - 392fffb
+     - ``signoff run`` whole, SIGNOFF OPEN (20 passed, 9 open); 73.5 mW, IR 2.96% and 3.16%
+     - -196.3 (SS, extracted)
+     - -193
+     - -0.2 (SS), -24.1 (FF)
+     - ``-``
+     - 509 router markers, 578 DRC markers, 23 shorts
+     - 13,935
+     - 93,742
+     - route_run10.rst

@@ -279,6 +279,62 @@ checks of both workloads were run again with it (``--only power,ir``)::
 The flood workload's drop stays over the limit on both rails, at the same
 clock buffers.
 
-Not run on run 10: the flood workload's whole sign-off run, a recorded run
-(``--record``), the ECO's detailed route and everything after it, and the
-hand-off views (``make views``, tried on a filled unrouted database only).
+Sign-off of the flood workload
+------------------------------
+
+The flood workload's whole run was then made alone on the same database,
+at commit 392fffb, whose configuration gives the register file a Liberty
+view without the kit's placeholder power (``make macro-lib``). The kit's view
+states 4.47 mW of clock-pin power and 0.13 mW of leakage a macro at 830 MHz,
+and ``power.macro_mw`` adds the specification's 3 mW to that, so the first
+power runs counted each macro at 7.6 mW::
+
+   signoff run signoff/rce.toml -D variant=flood -j 8 --out build/signoff/rce-flood
+   SIGNOFF OPEN rce-flood (not signed off): 20 passed; open: rtl, routing,
+   ir, drc, lvs, slack, clocks, electrical, record
+
+Every failing item has its row in ``signoff/pending``, so the verdict is
+OPEN. The timing, layout and deck figures equal the shift run's. Power by
+group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (mW)
+     - flood, kit's macro view (0a29832)
+     - flood, macro view without power (392fffb)
+   * - macros
+     - 106.4
+     - 42.0
+   * - clock
+     - 12.4
+     - 12.4
+   * - sequential
+     - 13.8
+     - 13.8
+   * - combinational
+     - 5.2
+     - 5.2
+   * - total
+     - 137.9
+     - 73.5
+   * - IR drop VDD, VSS
+     - 3.00%, 3.31%
+     - 2.96%, 3.16%
+
+The drop hardly moved with 64 mW less power, since it is local. Binned
+over 10 um squares, the worst drop is 3 to 5 mV over most of the L and 11 to
+22 mV in single bins. The worst bins lie at the left ends of the row
+segments right of a macro: the VDD worst point (``clkbuf_4_9__f_clk_g0_regs``
+at 125.7, 24.6 um) sits 2.8 um right of ``u_cmd_bank2`` and the VSS one
+(150.1, 72.9 um) beside ``u_cmd_bank1``. The voltage falls 7 mV along the
+M1 rail over the last 2.5 um to the row end (0.6863 V at 128.0 um, 0.6793 V
+at 125.7 um). The nearest core M5 strap of the rail is at 130.1 um, and the
+one before it falls in the macro's halo, so these rows are fed from one side
+only, across up to 5.4 um of M1. The fix belongs in the grid (a denser M5
+pitch, straps at the row ends beside each macro, or M2 rails beside M1),
+and needs a rerun from the grid stage.
+
+Not run on run 10: a recorded run (``--record``), the ECO's detailed route
+and everything after it, and the hand-off views (``make views``, tried on a
+filled unrouted database only).

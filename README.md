@@ -8,7 +8,7 @@ The documents are in `doc/`, in reStructuredText: the Response and completion en
 
 ## Status
 
-The block is **not signed off**. Run 10 is the first routed layout and the first `signoff` run on one. It took run 9's repaired placement through the tree and global route of the run 9 record's trial, a detailed route bounded at seven iterations (517 router markers left), fill and the GDS stream, and `signoff` on the shift workload ran to its verdict, SIGNOFF FAIL (`runs/route_run10.rst`). The flood workload's whole run was ended by the machine running out of memory, with its power and IR checks run alone after it. The ECO on the routed database repaired setup to -121.7 ps (its own estimate) but was stopped before its detailed route, so the GDS is the detailed route's. Every failing class has a row in `signoff/pending`. The table gives the specification's targets against what has been measured, with the commit and run that gave each figure.
+The block is **not signed off**. Run 10 is the first routed layout and the first `signoff` run on one. It took run 9's repaired placement through the tree and global route of the run 9 record's trial, a detailed route bounded at seven iterations (517 router markers left), fill and the GDS stream, and `signoff` ran to its verdict on both workloads (`runs/route_run10.rst`): SIGNOFF FAIL on the shift workload at 864214e, whose structure and crossings entries were then mended, and SIGNOFF OPEN on the flood workload at 392fffb, every failing item on the pending list. The ECO on the routed database repaired setup to -121.7 ps (its own estimate) but was stopped before its detailed route, so the GDS is the detailed route's. Every failing class has a row in `signoff/pending`. The table gives the specification's targets against what has been measured, with the commit and run that gave each figure.
 
 | Target | Specification | Measured | Commit, run |
 | --- | --- | --- | --- |
@@ -19,8 +19,8 @@ The block is **not signed off**. Run 10 is the first routed layout and the first
 | Hold at FF | no violation | -24.1 ps in func and -20.5 ps in shift and capture by `signoff` on run 10's route (29 and 17 endpoints), -8.1 ps at two ring outputs | 864214e, run 10 |
 | SLVT share of cells | at most 32% | 3.12% (2,927 of 93,742) on run 10's final database | 864214e, `make targets` |
 | Hold-buffer area, every mode | at most 10% of cell area | 3.46% (4,722 hold cells, 481.9 of 13,934.6 um2, one repair for all modes) on run 10's final database | 864214e, `make targets` |
-| Static IR drop per rail at 1.25 x power | at most 3% (2.4% at the measured power) | flood 3.00% (VDD) and 3.31% (VSS) at 137.9 mW, shift 0.83% and 0.86% at 63.2 mW, by `signoff --only power,ir` on run 10's route with the corrected feed points | bab97b1, run 10 |
-| Power, flood workload | none set | 137.9 mW: macros 106.4, clock 12.4, sequential 13.8, combinational 5.2 (internal 83.7, switching 10.2, leakage 2.0) | 0a29832, run 10, power and IR only |
+| Static IR drop per rail at 1.25 x power | at most 3% (2.4% at the measured power) | flood 2.96% (VDD) and 3.16% (VSS) at 73.5 mW, worst at row ends beside macros; shift 0.83% and 0.86% at 63.2 mW with the kit's macro power | 392fffb, run 10, flood run; bab97b1, shift power and IR only |
+| Power, flood workload | none set | 73.5 mW: macros 42.0 (3 mW each), clock 12.4, sequential 13.8, combinational 5.2 (Liberty internal 21.1, switching 10.2, leakage 0.2, beside the 42.0 added for the macros) | 392fffb, run 10, flood run |
 | DRC and LVS | no class beyond a stock block's | 578 markers in 9 rules that stock blocks do not break (89 of 441 windows), 23 shorts, on run 10's route (517 router markers left) | 864214e, run 10 |
 | Utilization over the L | 54% | 54.53% at global placement (205.2 um L, 29,826 um2, run 9's placement, which run 10 routed), 60.53% on the final database with the tree, repair and hold cells | 9ced0fc, run table; 864214e, `make targets` |
 | Cells | about 50,000 (bar 100,000) | 79,225 at synthesis with NUM_QP = 48, 93,742 placed on run 10's final database (fill, decap and taps aside) | 864214e, run 10 |
@@ -34,7 +34,8 @@ The RTL is frozen at commit 24775b3; later commits change only a comment in `rtl
 Open, in the order of the next work:
 
 - Routing. Run 10's global route gave the 43 long clock trunks double width, which breaks the rect-only rule and the kit's width rules (399 of its 517 router markers, and W.3 and AUX.3 in DRC); the global-route stage now gives them double spacing at the default width (not yet run through a global route), so the next `make` reruns from global route. The detailed route needs more than seven iterations, and the ECO stage must route its repair (setup -121.7 ps and hold +10.1 ps before its route).
-- Sign-off. Run the flood workload's whole run alone (two side by side ran out of memory; `make signoff` now runs them one after the other), record a run with `--record`, and close the classes in `signoff/pending`: setup -196.3 ps at SS, hold -24.1 ps at FF, slew (557 pins at SS), port skew 63.7 ps, clock slew 172.3 ps at TT on six pins, the flood workload's IR (3.31% at 137.9 mW, 106.4 mW of it in the macros), DRC, LVS shorts and the register names for the RTL check.
+- Sign-off. Record a run with `--record`, and close the classes in `signoff/pending`: setup -196.3 ps at SS, hold -24.1 ps at FF, slew (557 pins at SS), port skew 63.7 ps, clock slew 172.3 ps at TT on six pins, DRC, LVS shorts and the register names for the RTL check.
+- IR. The flood workload drops 2.96% and 3.16% against 2.4%. The drop is local: the worst points sit at the ends of the row segments beside macros, which the M1 rails feed from a single M5 strap up to 5.4 um away, while most of the L drops 3 to 5 mV. The grid needs M5 straps closer to those row ends (or M2 rails), and a rerun from the grid stage.
 - Clock. The g0 tree has 366.6 ps of skew at SS on run 10's final database, measured from its earliest arrival (125.1 ps) at the two reset synchronizer stages that are clocked from the root on purpose; the figure without them was not computed. The macro clock pins miss the 45 ps lead of DR11 at FF on all 14 macros, by -13.3 to -67.4 ps (`signoff/pending`), because the registers that launch into them are the earliest on their trees. A buffered branch from each group root met it on the two staging banks only, for 36 to 59 ps of setup (`runs/dr11_trial.rst`), and was not taken.
 - Mutants. Two survivors remain, the size-one full test of `rce_cq` (line 273) and a second-entry sequence load of `rce_stage` (line 498), both argued equivalent in the merge of the bench work (no port-visible change); no test catches them.
 - Known weaknesses. Keyed completions meet the 11-cycle bound with no cycle to spare. Shift group 3 holds about half the flops of the others (chains of 527 against 988 to 1,136). `signoff`'s own `utilisation_pct` divides by the square core, so the project's check (`make place-check`) counts over the L. The synchronized core reset is one buffered net to every unit, about 1 ns of buffers at SS. Chains 12 and 13 switch between the ring root and the group 3 root several times. The case generator does not model the key barrier's re-entry delay, so a new test that leaves one pending can fail on correct RTL.
