@@ -8,9 +8,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Strap sizes come from the early IR run on this grid, at 1.25 times the
 # flood power; each figure is a pitch of one rail, the other rail sits half
-# a pitch away.
+# a pitch away. The M5 pitch was halved from 5.4 um after run 10, whose flood
+# drop peaked at clock buffers on row ends beside the banks, fed along M1 from
+# one strap up to 5.4 um away.
 set m5_width 0.12
-set m5_pitch 5.4
+set m5_pitch 2.7
 set m8_width 1.6
 set m8_pitch 5.4
 set m9_width 1.6
