@@ -45,7 +45,7 @@ Change
 ------
 
 ``flow/pdn.tcl`` now builds the M5 straps at a pitch of 2.7 um, VDD and
-VSS 1.35 um apart. They take 8.9% of the M5 tracks instead of 4.4%, and each
+VSS 1.35 um apart. They take twice the 4.4% of the M5 tracks that the early IR record gives, and each
 M5 strap steps down to the M1 rails on stacked vias, so M2 to M4 lose twice
 as many via pads as before. Run 10's global route used 22.3% of M5 and about
 51% of M2 and M3. The cost to routing is not yet measured: the next run from
