@@ -3,6 +3,9 @@ set_thread_count 4
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build [expr {[info exists ::env(PNR_BUILD)] ? $::env(PNR_BUILD) : "build/pnr"}]
 
+# cells that no stage adds: the weakest drives, flops, clock gates and latches
+set dont_use_cells {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF* DFF* ICG* DHL* DLL*}
+
 # technology and cells
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {

@@ -8,7 +8,7 @@ read_db $build/repair.odb
 source flow/rc.tcl
 read_constraints 0
 set_routing_layers -signal M1-M7 -clock M2-M7
-set_dont_use [get_lib_cells {*_ASAP7_75t_SL *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF* DFF* ICG* DHL* DLL*}]
+set_dont_use [get_lib_cells [concat *_ASAP7_75t_SL $::dont_use_cells]]
 set block [ord::get_db_block]
 
 # macro clock pins

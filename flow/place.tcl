@@ -20,7 +20,7 @@ remove_buffers
 
 # Repair keeps to LVT and RVT buffers and never adds flops or gates, so the
 # SLVT share stays for timing repair to spend.
-set_dont_use [get_lib_cells {*_ASAP7_75t_SL *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF* DFF* ICG* DHL* DLL*}]
+set_dont_use [get_lib_cells [concat *_ASAP7_75t_SL $::dont_use_cells]]
 
 # global placement
 global_placement -timing_driven -routability_driven -keep_resize_below_overflow 0 -density 0.64 -pad_left 1 -pad_right 1

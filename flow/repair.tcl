@@ -6,7 +6,7 @@ set_routing_layers -signal M1-M7 -clock M2-M7
 
 # Repair may spend SLVT now, within the specification's share. Scan flops,
 # clock gates, latches and the HB delay cells stay out.
-set_dont_use [get_lib_cells {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF* DFF* ICG* DHL* DLL*}]
+set_dont_use [get_lib_cells $::dont_use_cells]
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -71,7 +71,7 @@ proc read_extracted {spef} {
 # Repair after the tree keeps to LVT and RVT, adds no flops or gates, and may
 # take the HB delay cells for hold, which placement kept out.
 proc repair_cells {} {
-    set_dont_use [get_lib_cells {*_ASAP7_75t_SL *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF* DFF* ICG* DHL* DLL*}]
+    set_dont_use [get_lib_cells [concat *_ASAP7_75t_SL $::dont_use_cells]]
     unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 }
 

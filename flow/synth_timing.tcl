@@ -11,7 +11,7 @@ set out $::env(SYNTH_TIMING_OUT)
 
 initialize_floorplan -site asap7sc7p5t -die_area {0 0 400 400} -core_area {2 2 398 398}
 read_sdc constraints/rce_func.sdc
-set_dont_use [get_lib_cells {*_ASAP7_75t_SL *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF* DFF* ICG* DHL* DLL*}]
+set_dont_use [get_lib_cells [concat *_ASAP7_75t_SL $::dont_use_cells]]
 set_max_fanout 16 [current_design]
 estimate_parasitics -placement
 repair_design -pre_placement -buffer_gain 4
