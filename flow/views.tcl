@@ -17,9 +17,9 @@ read_spef $::env(VIEW_SPEF)
 
 # One corner a session: with several loaded, the fast model takes the slow
 # corner's clock-to-output.
-write_timing_model -library_name rce_$corner -cell_name rce $views/rce_$corner.lib
-
-if {$corner eq "SS"} {
+if {[info exists ::env(VIEW_ABSTRACT)]} {
     write_abstract_lef -bloat_occupied_layers $views/rce.lef
     write_sdc -no_timestamp $views/rce_func.sdc
+} else {
+    write_timing_model -library_name rce_$corner -cell_name rce $views/rce_$corner.lib
 }

@@ -171,4 +171,4 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.inputs $(PNR_DIR)/$(FINAL_STAGE).odb
 	$(call finish_gds,$(PNR_DIR)/$(FINAL_STAGE).odb,$(PNR_DIR))
 
 # written with the GDS
-$(PNR_DIR)/final.odb $(PNR_DIR)/final.v: $(PNR_DIR)/final.gds
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.v $(PNR_DIR)/final.spef: $(PNR_DIR)/final.gds
