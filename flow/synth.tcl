@@ -55,6 +55,15 @@ foreach file [lsort [glob rtl/*.sv]] {
 read_slang --threads 1 {*}$sources --top rce
 hierarchy -check -top rce
 
+# register arrays
+# arrays are mapped to registers before the generic passes, which would widen
+# a fully read array into one word and lose the word index in the names
+yosys proc
+flatten
+memory_collect
+memory_map
+opt_clean
+
 # generic synthesis
 synth -top rce -flatten -nordff -run begin:fine
 opt -fast -full
