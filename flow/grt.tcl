@@ -67,12 +67,14 @@ if {$antenna_nets > 0} {
 # Placement sized the drivers for its estimated wires, and on run 9's route
 # an INVx1 drove 26.6 fF with a slew of 419 ps. With the routes' parasitics,
 # slew and load are repaired first and then setup and hold, and the router
-# follows each change.
+# follows each change. Run 10's extracted route still had 557 pins over the
+# slew limit at SS (worst 0.402 ns against 0.32), so slew is repaired to 80%
+# of the limit and load to 90%.
 estimate_parasitics -global_routing
 report_stage routed $build/grt_routed_timing.txt
 repair_cells
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 repair_slack $::env(GRT_SETUP_ITERATIONS)
 detailed_placement
 check_placement -verbose
