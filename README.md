@@ -48,7 +48,7 @@ The project needs these installed tools, used where they lie: `signoff` (the sig
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage` beside synthesis, the constraint check and the flow through placement, then the floorplan and scan check (and its failing case), and `signoff run --early` on the placed database |
+| `make ci` | the test command: the register file's sign-off Liberty (`make macro-lib`), then `signoff run --only lock,design,bench,mutants,coverage` beside synthesis, the constraint check and the flow through placement, then the floorplan and scan check (and its failing case), and `signoff run --early` on the placed database |
 | `make bench` | builds the testbench with Verilator and runs its twelve runs (`make bench RUN=flood` for one) |
 | `make bench-cases` | regenerates the stimulus and expected results in `tests/cases/` from the reference model |
 | `make model` | runs the Murphi models of the completion ordering protocol (outside CI, about 6 minutes) |
@@ -63,8 +63,9 @@ The project needs these installed tools, used where they lie: `signoff` (the sig
 | `make ir-early` | the early IR estimate on the placed grid |
 | `make targets` | the project's own target checks on `build/pnr/final.odb` (or `TARGETS_DB`): SLVT share, hold-buffer area, utilization over the L, port edges, the flow's clock report and the bump feed points of the sign-off configuration; `make targets-bad` shows each one failing on its case in `tests/cases/` |
 | `make signoff` | builds to `build/pnr/final.gds`, runs `signoff` once for each workload, one after the other (flood and shift, reports in `build/signoff/rce-flood` and `build/signoff/rce-shift`), and then the own checks, on `THREADS` threads; it fails unless both runs give `SIGNOFF PASS` and every own check passes |
-| `make views` | the hand-off views of the final database in `build/views`: timing models at SS, TT and FF (each written in a session of its own), the abstract LEF, the functional constraints, and copies of the GDS, netlist and SPEF |
+| `make macro-lib` | writes `build/macro/fakeregfile_128x64.lib`, the kit's register file view without its placeholder power, which the sign-off configuration reads so that each macro counts the specification's 3 mW |
+| `make views` | the hand-off views of the final database in `build/views`: timing models at SS, TT and FF (each written in a session of its own), the abstract LEF and the functional constraints (in a session of their own at SS), and copies of the GDS, netlist and SPEF; the abstract, the constraints and the FF model were written from run 10's routed database by the stage script, not through make |
 
-On a clean checkout of commit aaa2434 with an empty home folder, `make ci` passed its six steps in 25 minutes 42 seconds on this machine (the function checks in 655 s beside the constraint check in 526 s and placement in 738 s, then the floorplan checks and `signoff run --early` in 278 s), over the 20-minute aim. Sign-off runs on run 10's layout were going on beside it.
+On a clean checkout of commit 4a4a12a with an empty home folder, `make ci` passed its seven steps in 31 minutes 34 seconds on this machine (the function checks in 639 s beside the constraint check in 752 s and placement in 881 s, then the floorplan checks and `signoff run --early` in 241 s), over the 20-minute aim, with run 11's global route running beside it. A rehearsal of aeaca6f took 25 minutes 1 second.
 
 `build/` is a working folder and is never committed. Each stage reruns when the content of its inputs changes (`scripts/stamp.sh`).
