@@ -29,14 +29,14 @@ The block is **not signed off**. Run 10 is the first routed layout and the first
 
 ### RTL freeze
 
-The RTL is frozen at commit 24775b3; later commits change only a comment in `rtl/rce_cq.sv`. The freeze rests on the reports through run 9's global route, in which the one structural miss (the core reset's fanout) is met in the flow by clocking the synchronizer early. Run 10's sign-off run calls for one change of names, not of function: synthesis flattens unpacked register arrays into one vector each (`u_cq.head[0][0]` to `[767]`), so `signoff`'s register check finds no partner for 1,330 RTL registers and fails (`rce:rtl:registers` in `signoff/pending`). A later RTL change needs a reason from a report, a review finding or a failing test. On the scan-inserted placement of run 9 the outline is a 205.2 x 205.2 um bounding box (42,107 um2) with a 102.6 x 102.6 um notch, which leaves an L of 31,580 um2 of die and 29,826 um2 of core inside the 2.16 um margin. The cells, taps and macros fill 16,264 um2 of it, 54.53% at global placement (run 9, `build/pnr/place.log`). `signoff` reports the die as the bounding box, 42,107.04 um2 (205.2 x 205.2 um), and the core as 40,352.8 um2 with a utilisation of 44.74% over that square core (run 10, shift workload); the project's figure over the L stands above.
+The RTL is frozen at commit 24775b3; later commits change only a comment in `rtl/rce_cq.sv`. The freeze rests on the reports through run 9's global route, in which the one structural miss (the core reset's fanout) is met in the flow by clocking the synchronizer early. Run 10's sign-off run calls for one change of names, not of function: synthesis flattens unpacked register arrays into one vector each (`u_cq.head[0][0]` to `[767]`), so `signoff`'s register check finds no partner for 1,330 RTL registers and fails (`rce:rtl:registers` in `signoff/pending`). Synthesis now maps each register array to registers before the generic passes (commit 7a4638b), so the registers keep their word index (`u_cq.head[47][15]`), and run 11 is the first layout built from it. A later RTL change needs a reason from a report, a review finding or a failing test. On the scan-inserted placement of run 9 the outline is a 205.2 x 205.2 um bounding box (42,107 um2) with a 102.6 x 102.6 um notch, which leaves an L of 31,580 um2 of die and 29,826 um2 of core inside the 2.16 um margin. The cells, taps and macros fill 16,264 um2 of it, 54.53% at global placement (run 9, `build/pnr/place.log`). `signoff` reports the die as the bounding box, 42,107.04 um2 (205.2 x 205.2 um), and the core as 40,352.8 um2 with a utilisation of 44.74% over that square core (run 10, shift workload); the project's figure over the L stands above.
 
 Open, in the order of the next work:
 
-- Routing. Run 10's global route gave the 43 long clock trunks double width, which breaks the rect-only rule and the kit's width rules (399 of its 517 router markers, and W.3 and AUX.3 in DRC); the global-route stage now gives them double spacing at the default width (not yet run through a global route), so the next `make` reruns from global route. The detailed route needs more than seven iterations, and the ECO stage must route its repair (setup -121.7 ps and hold +10.1 ps before its route).
+- Routing. Run 10's global route gave the 43 long clock trunks double width, which breaks the rect-only rule and the kit's width rules (399 of its 517 router markers, and W.3 and AUX.3 in DRC); the global-route stage now gives them double spacing at the default width, first run in run 11 (zero overflow; M2 51.0%, M3 52.4%, M7 2.3% used). The detailed route needs more than seven iterations, and the ECO stage must route its repair (setup -121.7 ps and hold +10.1 ps before its route on run 10).
 - Sign-off. Record a run with `--record`, and close the classes in `signoff/pending`: setup -196.3 ps at SS, hold -24.1 ps at FF, slew (557 pins at SS), port skew 63.7 ps, clock slew 172.3 ps at TT on six pins, DRC, LVS shorts and the register names for the RTL check.
-- IR. The flood workload drops 2.96% and 3.16% against 2.4%. The drop is local: the worst points sit at the ends of the row segments beside macros, which the M1 rails feed from a single M5 strap up to 5.4 um away, while most of the L drops 3 to 5 mV. The grid needs M5 straps closer to those row ends (or M2 rails), and a rerun from the grid stage.
-- Clock. The g0 tree has 366.6 ps of skew at SS on run 10's final database, measured from its earliest arrival (125.1 ps) at the two reset synchronizer stages that are clocked from the root on purpose; the figure without them was not computed. The macro clock pins miss the 45 ps lead of DR11 at FF on all 14 macros, by -13.3 to -67.4 ps (`signoff/pending`), because the registers that launch into them are the earliest on their trees. A buffered branch from each group root met it on the two staging banks only, for 36 to 59 ps of setup (`runs/dr11_trial.rst`), and was not taken.
+- IR. The flood workload drops 2.96% and 3.16% against 2.4%. The drop is local: the worst points sit at the ends of the row segments beside macros, which the M1 rails feed from a single M5 strap up to 5.4 um away, while most of the L drops 3 to 5 mV. With the M5 straps at half the pitch, rebuilt on run 10's route, the flood drop was 1.56% and 1.41% (`runs/ir_grid_trial.rst`), and the grid stage now builds that pitch (commit 9868ef9). No run from the grid stage has been made with it yet, so its cost to routing is not known.
+- Clock. The g0 tree has 366.6 ps of skew at SS on run 10's final database, measured from its earliest arrival (125.1 ps) at the two reset synchronizer stages that are clocked from the root on purpose; the figure without them was not computed. The macro clock pins miss the 45 ps lead of DR11 at FF on all 14 macros, by -13.3 to -67.4 ps (`signoff/pending`), because the registers that launch into them are the earliest on their trees. A buffered branch from each group root met it on the two staging banks only, for 36 to 59 ps of setup (`runs/dr11_trial.rst`), and was not taken. The tree builder leaves g2's registers 40 to 60 ps after the other groups, which costs the exchange between `u_stage` and `u_cq` up to 114 ps; evening the groups moved the slack into the loop's other direction (`runs/skew_trial.rst`), so the loop's own delay must come down.
 - Mutants. Two survivors remain, the size-one full test of `rce_cq` (line 273) and a second-entry sequence load of `rce_stage` (line 498), both argued equivalent in the merge of the bench work (no port-visible change); no test catches them.
 - Known weaknesses. Keyed completions meet the 11-cycle bound with no cycle to spare. Shift group 3 holds about half the flops of the others (chains of 527 against 988 to 1,136). `signoff`'s own `utilisation_pct` divides by the square core, so the project's check (`make place-check`) counts over the L. The synchronized core reset is one buffered net to every unit, about 1 ns of buffers at SS. Chains 12 and 13 switch between the ring root and the group 3 root several times. The case generator does not model the key barrier's re-entry delay, so a new test that leaves one pending can fail on correct RTL.
 
