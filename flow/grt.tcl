@@ -75,11 +75,11 @@ report_stage routed $build/grt_routed_timing.txt
 repair_cells
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
+# Hold is left to the tree stage before and the ECO after. On run 11 the
+# hold repair here stopped converging at -57.1 ps on one scan input after
+# about 500 iterations, and went on past -max_iterations (930 and 760
+# iterations in two attempts of 40 minutes each).
 repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations $::env(GRT_SETUP_ITERATIONS)
-# On run 11 the hold repair stopped converging after about 500 iterations,
-# at -57.1 ps on one scan input, and had run 930 when it was stopped. It is
-# bounded here, and the ECO repairs hold again on the extracted route.
-repair_timing -hold -hold_margin 12 -max_iterations 600 -verbose
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/grt_repair_congestion.rpt
