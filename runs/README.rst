@@ -345,3 +345,58 @@ positive).
      - 13,935
      - 93,742
      - route_run10.rst
+   * - group balance trial on run 10's tree
+     - 94ac48d
+     - three of g2's five balancing buffers taken out, no repair after it
+     - -162.5 (SS, was -128.4)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - skew_trial.rst
+   * - IR grid trial, M5 at 2.7 um on run 10's route
+     - 392fffb
+     - grid rebuilt, ``signoff --only power,ir`` on the flood workload: 1.56% and 1.41%
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ir_grid_trial.rst
+   * - run 11, placement and repair
+     - 7a4638b
+     - placement repair
+     - -35.5
+     - -7.5
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - route_run11.rst
+   * - run 11, tree and hold repair
+     - 7a4638b
+     - clock tree, 4,191 hold buffers
+     - -86.6
+     - -48
+     - 12.0 (SS), 11.6 (FF)
+     - ``-``
+     - ``-``
+     - 13,866
+     - 92,841
+     - route_run11.rst
+   * - run 11, global route and repair on its wires, third attempt
+     - d189508
+     - global route, slew and setup repair, no hold repair
+     - -99.0 (SS)
+     - -77
+     - -60.4 (SS), -61.2 (FF)
+     - 0
+     - ``-``
+     - 13,939
+     - 93,509
+     - route_run11.rst

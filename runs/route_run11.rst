@@ -1,0 +1,105 @@
+Run 11: register names from synthesis, first global route with the spaced trunks
+================================================================================
+
+Run 11 is a whole run from synthesis on branch commit 7a4638b (merged into
+main at 037a351), whose synthesis maps each register array to registers
+before the generic passes. Run 10's sign-off found that those passes widened
+fully read arrays into one word (``u_cq.head[0][0]`` to ``[767]``), so the
+register check matched no RTL register of eight arrays. The grid, the tree
+and the repair scripts are those of run 10; the global-route stage has the
+spaced single-width trunk rule of 7cf47b9, and the repair margins and the
+hold change below (branch commits 9b684c7 and d189508, main 4a4a12a and
+7d8d3ad).
+It ran in ``/work/wt-11``'s build folder, beside run 10's sign-off runs.
+
+Synthesis and placement
+-----------------------
+
+The opt_mem_widen pass had widened eight arrays (``u_regs.increment`` by 8,
+``u_retire.outstanding``, ``u_stage.second_seq``, ``second``, ``first_seq``,
+``count``, ``u_cq.head`` and ``size`` by 16). With the arrays mapped first,
+the netlist holds ``u_cq.head[0][0]_reg`` to ``u_cq.head[47][15]_reg``, 768
+in all, and every mode's constraints read clean on it (``make sdc-check``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 9 (arrays widened)
+     - run 11 (arrays mapped first)
+   * - cells at synthesis
+     - 79,239
+     - 78,837
+   * - flops
+     - 15,089
+     - 15,089
+   * - utilization over the L at global placement
+     - 54.53%
+     - 54.47%
+   * - worst setup before repair (SS, ideal clocks)
+     - -1,084.7 ps
+     - -1,904.0 ps
+   * - worst setup after repair
+     - -43.5 ps
+     - -35.5 ps
+   * - after the tree, before its repair
+     - -232.9 ps
+     - -179.1 ps
+   * - after the tree's repair (SS setup, FF hold)
+     - -131.6 ps, +11.5 ps
+     - -86.6 ps, +11.6 ps
+
+The worst path before repair ran from ``u_cq.r7_select[47]_reg`` into
+``u_stage.link_next[84][1]_reg`` through chains of BUFx2 fanout buffers at
+250 ps of slew, which the repair rebuilt. The floorplan and scan check
+passes (16 chains of 526 to 1,141 flops, four plain flops). The tree stage
+took 2,916 s and added 4,191 hold buffers.
+
+Global route
+------------
+
+The 43 long clock trunks now carry the spaced rule at single width. The
+global route had no overflow, with 51.0% of M2, 52.4% of M3, 29.3% of M4,
+22.3% of M5, 22.3% of M6 and 2.3% of M7 in use, and the incremental route
+after the repair reported no congestion.
+
+The stage took three attempts. In the first two, the hold repair on the
+global routes stopped converging: from about iteration 470 it stood at
+-57.083 ps on ``u_cmd_table.hit_capsule[114]_reg/SI`` while it inserted and
+removed a few buffers an iteration, and it ran on past its iteration bound
+of 600 in the second attempt::
+
+   930 |       9 |      37 |            0 |    +0.5% | -57.083 | -106.420 | u_cmd_table.hit_capsule[114]_reg/SI
+   760 |       6 |      77 |            0 |    +0.4% | -57.083 | -106.420 | u_cmd_table.hit_capsule[114]_reg/SI
+
+Each was stopped after about 40 minutes of hold repair. The stage now
+repairs slew, load and setup only, and leaves hold to the tree stage before
+it and the ECO after it (commit d189508 on the branch, the same change on
+main).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (SS setup, hold at SS and FF)
+     - run 10 (trial C)
+     - run 11
+   * - on the global routes, before repair
+     - ``-``
+     - -219.1 ps, -60.4 ps, -54.9 ps
+   * - slew and load repair
+     - ``-``
+     - 384 slew and 7 load violations, 669 buffers, 93 resized
+   * - after setup repair (30 iterations)
+     - -115.4 ps (TNS -111 ns), +12.7 ps, +11.4 ps
+     - -99.0 ps (TNS -77 ns), -60.4 ps, -61.2 ps (hold not repaired)
+   * - cells, area
+     - 93,742, 13,935 um2
+     - 93,509, 13,938.8 um2
+
+Detailed route
+--------------
+
+The detailed route started on the repaired global route with seven
+iterations on fourteen threads (``make route DRT_END_ITERATION=6
+DRT_THREADS=14``). It was still running when this record was committed; its
+markers, the GDS and the sign-off runs on it are not in this record.
