@@ -96,6 +96,29 @@ main).
      - 93,742, 13,935 um2
      - 93,509, 13,938.8 um2
 
+Register check on the global-route database
+-------------------------------------------
+
+The netlist does not change after global route (the detailed route and the
+finish stage add wires, fill and decap only), so ``signoff``'s logic checks
+were run on run 11's global-route database at commit 0b9c6e5, copied in as
+the final database of a separate build folder::
+
+   signoff run signoff/rce.toml -D variant=flood --only rtl,equiv,structure,crossings --out build/signoff/run11-grt-logic
+   PASS  structure    7 of 7 items passed, 45 s
+   PASS  equiv        6 of 6 items passed, 292 s
+   PASS  crossings    10 of 10 items passed, 295 s
+   FAIL  rtl          7 of 8 items passed, 1646 s
+           fail pending/registers: nothing fails under the pending row rce:rtl:registers: remove the row
+           note: not a full proof: 4 of 47216 compare points rest on 20000 random cycles
+           (u_alloc.inc_queue[6], u_alloc.inc_queue[7], u_cmd_table.last_wr_entry[22] and 1 more)
+
+Every register now finds its RTL partner and every next state matches
+(run 10: 2,304 of 13,582 differed, 1,330 unmatched). The one failing item is
+the pending row for the old names, which stays until a final database of
+run 11 replaces run 10's. Four compare points are not proved, only
+simulated.
+
 Detailed route
 --------------
 
