@@ -122,7 +122,42 @@ simulated.
 Detailed route
 --------------
 
-The detailed route started on the repaired global route with seven
-iterations on fourteen threads (``make route DRT_END_ITERATION=6
-DRT_THREADS=14``). It was still running when this record was committed; its
-markers, the GDS and the sign-off runs on it are not in this record.
+The detailed route ran seven iterations on fourteen threads (``make route
+DRT_END_ITERATION=6 DRT_THREADS=14``) in 1 h 41 min, with a peak of 28.7 GB.
+With the trunks at single width it ended at 19 markers, against 517 on
+run 10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - run 10 (double-width trunks, twelve threads)
+     - 47,838
+     - 10,820
+     - 9,597
+     - 1,995
+     - 989
+     - 635
+     - 517
+   * - run 11 (spaced single-width trunks, fourteen threads)
+     - 44,803
+     - 9,450
+     - 8,064
+     - 590
+     - 71
+     - 26
+     - 19
+
+The 19 left are 6 shorts, 6 end-of-line keep-outs, 4 metal spacings, 2 cut
+spacings and 1 cut short, all between (62, 55) and (69, 77) um, the crowded
+middle of the bottom arm where run 10's markers clustered too. Four of them
+touch supply rails (VDD and VSS against signal and clock nets on M2 and M3).
+A few more iterations would very likely clear them; the stage's default
+bound of 64 was not used, for time.
