@@ -159,5 +159,5 @@ The 19 left are 6 shorts, 6 end-of-line keep-outs, 4 metal spacings, 2 cut
 spacings and 1 cut short, all between (62, 55) and (69, 77) um, the crowded
 middle of the bottom arm where run 10's markers clustered too. Four of them
 touch supply rails (VDD and VSS against signal and clock nets on M2 and M3).
-A few more iterations would very likely clear them; the stage's default
-bound of 64 was not used, for time.
+The count was still falling; the stage's default bound of 64 iterations
+was not used, for time.
