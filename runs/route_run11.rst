@@ -161,3 +161,72 @@ middle of the bottom arm where run 10's markers clustered too. Four of them
 touch supply rails (VDD and VSS against signal and clock nets on M2 and M3).
 The count was still falling; the stage's default bound of 64 iterations
 was not used, for time.
+
+Finish and sign-off checks
+--------------------------
+
+The finish stage streamed the GDS from the detailed route (``make gds
+FINAL_STAGE=route``), with 93,509 cells (13,938.8 um2) before fill. The
+flow's own extracted figures::
+
+   final SS setup wns -181.8 tns -139290.2 ps
+   final SS hold wns -45.4 tns -135.3 ps
+   final FF setup wns 210.2 tns 0.0 ps
+   final FF hold wns -46.0 tns -4952.8 ps
+
+The scan shift simulation passes on the final netlist (16 chains, lengths as
+listed, 16,866 group shift cycles), and so does the four-state reset
+simulation (six control outputs known after every reset).
+
+``signoff`` then ran the layout checks on run 11's final database, from a
+checkout of commit 0b9c6e5 whose build folder was run 11's::
+
+   signoff run signoff/rce.toml -D variant=flood --only slack,clocks,electrical,routing,lvs -j 5 --out build/signoff/run11-layout
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - run 10 (flood run)
+     - run 11
+   * - setup, SS, func
+     - -196.3 ps, 4,021 endpoints, -193 ns
+     - -181.8 ps (``u_stage.head_ready[44]_reg`` to ``u_cq.advanced[0]_reg``), 2,731 endpoints, -139 ns
+   * - hold, FF, func
+     - -24.1 ps, 29 endpoints
+     - -46.0 ps, 271 endpoints
+   * - hold, FF, shift and capture
+     - -20.5 ps, 17 endpoints
+     - -41.3 ps, 251 endpoints
+   * - hold, SS
+     - -0.2 ps, 1 endpoint
+     - -24.2 ps at ``u_cmd_table.hit_capsule[114]_reg/SI``, 5 to 7 endpoints
+   * - output hold, FF
+     - -8.1 ps, 2 outputs
+     - -3.9 ps, 1 output (``scan_out[13]``)
+   * - slew over 0.32 ns at SS
+     - 557 pins, worst 0.402 ns
+     - 6 pins, worst 0.340 ns
+   * - capacitance
+     - 1 pin, 24.41 fF at FF
+     - none
+   * - ports with no port buffer
+     - 17
+     - 19
+   * - router markers by the command's checker
+     - 509 in 21 rule items
+     - 17 in 9 rule items
+   * - shorts (trace), LVS shorts
+     - 29, 23
+     - 5, 5
+
+Setup improved by 14.5 ps and lost a third of its failing endpoints. The
+slew margins at global route removed nearly all slew misses. Hold is worse,
+as expected with no hold repair after the tree: the scan input that stopped
+the global-route hold repair is still the worst at SS. The ECO, which
+repairs hold on the extracted route, was not run on run 11.
+
+Not run on run 11: the clock checks had not ended when this record was
+committed, and drc, power, ir and the function checks were not run; no
+whole ``signoff run`` was made, the ECO was not run, and the pending rows
+still describe run 10.
