@@ -400,3 +400,14 @@ positive).
      - 13,939
      - 93,509
      - route_run11.rst
+   * - run 11, detailed route and finish
+     - d189508
+     - detailed route, 7 iterations on fourteen threads, GDS (``FINAL_STAGE=route``); ``signoff --only slack,clocks,electrical,routing,lvs``
+     - -181.8 (SS, extracted)
+     - -139
+     - -45.4 (SS), -46.0 (FF)
+     - 0
+     - 19 router markers (17 by the command's checker), 5 shorts
+     - 13,939
+     - 93,509
+     - route_run11.rst

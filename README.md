@@ -8,7 +8,7 @@ The documents are in `doc/`, in reStructuredText: the Response and completion en
 
 ## Status
 
-The block is **not signed off**. Run 10 is the first routed layout and the first `signoff` run on one. It took run 9's repaired placement through the tree and global route of the run 9 record's trial, a detailed route bounded at seven iterations (517 router markers left), fill and the GDS stream, and `signoff` ran to its verdict on both workloads (`runs/route_run10.rst`): SIGNOFF FAIL on the shift workload at 864214e, whose structure and crossings entries were then mended, and SIGNOFF OPEN on the flood workload at 392fffb, every failing item on the pending list. The ECO on the routed database repaired setup to -121.7 ps (its own estimate) but was stopped before its detailed route, so the GDS is the detailed route's. Run 11, the first layout whose registers keep their array index and whose clock trunks carry the spaced rule, reached global route with no overflow and -99.0 ps at SS after repair (`runs/route_run11.rst`); its detailed route was running at this commit. Every failing class has a row in `signoff/pending`. The table gives the specification's targets against what has been measured, with the commit and run that gave each figure.
+The block is **not signed off**. Run 10 is the first routed layout and the first `signoff` run on one. It took run 9's repaired placement through the tree and global route of the run 9 record's trial, a detailed route bounded at seven iterations (517 router markers left), fill and the GDS stream, and `signoff` ran to its verdict on both workloads (`runs/route_run10.rst`): SIGNOFF FAIL on the shift workload at 864214e, whose structure and crossings entries were then mended, and SIGNOFF OPEN on the flood workload at 392fffb, every failing item on the pending list. The ECO on the routed database repaired setup to -121.7 ps (its own estimate) but was stopped before its detailed route, so the GDS is the detailed route's. Run 11, the first layout whose registers keep their array index and whose clock trunks carry the spaced rule, was routed to 19 router markers in seven iterations and streamed (`runs/route_run11.rst`). `signoff`'s layout checks on it (`--only slack,clocks,electrical,routing,lvs`, not a whole run) give setup -181.8 ps at SS on 2,731 endpoints, hold -46.0 ps at FF (no hold repair after the tree and no ECO), 6 slew misses, 17 router markers and 5 shorts, and its register check passes on the same netlist. Every failing class has a row in `signoff/pending`. The table gives the specification's targets against what has been measured, with the commit and run that gave each figure.
 
 | Target | Specification | Measured | Commit, run |
 | --- | --- | --- | --- |
