@@ -77,9 +77,9 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 # Hold is left to the tree stage before and the ECO after. On run 11 the
 # hold repair here stopped converging at -57.1 ps on one scan input after
-# about 500 iterations, and went on past -max_iterations (930 and 760
-# iterations in two attempts of 40 minutes each).
-repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations $::env(GRT_SETUP_ITERATIONS)
+# about 500 iterations; it was stopped at 930 iterations, and a second
+# attempt bounded at 600 went on to 760.
+repair_slack $::env(GRT_SETUP_ITERATIONS) 0
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/grt_repair_congestion.rpt

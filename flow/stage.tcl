@@ -81,9 +81,11 @@ proc repair_cells {} {
 # with both corners loaded is not the one that a fast-corner session picks:
 # on run 7's tree the flow read scan_in[8] at -44.1 ps and a one-corner FF
 # session at -54.4. The hold margin of 12 ps covers that difference.
-proc repair_slack {setup_iterations} {
+proc repair_slack {setup_iterations {hold 1}} {
     if {$setup_iterations > 0} {
         repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations $setup_iterations
     }
-    repair_timing -hold -hold_margin 12 -verbose
+    if {$hold} {
+        repair_timing -hold -hold_margin 12 -verbose
+    }
 }
