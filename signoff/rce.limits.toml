@@ -92,3 +92,11 @@ min = 1000
 [[goal]]
 figure = "bench_latency_max_cycles"
 max = 11
+
+# outline fixed at RTL freeze: the L in a 205.2 um x 205.2 um bounding box
+# with a 102.6 um square notch, sized for 54% utilization over the L on the
+# scan-inserted placement; the die figure is the bounding box
+[[goal]]
+figure = "die_area_um2"
+min = 42107.0
+max = 42107.1
