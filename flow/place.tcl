@@ -52,6 +52,11 @@ source flow/scan_stitch.tcl
 # timing repair undoes. A limit of 16 gives it a tree instead.
 set_max_fanout 16 [current_design]
 estimate_parasitics -placement
+
+# A buffer at each port that switches, as sign-off's electrical check asks.
+# In run 11 scan_in[2] drove its first flop's SI straight from the port (229 ps
+# of slew at SS), and hold repair stalled there at -57.1 ps.
+buffer_ports -inputs -outputs
 repair_design
 detailed_placement
 optimize_mirroring
