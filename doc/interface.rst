@@ -347,7 +347,10 @@ Register ring
 -------------
 
 The ring carries one 64-bit frame per ``ring_clk`` cycle. ``rng_in_valid``
-qualifies the frame, and a frame with ``rng_in_valid`` low counts as idle.
+qualifies the frame, and a frame with ``rng_in_valid`` low counts as idle. The
+block holds one ring node, whose number is the strap ``rng_node_id``. The node
+has no register of its own that the master can address. Every register of the
+map below is in the core domain and is reached through the node.
 
 ======= ==========================================================
 Bits    Field
@@ -358,6 +361,9 @@ Bits    Field
 31:0    write data, or read data of an answer
 ======= ==========================================================
 
+The node decodes address bits 21:0 (frame bits 53:32). Address bits 23 and 22
+(frame bits 55:54) must be zero.
+
 A write or read frame whose node equals ``rng_node_id`` is consumed, and its
 slot leaves as idle. Every other frame, answers included, is passed unchanged
 with one ``ring_clk`` cycle of delay. A frame sampled at ring edge r is driven
@@ -365,64 +371,135 @@ on ``rng_out_valid`` and ``rng_out_data`` from ring edge r and reaches the next
 node at ring edge r + 1. An idle frame may leave with ``rng_out_valid`` low.
 
 Answer frames carry opcode 3, the node's own ``rng_node_id`` and a status.
-Bits 53:32 repeat bits 21:0 of the request's address.
 
 ======= ==========================================================
 Bits    Answer field
 ======= ==========================================================
-55:54   status: 01 write done, 10 read data, 11 error (00 is never sent)
+55:54   status: 01 write done, 10 read data, 11 error
 53:32   request address bits 21:0
 31:0    read data, or zero for a write or an error
 ======= ==========================================================
 
-The node places its answer in the first idle slot that reaches it, and an
-answer never displaces a frame. The answer is ready no later than 8
-``ring_clk`` cycles after its request was sampled.
+====== ============ ===========================================================
+Status Meaning      Sent when
+====== ============ ===========================================================
+01     write done   a write was performed
+10     read data    a read was performed, and bits 31:0 hold the register
+11     error        address bit 23 or 22 is set, the address is unmapped, the
+                    access writes a read-only register, it enables a disabled
+                    queue with a size below 2, or the node sees the core in
+                    reset (see Resets)
+00     none         never sent
+====== ============ ===========================================================
+
+An access answered with an error leaves no effect. The node places its answer
+in the first idle slot that reaches it, and an answer never displaces a frame.
+The answer is ready no later than 8 ``ring_clk`` cycles after its request was
+sampled. A write takes effect in the core before its answer is ready, so an
+access sent after the answer sees it.
 
 The ring master sends one access to a node at a time and waits for its answer
 before it sends the next access to the same node. A request that reaches the
 node while its previous access has not yet been answered is consumed and
-dropped without an answer. A request with a nonzero address bit 23 or 22, an
-unmapped address, or a write to a read-only register is answered with an error
-and has no effect.
+dropped without an answer.
 
 Register map
 ------------
 
-Addresses are word addresses. Counters are 32 bits wide and saturate at
-FFFFFFFFh. A write of any value to a counter clears it, and an event in the
-cycle of the clear is counted after it. ``CQ_CONFIG(q)``, ``CQ_TAIL(q)``,
-``CQ_HEAD(q)`` and ``QP_OUTSTANDING(q)`` exist for q below ``NUM_QP``, and the
-addresses of higher q are unmapped. Bits not listed read as zero and are
-ignored on a write.
+Addresses are word addresses, and every register is read and written as one
+32-bit word. Width is the number of bits that a register holds. Bits outside
+its fields read as zero and are ignored on a write. A read has no side effect.
+``CQ_CONFIG(q)``, ``CQ_TAIL(q)``, ``CQ_HEAD(q)`` and ``QP_OUTSTANDING(q)``
+exist for q below ``NUM_QP``. Every address that the table does not list is
+unmapped, including 000002h to 00000Fh, 000015h to 000017h, 00001Ah to
+000FFFh, the queue addresses of q at or above ``NUM_QP`` and every address from
+002000h up.
 
-=================== ======================= ========= =========== ==========================================
-Address             Name                    Access    Reset       Contents
-=================== ======================= ========= =========== ==========================================
-000000h             ``ID``                  RO        52434501h   engine identifier
-000001h             ``PARAM``               RO        see text    [7:0] ``NUM_QP``, [23:8] staging entries (128)
-000010h             ``CMD_MISS``            counter   0           responses that did not match
-000011h             ``KEY_MISMATCH``        counter   0           failed key checks
-000012h             ``DISABLED_DROP``       counter   0           completions dropped for disabled queues
-000013h             ``DB_ERROR``            counter   0           doorbells ignored
-000014h             ``ALC_ERROR``           counter   0           allocates dropped
-000018h             ``CREDITS``             RO        0           [7:0] credits held
-000019h             ``STAGED``              RO        0           [7:0] staging entries in use
-001000h + 4q        ``CQ_CONFIG(q)``        RW        0           [15:0] size, [31] enable
-001001h + 4q        ``CQ_TAIL(q)``          RO        00010000h   [15:0] tail, [16] phase
-001002h + 4q        ``CQ_HEAD(q)``          RO        0           [15:0] head
-001003h + 4q        ``QP_OUTSTANDING(q)``   RO        0           [10:0] outstanding commands of queue pair q
-=================== ======================= ========= =========== ==========================================
+=================== ======================= ===== ======= ============ ==================================
+Address             Name                    Width Access  Reset        Fields
+=================== ======================= ===== ======= ============ ==================================
+000000h             ``ID``                  32    RO      52434501h    [31:0] ID
+000001h             ``PARAM``               24    RO      00008030h    [23:8] STAGE_ENTRIES, [7:0] NUM_QP
+000010h             ``CMD_MISS``            32    counter 0            [31:0] COUNT
+000011h             ``KEY_MISMATCH``        32    counter 0            [31:0] COUNT
+000012h             ``DISABLED_DROP``       32    counter 0            [31:0] COUNT
+000013h             ``DB_ERROR``            32    counter 0            [31:0] COUNT
+000014h             ``ALC_ERROR``           32    counter 0            [31:0] COUNT
+000018h             ``CREDITS``             8     RO      0            [7:0] CREDITS
+000019h             ``STAGED``              8     RO      0            [7:0] STAGED
+001000h + 4q        ``CQ_CONFIG(q)``        17    RW      0            [31] ENABLE, [15:0] SIZE
+001001h + 4q        ``CQ_TAIL(q)``          17    RO      00010000h    [16] PHASE, [15:0] TAIL
+001002h + 4q        ``CQ_HEAD(q)``          16    RO      0            [15:0] HEAD
+001003h + 4q        ``QP_OUTSTANDING(q)``   11    RO      0            [10:0] OUTSTANDING
+=================== ======================= ===== ======= ============ ==================================
 
-With ``NUM_QP`` = 64, ``PARAM`` reads 00008040h. ``CQ_TAIL`` shows the tail
-after every reservation, including those whose completion has not yet left.
+RO registers answer a write with an error. A counter reads like an RO register,
+and a write of any value to it clears it. The fields are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Register
+     - Field
+     - Contents
+   * - ``ID``
+     - ID
+     - engine identifier, "RCE" in ASCII and version 01h
+   * - ``PARAM``
+     - NUM_QP, STAGE_ENTRIES
+     - the number of queue pairs and of staging entries (128). Both are
+       constants, so ``PARAM`` reads 00008030h at the block's ``NUM_QP`` of
+       48
+   * - ``CMD_MISS``
+     - COUNT
+     - responses that matched no command
+   * - ``KEY_MISMATCH``
+     - COUNT
+     - failed key checks
+   * - ``DISABLED_DROP``
+     - COUNT
+     - completions dropped for a disabled queue. A disable that frees
+       several staged completions counts them all in one cycle
+   * - ``DB_ERROR``
+     - COUNT
+     - doorbells ignored
+   * - ``ALC_ERROR``
+     - COUNT
+     - allocates dropped for a queue pair of ``NUM_QP`` or more
+   * - ``CREDITS``
+     - CREDITS
+     - completion credits held, 0 to 255
+   * - ``STAGED``
+     - STAGED
+     - staging entries in use, 0 to 128
+   * - ``CQ_CONFIG(q)``
+     - ENABLE, SIZE
+     - enable and size of completion queue q. A write acts as listed below
+   * - ``CQ_TAIL(q)``
+     - TAIL, PHASE
+     - slot and phase of the next reservation. ``CQ_TAIL`` shows the tail
+       after every reservation, including those whose completion has not yet
+       left. A disable leaves tail and phase as they were
+   * - ``CQ_HEAD(q)``
+     - HEAD
+     - the head last written by an accepted doorbell, or 0 after an enable.
+       A disable leaves it as it was
+   * - ``QP_OUTSTANDING(q)``
+     - OUTSTANDING
+     - allocated commands of queue pair q that no response has matched yet,
+       counted modulo 2,048
+
+Counters are 32 bits wide and saturate at FFFFFFFFh. An event in the cycle of
+a clear is counted after the clear.
 
 A write to ``CQ_CONFIG(q)`` acts as follows.
 
 - Enable 1 to a disabled queue enables it with the written size and sets tail
   0, head 0 and phase 1. A size below 2 makes the write an error, and the queue
-  stays disabled.
-- Enable 1 to an enabled queue changes nothing. The size field is ignored.
+  stays disabled with its old size.
+- Enable 1 to an enabled queue changes nothing. The size field is ignored, and
+  the write is not an error.
 - Enable 0 to an enabled queue disables it and writes the size. Every
   completion of the queue still staged is freed and counted in
   ``DISABLED_DROP``. Completions already picked or posted still leave.
@@ -438,6 +515,27 @@ written, which takes no longer than the writer's turnaround after the disable.
 The host rings no doorbell for the queue from the disable until the re-enable,
 and every doorbell rung before the disable must have reached the engine before
 the re-enable, because the engine applies it to the new queue.
+
+Every register is in the core domain and is cleared only by ``rst_n``. The
+table gives each register after a reset of one domain alone. The answers that
+the node gives during each reset are described in Resets.
+
+======================= ====================================== ========================
+Register                Core reset alone (``rst_n``)           Ring reset alone
+======================= ====================================== ========================
+``ID``, ``PARAM``       unchanged (constants)                  unchanged
+counters                0                                      unchanged
+``CREDITS``             0, until the writer returns credits    unchanged
+``STAGED``              0                                      unchanged
+``CQ_CONFIG(q)``        0, every queue disabled with size 0    unchanged
+``CQ_TAIL(q)``          00010000h (tail 0, phase 1)            unchanged
+``CQ_HEAD(q)``          0                                      unchanged
+``QP_OUTSTANDING(q)``   0                                      unchanged
+======================= ====================================== ========================
+
+A ring reset changes no register, but an access in progress at a ring reset
+may or may not have been performed. A write that was performed changes its
+register as it would without the reset.
 
 Resets
 ------
