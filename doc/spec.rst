@@ -17,8 +17,8 @@ an L-shaped outline whose notch holds the receive packet buffer. Ports, fields,
 protocols, registers and reset behaviour as seen from outside are given in the
 Response and completion engine interface. The number of queue pairs,
 ``NUM_QP``, may be set from 48 to 96. It was planned at 64 and is set to 48,
-the value nearest to 50,000 cells in the trial synthesis (see the run records).
-Completion queue q belongs to queue pair q.
+the smallest value allowed, which gives the planned size of about 80,000 cells
+(see Budgets). Completion queue q belongs to queue pair q.
 
 Units
 -----
@@ -566,7 +566,19 @@ Macro clock offset             macro hold 50 ps plus 8 ps of uncertainty is 58 p
                                (estimates)
 Hold buffers                   at most 10% of cell area in every mode
 Threshold voltage mix          SLVT at most 32% of cells, aimed under 20%
-Size                           about 50,000 cells, ``NUM_QP`` set from trial synthesis
+Size                           about 80,000 cells at ``NUM_QP`` = 48 after synthesis. The first
+                               synthesis gave 85,252 cells at the planned ``NUM_QP`` of 64 and
+                               72,556 at 48. Only about 2,000 flops scale with ``NUM_QP``,
+                               because the command and key valid bits, the staging lists and
+                               the key barriers do not depend on it, so no allowed value reaches
+                               the statement of work's estimate of about 50,000 cells, which
+                               this derivation corrects. ``NUM_QP`` is set to 48, the smallest
+                               value. The RTL at freeze synthesizes to 79,239 cells (run 9) and
+                               78,837 with its register arrays mapped first (run 11). The scan
+                               swap, taps, clock tree and repair bring run 11's routed layout to
+                               93,509 cells, under the sign-off bar of 100,000. Sources: run
+                               records Trial synthesis and the choice of NUM_QP, and Run 11,
+                               section Synthesis and placement
 ============================== ==================================================================
 
 .. include:: model_checking.rst
