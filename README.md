@@ -4,7 +4,7 @@
 
 ![routed layout, run 11](runs/route.png)
 
-The documents are in `doc/`, in reStructuredText: the Response and completion engine specification (the plan, with floorplan, clocking and the derivation of the main sizes, and its section on model checking), the Response and completion engine interface (ports, fields, protocols, the register-ring map and reset behaviour) and the Response and completion engine design review. Run records are in `runs/`, one for each run that decided something, named in the table below by record and run.
+The documents are in `doc/`, in reStructuredText: the Response and completion engine specification (the plan, with floorplan, clocking and the derivation of the main sizes, and its section on model checking), the Response and completion engine interface (ports, fields, protocols, the register-ring map and reset behaviour), the Response and completion engine integration notes (for the NIC top level: pins, grid and bumps, clocks, resets, port budgets, power and views) and the Response and completion engine design review. Run records are in `runs/`, one for each run that decided something, named in the table below by record and run.
 
 ## Status
 
@@ -23,7 +23,7 @@ The block is **not signed off**. Run 10 is the first routed layout and the first
 | Power, flood workload | none set | 73.5 mW: macros 42.0 (3 mW each), clock 12.4, sequential 13.8, combinational 5.2 (Liberty internal 21.1, switching 10.2, leakage 0.2, beside the 42.0 added for the macros) | 392fffb, run 10, flood run |
 | DRC and LVS | no class beyond a stock block's | 578 markers in 9 rules that stock blocks do not break (89 of 441 windows), 23 shorts, on run 10's route (517 router markers left) | 864214e, run 10 |
 | Utilization over the L | 54% | 54.53% at global placement (205.2 um L, 29,826 um2, run 9's placement, which run 10 routed), 60.53% on the final database with the tree, repair and hold cells | 9ced0fc, run table; 864214e, `make targets` |
-| Cells | about 50,000 (bar 100,000) | 79,225 at synthesis with NUM_QP = 48, 93,742 placed on run 10's final database (fill, decap and taps aside) | 864214e, run 10 |
+| Cells | about 80,000 at NUM_QP = 48 (the statement of work's estimate of 50,000, corrected in the specification's size derivation; bar 100,000) | 78,837 at synthesis (run 11), 93,509 on run 11's final database before fill (taps aside) | 0b9c6e5, run 11 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 19 of 20 (95%) | 6c34e1f, `signoff --only lock,design,bench,mutants,coverage` |
 | Coverage | 90% of lines and branches | 100% of lines (909), 99.74% of branches (385 of 386) | 6c34e1f, same run |
 
@@ -48,7 +48,7 @@ The project needs these installed tools, used where they lie: `signoff` (the sig
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: the register file's sign-off Liberty (`make macro-lib`), then `signoff run --only lock,design,bench,mutants,coverage` beside synthesis, the constraint check and the flow through placement, then the floorplan and scan check (and its failing case), and `signoff run --early` on the placed database |
+| `make ci` | the test command: the register file's sign-off Liberty (`make macro-lib`) and the ring map check with its failing case, then `signoff run --only lock,design,bench,mutants,coverage` beside synthesis, the constraint check and the flow through placement, then the floorplan and scan check (and its failing case), and `signoff run --early` on the placed database |
 | `make bench` | builds the testbench with Verilator and runs its twelve runs (`make bench RUN=flood` for one) |
 | `make bench-cases` | regenerates the stimulus and expected results in `tests/cases/` from the reference model |
 | `make model` | runs the Murphi models of the completion ordering protocol (outside CI, about 6 minutes) |
@@ -60,6 +60,7 @@ The project needs these installed tools, used where they lie: `signoff` (the sig
 | `make repair` | timing repair after placement, `build/pnr/repair.odb` |
 | `make cts`, `make grt`, `make route`, `make eco`, `make gds` | clock tree with hold repair, global route with repair on its wires, detailed route (`DRT_END_ITERATION`, `DRT_THREADS`), the timing ECO on the routed database (extracted parasitics), and fill with the GDS stream (`build/pnr/final.gds`, from the ECO's database, or from the detailed route with `FINAL_STAGE=route`) |
 | `make scan-sim`, `make reset-sim` | the gate-level scan shift simulation of every chain and the four-state reset check in Icarus, on `build/pnr/final.v` (or `SCAN_NETLIST`); `make scan-sim-bad` and `make reset-sim-bad` show each failing on its cases |
+| `make ring-map-check` | compares the register-ring map of the interface document with the decode of `rce_regs` and `rce_ring` (addresses, names, access, fields, constant values); `make ring-map-check-bad` shows it failing on two counters whose addresses are exchanged |
 | `make ir-early` | the early IR estimate on the placed grid |
 | `make targets` | the project's own target checks on `build/pnr/final.odb` (or `TARGETS_DB`): SLVT share, hold-buffer area, utilization over the L, port edges, the flow's clock report and the bump feed points of the sign-off configuration; `make targets-bad` shows each one failing on its case in `tests/cases/` |
 | `make signoff` | builds to `build/pnr/final.gds`, runs `signoff` once for each workload, one after the other (flood and shift, reports in `build/signoff/rce-flood` and `build/signoff/rce-shift`), and then the own checks, on `THREADS` threads; it fails unless both runs give `SIGNOFF PASS` and every own check passes |
