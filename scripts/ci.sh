@@ -41,8 +41,15 @@ step ring-map-fails make ring-map-check-bad
 # the function checks run beside synthesis and placement, on four cores each
 CI_CORES=4 step function signoff_step --only "$function_checks" --out "$out/signoff-function" > "$out/function.step" &
 function_pid=$!
-step sdc-check make sdc-check
+step synth make synth
+
+# the constraint check, one mode a job, beside placement
+step sdc-check make -j4 sdc-check > "$out/sdc-check.step" &
+sdc_pid=$!
 step place make place
+wait $sdc_pid
+cat "$out/sdc-check.step"
+grep -q "^PASS sdc-check" "$out/sdc-check.step" && passed=$((passed + 1)) || { failed=$((failed + 1)); failures+=(sdc-check); }
 wait $function_pid
 cat "$out/function.step"
 grep -q "^PASS function" "$out/function.step" && passed=$((passed + 1)) || { failed=$((failed + 1)); failures+=(function); }
