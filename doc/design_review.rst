@@ -131,12 +131,14 @@ run that does not exist yet is marked planned.
        uncertainty. Inputs launched from LVT or SLVT flops failed by 6 to
        11 ps.
      - medium
-     - The macro clock pins arrive at least 45 ps ahead of the launching
-       registers at FF after derates, about 100 ps at SS.
-     - FF hold report at every macro input pin after the clock tree, in
-       ``func`` and ``capture`` (planned). The clock report
-       (``make clock-report``) measures each macro's lead at FF and fails on
-       the tree of run 7, where all 14 leads are under 45 ps (route record).
+     - Sign-off hold at FF must pass at every macro input pin in ``func``
+       and ``capture``, with the view's 50 ps hold, 8 ps of uncertainty and
+       the 10% derate of a typical-only view. Clocking the macros ahead of
+       their launching registers is one means to it, and hold repair at the
+       macro inputs another. The lead of 45 ps was a first estimate.
+     - ``signoff`` hold at FF in ``func`` and ``capture`` on the final
+       route. The clock report (``make clock-report``) gives each macro's
+       lead as information.
    * - DR12
      - The groups shifted one test cycle in four, 25 MHz each, instead of at
        the 100 MHz test clock with the groups staggered by 2.5 ns. Shift took

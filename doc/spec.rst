@@ -557,13 +557,16 @@ Credit counter                 8 bits, up to 255 credits. The engine's share of 
 Outstanding count              11 bits for up to 1,024 commands on one queue pair
 Key sequence number            6 bits, against at most 17 keys pushed and not accepted
 Macro read (estimate)          218 ps typical, 240 ps with the 10% derate
-Macro clock offset             macro hold 50 ps plus 8 ps of uncertainty is 58 ps. With the
-                               clock pins at least 45 ps ahead at FF after derates, the
-                               launching flop and wire must add 13 ps, which the flop's own
-                               clock-to-output delay normally gives. At SS the offset is about
-                               100 ps, so the address and write paths keep about 1,108 ps -
-                               100 ps - 55 ps = 953 ps, and the read paths gain 100 ps
-                               (estimates)
+Macro hold                     the view's hold of 50 ps, with the 10% derate of a typical-only
+                               view and 8 ps of uncertainty, needs each macro input to change
+                               at least 63 ps after the macro's clock edge at FF. What the
+                               launching register's clock-to-output, its wire and any lead of
+                               the macro's clock over that register do not give, hold repair
+                               adds as delay cells at the input pin, counted in the hold-buffer
+                               area. A lead of 45 ps was the first estimate and is not a target.
+                               On run 10's tree the macro clocks came 13.3 to 67.4 ps after
+                               their earliest launching registers at FF, which asks up to about
+                               130 ps of the data path at FF (estimate)
 Hold buffers                   at most 10% of cell area in every mode
 Threshold voltage mix          SLVT at most 32% of cells, aimed under 20%
 Size                           about 80,000 cells at ``NUM_QP`` = 48 after synthesis. The first
