@@ -10,6 +10,7 @@ read_constraints 0
 set_routing_layers -signal M1-M7 -clock M2-M7
 set_dont_use [get_lib_cells [concat *_ASAP7_75t_SL $::dont_use_cells]]
 set block [ord::get_db_block]
+set_placement_padding -masters $::pin_heavy_cells -left 1 -right 1
 
 # macro clock pins
 # The tree builder would give the macros a tree of their own, whose arrivals

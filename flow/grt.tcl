@@ -7,6 +7,7 @@ set_thread_count 8
 read_db $build/cts.odb
 source flow/rc.tcl
 read_constraints 1
+set_placement_padding -masters $::pin_heavy_cells -left 1 -right 1
 
 # layers
 # Signals stay off M1, which holds the cells' pins and rails and is reached

@@ -89,3 +89,9 @@ proc repair_slack {setup_iterations {hold 1}} {
         repair_timing -hold -hold_margin 12 -verbose
     }
 }
+
+# Seven of the eleven places of run 11's last router markers were on OA222x2
+# cells, 275 of them packed into a 12 x 24 um window of the south arm. The
+# tree and global-route stages give them a site of room on each side for pin
+# access when they legalize.
+set ::pin_heavy_cells {OA222x2_ASAP7_75t_L OA222x2_ASAP7_75t_R OA222x2_ASAP7_75t_SL}
