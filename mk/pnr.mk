@@ -97,7 +97,6 @@ grt: $(PNR_DIR)/grt.odb
 route: $(PNR_DIR)/route.odb
 gds: $(PNR_DIR)/final.gds
 eco: $(PNR_DIR)/eco.odb
-clock-report: $(PNR_DIR)/clock_SS.txt $(PNR_DIR)/clock_FF.txt
 
 PNR_STAGE = flow/corners.tcl flow/stage.tcl
 # setup repair after the tree, in iterations of repair_timing
@@ -127,9 +126,6 @@ $(PNR_DIR)/route.inputs: FORCE
 $(PNR_DIR)/final.inputs: FORCE
 	@STAMP_EXTRA="$(FINAL_STAGE)" scripts/stamp.sh $@ $(PNR_COMMON) $(PNR_STAGE) flow/finish.tcl scripts/stream_gds.py scripts/route_image.py $(PNR_SDC_FILES)
 
-$(PNR_DIR)/clock.inputs: FORCE
-	@scripts/stamp.sh $@ $(PNR_COMMON) flow/stage.tcl scripts/clock_report.tcl $(PNR_SDC_FILES)
-
 $(PNR_DIR)/eco.inputs: FORCE
 	@STAMP_EXTRA="$(ECO_SETUP_ITERATIONS) $(DRT_END_ITERATION)" scripts/stamp.sh $@ $(PNR_COMMON) $(PNR_STAGE) flow/eco.tcl $(PNR_SDC_FILES)
 
@@ -137,9 +133,28 @@ $(PNR_DIR)/cts.odb: $(PNR_DIR)/cts.inputs $(PNR_DIR)/repair.odb
 	$(PNR_ENV) SETUP_ITERATIONS=$(SETUP_ITERATIONS) $(TIMED) $(OPENROAD) flow/cts.tcl > $(PNR_DIR)/cts.log 2>&1 || { tail -n 20 $(PNR_DIR)/cts.log; exit 1; }
 	@cat $(PNR_DIR)/cts_timing.txt
 
-$(PNR_DIR)/clock_%.txt: $(PNR_DIR)/clock.inputs $(PNR_DIR)/cts.odb
-	$(PNR_ENV) CLOCK_CORNER=$* CLOCK_DB=$(PNR_DIR)/cts.odb $(OPENROAD) scripts/clock_report.tcl > $(PNR_DIR)/clock_$*.log 2>&1 || { tail -n 20 $(PNR_DIR)/clock_$*.log; exit 1; }
-	@cat $@
+# clock report of a database, one session a mode and corner, judged against
+# the limits file and any one limit given on the command line
+CLOCK_DB ?= $(PNR_DIR)/cts.odb
+CLOCK_SPEF ?=
+CLOCK_DIR ?= $(PNR_DIR)/clock
+CLOCK_LIMITS ?= scripts/clock_limits.txt
+CLOCK_LIMIT ?=
+CLOCK_THREADS ?= $(THREADS)
+CLOCK_PARTS = $(foreach mode,func shift capture,$(foreach corner,SS FF,$(CLOCK_DIR)/$(mode)_$(corner).txt))
+
+clock-report: $(CLOCK_PARTS)
+	@cat $(CLOCK_PARTS) > $(CLOCK_DIR)/clock.txt
+	$(TARGETS) clock-report $(CLOCK_DIR)/clock.txt --limits $(CLOCK_LIMITS) $(if $(CLOCK_LIMIT),--limit "$(CLOCK_LIMIT)")
+
+# A part left from another database would pass, so every part is written
+# again on each call and removed when its session fails.
+$(CLOCK_DIR)/%.txt: FORCE $(CLOCK_DB)
+	@mkdir -p $(CLOCK_DIR)
+	@rm -f $@
+	$(PNR_ENV) PNR_BUILD=$(CLOCK_DIR) CLOCK_MODE=$(word 1,$(subst _, ,$*)) CLOCK_CORNER=$(word 2,$(subst _, ,$*)) \
+		CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_OUT=$@ CLOCK_THREADS=$(CLOCK_THREADS) \
+		$(OPENROAD) scripts/clock_report.tcl > $(CLOCK_DIR)/$*.log 2>&1 || { tail -n 20 $(CLOCK_DIR)/$*.log; rm -f $@; exit 1; }
 
 $(PNR_DIR)/grt.odb: $(PNR_DIR)/grt.inputs $(PNR_DIR)/cts.odb
 	$(PNR_ENV) GRT_ADJUSTMENT="$(GRT_ADJUSTMENT)" GRT_SETUP_ITERATIONS=$(GRT_SETUP_ITERATIONS) $(TIMED) $(OPENROAD) flow/grt.tcl > $(PNR_DIR)/grt.log 2>&1 || { tail -n 20 $(PNR_DIR)/grt.log; exit 1; }

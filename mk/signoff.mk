@@ -4,10 +4,7 @@ TARGETS_DB ?= $(PNR_DIR)/final.odb
 TARGETS = openroad -python -no_init -exit scripts/targets.py
 TARGET_CHECKS := sources vt hold utilization pins clocks
 
-# skew, insertion delay and macro clock lead of the final database, at both
-# corners on its extracted parasitics
-CLOCK_REPORT_SCRIPT ?= scripts/clock_report.tcl
-CLOCK_REPORT ?= $(TARGETS_DIR)/clock_report.txt
+# the clock report of the final database, on its extracted parasitics
 TARGETS_SPEF ?= $(PNR_DIR)/final.spef
 
 SIGNOFF_DIR := $(BUILD)/signoff
@@ -55,22 +52,8 @@ targets-utilization: $(TARGETS_DB) $(PNR_DIR)/place.odb
 targets-pins: $(TARGETS_DB)
 	$(call target_run,pins,$(TARGETS) pins $(TARGETS_DB))
 
-# A report left from an earlier run would pass, so the reports are removed
-# before the script runs, and a missing script or a failed corner leaves no
-# report at all.
 targets-clocks: $(TARGETS_DB)
-	@mkdir -p $(TARGETS_DIR)
-	@rm -f $(CLOCK_REPORT) $(TARGETS_DIR)/clock_SS.txt $(TARGETS_DIR)/clock_FF.txt
-	@if [ ! -f $(CLOCK_REPORT_SCRIPT) ]; then \
-		echo "MISS clock report: $(CLOCK_REPORT_SCRIPT) does not exist"; \
-	fi
-	@for corner in SS FF; do \
-		{ $(PNR_ENV) PNR_BUILD=$(TARGETS_DIR) CLOCK_CORNER=$$corner CLOCK_DB=$(TARGETS_DB) CLOCK_SPEF=$(TARGETS_SPEF) \
-			$(OPENROAD) $(CLOCK_REPORT_SCRIPT) > $(TARGETS_DIR)/clock_$$corner.log 2>&1 \
-			|| { echo "MISS clock report at $$corner: $(CLOCK_REPORT_SCRIPT) failed"; tail -n 3 $(TARGETS_DIR)/clock_$$corner.log; rm -f $(TARGETS_DIR)/clock_$$corner.txt; }; } & \
-	done; wait
-	@cat $(TARGETS_DIR)/clock_SS.txt $(TARGETS_DIR)/clock_FF.txt > $(CLOCK_REPORT) 2>/dev/null || rm -f $(CLOCK_REPORT)
-	$(call target_run,clocks,$(TARGETS) clock-report $(CLOCK_REPORT))
+	@$(MAKE) --no-print-directory clock-report CLOCK_DB=$(TARGETS_DB) CLOCK_SPEF=$(TARGETS_SPEF) CLOCK_DIR=$(TARGETS_DIR)/clock
 
 # each check must fail once on its case under tests/cases
 targets-bad: $(TARGETS_DB) $(PNR_DIR)/pdn.odb $(PNR_DIR)/place.odb
@@ -85,7 +68,11 @@ targets-bad: $(TARGETS_DB) $(PNR_DIR)/pdn.odb $(PNR_DIR)/place.odb
 		--target $(UTILIZATION) --tolerance $(UTILIZATION_TOLERANCE))
 	TARGETS_DB=$(TARGETS_DB) TARGETS_BAD=$(TARGETS_BAD)/pins.odb $(OPENROAD) tests/cases/targets_pins_moved.tcl > $(TARGETS_BAD)/pins_case.log 2>&1
 	$(call expect_miss,pins,$(TARGETS) pins $(TARGETS_BAD)/pins.odb)
-	$(call expect_miss,clocks,$(TARGETS) clock-report tests/cases/targets_clock_report_empty.txt)
+	$(call expect_miss,clocks,$(TARGETS) clock-report tests/cases/targets_clock_report_empty.txt --limits $(CLOCK_LIMITS))
+	$(call expect_miss,clocks-missing,$(TARGETS) clock-report tests/cases/clock_report_late_g2.txt --limits $(CLOCK_LIMITS) \
+		--modes func --corners SS)
+	$(call expect_miss,clocks-over,$(TARGETS) clock-report tests/cases/clock_report_late_g2.txt --limits $(CLOCK_LIMITS) \
+		--modes func --corners SS --groups g0 g1 g2 ring)
 
 # Both workloads get a whole run of their own, one after the other, since the
 # variant changes the power and IR checks and a partial run is never a pass.

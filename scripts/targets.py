@@ -2,6 +2,7 @@ import argparse
 import re
 import sys
 from collections import Counter
+from fnmatch import fnmatch
 from pathlib import Path
 
 import odb
@@ -194,14 +195,96 @@ def pins(arguments):
 
 
 # clock report
+# Every line of the report is one of these tables, keyed by its first word,
+# with its header line naming the columns.
+CLOCK_TABLES = {"sinks": 10, "unclocked": 5, "levels": 11, "worst": 9, "offset": 5, "paths": 8, "lead": 7}
+CLOCK_FIGURES = {"latest": "max", "skew": "skew", "slew": "slew"}
+
+
+def clock_limits(path, extra):
+    lines = Path(path).read_text().splitlines() if path else []
+    limits = []
+    for text in lines + list(extra):
+        text = text.split("#")[0].split()
+        if not text:
+            continue
+        if len(text) != 6 or text[0] not in {*CLOCK_FIGURES, "offset", "lead"} or text[4] not in ("max", "min"):
+            raise SystemExit(f"MISS clock limits: cannot read '{' '.join(text)}' (figure rows modes corners max|min ps)")
+        figure_name, rows, modes, corners, bound, value = text
+        limits.append((figure_name, rows, modes.split(","), corners.split(","), bound, float(value)))
+    return limits
+
+
 def clock_report(arguments):
     report = Path(arguments.report)
     if not report.is_file() or not report.read_text().strip():
         raise SystemExit(f"MISS clock report: {report} is missing or empty")
-    text = report.read_text()
-    print(text, end="" if text.endswith("\n") else "\n")
-    failed = [line for line in text.splitlines() if re.match(r"\s*(MISS|FAIL)\b", line)]
-    figure("clock report", report, not failed, f"({len(failed)} misses)" if failed else "")
+    limits = clock_limits(arguments.limits, arguments.limit)
+
+    figures = {}
+    unread = []
+    unclocked = {}
+    for line in report.read_text().splitlines():
+        fields = line.split()
+        if not fields or fields[0].startswith("#") or fields[1:2] == ["corner"]:
+            continue
+        table = fields[0]
+        if table in ("MISS", "FAIL"):
+            figure("clock report", line.strip(), False)
+            continue
+        if table not in CLOCK_TABLES or len(fields) < CLOCK_TABLES[table]:
+            unread.append(line.strip())
+            continue
+        corner, mode, row = fields[1:4]
+        try:
+            if table == "sinks":
+                count = int(fields[4])
+                figures[("count", row, mode, corner)] = count
+                if count:
+                    for name, column in (("latest", 7), ("skew", 8), ("slew", 9)):
+                        figures[(name, row, mode, corner)] = float(fields[column])
+            elif table == "unclocked":
+                unclocked[(mode, corner)] = int(fields[4])
+            elif table == "offset":
+                figures[("offset", row, mode, corner)] = abs(float(fields[4]))
+            elif table == "lead":
+                figures[("lead", row, mode, corner)] = float(fields[6])
+        except ValueError:
+            unread.append(line.strip())
+    figure("clock report lines that cannot be read", len(unread), not unread, " | ".join(unread[:3]))
+
+    # every group in every mode and corner
+    missing = [f"{group} {mode} {corner}" for mode in arguments.modes for corner in arguments.corners
+               for group in arguments.groups if not figures.get(("count", group, mode, corner))]
+    figure("clock groups without sinks", len(missing), not missing, ", ".join(missing[:5]))
+    lost = {key: count for key, count in unclocked.items() if count}
+    absent = [f"{mode} {corner}" for mode in arguments.modes for corner in arguments.corners
+              if (mode, corner) not in unclocked]
+    figure("sinks that no group clocks", sum(lost.values()), not lost and not absent,
+           " ".join(f"{count} in {mode} {corner}" for (mode, corner), count in lost.items())
+           + (f" (no count for {', '.join(absent)})" if absent else ""))
+
+    # limits
+    # A limit that matches no figure fails, unless its modes or corners lie
+    # outside those checked.
+    for name, rows, modes, corners, bound, value in limits:
+        if not (any(fnmatch(mode, pattern) for mode in arguments.modes for pattern in modes)
+                and any(fnmatch(corner, pattern) for corner in arguments.corners for pattern in corners)):
+            continue
+        matched = [(figure_value, key) for key, figure_value in figures.items()
+                   if key[0] == name and fnmatch(key[1], rows)
+                   and any(fnmatch(key[2], mode) for mode in modes)
+                   and any(fnmatch(key[3], corner) for corner in corners)]
+        label = f"clock {name} of {rows} in {','.join(modes)} at {','.join(corners)}"
+        if not matched:
+            figure(label, "no figure in the report", False)
+            continue
+        worst, key = max(matched) if bound == "max" else min(matched)
+        over = [key for figure_value, key in matched if (figure_value > value if bound == "max" else figure_value < value)]
+        figure(label, f"{worst:.1f} ps", not over,
+               f"({' '.join(key[1:])}; {bound} {value:g} ps"
+               + (f"; {len(over)} of {len(matched)} over: {', '.join(' '.join(item[1:]) for item in over[:4])})"
+                  if over else ")"))
 
 
 parser = argparse.ArgumentParser()
@@ -229,8 +312,13 @@ command = commands.add_parser("pins", help="each port group on its edge of the L
 command.add_argument("database")
 command.set_defaults(run=pins)
 
-command = commands.add_parser("clock-report", help="the flow's clock report exists and has no miss")
+command = commands.add_parser("clock-report", help="every clock group in the report, within its limits")
 command.add_argument("report")
+command.add_argument("--limits", help="file of limits, one a line: figure rows modes corners max|min ps")
+command.add_argument("--limit", action="append", default=[], help="one more limit, as a line of the file")
+command.add_argument("--modes", nargs="+", default=["func", "shift", "capture"])
+command.add_argument("--corners", nargs="+", default=["SS", "FF"])
+command.add_argument("--groups", nargs="+", default=["g0", "g1", "g2", "g3", "ring"])
 command.set_defaults(run=clock_report)
 
 arguments = parser.parse_args()
