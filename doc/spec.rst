@@ -369,6 +369,60 @@ registers is split into clones of the same cell, one for each group of at most
 enable, so the gated branches stay short and the gate's clock pin arrives
 close to the registers that launch its enable.
 
+Clock tree targets
+~~~~~~~~~~~~~~~~~~
+
+A register path between two groups in ``func`` shares only the ``clk`` port
+and the buffers above the root muxes, about 50 ps at SS. The rest of both
+clock paths is not common, so the launch side pays the 5% late derate and the
+capture side the 5% early derate, beside the skew between the two sinks. The
+tree is given a tenth of the core period at SS, 120 ps, of every register
+path. Of these, 40 ps are the derate on the clock paths that are not common,
+60 ps the skew within a group and 20 ps the offset between group means. The
+derate share bounds the insertion delay L, since 0.05 x 2 x (L - 50 ps) must
+stay within 40 ps, so L is at most 450 ps. A register path between groups
+therefore keeps 1,204.7 ps - 36 ps - 120 ps = 1,049 ps of late-derated data
+delay, about 1,000 ps before derate.
+
+At FF the tree's cells take 0.57 of their SS delay (``BUFx12f_ASAP7_75t_L``
+at 46 fF and 40 ps of input slew in the kit's Liberty), so the FF targets are
+the SS ones scaled by 0.57. There they bound hold repair, because every
+picosecond of skew or offset that a short path sees has to be made up by a
+delay cell. The clock slew limit of ``signoff`` is 60 ps at the typical
+corner. The same buffer's output slew is 1.45 times its typical figure at SS
+and 0.77 times at FF, which gives 85 ps and 45 ps.
+
+Below its root mux a group's tree is the same in every mode, so the insertion
+delay and skew targets hold in ``shift`` and ``capture`` as well. The test
+phases are 2.5 ns apart, so the offset between groups in test mode only needs
+to stay small against the stagger, and a tenth of it is allowed. Group 3 and
+the ring both run on ``test_clk3`` in test mode and exchange data on one edge,
+so their offset there has the functional target. ``ring_clk`` is asynchronous
+to ``clk`` in ``func``, so the ring has no offset target in that mode.
+
+Every figure is the late rising arrival at a sink, counted from its group
+clock's own edge at the port. Skew is the latest less the earliest arrival in
+the group, and the offset is the difference of two groups' mean arrivals.
+
+=========================== ============================ ================ ======== ==========
+Figure                      Sinks                        Modes            SS       FF
+=========================== ============================ ================ ======== ==========
+insertion delay, latest     registers of g0 to g3, ring  all              450 ps   255 ps
+skew within a group         registers of g0 to g3, ring  all              60 ps    35 ps
+offset of group means       each pair of g0 to g3        ``func``         20 ps    12 ps
+offset of group means       each pair of g0 to g3        test             250 ps   250 ps
+offset of group means       g3 and ring                  test             20 ps    12 ps
+clock slew                  every sink                   all              85 ps    45 ps
+macro clock lead            every macro                  ``func``         ``-``    45 ps
+=========================== ============================ ================ ======== ==========
+
+The two flops of the core reset synchronizer are clocked from the g0 root
+net ahead of the tree, so they are held to the slew target only. The clock
+report (``make clock-report``) measures every figure in each mode at SS and FF
+and fails on a figure beyond its target, on a group without sinks and on a
+sink that no group clocks. Its limits are those of this table, in
+``scripts/clock_limits.txt``.
+
 Resets
 ------
 
