@@ -84,17 +84,17 @@ Where the insertion delay comes from
 Mean delay a sink, at SS in ``func`` on the final database, by level of the
 tree (a cell's output wire counts with the cell):
 
-=========================== ===== ===== ===== ===== =====
-Level                       g0    g1    g2    g3    ring
-=========================== ===== ===== ===== ===== =====
+============================ ===== ===== ===== ===== =====
+Level                        g0    g1    g2    g3    ring
+============================ ===== ===== ===== ===== =====
 ``clk`` port and top buffers 46.4  46.5  45.6  45.5  1.8
-balancing delay buffers     29.3  88.6  100.5 61.4  24.2
-root mux                    109.5 103.2 124.2 107.1 70.1
-buffers below the mux       211.0 157.3 183.4 154.4 72.7
-clock gates                 17.9  14.2  0.0   21.9  8.9
-leaf buffer and wire        27.3  28.0  30.7  29.4  23.6
-total (mean arrival)        441.4 437.8 484.4 419.7 201.2
-=========================== ===== ===== ===== ===== =====
+balancing delay buffers      29.3  88.6  100.5 61.4  24.2
+root mux                     109.5 103.2 124.2 107.1 70.1
+buffers below the mux        211.0 157.3 183.4 154.4 72.7
+clock gates                  17.9  14.2  0.0   21.9  8.9
+leaf buffer and wire         27.3  28.0  30.7  29.4  23.6
+total (mean arrival)         441.4 437.8 484.4 419.7 201.2
+============================ ===== ===== ===== ===== =====
 
 The buffers below the mux are the largest share, 154 to 211 ps, with five
 to nine cells between a group's mux and its registers. The root mux is the next. Each ``AO22x2_ASAP7_75t_R``
