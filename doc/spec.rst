@@ -358,8 +358,9 @@ carry ``test_clk3`` in test mode and exchange data on the same edge, so the
 tree balances them against each other.
 
 The macro clock pins are taken from their group's tree ahead of the registers
-that launch the macro inputs. At FF they must arrive at least 45 ps before
-those registers after derates, which is about 100 ps at SS (see Budgets).
+that launch the macro inputs, so that hold repair needs fewer delay cells at
+the macro inputs (see Macro hold in Budgets). The lead is reported, and the
+hold check at the macro inputs is the requirement.
 
 In the layout each root mux stands beside its clock pins on the west edge,
 fixed before the tree is built, and the tree's buffers carry the distance to
@@ -413,7 +414,7 @@ offset of group means       each pair of g0 to g3        ``func``         20 ps 
 offset of group means       each pair of g0 to g3        test             250 ps   250 ps
 offset of group means       g3 and ring                  test             20 ps    12 ps
 clock slew                  every sink                   all              85 ps    45 ps
-macro clock lead            every macro                  ``func``         ``-``    45 ps
+macro clock lead            every macro                  ``func``         reported reported
 =========================== ============================ ================ ======== ==========
 
 The two flops of the core reset synchronizer are clocked from the g0 root

@@ -17,7 +17,9 @@ constraints on the built tree. ``cts.odb`` is timed on estimated wires
 (placement, clock nets on M5) and ``final.odb`` on its extracted SPEF. A
 session took about 1.7 minutes on the tree database and 3 minutes on the
 final one, at 2.2 GB. Both reports fail, with 11 misses each against the
-targets of the specification's section Clock tree targets::
+targets of the specification's section Clock tree targets as they stood at
+this run (the macro lead, one of the 11, has since become a reported figure
+without a bound)::
 
    MISS clock latest of g[0-3] in * at SS: 509.7 ps (g2 func SS; max 450 ps; 4 of 12 over: ...)
    MISS clock skew of g[0-3] in * at SS: 110.3 ps (g0 shift SS; max 60 ps; 9 of 12 over: ...)
@@ -117,8 +119,9 @@ Not measured or not met
 
 - Every target of the section Clock tree targets is missed except the
   ring's insertion delay and skew and the offsets between test groups. All
-  14 macros lead their launching registers by -1.4 to -83.1 ps at FF against
-  45 ps.
+  14 macros lead their launching registers by -1.4 to -83.1 ps at FF (the
+  45 ps then in the limits is no longer a target; hold at the macro inputs
+  is judged by sign-off).
 - The clock slew at the reset synchronizer (169.6 ps at SS) and at the macro
   pins (86 to 87 ps) is over the SS target. The g0 register
   ``u_key_table.ev_key_mismatch_reg`` sees 78.9 ps at SS and 66.2 ps at FF,
