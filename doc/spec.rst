@@ -566,8 +566,10 @@ The core period is 128 bits at the 106.25 Gb/s lane rate, 1,204.7 ps or
 with 36 ps of setup and 8 ps of hold uncertainty and derates of 5% on cells and
 nets. The macros have only a typical view, so their instances carry a 10%
 derate and every figure through a macro is an estimate. A register-to-register
-path has 1,204.7 ps - 36 ps - 60 ps = 1,108 ps, where 60 ps is 5% of the
-period held back for the derates on the clock and data paths.
+path inside one group has 1,204.7 ps - 36 ps - 60 ps = 1,108 ps, where 60 ps
+is 5% of the period held back for the derates on the clock and data paths. A
+path between two groups keeps 1,049 ps, since the clock tree targets give the
+tree 120 ps of it (see Clock tree targets).
 
 ================================ ========= ========== ==============
 Port path                        Outside   Window     After derate
