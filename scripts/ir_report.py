@@ -178,7 +178,8 @@ def place_note(layout, rail, instance, x, y):
         ends.append(f"{beside[0]} at its {side} end" if beside else f"no macro at its {side} end")
     feeds = sorted(feed for feed in layout["feeds"].get(rail, {}).get(y, []) if low <= feed <= high)
     lines = [f"{rail} M1 rail {low / units:.3f} to {high / units:.3f} um at y {y / units:.3f} um, "
-             f"{ends[0]}, {ends[1]}; the point is {(x - low) / units:.2f} um from its west end"]
+             f"{ends[0]}, {ends[1]}; the point is {min(x - low, high - x) / units:.2f} um from its "
+             f"{'west' if x - low <= high - x else 'east'} end"]
     if feeds:
         nearest = min(feeds, key=lambda feed: abs(feed - x))
         lines.append(f"fed from above at {len(feeds)} point{'' if len(feeds) == 1 else 's'} (x {', '.join(f'{feed / units:.2f}' for feed in feeds[:6])}"
