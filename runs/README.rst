@@ -411,3 +411,25 @@ positive).
      - 13,939
      - 93,509
      - route_run11.rst
+   * - run 11, clock report by group, mode and corner
+     - eb72c01
+     - ``make clock-report`` on the tree database and on the final database with its SPEF
+     - -
+     - -
+     - -
+     - -
+     - 11 misses against the clock tree targets (g2 43 to 65 ps late in func, g3 and ring 158.6 ps apart at SS in test)
+     - -
+     - -
+     - clock_report_run11.rst
+   * - run 10, IR report of the flood run
+     - df284ed
+     - ``scripts/ir_report.py`` on the flood sign-off run of 392fffb
+     - -
+     - -
+     - -
+     - -
+     - VDD 2.96% (3.70% at 1.25 times), VSS 3.16% (3.95%) at 73.48 mW
+     - -
+     - -
+     - ir_report_run10.rst
