@@ -1,8 +1,13 @@
 BENCH_DIR := $(BUILD)/bench
 BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-BENCH_RTL := rtl/rce_pkg.sv $(filter-out rtl/rce_pkg.sv,$(sort $(wildcard rtl/*.sv))) models/fakeregfile_128x64.sv
+# the macro's model and the set-up include are shared with the scan and reset
+# benches (mk/scan.mk), and the case generator reads the include's constants
+BENCH_MODELS := models/fakeregfile_128x64.sv
+BENCH_INCLUDE := tb
+BENCH_SETUP := $(BENCH_INCLUDE)/rce_tb_setup.svh
+BENCH_RTL := rtl/rce_pkg.sv $(filter-out rtl/rce_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(BENCH_MODELS)
 BENCH_TB := tb/rce_tb.sv
-BENCH_INCLUDED := tb/rce_tb_sink.sv tb/rce_tb_host.sv tb/rce_tb_dma.sv tb/rce_tb_ring.sv
+BENCH_INCLUDED := $(BENCH_SETUP) tb/rce_tb_sink.sv tb/rce_tb_host.sv tb/rce_tb_dma.sv tb/rce_tb_ring.sv
 BENCH_LIBRARY := $(addprefix -v $(BENCH_CELLS)/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 BENCH_RUNS := flood shift order stale keys disable backpressure ring core_reset ring_reset random_1 random_2
 BENCH_PERIOD := 1.2047
@@ -39,7 +44,7 @@ $(BENCH_DIR)/obj/Vrce_tb: $(BENCH_RTL) $(BENCH_TB) $(BENCH_INCLUDED) mk/bench.mk
 	@mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
 	  --x-assign unique --x-initial unique \
-	  --top-module rce_tb -Mdir $(BENCH_DIR)/obj -Itb \
+	  --top-module rce_tb -Mdir $(BENCH_DIR)/obj -I$(BENCH_INCLUDE) \
 	  $(BENCH_RTL) $(BENCH_TB) $(BENCH_LIBRARY) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -n 40 $(BENCH_DIR)/build.log; exit 1; }
 

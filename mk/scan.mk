@@ -8,6 +8,10 @@ SCAN_LIBERTY = $(foreach vt,LVT RVT SLVT,$(foreach library,AO INVBUF OA SEQ SIMP
 
 .PHONY: scan-sim scan-sim-bad reset-sim reset-sim-bad
 
+# the scan and reset benches include the main bench's set-up and simulate the
+# macros with its model (mk/bench.mk)
+SCAN_SIM := SCAN_INCLUDE=$(BENCH_INCLUDE) SCAN_MODELS="$(BENCH_MODELS)" scripts/scan_sim.sh
+
 # Cell models from the Liberty functions. Every flop updates 10 ps after its
 # edge, because in zero delay Icarus lets a flop behind a deeper clock tree
 # sample its neighbour's new value.
@@ -29,10 +33,10 @@ $(SCAN_DIR)/netlist/%.v: FORCE
 		|| { tail -n 20 $(SCAN_DIR)/netlist/$*.log; exit 1; }
 
 scan-sim: $(SCAN_CELLS)
-	scripts/scan_sim.sh shift $(SCAN_NETLIST) $(SCAN_CELLS) $(SCAN_DIR)/shift $(SCAN_CHAINS)
+	$(SCAN_SIM) shift $(SCAN_NETLIST) $(SCAN_CELLS) $(SCAN_DIR)/shift $(SCAN_CHAINS)
 
 reset-sim: $(SCAN_CELLS)
-	scripts/scan_sim.sh reset $(SCAN_NETLIST) $(SCAN_CELLS) $(SCAN_DIR)/reset
+	$(SCAN_SIM) reset $(SCAN_NETLIST) $(SCAN_CELLS) $(SCAN_DIR)/reset
 
 # Every case must fail the check. The cases edit a copy of the stitch list or
 # of the netlist, and an edit that changes nothing stops the target.
@@ -45,7 +49,7 @@ define scan_bad_input
 endef
 
 define scan_bad_run
-	@if scripts/scan_sim.sh $(1) > $(SCAN_BAD)/$(2).out 2>&1; then \
+	@if $(SCAN_SIM) $(1) > $(SCAN_BAD)/$(2).out 2>&1; then \
 		cat $(SCAN_BAD)/$(2).out; echo "the check passed $(2)"; exit 1; \
 	fi; \
 	grep -m 3 "FAIL" $(SCAN_BAD)/$(2).out; echo "$(2) fails as it must"

@@ -100,7 +100,7 @@ def shift(num_qp):
     functional_check(case, (0, 1, 2), 24)
     case.quiet()
     case.shift(300)
-    case.core_reset(40, ring_length=4)
+    case.core_reset(ring_length=RING_RESET_CYCLES)
     case.preamble()
     functional_check(case, (0, 5, num_qp - 1), 40)
     case.finish(queues=(0, 5))
@@ -1125,7 +1125,7 @@ def core_reset(num_qp):
         for command in [case.allocate(traffic) for _ in range(60)]:
             case.respond(command)
         case.wait_rsp(len(case.rsp) - 30)
-        case.core_reset(40)
+        case.core_reset()
 
         # first cycle allowed after the reset
         case.doorbell(0, 0)
@@ -1167,7 +1167,7 @@ def core_reset(num_qp):
                         background=True, apply=False)
         case.ring_read(0x0, allowed=DATA | ERROR, background=True)
         case.set_mark(mark)
-        case.core_reset(40)
+        case.core_reset()
         case.op(OP_WAIT_RING, case.ring_released)
         case.ring_read(cq_config(3))
 
@@ -1177,7 +1177,7 @@ def core_reset(num_qp):
         case.ring_read(0x1, allowed=DATA | ERROR, mark=mark, delay=0, background=True)
         case.set_mark(mark)
         case.wait(offset)
-        case.core_reset(40)
+        case.core_reset()
         case.op(OP_WAIT_RING, case.ring_released)
     case.preamble()
     case.finish(queues=(0, 1, 2))
@@ -1203,7 +1203,7 @@ def ring_reset(num_qp):
         case.ring_read(0x1, allowed=DATA, flags=RING_ABORTABLE, mark=mark, delay=1,
                        background=True)
         case.set_mark(mark)
-        case.ring_reset(4, offset + 1)
+        case.ring_reset(delay=offset + 1)
         case.op(OP_WAIT_RING, case.ring_released)
         case.ring_read(0x1)
     for offset in range(0, 8):
@@ -1212,7 +1212,7 @@ def ring_reset(num_qp):
         case.ring_write(cq_config(q), (1 << 31) | 48, flags=RING_ABORTABLE, mark=mark,
                         delay=1, background=True, apply=False)
         case.set_mark(mark)
-        case.ring_reset(4, offset + 1)
+        case.ring_reset(delay=offset + 1)
         case.op(OP_WAIT_RING, case.ring_released)
         case.enable(q, 48)
         case.ring_read(cq_config(q))
@@ -1227,10 +1227,10 @@ def ring_reset(num_qp):
         case.wait_rsp(len(case.rsp) - case.random.randrange(5, 30))
         case.wait(case.random.randrange(8))
         if kind == "ring":
-            case.ring_reset(4)
+            case.ring_reset()
             case.quiet()
         else:
-            case.core_reset(40, ring_length=4 if kind == "both" else 0,
+            case.core_reset(ring_length=RING_RESET_CYCLES if kind == "both" else 0,
                             ring_offset=case.random.randrange(20))
             case.preamble()
             for q in range(4):
@@ -1246,7 +1246,7 @@ def ring_reset(num_qp):
                            background=True)
             case.set_mark(mark)
             case.wait(offset + 2)
-            case.core_reset(40, ring_length=4 if kind == "both" else 0)
+            case.core_reset(ring_length=RING_RESET_CYCLES if kind == "both" else 0)
             case.op(OP_WAIT_RING, case.ring_released)
         case.preamble()
     for q in range(2):
@@ -1327,7 +1327,7 @@ def random_mix(num_qp, seed):
             case.quiet()
             case.enable(victim, rng.choice((4, 32)))
         if phase == 4 and seed == 2:
-            case.core_reset(40)
+            case.core_reset()
             live = []
             case.preamble()
             for q in queues:

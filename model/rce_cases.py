@@ -1,70 +1,27 @@
 import os
 import random
+import re
 
 from rce_model import (Engine, Command, rsp_data, ring_frame, cq_config, STATUS_DONE,
                        OP_WRITE, OP_READ, CMD_ENTRIES, KEY_ENTRIES, GENERATIONS)
 
-NODE_ID = 5
+# The clocks, resets, script codes and bench sizes are the benches' set-up
+# (tb/rce_tb_setup.svh), read from there so that the stimulus and the benches
+# agree: NODE_ID, CORE_RESET_CYCLES, RING_RESET_CYCLES, MAX_*, OP_*, KNOB_*,
+# READY_*, HOST_*, WINDOW_*, RING_*, SOURCE_*, RSP_AFTER_ALC, ALC_AFTER_RSP and
+# DMA_BUFFER.
+SETUP = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "tb", "rce_tb_setup.svh")
+LOCALPARAM = re.compile(r"^\s*localparam\s+(int|real)\s+(\w+)\s*=\s*(-?[0-9.]+)\s*;", re.M)
 
-# script operations, mirrored in tb/rce_tb.sv
-OP_END = 0
-OP_WAIT = 1
-OP_MARK = 2
-OP_QUIET = 3
-OP_POLICY = 4
-OP_CORE_RESET = 5
-OP_RING_RESET = 6
-OP_HOST = 7
-OP_HOST_QUEUE = 8
-OP_DMA_RETURN = 9
-OP_WAIT_RSP = 10
-OP_WAIT_ALC = 11
-OP_RING = 12
-OP_WAIT_RING = 13
-OP_WINDOW_START = 14
-OP_WINDOW_END = 15
-OP_SHIFT = 16
-OP_DOORBELL = 17
-OP_EXPECT_STALL = 18
-OP_EXPECT_LEFT = 19
 
-# policy knobs
-KNOB_RSP_GAP = 1
-KNOB_ALC_GAP = 2
-KNOB_SR_READY = 3
-KNOB_KEY_READY = 4
-KNOB_DMA_DELAY = 5
-KNOB_DMA_HOLD = 6
-KNOB_DB_SKIP = 8
-KNOB_RING_FILL = 9
+def read_setup(path=SETUP):
+    with open(path) as handle:
+        found = LOCALPARAM.findall(handle.read())
+    assert found, "no localparam in %s" % path
+    return {name: float(value) if kind == "real" else int(value) for kind, name, value in found}
 
-READY_HIGH = 0
-READY_RANDOM = 1
-READY_LOW = 2
 
-HOST_PROMPT = 0
-HOST_HOLD = 1
-HOST_CONSUME = 2
-
-# window flags
-WINDOW_FLOOD_FIGURES = 1
-WINDOW_LATENCY = 2
-WINDOW_ALC_READY = 4
-
-# ring item flags
-RING_NO_ANSWER = 1
-RING_ABORTABLE = 4
-RING_DOUBLE = 8
-
-SOURCE_LITERAL = 0
-SOURCE_STAGED = 1
-SOURCE_CREDITS = 2
-
-# first cycle after an allocate or response that a dependent item may be offered
-RSP_AFTER_ALC = 10
-ALC_AFTER_RSP = 8
-
-DMA_BUFFER = 32
+globals().update(read_setup())
 
 
 class HostQueue:
@@ -205,14 +162,14 @@ class Case:
     def shift(self, cycles):
         self.op(OP_SHIFT, cycles)
 
-    def core_reset(self, length=40, ring_length=0, ring_offset=0):
+    def core_reset(self, length=CORE_RESET_CYCLES, ring_length=0, ring_offset=0):
         self.op(OP_CORE_RESET, length, ring_length, ring_offset)
         self.engine.reset()
         self.epoch += 1
         assert self.epoch < 256
         self.reset_partners()
 
-    def ring_reset(self, length=4, delay=0):
+    def ring_reset(self, length=RING_RESET_CYCLES, delay=0):
         self.op(OP_RING_RESET, length, delay)
 
     # completions
@@ -461,10 +418,10 @@ class Case:
             cpl_words.append(data | (rsp_index << 160) | (barrier << 176) | (epoch << 192))
         sr_words = [value | (rsp_index << 32) | (epoch << 48) for value, rsp_index, epoch in self.sr]
         key_words = [value | (rsp_index << 32) | (epoch << 48) for value, rsp_index, epoch in self.key]
-        for name, count, limit in (("alc", len(alc_words), 16384), ("rsp", len(rsp_words), 16384),
-                                   ("ring", len(ring_words), 2048), ("script", len(script_words), 16384),
-                                   ("cpl", len(cpl_words), 16384), ("sr", len(sr_words), 16384),
-                                   ("key", len(key_words), 16384)):
+        for name, count, limit in (("alc", len(alc_words), MAX_ALC), ("rsp", len(rsp_words), MAX_RSP),
+                                   ("ring", len(ring_words), MAX_RING), ("script", len(script_words), MAX_SCRIPT),
+                                   ("cpl", len(cpl_words), MAX_CPL), ("sr", len(sr_words), MAX_SR),
+                                   ("key", len(key_words), MAX_KEY)):
             assert count <= limit, "%s: %d %s items over the bench's %d" % (self.name, count, name, limit)
         meta = [len(alc_words), len(rsp_words), len(ring_words), len(script_words),
                 len(cpl_words), len(sr_words), len(key_words), self.num_qp, NODE_ID]

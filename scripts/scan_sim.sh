@@ -10,10 +10,12 @@ netlist=$2
 cells=$3
 out=$4
 chains=${5:-}
-models="tb/scan/cell_models.v models/fakeregfile_128x64.sv"
+# mk/scan.mk names the folder of the benches' set-up include and the macro model
+include=${SCAN_INCLUDE:?the folder of rce_tb_setup.svh, which mk/scan.mk sets}
+models="tb/scan/cell_models.v ${SCAN_MODELS:?the macro model, which mk/scan.mk sets}"
 lef=$FLOW_HOME/platforms/asap7/lef
 
-for file in "$netlist" "$cells" $models ${chains:+"$chains"}; do
+for file in "$netlist" "$cells" "$include/rce_tb_setup.svh" $models ${chains:+"$chains"}; do
     if [ ! -f "$file" ]; then
         echo "FAIL missing $file"
         exit 1
@@ -51,7 +53,7 @@ reset)
     ;;
 esac
 
-iverilog -g2012 -o "$out/$mode.vvp" -s $top "tb/scan/$top.sv" "$design" "$cells" $models \
+iverilog -g2012 -I "$include" -o "$out/$mode.vvp" -s $top "tb/scan/$top.sv" "$design" "$cells" $models \
     > "$out/${mode}_build.log" 2>&1 || { tail -n 20 "$out/${mode}_build.log"; echo "FAIL the simulation did not build"; exit 1; }
 # the last line decides, so a run that stops early or hangs fails
 timeout 600 vvp -n "$out/$mode.vvp" $plusargs > "$out/$mode.log" 2>&1 || true

@@ -7,130 +7,15 @@
 
 module rce_tb;
 
-  localparam int MAX_ALC = 16384;
-  localparam int MAX_RSP = 16384;
-  localparam int MAX_SCRIPT = 16384;
-  localparam int MAX_CPL = 16384;
-  localparam int MAX_SR = 16384;
-  localparam int MAX_KEY = 16384;
+  `include "rce_tb_setup.svh"
+
   localparam int MAX_CYCLES = 262144;
   localparam int QUEUES = 256;
   localparam int OP_LIMIT = 60000;
 
-  // a dependent item waits this long after the item it depends on
-  localparam int RSP_AFTER_ALC = 10;
-  localparam int ALC_AFTER_RSP = 8;
-
-  localparam int OP_END = 0;
-  localparam int OP_WAIT = 1;
-  localparam int OP_MARK = 2;
-  localparam int OP_QUIET = 3;
-  localparam int OP_POLICY = 4;
-  localparam int OP_CORE_RESET = 5;
-  localparam int OP_RING_RESET = 6;
-  localparam int OP_HOST = 7;
-  localparam int OP_HOST_QUEUE = 8;
-  localparam int OP_DMA_RETURN = 9;
-  localparam int OP_WAIT_RSP = 10;
-  localparam int OP_WAIT_ALC = 11;
-  localparam int OP_RING = 12;
-  localparam int OP_WAIT_RING = 13;
-  localparam int OP_WINDOW_START = 14;
-  localparam int OP_WINDOW_END = 15;
-  localparam int OP_SHIFT = 16;
-  localparam int OP_DOORBELL = 17;
-  localparam int OP_EXPECT_STALL = 18;
-  localparam int OP_EXPECT_LEFT = 19;
-
-  localparam int KNOB_RSP_GAP = 1;
-  localparam int KNOB_ALC_GAP = 2;
-  localparam int KNOB_SR_READY = 3;
-  localparam int KNOB_KEY_READY = 4;
-  localparam int KNOB_DMA_DELAY = 5;
-  localparam int KNOB_DMA_HOLD = 6;
-  localparam int KNOB_DB_SKIP = 8;
-  localparam int KNOB_RING_FILL = 9;
-
-  localparam int WINDOW_FLOOD_FIGURES = 1;
-  localparam int WINDOW_LATENCY = 2;
-  localparam int WINDOW_ALC_READY = 4;
-
   // clocks
   real  period_ns;
-  logic clk;
-  logic ring_clk;
-  logic test_clk0;
-  logic test_clk1;
-  logic test_clk2;
-  logic test_clk3;
   logic test_run;
-
-  // dut ports
-  logic         rst_n;
-  logic         ring_rst_n;
-  logic         rsp_valid;
-  logic         rsp_ready;
-  logic [191:0] rsp_data;
-  logic         alc_valid;
-  logic         alc_ready;
-  logic [127:0] alc_data;
-  logic         db_valid;
-  logic [31:0]  db_data;
-  logic         cpl_valid;
-  logic [159:0] cpl_data;
-  logic         cpl_credit;
-  logic         sr_valid;
-  logic         sr_ready;
-  logic [31:0]  sr_data;
-  logic         key_valid;
-  logic         key_ready;
-  logic [31:0]  key_data;
-  logic         rng_in_valid;
-  logic [63:0]  rng_in_data;
-  logic         rng_out_valid;
-  logic [63:0]  rng_out_data;
-  logic [5:0]   rng_node_id;
-  logic         test_mode;
-  logic         scan_en;
-  logic [15:0]  scan_in;
-  logic [15:0]  scan_out;
-
-  rce dut (
-    .clk           (clk),
-    .ring_clk      (ring_clk),
-    .test_clk0     (test_clk0),
-    .test_clk1     (test_clk1),
-    .test_clk2     (test_clk2),
-    .test_clk3     (test_clk3),
-    .rst_n         (rst_n),
-    .ring_rst_n    (ring_rst_n),
-    .rsp_valid     (rsp_valid),
-    .rsp_ready     (rsp_ready),
-    .rsp_data      (rsp_data),
-    .alc_valid     (alc_valid),
-    .alc_ready     (alc_ready),
-    .alc_data      (alc_data),
-    .db_valid      (db_valid),
-    .db_data       (db_data),
-    .cpl_valid     (cpl_valid),
-    .cpl_data      (cpl_data),
-    .cpl_credit    (cpl_credit),
-    .sr_valid      (sr_valid),
-    .sr_ready      (sr_ready),
-    .sr_data       (sr_data),
-    .key_valid     (key_valid),
-    .key_ready     (key_ready),
-    .key_data      (key_data),
-    .rng_in_valid  (rng_in_valid),
-    .rng_in_data   (rng_in_data),
-    .rng_out_valid (rng_out_valid),
-    .rng_out_data  (rng_out_data),
-    .rng_node_id   (rng_node_id),
-    .test_mode     (test_mode),
-    .scan_en       (scan_en),
-    .scan_in       (scan_in),
-    .scan_out      (scan_out)
-  );
 
   // stimulus and expected results
   logic [31:0]  meta       [16];
@@ -249,7 +134,8 @@ module rce_tb;
   logic activity;
   logic quiet_stalled;
 
-  rce_tb_sink #(.WIDTH(32), .SEED(11), .NAME("send retire")) u_sr_sink (
+  rce_tb_sink #(.WIDTH(32), .SEED(11), .NAME("send retire"), .READY_HIGH(READY_HIGH),
+                .READY_RANDOM(READY_RANDOM)) u_sr_sink (
     .clk         (clk),
     .judge       (judge),
     .mode        (sr_mode),
@@ -260,7 +146,8 @@ module rce_tb;
     .fire        (sr_fire)
   );
 
-  rce_tb_sink #(.WIDTH(32), .SEED(23), .NAME("freed key")) u_key_sink (
+  rce_tb_sink #(.WIDTH(32), .SEED(23), .NAME("freed key"), .READY_HIGH(READY_HIGH),
+                .READY_RANDOM(READY_RANDOM)) u_key_sink (
     .clk         (clk),
     .judge       (judge),
     .mode        (key_mode),
@@ -271,7 +158,8 @@ module rce_tb;
     .fire        (key_fire)
   );
 
-  rce_tb_host #(.QUEUES(QUEUES)) u_host (
+  rce_tb_host #(.QUEUES(QUEUES), .MODE_PROMPT(HOST_PROMPT), .MODE_HOLD(HOST_HOLD),
+                .MODE_CONSUME(HOST_CONSUME)) u_host (
     .clk           (clk),
     .active        (core_active),
     .judge         (judge),
@@ -309,7 +197,9 @@ module rce_tb;
     .busy         (dma_busy)
   );
 
-  rce_tb_ring u_ring (
+  rce_tb_ring #(.MAX_RING(MAX_RING), .RING_NO_ANSWER(RING_NO_ANSWER), .RING_ABORTABLE(RING_ABORTABLE),
+                .RING_DOUBLE(RING_DOUBLE), .SOURCE_STAGED(SOURCE_STAGED),
+                .SOURCE_CREDITS(SOURCE_CREDITS)) u_ring (
     .ring_clk         (ring_clk),
     .node_id          (rng_node_id),
     .ring_count       (n_ring),
@@ -353,7 +243,7 @@ module rce_tb;
   // clocks
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
-      period_ns = 1.2047;
+      period_ns = CORE_PERIOD_NS;
     end
     clk = 1'b0;
     forever begin
@@ -365,11 +255,11 @@ module rce_tb;
     ring_clk = 1'b0;
     #1.3;
     forever begin
-      #4.0 ring_clk = ~ring_clk;
+      #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
     end
   end
 
-  // four phases 2.5 ns apart, scan data changed between edges
+  // four phases a quarter of the test period apart, scan data changed between edges
   logic [31:0] scan_random;
 
   initial begin
@@ -384,21 +274,21 @@ module rce_tb;
       while (test_run) begin
         test_clk0 = 1'b1;
         test_clk2 = 1'b0;
-        #1.25;
+        #(TEST_PERIOD_NS / 8.0);
         scan_random = scan_random ^ (scan_random << 13);
         scan_random = scan_random ^ (scan_random >> 17);
         scan_random = scan_random ^ (scan_random << 5);
         scan_in = scan_random[15:0];
-        #1.25;
+        #(TEST_PERIOD_NS / 8.0);
         test_clk1 = 1'b1;
         test_clk3 = 1'b0;
-        #2.5;
+        #(TEST_PERIOD_NS / 4.0);
         test_clk2 = 1'b1;
         test_clk0 = 1'b0;
-        #2.5;
+        #(TEST_PERIOD_NS / 4.0);
         test_clk3 = 1'b1;
         test_clk1 = 1'b0;
-        #2.5;
+        #(TEST_PERIOD_NS / 4.0);
       end
       test_clk0 = 1'b0;
       test_clk1 = 1'b0;
@@ -1126,14 +1016,14 @@ module rce_tb;
     mark_set = '0;
     rsp_gap_chance = 8'd0;
     alc_gap_chance = 8'd0;
-    sr_mode = 2'd0;
+    sr_mode = 2'(READY_HIGH);
     sr_chance = 8'd255;
-    key_mode = 2'd0;
+    key_mode = 2'(READY_HIGH);
     key_chance = 8'd255;
     dma_delay_min = 2;
     dma_delay_extra = 0;
     dma_hold = 1'b0;
-    dma_buffer = 32;
+    dma_buffer = DMA_BUFFER;
     db_skip = 8'd0;
     ring_fill_mode = 2'd0;
     ring_fill_chance = 8'd0;

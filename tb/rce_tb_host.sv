@@ -1,6 +1,10 @@
 module rce_tb_host #(
   parameter int QUEUES = 256,
-  parameter int SEED = 7
+  parameter int SEED = 7,
+  // host modes of a queue, from rce_tb_setup.svh
+  parameter int MODE_PROMPT,
+  parameter int MODE_HOLD,
+  parameter int MODE_CONSUME
 ) (
   input  logic        clk,
   input  logic        active,
@@ -26,10 +30,6 @@ module rce_tb_host #(
   localparam logic [1:0] KIND_MODE = 2'd0;
   localparam logic [1:0] KIND_SIZE = 2'd1;
   localparam logic [1:0] KIND_RAW = 2'd2;
-
-  localparam int MODE_PROMPT = 0;
-  localparam int MODE_HOLD = 1;
-  localparam int MODE_CONSUME = 2;
 
   int size     [QUEUES];
   int mode     [QUEUES];

@@ -1,5 +1,12 @@
 module rce_tb_ring #(
-  parameter int SEED = 5
+  parameter int SEED = 5,
+  // from rce_tb_setup.svh
+  parameter int MAX_RING,
+  parameter int RING_NO_ANSWER,
+  parameter int RING_ABORTABLE,
+  parameter int RING_DOUBLE,
+  parameter int SOURCE_STAGED,
+  parameter int SOURCE_CREDITS
 ) (
   input  logic         ring_clk,
   input  logic [5:0]   node_id,
@@ -31,14 +38,9 @@ module rce_tb_ring #(
   output logic         busy
 );
 
-  localparam int MAX_RING = 2048;
-
-  localparam logic [3:0] FLAG_NO_ANSWER = 4'd1;
-  localparam logic [3:0] FLAG_ABORTABLE = 4'd4;
-  localparam logic [3:0] FLAG_DOUBLE = 4'd8;
-
-  localparam int SOURCE_STAGED = 1;
-  localparam int SOURCE_CREDITS = 2;
+  localparam logic [3:0] FLAG_NO_ANSWER = 4'(RING_NO_ANSWER);
+  localparam logic [3:0] FLAG_ABORTABLE = 4'(RING_ABORTABLE);
+  localparam logic [3:0] FLAG_DOUBLE = 4'(RING_DOUBLE);
 
   localparam logic [1:0] STATUS_DATA = 2'd2;
   localparam logic [1:0] STATUS_ERROR = 2'd3;

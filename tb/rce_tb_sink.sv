@@ -1,7 +1,10 @@
 module rce_tb_sink #(
   parameter int    WIDTH = 32,
   parameter int    SEED = 1,
-  parameter string NAME = "sink"
+  parameter string NAME = "sink",
+  // ready modes, from rce_tb_setup.svh; any other mode holds ready low
+  parameter int    READY_HIGH,
+  parameter int    READY_RANDOM
 ) (
   input  logic             clk,
   input  logic             judge,
@@ -44,11 +47,15 @@ module rce_tb_sink #(
     random_state = random_state ^ (random_state << 13);
     random_state = random_state ^ (random_state >> 17);
     random_state = random_state ^ (random_state << 5);
-    case (mode)
-      2'd0: ready <= 1'b1;
-      2'd1: ready <= random_state[7:0] < high_chance;
-      default: ready <= 1'b0;
-    endcase
+    if (mode == 2'(READY_HIGH)) begin
+      ready <= 1'b1;
+    end
+    else if (mode == 2'(READY_RANDOM)) begin
+      ready <= random_state[7:0] < high_chance;
+    end
+    else begin
+      ready <= 1'b0;
+    end
   end
 
 endmodule

@@ -2,75 +2,44 @@
 
 module rce_reset_tb;
 
-  localparam real CLK_NS = 1.2047;
-  localparam real RING_NS = 8.0;
-  localparam int CORE_RESET_CYCLES = 40;
-  localparam int RING_RESET_CYCLES = 4;
+  `include "rce_tb_setup.svh"
 
   // The core loads its reset state at the third edge with the reset pin low
   // (F0 + 2), and the outputs are known from then on.
   localparam int APPLIED_EDGES = 3;
 
-  logic clk;
-  logic ring_clk;
-  logic rst_n;
-  logic ring_rst_n;
-
-  wire rsp_ready;
-  wire alc_ready;
-  wire cpl_valid;
-  wire sr_valid;
-  wire key_valid;
-  wire rng_out_valid;
-
-  rce dut (
-    .clk           (clk),
-    .ring_clk      (ring_clk),
-    .test_clk0     (1'b0),
-    .test_clk1     (1'b0),
-    .test_clk2     (1'b0),
-    .test_clk3     (1'b0),
-    .rst_n         (rst_n),
-    .ring_rst_n    (ring_rst_n),
-    .rsp_valid     (1'b0),
-    .rsp_ready     (rsp_ready),
-    .rsp_data      (192'd0),
-    .alc_valid     (1'b0),
-    .alc_ready     (alc_ready),
-    .alc_data      (128'd0),
-    .db_valid      (1'b0),
-    .db_data       (32'd0),
-    .cpl_valid     (cpl_valid),
-    .cpl_data      (),
-    .cpl_credit    (1'b0),
-    .sr_valid      (sr_valid),
-    .sr_ready      (1'b0),
-    .sr_data       (),
-    .key_valid     (key_valid),
-    .key_ready     (1'b0),
-    .key_data      (),
-    .rng_in_valid  (1'b0),
-    .rng_in_data   (64'd0),
-    .rng_out_valid (rng_out_valid),
-    .rng_out_data  (),
-    .rng_node_id   (6'd5),
-    .test_mode     (1'b0),
-    .scan_en       (1'b0),
-    .scan_in       (16'd0),
-    .scan_out      ()
-  );
+  // functional mode, every other input held low
+  assign test_clk0 = 1'b0;
+  assign test_clk1 = 1'b0;
+  assign test_clk2 = 1'b0;
+  assign test_clk3 = 1'b0;
+  assign rsp_valid = 1'b0;
+  assign rsp_data = '0;
+  assign alc_valid = 1'b0;
+  assign alc_data = '0;
+  assign db_valid = 1'b0;
+  assign db_data = '0;
+  assign cpl_credit = 1'b0;
+  assign sr_ready = 1'b0;
+  assign key_ready = 1'b0;
+  assign rng_in_valid = 1'b0;
+  assign rng_in_data = '0;
+  assign rng_node_id = 6'(NODE_ID);
+  assign test_mode = 1'b0;
+  assign scan_en = 1'b0;
+  assign scan_in = '0;
 
   // clocks
   // the ring clock starts a third of a core period late, as it is asynchronous
   initial begin
     clk = 1'b0;
-    forever #(CLK_NS / 2) clk = !clk;
+    forever #(CORE_PERIOD_NS / 2) clk = !clk;
   end
 
   initial begin
     ring_clk = 1'b0;
-    #(CLK_NS / 3);
-    forever #(RING_NS / 2) ring_clk = !ring_clk;
+    #(CORE_PERIOD_NS / 3);
+    forever #(RING_PERIOD_NS / 2) ring_clk = !ring_clk;
   end
 
   // An output is checked once its domain's reset has been applied, at every

@@ -2,10 +2,12 @@
 
 module rce_scan_tb;
 
+  `include "rce_tb_setup.svh"
+
   localparam int CHAINS = 16;
   localparam int GROUPS = 4;
   localparam int CHAINS_PER_GROUP = 4;
-  localparam real PERIOD_NS = 10.0;
+  localparam real PERIOD_NS = TEST_PERIOD_NS;
 
   // Every chain is filled with zeros past its length, then 0011 repeats. A
   // chain longer than the fill still holds its unknown start state at the end
@@ -18,8 +20,6 @@ module rce_scan_tb;
   int longest [GROUPS];
 
   logic [GROUPS-1:0] test_clk;
-  logic [CHAINS-1:0] scan_in;
-  wire  [CHAINS-1:0] scan_out;
 
   // pass control
   logic [GROUPS-1:0] running;
@@ -44,42 +44,26 @@ module rce_scan_tb;
   int failures [CHAINS];
   string fault [CHAINS];
 
-  rce dut (
-    .clk           (1'b0),
-    .ring_clk      (1'b0),
-    .test_clk0     (test_clk[0]),
-    .test_clk1     (test_clk[1]),
-    .test_clk2     (test_clk[2]),
-    .test_clk3     (test_clk[3]),
-    .rst_n         (1'b1),
-    .ring_rst_n    (1'b1),
-    .rsp_valid     (1'b0),
-    .rsp_ready     (),
-    .rsp_data      (192'd0),
-    .alc_valid     (1'b0),
-    .alc_ready     (),
-    .alc_data      (128'd0),
-    .db_valid      (1'b0),
-    .db_data       (32'd0),
-    .cpl_valid     (),
-    .cpl_data      (),
-    .cpl_credit    (1'b0),
-    .sr_valid      (),
-    .sr_ready      (1'b0),
-    .sr_data       (),
-    .key_valid     (),
-    .key_ready     (1'b0),
-    .key_data      (),
-    .rng_in_valid  (1'b0),
-    .rng_in_data   (64'd0),
-    .rng_out_valid (),
-    .rng_out_data  (),
-    .rng_node_id   (6'd0),
-    .test_mode     (1'b1),
-    .scan_en       (1'b1),
-    .scan_in       (scan_in),
-    .scan_out      (scan_out)
-  );
+  // shift mode, with every other input held and the functional clocks stopped
+  assign {test_clk3, test_clk2, test_clk1, test_clk0} = test_clk;
+  assign clk = 1'b0;
+  assign ring_clk = 1'b0;
+  assign rst_n = 1'b1;
+  assign ring_rst_n = 1'b1;
+  assign rsp_valid = 1'b0;
+  assign rsp_data = '0;
+  assign alc_valid = 1'b0;
+  assign alc_data = '0;
+  assign db_valid = 1'b0;
+  assign db_data = '0;
+  assign cpl_credit = 1'b0;
+  assign sr_ready = 1'b0;
+  assign key_ready = 1'b0;
+  assign rng_in_valid = 1'b0;
+  assign rng_in_data = '0;
+  assign rng_node_id = 6'(NODE_ID);
+  assign test_mode = 1'b1;
+  assign scan_en = 1'b1;
 
   function automatic logic stimulus(int g, int k);
     if (k < fill_cycles[g]) begin
