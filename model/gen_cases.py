@@ -66,6 +66,18 @@ def stream(case, queues, count, lead=128, keyed=0.0, start_window=None):
     return first_rsp, len(case.rsp)
 
 
+def latency_probes(case, queues):
+    # one response at a time on a quiet engine, so that its completion meets no
+    # contention: a direct post and one whose response frees a key on each queue.
+    # The bench holds each to its latency and prints the worst as the run's figure
+    for q in queues:
+        for keyed in (False, True):
+            command = case.allocate(q, key=keyed)
+            case.quiet()
+            case.respond(command, key=key_of(command) if keyed else None, probe=True)
+            case.quiet()
+
+
 def flood(num_qp):
     case = Case("flood", seed=11, num_qp=num_qp)
     case.preamble()
@@ -80,6 +92,8 @@ def flood(num_qp):
                          single + spread, start_window=0)
     case.wait_rsp(last)
     case.window_end(0, 1000, 1000, WINDOW_FLOOD_FIGURES | WINDOW_LATENCY | WINDOW_ALC_READY)
+    case.quiet()
+    latency_probes(case, (3, 0, num_qp - 1))
     case.finish(queues=(3, 0, num_qp - 1))
     return case
 

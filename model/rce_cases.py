@@ -51,6 +51,8 @@ class Case:
         self.next_generation = [self.random.randrange(GENERATIONS) for _ in range(CMD_ENTRIES)]
         self.sequential_index = 0
         self.dma_buffer = DMA_BUFFER
+        # the bench keeps its policies through a core reset
+        self.key_mode = READY_HIGH
         self.reset_partners()
 
     def reset_partners(self):
@@ -101,6 +103,7 @@ class Case:
                 self.credits = self.dma_buffer
             self.settle()
         if knob == KNOB_KEY_READY:
+            self.key_mode = b
             if b == READY_LOW:
                 self.key_hold = True
             else:
@@ -267,7 +270,7 @@ class Case:
 
     def respond(self, command=None, cid=None, queue_pair=None, key=None, status=0,
                 mark=0, delay=0, exact=False, gap=0, ring_dep=0, depend=True,
-                after_alc=None, reserved=None, timed=False):
+                after_alc=None, reserved=None, timed=False, probe=False):
         if command is not None:
             cid = command.cid if cid is None else cid
             queue_pair = command.queue_pair if queue_pair is None else queue_pair
@@ -284,8 +287,10 @@ class Case:
                         specific=self.random.randrange(1 << 64), key=key,
                         reserved=reserved)
         position = len(self.rsp)
+        if probe:
+            self.check_uncontended(queue_pair, key is not None)
         self.rsp.append((word, dep, mark, delay, self.epoch, int(exact), ring_dep, gap,
-                         len(self.script), int(timed)))
+                         len(self.script), int(timed), int(probe)))
         self.last_rsp_of_index[index] = max(self.last_rsp_of_index[index], position)
         outcome = self.engine.respond(word)
         if outcome.matched:
@@ -302,7 +307,24 @@ class Case:
             outcome.completion.rsp_index = position
             outcome.completion.barrier = self.keys_freed if outcome.freed_key is not None else 0
             self.settle()
+        if probe:
+            assert outcome.completion is not None and (outcome.freed_key is not None) == (key is not None), \
+                "a latency probe must complete, and free a key exactly when it carries one"
         return outcome
+
+    def check_uncontended(self, queue, keyed):
+        # The interface's latency holds without contention: nothing staged, so no
+        # list, no drain pick and no staged entry waiting on a credit, every credit
+        # at the engine, room in the host queue, and for a response that frees a
+        # key, key_ready high with the freed-key queue empty. The script must have
+        # let the engine go quiet just before, so that nothing is in flight.
+        engine = self.engine
+        assert self.script and self.script[-1][0] == OP_QUIET, "a latency probe follows a quiet step"
+        assert engine.staged() == 0 and not self.dma_hold, "a latency probe needs an idle drain"
+        assert engine.queues[queue].enabled and engine.queues[queue].free_slots() > 0
+        assert self.host[queue].mode == HOST_PROMPT
+        if keyed:
+            assert self.key_mode == READY_HIGH and self.keys_accepted == self.keys_freed
 
     # register ring
 
@@ -399,10 +421,10 @@ class Case:
                              | (epoch << 160) | (exact << 168) | (ring_dep << 172)
                              | (gap << 188) | (step << 192))
         rsp_words = []
-        for word, dep, mark, delay, epoch, exact, ring_dep, gap, step, timed in self.rsp:
+        for word, dep, mark, delay, epoch, exact, ring_dep, gap, step, timed, probe in self.rsp:
             assert delay < 256 and gap < 16
             rsp_words.append(word | ((dep + 1) << 192) | (mark << 208) | (delay << 216)
-                             | (epoch << 224) | (exact << 232) | (timed << 233)
+                             | (epoch << 224) | (exact << 232) | (timed << 233) | (probe << 234)
                              | (ring_dep << 236) | (gap << 252) | (step << 256))
         ring_words = []
         for frame, expect, mask, allowed, source, mark, delay, flags, fill in self.ring:

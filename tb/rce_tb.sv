@@ -13,6 +13,12 @@ module rce_tb;
   localparam int QUEUES = 256;
   localparam int OP_LIMIT = 60000;
 
+  // latency without contention (interface, Completion link): a response
+  // accepted at edge n has its completion on cpl_valid in cycle n + 8, or in
+  // cycle n + 11 when the response freed a key
+  localparam int LATENCY_DIRECT = 8;
+  localparam int LATENCY_KEYED = 11;
+
   // clocks
   real  period_ns;
   logic test_run;
@@ -99,7 +105,14 @@ module rce_tb;
   int cpl_total;
   int cpl_total_at [MAX_CYCLES];
   int pending_cpl;
-  int latency_max;
+
+  // latency of the responses that the case marks as accepted without contention,
+  // by kind of completion: the worst of both is the run's latency figure
+  int n_probe;
+  int probe_direct;
+  int probe_keyed;
+  int latency_direct_max;
+  int latency_keyed_max;
 
   // windows
   int window_first_rsp   [8];
@@ -544,8 +557,19 @@ module rce_tb;
         end
       end
       latency = cycle - rsp_accept_cycle[response] - 1;
-      if (latency > latency_max) begin
-        latency_max = latency;
+      if (rsp_mem[response][234]) begin
+        if (latency != (rsp_keyed[response] ? LATENCY_KEYED : LATENCY_DIRECT)) begin
+          fail($sformatf("response %0d, accepted without contention, completed after %0d cycles, not %0d",
+                         response, latency, rsp_keyed[response] ? LATENCY_KEYED : LATENCY_DIRECT));
+        end
+        if (rsp_keyed[response]) begin
+          probe_keyed = probe_keyed + 1;
+          latency_keyed_max = latency > latency_keyed_max ? latency : latency_keyed_max;
+        end
+        else begin
+          probe_direct = probe_direct + 1;
+          latency_direct_max = latency > latency_direct_max ? latency : latency_direct_max;
+        end
       end
       rsp_cpl_cycle[response] = cycle;
       cpl_head[q] = cpl_next[index];
@@ -555,8 +579,8 @@ module rce_tb;
 
     // a timed response leaves eight cycles after its acceptance, unless another
     // completion holds that output cycle or its queue's previous one has not left
-    if (judge && cycle >= 9 && rsp_at_cycle[cycle - 9] >= 0) begin
-      response = rsp_at_cycle[cycle - 9];
+    if (judge && cycle > LATENCY_DIRECT && rsp_at_cycle[cycle - LATENCY_DIRECT - 1] >= 0) begin
+      response = rsp_at_cycle[cycle - LATENCY_DIRECT - 1];
       index = cpl_of_rsp[response];
       if (rsp_mem[response][233] && index >= 0 && rsp_cpl_cycle[response] != cycle && !cpl_valid) begin
         previous = cpl_prev[index];
@@ -628,6 +652,7 @@ module rce_tb;
     logic complete;
     logic measure;
     int late;
+    int worst;
     first = window_first_rsp[w];
     last = rsp_ptr - 1;
     count = last - first + 1;
@@ -660,6 +685,7 @@ module rce_tb;
     cpl_first = MAX_CYCLES;
     cpl_last = -1;
     late = -1;
+    worst = 0;
     for (int j = first; j <= last; j++) begin
       if (measure && rsp_has_cpl[j]) begin
         if (rsp_cpl_cycle[j] < cpl_first) begin
@@ -668,8 +694,11 @@ module rce_tb;
         if (rsp_cpl_cycle[j] > cpl_last) begin
           cpl_last = rsp_cpl_cycle[j];
         end
+        if (rsp_cpl_cycle[j] - rsp_accept_cycle[j] - 1 > worst) begin
+          worst = rsp_cpl_cycle[j] - rsp_accept_cycle[j] - 1;
+        end
         if ((flags & WINDOW_LATENCY) != 0 && !rsp_keyed[j] && late < 0
-            && rsp_cpl_cycle[j] - rsp_accept_cycle[j] - 1 != 8) begin
+            && rsp_cpl_cycle[j] - rsp_accept_cycle[j] - 1 != LATENCY_DIRECT) begin
           late = j;
         end
       end
@@ -681,10 +710,14 @@ module rce_tb;
     end
     $display("window %0d: %0d responses in %0d cycles, %0d per kcycle; completions %0d per kcycle",
              w, count, span, rsp_rate, cpl_rate);
+    // the worst latency in the window, under its own traffic, is printed but is
+    // not the latency figure, which finish_run prints
+    if (measure) begin
+      $display("window %0d: worst latency %0d cycles from acceptance to completion", w, worst);
+    end
     if ((flags & WINDOW_FLOOD_FIGURES) != 0) begin
       $display("FIGURE flood_rsp_per_kcycle %0d", rsp_rate);
       $display("FIGURE flood_cpl_per_kcycle %0d", cpl_rate);
-      $display("FIGURE latency_max_cycles %0d", latency_max);
       $display("FIGURE flood_start_ns %0.1f", (real'(window_first_offer[w]) + 0.5) * period_ns);
       $display("FIGURE flood_end_ns %0.1f", (real'(cpl_last) + 0.5) * period_ns);
     end
@@ -771,6 +804,24 @@ module rce_tb;
     end
     $display("%0d responses, %0d allocates, %0d completions, %0d ring accesses in %0d cycles",
              n_rsp, n_alc, cpl_total, n_ring, cycle);
+
+    // The latency figure is the worst latency without contention over both kinds
+    // of completion, a direct post and one whose response freed a key, so a run
+    // that measures it must measure both.
+    if (probe_direct + probe_keyed != n_probe) begin
+      fail($sformatf("%0d of %0d responses accepted without contention completed", probe_direct + probe_keyed,
+                     n_probe));
+    end
+    if (n_probe > 0) begin
+      if (probe_direct == 0 || probe_keyed == 0) begin
+        fail($sformatf("latency measured on %0d direct posts and %0d completions that freed a key",
+                       probe_direct, probe_keyed));
+      end
+      $display("latency without contention: %0d cycles for %0d direct posts, %0d cycles for %0d completions that freed a key",
+               latency_direct_max, probe_direct, latency_keyed_max, probe_keyed);
+      $display("FIGURE latency_max_cycles %0d",
+               latency_keyed_max > latency_direct_max ? latency_keyed_max : latency_direct_max);
+    end
     $display("BENCH PASS");
     $finish;
   endtask
@@ -968,6 +1019,10 @@ module rce_tb;
     for (int n = 0; n < n_key; n++) begin
       rsp_keyed[int'(key_mem[n][47:32])] = 1'b1;
     end
+    n_probe = 0;
+    for (int n = 0; n < n_rsp; n++) begin
+      n_probe = n_probe + int'(rsp_mem[n][234]);
+    end
     for (int q = 0; q < QUEUES; q++) begin
       cpl_head[q] = -1;
     end
@@ -1037,7 +1092,10 @@ module rce_tb;
     key_epoch_base = 0;
     cpl_total = 0;
     pending_cpl = 0;
-    latency_max = 0;
+    probe_direct = 0;
+    probe_keyed = 0;
+    latency_direct_max = 0;
+    latency_keyed_max = 0;
     alc_stalls = 0;
     host_command_valid = 1'b0;
     host_command_kind = 2'd0;
