@@ -569,4 +569,63 @@ Threshold voltage mix          SLVT at most 32% of cells, aimed under 20%
 Size                           about 50,000 cells, ``NUM_QP`` set from trial synthesis
 ============================== ==================================================================
 
+Verification
+------------
+
+The self-checking bench (``tb/rce_tb.sv``, twelve runs on the cases in
+``tests/cases``) is judged by ``signoff`` through its mutants: one bit of one
+operator, condition, constant or register of the RTL is inverted or stuck, and
+some run must fail. Two mutants of the default draw survive, and each is
+equivalent: no input sequence after reset makes any port differ, so no test can
+catch it. Each argument rests on the RTL alone. It holds in test mode too,
+because the RTL has no scan path (the chains are stitched after synthesis and
+``scan_out`` is tied low), so the test clocks reach no state that the
+functional inputs cannot reach through the same logic.
+
+Mutant 30, the size-one full test of ``rce_cq`` (``rtl/rce_cq.sv``, line
+273). When a configuration write enables a disabled queue, ``full_if_held``
+is loaded with ``cfg_cq_size == 1``; the mutant compares with 0 instead. The
+two differ only for a size of 0 or 1. The write reaches ``rce_cq`` only
+through ``cfg_cq_we``, which ``rce_regs`` raises only when ``size_error`` is
+clear, and ``size_error`` refuses an enable with a size under 2 for a queue
+whose ``stat_cq_enable`` is clear. That flag is the enable of the same queue
+(``stat_index`` and ``cfg_cq_index`` are both the address's queue field),
+sampled at the edge that ends the settle cycle. The strobe rises at the next
+edge and the queue state takes it at the one after, so only a change of the
+enable at one of the two edges in between could be missed, and only a
+configuration write or a core reset changes an enable. An earlier write lands
+one edge after the answer cycle of its own access, while the next access
+starts only once the synchronized request has been seen low and then high
+again, so the write has landed before the next settle cycle. A core reset
+clears ``cfg_cq_we`` and the access state with the enables. A queue is
+therefore enabled only with a size of 2 or more, where both versions load 0,
+and no flop ever differs. The ``ring`` run writes size 1 with an enable, which
+is answered with an error and written nowhere, and with a disable, which
+leaves the queue disabled, so it reaches the size-one arm of ``open_slot``
+but not a difference of this mutant.
+
+Mutant 91, the second-entry key number of ``rce_stage``
+(``rtl/rce_stage.sv``, line 498). On a drain pick of queue 22, ``second_seq``
+of that queue keeps its value unless the list holds exactly two entries, when
+it takes ``push_key_seq``; the mutant inverts the constant that keeps it, so
+every pick of the queue loads ``push_key_seq``. The two differ only on a pick
+of a list of one entry or of three or more. The value of ``second_seq`` is used
+only while the list holds two entries or more and no refill is pending
+(``multi`` set, ``refill_select`` clear): ``first_seq`` and
+``second_now_current`` take the refill's number while ``refill_select`` is
+set, a pick needs a staged list, and a pick or a ready flag of a list of one
+entry reads the push's number and barrier, not the second entry's. The same
+holds for ``second_key_match`` and ``second_wait``, which are loaded from it.
+After a pick of a one-entry list the list holds at most the entry pushed in
+that cycle, and it reaches two entries again only by a push while it holds
+one, or by a pick of a two-entry list with a push, each of which loads
+``second_seq``, ``second_key_match`` and ``second_wait`` from the push. After a
+pick of a longer list ``refill_select`` is set for the next cycle, whose
+refill loads all three from the link array; if the queue is picked again in
+that cycle, that pick reads the refill's values and either loads the second
+entry from the push or sets ``refill_select`` once more. No flush meets the
+refill, since the arbiter picks nothing in the cycle before a flush, and a
+reset empties the list. Every value that the mutant writes is therefore
+overwritten before it is read, and no output differs.
+
 .. include:: model_checking.rst
