@@ -14,7 +14,7 @@ The block is **not signed off**. Run 10 is the first routed layout and the first
 | --- | --- | --- | --- |
 | Responses accepted per 1,000 cycles, flood | 1000 | 1000 | e7ab2ae, `signoff --only lock,design,bench,mutants,coverage` |
 | Completions issued per 1,000 cycles, flood | 1000 | 1000 | e7ab2ae, same run |
-| Latency, response to completion | at most 11 cycles | 8 for a direct post; a completion that freed a key loads at edge n + 11 | e7ab2ae, same run, bench runs `flood` and `keys` |
+| Latency, response to completion | at most 11 cycles | 11 without contention over both kinds of completion (`bench_latency_max_cycles`): 8 for a direct post and 11 for a completion that frees a key, three of each after the flood window; 8 at worst over the flood window itself, where every completion is a direct post | 1867e9b, `signoff --only lock,design,bench,mutants,coverage`, bench run `flood` |
 | Core clock at SS, 0.63 V, 100 C | 1204.7 ps | -196.3 ps by `signoff` on run 10's detailed route (func, SS, 4,021 of 31,747 endpoints); -115.4 ps at global route before it (estimate), -121.7 ps after the ECO's repair, not routed; run 11: -181.8 ps on 2,731 endpoints (`signoff --only`) | 864214e, run 10; 0b9c6e5, run 11 |
 | Hold at FF | no violation | -24.1 ps in func and -20.5 ps in shift and capture by `signoff` on run 10's route (29 and 17 endpoints), -8.1 ps at two ring outputs | 864214e, run 10 |
 | SLVT share of cells | at most 32% | 3.12% (2,927 of 93,742) on run 10's final database | 864214e, `make targets` |
