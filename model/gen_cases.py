@@ -66,6 +66,18 @@ def stream(case, queues, count, lead=128, keyed=0.0, start_window=None):
     return first_rsp, len(case.rsp)
 
 
+def latency_probes(case, queues):
+    # one response at a time on a quiet engine, so that its completion meets no
+    # contention: a direct post and one whose response frees a key on each queue.
+    # The bench holds each to its latency and prints the worst as the run's figure
+    for q in queues:
+        for keyed in (False, True):
+            command = case.allocate(q, key=keyed)
+            case.quiet()
+            case.respond(command, key=key_of(command) if keyed else None, probe=True)
+            case.quiet()
+
+
 def flood(num_qp):
     case = Case("flood", seed=11, num_qp=num_qp)
     case.preamble()
@@ -80,6 +92,8 @@ def flood(num_qp):
                          single + spread, start_window=0)
     case.wait_rsp(last)
     case.window_end(0, 1000, 1000, WINDOW_FLOOD_FIGURES | WINDOW_LATENCY | WINDOW_ALC_READY)
+    case.quiet()
+    latency_probes(case, (3, 0, num_qp - 1))
     case.finish(queues=(3, 0, num_qp - 1))
     return case
 
@@ -100,7 +114,7 @@ def shift(num_qp):
     functional_check(case, (0, 1, 2), 24)
     case.quiet()
     case.shift(300)
-    case.core_reset(40, ring_length=4)
+    case.core_reset(ring_length=RING_RESET_CYCLES)
     case.preamble()
     functional_check(case, (0, 5, num_qp - 1), 40)
     case.finish(queues=(0, 5))
@@ -1125,7 +1139,7 @@ def core_reset(num_qp):
         for command in [case.allocate(traffic) for _ in range(60)]:
             case.respond(command)
         case.wait_rsp(len(case.rsp) - 30)
-        case.core_reset(40)
+        case.core_reset()
 
         # first cycle allowed after the reset
         case.doorbell(0, 0)
@@ -1167,7 +1181,7 @@ def core_reset(num_qp):
                         background=True, apply=False)
         case.ring_read(0x0, allowed=DATA | ERROR, background=True)
         case.set_mark(mark)
-        case.core_reset(40)
+        case.core_reset()
         case.op(OP_WAIT_RING, case.ring_released)
         case.ring_read(cq_config(3))
 
@@ -1177,7 +1191,7 @@ def core_reset(num_qp):
         case.ring_read(0x1, allowed=DATA | ERROR, mark=mark, delay=0, background=True)
         case.set_mark(mark)
         case.wait(offset)
-        case.core_reset(40)
+        case.core_reset()
         case.op(OP_WAIT_RING, case.ring_released)
     case.preamble()
     case.finish(queues=(0, 1, 2))
@@ -1203,7 +1217,7 @@ def ring_reset(num_qp):
         case.ring_read(0x1, allowed=DATA, flags=RING_ABORTABLE, mark=mark, delay=1,
                        background=True)
         case.set_mark(mark)
-        case.ring_reset(4, offset + 1)
+        case.ring_reset(delay=offset + 1)
         case.op(OP_WAIT_RING, case.ring_released)
         case.ring_read(0x1)
     for offset in range(0, 8):
@@ -1212,7 +1226,7 @@ def ring_reset(num_qp):
         case.ring_write(cq_config(q), (1 << 31) | 48, flags=RING_ABORTABLE, mark=mark,
                         delay=1, background=True, apply=False)
         case.set_mark(mark)
-        case.ring_reset(4, offset + 1)
+        case.ring_reset(delay=offset + 1)
         case.op(OP_WAIT_RING, case.ring_released)
         case.enable(q, 48)
         case.ring_read(cq_config(q))
@@ -1227,10 +1241,10 @@ def ring_reset(num_qp):
         case.wait_rsp(len(case.rsp) - case.random.randrange(5, 30))
         case.wait(case.random.randrange(8))
         if kind == "ring":
-            case.ring_reset(4)
+            case.ring_reset()
             case.quiet()
         else:
-            case.core_reset(40, ring_length=4 if kind == "both" else 0,
+            case.core_reset(ring_length=RING_RESET_CYCLES if kind == "both" else 0,
                             ring_offset=case.random.randrange(20))
             case.preamble()
             for q in range(4):
@@ -1246,7 +1260,7 @@ def ring_reset(num_qp):
                            background=True)
             case.set_mark(mark)
             case.wait(offset + 2)
-            case.core_reset(40, ring_length=4 if kind == "both" else 0)
+            case.core_reset(ring_length=RING_RESET_CYCLES if kind == "both" else 0)
             case.op(OP_WAIT_RING, case.ring_released)
         case.preamble()
     for q in range(2):
@@ -1327,7 +1341,7 @@ def random_mix(num_qp, seed):
             case.quiet()
             case.enable(victim, rng.choice((4, 32)))
         if phase == 4 and seed == 2:
-            case.core_reset(40)
+            case.core_reset()
             live = []
             case.preamble()
             for q in queues:

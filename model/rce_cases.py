@@ -1,70 +1,27 @@
 import os
 import random
+import re
 
 from rce_model import (Engine, Command, rsp_data, ring_frame, cq_config, STATUS_DONE,
                        OP_WRITE, OP_READ, CMD_ENTRIES, KEY_ENTRIES, GENERATIONS)
 
-NODE_ID = 5
+# The clocks, resets, script codes and bench sizes are the benches' set-up
+# (tb/rce_tb_setup.svh), read from there so that the stimulus and the benches
+# agree: NODE_ID, CORE_RESET_CYCLES, RING_RESET_CYCLES, MAX_*, OP_*, KNOB_*,
+# READY_*, HOST_*, WINDOW_*, RING_*, SOURCE_*, RSP_AFTER_ALC, ALC_AFTER_RSP and
+# DMA_BUFFER.
+SETUP = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "tb", "rce_tb_setup.svh")
+LOCALPARAM = re.compile(r"^\s*localparam\s+(int|real)\s+(\w+)\s*=\s*(-?[0-9.]+)\s*;", re.M)
 
-# script operations, mirrored in tb/rce_tb.sv
-OP_END = 0
-OP_WAIT = 1
-OP_MARK = 2
-OP_QUIET = 3
-OP_POLICY = 4
-OP_CORE_RESET = 5
-OP_RING_RESET = 6
-OP_HOST = 7
-OP_HOST_QUEUE = 8
-OP_DMA_RETURN = 9
-OP_WAIT_RSP = 10
-OP_WAIT_ALC = 11
-OP_RING = 12
-OP_WAIT_RING = 13
-OP_WINDOW_START = 14
-OP_WINDOW_END = 15
-OP_SHIFT = 16
-OP_DOORBELL = 17
-OP_EXPECT_STALL = 18
-OP_EXPECT_LEFT = 19
 
-# policy knobs
-KNOB_RSP_GAP = 1
-KNOB_ALC_GAP = 2
-KNOB_SR_READY = 3
-KNOB_KEY_READY = 4
-KNOB_DMA_DELAY = 5
-KNOB_DMA_HOLD = 6
-KNOB_DB_SKIP = 8
-KNOB_RING_FILL = 9
+def read_setup(path=SETUP):
+    with open(path) as handle:
+        found = LOCALPARAM.findall(handle.read())
+    assert found, "no localparam in %s" % path
+    return {name: float(value) if kind == "real" else int(value) for kind, name, value in found}
 
-READY_HIGH = 0
-READY_RANDOM = 1
-READY_LOW = 2
 
-HOST_PROMPT = 0
-HOST_HOLD = 1
-HOST_CONSUME = 2
-
-# window flags
-WINDOW_FLOOD_FIGURES = 1
-WINDOW_LATENCY = 2
-WINDOW_ALC_READY = 4
-
-# ring item flags
-RING_NO_ANSWER = 1
-RING_ABORTABLE = 4
-RING_DOUBLE = 8
-
-SOURCE_LITERAL = 0
-SOURCE_STAGED = 1
-SOURCE_CREDITS = 2
-
-# first cycle after an allocate or response that a dependent item may be offered
-RSP_AFTER_ALC = 10
-ALC_AFTER_RSP = 8
-
-DMA_BUFFER = 32
+globals().update(read_setup())
 
 
 class HostQueue:
@@ -94,6 +51,8 @@ class Case:
         self.next_generation = [self.random.randrange(GENERATIONS) for _ in range(CMD_ENTRIES)]
         self.sequential_index = 0
         self.dma_buffer = DMA_BUFFER
+        # the bench keeps its policies through a core reset
+        self.key_mode = READY_HIGH
         self.reset_partners()
 
     def reset_partners(self):
@@ -144,6 +103,7 @@ class Case:
                 self.credits = self.dma_buffer
             self.settle()
         if knob == KNOB_KEY_READY:
+            self.key_mode = b
             if b == READY_LOW:
                 self.key_hold = True
             else:
@@ -205,14 +165,14 @@ class Case:
     def shift(self, cycles):
         self.op(OP_SHIFT, cycles)
 
-    def core_reset(self, length=40, ring_length=0, ring_offset=0):
+    def core_reset(self, length=CORE_RESET_CYCLES, ring_length=0, ring_offset=0):
         self.op(OP_CORE_RESET, length, ring_length, ring_offset)
         self.engine.reset()
         self.epoch += 1
         assert self.epoch < 256
         self.reset_partners()
 
-    def ring_reset(self, length=4, delay=0):
+    def ring_reset(self, length=RING_RESET_CYCLES, delay=0):
         self.op(OP_RING_RESET, length, delay)
 
     # completions
@@ -310,7 +270,7 @@ class Case:
 
     def respond(self, command=None, cid=None, queue_pair=None, key=None, status=0,
                 mark=0, delay=0, exact=False, gap=0, ring_dep=0, depend=True,
-                after_alc=None, reserved=None, timed=False):
+                after_alc=None, reserved=None, timed=False, probe=False):
         if command is not None:
             cid = command.cid if cid is None else cid
             queue_pair = command.queue_pair if queue_pair is None else queue_pair
@@ -327,8 +287,10 @@ class Case:
                         specific=self.random.randrange(1 << 64), key=key,
                         reserved=reserved)
         position = len(self.rsp)
+        if probe:
+            self.check_uncontended(queue_pair, key is not None)
         self.rsp.append((word, dep, mark, delay, self.epoch, int(exact), ring_dep, gap,
-                         len(self.script), int(timed)))
+                         len(self.script), int(timed), int(probe)))
         self.last_rsp_of_index[index] = max(self.last_rsp_of_index[index], position)
         outcome = self.engine.respond(word)
         if outcome.matched:
@@ -345,7 +307,24 @@ class Case:
             outcome.completion.rsp_index = position
             outcome.completion.barrier = self.keys_freed if outcome.freed_key is not None else 0
             self.settle()
+        if probe:
+            assert outcome.completion is not None and (outcome.freed_key is not None) == (key is not None), \
+                "a latency probe must complete, and free a key exactly when it carries one"
         return outcome
+
+    def check_uncontended(self, queue, keyed):
+        # The interface's latency holds without contention: nothing staged, so no
+        # list, no drain pick and no staged entry waiting on a credit, every credit
+        # at the engine, room in the host queue, and for a response that frees a
+        # key, key_ready high with the freed-key queue empty. The script must have
+        # let the engine go quiet just before, so that nothing is in flight.
+        engine = self.engine
+        assert self.script and self.script[-1][0] == OP_QUIET, "a latency probe follows a quiet step"
+        assert engine.staged() == 0 and not self.dma_hold, "a latency probe needs an idle drain"
+        assert engine.queues[queue].enabled and engine.queues[queue].free_slots() > 0
+        assert self.host[queue].mode == HOST_PROMPT
+        if keyed:
+            assert self.key_mode == READY_HIGH and self.keys_accepted == self.keys_freed
 
     # register ring
 
@@ -442,10 +421,10 @@ class Case:
                              | (epoch << 160) | (exact << 168) | (ring_dep << 172)
                              | (gap << 188) | (step << 192))
         rsp_words = []
-        for word, dep, mark, delay, epoch, exact, ring_dep, gap, step, timed in self.rsp:
+        for word, dep, mark, delay, epoch, exact, ring_dep, gap, step, timed, probe in self.rsp:
             assert delay < 256 and gap < 16
             rsp_words.append(word | ((dep + 1) << 192) | (mark << 208) | (delay << 216)
-                             | (epoch << 224) | (exact << 232) | (timed << 233)
+                             | (epoch << 224) | (exact << 232) | (timed << 233) | (probe << 234)
                              | (ring_dep << 236) | (gap << 252) | (step << 256))
         ring_words = []
         for frame, expect, mask, allowed, source, mark, delay, flags, fill in self.ring:
@@ -461,10 +440,10 @@ class Case:
             cpl_words.append(data | (rsp_index << 160) | (barrier << 176) | (epoch << 192))
         sr_words = [value | (rsp_index << 32) | (epoch << 48) for value, rsp_index, epoch in self.sr]
         key_words = [value | (rsp_index << 32) | (epoch << 48) for value, rsp_index, epoch in self.key]
-        for name, count, limit in (("alc", len(alc_words), 16384), ("rsp", len(rsp_words), 16384),
-                                   ("ring", len(ring_words), 2048), ("script", len(script_words), 16384),
-                                   ("cpl", len(cpl_words), 16384), ("sr", len(sr_words), 16384),
-                                   ("key", len(key_words), 16384)):
+        for name, count, limit in (("alc", len(alc_words), MAX_ALC), ("rsp", len(rsp_words), MAX_RSP),
+                                   ("ring", len(ring_words), MAX_RING), ("script", len(script_words), MAX_SCRIPT),
+                                   ("cpl", len(cpl_words), MAX_CPL), ("sr", len(sr_words), MAX_SR),
+                                   ("key", len(key_words), MAX_KEY)):
             assert count <= limit, "%s: %d %s items over the bench's %d" % (self.name, count, name, limit)
         meta = [len(alc_words), len(rsp_words), len(ring_words), len(script_words),
                 len(cpl_words), len(sr_words), len(key_words), self.num_qp, NODE_ID]

@@ -7,130 +7,21 @@
 
 module rce_tb;
 
-  localparam int MAX_ALC = 16384;
-  localparam int MAX_RSP = 16384;
-  localparam int MAX_SCRIPT = 16384;
-  localparam int MAX_CPL = 16384;
-  localparam int MAX_SR = 16384;
-  localparam int MAX_KEY = 16384;
+  `include "rce_tb_setup.svh"
+
   localparam int MAX_CYCLES = 262144;
   localparam int QUEUES = 256;
   localparam int OP_LIMIT = 60000;
 
-  // a dependent item waits this long after the item it depends on
-  localparam int RSP_AFTER_ALC = 10;
-  localparam int ALC_AFTER_RSP = 8;
-
-  localparam int OP_END = 0;
-  localparam int OP_WAIT = 1;
-  localparam int OP_MARK = 2;
-  localparam int OP_QUIET = 3;
-  localparam int OP_POLICY = 4;
-  localparam int OP_CORE_RESET = 5;
-  localparam int OP_RING_RESET = 6;
-  localparam int OP_HOST = 7;
-  localparam int OP_HOST_QUEUE = 8;
-  localparam int OP_DMA_RETURN = 9;
-  localparam int OP_WAIT_RSP = 10;
-  localparam int OP_WAIT_ALC = 11;
-  localparam int OP_RING = 12;
-  localparam int OP_WAIT_RING = 13;
-  localparam int OP_WINDOW_START = 14;
-  localparam int OP_WINDOW_END = 15;
-  localparam int OP_SHIFT = 16;
-  localparam int OP_DOORBELL = 17;
-  localparam int OP_EXPECT_STALL = 18;
-  localparam int OP_EXPECT_LEFT = 19;
-
-  localparam int KNOB_RSP_GAP = 1;
-  localparam int KNOB_ALC_GAP = 2;
-  localparam int KNOB_SR_READY = 3;
-  localparam int KNOB_KEY_READY = 4;
-  localparam int KNOB_DMA_DELAY = 5;
-  localparam int KNOB_DMA_HOLD = 6;
-  localparam int KNOB_DB_SKIP = 8;
-  localparam int KNOB_RING_FILL = 9;
-
-  localparam int WINDOW_FLOOD_FIGURES = 1;
-  localparam int WINDOW_LATENCY = 2;
-  localparam int WINDOW_ALC_READY = 4;
+  // latency without contention (interface, Completion link): a response
+  // accepted at edge n has its completion on cpl_valid in cycle n + 8, or in
+  // cycle n + 11 when the response freed a key
+  localparam int LATENCY_DIRECT = 8;
+  localparam int LATENCY_KEYED = 11;
 
   // clocks
   real  period_ns;
-  logic clk;
-  logic ring_clk;
-  logic test_clk0;
-  logic test_clk1;
-  logic test_clk2;
-  logic test_clk3;
   logic test_run;
-
-  // dut ports
-  logic         rst_n;
-  logic         ring_rst_n;
-  logic         rsp_valid;
-  logic         rsp_ready;
-  logic [191:0] rsp_data;
-  logic         alc_valid;
-  logic         alc_ready;
-  logic [127:0] alc_data;
-  logic         db_valid;
-  logic [31:0]  db_data;
-  logic         cpl_valid;
-  logic [159:0] cpl_data;
-  logic         cpl_credit;
-  logic         sr_valid;
-  logic         sr_ready;
-  logic [31:0]  sr_data;
-  logic         key_valid;
-  logic         key_ready;
-  logic [31:0]  key_data;
-  logic         rng_in_valid;
-  logic [63:0]  rng_in_data;
-  logic         rng_out_valid;
-  logic [63:0]  rng_out_data;
-  logic [5:0]   rng_node_id;
-  logic         test_mode;
-  logic         scan_en;
-  logic [15:0]  scan_in;
-  logic [15:0]  scan_out;
-
-  rce dut (
-    .clk           (clk),
-    .ring_clk      (ring_clk),
-    .test_clk0     (test_clk0),
-    .test_clk1     (test_clk1),
-    .test_clk2     (test_clk2),
-    .test_clk3     (test_clk3),
-    .rst_n         (rst_n),
-    .ring_rst_n    (ring_rst_n),
-    .rsp_valid     (rsp_valid),
-    .rsp_ready     (rsp_ready),
-    .rsp_data      (rsp_data),
-    .alc_valid     (alc_valid),
-    .alc_ready     (alc_ready),
-    .alc_data      (alc_data),
-    .db_valid      (db_valid),
-    .db_data       (db_data),
-    .cpl_valid     (cpl_valid),
-    .cpl_data      (cpl_data),
-    .cpl_credit    (cpl_credit),
-    .sr_valid      (sr_valid),
-    .sr_ready      (sr_ready),
-    .sr_data       (sr_data),
-    .key_valid     (key_valid),
-    .key_ready     (key_ready),
-    .key_data      (key_data),
-    .rng_in_valid  (rng_in_valid),
-    .rng_in_data   (rng_in_data),
-    .rng_out_valid (rng_out_valid),
-    .rng_out_data  (rng_out_data),
-    .rng_node_id   (rng_node_id),
-    .test_mode     (test_mode),
-    .scan_en       (scan_en),
-    .scan_in       (scan_in),
-    .scan_out      (scan_out)
-  );
 
   // stimulus and expected results
   logic [31:0]  meta       [16];
@@ -214,7 +105,14 @@ module rce_tb;
   int cpl_total;
   int cpl_total_at [MAX_CYCLES];
   int pending_cpl;
-  int latency_max;
+
+  // latency of the responses that the case marks as accepted without contention,
+  // by kind of completion: the worst of both is the run's latency figure
+  int n_probe;
+  int probe_direct;
+  int probe_keyed;
+  int latency_direct_max;
+  int latency_keyed_max;
 
   // windows
   int window_first_rsp   [8];
@@ -249,7 +147,8 @@ module rce_tb;
   logic activity;
   logic quiet_stalled;
 
-  rce_tb_sink #(.WIDTH(32), .SEED(11), .NAME("send retire")) u_sr_sink (
+  rce_tb_sink #(.WIDTH(32), .SEED(11), .NAME("send retire"), .READY_HIGH(READY_HIGH),
+                .READY_RANDOM(READY_RANDOM)) u_sr_sink (
     .clk         (clk),
     .judge       (judge),
     .mode        (sr_mode),
@@ -260,7 +159,8 @@ module rce_tb;
     .fire        (sr_fire)
   );
 
-  rce_tb_sink #(.WIDTH(32), .SEED(23), .NAME("freed key")) u_key_sink (
+  rce_tb_sink #(.WIDTH(32), .SEED(23), .NAME("freed key"), .READY_HIGH(READY_HIGH),
+                .READY_RANDOM(READY_RANDOM)) u_key_sink (
     .clk         (clk),
     .judge       (judge),
     .mode        (key_mode),
@@ -271,7 +171,8 @@ module rce_tb;
     .fire        (key_fire)
   );
 
-  rce_tb_host #(.QUEUES(QUEUES)) u_host (
+  rce_tb_host #(.QUEUES(QUEUES), .MODE_PROMPT(HOST_PROMPT), .MODE_HOLD(HOST_HOLD),
+                .MODE_CONSUME(HOST_CONSUME)) u_host (
     .clk           (clk),
     .active        (core_active),
     .judge         (judge),
@@ -309,7 +210,9 @@ module rce_tb;
     .busy         (dma_busy)
   );
 
-  rce_tb_ring u_ring (
+  rce_tb_ring #(.MAX_RING(MAX_RING), .RING_NO_ANSWER(RING_NO_ANSWER), .RING_ABORTABLE(RING_ABORTABLE),
+                .RING_DOUBLE(RING_DOUBLE), .SOURCE_STAGED(SOURCE_STAGED),
+                .SOURCE_CREDITS(SOURCE_CREDITS)) u_ring (
     .ring_clk         (ring_clk),
     .node_id          (rng_node_id),
     .ring_count       (n_ring),
@@ -353,7 +256,7 @@ module rce_tb;
   // clocks
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
-      period_ns = 1.2047;
+      period_ns = CORE_PERIOD_NS;
     end
     clk = 1'b0;
     forever begin
@@ -365,11 +268,11 @@ module rce_tb;
     ring_clk = 1'b0;
     #1.3;
     forever begin
-      #4.0 ring_clk = ~ring_clk;
+      #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
     end
   end
 
-  // four phases 2.5 ns apart, scan data changed between edges
+  // four phases a quarter of the test period apart, scan data changed between edges
   logic [31:0] scan_random;
 
   initial begin
@@ -384,21 +287,21 @@ module rce_tb;
       while (test_run) begin
         test_clk0 = 1'b1;
         test_clk2 = 1'b0;
-        #1.25;
+        #(TEST_PERIOD_NS / 8.0);
         scan_random = scan_random ^ (scan_random << 13);
         scan_random = scan_random ^ (scan_random >> 17);
         scan_random = scan_random ^ (scan_random << 5);
         scan_in = scan_random[15:0];
-        #1.25;
+        #(TEST_PERIOD_NS / 8.0);
         test_clk1 = 1'b1;
         test_clk3 = 1'b0;
-        #2.5;
+        #(TEST_PERIOD_NS / 4.0);
         test_clk2 = 1'b1;
         test_clk0 = 1'b0;
-        #2.5;
+        #(TEST_PERIOD_NS / 4.0);
         test_clk3 = 1'b1;
         test_clk1 = 1'b0;
-        #2.5;
+        #(TEST_PERIOD_NS / 4.0);
       end
       test_clk0 = 1'b0;
       test_clk1 = 1'b0;
@@ -654,8 +557,19 @@ module rce_tb;
         end
       end
       latency = cycle - rsp_accept_cycle[response] - 1;
-      if (latency > latency_max) begin
-        latency_max = latency;
+      if (rsp_mem[response][234]) begin
+        if (latency != (rsp_keyed[response] ? LATENCY_KEYED : LATENCY_DIRECT)) begin
+          fail($sformatf("response %0d, accepted without contention, completed after %0d cycles, not %0d",
+                         response, latency, rsp_keyed[response] ? LATENCY_KEYED : LATENCY_DIRECT));
+        end
+        if (rsp_keyed[response]) begin
+          probe_keyed = probe_keyed + 1;
+          latency_keyed_max = latency > latency_keyed_max ? latency : latency_keyed_max;
+        end
+        else begin
+          probe_direct = probe_direct + 1;
+          latency_direct_max = latency > latency_direct_max ? latency : latency_direct_max;
+        end
       end
       rsp_cpl_cycle[response] = cycle;
       cpl_head[q] = cpl_next[index];
@@ -665,8 +579,8 @@ module rce_tb;
 
     // a timed response leaves eight cycles after its acceptance, unless another
     // completion holds that output cycle or its queue's previous one has not left
-    if (judge && cycle >= 9 && rsp_at_cycle[cycle - 9] >= 0) begin
-      response = rsp_at_cycle[cycle - 9];
+    if (judge && cycle > LATENCY_DIRECT && rsp_at_cycle[cycle - LATENCY_DIRECT - 1] >= 0) begin
+      response = rsp_at_cycle[cycle - LATENCY_DIRECT - 1];
       index = cpl_of_rsp[response];
       if (rsp_mem[response][233] && index >= 0 && rsp_cpl_cycle[response] != cycle && !cpl_valid) begin
         previous = cpl_prev[index];
@@ -738,6 +652,7 @@ module rce_tb;
     logic complete;
     logic measure;
     int late;
+    int worst;
     first = window_first_rsp[w];
     last = rsp_ptr - 1;
     count = last - first + 1;
@@ -770,6 +685,7 @@ module rce_tb;
     cpl_first = MAX_CYCLES;
     cpl_last = -1;
     late = -1;
+    worst = 0;
     for (int j = first; j <= last; j++) begin
       if (measure && rsp_has_cpl[j]) begin
         if (rsp_cpl_cycle[j] < cpl_first) begin
@@ -778,8 +694,11 @@ module rce_tb;
         if (rsp_cpl_cycle[j] > cpl_last) begin
           cpl_last = rsp_cpl_cycle[j];
         end
+        if (rsp_cpl_cycle[j] - rsp_accept_cycle[j] - 1 > worst) begin
+          worst = rsp_cpl_cycle[j] - rsp_accept_cycle[j] - 1;
+        end
         if ((flags & WINDOW_LATENCY) != 0 && !rsp_keyed[j] && late < 0
-            && rsp_cpl_cycle[j] - rsp_accept_cycle[j] - 1 != 8) begin
+            && rsp_cpl_cycle[j] - rsp_accept_cycle[j] - 1 != LATENCY_DIRECT) begin
           late = j;
         end
       end
@@ -791,10 +710,14 @@ module rce_tb;
     end
     $display("window %0d: %0d responses in %0d cycles, %0d per kcycle; completions %0d per kcycle",
              w, count, span, rsp_rate, cpl_rate);
+    // the worst latency in the window, under its own traffic, is printed but is
+    // not the latency figure, which finish_run prints
+    if (measure) begin
+      $display("window %0d: worst latency %0d cycles from acceptance to completion", w, worst);
+    end
     if ((flags & WINDOW_FLOOD_FIGURES) != 0) begin
       $display("FIGURE flood_rsp_per_kcycle %0d", rsp_rate);
       $display("FIGURE flood_cpl_per_kcycle %0d", cpl_rate);
-      $display("FIGURE latency_max_cycles %0d", latency_max);
       $display("FIGURE flood_start_ns %0.1f", (real'(window_first_offer[w]) + 0.5) * period_ns);
       $display("FIGURE flood_end_ns %0.1f", (real'(cpl_last) + 0.5) * period_ns);
     end
@@ -881,6 +804,24 @@ module rce_tb;
     end
     $display("%0d responses, %0d allocates, %0d completions, %0d ring accesses in %0d cycles",
              n_rsp, n_alc, cpl_total, n_ring, cycle);
+
+    // The latency figure is the worst latency without contention over both kinds
+    // of completion, a direct post and one whose response freed a key, so a run
+    // that measures it must measure both.
+    if (probe_direct + probe_keyed != n_probe) begin
+      fail($sformatf("%0d of %0d responses accepted without contention completed", probe_direct + probe_keyed,
+                     n_probe));
+    end
+    if (n_probe > 0) begin
+      if (probe_direct == 0 || probe_keyed == 0) begin
+        fail($sformatf("latency measured on %0d direct posts and %0d completions that freed a key",
+                       probe_direct, probe_keyed));
+      end
+      $display("latency without contention: %0d cycles for %0d direct posts, %0d cycles for %0d completions that freed a key",
+               latency_direct_max, probe_direct, latency_keyed_max, probe_keyed);
+      $display("FIGURE latency_max_cycles %0d",
+               latency_keyed_max > latency_direct_max ? latency_keyed_max : latency_direct_max);
+    end
     $display("BENCH PASS");
     $finish;
   endtask
@@ -1078,6 +1019,10 @@ module rce_tb;
     for (int n = 0; n < n_key; n++) begin
       rsp_keyed[int'(key_mem[n][47:32])] = 1'b1;
     end
+    n_probe = 0;
+    for (int n = 0; n < n_rsp; n++) begin
+      n_probe = n_probe + int'(rsp_mem[n][234]);
+    end
     for (int q = 0; q < QUEUES; q++) begin
       cpl_head[q] = -1;
     end
@@ -1126,14 +1071,14 @@ module rce_tb;
     mark_set = '0;
     rsp_gap_chance = 8'd0;
     alc_gap_chance = 8'd0;
-    sr_mode = 2'd0;
+    sr_mode = 2'(READY_HIGH);
     sr_chance = 8'd255;
-    key_mode = 2'd0;
+    key_mode = 2'(READY_HIGH);
     key_chance = 8'd255;
     dma_delay_min = 2;
     dma_delay_extra = 0;
     dma_hold = 1'b0;
-    dma_buffer = 32;
+    dma_buffer = DMA_BUFFER;
     db_skip = 8'd0;
     ring_fill_mode = 2'd0;
     ring_fill_chance = 8'd0;
@@ -1147,7 +1092,10 @@ module rce_tb;
     key_epoch_base = 0;
     cpl_total = 0;
     pending_cpl = 0;
-    latency_max = 0;
+    probe_direct = 0;
+    probe_keyed = 0;
+    latency_direct_max = 0;
+    latency_keyed_max = 0;
     alc_stalls = 0;
     host_command_valid = 1'b0;
     host_command_kind = 2'd0;
