@@ -37,7 +37,7 @@ Open, in the order of the next work:
 - Sign-off. Record a run with `--record`, and close the classes in `signoff/pending`: setup -196.3 ps at SS, hold -24.1 ps at FF, slew (557 pins at SS), port skew 63.7 ps, clock slew 172.3 ps at TT on six pins, DRC, LVS shorts and the register names for the RTL check.
 - IR. The flood workload drops 2.96% and 3.16% against 2.4%. The drop is local: the worst points sit at the ends of the row segments beside macros, which the M1 rails feed from a single M5 strap up to 5.4 um away, while most of the L drops 3 to 5 mV. With the M5 straps at half the pitch, rebuilt on run 10's route, the flood drop was 1.56% and 1.41% (`runs/ir_grid_trial.rst`), and the grid stage now builds that pitch (commit 9868ef9). No run from the grid stage has been made with it yet, so its cost to routing is not known.
 - Clock. The g0 tree has 366.6 ps of skew at SS on run 10's final database, measured from its earliest arrival (125.1 ps) at the two reset synchronizer stages that are clocked from the root on purpose; the figure without them was not computed. The macro clock pins miss the 45 ps lead of DR11 at FF on all 14 macros, by -13.3 to -67.4 ps (`signoff/pending`), because the registers that launch into them are the earliest on their trees. A buffered branch from each group root met it on the two staging banks only, for 36 to 59 ps of setup (`runs/dr11_trial.rst`), and was not taken. The tree builder leaves g2's registers 40 to 60 ps after the other groups, which costs the exchange between `u_stage` and `u_cq` up to 114 ps; evening the groups moved the slack into the loop's other direction (`runs/skew_trial.rst`), so the loop's own delay must come down.
-- Mutants. Two survivors remain, the size-one full test of `rce_cq` (line 273) and a second-entry sequence load of `rce_stage` (line 498), both argued equivalent in the merge of the bench work (no port-visible change); no test catches them.
+- Mutants. Two survivors remain, the size-one full test of `rce_cq` (line 273) and a second-entry sequence load of `rce_stage` (line 498). The specification's Verification section argues both equivalent: the first is backed by a formal proof on `rce_regs` and `rce_cq` together, the second by simulation with a shadow register only (its formal check did not finish). No test can catch them. The draw is sensitive to machine load: with other formal jobs running, signoff's proof of mutant 16 in `rce_regs` timed out once and counted it as a survivor (still 28 of 30).
 - Known weaknesses. Keyed completions meet the 11-cycle bound with no cycle to spare. Shift group 3 holds about half the flops of the others (chains of 527 against 988 to 1,136). `signoff`'s own `utilisation_pct` divides by the square core, so the project's check (`make place-check`) counts over the L. The synchronized core reset is one buffered net to every unit, about 1 ns of buffers at SS. Chains 12 and 13 switch between the ring root and the group 3 root several times. The case generator does not model the key barrier's re-entry delay, so a new test that leaves one pending can fail on correct RTL.
 
 ## Tools
