@@ -1,0 +1,1 @@
+/^create_clock -name clk /a set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
