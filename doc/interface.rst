@@ -2,9 +2,10 @@ Response and completion engine interface
 ========================================
 
 The engine ``rce`` is one module with one parameter, ``NUM_QP``, the number of
-queue pairs and completion queues (64 by default, 48 to 96 allowed). Completion
-queue q belongs to queue pair q. The internal design is described in the
-Response and completion engine specification.
+queue pairs and completion queues. Its default of 48 is the value at which the
+block is built, and values from 48 to 96 are allowed. Completion queue q
+belongs to queue pair q. The internal design is described in the Response and
+completion engine specification.
 
 Edges are rising edges of ``clk`` unless a ring edge is named. A transfer on a
 valid/ready link takes place at an edge at which valid and ready are both high.
