@@ -425,34 +425,46 @@ Floorplan
 ---------
 
 The outline is an L whose notch, at the north-east corner, holds the receive
-packet buffer. The trial outline is a 176 um square less an 88 um square notch,
-23,232 um2. The L keeps these proportions when it is resized.
+packet buffer. It is a 205.2 um square less a 102.6 um square notch, which
+gives a die of 31,580 um2 in a 42,107 um2 bounding box. The core is the L
+shrunk by 2.16 um (eight rows) on every edge, 29,826 um2. The outline was fixed
+at RTL freeze.
 
 Utilization counts standard cells, scan flops and tap cells included, and
 macros over the core area of the L. It is taken on the scan-inserted netlist
 after global placement and before timing repair, because the scan swap, the
 taps and the repair buffers would otherwise push a netlist-based figure over
-the target. The L is resized from the trial placement so that this figure is
-54%, and the outline is fixed at RTL freeze. Routed utilization is reported
-beside it. The fourteen macros take 14 x 8.36 um x 33.6 um = 3,933 um2, so the
-trial outline allows 23,232 um2 x 0.54 - 3,933 um2 = 8,612 um2 of standard
-cells.
+the target. Routed utilization is reported beside it. The side S is solved
+from the core area,
 
-================================= ====================== ========= ============
-Pins                              Edge                   Signals   Per um
-================================= ====================== ========= ============
-response                          notch south side       194       2.2
-allocate                          notch west side        130       1.5
-completion and doorbell           south                  195       1.1
-ring, send retire, freed key,     west                   246       1.4
+   (S - 4.32 um)^2 - (S / 2)^2 = counted area / 0.54,
+
+where the notch takes half the side. The retimed netlist counted 16,076 um2,
+which gives S = 205.0 um. The side is rounded up to 205.2 um, whose half,
+102.6 um, is a whole number of 0.27 um rows. Run 9's global placement counted
+16,264 um2, 54.53% of the core, of which the fourteen macros take
+14 x 8.36 um x 33.6 um = 3,933 um2.
+
+The plan's trial outline was a 176 um square less an 88 um notch (23,232 um2).
+The 64-queue netlist after the scan swap would have filled 77% of it, so it
+was never placed, and the side was solved again for each netlist (run record
+Trial floorplan and the outline size).
+
+================================= ====================== ========= =====
+Pins                              Edge                   Signals   Layer
+================================= ====================== ========= =====
+response                          notch south side       194       M5
+allocate                          notch west side        130       M4
+completion and doorbell           south                  195       M5
+ring, send retire, freed key,     west                   246       M4
 clocks, resets, test
-================================= ====================== ========= ============
+================================= ====================== ========= =====
 
 The notch south side is the top edge of the south arm under the notch, and the
 notch west side is the east edge of the west arm beside it. Both pin groups are
-packed from the inner corner outward. Pins on horizontal edges use M5 and M7,
-and pins on vertical edges M4 and M6. At most 2.2 pins per um is less than a
-tenth of the track density of those layers.
+packed from the inner corner outward. Pins on horizontal edges are on M5 and
+pins on vertical edges on M4. Neighbouring pins are 0.192 um apart, on every
+fourth track of their layer, and the clock and reset pins 0.96 um apart.
 
 - The response and allocate port registers, the command valid bits and the
   match logic lie at the inner corner.
@@ -477,14 +489,25 @@ Power grid
 The supply is 0.7 V at the typical corner. The bumps of each rail lie on a
 50 um pitch over the whole outline, VDD at (25 + 50i, 25 + 50j) um from the
 lower left corner and VSS offset from it by 25 um in x and y. Each bump feeds
-the M9 straps under a 20 um pad. M9 and M8 carry only the power mesh. The grid
-reaches the M1 cell rails through M5 straps (0.12 um on a 5.4 um pitch for each
-rail) that connect straight up to the M8 and M9 mesh (1.6 um on 5.4 um), and
-feeds the M4 supply pins of every macro from M5 straps at 2.16 um pitch above
-it. The plan's M7 straps are left out: M5 and M7 run in the same direction in
-this kit, so M7 would only double M5, and the early IR run (see the run
-records) meets the budget without it. M7 is then free for signals. The NIC top level must place the block so that its
-bumps fall on the same lattice, or the IR analysis is repeated.
+the M9 straps under a 20 um pad. M9 and M8 carry only the power mesh. The NIC
+top level must place the block so that its bumps fall on the same lattice, or
+the IR analysis is repeated.
+
+====== =========== =========== ===================================================
+Layer  Width (um)  Pitch (um)  Use
+====== =========== =========== ===================================================
+M9     1.6         5.4         vertical mesh, fed by the bumps, VDD and VSS 2.7 um
+                               apart
+M8     1.6         5.4         horizontal mesh
+M5     0.12        2.7         straps from the M1 rails straight up to M8 on
+                               stacked vias, VDD and VSS 1.35 um apart
+M5     0.12        2.16        over each macro, onto its M4 supply pins
+M1     0.018       row         cell rails
+====== =========== =========== ===================================================
+
+Each pitch is that of one rail. The plan's M7 straps are left out: M5 and M7
+run in the same direction in this kit, so M7 would only double M5, and M7 is
+then free for signals.
 
 The static drop limit is 3% per rail at 1.25 times the power of each
 workload. Drop is linear in current, so the grid is built for 3% / 1.25 = 2.4%
@@ -492,16 +515,24 @@ workload. Drop is linear in current, so the grid is built for 3% / 1.25 = 2.4%
 bumps, so no other level of this design shares the limit. The two workloads are
 a flood of minimum-size responses in ``func`` and random data shifting through
 every chain in ``shift``. Each macro counts 3 mW in both, because in ``shift``
-the macro enables come from flops that are shifting.
+the macro enables come from flops that are shifting. Six macros in one place
+would put 18 mW under about two bumps, which is why no bump cell holds more
+than two.
 
-The first estimate is 30 to 50 mW of logic and clock in the flood workload and
-42 mW of macros, 72 to 92 mW over the 0.0232 mm2 trial outline, or 3.1 to
-4.0 W/mm2. At 0.7 V this is 103 to 131 mA a rail, about 11 to 14 mA for each
-of the 9.3 bumps a rail over the L. Six macros in one place would put 18 mW
-under about two bumps, which is why no bump cell holds more than two. At this
-density the kit's measured grids exceed the limit, so the strap widths and
-pitches are sized from an IR run on the floorplanned grid with an estimated
-power map at 1.25 times, before RTL freeze.
+Run 10 measured 73.5 mW in the flood workload (42.0 mW of macros), 2.3 W/mm2
+over the L, or 105 mA a rail. Its grid, with the M5 straps at a pitch of
+5.4 um, dropped 2.96% on VDD and 3.16% on VSS, at the left ends of row
+segments beside the banks. The same grid with the M5 pitch halved to 2.7 um,
+rebuilt on run 10's route, dropped 1.56% and 1.41% (run record IR grid trial),
+and the grid is now built so. Runs 10 and 11 have the 5.4 um pitch, and no
+routed layout has been built with 2.7 um yet.
+
+The strap widths and pitches were first sized before RTL freeze, because the
+plan's first estimate on the 176 um trial outline, 72 to 92 mW or 3.1 to
+4.0 W/mm2, lay beyond the kit's measured grids. The early IR run on the
+placed 196.6 um trial, at 1.25 times an estimated power map, dropped 1.31% on
+VDD and 1.44% on VSS with the M5 straps at 5.4 um (run record Early static IR
+drop and the strap plan).
 
 Budgets
 -------
