@@ -34,18 +34,11 @@ macro halos                 2.16 um left and right and 1.08 um above and below
                             each of the 14 register file macros, inside the core
 =========================== ===================================================
 
-The block uses every layer over the whole L, so the top level routes nothing
-across it. The response and allocate pins face the notch from its two inner
-edges, so the receive packet buffer must leave M4 and M5 access to them (see
-Pins).
-
-The abstract that ``make views`` writes does not describe the notch. Its size
-is the 205.2 um bounding box, and it obstructs that whole square on every
-layer from the wells to M9, with no ``OVERLAP`` shape for the L. This was seen
-on the abstract written by the same command from run 11's final database. As
-it stands, the abstract lets the top level neither place the receive packet
-buffer in the notch nor reach the response and allocate pins, and its
-obstructions must be cut to the L before it is used.
+The block uses M1 to M7 over the whole L for signals and M8 and M9 for its
+power mesh, so the top level routes nothing across it. The response and
+allocate pins face the notch from its two inner edges, so the receive packet
+buffer must leave M4 and M5 access to them (see Pins). The abstract leaves the
+notch free on every layer (see Hand-off views).
 
 Pins
 ----
@@ -75,7 +68,8 @@ Pins                                            Count Edge                  Laye
 ``rng_in_valid``, ``rng_in_data``,              136   west, x = 0           M4    y 118.620 to 144.540  north, in the order listed, data 63:0,
 ``rng_node_id``, ``rng_out_valid``,                                                                     node 5:0
 ``rng_out_data``
-``VDD``, ``VSS``                                      top                   M9    every mesh strap      see Bumps and power grid
+``VDD``, ``VSS``                                      top                   M8,   every mesh strap      see Bumps and power grid
+                                                                            M9
 =============================================== ===== ===================== ===== ===================== ===========================================
 
 ``rng_node_id`` is a strap. It must be tied at the top level and never change
@@ -259,44 +253,110 @@ not run on run 11.
 Hand-off views
 --------------
 
-``make views`` writes the views of the final database into ``build/views``.
-Each timing model is written in an OpenROAD session of its own, because with
-several corners loaded the fast model takes the slow corner's clock-to-output
-delays.
+``make views`` writes every hand-off view into ``build/views``, from the final
+database ``build/pnr/final.odb``, its extracted parasitics
+``build/pnr/final.spef`` and the committed scripts and constraints alone. Each
+view also has a target of its own.
 
-=================== =============================== =====================================================================
-View                File                            Contents
-=================== =============================== =====================================================================
-timing models       ``rce_SS.lib``, ``rce_TT.lib``, ``write_timing_model`` with the functional constraints, the
-                    ``rce_FF.lib``                  extracted parasitics and propagated clocks, without port drivers
-abstract            ``rce.lef``                     ``write_abstract_lef -bloat_occupied_layers``, in a session of
-                                                    its own at SS
-constraints         ``rce_func.sdc``                ``write_sdc`` of ``func``, written with the abstract
-layout              ``rce.gds``                     copy of ``build/pnr/final.gds``, with the 14 macros as black
-                                                    boxes (outline and pins of their LEF)
-netlist             ``rce.v``                       copy of ``build/pnr/final.v``, scan chains stitched
-parasitics          ``rce.spef``                    copy of ``build/pnr/final.spef``
-=================== =============================== =====================================================================
+============= ==================== ================================= ============================================================
+View          Target               Files                             Contents
+============= ==================== ================================= ============================================================
+timing models ``views-lib``        ``rce_SS.lib``, ``rce_TT.lib``,   ``write_timing_model`` of ``func`` at SS (0.63 V, 100 C), TT
+                                   ``rce_FF.lib``                    and FF, with the extracted parasitics and propagated clocks
+abstract      ``views-abstract``   ``rce.lef``                       LEF 5.8 macro ``rce`` of 205.2 um by 205.2 um, described
+                                                                     below
+constraints   ``views-sdc``        ``rce_func.sdc``,                 ``write_sdc`` of each mode, read from
+                                   ``rce_shift.sdc``,                ``constraints/rce_MODE.sdc`` at SS
+                                   ``rce_capture.sdc``
+layout        ``views-gds``        ``rce_macros_blackbox.gds``       copy of ``build/pnr/final.gds``, with the register files as
+                                                                     black boxes
+netlist       ``views-netlist``    ``rce.v``                         copy of ``build/pnr/final.v``, scan chains stitched
+parasitics    ``views-spef``       ``rce.spef``                      copy of ``build/pnr/final.spef``, for every corner
+============= ==================== ================================= ============================================================
 
-The views hold the functional mode only. The ``shift`` and ``capture``
-constraints are ``constraints/rce_shift.sdc`` and ``rce_capture.sdc``, which
-read the sign-off command's port-budget procedures and are not written as
-views, and no timing model covers the test modes. The top level merges the
-register file layout into the GDS.
+Each timing model and each mode's constraints are written in an OpenROAD
+session of its own with one corner loaded, because with several corners
+loaded the fast model takes the slow corner's clock-to-output delays. The
+constraints are read without ``set_driving_cell``, since
+``write_timing_model`` counts a port's driver into every arc from it and a top
+level would then read hold from the block about one driver better than flat
+timing does. The drivers are the top level's to give. The written constraints
+keep the port budgets against the mean clock arrival. Each group's budgets
+name the register clock pin nearest that mean at SS as ``-reference_pin``.
+Sign-off picks that register at each corner, so at FF it can be another one.
+
+Every model is an estimate, and says so in a comment line of its library
+header. The register file has a typical view only, which every model reads at
+its own corner with the constraints' 10% derate on the macro, so at SS and FF
+the macro's timing is the typical view derated.
+
+The abstract is derived from ``write_abstract_lef -bloat_occupied_layers``,
+which gives one obstruction over the whole bounding box on every layer, notch
+included, and the supplies on M9 alone. ``scripts/abstract_lef.py`` rewrites
+it, and stops on any statement that it cannot parse.
+
+- The 765 signal pins keep the edges, layers and shapes of the layout (see
+  Pins). Each lies inside the outline, under the obstruction of its layer.
+- ``VDD`` and ``VSS`` have one pin shape on each M8 and M9 strap of the mesh,
+  taken from the database's special wires (37 and 38 on each layer).
+- Each of M1 to M7 is obstructed over the L, by the two rectangles (0, 0) to
+  (205.2, 102.6) and (0, 102.6) to (102.6, 205.2). No layer is obstructed in
+  the notch, and M8 and M9 carry no obstruction besides the supply pins. The
+  top level must keep its signals off M8 and M9 over the L, which the
+  abstract does not enforce.
+- An ``OVERLAP`` shape gives the L by the same two rectangles. The kit's
+  technology LEF has its ``OVERLAP`` layer commented out, so OpenROAD reads
+  the abstract with warning ODB-0176 and drops that shape. It is the last
+  shape of the obstructions, because the reader also drops every obstruction
+  that follows the undefined layer. A tool that places by the overlap needs a
+  technology LEF that defines the layer with ``TYPE OVERLAP``.
+
+The layout is streamed from the final DEF with every register file taken from
+its LEF. The 14 instances of ``fakeregfile_128x64`` (``u_cmd_bank0`` to
+``u_cmd_bank7``, ``u_key_bank0`` to ``u_key_bank3``, ``u_stage_lo`` and
+``u_stage_hi``) are therefore black boxes. The one cell ``fakeregfile_128x64``
+holds only its outline (layer 235/0) and its M4 pin shapes and labels
+(40/251 and 40/2), with no devices or drawn metal. The kit ships no layout
+for the register file, so a top level that has one merges it into that cell.
+The standard cells are complete.
+
+The netlist leaves out the fill, decap and tap cells, which have no logic.
+ASAP7 has one extraction rule set, so sign-off extracts the slow, typical and
+fast corners with the same rules, and the one SPEF serves every corner. No
+corner-specific extraction exists for this kit.
+
+The files were built and checked on run 11's final database (run record
+Run 11), copied into the build folder. The layout of record will change, and
+the views must then be written again from its final database. On run 11,
+``make views`` took 16 minutes with one session at a time.
+
+``make views-check`` reads the views back. The abstract is read in a fresh
+OpenROAD session on the kit's technology LEF and compared with the final
+database: the obstruction covers exactly the L on each of M1 to M7, no
+obstruction lies outside the L, every pin has the database's layer and shape,
+and the supply pins are the database's M8 and M9 straps. A second read, on a
+copy of the technology LEF with its ``OVERLAP`` layer restored, checks that
+the overlap is the L. Each timing model is read back, with its corner's name
+and its estimate line, and no written constraint file may hold
+``set_driving_cell``. ``make views-check-bad`` shows the check failing on an
+abstract whose obstruction covers the notch, on constraints with a driving
+cell and on a model without its estimate line, and the abstract script
+failing on a damaged LEF.
 
 What was not run, and estimates
 -------------------------------
 
-- ``make views`` has not been run through on a routed database. The abstract,
-  the functional constraints and the FF model were written from run 10's
-  routed database by running ``flow/views.tcl`` directly. The SS model was
-  tried only on a filled trial database without parasitics, and no record
-  gives a TT model.
+- ``make views``, ``make views-check`` and ``make views-check-bad`` were run
+  on run 11's final database. No top-level session has read the views: the
+  abstract has not been placed or routed against, and access to its pins
+  under the obstruction is untried. The written constraints were not read
+  back on the netlist, and the timing models were not compared with flat
+  timing of the block.
 - The register file has a typical view only, and the flow reads it at every
   corner with a 10% derate. Every figure through a macro is an estimate. The
-  SS and FF timing models are estimates too, because the block timing that
-  they assume rests on the typical macro at their corner, and the macros'
-  clock pins load the trees with their typical capacitance.
+  three timing models are estimates too, because the block timing that they
+  assume rests on the typical macro at every corner, and the macros' clock
+  pins load the trees with their typical capacitance.
   The macros' clock pins also miss their 45 ps lead at FF by 13.3 to 67.4 ps
   on run 10 (``signoff/pending``).
 - The block is not signed off. ``signoff`` gave SIGNOFF OPEN on run 10's flood
@@ -308,4 +368,3 @@ What was not run, and estimates
   router markers, and had no ECO (``runs/route_run11.rst``). The final
   figures of the layout of record are therefore not settled.
 - The kit has no LVS deck, so shorts are traced from the metal.
-- The abstract obstructs the notch (see Outline, notch and keep-outs).

@@ -8,9 +8,16 @@ VIEW_SDC_SOURCES := constraints/rce_common.sdc constraints/rce_test.sdc constrai
 VIEW_TIMING_SOURCES = $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef flow/views.tcl $(PNR_COMMON) $(VIEW_SDC_SOURCES)
 VIEW_RUN = VIEWS_DIR=$(VIEWS_DIR) VIEW_DB=$(PNR_DIR)/final.odb VIEW_SPEF=$(PNR_DIR)/final.spef $(OPENROAD) flow/views.tcl
 
-.PHONY: views views-check views-check-bad
+.PHONY: views views-lib views-abstract views-sdc views-gds views-netlist views-spef views-check views-check-bad
 views: $(VIEW_FILES:%=$(VIEWS_DIR)/%)
 	@cd $(VIEWS_DIR) && ls -l $(VIEW_FILES)
+
+views-lib: $(VIEW_CORNERS:%=$(VIEWS_DIR)/rce_%.lib)
+views-abstract: $(VIEWS_DIR)/rce.lef
+views-sdc: $(VIEW_MODES:%=$(VIEWS_DIR)/rce_%.sdc)
+views-gds: $(VIEWS_DIR)/rce_macros_blackbox.gds
+views-netlist: $(VIEWS_DIR)/rce.v
+views-spef: $(VIEWS_DIR)/rce.spef
 
 # one corner a session, from the functional constraints
 $(VIEWS_DIR)/rce_%.lib: $(VIEW_TIMING_SOURCES) constraints/rce_func.sdc
