@@ -333,15 +333,16 @@ the views must then be written again from its final database. On run 11,
 ``make views-check`` reads the views back. The abstract is read in a fresh
 OpenROAD session on the kit's technology LEF and compared with the final
 database: the obstruction covers exactly the L on each of M1 to M7, no
-obstruction lies outside the L, every pin has the database's layer and shape,
-and the supply pins are the database's M8 and M9 straps. A second read, on a
+obstruction or pin lies outside the L, every pin has the database's layer and
+shape, and the supply pins are the database's M8 and M9 straps. A second read, on a
 copy of the technology LEF with its ``OVERLAP`` layer restored, checks that
 the overlap is the L. Each timing model is read back, with its corner's name
 and its estimate line, and no written constraint file may hold
 ``set_driving_cell``. ``make views-check-bad`` shows the check failing on an
-abstract whose obstruction covers the notch, on constraints with a driving
-cell and on a model without its estimate line, and the abstract script
-failing on a damaged LEF.
+abstract whose obstruction covers the notch, one with a pin in the notch, one
+without the M8 supply pins and one without the overlap, on constraints with a
+driving cell and on a model without its estimate line, and the abstract
+script failing on a damaged LEF.
 
 What was not run, and estimates
 -------------------------------

@@ -80,6 +80,12 @@ endef
 views-check-bad: $(VIEWS_DIR)/rce.lef $(VIEWS_DIR)/rce_func.sdc $(VIEWS_DIR)/rce_SS.lib
 	$(call views_case,abstract_notch_covered,$(VIEWS_DIR)/rce.lef,rce_notch.lef)
 	$(call views_expect_fail,abstract_notch_covered,$(VIEWS_CHECK) --lef $(VIEWS_BAD)/rce_notch.lef,^MISS notch)
+	$(call views_case,abstract_pin_in_notch,$(VIEWS_DIR)/rce.lef,rce_pin.lef)
+	$(call views_expect_fail,abstract_pin_in_notch,$(VIEWS_CHECK) --lef $(VIEWS_BAD)/rce_pin.lef,^MISS notch pins)
+	$(call views_case,abstract_supply_m8_dropped,$(VIEWS_DIR)/rce.lef,rce_supply.lef)
+	$(call views_expect_fail,abstract_supply_m8_dropped,$(VIEWS_CHECK) --lef $(VIEWS_BAD)/rce_supply.lef,^MISS supply VDD)
+	$(call views_case,abstract_overlap_dropped,$(VIEWS_DIR)/rce.lef,rce_overlap.lef)
+	$(call views_expect_fail,abstract_overlap_dropped,$(VIEWS_CHECK) --lef $(VIEWS_BAD)/rce_overlap.lef,^MISS overlap)
 	$(call views_case,abstract_unknown_statement,$(VIEWS_DIR)/rce_abstract_raw.lef,rce_unknown_raw.lef)
 	$(call views_expect_fail,abstract_unknown_statement,$(PYTHON) scripts/abstract_lef.py $(VIEWS_BAD)/rce_unknown_raw.lef \
 		$(VIEWS_DIR)/rce_abstract_shapes.txt $(VIEWS_BAD)/rce_unknown.lef,cannot parse)

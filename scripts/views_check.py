@@ -155,11 +155,14 @@ figure("pins", not (missing or unknown or moved),
        f"{len(pins)} pins, {len(missing)} missing, {len(unknown)} not in the database, "
        f"{len(moved)} with other shapes, layers or use" + (f" ({' '.join((missing + unknown + moved)[:5])})"
                                                           if missing or unknown or moved else ""))
+inside = [name for name, (_, shapes) in pins.items() if cover([rect for _, rect in shapes], False, region) > 0]
+figure("notch pins", not inside, f"{len(inside)} of {len(pins)} pins with shapes outside the L" + (f" ({' '.join(sorted(inside)[:5])})" if inside else ""))
 for net in ("VDD", "VSS"):
     shapes = pins.get(net, (None, set()))[1]
-    counts = " ".join(f"{sum(1 for shape in shapes if shape[0] == layer)} on {layer}" for layer in SUPPLY_LAYERS)
+    count = lambda found: ", ".join(f"{sum(1 for shape in found if shape[0] == layer)} on {layer}" for layer in SUPPLY_LAYERS)
     figure(f"supply {net}", shapes == expected_pins[net][1] and all(
-        any(shape[0] == layer for shape in shapes) for layer in SUPPLY_LAYERS), f"{counts}, as the database's straps")
+        any(shape[0] == layer for shape in shapes) for layer in SUPPLY_LAYERS),
+        f"{count(shapes)}, against the database's straps, {count(expected_pins[net][1])}")
 
 # overlap, on a copy of the technology that defines the layer
 found = obstructions(read_abstract(arguments.lef, overlap=True)).get("OVERLAP", [])

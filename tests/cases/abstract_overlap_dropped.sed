@@ -1,0 +1,3 @@
+/^    LAYER OVERLAP ;$/,/^  END$/{
+/RECT/d
+}

@@ -1,0 +1,5 @@
+/^  PIN VDD$/,/^  END VDD$/{
+/^      LAYER M8 ;$/,/^      LAYER M9 ;$/{
+/RECT/d
+}
+}
