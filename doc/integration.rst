@@ -328,7 +328,7 @@ corner-specific extraction exists for this kit.
 The files were built and checked on run 11's final database (run record
 Run 11), copied into the build folder. The layout of record will change, and
 the views must then be written again from its final database. On run 11,
-``make views`` took 16 minutes with one session at a time.
+``make views`` took about 15 minutes with one session at a time.
 
 ``make views-check`` reads the views back. The abstract is read in a fresh
 OpenROAD session on the kit's technology LEF and compared with the final
