@@ -65,7 +65,7 @@ The project needs these installed tools, used where they lie: `signoff` (the sig
 | `make targets` | the project's own target checks on `build/pnr/final.odb` (or `TARGETS_DB`): SLVT share, hold-buffer area, utilization over the L, port edges, the flow's clock report and the bump feed points of the sign-off configuration; `make targets-bad` shows each one failing on its case in `tests/cases/` |
 | `make signoff` | builds to `build/pnr/final.gds`, runs `signoff` once for each workload, one after the other (flood and shift, reports in `build/signoff/rce-flood` and `build/signoff/rce-shift`), and then the own checks, on `THREADS` threads; it fails unless both runs give `SIGNOFF PASS` and every own check passes |
 | `make macro-lib` | writes `build/macro/fakeregfile_128x64.lib`, the kit's register file view without its placeholder power, which the sign-off configuration reads so that each macro counts the specification's 3 mW |
-| `make views` | the hand-off views of the final database in `build/views`: timing models at SS, TT and FF (each written in a session of its own), the abstract LEF and the functional constraints (in a session of their own at SS), and copies of the GDS, netlist and SPEF; the abstract, the constraints and the FF model were written from run 10's routed database by the stage script, not through make |
+| `make views` | the hand-off views of the final database in `build/views`: timing models at SS, TT and FF (`views-lib`, each in a session of its own and marked as estimates, since the register file has a typical view only), the abstract LEF with the L as its obstruction and overlap and the supply straps on M8 and M9 (`views-abstract`), the SDC of each mode without port drivers (`views-sdc`), the GDS with the register files as named black boxes (`views-gds`), the netlist and the one SPEF that the kit's single extraction rule set gives (`views-netlist`, `views-spef`); `make views-check` reads them back against the final database and `make views-check-bad` shows it failing on its cases. Built and checked on run 11's final database, not yet on the layout of record |
 
 On a clean checkout of commit 4a4a12a with an empty home folder, `make ci` passed its seven steps in 31 minutes 34 seconds on this machine (the function checks in 639 s beside the constraint check in 752 s and placement in 881 s, then the floorplan checks and `signoff run --early` in 241 s), over the 20-minute aim, with run 11's global route running beside it. A rehearsal of aeaca6f took 25 minutes 1 second.
 
