@@ -172,3 +172,31 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.inputs $(PNR_DIR)/$(FINAL_STAGE).odb
 
 # written with the GDS
 $(PNR_DIR)/final.odb $(PNR_DIR)/final.v $(PNR_DIR)/final.spef: $(PNR_DIR)/final.gds
+
+# estimated against extracted parasitics on one run's global route and
+# finished route: the worst RC_PATHS endpoints at SS, stage by stage, and the
+# nets' layers and RC. RC_SETTING names a file sourced after flow/rc.tcl in
+# the estimated session, to time a proposed estimate under RC_LABEL.
+.PHONY: rc-correlation
+RC_RUN ?= $(PNR_DIR)
+RC_DIR ?= $(BUILD)/rc_correlation
+RC_PATHS ?= 300
+RC_SETTING ?=
+RC_LABEL ?= estimated
+RC_SESSION = SDC=$(PNR_SDC) RC_STAGES=$(RC_DIR)/stages.tcl /usr/bin/time -f "%C: %e s, %M kB" -a -o $(RC_DIR)/time.txt
+rc-correlation:
+	@mkdir -p $(RC_DIR)
+	test -f $(RC_DIR)/nets.csv || openroad -python -no_init scripts/rc_correlation.py wires \
+		--route $(RC_RUN)/route.odb --grt $(RC_RUN)/grt.odb --out $(RC_DIR)/nets.csv > $(RC_DIR)/wires.log 2>&1 || { tail -n 20 $(RC_DIR)/wires.log; exit 1; }
+	test -f $(RC_DIR)/extracted/stages.txt || $(RC_SESSION) RC_SOURCE=extracted RC_OUT=$(RC_DIR)/extracted RC_PATHS=$(RC_PATHS) \
+		RC_DB=$(RC_RUN)/final.odb RC_SPEF=$(RC_RUN)/final.spef $(OPENROAD) scripts/rc_correlation.tcl \
+		> $(RC_DIR)/extracted.log 2>&1 || { tail -n 20 $(RC_DIR)/extracted.log; exit 1; }
+	$(RC_SESSION) RC_SOURCE=estimated RC_OUT=$(RC_DIR)/$(RC_LABEL) RC_SETTING=$(RC_SETTING) \
+		RC_DB=$(RC_RUN)/grt.odb $(OPENROAD) scripts/rc_correlation.tcl \
+		> $(RC_DIR)/$(RC_LABEL).log 2>&1 || { tail -n 20 $(RC_DIR)/$(RC_LABEL).log; exit 1; }
+	python3 scripts/rc_correlation.py compare --report $(RC_DIR)/extracted/report.txt --count $(RC_PATHS) \
+		--extracted $(RC_DIR)/extracted/stages.txt --estimated $(RC_DIR)/$(RC_LABEL)/stages.txt --nets $(RC_DIR)/nets.csv \
+		--extracted-spef $(RC_RUN)/final.spef --estimated-spef $(RC_DIR)/$(RC_LABEL)/estimated.spef \
+		--extracted-summary $(RC_DIR)/extracted/summary.txt --estimated-summary $(RC_DIR)/$(RC_LABEL)/summary.txt \
+		--out $(RC_DIR)/$(RC_LABEL).txt
+	@head -n 12 $(RC_DIR)/$(RC_LABEL).txt
