@@ -183,7 +183,7 @@ RC_DIR ?= $(BUILD)/rc_correlation
 RC_PATHS ?= 300
 RC_SETTING ?=
 RC_LABEL ?= estimated
-RC_SESSION = SDC=$(PNR_SDC) RC_STAGES=$(RC_DIR)/stages.tcl /usr/bin/time -f "%C: %e s, %M kB" -a -o $(RC_DIR)/time.txt
+RC_SESSION = /usr/bin/time -f "%C: %e s, %M kB" -a -o $(RC_DIR)/time.txt env SDC=$(PNR_SDC) RC_STAGES=$(RC_DIR)/stages.tcl
 rc-correlation:
 	@mkdir -p $(RC_DIR)
 	test -f $(RC_DIR)/nets.csv || openroad -python -no_init scripts/rc_correlation.py wires \
