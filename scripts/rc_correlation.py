@@ -1,9 +1,7 @@
 import argparse
-import bisect
 import collections
 import csv
 import json
-import math
 import re
 import statistics
 import sys
@@ -14,9 +12,9 @@ SKIP_SIGNALS = {"POWER", "GROUND"}
 
 
 def routed_wires(block, micron):
-    nets = {}
-    decoder = None
+    # odb is there only under openroad -python, which the other commands do without
     import odb
+    nets = {}
     decoder = odb.dbWireDecoder()
     for net in block.getNets():
         if net.getSigType() in SKIP_SIGNALS:
@@ -276,6 +274,64 @@ def read_spef(file_name):
     return nets
 
 
+def resistor_networks(file_name, wanted):
+    """Resistors of the wanted nets, with nodes named inst/pin or net:node."""
+    names = {}
+    networks = {}
+    scale = 1.0
+    current = None
+    in_resistors = False
+    with open(file_name) as spef:
+        for line in spef:
+            if line.startswith("*R_UNIT"):
+                scale = float(line.split()[1]) * {"OHM": 1.0, "KOHM": 1000.0}[line.split()[2]]
+            elif line.startswith("*D_NET"):
+                name = names.get(line.split()[1], line.split()[1]).replace("\\", "")
+                current = name if name in wanted else None
+                if current:
+                    networks[current] = []
+                in_resistors = False
+            elif not networks and current is None and line.startswith("*") and line[1:2].isdigit():
+                words = line.split()
+                if len(words) == 2:
+                    names[words[0]] = words[1]
+            elif current is None:
+                continue
+            elif line.startswith("*RES"):
+                in_resistors = True
+            elif line.startswith("*"):
+                in_resistors = False
+            elif in_resistors:
+                words = line.split()
+                if len(words) >= 4:
+                    networks[current].append((node_name(words[1], names), node_name(words[2], names), float(words[3]) * scale))
+    return networks
+
+
+def node_name(node, names):
+    node = node.replace("\\", "")
+    if ":" not in node:
+        return names.get(node, node)
+    owner, pin = node.rsplit(":", 1)
+    return names.get(owner, owner).replace("\\", "") + "/" + pin
+
+
+def sink_resistance(resistors, source, sink):
+    neighbours = collections.defaultdict(list)
+    for first, second, value in resistors:
+        neighbours[first].append((second, value))
+        neighbours[second].append((first, value))
+    distance = {source: 0.0}
+    queue = [source]
+    while queue:
+        node = queue.pop()
+        for other, value in neighbours[node]:
+            if other not in distance:
+                distance[other] = distance[node] + value
+                queue.append(other)
+    return distance.get(sink)
+
+
 LATE = 1.05
 EARLY = 0.95
 CROWDED = (55.0, 77.0, 55.0, 77.0)
@@ -524,6 +580,31 @@ def compare(args):
                 count, ext_sum, est_sum = groups[name]
                 rows.append([name, count, f"{ext_sum:.1f}", f"{est_sum:.1f}", f"{est_sum - ext_sum:+.1f}", f"{est_sum / ext_sum:.3f}"])
             table(f"{domain} cells by estimated over extracted wire capacitance of the driven net", header, rows)
+
+    # driver to load resistance of the data wires
+    data_wires = [stage for stage in stage_rows if stage["domain"] == "data" and not stage["cell"] and stage["net"] in nets]
+    wanted = {stage["net"] for stage in data_wires}
+    ext_networks = resistor_networks(args.extracted_spef, wanted)
+    est_networks = resistor_networks(args.estimated_spef, wanted)
+    groups = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
+    for stage in data_wires:
+        if stage["net"] not in ext_networks or stage["net"] not in est_networks:
+            continue
+        ext_r = sink_resistance(ext_networks[stage["net"]], stage["from"], stage["to"])
+        est_r = sink_resistance(est_networks[stage["net"]], stage["from"], stage["to"])
+        if ext_r is None or est_r is None:
+            continue
+        for name in ("all", bucket(nets[stage["net"]]["dr"], [20, 50], " um")):
+            group = groups[name]
+            group[0] += 1
+            group[1] += ext_r
+            group[2] += est_r
+            group[3] += stage["extracted"]
+            group[4] += stage["estimated"]
+    rows = [[name, count, f"{ext_r / 1e3:.0f}", f"{est_r / 1e3:.0f}", f"{est_r / ext_r:.3f}", f"{est_delay / ext_delay:.3f}"]
+            for name, (count, ext_r, est_r, ext_delay, est_delay) in sorted(groups.items())]
+    table("data wires, driver to load resistance by routed length",
+          ["group", "stages", "extracted kohm", "estimated kohm", "ratio", "delay ratio"], rows)
 
     # path nets and every net: lengths, layers and RC
     path_nets = {stage["net"] for stage in stage_rows if not stage["cell"] and stage["net"] in nets}
