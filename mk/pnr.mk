@@ -176,7 +176,9 @@ $(PNR_DIR)/final.odb $(PNR_DIR)/final.v $(PNR_DIR)/final.spef: $(PNR_DIR)/final.
 # estimated against extracted parasitics on one run's global route and
 # finished route: the worst RC_PATHS endpoints at SS, stage by stage, and the
 # nets' layers and RC. RC_SETTING names a file sourced after flow/rc.tcl in
-# the estimated session, to time a proposed estimate under RC_LABEL.
+# the estimated session, to time a proposed estimate under RC_LABEL. The net
+# table and the extracted session stay in RC_DIR and are made again only once
+# removed, so a new run or path count needs a new RC_DIR.
 .PHONY: rc-correlation
 RC_RUN ?= $(PNR_DIR)
 RC_DIR ?= $(BUILD)/rc_correlation

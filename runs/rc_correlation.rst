@@ -233,19 +233,21 @@ clock, already 1.2 times its extracted wire delay, slower still, and with
 Commands
 --------
 
-The two sessions on flow/rc.tcl were run by hand with the environment that
-the make rule sets, and the fitted one through the rule::
+The net table and the extracted session were first run by hand with the
+environment that the make rule sets, and both estimates then through the
+rule, which skips the first two steps while their outputs are in place. The
+estimate on flow/rc.tcl gave the same figures by hand and through the
+rule::
 
    openroad -python -no_init scripts/rc_correlation.py wires --route /var/cache/rce-build-11/pnr/route.odb \
        --grt /var/cache/rce-build-11/pnr/grt.odb --out build/rc_correlation/nets.csv
    SDC=constraints/rce_flow.sdc RC_SOURCE=extracted RC_PATHS=300 RC_DB=.../final.odb RC_SPEF=.../final.spef \
        RC_OUT=build/rc_correlation/extracted RC_STAGES=build/rc_correlation/stages.tcl openroad -no_init -exit scripts/rc_correlation.tcl
-   SDC=constraints/rce_flow.sdc RC_SOURCE=estimated RC_DB=.../grt.odb \
-       RC_OUT=build/rc_correlation/estimated RC_STAGES=build/rc_correlation/stages.tcl openroad -no_init -exit scripts/rc_correlation.tcl
+   make rc-correlation RC_RUN=/var/cache/rce-build-11/pnr
    make rc-correlation RC_RUN=/var/cache/rce-build-11/pnr RC_SETTING=<rc.tcl with the fitted layers> RC_LABEL=proposed
 
 A session took 4 to 6 minutes and up to 3.1 GB on four threads, the
-extracted one most, reading final.spef.
+extracted one most, reading final.spef. The net table took 41 s.
 
 Not checked
 -----------
@@ -259,8 +261,9 @@ sign-off modes were not. Path slacks are rebuilt from edge delays, within
 not from the router's own segments, and the estimate's pin stubs are not
 counted in them. The crowded region is judged by each net's bounding-box
 centre. The comparison stops when the two databases differ in cells or nets
-or when the two sessions timed other stages, but no bad-input case shows it
-failing yet. The comment in flow/rc.tcl that the clock tree is routed on M5
+or when the two sessions timed other stages. It was seen to stop on a
+summary with one cell less and on a stage list with one pin renamed, both
+edited by hand, but no case in tests/cases and no make target show it yet. The comment in flow/rc.tcl that the clock tree is routed on M5
 does not hold for run 11, whose clock wire is 85% on M2 and M3; set_wire_rc
 -clock was not studied, because the global-route estimate uses the layer
 values.
