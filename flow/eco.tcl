@@ -41,6 +41,49 @@ global_route -start_incremental
 repair_design
 repair_slack $::env(SETUP_ITERATIONS)
 
+# hold misses that repair_timing leaves
+# Hold repair stops on some scan inputs and leaves them (run 11's global route
+# at -57.1 ps on u_cmd_table.hit_capsule[114]_reg/SI, run 12's tree at
+# -17.8 ps on u_key_table.queue_rd_ptr[3]_reg/SI). A delay cell goes in front
+# of each such pin alone, so the other loads of its net keep their timing,
+# and only where the pin's setup slack at SS can pay for it.
+proc hold_misses {margin} {
+    set pins {}
+    foreach corner {SS FF} {
+        foreach path [find_timing_paths -path_delay min -corner $corner -slack_max [expr {$margin * 1e-12}] \
+            -group_path_count 100000 -endpoint_path_count 1] {
+            set pin [get_full_name [get_property $path endpoint]]
+            if {[string match */* $pin]} {
+                lappend pins $pin
+            }
+        }
+    }
+    return [lsort -unique $pins]
+}
+set mended 0
+for {set round 0} {$round < 4} {incr round} {
+    set added 0
+    foreach name [hold_misses 12] {
+        set pin [get_pins $name]
+        set setup [find_timing_paths -path_delay max -corner SS -to $pin]
+        if {[llength $setup] > 0 && [get_property [lindex $setup 0] slack] < 120e-12} {
+            continue
+        }
+        set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+        set dbu [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $pin \
+            -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+            -buffer_name hold_mend_$mended -net_name hold_mend_net_$mended
+        incr mended
+        incr added
+    }
+    puts "hold mend round $round: $added delay cells"
+    if {$added == 0} {
+        break
+    }
+}
+puts "hold mend: $mended delay cells"
+
 # Only new and resized cells may move, so the unchanged ones stay locked for
 # legalization. A resized cell grows in place and can overlap a locked
 # neighbour (DPL-0033 on run 10's first ECO, five overlaps).
