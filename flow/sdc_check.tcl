@@ -13,7 +13,8 @@ proc mended {lib} {
     set text [read $file]
     close $file
     regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text
-    set copy [file dirname $out]/[file tail $lib]
+    # one copy a mode, since the modes are checked side by side
+    set copy $out.[file tail $lib]
     set file [open $copy w]
     puts -nonewline $file $text
     close $file
