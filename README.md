@@ -8,7 +8,7 @@ The documents are in `doc/`, in reStructuredText: the Response and completion en
 
 ## Status
 
-The block is **not signed off**. Run 10 is the first routed layout and the first `signoff` run on one. It took run 9's repaired placement through the tree and global route of the run 9 record's trial, a detailed route bounded at seven iterations (517 router markers left), fill and the GDS stream, and `signoff` ran to its verdict on both workloads (`runs/route_run10.rst`): SIGNOFF FAIL on the shift workload at 864214e, whose structure and crossings entries were then mended, and SIGNOFF OPEN on the flood workload at 392fffb, every failing item on the pending list. The ECO on the routed database repaired setup to -121.7 ps (its own estimate) but was stopped before its detailed route, so the GDS is the detailed route's. Run 11, the first layout whose registers keep their array index and whose clock trunks carry the spaced rule, was routed to 19 router markers in seven iterations and streamed (`runs/route_run11.rst`). `signoff`'s layout checks on it (`--only slack,clocks,electrical,routing,lvs`, not a whole run) give setup -181.8 ps at SS on 2,731 endpoints, hold -46.0 ps at FF (no hold repair after the tree and no ECO), 6 slew misses, 17 router markers and 5 shorts, and its register check passes on the same netlist. Every failing class has a row in `signoff/pending`. The table gives the specification's targets against what has been measured, with the commit and run that gave each figure.
+The block is **not signed off**. Run 10 is the first routed layout and the first `signoff` run on one: SIGNOFF FAIL on the shift workload at 864214e, whose structure and crossings entries were then mended, and SIGNOFF OPEN on the flood workload at 392fffb, every failing item on the pending list (`runs/route_run10.rst`). Run 11, the first layout whose registers keep their array index and whose clock trunks carry the spaced rule, was routed to 19 router markers in seven iterations and streamed (`runs/route_run11.rst`); `signoff`'s layout checks on it (`--only slack,clocks,electrical,routing,lvs`, not a whole run) give setup -181.8 ps at SS on 2,731 endpoints, hold -46.0 ps at FF (no hold repair after the tree and no ECO), 6 slew misses, 17 router markers and 5 shorts, and its register check passes on the same netlist. Run 12 (`runs/route_run12.rst`) is the first layout with the 2.7 um M5 grid, a buffer at every switching port and the ECO's hold mend; its global route has no overflow and the grid cost under 3 points of M5, but setup on the global routes is -137.2 ps (run 11 -99.0), and its detailed route had not converged when this was written. Every failing class has a row in `signoff/pending`, which still gives run 10's and run 11's figures until a whole run on run 12 replaces them. The table gives the specification's targets against what has been measured, with the commit and run that gave each figure.
 
 | Target | Specification | Measured | Commit, run |
 | --- | --- | --- | --- |
@@ -33,12 +33,13 @@ The RTL is frozen at commit 24775b3; later commits change only a comment in `rtl
 
 Open, in the order of the next work:
 
-- Routing. Run 10's global route gave the 43 long clock trunks double width, which breaks the rect-only rule and the kit's width rules (399 of its 517 router markers, and W.3 and AUX.3 in DRC); the global-route stage now gives them double spacing at the default width, first run in run 11 (zero overflow; M2 51.0%, M3 52.4%, M7 2.3% used). The detailed route needs more than seven iterations, and the ECO stage must route its repair (setup -121.7 ps and hold +10.1 ps before its route on run 10).
-- Sign-off. Record a run with `--record`, and close the classes in `signoff/pending`: setup -196.3 ps at SS, hold -24.1 ps at FF, slew (557 pins at SS), port skew 63.7 ps, clock slew 172.3 ps at TT on six pins, DRC, LVS shorts and the register names for the RTL check.
-- IR. The flood workload drops 2.96% and 3.16% against 2.4%. The drop is local: the worst points sit at the ends of the row segments beside macros, which the M1 rails feed from a single M5 strap up to 5.4 um away, while most of the L drops 3 to 5 mV. With the M5 straps at half the pitch, rebuilt on run 10's route, the flood drop was 1.56% and 1.41% (`runs/ir_grid_trial.rst`), and the grid stage now builds that pitch (commit 9868ef9). No run from the grid stage has been made with it yet, so its cost to routing is not known.
-- Clock. The g0 tree has 366.6 ps of skew at SS on run 10's final database, measured from its earliest arrival (125.1 ps) at the two reset synchronizer stages that are clocked from the root on purpose; the figure without them was not computed. The macro clock pins miss the 45 ps lead of DR11 at FF on all 14 macros, by -13.3 to -67.4 ps (`signoff/pending`), because the registers that launch into them are the earliest on their trees. A buffered branch from each group root met it on the two staging banks only, for 36 to 59 ps of setup (`runs/dr11_trial.rst`), and was not taken. The tree builder leaves g2's registers 40 to 60 ps after the other groups, which costs the exchange between `u_stage` and `u_cq` up to 114 ps; evening the groups moved the slack into the loop's other direction (`runs/skew_trial.rst`), so the loop's own delay must come down.
+- Setup. The largest family is the exchange between `u_stage` (group 2) and `u_cq` (group 1): the drain pick's decode fans out to the 2,304 slot registers of `u_cq`, which the placer spreads over 130 x 80 um of the south arm (run 11's final database), so its fanout buffers cross the arm, and the two ends sit on separate group trees, which pay the derates on both. Run 12 adds the allocate FIFO's empty flag into the 1,024 command valid bits and the key records (808 endpoints after the tree). The estimate on global routes is kind by about 83 ps (`runs/rc_correlation.rst`); layer values fitted to run 11's extraction take the estimate from -99.0 to -143.8 ps against -181.8 ps extracted and are proposed for the next run. The next attempts are a placement region that keeps `u_cq`'s slot registers near the drain arbiter, and the fitted wire values.
+- Routing. Run 11 ended at 19 router markers after seven iterations, 7 of its 11 places on OA222x2 cells packed 275 to a 12 x 24 um window of the south arm, so the tree and global-route stages now pad those cells by a site on each side. Run 12, with the denser M5 grid, began its detailed route at 50,605 violations (run 11 44,803) and stood at 386 after six iterations (run 11 26).
+- Sign-off. Record a run with `--record`, and close the classes in `signoff/pending`: setup, hold (run 11 -46.0 ps at FF without an ECO; the ECO now repairs hold on extracted parasitics and puts a delay cell in front of each pin that hold repair leaves, -46.0 to -5.9 ps at FF when tried on run 11's final database), slew, port skew, clock slew at TT, DRC, LVS shorts and the register names for the RTL check. Every switching port now has a buffer (run 11 left 19 without).
+- IR. The flood workload dropped 2.96% and 3.16% against 2.4% on run 10, at the first cells of M1 rail segments that start in a macro's halo and are fed from a strap 4.4 um away (`runs/ir_report_run10.rst`, drop maps from `make ir-report`). With the M5 straps at half the pitch, rebuilt on run 10's route, the drop was 1.56% and 1.41% (`runs/ir_grid_trial.rst`). Run 12 is built with that grid; its IR has not been run yet. The shift workload's power with the current macro view has not been measured.
+- Clock. The clock report (`make clock-report`, `runs/clock_report_run11.rst`) misses 11 of the clock tree targets on run 11: g2 arrives 43 to 65 ps after the other groups in func, g0 and g3 have over 100 ps of skew at SS, the insertion delay reaches 509.7 ps against 450, and g3 and the ring, which share `test_clk3`, are 158.6 ps apart at SS in test. The macro clock lead is now reported without a bound (all 14 lag their launching registers at FF, by 1.4 to 83.1 ps), since the requirement is sign-off hold at the macro inputs. Evening the groups alone moved the slack into the loop's other direction (`runs/skew_trial.rst`).
 - Mutants. Two survivors remain, the size-one full test of `rce_cq` (line 273) and a second-entry sequence load of `rce_stage` (line 498). The specification's Verification section argues both equivalent: the first is backed by a formal proof on `rce_regs` and `rce_cq` together, the second by simulation with a shadow register only (its formal check did not finish). No test can catch them. The draw is sensitive to machine load: with other formal jobs running, signoff's proof of mutant 16 in `rce_regs` timed out once and counted it as a survivor (still 28 of 30).
-- Known weaknesses. Keyed completions meet the 11-cycle bound with no cycle to spare. Shift group 3 holds about half the flops of the others (chains of 527 against 988 to 1,136). `signoff`'s own `utilisation_pct` divides by the square core, so the project's check (`make place-check`) counts over the L. The synchronized core reset is one buffered net to every unit, about 1 ns of buffers at SS. Chains 12 and 13 switch between the ring root and the group 3 root several times. The case generator does not model the key barrier's re-entry delay, so a new test that leaves one pending can fail on correct RTL.
+- Known weaknesses. Keyed completions meet the 11-cycle bound with no cycle to spare. Shift group 3 holds about half the flops of the others (chains of 527 against 988 to 1,136). `signoff`'s own `utilisation_pct` divides by the square core, so the project's check (`make place-check`) counts over the L. The synchronized core reset is one buffered net to every unit, about 1 ns of buffers at SS. Chains 12 and 13 switch between the ring root and the group 3 root several times. The case generator does not model the key barrier's re-entry delay, so a new test that leaves one pending can fail on correct RTL. The abstract's OVERLAP shape is dropped by OpenROAD, whose ASAP7 technology LEF has no OVERLAP layer (`make views-check` reads it with the layer restored), and M8 and M9 between the supply straps are not obstructed. The views' constraints pick their port reference registers at SS, while sign-off picks one at each corner. The clock report reads the shift mode with the scan enable's case analysis lifted, so its shift figures equal capture's. The IR report reads the instance power lists from the scripts that `signoff` writes, and would not notice a change of their form that still parses.
 
 ## Tools
 
