@@ -104,6 +104,8 @@ SETUP_ITERATIONS ?= 60
 # setup repair on the routed database, in iterations of repair_timing with
 # extracted parasitics at both corners
 ECO_SETUP_ITERATIONS ?= 10
+# last detailed-route iteration of the ECO's own route
+ECO_DRT_END_ITERATION ?= $(DRT_END_ITERATION)
 # global-route capacity held back, by layer
 GRT_ADJUSTMENT ?= M2 0.3 M3-M7 0.15
 # setup repair on the global route, in iterations of repair_timing
@@ -127,7 +129,7 @@ $(PNR_DIR)/final.inputs: FORCE
 	@STAMP_EXTRA="$(FINAL_STAGE)" scripts/stamp.sh $@ $(PNR_COMMON) $(PNR_STAGE) flow/finish.tcl scripts/stream_gds.py scripts/route_image.py $(PNR_SDC_FILES)
 
 $(PNR_DIR)/eco.inputs: FORCE
-	@STAMP_EXTRA="$(ECO_SETUP_ITERATIONS) $(DRT_END_ITERATION)" scripts/stamp.sh $@ $(PNR_COMMON) $(PNR_STAGE) flow/eco.tcl $(PNR_SDC_FILES)
+	@STAMP_EXTRA="$(ECO_SETUP_ITERATIONS) $(ECO_DRT_END_ITERATION)" scripts/stamp.sh $@ $(PNR_COMMON) $(PNR_STAGE) flow/eco.tcl $(PNR_SDC_FILES)
 
 $(PNR_DIR)/cts.odb: $(PNR_DIR)/cts.inputs $(PNR_DIR)/repair.odb
 	$(PNR_ENV) SETUP_ITERATIONS=$(SETUP_ITERATIONS) $(TIMED) $(OPENROAD) flow/cts.tcl > $(PNR_DIR)/cts.log 2>&1 || { tail -n 20 $(PNR_DIR)/cts.log; exit 1; }
@@ -176,7 +178,7 @@ endef
 # The routed database passes the ECO stage, which repairs what the extracted
 # timing still misses; with nothing to repair it reroutes nothing.
 $(PNR_DIR)/eco.odb: $(PNR_DIR)/eco.inputs $(PNR_DIR)/route.odb
-	$(PNR_ENV) SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) DRT_END_ITERATION=$(DRT_END_ITERATION) $(TIMED) $(OPENROAD) flow/eco.tcl > $(PNR_DIR)/eco.log 2>&1 || { tail -n 20 $(PNR_DIR)/eco.log; exit 1; }
+	$(PNR_ENV) SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) DRT_END_ITERATION=$(ECO_DRT_END_ITERATION) $(TIMED) $(OPENROAD) flow/eco.tcl > $(PNR_DIR)/eco.log 2>&1 || { tail -n 20 $(PNR_DIR)/eco.log; exit 1; }
 	@cat $(PNR_DIR)/eco_before.txt $(PNR_DIR)/eco_timing.txt
 
 # FINAL_STAGE=route takes the GDS straight from the detailed route, for a
