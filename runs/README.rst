@@ -433,3 +433,36 @@ positive).
      - -
      - -
      - ir_report_run10.rst
+   * - run 12, placement and repair
+     - 5e671a0
+     - placement with a buffer at every switching port, repair
+     - -44.9
+     - -4.7
+     - -
+     - -
+     - -
+     - -
+     - -
+     - route_run12.rst
+   * - run 12, tree and hold repair
+     - 3795be9
+     - tree with OA222x2 padded, 60 setup iterations, hold repair
+     - -85.0
+     - -78
+     - +12.2 (SS), -17.6 (FF)
+     - -
+     - -
+     - 13,883
+     - 93,249
+     - route_run12.rst
+   * - run 12, global route and repair on its wires
+     - 3795be9
+     - global route on the 2.7 um M5 grid, slew, load and 30 setup iterations
+     - -137.2
+     - -155
+     - -54.0 (SS), -55.2 (FF), not repaired
+     - 0
+     - -
+     - 13,957
+     - 93,927
+     - route_run12.rst

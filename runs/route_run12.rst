@@ -1,0 +1,160 @@
+Run 12: port buffers, the 2.7 um M5 grid and the hold mend in the ECO
+=====================================================================
+
+Run 12 is a whole run from the floorplan on main, begun at commit 5e671a0
+with the pin-access padding of commit 3795be9 and the ECO step of commit
+1edd6c6 in place before each stage started. Synthesis was taken from run 11,
+whose inputs it shares (its stamp matched). It is the first layout with the
+grid stage's M5 straps at 2.7 um (commit 9868ef9), with a buffer at every
+switching port, and with the OA222x2 cells padded by a site on each side at
+the tree and global-route stages. Detailed routing ran on fourteen threads
+with a bound of 21 iterations, and the ECO, now the stage that the GDS is
+streamed from, had 20 setup iterations.
+
+Placement and repair
+--------------------
+
+``buffer_ports`` gave 389 input and 294 output ports a BUFx2 ahead of
+``repair_design``; the clock ports, the unused inputs and the tied outputs
+were left alone. Utilization over the L at global placement stayed at
+54.47% (16,246 of 29,826 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (SS)
+     - run 11
+     - run 12
+   * - worst setup before repair
+     - -1,904.0 ps
+     - -1,729.1 ps
+   * - after repair
+     - -35.5 ps
+     - -44.9 ps (TNS -4.7 ns), 1,499 s
+   * - after the tree, before its repair
+     - -179.1 ps
+     - -149.1 ps, hold -179.9 ps at SS and -139.6 ps at FF
+   * - after the tree's repair (SS setup, SS and FF hold)
+     - -86.6 ps (TNS -48 ns), +12.0 ps, +11.6 ps
+     - -85.0 ps (TNS -78 ns), +12.2 ps, -17.6 ps
+   * - tree stage time
+     - 2,916 s
+     - 2,654 s
+
+The tree's hold repair found 4,629 endpoints and ended with one it could
+not mend, ``u_key_table.queue_rd_ptr[3]_reg/SI`` at -17.8 ps with its
+margin (FF -17.6 ps, two endpoints), the same kind of stall as run 11's on
+``u_cmd_table.hit_capsule[114]_reg/SI``.
+
+The failing endpoints after the tree (placement estimate, 2,727 against
+1,613 on run 11's tree database) add one family that run 11 did not have:
+the allocate FIFO's empty flag into the command and key tables' valid bits
+(``u_alloc.fifo_empty`` to ``u_key_table.record_valid``, 416 endpoints, and
+to ``u_cmd_table.cmd_valid``, 392). The exchange between ``u_stage`` and
+``u_cq`` stays the largest (479, 426 and 191 endpoints into
+``next_slot``, ``after_slot`` and ``tail``).
+
+Global route
+------------
+
+The route had no overflow. The grid's doubled M5 straps cost little
+routing resource:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer use
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - run 11 (M5 straps at 5.4 um)
+     - 51.0%
+     - 52.4%
+     - 29.3%
+     - 22.3%
+     - 22.3%
+     - 2.3%
+   * - run 12 (2.7 um)
+     - 51.1%
+     - 53.7%
+     - 30.3%
+     - 24.8%
+     - 22.7%
+     - 3.2%
+
+Timing on the global routes was worse than run 11's after the same repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (SS setup, hold at SS and FF)
+     - run 11
+     - run 12
+   * - before repair
+     - -219.1 ps (TNS -137 ns), -60.4 ps, -54.9 ps
+     - -157.0 ps (TNS -224 ns), -54.0 ps, -55.2 ps
+   * - slew and load repair
+     - 384 and 7 violations, 669 buffers
+     - 382 and 7 violations, 674 buffers
+   * - after 30 setup iterations
+     - -99.0 ps (TNS -77 ns)
+     - -137.2 ps (TNS -155 ns), worst ``u_stage.head_ready[41]_reg/D``
+   * - stage time
+     - 1,620 s
+     - 1,619 s
+
+The worst endpoint moved into the loop's other direction (from ``u_cq``
+back into ``u_stage.head_ready``), and the total negative slack doubled
+with the new FIFO family. The estimate is known to be kind by about 83 ps
+on run 11 (RC correlation on run 11), so the route was started knowing that
+setup would stay open.
+
+Detailed route
+--------------
+
+The detailed route runs on fourteen threads with a bound of 21 iterations
+(``make route DRT_END_ITERATION=20 DRT_THREADS=14``). It began at more
+violations than run 11's and falls more slowly, since the doubled M5 straps
+bring twice the via stacks from M1 to M5 through M2 to M4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - run 11
+     - 44,803
+     - 9,450
+     - 8,064
+     - 590
+     - 71
+     - 26
+     - 19
+     - ``-``
+     - ``-``
+   * - run 12
+     - 50,605
+     - 12,702
+     - 11,622
+     - 1,617
+     - 606
+     - 386
+     - 270
+     - 168
+     - 116
+
+Iteration 0 took 24.5 minutes and the peak memory was 28.8 GB. The route was
+still running when this record was first written; the ECO (20 setup
+iterations, its own route bounded at nine iterations), the finish stage and
+sign-off follow.
