@@ -68,6 +68,6 @@ The project needs these installed tools, used where they lie: `signoff` (the sig
 | `make macro-lib` | writes `build/macro/fakeregfile_128x64.lib`, the kit's register file view without its placeholder power, which the sign-off configuration reads so that each macro counts the specification's 3 mW |
 | `make views` | the hand-off views of the final database in `build/views`: timing models at SS, TT and FF (`views-lib`, each in a session of its own and marked as estimates, since the register file has a typical view only), the abstract LEF with the L as its obstruction and overlap and the supply straps on M8 and M9 (`views-abstract`), the SDC of each mode without port drivers (`views-sdc`), the GDS with the register files as named black boxes (`views-gds`), the netlist and the one SPEF that the kit's single extraction rule set gives (`views-netlist`, `views-spef`); `make views-check` reads them back against the final database and `make views-check-bad` shows it failing on its cases. Built and checked on run 11's final database, not yet on the layout of record |
 
-On a clean checkout of commit 4a4a12a with an empty home folder, `make ci` passed its seven steps in 31 minutes 34 seconds on this machine (the function checks in 639 s beside the constraint check in 752 s and placement in 881 s, then the floorplan checks and `signoff run --early` in 241 s), over the 20-minute aim, with run 11's global route running beside it. A rehearsal of aeaca6f took 25 minutes 1 second.
+On a clean checkout of commit 47ddbc3 with an empty home folder, `make ci` passed its ten steps in 23 minutes 10 seconds on this machine, with run 12's detailed route running beside it: synthesis 317 s, then placement 813 s beside the constraint check of the four modes (106 s) and the function checks beside both (570 s), then the floorplan checks and `signoff run --early` (239 s). The rehearsal of 4a4a12a, with the constraint check ahead of placement, took 31 minutes 34 seconds. Later commits change the ECO's route bound, records and documents only.
 
 `build/` is a working folder and is never committed. Each stage reruns when the content of its inputs changes (`scripts/stamp.sh`).
