@@ -53,7 +53,7 @@ reset)
     ;;
 esac
 
-iverilog -g2012 -I "$include" -o "$out/$mode.vvp" -s $top "tb/scan/$top.sv" "$design" "$cells" $models \
+iverilog -g2012 -I "$include" -I tb/scan -o "$out/$mode.vvp" -s $top "tb/scan/$top.sv" "$design" "$cells" $models \
     > "$out/${mode}_build.log" 2>&1 || { tail -n 20 "$out/${mode}_build.log"; echo "FAIL the simulation did not build"; exit 1; }
 # the last line decides, so a run that stops early or hangs fails
 timeout 600 vvp -n "$out/$mode.vvp" $plusargs > "$out/$mode.log" 2>&1 || true
