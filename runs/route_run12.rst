@@ -158,3 +158,26 @@ Iteration 0 took 24.5 minutes and the peak memory was 28.8 GB. The route was
 still running when this record was first written; the ECO (20 setup
 iterations, its own route bounded at nine iterations), the finish stage and
 sign-off follow.
+
+Placement region trial for the completion queue
+-----------------------------------------------
+
+The drain pick's decode reaches the 2,304 slot registers of ``u_cq``, which
+run 11's placement spread over x = 2 to 134 um and y = 2 to 82 um (means 74
+and 35 um for ``after_slot``), while the pick's own registers
+(``u_stage.head_ready``, ``rr_mask``) sit near (55, 80) um. A trial on run
+12's grid database put ``u_cq``'s 4,461 registers in a region group
+(``odb::dbRegion_create``, ``dbGroup_create``, default type) over the corner
+square of the L, 60 x 60 um and then 72 x 66 um, ahead of the stage's
+global placement, in a build folder of its own. Both times the placer
+stopped::
+
+   [INFO GPL-0025] Ideal bin area:                 -1.222 um^2
+        0 |   1.8718 |  4.811524e+05 |   +0.00% |  3.35e-10 |  (cq_group)
+      540 |   1.8718 |  1.144684e+06 |   +0.00% |  8.28e+01 |  (cq_group)
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation
+
+The group's overflow never moved from 1.87, and its ideal bin area came out
+negative, so the region's density target was not computed. The trial gave
+no placement and no figure; a fence of another type, or guides on the
+placer's command line, were not tried.
