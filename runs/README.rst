@@ -466,3 +466,14 @@ positive).
      - 13,957
      - 93,927
      - route_run12.rst
+   * - run 12, detailed route (ended by the session's end)
+     - 3795be9
+     - detailed route on fourteen threads, bound 21 iterations; ended in iteration 11
+     - -
+     - -
+     - -
+     - 0
+     - 76 router markers after iteration 10 (run 11 19 after 6)
+     - -
+     - -
+     - route_run12.rst

@@ -133,6 +133,8 @@ bring twice the via stacks from M1 to M5 through M2 to M4:
      - 6
      - 7
      - 8
+     - 9
+     - 10
    * - run 11
      - 44,803
      - 9,450
@@ -141,6 +143,8 @@ bring twice the via stacks from M1 to M5 through M2 to M4:
      - 71
      - 26
      - 19
+     - ``-``
+     - ``-``
      - ``-``
      - ``-``
    * - run 12
@@ -153,11 +157,19 @@ bring twice the via stacks from M1 to M5 through M2 to M4:
      - 270
      - 168
      - 116
+     - 96
+     - 76
 
-Iteration 0 took 24.5 minutes and the peak memory was 28.8 GB. The route was
-still running when this record was first written; the ECO (20 setup
-iterations, its own route bounded at nine iterations), the finish stage and
-sign-off follow.
+Iteration 0 took 24.5 minutes, iterations 4 to 9 four to six minutes each,
+and iteration 10 thirteen; the peak memory was 29.8 GB. From iteration 4 on,
+the router worked on one or two threads for most of each iteration. The
+markers after iteration 10 were 22 shorts, 36 end-of-line keep-outs, 14
+metal spacings, 9 end-of-line and 3 cut spacings on M2 to M4. The session
+ended in iteration 11, which ended the route, so run 12 has no routed
+database, no ECO, no GDS and no sign-off run. The bound of 21 iterations was
+set for convergence without regard to the session's length; the next route
+of this database needs a bound that leaves time for the ECO and sign-off.
+Its databases through global route stay in the build folder.
 
 Placement region trial for the completion queue
 -----------------------------------------------
