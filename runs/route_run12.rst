@@ -161,10 +161,11 @@ bring twice the via stacks from M1 to M5 through M2 to M4:
      - 76
 
 Iteration 0 took 24.5 minutes, iterations 4 to 9 four to six minutes each,
-and iteration 10 thirteen; the peak memory was 29.8 GB. From iteration 4 on,
-the router worked on one or two threads for most of each iteration. The
-markers after iteration 10 were 22 shorts, 36 end-of-line keep-outs, 14
-metal spacings, 9 end-of-line and 3 cut spacings on M2 to M4. The session
+and iteration 10, the router's first on its guide tiles, 24.8 minutes; the
+peak memory was 29.8 GB. From iteration 4 on, the router worked on one or
+two threads for most of each iteration. The 76 markers after iteration 10
+were 29 shorts, 27 end-of-line keep-outs, 11 metal spacings, 6 end-of-line
+and 3 cut spacings, all on M2 to M4 and their vias. The session
 ended in iteration 11, which ended the route, so run 12 has no routed
 database, no ECO, no GDS and no sign-off run. The bound of 21 iterations was
 set for convergence without regard to the session's length; the next route
