@@ -59,9 +59,12 @@ The project needs these installed tools, used where they lie: `signoff` (the sig
 | `make place-check` | holds the placed design to the floorplan and scan targets |
 | `make synth-timing` | times the synthesized netlist at SS with buffer trees and no wires, worst path by unit, for judging RTL changes |
 | `make repair` | timing repair after placement, `build/pnr/repair.odb` |
-| `make cts`, `make grt`, `make route`, `make eco`, `make gds` | clock tree with hold repair, global route with repair on its wires, detailed route (`DRT_END_ITERATION`, `DRT_THREADS`), the timing ECO on the routed database (extracted parasitics), and fill with the GDS stream (`build/pnr/final.gds`, from the ECO's database, or from the detailed route with `FINAL_STAGE=route`) |
+| `make cts`, `make grt`, `make route`, `make eco`, `make gds` | clock tree with hold repair, global route with repair on its wires, detailed route (`DRT_END_ITERATION`, `DRT_THREADS`), the timing ECO on the routed database (extracted parasitics, `ECO_SETUP_ITERATIONS`, its own route bound `ECO_DRT_END_ITERATION`), with a delay cell in front of each pin that hold repair leaves, and fill with the GDS stream (`build/pnr/final.gds`, from the ECO's database, or from the detailed route with `FINAL_STAGE=route`) |
 | `make scan-sim`, `make reset-sim` | the gate-level scan shift simulation of every chain and the four-state reset check in Icarus, on `build/pnr/final.v` (or `SCAN_NETLIST`); `make scan-sim-bad` and `make reset-sim-bad` show each failing on its cases |
 | `make ring-map-check` | compares the register-ring map of the interface document with the decode of `rce_regs` and `rce_ring` (addresses, names, access, fields, constant values); `make ring-map-check-bad` shows it failing on two counters whose addresses are exchanged |
+| `make clock-report` | the clock report of a database (`CLOCK_DB`, the tree's by default, `CLOCK_SPEF` for extracted wires), one session a mode and corner: sinks, insertion delay, skew, slew, offsets between groups and the tree's levels, judged against `scripts/clock_limits.txt`, the targets of the specification's Clock tree targets section; `make targets` runs it on the final database |
+| `make ir-report` | drop maps and worst points of each rail from the flood and shift sign-off folders (`IR_FLOOD`, `IR_SHIFT`), with the figures at 1.25 times the measured power by linear scaling; `make ir-report-bad` shows it failing on its cases |
+| `make rc-correlation` | the estimated against the extracted delay of the worst setup paths, stage by stage, for a global-route database and a final database with its SPEF |
 | `make ir-early` | the early IR estimate on the placed grid |
 | `make targets` | the project's own target checks on `build/pnr/final.odb` (or `TARGETS_DB`): SLVT share, hold-buffer area, utilization over the L, port edges, the flow's clock report and the bump feed points of the sign-off configuration; `make targets-bad` shows each one failing on its case in `tests/cases/` |
 | `make signoff` | builds to `build/pnr/final.gds`, runs `signoff` once for each workload, one after the other (flood and shift, reports in `build/signoff/rce-flood` and `build/signoff/rce-shift`), and then the own checks, on `THREADS` threads; it fails unless both runs give `SIGNOFF PASS` and every own check passes |
