@@ -39,7 +39,7 @@ Open, in the order of the next work:
 - IR. The flood workload dropped 2.96% and 3.16% against 2.4% on run 10, at the first cells of M1 rail segments that start in a macro's halo and are fed from a strap 4.4 um away (`runs/ir_report_run10.rst`, drop maps from `make ir-report`). With the M5 straps at half the pitch, rebuilt on run 10's route, the drop was 1.56% and 1.41% (`runs/ir_grid_trial.rst`). Run 12 is built with that grid; its IR has not been run yet. The shift workload's power with the current macro view has not been measured.
 - Clock. The clock report (`make clock-report`, `runs/clock_report_run11.rst`) misses 11 of the clock tree targets on run 11: g2 arrives 43 to 65 ps after the other groups in func, g0 and g3 have over 100 ps of skew at SS, the insertion delay reaches 509.7 ps against 450, and g3 and the ring, which share `test_clk3`, are 158.6 ps apart at SS in test. The macro clock lead is now reported without a bound (all 14 lag their launching registers at FF, by 1.4 to 83.1 ps), since the requirement is sign-off hold at the macro inputs. Evening the groups alone moved the slack into the loop's other direction (`runs/skew_trial.rst`).
 - Mutants. Two survivors remain, the size-one full test of `rce_cq` (line 273) and a second-entry sequence load of `rce_stage` (line 498). The specification's Verification section argues both equivalent: the first is backed by a formal proof on `rce_regs` and `rce_cq` together, the second by simulation with a shadow register only (its formal check did not finish). No test can catch them. The draw is sensitive to machine load: with other formal jobs running, signoff's proof of mutant 16 in `rce_regs` timed out once and counted it as a survivor (still 28 of 30).
-- Known weaknesses. Keyed completions meet the 11-cycle bound with no cycle to spare. Shift group 3 holds about half the flops of the others (chains of 527 against 988 to 1,136). `signoff`'s own `utilisation_pct` divides by the square core, so the project's check (`make place-check`) counts over the L. The synchronized core reset is one buffered net to every unit, about 1 ns of buffers at SS. Chains 12 and 13 switch between the ring root and the group 3 root several times. The case generator does not model the key barrier's re-entry delay, so a new test that leaves one pending can fail on correct RTL. The abstract's OVERLAP shape is dropped by OpenROAD, whose ASAP7 technology LEF has no OVERLAP layer (`make views-check` reads it with the layer restored), and M8 and M9 between the supply straps are not obstructed. The views' constraints pick their port reference registers at SS, while sign-off picks one at each corner. The clock report reads the shift mode with the scan enable's case analysis lifted, so its shift figures equal capture's. The IR report reads the instance power lists from the scripts that `signoff` writes, and would not notice a change of their form that still parses.
+- Known weaknesses. Keyed completions meet the 11-cycle bound with no cycle to spare. Shift group 3 holds about half the flops of the others (chains of 527 against 988 to 1,136). `signoff`'s own `utilisation_pct` divides by the square core, so the project's check (`make place-check`) counts over the L. The synchronized core reset is one buffered net to every unit, about 1 ns of buffers at SS. Chains 12 and 13 switch between the ring root and the group 3 root several times. The case generator does not model the key barrier's re-entry delay, so a new test that leaves one pending can fail on correct RTL. The abstract's OVERLAP shape is dropped by OpenROAD, whose ASAP7 technology LEF has no OVERLAP layer (`make views-check` reads it with the layer restored), and M8 and M9 between the supply straps are not obstructed. The views' constraints pick their port reference registers at SS, while sign-off picks one at each corner. The clock report reads the shift mode with the scan enable's case analysis lifted, so its shift figures equal capture's. The IR report reads the instance power lists from the scripts that `signoff` writes, and would not notice a change of their form that still parses. The RC correlation stops when its two databases differ in cells or nets, but that stop has no committed failing case.
 
 ## Tools
 
