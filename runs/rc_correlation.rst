@@ -29,7 +29,7 @@ figures again (-99.0 ps, TNS -77,072 ps, as grt_timing.txt). The extracted
 session reports the worst 300 setup endpoints (all in clock group ``clk``,
 -181.8 to -104.7 ps), and for each one lists every stage of the launch clock,
 the data path and the capture clock. Both sessions then read each stage's
-edge delay for the transition of the report, and the helper adds them up
+edge delay for the transition of the report, and scripts/rc_correlation.py adds them up
 with the SDC's 5% derates and the clock reconvergence credit. Rebuilt this
 way, the extracted slacks are within 4.7 ps of the report (mean 1.8 ps),
 because a non-unate arc (XNOR2 on the ``u_cq.db_data_port[30]_reg`` paths)
