@@ -8,7 +8,7 @@ The documents are in `doc/`, in reStructuredText: the Response and completion en
 
 ## Status
 
-The block is **not signed off**. Run 10 is the first routed layout and the first `signoff` run on one: SIGNOFF FAIL on the shift workload at 864214e, whose structure and crossings entries were then mended, and SIGNOFF OPEN on the flood workload at 392fffb, every failing item on the pending list (`runs/route_run10.rst`). Run 11, the first layout whose registers keep their array index and whose clock trunks carry the spaced rule, was routed to 19 router markers in seven iterations and streamed (`runs/route_run11.rst`); `signoff`'s layout checks on it (`--only slack,clocks,electrical,routing,lvs`, not a whole run) give setup -181.8 ps at SS on 2,731 endpoints, hold -46.0 ps at FF (no hold repair after the tree and no ECO), 6 slew misses, 17 router markers and 5 shorts, and its register check passes on the same netlist. Run 12 (`runs/route_run12.rst`) is the first layout with the 2.7 um M5 grid, a buffer at every switching port and the ECO's hold mend; its global route has no overflow and the grid cost under 3 points of M5, but setup on the global routes is -137.2 ps (run 11 -99.0), and its detailed route had not converged when this was written. Every failing class has a row in `signoff/pending`, which still gives run 10's and run 11's figures until a whole run on run 12 replaces them. The table gives the specification's targets against what has been measured, with the commit and run that gave each figure.
+The block is **not signed off**. Run 10 is the first routed layout and the first `signoff` run on one: SIGNOFF FAIL on the shift workload at 864214e, whose structure and crossings entries were then mended, and SIGNOFF OPEN on the flood workload at 392fffb, every failing item on the pending list (`runs/route_run10.rst`). Run 11, the first layout whose registers keep their array index and whose clock trunks carry the spaced rule, was routed to 19 router markers in seven iterations and streamed (`runs/route_run11.rst`); `signoff`'s layout checks on it (`--only slack,clocks,electrical,routing,lvs`, not a whole run) give setup -181.8 ps at SS on 2,731 endpoints, hold -46.0 ps at FF (no hold repair after the tree and no ECO), 6 slew misses, 17 router markers and 5 shorts, and its register check passes on the same netlist. Run 12 (`runs/route_run12.rst`) is the first layout with the 2.7 um M5 grid, a buffer at every switching port and the ECO's hold mend; its global route has no overflow and the grid cost under 3 points of M5, but setup on the global routes is -137.2 ps (run 11 -99.0), and its detailed route, bounded at 21 iterations, stood at 76 markers after iteration 10 and was ended by the session's end, so it has no routed database, ECO, GDS or sign-off run yet. Every failing class has a row in `signoff/pending`, which still gives run 10's and run 11's figures until a whole run on run 12 replaces them. The table gives the specification's targets against what has been measured, with the commit and run that gave each figure.
 
 | Target | Specification | Measured | Commit, run |
 | --- | --- | --- | --- |
@@ -34,7 +34,7 @@ The RTL is frozen at commit 24775b3; later commits change only a comment in `rtl
 Open, in the order of the next work:
 
 - Setup. The largest family is the exchange between `u_stage` (group 2) and `u_cq` (group 1): the drain pick's decode fans out to the 2,304 slot registers of `u_cq`, which the placer spreads over 130 x 80 um of the south arm (run 11's final database), so its fanout buffers cross the arm, and the two ends sit on separate group trees, which pay the derates on both. Run 12 adds the allocate FIFO's empty flag into the 1,024 command valid bits and the key records (808 endpoints after the tree). The estimate on global routes is kind by about 83 ps (`runs/rc_correlation.rst`); layer values fitted to run 11's extraction take the estimate from -99.0 to -143.8 ps against -181.8 ps extracted and are proposed for the next run. The next attempts are a placement region that keeps `u_cq`'s slot registers near the drain arbiter, and the fitted wire values.
-- Routing. Run 11 ended at 19 router markers after seven iterations, 7 of its 11 places on OA222x2 cells packed 275 to a 12 x 24 um window of the south arm, so the tree and global-route stages now pad those cells by a site on each side. Run 12, with the denser M5 grid, began its detailed route at 50,605 violations (run 11 44,803) and stood at 386 after six iterations (run 11 26).
+- Routing. Run 11 ended at 19 router markers after seven iterations, 7 of its 11 places on OA222x2 cells packed 275 to a 12 x 24 um window of the south arm, so the tree and global-route stages now pad those cells by a site on each side. Run 12, with the denser M5 grid, began its detailed route at 50,605 violations (run 11 44,803) and stood at 386 after six iterations (run 11 26) and 76 after eleven, with the router on one or two threads for most of each late iteration.
 - Sign-off. Record a run with `--record`, and close the classes in `signoff/pending`: setup, hold (run 11 -46.0 ps at FF without an ECO; the ECO now repairs hold on extracted parasitics and puts a delay cell in front of each pin that hold repair leaves, -46.0 to -5.9 ps at FF when tried on run 11's final database), slew, port skew, clock slew at TT, DRC, LVS shorts and the register names for the RTL check. Every switching port now has a buffer (run 11 left 19 without).
 - IR. The flood workload dropped 2.96% and 3.16% against 2.4% on run 10, at the first cells of M1 rail segments that start in a macro's halo and are fed from a strap 4.4 um away (`runs/ir_report_run10.rst`, drop maps from `make ir-report`). With the M5 straps at half the pitch, rebuilt on run 10's route, the drop was 1.56% and 1.41% (`runs/ir_grid_trial.rst`). Run 12 is built with that grid; its IR has not been run yet. The shift workload's power with the current macro view has not been measured.
 - Clock. The clock report (`make clock-report`, `runs/clock_report_run11.rst`) misses 11 of the clock tree targets on run 11: g2 arrives 43 to 65 ps after the other groups in func, g0 and g3 have over 100 ps of skew at SS, the insertion delay reaches 509.7 ps against 450, and g3 and the ring, which share `test_clk3`, are 158.6 ps apart at SS in test. The macro clock lead is now reported without a bound (all 14 lag their launching registers at FF, by 1.4 to 83.1 ps), since the requirement is sign-off hold at the macro inputs. Evening the groups alone moved the slack into the loop's other direction (`runs/skew_trial.rst`).
