@@ -194,3 +194,45 @@ The group's overflow never moved from 1.87, and its ideal bin area came out
 negative, so the region's density target was not computed. The trial gave
 no placement and no figure; a fence of another type, or guides on the
 placer's command line, were not tried.
+
+Clock report on the tree database
+---------------------------------
+
+``make -j6 clock-report CLOCK_THREADS=2`` on run 12's tree database
+(estimated wires), func at SS, against run 11's tree database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - run 11 mean / latest / skew (ps)
+     - run 12 mean / latest / skew (ps)
+     - run 12 worst slew (ps)
+   * - g0
+     - 445.6 / 513.3 / 107.4
+     - 422.9 / 583.2 / 201.2
+     - 147.4
+   * - g1
+     - 438.5 / 455.2 / 61.9
+     - 406.9 / 452.0 / 79.0
+     - 26.8
+   * - g2
+     - 491.4 / 513.0 / 69.0
+     - 475.0 / 497.6 / 57.3
+     - 44.6
+   * - g3
+     - 419.0 / 457.9 / 86.0
+     - 429.7 / 455.3 / 59.8
+     - 29.7
+   * - ring
+     - 199.9 / 206.3 / 10.9
+     - 200.8 / 207.8 / 11.6
+     - 22.9
+
+The report misses 12 targets. g2 is still the late group (68.1 ps after g1
+at SS). g0 is new: its latest sink (``u_key_table.queue_wr_ptr[3]_reg``,
+583.2 ps) and its worst slew (147.4 ps at ``u_key_table.cq_in_keyed_reg``,
+148.0 ps at FF) sit behind a BUFx24_ASAP7_75t_L, a cell that the tree
+builder does not use (its list is BUFx12f_ASAP7_75t_L), and the g0 root mux
+reads as AO22x2_ASAP7_75t_SL, so the tree stage's repair resized cells of
+the clock network. Which step did it was not traced.
