@@ -232,7 +232,16 @@ Clock report on the tree database
 The report misses 12 targets. g2 is still the late group (68.1 ps after g1
 at SS). g0 is new: its latest sink (``u_key_table.queue_wr_ptr[3]_reg``,
 583.2 ps) and its worst slew (147.4 ps at ``u_key_table.cq_in_keyed_reg``,
-148.0 ps at FF) sit behind a BUFx24_ASAP7_75t_L, a cell that the tree
-builder does not use (its list is BUFx12f_ASAP7_75t_L), and the g0 root mux
-reads as AO22x2_ASAP7_75t_SL, so the tree stage's repair resized cells of
-the clock network. Which step did it was not traced.
+148.0 ps at FF) sit behind two BUFx24_ASAP7_75t_L (``wire35600`` at
+(116.9, 49.1) um and ``max_length35599`` at (94.8, 88.0) um), which the
+tree builder's repair of long clock wires put on one g0 branch
+(``-repair_clock_nets``)::
+
+   [INFO RSZ-0047] Found 1 long wires.
+   [INFO RSZ-0048] Inserted 2 buffers in 1 nets.
+
+Run 11's tree had no such wire. The branch runs about 60 um between two
+levels of g0's tree, so the builder placed a level buffer far from its
+sinks; the long-wire repair then buffered it with cells outside the tree's
+list. The g0 root mux also reads as AO22x2_ASAP7_75t_SL (run 11: _R); which
+repair swapped it was not traced.
