@@ -245,3 +245,18 @@ levels of g0's tree, so the builder placed a level buffer far from its
 sinks; the long-wire repair then buffered it with cells outside the tree's
 list. The g0 root mux also reads as AO22x2_ASAP7_75t_SL (run 11: _R); which
 repair swapped it was not traced.
+
+IR of the new grid
+------------------
+
+The grid and the cells' places are final at global route, so ``signoff run
+--only power,ir`` (flood) was tried on run 12's global-route database, copied
+in as the final database of a separate build folder. Both checks stopped
+before any analysis, since the power check extracts the routed wires first::
+
+   ERROR power        0 of 1 items passed, 424 s
+           error run: extraction found no routed net
+
+So the IR of the 2.7 um grid on a placement of its own is not measured; the
+only figure stays the trial on run 10's route (1.56% and 1.41%,
+``ir_grid_trial.rst``).
