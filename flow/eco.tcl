@@ -61,6 +61,7 @@ proc hold_misses {margin} {
     return [lsort -unique $pins]
 }
 set mended 0
+set dbu [$block getDbUnitsPerMicron]
 for {set round 0} {$round < 4} {incr round} {
     set added 0
     foreach name [hold_misses 12] {
@@ -70,7 +71,6 @@ for {set round 0} {$round < 4} {incr round} {
             continue
         }
         set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
-        set dbu [$block getDbUnitsPerMicron]
         insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $pin \
             -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
             -buffer_name hold_mend_$mended -net_name hold_mend_net_$mended

@@ -23,6 +23,20 @@ step() {
     fi
 }
 
+# a step run in the background writes its lines to NAME.step; its count is
+# taken here, once it has ended
+collect() {
+    local name=$1 pid=$2
+    wait "$pid"
+    cat "$out/$name.step"
+    if grep -q "^PASS $name" "$out/$name.step"; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+    fi
+}
+
 # signoff exits 0 on OPEN and PARTIAL too, so the last line decides
 signoff_step() {
     local text status
@@ -47,12 +61,8 @@ step synth make synth
 step sdc-check make -j4 sdc-check > "$out/sdc-check.step" &
 sdc_pid=$!
 step place make place
-wait $sdc_pid
-cat "$out/sdc-check.step"
-grep -q "^PASS sdc-check" "$out/sdc-check.step" && passed=$((passed + 1)) || { failed=$((failed + 1)); failures+=(sdc-check); }
-wait $function_pid
-cat "$out/function.step"
-grep -q "^PASS function" "$out/function.step" && passed=$((passed + 1)) || { failed=$((failed + 1)); failures+=(function); }
+collect sdc-check $sdc_pid
+collect function $function_pid
 step place-check make place-check
 step place-check-fails make place-check-bad
 step early signoff_step --early build/pnr/place.odb --out "$out/signoff-early"
