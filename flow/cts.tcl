@@ -56,6 +56,111 @@ source flow/clock_gates.tcl
 set gate_sinks 24
 set clones [clone_clock_gates $gate_sinks $build/clock_gates.txt]
 puts "clock gate clones: $clones"
+
+# outlying registers
+# A few registers of a group sit far from the rest of it, beside the pins of
+# their own link. On run 12, 38 of g0's registers (the freed-key queue, the
+# response credit count, the key accept count) lay 60 to 170 um west of
+# g0's 2,000 registers in the south arm. The tree builder hung their leaf
+# buffers on one south-arm branch, whose net (clknet_4_9__leaf_clk_g0_regs)
+# then ran past the resizer's wire length limit (172.6 um at SS), and the
+# long-wire repair buffered it with two BUFx24, so g0's latest register
+# arrived at 583.2 ps. A register with fewer than 48 of its group within
+# 30 um is taken off the root net here, and each cluster of such registers
+# (linked within 30 um, at most 24) gets a clock buffer at its centre, so the
+# tree builder gives it a short tree and balances it as a gated branch.
+set split_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set split_report [open $build/clock_split.txt w]
+puts $split_report [format "%-12s %6s %9s %9s %s" buffer sinks x y registers]
+set split_count 0
+foreach root {g0 g1 g2 g3} {
+    set root_net [[[$block findInst u_clk_ctrl.u_mux_$root.u_cell] findITerm Y] getNet]
+    set points {}
+    foreach iterm [$root_net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+                && ![string match ICG* [[$inst getMaster] getName]]
+                && ![string match {u_clk_ctrl.u_rst_core_sync.*} [$inst getName]]} {
+            lassign [$inst getLocation] x y
+            lappend points [list $iterm $x $y]
+        }
+    }
+    set bins [dict create]
+    foreach point $points {
+        dict incr bins "[expr {[lindex $point 1] / 10000}] [expr {[lindex $point 2] / 10000}]"
+    }
+    set outliers {}
+    foreach point $points {
+        set bx [expr {[lindex $point 1] / 10000}]
+        set by [expr {[lindex $point 2] / 10000}]
+        set near 0
+        for {set i -3} {$i <= 3} {incr i} {
+            for {set j -3} {$j <= 3} {incr j} {
+                set key "[expr {$bx + $i}] [expr {$by + $j}]"
+                if {[dict exists $bins $key]} {
+                    incr near [dict get $bins $key]
+                }
+            }
+        }
+        if {$near < 48} {
+            lappend outliers $point
+        }
+    }
+    puts $split_report "$root: [llength $points] registers on the root net, [llength $outliers] outlying"
+    if {[llength $outliers] > [llength $points] / 10} {
+        error "group $root has [llength $outliers] outlying registers of [llength $points]"
+    }
+
+    # clusters of outliers linked within 30 um, at most 24 registers each
+    set clusters {}
+    set left $outliers
+    while {[llength $left] > 0} {
+        set cluster [list [lindex $left 0]]
+        set left [lrange $left 1 end]
+        for {set i 0} {$i < [llength $cluster]} {incr i} {
+            lassign [lindex $cluster $i] sink cx cy
+            set rest {}
+            foreach point $left {
+                if {abs([lindex $point 1] - $cx) + abs([lindex $point 2] - $cy) <= 30000} {
+                    lappend cluster $point
+                } else {
+                    lappend rest $point
+                }
+            }
+            set left $rest
+        }
+        set k [expr {([llength $cluster] + 23) / 24}]
+        if {$k > 1} {
+            lappend clusters {*}[place_groups $cluster $k]
+        } else {
+            lappend clusters $cluster
+        }
+    }
+
+    foreach cluster $clusters {
+        lassign [sink_centre $cluster] cx cy
+        set name clksplit_$split_count
+        set buffer [odb::dbInst_create $block $split_master $name]
+        $buffer setLocation [expr {round($cx)}] [expr {round($cy)}]
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $root_net
+        [$buffer findITerm Y] connect $net
+        set names {}
+        foreach point $cluster {
+            set sink [lindex $point 0]
+            lappend names [string map {\\ {}} [[$sink getInst] getName]]
+            $sink disconnect
+            $sink connect $net
+        }
+        puts $split_report [format "%-12s %6d %9.1f %9.1f %s" $name [llength $cluster] \
+            [expr {$cx / 1000.0}] [expr {$cy / 1000.0}] [lrange $names 0 3]]
+        incr split_count
+    }
+}
+close $split_report
+puts "clock split buffers: $split_count"
 global_connect
 detailed_placement
 estimate_parasitics -placement
