@@ -35,11 +35,15 @@ foreach inst [$block getInsts] {
 # balancing buffers, and g2's mux output slewed 204 ps at SS. Each mux is
 # set beside its test clock pin, a few microns from the clk and ring_clk
 # pins, and fixed there; the tree then carries the distance in buffers.
+# Placement keeps the muxes from repair (dont_touch); the flag is cleared
+# here so that the tree builder and the repair below treat them as any
+# clock cell, with SLVT still kept out.
 foreach {root pin} {g0 test_clk0 g1 test_clk1 g2 test_clk2 g3 test_clk3 ring ring_clk} {
     set mux [$block findInst u_clk_ctrl.u_mux_$root.u_cell]
     if {$mux eq "NULL"} {
         error "no clock mux for root $root"
     }
+    unset_dont_touch [get_cells u_clk_ctrl.u_mux_$root.u_cell]
     set box [[lindex [[$block findBTerm $pin] getBPins] 0] getBBox]
     $mux setLocation [expr {[$box xMax] + 3000}] [expr {([$box yMin] + [$box yMax]) / 2}]
     $mux setPlacementStatus PLACED
