@@ -63,10 +63,10 @@ puts "clock gate clones: $clones"
 
 # outlying registers
 # A few registers of a group sit far from the rest of it, beside the pins of
-# their own link. On run 12, 38 of g0's registers (the freed-key queue, the
-# response credit count, the key accept count) lay 60 to 170 um west of
-# g0's 2,000 registers in the south arm. The tree builder hung their leaf
-# buffers on one south-arm branch, whose net (clknet_4_9__leaf_clk_g0_regs)
+# their own link. On run 12, 42 of g0's registers (the freed-key queue, the
+# response in-flight count, the key accept count) lay west of x = 125 um,
+# apart from the other 2,058 in the south arm. The tree builder hung their
+# leaf buffers on one south-arm branch, whose net (clknet_4_9__leaf_clk_g0_regs)
 # then ran past the resizer's wire length limit (172.6 um at SS), and the
 # long-wire repair buffered it with two BUFx24, so g0's latest register
 # arrived at 583.2 ps. A register with fewer than 48 of its group within
