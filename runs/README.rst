@@ -477,3 +477,47 @@ positive).
      - -
      - -
      - route_run12.rst
+   * - tree trial on run 12's repaired placement, outlying registers on clock buffers of their own
+     - ddefea7
+     - tree with run 12's wire values, no repair after it
+     - -133.1
+     - -137
+     - -146.0 (SS), -98.7 (FF)
+     - -
+     - -
+     - 13,473
+     - 89,196
+     - trial_run13.rst
+   * - run 13 trial, placement and repair
+     - 1076446
+     - fitted M2 to M7 values, root muxes dont_touch until the tree
+     - -44.9
+     - -4.7
+     - -
+     - -
+     - -
+     - -
+     - -
+     - trial_run13.rst
+   * - run 13 trial, tree and hold repair
+     - 1076446
+     - tree with outlying registers on clock buffers of their own, 60 setup iterations, hold repair
+     - -109.3
+     - -119
+     - +18.6 (SS), +10.0 (FF)
+     - -
+     - -
+     - 13,903
+     - 93,390
+     - trial_run13.rst
+   * - run 13 trial, global route and repair on its wires
+     - 1076446
+     - global route with the fitted layer values, slew, load and 30 setup iterations
+     - -152.2
+     - -217
+     - -26.0 (SS), -53.6 (FF), not repaired
+     - 0
+     - -
+     - 13,991
+     - 94,177
+     - trial_run13.rst
