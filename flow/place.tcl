@@ -68,9 +68,8 @@ check_power_grid -net VSS
 # clock roots
 # Timing repair after placement may spend SLVT, and on run 12 it gave g0's
 # root mux an SLVT master (AO22x2_ASAP7_75t_SL), although no timed path
-# passes through the mux. The tree stage keeps SLVT out of the cells it
-# adds but does not undo that swap, so the roots are kept from repair here
-# until the tree stage clears the flag.
+# passes through the mux. Nothing later undoes the swap, so the roots are
+# kept from repair here until the tree stage clears the flag.
 foreach root {g0 g1 g2 g3 ring} {
     set_dont_touch [get_cells u_clk_ctrl.u_mux_$root.u_cell]
 }

@@ -4,8 +4,8 @@ Run 13 trial: fitted wire values, outlying clock sinks and the allocate empty fl
 Run 13 is a run from the floorplan on branch commit 1076446, judged against run
 12 at placement, timing repair, the clock tree and global route. Synthesis
 was taken from run 12, whose stamp matched, and each stage was built by make
-with the committed scripts, one at a time (a later commit changes a comment
-in flow/cts.tcl only). Three causes were taken from run
+with the committed scripts, one at a time (later commits change comments
+in flow/cts.tcl and flow/place.tcl only). Three causes were taken from run
 12's reports first and changed in the flow; a fourth, the allocate FIFO's
 empty flag, lies in the RTL and is proposed below, not changed.
 
