@@ -6,8 +6,8 @@ Run 13 is a run from the floorplan on branch commit 1076446, judged against run
 was taken from run 12, whose stamp matched, and each stage was built by make
 with the committed scripts, one at a time (later commits change comments
 in flow/cts.tcl and flow/place.tcl only). Three causes were taken from run
-12's reports first and changed in the flow; a fourth, the allocate FIFO's
-empty flag, lies in the RTL and is proposed below, not changed.
+12's reports first and changed in the flow. A fourth, the allocate FIFO's
+empty flag, lies in the RTL, and its change is proposed below, not made.
 
 Fitted wire values
 ------------------
@@ -199,7 +199,7 @@ between flops that placement can put beside the port register, and the
 set decodes start one select after a flop. Synthesis merges equal flops, so
 the copy of the flag needs a keep attribute. On run 12's repair database
 the path reached the select at 476.5 ps and the select's output at
-543.2 ps; a path from flops beside the select was not timed. The change
+543.2 ps. A path from flops beside the select was not timed. The change
 needs the lockstep run, the testbench and the mutants.
 
 Results
@@ -209,10 +209,11 @@ Figures at SS unless a corner is named, estimated wires, from each stage's
 own reports and the clock report of the tree database (``make -j2
 clock-report CLOCK_THREADS=2``). The family counts come from
 scripts/setup_families.tcl, one SS session a database, with run 12's
-databases timed with run 12's flow/rc.tcl; its worst slack matches the
+databases timed with run 12's flow/rc.tcl. Its worst slack matches the
 stage's own except on run 13's tree database (-117.5 ps against -109.3 ps
-with both corners loaded, where the port budgets follow another reference
-register).
+with both corners loaded). That difference was not traced. The port budgets
+count from a reference register that depends on the corners loaded, as
+flow/stage.tcl notes.
 
 .. list-table::
    :header-rows: 1
@@ -373,10 +374,10 @@ Each change was built once and together with the others, so the share of
 each in the setup loss is read from the reports, not measured. A tree stage
 on run 12's repaired placement (SLVT mux) with the committed scripts was
 started after global route to separate the mux change, and a session timing
-run 13's global routes with run 12's layer values beside it; both were
+run 13's global routes with run 12's layer values beside it. Both were
 stopped after 10 and 5 minutes, when another job's memory left the machine
-0.2 GB free, and gave no figure. The rule's two figures (48 registers within 30 um) were set from
-g0 in one trial and not varied, and its clusters in g2 and g3 were not judged
+0.2 GB free, and gave no figure. The rule's two figures (48 registers
+within 30 um) were set from g0 in one trial and not varied, and its clusters in g2 and g3 were not judged
 apart from g0's. The move that gave run 12's g0 mux an SLVT master was not
 found. The fitted layer values were judged against the global-route
 estimate only, since no detailed route or extraction was run (none was
@@ -384,5 +385,5 @@ started), and hold was checked in the flow's constraints only, not in the
 sign-off modes. The family counts come from one-corner sessions. The
 proposed RTL change was neither made nor simulated. Run 12's placement
 report gives test_clk1 +203.2 ps, while a separate session on run 12's
-place.odb gives -161.7 ps, as run 13's report does; the difference was not
+place.odb gives -161.7 ps, as run 13's report does. The difference was not
 traced.
