@@ -166,11 +166,100 @@ peak memory was 29.8 GB. From iteration 4 on, the router worked on one or
 two threads for most of each iteration. The 76 markers after iteration 10
 were 29 shorts, 27 end-of-line keep-outs, 11 metal spacings, 6 end-of-line
 and 3 cut spacings, all on M2 to M4 and their vias. The session
-ended in iteration 11, which ended the route, so run 12 has no routed
-database, no ECO, no GDS and no sign-off run. The bound of 21 iterations was
-set for convergence without regard to the session's length; the next route
-of this database needs a bound that leaves time for the ECO and sign-off.
-Its databases through global route stay in the build folder.
+ended in iteration 11, which ended that route. The bound of 21 iterations
+was set for convergence without regard to the session's length.
+
+The route was made again from the same global-route database with a bound
+of nine iterations on twelve threads (``make route DRT_END_ITERATION=8
+DRT_THREADS=12``). It gave the same count after every iteration as the first
+attempt on fourteen threads, and ended at 116 markers in 8,274 s, at
+29.9 GB, with no antenna violation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - marker
+     - count
+   * - short
+     - 42
+   * - end-of-line keep-out
+     - 39
+   * - metal spacing
+     - 18
+   * - end-of-line spacing
+     - 12
+   * - cut short, cut spacing
+     - 3, 2
+
+108 of the 116 lie in (55 to 75, 50 to 60) um, on M2 to M4. The window
+(58 to 72, 50 to 60) um holds 417 cells on 44% of its area, 180 of them
+OA222x2 (the ``u_cq`` slot read muxes), beside the root buffer of group 1's
+tree (``clkbuf_0_clk_g1_regs``). The padding of a site on each side of the
+OA222x2 cells did not take them below run 11's count (19 after seven
+iterations): it applies only when the tree and global-route stages legalize,
+after global placement has packed them.
+
+ECO
+---
+
+``make gds DRT_END_ITERATION=8 DRT_THREADS=12 ECO_DRT_END_ITERATION=8`` ran
+the ECO stage on the routed database. On the extracted route it read setup
+-196.9 ps at SS (TNS -196 ns, 4,092 endpoints), hold -61.7 ps at SS and
+-50.8 ps at FF (1,303 endpoints). Its repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - slew and load
+     - 2 violations, 2 buffers
+   * - 10 setup iterations
+     - -196.9 to -144.7 ps (extracted wires, wire-load estimate on new nets), 625 cells resized (620 threshold swaps)
+   * - hold repair
+     - 907 delay cells, every endpoint to 12 ps of margin
+   * - hold mend
+     - no pin left, no cell added
+   * - wires removed
+     - 4,043 nets
+
+The detailed route of the ECO then did not keep the routed wires. Its
+iteration 0 worked over the whole die for 45.6 minutes at up to 42 GB and
+ended with 4,782,481 violations, after which the router's connectivity check
+failed on 13,486 nets (19,951 pins not reached, first on
+``test_clk0``) and the stage ended with an error after 4,806 s, with no
+eco.odb::
+
+       Completing 100% with 4782481 violations.
+   Error2: bp.y() >= ep.y()( 50913 36063 ) ( 50913 36063 )
+   Error: checkConnectivity break, net test_clk0
+
+The count says that every net was routed again from its guides on top of
+its kept wires. Why the router did not take the kept wires as the route of
+the untouched nets was not found in this session: the incremental global
+route rewrote guides for every net, and the zero-length segments that the
+router reports on reading the kept wires (``Error2``) were not traced to a
+cause. The retry on a pin-access stop, added to the stage beforehand, did
+not come into play.
+
+Final database
+--------------
+
+The GDS was therefore taken from the detailed route (``make gds
+FINAL_STAGE=route DRT_END_ITERATION=8 DRT_THREADS=12``, 609 s): 109,844 fill
+and decap cells, extracted timing as the ECO read it::
+
+   final SS setup wns -196.9 tns -196247.6 ps
+   final SS hold wns -61.7 tns -527.9 ps
+   final FF setup wns 192.1 tns 0.0 ps
+   final FF hold wns -50.8 tns -8087.9 ps
+   final cells 93927 area 13957.0 um2
+
+Run 12 was made with the stage scripts of commit 10d7a05 (the ECO's route
+retry of accffeb did not run). Main's flow has since taken run 13's trial
+changes (``trial_run13.rst``), so its make rebuilds every stage; the
+figures and sign-off runs of run 12 come from a checkout of accffeb with
+run 12's build folder.
 
 Placement region trial for the completion queue
 -----------------------------------------------

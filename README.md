@@ -2,7 +2,7 @@
 
 `rce` is the NVMe-oF response and completion engine of a storage initiator NIC. It takes parsed response capsules from the receive transport, matches each to its outstanding command (1,024 entries in eight 128x64 macros), checks and frees the remote key that the capsule invalidates (four key macros), retires the linked send work request, and posts the host completion in slot and phase order on its completion queue, staging up to 128 completions in two macros. It accepts one response and one allocate every cycle of its 830.08 MHz core clock and takes its configuration from a register ring on its own 125 MHz clock. The block is implemented flat in ASAP7 in an L-shaped outline, with full scan in four shift groups, clock gating and a static IR target.
 
-![routed layout, run 11](runs/route.png)
+![routed layout, run 12](runs/route.png)
 
 The documents are in `doc/`, in reStructuredText: the Response and completion engine specification (the plan, with floorplan, clocking and the derivation of the main sizes, and its section on model checking), the Response and completion engine interface (ports, fields, protocols, the register-ring map and reset behaviour), the Response and completion engine integration notes (for the NIC top level: pins, grid and bumps, clocks, resets, port budgets, power and views) and the Response and completion engine design review. Run records are in `runs/`, one for each run that decided something, named in the table below by record and run.
 
