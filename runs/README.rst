@@ -477,6 +477,39 @@ positive).
      - -
      - -
      - route_run12.rst
+   * - run 12, detailed route again
+     - 10d7a05
+     - detailed route on twelve threads, bound 9 iterations, from the same global route
+     - -
+     - -
+     - -
+     - 0
+     - 116 router markers (108 in the south arm's crowded middle)
+     - -
+     - -
+     - route_run12.rst
+   * - run 12, ECO on the routed database
+     - accffeb
+     - repair on extracted wires (-196.9 to -144.7 ps, 907 hold cells), then its detailed route failed on the kept wires (4,782,481 violations in iteration 0, 13,486 nets broken)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - route_run12.rst
+   * - run 12, final database from the detailed route
+     - accffeb
+     - fill and GDS, extracted timing (``FINAL_STAGE=route``)
+     - -196.9
+     - -196
+     - -61.7 (SS), -50.8 (FF)
+     - 0
+     - 110 markers by ``signoff``'s checker, 22 LVS shorts
+     - 13,957
+     - 93,927
+     - route_run12.rst
    * - tree trial on run 12's repaired placement, outlying registers on clock buffers of their own
      - ddefea7
      - tree with run 12's wire values, no repair after it

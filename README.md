@@ -8,36 +8,37 @@ The documents are in `doc/`, in reStructuredText: the Response and completion en
 
 ## Status
 
-The block is **not signed off**. Run 10 is the first routed layout and the first `signoff` run on one: SIGNOFF FAIL on the shift workload at 864214e, whose structure and crossings entries were then mended, and SIGNOFF OPEN on the flood workload at 392fffb, every failing item on the pending list (`runs/route_run10.rst`). Run 11, the first layout whose registers keep their array index and whose clock trunks carry the spaced rule, was routed to 19 router markers in seven iterations and streamed (`runs/route_run11.rst`); `signoff`'s layout checks on it (`--only slack,clocks,electrical,routing,lvs`, not a whole run) give setup -181.8 ps at SS on 2,731 endpoints, hold -46.0 ps at FF (no hold repair after the tree and no ECO), 6 slew misses, 17 router markers and 5 shorts, and its register check passes on the same netlist. Run 12 (`runs/route_run12.rst`) is the first layout with the 2.7 um M5 grid, a buffer at every switching port and the ECO's hold mend; its global route has no overflow and the grid cost under 3 points of M5, but setup on the global routes is -137.2 ps (run 11 -99.0), and its detailed route, bounded at 21 iterations, stood at 76 markers after iteration 10 and was ended by the session's end, so it has no routed database, ECO, GDS or sign-off run yet. Every failing class has a row in `signoff/pending`, which still gives run 10's and run 11's figures until a whole run on run 12 replaces them. The table gives the specification's targets against what has been measured, with the commit and run that gave each figure.
+The block is **not signed off**. Run 12 is the layout of record (`runs/route_run12.rst`): the first with the 2.7 um M5 grid and a buffer at every switching port, routed in nine iterations to 116 router markers and streamed from the detailed route, since the ECO's own detailed route failed on the kept wires. A whole `signoff run` of the flood workload on it (checkout of accffeb, run 12's build folder) gives SIGNOFF FAIL, every failing class in `signoff/pending` apart from two rows that it found with nothing left under them: the flood IR row (1.66% on VDD and 1.21% on VSS against 2.4%, at 73.7 mW) and the register-name row (every register and next state matched). Setup stands at -196.9 ps at SS on 4,093 endpoints and hold at -50.8 ps at FF, since the ECO's repair (-144.7 ps and 907 hold cells on the extracted wires) is not in the layout. The shift workload's whole run was ended for memory beside the flood run; its power and IR checks alone give 0.68% and 0.70% at 54.0 mW with the current macro view. Main's flow has since taken run 13's trial changes (`runs/trial_run13.rst`: wire estimate fitted to the extraction, outlying clock sinks on buffers of their own, root muxes kept from placement repair), judged through global route and not yet routed, so `make` on main builds run 13, not run 12. The table gives the specification's targets against what has been measured, with the commit and run that gave each figure.
 
 | Target | Specification | Measured | Commit, run |
 | --- | --- | --- | --- |
 | Responses accepted per 1,000 cycles, flood | 1000 | 1000 | e7ab2ae, `signoff --only lock,design,bench,mutants,coverage` |
 | Completions issued per 1,000 cycles, flood | 1000 | 1000 | e7ab2ae, same run |
 | Latency, response to completion | at most 11 cycles | 11 without contention over both kinds of completion (`bench_latency_max_cycles`): 8 for a direct post and 11 for a completion that frees a key, three of each after the flood window; 8 at worst over the flood window itself, where every completion is a direct post | 1867e9b, `signoff --only lock,design,bench,mutants,coverage`, bench run `flood` |
-| Core clock at SS, 0.63 V, 100 C | 1204.7 ps | -196.3 ps by `signoff` on run 10's detailed route (func, SS, 4,021 of 31,747 endpoints); -115.4 ps at global route before it (estimate), -121.7 ps after the ECO's repair, not routed; run 11: -181.8 ps on 2,731 endpoints (`signoff --only`) | 864214e, run 10; 0b9c6e5, run 11 |
-| Hold at FF | no violation | -24.1 ps in func and -20.5 ps in shift and capture by `signoff` on run 10's route (29 and 17 endpoints), -8.1 ps at two ring outputs | 864214e, run 10 |
-| SLVT share of cells | at most 32% | 3.12% (2,927 of 93,742) on run 10's final database | 864214e, `make targets` |
-| Hold-buffer area, every mode | at most 10% of cell area | 3.46% (4,722 hold cells, 481.9 of 13,934.6 um2, one repair for all modes) on run 10's final database | 864214e, `make targets` |
-| Static IR drop per rail at 1.25 x power | at most 3% (2.4% at the measured power) | flood 2.96% (VDD) and 3.16% (VSS) at 73.5 mW, worst at row ends beside macros; shift 0.83% and 0.86% at 63.2 mW with the kit's macro power | 392fffb, run 10, flood run; bab97b1, shift power and IR only |
-| Power, flood workload | none set | 73.5 mW: macros 42.0 (3 mW each), clock 12.4, sequential 13.8, combinational 5.2 (Liberty internal 21.1, switching 10.2, leakage 0.2, beside the 42.0 added for the macros) | 392fffb, run 10, flood run |
-| DRC and LVS | no class beyond a stock block's | 578 markers in 9 rules that stock blocks do not break (89 of 441 windows), 23 shorts, on run 10's route (517 router markers left) | 864214e, run 10 |
-| Utilization over the L | 54% | 54.53% at global placement (205.2 um L, 29,826 um2, run 9's placement, which run 10 routed), 60.53% on the final database with the tree, repair and hold cells | 9ced0fc, run table; 864214e, `make targets` |
-| Cells | about 80,000 at NUM_QP = 48 (the statement of work's estimate of 50,000, corrected in the specification's size derivation; bar 100,000) | 78,837 at synthesis (run 11), 93,509 on run 11's final database before fill (taps aside) | 0b9c6e5, run 11 |
+| Core clock at SS, 0.63 V, 100 C | 1204.7 ps | -196.9 ps by `signoff` on run 12's detailed route (func, SS, 4,093 of 31,747 endpoints, no ECO); -137.2 ps on its global routes (estimate); the ECO reached -144.7 ps on the extracted wires, not routed | accffeb, run 12, flood run |
+| Hold at FF | no violation | -50.8 ps in func (478 endpoints) and in shift and capture (248) by `signoff` on run 12's route, -1.0 ps at one ring output; the ECO's 907 hold cells are not in the layout | accffeb, run 12, flood run |
+| SLVT share of cells | at most 32% | 3.57% (3,350 of 93,927) on run 12's final database | accffeb, run 12, `make targets` |
+| Hold-buffer area, every mode | at most 10% of cell area | 3.01% (4,117 hold cells, 420.1 of 13,957.0 um2, one repair for all modes) on run 12's final database | accffeb, run 12, `make targets` |
+| Static IR drop per rail at 1.25 x power | at most 3% (2.4% at the measured power) | flood 1.66% (VDD) and 1.21% (VSS) at 73.7 mW; shift 0.68% and 0.70% at 54.0 mW with the current macro view | accffeb, run 12, flood run; shift power and IR only |
+| Power, flood workload | none set | 73.7 mW: macros 42.0 (3 mW each), registers 13.9, clock cells 11.9, other logic 5.9 (the power check's instance table) | accffeb, run 12, flood run |
+| DRC and LVS | no class beyond a stock block's | M4.S.2 (364), V1.S.3 (277) and M4.W.5 (42) markers on 89 of 441 windows, 22 LVS shorts, on run 12's route (116 router markers left) | accffeb, run 12, flood run |
+| Utilization over the L | 54% | 54.47% at global placement (205.2 um L, 29,826 um2, run 12), 60.61% on the final database with the tree, repair and hold cells | accffeb, run 12, `make targets` |
+| Cells | about 80,000 at NUM_QP = 48 (the statement of work's estimate of 50,000, corrected in the specification's size derivation; bar 100,000) | 78,837 at synthesis (run 11, reused by run 12), 93,927 on run 12's final database before fill (taps aside) | accffeb, run 12 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 19 of 20 (95%) | 6c34e1f, `signoff --only lock,design,bench,mutants,coverage` |
 | Coverage | 90% of lines and branches | 100% of lines (909), 99.74% of branches (385 of 386) | 6c34e1f, same run |
 
 ### RTL freeze
 
-The RTL is frozen at commit 24775b3; later commits change only a comment in `rtl/rce_cq.sv`. The freeze rests on the reports through run 9's global route, in which the one structural miss (the core reset's fanout) is met in the flow by clocking the synchronizer early. Run 10's sign-off run calls for one change of names, not of function: synthesis flattens unpacked register arrays into one vector each (`u_cq.head[0][0]` to `[767]`), so `signoff`'s register check finds no partner for 1,330 RTL registers and fails (`rce:rtl:registers` in `signoff/pending`). Synthesis now maps each register array to registers before the generic passes (commit 7a4638b), so the registers keep their word index (`u_cq.head[47][15]`), and run 11 is the first layout built from it. On run 11's global-route database the register check matches every register and next state (`signoff --only rtl`, four compare points resting on random simulation, `runs/route_run11.rst`). A later RTL change needs a reason from a report, a review finding or a failing test. On the scan-inserted placement of run 9 the outline is a 205.2 x 205.2 um bounding box (42,107 um2) with a 102.6 x 102.6 um notch, which leaves an L of 31,580 um2 of die and 29,826 um2 of core inside the 2.16 um margin. The cells, taps and macros fill 16,264 um2 of it, 54.53% at global placement (run 9, `build/pnr/place.log`). `signoff` reports the die as the bounding box, 42,107.04 um2 (205.2 x 205.2 um), and the core as 40,352.8 um2 with a utilisation of 44.74% over that square core (run 10, shift workload); the project's figure over the L stands above.
+The RTL is frozen at commit 24775b3; later commits change only a comment in `rtl/rce_cq.sv`. The freeze rests on the reports through run 9's global route, in which the one structural miss (the core reset's fanout) is met in the flow by clocking the synchronizer early. Run 10's sign-off run calls for one change of names, not of function: synthesis flattens unpacked register arrays into one vector each (`u_cq.head[0][0]` to `[767]`), so `signoff`'s register check finds no partner for 1,330 RTL registers and fails (`rce:rtl:registers` in `signoff/pending`). Synthesis now maps each register array to registers before the generic passes (commit 7a4638b), so the registers keep their word index (`u_cq.head[47][15]`), and run 11 is the first layout built from it. On run 11's global-route database the register check matches every register and next state (`signoff --only rtl`, four compare points resting on random simulation, `runs/route_run11.rst`). The whole flood run on run 12's layout matches every register and next state as well, so the `rce:rtl:registers` row is removed. A later RTL change needs a reason from a report, a review finding or a failing test. On the scan-inserted placement of run 9 the outline is a 205.2 x 205.2 um bounding box (42,107 um2) with a 102.6 x 102.6 um notch, which leaves an L of 31,580 um2 of die and 29,826 um2 of core inside the 2.16 um margin. The cells, taps and macros fill 16,264 um2 of it, 54.53% at global placement (run 9, `build/pnr/place.log`). `signoff` reports the die as the bounding box, 42,107.04 um2 (205.2 x 205.2 um), and the core as 40,352.8 um2 with a utilisation of 44.74% over that square core (run 10, shift workload); the project's figure over the L stands above.
 
 Open, in the order of the next work:
 
-- Setup. The largest family is the exchange between `u_stage` (group 2) and `u_cq` (group 1): the drain pick's decode fans out to the 2,304 slot registers of `u_cq`, which the placer spreads over 130 x 80 um of the south arm (run 11's final database), so its fanout buffers cross the arm, and the two ends sit on separate group trees, which pay the derates on both. Run 12 adds the allocate FIFO's empty flag into the 1,024 command valid bits and the key records (808 endpoints after the tree). The estimate on global routes is kind by about 83 ps (`runs/rc_correlation.rst`); layer values fitted to run 11's extraction take the estimate from -99.0 to -143.8 ps against -181.8 ps extracted and are proposed for the next run. The next attempts are a placement region that keeps `u_cq`'s slot registers near the drain arbiter, and the fitted wire values.
-- Routing. Run 11 ended at 19 router markers after seven iterations, 7 of its 11 places on OA222x2 cells packed 275 to a 12 x 24 um window of the south arm, so the tree and global-route stages now pad those cells by a site on each side. Run 12, with the denser M5 grid, began its detailed route at 50,605 violations (run 11 44,803) and stood at 386 after six iterations (run 11 26) and 76 after eleven, with the router on one or two threads for most of each late iteration.
-- Sign-off. Record a run with `--record`, and close the classes in `signoff/pending`: setup, hold (run 11 -46.0 ps at FF without an ECO; the ECO now repairs hold on extracted parasitics and puts a delay cell in front of each pin that hold repair leaves, -46.0 to -5.9 ps at FF when tried on run 11's final database), slew, port skew, clock slew at TT, DRC, LVS shorts and the register names for the RTL check. Every switching port now has a buffer (run 11 left 19 without).
-- IR. The flood workload dropped 2.96% and 3.16% against 2.4% on run 10, at the first cells of M1 rail segments that start in a macro's halo and are fed from a strap 4.4 um away (`runs/ir_report_run10.rst`, drop maps from `make ir-report`). With the M5 straps at half the pitch, rebuilt on run 10's route, the drop was 1.56% and 1.41% (`runs/ir_grid_trial.rst`). Run 12 is built with that grid; its IR has not been run yet. The shift workload's power with the current macro view has not been measured.
-- Clock. The clock report (`make clock-report`, `runs/clock_report_run11.rst`) misses 11 of the clock tree targets on run 11: g2 arrives 43 to 65 ps after the other groups in func, g0 and g3 have over 100 ps of skew at SS, the insertion delay reaches 509.7 ps against 450, and g3 and the ring, which share `test_clk3`, are 158.6 ps apart at SS in test. The macro clock lead is now reported without a bound (all 14 lag their launching registers at FF, by 1.4 to 83.1 ps), since the requirement is sign-off hold at the macro inputs. Evening the groups alone moved the slack into the loop's other direction (`runs/skew_trial.rst`).
+- Setup. The largest family is the exchange between `u_stage` (group 2) and `u_cq` (group 1): the drain pick's decode fans out to the 2,304 slot registers of `u_cq`, which the placer spreads over the south arm, and the two ends sit on separate group trees, which pay the derates on both. The allocate FIFO's empty flag drives the queue-head select and the 1,024-way decode into the command valid bits and key records (808 endpoints after run 12's tree); its cause lies in the RTL (the flag's register sits 54 um from the select, and the select alone takes about 417 ps), and a queue-head register with its own copy of the flag is proposed in `runs/trial_run13.rst`, not made. The wire estimate fitted to run 11's extraction is now in the flow and reaches global route only, since placement and the tree estimate signal wires from one per-micron figure.
+- ECO. On run 12 the ECO's repair took setup from -196.9 to -144.7 ps and added 907 hold cells on the extracted wires, but its detailed route rerouted every net from its guides on top of the kept wires (4,782,481 violations in iteration 0) and failed its connectivity check on 13,486 nets, so the layout has no ECO. The cause is not found.
+- Routing. Run 12 ended at 116 router markers after nine iterations (run 11: 19 after seven), 105 of `signoff`'s 110 in (55 to 75, 50 to 60) um, where 180 OA222x2 read muxes of `u_cq` pack beside group 1's root buffer. The site of padding that the tree and global-route stages give those cells comes after global placement has packed them.
+- Sign-off. Record a run with `--record`, and close the classes in `signoff/pending`: setup, hold, output hold, slew (2 pins), port skew, clock slew at TT, routing, DRC, LVS shorts, and hold at the macro inputs (2 of 1,320 pins at FF, -1.4 ps). The shift workload has no whole run on run 12.
+- IR. Closed for the flood workload on run 12 by `signoff` (1.66% and 1.21% against 2.4%); the shift workload drops 0.68% and 0.70% at 54.0 mW.
+- Clock. The clock report (`make targets` on run 12's final database) misses 10 of the clock tree targets: g0's latest sink 573.3 ps and skew 206.6 ps at SS (behind the two BUFx24 of the tree builder's long-wire repair), group offsets in func up to 61.0 ps at SS (g1 to g2), and g3 and the ring 171.3 ps apart at SS in test. Run 13's trial gives the outlying registers buffers of their own, which took g0 to 487.3 ps and 95.7 ps on its tree database.
 - Mutants. Two survivors remain, the size-one full test of `rce_cq` (line 273) and a second-entry sequence load of `rce_stage` (line 498). The specification's Verification section argues both equivalent: the first is backed by a formal proof on `rce_regs` and `rce_cq` together, the second by simulation with a shadow register only (its formal check did not finish). No test can catch them. The draw is sensitive to machine load: with other formal jobs running, signoff's proof of mutant 16 in `rce_regs` timed out once and counted it as a survivor (still 28 of 30).
 - Known weaknesses. Keyed completions meet the 11-cycle bound with no cycle to spare. Shift group 3 holds about half the flops of the others (chains of 527 against 988 to 1,136). `signoff`'s own `utilisation_pct` divides by the square core, so the project's check (`make place-check`) counts over the L. The synchronized core reset is one buffered net to every unit, about 1 ns of buffers at SS. Chains 12 and 13 switch between the ring root and the group 3 root several times. The case generator does not model the key barrier's re-entry delay, so a new test that leaves one pending can fail on correct RTL. The abstract's OVERLAP shape is dropped by OpenROAD, whose ASAP7 technology LEF has no OVERLAP layer (`make views-check` reads it with the layer restored), and M8 and M9 between the supply straps are not obstructed. The views' constraints pick their port reference registers at SS, while sign-off picks one at each corner. The clock report reads the shift mode with the scan enable's case analysis lifted, so its shift figures equal capture's. The IR report reads the instance power lists from the scripts that `signoff` writes, and would not notice a change of their form that still parses. The RC correlation stops when its two databases differ in cells or nets, but that stop has no committed failing case.
 
@@ -69,8 +70,8 @@ The project needs these installed tools, used where they lie: `signoff` (the sig
 | `make targets` | the project's own target checks on `build/pnr/final.odb` (or `TARGETS_DB`): SLVT share, hold-buffer area, utilization over the L, port edges, the flow's clock report and the bump feed points of the sign-off configuration; `make targets-bad` shows each one failing on its case in `tests/cases/` |
 | `make signoff` | builds to `build/pnr/final.gds`, runs `signoff` once for each workload, one after the other (flood and shift, reports in `build/signoff/rce-flood` and `build/signoff/rce-shift`), and then the own checks, on `THREADS` threads; it fails unless both runs give `SIGNOFF PASS` and every own check passes |
 | `make macro-lib` | writes `build/macro/fakeregfile_128x64.lib`, the kit's register file view without its placeholder power, which the sign-off configuration reads so that each macro counts the specification's 3 mW |
-| `make views` | the hand-off views of the final database in `build/views`: timing models at SS, TT and FF (`views-lib`, each in a session of its own and marked as estimates, since the register file has a typical view only), the abstract LEF with the L as its obstruction and overlap and the supply straps on M8 and M9 (`views-abstract`), the SDC of each mode without port drivers (`views-sdc`), the GDS with the register files as named black boxes (`views-gds`), the netlist and the one SPEF that the kit's single extraction rule set gives (`views-netlist`, `views-spef`); `make views-check` reads them back against the final database and `make views-check-bad` shows it failing on its cases. Built and checked on run 11's final database, not yet on the layout of record |
+| `make views` | the hand-off views of the final database in `build/views`: timing models at SS, TT and FF (`views-lib`, each in a session of its own and marked as estimates, since the register file has a typical view only), the abstract LEF with the L as its obstruction and overlap and the supply straps on M8 and M9 (`views-abstract`), the SDC of each mode without port drivers (`views-sdc`), the GDS with the register files as named black boxes (`views-gds`), the netlist and the one SPEF that the kit's single extraction rule set gives (`views-netlist`, `views-spef`); `make views-check` reads them back against the final database and `make views-check-bad` shows it failing on its cases. Built and checked on run 12's final database (accffeb), every view passing |
 
-On a clean checkout of commit 47ddbc3 with an empty home folder, `make ci` passed its ten steps in 23 minutes 10 seconds on this machine, with run 12's detailed route running beside it: synthesis 317 s, then placement 813 s beside the constraint check of the four modes (106 s) and the function checks beside both (570 s), then the floorplan checks and `signoff run --early` (239 s). The rehearsal of 4a4a12a, with the constraint check ahead of placement, took 31 minutes 34 seconds. Later commits change the ECO's route bound, records and documents only.
+On a clean checkout of commit 4e03086 with an empty home folder, `make ci` passed its ten steps in 27 minutes 24 seconds on this machine, beside two `signoff` runs on run 12: synthesis 361 s, then placement 969 s beside the constraint check of the four modes (121 s) and the function checks (610 s), then the floorplan checks and `signoff run --early` (290 s). Later commits change records, documents and the pending list only.
 
 `build/` is a working folder and is never committed. Each stage reruns when the content of its inputs changes (`scripts/stamp.sh`).
