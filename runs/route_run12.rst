@@ -261,6 +261,93 @@ changes (``trial_run13.rst``), so its make rebuilds every stage; the
 figures and sign-off runs of run 12 come from a checkout of accffeb with
 run 12's build folder.
 
+Sign-off
+--------
+
+A whole ``signoff run`` of the flood workload ran on run 12's final
+database from a checkout of accffeb with run 12's build folder, on six
+jobs, in 6,384 s. The exception check ended last, its audit of capture
+mode at SS running about 50 minutes on one thread. The shift workload's whole run started beside it on five
+jobs and was ended after nine minutes, when the machine's free memory fell
+to 3 GB (the flood run's own process held 15 GB, with a CI rehearsal and
+the scan simulation beside them); its power and IR checks ran alone
+afterwards (``--only power,ir``). Flood verdict::
+
+   SIGNOFF FAIL rce-flood (not signed off): 20 passed; failed: rtl, ir;
+   open: routing, drc, lvs, slack, clocks, electrical, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 12, flood
+     - run 10, flood
+   * - setup, func SS
+     - -196.9 ps, 4,093 of 31,747 endpoints, worst ``u_cq.db_data_port[17]_reg`` to ``u_cq.full_if_held[34]_reg``
+     - -196.3 ps, 4,021 endpoints
+   * - hold, FF
+     - -50.8 ps in func (478 endpoints), shift and capture (248), worst ``u_cmd_table.last_wr_entry[41]_reg/SI``; -43.2 ps at TT, -32.1 ps at SS
+     - -24.1 ps in func (29), -20.5 ps in shift and capture
+   * - output hold, FF
+     - -1.0 ps at ``rng_out_data[8]`` in shift and capture
+     - -8.1 ps at two ring outputs
+   * - slew, capacitance
+     - 2 pins over 0.32 ns at SS (0.326 ns), no capacitance miss
+     - 557 pins, 1 capacitance miss
+   * - routing
+     - 110 markers in 15 rule items (29 shorts on M2), 105 in (55 to 75, 50 to 60) um
+     - 509 markers in 21 rule items
+   * - DRC, rules that stock blocks do not break
+     - M4.S.2 364, V1.S.3 277, M4.W.5 42 (89 of 441 windows)
+     - 578 markers in 9 rules
+   * - LVS
+     - 22 shorts
+     - 23 shorts
+   * - IR, flood
+     - 1.66% VDD, 1.21% VSS at 73.7 mW (passes)
+     - 2.96%, 3.16% at 73.5 mW
+   * - IR, shift (``--only power,ir``)
+     - 0.68%, 0.70% at 54.0 mW (passes)
+     - 0.83%, 0.86% at 63.2 mW (kit macro view)
+   * - register names (rtl)
+     - every register and next state matched
+     - 1,330 registers unmatched
+   * - port skew, clock slew at TT
+     - 133.1 ps at SS (14 of 603 port registers, latest ``u_key_table.queue_rd_ptr[0]_reg``), 136.7 ps at TT on 4 clock pins of the same g0 branch
+     - port skew 63.7 ps, clock slew 172.3 ps at TT
+
+The two failed checks, IR and rtl, failed only because nothing was left
+under their pending rows, which they asked to have removed, which the pending list now reflects. The
+2.7 um grid thus meets the IR target on its own placement, at a routing
+cost of 2.5 points of M5 at global route. Hold at the macro inputs, read
+from the flood run's timing tables, misses on 2 of the 1,320 macro input
+pins at FF in func and capture (-1.4 ps at
+``u_key_table.u_key_bank1.u_macro/ren_in``) and on none at TT or SS.
+
+``make ir-report`` on the two folders gives the drop at 1.25 times the
+measured power, by linear scaling: flood 2.07% on VDD and 1.52% on VSS,
+shift 0.85% and 0.88%, each under the 3% limit. The flood run's worst VDD
+point is ``clkhook_1`` (BUFx6f) at (136.4, 96.4) um, a row end beside the
+top of ``cmd_bank1`` under the notch edge, and its worst VSS point a g0
+leaf buffer at (125.7, 9.7) um beside ``cmd_bank2``, the same kind of place
+as on run 10, at about half the drop. The maps are copies of
+``build/ir_report/flood/VDD.png`` and ``VSS.png``:
+
+.. image:: ir_run12_flood_vdd.png
+
+.. image:: ir_run12_flood_vss.png
+
+The project's own checks on the same database (``make targets``): SLVT
+3.57% (3,350 of 93,927 cells), hold cells 3.01% of cell area (4,117 cells),
+utilization over the L 54.47% at global placement and 60.61% on the final
+database, no port off its edge, and 10 misses in the clock report (g0's
+latest sink 573.3 ps and skew 206.6 ps at SS, group offsets in func up to
+61.0 ps, g3 and the ring 171.3 ps apart at SS in test). ``make targets-bad``
+fails every check on its case. Scan shift (16 chains, 16,866 group shift
+cycles) and the four-state reset check pass on the final netlist, and
+``make views views-check`` builds every hand-off view from it and reads
+them back.
+
 Placement region trial for the completion queue
 -----------------------------------------------
 
@@ -346,6 +433,4 @@ before any analysis, since the power check extracts the routed wires first::
    ERROR power        0 of 1 items passed, 424 s
            error run: extraction found no routed net
 
-So the IR of the 2.7 um grid on a placement of its own is not measured; the
-only figure stays the trial on run 10's route (1.56% and 1.41%,
-``ir_grid_trial.rst``).
+The figure came from the final database instead (Sign-off above).
