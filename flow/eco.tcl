@@ -121,12 +121,16 @@ foreach net [$block getNets] {
         dict set touched $name 1
     }
 }
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+proc remove_wires {names} {
+    set block [ord::get_db_block]
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
 }
+remove_wires [dict keys $touched]
 puts "nets rerouted: [dict size $touched]"
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
 
@@ -162,12 +166,7 @@ for {set attempt 0} {1} {incr attempt} {
         error $message
     }
     puts "pin access stop: wires of [llength $nets] nets removed: [lrange $nets 0 9]"
-    foreach name $nets {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
+    remove_wires $nets
 }
 check_antennas -report_file $build/eco_antenna.txt
 
