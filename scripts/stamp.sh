@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # OUT is rewritten only when the hash of the inputs and of $STAMP_EXTRA
 # changes, so make reruns a stage on a change of content, not of date.
+# In Tcl and SDC files, blank lines and lines that hold only a comment are left
+# out of the hash, so that a change of comment alone reruns nothing.
 set -euo pipefail
 
 if [ $# -lt 1 ]; then
@@ -22,7 +24,15 @@ hash=$(
     {
         printf 'extra %s\n' "${STAMP_EXTRA:-}"
         for file in "$@"; do
-            printf 'file %s %s\n' "$file" "$(sha256sum <"$file" | cut -d' ' -f1)"
+            case $file in
+            *.tcl | *.sdc)
+                sum=$(grep -Ev '^[[:space:]]*(#.*)?$' "$file" | sha256sum | cut -d' ' -f1)
+                ;;
+            *)
+                sum=$(sha256sum <"$file" | cut -d' ' -f1)
+                ;;
+            esac
+            printf 'file %s %s\n' "$file" "$sum"
         done
     } | sha256sum | cut -d' ' -f1
 )
