@@ -121,53 +121,12 @@ foreach net [$block getNets] {
         dict set touched $name 1
     }
 }
-proc remove_wires {names} {
-    set block [ord::get_db_block]
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-}
+source flow/eco_route.tcl
 remove_wires [dict keys $touched]
 puts "nets rerouted: [dict size $touched]"
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
-
-# The router can stop at pin access (DRT-1231) on nets that the repair did
-# not touch, whose old wires block a moved neighbour. Their wires go as well
-# and the route runs again, at most twice.
-proc access_nets {text} {
-    set block [ord::get_db_block]
-    set nets {}
-    foreach {match inst term} [regexp -all -inline {No access point for ([^ /]+)/([^ ]+) \(} $text] {
-        set iterm [$block findITerm $inst/$term]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-            lappend nets [[$iterm getNet] getName]
-        }
-    }
-    foreach {match name} [regexp -all -inline {on net ([^ ]+)\.} $text] {
-        lappend nets $name
-    }
-    return [lsort -unique $nets]
-}
-for {set attempt 0} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-        detailed_route -droute_end_iter $::env(DRT_END_ITERATION) \
-            -output_drc $build/eco_drc.rpt -verbose 1
-    } message]
-    set text "[utl::teeStringEnd]\n$message"
-    if {!$failed} {
-        break
-    }
-    set nets [access_nets $text]
-    if {$attempt >= 2 || ![string match *DRT-1231* $text] || [llength $nets] == 0} {
-        error $message
-    }
-    puts "pin access stop: wires of [llength $nets] nets removed: [lrange $nets 0 9]"
-    remove_wires $nets
-}
+write_guides $build/eco.guide
+route_eco $build/eco.guide $build/eco_drc.rpt $::env(DRT_END_ITERATION)
 check_antennas -report_file $build/eco_antenna.txt
 
 write_db $build/eco.odb
