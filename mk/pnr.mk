@@ -219,3 +219,11 @@ rc-correlation:
 		--extracted-summary $(RC_DIR)/extracted/summary.txt --estimated-summary $(RC_DIR)/$(RC_LABEL)/summary.txt \
 		--out $(RC_DIR)/$(RC_LABEL).txt
 	@head -n 12 $(RC_DIR)/$(RC_LABEL).txt
+
+# the 15 bins of 5 um with the most signal pins, on any database (DENSITY_DB)
+DENSITY_DB ?= $(PNR_DIR)/global_place.odb
+.PHONY: pin-density
+pin-density:
+	@mkdir -p $(PNR_DIR)
+	DENSITY_DB=$(DENSITY_DB) $(OPENROAD) scripts/pin_density.tcl > $(PNR_DIR)/pin_density.log 2>&1 || { tail -n 5 $(PNR_DIR)/pin_density.log; exit 1; }
+	@sed -n '/^bin (um)/,$$p' $(PNR_DIR)/pin_density.log
