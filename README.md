@@ -67,6 +67,7 @@ The project needs these installed tools, used where they lie: `signoff` (the sig
 | `make ir-report` | drop maps and worst points of each rail from the flood and shift sign-off folders (`IR_FLOOD`, `IR_SHIFT`), with the figures at 1.25 times the measured power by linear scaling; `make ir-report-bad` shows it failing on its cases |
 | `make rc-correlation` | the estimated against the extracted delay of the worst setup paths, stage by stage, for a global-route database and a final database with its SPEF |
 | `make ir-early` | the early IR estimate on the placed grid |
+| `make pin-density` | the 15 bins of 5 um with the most signal pins on a database (`DENSITY_DB`, the global placement by default), with their cell density and count of AO222 and OA222 cells |
 | `make targets` | the project's own target checks on `build/pnr/final.odb` (or `TARGETS_DB`): SLVT share, hold-buffer area, utilization over the L, port edges, the flow's clock report and the bump feed points of the sign-off configuration; `make targets-bad` shows each one failing on its case in `tests/cases/` |
 | `make signoff` | builds to `build/pnr/final.gds`, runs `signoff` once for each workload, one after the other (flood and shift, reports in `build/signoff/rce-flood` and `build/signoff/rce-shift`), and then the own checks, on `THREADS` threads; it fails unless both runs give `SIGNOFF PASS` and every own check passes |
 | `make macro-lib` | writes `build/macro/fakeregfile_128x64.lib`, the kit's register file view without its placeholder power, which the sign-off configuration reads so that each macro counts the specification's 3 mW |
@@ -74,4 +75,4 @@ The project needs these installed tools, used where they lie: `signoff` (the sig
 
 On a clean checkout of commit 4e03086 with an empty home folder, `make ci` passed its ten steps in 27 minutes 24 seconds on this machine, beside two `signoff` runs on run 12: synthesis 361 s, then placement 969 s beside the constraint check of the four modes (121 s) and the function checks (610 s), then the floorplan checks and `signoff run --early` (290 s). Later commits change records, documents and the pending list only.
 
-`build/` is a working folder and is never committed. Each stage reruns when the content of its inputs changes (`scripts/stamp.sh`).
+`build/` is a working folder and is never committed. Each stage reruns when the content of its inputs changes (`scripts/stamp.sh`). Blank lines and comment-only lines of Tcl and SDC files are left out of the hash, so a change of comment alone reruns nothing.
