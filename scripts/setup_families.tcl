@@ -1,6 +1,6 @@
 # Failing setup endpoints of one database at SS, counted by family: the
-# exchange between u_stage and u_cq (either way), the allocate FIFO's empty
-# flag (u_alloc.fifo_empty) into any endpoint, and the rest. Each endpoint
+# exchange between u_stage and u_cq (either way), the allocate unit's
+# queue (any u_alloc register) into any endpoint, and the rest. Each endpoint
 # counts once, on its worst path. FAMILY_DB names the database and
 # FAMILY_BUILT is 1 for a database with its clock tree (propagated clocks).
 # Wires are estimated from placement, or from the global routes kept in the
@@ -43,8 +43,8 @@ foreach path $paths {
     set slack [get_property $path slack]
     set start_array [regsub {(\[[0-9]+\])*(_reg)?(/[A-Za-z0-9]+)?$} $start {}]
     set end_array [regsub {(\[[0-9]+\])*(_reg)?(/[A-Za-z0-9]+)?$} $end {}]
-    if {[string match u_alloc.fifo_empty* $start]} {
-        set family fifo_empty
+    if {[string match u_alloc.* $start]} {
+        set family allocate
     } elseif {([string match u_stage.* $start] && [string match u_cq.* $end])
             || ([string match u_cq.* $start] && [string match u_stage.* $end])} {
         set family exchange
@@ -63,7 +63,7 @@ set out [open $::env(FAMILY_OUT) w]
 puts $out [format "database %s" $::env(FAMILY_DB)]
 puts $out [format "failing %d worst %.1f tns %.1f ps" [llength $paths] [expr {$worst * 1e12}] \
     [expr {$total * 1e12}]]
-foreach family {exchange fifo_empty other} {
+foreach family {exchange allocate other} {
     set count [expr {[dict exists $counts $family] ? [dict get $counts $family] : 0}]
     set slack [expr {$count > 0 ? [format %.1f [dict get $worsts $family]] : "-"}]
     puts $out [format "family %-10s %6d worst %s" $family $count $slack]
