@@ -554,3 +554,69 @@ positive).
      - 13,991
      - 94,177
      - trial_run13.rst
+   * - ECO route trials on run 12's route, wires of 46 nets removed
+     - 454c8e7, ed1314e
+     - detailed route with every guide kept, with guides only on the 46 nets, and with the ECO's route procedure; each stopped in iteration 0
+     - -
+     - -
+     - -
+     - -
+     - 833,077 track-assignment wires with every guide, 339 with the 46 nets' guides only; DRT-1231 on an untouched net in all three
+     - -
+     - -
+     - eco_route_trial.rst
+   * - placement blockage trial on run 13's grid database
+     - 454c8e7
+     - global placement with a 30% partial blockage over (50, 45) to (75, 70) um
+     - -
+     - -
+     - -
+     - -
+     - densest bin 472 pins at (75, 70) um, the cluster moved east, not spread
+     - -
+     - -
+     - eco_route_trial.rst
+   * - run 13, detailed route
+     - 454c8e7
+     - detailed route on twelve threads, bound 9 iterations, from run 13's global route of 1076446
+     - -
+     - -
+     - -
+     - 0
+     - 50 router markers (47 in the south arm's crowded middle)
+     - -
+     - -
+     - route_run13.rst
+   * - run 13, ECO on the routed database
+     - d8d714f
+     - repair on extracted wires (-180.0 to -141.9 ps, 791 hold buffers, 3,658 nets), its route with guides on the rerouted nets only; stopped at 1,835,875 violations and 39.4 GB in iteration 0
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - eco_route_trial.rst
+   * - run 13, final database from the detailed route
+     - d8d714f
+     - fill and GDS, extracted timing (``FINAL_STAGE=route``)
+     - -180.0
+     - -268
+     - -34.7 (SS), -42.4 (FF)
+     - 0
+     - 50 router markers
+     - 13,991
+     - 94,177
+     - route_run13.rst
+   * - run 14 trial, synthesis to the tree stage
+     - f584b1b (branch run14)
+     - allocate queue head in flops, reset synchronizer on a buffer of its own; the tree's hold repair stalled and was stopped
+     - -95.3
+     - -75
+     - stalled at -47.8
+     - -
+     - -
+     - -
+     - -
+     - trial_run14.rst
