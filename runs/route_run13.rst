@@ -104,3 +104,74 @@ count of iteration 0 at 39.4 GB and was stopped there
 detailed route (``make gds FINAL_STAGE=route``), so the layout has no ECO.
 The stop also ended run 14's tree stage, whose memory watchdog saw 2 GB
 free.
+
+Sign-off
+--------
+
+A whole ``signoff run`` of the flood workload on run 13's final database
+(``-j 6``, checkout of 4b173f5, run 13's build folder) gives the figures
+below. The checkout's ``rtl/rce_alloc.sv`` held the new queue head RTL for
+about a minute at 17:36, while the run was in its routing and DRC checks; no
+file of the run was written in that minute, and the rtl, equiv and mutant
+checks passed on the frozen RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 13
+     - run 12
+   * - setup, SS func
+     - -180.0 ps, 4,972 of 31,747 endpoints, TNS -268.1 ns, worst ``u_cq.db_data_port[28]_reg`` to ``u_cq.full_if_held[34]_reg``
+     - -196.9 ps, 4,093 endpoints
+   * - hold, FF
+     - -42.4 ps in func (231 endpoints), -33.5 ps in shift and capture (144)
+     - -50.8 ps (478), -50.8 ps (248)
+   * - hold, SS and TT
+     - -34.7 ps (3 endpoints), -30.4 ps (13)
+     - -32.1 ps, -43.2 ps
+   * - output hold, FF shift and capture
+     - -2.7 ps at ``rng_out_data[8]``
+     - -1.0 ps
+   * - slew
+     - 4 pins at SS (worst 0.336 ns at ``u_cq.r7_entry[48]_reg/D``), 2 g0 leaf buffer inputs at FF (0.324 ns)
+     - 2 pins at SS (0.326 ns)
+   * - hold at the 1,320 macro input pins
+     - none miss at FF, TT or SS in any mode; worst +8.7 ps at FF in func (``u_cmd_bank1`` ``waddr_in[1]``)
+     - 2 miss at FF, -1.4 ps
+   * - routing
+     - 48 markers in 15 rule items, 47 in (55, 50) to (75, 70) um and one at the port ``in_capsule[104]`` on the notch's edge (M2 spacing to an obstruction)
+     - 110 markers
+   * - DRC
+     - M4.S.2 364, V1.S.3 282, M4.W.5 42
+     - 364, 277, 42
+   * - LVS shorts
+     - 6
+     - 22
+   * - IR, flood
+     - 1.56% VDD, 1.23% VSS at 73.97 mW (1.95% and 1.54% at 1.25 times, ``make ir-report``)
+     - 1.66%, 1.21% at 73.7 mW
+
+The flood run's worst VDD point is again ``clkhook_1`` (BUFx6f) at
+(136.4, 96.4) um, a row end between ``cmd_bank0`` and ``cmd_bank1``, fed by
+M5 straps 2.2 um away, and its worst VSS point the g0 leaf buffer
+``clkbuf_leaf_23_clk_g0`` at (125.7, 9.7) um beside ``cmd_bank2``. The maps
+are copies of ``build/ir_report/flood/VDD.png`` and ``VSS.png``:
+
+.. image:: ir_run13_flood_vdd.png
+
+.. image:: ir_run13_flood_vss.png
+
+Hold at the macro inputs is read from the run's timing tables
+(``timing/MODE/CORNER/sta.tsv``), as on run 12, whose figure the same
+reading reproduces.
+
+The M4.S.2 and M4.W.5 counts are the same as on run 12, on a different
+route, and the markers lie on the register files' pin edges: x = 85 to 89 um
+(the flipped banks at x = 80.1 um, pins at 88.4 um) and x = 114.6 um. The
+kit's register-file LEF draws each pin as a 24 nm square on M4, under the
+deck's 44 nm width, so every landing of the router on a pin leaves an M4
+shape narrower than the width rule and close to the next pin. A run-time
+copy of the view with pins drawn at the rule's width, streamed the same way,
+is the fix to try. V1.S.3 is spread over the die at about four markers a
+5 um bin and was not traced.
