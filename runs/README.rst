@@ -620,3 +620,14 @@ positive).
      - -
      - -
      - trial_run14.rst
+   * - run 13, flood sign-off run (clock checks not reached)
+     - 4b173f5
+     - ``signoff run`` on run 13's final database, ended by the session before its clocks, sdc, constrained and exceptions checks finished
+     - -180.0
+     - -268
+     - -42.4 (FF func), -33.5 (FF shift, capture), -34.7 (SS)
+     - 0
+     - 48 routing markers, M4.S.2 364, V1.S.3 282, M4.W.5 42, 6 LVS shorts
+     - 13,991
+     - 94,177
+     - route_run13.rst

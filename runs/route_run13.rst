@@ -110,7 +110,11 @@ Sign-off
 
 A whole ``signoff run`` of the flood workload on run 13's final database
 (``-j 6``, checkout of 4b173f5, run 13's build folder) gives the figures
-below. The checkout's ``rtl/rce_alloc.sv`` held the new queue head RTL for
+below. It had not finished its clocks, sdc, constrained and exceptions
+checks (a single-threaded exception audit at capture and SS was still
+running) when the session's landing ended it after 2 hours, so it has no
+verdict. Every other check finished: routing, drc, lvs, slack and electrical
+are open on their pending rows, and the rest pass. The checkout's ``rtl/rce_alloc.sv`` held the new queue head RTL for
 about a minute at 17:36, while the run was in its routing and DRC checks; no
 file of the run was written in that minute, and the rtl, equiv and mutant
 checks passed on the frozen RTL.

@@ -2,28 +2,28 @@
 
 `rce` is the NVMe-oF response and completion engine of a storage initiator NIC. It takes parsed response capsules from the receive transport, matches each to its outstanding command (1,024 entries in eight 128x64 macros), checks and frees the remote key that the capsule invalidates (four key macros), retires the linked send work request, and posts the host completion in slot and phase order on its completion queue, staging up to 128 completions in two macros. It accepts one response and one allocate every cycle of its 830.08 MHz core clock and takes its configuration from a register ring on its own 125 MHz clock. The block is implemented flat in ASAP7 in an L-shaped outline, with full scan in four shift groups, clock gating and a static IR target.
 
-![routed layout, run 12](runs/route.png)
+![routed layout, run 13](runs/route.png)
 
 The documents are in `doc/`, in reStructuredText: the Response and completion engine specification (the plan, with floorplan, clocking and the derivation of the main sizes, and its section on model checking), the Response and completion engine interface (ports, fields, protocols, the register-ring map and reset behaviour), the Response and completion engine integration notes (for the NIC top level: pins, grid and bumps, clocks, resets, port budgets, power and views) and the Response and completion engine design review. Run records are in `runs/`, one for each run that decided something, named in the table below by record and run.
 
 ## Status
 
-The block is **not signed off**. Run 12 is the layout of record (`runs/route_run12.rst`): the first with the 2.7 um M5 grid and a buffer at every switching port, routed in nine iterations to 116 router markers and streamed from the detailed route, since the ECO's own detailed route failed on the kept wires. A whole `signoff run` of the flood workload on it (checkout of accffeb, run 12's build folder) gives SIGNOFF FAIL, every failing class in `signoff/pending` apart from two rows that it found with nothing left under them: the flood IR row (1.66% on VDD and 1.21% on VSS against 2.4%, at 73.7 mW) and the register-name row (every register and next state matched). Setup stands at -196.9 ps at SS on 4,093 endpoints and hold at -50.8 ps at FF, since the ECO's repair (-144.7 ps and 907 hold cells on the extracted wires) is not in the layout. The shift workload's whole run was ended for memory beside the flood run; its power and IR checks alone give 0.68% and 0.70% at 54.0 mW with the current macro view. Main's flow has since taken run 13's trial changes (`runs/trial_run13.rst`: wire estimate fitted to the extraction, outlying clock sinks on buffers of their own, root muxes kept from placement repair), judged through global route and not yet routed, so `make` on main builds run 13, not run 12. The table gives the specification's targets against what has been measured, with the commit and run that gave each figure.
+The block is **not signed off**. Run 13 is the layout of record (`runs/route_run13.rst`): run 12's placement with the wire estimate fitted to the extraction, the outlying g0 registers on clock buffers of their own and the root muxes kept from placement repair, routed in nine iterations to 50 router markers (run 12: 116) and streamed from the detailed route, since the ECO's detailed route again failed (`runs/eco_route_trial.rst`). A whole `signoff run` of the flood workload on it (checkout of 4b173f5, run 13's build folder) gives no verdict: every check except clocks, sdc, constrained and exceptions had finished when the session's end stopped it after 2 hours, and of those, routing, drc, lvs, slack and electrical are open on their pending rows while the rest pass (rtl, IR, gatesim, mutants and coverage among them). Setup stands at -180.0 ps at SS on 4,972 endpoints and hold at -42.4 ps at FF; hold now passes at every macro input pin, so the `clock-report` row is removed. The clock classes were not reached by that run; the project's clock report on run 13 gives g0's latest sink at 489.0 ps (run 12: 573.3) and its skew at 96.3 ps (206.6). The shift workload has no whole run on run 13 (its power and IR on run 12: 0.68% and 0.70% at 54.0 mW). Main's RTL has since taken the allocate queue head (`runs/alloc_head.rst`), which improved setup after the tree stage by 27.7 ns of TNS in run 14's trial (`runs/trial_run14.rst`), so `make` on main builds a new netlist, not run 13's; run 13 is rebuilt from commit 4b173f5 with `FINAL_STAGE=route DRT_END_ITERATION=8`. The table gives the specification's targets against what has been measured, with the commit and run that gave each figure.
 
 | Target | Specification | Measured | Commit, run |
 | --- | --- | --- | --- |
 | Responses accepted per 1,000 cycles, flood | 1000 | 1000 | e7ab2ae, `signoff --only lock,design,bench,mutants,coverage` |
 | Completions issued per 1,000 cycles, flood | 1000 | 1000 | e7ab2ae, same run |
 | Latency, response to completion | at most 11 cycles | 11 without contention over both kinds of completion (`bench_latency_max_cycles`): 8 for a direct post and 11 for a completion that frees a key, three of each after the flood window; 8 at worst over the flood window itself, where every completion is a direct post | 1867e9b, `signoff --only lock,design,bench,mutants,coverage`, bench run `flood` |
-| Core clock at SS, 0.63 V, 100 C | 1204.7 ps | -196.9 ps by `signoff` on run 12's detailed route (func, SS, 4,093 of 31,747 endpoints, no ECO); -137.2 ps on its global routes (estimate); the ECO reached -144.7 ps on the extracted wires, not routed | accffeb, run 12, flood run |
-| Hold at FF | no violation | -50.8 ps in func (478 endpoints) and in shift and capture (248) by `signoff` on run 12's route, -1.0 ps at one ring output; the ECO's 907 hold cells are not in the layout | accffeb, run 12, flood run |
-| SLVT share of cells | at most 32% | 3.57% (3,350 of 93,927) on run 12's final database | accffeb, run 12, `make targets` |
-| Hold-buffer area, every mode | at most 10% of cell area | 3.01% (4,117 hold cells, 420.1 of 13,957.0 um2, one repair for all modes) on run 12's final database | accffeb, run 12, `make targets` |
-| Static IR drop per rail at 1.25 x power | at most 3% (2.4% at the measured power) | flood 1.66% (VDD) and 1.21% (VSS) at 73.7 mW; shift 0.68% and 0.70% at 54.0 mW with the current macro view | accffeb, run 12, flood run; shift power and IR only |
-| Power, flood workload | none set | 73.7 mW: macros 42.0 (3 mW each), registers 13.9, clock cells 11.9, other logic 5.9 (the power check's instance table) | accffeb, run 12, flood run |
-| DRC and LVS | no class beyond a stock block's | M4.S.2 (364), V1.S.3 (277) and M4.W.5 (42) markers on 89 of 441 windows, 22 LVS shorts, on run 12's route (116 router markers left) | accffeb, run 12, flood run |
-| Utilization over the L | 54% | 54.47% at global placement (205.2 um L, 29,826 um2, run 12), 60.61% on the final database with the tree, repair and hold cells | accffeb, run 12, `make targets` |
-| Cells | about 80,000 at NUM_QP = 48 (the statement of work's estimate of 50,000, corrected in the specification's size derivation; bar 100,000) | 78,837 at synthesis (run 11, reused by run 12), 93,927 on run 12's final database before fill (taps aside) | accffeb, run 12 |
+| Core clock at SS, 0.63 V, 100 C | 1204.7 ps | -180.0 ps by `signoff` on run 13's detailed route (func, SS, 4,972 of 31,747 endpoints, TNS -268.1 ns, no ECO); -152.2 ps on its global routes with the fitted wire estimate; the ECO reached -141.9 ps on the extracted wires, not routed | 4b173f5, run 13, flood run |
+| Hold at FF | no violation | -42.4 ps in func (231 endpoints) and -33.5 ps in shift and capture (144) by `signoff` on run 13's route, -2.7 ps at one ring output; none of the 1,320 macro input pins misses; the ECO's 791 hold buffers are not in the layout | 4b173f5, run 13, flood run |
+| SLVT share of cells | at most 32% | 3.86% (3,639 of 94,177) on run 13's final database | 4b173f5, run 13, `make targets` |
+| Hold-buffer area, every mode | at most 10% of cell area | 3.06% (427.5 of 13,990.6 um2, one repair for all modes) on run 13's final database | 4b173f5, run 13, `make targets` |
+| Static IR drop per rail at 1.25 x power | at most 3% (2.4% at the measured power) | flood 1.56% (VDD) and 1.23% (VSS) at 73.97 mW, 1.95% and 1.54% at 1.25 times (`make ir-report`); shift 0.68% and 0.70% at 54.0 mW on run 12 | 4b173f5, run 13, flood run; shift: accffeb, run 12, power and IR only |
+| Power, flood workload | none set | 73.97 mW: macros 42.0 (3 mW each), standard cells 31.95 (`make ir-report`, from the power check's instance table) | 4b173f5, run 13, flood run |
+| DRC and LVS | no class beyond a stock block's | M4.S.2 (364) and M4.W.5 (42) on the register files' 24 nm M4 pins, V1.S.3 (282), on 89 of 441 windows; 6 LVS shorts; 48 routing markers by `signoff`, 47 in the crowded middle of the south arm | 4b173f5, run 13, flood run |
+| Utilization over the L | 54% | 54.47% at global placement (205.2 um L, 29,826 um2, run 13), 60.72% on the final database with the tree, repair and hold cells | 4b173f5, run 13, `make targets` |
+| Cells | about 80,000 at NUM_QP = 48 (the statement of work's estimate of 50,000, corrected in the specification's size derivation; bar 100,000) | 78,837 at synthesis (run 11, reused by runs 12 and 13), 94,177 on run 13's final database before fill (taps aside); 79,176 at synthesis with the allocate queue head | 4b173f5, run 13 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 19 of 20 (95%) | 6c34e1f, `signoff --only lock,design,bench,mutants,coverage` |
 | Coverage | 90% of lines and branches | 100% of lines (909), 99.74% of branches (385 of 386) | 6c34e1f, same run |
 
@@ -33,14 +33,15 @@ The RTL is frozen at commit 24775b3; later commits change only a comment in `rtl
 
 Open, in the order of the next work:
 
-- Setup. The largest family is the exchange between `u_stage` (group 2) and `u_cq` (group 1): the drain pick's decode fans out to the 2,304 slot registers of `u_cq`, which the placer spreads over the south arm, and the two ends sit on separate group trees, which pay the derates on both. The allocate FIFO's empty flag drives the queue-head select and the 1,024-way decode into the command valid bits and key records (808 endpoints after run 12's tree); its cause lies in the RTL (the flag's register sits 54 um from the select, and the select alone takes about 417 ps), and a queue-head register with its own copy of the flag is proposed in `runs/trial_run13.rst`, not made. The wire estimate fitted to run 11's extraction is now in the flow and reaches global route only, since placement and the tree estimate signal wires from one per-micron figure.
-- ECO. On run 12 the ECO's repair took setup from -196.9 to -144.7 ps and added 907 hold cells on the extracted wires, but its detailed route rerouted every net from its guides on top of the kept wires (4,782,481 violations in iteration 0) and failed its connectivity check on 13,486 nets, so the layout has no ECO. The cause is not found.
-- Routing. Run 12 ended at 116 router markers after nine iterations (run 11: 19 after seven), 105 of `signoff`'s 110 in (55 to 75, 50 to 60) um, where 180 OA222x2 read muxes of `u_cq` pack beside group 1's root buffer. The site of padding that the tree and global-route stages give those cells comes after global placement has packed them.
-- Sign-off. Record a run with `--record`, and close the classes in `signoff/pending`: setup, hold, output hold, slew (2 pins), port skew, clock slew at TT, routing, DRC, LVS shorts, and hold at the macro inputs (2 of 1,320 pins at FF, -1.4 ps). The shift workload has no whole run on run 12.
-- IR. Closed for the flood workload on run 12 by `signoff` (1.66% and 1.21% against 2.4%); the shift workload drops 0.68% and 0.70% at 54.0 mW.
-- Clock. The clock report (`make targets` on run 12's final database) misses 10 of the clock tree targets: g0's latest sink 573.3 ps and skew 206.6 ps at SS (behind the two BUFx24 of the tree builder's long-wire repair), group offsets in func up to 61.0 ps at SS (g1 to g2), and g3 and the ring 171.3 ps apart at SS in test. Run 13's trial gives the outlying registers buffers of their own, which took g0 to 487.3 ps and 95.7 ps on its tree database.
-- Mutants. Two survivors remain, the size-one full test of `rce_cq` (line 273) and a second-entry sequence load of `rce_stage` (line 498). The specification's Verification section argues both equivalent: the first is backed by a formal proof on `rce_regs` and `rce_cq` together, the second by simulation with a shadow register only (its formal check did not finish). No test can catch them. The draw is sensitive to machine load: with other formal jobs running, signoff's proof of mutant 16 in `rce_regs` timed out once and counted it as a survivor (still 28 of 30).
-- Known weaknesses. Keyed completions meet the 11-cycle bound with no cycle to spare. Shift group 3 holds about half the flops of the others (chains of 527 against 988 to 1,136). `signoff`'s own `utilisation_pct` divides by the square core, so the project's check (`make place-check`) counts over the L. The synchronized core reset is one buffered net to every unit, about 1 ns of buffers at SS. Chains 12 and 13 switch between the ring root and the group 3 root several times. The case generator does not model the key barrier's re-entry delay, so a new test that leaves one pending can fail on correct RTL. The abstract's OVERLAP shape is dropped by OpenROAD, whose ASAP7 technology LEF has no OVERLAP layer (`make views-check` reads it with the layer restored), and M8 and M9 between the supply straps are not obstructed. The views' constraints pick their port reference registers at SS, while sign-off picks one at each corner. The clock report reads the shift mode with the scan enable's case analysis lifted, so its shift figures equal capture's. The IR report reads the instance power lists from the scripts that `signoff` writes, and would not notice a change of their form that still parses. The RC correlation stops when its two databases differ in cells or nets, but that stop has no committed failing case. The tree stage's threshold swaps still spend SLVT (603 new SLVT cells on run 12's tree), although the comment on `repair_cells` in `flow/stage.tcl` says that repair after the tree keeps to LVT and RVT. Run 12's placement report gives test_clk1 +203.2 ps where a fresh session on the same database reads -161.7 ps; not traced. The ECO's retry on a router stop at pin access has been tried on sample message lines only.
+- ECO. The ECO's repair works on the extracted route (run 13: -180.0 to -141.9 ps, 791 hold buffers), but no ECO route has completed. With guides only on the repair's 3,658 nets, track assignment laid 43,688 wires instead of 833,077, yet iteration 0 still counted 1,835,875 violations at its first count, within 0.03% of run 12's ECO, so the source lies in what the session reads back from the routed database (`runs/eco_route_trial.rst`). Next: read the markers of one ECO iteration on a quiet machine, and otherwise route the ECO from the guides with every signal wire removed (about the time of a detailed route).
+- Setup. The worst path is the doorbell's full test in `u_cq` (`db_data_port` through the queue compare and the 48-way slot select into `full_if_held`), whose one-hot selects feed the OA222x2 read muxes in the crowded middle of the south arm. The exchange between `u_stage` (group 2) and `u_cq` (group 1) remains the largest family. The allocate queue head is in main's RTL and improved the tree stage of run 14's trial, which has not been routed.
+- Hold. Run 14's tree stage stalled its hold repair at -47.8 ps on the scan input of a synchronizer's first stage (`u_regs.u_req_sync.stage[0]_reg/SI`), as run 11's global route did on another scan input; the cause is not found. The reset synchronizer's own clock buffer (branch run14) is not in main.
+- Routing, DRC and LVS. The 48 routing markers and the 6 shorts lie where `u_cq`'s read muxes pack 467 signal pins into 25 um2 at a cell density of only 0.46 (`make pin-density`); a partial placement blockage only moved the cluster. M4.S.2 and M4.W.5 lie on the register files' pins, which the kit draws as 24 nm squares on M4 under the 44 nm width rule.
+- Clocks. The clock report (`make targets` on run 13) misses 10 targets: g0's latest sink 489.0 ps (run 12: 573.3) and skew 96.3 ps, 177.6 ps of slew on g0's root net where the core reset synchronizer hangs, group offsets up to 37.0 ps in func, and g3 against the ring 169.4 ps in test.
+- Sign-off. Whole runs of the shift workload on the layout of record, and a recorded run once the classes close.
+- IR. Met for the flood workload on run 13 (1.56% and 1.23% against 2.4%); the shift workload's figures are run 12's.
+- Mutants. Two survivors remain in the draw, and the specification's Verification section argues them equivalent. Under load, signoff's proof of mutant 16 in `rce_regs` times out and counts it as a survivor, which stops the draw before the `rce_cq` survivor (flood run on run 13 and a quick run on the allocate change).
+- Known weaknesses. Keyed completions meet the 11-cycle bound with no cycle to spare. Shift group 3 holds about half the flops of the others (chains of 527 against 988 to 1,136). `signoff`'s own `utilisation_pct` divides by the square core, so the project's check (`make place-check`) counts over the L. The synchronized core reset is one buffered net to every unit, about 1 ns of buffers at SS. Chains 12 and 13 switch between the ring root and the group 3 root several times. The case generator does not model the key barrier's re-entry delay, so a new test that leaves one pending can fail on correct RTL. The abstract's OVERLAP shape is dropped by OpenROAD, whose ASAP7 technology LEF has no OVERLAP layer (`make views-check` reads it with the layer restored), and M8 and M9 between the supply straps are not obstructed. The views' constraints pick their port reference registers at SS, while sign-off picks one at each corner. The clock report reads the shift mode with the scan enable's case analysis lifted, so its shift figures equal capture's. The IR report reads the instance power lists from the scripts that `signoff` writes, and would not notice a change of their form that still parses. The RC correlation stops when its two databases differ in cells or nets, but that stop has no committed failing case. The tree stage's threshold swaps still spend SLVT (603 new SLVT cells on run 12's tree), although the comment on `repair_cells` in `flow/stage.tcl` says that repair after the tree keeps to LVT and RVT. Run 12's placement report gives test_clk1 +203.2 ps where a fresh session on the same database reads -161.7 ps; not traced. The ECO's retry on a router stop at pin access has been tried on one logged message only. The allocate unit's comment that the key compare runs ahead of the A1 select does not hold for the mapped netlist, where abc moved it behind the select. The allocate lockstep compares the table-write fields and `inc_queue` only from their first load, since neither register is reset. A `make` call on a build folder made with other make variables (`FINAL_STAGE`, `DRT_END_ITERATION`) reruns the stages that they change; one such call restarted run 13's route stage, which was stopped before it wrote a database.
 
 ## Tools
 
