@@ -28,12 +28,11 @@ module rce_alloc
   logic   a0_valid;
   alloc_t a0;
 
-  alloc_t     fifo [ALLOC_DEPTH];
-  logic [2:0] fifo_wr_ptr;
-  logic [2:0] fifo_rd_ptr;
-  logic [2:0] fifo_count;
-  logic       fifo_empty;
-  logic       fifo_last;
+  alloc_t     queue [ALLOC_DEPTH];
+  logic [2:0] queue_count;
+  logic [2:0] write_slot;
+  logic       head_valid;
+  logic       head_select;
   logic       push;
   logic       pop;
 
@@ -41,7 +40,7 @@ module rce_alloc
   alloc_t     a1;
   logic       queue_legal;
   logic       hold;
-  logic [ALLOC_DEPTH-1:0] fifo_key_meet;
+  logic       head_key_meet;
   logic       a0_key_meet;
   logic       key_meet;
   logic       leave;
@@ -63,59 +62,61 @@ module rce_alloc
   end
 
   // a1: the queue head, or the port register when the queue is empty
-  assign fifo_count = fifo_wr_ptr - fifo_rd_ptr;
-  assign fifo_last = fifo_count == 3'd1;
-  assign a1_valid = a0_valid || !fifo_empty;
-  assign a1 = fifo_empty ? a0 : fifo[fifo_rd_ptr[1:0]];
+  assign a1_valid = a0_valid || head_valid;
+  assign a1 = head_select ? queue[0] : a0;
   assign queue_legal = a1.queue_pair < 8'(NUM_QP);
 
   // a key write to the word that r4 reads on the same edge would leave the read
   // data unknown for both records, so the allocate waits a cycle
-  // each candidate is compared with the read word before the a1 select, to
+  // both candidates are compared with the read word before the a1 select, to
   // keep the compare off the path from the select to the table writes
-  always_comb begin
-    for (int e = 0; e < ALLOC_DEPTH; e++) begin
-      fifo_key_meet[e] = fifo[e].key_index[9:1] == key_rd_word;
-    end
-  end
-
+  assign head_key_meet = queue[0].key_index[9:1] == key_rd_word;
   assign a0_key_meet = a0.key_index[9:1] == key_rd_word;
-  assign key_meet = fifo_empty ? a0_key_meet : fifo_key_meet[fifo_rd_ptr[1:0]];
+  assign key_meet = head_select ? head_key_meet : a0_key_meet;
   assign hold = a1_valid && queue_legal && a1.key_present && key_rd_valid && key_meet;
   assign leave = a1_valid && !hold;
 
-  assign push = a0_valid && !(fifo_empty && leave);
-  assign pop = !fifo_empty && leave;
+  assign push = a0_valid && !(!head_valid && leave);
+  assign pop = head_valid && leave;
 
-  // the empty flag is kept in a flop, because a pointer compare in front of
-  // the a1 select would lengthen every table write path
-  always_ff @(posedge clk) begin
+  // head flags
+  // head_select is a copy of head_valid that drives only the a1 select, so that
+  // placement can put it beside the port register and the head, away from the
+  // count; both flops carry keep, since synthesis would merge them
+  (* keep *) always_ff @(posedge clk) begin
     if (rst) begin
-      fifo_empty <= 1'b1;
+      head_valid <= 1'b0;
+      head_select <= 1'b0;
     end else if (push) begin
-      fifo_empty <= 1'b0;
+      head_valid <= 1'b1;
+      head_select <= 1'b1;
     end else if (pop) begin
-      fifo_empty <= fifo_last;
+      head_valid <= queue_count != 3'd1;
+      head_select <= queue_count != 3'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      fifo_wr_ptr <= '0;
-      fifo_rd_ptr <= '0;
+      queue_count <= '0;
     end else begin
-      if (push) begin
-        fifo_wr_ptr <= fifo_wr_ptr + 3'd1;
-      end
-      if (pop) begin
-        fifo_rd_ptr <= fifo_rd_ptr + 3'd1;
-      end
+      queue_count <= queue_count + 3'(push) - 3'(pop);
     end
   end
 
+  // queue entries
+  // a pop moves every entry down one place, and a push writes the first entry
+  // left free after the move
+  assign write_slot = queue_count - 3'(pop);
+
   always_ff @(posedge clk) begin
+    if (pop) begin
+      for (int e = 0; e < ALLOC_DEPTH - 1; e++) begin
+        queue[e] <= queue[e + 1];
+      end
+    end
     if (push) begin
-      fifo[fifo_wr_ptr[1:0]] <= a0;
+      queue[write_slot[1:0]] <= a0;
     end
   end
 
@@ -145,7 +146,7 @@ module rce_alloc
 
   // ready counts the port register as taken whenever ready was high, since
   // alc_valid is not looked at before the port register
-  assign pending = fifo_count + 3'(a0_valid) - 3'(leave) + 3'(alc_ready);
+  assign pending = queue_count + 3'(a0_valid) - 3'(leave) + 3'(alc_ready);
 
   always_ff @(posedge clk) begin
     if (rst) begin
