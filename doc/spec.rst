@@ -115,6 +115,28 @@ allocate has a key, sets the command valid bit and, with a key, the key valid
 bit, and increments the outstanding count. An allocate whose queue pair is
 ``NUM_QP`` or more writes nothing and is counted.
 
+The allocate FIFO is a queue of four entries in flops, and its entry 0 is
+always the head. A pop moves every entry down one place, and a push writes A0
+into the first entry that is free after the move. A1 is a 2:1 select between
+entry 0 and A0, so the command and key writes and the 1,024-way set decodes
+of the valid bits start one select after a flop. The select is driven by
+``head_select``, a copy of the queue's valid flag that drives nothing else,
+so that placement can put it beside A0 and entry 0 instead of with the
+count. Both flags carry a keep attribute, because synthesis merges equal
+flops.
+
+=============== ======== ==========================================================
+Register        Bits     Function
+=============== ======== ==========================================================
+``a0``          99       A0, loaded at every edge at which ``alc_ready`` is high
+``a0_valid``    1        A0 holds an accepted allocate
+``queue``       4 x 99   waiting allocates, ``queue[0]`` the head
+``queue_count`` 3        allocates in the queue, 0 to 4
+``head_valid``  1        the queue is not empty, for the push, pop and count
+``head_select`` 1        copy of ``head_valid`` for the A1 select
+``alc_ready``   1        ready for the next edge (see below)
+=============== ======== ==========================================================
+
 A1 holds its allocate for one cycle when its key write would land on the edge
 at which R4 reads the same key bank and word, and checks again in the next
 cycle. The macro returns unknown data for the whole word when a read and a
@@ -730,5 +752,15 @@ entry from the push or sets ``refill_select`` once more. No flush meets the
 refill, since the arbiter picks nothing in the cycle before a flush, and a
 reset empties the list. Every value that the mutant writes is therefore
 overwritten before it is read, and no output differs.
+
+The allocate queue of the Allocate path section replaced, after RTL freeze, a
+FIFO with read and write pointers. The lockstep testbench
+(``tb/rce_alloc_lockstep_tb.sv``, ``make alloc-lockstep``) runs the unit of
+commit 24775b3 beside the current one on random allocates, key reads and
+resets, four seeds of 1,000,000 cycles, and compares every output in every
+cycle after the first reset. The write fields are compared from the first
+load of A0 and ``inc_queue`` from its first load, because neither register is
+reset and each unit starts from random values. Key words are drawn from four
+values often enough that A1 holds and four allocates wait in every seed.
 
 .. include:: model_checking.rst
