@@ -4,7 +4,7 @@ module rce_alloc_lockstep_tb;
 
   import rce_pkg::*;
 
-  localparam int NUM_QP = 64;
+  localparam int NUM_QP = 48;
   localparam int OUT_W = 1 + 1 + 10 + 64 + 1 + 10 + 32 + 1 + 8 + 1;
 
   logic clk = 1'b0;
