@@ -554,3 +554,14 @@ positive).
      - 13,991
      - 94,177
      - trial_run13.rst
+   * - allocate queue head in flops, synthesis
+     - 58b639d
+     - synthesis and ``make synth-timing`` (no wires): worst from ``u_alloc`` +339.0 ps, into the key valid bits +345.7 ps against +307.5 ps on the frozen netlist; not placed
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 14,875 (macros included)
+     - 79,176
+     - alloc_head.rst
