@@ -51,6 +51,8 @@ function_checks=${SIGNOFF_FUNCTION:-lock,design,bench,mutants,coverage}
 step macro-lib make macro-lib
 step ring-map make ring-map-check
 step ring-map-fails make ring-map-check-bad
+step alloc-lockstep make alloc-lockstep
+step alloc-lockstep-fails make alloc-lockstep-bad
 
 # the function checks run beside synthesis and placement, on four cores each
 CI_CORES=4 step function signoff_step --only "$function_checks" --out "$out/signoff-function" > "$out/function.step" &
