@@ -554,6 +554,17 @@ positive).
      - 13,991
      - 94,177
      - trial_run13.rst
+   * - allocate queue head in flops, synthesis
+     - 58b639d
+     - synthesis and ``make synth-timing`` (no wires): worst from ``u_alloc`` +339.0 ps, into the key valid bits +345.7 ps against +307.5 ps on the frozen netlist; not placed
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 14,875 (macros included)
+     - 79,176
+     - alloc_head.rst
    * - ECO route trials on run 12's route, wires of 46 nets removed
      - 454c8e7, ed1314e
      - detailed route with every guide kept, with guides only on the 46 nets, and with the ECO's route procedure; each stopped in iteration 0
