@@ -75,6 +75,6 @@ The project needs these installed tools, used where they lie: `signoff` (the sig
 | `make macro-lib` | writes `build/macro/fakeregfile_128x64.lib`, the kit's register file view without its placeholder power, which the sign-off configuration reads so that each macro counts the specification's 3 mW |
 | `make views` | the hand-off views of the final database in `build/views`: timing models at SS, TT and FF (`views-lib`, each in a session of its own and marked as estimates, since the register file has a typical view only), the abstract LEF with the L as its obstruction and overlap and the supply straps on M8 and M9 (`views-abstract`), the SDC of each mode without port drivers (`views-sdc`), the GDS with the register files as named black boxes (`views-gds`), the netlist and the one SPEF that the kit's single extraction rule set gives (`views-netlist`, `views-spef`); `make views-check` reads them back against the final database and `make views-check-bad` shows it failing on its cases. Built and checked on run 12's final database (accffeb), every view passing |
 
-On a clean checkout of commit 4e03086 with an empty home folder, `make ci` passed its ten steps in 27 minutes 24 seconds on this machine, beside two `signoff` runs on run 12: synthesis 361 s, then placement 969 s beside the constraint check of the four modes (121 s) and the function checks (610 s), then the floorplan checks and `signoff run --early` (290 s). Later commits change records, documents and the pending list only.
+On a clean checkout of commit 2771443 (the allocate queue head and its lockstep, with main's flow of 4b173f5) with an empty home folder, `.ci/run` passed its 12 steps in 31 minutes 0 seconds on this machine, beside the flood workload's `signoff` run on run 13: synthesis 491 s, the constraint check 195 s, the function checks 728 s, the allocate lockstep and its failing cases 28 s, and `signoff run --early` 290 s.
 
 `build/` is a working folder and is never committed. Each stage reruns when the content of its inputs changes (`scripts/stamp.sh`). Blank lines and comment-only lines of Tcl and SDC files are left out of the hash, so a change of comment alone reruns nothing.
