@@ -622,10 +622,10 @@ positive).
      - route_run13.rst
    * - run 14 trial, synthesis to the tree stage
      - f584b1b (branch run14)
-     - allocate queue head in flops, reset synchronizer on a buffer of its own; the tree's hold repair stalled and was stopped
+     - allocate queue head in flops, reset synchronizer on a buffer of its own; the tree's hold repair was stopped at iteration 3,680, read as a stall, while it was still mending endpoints inside its 12 ps margin
      - -95.3
      - -75
-     - stalled at -47.8
+     - -47.8 when stopped
      - -
      - -
      - -

@@ -49,26 +49,41 @@ is worse, at a clock gate's enable (``_140141_/ENA``), which the repair
 cleared in its first iterations. The families were not counted, since no
 database was written.
 
-Hold repair stall
------------------
+Hold repair
+-----------
 
 The tree stage's hold repair found 4,979 endpoints and reached -50.9 ps at
 ``u_regs.core_in_reset_reg/SI`` after 1,600 iterations, then -47.8 ps at
 ``u_regs.u_req_sync.stage[0]_reg/SI``. From iteration 3,100 to 3,680 its
 total stayed at -132.9 ps while it went on inserting buffers (2,627 in all),
-and the stage was stopped there. Run 13's tree stage, on the frozen RTL and
-without the synchronizer buffer, ended at +12.0 ps. Both stalled pins are
-scan inputs of synchronizer or reset registers, as on run 11's global route
-(-57.1 ps at ``u_cmd_table.hit_capsule[114]_reg/SI``). Which of the two
-changes led to the stall, and why the repair cannot mend these pins, was not
-found.
+and the stage was stopped there as stalled.
+
+It was not stalled. The repair mends every endpoint below its 12 ps margin,
+while the log's TNS column sums only the negative slacks, so the buffers of
+those iterations went to endpoints between 0 and 12 ps and could not move
+the total. Run 13's tree stage shows the same pattern on the frozen RTL:
+
+::
+
+       4340 |       0 |    3299 |            0 |    +2.4% | -56.896 | -342.396 | u_retire.queue_item[8][9]_reg/SI
+       4350 |       0 |    3307 |            0 |    +2.4% | -56.896 | -342.396 | u_retire.queue_item[8][9]_reg/SI
+       4360 |       0 |    3322 |            0 |    +2.4% | -22.794 |  -37.427 | u_retire.queue_item[4][11]_reg/SI
+       4370 |       0 |    3332 |            0 |    +2.4% |  11.029 |    0.000 | u_retire.queue_item[14][1]_reg/D
+      final |       0 |    3365 |            0 |    +2.4% |  12.008 |    0.000 | u_key_table.record_valid[130]_reg/SI
+
+Its worst scan input stayed at -56.9 ps until the last few iterations, when
+it was mended with the rest, after 4,400 iterations and 3,365 cells for
+4,352 endpoints. Run 14's stage, with 4,979 endpoints, had reached 3,680
+iterations and 2,627 cells when it was stopped, so it would have needed
+about 5,000. The stage takes about an hour on a quiet machine (run 13:
+3,658 s).
 
 Not run
 -------
 
 The first attempt at the tree stage was ended after 60 minutes by the memory
 watchdog of the trial, when run 13's ECO held 39 GB. The second was stopped
-at the hold stall, so there is no tree database, global route or family
+during its hold repair, read then as a stall, so there is no tree database, global route or family
 count for run 14. The clock figures of the synchronizer buffer were not
 measured. The RTL change was merged into main with its lockstep, and the
 synchronizer buffer stays on branch run14.

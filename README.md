@@ -35,7 +35,7 @@ Open, in the order of the next work:
 
 - ECO. The ECO's repair works on the extracted route (run 13: -180.0 to -141.9 ps, 791 hold buffers), but no ECO route has completed. With guides only on the repair's 3,658 nets, track assignment laid 43,688 wires instead of 833,077, yet iteration 0 still counted 1,835,875 violations at its first count, within 0.03% of run 12's ECO, so the source lies in what the session reads back from the routed database (`runs/eco_route_trial.rst`). Next: read the markers of one ECO iteration on a quiet machine, and otherwise route the ECO from the guides with every signal wire removed (about the time of a detailed route).
 - Setup. The worst path is the doorbell's full test in `u_cq` (`db_data_port` through the queue compare and the 48-way slot select into `full_if_held`), whose one-hot selects feed the OA222x2 read muxes in the crowded middle of the south arm. The exchange between `u_stage` (group 2) and `u_cq` (group 1) remains the largest family. The allocate queue head is in main's RTL and improved the tree stage of run 14's trial, which has not been routed.
-- Hold. Run 14's tree stage stalled its hold repair at -47.8 ps on the scan input of a synchronizer's first stage (`u_regs.u_req_sync.stage[0]_reg/SI`), as run 11's global route did on another scan input; the cause is not found. The reset synchronizer's own clock buffer (branch run14) is not in main.
+- Hold. Run 14's tree-stage hold repair was stopped at -47.8 ps as a stall, but it was still mending endpoints inside its 12 ps margin, which the log's TNS column does not show; run 13's stage mended its worst scan input only in its last iterations (runs/trial_run14.rst). The reset synchronizer's own clock buffer (branch run14) is not in main.
 - Routing, DRC and LVS. The 48 routing markers and the 6 shorts lie where `u_cq`'s read muxes pack 467 signal pins into 25 um2 at a cell density of only 0.46 (`make pin-density`); a partial placement blockage only moved the cluster. M4.S.2 and M4.W.5 lie on the register files' pins, which the kit draws as 24 nm squares on M4 under the 44 nm width rule.
 - Clocks. The clock report (`make targets` on run 13) misses 10 targets: g0's latest sink 489.0 ps (run 12: 573.3) and skew 96.3 ps, 177.6 ps of slew on g0's root net where the core reset synchronizer hangs, group offsets up to 37.0 ps in func, and g3 against the ring 169.4 ps in test.
 - Sign-off. Whole runs of the shift workload on the layout of record, and a recorded run once the classes close.
