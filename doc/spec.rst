@@ -261,8 +261,14 @@ loaded from values formed before the pick or the post of the cycle is known,
 and the pick or the post only selects among them. The readiness of a head is
 formed for the next cycle twice, with and without a pick of its queue. The full
 test is made for both outcomes of the advance, against the next slot and
-against the slot after it, which each queue keeps in flops. A doorbell is
-tested once, on the slots of the queue that it names. The entry count of a list
+against the slot after it, which each queue keeps in flops. The doorbell's
+queue compare and size check are made ahead of its port register, against the
+enable and size that the same edge writes, so a ``CQ_CONFIG`` write at that
+edge is taken into account exactly as it was when the check followed the
+register. The port register holds the new head, the one-hot queue select
+(``db_select``) and the per-queue write (``db_write``). The full test against
+the new head is then made once, on the slots of the queue that ``db_select``
+names. The entry count of a list
 follows each push and pop one cycle late, because only the splice of a disabled
 queue reads it, and the drain is held off for two cycles before the splice. The
 arbiter searches in groups of eight queues. The first group that holds a
@@ -638,7 +644,10 @@ completion and freed-key outputs 660 ps    508 ps     448 ps
 
 The window is the period less the outside delay and the setup uncertainty.
 Inputs therefore go straight to a port register, and outputs leave a flop
-through at most one buffer. ``sr_ready`` and ``key_ready`` each fan out to
+through at most one buffer. The doorbell input is the exception. Its queue
+compare and its size check against every queue (a 16-bit compare) sit ahead of
+its port register, within the 508 ps, to take them off the path from the
+register to the full flags. ``sr_ready`` and ``key_ready`` each fan out to
 their output stage's load enable and FIFO read pointer, and the output stages
 sit at the west pins to keep that path short.
 

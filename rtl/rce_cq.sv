@@ -71,11 +71,12 @@ module rce_cq #(
   logic [NUM_QP-1:0] advance;
 
   logic              db_valid_port;
-  logic [31:0]       db_data_port;
-  logic [15:0]       db_queue;
   logic [15:0]       db_head;
   logic [NUM_QP-1:0] db_select;
-  logic [NUM_QP-1:0] db_fits;
+  logic [NUM_QP-1:0] db_select_next;
+  logic [NUM_QP-1:0] db_fits_next;
+  logic [NUM_QP-1:0] enable_next;
+  logic [15:0]       size_next [NUM_QP];
   logic [15:0]       db_next_slot;
   logic [15:0]       db_after_slot;
   logic              db_full_held;
@@ -139,36 +140,38 @@ module rce_cq #(
     return result;
   endfunction
 
+  // doorbell decode
+  // The queue compare and the size check are made before the port register,
+  // on the enable and size that the same edge writes, so that the doorbell
+  // write and the slot select leave flops. Every queue compares the head with
+  // its own next size, to avoid a 48-way size mux after the doorbell input.
+  always_comb begin
+    for (int q = 0; q < NUM_QP; q++) begin
+      enable_next[q] = cfg_select[q] ? cfg_cq_enable : enable[q];
+      size_next[q] = cfg_select[q] && !(enable[q] && cfg_cq_enable) ? cfg_cq_size : size[q];
+      db_select_next[q] = db_data[31:16] == 16'(q);
+      db_fits_next[q] = db_data[15:0] < size_next[q];
+    end
+  end
+
   // doorbell port register
   always_ff @(posedge clk) begin
     if (rst) begin
       db_valid_port <= 1'b0;
+      db_write <= '0;
     end else begin
       db_valid_port <= db_valid;
+      db_write <= {NUM_QP{db_valid}} & db_select_next & enable_next & db_fits_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    db_data_port <= db_data;
+    db_head <= db_data[15:0];
+    db_select <= db_select_next;
   end
 
-  // doorbell check
-  assign db_queue = db_data_port[31:16];
-  assign db_head = db_data_port[15:0];
-
-  // every queue compares the new head with its own size, to keep a size mux
-  // out of the path from the doorbell port to the full flags
-  always_comb begin
-    for (int q = 0; q < NUM_QP; q++) begin
-      db_select[q] = db_queue == 16'(q);
-      db_fits[q] = db_head < size[q];
-    end
-  end
-
-  assign db_write = {NUM_QP{db_valid_port}} & db_select & enable & db_fits;
-
-  // the full test against the new head is made once, on the slots of the rung
-  // queue, so that it runs beside the size check instead of after it
+  // full test against the new head
+  // made once, on the slots of the rung queue
   assign db_next_slot = slot_of(db_select, next_slot);
   assign db_after_slot = slot_of(db_select, after_slot);
   assign db_full_held = db_next_slot == db_head;
