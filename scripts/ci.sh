@@ -53,6 +53,8 @@ step ring-map make ring-map-check
 step ring-map-fails make ring-map-check-bad
 step alloc-lockstep make alloc-lockstep
 step alloc-lockstep-fails make alloc-lockstep-bad
+step cq-lockstep make cq-lockstep
+step cq-lockstep-fails make cq-lockstep-bad
 
 # the function checks run beside synthesis and placement, on four cores each
 CI_CORES=4 step function signoff_step --only "$function_checks" --out "$out/signoff-function" > "$out/function.step" &
