@@ -772,4 +772,20 @@ load of A0 and ``inc_queue`` from its first load, because neither register is
 reset and each unit starts from random values. Key words are drawn from four
 values often enough that A1 holds and four allocates wait in every seed.
 
+The doorbell decode of the Completion ordering section moved ahead of the
+doorbell port register after commit 120ca4d. The lockstep testbench
+(``tb/rce_cq_lockstep_tb.sv``, ``make cq-lockstep``) runs ``rce_cq`` of that
+commit beside the current one on random doorbells, ``CQ_CONFIG`` writes,
+completions, drain picks and resets, four seeds of 1,000,000 cycles, and
+compares every output in every cycle after the first reset. The data outputs
+(entries, key sequence, load queue, slot and phase, status read and
+``flush_queue``) are compared from the third edge after the first reset and the
+first completion load, because their registers are not reset. Doorbell heads
+are drawn around each queue's size, next slot and tail, queue sizes from 0 up
+to 65,535, and queue numbers partly from three queues of the phase, so that
+configuration writes meet doorbells and advances of the same queue. A seed
+fails unless every queue accepts a doorbell and is full at least once, and a
+configuration write meets a doorbell of its queue in the same cycle and in the
+cycle before, and a reset falls after the first.
+
 .. include:: model_checking.rst

@@ -75,8 +75,9 @@ module rce_cq #(
   logic [NUM_QP-1:0] db_select;
   logic [NUM_QP-1:0] db_select_next;
   logic [NUM_QP-1:0] db_fits_next;
+  logic              db_config_fits;
   logic [NUM_QP-1:0] enable_next;
-  logic [15:0]       size_next [NUM_QP];
+  logic [NUM_QP-1:0] size_written;
   logic [15:0]       db_next_slot;
   logic [15:0]       db_after_slot;
   logic              db_full_held;
@@ -144,13 +145,16 @@ module rce_cq #(
   // The queue compare and the size check are made before the port register,
   // on the enable and size that the same edge writes, so that the doorbell
   // write and the slot select leave flops. Every queue compares the head with
-  // its own next size, to avoid a 48-way size mux after the doorbell input.
+  // its own size, and a queue whose size is written takes the one compare
+  // with cfg_cq_size instead.
+  assign db_config_fits = db_data[15:0] < cfg_cq_size;
+
   always_comb begin
     for (int q = 0; q < NUM_QP; q++) begin
       enable_next[q] = cfg_select[q] ? cfg_cq_enable : enable[q];
-      size_next[q] = cfg_select[q] && !(enable[q] && cfg_cq_enable) ? cfg_cq_size : size[q];
+      size_written[q] = cfg_select[q] && !(enable[q] && cfg_cq_enable);
       db_select_next[q] = db_data[31:16] == 16'(q);
-      db_fits_next[q] = db_data[15:0] < size_next[q];
+      db_fits_next[q] = size_written[q] ? db_config_fits : db_data[15:0] < size[q];
     end
   end
 
@@ -278,7 +282,7 @@ module rce_cq #(
         if (cfg_select[q]) begin
           enable[q] <= cfg_cq_enable;
         end
-        if (cfg_select[q] && !(enable[q] && cfg_cq_enable)) begin
+        if (size_written[q]) begin
           size[q] <= cfg_cq_size;
         end
         if (advance[q]) begin

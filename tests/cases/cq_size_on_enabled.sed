@@ -1,1 +1,1 @@
-s/size_next\[q\] = cfg_select\[q\] && !(enable\[q\] && cfg_cq_enable) ? cfg_cq_size : size\[q\];/size_next[q] = cfg_select[q] ? cfg_cq_size : size[q];/
+s/db_fits_next\[q\] = size_written\[q\] ? db_config_fits/db_fits_next[q] = cfg_select[q] ? db_config_fits/
