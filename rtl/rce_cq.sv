@@ -74,10 +74,7 @@ module rce_cq #(
   logic [15:0]       db_head;
   logic [NUM_QP-1:0] db_select;
   logic [NUM_QP-1:0] db_select_next;
-  logic [NUM_QP-1:0] db_fits_next;
-  logic              db_config_fits;
-  logic [NUM_QP-1:0] enable_next;
-  logic [NUM_QP-1:0] size_written;
+  logic [NUM_QP-1:0] db_fits;
   logic [15:0]       db_next_slot;
   logic [15:0]       db_after_slot;
   logic              db_full_held;
@@ -142,19 +139,11 @@ module rce_cq #(
   endfunction
 
   // doorbell decode
-  // The queue compare and the size check are made before the port register,
-  // on the enable and size that the same edge writes, so that the doorbell
-  // write and the slot select leave flops. Every queue compares the head with
-  // its own size, and a queue whose size is written takes the one compare
-  // with cfg_cq_size instead.
-  assign db_config_fits = db_data[15:0] < cfg_cq_size;
-
+  // The queue compare is made ahead of the port register, so that the slot
+  // select and the doorbell write start at flops.
   always_comb begin
     for (int q = 0; q < NUM_QP; q++) begin
-      enable_next[q] = cfg_select[q] ? cfg_cq_enable : enable[q];
-      size_written[q] = cfg_select[q] && !(enable[q] && cfg_cq_enable);
       db_select_next[q] = db_data[31:16] == 16'(q);
-      db_fits_next[q] = size_written[q] ? db_config_fits : db_data[15:0] < size[q];
     end
   end
 
@@ -162,10 +151,8 @@ module rce_cq #(
   always_ff @(posedge clk) begin
     if (rst) begin
       db_valid_port <= 1'b0;
-      db_write <= '0;
     end else begin
       db_valid_port <= db_valid;
-      db_write <= {NUM_QP{db_valid}} & db_select_next & enable_next & db_fits_next;
     end
   end
 
@@ -174,8 +161,19 @@ module rce_cq #(
     db_select <= db_select_next;
   end
 
-  // full test against the new head
-  // made once, on the slots of the rung queue
+  // doorbell check
+  // every queue compares the new head with its own size, to keep a size mux
+  // out of the path from the doorbell port to the full flags
+  always_comb begin
+    for (int q = 0; q < NUM_QP; q++) begin
+      db_fits[q] = db_head < size[q];
+    end
+  end
+
+  assign db_write = {NUM_QP{db_valid_port}} & db_select & enable & db_fits;
+
+  // the full test against the new head is made once, on the slots of the rung
+  // queue, so that it runs beside the size check instead of after it
   assign db_next_slot = slot_of(db_select, next_slot);
   assign db_after_slot = slot_of(db_select, after_slot);
   assign db_full_held = db_next_slot == db_head;
@@ -282,7 +280,7 @@ module rce_cq #(
         if (cfg_select[q]) begin
           enable[q] <= cfg_cq_enable;
         end
-        if (size_written[q]) begin
+        if (cfg_select[q] && !(enable[q] && cfg_cq_enable)) begin
           size[q] <= cfg_cq_size;
         end
         if (advance[q]) begin
