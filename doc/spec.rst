@@ -262,13 +262,13 @@ and the pick or the post only selects among them. The readiness of a head is
 formed for the next cycle twice, with and without a pick of its queue. The full
 test is made for both outcomes of the advance, against the next slot and
 against the slot after it, which each queue keeps in flops. The doorbell's
-queue compare and size check are made ahead of its port register, against the
-enable and size that the same edge writes, so a ``CQ_CONFIG`` write at that
-edge is taken into account exactly as it was when the check followed the
-register. The port register holds the new head, the one-hot queue select
-(``db_select``) and the per-queue write (``db_write``). The full test against
-the new head is then made once, on the slots of the queue that ``db_select``
-names. The entry count of a list
+queue compare is made ahead of its port register, which holds the new head
+and the one-hot queue select (``db_select``). After the register, every queue
+compares the new head with its own size, and the full test against the new
+head is made once, on the slots of the queue that ``db_select`` names. The
+size check stays behind the register, because a 16-bit compare from the
+doorbell pins, which would also have to take a ``CQ_CONFIG`` write of the same
+edge, does not fit the input window. The entry count of a list
 follows each push and pop one cycle late, because only the splice of a disabled
 queue reads it, and the drain is held off for two cycles before the splice. The
 arbiter searches in groups of eight queues. The first group that holds a
@@ -645,9 +645,9 @@ completion and freed-key outputs 660 ps    508 ps     448 ps
 The window is the period less the outside delay and the setup uncertainty.
 Inputs therefore go straight to a port register, and outputs leave a flop
 through at most one buffer. The doorbell input is the exception. Its queue
-compare and its size check against every queue (a 16-bit compare) sit ahead of
-its port register, within the 508 ps, to take them off the path from the
-register to the full flags. ``sr_ready`` and ``key_ready`` each fan out to
+number is decoded into a one-hot select ahead of its port register, within
+the 508 ps, to take the decode off the path from the register to the full
+flags. ``sr_ready`` and ``key_ready`` each fan out to
 their output stage's load enable and FIFO read pointer, and the output stages
 sit at the west pins to keep that path short.
 
@@ -772,8 +772,8 @@ load of A0 and ``inc_queue`` from its first load, because neither register is
 reset and each unit starts from random values. Key words are drawn from four
 values often enough that A1 holds and four allocates wait in every seed.
 
-The doorbell decode of the Completion ordering section moved ahead of the
-doorbell port register after commit 120ca4d. The lockstep testbench
+The doorbell queue decode of the Completion ordering section moved ahead of
+the doorbell port register after commit 120ca4d. The lockstep testbench
 (``tb/rce_cq_lockstep_tb.sv``, ``make cq-lockstep``) runs ``rce_cq`` of that
 commit beside the current one on random doorbells, ``CQ_CONFIG`` writes,
 completions, drain picks and resets, four seeds of 1,000,000 cycles, and
@@ -784,8 +784,8 @@ first completion load, because their registers are not reset. Doorbell heads
 are drawn around each queue's size, next slot and tail, queue sizes from 0 up
 to 65,535, and queue numbers partly from three queues of the phase, so that
 configuration writes meet doorbells and advances of the same queue. A seed
-fails unless every queue accepts a doorbell and is full at least once, and a
-configuration write meets a doorbell of its queue in the same cycle and in the
-cycle before, and a reset falls after the first.
+fails unless every queue accepts a doorbell and is full at least once, a
+configuration write meets a doorbell of its queue both in the same cycle and in
+the cycle before, and a reset falls after the first.
 
 .. include:: model_checking.rst
