@@ -642,3 +642,14 @@ positive).
      - 13,991
      - 94,177
      - route_run13.rst
+   * - doorbell queue select in flops, synthesis
+     - 15bd702
+     - lockstep, bench, mutants and coverage, synthesis and ``make synth-timing``'s script (no wires): into ``u_cq.full_if_held`` +319.5 ps against +196.2 ps on 120ca4d; not placed
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 14,853 (macros included)
+     - 78,572
+     - cq_doorbell.rst
