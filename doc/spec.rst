@@ -261,8 +261,14 @@ loaded from values formed before the pick or the post of the cycle is known,
 and the pick or the post only selects among them. The readiness of a head is
 formed for the next cycle twice, with and without a pick of its queue. The full
 test is made for both outcomes of the advance, against the next slot and
-against the slot after it, which each queue keeps in flops. A doorbell is
-tested once, on the slots of the queue that it names. The entry count of a list
+against the slot after it, which each queue keeps in flops. The doorbell's
+queue compare is made ahead of its port register, which holds the new head
+and the one-hot queue select (``db_select``). After the register, every queue
+compares the new head with its own size, and the full test against the new
+head is made once, on the slots of the queue that ``db_select`` names. The
+size check stays behind the register, because a 16-bit compare from the
+doorbell pins, which would also have to take a ``CQ_CONFIG`` write of the same
+edge, does not fit the input window. The entry count of a list
 follows each push and pop one cycle late, because only the splice of a disabled
 queue reads it, and the drain is held off for two cycles before the splice. The
 arbiter searches in groups of eight queues. The first group that holds a
@@ -638,7 +644,10 @@ completion and freed-key outputs 660 ps    508 ps     448 ps
 
 The window is the period less the outside delay and the setup uncertainty.
 Inputs therefore go straight to a port register, and outputs leave a flop
-through at most one buffer. ``sr_ready`` and ``key_ready`` each fan out to
+through at most one buffer. The doorbell input is the exception. Its queue
+number is decoded into a one-hot select ahead of its port register, within
+the 508 ps, to take the decode off the path from the register to the full
+flags. ``sr_ready`` and ``key_ready`` each fan out to
 their output stage's load enable and FIFO read pointer, and the output stages
 sit at the west pins to keep that path short.
 
@@ -762,5 +771,21 @@ cycle after the first reset. The write fields are compared from the first
 load of A0 and ``inc_queue`` from its first load, because neither register is
 reset and each unit starts from random values. Key words are drawn from four
 values often enough that A1 holds and four allocates wait in every seed.
+
+The doorbell queue decode of the Completion ordering section moved ahead of
+the doorbell port register after commit 120ca4d. The lockstep testbench
+(``tb/rce_cq_lockstep_tb.sv``, ``make cq-lockstep``) runs ``rce_cq`` of that
+commit beside the current one on random doorbells, ``CQ_CONFIG`` writes,
+completions, drain picks and resets, four seeds of 1,000,000 cycles, and
+compares every output in every cycle after the first reset. The data outputs
+(entries, key sequence, load queue, slot and phase, status read and
+``flush_queue``) are compared from the third edge after the first reset and the
+first completion load, because their registers are not reset. Doorbell heads
+are drawn around each queue's size, next slot and tail, queue sizes from 0 up
+to 65,535, and queue numbers partly from three queues of the phase, so that
+configuration writes meet doorbells and advances of the same queue. A seed
+fails unless every queue accepts a doorbell and is full at least once, a
+configuration write meets a doorbell of its queue both in the same cycle and in
+the cycle before, and a reset falls after the first.
 
 .. include:: model_checking.rst
