@@ -37,6 +37,23 @@ collect() {
     fi
 }
 
+# as collect, for a group of steps that ran one after another; a step
+# without its own PASS line counts as failed
+collect_steps() {
+    local group=$1 pid=$2 name
+    shift 2
+    wait "$pid"
+    cat "$out/$group.step"
+    for name in "$@"; do
+        if grep -Eq "^PASS $name \([0-9]+ s\)$" "$out/$group.step"; then
+            passed=$((passed + 1))
+        else
+            failed=$((failed + 1))
+            failures+=("$name")
+        fi
+    done
+}
+
 # signoff exits 0 on OPEN and PARTIAL too, so the last line decides
 signoff_step() {
     local text status
@@ -51,15 +68,21 @@ function_checks=${SIGNOFF_FUNCTION:-lock,design,bench,mutants,coverage}
 step macro-lib make macro-lib
 step ring-map make ring-map-check
 step ring-map-fails make ring-map-check-bad
-step alloc-lockstep make alloc-lockstep
-step alloc-lockstep-fails make alloc-lockstep-bad
-step cq-lockstep make cq-lockstep
-step cq-lockstep-fails make cq-lockstep-bad
 
 # the function checks run beside synthesis and placement, on four cores each
 CI_CORES=4 step function signoff_step --only "$function_checks" --out "$out/signoff-function" > "$out/function.step" &
 function_pid=$!
+
+# the lockstep runs, one after another, beside synthesis
+{
+    step alloc-lockstep make alloc-lockstep
+    step alloc-lockstep-fails make alloc-lockstep-bad
+    step cq-lockstep make cq-lockstep
+    step cq-lockstep-fails make cq-lockstep-bad
+} > "$out/lockstep.step" &
+lockstep_pid=$!
 step synth make synth
+collect_steps lockstep $lockstep_pid alloc-lockstep alloc-lockstep-fails cq-lockstep cq-lockstep-fails
 
 # the constraint check, one mode a job, beside placement
 step sdc-check make -j4 sdc-check > "$out/sdc-check.step" &
