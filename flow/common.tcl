@@ -11,7 +11,13 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeregfile_128x64.lef
+# The register file is read from the run-time copy of its view (make
+# macro-lef), because the kit's pins break the M4 width and spacing rules.
+set macro_lef [expr {[info exists ::env(MACRO_LEF)] ? $::env(MACRO_LEF) : "build/macro/fakeregfile_128x64.lef"}]
+if {![file exists $macro_lef]} {
+    error "no register file view at $macro_lef (make macro-lef writes it)"
+}
+read_lef $macro_lef
 
 # one corner a session, the slow one (0.63 V, 100 C) unless a stage sets
 # another, or none where no Liberty may be read

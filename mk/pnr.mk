@@ -13,7 +13,20 @@ PNR_ENV = PNR_BUILD=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) DIE_SIZE=$(
 OPENROAD = openroad -no_init -exit
 # the picture needs KLayout's Python module
 PNR_PYTHON ?= $(or $(PYTHON_EXE),python3)
-PNR_COMMON = flow/common.tcl flow/rc.tcl
+PNR_COMMON = flow/common.tcl flow/rc.tcl $(MACRO_LEF)
+
+# register file view of the flow, made from the kit's at build time; every
+# session that sources flow/common.tcl reads it from MACRO_LEF
+MACRO_LEF := $(BUILD)/macro/fakeregfile_128x64.lef
+export MACRO_LEF
+
+.PHONY: macro-lef
+macro-lef: $(MACRO_LEF)
+
+KIT_MACRO_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+$(MACRO_LEF): scripts/macro_lef.py $(KIT_MACRO_LEF)
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/macro_lef.py $(KIT_MACRO_LEF) $@
 
 .PHONY: floorplan scan pdn place repair place-check place-check-bad ir-early FORCE
 FORCE:
@@ -26,6 +39,9 @@ repair: $(PNR_DIR)/repair.odb
 ir-early: $(PNR_DIR)/ir_early.txt
 
 # each stage reruns when the content of its inputs or settings changes
+PNR_INPUTS = $(foreach stage,floorplan scan pdn place repair ir_early cts grt route final eco,$(PNR_DIR)/$(stage).inputs)
+$(PNR_INPUTS): $(MACRO_LEF)
+
 $(PNR_DIR)/floorplan.inputs: FORCE $(PNR_NETLIST)
 	@STAMP_EXTRA="$(DIE_SIZE) $(NOTCH_SIZE)" scripts/stamp.sh $@ $(PNR_COMMON) flow/floorplan.tcl $(PNR_NETLIST)
 
@@ -151,7 +167,7 @@ clock-report: $(CLOCK_PARTS)
 
 # A part left from another database would pass, so every part is written
 # again on each call and removed when its session fails.
-$(CLOCK_DIR)/%.txt: FORCE $(CLOCK_DB)
+$(CLOCK_DIR)/%.txt: FORCE $(CLOCK_DB) $(MACRO_LEF)
 	@mkdir -p $(CLOCK_DIR)
 	@rm -f $@
 	$(PNR_ENV) PNR_BUILD=$(CLOCK_DIR) CLOCK_MODE=$(word 1,$(subst _, ,$*)) CLOCK_CORNER=$(word 2,$(subst _, ,$*)) \
@@ -170,7 +186,7 @@ $(PNR_DIR)/route.odb: $(PNR_DIR)/route.inputs $(PNR_DIR)/grt.odb
 define finish_gds
 	@mkdir -p $(2)
 	$(PNR_ENV) FINISH_DB=$(1) FINISH_DIR=$(2) $(TIMED) $(OPENROAD) flow/finish.tcl > $(2)/finish.log 2>&1 || { tail -n 20 $(2)/finish.log; exit 1; }
-	$(PNR_PYTHON) scripts/stream_gds.py $(2)/final.def $(2)/final.gds
+	$(PNR_PYTHON) scripts/stream_gds.py $(2)/final.def $(2)/final.gds $(MACRO_LEF)
 	$(PNR_PYTHON) scripts/route_image.py $(2)/final.gds $(2)/final.png
 	@cat $(2)/final_timing.txt
 endef
@@ -203,7 +219,7 @@ RC_PATHS ?= 300
 RC_SETTING ?=
 RC_LABEL ?= estimated
 RC_SESSION = /usr/bin/time -f "%C: %e s, %M kB" -a -o $(RC_DIR)/time.txt env SDC=$(PNR_SDC) RC_STAGES=$(RC_DIR)/stages.tcl
-rc-correlation:
+rc-correlation: $(MACRO_LEF)
 	@mkdir -p $(RC_DIR)
 	test -f $(RC_DIR)/nets.csv || openroad -python -no_init scripts/rc_correlation.py wires \
 		--route $(RC_RUN)/route.odb --grt $(RC_RUN)/grt.odb --out $(RC_DIR)/nets.csv > $(RC_DIR)/wires.log 2>&1 || { tail -n 20 $(RC_DIR)/wires.log; exit 1; }
@@ -223,7 +239,7 @@ rc-correlation:
 # the 15 bins of 5 um with the most signal pins, on any database (DENSITY_DB)
 DENSITY_DB ?= $(PNR_DIR)/global_place.odb
 .PHONY: pin-density
-pin-density:
+pin-density: $(MACRO_LEF)
 	@mkdir -p $(PNR_DIR)
 	DENSITY_DB=$(DENSITY_DB) $(OPENROAD) scripts/pin_density.tcl > $(PNR_DIR)/pin_density.log 2>&1 || { tail -n 5 $(PNR_DIR)/pin_density.log; exit 1; }
 	@sed -n '/^bin (um)/,$$p' $(PNR_DIR)/pin_density.log

@@ -26,7 +26,7 @@ $(SCAN_CELLS): mk/scan.mk
 # A netlist of any database the flow has written, for runs before the final
 # one. It is written afresh on every request, and the database is not a
 # prerequisite, so asking for it never reruns the flow.
-$(SCAN_DIR)/netlist/%.v: FORCE
+$(SCAN_DIR)/netlist/%.v: FORCE $(MACRO_LEF)
 	@mkdir -p $(dir $@)
 	@[ -f $(PNR_DIR)/$*.odb ] || { echo "no $(PNR_DIR)/$*.odb"; exit 1; }
 	SCAN_DATABASE=$(PNR_DIR)/$*.odb SCAN_NETLIST=$@ openroad -no_init -exit scripts/scan_sim_netlist.tcl > $(SCAN_DIR)/netlist/$*.log 2>&1 \

@@ -90,7 +90,7 @@ $(MACRO_LIB): scripts/macro_lib.py
 	@mkdir -p $(dir $@)
 	$(PYTHON) scripts/macro_lib.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $@
 
-signoff: $(BUILD)/synth/rce.v $(PNR_DIR)/final.odb $(PNR_DIR)/final.gds $(MACRO_LIB)
+signoff: $(BUILD)/synth/rce.v $(PNR_DIR)/final.odb $(PNR_DIR)/final.gds $(MACRO_LIB) $(MACRO_LEF)
 	@mkdir -p $(SIGNOFF_DIR)
 	@for variant in $(SIGNOFF_VARIANTS); do \
 		signoff run signoff/rce.toml -D variant=$$variant -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/rce-$$variant \

@@ -56,7 +56,7 @@ sdc-check-bad: $(SYNTH_DIR)/rce.v
 # timing of the synthesized netlist with buffer trees and no wires, for RTL work
 SYNTH_TIMING_DIR := $(BUILD)/synth_timing
 .PHONY: synth-timing
-synth-timing: $(SYNTH_DIR)/rce.v
+synth-timing: $(SYNTH_DIR)/rce.v $(MACRO_LEF)
 	@mkdir -p $(SYNTH_TIMING_DIR)
 	SYNTH_NETLIST=$(SYNTH_DIR)/rce.v SYNTH_TIMING_OUT=$(SYNTH_TIMING_DIR)/rce.txt \
 		openroad -no_init -exit -threads 4 flow/synth_timing.tcl > $(SYNTH_TIMING_DIR)/log 2>&1 || { tail -n 20 $(SYNTH_TIMING_DIR)/log; exit 1; }

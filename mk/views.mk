@@ -31,7 +31,7 @@ $(VIEW_MODES:%=$(VIEWS_DIR)/rce_%.sdc): $(VIEWS_DIR)/rce_%.sdc: $(VIEW_TIMING_SO
 	VIEW=sdc VIEW_MODE=$* VIEW_CORNER=SS VIEW_SDC=constraints/rce_$*.sdc $(VIEW_RUN) > $(VIEWS_DIR)/rce_$*_sdc.log 2>&1 \
 		|| { tail -n 20 $(VIEWS_DIR)/rce_$*_sdc.log; exit 1; }
 
-$(VIEWS_DIR)/rce.lef: $(PNR_DIR)/final.odb flow/views.tcl flow/common.tcl scripts/abstract_lef.py
+$(VIEWS_DIR)/rce.lef: $(PNR_DIR)/final.odb flow/views.tcl $(PNR_COMMON) scripts/abstract_lef.py
 	@mkdir -p $(VIEWS_DIR)
 	VIEW=abstract $(VIEW_RUN) > $(VIEWS_DIR)/rce_abstract.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/rce_abstract.log; exit 1; }
 	$(PYTHON) scripts/abstract_lef.py $(VIEWS_DIR)/rce_abstract_raw.lef $(VIEWS_DIR)/rce_abstract_shapes.txt $@

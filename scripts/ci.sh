@@ -48,7 +48,7 @@ signoff_step() {
 
 function_checks=${SIGNOFF_FUNCTION:-lock,design,bench,mutants,coverage}
 
-step macro-lib make macro-lib
+step macro-lib make macro-lib macro-lef
 step ring-map make ring-map-check
 step ring-map-fails make ring-map-check-bad
 step alloc-lockstep make alloc-lockstep

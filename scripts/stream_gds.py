@@ -4,20 +4,24 @@ import sys
 
 import klayout.db as db
 
-source, target = sys.argv[1], sys.argv[2]
+if len(sys.argv) != 4:
+    sys.exit("usage: stream_gds.py DEF GDS MACRO_LEF")
+source, target, macro_lef = sys.argv[1:4]
+if not os.path.isfile(macro_lef):
+    sys.exit(f"no register file view at {macro_lef}")
 platform = os.path.expandvars("$FLOW_HOME/platforms/asap7")
 # cells that the kit ships without a layout keep their LEF abstract
 abstract = re.compile(r"fakeregfile_.*")
 
-# DEF with the kit's layer map. The LEF paths are absolute, since the
-# technology's relative ones count from the DEF's folder and a miss drops the
-# vias with only a warning.
+# DEF with the kit's layer map, and the register file from the flow's own
+# view of it. The LEF paths are absolute, since the technology's relative ones
+# count from the DEF's folder and a miss drops the vias with only a warning.
 technology = db.Technology()
 technology.load(f"{platform}/KLayout/asap7.lyt")
 options = technology.load_layout_options
 options.lefdef_config.lef_files = [f"{platform}/lef/{name}" for name in (
     "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
-    "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeregfile_128x64.lef")]
+    "asap7sc7p5t_28_SL_1x_220121a.lef")] + [os.path.abspath(macro_lef)]
 options.lefdef_config.read_lef_with_def = False
 # every master from its LEF first, outline and pins, so that a macro without
 # a layout keeps them

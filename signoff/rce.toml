@@ -82,11 +82,13 @@ names = ["cpl_data[152]", "cpl_data[153]", "cpl_data[154]", "cpl_data[155]", "cp
 reason = "the upper byte of the 16-bit queue pair fields, zero-extended from the 8-bit queue pair"
 
 # the kit's view with its placeholder power removed, so that the register
-# file counts only the specification's 3 mW for power and IR (make macro-lib)
+# file counts only the specification's 3 mW for power and IR (make macro-lib),
+# and the flow's copy of its LEF with pins that meet the M4 rules (make macro-lef)
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 lib = "build/macro/fakeregfile_128x64.lib"
+lef = "build/macro/fakeregfile_128x64.lef"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
