@@ -28,6 +28,54 @@ $(MACRO_LEF): scripts/macro_lef.py $(KIT_MACRO_LEF)
 	@mkdir -p $(dir $@)
 	$(PYTHON) scripts/macro_lef.py $(KIT_MACRO_LEF) $@
 
+# A small case, two register files (FN and N) facing each other across a
+# channel of 58 cells, is placed, routed and streamed on a view, and every
+# pin's M4 width and spacing is measured in its GDS. The check must pass on
+# the flow's view and fail on the kit's.
+MACRO_PINS_DIR := $(BUILD)/macro_pins
+MACRO_PINS = $(PNR_PYTHON) scripts/macro_pins.py
+
+.PHONY: macro-pins-check macro-pins-check-bad macro-pins-layout
+
+# case folder ($1) on a view ($2)
+define macro_pins_case
+@mkdir -p $(MACRO_PINS_DIR)/$(1)
+MACRO_LEF=$(2) MACRO_PINS_DIR=$(MACRO_PINS_DIR)/$(1) $(OPENROAD) tests/cases/macro_pins.tcl \
+	> $(MACRO_PINS_DIR)/$(1)/case.log 2>&1 || { tail -n 20 $(MACRO_PINS_DIR)/$(1)/case.log; exit 1; }
+$(PNR_PYTHON) scripts/stream_gds.py $(MACRO_PINS_DIR)/$(1)/macro_pins.def $(MACRO_PINS_DIR)/$(1)/macro_pins.gds $(2)
+endef
+
+macro-pins-check: $(MACRO_LEF)
+	$(call macro_pins_case,flow,$(MACRO_LEF))
+	$(MACRO_PINS) $(MACRO_PINS_DIR)/flow/macro_pins.gds
+
+# fails unless the check fails on the case's folder ($1) with the line ($2)
+define macro_pins_expect_fail
+@if $(MACRO_PINS) $(MACRO_PINS_DIR)/$(1)/macro_pins.gds --list 3 > $(MACRO_PINS_DIR)/$(1)/check.log 2>&1; then \
+	echo "the pin check passed the case $(1)"; exit 1; \
+fi
+@grep -E '$(2)' $(MACRO_PINS_DIR)/$(1)/check.log || { echo "the case $(1) failed without the expected line"; tail -n 10 $(MACRO_PINS_DIR)/$(1)/check.log; exit 1; }
+@echo "the pin check fails on the case $(1), as it must"
+endef
+
+# the kit's view, and the flow's with its supply strips left at the kit's x 0.048 um
+macro-pins-check-bad: $(MACRO_LEF)
+	$(call macro_pins_case,kit,$(KIT_MACRO_LEF))
+	$(call macro_pins_expect_fail,kit,^(width|spacing) under|^MISS)
+	@mkdir -p $(MACRO_PINS_DIR)/strips_kept
+	sed -f tests/cases/macro_lef_strips_kept.sed $(MACRO_LEF) > $(MACRO_PINS_DIR)/strips_kept/fakeregfile_128x64.lef
+	@if cmp -s $(MACRO_LEF) $(MACRO_PINS_DIR)/strips_kept/fakeregfile_128x64.lef; then echo "the case left the view as it was"; exit 1; fi
+	$(call macro_pins_case,strips_kept,$(MACRO_PINS_DIR)/strips_kept/fakeregfile_128x64.lef)
+	$(call macro_pins_expect_fail,strips_kept,^pins whose metal reaches another pin|^MISS)
+
+# the same measurement on any streamed layout, the final one unless
+# MACRO_PINS_GDS names another; the layout is not a prerequisite, so asking
+# for it never reruns the flow
+MACRO_PINS_GDS ?= $(PNR_DIR)/final.gds
+macro-pins-layout:
+	@[ -f $(MACRO_PINS_GDS) ] || { echo "no $(MACRO_PINS_GDS)"; exit 1; }
+	$(MACRO_PINS) $(MACRO_PINS_GDS) --list 0
+
 .PHONY: floorplan scan pdn place repair place-check place-check-bad ir-early FORCE
 FORCE:
 
