@@ -135,7 +135,8 @@ for access in ("routed", "pin alone"):
     rows = [row for row in results if row[3] == access]
     if rows:
         spaces = [row[4] for row in rows if row[4] is not None]
-        print(f"{access:<12} {len(rows):>5} {min(row[2] for row in rows):>12.3f} {min(spaces) if spaces else float('nan'):>14.3f}")
+        space_text = f"{min(spaces):.3f}" if spaces else "-"
+        print(f"{access:<12} {len(rows):>5} {min(row[2] for row in rows):>12.3f} {space_text:>14}")
 
 missed = [row for row in results if row in narrow or row in close or row in shorts]
 for place, pin, width, access, gap, kind, shorted in missed[:arguments.list]:
