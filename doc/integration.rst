@@ -318,7 +318,13 @@ its LEF. The 14 instances of ``fakeregfile_128x64`` (``u_cmd_bank0`` to
 holds only its outline (layer 235/0) and its M4 pin shapes and labels
 (40/251 and 40/2), with no devices or drawn metal. The kit ships no layout
 for the register file, so a top level that has one merges it into that cell.
-The standard cells are complete.
+The register file's abstract is the flow's own copy of the kit's view (``make
+macro-lef``), in which each signal pin is 0.048 um wide on M4 and the M4
+supply strips start at x 0.1 um, so that the pins meet the kit's M4 width and
+spacing rules (run record Register file pins on M4). A layout of the register
+file merged at the top level must draw its pins and strips as those shapes.
+Layouts floorplanned before that change, run 13's included, carry the kit's
+24 nm pins. The standard cells are complete.
 
 The netlist leaves out the fill, decap and tap cells, which have no logic.
 ASAP7 has one extraction rule set, so sign-off extracts the slow, typical and

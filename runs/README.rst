@@ -642,3 +642,14 @@ positive).
      - 13,991
      - 94,177
      - route_run13.rst
+   * - register file pin view, small case
+     - fe0c413
+     - two register files and 58 cells routed on M2 to M7 and streamed, on the kit's view and on the flow's copy (``make macro-pins-check``, ``macro-pins-check-bad``)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 0 router markers on either view; own measurement: pins under 44 nm 16 to 0, under 40 nm from other M4 104 to 0
+     - ``-``
+     - 58 and 2 macros
+     - macro_pins.rst
