@@ -83,7 +83,9 @@ Not run
 
 The first attempt at the tree stage was ended after 60 minutes by the memory
 watchdog of the trial, when run 13's ECO held 39 GB. The second was stopped
-during its hold repair, read then as a stall, so there is no tree database, global route or family
+during its hold repair, read then as a stall. A third attempt, from the same
+placement repair database, was stopped 41 minutes in to leave the cores to
+run 13's ECO route, since run 15 takes the same changes. So there is no tree database, global route or family
 count for run 14. The clock figures of the synchronizer buffer were not
 measured. The RTL change was merged into main with its lockstep, and the
 synchronizer buffer stays on branch run14.
