@@ -71,10 +71,9 @@ module rce_cq #(
   logic [NUM_QP-1:0] advance;
 
   logic              db_valid_port;
-  logic [31:0]       db_data_port;
-  logic [15:0]       db_queue;
   logic [15:0]       db_head;
   logic [NUM_QP-1:0] db_select;
+  logic [NUM_QP-1:0] db_select_next;
   logic [NUM_QP-1:0] db_fits;
   logic [15:0]       db_next_slot;
   logic [15:0]       db_after_slot;
@@ -139,6 +138,15 @@ module rce_cq #(
     return result;
   endfunction
 
+  // doorbell decode
+  // The queue compare is made ahead of the port register, so that the slot
+  // select and the doorbell write start at flops.
+  always_comb begin
+    for (int q = 0; q < NUM_QP; q++) begin
+      db_select_next[q] = db_data[31:16] == 16'(q);
+    end
+  end
+
   // doorbell port register
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -149,18 +157,15 @@ module rce_cq #(
   end
 
   always_ff @(posedge clk) begin
-    db_data_port <= db_data;
+    db_head <= db_data[15:0];
+    db_select <= db_select_next;
   end
 
   // doorbell check
-  assign db_queue = db_data_port[31:16];
-  assign db_head = db_data_port[15:0];
-
   // every queue compares the new head with its own size, to keep a size mux
   // out of the path from the doorbell port to the full flags
   always_comb begin
     for (int q = 0; q < NUM_QP; q++) begin
-      db_select[q] = db_queue == 16'(q);
       db_fits[q] = db_head < size[q];
     end
   end
