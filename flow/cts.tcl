@@ -282,20 +282,37 @@ detailed_placement
 # The synchronized core reset reaches every unit through about 1 ns of
 # buffers, and run 9's worst path after the tree ran from the second stage,
 # clocked at 537.7 ps on a slow g0 leaf, to a clock gate's enable in g1. Both
-# stages take their clock from the g0 root net instead, ahead of the tree.
+# stages take their clock from the g0 root net instead, ahead of the tree,
+# through a buffer of their own beside them: hung on the root net itself,
+# they saw 172.2 ps of slew at SS behind run 13's RVT mux.
 set root_net [[[$block findInst u_clk_ctrl.u_mux_g0.u_cell] findITerm Y] getNet]
-set early 0
+set stages {}
 foreach inst [$block getInsts] {
     if {[string match {u_clk_ctrl.u_rst_core_sync.stage*} [string map {\\ {}} [$inst getName]]]} {
-        set iterm [$inst findITerm CLK]
-        $iterm disconnect
-        $iterm connect $root_net
-        incr early
+        lappend stages $inst
     }
 }
-if {$early != 2} {
-    error "expected the two stages of the core reset synchronizer, found $early"
+if {[llength $stages] != 2} {
+    error "expected the two stages of the core reset synchronizer, found [llength $stages]"
 }
+set sync_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] clkbuf_rst_core_sync]
+set sync_net [odb::dbNet_create $block clkbuf_rst_core_sync_net]
+$sync_net setSigType CLOCK
+[$sync_buffer findITerm A] connect $root_net
+[$sync_buffer findITerm Y] connect $sync_net
+set sx 0
+set sy 0
+foreach inst $stages {
+    lassign [$inst getLocation] x y
+    incr sx $x
+    incr sy $y
+    set iterm [$inst findITerm CLK]
+    $iterm disconnect
+    $iterm connect $sync_net
+}
+$sync_buffer setLocation [expr {$sx / 2}] [expr {$sy / 2}]
+$sync_buffer setPlacementStatus PLACED
+global_connect
 
 # repair
 # The SDC is read again so that the port budgets follow the built tree.
