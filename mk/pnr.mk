@@ -13,7 +13,68 @@ PNR_ENV = PNR_BUILD=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) DIE_SIZE=$(
 OPENROAD = openroad -no_init -exit
 # the picture needs KLayout's Python module
 PNR_PYTHON ?= $(or $(PYTHON_EXE),python3)
-PNR_COMMON = flow/common.tcl flow/rc.tcl
+PNR_COMMON = flow/common.tcl flow/rc.tcl $(MACRO_LEF)
+
+# register file view of the flow, made from the kit's at build time; every
+# session that sources flow/common.tcl reads it from MACRO_LEF
+MACRO_LEF := $(BUILD)/macro/fakeregfile_128x64.lef
+export MACRO_LEF
+
+.PHONY: macro-lef
+macro-lef: $(MACRO_LEF)
+
+KIT_MACRO_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+$(MACRO_LEF): scripts/macro_lef.py $(KIT_MACRO_LEF)
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/macro_lef.py $(KIT_MACRO_LEF) $@
+
+# A small case, two register files (FN and N) facing each other across a
+# channel of 58 cells, is placed, routed and streamed on a view, and every
+# pin's M4 width and spacing is measured in its GDS. The check must pass on
+# the flow's view and fail on the kit's.
+MACRO_PINS_DIR := $(BUILD)/macro_pins
+MACRO_PINS = $(PNR_PYTHON) scripts/macro_pins.py
+
+.PHONY: macro-pins-check macro-pins-check-bad macro-pins-layout
+
+# case folder ($1) on a view ($2)
+define macro_pins_case
+@mkdir -p $(MACRO_PINS_DIR)/$(1)
+MACRO_LEF=$(2) MACRO_PINS_DIR=$(MACRO_PINS_DIR)/$(1) $(OPENROAD) tests/cases/macro_pins.tcl \
+	> $(MACRO_PINS_DIR)/$(1)/case.log 2>&1 || { tail -n 20 $(MACRO_PINS_DIR)/$(1)/case.log; exit 1; }
+$(PNR_PYTHON) scripts/stream_gds.py $(MACRO_PINS_DIR)/$(1)/macro_pins.def $(MACRO_PINS_DIR)/$(1)/macro_pins.gds $(2)
+endef
+
+macro-pins-check: $(MACRO_LEF)
+	$(call macro_pins_case,flow,$(MACRO_LEF))
+	$(MACRO_PINS) $(MACRO_PINS_DIR)/flow/macro_pins.gds
+
+# fails unless the check fails on the case's folder ($1) with the line ($2)
+define macro_pins_expect_fail
+@if $(MACRO_PINS) $(MACRO_PINS_DIR)/$(1)/macro_pins.gds --list 3 > $(MACRO_PINS_DIR)/$(1)/check.log 2>&1; then \
+	echo "the pin check passed the case $(1)"; exit 1; \
+fi
+@grep -E '$(2)' $(MACRO_PINS_DIR)/$(1)/check.log || { echo "the case $(1) failed without the expected line"; tail -n 10 $(MACRO_PINS_DIR)/$(1)/check.log; exit 1; }
+@echo "the pin check fails on the case $(1), as it must"
+endef
+
+# the kit's view, and the flow's with its supply strips left at the kit's x 0.048 um
+macro-pins-check-bad: $(MACRO_LEF)
+	$(call macro_pins_case,kit,$(KIT_MACRO_LEF))
+	$(call macro_pins_expect_fail,kit,^(width|spacing) under|^MISS)
+	@mkdir -p $(MACRO_PINS_DIR)/strips_kept
+	sed -f tests/cases/macro_lef_strips_kept.sed $(MACRO_LEF) > $(MACRO_PINS_DIR)/strips_kept/fakeregfile_128x64.lef
+	@if cmp -s $(MACRO_LEF) $(MACRO_PINS_DIR)/strips_kept/fakeregfile_128x64.lef; then echo "the case left the view as it was"; exit 1; fi
+	$(call macro_pins_case,strips_kept,$(MACRO_PINS_DIR)/strips_kept/fakeregfile_128x64.lef)
+	$(call macro_pins_expect_fail,strips_kept,^pins whose metal reaches another pin|^MISS)
+
+# the same measurement on any streamed layout, the final one unless
+# MACRO_PINS_GDS names another; the layout is not a prerequisite, so asking
+# for it never reruns the flow
+MACRO_PINS_GDS ?= $(PNR_DIR)/final.gds
+macro-pins-layout:
+	@[ -f $(MACRO_PINS_GDS) ] || { echo "no $(MACRO_PINS_GDS)"; exit 1; }
+	$(MACRO_PINS) $(MACRO_PINS_GDS) --list 0
 
 .PHONY: floorplan scan pdn place repair place-check place-check-bad ir-early FORCE
 FORCE:
@@ -26,6 +87,9 @@ repair: $(PNR_DIR)/repair.odb
 ir-early: $(PNR_DIR)/ir_early.txt
 
 # each stage reruns when the content of its inputs or settings changes
+PNR_INPUTS = $(foreach stage,floorplan scan pdn place repair ir_early cts grt route final eco,$(PNR_DIR)/$(stage).inputs)
+$(PNR_INPUTS): $(MACRO_LEF)
+
 $(PNR_DIR)/floorplan.inputs: FORCE $(PNR_NETLIST)
 	@STAMP_EXTRA="$(DIE_SIZE) $(NOTCH_SIZE)" scripts/stamp.sh $@ $(PNR_COMMON) flow/floorplan.tcl $(PNR_NETLIST)
 
@@ -151,7 +215,7 @@ clock-report: $(CLOCK_PARTS)
 
 # A part left from another database would pass, so every part is written
 # again on each call and removed when its session fails.
-$(CLOCK_DIR)/%.txt: FORCE $(CLOCK_DB)
+$(CLOCK_DIR)/%.txt: FORCE $(CLOCK_DB) $(MACRO_LEF)
 	@mkdir -p $(CLOCK_DIR)
 	@rm -f $@
 	$(PNR_ENV) PNR_BUILD=$(CLOCK_DIR) CLOCK_MODE=$(word 1,$(subst _, ,$*)) CLOCK_CORNER=$(word 2,$(subst _, ,$*)) \
@@ -170,7 +234,7 @@ $(PNR_DIR)/route.odb: $(PNR_DIR)/route.inputs $(PNR_DIR)/grt.odb
 define finish_gds
 	@mkdir -p $(2)
 	$(PNR_ENV) FINISH_DB=$(1) FINISH_DIR=$(2) $(TIMED) $(OPENROAD) flow/finish.tcl > $(2)/finish.log 2>&1 || { tail -n 20 $(2)/finish.log; exit 1; }
-	$(PNR_PYTHON) scripts/stream_gds.py $(2)/final.def $(2)/final.gds
+	$(PNR_PYTHON) scripts/stream_gds.py $(2)/final.def $(2)/final.gds $(MACRO_LEF)
 	$(PNR_PYTHON) scripts/route_image.py $(2)/final.gds $(2)/final.png
 	@cat $(2)/final_timing.txt
 endef
@@ -203,7 +267,7 @@ RC_PATHS ?= 300
 RC_SETTING ?=
 RC_LABEL ?= estimated
 RC_SESSION = /usr/bin/time -f "%C: %e s, %M kB" -a -o $(RC_DIR)/time.txt env SDC=$(PNR_SDC) RC_STAGES=$(RC_DIR)/stages.tcl
-rc-correlation:
+rc-correlation: $(MACRO_LEF)
 	@mkdir -p $(RC_DIR)
 	test -f $(RC_DIR)/nets.csv || openroad -python -no_init scripts/rc_correlation.py wires \
 		--route $(RC_RUN)/route.odb --grt $(RC_RUN)/grt.odb --out $(RC_DIR)/nets.csv > $(RC_DIR)/wires.log 2>&1 || { tail -n 20 $(RC_DIR)/wires.log; exit 1; }
@@ -223,7 +287,7 @@ rc-correlation:
 # the 15 bins of 5 um with the most signal pins, on any database (DENSITY_DB)
 DENSITY_DB ?= $(PNR_DIR)/global_place.odb
 .PHONY: pin-density
-pin-density:
+pin-density: $(MACRO_LEF)
 	@mkdir -p $(PNR_DIR)
 	DENSITY_DB=$(DENSITY_DB) $(OPENROAD) scripts/pin_density.tcl > $(PNR_DIR)/pin_density.log 2>&1 || { tail -n 5 $(PNR_DIR)/pin_density.log; exit 1; }
 	@sed -n '/^bin (um)/,$$p' $(PNR_DIR)/pin_density.log
