@@ -1,0 +1,116 @@
+Run 13 ECO: repair on the extracted route and a full reroute
+=============================================================
+
+Run 13's first ECO repaired its extracted route but could not route the
+repair: with the untouched nets' wires kept, iteration 0 of the detailed
+route counted 1,835,875 violations at its first count and was stopped at
+39.4 GB (eco_route_trial.rst). The cause in the wires that the session reads
+back was not found. The ECO stage now removes every signal and clock wire
+after the repair and routes the whole die again on the global route's guides,
+with the guides of the repaired nets brought up to date by the incremental
+global route (d058adc). This is the second ECO of run 13, made on a copy of
+run 13's build folder from commit 4b173f5 with that change, so that the
+placement, tree and route are run 13's.
+
+Repair
+------
+
+The repair is the same as in the first ECO, on the same extracted route, and
+gave the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - slew and load (``repair_design``)
+     - 2 buffers on 2 nets
+   * - setup, 10 iterations
+     - -180.0 to -141.9 ps, TNS -268.2 to -189.8 ns, 4,972 to 4,286 endpoints; 683 cells resized (677 to a lower threshold)
+   * - hold, 12 ps margin
+     - 885 endpoints, 791 buffers, +0.4% area
+   * - delay cells on scan inputs
+     - none needed
+   * - nets touched by the repair
+     - 3,658
+   * - nets routed again
+     - 95,855 (every signal and clock net with two or more pins)
+
+Route
+-----
+
+The route ran on 12 threads, the detailed route stage's count, and its
+iterations follow a fresh route closely.
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - run 13 route
+     - 50,343
+     - 12,590
+     - 11,218
+     - 1,205
+     - 333
+     - 113
+     - 63
+     - 54
+     - 50
+   * - run 13 ECO
+     - 50,547
+     - 12,425
+     - 11,399
+     - 1,229
+     - 480
+     - 204
+     - 174
+     - 85
+     - 48
+
+::
+
+   [INFO DRT-0199]   Number of violations = 48.
+   [INFO DRT-0267] cpu time = 18:00:05, elapsed time = 01:58:32, memory = 28683.54 (MB), peak = 35088.43 (MB)
+
+The whole stage took 9,852 s at a peak of 35.9 GB, beside run 15's
+placement and tree stages for most of it. Of the 48 markers, 24 are
+end-of-line keep-outs, 8 shorts, 7 end-of-line spacing, 6 metal spacing and
+3 cut spacing, and 47 lie in (50, 40) to (70, 70) um, the same crowded middle
+of the south arm as run 13's 50.
+
+Timing on the stage's own extraction
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 13 route
+     - after the ECO
+   * - setup at SS (TNS)
+     - -180.0 ps (-268.2 ns)
+     - -156.5 ps (-181.2 ns)
+   * - hold at SS
+     - -34.7 ps
+     - +23.2 ps
+   * - hold at FF
+     - -42.4 ps
+     - +8.1 ps
+   * - setup at FF
+     - +117.4 ps
+     - +123.6 ps
+   * - cells, area
+     - 94,177, 13,990.6 um2
+     - 94,970, 14,071.6 um2
+
+Setup came out 14.6 ps worse than the repair's -141.9 ps on the old wires,
+since the repaired nets and their neighbours took new routes.
