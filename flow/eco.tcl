@@ -122,10 +122,24 @@ foreach net [$block getNets] {
     }
 }
 source flow/eco_route.tcl
-remove_wires [dict keys $touched]
-puts "nets rerouted: [dict size $touched]"
+puts "nets touched by the repair: [dict size $touched]"
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+# The route keeps no wire. With the untouched nets' wires kept, the first
+# count of iteration 0 read 1,835,255 violations on run 12's ECO and
+# 1,835,875 on run 13's, against 50,605 at the end of a fresh route's
+# iteration 0, and neither route converged (runs/eco_route_trial.rst). The
+# cause in the read-back wires was not found, so every signal and clock wire
+# goes and the router lays the whole die again on the global route's guides,
+# new nets' guides included.
+set all_nets {}
+foreach net [$block getNets] {
+    lappend all_nets [$net getName]
+}
+remove_wires $all_nets
+puts "wires removed from every signal and clock net: [llength $all_nets] nets"
 write_guides $build/eco.guide
+# the same thread count as the detailed route stage, so that it repeats
+set_thread_count $::env(DRT_THREADS)
 route_eco $build/eco.guide $build/eco_drc.rpt $::env(DRT_END_ITERATION)
 check_antennas -report_file $build/eco_antenna.txt
 

@@ -43,7 +43,8 @@ proc unrouted_nets {} {
 
 # ECO route
 # The router lays every net that has guides, and keeps no wire of its own,
-# so the guides go from each net that keeps its wire. With all the guides
+# so the guides go from each net that keeps its wire (none, once the ECO has
+# removed every wire). With all the guides
 # kept, run 12's ECO rerouted the whole die over the kept wires (4,782,481
 # violations in iteration 0) and then broke on 13,486 nets. The router can
 # also stop at pin access (DRT-1231) on a net that the repair did not touch;
@@ -62,7 +63,8 @@ proc route_eco {guide_file drc_file end_iteration} {
         puts "eco route attempt $attempt: [llength [unrouted_nets]] nets to route, guides cleared on $cleared"
         utl::teeStringBegin
         set failed [catch {
-            detailed_route -droute_end_iter $end_iteration -output_drc $drc_file -verbose 1
+            detailed_route -droute_end_iter $end_iteration -output_drc $drc_file \
+                -drc_report_iter_step 4 -verbose 1
         } message]
         set text "[utl::teeStringEnd]\n$message"
         if {!$failed} {

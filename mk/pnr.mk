@@ -129,7 +129,7 @@ $(PNR_DIR)/final.inputs: FORCE
 	@STAMP_EXTRA="$(FINAL_STAGE)" scripts/stamp.sh $@ $(PNR_COMMON) $(PNR_STAGE) flow/finish.tcl scripts/stream_gds.py scripts/route_image.py $(PNR_SDC_FILES)
 
 $(PNR_DIR)/eco.inputs: FORCE
-	@STAMP_EXTRA="$(ECO_SETUP_ITERATIONS) $(ECO_DRT_END_ITERATION)" scripts/stamp.sh $@ $(PNR_COMMON) $(PNR_STAGE) flow/eco.tcl flow/eco_route.tcl $(PNR_SDC_FILES)
+	@STAMP_EXTRA="$(ECO_SETUP_ITERATIONS) $(ECO_DRT_END_ITERATION) $(DRT_THREADS)" scripts/stamp.sh $@ $(PNR_COMMON) $(PNR_STAGE) flow/eco.tcl flow/eco_route.tcl $(PNR_SDC_FILES)
 
 $(PNR_DIR)/cts.odb: $(PNR_DIR)/cts.inputs $(PNR_DIR)/repair.odb
 	$(PNR_ENV) SETUP_ITERATIONS=$(SETUP_ITERATIONS) $(TIMED) $(OPENROAD) flow/cts.tcl > $(PNR_DIR)/cts.log 2>&1 || { tail -n 20 $(PNR_DIR)/cts.log; exit 1; }
@@ -178,7 +178,7 @@ endef
 # The routed database passes the ECO stage, which repairs what the extracted
 # timing still misses; with nothing to repair it reroutes nothing.
 $(PNR_DIR)/eco.odb: $(PNR_DIR)/eco.inputs $(PNR_DIR)/route.odb
-	$(PNR_ENV) SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) DRT_END_ITERATION=$(ECO_DRT_END_ITERATION) $(TIMED) $(OPENROAD) flow/eco.tcl > $(PNR_DIR)/eco.log 2>&1 || { tail -n 20 $(PNR_DIR)/eco.log; exit 1; }
+	$(PNR_ENV) SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) DRT_END_ITERATION=$(ECO_DRT_END_ITERATION) DRT_THREADS=$(DRT_THREADS) $(TIMED) $(OPENROAD) flow/eco.tcl > $(PNR_DIR)/eco.log 2>&1 || { tail -n 20 $(PNR_DIR)/eco.log; exit 1; }
 	@cat $(PNR_DIR)/eco_before.txt $(PNR_DIR)/eco_timing.txt
 
 # FINAL_STAGE=route takes the GDS straight from the detailed route, for a
