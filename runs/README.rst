@@ -664,3 +664,25 @@ positive).
      - ``-``
      - 58 and 2 macros
      - macro_pins.rst
+   * - run 13 ECO, repair and full reroute
+     - d058adc (on 4b173f5)
+     - ECO: repair on the extracted route, every wire removed, whole die routed again in nine iterations, GDS
+     - -156.5
+     - -181
+     - +23.2 (SS), +8.1 (FF)
+     - 0
+     - 48 router markers
+     - 14,072
+     - 94,970
+     - eco_run13.rst
+   * - run 15 trial, synthesis to the tree stage
+     - 2af3071 (branch run15)
+     - doorbell select and allocate head in flops, register file view with 48 nm pins, synchronizer buffer; global route started and stopped twice for memory
+     - -98.3
+     - -110
+     - +13.0 (SS), +10.1 (FF)
+     - ``-``
+     - ``-``
+     - 13,901
+     - 93,112
+     - trial_run15.rst

@@ -114,3 +114,52 @@ Timing on the stage's own extraction
 
 Setup came out 14.6 ps worse than the repair's -141.9 ps on the old wires,
 since the repaired nets and their neighbours took new routes.
+
+Sign-off
+--------
+
+Both workloads were run whole on the ECO's final database, side by side
+(``signoff run`` from the build commit 1baf355, flood at ``-j 6`` and shift
+at ``-j 5``), with the pending rows of run 13's route. The checks that had
+finished gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 13 route (flood)
+     - run 13 ECO
+   * - setup, func at SS
+     - -180.0 ps, 4,972 endpoints, TNS -268.1 ns
+     - -156.5 ps, 4,175 endpoints, TNS -181.1 ns, worst ``u_cq.db_data_port[8]_reg`` to ``u_cq.ev_db_error_reg``
+   * - hold, every mode and corner
+     - -42.4 ps at FF in func (231 endpoints), -33.5 ps in shift and capture
+     - met
+   * - output hold
+     - -2.7 ps at ``rng_out_data[8]``
+     - met
+   * - electrical
+     - 4 slew pins at SS, 2 at FF
+     - met
+   * - DRC (89 of 441 windows)
+     - M4.S.2 364, M4.W.5 42, V1.S.3 282
+     - M4.S.2 366, M4.W.5 42, V1.S.3 287, V6.S.1-2-3 1
+   * - LVS shorts
+     - 6
+     - 7
+   * - IR at the measured power, flood
+     - 1.56% VDD, 1.23% VSS at 73.97 mW
+     - 1.56% VDD, 1.23% VSS at 74.04 mW
+   * - IR at the measured power, shift
+     - not run on run 13
+     - 0.68% VDD, 0.70% VSS at 54.07 mW
+   * - rtl, equiv, gatesim, mutants, coverage, crossings, macros
+     - pass
+     - pass
+
+The slack and electrical checks fail rather than stand open, because the
+pending rows of hold, output hold and electrical had nothing left under
+them. Those rows are removed on main. The new V6.S.1-2-3 marker at
+(59.8, 62.5) um and the two new M4.S.2 markers near (57.0, 61.5) um lie in the
+crowded middle of the south arm, away from the register files. They were
+not traced.
