@@ -120,8 +120,12 @@ Sign-off
 
 Both workloads were run whole on the ECO's final database, side by side
 (``signoff run`` from the build commit 1baf355, flood at ``-j 6`` and shift
-at ``-j 5``), with the pending rows of run 13's route. The checks that had
-finished gave:
+at ``-j 5``), with the pending rows of run 13's route. At 00:03 the kernel's memory
+killer ended the shift run's own process (15.5 GB), when both runs' processes
+and a 9.5 GB timing session held the machine's 47 GB. The shift run had by
+then finished every check but routing, clocks, sdc, constrained and
+exceptions, and wrote no verdict. Two whole runs of this design do not fit
+side by side. The checks that had finished gave:
 
 .. list-table::
    :header-rows: 1
