@@ -8,7 +8,7 @@ The documents are in `doc/`, in reStructuredText: the Response and completion en
 
 ## Status
 
-The block is **not signed off**. Run 13 is the layout of record (`runs/route_run13.rst`): run 12's placement with the wire estimate fitted to the extraction, the outlying g0 registers on clock buffers of their own and the root muxes kept from placement repair, routed in nine iterations to 50 router markers (run 12: 116) and streamed from the detailed route, since the ECO's detailed route again failed (`runs/eco_route_trial.rst`). A whole `signoff run` of the flood workload on it (checkout of 4b173f5, run 13's build folder) gives no verdict: every check except clocks, sdc, constrained and exceptions had finished when the session's end stopped it after 2 hours, and of those, routing, drc, lvs, slack and electrical are open on their pending rows while the rest pass (rtl, IR, gatesim, mutants and coverage among them). Setup stands at -180.0 ps at SS on 4,972 endpoints and hold at -42.4 ps at FF; hold now passes at every macro input pin, so the `clock-report` row is removed. The clock classes were not reached by that run; the project's clock report on run 13 gives g0's latest sink at 489.0 ps (run 12: 573.3) and its skew at 96.3 ps (206.6). The shift workload has no whole run on run 13 (its power and IR on run 12: 0.68% and 0.70% at 54.0 mW). Main's RTL has since taken the allocate queue head (`runs/alloc_head.rst`), which improved setup after the tree stage by 27.7 ns of TNS in run 14's trial (`runs/trial_run14.rst`), so `make` on main builds a new netlist, not run 13's; run 13 is rebuilt from commit 4b173f5 with `FINAL_STAGE=route DRT_END_ITERATION=8`. The table gives the specification's targets against what has been measured, with the commit and run that gave each figure.
+The block is **not signed off**. The layout of record is run 13 with its ECO (`runs/eco_run13.rst`): run 13's placement, tree and route (`runs/route_run13.rst`), repaired on its extracted wires and routed again in full, since the ECO now removes every wire after its repair. Its build commit is 1baf355 (4b173f5 with the ECO change and run 13's pending rows), and it is rebuilt from there with `FINAL_STAGE=eco DRT_END_ITERATION=8`, since main's RTL, register file view and tree stage have moved on. Whole `signoff run`s of both workloads on it (flood at `-j 6`, shift at `-j 5`, side by side) close hold in every mode and corner, output hold and the electrical limits, and pass rtl, equiv, gatesim, mutants, coverage, crossings, macros, power and IR; setup stands at -156.5 ps at SS on 4,175 endpoints (run 13 before the ECO: -180.0 ps on 4,972), with 48 router markers, 7 LVS shorts and the register files' M4 pin markers open. The flood run had not finished its routing, clock, sdc, constrained and exception checks when this was written. The shift run was ended by the kernel's memory killer before its routing, clock, sdc, constrained and exception checks. Main's RTL registers the doorbell's queue select (`runs/cq_doorbell.rst`) and holds the allocate queue head in flops, and its flow reads a register file view whose pins meet the M4 rules (`runs/macro_pins.rst`) and gives the reset synchronizer its own clock buffer. Run 15 builds all of it and has reached its tree stage (`runs/trial_run15.rst`). The table gives the specification's targets against what has been measured, with the commit and run that gave each figure.
 
 | Target | Specification | Measured | Commit, run |
 | --- | --- | --- | --- |
