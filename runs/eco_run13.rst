@@ -148,6 +148,9 @@ side by side. The checks that had finished gave:
    * - DRC (89 of 441 windows)
      - M4.S.2 364, M4.W.5 42, V1.S.3 282
      - M4.S.2 366, M4.W.5 42, V1.S.3 287, V6.S.1-2-3 1
+   * - routing markers by signoff's checker
+     - 48
+     - 46, all in (56, 49) to (71, 69) um
    * - LVS shorts
      - 6
      - 7
