@@ -675,13 +675,13 @@ positive).
      - 14,072
      - 94,970
      - eco_run13.rst
-   * - run 15 trial, synthesis to the tree stage
+   * - run 15 trial, synthesis to global route
      - 2af3071 (branch run15)
-     - doorbell select and allocate head in flops, register file view with 48 nm pins, synchronizer buffer; global route started and stopped twice for memory
-     - -98.3
-     - -110
-     - +13.0 (SS), +10.1 (FF)
-     - ``-``
+     - doorbell select and allocate head in flops, register file view with 48 nm pins, synchronizer buffer; tree stage -98.3 ps (-110.5 ns), global route far worse than run 13's
+     - -281.2
+     - -616
+     - -71.3 (SS), -77.1 (FF)
+     - 0
      - ``-``
      - 13,901
      - 93,112

@@ -7,8 +7,9 @@ Run 15 builds main's RTL, with the allocate queue head in flops
 view with 48 nm pins (macro_pins.rst), the core reset synchronizer's own
 clock buffer of run 14 (f584b1b) and the ECO with a full reroute
 (eco_run13.rst). It was built on branch run15 (2af3071) through the tree
-stage and judged there. Its global route was started twice and stopped both
-times to keep the cores and memory for run 13's ECO and its sign-off runs.
+stage and judged there, then taken through its global route once memory
+allowed (two earlier starts of that stage were stopped to keep the cores and
+memory for run 13's ECO and its sign-off runs).
 
 Results
 -------
@@ -58,6 +59,21 @@ from scripts/setup_families.tcl on the tree database, one SS session.
    * - tree stage time
      - 3,658 s
      - 2,923 s
+   * - global routes before repair: setup (TNS)
+     - -243.1 ps (-329.6 ns)
+     - -417.3 ps (-1,048.0 ns)
+   * - global route wire length, overflow
+     - 1,070,735 um, 0
+     - 1,083,603 um, 0
+   * - slew and load repair on the global routes
+     - 784 buffers on 400 nets
+     - 1,075 buffers on 520 nets
+   * - after 30 setup iterations, worst endpoint at the start
+     - -152.2 ps (-217.2 ns)
+     - -281.2 ps (-615.9 ns), ``u_cmd_table.cmd_valid[893]_reg``
+   * - hold on the global routes at SS and FF
+     - -26.0 ps, -53.6 ps
+     - -71.3 ps, -77.1 ps
 
 Reading
 -------
@@ -88,9 +104,17 @@ tree stage. Runs 12 and 13, on the same RTL with different tree and wire
 settings, differed by 24.3 ps after the tree (-85.0 and -109.3 ps), so a
 gain of this size is not established by the tree stage alone.
 
+On the global routes run 15 is far worse than run 13 (-281.2 against
+-152.2 ps, TNS -615.9 against -217.2 ns) with the same wire length, no
+overflow and a few hundred more slew repairs, and the worst endpoint at the
+start of the setup repair is in the allocate family. The cause was not
+traced before this record was written, so run 15 was not routed. The first
+suspects are the allocate family's 1,024-way decodes, which fail widest at
+the tree stage, and the nets to the register files' widened pins.
+
 Not run
 -------
 
-The global route, detailed route, ECO and sign-off of run 15 were not run.
+The detailed route, ECO and sign-off of run 15 were not run.
 The register file view was not seen on a routed full layout. The clock
 report of the tree database was not run.
