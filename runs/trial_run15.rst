@@ -107,10 +107,24 @@ gain of this size is not established by the tree stage alone.
 On the global routes run 15 is far worse than run 13 (-281.2 against
 -152.2 ps, TNS -615.9 against -217.2 ns) with the same wire length, no
 overflow and a few hundred more slew repairs, and the worst endpoint at the
-start of the setup repair is in the allocate family. The cause was not
-traced before this record was written, so run 15 was not routed. The first
-suspects are the allocate family's 1,024-way decodes, which fail widest at
-the tree stage, and the nets to the register files' widened pins.
+start of the setup repair is in the allocate family. The family count on the global routes (setup_families.tcl with the
+global-route wires) spreads the loss over every family:
+
+::
+
+   failing 5637 worst -281.2 tns -615824.7 ps
+   family exchange     2604 worst -251.2
+   family allocate     2508 worst -244.6
+   family other         525 worst -281.2
+   arrays     47   -281.2  other u_cq.db_select > u_cq.full_if_advanced
+   arrays   1024   -244.6  allocate u_alloc.head_select > u_cmd_table.cmd_valid
+   arrays    497   -251.2  exchange u_stage.head_ready > u_cq.after_slot
+
+The worst path now starts at the new doorbell select flops, which take their
+input from the port, so placement may pull them toward the doorbell's pins
+and away from the slot selects that they drive. That was not checked, nor
+why every family loses about 100 to 150 ps between the tree stage and the
+global routes, against about 45 ps on run 13. Run 15 was not routed.
 
 Not run
 -------
