@@ -124,7 +124,7 @@ The worst path now starts at the new doorbell select flops, which take their
 input from the port, so placement may pull them toward the doorbell's pins
 and away from the slot selects that they drive. That was not checked, nor
 why every family loses about 100 to 150 ps between the tree stage and the
-global routes, against about 45 ps on run 13. Run 15 was not routed.
+global routes, against 43 ps on run 13. Run 15 was not routed.
 
 Not run
 -------

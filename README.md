@@ -34,7 +34,7 @@ The RTL was frozen at commit 24775b3. Two later changes each rest on a setup fam
 Open, in the order of the next work:
 
 - ECO. The ECO stage now removes every signal and clock wire after its repair and routes the whole die again on the guides (d058adc, `runs/eco_run13.rst`), since the incremental routes of runs 12 and 13 counted 1.8 million violations over the kept wires (`runs/eco_route_trial.rst`, cause not found). On run 13 it took 9,852 s at 35.9 GB, 1 h 58 min of it in the route, and closed hold and the electrical limits; setup came out at -156.5 ps, 14.6 ps worse than the repair's -141.9 ps on the old wires. Next: more setup iterations in the ECO's repair, whose ten iterations are now a small part of the stage.
-- Setup. The worst path of run 13 is the doorbell's full test in `u_cq` (`db_data_port` through the queue compare and the 48-way slot select into `full_if_held`), whose one-hot selects feed the OA222x2 read muxes in the crowded middle of the south arm. Main's RTL now registers the queue select from the port (`runs/cq_doorbell.rst`: +319.5 ps against +196.2 ps into `full_if_held` in synthesis timing, without wires), and takes the allocate queue head into flops. Run 15 builds both with the synchronizer buffer and the register file view; its tree stage after repair reads -98.4 ps (TNS -103.9 ns, 2,978 endpoints), against run 13's -108.8 ps (-103.1 ns, 3,004) and run 14's -95.3 ps (-75.4 ns, 2,487), so the doorbell change gains nothing yet at that stage. The exchange between `u_stage` (group 2) and `u_cq` (group 1) remains the largest family.
+- Setup. The worst path of run 13 is the doorbell's full test in `u_cq` (`db_data_port` through the queue compare and the 48-way slot select into `full_if_held`), whose one-hot selects feed the OA222x2 read muxes in the crowded middle of the south arm. Main's RTL now registers the queue select from the port (`runs/cq_doorbell.rst`: +319.5 ps against +196.2 ps into `full_if_held` in synthesis timing, without wires), and takes the allocate queue head into flops. Run 15 builds both with the synchronizer buffer and the register file view; its tree stage after repair reads -98.4 ps (TNS -103.9 ns, 2,978 endpoints), against run 13's -108.8 ps (-103.1 ns, 3,004) and run 14's -95.3 ps (-75.4 ns, 2,487), so the doorbell change gains little at that stage, and on run 15's global routes the worst path starts at the new select flops (-281.2 ps against run 13's -152.2 ps, every family some 100 to 150 ps worse, not traced). The doorbell change stays in main's RTL until that is traced, since its lockstep, bench and mutants pass. The exchange between `u_stage` (group 2) and `u_cq` (group 1) remains the largest family.
 - Hold. Met at every corner and mode by `signoff` on run 13 with its ECO, with 3.61% of the cell area in hold buffers. Run 14's tree-stage hold repair, stopped at -47.8 ps as a stall, was still mending endpoints inside its 12 ps margin, which the log's TNS column does not show (`runs/trial_run14.rst`); run 15's tree stage ended at +13.0 ps.
 - Routing, DRC and LVS. The 48 router markers and the 7 shorts of the ECO's route lie where `u_cq`'s read muxes pack 467 signal pins into 25 um2 at a cell density of only 0.46 (`make pin-density`); a partial placement blockage only moved the cluster. M4.S.2 and M4.W.5 lie on the register files' pins: the kit draws each as a 24 nm square on M4, 24 nm from a supply strip on 52 of the 210 pins (M4.S.2), and the unwired ones stay bare squares under the 44 nm width (M4.W.5). The flow now reads a copy of the view with 48 nm pins and the strips moved to the obstruction's edge (`make macro-lef`, `runs/macro_pins.rst`), which a small routed case shows clean by the project's own measurement; no full layout has been routed with it, and a database keeps the view that it was floorplanned with, so main's sign-off configuration fails the `macros` check on run 13.
 - Clocks. The clock report (`make targets` on run 13) misses 10 targets: g0's latest sink 489.0 ps (run 12: 573.3) and skew 96.3 ps, 177.6 ps of slew on g0's root net where the core reset synchronizer hangs, group offsets up to 37.0 ps in func, and g3 against the ring 169.4 ps in test.
