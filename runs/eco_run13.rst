@@ -170,3 +170,9 @@ them. Those rows are removed on main. The new V6.S.1-2-3 marker at
 (59.8, 62.5) um and the two new M4.S.2 markers near (57.0, 61.5) um lie in the
 crowded middle of the south arm, away from the register files. They were
 not traced.
+
+The flood run had finished every check but clocks, sdc, constrained and
+exceptions after 2 h 40 min, when the session's landing ended it. Their
+exception audits run one mode at a time on one thread, about an hour each
+(func and shift had ended, capture was running). Neither run has a verdict,
+and the clock classes are still unmeasured by signoff on this layout.
