@@ -94,7 +94,7 @@ alloc-lockstep: $(LOCKSTEP_DIR)/new/obj/Vrce_alloc_lockstep_tb
 alloc-lockstep-bad: $(LOCKSTEP_FROZEN)
 	$(call lockstep_bad,$(LOCKSTEP_BAD),rce_alloc,$(LOCKSTEP_DIR),rce_alloc_lockstep_tb,alloc-lockstep-case)
 
-$(CQ_LOCKSTEP_DIR)/new/obj/Vrce_cq_lockstep_tb: rtl/rce_cq.sv $(CQ_LOCKSTEP_FROZEN) $(CQ_LOCKSTEP_TB) mk/lockstep.mk
+$(CQ_LOCKSTEP_DIR)/new/obj/Vrce_cq_lockstep_tb: rtl/rce_pkg.sv rtl/rce_cq.sv $(CQ_LOCKSTEP_FROZEN) $(CQ_LOCKSTEP_TB) mk/lockstep.mk
 	$(call lockstep_build,$(CQ_LOCKSTEP_DIR)/new,rtl/rce_cq.sv,$(CQ_LOCKSTEP_FROZEN),$(CQ_LOCKSTEP_TB),rce_cq_lockstep_tb)
 
 cq-lockstep: $(CQ_LOCKSTEP_DIR)/new/obj/Vrce_cq_lockstep_tb

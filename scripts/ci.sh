@@ -23,28 +23,16 @@ step() {
     fi
 }
 
-# a step run in the background writes its lines to NAME.step; its count is
-# taken here, once it has ended
+# a step run in the background writes its lines to GROUP.step, alone or
+# beside others run one after another; once the group has ended, each named
+# step (GROUP itself when none is named) counts, and a step without its own
+# PASS line counts as failed
 collect() {
-    local name=$1 pid=$2
-    wait "$pid"
-    cat "$out/$name.step"
-    if grep -q "^PASS $name" "$out/$name.step"; then
-        passed=$((passed + 1))
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-    fi
-}
-
-# as collect, for a group of steps that ran one after another; a step
-# without its own PASS line counts as failed
-collect_steps() {
     local group=$1 pid=$2 name
     shift 2
     wait "$pid"
     cat "$out/$group.step"
-    for name in "$@"; do
+    for name in "${@:-$group}"; do
         if grep -Eq "^PASS $name \([0-9]+ s\)$" "$out/$group.step"; then
             passed=$((passed + 1))
         else
@@ -82,7 +70,7 @@ function_pid=$!
 } > "$out/lockstep.step" &
 lockstep_pid=$!
 step synth make synth
-collect_steps lockstep $lockstep_pid alloc-lockstep alloc-lockstep-fails cq-lockstep cq-lockstep-fails
+collect lockstep $lockstep_pid alloc-lockstep alloc-lockstep-fails cq-lockstep cq-lockstep-fails
 
 # the constraint check, one mode a job, beside placement
 step sdc-check make -j4 sdc-check > "$out/sdc-check.step" &
