@@ -686,3 +686,14 @@ positive).
      - 13,901
      - 93,112
      - trial_run15.rst
+   * - run 13 ECO, flood sign-off run
+     - 1baf355
+     - ``signoff run`` on the ECO's final database, SIGNOFF FAIL: setup and clock slew under their rows, hold, output hold, electrical and port skew rows left with nothing under them; the shift run beside it was ended by the memory killer
+     - -156.5
+     - -181
+     - +4.0 (FF shift)
+     - 0
+     - 46 routing markers, M4.S.2 366, V1.S.3 287, M4.W.5 42, V6.S.1-2-3 1, 7 LVS shorts
+     - 14,072
+     - 94,970
+     - eco_run13.rst

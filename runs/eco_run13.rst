@@ -171,8 +171,15 @@ them. Those rows are removed on main. The new V6.S.1-2-3 marker at
 crowded middle of the south arm, away from the register files. They were
 not traced.
 
-The flood run had finished every check but clocks, sdc, constrained and
-exceptions after 2 h 40 min, when the session's landing ended it. Their
-exception audits run one mode at a time on one thread, about an hour each
-(func and shift had ended, capture was running). Neither run has a verdict,
-and the clock classes are still unmeasured by signoff on this layout.
+The flood run ended after 10,555 s with its verdict:
+
+::
+
+   SIGNOFF FAIL rce-flood (not signed off): 22 passed; failed: slack, clocks, electrical; open: routing, drc, lvs, record
+
+Setup fails under its row. The clock check fails on slew at the two stages of
+the core reset synchronizer (115.8 ps at TT against 60 ps, 2 of 15,089 clock
+pins), which hang on g0's root net, and on the port skew row, under which
+nothing fails any more (49.9 ps at SS against 60.2 ps). The slack and
+electrical checks fail only on their stale rows. Exceptions, sdc and
+constrained pass. Main's pending list drops the four rows.

@@ -8,7 +8,7 @@ The documents are in `doc/`, in reStructuredText: the Response and completion en
 
 ## Status
 
-The block is **not signed off**. The layout of record is run 13 with its ECO (`runs/eco_run13.rst`): run 13's placement, tree and route (`runs/route_run13.rst`), repaired on its extracted wires and routed again in full, since the ECO now removes every wire after its repair. Its build commit is 1baf355 (4b173f5 with the ECO change and run 13's pending rows), and it is rebuilt from there with `FINAL_STAGE=eco DRT_END_ITERATION=8`, since main's RTL, register file view and tree stage have moved on. Whole `signoff run`s of both workloads on it (flood at `-j 6`, shift at `-j 5`, side by side) close hold in every mode and corner, output hold and the electrical limits, and pass rtl, equiv, gatesim, mutants, coverage, crossings, macros, power and IR; setup stands at -156.5 ps at SS on 4,175 endpoints (run 13 before the ECO: -180.0 ps on 4,972), with 48 router markers, 7 LVS shorts and the register files' M4 pin markers open. The flood run had not finished its clock, sdc, constrained and exception checks (the exception audits of three modes, single-threaded, take about an hour each) when the session's landing ended it, so neither run has a verdict, and the clock rows of `signoff/pending` still give run 12's figures. The shift run was ended by the kernel's memory killer before its routing, clock, sdc, constrained and exception checks. Main's RTL registers the doorbell's queue select (`runs/cq_doorbell.rst`) and holds the allocate queue head in flops, and its flow reads a register file view whose pins meet the M4 rules (`runs/macro_pins.rst`) and gives the reset synchronizer its own clock buffer. Run 15 builds all of it: its tree stage gains 11.0 ps on run 13's, but on its global routes it reads -281.2 ps (TNS -615.9 ns) against run 13's -152.2 ps (-217.2 ns), a regression whose cause is not traced, so it was not routed (`runs/trial_run15.rst`). The table gives the specification's targets against what has been measured, with the commit and run that gave each figure.
+The block is **not signed off**. The layout of record is run 13 with its ECO (`runs/eco_run13.rst`): run 13's placement, tree and route (`runs/route_run13.rst`), repaired on its extracted wires and routed again in full, since the ECO now removes every wire after its repair. Its build commit is 1baf355 (4b173f5 with the ECO change and run 13's pending rows), and it is rebuilt from there with `FINAL_STAGE=eco DRT_END_ITERATION=8`, since main's RTL, register file view and tree stage have moved on. Whole `signoff run`s of both workloads on it (flood at `-j 6`, shift at `-j 5`, side by side) close hold in every mode and corner, output hold and the electrical limits, and pass rtl, equiv, gatesim, mutants, coverage, crossings, macros, power and IR; setup stands at -156.5 ps at SS on 4,175 endpoints (run 13 before the ECO: -180.0 ps on 4,972), with 48 router markers, 7 LVS shorts and the register files' M4 pin markers open. The flood run ended after 2 h 56 min with SIGNOFF FAIL: setup, and clock slew at the reset synchronizer's two clock pins (115.8 ps at TT against 60 ps), fail under their pending rows, while hold, output hold, electrical and port skew (49.9 ps against 60.2 ps at SS) fail only because their pending rows of run 13's route had nothing left under them. Those four rows are removed on main. Exceptions, sdc and constrained pass. The shift run was ended by the kernel's memory killer before its routing, clock, sdc, constrained and exception checks, so it has no verdict. Main's RTL registers the doorbell's queue select (`runs/cq_doorbell.rst`) and holds the allocate queue head in flops, and its flow reads a register file view whose pins meet the M4 rules (`runs/macro_pins.rst`) and gives the reset synchronizer its own clock buffer. Run 15 builds all of it: its tree stage gains 11.0 ps on run 13's, but on its global routes it reads -281.2 ps (TNS -615.9 ns) against run 13's -152.2 ps (-217.2 ns), a regression whose cause is not traced, so it was not routed (`runs/trial_run15.rst`). The table gives the specification's targets against what has been measured, with the commit and run that gave each figure.
 
 | Target | Specification | Measured | Commit, run |
 | --- | --- | --- | --- |
