@@ -118,11 +118,23 @@ bit, and increments the outstanding count. An allocate whose queue pair is
 The allocate FIFO is a queue of four entries in flops, and its entry 0 is
 always the head. A pop moves every entry down one place, and a push writes A0
 into the first entry that is free after the move. A1 is a 2:1 select between
-entry 0 and A0, so the command and key writes and the 1,024-way set decodes
-of the valid bits start one select after a flop. The select is driven by
-``head_select``, a copy of the queue's valid flag that drives nothing else,
-so that placement can put it beside A0 and entry 0 instead of with the
-count. Both flags carry a keep attribute, because synthesis merges equal
+entry 0 and A0, and it carries the command word, the key record and their
+indices to the macros and to the forwarding compares. The select is driven by
+``head_select``, a copy of the queue's valid flag, so that placement can put
+it beside A0 and entry 0 instead of with the count.
+
+The valid bits are set without that select. The queue-pair check and the A1
+hold are worked out for entry 0 and for A0 apart, each from its own entry,
+and each table receives both candidates as a write enable and an index
+(``wr_head_valid`` with ``wr_head_index``, ``wr_port_valid`` with
+``wr_port_index``, and the ``kwr_`` pairs for the key table, whose enables
+also require the key-present flag). Each table decodes both candidates into a
+1,024-bit set vector and selects between the two vectors after the decode,
+with its own copy of the queue's valid flag (``wr_select``, ``kwr_select``).
+The selected vector equals the decode of the A1 write enable and index in
+every cycle, so the valid bits change exactly as before. The head's enables
+leave out the valid flag, since they are used only while the select is high.
+All four flags carry a keep attribute, because synthesis merges equal
 flops.
 
 =============== ======== ==========================================================
@@ -134,6 +146,8 @@ Register        Bits     Function
 ``queue_count`` 3        allocates in the queue, 0 to 4
 ``head_valid``  1        the queue is not empty, for the push, pop and count
 ``head_select`` 1        copy of ``head_valid`` for the A1 select
+``wr_select``   1        copy of ``head_valid`` for the command set select
+``kwr_select``  1        copy of ``head_valid`` for the key record set select
 ``alc_ready``   1        ready for the next edge (see below)
 =============== ======== ==========================================================
 

@@ -11,6 +11,12 @@ module rce_cmd_table
   input  logic [9:0] wr_index,
   input  cmd_entry_t wr_entry,
 
+  input  logic       wr_select,
+  input  logic       wr_head_valid,
+  input  logic [9:0] wr_head_index,
+  input  logic       wr_port_valid,
+  input  logic [9:0] wr_port_index,
+
   output logic        ret_valid,
   output logic [7:0]  ret_queue,
   output logic [15:0] ret_swr_index,
@@ -49,6 +55,9 @@ module rce_cmd_table
   logic       match;
 
   logic [CMD_ENTRIES-1:0] cmd_valid;
+  logic [CMD_ENTRIES-1:0] head_set;
+  logic [CMD_ENTRIES-1:0] port_set;
+  logic [CMD_ENTRIES-1:0] cmd_set;
 
   // r1: read address to one bank
   assign in_index = in_capsule.entry[105:96];
@@ -223,6 +232,18 @@ module rce_cmd_table
   assign ret_queue = r2_entry.queue_pair;
   assign ret_swr_index = r2_entry.swr_index;
 
+  // the set is decoded for the queue head and the port register alike and
+  // selected after the decode, so the a1 select stays out of the decode; cmd_set
+  // equals the decode of wr_valid and wr_index
+  always_comb begin
+    for (int i = 0; i < CMD_ENTRIES; i++) begin
+      head_set[i] = wr_head_valid && wr_head_index == 10'(i);
+      port_set[i] = wr_port_valid && wr_port_index == 10'(i);
+    end
+  end
+
+  assign cmd_set = wr_select ? head_set : port_set;
+
   // the clear leaves out the valid bit itself, since clearing a clear bit is
   // harmless, and an allocate setting the same index on this edge wins
   always_ff @(posedge clk) begin
@@ -230,7 +251,7 @@ module rce_cmd_table
       cmd_valid <= '0;
     end else begin
       for (int i = 0; i < CMD_ENTRIES; i++) begin
-        if (wr_valid && wr_index == 10'(i)) begin
+        if (cmd_set[i]) begin
           cmd_valid[i] <= 1'b1;
         end else if (r2_clear && r2_index == 10'(i)) begin
           cmd_valid[i] <= 1'b0;

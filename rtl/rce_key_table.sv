@@ -14,6 +14,11 @@ module rce_key_table
   input  logic         kwr_valid,
   input  logic [9:0]   kwr_index,
   input  logic [31:0]  kwr_key,
+  input  logic         kwr_select,
+  input  logic         kwr_head_valid,
+  input  logic [9:0]   kwr_head_index,
+  input  logic         kwr_port_valid,
+  input  logic [9:0]   kwr_port_index,
   output logic         key_rd_valid,
   output logic [8:0]   key_rd_word,
 
@@ -61,6 +66,9 @@ module rce_key_table
   logic [14:0] status;
 
   logic [KEY_ENTRIES-1:0] record_valid;
+  logic [KEY_ENTRIES-1:0] head_set;
+  logic [KEY_ENTRIES-1:0] port_set;
+  logic [KEY_ENTRIES-1:0] record_set;
   logic [KEY_SEQ_W-1:0]   key_seq;
 
   logic [31:0] queue_key [KEY_QUEUE_DEPTH];
@@ -185,12 +193,23 @@ module rce_key_table
   assign key_pass = r5_check && record_valid[r5_key_index] && record_equal;
   assign key_fail = r5_valid && r5_capsule.key_present && !key_pass;
 
+  // set decode for both allocate candidates, selected after the decode as in the
+  // command table; record_set equals the decode of kwr_valid and kwr_index
+  always_comb begin
+    for (int i = 0; i < KEY_ENTRIES; i++) begin
+      head_set[i] = kwr_head_valid && kwr_head_index == 10'(i);
+      port_set[i] = kwr_port_valid && kwr_port_index == 10'(i);
+    end
+  end
+
+  assign record_set = kwr_select ? head_set : port_set;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       record_valid <= '0;
     end else begin
       for (int i = 0; i < KEY_ENTRIES; i++) begin
-        if (kwr_valid && kwr_index == 10'(i)) begin
+        if (record_set[i]) begin
           record_valid[i] <= 1'b1;
         end else if (r5_check && record_equal && r5_key_index == 10'(i)) begin
           record_valid[i] <= 1'b0;
