@@ -785,6 +785,27 @@ cycle after the first reset. The write fields are compared from the first
 load of A0 and ``inc_queue`` from its first load, because neither register is
 reset and each unit starts from random values. Key words are drawn from four
 values often enough that A1 holds and four allocates wait in every seed.
+That testbench leaves the unit's candidate outputs for the set decodes open,
+so it judges the A1 path alone.
+
+The set decodes of both candidates in the Allocate path section replaced a
+decode of the A1 write after commit 4ff0739. The lockstep testbench
+(``tb/rce_table_lockstep_tb.sv``, ``make table-lockstep``) runs ``rce_alloc``,
+``rce_cmd_table`` and ``rce_key_table`` of that commit, wired as in its top,
+beside the current three with their macro models, on random allocates,
+responses, freed-key ready and resets, four seeds of 1,000,000 cycles. In
+every cycle after the first reset it compares every output of the three
+units, the 2,048 valid bits, both set vectors against the decode of the
+frozen A1 write, and the enables of every macro port, with the address, data
+and mask under their enables. Each data output is compared from the first
+load of its register after the first reset, and both macro sets are given
+the same random contents while that reset is held. Command indices and key
+indices are drawn in phases from two, four, 32 or 1,024 values, and
+responses partly from the last accepted allocates with their generation,
+queue pair and key, so that allocates and responses meet on one index and
+one key word. A seed fails unless A1 holds, four allocates wait, the queue
+head writes, an allocate set meets a response clear on one edge, both
+forwarding paths are taken, a key is freed and a reset falls after the first.
 
 The doorbell queue decode of the Completion ordering section moved ahead of
 the doorbell port register after commit 120ca4d. The lockstep testbench
