@@ -509,6 +509,17 @@ def keys(num_qp):
     case.respond(again, key=key_of(first))
     case.quiet()
 
+    # two commands on one record, which the second allocate replaces; the first
+    # response frees it, so the second fails while its allocate is still the
+    # last one in the port register
+    first = case.allocate(0, key=True)
+    second = case.allocate(0, key=True, key_index=first.key_index)
+    case.quiet()
+    case.respond(first, key=key_of(second))
+    case.quiet()
+    case.respond(second, key=key_of(second))
+    case.quiet()
+
     # freed keys held at address translation with responses flowing
     case.policy(KNOB_KEY_READY, READY_LOW)
     plan = []
