@@ -697,3 +697,14 @@ positive).
      - 14,072
      - 94,970
      - eco_run13.rst
+   * - valid-bit set decodes after the allocate select, synthesis
+     - 3baf8df
+     - lockstep of the allocate unit with both tables, bench, mutants and coverage, synthesis and ``make synth-timing``'s script (no wires): into ``cmd_valid`` +512.6 ps and into ``record_valid`` +495.4 ps against +381.5 and +292.6 ps on 4ff0739; not placed
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 15,042 (macros included)
+     - 80,195
+     - alloc_decode.rst
