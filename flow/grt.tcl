@@ -53,7 +53,17 @@ puts "clock trunks with double spacing: $trunks"
 
 # global route
 # The router stops on any overflow left after its congestion iterations.
-global_route -congestion_iterations 100 -congestion_report_file $build/grt_congestion.rpt -verbose
+# Layer assignment by resistance puts the worst tenth of the nets on the upper
+# layers. Without it, run 15's tree lost 319 ps on its global routes (-98.3 to
+# -417.3 ps before repair), where one OA222x2 of the doorbell compare drove
+# 24.2 fF into a two-pin net placed 54.6 um long; with it the loss was 26 ps.
+global_route -congestion_iterations 100 -critical_nets_percentage 10 -resistance_aware \
+    -congestion_report_file $build/grt_congestion.rpt -verbose
+# Both stay set for the incremental routes below, where each reroute of a
+# repaired net then updates the slack of every net (repair_design had not
+# finished its first pass on run 15 after 50 minutes), so they are cleared.
+grt::set_resistance_aware false
+grt::set_critical_nets_percentage 0
 
 # antennas
 # The kit's LEF carries no antenna rules and no diode, so the check is run and
