@@ -179,147 +179,6 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# group balance
-# The tree builder's latency balance puts 86 to 136 ps of delay buffers into
-# every group, above and below the root muxes. On run 15's tree the group
-# means then stood 66 to 86 ps apart (g2 533.7 ps, g1 467.8) and every group's
-# latest register missed the 450 ps insertion target. Its delay buffers are
-# taken out again, each while every group below it stays above the latest
-# group's floor (its mean with all of its own delay buffers gone) less 5 ps.
-proc late_arrival {inst pin} {
-    return [get_property [get_pins [string map {\\ {}} [$inst getName]]/$pin] arrival_max_rise]
-}
-
-proc group_sinks {net} {
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match BUF* $master] || [string match ICG* $master]} {
-            # the tree builder's dummy loads drive nothing
-            set output [[$inst findITerm [expr {[string match BUF* $master] ? "Y" : "GCLK"}]] getNet]
-            if {$output ne "NULL"} {
-                lappend sinks {*}[group_sinks $output]
-            }
-        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-            lappend sinks $inst
-        }
-    }
-    return $sinks
-}
-
-# sinks that the timer leaves without an arrival do not count
-proc group_mean {root} {
-    set total 0.0
-    set count 0
-    foreach inst $::balance_sinks($root) {
-        set arrival [late_arrival $inst CLK]
-        if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
-            set total [expr {$total + $arrival}]
-            incr count
-        }
-    }
-    return [expr {$total / $count}]
-}
-
-# a delay buffer in a chain, with the groups that it clocks
-set balance_roots {g0 g1 g2 g3}
-set chain {}
-foreach root $balance_roots {
-    set mux [$block findInst u_clk_ctrl.u_mux_$root.u_cell]
-    set ::balance_sinks($root) [group_sinks [[$mux findITerm Y] getNet]]
-    set iterm [$mux findITerm A1]
-    while {1} {
-        set driver [[$iterm getNet] getFirstOutput]
-        if {$driver eq "NULL"} {
-            break
-        }
-        set inst [$driver getInst]
-        if {[string match delaybuf_* [$inst getName]] && [[$driver getNet] getITermCount] == 2} {
-            dict lappend chain [$inst getName] $root
-        }
-        set iterm [$inst findITerm A]
-        if {$iterm eq "NULL"} {
-            break
-        }
-    }
-    set net [[$mux findITerm Y] getNet]
-    while {[$net getITermCount] == 2} {
-        set inst ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                set inst [$iterm getInst]
-            }
-        }
-        if {![string match delaybuf_* [$inst getName]]} {
-            break
-        }
-        dict lappend chain [$inst getName] $root
-        set net [[$inst findITerm Y] getNet]
-    }
-}
-
-# arrivals of clk alone, as the test clocks pass the muxes too
-set_case_analysis 0 [get_ports test_mode]
-set balance_report [open $build/clock_balance.txt w]
-puts $balance_report [format "%-6s %8s %8s %8s %8s" group sinks before floor after]
-foreach root $balance_roots {
-    set before($root) [group_mean $root]
-    set mean($root) $before($root)
-    set floor($root) $mean($root)
-}
-dict for {name roots} $chain {
-    set inst [$block findInst $name]
-    set delay($name) [expr {[late_arrival $inst Y] - [late_arrival $inst A]}]
-    foreach root $roots {
-        set floor($root) [expr {$floor($root) - $delay($name)}]
-    }
-}
-set target -1e9
-foreach root $balance_roots {
-    set target [expr {max($target, $floor($root) - 5.0)}]
-}
-
-set removed 0
-dict for {name roots} $chain {
-    set fits 1
-    foreach root $roots {
-        if {$mean($root) - $delay($name) < $target} {
-            set fits 0
-        }
-    }
-    if {!$fits} {
-        continue
-    }
-    set inst [$block findInst $name]
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal]} {
-            $iterm disconnect
-            $iterm connect $input
-        }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-    foreach root $roots {
-        set mean($root) [expr {$mean($root) - $delay($name)}]
-    }
-    incr removed
-}
-estimate_parasitics -placement
-foreach root $balance_roots {
-    puts $balance_report [format "%-6s %8d %8.1f %8.1f %8.1f" $root [llength $::balance_sinks($root)] \
-        $before($root) $floor($root) [group_mean $root]]
-}
-puts $balance_report "delay buffers removed: $removed of [dict size $chain]"
-close $balance_report
-unset_case_analysis [get_ports test_mode]
-puts [exec cat $build/clock_balance.txt]
-
 # macro hook
 # Each macro hangs on the buffer of its group's tree that lets its clock pins
 # lead the earliest register launching into it by 45 ps at FF, late against
@@ -454,6 +313,149 @@ foreach inst $stages {
 $sync_buffer setLocation [expr {$sx / 2}] [expr {$sy / 2}]
 $sync_buffer setPlacementStatus PLACED
 global_connect
+
+# group balance
+# The tree builder's latency balance puts 86 to 136 ps of delay buffers into
+# every group, above and below the root muxes. On run 15's tree the group
+# means then stood 66 to 86 ps apart (g2 533.7 ps, g1 467.8) and every group's
+# latest register missed the 450 ps insertion target. Its delay buffers are
+# taken out again, each while every group below it stays above the latest
+# group's floor (its mean with all of its own delay buffers gone) less 5 ps.
+# The step comes after the macro hook, whose buffer for the staging banks hangs
+# on g2's root net and made g2 57 ps later on run 16's tree.
+proc late_arrival {inst pin} {
+    return [get_property [get_pins [string map {\\ {}} [$inst getName]]/$pin] arrival_max_rise]
+}
+
+proc group_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master] || [string match ICG* $master]} {
+            # the tree builder's dummy loads drive nothing
+            set output [[$inst findITerm [expr {[string match BUF* $master] ? "Y" : "GCLK"}]] getNet]
+            if {$output ne "NULL"} {
+                lappend sinks {*}[group_sinks $output]
+            }
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend sinks $inst
+        }
+    }
+    return $sinks
+}
+
+# sinks that the timer leaves without an arrival do not count
+proc group_mean {root} {
+    set total 0.0
+    set count 0
+    foreach inst $::balance_sinks($root) {
+        set arrival [late_arrival $inst CLK]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+            set total [expr {$total + $arrival}]
+            incr count
+        }
+    }
+    return [expr {$total / $count}]
+}
+
+# a delay buffer in a chain, with the groups that it clocks
+set balance_roots {g0 g1 g2 g3}
+set chain {}
+foreach root $balance_roots {
+    set mux [$block findInst u_clk_ctrl.u_mux_$root.u_cell]
+    set ::balance_sinks($root) [group_sinks [[$mux findITerm Y] getNet]]
+    set iterm [$mux findITerm A1]
+    while {1} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        if {[string match delaybuf_* [$inst getName]] && [[$driver getNet] getITermCount] == 2} {
+            dict lappend chain [$inst getName] $root
+        }
+        set iterm [$inst findITerm A]
+        if {$iterm eq "NULL"} {
+            break
+        }
+    }
+    set net [[$mux findITerm Y] getNet]
+    while {[$net getITermCount] == 2} {
+        set inst ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set inst [$iterm getInst]
+            }
+        }
+        if {![string match delaybuf_* [$inst getName]]} {
+            break
+        }
+        dict lappend chain [$inst getName] $root
+        set net [[$inst findITerm Y] getNet]
+    }
+}
+
+# arrivals of clk alone, as the test clocks pass the muxes too
+set_case_analysis 0 [get_ports test_mode]
+set balance_report [open $build/clock_balance.txt w]
+puts $balance_report [format "%-6s %8s %8s %8s %8s" group sinks before floor after]
+foreach root $balance_roots {
+    set before($root) [group_mean $root]
+    set mean($root) $before($root)
+    set floor($root) $mean($root)
+}
+dict for {name roots} $chain {
+    set inst [$block findInst $name]
+    set delay($name) [expr {[late_arrival $inst Y] - [late_arrival $inst A]}]
+    foreach root $roots {
+        set floor($root) [expr {$floor($root) - $delay($name)}]
+    }
+}
+set target -1e9
+foreach root $balance_roots {
+    set target [expr {max($target, $floor($root) - 5.0)}]
+}
+
+set removed 0
+dict for {name roots} $chain {
+    set fits 1
+    foreach root $roots {
+        if {$mean($root) - $delay($name) < $target} {
+            set fits 0
+        }
+    }
+    if {!$fits} {
+        continue
+    }
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    foreach root $roots {
+        set mean($root) [expr {$mean($root) - $delay($name)}]
+    }
+    incr removed
+}
+estimate_parasitics -placement
+foreach root $balance_roots {
+    puts $balance_report [format "%-6s %8d %8.1f %8.1f %8.1f" $root [llength $::balance_sinks($root)] \
+        $before($root) $floor($root) [group_mean $root]]
+}
+puts $balance_report "delay buffers removed: $removed of [dict size $chain]"
+close $balance_report
+unset_case_analysis [get_ports test_mode]
+puts [exec cat $build/clock_balance.txt]
 
 # repair
 # The SDC is read again so that the port budgets follow the built tree.
