@@ -9,17 +9,7 @@ source flow/rc.tcl
 read_constraints 1
 set_placement_padding -masters $::pin_heavy_cells -left 1 -right 1
 
-# layers
-# Signals stay off M1, which holds the cells' pins and rails and is reached
-# from M2. M8 and M9 carry the power mesh only.
-set_routing_layers -signal M2-M7 -clock M2-M7
-# Run 9 held M2 back at 0.65 and M3 at 0.5 and kept the clock on M4 to M7,
-# which cut M2's demand by 44% on run 7's tree for 25 ps. On run 9's tree it
-# cost 337 ps (-504.2 against -166.8 ps at 0.3 and 0.15 with the clock on M2
-# to M7), and the detailed route still began with 34,703 violations.
-foreach {layers adjustment} $::env(GRT_ADJUSTMENT) {
-    set_global_routing_layer_adjustment $layers $adjustment
-}
+source flow/grt_layers.tcl
 
 # trunk rules
 # Nets of the tree that drive no register and span 50 um or more get double
@@ -59,11 +49,6 @@ puts "clock trunks with double spacing: $trunks"
 # 24.2 fF into a two-pin net placed 54.6 um long; with it the loss was 26 ps.
 global_route -congestion_iterations 100 -critical_nets_percentage 10 -resistance_aware \
     -congestion_report_file $build/grt_congestion.rpt -verbose
-# Both stay set for the incremental routes below, where each reroute of a
-# repaired net then updates the slack of every net (repair_design had not
-# finished its first pass on run 15 after 50 minutes), so they are cleared.
-grt::set_resistance_aware false
-grt::set_critical_nets_percentage 0
 
 # antennas
 # The kit's LEF carries no antenna rules and no diode, so the check is run and
@@ -74,32 +59,12 @@ if {$antenna_nets > 0} {
     check_antennas -report_file $build/grt_antenna.txt
 }
 
-# repair on the routed wires
-# Placement sized the drivers for its estimated wires, and on run 9's route
-# an INVx1 drove 26.6 fF with a slew of 419 ps. With the routes' parasitics,
-# slew and load are repaired first and then setup and hold, and the router
-# follows each change. Run 10's extracted route still had 557 pins over the
-# slew limit at SS (worst 0.402 ns against 0.32), so slew is repaired to 80%
-# of the limit and load to 90%.
+# The router keeps both options for its incremental routes, where each reroute
+# of a repaired net then updates the slack of every net: on run 15 the repair's
+# first pass had not ended after 50 minutes, and clearing the options in the
+# session (grt::set_resistance_aware false) did not reach the incremental
+# router. The repair therefore runs in a session of its own (flow/grt_repair.tcl)
+# on the routes written here.
+write_db $build/grt_routes.odb
 estimate_parasitics -global_routing
 report_stage routed $build/grt_routed_timing.txt
-repair_cells
-global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 10
-# Hold is left to the tree stage before and the ECO after. On run 11 the
-# hold repair here stopped converging at -57.1 ps on one scan input after
-# about 500 iterations; it was stopped at 930 iterations, and a second
-# attempt bounded at 600 went on to 760.
-repair_slack $::env(GRT_SETUP_ITERATIONS) 0
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $build/grt_repair_congestion.rpt
-
-write_db $build/grt.odb
-write_guides $build/grt.guide
-
-# slow corner timing on the routes' parasitics
-estimate_parasitics -global_routing
-report_stage grt $build/grt_timing.txt
-report_checks -path_delay max -group_path_count 10 -format end -scenes SS
-report_checks -path_delay min -group_path_count 10 -format end -scenes FF

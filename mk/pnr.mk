@@ -184,7 +184,7 @@ $(PNR_DIR)/cts.inputs: FORCE
 	@STAMP_EXTRA="$(SETUP_ITERATIONS)" scripts/stamp.sh $@ $(PNR_COMMON) $(PNR_STAGE) flow/cts.tcl $(PNR_SDC_FILES)
 
 $(PNR_DIR)/grt.inputs: FORCE
-	@STAMP_EXTRA="$(GRT_ADJUSTMENT) $(GRT_SETUP_ITERATIONS)" scripts/stamp.sh $@ $(PNR_COMMON) $(PNR_STAGE) flow/grt.tcl $(PNR_SDC_FILES)
+	@STAMP_EXTRA="$(GRT_ADJUSTMENT) $(GRT_SETUP_ITERATIONS)" scripts/stamp.sh $@ $(PNR_COMMON) $(PNR_STAGE) flow/grt.tcl flow/grt_repair.tcl flow/grt_layers.tcl $(PNR_SDC_FILES)
 
 $(PNR_DIR)/route.inputs: FORCE
 	@STAMP_EXTRA="$(DRT_END_ITERATION) $(DRT_THREADS)" scripts/stamp.sh $@ $(PNR_COMMON) $(PNR_STAGE) flow/drt.tcl
@@ -223,7 +223,9 @@ $(CLOCK_DIR)/%.txt: FORCE $(CLOCK_DB) $(MACRO_LEF)
 		$(OPENROAD) scripts/clock_report.tcl > $(CLOCK_DIR)/$*.log 2>&1 || { tail -n 20 $(CLOCK_DIR)/$*.log; rm -f $@; exit 1; }
 
 $(PNR_DIR)/grt.odb: $(PNR_DIR)/grt.inputs $(PNR_DIR)/cts.odb
-	$(PNR_ENV) GRT_ADJUSTMENT="$(GRT_ADJUSTMENT)" GRT_SETUP_ITERATIONS=$(GRT_SETUP_ITERATIONS) $(TIMED) $(OPENROAD) flow/grt.tcl > $(PNR_DIR)/grt.log 2>&1 || { tail -n 20 $(PNR_DIR)/grt.log; exit 1; }
+	$(PNR_ENV) GRT_ADJUSTMENT="$(GRT_ADJUSTMENT)" $(TIMED) $(OPENROAD) flow/grt.tcl > $(PNR_DIR)/grt.log 2>&1 || { tail -n 20 $(PNR_DIR)/grt.log; exit 1; }
+	@cat $(PNR_DIR)/grt_routed_timing.txt
+	$(PNR_ENV) GRT_ADJUSTMENT="$(GRT_ADJUSTMENT)" GRT_SETUP_ITERATIONS=$(GRT_SETUP_ITERATIONS) $(TIMED) $(OPENROAD) flow/grt_repair.tcl > $(PNR_DIR)/grt_repair.log 2>&1 || { tail -n 20 $(PNR_DIR)/grt_repair.log; exit 1; }
 	@cat $(PNR_DIR)/grt_timing.txt
 
 $(PNR_DIR)/route.odb: $(PNR_DIR)/route.inputs $(PNR_DIR)/grt.odb
