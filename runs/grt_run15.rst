@@ -1,0 +1,221 @@
+Run 15's global-route loss, and run 16
+========================================
+
+Run 15 (trial_run15.rst) read -98.3 ps after its tree stage and -417.3 ps on
+its global routes before repair, a loss of 319 ps against run 13's 134 ps
+(-109.3 to -243.1 ps) with about the same wire length and no overflow. Two
+causes were found, one in the global router and one in the tree. Run 16 is
+run 15's repaired placement (branch run16, the RTL and netlist of run 15)
+with the tree stage and global route changed for both.
+
+Global route
+------------
+
+The worst path on run 15's global routes ends at
+``u_cq.full_if_advanced[13]``, and the tree database has the same endpoint at
+-26.8 ps. Both read on one SS session each (placement wires for the tree
+database, the kept global routes for the other):
+
+::
+
+   tree database, u_cq.db_select[2] launch
+     1    0.6   18.2   47.2  818.7 ^ _111471_/Y (OA222x2_ASAP7_75t_L)
+                                  -26.8   slack (VIOLATED)
+   global routes, u_cq.db_select[39] launch
+     1   24.2  167.5  136.0  832.7 ^ _111653_/Y (OA222x2_ASAP7_75t_L)
+     1   18.5  239.4  160.8  993.5 ^ _111654_/Y (AND3x1_ASAP7_75t_L)
+                                 -281.2   slack (VIOLATED)
+
+The arrivals at the two ends differ by less than 8 ps between the stages.
+The data path does not: the OA222x2 drives a two-pin net whose pins are
+54.6 um apart by half-perimeter, and its global route loads it with 24.2 fF,
+about twice what that length gives on M4 to M6. The net's guides cover
+171 um of routing cells on M2 to M7. Run 15's router needed twelve
+congestion iterations against run 13's five and moved demand from M6 (23.8%
+to 19.6%) to M7 (2.8% to 5.3%), so some of the critical nets took long
+detours. Where they ran was not mapped.
+
+``global_route`` takes the worst nets by slack into account only when asked.
+Two trials on run 15's tree database, four threads each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route options
+     - wire length
+     - M6, M7 usage
+     - setup before repair (TNS)
+     - hold before repair, SS and FF
+   * - stock (run 15)
+     - 1,083,603 um
+     - 19.6%, 5.3%
+     - -417.3 ps (-1,048.0 ns)
+     - -25.3 ps, -51.5 ps
+   * - ``-critical_nets_percentage 10``
+     - 1,083,603 um
+     - 19.6%, 5.3%
+     - -417.3 ps (-1,048.0 ns)
+     - -25.3 ps, -51.5 ps
+   * - ``-critical_nets_percentage 10 -resistance_aware``
+     - 1,075,175 um
+     - 29.9%, 15.9%
+     - -124.1 ps (-105.7 ns)
+     - +20.5 ps, -0.4 ps
+
+The percentage alone changes nothing. With layer assignment by resistance the
+critical nets go up to M6 and M7, the wire length falls by 0.8%, and the loss
+from the tree stage falls from 319 to 26 ps. The route took 25 minutes at
+four threads against 9 at eight. The trial was stopped in the repair that
+follows, because the router keeps both settings for its incremental routes:
+``repair_design`` had not finished its first pass after 50 minutes, with the
+main thread in ``FastRouteCore::layerAssignment``, ``updateSlacks`` and
+``Sta::slack`` for every reroute. Clearing both in the session
+(``grt::set_resistance_aware false``, ``grt::set_critical_nets_percentage 0``)
+did not reach the incremental router: run 16's repair was in the same calls
+after about 7 minutes and was stopped. The stage now routes in one session
+(flow/grt.tcl), writes the routes, and repairs in a second session
+(flow/grt_repair.tcl), whose router starts with neither option, as the ECO's
+does.
+
+Tree
+----
+
+The project's clock report on the two tree databases (func, SS, placement
+wires) shows the other part of the loss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group mean, delay buffers
+     - run 13
+     - run 15
+   * - g0
+     - 434.2 ps, 69.1 ps
+     - 448.2 ps, 85.8 ps
+   * - g1
+     - 462.0 ps, 115.5 ps
+     - 467.8 ps, 111.6 ps
+   * - g2
+     - 430.0 ps, 51.8 ps
+     - 533.7 ps, 135.9 ps
+   * - g3
+     - 445.2 ps, 84.5 ps
+     - 450.2 ps, 99.2 ps
+   * - largest offset of two means
+     - 32.0 ps (g1 and g2)
+     - 85.6 ps (g0 and g2)
+
+The tree builder's latency balance gave g2 84 ps more of its delay buffers on
+run 15 than on run 13, so g2 stood 66 to 86 ps after the other groups, where
+the specification's target for the offset of group means in ``func`` is
+20 ps at SS. On run 15's global routes the exchange paths from ``u_stage``
+(g2) into ``u_cq`` (g1) launch at 559.2 ps and capture at 399.8 ps. Every
+group's latest register also missed the 450 ps insertion target.
+
+The tree stage now takes the builder's delay buffers out again where they
+form a chain that clocks whole groups: the buffers between the ``clk`` port
+and each group's mux, and those straight below a mux before the tree first
+branches. Each is removed while every group below it keeps a mean at or
+above the latest group's floor (its mean with all of its own such buffers
+gone) less 5 ps. The step reads the arrivals of ``clk`` alone, with
+``test_mode`` held at 0, and writes ``clock_balance.txt``. On run 15's tree
+database (after its repair), run as a trial:
+
+::
+
+   group     sinks   before    floor    after
+   g0         3956    448.2    448.2    448.2
+   g1         4493    467.8    435.6    451.1
+   g2         4563    533.7    400.9    448.6
+   g3         1957    450.2    399.6    448.6
+   delay buffers removed: 6 of 10
+
+In run 16's tree stage, ahead of the macro hook and the repair:
+
+::
+
+   group     sinks   before    floor    after
+   g0         3956    431.5    431.5    429.9
+   g1         4493    466.8    434.7    433.3
+   g2         4563    476.0    344.6    442.6
+   g3         1957    448.0    397.7    448.0
+   delay buffers removed: 4 of 10
+
+g0 has no such buffer, so it sets the floor, and g3 keeps its three, which it
+shares with g2: taking one would put g2 under the floor. The offsets left are
+18.1 ps and less.
+
+After the stage the group means had moved again (clock report, func, SS,
+placement wires):
+
+::
+
+   sinks  SS     func     g0            3956    186.2    446.6    492.0   305.8   70.2
+   sinks  SS     func     g1            4493    382.2    434.1    468.7    86.4   30.0
+   sinks  SS     func     g2            4563    484.6    499.3    520.4    35.7   25.7
+   sinks  SS     func     g3            1957    435.2    449.9    474.1    38.9   26.3
+
+g2's mean rose by 56.7 ps between the balance and the end of the stage, as
+it did on run 15 (476.0 ps at the same point, 533.7 ps at the end). The
+macro hook, which follows the balance, hangs the staging banks' clock buffer
+on g2's root net, and g2's mux is the slowest of the four (134.0 ps against
+102.6 to 122.9 ps). Main's tree stage therefore balances after the hook and
+the synchronizer buffer. On run 15's tree database, which has both, the
+trial above met the four means within 3 ps. That order has not been run as
+a stage.
+
+Run 16
+------
+
+Run 16 was built on branch run16 from run 15's repaired placement, with the
+tree stage of e129827 (balance ahead of the hook) and the two-session global
+route of 259ec80. SS unless noted, placement wires at the tree stage and the
+global routes after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 13
+     - run 15
+     - run 16
+   * - tree before its repair: setup (TNS)
+     - -143.9 ps (-183.6 ns)
+     - -182.0 ps (-246.5 ns)
+     - -182.0 ps (-241.9 ns)
+   * - after the tree's repair: setup (TNS)
+     - -109.3 ps (-119.0 ns)
+     - -98.3 ps (-110.5 ns)
+     - -93.5 ps (-108.5 ns)
+   * - after the tree's repair: hold at SS and FF
+     - +18.6 ps, +10.0 ps
+     - +13.0 ps, +10.1 ps
+     - +19.5 ps, +9.7 ps
+   * - hold cells of the tree stage, stage time
+     - 3,365, 3,658 s
+     - 2,823, 2,923 s
+     - 3,040, 4,607 s
+   * - global routes before repair: setup (TNS)
+     - -243.1 ps (-329.6 ns)
+     - -417.3 ps (-1,048.0 ns)
+     - -118.1 ps (-99.2 ns)
+   * - global routes before repair: hold at SS and FF
+     - +2.2 ps, -53.9 ps
+     - -25.3 ps, -51.5 ps
+     - +14.5 ps, -1.1 ps
+   * - global route wire length, M6 and M7 usage
+     - 1,070,735 um, 23.8%, 2.8%
+     - 1,083,603 um, 19.6%, 5.3%
+     - 1,075,959 um, 30.1%, 16.3%
+   * - global route time (eight threads)
+     - 2 min 25 s
+     - 8 min 47 s
+     - 23 min 36 s
+
+The worst endpoint after the tree's repair is ``u_cq.advanced[20]``. The
+tree stage took 4,607 s against run 15's 2,923 s, with other jobs on the
+machine (a global-route trial, synthesis and lockstep runs), so the times do
+not compare. Its hold repair ran 4,400 iterations for 3,040 buffers (run 15:
+4,570 for 2,823), from iteration 520 to 4,370 with the worst endpoint at
+-46.0 ps on ``u_regs.access_addr[11]_reg/SI`` while it mended endpoints
+inside its margin.
