@@ -686,6 +686,39 @@ positive).
      - 13,901
      - 93,112
      - trial_run15.rst
+   * - run 15 global-route trial, critical nets
+     - 2af3071 (branch run15), grt.tcl with ``-critical_nets_percentage 10``, four threads
+     - global route of run 15's tree, stopped in its repair; routes equal to run 15's
+     - -417.3
+     - -1,048
+     - -25.3 (SS), -51.5 (FF)
+     - 0
+     - ``-``
+     - 13,901
+     - 93,112
+     - grt_run15.rst
+   * - run 15 global-route trial, critical nets and resistance
+     - 2af3071 (branch run15), grt.tcl with ``-critical_nets_percentage 10 -resistance_aware``, four threads
+     - global route of run 15's tree before repair; repair stopped after 50 minutes in the router's slack updates
+     - -124.1
+     - -106
+     - +20.5 (SS), -0.4 (FF)
+     - 0
+     - ``-``
+     - 13,901
+     - 93,112
+     - grt_run15.rst
+   * - run 16, tree and global route
+     - e129827 (tree), 259ec80 (global route), branch run16
+     - run 15's repaired placement, tree with the group balance ahead of the macro hook (-93.5 ps, -108.5 ns after repair), global route by resistance before repair
+     - -118.1
+     - -99
+     - +14.5 (SS), -1.1 (FF)
+     - 0
+     - ``-``
+     - 13,898
+     - 93,087
+     - grt_run15.rst
    * - run 13 ECO, flood sign-off run
      - 1baf355
      - ``signoff run`` on the ECO's final database, SIGNOFF FAIL: setup and clock slew under their rows, hold, output hold, electrical and port skew rows left with nothing under them; the shift run beside it was ended by the memory killer

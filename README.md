@@ -8,7 +8,7 @@ The documents are in `doc/`, in reStructuredText: the Response and completion en
 
 ## Status
 
-The block is **not signed off**. The layout of record is run 13 with its ECO (`runs/eco_run13.rst`): run 13's placement, tree and route (`runs/route_run13.rst`), repaired on its extracted wires and routed again in full, since the ECO now removes every wire after its repair. Its build commit is 1baf355 (4b173f5 with the ECO change and run 13's pending rows), and it is rebuilt from there with `FINAL_STAGE=eco DRT_END_ITERATION=8`, since main's RTL, register file view and tree stage have moved on. Whole `signoff run`s of both workloads on it (flood at `-j 6`, shift at `-j 5`, side by side) close hold in every mode and corner, output hold and the electrical limits, and pass rtl, equiv, gatesim, mutants, coverage, crossings, macros, power and IR; setup stands at -156.5 ps at SS on 4,175 endpoints (run 13 before the ECO: -180.0 ps on 4,972), with 48 router markers, 7 LVS shorts and the register files' M4 pin markers open. The flood run ended after 2 h 56 min with SIGNOFF FAIL: setup, and clock slew at the reset synchronizer's two clock pins (115.8 ps at TT against 60 ps), fail under their pending rows, while hold, output hold, electrical and port skew (49.9 ps against 60.2 ps at SS) fail only because their pending rows of run 13's route had nothing left under them. Those four rows are removed on main. Exceptions, sdc and constrained pass. The shift run was ended by the kernel's memory killer before its routing, clock, sdc, constrained and exception checks, so it has no verdict. Main's RTL registers the doorbell's queue select (`runs/cq_doorbell.rst`) and holds the allocate queue head in flops, and its flow reads a register file view whose pins meet the M4 rules (`runs/macro_pins.rst`) and gives the reset synchronizer its own clock buffer. Run 15 builds all of it: its tree stage gains 11.0 ps on run 13's, but on its global routes it reads -281.2 ps (TNS -615.9 ns) against run 13's -152.2 ps (-217.2 ns), a regression whose cause is not traced, so it was not routed (`runs/trial_run15.rst`). The table gives the specification's targets against what has been measured, with the commit and run that gave each figure.
+The block is **not signed off**. The layout of record is run 13 with its ECO (`runs/eco_run13.rst`): run 13's placement, tree and route (`runs/route_run13.rst`), repaired on its extracted wires and routed again in full, since the ECO now removes every wire after its repair. Its build commit is 1baf355 (4b173f5 with the ECO change and run 13's pending rows), and it is rebuilt from there with `FINAL_STAGE=eco DRT_END_ITERATION=8`, since main's RTL, register file view and tree stage have moved on. Whole `signoff run`s of both workloads on it (flood at `-j 6`, shift at `-j 5`, side by side) close hold in every mode and corner, output hold and the electrical limits, and pass rtl, equiv, gatesim, mutants, coverage, crossings, macros, power and IR; setup stands at -156.5 ps at SS on 4,175 endpoints (run 13 before the ECO: -180.0 ps on 4,972), with 48 router markers, 7 LVS shorts and the register files' M4 pin markers open. The flood run ended after 2 h 56 min with SIGNOFF FAIL: setup, and clock slew at the reset synchronizer's two clock pins (115.8 ps at TT against 60 ps), fail under their pending rows, while hold, output hold, electrical and port skew (49.9 ps against 60.2 ps at SS) fail only because their pending rows of run 13's route had nothing left under them. Those four rows are removed on main. Exceptions, sdc and constrained pass. The shift run was ended by the kernel's memory killer before its routing, clock, sdc, constrained and exception checks, so it has no verdict. Main's RTL registers the doorbell's queue select (`runs/cq_doorbell.rst`) and holds the allocate queue head in flops, and its flow reads a register file view whose pins meet the M4 rules (`runs/macro_pins.rst`) and gives the reset synchronizer its own clock buffer. Run 15 builds all of it: its tree stage gains 11.0 ps on run 13's, but on its global routes it read -281.2 ps (TNS -615.9 ns) against run 13's -152.2 ps (-217.2 ns) (`runs/trial_run15.rst`). That loss is traced (`runs/grt_run15.rst`) to the global router, whose congestion iterations loaded critical nets with long detours (a two-pin net of the doorbell compare at 24.2 fF for 54.6 um), and to the tree builder's delay buffers, which put g2 66 to 86 ps after the other groups against the 20 ps offset target. The global route now assigns layers by resistance for the worst tenth of the nets and repairs in a session of its own, and the tree stage takes the builder's delay buffers out again until the group means meet. Run 16, run 15's placement with both changes (branch run16), reads -93.5 ps after its tree and -118.1 ps on its global routes before repair, where run 15 read -417.3 ps and run 13 -243.1 ps. The table gives the specification's targets against what has been measured, with the commit and run that gave each figure.
 
 | Target | Specification | Measured | Commit, run |
 | --- | --- | --- | --- |
@@ -34,10 +34,10 @@ The RTL was frozen at commit 24775b3. Two later changes each rest on a setup fam
 Open, in the order of the next work:
 
 - ECO. The ECO stage now removes every signal and clock wire after its repair and routes the whole die again on the guides (d058adc, `runs/eco_run13.rst`), since the incremental routes of runs 12 and 13 counted 1.8 million violations over the kept wires (`runs/eco_route_trial.rst`, cause not found). On run 13 it took 9,852 s at 35.9 GB, 1 h 58 min of it in the route, and closed hold and the electrical limits; setup came out at -156.5 ps, 14.6 ps worse than the repair's -141.9 ps on the old wires. Next: more setup iterations in the ECO's repair, whose ten iterations are now a small part of the stage.
-- Setup. The worst path of run 13 is the doorbell's full test in `u_cq` (`db_data_port` through the queue compare and the 48-way slot select into `full_if_held`), whose one-hot selects feed the OA222x2 read muxes in the crowded middle of the south arm. Main's RTL now registers the queue select from the port (`runs/cq_doorbell.rst`: +319.5 ps against +196.2 ps into `full_if_held` in synthesis timing, without wires), and takes the allocate queue head into flops. Run 15 builds both with the synchronizer buffer and the register file view; its tree stage after repair reads -98.4 ps (TNS -103.9 ns, 2,978 endpoints), against run 13's -108.8 ps (-103.1 ns, 3,004) and run 14's -95.3 ps (-75.4 ns, 2,487), so the doorbell change gains little at that stage, and on run 15's global routes the worst path starts at the new select flops (-281.2 ps against run 13's -152.2 ps, every family some 100 to 150 ps worse, not traced). The doorbell change stays in main's RTL until that is traced, since its lockstep, bench and mutants pass. The exchange between `u_stage` (group 2) and `u_cq` (group 1) remains the largest family.
+- Setup. The worst path of run 13 is the doorbell's full test in `u_cq` (`db_data_port` through the queue compare and the 48-way slot select into `full_if_held`), whose one-hot selects feed the OA222x2 read muxes in the crowded middle of the south arm. Main's RTL now registers the queue select from the port (`runs/cq_doorbell.rst`: +319.5 ps against +196.2 ps into `full_if_held` in synthesis timing, without wires), and takes the allocate queue head into flops. Run 15 builds both with the synchronizer buffer and the register file view; its tree stage after repair reads -98.4 ps (TNS -103.9 ns, 2,978 endpoints), against run 13's -108.8 ps (-103.1 ns, 3,004) and run 14's -95.3 ps (-75.4 ns, 2,487), so the doorbell change gains little at that stage. Run 15's loss on its global routes came from the router and the tree, not the doorbell change (`runs/grt_run15.rst`), and run 16 loses 24.6 ps from its tree stage to its global routes before repair. The exchange between `u_stage` (group 2) and `u_cq` (group 1) remains the largest family. The set decodes of both allocate candidates (commits 3baf8df to e869016, merged for the record only) take the allocate select out of the path into `cmd_valid` and `record_valid` (synthesis timing +512.6 and +495.4 ps against +381.5 and +292.6 ps) and pass their lockstep, the bench and the mutants, but add 189.4 um2, and the floorplan check then reads 55.02% utilization over the fixed L against 54% within 1 point, so they are not in main's RTL; a cheaper form is the next step.
 - Hold. Met at every corner and mode by `signoff` on run 13 with its ECO, with 3.61% of the cell area in hold buffers. Run 14's tree-stage hold repair, stopped at -47.8 ps as a stall, was still mending endpoints inside its 12 ps margin, which the log's TNS column does not show (`runs/trial_run14.rst`); run 15's tree stage ended at +13.0 ps.
 - Routing, DRC and LVS. The 48 router markers and the 7 shorts of the ECO's route lie where `u_cq`'s read muxes pack 467 signal pins into 25 um2 at a cell density of only 0.46 (`make pin-density`); a partial placement blockage only moved the cluster. M4.S.2 and M4.W.5 lie on the register files' pins: the kit draws each as a 24 nm square on M4, 24 nm from a supply strip on 52 of the 210 pins (M4.S.2), and the unwired ones stay bare squares under the 44 nm width (M4.W.5). The flow now reads a copy of the view with 48 nm pins and the strips moved to the obstruction's edge (`make macro-lef`, `runs/macro_pins.rst`), which a small routed case shows clean by the project's own measurement; no full layout has been routed with it, and a database keeps the view that it was floorplanned with, so main's sign-off configuration fails the `macros` check on run 13.
-- Clocks. The clock report (`make targets` on run 13) misses 10 targets: g0's latest sink 489.0 ps (run 12: 573.3) and skew 96.3 ps, 177.6 ps of slew on g0's root net where the core reset synchronizer hangs, group offsets up to 37.0 ps in func, and g3 against the ring 169.4 ps in test.
+- Clocks. The clock report (`make targets` on run 13) misses 10 targets: g0's latest sink 489.0 ps (run 12: 573.3) and skew 96.3 ps, 177.6 ps of slew on g0's root net where the core reset synchronizer hangs, group offsets up to 37.0 ps in func, and g3 against the ring 169.4 ps in test. The tree stage now removes the tree builder's delay buffers that clock whole groups until the group means meet. On run 15's tree database that step meets the four means within 3 ps (448.2 to 451.1 ps). Run 16 ran it ahead of the macro hook, whose buffer for the staging banks hangs on g2's root net, and ended with g2 at 499.3 ps against 434.1 to 449.9 ps for the others. Main's tree stage runs it after the hook, which has not been run as a stage. The latest register of every group still misses the 450 ps insertion target on run 16 (468.7 to 520.4 ps), because g0 has no such buffer and sets the floor.
 - Sign-off. A recorded run once the classes close.
 - IR. Met for both workloads on run 13 with its ECO (flood 1.56% and 1.23%, shift 0.68% and 0.70%, against 2.4%).
 - Mutants. Two survivors remain in the draw, and the specification's Verification section argues them equivalent. Under load, signoff's proof of mutant 16 in `rce_regs` times out and counts it as a survivor, which stops the draw before the `rce_cq` survivor (flood run on run 13 and a quick run on the allocate change).
