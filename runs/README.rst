@@ -710,14 +710,14 @@ positive).
      - grt_run15.rst
    * - run 16, tree and global route
      - e129827 (tree), 259ec80 (global route), branch run16
-     - run 15's repaired placement, tree with the group balance ahead of the macro hook (-93.5 ps, -108.5 ns after repair), global route by resistance before repair
-     - -118.1
-     - -99
-     - +14.5 (SS), -1.1 (FF)
+     - run 15's repaired placement, tree with the group balance ahead of the macro hook (-93.5 ps, -108.5 ns after repair), global route by resistance (-118.1 ps before repair), 30 setup iterations on the routes
+     - -71.6
+     - -65
+     - -21.1 (SS), -21.9 (FF)
      - 0
      - ``-``
-     - 13,898
-     - 93,087
+     - 13,996
+     - 94,028
      - grt_run15.rst
    * - run 13 ECO, flood sign-off run
      - 1baf355

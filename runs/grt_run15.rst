@@ -210,7 +210,19 @@ global routes after it.
    * - global route time (eight threads)
      - 2 min 25 s
      - 8 min 47 s
-     - 23 min 36 s
+     - 23 min 36 s (25 min 43 s in the two-session stage)
+   * - after 30 setup iterations on the global routes: setup (TNS)
+     - -152.2 ps (-217.2 ns)
+     - -281.2 ps (-615.9 ns)
+     - -71.6 ps (-65.2 ns)
+   * - hold on the global routes at SS and FF
+     - -26.0 ps, -53.6 ps
+     - -71.3 ps, -77.1 ps
+     - -21.1 ps, -21.9 ps
+   * - cells, area after the global route
+     - ``-``
+     - 93,112, 13,900.6 um2 (before its repair)
+     - 94,028, 13,996.4 um2
 
 The worst endpoint after the tree's repair is ``u_cq.advanced[20]``. The
 tree stage took 4,607 s against run 15's 2,923 s, with other jobs on the
@@ -219,3 +231,18 @@ not compare. Its hold repair ran 4,400 iterations for 3,040 buffers (run 15:
 4,570 for 2,823), from iteration 520 to 4,370 with the worst endpoint at
 -46.0 ps on ``u_regs.access_addr[11]_reg/SI`` while it mended endpoints
 inside its margin.
+
+On the global routes the worst endpoints after the repair are the exchange
+(``u_stage.head_ready[41]`` at -71.6 ps, ``u_cq.tail`` and
+``u_cq.after_slot`` at -64.9 to -67.1 ps) and the key bank's write mask
+(``u_key_table.u_key_bank0.u_macro/wmask_in`` at -64.8 ps). The two-session
+stage gave the same routes as the killed single-session one (1,075,959 um,
+-118.1 ps before repair).
+
+Not run
+-------
+
+Run 16 was not routed in detail, so nothing here is extracted. The tree stage
+with the balance after the macro hook (main's order) has not been run. The
+global route trials ran at four threads and the stage at eight, so their
+routes differ a little (1,075,175 against 1,075,959 um on different trees).

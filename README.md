@@ -8,14 +8,14 @@ The documents are in `doc/`, in reStructuredText: the Response and completion en
 
 ## Status
 
-The block is **not signed off**. The layout of record is run 13 with its ECO (`runs/eco_run13.rst`): run 13's placement, tree and route (`runs/route_run13.rst`), repaired on its extracted wires and routed again in full, since the ECO now removes every wire after its repair. Its build commit is 1baf355 (4b173f5 with the ECO change and run 13's pending rows), and it is rebuilt from there with `FINAL_STAGE=eco DRT_END_ITERATION=8`, since main's RTL, register file view and tree stage have moved on. Whole `signoff run`s of both workloads on it (flood at `-j 6`, shift at `-j 5`, side by side) close hold in every mode and corner, output hold and the electrical limits, and pass rtl, equiv, gatesim, mutants, coverage, crossings, macros, power and IR; setup stands at -156.5 ps at SS on 4,175 endpoints (run 13 before the ECO: -180.0 ps on 4,972), with 48 router markers, 7 LVS shorts and the register files' M4 pin markers open. The flood run ended after 2 h 56 min with SIGNOFF FAIL: setup, and clock slew at the reset synchronizer's two clock pins (115.8 ps at TT against 60 ps), fail under their pending rows, while hold, output hold, electrical and port skew (49.9 ps against 60.2 ps at SS) fail only because their pending rows of run 13's route had nothing left under them. Those four rows are removed on main. Exceptions, sdc and constrained pass. The shift run was ended by the kernel's memory killer before its routing, clock, sdc, constrained and exception checks, so it has no verdict. Main's RTL registers the doorbell's queue select (`runs/cq_doorbell.rst`) and holds the allocate queue head in flops, and its flow reads a register file view whose pins meet the M4 rules (`runs/macro_pins.rst`) and gives the reset synchronizer its own clock buffer. Run 15 builds all of it: its tree stage gains 11.0 ps on run 13's, but on its global routes it read -281.2 ps (TNS -615.9 ns) against run 13's -152.2 ps (-217.2 ns) (`runs/trial_run15.rst`). That loss is traced (`runs/grt_run15.rst`) to the global router, whose congestion iterations loaded critical nets with long detours (a two-pin net of the doorbell compare at 24.2 fF for 54.6 um), and to the tree builder's delay buffers, which put g2 66 to 86 ps after the other groups against the 20 ps offset target. The global route now assigns layers by resistance for the worst tenth of the nets and repairs in a session of its own, and the tree stage takes the builder's delay buffers out again until the group means meet. Run 16, run 15's placement with both changes (branch run16), reads -93.5 ps after its tree and -118.1 ps on its global routes before repair, where run 15 read -417.3 ps and run 13 -243.1 ps. The table gives the specification's targets against what has been measured, with the commit and run that gave each figure.
+The block is **not signed off**. The layout of record is run 13 with its ECO (`runs/eco_run13.rst`): run 13's placement, tree and route (`runs/route_run13.rst`), repaired on its extracted wires and routed again in full, since the ECO now removes every wire after its repair. Its build commit is 1baf355 (4b173f5 with the ECO change and run 13's pending rows), and it is rebuilt from there with `FINAL_STAGE=eco DRT_END_ITERATION=8`, since main's RTL, register file view and tree stage have moved on. Whole `signoff run`s of both workloads on it (flood at `-j 6`, shift at `-j 5`, side by side) close hold in every mode and corner, output hold and the electrical limits, and pass rtl, equiv, gatesim, mutants, coverage, crossings, macros, power and IR; setup stands at -156.5 ps at SS on 4,175 endpoints (run 13 before the ECO: -180.0 ps on 4,972), with 48 router markers, 7 LVS shorts and the register files' M4 pin markers open. The flood run ended after 2 h 56 min with SIGNOFF FAIL: setup, and clock slew at the reset synchronizer's two clock pins (115.8 ps at TT against 60 ps), fail under their pending rows, while hold, output hold, electrical and port skew (49.9 ps against 60.2 ps at SS) fail only because their pending rows of run 13's route had nothing left under them. Those four rows are removed on main. Exceptions, sdc and constrained pass. The shift run was ended by the kernel's memory killer before its routing, clock, sdc, constrained and exception checks, so it has no verdict. Main's RTL registers the doorbell's queue select (`runs/cq_doorbell.rst`) and holds the allocate queue head in flops, and its flow reads a register file view whose pins meet the M4 rules (`runs/macro_pins.rst`) and gives the reset synchronizer its own clock buffer. Run 15 builds all of it: its tree stage gains 11.0 ps on run 13's, but on its global routes it read -281.2 ps (TNS -615.9 ns) against run 13's -152.2 ps (-217.2 ns) (`runs/trial_run15.rst`). That loss is traced (`runs/grt_run15.rst`) to the global router, whose congestion iterations loaded critical nets with long detours (a two-pin net of the doorbell compare at 24.2 fF for 54.6 um), and to the tree builder's delay buffers, which put g2 66 to 86 ps after the other groups against the 20 ps offset target. The global route now assigns layers by resistance for the worst tenth of the nets and repairs in a session of its own, and the tree stage takes the builder's delay buffers out again until the group means meet. Run 16, run 15's placement with both changes (branch run16), reads -93.5 ps after its tree and -118.1 ps on its global routes before repair, where run 15 read -417.3 ps and run 13 -243.1 ps, and -71.6 ps (TNS -65.2 ns) after the global route's repair, against run 13's -152.2 ps (-217.2 ns). It is not routed in detail, so none of this is extracted. The table gives the specification's targets against what has been measured, with the commit and run that gave each figure.
 
 | Target | Specification | Measured | Commit, run |
 | --- | --- | --- | --- |
 | Responses accepted per 1,000 cycles, flood | 1000 | 1000 | e7ab2ae, `signoff --only lock,design,bench,mutants,coverage` |
 | Completions issued per 1,000 cycles, flood | 1000 | 1000 | e7ab2ae, same run |
 | Latency, response to completion | at most 11 cycles | 11 without contention over both kinds of completion (`bench_latency_max_cycles`): 8 for a direct post and 11 for a completion that frees a key, three of each after the flood window; 8 at worst over the flood window itself, where every completion is a direct post | 1867e9b, `signoff --only lock,design,bench,mutants,coverage`, bench run `flood` |
-| Core clock at SS, 0.63 V, 100 C | 1204.7 ps | -156.5 ps by `signoff` on run 13 with its ECO (func, SS, 4,175 of 31,747 endpoints, TNS -181.1 ns, worst the doorbell's accept into `u_cq.ev_db_error`); -180.0 ps on run 13's route before the ECO; -98.3 ps after run 15's tree stage (main's RTL, not routed) | 1baf355, run 13 ECO, flood and shift runs; run 15: 2af3071 |
+| Core clock at SS, 0.63 V, 100 C | 1204.7 ps | -156.5 ps by `signoff` on run 13 with its ECO (func, SS, 4,175 of 31,747 endpoints, TNS -181.1 ns, worst the doorbell's accept into `u_cq.ev_db_error`); -180.0 ps on run 13's route before the ECO; -98.3 ps after run 15's tree stage (main's RTL, not routed); -71.6 ps (TNS -65.2 ns) on run 16's global routes after their repair, estimated, not routed | 1baf355, run 13 ECO, flood and shift runs; run 15: 2af3071; run 16: 259ec80 |
 | Hold at FF | no violation | met in func, shift and capture at SS, TT and FF, and at every output, by `signoff` on run 13 with its ECO (791 hold buffers routed); none of the 1,320 macro input pins misses on run 13's route | 1baf355, run 13 ECO, flood and shift runs |
 | SLVT share of cells | at most 32% | 4.54% (4,307 of 94,970) on run 13's final database after the ECO | 1baf355, run 13 ECO, `make targets` |
 | Hold-buffer area, every mode | at most 10% of cell area | 3.61% (508.2 of 14,071.6 um2, one repair for all modes) on run 13's final database after the ECO | 1baf355, run 13 ECO, `make targets` |
