@@ -237,7 +237,23 @@ On the global routes the worst endpoints after the repair are the exchange
 ``u_cq.after_slot`` at -64.9 to -67.1 ps) and the key bank's write mask
 (``u_key_table.u_key_bank0.u_macro/wmask_in`` at -64.8 ps). The two-session
 stage gave the same routes as the killed single-session one (1,075,959 um,
--118.1 ps before repair).
+-118.1 ps before repair). The family count on the global routes
+(setup_families.tcl with the global-route wires) against run 15's:
+
+::
+
+   failing 2785 worst -71.6 tns -65166.9 ps     (run 15: 5637, -281.2)
+   family exchange     1113 worst -64.9         (run 15: 2604, -251.2)
+   family allocate     1419 worst -64.8         (run 15: 2508, -244.6)
+   family other         253 worst -71.6         (run 15:  525, -281.2)
+   arrays    697    -60.5  allocate u_alloc.head_select > u_cmd_table.cmd_valid
+   arrays    606    -56.4  allocate u_alloc.head_select > u_key_table.record_valid
+   arrays    290    -56.2  exchange u_cq.r7_select > u_stage.link_next
+   arrays    195    -64.9  exchange u_stage.head_ready > u_cq.after_slot
+   arrays     15    -71.6  other u_stage.refill_addr > u_stage.head_ready
+
+The exchange now fails in both directions at about the same slack, so the
+group offset is no longer what sets it.
 
 Not run
 -------
