@@ -252,8 +252,15 @@ stage gave the same routes as the killed single-session one (1,075,959 um,
    arrays    195    -64.9  exchange u_stage.head_ready > u_cq.after_slot
    arrays     15    -71.6  other u_stage.refill_addr > u_stage.head_ready
 
-The exchange now fails in both directions at about the same slack, so the
-group offset is no longer what sets it.
+The exchange now fails in both directions at about the same slack (-64.9 ps
+from g2 into g1, -59.7 ps from g1 into g2) with g2's mean about 55 ps after
+g1's (499.3 against 434.1 ps on the tree database). The loop's two
+directions thus sum to about -125 ps, and the offset only moves slack from
+one to the other: equal means, as main's order of the balance gives, would
+leave the direction from g1 into g2 near -115 ps on these routes. The
+offset target of 20 ps and the loop's data path are in conflict here, and it
+is the data path (the distance between ``u_stage``'s exchange registers and
+``u_cq``'s slot logic) that has to shrink.
 
 Not run
 -------

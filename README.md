@@ -37,7 +37,7 @@ Open, in the order of the next work:
 - Setup. The worst path of run 13 is the doorbell's full test in `u_cq` (`db_data_port` through the queue compare and the 48-way slot select into `full_if_held`), whose one-hot selects feed the OA222x2 read muxes in the crowded middle of the south arm. Main's RTL now registers the queue select from the port (`runs/cq_doorbell.rst`: +319.5 ps against +196.2 ps into `full_if_held` in synthesis timing, without wires), and takes the allocate queue head into flops. Run 15 builds both with the synchronizer buffer and the register file view; its tree stage after repair reads -98.4 ps (TNS -103.9 ns, 2,978 endpoints), against run 13's -108.8 ps (-103.1 ns, 3,004) and run 14's -95.3 ps (-75.4 ns, 2,487), so the doorbell change gains little at that stage. Run 15's loss on its global routes came from the router and the tree, not the doorbell change (`runs/grt_run15.rst`), and run 16 loses 24.6 ps from its tree stage to its global routes before repair. The exchange between `u_stage` (group 2) and `u_cq` (group 1) remains the largest family. The set decodes of both allocate candidates (commits 3baf8df to e869016, merged for the record only) take the allocate select out of the path into `cmd_valid` and `record_valid` (synthesis timing +512.6 and +495.4 ps against +381.5 and +292.6 ps) and pass their lockstep, the bench and the mutants, but add 189.4 um2, and the floorplan check then reads 55.02% utilization over the fixed L against 54% within 1 point, so they are not in main's RTL; a cheaper form is the next step.
 - Hold. Met at every corner and mode by `signoff` on run 13 with its ECO, with 3.61% of the cell area in hold buffers. Run 14's tree-stage hold repair, stopped at -47.8 ps as a stall, was still mending endpoints inside its 12 ps margin, which the log's TNS column does not show (`runs/trial_run14.rst`); run 15's tree stage ended at +13.0 ps.
 - Routing, DRC and LVS. The 48 router markers and the 7 shorts of the ECO's route lie where `u_cq`'s read muxes pack 467 signal pins into 25 um2 at a cell density of only 0.46 (`make pin-density`); a partial placement blockage only moved the cluster. M4.S.2 and M4.W.5 lie on the register files' pins: the kit draws each as a 24 nm square on M4, 24 nm from a supply strip on 52 of the 210 pins (M4.S.2), and the unwired ones stay bare squares under the 44 nm width (M4.W.5). The flow now reads a copy of the view with 48 nm pins and the strips moved to the obstruction's edge (`make macro-lef`, `runs/macro_pins.rst`), which a small routed case shows clean by the project's own measurement; no full layout has been routed with it, and a database keeps the view that it was floorplanned with, so main's sign-off configuration fails the `macros` check on run 13.
-- Clocks. The clock report (`make targets` on run 13) misses 10 targets: g0's latest sink 489.0 ps (run 12: 573.3) and skew 96.3 ps, 177.6 ps of slew on g0's root net where the core reset synchronizer hangs, group offsets up to 37.0 ps in func, and g3 against the ring 169.4 ps in test. The tree stage now removes the tree builder's delay buffers that clock whole groups until the group means meet. On run 15's tree database that step meets the four means within 3 ps (448.2 to 451.1 ps). Run 16 ran it ahead of the macro hook, whose buffer for the staging banks hangs on g2's root net, and ended with g2 at 499.3 ps against 434.1 to 449.9 ps for the others. Main's tree stage runs it after the hook, which has not been run as a stage. The latest register of every group still misses the 450 ps insertion target on run 16 (468.7 to 520.4 ps), because g0 has no such buffer and sets the floor.
+- Clocks. The clock report (`make targets` on run 13) misses 10 targets: g0's latest sink 489.0 ps (run 12: 573.3) and skew 96.3 ps, 177.6 ps of slew on g0's root net where the core reset synchronizer hangs, group offsets up to 37.0 ps in func, and g3 against the ring 169.4 ps in test. The tree stage now removes the tree builder's delay buffers that clock whole groups until the group means meet. On run 15's tree database that step meets the four means within 3 ps (448.2 to 451.1 ps). Run 16 ran it ahead of the macro hook, whose buffer for the staging banks hangs on g2's root net, and ended with g2 at 499.3 ps against 434.1 to 449.9 ps for the others. Main's tree stage runs it after the hook, which has not been run as a stage. On run 16's global routes the exchange between g2 and g1 fails both ways at about the same slack (-64.9 and -59.7 ps) with g2 about 55 ps late, so equal means would move that slack from one direction to the other (the g1 to g2 direction near -115 ps); the loop's data path, not the offset, has to shrink (`runs/grt_run15.rst`). The latest register of every group still misses the 450 ps insertion target on run 16 (468.7 to 520.4 ps), because g0 has no such buffer and sets the floor.
 - Sign-off. A recorded run once the classes close.
 - IR. Met for both workloads on run 13 with its ECO (flood 1.56% and 1.23%, shift 0.68% and 0.70%, against 2.4%).
 - Mutants. Two survivors remain in the draw, and the specification's Verification section argues them equivalent. Under load, signoff's proof of mutant 16 in `rce_regs` times out and counts it as a survivor, which stops the draw before the `rce_cq` survivor (flood run on run 13 and a quick run on the allocate change).
