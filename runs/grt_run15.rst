@@ -265,7 +265,12 @@ is the data path (the distance between ``u_stage``'s exchange registers and
 Not run
 -------
 
-Run 16 was not routed in detail, so nothing here is extracted. The tree stage
+Run 16's detailed route (12 threads, ``DRT_END_ITERATION=8``) was started
+to read its first iteration and then stopped: iteration 0 ended with 55,900
+violations in 36 min 37 s at a peak of 26.5 GB, against run 13's 50,343 and
+run 12's 50,605, with 2,651 of them end-of-line and 15,532 end-of-line
+keep-outs on M2. Run 16 was not routed in detail, so nothing here is
+extracted. The tree stage
 with the balance after the macro hook (main's order) has not been run. The
 global route trials ran at four threads and the stage at eight, so their
 routes differ a little (1,075,175 against 1,075,959 um on different trees).
