@@ -66,5 +66,3 @@ if {$antenna_nets > 0} {
 # router. The repair therefore runs in a session of its own (flow/grt_repair.tcl)
 # on the routes written here.
 write_db $build/grt_routes.odb
-estimate_parasitics -global_routing
-report_stage routed $build/grt_routed_timing.txt

@@ -18,6 +18,7 @@ source flow/grt_layers.tcl
 # slew limit at SS (worst 0.402 ns against 0.32), so slew is repaired to 80%
 # of the limit and load to 90%.
 estimate_parasitics -global_routing
+report_stage routed $build/grt_routed_timing.txt
 repair_cells
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10

@@ -224,9 +224,8 @@ $(CLOCK_DIR)/%.txt: FORCE $(CLOCK_DB) $(MACRO_LEF)
 
 $(PNR_DIR)/grt.odb: $(PNR_DIR)/grt.inputs $(PNR_DIR)/cts.odb
 	$(PNR_ENV) GRT_ADJUSTMENT="$(GRT_ADJUSTMENT)" $(TIMED) $(OPENROAD) flow/grt.tcl > $(PNR_DIR)/grt.log 2>&1 || { tail -n 20 $(PNR_DIR)/grt.log; exit 1; }
-	@cat $(PNR_DIR)/grt_routed_timing.txt
 	$(PNR_ENV) GRT_ADJUSTMENT="$(GRT_ADJUSTMENT)" GRT_SETUP_ITERATIONS=$(GRT_SETUP_ITERATIONS) $(TIMED) $(OPENROAD) flow/grt_repair.tcl > $(PNR_DIR)/grt_repair.log 2>&1 || { tail -n 20 $(PNR_DIR)/grt_repair.log; exit 1; }
-	@cat $(PNR_DIR)/grt_timing.txt
+	@cat $(PNR_DIR)/grt_routed_timing.txt $(PNR_DIR)/grt_timing.txt
 
 $(PNR_DIR)/route.odb: $(PNR_DIR)/route.inputs $(PNR_DIR)/grt.odb
 	$(PNR_ENV) DRT_END_ITERATION=$(DRT_END_ITERATION) DRT_THREADS=$(DRT_THREADS) $(TIMED) $(OPENROAD) flow/drt.tcl > $(PNR_DIR)/drt.log 2>&1 || { tail -n 20 $(PNR_DIR)/drt.log; exit 1; }
