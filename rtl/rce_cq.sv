@@ -91,6 +91,7 @@ module rce_cq #(
   logic              r7_keyed;
   logic [5:0]        r7_key_seq;
   logic [NUM_QP-1:0] r7_select;
+  logic [NUM_QP-1:0] r7_check_select;
   logic              r7_enable;
   logic              r7_blocked;
   logic [15:0]       r7_slot;
@@ -199,9 +200,14 @@ module rce_cq #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // r7_check_select is a copy of r7_select for the enable and blocked
+  // reductions alone, so the post decision starts at flops of its own instead
+  // of behind the select's buffer tree. Both flops carry keep, since synthesis
+  // would merge them.
+  (* keep *) always_ff @(posedge clk) begin
     for (int q = 0; q < NUM_QP; q++) begin
       r7_select[q] <= cq_in_queue == 8'(q);
+      r7_check_select[q] <= cq_in_queue == 8'(q);
     end
   end
 
@@ -216,8 +222,8 @@ module rce_cq #(
   // post or stage, registered at r8
   assign r7_slot = slot_of(r7_select, tail);
 
-  assign r7_enable = |(r7_select & enable);
-  assign r7_blocked = |(r7_select & (full | queue_staged | pick_prev));
+  assign r7_enable = |(r7_check_select & enable);
+  assign r7_blocked = |(r7_check_select & (full | queue_staged | pick_prev));
   assign r7_phase = |(r7_select & phase);
 
   // a drain pick in this cycle may spend a credit too, and it can only

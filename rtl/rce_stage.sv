@@ -141,6 +141,11 @@ module rce_stage #(
   logic [NUM_QP-1:0]  flush_pending;
   logic [7:0]         listed;
   logic [7:0]         listed_after_push;
+  logic [ENTRIES-1:0] link_hit;
+  logic [ENTRIES-1:0] link_tail;
+  logic               free_link;
+  logic [ENTRIES-1:0] link_load;
+  logic [ENTRIES-1:0] link_take;
 
   // the searches and selects below are written as reductions of whole vectors,
   // which synthesis builds as balanced trees, and not as running sums, which
@@ -601,25 +606,34 @@ module rce_stage #(
     end
   end
 
+  // link writes
+  // push_valid is decided late in u_cq, so each entry's load and data select
+  // are formed from the decoded list tail and free-list tail, and push_valid
+  // only gates them
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      link_hit[e] = staged_hit && push_last == 7'(e);
+      link_tail[e] = free_tail == 7'(e);
+    end
+  end
+
+  assign free_link = push_valid ? free_link_if_push : free_link_if_idle;
+  assign link_take = {ENTRIES{push_valid}} & link_hit;
+  assign link_load = link_take | {ENTRIES{free_link}} & link_tail;
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
       if (rst) begin
         link_next[e] <= 7'(e + 1);
-      end else if (push_valid) begin
-        if (staged_hit && push_last == 7'(e)) begin
-          link_next[e] <= free_head;
-        end else if (free_link_if_push && free_tail == 7'(e)) begin
-          link_next[e] <= append_head;
-        end
-      end else if (free_link_if_idle && free_tail == 7'(e)) begin
-        link_next[e] <= append_head;
+      end else if (link_load[e]) begin
+        link_next[e] <= link_take[e] ? free_head : append_head;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (push_link && push_last == 7'(e)) begin
+      if (link_take[e]) begin
         link_wait[e] <= push_wait;
         link_seq[e] <= push_key_seq;
       end
