@@ -69,6 +69,15 @@ function_pid=$!
     step cq-lockstep-fails make cq-lockstep-bad
 } > "$out/lockstep.step" &
 lockstep_pid=$!
+
+# the exchange lockstep builds both units twice, so it runs apart, beside
+# synthesis and placement
+{
+    step exchange-lockstep make exchange-lockstep
+    step exchange-lockstep-fails make exchange-lockstep-bad
+} > "$out/exchange-lockstep.step" &
+exchange_pid=$!
+
 step synth make synth
 collect lockstep $lockstep_pid alloc-lockstep alloc-lockstep-fails cq-lockstep cq-lockstep-fails
 
@@ -77,6 +86,7 @@ step sdc-check make -j4 sdc-check > "$out/sdc-check.step" &
 sdc_pid=$!
 step place make place
 collect sdc-check $sdc_pid
+collect exchange-lockstep $exchange_pid exchange-lockstep exchange-lockstep-fails
 collect function $function_pid
 step place-check make place-check
 step place-check-fails make place-check-bad
