@@ -275,6 +275,20 @@ arbiter searches in groups of eight queues. The first group that holds a
 request above the queue picked last wins, or else the first group with any
 request, and the lowest such queue in that group is picked.
 
+The post decision and the push that follows from it cross from ``rce_cq`` (group
+1) to ``rce_stage`` (group 2), so they must fit the data delay of a register
+path between groups (see Clock tree targets). The decision reads the enable and the
+blocked flags of its queue through a copy of the one-hot queue select
+(``r7_check_select``) that drives nothing else. The other loads of
+``r7_select`` (the slot and phase selects, the advance, and the push decode and
+last-pointer select of the staging unit) and their buffer tree stay out of the
+decision. The push (``push_valid``) is still known late in the cycle. Every
+link entry therefore decodes without it whether it is the last entry of the
+pushed queue's list and whether it is the tail of the free list.
+``push_valid`` gates the first, which loads the entry's next pointer with the
+free head and writes its key number and wait flag, and chooses the free-link
+condition that goes with the second, which loads the appended head.
+
 Freed keys are numbered in push order modulo 64. A barrier has passed unless
 its number lies in the window from the count of accepted keys up to the count
 of pushed keys. At most 17 keys (16 in the queue and one in the output stage)
@@ -717,7 +731,7 @@ because the RTL has no scan path (the chains are stitched after synthesis and
 functional inputs cannot reach through the same logic.
 
 Mutant 30, the size-one full test of ``rce_cq`` (``rtl/rce_cq.sv``, line
-273). When a configuration write enables a disabled queue, ``full_if_held``
+284). When a configuration write enables a disabled queue, ``full_if_held``
 is loaded with ``cfg_cq_size == 1``; the mutant compares with 0 instead. The
 two differ only for a size of 0 or 1. The write reaches ``rce_cq`` only
 through ``cfg_cq_we``, which ``rce_regs`` raises only when ``size_error`` is
@@ -739,7 +753,7 @@ leaves the queue disabled, so it reaches the size-one arm of ``open_slot``
 but not a difference of this mutant.
 
 Mutant 91, the second-entry key number of ``rce_stage``
-(``rtl/rce_stage.sv``, line 498). On a drain pick of queue 22, ``second_seq``
+(``rtl/rce_stage.sv``, line 503). On a drain pick of queue 22, ``second_seq``
 of that queue keeps its value unless the list holds exactly two entries, when
 it takes ``push_key_seq``; the mutant inverts the constant that keeps it, so
 every pick of the queue loads ``push_key_seq``. The two differ only on a pick

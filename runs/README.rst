@@ -653,6 +653,17 @@ positive).
      - 14,853 (macros included)
      - 78,572
      - cq_doorbell.rst
+   * - exchange path into the list writes, synthesis
+     - 6f61fa8
+     - lockstep of both units, bench, mutants and coverage, synthesis and ``make synth-timing``'s script (no wires): into ``u_stage.link_next`` +266.5 ps against +163.7 ps on main's RTL, worst into ``u_stage`` +136.8 against +130.0 ps; floorplan check only
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 14,895 (macros included)
+     - 79,192
+     - exchange_push.rst
    * - register file pin view, small case
      - fe0c413
      - two register files and 58 cells routed on M2 to M7 and streamed, on the kit's view and on the flow's copy (``make macro-pins-check``, ``macro-pins-check-bad``)
