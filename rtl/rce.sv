@@ -76,6 +76,16 @@ module rce
   logic        kwr_valid;
   logic [9:0]  kwr_index;
   logic [31:0] kwr_key;
+  logic        wr_select;
+  logic        wr_head_valid;
+  logic [9:0]  wr_head_index;
+  logic        wr_port_valid;
+  logic [9:0]  wr_port_index;
+  logic        kwr_select;
+  logic        kwr_head_valid;
+  logic [9:0]  kwr_head_index;
+  logic        kwr_port_valid;
+  logic [9:0]  kwr_port_index;
   logic       key_rd_valid;
   logic [8:0] key_rd_word;
   logic       inc_valid;
@@ -188,6 +198,11 @@ module rce
     .wr_valid        (wr_valid),
     .wr_index        (wr_index),
     .wr_entry        (wr_entry),
+    .wr_select       (wr_select),
+    .wr_head_valid   (wr_head_valid),
+    .wr_head_index   (wr_head_index),
+    .wr_port_valid   (wr_port_valid),
+    .wr_port_index   (wr_port_index),
     .ret_valid       (ret_valid),
     .ret_queue       (ret_queue),
     .ret_swr_index   (ret_swr_index),
@@ -204,22 +219,32 @@ module rce
   rce_alloc #(
     .NUM_QP (NUM_QP)
   ) u_alloc (
-    .clk          (clk_g3),
-    .rst          (rst_core),
-    .alc_valid    (alc_valid),
-    .alc_ready    (alc_ready),
-    .alc_data     (alc_data),
-    .key_rd_valid (key_rd_valid),
-    .key_rd_word  (key_rd_word),
-    .wr_valid     (wr_valid),
-    .wr_index     (wr_index),
-    .wr_entry     (wr_entry),
-    .kwr_valid    (kwr_valid),
-    .kwr_index    (kwr_index),
-    .kwr_key      (kwr_key),
-    .inc_valid    (inc_valid),
-    .inc_queue    (inc_queue),
-    .ev_alc_error (ev_alc_error)
+    .clk            (clk_g3),
+    .rst            (rst_core),
+    .alc_valid      (alc_valid),
+    .alc_ready      (alc_ready),
+    .alc_data       (alc_data),
+    .key_rd_valid   (key_rd_valid),
+    .key_rd_word    (key_rd_word),
+    .wr_valid       (wr_valid),
+    .wr_index       (wr_index),
+    .wr_entry       (wr_entry),
+    .kwr_valid      (kwr_valid),
+    .kwr_index      (kwr_index),
+    .kwr_key        (kwr_key),
+    .wr_select      (wr_select),
+    .wr_head_valid  (wr_head_valid),
+    .wr_head_index  (wr_head_index),
+    .wr_port_valid  (wr_port_valid),
+    .wr_port_index  (wr_port_index),
+    .kwr_select     (kwr_select),
+    .kwr_head_valid (kwr_head_valid),
+    .kwr_head_index (kwr_head_index),
+    .kwr_port_valid (kwr_port_valid),
+    .kwr_port_index (kwr_port_index),
+    .inc_valid      (inc_valid),
+    .inc_queue      (inc_queue),
+    .ev_alc_error   (ev_alc_error)
   );
 
   rce_key_table u_key_table (
@@ -234,6 +259,11 @@ module rce
     .kwr_valid        (kwr_valid),
     .kwr_index        (kwr_index),
     .kwr_key          (kwr_key),
+    .kwr_select       (kwr_select),
+    .kwr_head_valid   (kwr_head_valid),
+    .kwr_head_index   (kwr_head_index),
+    .kwr_port_valid   (kwr_port_valid),
+    .kwr_port_index   (kwr_port_index),
     .key_rd_valid     (key_rd_valid),
     .key_rd_word      (key_rd_word),
     .cq_in_valid      (cq_in_valid),

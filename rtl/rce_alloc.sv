@@ -20,6 +20,17 @@ module rce_alloc
   output logic [9:0]   kwr_index,
   output logic [31:0]  kwr_key,
 
+  output logic         wr_select,
+  output logic         wr_head_valid,
+  output logic [9:0]   wr_head_index,
+  output logic         wr_port_valid,
+  output logic [9:0]   wr_port_index,
+  output logic         kwr_select,
+  output logic         kwr_head_valid,
+  output logic [9:0]   kwr_head_index,
+  output logic         kwr_port_valid,
+  output logic [9:0]   kwr_port_index,
+
   output logic         inc_valid,
   output logic [7:0]   inc_queue,
   output logic         ev_alc_error
@@ -40,9 +51,12 @@ module rce_alloc
   alloc_t     a1;
   logic       queue_legal;
   logic       hold;
+  logic       head_legal;
+  logic       a0_legal;
   logic       head_key_meet;
   logic       a0_key_meet;
-  logic       key_meet;
+  logic       head_hold;
+  logic       a0_hold;
   logic       leave;
   logic [2:0] pending;
 
@@ -64,35 +78,45 @@ module rce_alloc
   // a1: the queue head, or the port register when the queue is empty
   assign a1_valid = a0_valid || head_valid;
   assign a1 = head_select ? queue[0] : a0;
-  assign queue_legal = a1.queue_pair < 8'(NUM_QP);
 
   // a key write to the word that r4 reads on the same edge would leave the read
   // data unknown for both records, so the allocate waits a cycle
-  // both candidates are compared with the read word before the a1 select, to
-  // keep the compare off the path from the select to the table writes
+  // the legality and the hold are worked out for each candidate and selected
+  // after, so that the write enables of the set decodes start from flops
+  assign head_legal = queue[0].queue_pair < 8'(NUM_QP);
+  assign a0_legal = a0.queue_pair < 8'(NUM_QP);
   assign head_key_meet = queue[0].key_index[9:1] == key_rd_word;
   assign a0_key_meet = a0.key_index[9:1] == key_rd_word;
-  assign key_meet = head_select ? head_key_meet : a0_key_meet;
-  assign hold = a1_valid && queue_legal && a1.key_present && key_rd_valid && key_meet;
+  assign head_hold = head_legal && queue[0].key_present && key_rd_valid && head_key_meet;
+  assign a0_hold = a0_valid && a0_legal && a0.key_present && key_rd_valid && a0_key_meet;
+
+  assign queue_legal = head_select ? head_legal : a0_legal;
+  assign hold = head_select ? head_hold : a0_hold;
   assign leave = a1_valid && !hold;
 
   assign push = a0_valid && !(!head_valid && leave);
   assign pop = head_valid && leave;
 
   // head flags
-  // head_select is a copy of head_valid that drives only the a1 select, so that
-  // placement can put it beside the port register and the head, away from the
-  // count; both flops carry keep, since synthesis would merge them
+  // head_select, wr_select and kwr_select are copies of head_valid, each driving
+  // one select only, so that placement can put each beside its loads; all four
+  // flops carry keep, since synthesis would merge them
   (* keep *) always_ff @(posedge clk) begin
     if (rst) begin
       head_valid <= 1'b0;
       head_select <= 1'b0;
+      wr_select <= 1'b0;
+      kwr_select <= 1'b0;
     end else if (push) begin
       head_valid <= 1'b1;
       head_select <= 1'b1;
+      wr_select <= 1'b1;
+      kwr_select <= 1'b1;
     end else if (pop) begin
       head_valid <= queue_count != 3'd1;
       head_select <= queue_count != 3'd1;
+      wr_select <= queue_count != 3'd1;
+      kwr_select <= queue_count != 3'd1;
     end
   end
 
@@ -127,6 +151,18 @@ module rce_alloc
   assign kwr_valid = wr_valid && a1.key_present;
   assign kwr_index = a1.key_index;
   assign kwr_key = a1.remote_key;
+
+  // both candidates for the valid-bit set decodes, which select after the decode
+  // the head's terms leave out head_valid, since they are used only while
+  // wr_select and kwr_select are high
+  assign wr_head_valid = head_legal && !head_hold;
+  assign wr_head_index = queue[0].cmd_index;
+  assign wr_port_valid = a0_valid && a0_legal && !a0_hold;
+  assign wr_port_index = a0.cmd_index;
+  assign kwr_head_valid = wr_head_valid && queue[0].key_present;
+  assign kwr_head_index = queue[0].key_index;
+  assign kwr_port_valid = wr_port_valid && a0.key_present;
+  assign kwr_port_index = a0.key_index;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -11,6 +11,12 @@ module rce_cmd_table
   input  logic [9:0] wr_index,
   input  cmd_entry_t wr_entry,
 
+  input  logic       wr_select,
+  input  logic       wr_head_valid,
+  input  logic [9:0] wr_head_index,
+  input  logic       wr_port_valid,
+  input  logic [9:0] wr_port_index,
+
   output logic        ret_valid,
   output logic [7:0]  ret_queue,
   output logic [15:0] ret_swr_index,
@@ -48,7 +54,18 @@ module rce_cmd_table
   logic       queue_pair_equal;
   logic       match;
 
+  logic [15:0] head_upper;
+  logic [7:0]  head_middle;
+  logic [7:0]  head_lower;
+  logic [15:0] port_upper;
+  logic [7:0]  port_middle;
+  logic [7:0]  port_lower;
+  logic [15:0] set_upper;
+  logic [7:0]  set_middle;
+  logic [7:0]  set_lower;
+
   logic [CMD_ENTRIES-1:0] cmd_valid;
+  logic [CMD_ENTRIES-1:0] cmd_set;
 
   // r1: read address to one bank
   assign in_index = in_capsule.entry[105:96];
@@ -223,6 +240,33 @@ module rce_cmd_table
   assign ret_queue = r2_entry.queue_pair;
   assign ret_swr_index = r2_entry.swr_index;
 
+  // set predecode for the queue head and the port register
+  // each enable is folded into its upper lines, which have the smallest fanout
+  always_comb begin
+    for (int u = 0; u < 16; u++) begin
+      head_upper[u] = wr_head_valid && wr_head_index[9:6] == 4'(u);
+      port_upper[u] = wr_port_valid && wr_port_index[9:6] == 4'(u);
+    end
+    for (int m = 0; m < 8; m++) begin
+      head_middle[m] = wr_head_index[5:3] == 3'(m);
+      port_middle[m] = wr_port_index[5:3] == 3'(m);
+      head_lower[m] = wr_head_index[2:0] == 3'(m);
+      port_lower[m] = wr_port_index[2:0] == 3'(m);
+    end
+  end
+
+  // the allocate select acts on the 32 predecoded lines and stays out of the
+  // final decode, whose sets equal the decode of wr_valid and wr_index
+  assign set_upper = wr_select ? head_upper : port_upper;
+  assign set_middle = wr_select ? head_middle : port_middle;
+  assign set_lower = wr_select ? head_lower : port_lower;
+
+  always_comb begin
+    for (int i = 0; i < CMD_ENTRIES; i++) begin
+      cmd_set[i] = set_upper[i / 64] && set_middle[(i / 8) % 8] && set_lower[i % 8];
+    end
+  end
+
   // the clear leaves out the valid bit itself, since clearing a clear bit is
   // harmless, and an allocate setting the same index on this edge wins
   always_ff @(posedge clk) begin
@@ -230,7 +274,7 @@ module rce_cmd_table
       cmd_valid <= '0;
     end else begin
       for (int i = 0; i < CMD_ENTRIES; i++) begin
-        if (wr_valid && wr_index == 10'(i)) begin
+        if (cmd_set[i]) begin
           cmd_valid[i] <= 1'b1;
         end else if (r2_clear && r2_index == 10'(i)) begin
           cmd_valid[i] <= 1'b0;

@@ -14,6 +14,11 @@ module rce_key_table
   input  logic         kwr_valid,
   input  logic [9:0]   kwr_index,
   input  logic [31:0]  kwr_key,
+  input  logic         kwr_select,
+  input  logic         kwr_head_valid,
+  input  logic [9:0]   kwr_head_index,
+  input  logic         kwr_port_valid,
+  input  logic [9:0]   kwr_port_index,
   output logic         key_rd_valid,
   output logic [8:0]   key_rd_word,
 
@@ -60,7 +65,18 @@ module rce_key_table
   logic [14:0] received_status;
   logic [14:0] status;
 
+  logic [15:0] head_upper;
+  logic [7:0]  head_middle;
+  logic [7:0]  head_lower;
+  logic [15:0] port_upper;
+  logic [7:0]  port_middle;
+  logic [7:0]  port_lower;
+  logic [15:0] set_upper;
+  logic [7:0]  set_middle;
+  logic [7:0]  set_lower;
+
   logic [KEY_ENTRIES-1:0] record_valid;
+  logic [KEY_ENTRIES-1:0] record_set;
   logic [KEY_SEQ_W-1:0]   key_seq;
 
   logic [31:0] queue_key [KEY_QUEUE_DEPTH];
@@ -185,12 +201,37 @@ module rce_key_table
   assign key_pass = r5_check && record_valid[r5_key_index] && record_equal;
   assign key_fail = r5_valid && r5_capsule.key_present && !key_pass;
 
+  // set predecode for both allocate candidates, selected on the lines as in the
+  // command table, so that record_set equals the decode of kwr_valid and kwr_index
+  always_comb begin
+    for (int u = 0; u < 16; u++) begin
+      head_upper[u] = kwr_head_valid && kwr_head_index[9:6] == 4'(u);
+      port_upper[u] = kwr_port_valid && kwr_port_index[9:6] == 4'(u);
+    end
+    for (int m = 0; m < 8; m++) begin
+      head_middle[m] = kwr_head_index[5:3] == 3'(m);
+      port_middle[m] = kwr_port_index[5:3] == 3'(m);
+      head_lower[m] = kwr_head_index[2:0] == 3'(m);
+      port_lower[m] = kwr_port_index[2:0] == 3'(m);
+    end
+  end
+
+  assign set_upper = kwr_select ? head_upper : port_upper;
+  assign set_middle = kwr_select ? head_middle : port_middle;
+  assign set_lower = kwr_select ? head_lower : port_lower;
+
+  always_comb begin
+    for (int i = 0; i < KEY_ENTRIES; i++) begin
+      record_set[i] = set_upper[i / 64] && set_middle[(i / 8) % 8] && set_lower[i % 8];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       record_valid <= '0;
     end else begin
       for (int i = 0; i < KEY_ENTRIES; i++) begin
-        if (kwr_valid && kwr_index == 10'(i)) begin
+        if (record_set[i]) begin
           record_valid[i] <= 1'b1;
         end else if (r5_check && record_equal && r5_key_index == 10'(i)) begin
           record_valid[i] <= 1'b0;
