@@ -449,12 +449,16 @@ def stale(num_qp):
     case.quiet()
 
     # two commands on every key record, the second allocate replacing the key, so
-    # the first response frees the record and the second finds it invalid
+    # the first response frees the record and the second finds it invalid; each
+    # pair waits for the last response, so that the second allocate is still the
+    # one in the port register when the record is freed
+    last = None
     for k in range(1024):
-        first = case.allocate(k % 4, key=True, key_index=k)
+        first = case.allocate(k % 4, key=True, key_index=k, after_rsp=last)
         second = case.allocate(k % 4, key=True, key_index=k)
         case.respond(first, key=key_of(second), after_alc=second.alc_position)
         case.respond(second, key=key_of(second))
+        last = len(case.rsp) - 1
     case.quiet()
 
     # key write on the word that a response reads
