@@ -20,7 +20,17 @@ CQ_LOCKSTEP_BAD := $(wildcard tests/cases/cq_*.sed)
 CQ_LOCKSTEP_FROZEN_COMMIT := 120ca4d
 CQ_LOCKSTEP_FROZEN := $(CQ_LOCKSTEP_DIR)/rce_cq_frozen.sv
 
-.PHONY: alloc-lockstep alloc-lockstep-bad cq-lockstep cq-lockstep-bad
+# allocate unit with the command and key tables, as one group
+TABLE_LOCKSTEP_DIR := $(BUILD)/table_lockstep
+TABLE_LOCKSTEP_TB := tb/rce_table_lockstep_tb.sv rtl/rce_sram_128x64.sv models/fakeregfile_128x64.sv
+TABLE_LOCKSTEP_UNITS := rce_alloc rce_cmd_table rce_key_table
+TABLE_LOCKSTEP_SOURCES := $(TABLE_LOCKSTEP_UNITS:%=rtl/%.sv)
+
+# the group before the valid-bit set decodes took both allocate candidates
+TABLE_LOCKSTEP_FROZEN_COMMIT := 4ff0739
+TABLE_LOCKSTEP_FROZEN := $(TABLE_LOCKSTEP_UNITS:%=$(TABLE_LOCKSTEP_DIR)/%_frozen.sv)
+
+.PHONY: alloc-lockstep alloc-lockstep-bad cq-lockstep cq-lockstep-bad table-lockstep table-lockstep-bad
 
 # $(1) commit, $(2) unit, $(3) output file
 define lockstep_frozen
@@ -35,6 +45,9 @@ $(LOCKSTEP_FROZEN): mk/lockstep.mk
 
 $(CQ_LOCKSTEP_FROZEN): mk/lockstep.mk
 	$(call lockstep_frozen,$(CQ_LOCKSTEP_FROZEN_COMMIT),rce_cq,$@)
+
+$(TABLE_LOCKSTEP_DIR)/%_frozen.sv: mk/lockstep.mk
+	$(call lockstep_frozen,$(TABLE_LOCKSTEP_FROZEN_COMMIT),$*,$@)
 
 # $(1) build folder, $(2) unit under test, $(3) frozen unit, $(4) testbench, $(5) top module
 define lockstep_build
@@ -103,9 +116,25 @@ cq-lockstep: $(CQ_LOCKSTEP_DIR)/new/obj/Vrce_cq_lockstep_tb
 cq-lockstep-bad: $(CQ_LOCKSTEP_FROZEN)
 	$(call lockstep_bad,$(CQ_LOCKSTEP_BAD),rce_cq,$(CQ_LOCKSTEP_DIR),rce_cq_lockstep_tb,cq-lockstep-case)
 
-.PHONY: alloc-lockstep-case cq-lockstep-case
+$(TABLE_LOCKSTEP_DIR)/new/obj/Vrce_table_lockstep_tb: rtl/rce_pkg.sv $(TABLE_LOCKSTEP_SOURCES) $(TABLE_LOCKSTEP_FROZEN) $(TABLE_LOCKSTEP_TB) mk/lockstep.mk
+	$(call lockstep_build,$(TABLE_LOCKSTEP_DIR)/new,$(TABLE_LOCKSTEP_SOURCES),$(TABLE_LOCKSTEP_FROZEN),$(TABLE_LOCKSTEP_TB),rce_table_lockstep_tb)
+
+table-lockstep: $(TABLE_LOCKSTEP_DIR)/new/obj/Vrce_table_lockstep_tb
+	$(call lockstep_seeds,$(TABLE_LOCKSTEP_DIR)/new,rce_table_lockstep_tb)
+
+# the cases table_alloc_*, table_cmd_* and table_key_* edit one unit each
+table-lockstep-bad: $(TABLE_LOCKSTEP_FROZEN)
+	$(call lockstep_bad,$(wildcard tests/cases/table_alloc_*.sed),rce_alloc,$(TABLE_LOCKSTEP_DIR),rce_table_lockstep_tb,table-lockstep-case)
+	$(call lockstep_bad,$(wildcard tests/cases/table_cmd_*.sed),rce_cmd_table,$(TABLE_LOCKSTEP_DIR),rce_table_lockstep_tb,table-lockstep-case)
+	$(call lockstep_bad,$(wildcard tests/cases/table_key_*.sed),rce_key_table,$(TABLE_LOCKSTEP_DIR),rce_table_lockstep_tb,table-lockstep-case)
+
+.PHONY: alloc-lockstep-case cq-lockstep-case table-lockstep-case
 alloc-lockstep-case:
 	$(call lockstep_build,$(LOCKSTEP_CASE_DIR),$(LOCKSTEP_CASE_DIR)/rce_alloc.sv,$(LOCKSTEP_FROZEN),$(LOCKSTEP_TB),rce_alloc_lockstep_tb)
 
 cq-lockstep-case:
 	$(call lockstep_build,$(LOCKSTEP_CASE_DIR),$(LOCKSTEP_CASE_DIR)/rce_cq.sv,$(CQ_LOCKSTEP_FROZEN),$(CQ_LOCKSTEP_TB),rce_cq_lockstep_tb)
+
+# the edited unit from the case folder, the others from rtl
+table-lockstep-case:
+	$(call lockstep_build,$(LOCKSTEP_CASE_DIR),$(foreach unit,$(TABLE_LOCKSTEP_UNITS),$(firstword $(wildcard $(LOCKSTEP_CASE_DIR)/$(unit).sv) rtl/$(unit).sv)),$(TABLE_LOCKSTEP_FROZEN),$(TABLE_LOCKSTEP_TB),rce_table_lockstep_tb)
