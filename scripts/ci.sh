@@ -67,10 +67,13 @@ function_pid=$!
     step alloc-lockstep-fails make alloc-lockstep-bad
     step cq-lockstep make cq-lockstep
     step cq-lockstep-fails make cq-lockstep-bad
+    step table-lockstep make table-lockstep
+    step table-lockstep-fails make table-lockstep-bad
 } > "$out/lockstep.step" &
 lockstep_pid=$!
 step synth make synth
-collect lockstep $lockstep_pid alloc-lockstep alloc-lockstep-fails cq-lockstep cq-lockstep-fails
+collect lockstep $lockstep_pid alloc-lockstep alloc-lockstep-fails cq-lockstep cq-lockstep-fails \
+    table-lockstep table-lockstep-fails
 
 # the constraint check, one mode a job, beside placement
 step sdc-check make -j4 sdc-check > "$out/sdc-check.step" &

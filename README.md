@@ -51,7 +51,7 @@ The project needs these installed tools, used where they lie: `signoff` (the sig
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: the register file's sign-off Liberty and the flow's copy of its LEF (`make macro-lib macro-lef`) and the ring map check with its failing case, then `signoff run --only lock,design,bench,mutants,coverage` and the allocate and queue lockstep runs with their failing cases beside synthesis, the constraint check and the flow through placement, then the floorplan and scan check (and its failing case), and `signoff run --early` on the placed database |
+| `make ci` | the test command: the register file's sign-off Liberty and the flow's copy of its LEF (`make macro-lib macro-lef`) and the ring map check with its failing case, then `signoff run --only lock,design,bench,mutants,coverage` and the allocate, table and queue lockstep runs with their failing cases beside synthesis, the constraint check and the flow through placement, then the floorplan and scan check (and its failing case), and `signoff run --early` on the placed database |
 | `make bench` | builds the testbench with Verilator and runs its twelve runs (`make bench RUN=flood` for one) |
 | `make alloc-lockstep` | runs the allocate unit against its RTL at freeze (commit 24775b3, taken with `git show`) on random allocates, key reads and resets, four seeds of 1,000,000 cycles, comparing every output in every cycle; `make alloc-lockstep-bad` shows it failing on its cases |
 | `make table-lockstep` | runs the allocate unit with the command and key tables against the three units before the valid-bit set decodes took both allocate candidates (commit 4ff0739, taken with `git show`) on random allocates, responses, freed-key ready and resets, four seeds of 1,000,000 cycles, comparing every output, valid bit, set vector and macro port in every cycle; `make table-lockstep-bad` shows it failing on its cases |
