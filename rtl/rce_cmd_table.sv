@@ -63,6 +63,7 @@ module rce_cmd_table
   logic [15:0] set_upper;
   logic [7:0]  set_middle;
   logic [7:0]  set_lower;
+  logic [63:0] set_offset;
 
   logic [CMD_ENTRIES-1:0] cmd_valid;
   logic [CMD_ENTRIES-1:0] cmd_set;
@@ -262,8 +263,11 @@ module rce_cmd_table
   assign set_lower = wr_select ? head_lower : port_lower;
 
   always_comb begin
+    for (int j = 0; j < 64; j++) begin
+      set_offset[j] = set_middle[j / 8] && set_lower[j % 8];
+    end
     for (int i = 0; i < CMD_ENTRIES; i++) begin
-      cmd_set[i] = set_upper[i / 64] && set_middle[(i / 8) % 8] && set_lower[i % 8];
+      cmd_set[i] = set_upper[i / 64] && set_offset[i % 64];
     end
   end
 

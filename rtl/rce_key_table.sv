@@ -74,6 +74,7 @@ module rce_key_table
   logic [15:0] set_upper;
   logic [7:0]  set_middle;
   logic [7:0]  set_lower;
+  logic [63:0] set_offset;
 
   logic [KEY_ENTRIES-1:0] record_valid;
   logic [KEY_ENTRIES-1:0] record_set;
@@ -221,8 +222,11 @@ module rce_key_table
   assign set_lower = kwr_select ? head_lower : port_lower;
 
   always_comb begin
+    for (int j = 0; j < 64; j++) begin
+      set_offset[j] = set_middle[j / 8] && set_lower[j % 8];
+    end
     for (int i = 0; i < KEY_ENTRIES; i++) begin
-      record_set[i] = set_upper[i / 64] && set_middle[(i / 8) % 8] && set_lower[i % 8];
+      record_set[i] = set_upper[i / 64] && set_offset[i % 64];
     end
   end
 
