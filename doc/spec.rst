@@ -118,12 +118,31 @@ bit, and increments the outstanding count. An allocate whose queue pair is
 The allocate FIFO is a queue of four entries in flops, and its entry 0 is
 always the head. A pop moves every entry down one place, and a push writes A0
 into the first entry that is free after the move. A1 is a 2:1 select between
-entry 0 and A0, so the command and key writes and the 1,024-way set decodes
-of the valid bits start one select after a flop. The select is driven by
-``head_select``, a copy of the queue's valid flag that drives nothing else,
-so that placement can put it beside A0 and entry 0 instead of with the
-count. Both flags carry a keep attribute, because synthesis merges equal
-flops.
+entry 0 and A0, and it carries the command word, the key record and their
+indices to the macros and to the forwarding compares. The select is driven by
+``head_select``, a copy of the queue's valid flag, so that placement can put
+it beside A0 and entry 0 instead of with the count.
+
+The valid bits are set without that select. The queue-pair check and the A1
+hold are worked out for entry 0 and for A0 apart, each from its own entry,
+and each table receives both candidates as a write enable and an index
+(``wr_head_valid`` with ``wr_head_index``, ``wr_port_valid`` with
+``wr_port_index``, and the ``kwr_`` pairs for the key table, whose enables
+also require the key-present flag). The head's enables leave out the valid
+flag, since they are used only while the select is high.
+
+Each table predecodes both candidates' indices into one-hot lines in three
+groups: 16 upper lines from bits 9:6, which also carry the write enable, 8
+middle lines from bits 5:3 and 8 lower lines from bits 2:0. The table's own
+copy of the queue's valid flag (``wr_select``, ``kwr_select``) selects the
+head's or the port register's 32 lines. The selected middle and lower lines
+form 64 offset lines (bits 5:0), and the set of valid bit i is the AND of
+upper line i / 64 and offset line i mod 64. The set vector therefore equals
+the decode of the A1 write enable and index in every cycle, and the valid bits
+change exactly as with one decode behind the A1 select. The select acts on 32
+lines instead of 1,024 set bits, and each upper line, which carries the latest
+input, drives 64 final gates. All four flags carry a keep attribute, because
+synthesis merges equal flops.
 
 =============== ======== ==========================================================
 Register        Bits     Function
@@ -134,6 +153,8 @@ Register        Bits     Function
 ``queue_count`` 3        allocates in the queue, 0 to 4
 ``head_valid``  1        the queue is not empty, for the push, pop and count
 ``head_select`` 1        copy of ``head_valid`` for the A1 select
+``wr_select``   1        copy of ``head_valid`` for the command set lines
+``kwr_select``  1        copy of ``head_valid`` for the key record set lines
 ``alc_ready``   1        ready for the next edge (see below)
 =============== ======== ==========================================================
 
@@ -771,6 +792,29 @@ cycle after the first reset. The write fields are compared from the first
 load of A0 and ``inc_queue`` from its first load, because neither register is
 reset and each unit starts from random values. Key words are drawn from four
 values often enough that A1 holds and four allocates wait in every seed.
+That testbench leaves the unit's candidate outputs for the set decodes open,
+so it judges the A1 path alone.
+
+The set decodes of both candidates in the Allocate path section replaced a
+decode of the A1 write after commit 4ff0739. The lockstep testbench
+(``tb/rce_table_lockstep_tb.sv``, ``make table-lockstep``) runs ``rce_alloc``,
+``rce_cmd_table`` and ``rce_key_table`` of that commit, wired as in its top,
+beside the current three with their macro models, on random allocates,
+responses, freed-key ready and resets, four seeds of 1,000,000 cycles. In
+every cycle after the first reset it compares every output of the three
+units, the 2,048 valid bits, both set vectors against the decode of the
+frozen A1 write, and the enables of every macro port, with the address, data
+and mask under their enables. The set vectors are compared bit for bit, so a
+wrong predecoded line shows even where it sets a bit that is already set.
+Each data output is compared from the first load of its register after the
+first reset, and both macro sets are given the same random contents while
+that reset is held. Command indices and key indices are drawn in phases from
+two, four, 32 or 1,024 values, and responses partly from the last accepted
+allocates with their generation, queue pair and key, so that allocates and
+responses meet on one index and one key word. A seed fails unless A1 holds,
+four allocates wait, the queue head writes, an allocate set meets a response
+clear on one edge, both forwarding paths are taken, a key is freed and a
+reset falls after the first.
 
 The doorbell queue decode of the Completion ordering section moved ahead of
 the doorbell port register after commit 120ca4d. The lockstep testbench
