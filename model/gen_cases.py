@@ -448,16 +448,37 @@ def stale(num_qp):
         case.respond(command, key=key_of(command))
     case.quiet()
 
-    # two commands on every key record, the second allocate replacing the key, so
-    # the first response frees the record and the second finds it invalid; each
+    # every command index answered again after an allocate one offset bit and one
+    # upper bit away, so that a set decode that also sets a neighbour's valid bit
+    # lets the stale response match
+    for index in range(1024):
+        command = case.allocate(index % 4, index=index)
+        case.respond(command)
+        matched = len(case.rsp) - 1
+        for neighbour in (index ^ 1, index ^ 64):
+            other = case.allocate(index % 4, index=neighbour, after_rsp=matched)
+            case.respond(command, after_alc=other.alc_position)
+            case.respond(other)
+    case.quiet()
+
+    # Two commands on every key record, the second allocate replacing the key, so
+    # the first response frees the record and the second finds it invalid. Each
     # pair waits for the last response, so that the second allocate is still the
-    # one in the port register when the record is freed
+    # one in the port register when the record is freed. Keyed allocates on the
+    # records one offset bit and one upper bit away land between the two
+    # responses, so that a set decode that also sets a neighbour's record lets
+    # the second pass.
     last = None
     for k in range(1024):
         first = case.allocate(k % 4, key=True, key_index=k, after_rsp=last)
         second = case.allocate(k % 4, key=True, key_index=k)
         case.respond(first, key=key_of(second), after_alc=second.alc_position)
-        case.respond(second, key=key_of(second))
+        freed = len(case.rsp) - 1
+        neighbours = [case.allocate(k % 4, key=True, key_index=k ^ bit, after_rsp=freed)
+                      for bit in (1, 64)]
+        case.respond(second, key=key_of(second), after_alc=neighbours[-1].alc_position)
+        for neighbour in neighbours:
+            case.respond(neighbour, key=key_of(neighbour))
         last = len(case.rsp) - 1
     case.quiet()
 
