@@ -22,26 +22,26 @@ The block is **not signed off**. The layout of record is run 13 with its ECO (`r
 | Static IR drop per rail at 1.25 x power | at most 3% (2.4% at the measured power) | flood 1.56% (VDD) and 1.23% (VSS) at 74.04 mW, 1.95% and 1.54% at 1.25 times; shift 0.68% and 0.70% at 54.07 mW, 0.85% and 0.88% at 1.25 times (`make ir-report`, maps in `runs/ir_eco13_*.png`) | 1baf355, run 13 ECO, flood and shift runs |
 | Power, flood and shift workloads | none set | flood 74.04 mW (macros 42.0 at 3 mW each, standard cells 32.03); shift 54.07 mW (macros 42.0, standard cells 12.07) (`make ir-report`, from the power check's instance table) | 1baf355, run 13 ECO, flood and shift runs |
 | DRC and LVS | no class beyond a stock block's | M4.S.2 (366) and M4.W.5 (42) on the register files' 24 nm M4 pins, V1.S.3 (287) and one V6.S.1-2-3, on 89 of 441 windows; 7 LVS shorts; 46 routing markers by `signoff` (the router: 48), all in the crowded middle of the south arm | 1baf355, run 13 ECO, flood run |
-| Utilization over the L | 54% | 54.47% at global placement (205.2 um L, 29,826 um2, run 13; run 15 54.39%), 60.99% on the final database after the ECO with the tree, repair and hold cells | 1baf355, run 13 ECO, `make targets` |
-| Cells | about 80,000 at NUM_QP = 48 (the statement of work's estimate of 50,000, corrected in the specification's size derivation; bar 100,000) | 78,837 at synthesis (run 11, reused by runs 12 and 13), 94,970 on run 13's final database after the ECO before fill (taps aside); 78,572 at synthesis of main's RTL (run 15) | 1baf355, run 13 ECO; run 15 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 19 of 20 (95%) | 6c34e1f, `signoff --only lock,design,bench,mutants,coverage` |
-| Coverage | 90% of lines and branches | 100% of lines (909), 99.74% of branches (385 of 386) | 6c34e1f, same run |
+| Utilization over the L | 54% | 54.47% at global placement (205.2 um L, 29,826 um2, run 13; run 15 54.39%; 54.46% with the predecoded set lines, `make place-check`), 60.99% on the final database after the ECO with the tree, repair and hold cells | 1baf355, run 13 ECO, `make targets`; set lines: 0d90e01 |
+| Cells | about 80,000 at NUM_QP = 48 (the statement of work's estimate of 50,000, corrected in the specification's size derivation; bar 100,000) | 78,837 at synthesis (run 11, reused by runs 12 and 13), 94,970 on run 13's final database after the ECO before fill (taps aside); 78,572 at synthesis of the RTL of run 15, 79,561 with the predecoded set lines | 1baf355, run 13 ECO; run 15; set lines: 0d90e01 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 19 of 20 (95%) | 0d90e01, `signoff --only lock,design,bench,mutants,coverage` (6c34e1f gave the same) |
+| Coverage | 90% of lines and branches | 100% of lines (952), 99.75% of branches (397 of 398) | 0d90e01, same run |
 
 ### RTL freeze
 
-The RTL was frozen at commit 24775b3. Two later changes each rest on a setup family of a routed run and keep every port's behaviour cycle for cycle in a lockstep run against the RTL before them: the allocate queue head in flops (58b639d, `runs/alloc_head.rst`) and the doorbell's queue select registered from the port (15bd702, `runs/cq_doorbell.rst`). Runs 11 to 13 are built from the frozen RTL. The freeze rests on the reports through run 9's global route, in which the one structural miss (the core reset's fanout) is met in the flow by clocking the synchronizer early. Run 10's sign-off run calls for one change of names, not of function: synthesis flattens unpacked register arrays into one vector each (`u_cq.head[0][0]` to `[767]`), so `signoff`'s register check finds no partner for 1,330 RTL registers and fails (`rce:rtl:registers` in `signoff/pending`). Synthesis now maps each register array to registers before the generic passes (commit 7a4638b), so the registers keep their word index (`u_cq.head[47][15]`), and run 11 is the first layout built from it. On run 11's global-route database the register check matches every register and next state (`signoff --only rtl`, four compare points resting on random simulation, `runs/route_run11.rst`). The whole flood run on run 12's layout matches every register and next state as well, so the `rce:rtl:registers` row is removed. A later RTL change needs a reason from a report, a review finding or a failing test. On the scan-inserted placement of run 9 the outline is a 205.2 x 205.2 um bounding box (42,107 um2) with a 102.6 x 102.6 um notch, which leaves an L of 31,580 um2 of die and 29,826 um2 of core inside the 2.16 um margin. The cells, taps and macros fill 16,264 um2 of it, 54.53% at global placement (run 9, `build/pnr/place.log`). `signoff` reports the die as the bounding box, 42,107.04 um2 (205.2 x 205.2 um), and the core as 40,352.8 um2 with a utilisation of 44.74% over that square core (run 10, shift workload); the project's figure over the L stands above.
+The RTL was frozen at commit 24775b3. Three later changes each rest on a setup family of a routed run and keep every port's behaviour cycle for cycle in a lockstep run against the RTL before them: the allocate queue head in flops (58b639d, `runs/alloc_head.rst`), the doorbell's queue select registered from the port (15bd702, `runs/cq_doorbell.rst`), and the valid-bit set decodes of both allocate candidates, selected on predecoded lines (95ac3e2, `runs/alloc_predecode.rst`, placed but not routed). Runs 11 to 13 are built from the frozen RTL. The freeze rests on the reports through run 9's global route, in which the one structural miss (the core reset's fanout) is met in the flow by clocking the synchronizer early. Run 10's sign-off run calls for one change of names, not of function: synthesis flattens unpacked register arrays into one vector each (`u_cq.head[0][0]` to `[767]`), so `signoff`'s register check finds no partner for 1,330 RTL registers and fails (`rce:rtl:registers` in `signoff/pending`). Synthesis now maps each register array to registers before the generic passes (commit 7a4638b), so the registers keep their word index (`u_cq.head[47][15]`), and run 11 is the first layout built from it. On run 11's global-route database the register check matches every register and next state (`signoff --only rtl`, four compare points resting on random simulation, `runs/route_run11.rst`). The whole flood run on run 12's layout matches every register and next state as well, so the `rce:rtl:registers` row is removed. A later RTL change needs a reason from a report, a review finding or a failing test. On the scan-inserted placement of run 9 the outline is a 205.2 x 205.2 um bounding box (42,107 um2) with a 102.6 x 102.6 um notch, which leaves an L of 31,580 um2 of die and 29,826 um2 of core inside the 2.16 um margin. The cells, taps and macros fill 16,264 um2 of it, 54.53% at global placement (run 9, `build/pnr/place.log`). `signoff` reports the die as the bounding box, 42,107.04 um2 (205.2 x 205.2 um), and the core as 40,352.8 um2 with a utilisation of 44.74% over that square core (run 10, shift workload); the project's figure over the L stands above.
 
 Open, in the order of the next work:
 
 - ECO. The ECO stage now removes every signal and clock wire after its repair and routes the whole die again on the guides (d058adc, `runs/eco_run13.rst`), since the incremental routes of runs 12 and 13 counted 1.8 million violations over the kept wires (`runs/eco_route_trial.rst`, cause not found). On run 13 it took 9,852 s at 35.9 GB, 1 h 58 min of it in the route, and closed hold and the electrical limits; setup came out at -156.5 ps, 14.6 ps worse than the repair's -141.9 ps on the old wires. Next: more setup iterations in the ECO's repair, whose ten iterations are now a small part of the stage.
-- Setup. The worst path of run 13 is the doorbell's full test in `u_cq` (`db_data_port` through the queue compare and the 48-way slot select into `full_if_held`), whose one-hot selects feed the OA222x2 read muxes in the crowded middle of the south arm. Main's RTL now registers the queue select from the port (`runs/cq_doorbell.rst`: +319.5 ps against +196.2 ps into `full_if_held` in synthesis timing, without wires), and takes the allocate queue head into flops. Run 15 builds both with the synchronizer buffer and the register file view; its tree stage after repair reads -98.4 ps (TNS -103.9 ns, 2,978 endpoints), against run 13's -108.8 ps (-103.1 ns, 3,004) and run 14's -95.3 ps (-75.4 ns, 2,487), so the doorbell change gains little at that stage. Run 15's loss on its global routes came from the router and the tree, not the doorbell change (`runs/grt_run15.rst`), and run 16 loses 24.6 ps from its tree stage to its global routes before repair. The exchange between `u_stage` (group 2) and `u_cq` (group 1) remains the largest family. The set decodes of both allocate candidates (commits 3baf8df to e869016, merged for the record only) take the allocate select out of the path into `cmd_valid` and `record_valid` (synthesis timing +512.6 and +495.4 ps against +381.5 and +292.6 ps) and pass their lockstep, the bench and the mutants, but add 189.4 um2, and the floorplan check then reads 55.02% utilization over the fixed L against 54% within 1 point, so they are not in main's RTL; a cheaper form is the next step.
+- Setup. The worst path of run 13 is the doorbell's full test in `u_cq` (`db_data_port` through the queue compare and the 48-way slot select into `full_if_held`), whose one-hot selects feed the OA222x2 read muxes in the crowded middle of the south arm. Main's RTL now registers the queue select from the port (`runs/cq_doorbell.rst`: +319.5 ps against +196.2 ps into `full_if_held` in synthesis timing, without wires), and takes the allocate queue head into flops. Run 15 builds both with the synchronizer buffer and the register file view; its tree stage after repair reads -98.4 ps (TNS -103.9 ns, 2,978 endpoints), against run 13's -108.8 ps (-103.1 ns, 3,004) and run 14's -95.3 ps (-75.4 ns, 2,487), so the doorbell change gains little at that stage. Run 15's loss on its global routes came from the router and the tree, not the doorbell change (`runs/grt_run15.rst`), and run 16 loses 24.6 ps from its tree stage to its global routes before repair. The exchange between `u_stage` (group 2) and `u_cq` (group 1) remains the largest family. The set decodes of both allocate candidates of branch alloc16 (commits 3baf8df to e869016, merged for the record only) took the allocate select out of the path into `cmd_valid` and `record_valid` at a cost of 189.4 um2, and the floorplan check then read 55.02% utilization. The RTL now keeps their allocate unit and selects between the candidates on 32 predecoded lines in each table (`runs/alloc_predecode.rst`): 79,561 cells and 14,873.0 um2 at synthesis against 78,572 and 14,852.6 um2, 54.46% over the L at global placement against run 15's 54.39%, and no path from `head_select` into either family. In synthesis timing the worst allocate paths read +555.8 ps into `cmd_valid` and +514.7 ps into `record_valid`, against +381.5 and +292.6 ps, but the worst into each family is now the response's clear (+450.1 and +455.5 ps, against +654.3 and +559.0 ps on main's netlist), whose compares abc mapped deeper, and the clear from `u_rsp_in.in_flight[2]` fails 24 endpoints by up to 12.7 ps at placement before repair. None of it is routed.
 - Hold. Met at every corner and mode by `signoff` on run 13 with its ECO, with 3.61% of the cell area in hold buffers. Run 14's tree-stage hold repair, stopped at -47.8 ps as a stall, was still mending endpoints inside its 12 ps margin, which the log's TNS column does not show (`runs/trial_run14.rst`); run 15's tree stage ended at +13.0 ps.
 - Routing, DRC and LVS. The 48 router markers and the 7 shorts of the ECO's route lie where `u_cq`'s read muxes pack 467 signal pins into 25 um2 at a cell density of only 0.46 (`make pin-density`); a partial placement blockage only moved the cluster. M4.S.2 and M4.W.5 lie on the register files' pins: the kit draws each as a 24 nm square on M4, 24 nm from a supply strip on 52 of the 210 pins (M4.S.2), and the unwired ones stay bare squares under the 44 nm width (M4.W.5). The flow now reads a copy of the view with 48 nm pins and the strips moved to the obstruction's edge (`make macro-lef`, `runs/macro_pins.rst`), which a small routed case shows clean by the project's own measurement; no full layout has been routed with it, and a database keeps the view that it was floorplanned with, so main's sign-off configuration fails the `macros` check on run 13.
 - Clocks. The clock report (`make targets` on run 13) misses 10 targets: g0's latest sink 489.0 ps (run 12: 573.3) and skew 96.3 ps, 177.6 ps of slew on g0's root net where the core reset synchronizer hangs, group offsets up to 37.0 ps in func, and g3 against the ring 169.4 ps in test. The tree stage now removes the tree builder's delay buffers that clock whole groups until the group means meet. On run 15's tree database that step meets the four means within 3 ps (448.2 to 451.1 ps). Run 16 ran it ahead of the macro hook, whose buffer for the staging banks hangs on g2's root net, and ended with g2 at 499.3 ps against 434.1 to 449.9 ps for the others. Main's tree stage runs it after the hook, which has not been run as a stage. On run 16's global routes the exchange between g2 and g1 fails both ways at about the same slack (-64.9 and -59.7 ps) with g2 about 55 ps late, so equal means would move that slack from one direction to the other (the g1 to g2 direction near -115 ps); the loop's data path, not the offset, has to shrink (`runs/grt_run15.rst`). The latest register of every group still misses the 450 ps insertion target on run 16 (468.7 to 520.4 ps), because g0 has no such buffer and sets the floor.
 - Sign-off. A recorded run once the classes close.
 - IR. Met for both workloads on run 13 with its ECO (flood 1.56% and 1.23%, shift 0.68% and 0.70%, against 2.4%).
-- Mutants. Two survivors remain in the draw, and the specification's Verification section argues them equivalent. Under load, signoff's proof of mutant 16 in `rce_regs` times out and counts it as a survivor, which stops the draw before the `rce_cq` survivor (flood run on run 13 and a quick run on the allocate change).
-- Known weaknesses. Keyed completions meet the 11-cycle bound with no cycle to spare. Shift group 3 holds about half the flops of the others (chains of 527 against 988 to 1,136). `signoff`'s own `utilisation_pct` divides by the square core, so the project's check (`make place-check`) counts over the L. The synchronized core reset is one buffered net to every unit, about 1 ns of buffers at SS. Chains 12 and 13 switch between the ring root and the group 3 root several times. The case generator does not model the key barrier's re-entry delay, so a new test that leaves one pending can fail on correct RTL. The abstract's OVERLAP shape is dropped by OpenROAD, whose ASAP7 technology LEF has no OVERLAP layer (`make views-check` reads it with the layer restored), and M8 and M9 between the supply straps are not obstructed. The views' constraints pick their port reference registers at SS, while sign-off picks one at each corner. The clock report reads the shift mode with the scan enable's case analysis lifted, so its shift figures equal capture's. The IR report reads the instance power lists from the scripts that `signoff` writes, and would not notice a change of their form that still parses. The RC correlation stops when its two databases differ in cells or nets, but that stop has no committed failing case. The tree stage's threshold swaps still spend SLVT (603 new SLVT cells on run 12's tree), although the comment on `repair_cells` in `flow/stage.tcl` says that repair after the tree keeps to LVT and RVT. Run 12's placement report gives test_clk1 +203.2 ps where a fresh session on the same database reads -161.7 ps; not traced. The ECO's retry on a router stop at pin access has been tried on one logged message only. The allocate unit's comment that the key compare runs ahead of the A1 select does not hold for the mapped netlist, where abc moved it behind the select. The allocate lockstep compares the table-write fields and `inc_queue` only from their first load, since neither register is reset. The queue lockstep, like the allocate one, compares the outputs of registers without reset only from their first load, and its stimulus sends about 63% of doorbells to an error and posts directly in about 4% of cycles. The doorbell's queue decode sits ahead of the port register, against the specification's rule that inputs go straight to a port register; the specification states the exception, and the worst path into `full_if_held` is now the size check behind `db_head`. The register file view's measurement is the project's own geometric reading of a small routed case, not the kit's deck, and the router's end-of-line rule alone would allow a wire 24 nm from a widened pin's strip. Two whole `signoff run`s of this design side by side exceed the machine's memory: each run's own process holds about 15.5 GB, and the kernel ended the shift run on run 13's ECO when a 9.5 GB timing session started beside them. A `make` call on a build folder made with other make variables (`FINAL_STAGE`, `DRT_END_ITERATION`) reruns the stages that they change; one such call restarted run 13's route stage, which was stopped before it wrote a database.
+- Mutants. Two survivors remain in the draw, and the specification's Verification section argues them equivalent. Under load, signoff's proof of mutant 16 in `rce_regs` times out and counts it as a survivor, which stops the draw before the `rce_cq` survivor (flood run on run 13, a quick run on the allocate change, and both quick runs on the predecoded set lines).
+- Known weaknesses. Keyed completions meet the 11-cycle bound with no cycle to spare. Shift group 3 holds about half the flops of the others (chains of 527 against 988 to 1,136). `signoff`'s own `utilisation_pct` divides by the square core, so the project's check (`make place-check`) counts over the L. The synchronized core reset is one buffered net to every unit, about 1 ns of buffers at SS. Chains 12 and 13 switch between the ring root and the group 3 root several times. The case generator does not model the key barrier's re-entry delay, so a new test that leaves one pending can fail on correct RTL. The abstract's OVERLAP shape is dropped by OpenROAD, whose ASAP7 technology LEF has no OVERLAP layer (`make views-check` reads it with the layer restored), and M8 and M9 between the supply straps are not obstructed. The views' constraints pick their port reference registers at SS, while sign-off picks one at each corner. The clock report reads the shift mode with the scan enable's case analysis lifted, so its shift figures equal capture's. The IR report reads the instance power lists from the scripts that `signoff` writes, and would not notice a change of their form that still parses. The RC correlation stops when its two databases differ in cells or nets, but that stop has no committed failing case. The tree stage's threshold swaps still spend SLVT (603 new SLVT cells on run 12's tree), although the comment on `repair_cells` in `flow/stage.tcl` says that repair after the tree keeps to LVT and RVT. Run 12's placement report gives test_clk1 +203.2 ps where a fresh session on the same database reads -161.7 ps; not traced. The ECO's retry on a router stop at pin access has been tried on one logged message only. The allocate lockstep compares the table-write fields and `inc_queue` only from their first load, since neither register is reset. The table lockstep, like the allocate one, compares the data outputs only from their first load after the first reset, and gives both macro sets the same contents instead of leaving them unknown. It alone catches a set decode that ignores the queue head's own write enable, since no bench case checks an index whose allocate waits at the head while held, dropped or keyless (all twelve bench runs pass with the command table's head enable dropped). abc maps for a 1,000 ps target without the buffer trees, so it may deepen any path under that target to save area, and the depth moves from one netlist to the next with changes elsewhere. With the predecoded set lines it mapped the response's generation and queue-pair compare 12 gates deep where main's netlist has 7, which makes the clear into `cmd_valid` the worst path into the valid bits. The `stale` case now takes about 2.7 times the cycles it took (89,520), and the table lockstep and its failing cases add about 440 s to the lockstep steps that run beside synthesis in CI, so that group may outlast synthesis. CI has not been rehearsed with them. `scripts/setup_families.tcl` counts a path as allocate only when it starts in `u_alloc`, so an allocate path that starts at the key read word (`u_cmd_table.hit_key_index`) counts as other. The queue lockstep, like the allocate one, compares the outputs of registers without reset only from their first load, and its stimulus sends about 63% of doorbells to an error and posts directly in about 4% of cycles. The doorbell's queue decode sits ahead of the port register, against the specification's rule that inputs go straight to a port register; the specification states the exception, and the worst path into `full_if_held` is now the size check behind `db_head`. The register file view's measurement is the project's own geometric reading of a small routed case, not the kit's deck, and the router's end-of-line rule alone would allow a wire 24 nm from a widened pin's strip. Two whole `signoff run`s of this design side by side exceed the machine's memory: each run's own process holds about 15.5 GB, and the kernel ended the shift run on run 13's ECO when a 9.5 GB timing session started beside them. A `make` call on a build folder made with other make variables (`FINAL_STAGE`, `DRT_END_ITERATION`) reruns the stages that they change; one such call restarted run 13's route stage, which was stopped before it wrote a database.
 
 ## Tools
 
