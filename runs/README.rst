@@ -731,7 +731,7 @@ positive).
      - 94,970
      - eco_run13.rst
    * - valid-bit set decodes on predecoded lines, placement
-     - 0d90e01 (RTL of 95ac3e2)
+     - f2732ed (RTL of 95ac3e2)
      - lockstep, bench, mutants and coverage, synthesis and ``make synth-timing`` (no wires): into ``cmd_valid`` +450.1 ps and into ``record_valid`` +455.5 ps, now the response's clears, against +381.5 and +292.6 ps on 4ff0739; ``make place-check``, placement before repair
      - -1,500.4
      - -4,417

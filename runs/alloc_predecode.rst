@@ -355,10 +355,10 @@ or keyless, as alloc16's record found for its form.
 Utilization
 -----------
 
-``make place-check`` on commit 0d90e01, with no earlier layout database in the build folder
-(floorplan, scan, power grid and placement at four threads, 22 min 6 s,
-placement 1,209 s at a peak of 2.0 GB), met every floorplan and scan
-target::
+``make place-check`` on commit f2732ed (the RTL and netlist of 95ac3e2),
+with no earlier layout database in the build folder (floorplan, scan, power
+grid and placement at four threads, 22 min 6 s, placement 1,209 s at a peak
+of 2.0 GB), met every floorplan and scan target::
 
    ok   utilization at global placement: 54.46% (target 54% within 1, 16243 of 29826 um2)
         utilization placed: 57.17% (repair buffers included)
@@ -370,7 +370,7 @@ target::
    * - figure
      - main (run 15)
      - alloc16
-     - 0d90e01
+     - f2732ed
    * - utilization at global placement
      - 54.39% (16,222 um2)
      - 55.02%
