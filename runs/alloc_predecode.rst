@@ -166,13 +166,13 @@ the response's clear can start at either.
 The worst allocate path gains 174.3 ps into ``cmd_valid`` (+555.8 ps from
 A0) and 222.1 ps into ``record_valid`` (+514.7 ps from the key read word),
 but the worst path into each family is now the response's own clear, which
-lost 117 to 204 ps. The clear RTL is unchanged. abc mapped the generation
+lost 104 to 204 ps. The clear RTL is unchanged. abc mapped the generation
 and queue-pair compare of ``r2_clear`` 12 gates deep from ``in_flight[2]``
 (an OA211, two AND5, an OR4 and an OR5 among them) where main's netlist has
-7, and the key compare from ``r5_capsule[151]`` 12 deep where main has 9. abc maps for a 1,000 ps target
-without the buffer trees, so paths under it may be deepened to save area,
-and the first form shows how far that moves from one netlist to the next:
-there the clear kept main's depth, the allocate path lost 109 ps against
+7, and the key compare from ``r5_capsule[151]`` 12 deep where main has 9.
+abc maps for a 1,000 ps target without the buffer trees, so paths under it
+may be deepened to save area, and the first form shows how far that moves
+from one netlist to the next. There the clear kept main's depth, the allocate path lost 109 ps against
 95ac3e2 and the design worst fell to +49.2 ps. The change gains 68.6 ps into
 ``cmd_valid`` and 162.9 ps into ``record_valid``, against alloc16's 131.1
 and 202.8 ps. Synthesis ran on a machine with a load average of 13 to 17,
