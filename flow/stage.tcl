@@ -75,15 +75,26 @@ proc repair_cells {} {
     unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 }
 
-# Setup repair is bounded by its iterations, at about 45 s each on this size
-# of design with both corners loaded, and left to the stage before when zero.
+# Setup repair runs with clock reconvergence pessimism removal off, and over
+# every failing endpoint. With it on, each move retimed for about a minute on
+# run 16's tree (five moves in 285 to 461 s at two threads), so a bounded run
+# reached only the worst endpoint. With it off a move takes well under a
+# second, and on that tree the repair of all 3,510 endpoints took 17 minutes
+# (-93.5 ps and TNS -108.5 ns to -33.2 ps and -0.3 ns, hold repaired after).
+# Without the credit the repair sees each path worse than it is by its credit
+# (25.4 ps on that tree's worst path), so it overshoots a little. Hold is
+# repaired with the credit. The iteration bound did not stop a repair over
+# every endpoint (2,900 iterations ran under a bound of 200), so a stage gives a
+# bound of zero to leave setup alone.
 # The port budgets count from a register chosen at the mean arrival, which
 # with both corners loaded is not the one that a fast-corner session picks:
 # on run 7's tree the flow read scan_in[8] at -44.1 ps and a one-corner FF
 # session at -54.4. The hold margin of 12 ps covers that difference.
 proc repair_slack {setup_iterations {hold 1}} {
     if {$setup_iterations > 0} {
-        repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations $setup_iterations
+        set ::sta_crpr_enabled 0
+        repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $setup_iterations
+        set ::sta_crpr_enabled 1
     }
     if {$hold} {
         repair_timing -hold -hold_margin 12 -verbose
