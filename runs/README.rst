@@ -741,3 +741,25 @@ positive).
      - 16,243 at global placement (54.46%)
      - 79,561
      - alloc_predecode.rst
+   * - setup repair over every endpoint without the reconvergence credit, run 16's tree
+     - 2f7e220 (trial on run 16's ``cts.odb``)
+     - tree database, setup repair of every endpoint with the credit off, then hold repair, both corners, estimated
+     - -33.2
+     - -0.3
+     - +22.9 (SS), +12.0 (FF)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - repair_crpr.rst
+   * - the same on run 16's global routes
+     - 2f7e220 (trial on run 16's ``grt_routes.odb``)
+     - global routes before repair, slew repair, setup repair of every endpoint with the credit off, legalized and rerouted, estimated
+     - -38.5
+     - -0.4
+     - -21.1 (SS), -21.9 (FF)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - repair_crpr.rst
