@@ -763,3 +763,14 @@ positive).
      - ``-``
      - ``-``
      - repair_crpr.rst
+   * - run 16, detailed route
+     - a372d7a (branch run16)
+     - detailed route, nine iterations at 12 threads, then finish on the route (``FINAL_STAGE=route``); the ECO stopped at its start for the landing; extracted by OpenROAD
+     - -145.6
+     - -53
+     - -21.3 (SS), -22.8 (FF)
+     - 0
+     - 2,076 router markers, 1,990 of them in (70, 40) to (100, 70) um
+     - 13,996
+     - 94,028
+     - route_run16.rst
