@@ -8,14 +8,14 @@ The documents are in `doc/`, in reStructuredText: the Response and completion en
 
 ## Status
 
-The block is **not signed off**. The layout of record is run 13 with its ECO (`runs/eco_run13.rst`): run 13's placement, tree and route (`runs/route_run13.rst`), repaired on its extracted wires and routed again in full, since the ECO now removes every wire after its repair. Its build commit is 1baf355 (4b173f5 with the ECO change and run 13's pending rows), and it is rebuilt from there with `FINAL_STAGE=eco DRT_END_ITERATION=8`, since main's RTL, register file view and tree stage have moved on. Whole `signoff run`s of both workloads on it (flood at `-j 6`, shift at `-j 5`, side by side) close hold in every mode and corner, output hold and the electrical limits, and pass rtl, equiv, gatesim, mutants, coverage, crossings, macros, power and IR; setup stands at -156.5 ps at SS on 4,175 endpoints (run 13 before the ECO: -180.0 ps on 4,972), with 48 router markers, 7 LVS shorts and the register files' M4 pin markers open. The flood run ended after 2 h 56 min with SIGNOFF FAIL: setup, and clock slew at the reset synchronizer's two clock pins (115.8 ps at TT against 60 ps), fail under their pending rows, while hold, output hold, electrical and port skew (49.9 ps against 60.2 ps at SS) fail only because their pending rows of run 13's route had nothing left under them. Those four rows are removed on main. Exceptions, sdc and constrained pass. The shift run was ended by the kernel's memory killer before its routing, clock, sdc, constrained and exception checks, so it has no verdict. Main's RTL registers the doorbell's queue select (`runs/cq_doorbell.rst`) and holds the allocate queue head in flops, and its flow reads a register file view whose pins meet the M4 rules (`runs/macro_pins.rst`) and gives the reset synchronizer its own clock buffer. Run 15 builds all of it: its tree stage gains 11.0 ps on run 13's, but on its global routes it read -281.2 ps (TNS -615.9 ns) against run 13's -152.2 ps (-217.2 ns) (`runs/trial_run15.rst`). That loss is traced (`runs/grt_run15.rst`) to the global router, whose congestion iterations loaded critical nets with long detours (a two-pin net of the doorbell compare at 24.2 fF for 54.6 um), and to the tree builder's delay buffers, which put g2 66 to 86 ps after the other groups against the 20 ps offset target. The global route now assigns layers by resistance for the worst tenth of the nets and repairs in a session of its own, and the tree stage takes the builder's delay buffers out again until the group means meet. Run 16, run 15's placement with both changes (branch run16), reads -93.5 ps after its tree and -118.1 ps on its global routes before repair, where run 15 read -417.3 ps and run 13 -243.1 ps, and -71.6 ps (TNS -65.2 ns) after the global route's repair, against run 13's -152.2 ps (-217.2 ns). It is not routed in detail, so none of this is extracted. The table gives the specification's targets against what has been measured, with the commit and run that gave each figure.
+The block is **not signed off**. The layout of record is run 13 with its ECO (`runs/eco_run13.rst`): run 13's placement, tree and route (`runs/route_run13.rst`), repaired on its extracted wires and routed again in full, since the ECO now removes every wire after its repair. Its build commit is 1baf355 (4b173f5 with the ECO change and run 13's pending rows), and it is rebuilt from there with `FINAL_STAGE=eco DRT_END_ITERATION=8`, since main's RTL, register file view and tree stage have moved on. Whole `signoff run`s of both workloads on it (flood at `-j 6`, shift at `-j 5`, side by side) close hold in every mode and corner, output hold and the electrical limits, and pass rtl, equiv, gatesim, mutants, coverage, crossings, macros, power and IR; setup stands at -156.5 ps at SS on 4,175 endpoints (run 13 before the ECO: -180.0 ps on 4,972), with 48 router markers, 7 LVS shorts and the register files' M4 pin markers open. The flood run ended after 2 h 56 min with SIGNOFF FAIL: setup, and clock slew at the reset synchronizer's two clock pins (115.8 ps at TT against 60 ps), fail under their pending rows, while hold, output hold, electrical and port skew (49.9 ps against 60.2 ps at SS) fail only because their pending rows of run 13's route had nothing left under them. Those four rows are removed on main. Exceptions, sdc and constrained pass. The shift run was ended by the kernel's memory killer before its routing, clock, sdc, constrained and exception checks, so it has no verdict. Main's RTL registers the doorbell's queue select (`runs/cq_doorbell.rst`) and holds the allocate queue head in flops, and its flow reads a register file view whose pins meet the M4 rules (`runs/macro_pins.rst`) and gives the reset synchronizer its own clock buffer. Run 15 builds all of it: its tree stage gains 11.0 ps on run 13's, but on its global routes it read -281.2 ps (TNS -615.9 ns) against run 13's -152.2 ps (-217.2 ns) (`runs/trial_run15.rst`). That loss is traced (`runs/grt_run15.rst`) to the global router, whose congestion iterations loaded critical nets with long detours (a two-pin net of the doorbell compare at 24.2 fF for 54.6 um), and to the tree builder's delay buffers, which put g2 66 to 86 ps after the other groups against the 20 ps offset target. The global route now assigns layers by resistance for the worst tenth of the nets and repairs in a session of its own, and the tree stage takes the builder's delay buffers out again until the group means meet. Run 16, run 15's placement with both changes (branch run16), reads -93.5 ps after its tree and -118.1 ps on its global routes before repair, where run 15 read -417.3 ps and run 13 -243.1 ps, and -71.6 ps (TNS -65.2 ns) after the global route's repair, against run 13's -152.2 ps (-217.2 ns). Its detailed route (`runs/route_run16.rst`) ended with 2,076 router markers against run 13's 50, 1,990 of them in the cluster of `u_cq`'s read muxes, now at (70, 40) to (100, 70) um, and the extracted route reads -145.6 ps (TNS -53.3 ns), worst `u_cq.full_if_advanced` through that cluster; its ECO and sign-off runs were not run. Every setup repair after the tree had reached only the worst endpoint, because each move with the clock reconvergence credit on cost about a minute; the repair now covers every endpoint with the credit off (`runs/repair_crpr.rst`), which on run 16's tree took setup from -93.5 ps (TNS -108.5 ns) to -33.2 ps (-0.3 ns) and on its global routes to -38.5 ps (-0.4 ns) in trials, not yet in a stage. The table gives the specification's targets against what has been measured, with the commit and run that gave each figure.
 
 | Target | Specification | Measured | Commit, run |
 | --- | --- | --- | --- |
 | Responses accepted per 1,000 cycles, flood | 1000 | 1000 | e7ab2ae, `signoff --only lock,design,bench,mutants,coverage` |
 | Completions issued per 1,000 cycles, flood | 1000 | 1000 | e7ab2ae, same run |
 | Latency, response to completion | at most 11 cycles | 11 without contention over both kinds of completion (`bench_latency_max_cycles`): 8 for a direct post and 11 for a completion that frees a key, three of each after the flood window; 8 at worst over the flood window itself, where every completion is a direct post | 1867e9b, `signoff --only lock,design,bench,mutants,coverage`, bench run `flood` |
-| Core clock at SS, 0.63 V, 100 C | 1204.7 ps | -156.5 ps by `signoff` on run 13 with its ECO (func, SS, 4,175 of 31,747 endpoints, TNS -181.1 ns, worst the doorbell's accept into `u_cq.ev_db_error`); -180.0 ps on run 13's route before the ECO; -98.3 ps after run 15's tree stage (main's RTL, not routed); -71.6 ps (TNS -65.2 ns) on run 16's global routes after their repair, estimated, not routed | 1baf355, run 13 ECO, flood and shift runs; run 15: 2af3071; run 16: 259ec80 |
+| Core clock at SS, 0.63 V, 100 C | 1204.7 ps | -156.5 ps by `signoff` on run 13 with its ECO (func, SS, 4,175 of 31,747 endpoints, TNS -181.1 ns, worst the doorbell's accept into `u_cq.ev_db_error`); -180.0 ps on run 13's route before the ECO; -98.3 ps after run 15's tree stage (main's RTL, not routed); -71.6 ps (TNS -65.2 ns) on run 16's global routes after their repair, estimated; -145.6 ps (TNS -53.3 ns) on run 16's detailed route before any ECO, extracted by OpenROAD, not by `signoff` | 1baf355, run 13 ECO, flood and shift runs; run 15: 2af3071; run 16: 259ec80 (route a372d7a) |
 | Hold at FF | no violation | met in func, shift and capture at SS, TT and FF, and at every output, by `signoff` on run 13 with its ECO (791 hold buffers routed); none of the 1,320 macro input pins misses on run 13's route | 1baf355, run 13 ECO, flood and shift runs |
 | SLVT share of cells | at most 32% | 4.54% (4,307 of 94,970) on run 13's final database after the ECO | 1baf355, run 13 ECO, `make targets` |
 | Hold-buffer area, every mode | at most 10% of cell area | 3.61% (508.2 of 14,071.6 um2, one repair for all modes) on run 13's final database after the ECO | 1baf355, run 13 ECO, `make targets` |
@@ -34,9 +34,9 @@ The RTL was frozen at commit 24775b3. Three later changes each rest on a setup f
 Open, in the order of the next work:
 
 - ECO. The ECO stage now removes every signal and clock wire after its repair and routes the whole die again on the guides (d058adc, `runs/eco_run13.rst`), since the incremental routes of runs 12 and 13 counted 1.8 million violations over the kept wires (`runs/eco_route_trial.rst`, cause not found). On run 13 it took 9,852 s at 35.9 GB, 1 h 58 min of it in the route, and closed hold and the electrical limits; setup came out at -156.5 ps, 14.6 ps worse than the repair's -141.9 ps on the old wires. Next: more setup iterations in the ECO's repair, whose ten iterations are now a small part of the stage.
-- Setup. The worst path of run 13 is the doorbell's full test in `u_cq` (`db_data_port` through the queue compare and the 48-way slot select into `full_if_held`), whose one-hot selects feed the OA222x2 read muxes in the crowded middle of the south arm. Main's RTL now registers the queue select from the port (`runs/cq_doorbell.rst`: +319.5 ps against +196.2 ps into `full_if_held` in synthesis timing, without wires), and takes the allocate queue head into flops. Run 15 builds both with the synchronizer buffer and the register file view; its tree stage after repair reads -98.4 ps (TNS -103.9 ns, 2,978 endpoints), against run 13's -108.8 ps (-103.1 ns, 3,004) and run 14's -95.3 ps (-75.4 ns, 2,487), so the doorbell change gains little at that stage. Run 15's loss on its global routes came from the router and the tree, not the doorbell change (`runs/grt_run15.rst`), and run 16 loses 24.6 ps from its tree stage to its global routes before repair. The exchange between `u_stage` (group 2) and `u_cq` (group 1) remains the largest family. The set decodes of both allocate candidates of branch alloc16 (commits 3baf8df to e869016, merged for the record only) took the allocate select out of the path into `cmd_valid` and `record_valid` at a cost of 189.4 um2, and the floorplan check then read 55.02% utilization. The RTL now keeps their allocate unit and selects between the candidates on 32 predecoded lines in each table (`runs/alloc_predecode.rst`): 79,561 cells and 14,873.0 um2 at synthesis against 78,572 and 14,852.6 um2, 54.46% over the L at global placement against run 15's 54.39%, and no path from `head_select` into either family. In synthesis timing the worst allocate paths read +555.8 ps into `cmd_valid` and +514.7 ps into `record_valid`, against +381.5 and +292.6 ps, but the worst into each family is now the response's clear (+450.1 and +455.5 ps, against +654.3 and +559.0 ps on main's netlist), whose compares abc mapped deeper, and the clear from `u_rsp_in.in_flight[2]` fails 24 endpoints by up to 12.7 ps at placement before repair. None of it is routed.
+- Setup. The worst path of run 13 is the doorbell's full test in `u_cq` (`db_data_port` through the queue compare and the 48-way slot select into `full_if_held`), whose one-hot selects feed the OA222x2 read muxes in the crowded middle of the south arm. Main's RTL now registers the queue select from the port (`runs/cq_doorbell.rst`: +319.5 ps against +196.2 ps into `full_if_held` in synthesis timing, without wires), and takes the allocate queue head into flops. Run 15 builds both with the synchronizer buffer and the register file view; its tree stage after repair reads -98.4 ps (TNS -103.9 ns, 2,978 endpoints), against run 13's -108.8 ps (-103.1 ns, 3,004) and run 14's -95.3 ps (-75.4 ns, 2,487), so the doorbell change gains little at that stage. Run 15's loss on its global routes came from the router and the tree, not the doorbell change (`runs/grt_run15.rst`), and run 16 loses 24.6 ps from its tree stage to its global routes before repair. The exchange between `u_stage` (group 2) and `u_cq` (group 1) remains the largest family. The set decodes of both allocate candidates of branch alloc16 (commits 3baf8df to e869016, merged for the record only) took the allocate select out of the path into `cmd_valid` and `record_valid` at a cost of 189.4 um2, and the floorplan check then read 55.02% utilization. The RTL now keeps their allocate unit and selects between the candidates on 32 predecoded lines in each table (`runs/alloc_predecode.rst`): 79,561 cells and 14,873.0 um2 at synthesis against 78,572 and 14,852.6 um2, 54.46% over the L at global placement against run 15's 54.39%, and no path from `head_select` into either family. In synthesis timing the worst allocate paths read +555.8 ps into `cmd_valid` and +514.7 ps into `record_valid`, against +381.5 and +292.6 ps, but the worst into each family is now the response's clear (+450.1 and +455.5 ps, against +654.3 and +559.0 ps on main's netlist), whose compares abc mapped deeper, and the clear from `u_rsp_in.in_flight[2]` fails 24 endpoints by up to 12.7 ps at placement before repair. None of it is routed. On run 16's global routes the exchange's direction from `u_cq` into `u_stage` (`r7_select` through `push_valid` into `link_next`) has 1,191.7 ps of data delay against the 1,049 ps that a path between groups is given, so no tree can close it and its data path has to shrink in the RTL. Every setup repair after the tree reached only the worst endpoint until the change of `runs/repair_crpr.rst`, which has not yet run as a stage.
 - Hold. Met at every corner and mode by `signoff` on run 13 with its ECO, with 3.61% of the cell area in hold buffers. Run 14's tree-stage hold repair, stopped at -47.8 ps as a stall, was still mending endpoints inside its 12 ps margin, which the log's TNS column does not show (`runs/trial_run14.rst`); run 15's tree stage ended at +13.0 ps.
-- Routing, DRC and LVS. The 48 router markers and the 7 shorts of the ECO's route lie where `u_cq`'s read muxes pack 467 signal pins into 25 um2 at a cell density of only 0.46 (`make pin-density`); a partial placement blockage only moved the cluster. M4.S.2 and M4.W.5 lie on the register files' pins: the kit draws each as a 24 nm square on M4, 24 nm from a supply strip on 52 of the 210 pins (M4.S.2), and the unwired ones stay bare squares under the 44 nm width (M4.W.5). The flow now reads a copy of the view with 48 nm pins and the strips moved to the obstruction's edge (`make macro-lef`, `runs/macro_pins.rst`), which a small routed case shows clean by the project's own measurement; no full layout has been routed with it, and a database keeps the view that it was floorplanned with, so main's sign-off configuration fails the `macros` check on run 13.
+- Routing, DRC and LVS. The 48 router markers and the 7 shorts of the ECO's route lie where `u_cq`'s read muxes pack 467 signal pins into 25 um2 at a cell density of only 0.46 (`make pin-density`); a partial placement blockage only moved the cluster. Run 16's route, the first with the flow's register file view, ended with 2,076 markers, 1,990 of them in the same kind of cluster at (70, 40) to (100, 70) um (447 to 454 pins in 25 um2 at a density of 0.49 to 0.53), where run 16's global route had also put more of the critical nets on M6 and M7; the two causes were not told apart (`runs/route_run16.rst`). M4.S.2 and M4.W.5 lie on the register files' pins: the kit draws each as a 24 nm square on M4, 24 nm from a supply strip on 52 of the 210 pins (M4.S.2), and the unwired ones stay bare squares under the 44 nm width (M4.W.5). The flow now reads a copy of the view with 48 nm pins and the strips moved to the obstruction's edge (`make macro-lef`, `runs/macro_pins.rst`), which a small routed case shows clean by the project's own measurement; no full layout has been routed with it, and a database keeps the view that it was floorplanned with, so main's sign-off configuration fails the `macros` check on run 13.
 - Clocks. The clock report (`make targets` on run 13) misses 10 targets: g0's latest sink 489.0 ps (run 12: 573.3) and skew 96.3 ps, 177.6 ps of slew on g0's root net where the core reset synchronizer hangs, group offsets up to 37.0 ps in func, and g3 against the ring 169.4 ps in test. The tree stage now removes the tree builder's delay buffers that clock whole groups until the group means meet. On run 15's tree database that step meets the four means within 3 ps (448.2 to 451.1 ps). Run 16 ran it ahead of the macro hook, whose buffer for the staging banks hangs on g2's root net, and ended with g2 at 499.3 ps against 434.1 to 449.9 ps for the others. Main's tree stage runs it after the hook, which has not been run as a stage. On run 16's global routes the exchange between g2 and g1 fails both ways at about the same slack (-64.9 and -59.7 ps) with g2 about 55 ps late, so equal means would move that slack from one direction to the other (the g1 to g2 direction near -115 ps); the loop's data path, not the offset, has to shrink (`runs/grt_run15.rst`). The latest register of every group still misses the 450 ps insertion target on run 16 (468.7 to 520.4 ps), because g0 has no such buffer and sets the floor.
 - Sign-off. A recorded run once the classes close.
 - IR. Met for both workloads on run 13 with its ECO (flood 1.56% and 1.23%, shift 0.68% and 0.70%, against 2.4%).
