@@ -71,6 +71,15 @@ and 16.3% of the global routes against run 13's 23.8% and 2.8%), whose via
 stacks pass through the same pins (83 and 47 cut spacing markers on V3 and
 V4).
 
+.. image:: route_run16.png
+   :width: 600
+
+The picture (``scripts/route_image.py``, M2 light blue to M7 purple) shows
+M7 wires covering the middle of the south arm from about (70, 35) to (110,
+80) um, over the cluster, where run 13's picture with its ECO (route.png)
+has a smaller M7 patch further west. This favours the second cause, but no
+route with the old layer assignment was made on this placement.
+
 Extracted timing
 ----------------
 
