@@ -75,8 +75,8 @@ V4).
    :width: 600
 
 The picture (``scripts/route_image.py``, M2 light blue to M7 purple) shows
-M7 wires covering the middle of the south arm from about (70, 35) to (110,
-80) um, over the cluster, where run 13's picture with its ECO (route.png)
+M7 wires covering the middle of the south arm from about (70, 40) to (115,
+90) um, over the cluster, where run 13's picture with its ECO (route.png)
 has a smaller M7 patch further west. This favours the second cause, but no
 route with the old layer assignment was made on this placement.
 
