@@ -94,6 +94,16 @@ neither repair: the second ran 2,900 iterations before its last pass. The
 area grew by 0.1% on the global routes (145 buffers, 1,793 cells resized,
 1,534 of them to a faster threshold).
 
+The family count (``scripts/setup_families.tcl`` with the global-route
+wires) on the repaired global routes, against the stage's own result on run
+16 (grt_run15.rst)::
+
+   failing 41 worst -38.5 tns -427.2 ps          (stage: 2785, -71.6)
+   family exchange        8 worst -14.5          (stage: 1113, -64.9)
+   family allocate        0 worst -              (stage: 1419, -64.8)
+   family other          33 worst -38.5          (stage:  253, -71.6)
+   arrays     17    -28.0  other u_cmd_table.r1_capsule > u_cmd_table.r2_entry
+
 Not run
 -------
 
@@ -101,4 +111,4 @@ No stage has run with the change. The trials are estimates on placement and
 global-route parasitics, and none was routed. The SLVT share after the
 repair was not counted, and neither trial was repeated at the stage's own
 thread count. The worst paths left after the repair (-33.2 ps on the tree,
--38.5 ps on the global routes) were not read.
+-38.5 ps on the global routes) were counted by family but not read.
