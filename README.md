@@ -34,7 +34,7 @@ The RTL was frozen at commit 24775b3. Three later changes each rest on a setup f
 Open, in the order of the next work:
 
 - ECO. The ECO stage now removes every signal and clock wire after its repair and routes the whole die again on the guides (d058adc, `runs/eco_run13.rst`), since the incremental routes of runs 12 and 13 counted 1.8 million violations over the kept wires (`runs/eco_route_trial.rst`, cause not found). On run 13 it took 9,852 s at 35.9 GB, 1 h 58 min of it in the route, and closed hold and the electrical limits; setup came out at -156.5 ps, 14.6 ps worse than the repair's -141.9 ps on the old wires. Next: more setup iterations in the ECO's repair, whose ten iterations are now a small part of the stage.
-- Setup. The worst path of run 13 is the doorbell's full test in `u_cq` (`db_data_port` through the queue compare and the 48-way slot select into `full_if_held`), whose one-hot selects feed the OA222x2 read muxes in the crowded middle of the south arm. Main's RTL now registers the queue select from the port (`runs/cq_doorbell.rst`: +319.5 ps against +196.2 ps into `full_if_held` in synthesis timing, without wires), and takes the allocate queue head into flops. Run 15 builds both with the synchronizer buffer and the register file view; its tree stage after repair reads -98.4 ps (TNS -103.9 ns, 2,978 endpoints), against run 13's -108.8 ps (-103.1 ns, 3,004) and run 14's -95.3 ps (-75.4 ns, 2,487), so the doorbell change gains little at that stage. Run 15's loss on its global routes came from the router and the tree, not the doorbell change (`runs/grt_run15.rst`), and run 16 loses 24.6 ps from its tree stage to its global routes before repair. The exchange between `u_stage` (group 2) and `u_cq` (group 1) remains the largest family. The set decodes of both allocate candidates of branch alloc16 (commits 3baf8df to e869016, merged for the record only) took the allocate select out of the path into `cmd_valid` and `record_valid` at a cost of 189.4 um2, and the floorplan check then read 55.02% utilization. The RTL now keeps their allocate unit and selects between the candidates on 32 predecoded lines in each table (`runs/alloc_predecode.rst`): 79,561 cells and 14,873.0 um2 at synthesis against 78,572 and 14,852.6 um2, 54.46% over the L at global placement against run 15's 54.39%, and no path from `head_select` into either family. In synthesis timing the worst allocate paths read +555.8 ps into `cmd_valid` and +514.7 ps into `record_valid`, against +381.5 and +292.6 ps, but the worst into each family is now the response's clear (+450.1 and +455.5 ps, against +654.3 and +559.0 ps on main's netlist), whose compares abc mapped deeper, and the clear from `u_rsp_in.in_flight[2]` fails 24 endpoints by up to 12.7 ps at placement before repair. None of it is routed. On run 16's global routes the exchange's direction from `u_cq` into `u_stage` (`r7_select` through `push_valid` into `link_next`) has 1,191.7 ps of data delay against the 1,049 ps that a path between groups is given, so no tree can close it and its data path has to shrink in the RTL. Every setup repair after the tree reached only the worst endpoint until the change of `runs/repair_crpr.rst`, which has not yet run as a stage.
+- Setup. The worst path of run 13 is the doorbell's full test in `u_cq` (`db_data_port` through the queue compare and the 48-way slot select into `full_if_held`), whose one-hot selects feed the OA222x2 read muxes in the crowded middle of the south arm. Main's RTL now registers the queue select from the port (`runs/cq_doorbell.rst`: +319.5 ps against +196.2 ps into `full_if_held` in synthesis timing, without wires), and takes the allocate queue head into flops. Run 15 builds both with the synchronizer buffer and the register file view; its tree stage after repair reads -98.4 ps (TNS -103.9 ns, 2,978 endpoints), against run 13's -108.8 ps (-103.1 ns, 3,004) and run 14's -95.3 ps (-75.4 ns, 2,487), so the doorbell change gains little at that stage. Run 15's loss on its global routes came from the router and the tree, not the doorbell change (`runs/grt_run15.rst`), and run 16 loses 24.6 ps from its tree stage to its global routes before repair. The exchange between `u_stage` (group 2) and `u_cq` (group 1) remains the largest family. The set decodes of both allocate candidates of branch alloc16 (commits 3baf8df to e869016, merged for the record only) took the allocate select out of the path into `cmd_valid` and `record_valid` at a cost of 189.4 um2, and the floorplan check then read 55.02% utilization. The RTL now keeps their allocate unit and selects between the candidates on 32 predecoded lines in each table (`runs/alloc_predecode.rst`): 79,561 cells and 14,873.0 um2 at synthesis against 78,572 and 14,852.6 um2, 54.46% over the L at global placement against run 15's 54.39%, and no path from `head_select` into either family. In synthesis timing the worst allocate paths read +555.8 ps into `cmd_valid` and +514.7 ps into `record_valid`, against +381.5 and +292.6 ps, but the worst into each family is now the response's clear (+450.1 and +455.5 ps, against +654.3 and +559.0 ps on main's netlist), whose compares abc mapped deeper, and the clear from `u_rsp_in.in_flight[2]` fails 24 endpoints by up to 12.7 ps at placement before repair. None of it is routed. On run 16's global routes the exchange's direction from `u_cq` into `u_stage` (`r7_select` through `push_valid` into `link_next`) had 1,191.7 ps of data delay against the 1,049 ps that a path between groups is given. Every setup repair after the tree reached only the worst endpoint until the change of `runs/repair_crpr.rst`, and in its trial on the same routes 41 endpoints were left failing (exchange 8 at -14.5 ps, allocate none, worst -38.5 ps), against 2,785; it has not yet run as a stage.
 - Hold. Met at every corner and mode by `signoff` on run 13 with its ECO, with 3.61% of the cell area in hold buffers. Run 14's tree-stage hold repair, stopped at -47.8 ps as a stall, was still mending endpoints inside its 12 ps margin, which the log's TNS column does not show (`runs/trial_run14.rst`); run 15's tree stage ended at +13.0 ps.
 - Routing, DRC and LVS. The 48 router markers and the 7 shorts of the ECO's route lie where `u_cq`'s read muxes pack 467 signal pins into 25 um2 at a cell density of only 0.46 (`make pin-density`); a partial placement blockage only moved the cluster. Run 16's route, the first with the flow's register file view, ended with 2,076 markers, 1,990 of them in the same kind of cluster at (70, 40) to (100, 70) um (447 to 454 pins in 25 um2 at a density of 0.49 to 0.53), where run 16's global route had also put more of the critical nets on M6 and M7; the two causes were not told apart (`runs/route_run16.rst`). M4.S.2 and M4.W.5 lie on the register files' pins: the kit draws each as a 24 nm square on M4, 24 nm from a supply strip on 52 of the 210 pins (M4.S.2), and the unwired ones stay bare squares under the 44 nm width (M4.W.5). The flow now reads a copy of the view with 48 nm pins and the strips moved to the obstruction's edge (`make macro-lef`, `runs/macro_pins.rst`), which a small routed case shows clean by the project's own measurement; no full layout has been routed with it, and a database keeps the view that it was floorplanned with, so main's sign-off configuration fails the `macros` check on run 13.
 - Clocks. The clock report (`make targets` on run 13) misses 10 targets: g0's latest sink 489.0 ps (run 12: 573.3) and skew 96.3 ps, 177.6 ps of slew on g0's root net where the core reset synchronizer hangs, group offsets up to 37.0 ps in func, and g3 against the ring 169.4 ps in test. The tree stage now removes the tree builder's delay buffers that clock whole groups until the group means meet. On run 15's tree database that step meets the four means within 3 ps (448.2 to 451.1 ps). Run 16 ran it ahead of the macro hook, whose buffer for the staging banks hangs on g2's root net, and ended with g2 at 499.3 ps against 434.1 to 449.9 ps for the others. Main's tree stage runs it after the hook, which has not been run as a stage. On run 16's global routes the exchange between g2 and g1 fails both ways at about the same slack (-64.9 and -59.7 ps) with g2 about 55 ps late, so equal means would move that slack from one direction to the other (the g1 to g2 direction near -115 ps); the loop's data path, not the offset, has to shrink (`runs/grt_run15.rst`). The latest register of every group still misses the 450 ps insertion target on run 16 (468.7 to 520.4 ps), because g0 has no such buffer and sets the floor.
