@@ -741,3 +741,47 @@ positive).
      - 14,072
      - 94,970
      - eco_run13.rst
+   * - valid-bit set decodes on predecoded lines, placement
+     - f2732ed (RTL of 95ac3e2)
+     - lockstep, bench, mutants and coverage, synthesis and ``make synth-timing`` (no wires): into ``cmd_valid`` +450.1 ps and into ``record_valid`` +455.5 ps, now the response's clears, against +381.5 and +292.6 ps on 4ff0739; ``make place-check``, placement before repair
+     - -1,500.4
+     - -4,417
+     - ``-``
+     - ``-``
+     - ``-``
+     - 16,243 at global placement (54.46%)
+     - 79,561
+     - alloc_predecode.rst
+   * - setup repair over every endpoint without the reconvergence credit, run 16's tree
+     - 2f7e220 (trial on run 16's ``cts.odb``)
+     - tree database, setup repair of every endpoint with the credit off, then hold repair, both corners, estimated
+     - -33.2
+     - -0.3
+     - +22.9 (SS), +12.0 (FF)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - repair_crpr.rst
+   * - the same on run 16's global routes
+     - 2f7e220 (trial on run 16's ``grt_routes.odb``)
+     - global routes before repair, slew repair, setup repair of every endpoint with the credit off, legalized and rerouted, estimated
+     - -38.5
+     - -0.4
+     - -21.1 (SS), -21.9 (FF)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - repair_crpr.rst
+   * - run 16, detailed route
+     - a372d7a (branch run16)
+     - detailed route, nine iterations at 12 threads, then finish on the route (``FINAL_STAGE=route``); the ECO stopped at its start for the landing; extracted by OpenROAD
+     - -145.6
+     - -53
+     - -21.3 (SS), -22.8 (FF)
+     - 0
+     - 2,076 router markers, 1,990 of them in (70, 40) to (100, 70) um
+     - 13,996
+     - 94,028
+     - route_run16.rst

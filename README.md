@@ -8,40 +8,40 @@ The documents are in `doc/`, in reStructuredText: the Response and completion en
 
 ## Status
 
-The block is **not signed off**. The layout of record is run 13 with its ECO (`runs/eco_run13.rst`): run 13's placement, tree and route (`runs/route_run13.rst`), repaired on its extracted wires and routed again in full, since the ECO now removes every wire after its repair. Its build commit is 1baf355 (4b173f5 with the ECO change and run 13's pending rows), and it is rebuilt from there with `FINAL_STAGE=eco DRT_END_ITERATION=8`, since main's RTL, register file view and tree stage have moved on. Whole `signoff run`s of both workloads on it (flood at `-j 6`, shift at `-j 5`, side by side) close hold in every mode and corner, output hold and the electrical limits, and pass rtl, equiv, gatesim, mutants, coverage, crossings, macros, power and IR; setup stands at -156.5 ps at SS on 4,175 endpoints (run 13 before the ECO: -180.0 ps on 4,972), with 48 router markers, 7 LVS shorts and the register files' M4 pin markers open. The flood run ended after 2 h 56 min with SIGNOFF FAIL: setup, and clock slew at the reset synchronizer's two clock pins (115.8 ps at TT against 60 ps), fail under their pending rows, while hold, output hold, electrical and port skew (49.9 ps against 60.2 ps at SS) fail only because their pending rows of run 13's route had nothing left under them. Those four rows are removed on main. Exceptions, sdc and constrained pass. The shift run was ended by the kernel's memory killer before its routing, clock, sdc, constrained and exception checks, so it has no verdict. Main's RTL registers the doorbell's queue select (`runs/cq_doorbell.rst`) and holds the allocate queue head in flops, and its flow reads a register file view whose pins meet the M4 rules (`runs/macro_pins.rst`) and gives the reset synchronizer its own clock buffer. Run 15 builds all of it: its tree stage gains 11.0 ps on run 13's, but on its global routes it read -281.2 ps (TNS -615.9 ns) against run 13's -152.2 ps (-217.2 ns) (`runs/trial_run15.rst`). That loss is traced (`runs/grt_run15.rst`) to the global router, whose congestion iterations loaded critical nets with long detours (a two-pin net of the doorbell compare at 24.2 fF for 54.6 um), and to the tree builder's delay buffers, which put g2 66 to 86 ps after the other groups against the 20 ps offset target. The global route now assigns layers by resistance for the worst tenth of the nets and repairs in a session of its own, and the tree stage takes the builder's delay buffers out again until the group means meet. Run 16, run 15's placement with both changes (branch run16), reads -93.5 ps after its tree and -118.1 ps on its global routes before repair, where run 15 read -417.3 ps and run 13 -243.1 ps, and -71.6 ps (TNS -65.2 ns) after the global route's repair, against run 13's -152.2 ps (-217.2 ns). It is not routed in detail, so none of this is extracted. The table gives the specification's targets against what has been measured, with the commit and run that gave each figure.
+The block is **not signed off**. The layout of record is run 13 with its ECO (`runs/eco_run13.rst`): run 13's placement, tree and route (`runs/route_run13.rst`), repaired on its extracted wires and routed again in full, since the ECO now removes every wire after its repair. Its build commit is 1baf355 (4b173f5 with the ECO change and run 13's pending rows), and it is rebuilt from there with `FINAL_STAGE=eco DRT_END_ITERATION=8`, since main's RTL, register file view and tree stage have moved on. Whole `signoff run`s of both workloads on it (flood at `-j 6`, shift at `-j 5`, side by side) close hold in every mode and corner, output hold and the electrical limits, and pass rtl, equiv, gatesim, mutants, coverage, crossings, macros, power and IR; setup stands at -156.5 ps at SS on 4,175 endpoints (run 13 before the ECO: -180.0 ps on 4,972), with 48 router markers, 7 LVS shorts and the register files' M4 pin markers open. The flood run ended after 2 h 56 min with SIGNOFF FAIL: setup, and clock slew at the reset synchronizer's two clock pins (115.8 ps at TT against 60 ps), fail under their pending rows, while hold, output hold, electrical and port skew (49.9 ps against 60.2 ps at SS) fail only because their pending rows of run 13's route had nothing left under them. Those four rows are removed on main. Exceptions, sdc and constrained pass. The shift run was ended by the kernel's memory killer before its routing, clock, sdc, constrained and exception checks, so it has no verdict. Main's RTL registers the doorbell's queue select (`runs/cq_doorbell.rst`) and holds the allocate queue head in flops, and its flow reads a register file view whose pins meet the M4 rules (`runs/macro_pins.rst`) and gives the reset synchronizer its own clock buffer. Run 15 builds all of it: its tree stage gains 11.0 ps on run 13's, but on its global routes it read -281.2 ps (TNS -615.9 ns) against run 13's -152.2 ps (-217.2 ns) (`runs/trial_run15.rst`). That loss is traced (`runs/grt_run15.rst`) to the global router, whose congestion iterations loaded critical nets with long detours (a two-pin net of the doorbell compare at 24.2 fF for 54.6 um), and to the tree builder's delay buffers, which put g2 66 to 86 ps after the other groups against the 20 ps offset target. The global route now assigns layers by resistance for the worst tenth of the nets and repairs in a session of its own, and the tree stage takes the builder's delay buffers out again until the group means meet. Run 16, run 15's placement with both changes (branch run16), reads -93.5 ps after its tree and -118.1 ps on its global routes before repair, where run 15 read -417.3 ps and run 13 -243.1 ps, and -71.6 ps (TNS -65.2 ns) after the global route's repair, against run 13's -152.2 ps (-217.2 ns). Its detailed route (`runs/route_run16.rst`) ended with 2,076 router markers against run 13's 50, 1,990 of them in the cluster of `u_cq`'s read muxes, now at (70, 40) to (100, 70) um, and the extracted route reads -145.6 ps (TNS -53.3 ns), worst `u_cq.full_if_advanced` through that cluster; its ECO and sign-off runs were not run. Every setup repair after the tree had reached only the worst endpoint, because each move with the clock reconvergence credit on cost about a minute; the repair now covers every endpoint with the credit off (`runs/repair_crpr.rst`), which on run 16's tree took setup from -93.5 ps (TNS -108.5 ns) to -33.2 ps (-0.3 ns) and on its global routes to -38.5 ps (-0.4 ns) in trials, not yet in a stage. The table gives the specification's targets against what has been measured, with the commit and run that gave each figure.
 
 | Target | Specification | Measured | Commit, run |
 | --- | --- | --- | --- |
 | Responses accepted per 1,000 cycles, flood | 1000 | 1000 | e7ab2ae, `signoff --only lock,design,bench,mutants,coverage` |
 | Completions issued per 1,000 cycles, flood | 1000 | 1000 | e7ab2ae, same run |
 | Latency, response to completion | at most 11 cycles | 11 without contention over both kinds of completion (`bench_latency_max_cycles`): 8 for a direct post and 11 for a completion that frees a key, three of each after the flood window; 8 at worst over the flood window itself, where every completion is a direct post | 1867e9b, `signoff --only lock,design,bench,mutants,coverage`, bench run `flood` |
-| Core clock at SS, 0.63 V, 100 C | 1204.7 ps | -156.5 ps by `signoff` on run 13 with its ECO (func, SS, 4,175 of 31,747 endpoints, TNS -181.1 ns, worst the doorbell's accept into `u_cq.ev_db_error`); -180.0 ps on run 13's route before the ECO; -98.3 ps after run 15's tree stage (main's RTL, not routed); -71.6 ps (TNS -65.2 ns) on run 16's global routes after their repair, estimated, not routed | 1baf355, run 13 ECO, flood and shift runs; run 15: 2af3071; run 16: 259ec80 |
+| Core clock at SS, 0.63 V, 100 C | 1204.7 ps | -156.5 ps by `signoff` on run 13 with its ECO (func, SS, 4,175 of 31,747 endpoints, TNS -181.1 ns, worst the doorbell's accept into `u_cq.ev_db_error`); -180.0 ps on run 13's route before the ECO; -98.3 ps after run 15's tree stage (main's RTL, not routed); -71.6 ps (TNS -65.2 ns) on run 16's global routes after their repair, estimated; -145.6 ps (TNS -53.3 ns) on run 16's detailed route before any ECO, extracted by OpenROAD, not by `signoff` | 1baf355, run 13 ECO, flood and shift runs; run 15: 2af3071; run 16: 259ec80 (route a372d7a) |
 | Hold at FF | no violation | met in func, shift and capture at SS, TT and FF, and at every output, by `signoff` on run 13 with its ECO (791 hold buffers routed); none of the 1,320 macro input pins misses on run 13's route | 1baf355, run 13 ECO, flood and shift runs |
 | SLVT share of cells | at most 32% | 4.54% (4,307 of 94,970) on run 13's final database after the ECO | 1baf355, run 13 ECO, `make targets` |
 | Hold-buffer area, every mode | at most 10% of cell area | 3.61% (508.2 of 14,071.6 um2, one repair for all modes) on run 13's final database after the ECO | 1baf355, run 13 ECO, `make targets` |
 | Static IR drop per rail at 1.25 x power | at most 3% (2.4% at the measured power) | flood 1.56% (VDD) and 1.23% (VSS) at 74.04 mW, 1.95% and 1.54% at 1.25 times; shift 0.68% and 0.70% at 54.07 mW, 0.85% and 0.88% at 1.25 times (`make ir-report`, maps in `runs/ir_eco13_*.png`) | 1baf355, run 13 ECO, flood and shift runs |
 | Power, flood and shift workloads | none set | flood 74.04 mW (macros 42.0 at 3 mW each, standard cells 32.03); shift 54.07 mW (macros 42.0, standard cells 12.07) (`make ir-report`, from the power check's instance table) | 1baf355, run 13 ECO, flood and shift runs |
 | DRC and LVS | no class beyond a stock block's | M4.S.2 (366) and M4.W.5 (42) on the register files' 24 nm M4 pins, V1.S.3 (287) and one V6.S.1-2-3, on 89 of 441 windows; 7 LVS shorts; 46 routing markers by `signoff` (the router: 48), all in the crowded middle of the south arm | 1baf355, run 13 ECO, flood run |
-| Utilization over the L | 54% | 54.47% at global placement (205.2 um L, 29,826 um2, run 13; run 15 54.39%), 60.99% on the final database after the ECO with the tree, repair and hold cells | 1baf355, run 13 ECO, `make targets` |
-| Cells | about 80,000 at NUM_QP = 48 (the statement of work's estimate of 50,000, corrected in the specification's size derivation; bar 100,000) | 78,837 at synthesis (run 11, reused by runs 12 and 13), 94,970 on run 13's final database after the ECO before fill (taps aside); 78,572 at synthesis of main's RTL (run 15) | 1baf355, run 13 ECO; run 15 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 19 of 20 (95%) | 6c34e1f, `signoff --only lock,design,bench,mutants,coverage` |
-| Coverage | 90% of lines and branches | 100% of lines (909), 99.74% of branches (385 of 386) | 6c34e1f, same run |
+| Utilization over the L | 54% | 54.47% at global placement (205.2 um L, 29,826 um2, run 13; run 15 54.39%; 54.46% with the predecoded set lines, `make place-check`), 60.99% on the final database after the ECO with the tree, repair and hold cells | 1baf355, run 13 ECO, `make targets`; set lines: f2732ed |
+| Cells | about 80,000 at NUM_QP = 48 (the statement of work's estimate of 50,000, corrected in the specification's size derivation; bar 100,000) | 78,837 at synthesis (run 11, reused by runs 12 and 13), 94,970 on run 13's final database after the ECO before fill (taps aside); 78,572 at synthesis of the RTL of run 15, 79,561 with the predecoded set lines | 1baf355, run 13 ECO; run 15; set lines: 95ac3e2 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 19 of 20 (95%) | 0d90e01, `signoff --only lock,design,bench,mutants,coverage` (6c34e1f gave the same) |
+| Coverage | 90% of lines and branches | 100% of lines (952), 99.75% of branches (397 of 398) | 0d90e01, same run |
 
 ### RTL freeze
 
-The RTL was frozen at commit 24775b3. Three later changes each rest on a setup family of a routed run and keep every port's behaviour cycle for cycle in a lockstep run against the RTL before them: the allocate queue head in flops (58b639d, `runs/alloc_head.rst`), the doorbell's queue select registered from the port (15bd702, `runs/cq_doorbell.rst`) and the exchange path from the post decision into the link writes (6f61fa8, `runs/exchange_push.rst`). Runs 11 to 13 are built from the frozen RTL. The freeze rests on the reports through run 9's global route, in which the one structural miss (the core reset's fanout) is met in the flow by clocking the synchronizer early. Run 10's sign-off run calls for one change of names, not of function: synthesis flattens unpacked register arrays into one vector each (`u_cq.head[0][0]` to `[767]`), so `signoff`'s register check finds no partner for 1,330 RTL registers and fails (`rce:rtl:registers` in `signoff/pending`). Synthesis now maps each register array to registers before the generic passes (commit 7a4638b), so the registers keep their word index (`u_cq.head[47][15]`), and run 11 is the first layout built from it. On run 11's global-route database the register check matches every register and next state (`signoff --only rtl`, four compare points resting on random simulation, `runs/route_run11.rst`). The whole flood run on run 12's layout matches every register and next state as well, so the `rce:rtl:registers` row is removed. A later RTL change needs a reason from a report, a review finding or a failing test. On the scan-inserted placement of run 9 the outline is a 205.2 x 205.2 um bounding box (42,107 um2) with a 102.6 x 102.6 um notch, which leaves an L of 31,580 um2 of die and 29,826 um2 of core inside the 2.16 um margin. The cells, taps and macros fill 16,264 um2 of it, 54.53% at global placement (run 9, `build/pnr/place.log`). `signoff` reports the die as the bounding box, 42,107.04 um2 (205.2 x 205.2 um), and the core as 40,352.8 um2 with a utilisation of 44.74% over that square core (run 10, shift workload); the project's figure over the L stands above.
+The RTL was frozen at commit 24775b3. Four later changes each rest on a setup family of a routed run and keep every port's behaviour cycle for cycle in a lockstep run against the RTL before them: the allocate queue head in flops (58b639d, `runs/alloc_head.rst`), the doorbell's queue select registered from the port (15bd702, `runs/cq_doorbell.rst`), the valid-bit set decodes of both allocate candidates, selected on predecoded lines (95ac3e2, `runs/alloc_predecode.rst`, placed but not routed), and the exchange path from the post decision into the link writes (6f61fa8, `runs/exchange_push.rst`, placed without the set decodes, not routed). Runs 11 to 13 are built from the frozen RTL. The freeze rests on the reports through run 9's global route, in which the one structural miss (the core reset's fanout) is met in the flow by clocking the synchronizer early. Run 10's sign-off run calls for one change of names, not of function: synthesis flattens unpacked register arrays into one vector each (`u_cq.head[0][0]` to `[767]`), so `signoff`'s register check finds no partner for 1,330 RTL registers and fails (`rce:rtl:registers` in `signoff/pending`). Synthesis now maps each register array to registers before the generic passes (commit 7a4638b), so the registers keep their word index (`u_cq.head[47][15]`), and run 11 is the first layout built from it. On run 11's global-route database the register check matches every register and next state (`signoff --only rtl`, four compare points resting on random simulation, `runs/route_run11.rst`). The whole flood run on run 12's layout matches every register and next state as well, so the `rce:rtl:registers` row is removed. A later RTL change needs a reason from a report, a review finding or a failing test. On the scan-inserted placement of run 9 the outline is a 205.2 x 205.2 um bounding box (42,107 um2) with a 102.6 x 102.6 um notch, which leaves an L of 31,580 um2 of die and 29,826 um2 of core inside the 2.16 um margin. The cells, taps and macros fill 16,264 um2 of it, 54.53% at global placement (run 9, `build/pnr/place.log`). `signoff` reports the die as the bounding box, 42,107.04 um2 (205.2 x 205.2 um), and the core as 40,352.8 um2 with a utilisation of 44.74% over that square core (run 10, shift workload); the project's figure over the L stands above.
 
 Open, in the order of the next work:
 
 - ECO. The ECO stage now removes every signal and clock wire after its repair and routes the whole die again on the guides (d058adc, `runs/eco_run13.rst`), since the incremental routes of runs 12 and 13 counted 1.8 million violations over the kept wires (`runs/eco_route_trial.rst`, cause not found). On run 13 it took 9,852 s at 35.9 GB, 1 h 58 min of it in the route, and closed hold and the electrical limits; setup came out at -156.5 ps, 14.6 ps worse than the repair's -141.9 ps on the old wires. Next: more setup iterations in the ECO's repair, whose ten iterations are now a small part of the stage.
-- Setup. The worst path of run 13 is the doorbell's full test in `u_cq` (`db_data_port` through the queue compare and the 48-way slot select into `full_if_held`), whose one-hot selects feed the OA222x2 read muxes in the crowded middle of the south arm. Main's RTL now registers the queue select from the port (`runs/cq_doorbell.rst`: +319.5 ps against +196.2 ps into `full_if_held` in synthesis timing, without wires), and takes the allocate queue head into flops. Run 15 builds both with the synchronizer buffer and the register file view; its tree stage after repair reads -98.4 ps (TNS -103.9 ns, 2,978 endpoints), against run 13's -108.8 ps (-103.1 ns, 3,004) and run 14's -95.3 ps (-75.4 ns, 2,487), so the doorbell change gains little at that stage. Run 15's loss on its global routes came from the router and the tree, not the doorbell change (`runs/grt_run15.rst`), and run 16 loses 24.6 ps from its tree stage to its global routes before repair. The exchange between `u_stage` (group 2) and `u_cq` (group 1) remains the largest family. Main's RTL now gives the post decision a copy of the queue select of its own and gates `u_stage`'s link writes with `push_valid` after their decode (`runs/exchange_push.rst`: into `link_next` +266.5 ps against +163.7 ps in synthesis timing without wires, the worst into `u_stage` +136.8 against +130.0 ps, for 42.1 um2); it has not been routed. The set decodes of both allocate candidates (commits 3baf8df to e869016, merged for the record only) take the allocate select out of the path into `cmd_valid` and `record_valid` (synthesis timing +512.6 and +495.4 ps against +381.5 and +292.6 ps) and pass their lockstep, the bench and the mutants, but add 189.4 um2, and the floorplan check then reads 55.02% utilization over the fixed L against 54% within 1 point, so they are not in main's RTL; a cheaper form is the next step.
+- Setup. The worst path of run 13 is the doorbell's full test in `u_cq` (`db_data_port` through the queue compare and the 48-way slot select into `full_if_held`), whose one-hot selects feed the OA222x2 read muxes in the crowded middle of the south arm. Main's RTL now registers the queue select from the port (`runs/cq_doorbell.rst`: +319.5 ps against +196.2 ps into `full_if_held` in synthesis timing, without wires), and takes the allocate queue head into flops. Run 15 builds both with the synchronizer buffer and the register file view; its tree stage after repair reads -98.4 ps (TNS -103.9 ns, 2,978 endpoints), against run 13's -108.8 ps (-103.1 ns, 3,004) and run 14's -95.3 ps (-75.4 ns, 2,487), so the doorbell change gains little at that stage. Run 15's loss on its global routes came from the router and the tree, not the doorbell change (`runs/grt_run15.rst`), and run 16 loses 24.6 ps from its tree stage to its global routes before repair. The exchange between `u_stage` (group 2) and `u_cq` (group 1) remains the largest family. Main's RTL now gives the post decision a copy of the queue select of its own and gates `u_stage`'s link writes with `push_valid` after their decode (`runs/exchange_push.rst`: into `link_next` +266.5 ps against +163.7 ps in synthesis timing without wires, the worst into `u_stage` +136.8 against +130.0 ps, for 42.1 um2, both on the RTL before the set decodes); it has not been routed. The set decodes of both allocate candidates of branch alloc16 (commits 3baf8df to e869016, merged for the record only) took the allocate select out of the path into `cmd_valid` and `record_valid` at a cost of 189.4 um2, and the floorplan check then read 55.02% utilization. The RTL now keeps their allocate unit and selects between the candidates on 32 predecoded lines in each table (`runs/alloc_predecode.rst`): 79,561 cells and 14,873.0 um2 at synthesis against 78,572 and 14,852.6 um2, 54.46% over the L at global placement against run 15's 54.39%, and no path from `head_select` into either family. In synthesis timing the worst allocate paths read +555.8 ps into `cmd_valid` and +514.7 ps into `record_valid`, against +381.5 and +292.6 ps, but the worst into each family is now the response's clear (+450.1 and +455.5 ps, against +654.3 and +559.0 ps on main's netlist), whose compares abc mapped deeper, and the clear from `u_rsp_in.in_flight[2]` fails 24 endpoints by up to 12.7 ps at placement before repair. None of it is routed. On run 16's global routes the exchange's direction from `u_cq` into `u_stage` (`r7_select` through `push_valid` into `link_next`) had 1,191.7 ps of data delay against the 1,049 ps that a path between groups is given. Every setup repair after the tree reached only the worst endpoint until the change of `runs/repair_crpr.rst`, and in its trial on the same routes 41 endpoints were left failing (exchange 8 at -14.5 ps, allocate none, worst -38.5 ps), against 2,785; it has not yet run as a stage.
 - Hold. Met at every corner and mode by `signoff` on run 13 with its ECO, with 3.61% of the cell area in hold buffers. Run 14's tree-stage hold repair, stopped at -47.8 ps as a stall, was still mending endpoints inside its 12 ps margin, which the log's TNS column does not show (`runs/trial_run14.rst`); run 15's tree stage ended at +13.0 ps.
-- Routing, DRC and LVS. The 48 router markers and the 7 shorts of the ECO's route lie where `u_cq`'s read muxes pack 467 signal pins into 25 um2 at a cell density of only 0.46 (`make pin-density`); a partial placement blockage only moved the cluster. M4.S.2 and M4.W.5 lie on the register files' pins: the kit draws each as a 24 nm square on M4, 24 nm from a supply strip on 52 of the 210 pins (M4.S.2), and the unwired ones stay bare squares under the 44 nm width (M4.W.5). The flow now reads a copy of the view with 48 nm pins and the strips moved to the obstruction's edge (`make macro-lef`, `runs/macro_pins.rst`), which a small routed case shows clean by the project's own measurement; no full layout has been routed with it, and a database keeps the view that it was floorplanned with, so main's sign-off configuration fails the `macros` check on run 13.
+- Routing, DRC and LVS. The 48 router markers and the 7 shorts of the ECO's route lie where `u_cq`'s read muxes pack 467 signal pins into 25 um2 at a cell density of only 0.46 (`make pin-density`); a partial placement blockage only moved the cluster. Run 16's route, the first with the flow's register file view, ended with 2,076 markers, 1,990 of them in the same kind of cluster at (70, 40) to (100, 70) um (447 to 454 pins in 25 um2 at a density of 0.49 to 0.53), where run 16's global route had also put more of the critical nets on M6 and M7; the two causes were not told apart (`runs/route_run16.rst`). M4.S.2 and M4.W.5 lie on the register files' pins: the kit draws each as a 24 nm square on M4, 24 nm from a supply strip on 52 of the 210 pins (M4.S.2), and the unwired ones stay bare squares under the 44 nm width (M4.W.5). The flow now reads a copy of the view with 48 nm pins and the strips moved to the obstruction's edge (`make macro-lef`, `runs/macro_pins.rst`), which a small routed case shows clean by the project's own measurement; no full layout has been routed with it, and a database keeps the view that it was floorplanned with, so main's sign-off configuration fails the `macros` check on run 13.
 - Clocks. The clock report (`make targets` on run 13) misses 10 targets: g0's latest sink 489.0 ps (run 12: 573.3) and skew 96.3 ps, 177.6 ps of slew on g0's root net where the core reset synchronizer hangs, group offsets up to 37.0 ps in func, and g3 against the ring 169.4 ps in test. The tree stage now removes the tree builder's delay buffers that clock whole groups until the group means meet. On run 15's tree database that step meets the four means within 3 ps (448.2 to 451.1 ps). Run 16 ran it ahead of the macro hook, whose buffer for the staging banks hangs on g2's root net, and ended with g2 at 499.3 ps against 434.1 to 449.9 ps for the others. Main's tree stage runs it after the hook, which has not been run as a stage. On run 16's global routes the exchange between g2 and g1 fails both ways at about the same slack (-64.9 and -59.7 ps) with g2 about 55 ps late, so equal means would move that slack from one direction to the other (the g1 to g2 direction near -115 ps); the loop's data path, not the offset, has to shrink (`runs/grt_run15.rst`). The latest register of every group still misses the 450 ps insertion target on run 16 (468.7 to 520.4 ps), because g0 has no such buffer and sets the floor.
 - Sign-off. A recorded run once the classes close.
 - IR. Met for both workloads on run 13 with its ECO (flood 1.56% and 1.23%, shift 0.68% and 0.70%, against 2.4%).
-- Mutants. Two survivors remain in the draw, and the specification's Verification section argues them equivalent. Under load, signoff's proof of mutant 16 in `rce_regs` times out and counts it as a survivor, which stops the draw before the `rce_cq` survivor (flood run on run 13 and a quick run on the allocate change).
-- Known weaknesses. Keyed completions meet the 11-cycle bound with no cycle to spare. Shift group 3 holds about half the flops of the others (chains of 527 against 988 to 1,136). `signoff`'s own `utilisation_pct` divides by the square core, so the project's check (`make place-check`) counts over the L. The synchronized core reset is one buffered net to every unit, about 1 ns of buffers at SS. Chains 12 and 13 switch between the ring root and the group 3 root several times. The case generator does not model the key barrier's re-entry delay, so a new test that leaves one pending can fail on correct RTL. The abstract's OVERLAP shape is dropped by OpenROAD, whose ASAP7 technology LEF has no OVERLAP layer (`make views-check` reads it with the layer restored), and M8 and M9 between the supply straps are not obstructed. The views' constraints pick their port reference registers at SS, while sign-off picks one at each corner. The clock report reads the shift mode with the scan enable's case analysis lifted, so its shift figures equal capture's. The IR report reads the instance power lists from the scripts that `signoff` writes, and would not notice a change of their form that still parses. The RC correlation stops when its two databases differ in cells or nets, but that stop has no committed failing case. The tree stage's threshold swaps still spend SLVT (603 new SLVT cells on run 12's tree), although the comment on `repair_cells` in `flow/stage.tcl` says that repair after the tree keeps to LVT and RVT. Run 12's placement report gives test_clk1 +203.2 ps where a fresh session on the same database reads -161.7 ps; not traced. The ECO's retry on a router stop at pin access has been tried on one logged message only. The allocate unit's comment that the key compare runs ahead of the A1 select does not hold for the mapped netlist, where abc moved it behind the select. The allocate lockstep compares the table-write fields and `inc_queue` only from their first load, since neither register is reset. The queue lockstep, like the allocate one, compares the outputs of registers without reset only from their first load, and its stimulus sends about 63% of doorbells to an error and posts directly in about 4% of cycles. The exchange lockstep also compares registers without reset only from their first load, keeps the staging buffer full in about a quarter of its cycles, sends about 28% of completions to a disabled queue and shows no freed key before the push that waits on it. A net with keep does not cut abc's mapping: abc keeps the net but maps its readers from the logic behind it, so the exchange change has no kept nets in `rce_stage`, and abc still merges `push_valid` into the link decodes (about 400 ps from the decision to a next pointer in synthesis timing, as on main). The worst path into `u_stage` in synthesis timing is now the drain pick from `u_cq`'s enable and full flags through `queue_open` into the per-queue list registers (+136.8 ps), which the change does not touch. Those families lose 4 to 40 ps against main's netlist although their logic is unchanged, because abc maps the whole design anew, and the synthesized area moves by tens to hundreds of um2 with a change of a few bits (`runs/exchange_push.rst`). The doorbell's queue decode sits ahead of the port register, against the specification's rule that inputs go straight to a port register; the specification states the exception, and the worst path into `full_if_held` is now the size check behind `db_head`. The register file view's measurement is the project's own geometric reading of a small routed case, not the kit's deck, and the router's end-of-line rule alone would allow a wire 24 nm from a widened pin's strip. Two whole `signoff run`s of this design side by side exceed the machine's memory: each run's own process holds about 15.5 GB, and the kernel ended the shift run on run 13's ECO when a 9.5 GB timing session started beside them. A `make` call on a build folder made with other make variables (`FINAL_STAGE`, `DRT_END_ITERATION`) reruns the stages that they change; one such call restarted run 13's route stage, which was stopped before it wrote a database.
+- Mutants. Two survivors remain in the draw, and the specification's Verification section argues them equivalent. Under load, signoff's proof of mutant 16 in `rce_regs` times out and counts it as a survivor, which stops the draw before the `rce_cq` survivor (flood run on run 13, a quick run on the allocate change, and both quick runs on the predecoded set lines).
+- Known weaknesses. Keyed completions meet the 11-cycle bound with no cycle to spare. Shift group 3 holds about half the flops of the others (chains of 527 against 988 to 1,136). `signoff`'s own `utilisation_pct` divides by the square core, so the project's check (`make place-check`) counts over the L. The synchronized core reset is one buffered net to every unit, about 1 ns of buffers at SS. Chains 12 and 13 switch between the ring root and the group 3 root several times. The case generator does not model the key barrier's re-entry delay, so a new test that leaves one pending can fail on correct RTL. The abstract's OVERLAP shape is dropped by OpenROAD, whose ASAP7 technology LEF has no OVERLAP layer (`make views-check` reads it with the layer restored), and M8 and M9 between the supply straps are not obstructed. The views' constraints pick their port reference registers at SS, while sign-off picks one at each corner. The clock report reads the shift mode with the scan enable's case analysis lifted, so its shift figures equal capture's. The IR report reads the instance power lists from the scripts that `signoff` writes, and would not notice a change of their form that still parses. The RC correlation stops when its two databases differ in cells or nets, but that stop has no committed failing case. The tree stage's threshold swaps still spend SLVT (603 new SLVT cells on run 12's tree), although the comment on `repair_cells` in `flow/stage.tcl` says that repair after the tree keeps to LVT and RVT. Run 12's placement report gives test_clk1 +203.2 ps where a fresh session on the same database reads -161.7 ps; not traced. The ECO's retry on a router stop at pin access has been tried on one logged message only. The allocate lockstep compares the table-write fields and `inc_queue` only from their first load, since neither register is reset. The table lockstep, like the allocate one, compares the data outputs only from their first load after the first reset, and gives both macro sets the same contents instead of leaving them unknown. It alone catches a set decode that ignores the queue head's own write enable, since no bench case checks an index whose allocate waits at the head while held, dropped or keyless (all twelve bench runs pass with the command table's head enable dropped). abc maps for a 1,000 ps target without the buffer trees, so it may deepen any path under that target to save area, and the depth moves from one netlist to the next with changes elsewhere. With the predecoded set lines it mapped the response's generation and queue-pair compare 12 gates deep where main's netlist has 7, which makes the clear into `cmd_valid` the worst path into the valid bits. The `stale` case now takes about 2.7 times the cycles it took (89,520), and the table lockstep and its failing cases add about 440 s to the lockstep steps that run beside synthesis in CI, so that group may outlast synthesis. CI has not been rehearsed with them. `scripts/setup_families.tcl` counts a path as allocate only when it starts in `u_alloc`, so an allocate path that starts at the key read word (`u_cmd_table.hit_key_index`) counts as other. The queue lockstep, like the allocate one, compares the outputs of registers without reset only from their first load, and its stimulus sends about 63% of doorbells to an error and posts directly in about 4% of cycles. The exchange lockstep also compares registers without reset only from their first load, keeps the staging buffer full in about a quarter of its cycles, sends about 28% of completions to a disabled queue and shows no freed key before the push that waits on it. A net with keep does not cut abc's mapping: abc keeps the net but maps its readers from the logic behind it, so the exchange change has no kept nets in `rce_stage`, and abc still merges `push_valid` into the link decodes (about 400 ps from the decision to a next pointer in synthesis timing, as on main). The worst path into `u_stage` in synthesis timing is now the drain pick from `u_cq`'s enable and full flags through `queue_open` into the per-queue list registers (+136.8 ps), which the change does not touch. Those families lose 4 to 40 ps against main's netlist although their logic is unchanged, because abc maps the whole design anew, and the synthesized area moves by tens to hundreds of um2 with a change of a few bits (`runs/exchange_push.rst`). The doorbell's queue decode sits ahead of the port register, against the specification's rule that inputs go straight to a port register; the specification states the exception, and the worst path into `full_if_held` is now the size check behind `db_head`. The register file view's measurement is the project's own geometric reading of a small routed case, not the kit's deck, and the router's end-of-line rule alone would allow a wire 24 nm from a widened pin's strip. Two whole `signoff run`s of this design side by side exceed the machine's memory: each run's own process holds about 15.5 GB, and the kernel ended the shift run on run 13's ECO when a 9.5 GB timing session started beside them. A `make` call on a build folder made with other make variables (`FINAL_STAGE`, `DRT_END_ITERATION`) reruns the stages that they change; one such call restarted run 13's route stage, which was stopped before it wrote a database. The three lockstep testbenches repeat their run loop, reset stimulus and end-of-run report (`duplicates --change` finds 18 shared runs between the table and allocate testbenches and 10 with the queue one), and the command and key tables repeat the set predecode; neither is shared yet. The setup repair without the reconvergence credit overshoots on paths inside one group, by their credit, and its iteration bound did not bound it.
 
 ## Tools
 
@@ -51,9 +51,10 @@ The project needs these installed tools, used where they lie: `signoff` (the sig
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: the register file's sign-off Liberty and the flow's copy of its LEF (`make macro-lib macro-lef`) and the ring map check with its failing case, then `signoff run --only lock,design,bench,mutants,coverage` and the allocate and queue lockstep runs with their failing cases beside synthesis, the constraint check and the flow through placement, then the floorplan and scan check (and its failing case), and `signoff run --early` on the placed database |
+| `make ci` | the test command: the register file's sign-off Liberty and the flow's copy of its LEF (`make macro-lib macro-lef`) and the ring map check with its failing case, then `signoff run --only lock,design,bench,mutants,coverage` and the allocate, table, queue and exchange lockstep runs with their failing cases beside synthesis, the constraint check and the flow through placement, then the floorplan and scan check (and its failing case), and `signoff run --early` on the placed database |
 | `make bench` | builds the testbench with Verilator and runs its twelve runs (`make bench RUN=flood` for one) |
 | `make alloc-lockstep` | runs the allocate unit against its RTL at freeze (commit 24775b3, taken with `git show`) on random allocates, key reads and resets, four seeds of 1,000,000 cycles, comparing every output in every cycle; `make alloc-lockstep-bad` shows it failing on its cases |
+| `make table-lockstep` | runs the allocate unit with the command and key tables against the three units before the valid-bit set decodes took both allocate candidates (commit 4ff0739, taken with `git show`) on random allocates, responses, freed-key ready and resets, four seeds of 1,000,000 cycles, comparing every output, valid bit, set vector and macro port in every cycle; `make table-lockstep-bad` shows it failing on its cases |
 | `make cq-lockstep` | runs the completion queue unit against its RTL before the doorbell decode moved ahead of the port register (commit 120ca4d, taken with `git show`) on random doorbells, `CQ_CONFIG` writes, completions, drain picks and resets, four seeds of 1,000,000 cycles, comparing every output in every cycle; `make cq-lockstep-bad` shows it failing on its cases |
 | `make exchange-lockstep` | runs the completion queue and staging units together, each pair with its own completion register for credits, against the pair before the exchange change (commit 4ff0739, taken with `git show`) on random completions, doorbells, `CQ_CONFIG` writes, credits, freed keys and resets under the rules of the links, four seeds of 1,000,000 cycles, comparing every output of both units and the list registers in every cycle; `make exchange-lockstep-bad` shows it failing on its cases, and `make ci` runs both beside synthesis and placement |
 | `make bench-cases` | regenerates the stimulus and expected results in `tests/cases/` from the reference model |
@@ -79,6 +80,6 @@ The project needs these installed tools, used where they lie: `signoff` (the sig
 | `make macro-pins-check` | routes and streams a small case of two register files (FN and N) on the flow's view and measures every pin's M4 width and spacing in its GDS against 44 nm and 40 nm; `make macro-pins-check-bad` shows it failing on the kit's view and on a view whose strips reach the pins, and `make macro-pins-layout` measures any streamed layout (`MACRO_PINS_GDS`, the final GDS by default) |
 | `make views` | the hand-off views of the final database in `build/views`: timing models at SS, TT and FF (`views-lib`, each in a session of its own and marked as estimates, since the register file has a typical view only), the abstract LEF with the L as its obstruction and overlap and the supply straps on M8 and M9 (`views-abstract`), the SDC of each mode without port drivers (`views-sdc`), the GDS with the register files as named black boxes (`views-gds`), the netlist and the one SPEF that the kit's single extraction rule set gives (`views-netlist`, `views-spef`); `make views-check` reads them back against the final database and `make views-check-bad` shows it failing on its cases. Built and checked on run 12's final database (accffeb), every view passing |
 
-On a clean checkout of commit 58d15e8 with an empty home folder, `.ci/run` passed its 14 steps in 37 minutes 23 seconds on this machine, beside run 16's global-route repair and detailed route: synthesis 584 s, placement 1,211 s, the constraint check 176 s, the function checks 777 s, the four lockstep steps 366 s beside synthesis, and `signoff run --early` 419 s. Placement dominates. It took 731 s in the rehearsal of ef54e15 and 1,127 s, 1,143 s and 1,211 s in the three since (the first of them, of b22b57e, on a quiet machine), so the rise is not load alone; the cause is not traced.
+On a clean checkout of commit dfc7176 with an empty home folder, `.ci/run` passed its 16 steps in 39 minutes 1 second on this machine, beside run 16's finish stage and two timing trials: synthesis 512 s, placement 1,238 s, the constraint check 164 s, the function checks 732 s, the six lockstep steps 674 s beside synthesis (the table lockstep and its failing cases 350 s of it), and `signoff run --early` 401 s. Placement dominates. It took 731 s in the rehearsal of ef54e15 and between 1,127 s and 1,238 s in the four since (the first of them, of b22b57e, on a quiet machine), so the rise is not load alone; the cause is not traced.
 
 `build/` is a working folder and is never committed. Each stage reruns when the content of its inputs changes (`scripts/stamp.sh`). Blank lines and comment-only lines of Tcl and SDC files are left out of the hash, so a change of comment alone reruns nothing.
