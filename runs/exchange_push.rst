@@ -227,7 +227,8 @@ the link load, and take an entry without a push.
 
 A failing run stops after 100 mismatching cycles. The four seeds took
 565 s with their build on one job, and the five cases 563 s with two build
-jobs.
+jobs. ``make cq-lockstep``, which runs ``rce_cq`` alone against its RTL of
+commit 120ca4d, passed its four seeds on the new unit as well.
 
 Synthesis timing
 ----------------
@@ -356,8 +357,17 @@ met::
         utilization placed: 57.23% (repair buffers included)
    floorplan and scan targets met
 
-Main's RTL stands at 54.39% (not rerun here), so the change spends 0.15
-points of the 0.61 that remain under 55.0%. The placement's own timing report read -1,151.65 ps before
+Main's RTL before the set decodes stood at 54.39% (not rerun here), so the
+change alone spends 0.15 points. Main then took the valid-bit set decodes
+(54.46% in their record). After main was merged into this branch (commit
+04073a7), ``make synth`` gave 80,307 cells and 14,935.0 um2 (546.8 s, 4.8
+GB), 62.0 um2 over the 14,873.0 um2 of the set decodes alone, and the
+placement of ``make place-check`` printed::
+
+   utilization at global placement 54.68% (16308 of 29826 um2)
+
+which leaves 0.32 points under 55.0%. The check's own lines on that
+placement were not read before this record was written. The placement's own timing report read -1,151.65 ps before
 repair (ideal clocks), which was not compared with main's.
 
 Not run
@@ -368,7 +378,8 @@ and its endpoint count are not measured, and the synthesis figures above have
 no wires and no 5% derate. ``make synth-timing`` itself was not run, because
 its rule starts OpenROAD on four threads; its script ran on two cores in a
 session that added the path queries. ``make ci`` was not run as a whole, nor
-``make alloc-lockstep``, whose unit is unchanged. Signoff's gatesim, equivalence and rtl checks, the
+``make alloc-lockstep`` and ``make table-lockstep``, whose units are
+unchanged. Signoff's gatesim, equivalence and rtl checks, the
 constraint check, the scan and reset simulations and ``signoff run --early``
 were not run on the new netlist. The lockstep run is random stimulus, not a
 proof, and it compares the registers that are not reset only from their first
