@@ -22,7 +22,7 @@ The block is **not signed off**. The layout of record is run 13 with its ECO (`r
 | Static IR drop per rail at 1.25 x power | at most 3% (2.4% at the measured power) | flood 1.56% (VDD) and 1.23% (VSS) at 74.04 mW, 1.95% and 1.54% at 1.25 times; shift 0.68% and 0.70% at 54.07 mW, 0.85% and 0.88% at 1.25 times (`make ir-report`, maps in `runs/ir_eco13_*.png`) | 1baf355, run 13 ECO, flood and shift runs |
 | Power, flood and shift workloads | none set | flood 74.04 mW (macros 42.0 at 3 mW each, standard cells 32.03); shift 54.07 mW (macros 42.0, standard cells 12.07) (`make ir-report`, from the power check's instance table) | 1baf355, run 13 ECO, flood and shift runs |
 | DRC and LVS | no class beyond a stock block's | M4.S.2 (366) and M4.W.5 (42) on the register files' 24 nm M4 pins, V1.S.3 (287) and one V6.S.1-2-3, on 89 of 441 windows; 7 LVS shorts; 46 routing markers by `signoff` (the router: 48), all in the crowded middle of the south arm | 1baf355, run 13 ECO, flood run |
-| Utilization over the L | 54% | 54.47% at global placement (205.2 um L, 29,826 um2, run 13; run 15 54.39%; 54.46% with the predecoded set lines, `make place-check`), 60.99% on the final database after the ECO with the tree, repair and hold cells | 1baf355, run 13 ECO, `make targets`; set lines: f2732ed |
+| Utilization over the L | 54% | 54.47% at global placement (205.2 um L, 29,826 um2, run 13; run 15 54.39%; 54.46% with the predecoded set lines and 54.68% with them and the exchange change, `make place-check`), 60.99% on the final database after the ECO with the tree, repair and hold cells | 1baf355, run 13 ECO, `make targets`; set lines: f2732ed |
 | Cells | about 80,000 at NUM_QP = 48 (the statement of work's estimate of 50,000, corrected in the specification's size derivation; bar 100,000) | 78,837 at synthesis (run 11, reused by runs 12 and 13), 94,970 on run 13's final database after the ECO before fill (taps aside); 78,572 at synthesis of the RTL of run 15, 79,561 with the predecoded set lines | 1baf355, run 13 ECO; run 15; set lines: 95ac3e2 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 19 of 20 (95%) | 0d90e01, `signoff --only lock,design,bench,mutants,coverage` (6c34e1f gave the same) |
 | Coverage | 90% of lines and branches | 100% of lines (952), 99.75% of branches (397 of 398) | 0d90e01, same run |
