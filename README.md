@@ -80,6 +80,6 @@ The project needs these installed tools, used where they lie: `signoff` (the sig
 | `make macro-pins-check` | routes and streams a small case of two register files (FN and N) on the flow's view and measures every pin's M4 width and spacing in its GDS against 44 nm and 40 nm; `make macro-pins-check-bad` shows it failing on the kit's view and on a view whose strips reach the pins, and `make macro-pins-layout` measures any streamed layout (`MACRO_PINS_GDS`, the final GDS by default) |
 | `make views` | the hand-off views of the final database in `build/views`: timing models at SS, TT and FF (`views-lib`, each in a session of its own and marked as estimates, since the register file has a typical view only), the abstract LEF with the L as its obstruction and overlap and the supply straps on M8 and M9 (`views-abstract`), the SDC of each mode without port drivers (`views-sdc`), the GDS with the register files as named black boxes (`views-gds`), the netlist and the one SPEF that the kit's single extraction rule set gives (`views-netlist`, `views-spef`); `make views-check` reads them back against the final database and `make views-check-bad` shows it failing on its cases. Built and checked on run 12's final database (accffeb), every view passing |
 
-On a clean checkout of commit dfc7176 with an empty home folder, `.ci/run` passed its 16 steps in 39 minutes 1 second on this machine, beside run 16's finish stage and two timing trials: synthesis 512 s, placement 1,238 s, the constraint check 164 s, the function checks 732 s, the six lockstep steps 674 s beside synthesis (the table lockstep and its failing cases 350 s of it), and `signoff run --early` 401 s. Placement dominates. It took 731 s in the rehearsal of ef54e15 and between 1,127 s and 1,238 s in the four since (the first of them, of b22b57e, on a quiet machine), so the rise is not load alone; the cause is not traced.
+On a clean checkout of commit cbeafa1 with an empty home folder, `.ci/run` passed its 18 steps in 36 minutes 24 seconds on this machine: synthesis 514 s, placement 1,064 s, the constraint check 165 s, the function checks 735 s, the allocate, queue and table lockstep steps beside synthesis and the exchange lockstep steps (880 s) beside placement, and `signoff run --early`. The rehearsal of dfc7176 before the exchange change passed 16 steps in 39 minutes 1 second. Placement dominates. It took 731 s in the rehearsal of ef54e15, between 1,127 s and 1,238 s in the four after it and 1,064 s in the last (the first of them, of b22b57e, on a quiet machine), so the rise is not load alone; the cause is not traced.
 
 `build/` is a working folder and is never committed. Each stage reruns when the content of its inputs changes (`scripts/stamp.sh`). Blank lines and comment-only lines of Tcl and SDC files are left out of the hash, so a change of comment alone reruns nothing.
