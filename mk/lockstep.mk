@@ -2,6 +2,7 @@ LOCKSTEP_DIR := $(BUILD)/lockstep
 LOCKSTEP_SEEDS := 1 2 3 4
 LOCKSTEP_CYCLES := 1000000
 LOCKSTEP_JOBS ?= 4
+LOCKSTEP_HARNESS := tb/rce_lockstep.svh
 
 # allocate unit
 LOCKSTEP_TB := tb/rce_alloc_lockstep_tb.sv
@@ -54,7 +55,7 @@ define lockstep_build
 	@mkdir -p $(1)
 	verilator --binary --timing -j $(LOCKSTEP_JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  --x-assign unique --x-initial unique --timescale 1ns/1ps \
-	  --top-module $(5) -Mdir $(1)/obj \
+	  --top-module $(5) -Mdir $(1)/obj -Itb \
 	  rtl/rce_pkg.sv $(3) $(2) $(4) > $(1)/build.log 2>&1 \
 	  || { tail -n 40 $(1)/build.log; exit 1; }
 endef
@@ -98,7 +99,7 @@ define lockstep_bad
 	done
 endef
 
-$(LOCKSTEP_DIR)/new/obj/Vrce_alloc_lockstep_tb: rtl/rce_pkg.sv rtl/rce_alloc.sv $(LOCKSTEP_FROZEN) $(LOCKSTEP_TB) mk/lockstep.mk
+$(LOCKSTEP_DIR)/new/obj/Vrce_alloc_lockstep_tb: rtl/rce_pkg.sv rtl/rce_alloc.sv $(LOCKSTEP_FROZEN) $(LOCKSTEP_TB) $(LOCKSTEP_HARNESS) mk/lockstep.mk
 	$(call lockstep_build,$(LOCKSTEP_DIR)/new,rtl/rce_alloc.sv,$(LOCKSTEP_FROZEN),$(LOCKSTEP_TB),rce_alloc_lockstep_tb)
 
 alloc-lockstep: $(LOCKSTEP_DIR)/new/obj/Vrce_alloc_lockstep_tb
@@ -107,7 +108,7 @@ alloc-lockstep: $(LOCKSTEP_DIR)/new/obj/Vrce_alloc_lockstep_tb
 alloc-lockstep-bad: $(LOCKSTEP_FROZEN)
 	$(call lockstep_bad,$(LOCKSTEP_BAD),rce_alloc,$(LOCKSTEP_DIR),rce_alloc_lockstep_tb,alloc-lockstep-case)
 
-$(CQ_LOCKSTEP_DIR)/new/obj/Vrce_cq_lockstep_tb: rtl/rce_pkg.sv rtl/rce_cq.sv $(CQ_LOCKSTEP_FROZEN) $(CQ_LOCKSTEP_TB) mk/lockstep.mk
+$(CQ_LOCKSTEP_DIR)/new/obj/Vrce_cq_lockstep_tb: rtl/rce_pkg.sv rtl/rce_cq.sv $(CQ_LOCKSTEP_FROZEN) $(CQ_LOCKSTEP_TB) $(LOCKSTEP_HARNESS) mk/lockstep.mk
 	$(call lockstep_build,$(CQ_LOCKSTEP_DIR)/new,rtl/rce_cq.sv,$(CQ_LOCKSTEP_FROZEN),$(CQ_LOCKSTEP_TB),rce_cq_lockstep_tb)
 
 cq-lockstep: $(CQ_LOCKSTEP_DIR)/new/obj/Vrce_cq_lockstep_tb
@@ -116,7 +117,7 @@ cq-lockstep: $(CQ_LOCKSTEP_DIR)/new/obj/Vrce_cq_lockstep_tb
 cq-lockstep-bad: $(CQ_LOCKSTEP_FROZEN)
 	$(call lockstep_bad,$(CQ_LOCKSTEP_BAD),rce_cq,$(CQ_LOCKSTEP_DIR),rce_cq_lockstep_tb,cq-lockstep-case)
 
-$(TABLE_LOCKSTEP_DIR)/new/obj/Vrce_table_lockstep_tb: rtl/rce_pkg.sv $(TABLE_LOCKSTEP_SOURCES) $(TABLE_LOCKSTEP_FROZEN) $(TABLE_LOCKSTEP_TB) mk/lockstep.mk
+$(TABLE_LOCKSTEP_DIR)/new/obj/Vrce_table_lockstep_tb: rtl/rce_pkg.sv $(TABLE_LOCKSTEP_SOURCES) $(TABLE_LOCKSTEP_FROZEN) $(TABLE_LOCKSTEP_TB) $(LOCKSTEP_HARNESS) mk/lockstep.mk
 	$(call lockstep_build,$(TABLE_LOCKSTEP_DIR)/new,$(TABLE_LOCKSTEP_SOURCES),$(TABLE_LOCKSTEP_FROZEN),$(TABLE_LOCKSTEP_TB),rce_table_lockstep_tb)
 
 table-lockstep: $(TABLE_LOCKSTEP_DIR)/new/obj/Vrce_table_lockstep_tb

@@ -14,7 +14,7 @@ EXCHANGE_LOCKSTEP_FROZEN := $(EXCHANGE_LOCKSTEP_UNITS:%=$(EXCHANGE_LOCKSTEP_DIR)
 $(EXCHANGE_LOCKSTEP_DIR)/%_frozen.sv: mk/lockstep_exchange.mk
 	$(call lockstep_frozen,$(EXCHANGE_LOCKSTEP_FROZEN_COMMIT),$*,$@)
 
-$(EXCHANGE_LOCKSTEP_DIR)/new/obj/Vrce_exchange_lockstep_tb: rtl/rce_pkg.sv $(EXCHANGE_LOCKSTEP_SOURCES) $(EXCHANGE_LOCKSTEP_FROZEN) $(EXCHANGE_LOCKSTEP_TB) mk/lockstep_exchange.mk
+$(EXCHANGE_LOCKSTEP_DIR)/new/obj/Vrce_exchange_lockstep_tb: rtl/rce_pkg.sv $(EXCHANGE_LOCKSTEP_SOURCES) $(EXCHANGE_LOCKSTEP_FROZEN) $(EXCHANGE_LOCKSTEP_TB) $(LOCKSTEP_HARNESS) mk/lockstep_exchange.mk
 	$(call lockstep_build,$(EXCHANGE_LOCKSTEP_DIR)/new,$(EXCHANGE_LOCKSTEP_SOURCES),$(EXCHANGE_LOCKSTEP_FROZEN),$(EXCHANGE_LOCKSTEP_TB),rce_exchange_lockstep_tb)
 
 exchange-lockstep: $(EXCHANGE_LOCKSTEP_DIR)/new/obj/Vrce_exchange_lockstep_tb

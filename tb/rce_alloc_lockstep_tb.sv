@@ -7,8 +7,8 @@ module rce_alloc_lockstep_tb;
   localparam int NUM_QP = 48;
   localparam int OUT_W = 1 + 1 + 10 + 64 + 1 + 10 + 32 + 1 + 8 + 1;
 
-  logic clk = 1'b0;
-  logic rst;
+  `include "rce_lockstep.svh"
+
   logic alc_valid;
   logic [127:0] alc_data;
   logic key_rd_valid;
@@ -78,8 +78,6 @@ module rce_alloc_lockstep_tb;
     .ev_alc_error (new_ev_alc_error)
   );
 
-  always #0.6 clk = ~clk;
-
   // outputs side by side
   logic [OUT_W-1:0] frozen_out;
   logic [OUT_W-1:0] new_out;
@@ -93,7 +91,6 @@ module rce_alloc_lockstep_tb;
   // The port register and inc_queue are not reset, and each design starts from
   // its own random values. The table write fields are judged from the first
   // edge that loads the port register, inc_queue from its first load.
-  logic reset_seen;
   logic port_loaded;
   logic queue_loaded;
 
@@ -104,20 +101,13 @@ module rce_alloc_lockstep_tb;
                   CONTROL_BITS | (port_loaded ? ~(CONTROL_BITS | INC_QUEUE_BITS) : '0) | (queue_loaded ? INC_QUEUE_BITS : '0);
 
   // stimulus policy, drawn again for every phase
-  int phase_left;
   int alc_chance;
   int key_chance;
   int meet_chance;
   int present_chance;
   int illegal_chance;
-  int reset_chance;
-  int reset_left;
 
   // figures
-  longint cycles;
-  longint cycle_limit;
-  longint mismatches;
-  longint resets;
   longint writes;
   longint key_writes;
   longint errors;
@@ -130,7 +120,6 @@ module rce_alloc_lockstep_tb;
   endfunction
 
   task automatic new_phase();
-    phase_left = $urandom_range(200, 3000);
     alc_chance = $urandom_range(0, 4) * 25;
     key_chance = $urandom_range(0, 4) * 25;
     meet_chance = $urandom_range(0, 4) * 25;
@@ -138,10 +127,6 @@ module rce_alloc_lockstep_tb;
     illegal_chance = $urandom_range(0, 1) * 10;
     reset_chance = $urandom_range(0, 1) * 2;
   endtask
-
-  function automatic logic chance(int percent);
-    return $urandom_range(0, 99) < percent;
-  endfunction
 
   function automatic logic [127:0] allocate();
     logic [127:0] data;
@@ -158,36 +143,26 @@ module rce_alloc_lockstep_tb;
   endfunction
 
   initial begin
-    if (!$value$plusargs("cycles=%d", cycle_limit)) begin
-      cycle_limit = 1000000;
-    end
-    rst = 1'b1;
+    start_run();
     alc_valid = 1'b0;
     alc_data = '0;
     key_rd_valid = 1'b0;
     key_rd_word = '0;
-    reset_left = 3;
-    reset_seen = 1'b0;
     port_loaded = 1'b0;
     queue_loaded = 1'b0;
-    cycles = 0;
-    mismatches = 0;
-    resets = 0;
     writes = 0;
     key_writes = 0;
     errors = 0;
     holds = 0;
     ready_low = 0;
     full_cycles = 0;
-    new_phase();
+    start_phase();
   end
 
   always @(posedge clk) begin
     // compare
     if (((frozen_out ^ new_out) & judged) != '0) begin
-      mismatches++;
-      if (mismatches <= 5) begin
-        $display("LOCKSTEP MISMATCH cycle %0d", cycles);
+      if (count_mismatch()) begin
         $display("  frozen ready %b wr %b %h %h kwr %b %h %h inc %b %h error %b", frozen_alc_ready, frozen_wr_valid,
                  frozen_wr_index, frozen_wr_entry, frozen_kwr_valid, frozen_kwr_index, frozen_kwr_key,
                  frozen_inc_valid, frozen_inc_queue, frozen_ev_alc_error);
@@ -205,12 +180,9 @@ module rce_alloc_lockstep_tb;
     if (reset_seen && frozen_wr_valid) begin
       queue_loaded = 1'b1;
     end
-    if (rst) begin
-      reset_seen = 1'b1;
-    end
+    count_edge();
 
     // figures
-    cycles++;
     if (reset_seen && !rst) begin
       writes += longint'(frozen_wr_valid);
       key_writes += longint'(frozen_kwr_valid);
@@ -220,38 +192,20 @@ module rce_alloc_lockstep_tb;
       full_cycles += longint'(u_frozen.fifo_count == 3'(ALLOC_DEPTH));
     end
 
-    if (cycles == cycle_limit) begin
-      $display("FIGURE lockstep_cycles %0d", cycles);
-      $display("FIGURE resets %0d", resets);
+    if (run_over()) begin
+      report_run();
       $display("FIGURE writes %0d", writes);
       $display("FIGURE key_writes %0d", key_writes);
       $display("FIGURE dropped %0d", errors);
       $display("FIGURE holds %0d", holds);
       $display("FIGURE ready_low_cycles %0d", ready_low);
       $display("FIGURE four_waiting_cycles %0d", full_cycles);
-      if (mismatches != 0) begin
-        $display("LOCKSTEP FAIL %0d mismatching cycles", mismatches);
-      end else begin
-        $display("LOCKSTEP PASS");
-      end
-      $finish;
+      finish_run(1'b1, "");
     end
 
     // stimulus for the next cycle
-    phase_left--;
-    if (phase_left == 0) begin
-      new_phase();
-    end
-    if (reset_left > 0) begin
-      rst <= 1'b1;
-      reset_left--;
-    end else if ($urandom_range(0, 999) < reset_chance) begin
-      rst <= 1'b1;
-      reset_left = $urandom_range(0, 3);
-      resets++;
-    end else begin
-      rst <= 1'b0;
-    end
+    step_phase();
+    drive_reset(1000, 0);
     alc_valid <= chance(alc_chance);
     alc_data <= allocate();
     key_rd_valid <= chance(key_chance);

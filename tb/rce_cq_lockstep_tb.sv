@@ -6,8 +6,7 @@ module rce_cq_lockstep_tb;
   localparam int OUT_W = 1 + 16 + 16 + 1 + 16 + 1 + 1 + NUM_QP + 128 + 1 + 6 + 1 + 1 + 8 + NUM_QP
                          + 1 + 1 + 1 + 8 + 16 + 1 + 128;
 
-  logic clk = 1'b0;
-  logic rst;
+  `include "rce_lockstep.svh"
 
   logic              cq_in_valid;
   logic [7:0]        cq_in_queue;
@@ -87,8 +86,6 @@ module rce_cq_lockstep_tb;
     `RCE_CQ_LOCKSTEP_PORTS(new_out)
   );
 
-  always #0.6 clk = ~clk;
-
   // The data outputs (entries, key sequence, queue and slot of the load, the
   // status read, flush_queue) come from flops that are not reset, and each
   // design starts from its own random values. They are judged from the third
@@ -98,14 +95,11 @@ module rce_cq_lockstep_tb;
                                                128'd0, 1'b1, 6'd0, 1'b1, 1'b1, 8'd0, {NUM_QP{1'b1}},
                                                1'b1, 1'b1, 1'b1, 8'd0, 16'd0, 1'b0, 128'd0};
 
-  logic reset_seen;
   logic entry_loaded;
-  int   edges_after_reset;
 
   assign judged = !reset_seen ? '0 : (entry_loaded && edges_after_reset >= 3) ? '1 : CONTROL_BITS;
 
   // stimulus policy, drawn again for every phase
-  int phase_left;
   int db_chance;
   int cfg_chance;
   int cq_chance;
@@ -113,8 +107,6 @@ module rce_cq_lockstep_tb;
   int keyed_chance;
   int credit_chance;
   int staged_chance;
-  int reset_chance;
-  int reset_left;
   int size_mode;
   int head_mode;
   int queue_mode;
@@ -123,10 +115,6 @@ module rce_cq_lockstep_tb;
   int focus [3];
 
   // figures
-  longint cycles;
-  longint cycle_limit;
-  longint mismatches;
-  longint resets;
   longint doorbells;
   longint accepted;
   longint errors;
@@ -141,10 +129,6 @@ module rce_cq_lockstep_tb;
   logic [NUM_QP-1:0] rung;
   logic [NUM_QP-1:0] filled;
   logic [NUM_QP-1:0] config_prev;
-
-  function automatic logic chance(int percent);
-    return $urandom_range(0, 99) < percent;
-  endfunction
 
   function automatic int pick_queue();
     case (queue_mode)
@@ -193,7 +177,6 @@ module rce_cq_lockstep_tb;
   endfunction
 
   task automatic new_phase();
-    phase_left = $urandom_range(200, 3000);
     db_chance = $urandom_range(0, 4) * 25;
     cfg_chance = $urandom_range(0, 3) * 10;
     cq_chance = $urandom_range(0, 4) * 25;
@@ -213,10 +196,7 @@ module rce_cq_lockstep_tb;
   endtask
 
   initial begin
-    if (!$value$plusargs("cycles=%d", cycle_limit)) begin
-      cycle_limit = 1000000;
-    end
-    rst = 1'b1;
+    start_run();
     cq_in_valid = 1'b0;
     cq_in_queue = '0;
     cq_in_entry = '0;
@@ -234,13 +214,7 @@ module rce_cq_lockstep_tb;
     drain_pick = '0;
     credit_any = 1'b0;
     credit_two = 1'b0;
-    reset_left = 3;
-    reset_seen = 1'b0;
     entry_loaded = 1'b0;
-    edges_after_reset = 0;
-    cycles = 0;
-    mismatches = 0;
-    resets = 0;
     doorbells = 0;
     accepted = 0;
     errors = 0;
@@ -255,7 +229,7 @@ module rce_cq_lockstep_tb;
     picks = 0;
     rung = '0;
     filled = '0;
-    new_phase();
+    start_phase();
   end
 
   always @(posedge clk) begin
@@ -263,9 +237,7 @@ module rce_cq_lockstep_tb;
 
     // compare
     if (((frozen_out ^ new_out) & judged) != '0) begin
-      mismatches++;
-      if (mismatches <= 5) begin
-        $display("LOCKSTEP MISMATCH cycle %0d", cycles);
+      if (count_mismatch()) begin
         $display("  differing bits %h", (frozen_out ^ new_out) & judged);
         $display("  frozen error %b open %h load %b %h %h stat %b %h %h %h", u_frozen.ev_db_error, u_frozen.queue_open,
                  u_frozen.cpl_load, u_frozen.cpl_load_queue, u_frozen.cpl_load_slot, u_frozen.stat_cq_enable,
@@ -280,15 +252,9 @@ module rce_cq_lockstep_tb;
     if (reset_seen && cq_in_valid) begin
       entry_loaded = 1'b1;
     end
-    if (rst) begin
-      reset_seen = 1'b1;
-    end
-    if (reset_seen && edges_after_reset < 3) begin
-      edges_after_reset++;
-    end
+    count_edge();
 
     // figures, taken from the frozen unit
-    cycles++;
     if (reset_seen && !rst) begin
       doorbells += longint'(u_frozen.db_valid_port);
       accepted += longint'(|u_frozen.db_write);
@@ -306,9 +272,8 @@ module rce_cq_lockstep_tb;
     end
     config_prev = u_frozen.cfg_select;
 
-    if (cycles == cycle_limit) begin
-      $display("FIGURE lockstep_cycles %0d", cycles);
-      $display("FIGURE resets %0d", resets);
+    if (run_over()) begin
+      report_run();
       $display("FIGURE doorbells %0d", doorbells);
       $display("FIGURE doorbells_accepted %0d", accepted);
       $display("FIGURE doorbell_errors %0d", errors);
@@ -322,32 +287,13 @@ module rce_cq_lockstep_tb;
       $display("FIGURE full_cycles %0d", full_cycles);
       $display("FIGURE direct_posts %0d", direct_posts);
       $display("FIGURE drain_picks %0d", picks);
-      if (mismatches != 0) begin
-        $display("LOCKSTEP FAIL %0d mismatching cycles", mismatches);
-      end else if (rung != '1 || filled != '1 || config_on_doorbell == 0 || config_ahead_of_doorbell == 0
-                   || config_on_advance == 0 || resets == 0) begin
-        $display("LOCKSTEP FAIL stimulus missed a queue, a collision or a reset");
-      end else begin
-        $display("LOCKSTEP PASS");
-      end
-      $finish;
+      finish_run(rung == '1 && filled == '1 && config_on_doorbell != 0 && config_ahead_of_doorbell != 0
+                 && config_on_advance != 0 && resets != 0, "stimulus missed a queue, a collision or a reset");
     end
 
     // stimulus for the next cycle
-    phase_left--;
-    if (phase_left == 0) begin
-      new_phase();
-    end
-    if (reset_left > 0) begin
-      rst <= 1'b1;
-      reset_left--;
-    end else if ($urandom_range(0, 999) < reset_chance) begin
-      rst <= 1'b1;
-      reset_left = $urandom_range(0, 3);
-      resets++;
-    end else begin
-      rst <= 1'b0;
-    end
+    step_phase();
+    drive_reset(1000, 0);
 
     queue = pick_queue();
     db_valid <= chance(db_chance);

@@ -5,8 +5,7 @@ module rce_exchange_lockstep_tb;
   localparam int NUM_QP = 48;
   localparam int ENTRIES = rce_pkg::STAGE_ENTRIES;
 
-  logic clk = 1'b0;
-  logic rst;
+  `include "rce_lockstep.svh"
 
   logic              cq_in_valid;
   logic [7:0]        cq_in_queue;
@@ -129,8 +128,6 @@ module rce_exchange_lockstep_tb;
 
   `undef RCE_EXCHANGE_PAIR
 
-  always #0.6 clk = ~clk;
-
   // judging
   // Control outputs and reset list state are judged from the first reset edge.
   // The data registers are not reset and start from each design's own random
@@ -140,17 +137,14 @@ module rce_exchange_lockstep_tb;
   // completion register from its first load. A link's key number, wait flag
   // and barrier are judged once a push has written them, and the first and
   // last pointers of a queue while its list is not empty.
-  logic reset_seen;
   logic entry_loaded;
   logic entry_read;
   logic cpl_loaded;
-  int   edges_after_reset;
   logic judge_control;
   logic judge_data;
   logic [ENTRIES-1:0] link_written;
 
   // stimulus policy, drawn again for every phase
-  int phase_left;
   int cq_chance;
   int keyed_chance;
   int key_ready_chance;
@@ -162,7 +156,6 @@ module rce_exchange_lockstep_tb;
   int enable_chance;
   int size_mode;
   int queue_mode;
-  int reset_chance;
   int focus [3];
 
   // link partners
@@ -175,7 +168,6 @@ module rce_exchange_lockstep_tb;
   // eight cycles apart, fewer than the ring needs for an access. The DMA writer
   // returns one credit for every completion after a delay, and all its credits
   // after each reset.
-  int reset_left;
   int quiet_left;
   int config_gap;
   int keys_pushed;
@@ -185,10 +177,6 @@ module rce_exchange_lockstep_tb;
   int dma_release [$];
 
   // figures, taken from the frozen pair
-  longint cycles;
-  longint cycle_limit;
-  longint mismatches;
-  longint resets;
   longint completions;
   longint pushes;
   longint direct_posts;
@@ -209,10 +197,6 @@ module rce_exchange_lockstep_tb;
   longint keys_taken;
   int     listed_most;
   logic [NUM_QP-1:0] pick_last;
-
-  function automatic logic chance(int percent);
-    return $urandom_range(0, 99) < percent;
-  endfunction
 
   function automatic int pick_queue();
     case (queue_mode)
@@ -241,7 +225,6 @@ module rce_exchange_lockstep_tb;
   endfunction
 
   task automatic new_phase();
-    phase_left = $urandom_range(200, 3000);
     cq_chance = $urandom_range(0, 4) * 25;
     keyed_chance = $urandom_range(0, 3) * 30;
     key_ready_chance = $urandom_range(0, 4) * 25;
@@ -279,10 +262,7 @@ module rce_exchange_lockstep_tb;
   endtask
 
   initial begin
-    if (!$value$plusargs("cycles=%d", cycle_limit)) begin
-      cycle_limit = 1000000;
-    end
-    rst = 1'b1;
+    start_run();
     cq_in_valid = 1'b0;
     cq_in_queue = '0;
     cq_in_entry = '0;
@@ -299,22 +279,16 @@ module rce_exchange_lockstep_tb;
     key_valid = 1'b0;
     key_ready = 1'b0;
     cpl_credit = 1'b0;
-    reset_left = 3;
     quiet_left = 0;
     config_gap = 0;
     keys_pushed = 0;
     keys_accepted = 0;
     dma_buffer = 16;
     dma_owed = 0;
-    reset_seen = 1'b0;
     entry_loaded = 1'b0;
     entry_read = 1'b0;
     cpl_loaded = 1'b0;
-    edges_after_reset = 0;
     link_written = '0;
-    cycles = 0;
-    mismatches = 0;
-    resets = 0;
     completions = 0;
     pushes = 0;
     direct_posts = 0;
@@ -335,7 +309,7 @@ module rce_exchange_lockstep_tb;
     keys_taken = 0;
     listed_most = 0;
     pick_last = '0;
-    new_phase();
+    start_phase();
   end
 
   assign judge_control = reset_seen;
@@ -346,7 +320,7 @@ module rce_exchange_lockstep_tb;
 
   task automatic fault(string name);
     cycle_faults++;
-    if (mismatches < 5 && cycle_faults <= 4) begin
+    if (mismatches < MISMATCHES_SHOWN && cycle_faults <= 4) begin
       $display("LOCKSTEP MISMATCH cycle %0d %s", cycles, name);
     end
   endtask
@@ -354,7 +328,7 @@ module rce_exchange_lockstep_tb;
   `define RCE_EXCHANGE_SAME(judge, name) \
     if ((judge) && frozen_``name !== new_``name) begin \
       fault(`"name`"); \
-      if (mismatches < 5) $display("  frozen %h new %h", frozen_``name, new_``name); \
+      if (mismatches < MISMATCHES_SHOWN) $display("  frozen %h new %h", frozen_``name, new_``name); \
     end
 
   `define RCE_EXCHANGE_SAME_INSIDE(judge, name, label) \
@@ -448,15 +422,9 @@ module rce_exchange_lockstep_tb;
         link_written[e] = 1'b1;
       end
     end
-    if (rst) begin
-      reset_seen = 1'b1;
-    end
-    if (reset_seen && edges_after_reset < 3) begin
-      edges_after_reset++;
-    end
+    count_edge();
 
     // figures
-    cycles++;
     if (reset_seen && !rst) begin
       completions += longint'(u_frozen.units.u_cq.r7_valid);
       pushes += longint'(frozen_push_valid);
@@ -486,10 +454,8 @@ module rce_exchange_lockstep_tb;
       pick_last = frozen_drain_pick;
     end
 
-    // a failing run stops early, since the cases only need to fail
-    if (cycles == cycle_limit || mismatches == 100) begin
-      $display("FIGURE lockstep_cycles %0d", cycles);
-      $display("FIGURE resets %0d", resets);
+    if (run_over()) begin
+      report_run();
       $display("FIGURE completions %0d", completions);
       $display("FIGURE pushes %0d", pushes);
       $display("FIGURE direct_posts %0d", direct_posts);
@@ -509,35 +475,19 @@ module rce_exchange_lockstep_tb;
       $display("FIGURE refills %0d", refills);
       $display("FIGURE keys_accepted %0d", keys_taken);
       $display("FIGURE listed_most %0d", listed_most);
-      if (mismatches != 0) begin
-        $display("LOCKSTEP FAIL %0d mismatching cycles", mismatches);
-      end else if (resets == 0 || pushes == 0 || direct_posts == 0 || repeat_picks == 0 || pop_with_push == 0
-                   || post_meets_drain == 0 || blocked_by_pick == 0 || flushed_entries == 0 || full_cycles == 0
-                   || last_free_appends == 0 || waiting_pushes == 0 || rearms == 0 || refills == 0) begin
-        $display("LOCKSTEP FAIL stimulus missed a full buffer, a flush, a barrier or a collision");
-      end else begin
-        $display("LOCKSTEP PASS");
-      end
-      $finish;
+      finish_run(resets != 0 && pushes != 0 && direct_posts != 0 && repeat_picks != 0 && pop_with_push != 0
+                 && post_meets_drain != 0 && blocked_by_pick != 0 && flushed_entries != 0 && full_cycles != 0
+                 && last_free_appends != 0 && waiting_pushes != 0 && rearms != 0 && refills != 0,
+                 "stimulus missed a full buffer, a flush, a barrier or a collision");
     end
 
     // stimulus for the next cycle
-    phase_left--;
-    if (phase_left == 0) begin
-      new_phase();
-    end
+    step_phase();
 
-    if (reset_left > 0) begin
-      rst <= 1'b1;
-      reset_left--;
+    // the links stay idle for two cycles after a reset
+    drive_reset(10000, 50);
+    if (rst_next) begin
       quiet_left = 2;
-    end else if ($urandom_range(0, 9999) < reset_chance) begin
-      rst <= 1'b1;
-      reset_left = chance(50) ? 39 : $urandom_range(0, 3);
-      quiet_left = 2;
-      resets++;
-    end else begin
-      rst <= 1'b0;
     end
 
     if (rst || reset_left > 0) begin

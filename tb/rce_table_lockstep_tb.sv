@@ -10,8 +10,8 @@ module rce_table_lockstep_tb;
   localparam int BANK_W = 1 + 7 + 1 + 7 + 64 + 64;
   localparam int BANKS = CMD_BANKS + KEY_BANKS;
 
-  logic clk = 1'b0;
-  logic rst;
+  `include "rce_lockstep.svh"
+
   logic alc_valid;
   logic [127:0] alc_data;
   logic in_valid;
@@ -252,8 +252,6 @@ module rce_table_lockstep_tb;
     .ev_key_mismatch  (new_ev_key_mismatch)
   );
 
-  always #0.6 clk = ~clk;
-
   // outputs side by side
   logic [CONTROL_W-1:0] frozen_control;
   logic [CONTROL_W-1:0] new_control;
@@ -277,6 +275,11 @@ module rce_table_lockstep_tb;
                      new_hit_queue, new_hit_key_present, new_hit_key_index, new_hit_capsule,
                      new_cq_in_queue, new_cq_in_entry, new_cq_in_key_seq, new_key_data};
 
+  // Registers without reset start from random values, different in each
+  // group. Every control output, valid bit and macro enable is judged from the
+  // first reset. A data field is judged from the first edge after that reset
+  // at which the frozen group loads its register, and both macro sets are
+  // given the same contents while the first reset is held.
   logic inc_loaded;
   logic entry_loaded;
   logic hit_loaded;
@@ -363,15 +366,7 @@ module rce_table_lockstep_tb;
     end
   end
 
-  // Registers without reset start from random values, different in each
-  // group. Every control output, valid bit and macro enable is judged from the
-  // first reset. A data field is judged from the first edge after that reset
-  // at which the frozen group loads its register, and both macro sets are
-  // given the same contents while the first reset is held.
-  logic reset_seen;
-
   // stimulus policy, drawn again for every phase
-  int phase_left;
   int alc_chance;
   int rsp_chance;
   int ready_chance;
@@ -383,8 +378,6 @@ module rce_table_lockstep_tb;
   int match_chance;
   int key_match_chance;
   int illegal_chance;
-  int reset_chance;
-  int reset_left;
 
   // what the stimulus last allocated, so that responses can match
   logic [5:0]  last_generation [CMD_ENTRIES];
@@ -394,10 +387,6 @@ module rce_table_lockstep_tb;
   logic [9:0]  recent [8];
 
   // figures
-  longint cycles;
-  longint cycle_limit;
-  longint mismatches;
-  longint resets;
   longint head_writes;
   longint port_writes;
   longint key_writes;
@@ -411,10 +400,6 @@ module rce_table_lockstep_tb;
   longint key_forwards;
   longint full_cycles;
 
-  function automatic logic chance(int percent);
-    return $urandom_range(0, 99) < percent;
-  endfunction
-
   function automatic int draw_pool();
     case ($urandom_range(0, 3))
       0: return 2;
@@ -425,7 +410,6 @@ module rce_table_lockstep_tb;
   endfunction
 
   task automatic new_phase();
-    phase_left = $urandom_range(200, 3000);
     alc_chance = $urandom_range(0, 4) * 25;
     rsp_chance = $urandom_range(0, 4) * 25;
     ready_chance = $urandom_range(1, 4) * 25;
@@ -523,25 +507,17 @@ module rce_table_lockstep_tb;
   endtask
 
   initial begin
-    if (!$value$plusargs("cycles=%d", cycle_limit)) begin
-      cycle_limit = 1000000;
-    end
-    rst = 1'b1;
+    start_run();
     alc_valid = 1'b0;
     alc_data = '0;
     in_valid = 1'b0;
     in_capsule = '0;
     key_ready = 1'b0;
-    reset_left = 3;
-    reset_seen = 1'b0;
     inc_loaded = 1'b0;
     entry_loaded = 1'b0;
     hit_loaded = 1'b0;
     completion_loaded = 1'b0;
     key_loaded = 1'b0;
-    cycles = 0;
-    mismatches = 0;
-    resets = 0;
     head_writes = 0;
     port_writes = 0;
     key_writes = 0;
@@ -565,7 +541,7 @@ module rce_table_lockstep_tb;
     for (int r = 0; r < 8; r++) begin
       recent[r] = '0;
     end
-    new_phase();
+    start_phase();
 
     // a write from the random state can land on the first edge, so the
     // contents are given after it, with reset still held
@@ -603,9 +579,7 @@ module rce_table_lockstep_tb;
       end
     end
     if (mismatch) begin
-      mismatches++;
-      if (mismatches <= 5) begin
-        $display("LOCKSTEP MISMATCH cycle %0d", cycles);
+      if (count_mismatch()) begin
         $display("  frozen control %h data %h wr %b %h kwr %b %h", frozen_control, frozen_data,
                  frozen_wr_valid, frozen_wr_index, frozen_kwr_valid, frozen_kwr_index);
         $display("  new    control %h data %h wr %b %h kwr %b %h", new_control, new_data,
@@ -642,12 +616,9 @@ module rce_table_lockstep_tb;
       completion_loaded = completion_loaded || u_frozen_key.r5_valid;
       key_loaded = key_loaded || (u_frozen_key.advance && !u_frozen_key.queue_empty);
     end
-    if (rst) begin
-      reset_seen = 1'b1;
-    end
+    count_edge();
 
     // figures
-    cycles++;
     if (reset_seen && !rst) begin
       head_writes += longint'(frozen_wr_valid && u_frozen_alloc.head_select);
       port_writes += longint'(frozen_wr_valid && !u_frozen_alloc.head_select);
@@ -663,10 +634,8 @@ module rce_table_lockstep_tb;
       full_cycles += longint'(u_frozen_alloc.queue_count == 3'(ALLOC_DEPTH));
     end
 
-    // a run that has gone wrong stops early, to keep the failing cases short
-    if (cycles == cycle_limit || mismatches == 1000) begin
-      $display("FIGURE lockstep_cycles %0d", cycles);
-      $display("FIGURE resets %0d", resets);
+    if (run_over()) begin
+      report_run();
       $display("FIGURE head_writes %0d", head_writes);
       $display("FIGURE port_writes %0d", port_writes);
       $display("FIGURE key_writes %0d", key_writes);
@@ -679,33 +648,13 @@ module rce_table_lockstep_tb;
       $display("FIGURE entry_forwards %0d", forwards);
       $display("FIGURE record_forwards %0d", key_forwards);
       $display("FIGURE four_waiting_cycles %0d", full_cycles);
-      // a run that never reached the cases of the change proves nothing
-      if (mismatches != 0) begin
-        $display("LOCKSTEP FAIL %0d mismatching cycles in %0d", mismatches, cycles);
-      end else if (resets == 0 || head_writes == 0 || holds == 0 || full_cycles == 0 || set_and_clear == 0
-                   || forwards == 0 || key_forwards == 0 || keys_freed == 0) begin
-        $display("LOCKSTEP FAIL a case was never reached");
-      end else begin
-        $display("LOCKSTEP PASS");
-      end
-      $finish;
+      finish_run(resets != 0 && head_writes != 0 && holds != 0 && full_cycles != 0 && set_and_clear != 0
+                 && forwards != 0 && key_forwards != 0 && keys_freed != 0, "a case was never reached");
     end
 
     // stimulus for the next cycle
-    phase_left--;
-    if (phase_left == 0) begin
-      new_phase();
-    end
-    if (reset_left > 0) begin
-      rst <= 1'b1;
-      reset_left--;
-    end else if ($urandom_range(0, 999) < reset_chance) begin
-      rst <= 1'b1;
-      reset_left = $urandom_range(0, 3);
-      resets++;
-    end else begin
-      rst <= 1'b0;
-    end
+    step_phase();
+    drive_reset(1000, 0);
     alc_valid <= chance(alc_chance);
     alc_data <= allocate();
     in_valid <= chance(rsp_chance);
