@@ -1,37 +1,42 @@
-LOCKSTEP_DIR := $(BUILD)/lockstep
 LOCKSTEP_SEEDS := 1 2 3 4
 LOCKSTEP_CYCLES := 1000000
 LOCKSTEP_JOBS ?= 4
 LOCKSTEP_HARNESS := tb/rce_lockstep.svh
 
-# allocate unit
-LOCKSTEP_TB := tb/rce_alloc_lockstep_tb.sv
-LOCKSTEP_BAD := $(wildcard tests/cases/alloc_*.sed)
+# Each family runs its new units beside a copy taken from FROZEN_COMMIT with
+# git show and renamed, so that both build in one testbench. A case
+# PREFIX_*.sed in tests/cases edits the unit named after it in CASES.
 
-# the allocate unit at RTL freeze, renamed so that it builds beside the new one
-LOCKSTEP_FROZEN_COMMIT := 24775b3
-LOCKSTEP_FROZEN := $(LOCKSTEP_DIR)/rce_alloc_frozen.sv
+# allocate unit, against its RTL at freeze
+ALLOC_LOCKSTEP_DIR := $(BUILD)/lockstep
+ALLOC_LOCKSTEP_FROZEN_COMMIT := 24775b3
+ALLOC_LOCKSTEP_UNITS := rce_alloc
+ALLOC_LOCKSTEP_TB := tb/rce_alloc_lockstep_tb.sv
+ALLOC_LOCKSTEP_CASES := alloc=rce_alloc
 
-# completion queue unit
+# completion queue unit, before its doorbell decode moved ahead of the port register
 CQ_LOCKSTEP_DIR := $(BUILD)/cq_lockstep
-CQ_LOCKSTEP_TB := tb/rce_cq_lockstep_tb.sv
-CQ_LOCKSTEP_BAD := $(wildcard tests/cases/cq_*.sed)
-
-# the queue unit before its doorbell decode moved ahead of the port register
 CQ_LOCKSTEP_FROZEN_COMMIT := 120ca4d
-CQ_LOCKSTEP_FROZEN := $(CQ_LOCKSTEP_DIR)/rce_cq_frozen.sv
+CQ_LOCKSTEP_UNITS := rce_cq
+CQ_LOCKSTEP_TB := tb/rce_cq_lockstep_tb.sv
+CQ_LOCKSTEP_CASES := cq=rce_cq
 
-# allocate unit with the command and key tables, as one group
+# allocate unit with the command and key tables, before the valid-bit set
+# decodes took both allocate candidates
 TABLE_LOCKSTEP_DIR := $(BUILD)/table_lockstep
-TABLE_LOCKSTEP_TB := tb/rce_table_lockstep_tb.sv rtl/rce_sram_128x64.sv models/fakeregfile_128x64.sv
-TABLE_LOCKSTEP_UNITS := rce_alloc rce_cmd_table rce_key_table
-TABLE_LOCKSTEP_SOURCES := $(TABLE_LOCKSTEP_UNITS:%=rtl/%.sv)
-
-# the group before the valid-bit set decodes took both allocate candidates
 TABLE_LOCKSTEP_FROZEN_COMMIT := 4ff0739
-TABLE_LOCKSTEP_FROZEN := $(TABLE_LOCKSTEP_UNITS:%=$(TABLE_LOCKSTEP_DIR)/%_frozen.sv)
+TABLE_LOCKSTEP_UNITS := rce_alloc rce_cmd_table rce_key_table
+TABLE_LOCKSTEP_TB := tb/rce_table_lockstep_tb.sv rtl/rce_sram_128x64.sv models/fakeregfile_128x64.sv
+TABLE_LOCKSTEP_CASES := table_alloc=rce_alloc table_cmd=rce_cmd_table table_key=rce_key_table
 
-.PHONY: alloc-lockstep alloc-lockstep-bad cq-lockstep cq-lockstep-bad table-lockstep table-lockstep-bad
+# queue and staging units with the completion register for credits, before the
+# exchange path from the post decision into the list writes was shortened
+EXCHANGE_LOCKSTEP_DIR := $(BUILD)/exchange_lockstep
+EXCHANGE_LOCKSTEP_FROZEN_COMMIT := 4ff0739
+EXCHANGE_LOCKSTEP_UNITS := rce_cq rce_stage
+EXCHANGE_LOCKSTEP_TB := tb/rce_exchange_lockstep_tb.sv tb/rce_exchange_lockstep_pair.sv rtl/rce_cpl_out.sv \
+  rtl/rce_sram_128x64.sv models/fakeregfile_128x64.sv
+EXCHANGE_LOCKSTEP_CASES := exchange_cq=rce_cq exchange_stage=rce_stage
 
 # $(1) commit, $(2) unit, $(3) output file
 define lockstep_frozen
@@ -41,16 +46,7 @@ define lockstep_frozen
 	@mv $(3).tmp $(3)
 endef
 
-$(LOCKSTEP_FROZEN): mk/lockstep.mk
-	$(call lockstep_frozen,$(LOCKSTEP_FROZEN_COMMIT),rce_alloc,$@)
-
-$(CQ_LOCKSTEP_FROZEN): mk/lockstep.mk
-	$(call lockstep_frozen,$(CQ_LOCKSTEP_FROZEN_COMMIT),rce_cq,$@)
-
-$(TABLE_LOCKSTEP_DIR)/%_frozen.sv: mk/lockstep.mk
-	$(call lockstep_frozen,$(TABLE_LOCKSTEP_FROZEN_COMMIT),$*,$@)
-
-# $(1) build folder, $(2) unit under test, $(3) frozen unit, $(4) testbench, $(5) top module
+# $(1) build folder, $(2) units under test, $(3) frozen units, $(4) testbench, $(5) top module
 define lockstep_build
 	@mkdir -p $(1)
 	verilator --binary --timing -j $(LOCKSTEP_JOBS) -Wno-fatal -Wno-lint -Wno-style \
@@ -80,62 +76,57 @@ define lockstep_seeds
 	[ $$failed -eq 0 ]
 endef
 
-# Every case edits a copy of the new unit and must fail on the first seed. An
-# edit that changes nothing stops the target.
-# $(1) cases, $(2) unit, $(3) build folder, $(4) top module, $(5) case build target
+# Every case edits a copy of one new unit and must fail on the first seed. A
+# unit without a case, or an edit that changes nothing, stops the target.
+# $(1) cases (prefix=unit), $(2) build folder, $(3) top module, $(4) case build target
 define lockstep_bad
-	@for case in $(1); do \
-	  name=$$(basename $$case .sed); \
-	  folder=$(3)/bad/$$name; \
-	  mkdir -p $$folder; \
-	  sed -f $$case rtl/$(2).sv > $$folder/$(2).sv; \
-	  if cmp -s rtl/$(2).sv $$folder/$(2).sv; then echo "$$case left rtl/$(2).sv as it was"; exit 1; fi; \
-	  $(MAKE) --no-print-directory LOCKSTEP_CASE_DIR=$$folder $(5) || exit 1; \
-	  if $(call lockstep_run,$$folder,1,$(4)); then \
-	    echo "$$case passed the lockstep run"; exit 1; \
-	  fi; \
-	  grep -m 1 -A 2 "MISMATCH" $$folder/seed_1.log; grep -v '^- ' $$folder/seed_1.log | tail -n 1; \
-	  echo "$$case fails as it must"; \
+	@for pair in $(1); do \
+	  unit=$${pair#*=}; \
+	  for case in tests/cases/$${pair%=*}_*.sed; do \
+	    [ -f $$case ] || { echo "$$unit has no case in tests/cases"; exit 1; }; \
+	    name=$$(basename $$case .sed); \
+	    folder=$(2)/bad/$$name; \
+	    mkdir -p $$folder; \
+	    sed -f $$case rtl/$$unit.sv > $$folder/$$unit.sv; \
+	    if cmp -s rtl/$$unit.sv $$folder/$$unit.sv; then echo "$$case left rtl/$$unit.sv as it was"; exit 1; fi; \
+	    $(MAKE) --no-print-directory LOCKSTEP_CASE_DIR=$$folder $(4) || exit 1; \
+	    if $(call lockstep_run,$$folder,1,$(3)); then \
+	      echo "$$case passed the lockstep run"; exit 1; \
+	    fi; \
+	    grep -m 1 -A 2 "MISMATCH" $$folder/seed_1.log; grep -v '^- ' $$folder/seed_1.log | tail -n 1; \
+	    echo "$$case fails as it must"; \
+	  done; \
 	done
 endef
 
-$(LOCKSTEP_DIR)/new/obj/Vrce_alloc_lockstep_tb: rtl/rce_pkg.sv rtl/rce_alloc.sv $(LOCKSTEP_FROZEN) $(LOCKSTEP_TB) $(LOCKSTEP_HARNESS) mk/lockstep.mk
-	$(call lockstep_build,$(LOCKSTEP_DIR)/new,rtl/rce_alloc.sv,$(LOCKSTEP_FROZEN),$(LOCKSTEP_TB),rce_alloc_lockstep_tb)
-
-alloc-lockstep: $(LOCKSTEP_DIR)/new/obj/Vrce_alloc_lockstep_tb
-	$(call lockstep_seeds,$(LOCKSTEP_DIR)/new,rce_alloc_lockstep_tb)
-
-alloc-lockstep-bad: $(LOCKSTEP_FROZEN)
-	$(call lockstep_bad,$(LOCKSTEP_BAD),rce_alloc,$(LOCKSTEP_DIR),rce_alloc_lockstep_tb,alloc-lockstep-case)
-
-$(CQ_LOCKSTEP_DIR)/new/obj/Vrce_cq_lockstep_tb: rtl/rce_pkg.sv rtl/rce_cq.sv $(CQ_LOCKSTEP_FROZEN) $(CQ_LOCKSTEP_TB) $(LOCKSTEP_HARNESS) mk/lockstep.mk
-	$(call lockstep_build,$(CQ_LOCKSTEP_DIR)/new,rtl/rce_cq.sv,$(CQ_LOCKSTEP_FROZEN),$(CQ_LOCKSTEP_TB),rce_cq_lockstep_tb)
-
-cq-lockstep: $(CQ_LOCKSTEP_DIR)/new/obj/Vrce_cq_lockstep_tb
-	$(call lockstep_seeds,$(CQ_LOCKSTEP_DIR)/new,rce_cq_lockstep_tb)
-
-cq-lockstep-bad: $(CQ_LOCKSTEP_FROZEN)
-	$(call lockstep_bad,$(CQ_LOCKSTEP_BAD),rce_cq,$(CQ_LOCKSTEP_DIR),rce_cq_lockstep_tb,cq-lockstep-case)
-
-$(TABLE_LOCKSTEP_DIR)/new/obj/Vrce_table_lockstep_tb: rtl/rce_pkg.sv $(TABLE_LOCKSTEP_SOURCES) $(TABLE_LOCKSTEP_FROZEN) $(TABLE_LOCKSTEP_TB) $(LOCKSTEP_HARNESS) mk/lockstep.mk
-	$(call lockstep_build,$(TABLE_LOCKSTEP_DIR)/new,$(TABLE_LOCKSTEP_SOURCES),$(TABLE_LOCKSTEP_FROZEN),$(TABLE_LOCKSTEP_TB),rce_table_lockstep_tb)
-
-table-lockstep: $(TABLE_LOCKSTEP_DIR)/new/obj/Vrce_table_lockstep_tb
-	$(call lockstep_seeds,$(TABLE_LOCKSTEP_DIR)/new,rce_table_lockstep_tb)
-
-# the cases table_alloc_*, table_cmd_* and table_key_* edit one unit each
-table-lockstep-bad: $(TABLE_LOCKSTEP_FROZEN)
-	$(call lockstep_bad,$(wildcard tests/cases/table_alloc_*.sed),rce_alloc,$(TABLE_LOCKSTEP_DIR),rce_table_lockstep_tb,table-lockstep-case)
-	$(call lockstep_bad,$(wildcard tests/cases/table_cmd_*.sed),rce_cmd_table,$(TABLE_LOCKSTEP_DIR),rce_table_lockstep_tb,table-lockstep-case)
-	$(call lockstep_bad,$(wildcard tests/cases/table_key_*.sed),rce_key_table,$(TABLE_LOCKSTEP_DIR),rce_table_lockstep_tb,table-lockstep-case)
-
-.PHONY: alloc-lockstep-case cq-lockstep-case table-lockstep-case
-alloc-lockstep-case:
-	$(call lockstep_build,$(LOCKSTEP_CASE_DIR),$(LOCKSTEP_CASE_DIR)/rce_alloc.sv,$(LOCKSTEP_FROZEN),$(LOCKSTEP_TB),rce_alloc_lockstep_tb)
-
-cq-lockstep-case:
-	$(call lockstep_build,$(LOCKSTEP_CASE_DIR),$(LOCKSTEP_CASE_DIR)/rce_cq.sv,$(CQ_LOCKSTEP_FROZEN),$(CQ_LOCKSTEP_TB),rce_cq_lockstep_tb)
-
 # the edited unit from the case folder, the others from rtl
-table-lockstep-case:
-	$(call lockstep_build,$(LOCKSTEP_CASE_DIR),$(foreach unit,$(TABLE_LOCKSTEP_UNITS),$(firstword $(wildcard $(LOCKSTEP_CASE_DIR)/$(unit).sv) rtl/$(unit).sv)),$(TABLE_LOCKSTEP_FROZEN),$(TABLE_LOCKSTEP_TB),rce_table_lockstep_tb)
+# $(1) units
+lockstep_case_units = $(foreach unit,$(1),$(firstword $(wildcard $(LOCKSTEP_CASE_DIR)/$(unit).sv) rtl/$(unit).sv))
+
+# $(1) family and target name, $(2) prefix of the family's variables
+define lockstep_family
+$(2)_LOCKSTEP_FROZEN := $($(2)_LOCKSTEP_UNITS:%=$($(2)_LOCKSTEP_DIR)/%_frozen.sv)
+
+.PHONY: $(1)-lockstep $(1)-lockstep-bad $(1)-lockstep-case
+
+$($(2)_LOCKSTEP_DIR)/%_frozen.sv: mk/lockstep.mk
+	$$(call lockstep_frozen,$($(2)_LOCKSTEP_FROZEN_COMMIT),$$*,$$@)
+
+$($(2)_LOCKSTEP_DIR)/new/obj/Vrce_$(1)_lockstep_tb: rtl/rce_pkg.sv $($(2)_LOCKSTEP_UNITS:%=rtl/%.sv) \
+  $$($(2)_LOCKSTEP_FROZEN) $($(2)_LOCKSTEP_TB) $(LOCKSTEP_HARNESS) mk/lockstep.mk
+	$$(call lockstep_build,$($(2)_LOCKSTEP_DIR)/new,$($(2)_LOCKSTEP_UNITS:%=rtl/%.sv),$$($(2)_LOCKSTEP_FROZEN),$($(2)_LOCKSTEP_TB),rce_$(1)_lockstep_tb)
+
+$(1)-lockstep: $($(2)_LOCKSTEP_DIR)/new/obj/Vrce_$(1)_lockstep_tb
+	$$(call lockstep_seeds,$($(2)_LOCKSTEP_DIR)/new,rce_$(1)_lockstep_tb)
+
+$(1)-lockstep-bad: $$($(2)_LOCKSTEP_FROZEN)
+	$$(call lockstep_bad,$($(2)_LOCKSTEP_CASES),$($(2)_LOCKSTEP_DIR),rce_$(1)_lockstep_tb,$(1)-lockstep-case)
+
+$(1)-lockstep-case:
+	$$(call lockstep_build,$$(LOCKSTEP_CASE_DIR),$$(call lockstep_case_units,$($(2)_LOCKSTEP_UNITS)),$$($(2)_LOCKSTEP_FROZEN),$($(2)_LOCKSTEP_TB),rce_$(1)_lockstep_tb)
+endef
+
+$(eval $(call lockstep_family,alloc,ALLOC))
+$(eval $(call lockstep_family,cq,CQ))
+$(eval $(call lockstep_family,table,TABLE))
+$(eval $(call lockstep_family,exchange,EXCHANGE))
