@@ -399,6 +399,11 @@ foreach root $balance_roots {
     }
 }
 
+# The hook and synchronizer nets are new and the tap nets have new loads, so
+# the wires are estimated again before any arrival is read. Without it, run
+# 17's balance read g0 at 436.3 ps and left it at 475.9 ps.
+estimate_parasitics -placement
+
 # arrivals of clk alone, as the test clocks pass the muxes too
 set_case_analysis 0 [get_ports test_mode]
 set balance_report [open $build/clock_balance.txt w]
