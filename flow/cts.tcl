@@ -191,6 +191,11 @@ set_case_analysis 0 [get_ports test_mode]
 sta::worst_slack_cmd min
 set lead 45.0
 set hook_margin 15.0
+# The hook buffers of one tap share a trunk buffer beside the tap's driver,
+# so the tap carries one load. On run 17's tree the twelve macros of g0 hung
+# on one net of g0's trunk (13 loads, 92.4 fF), and g0 came out 40 ps later.
+# Its delay, 20 ps at FF with its wire, comes off the target.
+set trunk_allowance 20.0
 set late_over_early [expr {1.05 / 0.95}]
 
 proc tree_taps {net} {
@@ -224,7 +229,7 @@ foreach {inst name root} $macro_clock_pins {
     }
     set macro [string map {\\ {}} [$inst getName]]
     set launch [macro_launch $macro arrival_min_rise]
-    set target [expr {$launch - $lead - $hook_margin}]
+    set target [expr {$launch - $lead - $hook_margin - $trunk_allowance}]
     set pin_box [[$inst findITerm wclk] getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -249,9 +254,11 @@ foreach {inst name root} $macro_clock_pins {
             set best $net
             set best_cost $cost
             set best_late $late
+            set best_location $location
         }
     }
     lappend hooks $inst $best $pin_y
+    set tap_location([$best getName]) $best_location
     puts $hook_report [format "%-36s %-28s %9.1f %9.1f %9.1f" $macro [$best getName] $best_late $launch $target]
 }
 close $hook_report
@@ -259,9 +266,28 @@ unset_case_analysis [get_ports test_mode]
 
 # Edits wait until every tap is chosen, since the timer must not see a
 # half-edited net.
+set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set trunk_count 0
+foreach {inst tap pin_y} $hooks {
+    set name [$tap getName]
+    if {[info exists trunk_net($name)]} {
+        continue
+    }
+    set trunk [odb::dbInst_create $block $trunk_master clkhook_trunk_$trunk_count]
+    lassign $tap_location($name) x y
+    $trunk setLocation $x $y
+    $trunk setPlacementStatus PLACED
+    set trunk_net($name) [odb::dbNet_create $block clkhook_trunk_net_$trunk_count]
+    $trunk_net($name) setSigType CLOCK
+    [$trunk findITerm A] connect $tap
+    [$trunk findITerm Y] connect $trunk_net($name)
+    incr trunk_count
+}
+
 set hook_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set hook_count 0
 foreach {inst tap pin_y} $hooks {
+    set tap $trunk_net([$tap getName])
     set buffer [odb::dbInst_create $block $hook_master clkhook_$hook_count]
     set box [$inst getBBox]
     set x [expr {[$inst getOrient] eq "MY" ? [$box xMax] + 1000 : [$box xMin] - 2000}]
