@@ -785,3 +785,58 @@ positive).
      - 13,996
      - 94,028
      - route_run16.rst
+   * - run 17, tree
+     - 9a4b72e (branch run17)
+     - tree stage with the group balance after the macro hook, wires estimated again ahead of it, setup repair over every endpoint without the reconvergence credit, hold repair (3,174 hold buffers)
+     - -61.1
+     - -5.6
+     - +15.8 (SS), +9.5 (FF)
+     - ``-``
+     - ``-``
+     - 13,977
+     - 94,831
+     - run17.rst
+   * - run 17, global route A (as built)
+     - 9a4b72e (branch run17)
+     - global route with layer assignment by resistance, slew and setup repair on the routes, estimated
+     - -61.0
+     - -0.5
+     - -7.1 (SS), -12.5 (FF)
+     - 0
+     - ``-``
+     - 14,098
+     - 95,961
+     - run17.rst
+   * - run 17, global route B (trial)
+     - 9a4b72e with the assignment by resistance left out
+     - the same tree routed without layer assignment by resistance, repaired, estimated; not routed further
+     - -50.9
+     - -0.8
+     - -65.6 (SS), -188.4 (FF)
+     - 0
+     - ``-``
+     - 14,112
+     - 96,088
+     - run17.rst
+   * - run 17, detailed route
+     - 9a4b72e (branch run17)
+     - detailed route of A, seven iterations at 12 threads (``DRT_END_ITERATION=6``), finish on the route (``FINAL_STAGE=route``), extracted by OpenROAD
+     - -87.8
+     - -1.7
+     - -0.9 (SS), -5.9 (FF)
+     - 0
+     - 574 router markers, all in (70, 50) to (90, 80) um
+     - 14,098
+     - 95,961
+     - run17.rst
+   * - hook trunk buffers, tree (trial on run 17's placement)
+     - 413fa72 (branch hook18)
+     - tree stage with one trunk buffer a macro hook tap, three threads beside run 17's route (3,924 hold buffers)
+     - -44.9
+     - -0.3
+     - +17.6 (SS), +9.2 (FF)
+     - ``-``
+     - ``-``
+     - 13,946
+     - 94,481
+     - run17.rst

@@ -8,14 +8,16 @@ The documents are in `doc/`, in reStructuredText: the Response and completion en
 
 ## Status
 
-The block is **not signed off**. The layout of record is run 13 with its ECO (`runs/eco_run13.rst`): run 13's placement, tree and route (`runs/route_run13.rst`), repaired on its extracted wires and routed again in full, since the ECO now removes every wire after its repair. Its build commit is 1baf355 (4b173f5 with the ECO change and run 13's pending rows), and it is rebuilt from there with `FINAL_STAGE=eco DRT_END_ITERATION=8`, since main's RTL, register file view and tree stage have moved on. Whole `signoff run`s of both workloads on it (flood at `-j 6`, shift at `-j 5`, side by side) close hold in every mode and corner, output hold and the electrical limits, and pass rtl, equiv, gatesim, mutants, coverage, crossings, macros, power and IR; setup stands at -156.5 ps at SS on 4,175 endpoints (run 13 before the ECO: -180.0 ps on 4,972), with 48 router markers, 7 LVS shorts and the register files' M4 pin markers open. The flood run ended after 2 h 56 min with SIGNOFF FAIL: setup, and clock slew at the reset synchronizer's two clock pins (115.8 ps at TT against 60 ps), fail under their pending rows, while hold, output hold, electrical and port skew (49.9 ps against 60.2 ps at SS) fail only because their pending rows of run 13's route had nothing left under them. Those four rows are removed on main. Exceptions, sdc and constrained pass. The shift run was ended by the kernel's memory killer before its routing, clock, sdc, constrained and exception checks, so it has no verdict. Main's RTL registers the doorbell's queue select (`runs/cq_doorbell.rst`) and holds the allocate queue head in flops, and its flow reads a register file view whose pins meet the M4 rules (`runs/macro_pins.rst`) and gives the reset synchronizer its own clock buffer. Run 15 builds all of it: its tree stage gains 11.0 ps on run 13's, but on its global routes it read -281.2 ps (TNS -615.9 ns) against run 13's -152.2 ps (-217.2 ns) (`runs/trial_run15.rst`). That loss is traced (`runs/grt_run15.rst`) to the global router, whose congestion iterations loaded critical nets with long detours (a two-pin net of the doorbell compare at 24.2 fF for 54.6 um), and to the tree builder's delay buffers, which put g2 66 to 86 ps after the other groups against the 20 ps offset target. The global route now assigns layers by resistance for the worst tenth of the nets and repairs in a session of its own, and the tree stage takes the builder's delay buffers out again until the group means meet. Run 16, run 15's placement with both changes (branch run16), reads -93.5 ps after its tree and -118.1 ps on its global routes before repair, where run 15 read -417.3 ps and run 13 -243.1 ps, and -71.6 ps (TNS -65.2 ns) after the global route's repair, against run 13's -152.2 ps (-217.2 ns). Its detailed route (`runs/route_run16.rst`) ended with 2,076 router markers against run 13's 50, 1,990 of them in the cluster of `u_cq`'s read muxes, now at (70, 40) to (100, 70) um, and the extracted route reads -145.6 ps (TNS -53.3 ns), worst `u_cq.full_if_advanced` through that cluster; its ECO and sign-off runs were not run. Every setup repair after the tree had reached only the worst endpoint, because each move with the clock reconvergence credit on cost about a minute; the repair now covers every endpoint with the credit off (`runs/repair_crpr.rst`), which on run 16's tree took setup from -93.5 ps (TNS -108.5 ns) to -33.2 ps (-0.3 ns) and on its global routes to -38.5 ps (-0.4 ns) in trials, not yet in a stage. The table gives the specification's targets against what has been measured, with the commit and run that gave each figure.
+The block is **not signed off**. The layout of record is run 13 with its ECO (`runs/eco_run13.rst`), built at 1baf355 and rebuilt from there with `FINAL_STAGE=eco DRT_END_ITERATION=8`, since main's RTL and flow have moved on. Whole `signoff run`s of both workloads on it (flood at `-j 6`, shift at `-j 5`, side by side) close hold in every mode and corner, output hold and the electrical limits, and pass rtl, equiv, gatesim, mutants, coverage, crossings, macros, power and IR. The flood run ended with SIGNOFF FAIL: setup at -156.5 ps at SS on 4,175 endpoints, clock slew at the reset synchronizer's two clock pins (115.8 ps at TT against 60 ps), 46 routing markers, 7 LVS shorts and the register files' M4 pin markers. The kernel's memory killer ended the shift run before its routing, clock, sdc, constrained and exception checks, so it has no verdict.
+
+Run 17 (`runs/run17.rst`) is main's RTL with the predecoded set lines and the exchange change, built with main's flow, whose setup repair now covers every endpoint and whose group balance runs after the macro hook. It reads -61.1 ps (TNS -5.6 ns) after its tree, -61.0 ps (-0.46 ns, 14 failing endpoints) on its repaired global routes, and -87.8 ps (TNS -1.74 ns) on its detailed route as OpenROAD extracts it in the finish stage, with hold at -0.9 ps (SS) and -5.9 ps (FF) and 574 router markers, all in the cluster of `u_cq`'s read muxes. Run 16 read -145.6 ps (-53.3 ns) with 2,076 markers, and run 13 -180.0 ps (-268 ns) with 50. Run 17's ECO has not run. Since run 17, the tree stage gives the hook buffers of each macro tap one trunk buffer (e184ebf). On run 17's placement the four group means then lie within 8.8 ps (437.6 to 446.4 ps, against 443.8 to 481.2 ps), the tree stage ends at -44.9 ps (TNS -0.29 ns), and its global routes read -52.7 ps (-5.9 ns) before their repair and -15.9 ps (-0.09 ns) after it, against -84.7 ps (-21.5 ns) and -61.0 ps (-0.46 ns) (a trial at three threads, not yet a stage run by make). The table gives the specification's targets against what has been measured, with the commit and run that gave each figure.
 
 | Target | Specification | Measured | Commit, run |
 | --- | --- | --- | --- |
 | Responses accepted per 1,000 cycles, flood | 1000 | 1000 | e7ab2ae, `signoff --only lock,design,bench,mutants,coverage` |
 | Completions issued per 1,000 cycles, flood | 1000 | 1000 | e7ab2ae, same run |
 | Latency, response to completion | at most 11 cycles | 11 without contention over both kinds of completion (`bench_latency_max_cycles`): 8 for a direct post and 11 for a completion that frees a key, three of each after the flood window; 8 at worst over the flood window itself, where every completion is a direct post | 1867e9b, `signoff --only lock,design,bench,mutants,coverage`, bench run `flood` |
-| Core clock at SS, 0.63 V, 100 C | 1204.7 ps | -156.5 ps by `signoff` on run 13 with its ECO (func, SS, 4,175 of 31,747 endpoints, TNS -181.1 ns, worst the doorbell's accept into `u_cq.ev_db_error`); -180.0 ps on run 13's route before the ECO; -98.3 ps after run 15's tree stage (main's RTL, not routed); -71.6 ps (TNS -65.2 ns) on run 16's global routes after their repair, estimated; -145.6 ps (TNS -53.3 ns) on run 16's detailed route before any ECO, extracted by OpenROAD, not by `signoff` | 1baf355, run 13 ECO, flood and shift runs; run 15: 2af3071; run 16: 259ec80 (route a372d7a) |
+| Core clock at SS, 0.63 V, 100 C | 1204.7 ps | -156.5 ps by `signoff` on run 13 with its ECO (func, SS, 4,175 of 31,747 endpoints, TNS -181.1 ns, worst the doorbell's accept into `u_cq.ev_db_error`); -180.0 ps on run 13's route before the ECO; -98.3 ps after run 15's tree stage (main's RTL, not routed); -71.6 ps (TNS -65.2 ns) on run 16's global routes after their repair, estimated; -145.6 ps (TNS -53.3 ns) on run 16's detailed route before any ECO, extracted by OpenROAD, not by `signoff`; -87.8 ps (TNS -1.74 ns) on run 17's detailed route before any ECO, extracted by OpenROAD | 1baf355, run 13 ECO, flood and shift runs; run 15: 2af3071; run 16: 259ec80 (route a372d7a); run 17: 9a4b72e (branch run17) |
 | Hold at FF | no violation | met in func, shift and capture at SS, TT and FF, and at every output, by `signoff` on run 13 with its ECO (791 hold buffers routed); none of the 1,320 macro input pins misses on run 13's route | 1baf355, run 13 ECO, flood and shift runs |
 | SLVT share of cells | at most 32% | 4.54% (4,307 of 94,970) on run 13's final database after the ECO | 1baf355, run 13 ECO, `make targets` |
 | Hold-buffer area, every mode | at most 10% of cell area | 3.61% (508.2 of 14,071.6 um2, one repair for all modes) on run 13's final database after the ECO | 1baf355, run 13 ECO, `make targets` |
@@ -33,11 +35,11 @@ The RTL was frozen at commit 24775b3. Four later changes each rest on a setup fa
 
 Open, in the order of the next work:
 
-- ECO. The ECO stage now removes every signal and clock wire after its repair and routes the whole die again on the guides (d058adc, `runs/eco_run13.rst`), since the incremental routes of runs 12 and 13 counted 1.8 million violations over the kept wires (`runs/eco_route_trial.rst`, cause not found). On run 13 it took 9,852 s at 35.9 GB, 1 h 58 min of it in the route, and closed hold and the electrical limits; setup came out at -156.5 ps, 14.6 ps worse than the repair's -141.9 ps on the old wires. Next: more setup iterations in the ECO's repair, whose ten iterations are now a small part of the stage.
-- Setup. The worst path of run 13 is the doorbell's full test in `u_cq` (`db_data_port` through the queue compare and the 48-way slot select into `full_if_held`), whose one-hot selects feed the OA222x2 read muxes in the crowded middle of the south arm. Main's RTL now registers the queue select from the port (`runs/cq_doorbell.rst`: +319.5 ps against +196.2 ps into `full_if_held` in synthesis timing, without wires), and takes the allocate queue head into flops. Run 15 builds both with the synchronizer buffer and the register file view; its tree stage after repair reads -98.4 ps (TNS -103.9 ns, 2,978 endpoints), against run 13's -108.8 ps (-103.1 ns, 3,004) and run 14's -95.3 ps (-75.4 ns, 2,487), so the doorbell change gains little at that stage. Run 15's loss on its global routes came from the router and the tree, not the doorbell change (`runs/grt_run15.rst`), and run 16 loses 24.6 ps from its tree stage to its global routes before repair. The exchange between `u_stage` (group 2) and `u_cq` (group 1) remains the largest family. Main's RTL now gives the post decision a copy of the queue select of its own and gates `u_stage`'s link writes with `push_valid` after their decode (`runs/exchange_push.rst`: into `link_next` +266.5 ps against +163.7 ps in synthesis timing without wires, the worst into `u_stage` +136.8 against +130.0 ps, for 42.1 um2, both on the RTL before the set decodes); it has not been routed. The set decodes of both allocate candidates of branch alloc16 (commits 3baf8df to e869016, merged for the record only) took the allocate select out of the path into `cmd_valid` and `record_valid` at a cost of 189.4 um2, and the floorplan check then read 55.02% utilization. The RTL now keeps their allocate unit and selects between the candidates on 32 predecoded lines in each table (`runs/alloc_predecode.rst`): 79,561 cells and 14,873.0 um2 at synthesis against 78,572 and 14,852.6 um2, 54.46% over the L at global placement against run 15's 54.39%, and no path from `head_select` into either family. In synthesis timing the worst allocate paths read +555.8 ps into `cmd_valid` and +514.7 ps into `record_valid`, against +381.5 and +292.6 ps, but the worst into each family is now the response's clear (+450.1 and +455.5 ps, against +654.3 and +559.0 ps on main's netlist), whose compares abc mapped deeper, and the clear from `u_rsp_in.in_flight[2]` fails 24 endpoints by up to 12.7 ps at placement before repair. None of it is routed. On run 16's global routes the exchange's direction from `u_cq` into `u_stage` (`r7_select` through `push_valid` into `link_next`) had 1,191.7 ps of data delay against the 1,049 ps that a path between groups is given. Every setup repair after the tree reached only the worst endpoint until the change of `runs/repair_crpr.rst`, and in its trial on the same routes 41 endpoints were left failing (exchange 8 at -14.5 ps, allocate none, worst -38.5 ps), against 2,785; it has not yet run as a stage.
+- ECO. The ECO stage removes every signal and clock wire after its repair and routes the whole die again on the guides (d058adc, `runs/eco_run13.rst`). On run 13 it took 9,852 s at 35.9 GB and closed hold and the electrical limits, with setup at -156.5 ps. It has not run on run 17, whose route leaves 574 markers for it to clear in the cluster.
+- Setup. On run 17's route the worst paths are the doorbell's full test into `u_cq.full_if_advanced` and `full_if_held` (-87.8 ps, from `db_select` through the 48-way selects of `after_slot` and `next_slot`, whose OA222x2 read muxes form the crowded cluster) and the queue status read into `stat_cq_head` and `stat_cq_size` (-55.4 ps, from `u_regs.access_addr` through the 48 compares of the status select). The exchange and allocate families, the largest of runs 13 and 16, are no longer among the failing endpoints of run 17's repaired global routes: 11 of the 14 are the status read, two run from `u_cmd_table.r1_capsule` into `r2_entry` and one is `u_stage.refill_addr`. The RTL changes after the freeze are listed under RTL freeze with their records. The setup repair over every endpoint without the reconvergence credit (`runs/repair_crpr.rst`) ran as a stage for the first time in run 17, where the tree stage's repair left 159 endpoints (with the credit off) of 2,962.
 - Hold. Met at every corner and mode by `signoff` on run 13 with its ECO, with 3.61% of the cell area in hold buffers. Run 14's tree-stage hold repair, stopped at -47.8 ps as a stall, was still mending endpoints inside its 12 ps margin, which the log's TNS column does not show (`runs/trial_run14.rst`); run 15's tree stage ended at +13.0 ps.
-- Routing, DRC and LVS. The 48 router markers and the 7 shorts of the ECO's route lie where `u_cq`'s read muxes pack 467 signal pins into 25 um2 at a cell density of only 0.46 (`make pin-density`); a partial placement blockage only moved the cluster. Run 16's route, the first with the flow's register file view, ended with 2,076 markers, 1,990 of them in the same kind of cluster at (70, 40) to (100, 70) um (447 to 454 pins in 25 um2 at a density of 0.49 to 0.53), where run 16's global route had also put more of the critical nets on M6 and M7; the two causes were not told apart (`runs/route_run16.rst`). M4.S.2 and M4.W.5 lie on the register files' pins: the kit draws each as a 24 nm square on M4, 24 nm from a supply strip on 52 of the 210 pins (M4.S.2), and the unwired ones stay bare squares under the 44 nm width (M4.W.5). The flow now reads a copy of the view with 48 nm pins and the strips moved to the obstruction's edge (`make macro-lef`, `runs/macro_pins.rst`), which a small routed case shows clean by the project's own measurement; no full layout has been routed with it, and a database keeps the view that it was floorplanned with, so main's sign-off configuration fails the `macros` check on run 13.
-- Clocks. The clock report (`make targets` on run 13) misses 10 targets: g0's latest sink 489.0 ps (run 12: 573.3) and skew 96.3 ps, 177.6 ps of slew on g0's root net where the core reset synchronizer hangs, group offsets up to 37.0 ps in func, and g3 against the ring 169.4 ps in test. The tree stage now removes the tree builder's delay buffers that clock whole groups until the group means meet. On run 15's tree database that step meets the four means within 3 ps (448.2 to 451.1 ps). Run 16 ran it ahead of the macro hook, whose buffer for the staging banks hangs on g2's root net, and ended with g2 at 499.3 ps against 434.1 to 449.9 ps for the others. Main's tree stage runs it after the hook, which has not been run as a stage. On run 16's global routes the exchange between g2 and g1 fails both ways at about the same slack (-64.9 and -59.7 ps) with g2 about 55 ps late, so equal means would move that slack from one direction to the other (the g1 to g2 direction near -115 ps); the loop's data path, not the offset, has to shrink (`runs/grt_run15.rst`). The latest register of every group still misses the 450 ps insertion target on run 16 (468.7 to 520.4 ps), because g0 has no such buffer and sets the floor.
+- Routing, DRC and LVS. Every route so far leaves its markers in the cluster of `u_cq`'s read muxes in the middle of the south arm, where 430 to 467 signal pins and 26 to 38 AO222 and OA222 cells sit in each 25 um2 at a cell density of only 0.43 to 0.53 (`make pin-density`): 50 on run 13, 2,076 on run 16 and 574 on run 17 (`runs/run17.rst`). Over the three runs the markers follow the density of upper-layer vias in the cluster, which the layer assignment by resistance raises (0.43, 1.16 and 0.52 nets with M7 guides a um2). A global route of run 17 without that assignment gave a hold miss of -188.4 ps at FF on the macro hook nets and was not routed, so the cause is not proven. A partial placement blockage only moved the cluster. M4.S.2 and M4.W.5 lie on the register files' pins: the kit draws each as a 24 nm square on M4, 24 nm from a supply strip on 52 of the 210 pins (M4.S.2), and the unwired ones stay bare squares under the 44 nm width (M4.W.5). The flow now reads a copy of the view with 48 nm pins and the strips moved to the obstruction's edge (`make macro-lef`, `runs/macro_pins.rst`), which a small routed case shows clean by the project's own measurement; no full layout has been routed with it, and a database keeps the view that it was floorplanned with, so main's sign-off configuration fails the `macros` check on run 13.
+- Clocks. The clock report (`make targets` on run 13) misses 10 targets: g0's latest sink 489.0 ps (run 12: 573.3) and skew 96.3 ps, 177.6 ps of slew on g0's root net where the core reset synchronizer hangs, group offsets up to 37.0 ps in func, and g3 against the ring 169.4 ps in test. The tree stage takes the tree builder's delay buffers out again until the group means meet, after the macro hook and with the wires estimated again (4ec1390). On run 17's tree the means stood at 443.8 to 481.2 ps, since the twelve g0 macros hung on one net of g0's trunk. With one trunk buffer a hook tap (e184ebf) they stand at 437.6 to 446.4 ps on the same placement. The balance only removes delay buffers, so an early group (g3 on run 17) stays early. The clock report has not been run on run 17 or on the trunk trial.
 - Sign-off. A recorded run once the classes close.
 - IR. Met for both workloads on run 13 with its ECO (flood 1.56% and 1.23%, shift 0.68% and 0.70%, against 2.4%).
 - Mutants. Two survivors remain in the draw, and the specification's Verification section argues them equivalent. Under load, signoff's proof of mutant 16 in `rce_regs` times out and counts it as a survivor, which stops the draw before the `rce_cq` survivor (flood run on run 13, a quick run on the allocate change, and both quick runs on the predecoded set lines).
