@@ -143,6 +143,7 @@ module rce
   logic        cfg_cq_enable;
   logic [15:0] cfg_cq_size;
   logic [7:0]  stat_index;
+  logic [NUM_QP-1:0] stat_select;
   logic        stat_cq_enable;
   logic [15:0] stat_cq_size;
   logic [15:0] stat_cq_tail;
@@ -296,7 +297,7 @@ module rce
     .cfg_cq_index     (cfg_cq_index),
     .cfg_cq_enable    (cfg_cq_enable),
     .cfg_cq_size      (cfg_cq_size),
-    .stat_index       (stat_index),
+    .stat_select      (stat_select),
     .stat_cq_enable   (stat_cq_enable),
     .stat_cq_size     (stat_cq_size),
     .stat_cq_tail     (stat_cq_tail),
@@ -411,6 +412,7 @@ module rce
     .cfg_cq_enable       (cfg_cq_enable),
     .cfg_cq_size         (cfg_cq_size),
     .stat_index          (stat_index),
+    .stat_select         (stat_select),
     .stat_cq_enable      (stat_cq_enable),
     .stat_cq_size        (stat_cq_size),
     .stat_cq_tail        (stat_cq_tail),

@@ -18,7 +18,7 @@ module rce_cq #(
   input  logic                cfg_cq_enable,
   input  logic [15:0]         cfg_cq_size,
 
-  input  logic [7:0]          stat_index,
+  input  logic [NUM_QP-1:0]   stat_select,
   output logic                stat_cq_enable,
   output logic [15:0]         stat_cq_size,
   output logic [15:0]         stat_cq_tail,
@@ -111,8 +111,6 @@ module rce_cq #(
   logic [7:0]        pick_queue;
   logic [15:0]       pick_slot;
   logic              pick_phase;
-
-  logic [NUM_QP-1:0] stat_select;
 
   // selects are reductions of whole vectors, which synthesis builds as trees
   function automatic logic [15:0] slot_of(input logic [NUM_QP-1:0] select, input logic [15:0] slots [NUM_QP]);
@@ -361,12 +359,6 @@ module rce_cq #(
   assign cpl_load_entry = r7_entry;
 
   // status read
-  always_comb begin
-    for (int q = 0; q < NUM_QP; q++) begin
-      stat_select[q] = stat_index == 8'(q);
-    end
-  end
-
   always_ff @(posedge clk) begin
     stat_cq_enable <= |(stat_select & enable);
     stat_cq_phase <= |(stat_select & phase);

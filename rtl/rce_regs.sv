@@ -19,6 +19,7 @@ module rce_regs #(
   output logic [15:0] cfg_cq_size,
 
   output logic [7:0]  stat_index,
+  output logic [NUM_QP-1:0] stat_select,
   input  logic        stat_cq_enable,
   input  logic [15:0] stat_cq_size,
   input  logic [15:0] stat_cq_tail,
@@ -54,6 +55,7 @@ module rce_regs #(
   logic [21:0] access_addr;
   logic        access_enable;
   logic [15:0] access_size;
+  logic [NUM_QP-1:0] stat_select_next;
 
   logic [9:0] queue;
   logic [1:0] field;
@@ -110,11 +112,21 @@ module rce_regs #(
     end
   end
 
+  // The status queue select is decoded from the held ring address on the
+  // crossing path, within its bound, so that rce_cq selects from flops.
+  always_comb begin
+    for (int q = 0; q < NUM_QP; q++) begin
+      stat_select_next[q] = ring_addr[9:2] == 8'(q);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       access_addr <= '0;
+      stat_select <= NUM_QP'(1);
     end else if (state == IDLE && request_seen) begin
       access_addr <= ring_addr;
+      stat_select <= stat_select_next;
     end
   end
 

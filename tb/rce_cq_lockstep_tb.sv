@@ -20,6 +20,7 @@ module rce_cq_lockstep_tb;
   logic              cfg_cq_enable;
   logic [15:0]       cfg_cq_size;
   logic [7:0]        stat_index;
+  logic [NUM_QP-1:0] stat_select;
   logic [NUM_QP-1:0] queue_staged;
   logic              stage_any;
   logic [NUM_QP-1:0] drain_pick;
@@ -45,7 +46,6 @@ module rce_cq_lockstep_tb;
     .cfg_cq_index     (cfg_cq_index), \
     .cfg_cq_enable    (cfg_cq_enable), \
     .cfg_cq_size      (cfg_cq_size), \
-    .stat_index       (stat_index), \
     .stat_cq_enable   (out[OUT_W-1]), \
     .stat_cq_size     (out[OUT_W-2 -: 16]), \
     .stat_cq_tail     (out[OUT_W-18 -: 16]), \
@@ -74,16 +74,25 @@ module rce_cq_lockstep_tb;
     .cpl_load_phase   (out[OUT_W-225-2*NUM_QP]), \
     .cpl_load_entry   (out[127:0])
 
+  // the current unit takes the status select decoded, as rce_regs gives it
+  always_comb begin
+    for (int q = 0; q < NUM_QP; q++) begin
+      stat_select[q] = stat_index == 8'(q);
+    end
+  end
+
   rce_cq_frozen #(
     .NUM_QP (NUM_QP)
   ) u_frozen (
-    `RCE_CQ_LOCKSTEP_PORTS(frozen_out)
+    `RCE_CQ_LOCKSTEP_PORTS(frozen_out),
+    .stat_index       (stat_index)
   );
 
   rce_cq #(
     .NUM_QP (NUM_QP)
   ) u_new (
-    `RCE_CQ_LOCKSTEP_PORTS(new_out)
+    `RCE_CQ_LOCKSTEP_PORTS(new_out),
+    .stat_select      (stat_select)
   );
 
   // The data outputs (entries, key sequence, queue and slot of the load, the

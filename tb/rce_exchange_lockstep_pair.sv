@@ -77,7 +77,6 @@ module rce_exchange_lockstep_pair #(
     .cfg_cq_index      (cfg_cq_index), \
     .cfg_cq_enable     (cfg_cq_enable), \
     .cfg_cq_size       (cfg_cq_size), \
-    .stat_index        (stat_index), \
     .stat_cq_enable    (stat_cq_enable), \
     .stat_cq_size      (stat_cq_size), \
     .stat_cq_tail      (stat_cq_tail), \
@@ -135,7 +134,8 @@ module rce_exchange_lockstep_pair #(
     rce_cq_frozen #(
       .NUM_QP (NUM_QP)
     ) u_cq (
-      `RCE_EXCHANGE_CQ_PORTS
+      `RCE_EXCHANGE_CQ_PORTS,
+      .stat_index        (stat_index)
     );
 
     rce_stage_frozen #(
@@ -144,10 +144,20 @@ module rce_exchange_lockstep_pair #(
       `RCE_EXCHANGE_STAGE_PORTS
     );
   end else begin : units
+    // the current unit takes the status select decoded, as rce_regs gives it
+    logic [NUM_QP-1:0] stat_select;
+
+    always_comb begin
+      for (int q = 0; q < NUM_QP; q++) begin
+        stat_select[q] = stat_index == 8'(q);
+      end
+    end
+
     rce_cq #(
       .NUM_QP (NUM_QP)
     ) u_cq (
-      `RCE_EXCHANGE_CQ_PORTS
+      `RCE_EXCHANGE_CQ_PORTS,
+      .stat_select       (stat_select)
     );
 
     rce_stage #(
