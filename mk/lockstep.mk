@@ -38,6 +38,14 @@ EXCHANGE_LOCKSTEP_TB := tb/rce_exchange_lockstep_tb.sv tb/rce_exchange_lockstep_
   rtl/rce_sram_128x64.sv models/fakeregfile_128x64.sv
 EXCHANGE_LOCKSTEP_CASES := exchange_cq=rce_cq exchange_stage=rce_stage
 
+# register map with the queue unit, before the status select moved into
+# rce_regs as a registered decode of the ring address
+REGS_LOCKSTEP_DIR := $(BUILD)/regs_lockstep
+REGS_LOCKSTEP_FROZEN_COMMIT := 4ec1390
+REGS_LOCKSTEP_UNITS := rce_regs rce_cq
+REGS_LOCKSTEP_TB := tb/rce_regs_lockstep_tb.sv tb/rce_regs_lockstep_pair.sv rtl/rce_sync.sv
+REGS_LOCKSTEP_CASES := stat_regs=rce_regs stat_cq=rce_cq
+
 # $(1) commit, $(2) unit, $(3) output file
 define lockstep_frozen
 	@mkdir -p $(dir $(3))
@@ -130,3 +138,4 @@ $(eval $(call lockstep_family,alloc,ALLOC))
 $(eval $(call lockstep_family,cq,CQ))
 $(eval $(call lockstep_family,table,TABLE))
 $(eval $(call lockstep_family,exchange,EXCHANGE))
+$(eval $(call lockstep_family,regs,REGS))

@@ -69,6 +69,8 @@ function_pid=$!
     step cq-lockstep-fails make cq-lockstep-bad
     step table-lockstep make table-lockstep
     step table-lockstep-fails make table-lockstep-bad
+    step regs-lockstep make regs-lockstep
+    step regs-lockstep-fails make regs-lockstep-bad
 } > "$out/lockstep.step" &
 lockstep_pid=$!
 
@@ -82,7 +84,7 @@ exchange_pid=$!
 
 step synth make synth
 collect lockstep $lockstep_pid alloc-lockstep alloc-lockstep-fails cq-lockstep cq-lockstep-fails \
-    table-lockstep table-lockstep-fails
+    table-lockstep table-lockstep-fails regs-lockstep regs-lockstep-fails
 
 # the constraint check, one mode a job, beside placement
 step sdc-check make -j4 sdc-check > "$out/sdc-check.step" &

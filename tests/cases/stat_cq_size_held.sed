@@ -1,0 +1,1 @@
+/stat_cq_size <= '0;/d

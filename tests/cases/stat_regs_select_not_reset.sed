@@ -1,0 +1,1 @@
+/stat_select <= NUM_QP'(1);/d

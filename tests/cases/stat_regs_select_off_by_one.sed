@@ -1,0 +1,1 @@
+s/stat_select_next\[q\] = ring_addr\[9:2\] == 8'(q);/stat_select_next[q] = ring_addr[9:2] == 8'(q + 1);/
