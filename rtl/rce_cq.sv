@@ -112,6 +112,10 @@ module rce_cq #(
   logic [15:0]       pick_slot;
   logic              pick_phase;
 
+  logic [15:0]       stat_size;
+  logic [15:0]       stat_tail;
+  logic [15:0]       stat_head;
+
   // selects are reductions of whole vectors, which synthesis builds as trees
   function automatic logic [15:0] slot_of(input logic [NUM_QP-1:0] select, input logic [15:0] slots [NUM_QP]);
     logic [NUM_QP-1:0] column;
@@ -359,19 +363,27 @@ module rce_cq #(
   assign cpl_load_entry = r7_entry;
 
   // status read
+  // The select has at most one bit set, so each field is an OR of its words
+  // under the select, which synthesis balances. The words are indexed here
+  // instead of passed to slot_of, because an array passed whole loses the
+  // clock gates of its registers in synthesis.
+  always_comb begin
+    stat_size = '0;
+    stat_tail = '0;
+    stat_head = '0;
+    for (int q = 0; q < NUM_QP; q++) begin
+      stat_size = stat_size | size[q] & {16{stat_select[q]}};
+      stat_tail = stat_tail | tail[q] & {16{stat_select[q]}};
+      stat_head = stat_head | head[q] & {16{stat_select[q]}};
+    end
+  end
+
   always_ff @(posedge clk) begin
     stat_cq_enable <= |(stat_select & enable);
     stat_cq_phase <= |(stat_select & phase);
-    stat_cq_size <= '0;
-    stat_cq_tail <= '0;
-    stat_cq_head <= '0;
-    for (int q = 0; q < NUM_QP; q++) begin
-      if (stat_select[q]) begin
-        stat_cq_size <= size[q];
-        stat_cq_tail <= tail[q];
-        stat_cq_head <= head[q];
-      end
-    end
+    stat_cq_size <= stat_size;
+    stat_cq_tail <= stat_tail;
+    stat_cq_head <= stat_head;
   end
 
 endmodule

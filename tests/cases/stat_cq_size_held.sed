@@ -1,1 +1,0 @@
-/stat_cq_size <= '0;/d
