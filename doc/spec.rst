@@ -368,6 +368,21 @@ so a held field may arrive up to nearly two core periods after the request. The
 1.2 ns bound keeps every field within one core period of the handshake signal
 that qualifies it.
 
+A status read takes the enable, size, tail, phase and head of the addressed
+completion queue from ``rce_cq``, which loads them into ``stat_cq_enable``,
+``stat_cq_size``, ``stat_cq_tail``, ``stat_cq_phase`` and ``stat_cq_head`` at
+every edge under a one-hot queue select, ``stat_select``. ``rce_regs`` decodes
+the select from bits 9:2 of the held ring address and loads it at the edge that
+loads ``access_addr``, so the queue compares lie on the crossing path, inside
+its bound, and the status registers are loaded from the select's flops through
+AND-OR trees alone. The select resets to queue 0, the queue of a reset
+``access_addr``. A value of ``NUM_QP`` or more in bits 9:2 selects no queue,
+and the status fields are then zero. ``rce_regs`` samples the status registers
+two edges after the select is loaded, at the end of the answer cycle, so each
+step of the status read is a single-cycle path with no timing exception. The
+outstanding count of ``rce_retire`` is still selected by ``stat_index``, which
+is bits 9:2 of ``access_addr``.
+
 The five event counters of the register map take each event one edge after
 its source registers it. A counter clear is decoded in the cycle before the
 answer and registered, so it still acts in the answer cycle. Bits 31:8 of a
@@ -752,13 +767,13 @@ because the RTL has no scan path (the chains are stitched after synthesis and
 functional inputs cannot reach through the same logic.
 
 Mutant 30, the size-one full test of ``rce_cq`` (``rtl/rce_cq.sv``, line
-284). When a configuration write enables a disabled queue, ``full_if_held``
+286). When a configuration write enables a disabled queue, ``full_if_held``
 is loaded with ``cfg_cq_size == 1``; the mutant compares with 0 instead. The
 two differ only for a size of 0 or 1. The write reaches ``rce_cq`` only
 through ``cfg_cq_we``, which ``rce_regs`` raises only when ``size_error`` is
 clear, and ``size_error`` refuses an enable with a size under 2 for a queue
 whose ``stat_cq_enable`` is clear. That flag is the enable of the same queue
-(``stat_index`` and ``cfg_cq_index`` are both the address's queue field),
+(``stat_select`` and ``cfg_cq_index`` both come from the address's queue field),
 sampled at the edge that ends the settle cycle. The strobe rises at the next
 edge and the queue state takes it at the one after, so only a change of the
 enable at one of the two edges in between could be missed, and only a
