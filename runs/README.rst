@@ -785,3 +785,14 @@ positive).
      - 13,996
      - 94,028
      - route_run16.rst
+   * - status read select in flops, synthesis
+     - 2e3b01a
+     - lockstep of both units, bench, mutants and coverage, synthesis and ``make synth-timing`` (no wires): into ``u_cq.stat_cq_*`` +810.9 ps against +536.8 ps on main's RTL, ``signoff run --early`` on the netlist; not placed
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 14,985 (macros included)
+     - 80,763
+     - stat_select.rst
