@@ -3,7 +3,7 @@ Status read select in flops
 
 On run 17's global routes after repair (estimated parasitics, SS) the ten
 worst setup endpoints of the design were all status registers of ``u_cq``.
-The repair log of that run ends with::
+The repair log of that run lists them::
 
    max_delay/setup group clk
 
