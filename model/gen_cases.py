@@ -1004,6 +1004,31 @@ def backpressure(num_qp):
     return case
 
 
+def one_bit_apart(num_qp, q):
+    return [q ^ (1 << bit) for bit in range(num_qp.bit_length()) if q ^ (1 << bit) < num_qp]
+
+
+def status_sweep(case, num_qp):
+    # A fault in the status select can return the field of a queue whose number
+    # differs in one bit. Each enabled queue takes completions until its head,
+    # and with it the tail, differs from that of every such queue, and then every
+    # field of every queue is read.
+    queues = case.engine.queues
+    for q in range(num_qp):
+        while queues[q].enabled and any(queues[q].head == queues[p].head
+                                        for p in one_bit_apart(num_qp, q)):
+            case.respond(case.allocate(q))
+    case.quiet()
+    for q in range(num_qp):
+        for p in one_bit_apart(num_qp, q):
+            for field in ("size", "tail", "head"):
+                assert getattr(queues[q], field) != getattr(queues[p], field), \
+                    "queues %d and %d share a %s" % (q, p, field)
+    for q in range(num_qp):
+        for field in range(4):
+            case.ring_read(cq_config(q) + field)
+
+
 def ring(num_qp):
     case = Case("ring", seed=18, num_qp=num_qp)
     case.preamble()
@@ -1102,6 +1127,11 @@ def ring(num_qp):
         case.ring_read(address)
         case.ring_write(address, 0xFFFFFFFF)
         case.ring_read(address)
+
+    # status of every queue against its neighbours; queue 3 goes back to the
+    # size of the pattern, since the size-one check left it at 64 like queue 7
+    case.enable(3, 2 + 3 * 37 % 500)
+    status_sweep(case, num_qp)
 
     # unmapped addresses and a nonzero top field
     for address in (0x2, 0xF, 0x15, 0x17, 0x1A, 0x20, 0xFFF, 0x1000 + 4 * num_qp,
