@@ -759,16 +759,31 @@ Verification
 The self-checking bench (``tb/rce_tb.sv``, twelve runs on the cases in
 ``tests/cases``) is judged by ``signoff`` through its mutants: one bit of one
 operator, condition, constant or register of the RTL is inverted or stuck, and
-some run must fail. Two mutants of the default draw survive, and each is
+some run must fail. Two mutants of the default draw survive. Mutant 91 is
 equivalent: no input sequence after reset makes any port differ, so no test can
-catch it. Each argument rests on the RTL alone. It holds in test mode too,
-because the RTL has no scan path (the chains are stitched after synthesis and
-``scan_out`` is tied low), so the test clocks reach no state that the
+catch it. Mutant 6 changes a port only after more events than any run of the
+bench can give. Each argument rests on the RTL alone. It holds in test mode
+too, because the RTL has no scan path (the chains are stitched after synthesis
+and ``scan_out`` is tied low), so the test clocks reach no state that the
 functional inputs cannot reach through the same logic.
 
-Mutant 30, the size-one full test of ``rce_cq`` (``rtl/rce_cq.sv``, line
-286). When a configuration write enables a disabled queue, ``full_if_held``
-is loaded with ``cfg_cq_size == 1``; the mutant compares with 0 instead. The
+Mutant 6, the saturation of ``DB_ERROR`` (``rtl/rce_regs.sv``, line 250).
+When a carry leaves the low byte of a counter while its bits 31:8 are all ones,
+``saturate`` forces every bit of the next value to 1. The mutant drops that
+term from bit 31 of ``DB_ERROR`` alone, so the count passes from FFFFFFFFh to
+7FFFFFFFh instead of holding. The first difference is therefore at the
+4,294,967,296th ignored doorbell since the last reset or clear. A reset loads
+the counter with 0 and a clear with the event of its cycle, and
+``ev_db_error`` is one bit, so the counter gains at most one a cycle. The
+mutant shows only after at least 2^32 core cycles, 5.17 s at 830.08 MHz.
+The runs of ``make bench`` simulate 25 to 56 us a second, so such a run
+would take more than a day, against the 40 s that ``signoff`` allows all runs
+together. The survivor is left to this argument.
+
+The size-one full test of ``rce_cq`` (``rtl/rce_cq.sv``, line 286) is not in
+the current draw, but it survived earlier draws and is equivalent. When a
+configuration write enables a disabled queue, ``full_if_held`` is loaded with
+``cfg_cq_size == 1``; the mutant compares with 0 instead. The
 two differ only for a size of 0 or 1. The write reaches ``rce_cq`` only
 through ``cfg_cq_we``, which ``rce_regs`` raises only when ``size_error`` is
 clear, and ``size_error`` refuses an enable with a size under 2 for a queue
