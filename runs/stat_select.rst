@@ -298,7 +298,35 @@ Bench, mutants and coverage
 responses and 1,000 completions per 1,000 cycles, latency 11 cycles, 15.7 s
 of runs). ``signoff run --only lock,design,bench,mutants,coverage -j 4``
 gave SIGNOFF PARTIAL with all five groups passing (476 s, the mutants 474 s
-of it):
+of it). The draw moved with the new lines. Mutant 16 (a constant bit of the
+``u_regs.nibble_full`` write) is now proved equivalent and replaced. Three
+mutants survived:
+
+- mutant 91 of ``rce_stage``, argued equivalent in the specification,
+- mutant 6, ``u_regs.saturate[3]`` stuck at 0 in bit 31 of the ``DB_ERROR``
+  counter, which shows only at the 2^32th ignored doorbell, far beyond any
+  run of the bench (argued in the specification, section Verification),
+- mutant 21 in the new status read, which inverts bit 3 of the word index of
+  ``head`` for queue 32, so that a status read of queue 32 returns the head
+  of queue 40.
+
+No run of the bench read ``CQ_HEAD(32)`` while the two heads differed. The
+regs lockstep reads every queue's head under random doorbells, but it is not
+one of the benches that the mutants are judged by. The ``ring`` run now ends
+its counter checks with a status sweep (commit f0dae11). Queue 3 is resized
+from 64, the size of queue 7, to 113, and each enabled queue takes
+completions until its head, and with it its tail, differs from that of every
+queue whose number differs in one bit. Only queue 41, which shared head 2
+with queue 43, needed one. The generator asserts that size, tail and head
+differ for every such pair, and the run then reads all four fields of all 48
+queues. Enable and phase differ only around queue 1, which is disabled, and
+queue 41, whose tail has wrapped once. Under mutant 21 the run now fails::
+
+   BENCH FAIL ring: read of 001082 returned 00000014, expected 0000000c under ffffffff at 44541000
+
+The same sign-off command, run on commit f0dae11 with its own out folder, gave
+SIGNOFF PARTIAL with all five groups passing (451 s, the mutants 448 s of it).
+The draw is unchanged, and mutant 21 is caught by the ``ring`` run:
 
 .. list-table::
    :header-rows: 1
@@ -306,30 +334,34 @@ of it):
    * - figure
      - main (last recorded)
      - 2e3b01a
+     - f0dae11 (status sweep)
    * - mutants caught, all
      - 29 of 30
      - 28 of 30 (93.3%), one more proved equivalent
+     - 29 of 30 (96.7%), one more proved equivalent
    * - mutants caught, control
      - 19 of 20
      - 19 of 20 (95%)
+     - 19 of 20 (95%)
+   * - survivors
+     - the size-one full test, 91
+     - 6, 21, 91
+     - 6, 91
    * - lines
      - 100%
+     - 100% (958 of 958)
      - 100% (958 of 958)
    * - branches
      - 99.75%
      - 99.75% (395 of 396), ``rce_ring.sv`` line 121 as before
+     - 99.75% (395 of 396), ``rce_ring.sv`` line 121 as before
 
-The draw moved with the new lines. Mutant 16 (a constant bit of the
-``u_regs.nibble_full`` write) is now proved equivalent and replaced. The
-survivors are mutant 91 of ``rce_stage``, argued equivalent in the
-specification, mutant 6, ``u_regs.saturate[3]`` stuck at 0 in the upper bits
-of the ``DB_ERROR`` counter, which no run of the bench can drive to
-saturation, and mutant 21 in the new status read, which inverts bit 3 of the
-word index of ``head`` for queue 32, so that a status read of queue 32 returns
-the head of queue 40. No run of the bench reads ``CQ_HEAD(32)`` while the two
-heads differ. The bench was not changed here, and the regs lockstep, which
-reads every queue's head under random doorbells, is not one of the benches
-that the mutants are judged by.
+The sweep adds 194 ring accesses (600 to 794) and one completion, and the
+``ring`` run's simulated time grows from 41 us to 53 us. On the same build
+``make bench`` took 1.25 to 1.33 s for the ``ring`` run and 13.0 to 13.5 s for
+all twelve before the change, and 1.64 to 1.71 s and 13.4 to 13.9 s after it,
+over two runs each. In the sign-off runs the ``ring`` run took 1.63 s and
+1.99 s, and the simulation of all runs 16.0 s and 16.1 s.
 
 Not run
 -------

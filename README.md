@@ -29,7 +29,7 @@ The block is **not signed off**. The layout of record is run 13 with its ECO (`r
 
 ### RTL freeze
 
-The RTL was frozen at commit 24775b3. Four later changes each rest on a setup family of a routed run and keep every port's behaviour cycle for cycle in a lockstep run against the RTL before them: the allocate queue head in flops (58b639d, `runs/alloc_head.rst`), the doorbell's queue select registered from the port (15bd702, `runs/cq_doorbell.rst`), the valid-bit set decodes of both allocate candidates, selected on predecoded lines (95ac3e2, `runs/alloc_predecode.rst`, placed but not routed), and the exchange path from the post decision into the link writes (6f61fa8, `runs/exchange_push.rst`, placed without the set decodes, not routed). A fifth change, resting on the status read family of run 17's global routes and checked the same way, registers the status read's queue select in `rce_regs` from the ring address, so that the 48 compares leave the path into `u_cq.stat_cq_*` (2e3b01a, `runs/stat_select.rst`, synthesized but not placed). Runs 11 to 13 are built from the frozen RTL. The freeze rests on the reports through run 9's global route, in which the one structural miss (the core reset's fanout) is met in the flow by clocking the synchronizer early. Run 10's sign-off run calls for one change of names, not of function: synthesis flattens unpacked register arrays into one vector each (`u_cq.head[0][0]` to `[767]`), so `signoff`'s register check finds no partner for 1,330 RTL registers and fails (`rce:rtl:registers` in `signoff/pending`). Synthesis now maps each register array to registers before the generic passes (commit 7a4638b), so the registers keep their word index (`u_cq.head[47][15]`), and run 11 is the first layout built from it. On run 11's global-route database the register check matches every register and next state (`signoff --only rtl`, four compare points resting on random simulation, `runs/route_run11.rst`). The whole flood run on run 12's layout matches every register and next state as well, so the `rce:rtl:registers` row is removed. A later RTL change needs a reason from a report, a review finding or a failing test. On the scan-inserted placement of run 9 the outline is a 205.2 x 205.2 um bounding box (42,107 um2) with a 102.6 x 102.6 um notch, which leaves an L of 31,580 um2 of die and 29,826 um2 of core inside the 2.16 um margin. The cells, taps and macros fill 16,264 um2 of it, 54.53% at global placement (run 9, `build/pnr/place.log`). `signoff` reports the die as the bounding box, 42,107.04 um2 (205.2 x 205.2 um), and the core as 40,352.8 um2 with a utilisation of 44.74% over that square core (run 10, shift workload); the project's figure over the L stands above.
+The RTL was frozen at commit 24775b3. Four later changes each rest on a setup family of a routed run and keep every port's behaviour cycle for cycle in a lockstep run against the RTL before them: the allocate queue head in flops (58b639d, `runs/alloc_head.rst`), the doorbell's queue select registered from the port (15bd702, `runs/cq_doorbell.rst`), the valid-bit set decodes of both allocate candidates, selected on predecoded lines (95ac3e2, `runs/alloc_predecode.rst`, placed but not routed), and the exchange path from the post decision into the link writes (6f61fa8, `runs/exchange_push.rst`, placed without the set decodes, not routed). A fifth change, resting on the status read family of run 17's global routes and checked the same way, registers the status read's queue select in `rce_regs` from the ring address, so that the 48 compares leave the path into `u_cq.stat_cq_*` (2e3b01a, `runs/stat_select.rst`, synthesized but not placed). Its draw left a new survivor, mutant 21, which makes a status read of queue 32 return the head of queue 40. A status sweep in the `ring` run catches it (f0dae11), and `signoff --only lock,design,bench,mutants,coverage` then catches 29 of 30 mutants and 19 of 20 in control, with 100% of lines and 99.75% of branches. Runs 11 to 13 are built from the frozen RTL. The freeze rests on the reports through run 9's global route, in which the one structural miss (the core reset's fanout) is met in the flow by clocking the synchronizer early. Run 10's sign-off run calls for one change of names, not of function: synthesis flattens unpacked register arrays into one vector each (`u_cq.head[0][0]` to `[767]`), so `signoff`'s register check finds no partner for 1,330 RTL registers and fails (`rce:rtl:registers` in `signoff/pending`). Synthesis now maps each register array to registers before the generic passes (commit 7a4638b), so the registers keep their word index (`u_cq.head[47][15]`), and run 11 is the first layout built from it. On run 11's global-route database the register check matches every register and next state (`signoff --only rtl`, four compare points resting on random simulation, `runs/route_run11.rst`). The whole flood run on run 12's layout matches every register and next state as well, so the `rce:rtl:registers` row is removed. A later RTL change needs a reason from a report, a review finding or a failing test. On the scan-inserted placement of run 9 the outline is a 205.2 x 205.2 um bounding box (42,107 um2) with a 102.6 x 102.6 um notch, which leaves an L of 31,580 um2 of die and 29,826 um2 of core inside the 2.16 um margin. The cells, taps and macros fill 16,264 um2 of it, 54.53% at global placement (run 9, `build/pnr/place.log`). `signoff` reports the die as the bounding box, 42,107.04 um2 (205.2 x 205.2 um), and the core as 40,352.8 um2 with a utilisation of 44.74% over that square core (run 10, shift workload); the project's figure over the L stands above.
 
 Open, in the order of the next work:
 
