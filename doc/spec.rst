@@ -368,6 +368,21 @@ so a held field may arrive up to nearly two core periods after the request. The
 1.2 ns bound keeps every field within one core period of the handshake signal
 that qualifies it.
 
+A status read takes the enable, size, tail, phase and head of the addressed
+completion queue from ``rce_cq``, which loads them into ``stat_cq_enable``,
+``stat_cq_size``, ``stat_cq_tail``, ``stat_cq_phase`` and ``stat_cq_head`` at
+every edge under a one-hot queue select, ``stat_select``. ``rce_regs`` decodes
+the select from bits 9:2 of the held ring address and loads it at the edge that
+loads ``access_addr``, so the queue compares lie on the crossing path, inside
+its bound, and the status registers are loaded from the select's flops through
+AND-OR trees alone. The select resets to queue 0, the queue of a reset
+``access_addr``. A value of ``NUM_QP`` or more in bits 9:2 selects no queue,
+and the status fields are then zero. ``rce_regs`` samples the status registers
+two edges after the select is loaded, at the end of the answer cycle, so each
+step of the status read is a single-cycle path with no timing exception. The
+outstanding count of ``rce_retire`` is still selected by ``stat_index``, which
+is bits 9:2 of ``access_addr``.
+
 The five event counters of the register map take each event one edge after
 its source registers it. A counter clear is decoded in the cycle before the
 answer and registered, so it still acts in the answer cycle. Bits 31:8 of a
@@ -744,21 +759,36 @@ Verification
 The self-checking bench (``tb/rce_tb.sv``, twelve runs on the cases in
 ``tests/cases``) is judged by ``signoff`` through its mutants: one bit of one
 operator, condition, constant or register of the RTL is inverted or stuck, and
-some run must fail. Two mutants of the default draw survive, and each is
+some run must fail. Two mutants of the default draw survive. Mutant 91 is
 equivalent: no input sequence after reset makes any port differ, so no test can
-catch it. Each argument rests on the RTL alone. It holds in test mode too,
-because the RTL has no scan path (the chains are stitched after synthesis and
-``scan_out`` is tied low), so the test clocks reach no state that the
+catch it. Mutant 6 changes a port only after more events than any run of the
+bench can give. Each argument rests on the RTL alone. It holds in test mode
+too, because the RTL has no scan path (the chains are stitched after synthesis
+and ``scan_out`` is tied low), so the test clocks reach no state that the
 functional inputs cannot reach through the same logic.
 
-Mutant 30, the size-one full test of ``rce_cq`` (``rtl/rce_cq.sv``, line
-284). When a configuration write enables a disabled queue, ``full_if_held``
-is loaded with ``cfg_cq_size == 1``; the mutant compares with 0 instead. The
+Mutant 6, the saturation of ``DB_ERROR`` (``rtl/rce_regs.sv``, line 250).
+When a carry leaves the low byte of a counter while its bits 31:8 are all ones,
+``saturate`` forces every bit of the next value to 1. The mutant drops that
+term from bit 31 of ``DB_ERROR`` alone, so the count passes from FFFFFFFFh to
+7FFFFFFFh instead of holding. The first difference is therefore at the
+4,294,967,296th ignored doorbell since the last reset or clear. A reset loads
+the counter with 0 and a clear with the event of its cycle, and
+``ev_db_error`` is one bit, so the counter gains at most one a cycle. The
+mutant shows only after at least 2^32 core cycles, 5.17 s at 830.08 MHz.
+The runs of ``make bench`` simulate 25 to 56 us a second, so such a run
+would take more than a day, against the 40 s that ``signoff`` allows all runs
+together. The survivor is left to this argument.
+
+The size-one full test of ``rce_cq`` (``rtl/rce_cq.sv``, line 286) is not in
+the current draw, but it survived earlier draws and is equivalent. When a
+configuration write enables a disabled queue, ``full_if_held`` is loaded with
+``cfg_cq_size == 1``; the mutant compares with 0 instead. The
 two differ only for a size of 0 or 1. The write reaches ``rce_cq`` only
 through ``cfg_cq_we``, which ``rce_regs`` raises only when ``size_error`` is
 clear, and ``size_error`` refuses an enable with a size under 2 for a queue
 whose ``stat_cq_enable`` is clear. That flag is the enable of the same queue
-(``stat_index`` and ``cfg_cq_index`` are both the address's queue field),
+(``stat_select`` and ``cfg_cq_index`` both come from the address's queue field),
 sampled at the edge that ends the settle cycle. The strobe rises at the next
 edge and the queue state takes it at the one after, so only a change of the
 enable at one of the two edges in between could be missed, and only a
