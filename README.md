@@ -25,9 +25,9 @@ Run 17 (`runs/run17.rst`) is main's RTL with the predecoded set lines and the ex
 | Power, flood and shift workloads | none set | flood 74.04 mW (macros 42.0 at 3 mW each, standard cells 32.03); shift 54.07 mW (macros 42.0, standard cells 12.07) (`make ir-report`, from the power check's instance table) | 1baf355, run 13 ECO, flood and shift runs |
 | DRC and LVS | no class beyond a stock block's | M4.S.2 (366) and M4.W.5 (42) on the register files' 24 nm M4 pins, V1.S.3 (287) and one V6.S.1-2-3, on 89 of 441 windows; 7 LVS shorts; 46 routing markers by `signoff` (the router: 48), all in the crowded middle of the south arm | 1baf355, run 13 ECO, flood run |
 | Utilization over the L | 54% | 54.47% at global placement (205.2 um L, 29,826 um2, run 13; run 15 54.39%; 54.46% with the predecoded set lines and 54.68% with them and the exchange change, `make place-check`), 60.99% on the final database after the ECO with the tree, repair and hold cells | 1baf355, run 13 ECO, `make targets`; set lines: f2732ed |
-| Cells | about 80,000 at NUM_QP = 48 (the statement of work's estimate of 50,000, corrected in the specification's size derivation; bar 100,000) | 78,837 at synthesis (run 11, reused by runs 12 and 13), 94,970 on run 13's final database after the ECO before fill (taps aside); 78,572 at synthesis of the RTL of run 15, 79,561 with the predecoded set lines | 1baf355, run 13 ECO; run 15; set lines: 95ac3e2 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 19 of 20 (95%) | 0d90e01, `signoff --only lock,design,bench,mutants,coverage` (6c34e1f gave the same) |
-| Coverage | 90% of lines and branches | 100% of lines (952), 99.75% of branches (397 of 398) | 0d90e01, same run |
+| Cells | about 80,000 at NUM_QP = 48 (the statement of work's estimate of 50,000, corrected in the specification's size derivation; bar 100,000) | 78,837 at synthesis (run 11, reused by runs 12 and 13), 94,970 on run 13's final database after the ECO before fill (taps aside); 78,572 at synthesis of the RTL of run 15, 79,561 with the predecoded set lines, 80,307 with the exchange change as well (run 17, 95,961 on its route), 80,763 with the status select in flops | 1baf355, run 13 ECO; run 15; set lines: 95ac3e2; run 17: 9a4b72e; status select: 2e3b01a |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 19 of 20 (95%), survivors 6 and 91 | f0dae11 (merged at a03d92c), `signoff --only lock,design,bench,mutants,coverage` |
+| Coverage | 90% of lines and branches | 100% of lines (958), 99.75% of branches (395 of 396) | f0dae11, same run |
 
 ### RTL freeze
 
@@ -42,7 +42,7 @@ Open, in the order of the next work:
 - Clocks. The clock report (`make targets` on run 13) misses 10 targets: g0's latest sink 489.0 ps (run 12: 573.3) and skew 96.3 ps, 177.6 ps of slew on g0's root net where the core reset synchronizer hangs, group offsets up to 37.0 ps in func, and g3 against the ring 169.4 ps in test. The tree stage takes the tree builder's delay buffers out again until the group means meet, after the macro hook and with the wires estimated again (4ec1390). On run 17's tree the means stood at 443.8 to 481.2 ps, since the twelve g0 macros hung on one net of g0's trunk. With one trunk buffer a hook tap (e184ebf) they stand at 437.6 to 446.4 ps on the same placement. The balance only removes delay buffers, so an early group (g3 on run 17) stays early. The clock report has not been run on run 17 or on the trunk trial.
 - Sign-off. A recorded run once the classes close.
 - IR. Met for both workloads on run 13 with its ECO (flood 1.56% and 1.23%, shift 0.68% and 0.70%, against 2.4%).
-- Mutants. Two survivors remain in the draw, and the specification's Verification section argues them equivalent. Under load, signoff's proof of mutant 16 in `rce_regs` times out and counts it as a survivor, which stops the draw before the `rce_cq` survivor (flood run on run 13, a quick run on the allocate change, and both quick runs on the predecoded set lines).
+- Mutants. Two survivors remain in the draw of the current RTL. The specification's Verification section argues mutant 91 equivalent and mutant 6 out of reach of any bench run, since it shows only at the 2^32nd ignored doorbell. Under load, signoff's proof of mutant 16 in `rce_regs` times out and counts it as a survivor, which stops the draw before the `rce_cq` survivor (flood run on run 13, a quick run on the allocate change, and both quick runs on the predecoded set lines).
 - Known weaknesses. Keyed completions meet the 11-cycle bound with no cycle to spare. Shift group 3 holds about half the flops of the others (chains of 527 against 988 to 1,136). `signoff`'s own `utilisation_pct` divides by the square core, so the project's check (`make place-check`) counts over the L. The synchronized core reset is one buffered net to every unit, about 1 ns of buffers at SS. Chains 12 and 13 switch between the ring root and the group 3 root several times. The case generator does not model the key barrier's re-entry delay, so a new test that leaves one pending can fail on correct RTL. The abstract's OVERLAP shape is dropped by OpenROAD, whose ASAP7 technology LEF has no OVERLAP layer (`make views-check` reads it with the layer restored), and M8 and M9 between the supply straps are not obstructed. The views' constraints pick their port reference registers at SS, while sign-off picks one at each corner. The clock report reads the shift mode with the scan enable's case analysis lifted, so its shift figures equal capture's. The IR report reads the instance power lists from the scripts that `signoff` writes, and would not notice a change of their form that still parses. The RC correlation stops when its two databases differ in cells or nets, but that stop has no committed failing case. The tree stage's threshold swaps still spend SLVT (603 new SLVT cells on run 12's tree), although the comment on `repair_cells` in `flow/stage.tcl` says that repair after the tree keeps to LVT and RVT. Run 12's placement report gives test_clk1 +203.2 ps where a fresh session on the same database reads -161.7 ps; not traced. The ECO's retry on a router stop at pin access has been tried on one logged message only. The allocate lockstep compares the table-write fields and `inc_queue` only from their first load, since neither register is reset. The table lockstep, like the allocate one, compares the data outputs only from their first load after the first reset, and gives both macro sets the same contents instead of leaving them unknown. It alone catches a set decode that ignores the queue head's own write enable, since no bench case checks an index whose allocate waits at the head while held, dropped or keyless (all twelve bench runs pass with the command table's head enable dropped). abc maps for a 1,000 ps target without the buffer trees, so it may deepen any path under that target to save area, and the depth moves from one netlist to the next with changes elsewhere. With the predecoded set lines it mapped the response's generation and queue-pair compare 12 gates deep where main's netlist has 7, which makes the clear into `cmd_valid` the worst path into the valid bits. The `stale` case now takes about 2.7 times the cycles it took (89,520), and the table lockstep and its failing cases add about 440 s to the lockstep steps that run beside synthesis in CI, so that group may outlast synthesis. CI has not been rehearsed with them. `scripts/setup_families.tcl` counts a path as allocate only when it starts in `u_alloc`, so an allocate path that starts at the key read word (`u_cmd_table.hit_key_index`) counts as other. The queue lockstep, like the allocate one, compares the outputs of registers without reset only from their first load, and its stimulus sends about 63% of doorbells to an error and posts directly in about 4% of cycles. The exchange lockstep also compares registers without reset only from their first load, keeps the staging buffer full in about a quarter of its cycles, sends about 28% of completions to a disabled queue and shows no freed key before the push that waits on it. A net with keep does not cut abc's mapping: abc keeps the net but maps its readers from the logic behind it, so the exchange change has no kept nets in `rce_stage`, and abc still merges `push_valid` into the link decodes (about 400 ps from the decision to a next pointer in synthesis timing, as on main). The worst path into `u_stage` in synthesis timing is now the drain pick from `u_cq`'s enable and full flags through `queue_open` into the per-queue list registers (+136.8 ps), which the change does not touch. Those families lose 4 to 40 ps against main's netlist although their logic is unchanged, because abc maps the whole design anew, and the synthesized area moves by tens to hundreds of um2 with a change of a few bits (`runs/exchange_push.rst`). The doorbell's queue decode sits ahead of the port register, against the specification's rule that inputs go straight to a port register; the specification states the exception, and the worst path into `full_if_held` is now the size check behind `db_head`. The register file view's measurement is the project's own geometric reading of a small routed case, not the kit's deck, and the router's end-of-line rule alone would allow a wire 24 nm from a widened pin's strip. Two whole `signoff run`s of this design side by side exceed the machine's memory: each run's own process holds about 15.5 GB, and the kernel ended the shift run on run 13's ECO when a 9.5 GB timing session started beside them. A `make` call on a build folder made with other make variables (`FINAL_STAGE`, `DRT_END_ITERATION`) reruns the stages that they change; one such call restarted run 13's route stage, which was stopped before it wrote a database. The four lockstep testbenches take their clock, run length, reset stimulus, mismatch count and end-of-run report from one include (`tb/rce_lockstep.svh`), but the two that run the allocate unit, and the two that run the queue unit, still repeat that unit's declarations, wiring and part of its stimulus. `duplicates` over the tree of commit 897701b finds 20 shared runs between the table and allocate testbenches and 9 between the exchange and queue ones, against 22 and 13 on commit f2ab8b8. Between the other pairs it found 5 to 8 runs before and now finds only runs alike in shape, which it marks as boilerplate. The command and key tables repeat the set predecode, which is not shared yet. The setup repair without the reconvergence credit overshoots on paths inside one group, by their credit, and its iteration bound did not bound it.
 
 ## Tools
@@ -53,12 +53,13 @@ The project needs these installed tools, used where they lie: `signoff` (the sig
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: the register file's sign-off Liberty and the flow's copy of its LEF (`make macro-lib macro-lef`) and the ring map check with its failing case, then `signoff run --only lock,design,bench,mutants,coverage` and the allocate, table, queue and exchange lockstep runs with their failing cases beside synthesis, the constraint check and the flow through placement, then the floorplan and scan check (and its failing case), and `signoff run --early` on the placed database |
+| `make ci` | the test command: the register file's sign-off Liberty and the flow's copy of its LEF (`make macro-lib macro-lef`) and the ring map check with its failing case, then `signoff run --only lock,design,bench,mutants,coverage` and the allocate, table, queue, register map and exchange lockstep runs with their failing cases beside synthesis, the constraint check and the flow through placement, then the floorplan and scan check (and its failing case), and `signoff run --early` on the placed database |
 | `make bench` | builds the testbench with Verilator and runs its twelve runs (`make bench RUN=flood` for one) |
 | `make alloc-lockstep` | runs the allocate unit against its RTL at freeze (commit 24775b3, taken with `git show`) on random allocates, key reads and resets, four seeds of 1,000,000 cycles, comparing every output in every cycle; `make alloc-lockstep-bad` shows it failing on its cases |
 | `make table-lockstep` | runs the allocate unit with the command and key tables against the three units before the valid-bit set decodes took both allocate candidates (commit 4ff0739, taken with `git show`) on random allocates, responses, freed-key ready and resets, four seeds of 1,000,000 cycles, comparing every output, valid bit, set vector and macro port in every cycle; `make table-lockstep-bad` shows it failing on its cases |
 | `make cq-lockstep` | runs the completion queue unit against its RTL before the doorbell decode moved ahead of the port register (commit 120ca4d, taken with `git show`) on random doorbells, `CQ_CONFIG` writes, completions, drain picks and resets, four seeds of 1,000,000 cycles, comparing every output in every cycle; `make cq-lockstep-bad` shows it failing on its cases |
 | `make exchange-lockstep` | runs the completion queue and staging units together, each pair with its own completion register for credits, against the pair before the exchange change (commit 4ff0739, taken with `git show`) on random completions, doorbells, `CQ_CONFIG` writes, credits, freed keys and resets under the rules of the links, four seeds of 1,000,000 cycles, comparing every output of both units and the list registers in every cycle; `make exchange-lockstep-bad` shows it failing on its cases, and `make ci` runs both beside synthesis and placement |
+| `make regs-lockstep` | runs the register map and completion queue units together against the pair before the status select moved into flops (commit 4ec1390, taken with `git show`) on random ring accesses of every address class, queue traffic and resets, four seeds of 1,000,000 cycles, comparing every output of both units and the status select in every cycle; `make regs-lockstep-bad` shows it failing on its cases |
 | `make bench-cases` | regenerates the stimulus and expected results in `tests/cases/` from the reference model |
 | `make model` | runs the Murphi models of the completion ordering protocol (outside CI, about 6 minutes) |
 | `make synth` | synthesis to `build/synth/rce.v` |
