@@ -1,7 +1,8 @@
 LOCKSTEP_SEEDS := 1 2 3 4
 LOCKSTEP_CYCLES := 1000000
 LOCKSTEP_JOBS ?= 4
-LOCKSTEP_HARNESS := tb/rce_lockstep.svh
+LOCKSTEP_HARNESS := tb/rce_lockstep.svh tb/rce_lockstep_queue.svh tb/rce_lockstep_queue_random.svh \
+  tb/rce_lockstep_cq_ports.svh tb/rce_lockstep_compare.svh
 
 # Each family runs its new units beside a copy taken from FROZEN_COMMIT with
 # git show and renamed, so that both build in one testbench. A case

@@ -1,31 +1,25 @@
 `timescale 1ns/1ps
 
+`include "rce_lockstep_cq_ports.svh"
+
 module rce_cq_lockstep_tb;
 
   localparam int NUM_QP = 48;
   localparam int OUT_W = 1 + 16 + 16 + 1 + 16 + 1 + 1 + NUM_QP + 128 + 1 + 6 + 1 + 1 + 8 + NUM_QP
                          + 1 + 1 + 1 + 8 + 16 + 1 + 128;
 
-  `include "rce_lockstep.svh"
+  `define RCE_LOCKSTEP_FROZEN_CQ u_frozen
 
-  logic              cq_in_valid;
-  logic [7:0]        cq_in_queue;
-  logic [127:0]      cq_in_entry;
-  logic              cq_in_keyed;
-  logic [5:0]        cq_in_key_seq;
-  logic              db_valid;
-  logic [31:0]       db_data;
+  `include "rce_lockstep.svh"
+  `include "rce_lockstep_queue.svh"
+  `include "rce_lockstep_queue_random.svh"
+
   logic              cfg_cq_we;
   logic [7:0]        cfg_cq_index;
   logic              cfg_cq_enable;
   logic [15:0]       cfg_cq_size;
   logic [7:0]        stat_index;
   logic [NUM_QP-1:0] stat_select;
-  logic [NUM_QP-1:0] queue_staged;
-  logic              stage_any;
-  logic [NUM_QP-1:0] drain_pick;
-  logic              credit_any;
-  logic              credit_two;
 
   logic [OUT_W-1:0] frozen_out;
   logic [OUT_W-1:0] new_out;
@@ -33,19 +27,7 @@ module rce_cq_lockstep_tb;
 
   // both units under test
   `define RCE_CQ_LOCKSTEP_PORTS(out) \
-    .clk              (clk), \
-    .rst              (rst), \
-    .cq_in_valid      (cq_in_valid), \
-    .cq_in_queue      (cq_in_queue), \
-    .cq_in_entry      (cq_in_entry), \
-    .cq_in_keyed      (cq_in_keyed), \
-    .cq_in_key_seq    (cq_in_key_seq), \
-    .db_valid         (db_valid), \
-    .db_data          (db_data), \
-    .cfg_cq_we        (cfg_cq_we), \
-    .cfg_cq_index     (cfg_cq_index), \
-    .cfg_cq_enable    (cfg_cq_enable), \
-    .cfg_cq_size      (cfg_cq_size), \
+    `RCE_LOCKSTEP_CQ_INPUT_PORTS, \
     .stat_cq_enable   (out[OUT_W-1]), \
     .stat_cq_size     (out[OUT_W-2 -: 16]), \
     .stat_cq_tail     (out[OUT_W-18 -: 16]), \
@@ -109,19 +91,7 @@ module rce_cq_lockstep_tb;
   assign judged = !reset_seen ? '0 : (entry_loaded && edges_after_reset >= 3) ? '1 : CONTROL_BITS;
 
   // stimulus policy, drawn again for every phase
-  int db_chance;
   int cfg_chance;
-  int cq_chance;
-  int pick_chance;
-  int keyed_chance;
-  int credit_chance;
-  int staged_chance;
-  int size_mode;
-  int head_mode;
-  int queue_mode;
-  int illegal_chance;
-  int enable_chance;
-  int focus [3];
 
   // figures
   longint doorbells;
@@ -139,90 +109,21 @@ module rce_cq_lockstep_tb;
   logic [NUM_QP-1:0] filled;
   logic [NUM_QP-1:0] config_prev;
 
-  function automatic int pick_queue();
-    case (queue_mode)
-      0: return focus[$urandom_range(0, 2)];
-      1: return $urandom_range(0, NUM_QP - 1);
-      default: return chance(50) ? focus[$urandom_range(0, 2)] : $urandom_range(0, NUM_QP - 1);
-    endcase
-  endfunction
-
-  // a queue number outside the table, some of them equal to a real one in
-  // their low byte
-  function automatic logic [15:0] illegal_queue();
-    case ($urandom_range(0, 2))
-      0: return 16'($urandom_range(NUM_QP, 255));
-      1: return 16'(pick_queue()) | 16'(1 << $urandom_range(8, 15));
-      default: return 16'($urandom_range(NUM_QP, 65535));
-    endcase
-  endfunction
-
-  function automatic logic [15:0] config_size();
-    case (size_mode)
-      0: return 16'($urandom_range(0, 4));
-      1: return 16'($urandom_range(1, 40));
-      default: begin
-        case ($urandom_range(0, 3))
-          0: return 16'hffff;
-          1: return 16'h8000;
-          2: return 16'($urandom_range(0, 2));
-          default: return 16'($urandom());
-        endcase
-      end
-    endcase
-  endfunction
-
-  // heads at, around and past the full point of the queue
-  function automatic logic [15:0] doorbell_head(int queue);
-    logic [15:0] size;
-    size = u_frozen.size[queue];
-    case (head_mode == 2 ? $urandom_range(0, 4) : head_mode)
-      0: return 16'($urandom_range(0, int'(size) + 1));
-      1: return chance(50) ? u_frozen.next_slot[queue] : u_frozen.after_slot[queue];
-      2: return u_frozen.tail[queue];
-      3: return size - 16'd1;
-      default: return 16'($urandom());
-    endcase
-  endfunction
-
   task automatic new_phase();
     db_chance = $urandom_range(0, 4) * 25;
     cfg_chance = $urandom_range(0, 3) * 10;
-    cq_chance = $urandom_range(0, 4) * 25;
-    pick_chance = $urandom_range(0, 4) * 25;
-    keyed_chance = $urandom_range(0, 2) * 25;
-    credit_chance = 100 - $urandom_range(0, 2) * 25;
-    staged_chance = $urandom_range(0, 2) * 10;
-    reset_chance = $urandom_range(0, 1) * 2;
-    size_mode = $urandom_range(0, 2);
-    head_mode = $urandom_range(0, 2);
-    queue_mode = $urandom_range(0, 2);
-    illegal_chance = $urandom_range(0, 1) * 10;
-    enable_chance = 50 + $urandom_range(0, 2) * 20;
-    for (int f = 0; f < 3; f++) begin
-      focus[f] = $urandom_range(0, NUM_QP - 1);
-    end
+    draw_queue_phase();
   endtask
 
   initial begin
     start_run();
-    cq_in_valid = 1'b0;
-    cq_in_queue = '0;
-    cq_in_entry = '0;
-    cq_in_keyed = 1'b0;
-    cq_in_key_seq = '0;
-    db_valid = 1'b0;
-    db_data = '0;
+    clear_queue_inputs();
     cfg_cq_we = 1'b0;
     cfg_cq_index = '0;
     cfg_cq_enable = 1'b0;
     cfg_cq_size = '0;
     stat_index = '0;
-    queue_staged = '0;
-    stage_any = 1'b0;
-    drain_pick = '0;
-    credit_any = 1'b0;
-    credit_two = 1'b0;
+    clear_staging_inputs();
     entry_loaded = 1'b0;
     doorbells = 0;
     accepted = 0;
@@ -242,8 +143,6 @@ module rce_cq_lockstep_tb;
   end
 
   always @(posedge clk) begin
-    int queue;
-
     // compare
     if (((frozen_out ^ new_out) & judged) != '0) begin
       if (count_mismatch()) begin
@@ -304,29 +203,17 @@ module rce_cq_lockstep_tb;
     step_phase();
     drive_reset(1000, 0);
 
-    queue = pick_queue();
-    db_valid <= chance(db_chance);
-    db_data <= {chance(illegal_chance) ? illegal_queue() : 16'(queue), doorbell_head(queue)};
+    drive_doorbell();
 
     cfg_cq_we <= chance(cfg_chance);
     cfg_cq_index <= chance(illegal_chance) ? 8'(illegal_queue()) : 8'(pick_queue());
     cfg_cq_enable <= chance(enable_chance);
     cfg_cq_size <= config_size();
 
-    cq_in_valid <= chance(cq_chance);
-    cq_in_queue <= chance(illegal_chance) ? 8'(illegal_queue()) : 8'(pick_queue());
-    cq_in_entry <= {$urandom(), $urandom(), $urandom(), $urandom()};
-    cq_in_keyed <= chance(keyed_chance);
-    cq_in_key_seq <= 6'($urandom());
-
-    drain_pick <= chance(pick_chance) ? NUM_QP'(1) << pick_queue() : '0;
-    for (int q = 0; q < NUM_QP; q++) begin
-      queue_staged[q] <= chance(staged_chance);
-    end
-    stage_any <= chance(staged_chance * 3);
-    credit_any <= chance(credit_chance);
-    credit_two <= chance(credit_chance - 10);
+    drive_completions();
     stat_index <= chance(90) ? 8'(pick_queue()) : 8'($urandom());
   end
+
+  `undef RCE_LOCKSTEP_FROZEN_CQ
 
 endmodule

@@ -1,19 +1,16 @@
 `timescale 1ns/1ps
 
+`include "rce_lockstep_cq_ports.svh"
+
 module rce_exchange_lockstep_tb;
 
   localparam int NUM_QP = 48;
   localparam int ENTRIES = rce_pkg::STAGE_ENTRIES;
 
   `include "rce_lockstep.svh"
+  `include "rce_lockstep_queue.svh"
+  `include "rce_lockstep_compare.svh"
 
-  logic              cq_in_valid;
-  logic [7:0]        cq_in_queue;
-  logic [127:0]      cq_in_entry;
-  logic              cq_in_keyed;
-  logic [5:0]        cq_in_key_seq;
-  logic              db_valid;
-  logic [31:0]       db_data;
   logic              cfg_cq_we;
   logic [7:0]        cfg_cq_index;
   logic              cfg_cq_enable;
@@ -26,28 +23,7 @@ module rce_exchange_lockstep_tb;
 
   // both completion paths
   `define RCE_EXCHANGE_PAIR(side) \
-    logic              side``_stat_cq_enable; \
-    logic [15:0]       side``_stat_cq_size; \
-    logic [15:0]       side``_stat_cq_tail; \
-    logic              side``_stat_cq_phase; \
-    logic [15:0]       side``_stat_cq_head; \
-    logic              side``_ev_db_error; \
-    logic              side``_push_valid; \
-    logic [NUM_QP-1:0] side``_push_queue_select; \
-    logic [127:0]      side``_push_entry; \
-    logic              side``_push_keyed; \
-    logic [5:0]        side``_push_key_seq; \
-    logic              side``_drop_disabled; \
-    logic              side``_flush_valid; \
-    logic [7:0]        side``_flush_queue; \
-    logic [NUM_QP-1:0] side``_queue_open; \
-    logic              side``_credit_take_post; \
-    logic              side``_cpl_load; \
-    logic              side``_cpl_load_stage; \
-    logic [7:0]        side``_cpl_load_queue; \
-    logic [15:0]       side``_cpl_load_slot; \
-    logic              side``_cpl_load_phase; \
-    logic [127:0]      side``_cpl_load_entry; \
+    `RCE_LOCKSTEP_CQ_OUTPUTS(side``_) \
     logic [NUM_QP-1:0] side``_queue_staged; \
     logic              side``_stage_any; \
     logic [NUM_QP-1:0] side``_drain_pick; \
@@ -65,46 +41,13 @@ module rce_exchange_lockstep_tb;
       .NUM_QP (NUM_QP), \
       .FROZEN (side``_is_frozen) \
     ) u_``side ( \
-      .clk               (clk), \
-      .rst               (rst), \
-      .cq_in_valid       (cq_in_valid), \
-      .cq_in_queue       (cq_in_queue), \
-      .cq_in_entry       (cq_in_entry), \
-      .cq_in_keyed       (cq_in_keyed), \
-      .cq_in_key_seq     (cq_in_key_seq), \
-      .db_valid          (db_valid), \
-      .db_data           (db_data), \
-      .cfg_cq_we         (cfg_cq_we), \
-      .cfg_cq_index      (cfg_cq_index), \
-      .cfg_cq_enable     (cfg_cq_enable), \
-      .cfg_cq_size       (cfg_cq_size), \
+      `RCE_LOCKSTEP_CQ_INPUT_PORTS, \
       .stat_index        (stat_index), \
       .key_accept_count  (key_accept_count), \
       .key_valid         (key_valid), \
       .key_ready         (key_ready), \
       .cpl_credit        (cpl_credit), \
-      .stat_cq_enable    (side``_stat_cq_enable), \
-      .stat_cq_size      (side``_stat_cq_size), \
-      .stat_cq_tail      (side``_stat_cq_tail), \
-      .stat_cq_phase     (side``_stat_cq_phase), \
-      .stat_cq_head      (side``_stat_cq_head), \
-      .ev_db_error       (side``_ev_db_error), \
-      .push_valid        (side``_push_valid), \
-      .push_queue_select (side``_push_queue_select), \
-      .push_entry        (side``_push_entry), \
-      .push_keyed        (side``_push_keyed), \
-      .push_key_seq      (side``_push_key_seq), \
-      .drop_disabled     (side``_drop_disabled), \
-      .flush_valid       (side``_flush_valid), \
-      .flush_queue       (side``_flush_queue), \
-      .queue_open        (side``_queue_open), \
-      .credit_take_post  (side``_credit_take_post), \
-      .cpl_load          (side``_cpl_load), \
-      .cpl_load_stage    (side``_cpl_load_stage), \
-      .cpl_load_queue    (side``_cpl_load_queue), \
-      .cpl_load_slot     (side``_cpl_load_slot), \
-      .cpl_load_phase    (side``_cpl_load_phase), \
-      .cpl_load_entry    (side``_cpl_load_entry), \
+      `RCE_LOCKSTEP_CQ_OUTPUT_PORTS(side``_), \
       .queue_staged      (side``_queue_staged), \
       .stage_any         (side``_stage_any), \
       .drain_pick        (side``_drain_pick), \
@@ -119,9 +62,6 @@ module rce_exchange_lockstep_tb;
       .credit_any        (side``_credit_any), \
       .credit_two        (side``_credit_two) \
     );
-
-  localparam bit frozen_is_frozen = 1'b1;
-  localparam bit new_is_frozen = 1'b0;
 
   `RCE_EXCHANGE_PAIR(frozen)
   `RCE_EXCHANGE_PAIR(new)
@@ -145,18 +85,9 @@ module rce_exchange_lockstep_tb;
   logic [ENTRIES-1:0] link_written;
 
   // stimulus policy, drawn again for every phase
-  int cq_chance;
-  int keyed_chance;
   int key_ready_chance;
-  int credit_chance;
   int release_delay;
-  int db_chance;
-  int head_mode;
   int cfg_chance;
-  int enable_chance;
-  int size_mode;
-  int queue_mode;
-  int focus [3];
 
   // link partners
   // The completion count limit stands for rsp_ready: a completion is sent only
@@ -198,14 +129,6 @@ module rce_exchange_lockstep_tb;
   int     listed_most;
   logic [NUM_QP-1:0] pick_last;
 
-  function automatic int pick_queue();
-    case (queue_mode)
-      0: return focus[$urandom_range(0, 2)];
-      1: return $urandom_range(0, NUM_QP - 1);
-      default: return chance(50) ? focus[$urandom_range(0, 2)] : $urandom_range(0, NUM_QP - 1);
-    endcase
-  endfunction
-
   function automatic logic [15:0] config_size();
     case (size_mode)
       0: return 16'($urandom_range(2, 4));
@@ -237,9 +160,7 @@ module rce_exchange_lockstep_tb;
     size_mode = $urandom_range(0, 2);
     queue_mode = $urandom_range(0, 2);
     reset_chance = $urandom_range(0, 1);
-    for (int f = 0; f < 3; f++) begin
-      focus[f] = $urandom_range(0, NUM_QP - 1);
-    end
+    draw_focus();
 
     // a third of the phases have every partner ready, so that the lists drain
     if (chance(33)) begin
@@ -263,13 +184,7 @@ module rce_exchange_lockstep_tb;
 
   initial begin
     start_run();
-    cq_in_valid = 1'b0;
-    cq_in_queue = '0;
-    cq_in_entry = '0;
-    cq_in_keyed = 1'b0;
-    cq_in_key_seq = '0;
-    db_valid = 1'b0;
-    db_data = '0;
+    clear_queue_inputs();
     cfg_cq_we = 1'b0;
     cfg_cq_index = '0;
     cfg_cq_enable = 1'b0;
@@ -315,22 +230,6 @@ module rce_exchange_lockstep_tb;
   assign judge_control = reset_seen;
   assign judge_data = reset_seen && entry_loaded && edges_after_reset >= 3;
 
-  // compare
-  int cycle_faults;
-
-  task automatic fault(string name);
-    cycle_faults++;
-    if (mismatches < MISMATCHES_SHOWN && cycle_faults <= 4) begin
-      $display("LOCKSTEP MISMATCH cycle %0d %s", cycles, name);
-    end
-  endtask
-
-  `define RCE_EXCHANGE_SAME(judge, name) \
-    if ((judge) && frozen_``name !== new_``name) begin \
-      fault(`"name`"); \
-      if (mismatches < MISMATCHES_SHOWN) $display("  frozen %h new %h", frozen_``name, new_``name); \
-    end
-
   `define RCE_EXCHANGE_SAME_INSIDE(judge, name, label) \
     if ((judge) && u_frozen.units.name !== u_new.units.name) begin \
       fault(label); \
@@ -340,41 +239,32 @@ module rce_exchange_lockstep_tb;
     cycle_faults = 0;
 
     // unit outputs
-    `RCE_EXCHANGE_SAME(judge_control, ev_db_error)
-    `RCE_EXCHANGE_SAME(judge_control, push_valid)
-    `RCE_EXCHANGE_SAME(judge_control, push_queue_select)
-    `RCE_EXCHANGE_SAME(judge_control, push_keyed)
-    `RCE_EXCHANGE_SAME(judge_control, drop_disabled)
-    `RCE_EXCHANGE_SAME(judge_control, flush_valid)
-    `RCE_EXCHANGE_SAME(judge_control, queue_open)
-    `RCE_EXCHANGE_SAME(judge_control, credit_take_post)
-    `RCE_EXCHANGE_SAME(judge_control, cpl_load)
-    `RCE_EXCHANGE_SAME(judge_control, cpl_load_stage)
-    `RCE_EXCHANGE_SAME(judge_control, queue_staged)
-    `RCE_EXCHANGE_SAME(judge_control, stage_any)
-    `RCE_EXCHANGE_SAME(judge_control, drain_pick)
-    `RCE_EXCHANGE_SAME(judge_control, credit_take_drain)
-    `RCE_EXCHANGE_SAME(judge_control, stage_free_count)
-    `RCE_EXCHANGE_SAME(judge_control, stage_used)
-    `RCE_EXCHANGE_SAME(judge_control, ev_disabled_drop)
-    `RCE_EXCHANGE_SAME(judge_control, cpl_valid)
-    `RCE_EXCHANGE_SAME(judge_control, credits_avail)
-    `RCE_EXCHANGE_SAME(judge_control, credit_any)
-    `RCE_EXCHANGE_SAME(judge_control, credit_two)
-    `RCE_EXCHANGE_SAME(judge_data, stat_cq_enable)
-    `RCE_EXCHANGE_SAME(judge_data, stat_cq_size)
-    `RCE_EXCHANGE_SAME(judge_data, stat_cq_tail)
-    `RCE_EXCHANGE_SAME(judge_data, stat_cq_phase)
-    `RCE_EXCHANGE_SAME(judge_data, stat_cq_head)
-    `RCE_EXCHANGE_SAME(judge_data, push_entry)
-    `RCE_EXCHANGE_SAME(judge_data, push_key_seq)
-    `RCE_EXCHANGE_SAME(judge_data, flush_queue)
-    `RCE_EXCHANGE_SAME(judge_data, cpl_load_queue)
-    `RCE_EXCHANGE_SAME(judge_data, cpl_load_slot)
-    `RCE_EXCHANGE_SAME(judge_data, cpl_load_phase)
-    `RCE_EXCHANGE_SAME(judge_data, cpl_load_entry)
-    `RCE_EXCHANGE_SAME(judge_data && entry_read, drain_entry)
-    `RCE_EXCHANGE_SAME(judge_data && cpl_loaded, cpl_data)
+    `RCE_LOCKSTEP_SAME_CQ_CONTROL(judge_control)
+    `RCE_LOCKSTEP_SAME(judge_control, queue_staged)
+    `RCE_LOCKSTEP_SAME(judge_control, stage_any)
+    `RCE_LOCKSTEP_SAME(judge_control, drain_pick)
+    `RCE_LOCKSTEP_SAME(judge_control, credit_take_drain)
+    `RCE_LOCKSTEP_SAME(judge_control, stage_free_count)
+    `RCE_LOCKSTEP_SAME(judge_control, stage_used)
+    `RCE_LOCKSTEP_SAME(judge_control, ev_disabled_drop)
+    `RCE_LOCKSTEP_SAME(judge_control, cpl_valid)
+    `RCE_LOCKSTEP_SAME(judge_control, credits_avail)
+    `RCE_LOCKSTEP_SAME(judge_control, credit_any)
+    `RCE_LOCKSTEP_SAME(judge_control, credit_two)
+    `RCE_LOCKSTEP_SAME(judge_data, stat_cq_enable)
+    `RCE_LOCKSTEP_SAME(judge_data, stat_cq_size)
+    `RCE_LOCKSTEP_SAME(judge_data, stat_cq_tail)
+    `RCE_LOCKSTEP_SAME(judge_data, stat_cq_phase)
+    `RCE_LOCKSTEP_SAME(judge_data, stat_cq_head)
+    `RCE_LOCKSTEP_SAME(judge_data, push_entry)
+    `RCE_LOCKSTEP_SAME(judge_data, push_key_seq)
+    `RCE_LOCKSTEP_SAME(judge_data, flush_queue)
+    `RCE_LOCKSTEP_SAME(judge_data, cpl_load_queue)
+    `RCE_LOCKSTEP_SAME(judge_data, cpl_load_slot)
+    `RCE_LOCKSTEP_SAME(judge_data, cpl_load_phase)
+    `RCE_LOCKSTEP_SAME(judge_data, cpl_load_entry)
+    `RCE_LOCKSTEP_SAME(judge_data && entry_read, drain_entry)
+    `RCE_LOCKSTEP_SAME(judge_data && cpl_loaded, cpl_data)
 
     // list state
     `RCE_EXCHANGE_SAME_INSIDE(judge_control, u_stage.free_head, "free_head")
@@ -579,7 +469,8 @@ module rce_exchange_lockstep_tb;
     end
   end
 
-  `undef RCE_EXCHANGE_SAME
+  `undef RCE_LOCKSTEP_SAME
+  `undef RCE_LOCKSTEP_SAME_CQ_CONTROL
   `undef RCE_EXCHANGE_SAME_INSIDE
 
 endmodule

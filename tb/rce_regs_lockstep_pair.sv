@@ -1,3 +1,5 @@
+`include "rce_lockstep_cq_ports.svh"
+
 module rce_regs_lockstep_pair #(
   parameter int NUM_QP = 48,
   parameter bit FROZEN = 1'b0
@@ -17,13 +19,7 @@ module rce_regs_lockstep_pair #(
   input  logic [7:0]          ev_disabled_drop,
   input  logic                ev_alc_error,
 
-  input  logic                cq_in_valid,
-  input  logic [7:0]          cq_in_queue,
-  input  logic [127:0]        cq_in_entry,
-  input  logic                cq_in_keyed,
-  input  logic [5:0]          cq_in_key_seq,
-  input  logic                db_valid,
-  input  logic [31:0]         db_data,
+  `RCE_LOCKSTEP_CQ_TRAFFIC_INPUTS,
   input  logic [NUM_QP-1:0]   queue_staged,
   input  logic                stage_any,
   input  logic [NUM_QP-1:0]   drain_pick,
@@ -41,28 +37,7 @@ module rce_regs_lockstep_pair #(
   output logic [7:0]          stat_index,
   output logic [NUM_QP-1:0]   stat_select,
 
-  output logic                stat_cq_enable,
-  output logic [15:0]         stat_cq_size,
-  output logic [15:0]         stat_cq_tail,
-  output logic                stat_cq_phase,
-  output logic [15:0]         stat_cq_head,
-  output logic                ev_db_error,
-  output logic                push_valid,
-  output logic [NUM_QP-1:0]   push_queue_select,
-  output logic [127:0]        push_entry,
-  output logic                push_keyed,
-  output logic [5:0]          push_key_seq,
-  output logic                drop_disabled,
-  output logic                flush_valid,
-  output logic [7:0]          flush_queue,
-  output logic [NUM_QP-1:0]   queue_open,
-  output logic                credit_take_post,
-  output logic                cpl_load,
-  output logic                cpl_load_stage,
-  output logic [7:0]          cpl_load_queue,
-  output logic [15:0]         cpl_load_slot,
-  output logic                cpl_load_phase,
-  output logic [127:0]        cpl_load_entry
+  `RCE_LOCKSTEP_CQ_OUTPUT_DECLS
 );
 
   // register map and queue state wired as in the top, the frozen pair
@@ -97,48 +72,6 @@ module rce_regs_lockstep_pair #(
     .ev_db_error         (ev_db_error), \
     .ev_alc_error        (ev_alc_error)
 
-  `define RCE_REGS_LOCKSTEP_CQ_PORTS \
-    .clk               (clk), \
-    .rst               (rst), \
-    .cq_in_valid       (cq_in_valid), \
-    .cq_in_queue       (cq_in_queue), \
-    .cq_in_entry       (cq_in_entry), \
-    .cq_in_keyed       (cq_in_keyed), \
-    .cq_in_key_seq     (cq_in_key_seq), \
-    .db_valid          (db_valid), \
-    .db_data           (db_data), \
-    .cfg_cq_we         (cfg_cq_we), \
-    .cfg_cq_index      (cfg_cq_index), \
-    .cfg_cq_enable     (cfg_cq_enable), \
-    .cfg_cq_size       (cfg_cq_size), \
-    .stat_cq_enable    (stat_cq_enable), \
-    .stat_cq_size      (stat_cq_size), \
-    .stat_cq_tail      (stat_cq_tail), \
-    .stat_cq_phase     (stat_cq_phase), \
-    .stat_cq_head      (stat_cq_head), \
-    .ev_db_error       (ev_db_error), \
-    .push_valid        (push_valid), \
-    .push_queue_select (push_queue_select), \
-    .push_entry        (push_entry), \
-    .push_keyed        (push_keyed), \
-    .push_key_seq      (push_key_seq), \
-    .drop_disabled     (drop_disabled), \
-    .flush_valid       (flush_valid), \
-    .flush_queue       (flush_queue), \
-    .queue_open        (queue_open), \
-    .queue_staged      (queue_staged), \
-    .stage_any         (stage_any), \
-    .drain_pick        (drain_pick), \
-    .credit_any        (credit_any), \
-    .credit_two        (credit_two), \
-    .credit_take_post  (credit_take_post), \
-    .cpl_load          (cpl_load), \
-    .cpl_load_stage    (cpl_load_stage), \
-    .cpl_load_queue    (cpl_load_queue), \
-    .cpl_load_slot     (cpl_load_slot), \
-    .cpl_load_phase    (cpl_load_phase), \
-    .cpl_load_entry    (cpl_load_entry)
-
   if (FROZEN) begin : units
     rce_regs_frozen #(
       .NUM_QP (NUM_QP)
@@ -149,7 +82,7 @@ module rce_regs_lockstep_pair #(
     rce_cq_frozen #(
       .NUM_QP (NUM_QP)
     ) u_cq (
-      `RCE_REGS_LOCKSTEP_CQ_PORTS,
+      `RCE_LOCKSTEP_CQ_PORTS,
       .stat_index        (stat_index)
     );
 
@@ -166,12 +99,11 @@ module rce_regs_lockstep_pair #(
     rce_cq #(
       .NUM_QP (NUM_QP)
     ) u_cq (
-      `RCE_REGS_LOCKSTEP_CQ_PORTS,
+      `RCE_LOCKSTEP_CQ_PORTS,
       .stat_select       (stat_select)
     );
   end
 
   `undef RCE_REGS_LOCKSTEP_REGS_PORTS
-  `undef RCE_REGS_LOCKSTEP_CQ_PORTS
 
 endmodule

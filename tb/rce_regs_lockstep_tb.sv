@@ -1,11 +1,18 @@
 `timescale 1ns/1ps
 
+`include "rce_lockstep_cq_ports.svh"
+
 module rce_regs_lockstep_tb;
 
   localparam int NUM_QP = 48;
   localparam int CLASSES = 8;
 
+  `define RCE_LOCKSTEP_FROZEN_CQ u_frozen.units.u_cq
+
   `include "rce_lockstep.svh"
+  `include "rce_lockstep_queue.svh"
+  `include "rce_lockstep_compare.svh"
+  `include "rce_lockstep_queue_random.svh"
 
   logic              ring_req;
   logic              ring_we;
@@ -18,18 +25,6 @@ module rce_regs_lockstep_tb;
   logic              ev_key_mismatch;
   logic [7:0]        ev_disabled_drop;
   logic              ev_alc_error;
-  logic              cq_in_valid;
-  logic [7:0]        cq_in_queue;
-  logic [127:0]      cq_in_entry;
-  logic              cq_in_keyed;
-  logic [5:0]        cq_in_key_seq;
-  logic              db_valid;
-  logic [31:0]       db_data;
-  logic [NUM_QP-1:0] queue_staged;
-  logic              stage_any;
-  logic [NUM_QP-1:0] drain_pick;
-  logic              credit_any;
-  logic              credit_two;
 
   // both register map and queue pairs
   `define RCE_REGS_PAIR(side) \
@@ -43,28 +38,7 @@ module rce_regs_lockstep_tb;
     logic [15:0]       side``_cfg_cq_size; \
     logic [7:0]        side``_stat_index; \
     logic [NUM_QP-1:0] side``_stat_select; \
-    logic              side``_stat_cq_enable; \
-    logic [15:0]       side``_stat_cq_size; \
-    logic [15:0]       side``_stat_cq_tail; \
-    logic              side``_stat_cq_phase; \
-    logic [15:0]       side``_stat_cq_head; \
-    logic              side``_ev_db_error; \
-    logic              side``_push_valid; \
-    logic [NUM_QP-1:0] side``_push_queue_select; \
-    logic [127:0]      side``_push_entry; \
-    logic              side``_push_keyed; \
-    logic [5:0]        side``_push_key_seq; \
-    logic              side``_drop_disabled; \
-    logic              side``_flush_valid; \
-    logic [7:0]        side``_flush_queue; \
-    logic [NUM_QP-1:0] side``_queue_open; \
-    logic              side``_credit_take_post; \
-    logic              side``_cpl_load; \
-    logic              side``_cpl_load_stage; \
-    logic [7:0]        side``_cpl_load_queue; \
-    logic [15:0]       side``_cpl_load_slot; \
-    logic              side``_cpl_load_phase; \
-    logic [127:0]      side``_cpl_load_entry; \
+    `RCE_LOCKSTEP_CQ_OUTPUTS(side``_) \
     rce_regs_lockstep_pair #( \
       .NUM_QP (NUM_QP), \
       .FROZEN (side``_is_frozen) \
@@ -82,13 +56,7 @@ module rce_regs_lockstep_tb;
       .ev_key_mismatch     (ev_key_mismatch), \
       .ev_disabled_drop    (ev_disabled_drop), \
       .ev_alc_error        (ev_alc_error), \
-      .cq_in_valid         (cq_in_valid), \
-      .cq_in_queue         (cq_in_queue), \
-      .cq_in_entry         (cq_in_entry), \
-      .cq_in_keyed         (cq_in_keyed), \
-      .cq_in_key_seq       (cq_in_key_seq), \
-      .db_valid            (db_valid), \
-      .db_data             (db_data), \
+      `RCE_LOCKSTEP_CQ_TRAFFIC_PORTS, \
       .queue_staged        (queue_staged), \
       .stage_any           (stage_any), \
       .drain_pick          (drain_pick), \
@@ -104,32 +72,8 @@ module rce_regs_lockstep_tb;
       .cfg_cq_size         (side``_cfg_cq_size), \
       .stat_index          (side``_stat_index), \
       .stat_select         (side``_stat_select), \
-      .stat_cq_enable      (side``_stat_cq_enable), \
-      .stat_cq_size        (side``_stat_cq_size), \
-      .stat_cq_tail        (side``_stat_cq_tail), \
-      .stat_cq_phase       (side``_stat_cq_phase), \
-      .stat_cq_head        (side``_stat_cq_head), \
-      .ev_db_error         (side``_ev_db_error), \
-      .push_valid          (side``_push_valid), \
-      .push_queue_select   (side``_push_queue_select), \
-      .push_entry          (side``_push_entry), \
-      .push_keyed          (side``_push_keyed), \
-      .push_key_seq        (side``_push_key_seq), \
-      .drop_disabled       (side``_drop_disabled), \
-      .flush_valid         (side``_flush_valid), \
-      .flush_queue         (side``_flush_queue), \
-      .queue_open          (side``_queue_open), \
-      .credit_take_post    (side``_credit_take_post), \
-      .cpl_load            (side``_cpl_load), \
-      .cpl_load_stage      (side``_cpl_load_stage), \
-      .cpl_load_queue      (side``_cpl_load_queue), \
-      .cpl_load_slot       (side``_cpl_load_slot), \
-      .cpl_load_phase      (side``_cpl_load_phase), \
-      .cpl_load_entry      (side``_cpl_load_entry) \
+      `RCE_LOCKSTEP_CQ_OUTPUT_PORTS(side``_) \
     );
-
-  localparam bit frozen_is_frozen = 1'b1;
-  localparam bit new_is_frozen = 1'b0;
 
   `RCE_REGS_PAIR(frozen)
   `RCE_REGS_PAIR(new)
@@ -160,18 +104,6 @@ module rce_regs_lockstep_tb;
   int loose_chance;
   int address_mode;
   int event_chance;
-  int db_chance;
-  int cq_chance;
-  int pick_chance;
-  int keyed_chance;
-  int credit_chance;
-  int staged_chance;
-  int size_mode;
-  int head_mode;
-  int queue_mode;
-  int illegal_chance;
-  int enable_chance;
-  int focus [3];
 
   // ring master
   // The master raises a request only while the acknowledge is low, holds
@@ -205,51 +137,6 @@ module rce_regs_lockstep_tb;
   logic [NUM_QP-1:0]  enabled;
   logic [NUM_QP-1:0]  filled;
   logic               rst_prev;
-
-  function automatic int pick_queue();
-    case (queue_mode)
-      0: return focus[$urandom_range(0, 2)];
-      1: return $urandom_range(0, NUM_QP - 1);
-      default: return chance(50) ? focus[$urandom_range(0, 2)] : $urandom_range(0, NUM_QP - 1);
-    endcase
-  endfunction
-
-  // a queue number outside the table, some of them equal to a real one in
-  // their low byte
-  function automatic logic [15:0] illegal_queue();
-    case ($urandom_range(0, 2))
-      0: return 16'($urandom_range(NUM_QP, 255));
-      1: return 16'(pick_queue()) | 16'(1 << $urandom_range(8, 15));
-      default: return 16'($urandom_range(NUM_QP, 65535));
-    endcase
-  endfunction
-
-  function automatic logic [15:0] config_size();
-    case (size_mode)
-      0: return 16'($urandom_range(0, 4));
-      1: return 16'($urandom_range(1, 40));
-      default: begin
-        case ($urandom_range(0, 3))
-          0: return 16'hffff;
-          1: return 16'h8000;
-          2: return 16'($urandom_range(0, 2));
-          default: return 16'($urandom());
-        endcase
-      end
-    endcase
-  endfunction
-
-  function automatic logic [15:0] doorbell_head(int queue);
-    logic [15:0] size;
-    size = u_frozen.units.u_cq.size[queue];
-    case (head_mode == 2 ? $urandom_range(0, 4) : head_mode)
-      0: return 16'($urandom_range(0, int'(size) + 1));
-      1: return chance(50) ? u_frozen.units.u_cq.next_slot[queue] : u_frozen.units.u_cq.after_slot[queue];
-      2: return u_frozen.units.u_cq.tail[queue];
-      3: return size - 16'd1;
-      default: return 16'($urandom());
-    endcase
-  endfunction
 
   // Queue numbers past the limit up to 1,023, some of them equal to a real
   // queue in address bits 9:2, which both versions decode for the status read.
@@ -338,20 +225,7 @@ module rce_regs_lockstep_tb;
     address_mode = $urandom_range(0, 1);
     event_chance = $urandom_range(0, 2) * 25;
     db_chance = $urandom_range(0, 4) * 25;
-    cq_chance = $urandom_range(0, 4) * 25;
-    pick_chance = $urandom_range(0, 4) * 25;
-    keyed_chance = $urandom_range(0, 2) * 25;
-    credit_chance = 100 - $urandom_range(0, 2) * 25;
-    staged_chance = $urandom_range(0, 2) * 10;
-    reset_chance = $urandom_range(0, 1) * 2;
-    size_mode = $urandom_range(0, 2);
-    head_mode = $urandom_range(0, 2);
-    queue_mode = $urandom_range(0, 2);
-    illegal_chance = $urandom_range(0, 1) * 10;
-    enable_chance = 50 + $urandom_range(0, 2) * 20;
-    for (int f = 0; f < 3; f++) begin
-      focus[f] = $urandom_range(0, NUM_QP - 1);
-    end
+    draw_queue_phase();
   endtask
 
   initial begin
@@ -367,18 +241,8 @@ module rce_regs_lockstep_tb;
     ev_key_mismatch = 1'b0;
     ev_disabled_drop = '0;
     ev_alc_error = 1'b0;
-    cq_in_valid = 1'b0;
-    cq_in_queue = '0;
-    cq_in_entry = '0;
-    cq_in_keyed = 1'b0;
-    cq_in_key_seq = '0;
-    db_valid = 1'b0;
-    db_data = '0;
-    queue_staged = '0;
-    stage_any = 1'b0;
-    drain_pick = '0;
-    credit_any = 1'b0;
-    credit_two = 1'b0;
+    clear_queue_inputs();
+    clear_staging_inputs();
     entry_loaded = 1'b0;
     answer_edges = 0;
     ring_gap = 0;
@@ -413,22 +277,6 @@ module rce_regs_lockstep_tb;
   assign judge_data = reset_seen && entry_loaded && edges_after_reset >= 3;
   assign judge_flush = judge_data && answer_edges >= 2;
 
-  // compare
-  int cycle_faults;
-
-  task automatic fault(string name);
-    cycle_faults++;
-    if (mismatches < MISMATCHES_SHOWN && cycle_faults <= 4) begin
-      $display("LOCKSTEP MISMATCH cycle %0d %s", cycles, name);
-    end
-  endtask
-
-  `define RCE_REGS_SAME(judge, name) \
-    if ((judge) && frozen_``name !== new_``name) begin \
-      fault(`"name`"); \
-      if (mismatches < MISMATCHES_SHOWN) $display("  frozen %h new %h", frozen_``name, new_``name); \
-    end
-
   always @(posedge clk) begin
     logic read;
     int queue;
@@ -440,40 +288,31 @@ module rce_regs_lockstep_tb;
     cycle_faults = 0;
 
     // register map
-    `RCE_REGS_SAME(judge_control, ring_ack)
-    `RCE_REGS_SAME(judge_control, core_in_reset)
-    `RCE_REGS_SAME(judge_control, cfg_cq_we)
-    `RCE_REGS_SAME(judge_control, stat_index)
-    `RCE_REGS_SAME(judge_control, stat_select)
-    `RCE_REGS_SAME(judge_answer, ring_err)
-    `RCE_REGS_SAME(judge_answer, ring_rdata)
-    `RCE_REGS_SAME(judge_answer, cfg_cq_index)
-    `RCE_REGS_SAME(judge_answer, cfg_cq_enable)
-    `RCE_REGS_SAME(judge_answer, cfg_cq_size)
+    `RCE_LOCKSTEP_SAME(judge_control, ring_ack)
+    `RCE_LOCKSTEP_SAME(judge_control, core_in_reset)
+    `RCE_LOCKSTEP_SAME(judge_control, cfg_cq_we)
+    `RCE_LOCKSTEP_SAME(judge_control, stat_index)
+    `RCE_LOCKSTEP_SAME(judge_control, stat_select)
+    `RCE_LOCKSTEP_SAME(judge_answer, ring_err)
+    `RCE_LOCKSTEP_SAME(judge_answer, ring_rdata)
+    `RCE_LOCKSTEP_SAME(judge_answer, cfg_cq_index)
+    `RCE_LOCKSTEP_SAME(judge_answer, cfg_cq_enable)
+    `RCE_LOCKSTEP_SAME(judge_answer, cfg_cq_size)
 
     // queue state
-    `RCE_REGS_SAME(judge_status, stat_cq_enable)
-    `RCE_REGS_SAME(judge_status, stat_cq_size)
-    `RCE_REGS_SAME(judge_status, stat_cq_tail)
-    `RCE_REGS_SAME(judge_status, stat_cq_phase)
-    `RCE_REGS_SAME(judge_status, stat_cq_head)
-    `RCE_REGS_SAME(judge_control, ev_db_error)
-    `RCE_REGS_SAME(judge_control, push_valid)
-    `RCE_REGS_SAME(judge_control, push_queue_select)
-    `RCE_REGS_SAME(judge_control, push_keyed)
-    `RCE_REGS_SAME(judge_control, drop_disabled)
-    `RCE_REGS_SAME(judge_control, flush_valid)
-    `RCE_REGS_SAME(judge_control, queue_open)
-    `RCE_REGS_SAME(judge_control, credit_take_post)
-    `RCE_REGS_SAME(judge_control, cpl_load)
-    `RCE_REGS_SAME(judge_control, cpl_load_stage)
-    `RCE_REGS_SAME(judge_data, push_entry)
-    `RCE_REGS_SAME(judge_data, push_key_seq)
-    `RCE_REGS_SAME(judge_flush, flush_queue)
-    `RCE_REGS_SAME(judge_data, cpl_load_queue)
-    `RCE_REGS_SAME(judge_data, cpl_load_slot)
-    `RCE_REGS_SAME(judge_data, cpl_load_phase)
-    `RCE_REGS_SAME(judge_data, cpl_load_entry)
+    `RCE_LOCKSTEP_SAME(judge_status, stat_cq_enable)
+    `RCE_LOCKSTEP_SAME(judge_status, stat_cq_size)
+    `RCE_LOCKSTEP_SAME(judge_status, stat_cq_tail)
+    `RCE_LOCKSTEP_SAME(judge_status, stat_cq_phase)
+    `RCE_LOCKSTEP_SAME(judge_status, stat_cq_head)
+    `RCE_LOCKSTEP_SAME_CQ_CONTROL(judge_control)
+    `RCE_LOCKSTEP_SAME(judge_data, push_entry)
+    `RCE_LOCKSTEP_SAME(judge_data, push_key_seq)
+    `RCE_LOCKSTEP_SAME(judge_flush, flush_queue)
+    `RCE_LOCKSTEP_SAME(judge_data, cpl_load_queue)
+    `RCE_LOCKSTEP_SAME(judge_data, cpl_load_slot)
+    `RCE_LOCKSTEP_SAME(judge_data, cpl_load_phase)
+    `RCE_LOCKSTEP_SAME(judge_data, cpl_load_entry)
 
     if (cycle_faults != 0) begin
       mismatches++;
@@ -593,25 +432,12 @@ module rce_regs_lockstep_tb;
     credits_avail <= 8'($urandom());
     stage_used <= 8'($urandom_range(0, 128));
 
-    queue = pick_queue();
-    db_valid <= chance(db_chance);
-    db_data <= {chance(illegal_chance) ? illegal_queue() : 16'(queue), doorbell_head(queue)};
-
-    cq_in_valid <= chance(cq_chance);
-    cq_in_queue <= chance(illegal_chance) ? 8'(illegal_queue()) : 8'(pick_queue());
-    cq_in_entry <= {$urandom(), $urandom(), $urandom(), $urandom()};
-    cq_in_keyed <= chance(keyed_chance);
-    cq_in_key_seq <= 6'($urandom());
-
-    drain_pick <= chance(pick_chance) ? NUM_QP'(1) << pick_queue() : '0;
-    for (int q = 0; q < NUM_QP; q++) begin
-      queue_staged[q] <= chance(staged_chance);
-    end
-    stage_any <= chance(staged_chance * 3);
-    credit_any <= chance(credit_chance);
-    credit_two <= chance(credit_chance - 10);
+    drive_doorbell();
+    drive_completions();
   end
 
-  `undef RCE_REGS_SAME
+  `undef RCE_LOCKSTEP_SAME
+  `undef RCE_LOCKSTEP_SAME_CQ_CONTROL
+  `undef RCE_LOCKSTEP_FROZEN_CQ
 
 endmodule
