@@ -851,3 +851,14 @@ positive).
      - 14,985 (macros included)
      - 80,763
      - stat_select.rst
+   * - run 18, global route
+     - e184ebf (branch run18)
+     - run 17's synthesis, placement and repair, tree with one trunk buffer a macro hook tap, global route and its repair, by make at eight threads; estimated
+     - -15.9
+     - -0.09
+     - -3.2 (SS), -7.0 (FF)
+     - 0
+     - ``-``
+     - 14,069
+     - 95,654
+     - run17.rst

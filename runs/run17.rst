@@ -216,8 +216,12 @@ Its global routes, made and repaired at three threads as the stage does
      - 95,961, 14,097.8 um2
      - 95,654, 14,069.2 um2
 
-The trial is not a stage of make. Run 18 builds the same tree and global
-route with make on run 17's placement (branch run18).
+The trial ran outside make. Run 18 (branch run18 at e184ebf, eight threads)
+then built the same tree and global routes with make on run 17's synthesis,
+placement and repair, and gave the same figures to the tenth of a
+picosecond (tree -44.9 ps, TNS -292.9 ps, 94,481 cells; global routes -52.7
+ps before repair and -15.9 ps, TNS -90.0 ps, after it). It was not routed in
+this session.
 
 The staging banks' tap (``clk_g2``, the g2 root net) arrives at 137.6 ps
 against targets of 131.0 and 140.6 ps, so the high bank's lead falls short
@@ -313,6 +317,25 @@ The route loses 26.8 ps against its estimate (run 13: 27.8 ps, run 16:
 ``u_cq.full_if_advanced`` and ``full_if_held`` (-87.8 to -38.5 ps, seven of
 the ten worst) and the status read into ``stat_cq_head`` and
 ``stat_cq_size`` (-55.4 ps).
+
+Sign-off checks
+---------------
+
+``signoff run --only slack,clocks,electrical,routing -j 6`` on the finish
+stage's database (flood configuration of 9a4b72e) agrees with OpenROAD's
+extraction on setup and adds the limits of the other checks::
+
+   FAIL  electrical   10 of 19 items passed, 735 s
+   FAIL  slack        44 of 54 items passed, 737 s
+   OPEN  routing      4 of 29 items passed, 1296 s
+   fail setup/func/SS: -0.087788 ns (at least 0), u_cq.db_select[30]_reg/QN to u_cq.full_if_advanced[16]_reg/D; 119 of 31904 endpoints miss, by 1.738 ns in all
+   fail hold/func/SS: -0.015402 ns (at least 0), scan_in[5] to u_cq.next_slot[304]_reg/SI; 2 of 31849 endpoints miss
+   fail hold/shift/FF: -0.005876 ns (at least 0), u_cq.after_slot[70]_reg/QN to u_cq.size[43][1]_reg/SI; 4 of 31900 endpoints miss
+   fail slew/func/SS: 46 pins over; worst _086423_/A2 0.5789 ns (at most 0.32), _086395_/C2 0.5788 ns (at most 0.32)
+
+The routing check counts 575 markers, all under the pending row of run 13,
+and the slew misses and the hold misses are the ECO's work (the route stage
+repairs neither). CLOCKS_LINE
 
 Not run
 -------

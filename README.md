@@ -24,7 +24,7 @@ Run 17 (`runs/run17.rst`) is main's RTL with the predecoded set lines and the ex
 | Static IR drop per rail at 1.25 x power | at most 3% (2.4% at the measured power) | flood 1.56% (VDD) and 1.23% (VSS) at 74.04 mW, 1.95% and 1.54% at 1.25 times; shift 0.68% and 0.70% at 54.07 mW, 0.85% and 0.88% at 1.25 times (`make ir-report`, maps in `runs/ir_eco13_*.png`) | 1baf355, run 13 ECO, flood and shift runs |
 | Power, flood and shift workloads | none set | flood 74.04 mW (macros 42.0 at 3 mW each, standard cells 32.03); shift 54.07 mW (macros 42.0, standard cells 12.07) (`make ir-report`, from the power check's instance table) | 1baf355, run 13 ECO, flood and shift runs |
 | DRC and LVS | no class beyond a stock block's | M4.S.2 (366) and M4.W.5 (42) on the register files' 24 nm M4 pins, V1.S.3 (287) and one V6.S.1-2-3, on 89 of 441 windows; 7 LVS shorts; 46 routing markers by `signoff` (the router: 48), all in the crowded middle of the south arm | 1baf355, run 13 ECO, flood run |
-| Utilization over the L | 54% | 54.47% at global placement (205.2 um L, 29,826 um2, run 13; run 15 54.39%; 54.46% with the predecoded set lines and 54.68% with them and the exchange change, `make place-check`), 60.99% on the final database after the ECO with the tree, repair and hold cells | 1baf355, run 13 ECO, `make targets`; set lines: f2732ed |
+| Utilization over the L | 54% | 54.47% at global placement (205.2 um L, 29,826 um2, run 13; run 15 54.39%; 54.46% with the predecoded set lines, 54.68% with them and the exchange change, and 54.86% with the status select as well, `make place-check`), 60.99% on the final database after the ECO with the tree, repair and hold cells | 1baf355, run 13 ECO, `make targets`; set lines: f2732ed; status select: CI rehearsal of 67fbdd2 |
 | Cells | about 80,000 at NUM_QP = 48 (the statement of work's estimate of 50,000, corrected in the specification's size derivation; bar 100,000) | 78,837 at synthesis (run 11, reused by runs 12 and 13), 94,970 on run 13's final database after the ECO before fill (taps aside); 78,572 at synthesis of the RTL of run 15, 79,561 with the predecoded set lines, 80,307 with the exchange change as well (run 17, 95,961 on its route), 80,763 with the status select in flops | 1baf355, run 13 ECO; run 15; set lines: 95ac3e2; run 17: 9a4b72e; status select: 2e3b01a |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 19 of 20 (95%), survivors 6 and 91 | f0dae11 (merged at a03d92c), `signoff --only lock,design,bench,mutants,coverage` |
 | Coverage | 90% of lines and branches | 100% of lines (958), 99.75% of branches (395 of 396) | f0dae11, same run |
@@ -83,6 +83,6 @@ The project needs these installed tools, used where they lie: `signoff` (the sig
 | `make macro-pins-check` | routes and streams a small case of two register files (FN and N) on the flow's view and measures every pin's M4 width and spacing in its GDS against 44 nm and 40 nm; `make macro-pins-check-bad` shows it failing on the kit's view and on a view whose strips reach the pins, and `make macro-pins-layout` measures any streamed layout (`MACRO_PINS_GDS`, the final GDS by default) |
 | `make views` | the hand-off views of the final database in `build/views`: timing models at SS, TT and FF (`views-lib`, each in a session of its own and marked as estimates, since the register file has a typical view only), the abstract LEF with the L as its obstruction and overlap and the supply straps on M8 and M9 (`views-abstract`), the SDC of each mode without port drivers (`views-sdc`), the GDS with the register files as named black boxes (`views-gds`), the netlist and the one SPEF that the kit's single extraction rule set gives (`views-netlist`, `views-spef`); `make views-check` reads them back against the final database and `make views-check-bad` shows it failing on its cases. Built and checked on run 12's final database (accffeb), every view passing |
 
-On a clean checkout of commit cbeafa1 with an empty home folder, `.ci/run` passed its 18 steps in 36 minutes 24 seconds on this machine: synthesis 514 s, placement 1,064 s, the constraint check 165 s, the function checks 735 s, the allocate, queue and table lockstep steps beside synthesis and the exchange lockstep steps (880 s) beside placement, and `signoff run --early`. The rehearsal of dfc7176 before the exchange change passed 16 steps in 39 minutes 1 second. Placement dominates. It took 731 s in the rehearsal of ef54e15, between 1,127 s and 1,238 s in the four after it and 1,064 s in the last (the first of them, of b22b57e, on a quiet machine), so the rise is not load alone; the cause is not traced.
+On a clean checkout of commit 67fbdd2 with an empty home folder, `.ci/run` passed its 20 steps in 21 minutes 16 seconds on this machine, beside run 18's global route and a `signoff run --only` on run 17: synthesis 236 s, placement 566 s, the function checks 480 s, the allocate, queue, table and register map lockstep steps beside synthesis, the exchange lockstep steps (427 s) and the constraint check beside placement, and `signoff run --early` 200 s. Its placement reads 54.86% over the L at global placement with the status select (80,763 cells). The rehearsals of 4ec1390 (18 steps, 20 min 19 s) and 385f203 (20 steps, 23 min 53 s) passed as well. Placement and the early check still set the length, on the path after synthesis.
 
 `build/` is a working folder and is never committed. Each stage reruns when the content of its inputs changes (`scripts/stamp.sh`). Blank lines and comment-only lines of Tcl and SDC files are left out of the hash, so a change of comment alone reruns nothing.
