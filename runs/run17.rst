@@ -335,7 +335,18 @@ extraction on setup and adds the limits of the other checks::
 
 The routing check counts 575 markers, all under the pending row of run 13,
 and the slew misses and the hold misses are the ECO's work (the route stage
-repairs neither). CLOCKS_LINE
+repairs neither). The clocks check (4,481 s) fails on port skew and on
+one clock pin's slew::
+
+   FAIL  clocks       32 of 36 items passed, 4481 s
+   fail port_skew/func/SS/clk: 0.07487 ns (at most 0.060235), u_regs.access_size[4]_reg/CLK at 0.3379, mean 0.4128; 8 of 636 port registers over
+   fail slew/func/TT: 76.248 ps (at most 60), u_cmd_table.hit_valid_reg/CLK; 1 of 15169 pins over
+
+The reset synchronizer's two clock pins, which failed the slew limit on run
+13, now pass behind their own buffer. The worst port register
+(``u_regs.access_size[4]``) is clocked 75 ps before the mean of the port
+registers; the cause was not traced, and run 18's port skew is not yet
+measured.
 
 Not run
 -------

@@ -10,7 +10,7 @@ The documents are in `doc/`, in reStructuredText: the Response and completion en
 
 The block is **not signed off**. The layout of record is run 13 with its ECO (`runs/eco_run13.rst`), built at 1baf355 and rebuilt from there with `FINAL_STAGE=eco DRT_END_ITERATION=8`, since main's RTL and flow have moved on. Whole `signoff run`s of both workloads on it (flood at `-j 6`, shift at `-j 5`, side by side) close hold in every mode and corner, output hold and the electrical limits, and pass rtl, equiv, gatesim, mutants, coverage, crossings, macros, power and IR. The flood run ended with SIGNOFF FAIL: setup at -156.5 ps at SS on 4,175 endpoints, clock slew at the reset synchronizer's two clock pins (115.8 ps at TT against 60 ps), 46 routing markers, 7 LVS shorts and the register files' M4 pin markers. The kernel's memory killer ended the shift run before its routing, clock, sdc, constrained and exception checks, so it has no verdict.
 
-Run 17 (`runs/run17.rst`) is main's RTL with the predecoded set lines and the exchange change, built with main's flow, whose setup repair now covers every endpoint and whose group balance runs after the macro hook. It reads -61.1 ps (TNS -5.6 ns) after its tree, -61.0 ps (-0.46 ns, 14 failing endpoints) on its repaired global routes, and -87.8 ps (TNS -1.74 ns) on its detailed route as OpenROAD extracts it in the finish stage, with hold at -0.9 ps (SS) and -5.9 ps (FF) and 574 router markers, all in the cluster of `u_cq`'s read muxes. Run 16 read -145.6 ps (-53.3 ns) with 2,076 markers, and run 13 -180.0 ps (-268 ns) with 50. Run 17's ECO has not run. Since run 17, the tree stage gives the hook buffers of each macro tap one trunk buffer (e184ebf). On run 17's placement the four group means then lie within 8.8 ps (437.6 to 446.4 ps, against 443.8 to 481.2 ps), the tree stage ends at -44.9 ps (TNS -0.29 ns), and its global routes read -52.7 ps (-5.9 ns) before their repair and -15.9 ps (-0.09 ns) after it, against -84.7 ps (-21.5 ns) and -61.0 ps (-0.46 ns) (a trial at three threads, not yet a stage run by make). The table gives the specification's targets against what has been measured, with the commit and run that gave each figure.
+Run 17 (`runs/run17.rst`) is main's RTL with the predecoded set lines and the exchange change, built with main's flow, whose setup repair now covers every endpoint and whose group balance runs after the macro hook. It reads -61.1 ps (TNS -5.6 ns) after its tree, -61.0 ps (-0.46 ns, 14 failing endpoints) on its repaired global routes, and -87.8 ps (TNS -1.74 ns) on its detailed route as OpenROAD extracts it in the finish stage, with hold at -0.9 ps (SS) and -5.9 ps (FF) and 574 router markers, all in the cluster of `u_cq`'s read muxes. Run 16 read -145.6 ps (-53.3 ns) with 2,076 markers, and run 13 -180.0 ps (-268 ns) with 50. Run 17's ECO has not run. Since run 17, the tree stage gives the hook buffers of each macro tap one trunk buffer (e184ebf). On run 17's placement the four group means then lie within 8.8 ps (437.6 to 446.4 ps, against 443.8 to 481.2 ps), the tree stage ends at -44.9 ps (TNS -0.29 ns), and its global routes read -52.7 ps (-5.9 ns) before their repair and -15.9 ps (-0.09 ns) after it, against -84.7 ps (-21.5 ns) and -61.0 ps (-0.46 ns) (a trial at three threads). Run 18 (branch run18) built the same tree and global routes with make at eight threads on run 17's placement and gave the same figures; it has not been routed. The table gives the specification's targets against what has been measured, with the commit and run that gave each figure.
 
 | Target | Specification | Measured | Commit, run |
 | --- | --- | --- | --- |
