@@ -1024,9 +1024,17 @@ def status_sweep(case, num_qp):
             for field in ("size", "tail", "head"):
                 assert getattr(queues[q], field) != getattr(queues[p], field), \
                     "queues %d and %d share a %s" % (q, p, field)
+    read_every_status(case, num_qp)
+
+
+def read_every_status(case, num_qp):
     for q in range(num_qp):
         for field in range(4):
             case.ring_read(cq_config(q) + field)
+
+
+def pattern_size(q):
+    return 2 + (q * 37) % 500
 
 
 def ring(num_qp):
@@ -1036,13 +1044,11 @@ def ring(num_qp):
     # every register read from reset
     for address in (0x0, 0x1, 0x10, 0x11, 0x12, 0x13, 0x14, 0x18, 0x19):
         case.ring_read(address, source=SOURCE_CREDITS if address == REG_CREDITS else SOURCE_LITERAL)
-    for q in range(num_qp):
-        for field in range(4):
-            case.ring_read(cq_config(q) + field)
+    read_every_status(case, num_qp)
 
     # configuration writes and read-back
     for q in range(num_qp):
-        case.enable(q, 2 + (q * 37) % 500)
+        case.enable(q, pattern_size(q))
         case.ring_read(cq_config(q))
     for q in range(0, num_qp, 7):
         case.ring_write(cq_config(q), (1 << 31) | 999)
@@ -1130,7 +1136,7 @@ def ring(num_qp):
 
     # status of every queue against its neighbours; queue 3 goes back to the
     # size of the pattern, since the size-one check left it at 64 like queue 7
-    case.enable(3, 2 + 3 * 37 % 500)
+    case.enable(3, pattern_size(3))
     status_sweep(case, num_qp)
 
     # unmapped addresses and a nonzero top field
