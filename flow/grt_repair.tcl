@@ -26,7 +26,11 @@ repair_design -slew_margin 20 -cap_margin 10
 # hold repair here stopped converging at -57.1 ps on one scan input after
 # about 500 iterations; it was stopped at 930 iterations, and a second
 # attempt bounded at 600 went on to 760.
-repair_slack $::env(GRT_SETUP_ITERATIONS) 0
+# Setup is repaired to a margin (GRT_SETUP_MARGIN, ps), since the detailed
+# route reads worse than the global routes' estimate: run 17 lost 26.8 ps
+# from its repaired global routes (-61.0 ps) to its extracted route
+# (-87.8 ps), and a repair to zero left that loss to the ECO.
+repair_slack $::env(GRT_SETUP_ITERATIONS) 0 $::env(GRT_SETUP_MARGIN)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/grt_repair_congestion.rpt

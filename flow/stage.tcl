@@ -90,10 +90,10 @@ proc repair_cells {} {
 # with both corners loaded is not the one that a fast-corner session picks:
 # on run 7's tree the flow read scan_in[8] at -44.1 ps and a one-corner FF
 # session at -54.4. The hold margin of 12 ps covers that difference.
-proc repair_slack {setup_iterations {hold 1}} {
+proc repair_slack {setup_iterations {hold 1} {setup_margin 0}} {
     if {$setup_iterations > 0} {
         set ::sta_crpr_enabled 0
-        repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $setup_iterations
+        repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $setup_iterations
         set ::sta_crpr_enabled 1
     }
     if {$hold} {

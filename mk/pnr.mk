@@ -174,6 +174,9 @@ ECO_DRT_END_ITERATION ?= $(DRT_END_ITERATION)
 GRT_ADJUSTMENT ?= M2 0.3 M3-M7 0.15
 # setup repair on the global route, in iterations of repair_timing
 GRT_SETUP_ITERATIONS ?= 30
+# setup margin of that repair, in ps: the loss from the repaired global
+# routes to the extracted route (26.8 ps on run 17)
+GRT_SETUP_MARGIN ?= 25
 # last detailed-route iteration
 DRT_END_ITERATION ?= 64
 # detailed-route threads; the result repeats only at the same count
@@ -184,7 +187,7 @@ $(PNR_DIR)/cts.inputs: FORCE
 	@STAMP_EXTRA="$(SETUP_ITERATIONS)" scripts/stamp.sh $@ $(PNR_COMMON) $(PNR_STAGE) flow/cts.tcl $(PNR_SDC_FILES)
 
 $(PNR_DIR)/grt.inputs: FORCE
-	@STAMP_EXTRA="$(GRT_ADJUSTMENT) $(GRT_SETUP_ITERATIONS)" scripts/stamp.sh $@ $(PNR_COMMON) $(PNR_STAGE) flow/grt.tcl flow/grt_repair.tcl flow/grt_layers.tcl $(PNR_SDC_FILES)
+	@STAMP_EXTRA="$(GRT_ADJUSTMENT) $(GRT_SETUP_ITERATIONS) $(GRT_SETUP_MARGIN)" scripts/stamp.sh $@ $(PNR_COMMON) $(PNR_STAGE) flow/grt.tcl flow/grt_repair.tcl flow/grt_layers.tcl $(PNR_SDC_FILES)
 
 $(PNR_DIR)/route.inputs: FORCE
 	@STAMP_EXTRA="$(DRT_END_ITERATION) $(DRT_THREADS)" scripts/stamp.sh $@ $(PNR_COMMON) $(PNR_STAGE) flow/drt.tcl
@@ -224,7 +227,7 @@ $(CLOCK_DIR)/%.txt: FORCE $(CLOCK_DB) $(MACRO_LEF)
 
 $(PNR_DIR)/grt.odb: $(PNR_DIR)/grt.inputs $(PNR_DIR)/cts.odb
 	$(PNR_ENV) GRT_ADJUSTMENT="$(GRT_ADJUSTMENT)" $(TIMED) $(OPENROAD) flow/grt.tcl > $(PNR_DIR)/grt.log 2>&1 || { tail -n 20 $(PNR_DIR)/grt.log; exit 1; }
-	$(PNR_ENV) GRT_ADJUSTMENT="$(GRT_ADJUSTMENT)" GRT_SETUP_ITERATIONS=$(GRT_SETUP_ITERATIONS) $(TIMED) $(OPENROAD) flow/grt_repair.tcl > $(PNR_DIR)/grt_repair.log 2>&1 || { tail -n 20 $(PNR_DIR)/grt_repair.log; exit 1; }
+	$(PNR_ENV) GRT_ADJUSTMENT="$(GRT_ADJUSTMENT)" GRT_SETUP_ITERATIONS=$(GRT_SETUP_ITERATIONS) GRT_SETUP_MARGIN=$(GRT_SETUP_MARGIN) $(TIMED) $(OPENROAD) flow/grt_repair.tcl > $(PNR_DIR)/grt_repair.log 2>&1 || { tail -n 20 $(PNR_DIR)/grt_repair.log; exit 1; }
 	@cat $(PNR_DIR)/grt_routed_timing.txt $(PNR_DIR)/grt_timing.txt
 
 $(PNR_DIR)/route.odb: $(PNR_DIR)/route.inputs $(PNR_DIR)/grt.odb
