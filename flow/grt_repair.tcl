@@ -22,15 +22,18 @@ report_stage routed $build/grt_routed_timing.txt
 repair_cells
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
-# Hold is left to the tree stage before and the ECO after. On run 11 the
-# hold repair here stopped converging at -57.1 ps on one scan input after
-# about 500 iterations; it was stopped at 930 iterations, and a second
-# attempt bounded at 600 went on to 760.
 # Setup is repaired to a margin (GRT_SETUP_MARGIN, ps), since the detailed
 # route reads worse than the global routes' estimate: run 17 lost 26.8 ps
 # from its repaired global routes (-61.0 ps) to its extracted route
-# (-87.8 ps), and a repair to zero left that loss to the ECO.
-repair_slack $::env(GRT_SETUP_ITERATIONS) 0 $::env(GRT_SETUP_MARGIN)
+# (-87.8 ps), and a repair to zero left that loss to the ECO, whose route
+# lays the whole die again (about two hours). Hold is repaired after it, with
+# the tree stage's 12 ps margin, since the setup repair takes hold below zero
+# (run 18's global routes: +7.3 / +5.2 ps at SS / FF before the repair,
+# -3.2 / -7.0 ps after it). On run 11 a hold repair here stalled at -57.1 ps
+# on a scan input that the port drove straight; every port has had its own
+# buffer since, and the tree stages of runs 17 and 18 ended their hold
+# repair at +15.8 and +17.6 ps.
+repair_slack $::env(GRT_SETUP_ITERATIONS) 1 $::env(GRT_SETUP_MARGIN)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/grt_repair_congestion.rpt
