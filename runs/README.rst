@@ -861,4 +861,59 @@ positive).
      - ``-``
      - 14,069
      - 95,654
-     - run17.rst
+     - run18.rst
+   * - run 18, detailed route
+     - e184ebf (branch run18)
+     - detailed route of run 18's global routes, 17 iterations at 12 threads (``DRT_END_ITERATION=16``, 12,376 s), finish on the route (``FINAL_STAGE=route``), extracted by OpenROAD
+     - -94.6
+     - -1.26
+     - -2.6 (SS), -9.4 (FF)
+     - 0
+     - 95 router markers, all but one in (70, 60) to (90, 75) um
+     - 14,069
+     - 95,654
+     - run18.rst
+   * - global-route repair to a 25 ps setup margin, then hold (trial on run 18's global routes)
+     - 1336e54 (branch run19)
+     - the repair session alone on run 18's ``grt_routes.odb``, three threads; estimated
+     - -9.1
+     - -0.05
+     - +25.1 (SS), +9.0 (FF)
+     - ``-``
+     - ``-``
+     - 14,096
+     - 95,886
+     - run18.rst
+   * - run 19, tree
+     - 1336e54 (branch run19)
+     - main's RTL with the status select, synthesis, placement and repair (-48.6 ps), tree stage (4,177 hold buffers), by make at ``THREADS=4``
+     - -39.7
+     - -1.18
+     - +16.3 (SS), +10.9 (FF)
+     - ``-``
+     - ``-``
+     - 14,032
+     - 95,232
+     - run19.rst
+   * - scan inputs mended ahead of the hold repair, tree (trial on run 19's placement)
+     - 2c86602 (branch mend20)
+     - tree stage with a delay cell in front of each scan input more than 20 ps short before the hold repair (954 delay cells, 3,504 hold buffers), three threads
+     - -38.3
+     - -1.11
+     - +16.3 (SS), +10.9 (FF)
+     - ``-``
+     - ``-``
+     - 14,061
+     - 95,513
+     - run19.rst
+   * - run 19, global route
+     - 1336e54 (branch run19)
+     - global route, repair of setup to the 25 ps margin and of hold; estimated
+     - -10.1
+     - -0.016
+     - +15.8 (SS), +11.5 (FF)
+     - 0
+     - ``-``
+     - 14,175
+     - 96,553
+     - run19.rst
