@@ -192,6 +192,18 @@ mux cluster (34 in the bin at (75, 65), 33 at (75, 70), 12 at (85, 65)).
 More iterations take the count down but not to zero, and at about ten
 minutes an iteration they are no way to close it within a session.
 
+The markers that last sit beside the grid's via stacks. The M5 straps
+(2.7 um a rail, VSS and VDD 1.35 um apart) join every M1 rail through a
+stack of V1 to V4 with pads on M2 to M4, so that a column of stacks stands
+every 1.35 um across the die (at x = 3.24 + 1.35 k um, centre of the 90 nm M3
+pad). Of run 18's 95 markers, 53 (56%) lie within 0.2 um of a column's centre,
+where 30% would if they were spread evenly; on run 17's route 206 of 574
+(36%), on run 13's 17 of 50 (34%). Fifteen of run 18's name VSS or VDD, and
+38 lie within 0.2 um of the one column at x = 78.84 um, spacing and shorts
+on M2 to M4 beside its pads. The grid is the same in runs 13, 17 and 18, so it does
+not explain why the cluster is worse in runs 17 and 18, but it sets where
+the last markers stay.
+
 Timing on the extracted route
 -----------------------------
 
