@@ -917,3 +917,14 @@ positive).
      - 14,175
      - 96,553
      - run19.rst
+   * - run 19, detailed route
+     - 1336e54 (branch run19)
+     - detailed route of run 19's repaired global routes, nine iterations at 12 threads (``DRT_END_ITERATION=8``, 7,067 s), finish on the route (``FINAL_STAGE=route``), extracted by OpenROAD
+     - -19.6
+     - -0.04
+     - +5.7 (SS), -0.2 (FF)
+     - 0
+     - 5 router markers, four in (78, 58) to (82, 65) um, one at the notch's edge
+     - 14,175
+     - 96,553
+     - run19.rst

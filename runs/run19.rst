@@ -1,7 +1,7 @@
 Run 19: main's RTL with the status select, global routes repaired to a margin
 =============================================================================
 
-Run 19 is main's RTL (the status select in flops, 2e3b01a) with main's flow
+Run 19 (picture ``route_run19.png``, the finish stage's GDS of its detailed route) is main's RTL (the status select in flops, 2e3b01a) with main's flow
 at 1336e54, whose global-route repair repairs setup to a 25 ps margin and
 then hold (``runs/run18.rst``, section Global-route repair with a setup
 margin), built with make on branch run19 at ``THREADS=4`` in the build
@@ -115,6 +115,82 @@ buffers. Two endpoints fail at SS: ``u_stage.head_ready[8]`` (-10.1 ps) and
 Detailed route
 --------------
 
-``make route THREADS=4 DRT_END_ITERATION=8`` (nine iterations at 12
-threads, bounded so that it ends within the session) is running on the
-repaired global routes; its result is not yet in this record.
+``make route THREADS=4 DRT_END_ITERATION=8`` routed the repaired global
+routes in nine iterations at 12 threads, 7,067 s at a peak of 30.5 GB
+(iterations 0 to 2 beside the tree-stage trial and a CI rehearsal):
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - run 19 markers
+     - 57,418
+     - 13,959
+     - 12,939
+     - 844
+     - 121
+     - 17
+     - 15
+     - 15
+     - 5
+   * - run 18 markers
+     - 56,759
+     - 16,600
+     - 14,314
+     - 2,486
+     - 1,375
+     - 720
+     - 522
+     - 515
+     - 400
+
+Five markers are left, the fewest of any route of the design (run 13: 50
+after nine iterations). Four lie in the read mux cluster, three of them M3
+spacing from a signal to the M3 pad of a grid via stack (at x = 78.79, 80.24
+and 81.49 um, each 0.05 um from a stack column's centre) and one an M3 short
+between two signal nets at (79.96, 59.66) um; the fifth is M2 spacing to the
+notch's obstruction at (102.59, 123.46) um. Iterations 3 to 8 went from
+12,939 to 5 markers where run 18's went from 14,314 to 400. What makes run
+19's cluster route so much more easily than run 18's (main's RTL with the
+status select in flops, a new placement, the global-route repair with its
+margin and hold cells) has not been traced.
+
+Timing on the extracted route
+-----------------------------
+
+``make gds FINAL_STAGE=route`` extracted the route with OpenROAD in the
+finish stage (not by ``signoff``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 19 route
+     - Run 18 route
+   * - setup at SS (TNS)
+     - -19.6 ps (-0.04 ns)
+     - -94.6 ps (-1.26 ns)
+   * - hold at SS, FF
+     - +5.7 ps, -0.2 ps
+     - -2.6 ps, -9.4 ps
+   * - loss from the repaired global routes
+     - 9.5 ps (-10.1 to -19.6)
+     - 78.7 ps (-15.9 to -94.6)
+
+Six endpoints fail at SS: the doorbell's accept into ``u_cq.ev_db_error``
+(-19.6 ps), a clock gate enable (``_143057_/ENA``, -14.1 ps),
+``u_stage.head_ready[10]``, ``[14]`` and ``[26]`` (-3.8 to -0.5 ps) and
+``u_cq.after_slot[481]`` (-1.3 ps); one fails hold at FF
+(``u_cq.r7_entry[8]``, -0.2 ps). The doorbell's full test, run 18's worst
+family, does not fail. The ECO and a ``signoff`` run on this route have not
+run; with its five markers and its small misses it is the first candidate
+for both.

@@ -10,14 +10,16 @@ The documents are in `doc/`, in reStructuredText: the Response and completion en
 
 The block is **not signed off**. The layout of record is run 13 with its ECO (`runs/eco_run13.rst`), built at 1baf355 and rebuilt from there with `FINAL_STAGE=eco DRT_END_ITERATION=8`, since main's RTL and flow have moved on. Whole `signoff run`s of both workloads on it (flood at `-j 6`, shift at `-j 5`, side by side) close hold in every mode and corner, output hold and the electrical limits, and pass rtl, equiv, gatesim, mutants, coverage, crossings, macros, power and IR. The flood run ended with SIGNOFF FAIL: setup at -156.5 ps at SS on 4,175 endpoints, clock slew at the reset synchronizer's two clock pins (115.8 ps at TT against 60 ps), 46 routing markers, 7 LVS shorts and the register files' M4 pin markers. The kernel's memory killer ended the shift run before its routing, clock, sdc, constrained and exception checks, so it has no verdict.
 
-Run 17 (`runs/run17.rst`) is main's RTL with the predecoded set lines and the exchange change, built with main's flow, whose setup repair now covers every endpoint and whose group balance runs after the macro hook. It reads -61.1 ps (TNS -5.6 ns) after its tree, -61.0 ps (-0.46 ns, 14 failing endpoints) on its repaired global routes, and -87.8 ps (TNS -1.74 ns) on its detailed route as OpenROAD extracts it in the finish stage, with hold at -0.9 ps (SS) and -5.9 ps (FF) and 574 router markers, all in the cluster of `u_cq`'s read muxes. Run 16 read -145.6 ps (-53.3 ns) with 2,076 markers, and run 13 -180.0 ps (-268 ns) with 50. Run 17's ECO has not run. Since run 17, the tree stage gives the hook buffers of each macro tap one trunk buffer (e184ebf). On run 17's placement the four group means then lie within 8.8 ps (437.6 to 446.4 ps, against 443.8 to 481.2 ps), the tree stage ends at -44.9 ps (TNS -0.29 ns), and its global routes read -52.7 ps (-5.9 ns) before their repair and -15.9 ps (-0.09 ns) after it, against -84.7 ps (-21.5 ns) and -61.0 ps (-0.46 ns) (a trial at three threads). Run 18 (branch run18) built the same tree and global routes with make at eight threads on run 17's placement and gave the same figures; it has not been routed. The table gives the specification's targets against what has been measured, with the commit and run that gave each figure.
+Run 17 (`runs/run17.rst`) is main's RTL with the predecoded set lines and the exchange change, built with main's flow, whose setup repair now covers every endpoint and whose group balance runs after the macro hook. It reads -61.1 ps (TNS -5.6 ns) after its tree, -61.0 ps (-0.46 ns, 14 failing endpoints) on its repaired global routes, and -87.8 ps (TNS -1.74 ns) on its detailed route as OpenROAD extracts it in the finish stage, with hold at -0.9 ps (SS) and -5.9 ps (FF) and 574 router markers, all in the cluster of `u_cq`'s read muxes. Run 16 read -145.6 ps (-53.3 ns) with 2,076 markers, and run 13 -180.0 ps (-268 ns) with 50. Run 17's ECO has not run. Since run 17, the tree stage gives the hook buffers of each macro tap one trunk buffer (e184ebf). On run 17's placement the four group means then lie within 8.8 ps (437.6 to 446.4 ps, against 443.8 to 481.2 ps), the tree stage ends at -44.9 ps (TNS -0.29 ns), and its global routes read -52.7 ps (-5.9 ns) before their repair and -15.9 ps (-0.09 ns) after it, against -84.7 ps (-21.5 ns) and -61.0 ps (-0.46 ns) (a trial at three threads). The table gives the specification's targets against what has been measured, with the commit and run that gave each figure.
+
+Run 18 (`runs/run18.rst`, branch run18) built that tree and its global routes with make and routed them in 17 iterations (`DRT_END_ITERATION=16`, 3 h 26 min): the router ended at 95 markers, all but one in the north half of the read mux cluster, and OpenROAD's extraction reads -94.6 ps (TNS -1.26 ns) with hold at -2.6 ps (SS) and -9.4 ps (FF), a loss of 78.7 ps from its repaired global routes, all of it on the doorbell's full test whose nets lie in the cluster. Its ECO has not run. Main's global-route repair now repairs setup to a 25 ps margin and then hold (1336e54): on run 18's global routes it reads -9.1 ps (TNS -0.05 ns) with hold at +25.1 and +9.0 ps against -15.9 ps, -3.2 and -7.0 ps. Run 19 (`runs/run19.rst`, branch run19) is main's RTL with the status select and main's flow at 1336e54: -39.7 ps (TNS -1.18 ns) after its tree and -10.1 ps (TNS -0.016 ns, two endpoints) with hold at +15.8 and +11.5 ps on its repaired global routes. Its detailed route, bounded at nine iterations (`DRT_END_ITERATION=8`, 1 h 58 min), ended at 5 router markers, the fewest of any route of the design (run 18: 400 at the same iteration), and OpenROAD's extraction in the finish stage reads -19.6 ps (TNS -0.04 ns, six endpoints, worst the doorbell's accept into `u_cq.ev_db_error`) with hold at +5.7 ps (SS) and -0.2 ps (FF), 9.5 ps below its global routes. Its ECO and a `signoff` run on it have not run.
 
 | Target | Specification | Measured | Commit, run |
 | --- | --- | --- | --- |
 | Responses accepted per 1,000 cycles, flood | 1000 | 1000 | e7ab2ae, `signoff --only lock,design,bench,mutants,coverage` |
 | Completions issued per 1,000 cycles, flood | 1000 | 1000 | e7ab2ae, same run |
 | Latency, response to completion | at most 11 cycles | 11 without contention over both kinds of completion (`bench_latency_max_cycles`): 8 for a direct post and 11 for a completion that frees a key, three of each after the flood window; 8 at worst over the flood window itself, where every completion is a direct post | 1867e9b, `signoff --only lock,design,bench,mutants,coverage`, bench run `flood` |
-| Core clock at SS, 0.63 V, 100 C | 1204.7 ps | -156.5 ps by `signoff` on run 13 with its ECO (func, SS, 4,175 of 31,747 endpoints, TNS -181.1 ns, worst the doorbell's accept into `u_cq.ev_db_error`); -180.0 ps on run 13's route before the ECO; -98.3 ps after run 15's tree stage (main's RTL, not routed); -71.6 ps (TNS -65.2 ns) on run 16's global routes after their repair, estimated; -145.6 ps (TNS -53.3 ns) on run 16's detailed route before any ECO, extracted by OpenROAD, not by `signoff`; -87.8 ps (TNS -1.74 ns) on run 17's detailed route before any ECO, extracted by OpenROAD | 1baf355, run 13 ECO, flood and shift runs; run 15: 2af3071; run 16: 259ec80 (route a372d7a); run 17: 9a4b72e (branch run17) |
+| Core clock at SS, 0.63 V, 100 C | 1204.7 ps | -156.5 ps by `signoff` on run 13 with its ECO (func, SS, 4,175 of 31,747 endpoints, TNS -181.1 ns, worst the doorbell's accept into `u_cq.ev_db_error`); -180.0 ps on run 13's route before the ECO; -98.3 ps after run 15's tree stage (main's RTL, not routed); -71.6 ps (TNS -65.2 ns) on run 16's global routes after their repair, estimated; -145.6 ps (TNS -53.3 ns) on run 16's detailed route before any ECO, extracted by OpenROAD, not by `signoff`; -87.8 ps (TNS -1.74 ns) on run 17's detailed route before any ECO, extracted by OpenROAD; -94.6 ps (TNS -1.26 ns) on run 18's detailed route before any ECO, extracted by OpenROAD; -10.1 ps (TNS -0.016 ns) on run 19's repaired global routes, estimated; -19.6 ps (TNS -0.04 ns) on run 19's detailed route before any ECO, extracted by OpenROAD | 1baf355, run 13 ECO, flood and shift runs; run 15: 2af3071; run 16: 259ec80 (route a372d7a); run 17: 9a4b72e (branch run17); run 18: e184ebf (branch run18); run 19: 1336e54 (branch run19) |
 | Hold at FF | no violation | met in func, shift and capture at SS, TT and FF, and at every output, by `signoff` on run 13 with its ECO (791 hold buffers routed); none of the 1,320 macro input pins misses on run 13's route | 1baf355, run 13 ECO, flood and shift runs |
 | SLVT share of cells | at most 32% | 4.54% (4,307 of 94,970) on run 13's final database after the ECO | 1baf355, run 13 ECO, `make targets` |
 | Hold-buffer area, every mode | at most 10% of cell area | 3.61% (508.2 of 14,071.6 um2, one repair for all modes) on run 13's final database after the ECO | 1baf355, run 13 ECO, `make targets` |
@@ -35,10 +37,10 @@ The RTL was frozen at commit 24775b3. Four later changes each rest on a setup fa
 
 Open, in the order of the next work:
 
-- ECO. The ECO stage removes every signal and clock wire after its repair and routes the whole die again on the guides (d058adc, `runs/eco_run13.rst`). On run 13 it took 9,852 s at 35.9 GB and closed hold and the electrical limits, with setup at -156.5 ps. It has not run on run 17, whose route leaves 574 markers for it to clear in the cluster.
-- Setup. On run 17's route the worst paths are the doorbell's full test into `u_cq.full_if_advanced` and `full_if_held` (-87.8 ps, from `db_select` through the 48-way selects of `after_slot` and `next_slot`, whose OA222x2 read muxes form the crowded cluster) and the queue status read into `stat_cq_head` and `stat_cq_size` (-55.4 ps, from `u_regs.access_addr` through the 48 compares of the status select). The exchange and allocate families, the largest of runs 13 and 16, are no longer among the failing endpoints of run 17's repaired global routes: 11 of the 14 are the status read, two run from `u_cmd_table.r1_capsule` into `r2_entry` and one is `u_stage.refill_addr`. The RTL changes after the freeze are listed under RTL freeze with their records. The setup repair over every endpoint without the reconvergence credit (`runs/repair_crpr.rst`) ran as a stage for the first time in run 17, where the tree stage's repair left 159 endpoints (with the credit off) of 2,962.
-- Hold. Met at every corner and mode by `signoff` on run 13 with its ECO, with 3.61% of the cell area in hold buffers. Run 14's tree-stage hold repair, stopped at -47.8 ps as a stall, was still mending endpoints inside its 12 ps margin, which the log's TNS column does not show (`runs/trial_run14.rst`); run 15's tree stage ended at +13.0 ps.
-- Routing, DRC and LVS. Every route so far leaves its markers in the cluster of `u_cq`'s read muxes in the middle of the south arm, where 430 to 467 signal pins and 26 to 38 AO222 and OA222 cells sit in each 25 um2 at a cell density of only 0.43 to 0.53 (`make pin-density`): 50 on run 13, 2,076 on run 16 and 574 on run 17 (`runs/run17.rst`). Over the three runs the markers follow the density of upper-layer vias in the cluster, which the layer assignment by resistance raises (0.43, 1.16 and 0.52 nets with M7 guides a um2). A global route of run 17 without that assignment gave a hold miss of -188.4 ps at FF on the macro hook nets and was not routed, so the cause is not proven. A partial placement blockage only moved the cluster. M4.S.2 and M4.W.5 lie on the register files' pins: the kit draws each as a 24 nm square on M4, 24 nm from a supply strip on 52 of the 210 pins (M4.S.2), and the unwired ones stay bare squares under the 44 nm width (M4.W.5). The flow now reads a copy of the view with 48 nm pins and the strips moved to the obstruction's edge (`make macro-lef`, `runs/macro_pins.rst`), which a small routed case shows clean by the project's own measurement; no full layout has been routed with it, and a database keeps the view that it was floorplanned with, so main's sign-off configuration fails the `macros` check on run 13.
+- ECO. The ECO stage removes every signal and clock wire after its repair and routes the whole die again on the guides (d058adc, `runs/eco_run13.rst`). On run 13 it took 9,852 s at 35.9 GB and closed hold and the electrical limits, with setup at -156.5 ps. It has not run on runs 17, 18 or 19: at about 2.75 hours it does not fit in a session after a detailed route of 2 to 3.5 hours, and main's global-route repair now aims setup at a 25 ps margin and repairs hold, so that less is left to it.
+- Setup. On run 17's route the worst paths are the doorbell's full test into `u_cq.full_if_advanced` and `full_if_held` (-87.8 ps, from `db_select` through the 48-way selects of `after_slot` and `next_slot`, whose OA222x2 read muxes form the crowded cluster) and the queue status read into `stat_cq_head` and `stat_cq_size` (-55.4 ps, from `u_regs.access_addr` through the 48 compares of the status select). The exchange and allocate families, the largest of runs 13 and 16, are no longer among the failing endpoints of run 17's repaired global routes: 11 of the 14 are the status read, two run from `u_cmd_table.r1_capsule` into `r2_entry` and one is `u_stage.refill_addr`. The RTL changes after the freeze are listed under RTL freeze with their records. The setup repair over every endpoint without the reconvergence credit (`runs/repair_crpr.rst`) ran as a stage for the first time in run 17, where the tree stage's repair left 159 endpoints (with the credit off) of 2,962. On run 18's route the same family fails (-94.6 ps, `u_cq.db_select[34]` into `full_if_held[26]`): of its 1,198.6 ps of data path, the 48-way select of `next_slot`, the compare with `db_head` and the fanout of the one result back to the 48 queues take 775.6 ps, on nets in the crowded part of the cluster (`runs/run18.rst`). A compare of each queue's own slots with the new head would shorten it, for about 96 compares of 16 bits against the 0.14 points of utilization left under the floorplan check's bound; not done.
+- Hold. Met at every corner and mode by `signoff` on run 13 with its ECO, with 3.61% of the cell area in hold buffers. Run 14's tree-stage hold repair, stopped at -47.8 ps as a stall, was still mending endpoints inside its 12 ps margin, which the log's TNS column does not show (`runs/trial_run14.rst`); run 15's tree stage ended at +13.0 ps. Main's global-route repair now repairs hold after setup (1336e54): run 19's repaired global routes read +15.8 ps (SS) and +11.5 ps (FF). The tree stage's hold repair inserted 4,177 hold buffers on run 19 (3,924 on run 18), its log showing one scan input stuck for most of its iterations while buffers went in; delay cells in front of the scan inputs first (trial 2c86602, branch mend20) gave 4,458 cells in all, so that change is not on main (`runs/run19.rst`).
+- Routing, DRC and LVS. Every route so far leaves its markers in the cluster of `u_cq`'s read muxes in the middle of the south arm, where 430 to 467 signal pins and 26 to 38 AO222 and OA222 cells sit in each 25 um2 at a cell density of only 0.43 to 0.53 (`make pin-density`): 50 on run 13, 2,076 on run 16 and 574 on run 17 (`runs/run17.rst`). Over the three runs the markers follow the density of upper-layer vias in the cluster, which the layer assignment by resistance raises (0.43, 1.16 and 0.52 nets with M7 guides a um2). A global route of run 17 without that assignment gave a hold miss of -188.4 ps at FF on the macro hook nets and was not routed, so the cause is not proven. A partial placement blockage only moved the cluster. M4.S.2 and M4.W.5 lie on the register files' pins: the kit draws each as a 24 nm square on M4, 24 nm from a supply strip on 52 of the 210 pins (M4.S.2), and the unwired ones stay bare squares under the 44 nm width (M4.W.5). The flow now reads a copy of the view with 48 nm pins and the strips moved to the obstruction's edge (`make macro-lef`, `runs/macro_pins.rst`), which a small routed case shows clean by the project's own measurement; no full layout has been routed with it, and a database keeps the view that it was floorplanned with, so main's sign-off configuration fails the `macros` check on run 13. Run 18, routed for 17 iterations, ended at 95 markers, all but one in (70, 60) to (90, 75) um, with its last three iterations taking 14 to 23 minutes each for 102, 102 and 95. Run 19 (main's RTL with the status select, its global routes repaired to the margin), bounded at nine iterations, ended at 5: four in the cluster, three of them M3 spacing to the M3 pad of a grid via stack, and one M2 spacing to the notch's obstruction (`runs/run19.rst`); why its cluster routes so much more easily has not been traced. The markers that last sit beside the grid's via stacks from M1 to M5, which stand in a column every 1.35 um: 53 of run 18's 95 lie within 0.2 um of a column, where 30% would if they were spread evenly, 38 of them at the one column at x = 78.84 um. The markers of run 17 lie on the read muxes' OA222x2, OA22x2 and OA211x2 cells, on the fanout nets of the one-hot queue selects and on the outputs of `u_cq.tail`; those nets run on M2 to M5 with or without the layer assignment by resistance, so the upper-layer vias above are not their cause, and cell and pin density alone do not set the count (run 13's cluster was denser and left 50). The cause is not yet found (`runs/run18.rst`).
 - Clocks. The clock report (`make targets` on run 13) misses 10 targets: g0's latest sink 489.0 ps (run 12: 573.3) and skew 96.3 ps, 177.6 ps of slew on g0's root net where the core reset synchronizer hangs, group offsets up to 37.0 ps in func, and g3 against the ring 169.4 ps in test. The tree stage takes the tree builder's delay buffers out again until the group means meet, after the macro hook and with the wires estimated again (4ec1390). On run 17's tree the means stood at 443.8 to 481.2 ps, since the twelve g0 macros hung on one net of g0's trunk. With one trunk buffer a hook tap (e184ebf) they stand at 437.6 to 446.4 ps on the same placement. The balance only removes delay buffers, so an early group (g3 on run 17) stays early. The clock report has not been run on run 17 or on the trunk trial.
 - Sign-off. A recorded run once the classes close.
 - IR. Met for both workloads on run 13 with its ECO (flood 1.56% and 1.23%, shift 0.68% and 0.70%, against 2.4%).
@@ -68,7 +70,7 @@ The project needs these installed tools, used where they lie: `signoff` (the sig
 | `make place-check` | holds the placed design to the floorplan and scan targets |
 | `make synth-timing` | times the synthesized netlist at SS with buffer trees and no wires, worst path by unit, for judging RTL changes |
 | `make repair` | timing repair after placement, `build/pnr/repair.odb` |
-| `make cts`, `make grt`, `make route`, `make eco`, `make gds` | clock tree with hold repair, global route with repair on its wires, detailed route (`DRT_END_ITERATION`, `DRT_THREADS`), the timing ECO on the routed database (extracted parasitics, `ECO_SETUP_ITERATIONS`, its own route bound `ECO_DRT_END_ITERATION`), with a delay cell in front of each pin that hold repair leaves, and fill with the GDS stream (`build/pnr/final.gds`, from the ECO's database, or from the detailed route with `FINAL_STAGE=route`) |
+| `make cts`, `make grt`, `make route`, `make eco`, `make gds` | clock tree with hold repair, global route with repair on its wires (setup to a margin, `GRT_SETUP_MARGIN` in ps, then hold), detailed route (`DRT_END_ITERATION`, `DRT_THREADS`), the timing ECO on the routed database (extracted parasitics, `ECO_SETUP_ITERATIONS`, its own route bound `ECO_DRT_END_ITERATION`), with a delay cell in front of each pin that hold repair leaves, and fill with the GDS stream (`build/pnr/final.gds`, from the ECO's database, or from the detailed route with `FINAL_STAGE=route`) |
 | `make scan-sim`, `make reset-sim` | the gate-level scan shift simulation of every chain and the four-state reset check in Icarus, on `build/pnr/final.v` (or `SCAN_NETLIST`); `make scan-sim-bad` and `make reset-sim-bad` show each failing on its cases |
 | `make ring-map-check` | compares the register-ring map of the interface document with the decode of `rce_regs` and `rce_ring` (addresses, names, access, fields, constant values); `make ring-map-check-bad` shows it failing on two counters whose addresses are exchanged |
 | `make clock-report` | the clock report of a database (`CLOCK_DB`, the tree's by default, `CLOCK_SPEF` for extracted wires), one session a mode and corner: sinks, insertion delay, skew, slew, offsets between groups and the tree's levels, judged against `scripts/clock_limits.txt`, the targets of the specification's Clock tree targets section; `make targets` runs it on the final database |
@@ -83,6 +85,6 @@ The project needs these installed tools, used where they lie: `signoff` (the sig
 | `make macro-pins-check` | routes and streams a small case of two register files (FN and N) on the flow's view and measures every pin's M4 width and spacing in its GDS against 44 nm and 40 nm; `make macro-pins-check-bad` shows it failing on the kit's view and on a view whose strips reach the pins, and `make macro-pins-layout` measures any streamed layout (`MACRO_PINS_GDS`, the final GDS by default) |
 | `make views` | the hand-off views of the final database in `build/views`: timing models at SS, TT and FF (`views-lib`, each in a session of its own and marked as estimates, since the register file has a typical view only), the abstract LEF with the L as its obstruction and overlap and the supply straps on M8 and M9 (`views-abstract`), the SDC of each mode without port drivers (`views-sdc`), the GDS with the register files as named black boxes (`views-gds`), the netlist and the one SPEF that the kit's single extraction rule set gives (`views-netlist`, `views-spef`); `make views-check` reads them back against the final database and `make views-check-bad` shows it failing on its cases. Built and checked on run 12's final database (accffeb), every view passing |
 
-On a clean checkout of commit 67fbdd2 with an empty home folder, `.ci/run` passed its 20 steps in 21 minutes 16 seconds on this machine, beside run 18's global route and a `signoff run --only` on run 17: synthesis 236 s, placement 566 s, the function checks 480 s, the allocate, queue, table and register map lockstep steps beside synthesis, the exchange lockstep steps (427 s) and the constraint check beside placement, and `signoff run --early` 200 s. Its placement reads 54.86% over the L at global placement with the status select (80,763 cells). The rehearsals of 4ec1390 (18 steps, 20 min 19 s) and 385f203 (20 steps, 23 min 53 s) passed as well. Placement and the early check still set the length, on the path after synthesis.
+On a clean checkout of commit 1336e54 with an empty home folder, `.ci/run` passed its 20 steps in 22 minutes 7 seconds on this machine, beside run 18's last detailed-route iterations and a tree-stage trial: synthesis 232 s, placement 589 s, the function checks 494 s, the allocate, queue, table and register map lockstep steps beside synthesis, the exchange lockstep steps (437 s) and the constraint check beside placement, and `signoff run --early` 222 s. Its placement reads 54.86% over the L at global placement with the status select (80,763 cells). The rehearsals of 4ec1390 (18 steps, 20 min 19 s), 385f203 (20 steps, 23 min 53 s) and 67fbdd2 (20 steps, 21 min 16 s) passed as well. The CI run of the landing at 7506472 failed in 528 s at `regs-lockstep-fails`, placement, the floorplan check and the early check with no space left on the machine's disk, which the build folders of earlier runs had filled (a precompiled header and the floorplan database could not be written); those folders were removed, and the rehearsal above ran on the freed disk. Placement and the early check still set the length, on the path after synthesis.
 
 `build/` is a working folder and is never committed. Each stage reruns when the content of its inputs changes (`scripts/stamp.sh`). Blank lines and comment-only lines of Tcl and SDC files are left out of the hash, so a change of comment alone reruns nothing.
