@@ -12,7 +12,7 @@ The block is **not signed off**. The layout of record is run 13 with its ECO (`r
 
 Run 17 (`runs/run17.rst`) is main's RTL with the predecoded set lines and the exchange change, built with main's flow, whose setup repair now covers every endpoint and whose group balance runs after the macro hook. It reads -61.1 ps (TNS -5.6 ns) after its tree, -61.0 ps (-0.46 ns, 14 failing endpoints) on its repaired global routes, and -87.8 ps (TNS -1.74 ns) on its detailed route as OpenROAD extracts it in the finish stage, with hold at -0.9 ps (SS) and -5.9 ps (FF) and 574 router markers, all in the cluster of `u_cq`'s read muxes. Run 16 read -145.6 ps (-53.3 ns) with 2,076 markers, and run 13 -180.0 ps (-268 ns) with 50. Run 17's ECO has not run. Since run 17, the tree stage gives the hook buffers of each macro tap one trunk buffer (e184ebf). On run 17's placement the four group means then lie within 8.8 ps (437.6 to 446.4 ps, against 443.8 to 481.2 ps), the tree stage ends at -44.9 ps (TNS -0.29 ns), and its global routes read -52.7 ps (-5.9 ns) before their repair and -15.9 ps (-0.09 ns) after it, against -84.7 ps (-21.5 ns) and -61.0 ps (-0.46 ns) (a trial at three threads). The table gives the specification's targets against what has been measured, with the commit and run that gave each figure.
 
-Run 18 (`runs/run18.rst`, branch run18) built that tree and its global routes with make and routed them in 17 iterations (`DRT_END_ITERATION=16`, 3 h 26 min): the router ended at 95 markers, all but one in the north half of the read mux cluster, and OpenROAD's extraction reads -94.6 ps (TNS -1.26 ns) with hold at -2.6 ps (SS) and -9.4 ps (FF), a loss of 78.7 ps from its repaired global routes, all of it on the doorbell's full test whose nets lie in the cluster. Its ECO has not run. Main's global-route repair now repairs setup to a 25 ps margin and then hold (1336e54): on run 18's global routes it reads -9.1 ps (TNS -0.05 ns) with hold at +25.1 and +9.0 ps against -15.9 ps, -3.2 and -7.0 ps. Run 19 (`runs/run19.rst`, branch run19) is main's RTL with the status select and main's flow at 1336e54: -39.7 ps (TNS -1.18 ns) after its tree and -10.1 ps (TNS -0.016 ns, two endpoints) with hold at +15.8 and +11.5 ps on its repaired global routes. Its detailed route, bounded at nine iterations (`DRT_END_ITERATION=8`, 1 h 58 min), ended at 5 router markers, the fewest of any route of the design (run 18: 400 at the same iteration), and OpenROAD's extraction in the finish stage reads -19.6 ps (TNS -0.04 ns, six endpoints, worst the doorbell's accept into `u_cq.ev_db_error`) with hold at +5.7 ps (SS) and -0.2 ps (FF), 9.5 ps below its global routes. Its ECO and a `signoff` run on it have not run.
+Run 18 (`runs/run18.rst`, branch run18) built that tree and its global routes with make and routed them in 17 iterations (`DRT_END_ITERATION=16`, 3 h 26 min): the router ended at 95 markers, all but one in the north half of the read mux cluster, and OpenROAD's extraction reads -94.6 ps (TNS -1.26 ns) with hold at -2.6 ps (SS) and -9.4 ps (FF), a loss of 78.7 ps from its repaired global routes, and every failing endpoint is the doorbell's full test, whose nets lie in the cluster. Its ECO has not run. Main's global-route repair now repairs setup to a 25 ps margin and then hold (1336e54): on run 18's global routes it reads -9.1 ps (TNS -0.05 ns) with hold at +25.1 and +9.0 ps against -15.9 ps, -3.2 and -7.0 ps. Run 19 (`runs/run19.rst`, branch run19) is main's RTL with the status select and main's flow at 1336e54: -39.7 ps (TNS -1.18 ns) after its tree and -10.1 ps (TNS -0.016 ns, two endpoints) with hold at +15.8 and +11.5 ps on its repaired global routes. Its detailed route, bounded at nine iterations (`DRT_END_ITERATION=8`, 1 h 58 min), ended at 5 router markers, the fewest of any route of the design (run 18: 400 at the same iteration), and OpenROAD's extraction in the finish stage reads -19.6 ps (TNS -0.04 ns, six endpoints, worst the doorbell's accept into `u_cq.ev_db_error`) with hold at +5.7 ps (SS) and -0.2 ps (FF), 9.5 ps below its global routes. Its ECO and a `signoff` run on it have not run.
 
 | Target | Specification | Measured | Commit, run |
 | --- | --- | --- | --- |
