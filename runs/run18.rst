@@ -1,5 +1,5 @@
-Run 18: trunk-buffer tree, global routes with a setup margin, detailed route and ECO
-====================================================================================
+Run 18: trunk-buffer tree, global routes with a setup margin, detailed route
+============================================================================
 
 Run 18 is run 17's synthesis, placement and placement repair (RTL before the
 status select) with main's tree stage of e184ebf, whose macro hook gives each
@@ -182,15 +182,16 @@ global routes (before the margin trial) in 17 iterations at 12 threads,
      - 102
      - 95
 
-Iterations 0 to 6 took about 1 h 50 min, as in run 17 (522 markers there
-against run 17's 574); iterations 7 to 16 took another 1 h 30 min, from 4 to
-14 minutes each. The 95 markers left are 39 end-of-line keep-outs, 26
+Iterations 0 to 6 took about 1 h 40 min, as in run 17 (522 markers there
+against run 17's 574); iterations 7 to 16 took another 1 h 43 min, from 4 to
+23 minutes each (14, 23 and 19 minutes for the last three). The 95 markers left are 39 end-of-line keep-outs, 26
 shorts, 16 metal spacing, 9 end-of-line spacing, 4 cut shorts and one cut
 spacing, on M2 (42), M3 (37), M4 (7), M5 (3), M6 (1), V2 (4) and V3 (1),
 and all but one lie in (70, 60) to (90, 75) um, the north half of the read
 mux cluster (34 in the bin at (75, 65), 33 at (75, 70), 12 at (85, 65)).
-More iterations take the count down but not to zero, and at about ten
-minutes an iteration they are no way to close it within a session.
+More iterations take the count down but not to zero, and at 14 to 23
+minutes an iteration near the end they are no way to close it within a
+session.
 
 The markers that last sit beside the grid's via stacks. The M5 straps
 (2.7 um a rail, VSS and VDD 1.35 um apart) join every M1 rail through a

@@ -7,7 +7,7 @@ then hold (``runs/run18.rst``, section Global-route repair with a setup
 margin), built with make on branch run19 at ``THREADS=4`` in the build
 folder of the run. Synthesis, placement and their repair ran beside run 18's
 detailed route; the tree stage and the global routes ran beside run 18's
-later iterations and a CI rehearsal.
+later iterations.
 
 Synthesis and placement
 -----------------------
@@ -117,7 +117,7 @@ Detailed route
 
 ``make route THREADS=4 DRT_END_ITERATION=8`` routed the repaired global
 routes in nine iterations at 12 threads, 7,067 s at a peak of 30.5 GB
-(iterations 0 to 2 beside the tree-stage trial and a CI rehearsal):
+(its iteration 0 beside run 18's finish stage):
 
 .. list-table::
    :header-rows: 1
