@@ -4,9 +4,14 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# the macro has a typical view only, so its own delays take a wider derate
+# the macro has a typical view only, so its delays and its setup and hold
+# times take a wider derate: a -cell_delay derate reaches only delay arcs, and
+# -cell_check scales the check arcs, so the view's 50 ps hold needs 55 ps, and
+# 63 ps with the hold uncertainty, at every macro input (Budgets, Macro hold)
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
