@@ -9,6 +9,7 @@ completion engine specification.
 
 Edges are rising edges of ``clk`` unless a ring edge is named. A transfer on a
 valid/ready link takes place at an edge at which valid and ready are both high.
+Before its transfer, an input valid may fall and its data may change.
 In the rules below, edge n accepts a response and edge m accepts an allocate,
 and cycle k is the clock cycle that begins at edge k.
 
@@ -395,9 +396,10 @@ Status Meaning      Sent when
 
 An access answered with an error leaves no effect. The node places its answer
 in the first idle slot that reaches it, and an answer never displaces a frame.
-The answer is ready no later than 8 ``ring_clk`` cycles after its request was
-sampled. A write takes effect in the core before its answer is ready, so an
-access sent after the answer sees it.
+The answer to a request sampled at ring edge r takes an idle slot sampled no
+later than ring edge r + 8, or the first idle slot after it. A write takes
+effect in the core before its answer is ready, so an access sent after the
+answer sees it.
 
 The ring master sends one access to a node at a time and waits for its answer
 before it sends the next access to the same node. A request that reaches the
@@ -554,9 +556,9 @@ discarded with the rest of the state, as the partners discard theirs.
 
 Let E0 be the first edge of ``clk`` at which ``rst_n`` is high again. The core
 logic leaves reset at edge E0 + 2, or E0 + 3 in the worst case, and
-``rsp_ready`` and ``alc_ready`` rise after it. ``cpl_credit``, ``db_valid``,
-``rsp_valid`` and ``alc_valid`` may be high first at edge E0 + 4. They must be
-low at every edge from F0 up to E0 + 3. The DMA writer returns its credits
+``rsp_ready`` and ``alc_ready`` rise after it and are high at edge E0 + 4.
+``cpl_credit``, ``db_valid``, ``rsp_valid`` and ``alc_valid`` may be high
+first at edge E0 + 4. They must be low at every edge from F0 up to E0 + 3. The DMA writer returns its credits
 from edge E0 + 4.
 
 The ring reset behaves alike on ``ring_clk``. Let G0 be the first ring edge at
@@ -581,24 +583,27 @@ Core reset alone
    The ring node keeps passing frames. It answers every access to this node
    with an error while it sees the core in reset, and never forwards such an
    access to the core. An access sampled from the 5th ring edge after ``rst_n``
-   falls up to the ring edge at which ``rst_n`` rises gets an error. An access
-   sampled at or after the 4th ring edge after clk edge E0 + 4 is performed.
-   An access in progress when ``rst_n`` falls, or sampled between these
-   windows, is answered with either an error or its normal answer. An access
-   answered with an error leaves no effect, because it was either never
+   falls up to the first ring edge at which ``rst_n`` is high gets an error. An
+   access sampled at or after the 4th ring edge after clk edge E0 + 4 is
+   performed. An access in progress when ``rst_n`` falls, or sampled between
+   these windows, is answered with either an error or its normal answer. An
+   access answered with an error leaves no effect, because it was either never
    forwarded or performed before the reset, which then cleared it.
 
 Ring reset alone
-   The core keeps running and traffic is not disturbed. Frames that reach the
-   node during the ring reset are discarded and ``rng_out_valid`` is low. An
-   access whose request to the core has risen before the ring reset is applied
-   completes in the core and keeps its effect, but its answer is lost. An
-   access that the node has taken but not yet passed to the core is discarded
-   without effect. Seen from outside, an access in progress at a ring reset
-   gets no answer and may or may not have taken effect, so the master repeats
-   it after the ring reset. Every write is safe to
-   repeat, except that a repeated counter clear also clears the events counted
-   between the two writes.
+   The core keeps running and traffic is not disturbed. The node loads its
+   reset state at ring edge F + 2, or F + 3, where F is the first ring edge
+   with ``ring_rst_n`` low. A frame sampled before that edge is handled as
+   without the reset, and an access taken so is in progress at the ring reset.
+   Frames that reach the node after it, during the ring reset, are discarded
+   and ``rng_out_valid`` is low. An access whose request to the core has risen
+   before the ring reset is applied completes in the core and keeps its effect,
+   but its answer is lost. An access that the node has taken but not yet passed
+   to the core is discarded without effect. Seen from outside, an access in
+   progress at a ring reset gets no answer and may or may not have taken
+   effect, so the master repeats it after the ring reset. Every write is safe
+   to repeat, except that a repeated counter clear also clears the events
+   counted between the two writes.
 
 Both resets
    Each acts as it does alone. The minimum lengths hold for any order and
@@ -641,8 +646,9 @@ resource. A response is accepted at edge n, and an allocate writes at edge w.
        at n + 6 or later. At n + 6 the allocate's set of the valid bit wins
        over the response's clear.
    * - Allocate and response on one queue pair's outstanding count
-     - Both apply at their edges. An increment and a decrement at one edge
-       leave the count unchanged.
+     - Both apply at their edges. A read sees an increment from edge w + 1
+       and a decrement from edge n + 3. An increment and a decrement at one
+       edge leave the count unchanged.
    * - Doorbell and completion decision on one queue in one cycle
      - The decision uses the head before the doorbell. Both take effect.
    * - Doorbell and ``CQ_CONFIG`` write on one queue at one edge

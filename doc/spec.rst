@@ -112,8 +112,9 @@ the allocate from A0, or from the head of the four-entry allocate FIFO when
 earlier allocates wait there, and writes at edge m + 1 when nothing waits. A1
 writes the command word, writes the key record as a masked half word when the
 allocate has a key, sets the command valid bit and, with a key, the key valid
-bit, and increments the outstanding count. An allocate whose queue pair is
-``NUM_QP`` or more writes nothing and is counted.
+bit, and increments the outstanding count, which rises at the edge after the
+write (w + 1). An allocate whose queue pair is ``NUM_QP`` or more writes
+nothing and is counted.
 
 The allocate FIFO is a queue of four entries in flops, and its entry 0 is
 always the head. A pop moves every entry down one place, and a push writes A0
