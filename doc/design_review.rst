@@ -137,7 +137,11 @@ run that does not exist yet is marked planned.
        their launching registers is one means to it, and hold repair at the
        macro inputs another. The lead of 45 ps was a first estimate.
      - ``signoff`` hold at FF in ``func`` and ``capture`` on the final
-       route. The clock report (``make clock-report``) gives each macro's
+       route. ``make macro-check`` (in CI) reads the requirement at each of
+       the 1,320 timed macro input pins under the ``func`` and ``capture``
+       constraints at FF, 63 ps with the derate on the view's check arcs,
+       and ``make macro-check-bad`` shows it failing without that derate
+       (58 ps). The clock report (``make clock-report``) gives each macro's
        lead as information.
    * - DR12
      - The groups shifted one test cycle in four, 25 MHz each, instead of at

@@ -53,6 +53,49 @@ sdc-check-bad: $(SYNTH_DIR)/rce.v
 		echo "$$case fails as it must"; \
 	done
 
+# Hold requirement and setup time at every register-file input under each
+# mode's constraints that clocks the macros, at FF (Budgets, Macro hold: 50 ps
+# of hold with the 10% derate and 8 ps of uncertainty need 63 ps; the setup
+# time of 50 ps takes the same derate)
+MACRO_CHECK_DIR := $(BUILD)/macro_check
+MACRO_CHECK_MODES := func capture
+MACRO_CHECK_HOLD := 63.0
+MACRO_CHECK_SETUP := 55.0
+MACRO_CHECK_RUN = MACRO_CHECK_NETLIST=$(SYNTH_DIR)/rce.v MACRO_CHECK_LIB=$(MACRO_LIB) \
+	MACRO_CHECK_HOLD=$(MACRO_CHECK_HOLD) MACRO_CHECK_SETUP=$(MACRO_CHECK_SETUP) \
+	sta -no_init -no_splash -threads 2 -exit scripts/macro_check.tcl
+
+.PHONY: macro-check macro-check-bad
+macro-check: $(MACRO_CHECK_MODES:%=$(MACRO_CHECK_DIR)/%.ok)
+
+$(MACRO_CHECK_DIR)/inputs.stamp: FORCE $(SYNTH_DIR)/rce.v $(MACRO_LIB)
+	@mkdir -p $(MACRO_CHECK_DIR)
+	@STAMP_EXTRA="$(MACRO_CHECK_HOLD) $(MACRO_CHECK_SETUP)" scripts/stamp.sh $@ scripts/macro_check.tcl \
+		$(wildcard constraints/*.sdc) $(SYNTH_DIR)/rce.v $(MACRO_LIB)
+
+$(MACRO_CHECK_DIR)/%.ok: $(MACRO_CHECK_DIR)/inputs.stamp $(SYNTH_DIR)/rce.v $(MACRO_LIB)
+	@rm -f $@
+	@MACRO_CHECK_MODE=$* MACRO_CHECK_SDC=constraints/rce_$*.sdc $(MACRO_CHECK_RUN) > $(MACRO_CHECK_DIR)/$*.log 2>&1; status=$$?; \
+		grep -E '^(ok  |MISS)' $(MACRO_CHECK_DIR)/$*.log; \
+		[ $$status -eq 0 ] || { grep -q '^MISS' $(MACRO_CHECK_DIR)/$*.log || tail -n 10 $(MACRO_CHECK_DIR)/$*.log; exit 1; }
+	@grep -E '^ok  ' $(MACRO_CHECK_DIR)/$*.log > $@
+
+# the case removes the check derate from a copy of the constraints, which
+# leaves 58 ps of hold, and must fail
+macro-check-bad: $(SYNTH_DIR)/rce.v $(MACRO_LIB)
+	@rm -rf $(MACRO_CHECK_DIR)/bad
+	@mkdir -p $(MACRO_CHECK_DIR)/bad
+	@cp constraints/*.sdc $(MACRO_CHECK_DIR)/bad/
+	sed -i -f tests/cases/macro_check_underated.sed $(MACRO_CHECK_DIR)/bad/rce_common.sdc
+	@if cmp -s constraints/rce_common.sdc $(MACRO_CHECK_DIR)/bad/rce_common.sdc; then \
+		echo "tests/cases/macro_check_underated.sed left the constraints as they were"; exit 1; fi
+	@if MACRO_CHECK_MODE=func MACRO_CHECK_SDC=$(MACRO_CHECK_DIR)/bad/rce_func.sdc $(MACRO_CHECK_RUN) \
+		> $(MACRO_CHECK_DIR)/bad/func.log 2>&1; then \
+		echo "the macro check passed constraints without the check derate"; exit 1; fi
+	@grep -m 3 '^MISS' $(MACRO_CHECK_DIR)/bad/func.log || { echo "the macro check failed with no MISS line"; \
+		tail -n 10 $(MACRO_CHECK_DIR)/bad/func.log; exit 1; }
+	@echo "the macro check fails without the check derate, as it must"
+
 # timing of the synthesized netlist with buffer trees and no wires, for RTL work
 SYNTH_TIMING_DIR := $(BUILD)/synth_timing
 .PHONY: synth-timing

@@ -86,11 +86,16 @@ step synth make synth
 collect lockstep $lockstep_pid alloc-lockstep alloc-lockstep-fails cq-lockstep cq-lockstep-fails \
     table-lockstep table-lockstep-fails regs-lockstep regs-lockstep-fails
 
-# the constraint check, one mode a job, beside placement
-step sdc-check make -j4 sdc-check > "$out/sdc-check.step" &
+# the constraint check, one mode a job, and the macro inputs' hold and setup
+# requirement under the constraints, beside placement
+{
+    step sdc-check make -j4 sdc-check
+    step macro-check make -j2 macro-check
+    step macro-check-fails make macro-check-bad
+} > "$out/sdc-check.step" &
 sdc_pid=$!
 step place make place
-collect sdc-check $sdc_pid
+collect sdc-check $sdc_pid sdc-check macro-check macro-check-fails
 collect exchange-lockstep $exchange_pid exchange-lockstep exchange-lockstep-fails
 collect function $function_pid
 step place-check make place-check
