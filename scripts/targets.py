@@ -81,17 +81,19 @@ def hold(arguments):
         raise SystemExit("MISS hold: no logic cells in the database")
     cell_area = sum(area(cell) for cell in cells)
 
-    # repair_timing -hold names each buffer it inserts hold<N>
-    buffers = [cell for cell in cells if re.search(r"(^|[./])hold\d+$", cell.getName())]
+    # Hold buffers: what repair_timing -hold inserts (hold<N>), the ECO's hold
+    # mend (hold_mend_<N>), and every HB delay cell, which the flow uses for
+    # hold alone, whatever its name.
+    named = re.compile(r"(^|[./])hold(_mend_)?\d+$")
+    buffers = [cell for cell in cells
+               if named.search(cell.getName()) or cell.getMaster().getName().startswith("HB")]
     buffer_area = sum(area(cell) for cell in buffers)
     masters = Counter(cell.getMaster().getName() for cell in buffers)
     note(f"{len(buffers)} hold buffers of {len(cells)} cells: "
          + (", ".join(f"{number} {name}" for name, number in masters.most_common()) or "none"))
-    counted = {cell.getName() for cell in buffers}
-    others = [cell.getName() for cell in cells
-              if cell.getMaster().getName().startswith("HB") and cell.getName() not in counted]
-    if others:
-        note(f"{len(others)} delay cells not named by hold repair, not counted: {' '.join(others[:5])}")
+    mended = sum(1 for cell in buffers if "hold_mend_" in cell.getName())
+    delay = sum(1 for cell in buffers if not named.search(cell.getName()))
+    note(f"of them {mended} from the ECO's hold mend and {delay} delay cells under other names")
 
     # The flow repairs hold once, against constraints that hold every mode's
     # clocks, so the one figure bounds the hold buffers of each mode.
