@@ -55,7 +55,9 @@ targets-pins: $(TARGETS_DB)
 targets-clocks: $(TARGETS_DB)
 	@$(MAKE) --no-print-directory clock-report CLOCK_DB=$(TARGETS_DB) CLOCK_SPEF=$(TARGETS_SPEF) CLOCK_DIR=$(TARGETS_DIR)/clock
 
-# each check must fail once on its case under tests/cases
+# each check must fail once on its case under tests/cases; the hold check
+# counts buffers by name (hold<N>, the ECO's hold_mend_<N>) and every HB delay
+# cell by its master, and each rule has a case of its own
 targets-bad: $(TARGETS_DB) $(PNR_DIR)/pdn.odb $(PNR_DIR)/place.odb
 	@mkdir -p $(TARGETS_BAD)
 	sed -f tests/cases/targets_bump_moved.sed $(PNR_DIR)/bumps.txt > $(TARGETS_BAD)/bumps.txt
@@ -64,6 +66,12 @@ targets-bad: $(TARGETS_DB) $(PNR_DIR)/pdn.odb $(PNR_DIR)/place.odb
 	$(call expect_miss,vt,$(TARGETS) vt $(TARGETS_BAD)/slvt.odb)
 	TARGETS_DB=$(TARGETS_DB) TARGETS_BAD=$(TARGETS_BAD)/hold.odb $(OPENROAD) tests/cases/targets_hold_flood.tcl > $(TARGETS_BAD)/hold_case.log 2>&1
 	$(call expect_miss,hold,$(TARGETS) hold $(TARGETS_BAD)/hold.odb)
+	TARGETS_DB=$(TARGETS_DB) TARGETS_BAD=$(TARGETS_BAD)/hold_mend.odb TARGETS_HOLD_PREFIX=hold_mend_ \
+		TARGETS_HOLD_MASTER=BUFx2_ASAP7_75t_R $(OPENROAD) tests/cases/targets_hold_flood.tcl > $(TARGETS_BAD)/hold_mend_case.log 2>&1
+	$(call expect_miss,hold-mend,$(TARGETS) hold $(TARGETS_BAD)/hold_mend.odb)
+	TARGETS_DB=$(TARGETS_DB) TARGETS_BAD=$(TARGETS_BAD)/hold_delay.odb TARGETS_HOLD_PREFIX=delay_ \
+		TARGETS_HOLD_MASTER=HB2xp67_ASAP7_75t_R $(OPENROAD) tests/cases/targets_hold_flood.tcl > $(TARGETS_BAD)/hold_delay_case.log 2>&1
+	$(call expect_miss,hold-delay,$(TARGETS) hold $(TARGETS_BAD)/hold_delay.odb)
 	$(call expect_miss,utilization,$(TARGETS) utilization $(TARGETS_DB) --report tests/cases/targets_utilization_over.txt \
 		--target $(UTILIZATION) --tolerance $(UTILIZATION_TOLERANCE))
 	TARGETS_DB=$(TARGETS_DB) TARGETS_BAD=$(TARGETS_BAD)/pins.odb $(OPENROAD) tests/cases/targets_pins_moved.tcl > $(TARGETS_BAD)/pins_case.log 2>&1
@@ -103,7 +111,39 @@ signoff: $(BUILD)/synth/rce.v $(PNR_DIR)/final.odb $(PNR_DIR)/final.gds $(MACRO_
 		echo "rce-$$variant: $$verdict"; \
 		case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed="$$failed rce-$$variant" ;; esac; \
 	done; \
-	$(MAKE) --no-print-directory -k targets targets-bad || failed="$$failed targets"; \
+	$(MAKE) --no-print-directory signoff-checks || failed="$$failed own-checks"; \
 	echo; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
-	echo "make signoff passed: signoff on $(SIGNOFF_VARIANTS) and the own checks"
+	echo "make signoff passed: signoff on $(SIGNOFF_VARIANTS) and the own checks ($(SIGNOFF_CHECKS))"
+
+# The project's own checks, each with its failing cases: the macro inputs'
+# hold requirement under the constraints, the targets that the command does
+# not measure, the scan shift simulation of
+# every chain and the four-state reset simulation on the final netlist
+# (mk/scan.mk), and the cases that show this list failing. Every check runs,
+# so one miss does not hide the others, and any miss fails.
+SIGNOFF_CHECKS ?= macro-check macro-check-bad targets targets-bad scan-sim scan-sim-bad reset-sim reset-sim-bad signoff-checks-bad
+
+.PHONY: signoff-checks signoff-checks-bad
+signoff-checks:
+	@$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS)
+
+# The own checks must fail on a cut scan chain and on a synchronizer left
+# open after reset; each case runs the list with that one simulation, in a
+# folder of its own, and passes only when the list fails.
+SIGNOFF_CHECKS_BAD := $(SCAN_BAD)/signoff-checks
+
+define signoff_checks_miss
+	@if $(MAKE) --no-print-directory signoff-checks SIGNOFF_CHECKS=$(1) SCAN_DIR=$(SIGNOFF_CHECKS_BAD)/$(2) \
+		SCAN_CELLS=$(SCAN_CELLS) $(3) > $(SIGNOFF_CHECKS_BAD)/$(2).log 2>&1; then \
+		echo "the own checks passed $(2)"; exit 1; \
+	fi; \
+	grep -m 3 "FAIL" $(SIGNOFF_CHECKS_BAD)/$(2).log; echo "the own checks fail on $(2), as they must"
+endef
+
+signoff-checks-bad: $(SCAN_CELLS)
+	@mkdir -p $(SIGNOFF_CHECKS_BAD)
+	$(call scan_bad_input,awk -f tests/cases/scan_chain_short.awk,$(SCAN_CHAINS),$(SIGNOFF_CHECKS_BAD)/chains_short.txt)
+	$(call scan_bad_input,sed -f tests/cases/reset_sync_open.sed,$(SCAN_NETLIST),$(SIGNOFF_CHECKS_BAD)/reset_sync_open.v)
+	$(call signoff_checks_miss,scan-sim,chain_short,SCAN_CHAINS=$(SIGNOFF_CHECKS_BAD)/chains_short.txt)
+	$(call signoff_checks_miss,reset-sim,reset_sync_open,SCAN_NETLIST=$(SIGNOFF_CHECKS_BAD)/reset_sync_open.v)

@@ -55,7 +55,7 @@ The project needs these installed tools, used where they lie: `signoff` (the sig
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: the register file's sign-off Liberty and the flow's copy of its LEF (`make macro-lib macro-lef`) and the ring map check with its failing case, then `signoff run --only lock,design,bench,mutants,coverage` and the allocate, table, queue, register map and exchange lockstep runs with their failing cases beside synthesis, the constraint check and the flow through placement, then the floorplan and scan check (and its failing case), and `signoff run --early` on the placed database |
+| `make ci` | the test command: the register file's sign-off Liberty and the flow's copy of its LEF (`make macro-lib macro-lef`) and the ring map check with its failing case, then `signoff run --only lock,design,bench,mutants,coverage` and the allocate, table, queue, register map and exchange lockstep runs with their failing cases beside synthesis, the constraint check and the macro check with its failing case and the flow through placement, then the floorplan and scan check (and its failing case), and `signoff run --early` on the placed database |
 | `make bench` | builds the testbench with Verilator and runs its twelve runs (`make bench RUN=flood` for one) |
 | `make alloc-lockstep` | runs the allocate unit against its RTL at freeze (commit 24775b3, taken with `git show`) on random allocates, key reads and resets, four seeds of 1,000,000 cycles, comparing every output in every cycle; `make alloc-lockstep-bad` shows it failing on its cases |
 | `make table-lockstep` | runs the allocate unit with the command and key tables against the three units before the valid-bit set decodes took both allocate candidates (commit 4ff0739, taken with `git show`) on random allocates, responses, freed-key ready and resets, four seeds of 1,000,000 cycles, comparing every output, valid bit, set vector and macro port in every cycle; `make table-lockstep-bad` shows it failing on its cases |
@@ -66,6 +66,7 @@ The project needs these installed tools, used where they lie: `signoff` (the sig
 | `make model` | runs the Murphi models of the completion ordering protocol (outside CI, about 6 minutes) |
 | `make synth` | synthesis to `build/synth/rce.v` |
 | `make sdc-check` | reads every mode's constraints against the netlist and fails on any warning |
+| `make macro-check` | reads, under the `func` and `capture` constraints at FF, the hold requirement at every timed register-file input (at least 63 ps: the view's 50 ps hold with the 10% derate on its check arcs and 8 ps of uncertainty) and the derated setup time (55 ps); `make macro-check-bad` shows it failing on constraints without the check derate (58 ps) |
 | `make floorplan`, `make pdn`, `make place` | the flow stages, each saving a database in `build/pnr/` |
 | `make place-check` | holds the placed design to the floorplan and scan targets |
 | `make synth-timing` | times the synthesized netlist at SS with buffer trees and no wires, worst path by unit, for judging RTL changes |
@@ -78,8 +79,8 @@ The project needs these installed tools, used where they lie: `signoff` (the sig
 | `make rc-correlation` | the estimated against the extracted delay of the worst setup paths, stage by stage, for a global-route database and a final database with its SPEF |
 | `make ir-early` | the early IR estimate on the placed grid |
 | `make pin-density` | the 15 bins of 5 um with the most signal pins on a database (`DENSITY_DB`, the global placement by default), with their cell density and count of AO222 and OA222 cells |
-| `make targets` | the project's own target checks on `build/pnr/final.odb` (or `TARGETS_DB`): SLVT share, hold-buffer area, utilization over the L, port edges, the flow's clock report and the bump feed points of the sign-off configuration; `make targets-bad` shows each one failing on its case in `tests/cases/` |
-| `make signoff` | builds to `build/pnr/final.gds`, runs `signoff` once for each workload, one after the other (flood and shift, reports in `build/signoff/rce-flood` and `build/signoff/rce-shift`), and then the own checks, on `THREADS` threads; it fails unless both runs give `SIGNOFF PASS` and every own check passes |
+| `make targets` | the project's own target checks on `build/pnr/final.odb` (or `TARGETS_DB`): SLVT share, hold-buffer area (every cell named by hold repair, `hold<N>`, or by the ECO's hold mend, `hold_mend_<N>`, and every HB delay cell), utilization over the L, port edges, the flow's clock report and the bump feed points of the sign-off configuration; `make targets-bad` shows each one failing on its case in `tests/cases/` |
+| `make signoff` | builds to `build/pnr/final.gds`, runs `signoff` once for each workload, one after the other (flood and shift, reports in `build/signoff/rce-flood` and `build/signoff/rce-shift`), on `THREADS` threads, and then the own checks (`make signoff-checks`: the macro check, `make targets`, the scan shift simulation of every chain and the four-state reset simulation on the final netlist, each with its failing cases); it fails unless both runs give `SIGNOFF PASS` and every own check passes. `make signoff-checks-bad` shows the own checks failing on a cut scan chain and on an open reset synchronizer |
 | `make macro-lib` | writes `build/macro/fakeregfile_128x64.lib`, the kit's register file view without its placeholder power, which the sign-off configuration reads so that each macro counts the specification's 3 mW |
 | `make macro-lef` | writes `build/macro/fakeregfile_128x64.lef`, the kit's register file view with each signal pin widened to 48 nm and the M4 supply strips starting at the obstruction, which the flow, the GDS stream and the sign-off configuration read |
 | `make macro-pins-check` | routes and streams a small case of two register files (FN and N) on the flow's view and measures every pin's M4 width and spacing in its GDS against 44 nm and 40 nm; `make macro-pins-check-bad` shows it failing on the kit's view and on a view whose strips reach the pins, and `make macro-pins-layout` measures any streamed layout (`MACRO_PINS_GDS`, the final GDS by default) |
