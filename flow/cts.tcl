@@ -191,10 +191,11 @@ set_case_analysis 0 [get_ports test_mode]
 sta::worst_slack_cmd min
 set lead 45.0
 set hook_margin 15.0
-# The hook buffers of one tap share a trunk buffer beside the tap's driver,
-# so the tap carries one load. On run 17's tree the twelve macros of g0 hung
-# on one net of g0's trunk (13 loads, 92.4 fF), and g0 came out 40 ps later.
-# Its delay, 20 ps at FF with its wire, comes off the target.
+# The hook buffers of one cluster of macros share a trunk buffer, so the tap
+# carries one load a cluster and its group's registers keep their timing
+# (twelve hooks on one net of g0's trunk, 13 loads and 92.4 fF, made g0 40 ps
+# later). The trunk's delay, taken as 20 ps at FF with its wire, comes off
+# the target.
 set trunk_allowance 20.0
 set late_over_early [expr {1.05 / 0.95}]
 
@@ -266,32 +267,121 @@ unset_case_analysis [get_ports test_mode]
 
 # Edits wait until every tap is chosen, since the timer must not see a
 # half-edited net.
+#
+# Each hook buffer stands beside its macro's clock pins. The hooks of one tap
+# can spread over both arms of the L, and a single buffer beside the tap's
+# driver would reach the far ones through a long star of wire (about 80 fF,
+# with some 550 ps of slew at FF). The hooks of a tap are split into clusters
+# of about six by location (k-means on the hook places, seeded by the
+# farthest points), each with a trunk buffer at the cluster's centroid, so
+# that the tap drives one wire a cluster and each trunk only its own arm.
+proc hook_clusters {points size} {
+    set count [llength $points]
+    set k [expr {max(1, ($count + $size - 1) / $size)}]
+    set centers [list [lindex $points 0]]
+    while {[llength $centers] < $k} {
+        set best -1
+        set far -1
+        for {set i 0} {$i < $count} {incr i} {
+            lassign [lindex $points $i] x y
+            set near inf
+            foreach center $centers {
+                lassign $center cx cy
+                set near [expr {min($near, abs($x - $cx) + abs($y - $cy))}]
+            }
+            if {$near > $far} {
+                set far $near
+                set best $i
+            }
+        }
+        lappend centers [lindex $points $best]
+    }
+    set labels {}
+    for {set round 0} {$round < 20} {incr round} {
+        set labels {}
+        foreach point $points {
+            lassign $point x y
+            set label 0
+            set near inf
+            for {set c 0} {$c < $k} {incr c} {
+                lassign [lindex $centers $c] cx cy
+                set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+                if {$distance < $near} {
+                    set near $distance
+                    set label $c
+                }
+            }
+            lappend labels $label
+        }
+        for {set c 0} {$c < $k} {incr c} {
+            set sx 0.0
+            set sy 0.0
+            set n 0
+            foreach point $points label $labels {
+                if {$label == $c} {
+                    lassign $point x y
+                    set sx [expr {$sx + $x}]
+                    set sy [expr {$sy + $y}]
+                    incr n
+                }
+            }
+            if {$n > 0} {
+                lset centers $c [list [expr {$sx / $n}] [expr {$sy / $n}]]
+            }
+        }
+    }
+    return [list $labels $centers]
+}
+
+set hook_places {}
+foreach {inst tap pin_y} $hooks {
+    set box [$inst getBBox]
+    set x [expr {[$inst getOrient] eq "MY" ? [$box xMax] + 1000 : [$box xMin] - 2000}]
+    lappend hook_places [list $x $pin_y]
+}
+
 set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set trunk_count 0
-foreach {inst tap pin_y} $hooks {
-    set name [$tap getName]
-    if {[info exists trunk_net($name)]} {
-        continue
+set hook_trunk {}
+foreach name [lsort -unique [lmap {inst tap pin_y} $hooks {$tap getName}]] {
+    set members {}
+    set points {}
+    set index 0
+    foreach {inst tap pin_y} $hooks place $hook_places {
+        if {[$tap getName] eq $name} {
+            lappend members $index
+            lappend points $place
+            set tap_net $tap
+        }
+        incr index
     }
-    set trunk [odb::dbInst_create $block $trunk_master clkhook_trunk_$trunk_count]
-    lassign $tap_location($name) x y
-    $trunk setLocation $x $y
-    $trunk setPlacementStatus PLACED
-    set trunk_net($name) [odb::dbNet_create $block clkhook_trunk_net_$trunk_count]
-    $trunk_net($name) setSigType CLOCK
-    [$trunk findITerm A] connect $tap
-    [$trunk findITerm Y] connect $trunk_net($name)
-    incr trunk_count
+    lassign [hook_clusters $points 6] labels centers
+    set cluster_nets {}
+    foreach center $centers {
+        set trunk [odb::dbInst_create $block $trunk_master clkhook_trunk_$trunk_count]
+        lassign $center x y
+        $trunk setLocation [expr {int($x)}] [expr {int($y)}]
+        $trunk setPlacementStatus PLACED
+        set net [odb::dbNet_create $block clkhook_trunk_net_$trunk_count]
+        $net setSigType CLOCK
+        [$trunk findITerm A] connect $tap_net
+        [$trunk findITerm Y] connect $net
+        lappend cluster_nets $net
+        puts [format "hook trunk %d on %s at (%.1f, %.1f) um" $trunk_count $name [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+        incr trunk_count
+    }
+    foreach member $members label $labels {
+        dict set hook_trunk $member [lindex $cluster_nets $label]
+    }
 }
 
 set hook_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set hook_count 0
-foreach {inst tap pin_y} $hooks {
-    set tap $trunk_net([$tap getName])
+foreach {inst tap pin_y} $hooks place $hook_places {
+    set tap [dict get $hook_trunk $hook_count]
     set buffer [odb::dbInst_create $block $hook_master clkhook_$hook_count]
-    set box [$inst getBBox]
-    set x [expr {[$inst getOrient] eq "MY" ? [$box xMax] + 1000 : [$box xMin] - 2000}]
-    $buffer setLocation $x $pin_y
+    lassign $place x y
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set hook_net [odb::dbNet_create $block clkhook_net_$hook_count]
     $hook_net setSigType CLOCK
