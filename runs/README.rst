@@ -928,3 +928,47 @@ positive).
      - 14,175
      - 96,553
      - run19.rst
+   * - run 20, tree
+     - 652ba45
+     - the macro check derate, from an empty build folder: synthesis, placement and repair (-32.8 ps), tree stage (4,602 hold buffers by the ``make targets`` count), by make at ``THREADS=4``
+     - -68.7
+     - -3.2
+     - +15.4 (SS), +10.9 (FF)
+     - ``-``
+     - ``-``
+     - 14,081
+     - 95,702
+     - run20.rst
+   * - run 20, global route
+     - 652ba45
+     - global route, repair of setup to the 25 ps margin and of hold; estimated
+     - -17.9
+     - -0.09
+     - +27.6 (SS), +5.3 (FF)
+     - 0
+     - ``-``
+     - 14,221
+     - 97,015
+     - run20.rst
+   * - run 20, detailed route (stopped)
+     - 652ba45
+     - two of nine iterations (58,250 and 14,623 violations, 42 and 53 min, 29.7 GB), stopped for the landing; no routed database
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - run20.rst
+   * - hook trunks by cluster, tree (trial on run 20's placement)
+     - bc21e8c (branch hook21)
+     - tree stage with one hook trunk buffer at the centroid of each cluster of about six macros, four threads (4,043 hold buffers); command and key banks clocked at 166.4 to 174.9 ps at FF
+     - -49.8
+     - -1.17
+     - +21.9 (SS), +11.6 (FF)
+     - ``-``
+     - ``-``
+     - 14,029
+     - 95,138
+     - run20.rst
