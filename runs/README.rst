@@ -972,3 +972,14 @@ positive).
      - 14,029
      - 95,138
      - run20.rst
+   * - hook trunks by cluster, global route (trial on run 20's placement)
+     - bc21e8c (branch hook21)
+     - global route and its repair on the trial's tree, eight threads; estimated (before repair -87.3 ps, TNS -20.8 ns)
+     - -19.7
+     - -0.035
+     - +18.0 (SS), +9.4 (FF)
+     - 0
+     - ``-``
+     - 14,173
+     - 96,478
+     - run20.rst

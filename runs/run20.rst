@@ -177,5 +177,33 @@ g0's tap add two long wires to that net, and g0's mean came out 18.4 ps
 later than run 20's, which the balance does not take back, since it only
 removes delay buffers. The session reads differ from the stage's own report
 (hold at SS, FF -9.0 and -11.4 ps on the trial's tree, +12.6 and +9.3 ps on
-run 20's); the difference is not traced. The trial's global routes are below when they ran; it has no
-detailed route.
+run 20's); the difference is not traced. 
+The trial's global routes ran with main's global-route stage and its
+repair at eight threads (1,180 s and 2,002 s), beside main's tree stage on
+run 20's build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Trial
+     - Run 20
+   * - setup at SS before repair (TNS, endpoints)
+     - -87.3 ps (-20.8 ns, 2,516)
+     - -149.0 ps (-26.6 ns, 2,887)
+   * - setup at SS after repair (TNS)
+     - -19.7 ps (-0.035 ns; four endpoints, all ``u_stage.head_ready``)
+     - -17.9 ps (-0.09 ns; ten listed, ``u_stage.head_ready`` and ``refill_addr[0]``)
+   * - hold at SS, FF after repair
+     - +18.0 ps, +9.4 ps
+     - +27.6 ps, +5.3 ps
+   * - hold buffers (``make targets`` count)
+     - 4,260 (3.07% of 14,173.4 um2)
+     - 4,784 (3.39% of 14,220.7 um2)
+   * - cells, overflow, wire length
+     - 96,478, 0, 1,082,158 um
+     - 97,015, 0, 1,090,915 um
+
+At the global routes the trial's worst slack is within 2 ps of run 20's,
+with less negative slack in all, 537 fewer cells and 524 fewer hold buffers.
+It has no detailed route.

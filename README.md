@@ -8,26 +8,26 @@ The documents are in `doc/`, in reStructuredText: the Response and completion en
 
 ## Status
 
-The block is **not signed off**. The layout of record is run 13 with its ECO (`runs/eco_run13.rst`), built at 1baf355 and rebuilt from there with `FINAL_STAGE=eco DRT_END_ITERATION=8`, since main's RTL and flow have moved on. Whole `signoff run`s of both workloads on it (flood at `-j 6`, shift at `-j 5`, side by side) close hold in every mode and corner, output hold and the electrical limits, and pass rtl, equiv, gatesim, mutants, coverage, crossings, macros, power and IR. The flood run ended with SIGNOFF FAIL: setup at -156.5 ps at SS on 4,175 endpoints, clock slew at the reset synchronizer's two clock pins (115.8 ps at TT against 60 ps), 46 routing markers, 7 LVS shorts and the register files' M4 pin markers. The kernel's memory killer ended the shift run before its routing, clock, sdc, constrained and exception checks, so it has no verdict.
+The block is **not signed off**: no layout has whole `signoff run`s of both workloads that end in `SIGNOFF PASS`.
 
-Run 17 (`runs/run17.rst`) is main's RTL with the predecoded set lines and the exchange change, built with main's flow, whose setup repair now covers every endpoint and whose group balance runs after the macro hook. It reads -61.1 ps (TNS -5.6 ns) after its tree, -61.0 ps (-0.46 ns, 14 failing endpoints) on its repaired global routes, and -87.8 ps (TNS -1.74 ns) on its detailed route as OpenROAD extracts it in the finish stage, with hold at -0.9 ps (SS) and -5.9 ps (FF) and 574 router markers, all in the cluster of `u_cq`'s read muxes. Run 16 read -145.6 ps (-53.3 ns) with 2,076 markers, and run 13 -180.0 ps (-268 ns) with 50. Run 17's ECO has not run. Since run 17, the tree stage gives the hook buffers of each macro tap one trunk buffer (e184ebf). On run 17's placement the four group means then lie within 8.8 ps (437.6 to 446.4 ps, against 443.8 to 481.2 ps), the tree stage ends at -44.9 ps (TNS -0.29 ns), and its global routes read -52.7 ps (-5.9 ns) before their repair and -15.9 ps (-0.09 ns) after it, against -84.7 ps (-21.5 ns) and -61.0 ps (-0.46 ns) (a trial at three threads). The table gives the specification's targets against what has been measured, with the commit and run that gave each figure.
+The constraints put the 10% derate of the register file's typical-only view on its check arcs as well as on its delays, so that every macro input needs 63 ps of hold at FF and the macro's setup time reads 55 ps (`make macro-check`, in CI). No routed layout has been built under them yet. Run 20 (`runs/run20.rst`: main's RTL and flow at 652ba45, built with make from an empty build folder) reached its repaired global routes at -17.9 ps (TNS -0.09 ns) with hold at +27.6 ps (SS) and +5.3 ps (FF), and its detailed route was stopped after two of its nine iterations, since it would have run past this landing. Its tree stage showed a fault of the macro clock hook: one trunk buffer beside the tap drove the hook buffers of the twelve command and key banks over both arms of the L through 79.2 fF of wire, so that at FF those clock pins saw their edge up to 151 ps after their launching registers (late against early), where the hook aims at 45 ps before them, and hold repair met the macro inputs with delay cells, some on nets that setup paths share. Main's tree stage now puts one trunk buffer at the centroid of each cluster of about six hooks (bc21e8c). On run 20's placement (a trial at four threads, branch hook21) the banks' clock pins then lie at 166.4 to 174.9 ps at FF (early; run 20: 214.5 to 302.2 ps), and the stage ends at -49.8 ps (TNS -1.17 ns) with 4,043 hold buffers, against run 20's -68.7 ps (-3.2 ns) and 4,602. Its global routes read -87.3 ps (TNS -20.8 ns) before their repair, against run 20's -149.0 ps (-26.6 ns), and -19.7 ps (TNS -0.035 ns, four endpoints) with hold at +18.0 ps (SS) and +9.4 ps (FF) and 4,260 hold buffers after it, against -17.9 ps (-0.09 ns), +27.6 and +5.3 ps and 4,784; it has not been routed.
 
-Run 18 (`runs/run18.rst`, branch run18) built that tree and its global routes with make and routed them in 17 iterations (`DRT_END_ITERATION=16`, 3 h 26 min): the router ended at 95 markers, all but one in the north half of the read mux cluster, and OpenROAD's extraction reads -94.6 ps (TNS -1.26 ns) with hold at -2.6 ps (SS) and -9.4 ps (FF), a loss of 78.7 ps from its repaired global routes, and every failing endpoint is the doorbell's full test, whose nets lie in the cluster. Its ECO has not run. Main's global-route repair now repairs setup to a 25 ps margin and then hold (1336e54): on run 18's global routes it reads -9.1 ps (TNS -0.05 ns) with hold at +25.1 and +9.0 ps against -15.9 ps, -3.2 and -7.0 ps. Run 19 (`runs/run19.rst`, branch run19) is main's RTL with the status select and main's flow at 1336e54: -39.7 ps (TNS -1.18 ns) after its tree and -10.1 ps (TNS -0.016 ns, two endpoints) with hold at +15.8 and +11.5 ps on its repaired global routes. Its detailed route, bounded at nine iterations (`DRT_END_ITERATION=8`, 1 h 58 min), ended at 5 router markers, the fewest of any route of the design (run 18: 400 at the same iteration), and OpenROAD's extraction in the finish stage reads -19.6 ps (TNS -0.04 ns, six endpoints, worst the doorbell's accept into `u_cq.ev_db_error`) with hold at +5.7 ps (SS) and -0.2 ps (FF), 9.5 ps below its global routes. Its ECO and a `signoff` run on it have not run.
+The layout of record is still run 13 with its ECO (`runs/eco_run13.rst`), built at 1baf355, under constraints that asked 58 ps of macro hold. Whole `signoff run`s of both workloads on it (flood at `-j 6`, shift at `-j 5`, side by side) closed hold in every mode and corner, output hold and the electrical limits, and passed rtl, equiv, gatesim, mutants, coverage, crossings, macros, power and IR. The flood run ended with SIGNOFF FAIL: setup at -156.5 ps at SS on 4,175 endpoints, clock slew at the reset synchronizer's two clock pins (115.8 ps at TT against 60 ps), 46 routing markers, 7 LVS shorts and the register files' M4 pin markers. The kernel's memory killer ended the shift run before its routing, clock, sdc, constrained and exception checks, so it has no verdict. Its macro inputs have not been read against 63 ps. The table gives the specification's targets against what has been measured, with the commit and run that gave each figure; a figure of run 13 was measured under the earlier constraints.
 
 | Target | Specification | Measured | Commit, run |
 | --- | --- | --- | --- |
 | Responses accepted per 1,000 cycles, flood | 1000 | 1000 | e7ab2ae, `signoff --only lock,design,bench,mutants,coverage` |
 | Completions issued per 1,000 cycles, flood | 1000 | 1000 | e7ab2ae, same run |
 | Latency, response to completion | at most 11 cycles | 11 without contention over both kinds of completion (`bench_latency_max_cycles`): 8 for a direct post and 11 for a completion that frees a key, three of each after the flood window; 8 at worst over the flood window itself, where every completion is a direct post | 1867e9b, `signoff --only lock,design,bench,mutants,coverage`, bench run `flood` |
-| Core clock at SS, 0.63 V, 100 C | 1204.7 ps | -156.5 ps by `signoff` on run 13 with its ECO (func, SS, 4,175 of 31,747 endpoints, TNS -181.1 ns, worst the doorbell's accept into `u_cq.ev_db_error`); -180.0 ps on run 13's route before the ECO; -98.3 ps after run 15's tree stage (main's RTL, not routed); -71.6 ps (TNS -65.2 ns) on run 16's global routes after their repair, estimated; -145.6 ps (TNS -53.3 ns) on run 16's detailed route before any ECO, extracted by OpenROAD, not by `signoff`; -87.8 ps (TNS -1.74 ns) on run 17's detailed route before any ECO, extracted by OpenROAD; -94.6 ps (TNS -1.26 ns) on run 18's detailed route before any ECO, extracted by OpenROAD; -10.1 ps (TNS -0.016 ns) on run 19's repaired global routes, estimated; -19.6 ps (TNS -0.04 ns) on run 19's detailed route before any ECO, extracted by OpenROAD | 1baf355, run 13 ECO, flood and shift runs; run 15: 2af3071; run 16: 259ec80 (route a372d7a); run 17: 9a4b72e (branch run17); run 18: e184ebf (branch run18); run 19: 1336e54 (branch run19) |
-| Hold at FF | no violation | met in func, shift and capture at SS, TT and FF, and at every output, by `signoff` on run 13 with its ECO (791 hold buffers routed); none of the 1,320 macro input pins misses on run 13's route | 1baf355, run 13 ECO, flood and shift runs |
+| Core clock at SS, 0.63 V, 100 C | 1204.7 ps | -17.9 ps (TNS -0.09 ns) on run 20's repaired global routes, estimated, not routed; -156.5 ps by `signoff` on run 13 with its ECO (func, SS, 4,175 of 31,747 endpoints, TNS -181.1 ns, worst the doorbell's accept into `u_cq.ev_db_error`), the last `signoff` run; -19.6 ps (TNS -0.04 ns) on run 19's detailed route before any ECO, extracted by OpenROAD, under the earlier macro constraints | run 20: 652ba45; run 13: 1baf355, ECO, flood run; run 19: 1336e54 (branch run19) |
+| Hold at FF | no violation | +5.3 ps at FF and +27.6 ps at SS on run 20's repaired global routes, estimated, with 63 ps required at each macro input; met in func, shift and capture at SS, TT and FF, and at every output, by `signoff` on run 13 with its ECO (791 hold buffers routed) under the earlier 58 ps at the macro inputs | run 20: 652ba45; run 13: 1baf355, ECO, flood and shift runs |
 | SLVT share of cells | at most 32% | 4.54% (4,307 of 94,970) on run 13's final database after the ECO | 1baf355, run 13 ECO, `make targets` |
-| Hold-buffer area, every mode | at most 10% of cell area | 3.61% (508.2 of 14,071.6 um2, one repair for all modes) on run 13's final database after the ECO | 1baf355, run 13 ECO, `make targets` |
+| Hold-buffer area, every mode | at most 10% of cell area | 3.39% (4,784 cells, 481.9 of 14,220.7 um2, one repair for all modes) on run 20's repaired global routes, counting every `hold<N>` and `hold_mend_<N>` cell and every HB delay cell; 3.61% on run 13's final database by the earlier count, which left out the ECO's `hold_mend_<N>` cells (not counted again) | run 20: 652ba45, `make targets` count on `grt.odb`; run 13: 1baf355 |
 | Static IR drop per rail at 1.25 x power | at most 3% (2.4% at the measured power) | flood 1.56% (VDD) and 1.23% (VSS) at 74.04 mW, 1.95% and 1.54% at 1.25 times; shift 0.68% and 0.70% at 54.07 mW, 0.85% and 0.88% at 1.25 times (`make ir-report`, maps in `runs/ir_eco13_*.png`) | 1baf355, run 13 ECO, flood and shift runs |
 | Power, flood and shift workloads | none set | flood 74.04 mW (macros 42.0 at 3 mW each, standard cells 32.03); shift 54.07 mW (macros 42.0, standard cells 12.07) (`make ir-report`, from the power check's instance table) | 1baf355, run 13 ECO, flood and shift runs |
 | DRC and LVS | no class beyond a stock block's | M4.S.2 (366) and M4.W.5 (42) on the register files' 24 nm M4 pins, V1.S.3 (287) and one V6.S.1-2-3, on 89 of 441 windows; 7 LVS shorts; 46 routing markers by `signoff` (the router: 48), all in the crowded middle of the south arm | 1baf355, run 13 ECO, flood run |
-| Utilization over the L | 54% | 54.47% at global placement (205.2 um L, 29,826 um2, run 13; run 15 54.39%; 54.46% with the predecoded set lines, 54.68% with them and the exchange change, and 54.86% with the status select as well, `make place-check`), 60.99% on the final database after the ECO with the tree, repair and hold cells | 1baf355, run 13 ECO, `make targets`; set lines: f2732ed; status select: CI rehearsal of 67fbdd2 |
-| Cells | about 80,000 at NUM_QP = 48 (the statement of work's estimate of 50,000, corrected in the specification's size derivation; bar 100,000) | 78,837 at synthesis (run 11, reused by runs 12 and 13), 94,970 on run 13's final database after the ECO before fill (taps aside); 78,572 at synthesis of the RTL of run 15, 79,561 with the predecoded set lines, 80,307 with the exchange change as well (run 17, 95,961 on its route), 80,763 with the status select in flops | 1baf355, run 13 ECO; run 15; set lines: 95ac3e2; run 17: 9a4b72e; status select: 2e3b01a |
+| Utilization over the L | 54% | 54.86% at global placement (205.2 um L, 29,826 um2; run 20 and the CI rehearsal of 38d540b, `make place-check`); 60.99% on run 13's final database after the ECO with the tree, repair and hold cells | run 20: 652ba45; run 13: 1baf355, `make targets` |
+| Cells | about 80,000 at NUM_QP = 48 (the statement of work's estimate of 50,000, corrected in the specification's size derivation; bar 100,000) | 80,763 at synthesis, 97,015 on run 20's repaired global routes (taps aside); 94,970 on run 13's final database after the ECO before fill | run 20: 652ba45; run 13: 1baf355 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 19 of 20 (95%), survivors 6 and 91 | f0dae11 (merged at a03d92c), `signoff --only lock,design,bench,mutants,coverage` |
 | Coverage | 90% of lines and branches | 100% of lines (958), 99.75% of branches (395 of 396) | f0dae11, same run |
 
@@ -37,12 +37,13 @@ The RTL was frozen at commit 24775b3. Four later changes each rest on a setup fa
 
 Open, in the order of the next work:
 
-- ECO. The ECO stage removes every signal and clock wire after its repair and routes the whole die again on the guides (d058adc, `runs/eco_run13.rst`). On run 13 it took 9,852 s at 35.9 GB and closed hold and the electrical limits, with setup at -156.5 ps. It has not run on runs 17, 18 or 19: at about 2.75 hours it does not fit in a session after a detailed route of 2 to 3.5 hours, and main's global-route repair now aims setup at a 25 ps margin and repairs hold, so that less is left to it.
-- Setup. On run 17's route the worst paths are the doorbell's full test into `u_cq.full_if_advanced` and `full_if_held` (-87.8 ps, from `db_select` through the 48-way selects of `after_slot` and `next_slot`, whose OA222x2 read muxes form the crowded cluster) and the queue status read into `stat_cq_head` and `stat_cq_size` (-55.4 ps, from `u_regs.access_addr` through the 48 compares of the status select). The exchange and allocate families, the largest of runs 13 and 16, are no longer among the failing endpoints of run 17's repaired global routes: 11 of the 14 are the status read, two run from `u_cmd_table.r1_capsule` into `r2_entry` and one is `u_stage.refill_addr`. The RTL changes after the freeze are listed under RTL freeze with their records. The setup repair over every endpoint without the reconvergence credit (`runs/repair_crpr.rst`) ran as a stage for the first time in run 17, where the tree stage's repair left 159 endpoints (with the credit off) of 2,962. On run 18's route the same family fails (-94.6 ps, `u_cq.db_select[34]` into `full_if_held[26]`): of its 1,198.6 ps of data path, the 48-way select of `next_slot`, the compare with `db_head` and the fanout of the one result back to the 48 queues take 775.6 ps, on nets in the crowded part of the cluster (`runs/run18.rst`). A compare of each queue's own slots with the new head would shorten it, for about 96 compares of 16 bits against the 0.14 points of utilization left under the floorplan check's bound; not done.
-- Hold. Met at every corner and mode by `signoff` on run 13 with its ECO, with 3.61% of the cell area in hold buffers. Run 14's tree-stage hold repair, stopped at -47.8 ps as a stall, was still mending endpoints inside its 12 ps margin, which the log's TNS column does not show (`runs/trial_run14.rst`); run 15's tree stage ended at +13.0 ps. Main's global-route repair now repairs hold after setup (1336e54): run 19's repaired global routes read +15.8 ps (SS) and +11.5 ps (FF). The tree stage's hold repair inserted 4,177 hold buffers on run 19 (3,924 on run 18), its log showing one scan input stuck for most of its iterations while buffers went in; delay cells in front of the scan inputs first (trial 2c86602, branch mend20) gave 4,458 cells in all, so that change is not on main (`runs/run19.rst`).
+- Routed layout under the macro check derate. The next run builds main's tree stage with the clustered hook trunks from run 20's repaired placement (the build folder's stamps rerun the tree stage and everything after it), routes it and streams it (`make gds FINAL_STAGE=route DRT_END_ITERATION=8`, about 1 h for the tree, 1 h for the global routes and 2.5 h for the route on this machine), then runs `make signoff`. Whole `signoff run`s of both workloads take about three hours each, one after the other, so they fit in a session only with a routed layout already in the build folder.
+- ECO. The ECO stage removes every signal and clock wire after its repair and routes the whole die again on the guides (d058adc, `runs/eco_run13.rst`). On run 13 it took 9,852 s at 35.9 GB and closed hold and the electrical limits, with setup at -156.5 ps. It has not run since run 13; main's global-route repair aims setup at a 25 ps margin and repairs hold, so that less is left to it.
+- Setup. On run 20's tree the worst path, `u_cmd_table.hit_key_index[6]` into `u_alloc.queue[0][22]` (-68.7 ps), starts with a hold buffer of 159.6 ps that the macro inputs' hold repair put on a shared net; the hook trial removes the cause at the tree stage (-49.8 ps). On run 20's repaired global routes the worst ten endpoints are `u_stage.head_ready` (worst `head_ready[19]` at -17.9 ps) and `u_stage.refill_addr[0]`. On the routes of runs 17 and 18 the doorbell's full test into `u_cq.full_if_held` and `full_if_advanced` failed (-87.8 and -94.6 ps): of its 1,198.6 ps of data path on run 18, the 48-way select of `next_slot`, the compare with `db_head` and the fanout of the one result back to the 48 queues take 775.6 ps, on nets in the crowded read-mux cluster (`runs/run18.rst`); run 19's route (-19.6 ps) did not fail there. A compare of each queue's own slots with the new head would shorten it, for about 96 compares of 16 bits against the 0.14 points of utilization left under the floorplan check's bound; not done. The RTL changes after the freeze are listed under RTL freeze with their records.
+- Hold. Every macro input needs 63 ps at FF since 652ba45. Run 20's tree-stage hold repair met them with delay cells (4,602 hold buffers, 3.29% of cell area) behind macro clocks that came late (above); its global routes read +27.6 ps (SS) and +5.3 ps (FF). The hook trial's repair needed 4,043 and named no macro input as its worst endpoint; its log stays on one scan input for most of its iterations (-63.7 ps on `u_regs.counter[3][27]_reg/SI`), as run 19's did, which is margin work inside its 12 ps target, not a stall (`runs/trial_run14.rst`). Met by `signoff` on run 13 with its ECO under the earlier 58 ps.
 - Routing, DRC and LVS. Every route so far leaves its markers in the cluster of `u_cq`'s read muxes in the middle of the south arm, where 430 to 467 signal pins and 26 to 38 AO222 and OA222 cells sit in each 25 um2 at a cell density of only 0.43 to 0.53 (`make pin-density`): 50 on run 13, 2,076 on run 16 and 574 on run 17 (`runs/run17.rst`). Over the three runs the markers follow the density of upper-layer vias in the cluster, which the layer assignment by resistance raises (0.43, 1.16 and 0.52 nets with M7 guides a um2). A global route of run 17 without that assignment gave a hold miss of -188.4 ps at FF on the macro hook nets and was not routed, so the cause is not proven. A partial placement blockage only moved the cluster. M4.S.2 and M4.W.5 lie on the register files' pins: the kit draws each as a 24 nm square on M4, 24 nm from a supply strip on 52 of the 210 pins (M4.S.2), and the unwired ones stay bare squares under the 44 nm width (M4.W.5). The flow now reads a copy of the view with 48 nm pins and the strips moved to the obstruction's edge (`make macro-lef`, `runs/macro_pins.rst`), which a small routed case shows clean by the project's own measurement; no full layout has been routed with it, and a database keeps the view that it was floorplanned with, so main's sign-off configuration fails the `macros` check on run 13. Run 18, routed for 17 iterations, ended at 95 markers, all but one in (70, 60) to (90, 75) um, with its last three iterations taking 14 to 23 minutes each for 102, 102 and 95. Run 19 (main's RTL with the status select, its global routes repaired to the margin), bounded at nine iterations, ended at 5: four in the cluster, three of them M3 spacing to the M3 pad of a grid via stack, and one M2 spacing to the notch's obstruction (`runs/run19.rst`); why its cluster routes so much more easily has not been traced. The markers that last sit beside the grid's via stacks from M1 to M5, which stand in a column every 1.35 um: 53 of run 18's 95 lie within 0.2 um of a column, where 30% would if they were spread evenly, 38 of them at the one column at x = 78.84 um. The markers of run 17 lie on the read muxes' OA222x2, OA22x2 and OA211x2 cells, on the fanout nets of the one-hot queue selects and on the outputs of `u_cq.tail`; those nets run on M2 to M5 with or without the layer assignment by resistance, so the upper-layer vias above are not their cause, and cell and pin density alone do not set the count (run 13's cluster was denser and left 50). The cause is not yet found (`runs/run18.rst`).
-- Clocks. The clock report (`make targets` on run 13) misses 10 targets: g0's latest sink 489.0 ps (run 12: 573.3) and skew 96.3 ps, 177.6 ps of slew on g0's root net where the core reset synchronizer hangs, group offsets up to 37.0 ps in func, and g3 against the ring 169.4 ps in test. The tree stage takes the tree builder's delay buffers out again until the group means meet, after the macro hook and with the wires estimated again (4ec1390). On run 17's tree the means stood at 443.8 to 481.2 ps, since the twelve g0 macros hung on one net of g0's trunk. With one trunk buffer a hook tap (e184ebf) they stand at 437.6 to 446.4 ps on the same placement. The balance only removes delay buffers, so an early group (g3 on run 17) stays early. The clock report has not been run on run 17 or on the trunk trial.
-- Sign-off. A recorded run once the classes close.
+- Clocks. The clock report (`make targets` on run 13) misses 10 targets: g0's latest sink 489.0 ps and skew 96.3 ps, 177.6 ps of slew on g0's root net where the core reset synchronizer hangs, group offsets up to 37.0 ps in func, and g3 against the ring 169.4 ps in test. The tree stage takes the tree builder's delay buffers out again until the group means meet, after the macro hook; it only removes delay buffers, so an early group stays early (g3 at 413.0 ps on run 20 against 439.6 to 451.3 ps), and in the hook trial g0 came out 18.4 ps later than on run 20 (461.2 ps), since its tap now drives two long wires to the trunks. The clock report has not been run on runs 17 to 20.
+- Sign-off. `make signoff` runs `signoff` on both workloads and then the own checks (`make signoff-checks`: the macro check, the target checks, the scan shift simulation of every chain and the four-state reset simulation on the final netlist, each with its failing cases). It has not run since that change. The scan shift simulation (16 chains) and the reset simulation pass on run 20's placed netlist, and `make signoff-checks-bad` fails on both of its cases there. A recorded run is due once the layout's failing classes are closed.
 - IR. Met for both workloads on run 13 with its ECO (flood 1.56% and 1.23%, shift 0.68% and 0.70%, against 2.4%).
 - Mutants. Two survivors remain in the draw of the current RTL. The specification's Verification section argues mutant 91 equivalent and mutant 6 out of reach of any bench run, since it shows only at the 2^32nd ignored doorbell. Under load, signoff's proof of mutant 16 in `rce_regs` times out and counts it as a survivor, which stops the draw before the `rce_cq` survivor (flood run on run 13, a quick run on the allocate change, and both quick runs on the predecoded set lines).
 - Known weaknesses. Keyed completions meet the 11-cycle bound with no cycle to spare. Shift group 3 holds about half the flops of the others (chains of 527 against 988 to 1,136). `signoff`'s own `utilisation_pct` divides by the square core, so the project's check (`make place-check`) counts over the L. The synchronized core reset is one buffered net to every unit, about 1 ns of buffers at SS. Chains 12 and 13 switch between the ring root and the group 3 root several times. The case generator does not model the key barrier's re-entry delay, so a new test that leaves one pending can fail on correct RTL. The abstract's OVERLAP shape is dropped by OpenROAD, whose ASAP7 technology LEF has no OVERLAP layer (`make views-check` reads it with the layer restored), and M8 and M9 between the supply straps are not obstructed. The views' constraints pick their port reference registers at SS, while sign-off picks one at each corner. The clock report reads the shift mode with the scan enable's case analysis lifted, so its shift figures equal capture's. The IR report reads the instance power lists from the scripts that `signoff` writes, and would not notice a change of their form that still parses. The RC correlation stops when its two databases differ in cells or nets, but that stop has no committed failing case. The tree stage's threshold swaps still spend SLVT (603 new SLVT cells on run 12's tree), although the comment on `repair_cells` in `flow/stage.tcl` says that repair after the tree keeps to LVT and RVT. Run 12's placement report gives test_clk1 +203.2 ps where a fresh session on the same database reads -161.7 ps; not traced. The ECO's retry on a router stop at pin access has been tried on one logged message only. The allocate lockstep compares the table-write fields and `inc_queue` only from their first load, since neither register is reset. The table lockstep, like the allocate one, compares the data outputs only from their first load after the first reset, and gives both macro sets the same contents instead of leaving them unknown. It alone catches a set decode that ignores the queue head's own write enable, since no bench case checks an index whose allocate waits at the head while held, dropped or keyless (all twelve bench runs pass with the command table's head enable dropped). abc maps for a 1,000 ps target without the buffer trees, so it may deepen any path under that target to save area, and the depth moves from one netlist to the next with changes elsewhere. With the predecoded set lines it mapped the response's generation and queue-pair compare 12 gates deep where main's netlist has 7, which makes the clear into `cmd_valid` the worst path into the valid bits. The `stale` case now takes about 2.7 times the cycles it took (89,520), and the table lockstep and its failing cases add about 440 s to the lockstep steps that run beside synthesis in CI, so that group may outlast synthesis. CI has not been rehearsed with them. `scripts/setup_families.tcl` counts a path as allocate only when it starts in `u_alloc`, so an allocate path that starts at the key read word (`u_cmd_table.hit_key_index`) counts as other. The queue lockstep, like the allocate one, compares the outputs of registers without reset only from their first load, and its stimulus sends about 63% of doorbells to an error and posts directly in about 4% of cycles. The exchange lockstep also compares registers without reset only from their first load, keeps the staging buffer full in about a quarter of its cycles, sends about 28% of completions to a disabled queue and shows no freed key before the push that waits on it. A net with keep does not cut abc's mapping: abc keeps the net but maps its readers from the logic behind it, so the exchange change has no kept nets in `rce_stage`, and abc still merges `push_valid` into the link decodes (about 400 ps from the decision to a next pointer in synthesis timing, as on main). The worst path into `u_stage` in synthesis timing is now the drain pick from `u_cq`'s enable and full flags through `queue_open` into the per-queue list registers (+136.8 ps), which the change does not touch. Those families lose 4 to 40 ps against main's netlist although their logic is unchanged, because abc maps the whole design anew, and the synthesized area moves by tens to hundreds of um2 with a change of a few bits (`runs/exchange_push.rst`). The doorbell's queue decode sits ahead of the port register, against the specification's rule that inputs go straight to a port register; the specification states the exception, and the worst path into `full_if_held` is now the size check behind `db_head`. The register file view's measurement is the project's own geometric reading of a small routed case, not the kit's deck, and the router's end-of-line rule alone would allow a wire 24 nm from a widened pin's strip. Two whole `signoff run`s of this design side by side exceed the machine's memory: each run's own process holds about 15.5 GB, and the kernel ended the shift run on run 13's ECO when a 9.5 GB timing session started beside them. A `make` call on a build folder made with other make variables (`FINAL_STAGE`, `DRT_END_ITERATION`) reruns the stages that they change; one such call restarted run 13's route stage, which was stopped before it wrote a database. The five lockstep testbenches take their clock, run length, reset stimulus, mismatch count and end-of-run report from one include (`tb/rce_lockstep.svh`). Since commit d97442b the three that run the queue unit also share its inputs and queue choice (`tb/rce_lockstep_queue.svh`) and its connections (`tb/rce_lockstep_cq_ports.svh`), the queue and register map ones their random doorbell, `CQ_CONFIG`, completion and drain-pick stimulus (`tb/rce_lockstep_queue_random.svh`), and the exchange and register map ones the compare of their two pairs (`tb/rce_lockstep_compare.svh`), with the seed logs of seeds 1 to 4 unchanged in all three families. The two that run the allocate unit still repeat that unit's declarations, wiring and part of its stimulus. `duplicates` over the tree of commit d97442b finds 17 shared runs between the table and allocate testbenches and 6 between the exchange and queue ones, against 17 and 9 on commit 385f203. Against commit f2ab8b8, `duplicates --change` lists 6 identical runs in 2 pairs of lockstep files where it listed 40 runs in 7 pairs on commit 385f203, and the rest are runs alike in shape. It reads no `.svh` file, so a copy between one of the includes and a testbench would not be listed. The command and key tables repeat the set predecode, which is not shared yet. The setup repair without the reconvergence credit overshoots on paths inside one group, by their credit, and its iteration bound did not bound it.
@@ -86,6 +87,6 @@ The project needs these installed tools, used where they lie: `signoff` (the sig
 | `make macro-pins-check` | routes and streams a small case of two register files (FN and N) on the flow's view and measures every pin's M4 width and spacing in its GDS against 44 nm and 40 nm; `make macro-pins-check-bad` shows it failing on the kit's view and on a view whose strips reach the pins, and `make macro-pins-layout` measures any streamed layout (`MACRO_PINS_GDS`, the final GDS by default) |
 | `make views` | the hand-off views of the final database in `build/views`: timing models at SS, TT and FF (`views-lib`, each in a session of its own and marked as estimates, since the register file has a typical view only), the abstract LEF with the L as its obstruction and overlap and the supply straps on M8 and M9 (`views-abstract`), the SDC of each mode without port drivers (`views-sdc`), the GDS with the register files as named black boxes (`views-gds`), the netlist and the one SPEF that the kit's single extraction rule set gives (`views-netlist`, `views-spef`); `make views-check` reads them back against the final database and `make views-check-bad` shows it failing on its cases. Built and checked on run 12's final database (accffeb), every view passing |
 
-On a clean checkout of commit 1336e54 with an empty home folder, `.ci/run` passed its 20 steps in 22 minutes 7 seconds on this machine, beside run 18's last detailed-route iterations and a tree-stage trial: synthesis 232 s, placement 589 s, the function checks 494 s, the allocate, queue, table and register map lockstep steps beside synthesis, the exchange lockstep steps (437 s) and the constraint check beside placement, and `signoff run --early` 222 s. Its placement reads 54.86% over the L at global placement with the status select (80,763 cells). The rehearsals of 4ec1390 (18 steps, 20 min 19 s), 385f203 (20 steps, 23 min 53 s) and 67fbdd2 (20 steps, 21 min 16 s) passed as well. The CI run of the landing at 7506472 failed in 528 s at `regs-lockstep-fails`, placement, the floorplan check and the early check with no space left on the machine's disk, which the build folders of earlier runs had filled (a precompiled header and the floorplan database could not be written); those folders were removed, and the rehearsal above ran on the freed disk. Placement and the early check still set the length, on the path after synthesis.
+On a clean checkout of commit 38d540b with an empty home folder, `.ci/run` passed its 22 steps in 33 minutes 45 seconds on this machine, beside run 20's placement repair and tree stage: synthesis 298 s, placement 818 s, the function checks 621 s, the allocate, queue, table and register map lockstep steps beside synthesis, the exchange lockstep steps (601 s) and the constraint and macro checks (175 s) beside placement, and `signoff run --early` 306 s. Its placement reads 54.86% over the L at global placement (80,763 cells). The rehearsal of 1336e54 on the machine before this one passed its 20 steps in 22 minutes 7 seconds. A CI run of an earlier landing (7506472) failed with no space left on the disk, which build folders of earlier runs had filled. Placement and the early check set the length, on the path after synthesis.
 
 `build/` is a working folder and is never committed. Each stage reruns when the content of its inputs changes (`scripts/stamp.sh`). Blank lines and comment-only lines of Tcl and SDC files are left out of the hash, so a change of comment alone reruns nothing.
