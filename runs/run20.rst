@@ -207,3 +207,8 @@ run 20's build folder:
 At the global routes the trial's worst slack is within 2 ps of run 20's,
 with less negative slack in all, 537 fewer cells and 524 fewer hold buffers.
 It has no detailed route.
+
+Main's tree stage at bc21e8c, run afterwards by make on run 20's build
+folder at its eight threads (``make cts THREADS=4``), wrote a database equal
+byte for byte to the trial's (MD5 bc461a08...), so the trial's global routes,
+made by main's unchanged global-route stage at eight threads, are main's.

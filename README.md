@@ -37,7 +37,7 @@ The RTL was frozen at commit 24775b3. Four later changes each rest on a setup fa
 
 Open, in the order of the next work:
 
-- Routed layout under the macro check derate. The next run builds main's tree stage with the clustered hook trunks from run 20's repaired placement (the build folder's stamps rerun the tree stage and everything after it), routes it and streams it (`make gds FINAL_STAGE=route DRT_END_ITERATION=8`, about 1 h for the tree, 1 h for the global routes and 2.5 h for the route on this machine), then runs `make signoff`. Whole `signoff run`s of both workloads take about three hours each, one after the other, so they fit in a session only with a routed layout already in the build folder.
+- Routed layout under the macro check derate. Main's tree stage, run by make on run 20's repaired placement at eight threads, wrote a database equal byte for byte to the hook trial's at four threads, so the trial's global routes (-19.7 ps after repair) are main's. The next run routes and streams them (`make gds FINAL_STAGE=route THREADS=4 DRT_END_ITERATION=8`; the first two route iterations took 42 and 53 minutes on run 20 here), then runs `make signoff`. Whole `signoff run`s of both workloads take about three hours each, one after the other, so they fit in a session only with a routed layout already in the build folder.
 - ECO. The ECO stage removes every signal and clock wire after its repair and routes the whole die again on the guides (d058adc, `runs/eco_run13.rst`). On run 13 it took 9,852 s at 35.9 GB and closed hold and the electrical limits, with setup at -156.5 ps. It has not run since run 13; main's global-route repair aims setup at a 25 ps margin and repairs hold, so that less is left to it.
 - Setup. On run 20's tree the worst path, `u_cmd_table.hit_key_index[6]` into `u_alloc.queue[0][22]` (-68.7 ps), starts with a hold buffer of 159.6 ps that the macro inputs' hold repair put on a shared net; the hook trial removes the cause at the tree stage (-49.8 ps). On run 20's repaired global routes the worst ten endpoints are `u_stage.head_ready` (worst `head_ready[19]` at -17.9 ps) and `u_stage.refill_addr[0]`. On the routes of runs 17 and 18 the doorbell's full test into `u_cq.full_if_held` and `full_if_advanced` failed (-87.8 and -94.6 ps): of its 1,198.6 ps of data path on run 18, the 48-way select of `next_slot`, the compare with `db_head` and the fanout of the one result back to the 48 queues take 775.6 ps, on nets in the crowded read-mux cluster (`runs/run18.rst`); run 19's route (-19.6 ps) did not fail there. A compare of each queue's own slots with the new head would shorten it, for about 96 compares of 16 bits against the 0.14 points of utilization left under the floorplan check's bound; not done. The RTL changes after the freeze are listed under RTL freeze with their records.
 - Hold. Every macro input needs 63 ps at FF since 652ba45. Run 20's tree-stage hold repair met them with delay cells (4,602 hold buffers, 3.29% of cell area) behind macro clocks that came late (above); its global routes read +27.6 ps (SS) and +5.3 ps (FF). The hook trial's repair needed 4,043 and named no macro input as its worst endpoint; its log stays on one scan input for most of its iterations (-63.7 ps on `u_regs.counter[3][27]_reg/SI`), as run 19's did, which is margin work inside its 12 ps target, not a stall (`runs/trial_run14.rst`). Met by `signoff` on run 13 with its ECO under the earlier 58 ps.
