@@ -118,11 +118,11 @@ signoff: $(BUILD)/synth/rce.v $(PNR_DIR)/final.odb $(PNR_DIR)/final.gds $(MACRO_
 
 # The project's own checks, each with its failing cases: the macro inputs'
 # hold requirement under the constraints, the targets that the command does
-# not measure, the scan shift simulation of
-# every chain and the four-state reset simulation on the final netlist
-# (mk/scan.mk), and the cases that show this list failing. Every check runs,
-# so one miss does not hide the others, and any miss fails.
-SIGNOFF_CHECKS ?= macro-check macro-check-bad targets targets-bad scan-sim scan-sim-bad reset-sim reset-sim-bad signoff-checks-bad
+# not measure, the scan shift simulation of every chain and the four-state
+# reset simulation on the final netlist (mk/scan.mk), and the cases that show
+# this list failing. Every check runs, so one miss does not hide the others,
+# and any miss fails.
+SIGNOFF_CHECKS := macro-check macro-check-bad targets targets-bad scan-sim scan-sim-bad reset-sim reset-sim-bad signoff-checks-bad
 
 .PHONY: signoff-checks signoff-checks-bad
 signoff-checks:
@@ -138,7 +138,9 @@ define signoff_checks_miss
 		SCAN_CELLS=$(SCAN_CELLS) $(3) > $(SIGNOFF_CHECKS_BAD)/$(2).log 2>&1; then \
 		echo "the own checks passed $(2)"; exit 1; \
 	fi; \
-	grep -m 3 "FAIL" $(SIGNOFF_CHECKS_BAD)/$(2).log; echo "the own checks fail on $(2), as they must"
+	grep -m 3 -E "^(SCAN|RESET) FAIL" $(SIGNOFF_CHECKS_BAD)/$(2).log || { tail -n 10 $(SIGNOFF_CHECKS_BAD)/$(2).log; \
+		echo "the own checks failed on $(2) without a simulation FAIL line"; exit 1; }; \
+	echo "the own checks fail on $(2), as they must"
 endef
 
 signoff-checks-bad: $(SCAN_CELLS)
