@@ -962,7 +962,7 @@ positive).
      - ``-``
      - run20.rst
    * - hook trunks by cluster, tree (trial on run 20's placement)
-     - bc21e8c (branch hook21)
+     - 7d915eb (branch hook21)
      - tree stage with one hook trunk buffer at the centroid of each cluster of about six macros, four threads (4,043 hold buffers); command and key banks clocked at 166.4 to 174.9 ps at FF
      - -49.8
      - -1.17
@@ -973,7 +973,7 @@ positive).
      - 95,138
      - run20.rst
    * - hook trunks by cluster, global route (trial on run 20's placement)
-     - bc21e8c (branch hook21)
+     - 7d915eb (branch hook21)
      - global route and its repair on the trial's tree, eight threads; estimated (before repair -87.3 ps, TNS -20.8 ns)
      - -19.7
      - -0.035

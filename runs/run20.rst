@@ -125,7 +125,7 @@ extracted timing and no ``signoff`` run.
 Hook trial
 ----------
 
-The tree stage of bc21e8c (branch hook21, where it ran at four threads as
+The tree stage of 7d915eb (branch hook21, where it ran at four threads as
 the stage's only change) on run 20's repaired placement. The hook chose the
 same taps and put three trunk buffers: one for the staging banks on
 ``clk_g2`` at (50.8, 33.9) um, and two on ``delaynet_44_clk`` at the
@@ -208,7 +208,7 @@ At the global routes the trial's worst slack is within 2 ps of run 20's,
 with less negative slack in all, 537 fewer cells and 524 fewer hold buffers.
 It has no detailed route.
 
-Main's tree stage at bc21e8c, run afterwards by make on run 20's build
+Main's tree stage at 7d915eb, run afterwards by make on run 20's build
 folder at its eight threads (``make cts THREADS=4``), wrote a database equal
 byte for byte to the trial's (MD5 bc461a08...), so the trial's global routes,
 made by main's unchanged global-route stage at eight threads, are main's.

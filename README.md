@@ -10,7 +10,7 @@ The documents are in `doc/`, in reStructuredText: the Response and completion en
 
 The block is **not signed off**: no layout has whole `signoff run`s of both workloads that end in `SIGNOFF PASS`.
 
-The constraints put the 10% derate of the register file's typical-only view on its check arcs as well as on its delays, so that every macro input needs 63 ps of hold at FF and the macro's setup time reads 55 ps (`make macro-check`, in CI). No routed layout has been built under them yet. Run 20 (`runs/run20.rst`: main's RTL and flow at 652ba45, built with make from an empty build folder) reached its repaired global routes at -17.9 ps (TNS -0.09 ns) with hold at +27.6 ps (SS) and +5.3 ps (FF), and its detailed route was stopped after two of its nine iterations, since it would have run past this landing. Its tree stage showed a fault of the macro clock hook: one trunk buffer beside the tap drove the hook buffers of the twelve command and key banks over both arms of the L through 79.2 fF of wire, so that at FF those clock pins saw their edge up to 151 ps after their launching registers (late against early), where the hook aims at 45 ps before them, and hold repair met the macro inputs with delay cells, some on nets that setup paths share. Main's tree stage now puts one trunk buffer at the centroid of each cluster of about six hooks (bc21e8c). On run 20's placement (a trial at four threads, branch hook21) the banks' clock pins then lie at 166.4 to 174.9 ps at FF (early; run 20: 214.5 to 302.2 ps), and the stage ends at -49.8 ps (TNS -1.17 ns) with 4,043 hold buffers, against run 20's -68.7 ps (-3.2 ns) and 4,602. Its global routes read -87.3 ps (TNS -20.8 ns) before their repair, against run 20's -149.0 ps (-26.6 ns), and -19.7 ps (TNS -0.035 ns, four endpoints) with hold at +18.0 ps (SS) and +9.4 ps (FF) and 4,260 hold buffers after it, against -17.9 ps (-0.09 ns), +27.6 and +5.3 ps and 4,784; it has not been routed.
+The constraints put the 10% derate of the register file's typical-only view on its check arcs as well as on its delays, so that every macro input needs 63 ps of hold at FF and the macro's setup time reads 55 ps (`make macro-check`, in CI). No routed layout has been built under them yet. Run 20 (`runs/run20.rst`: main's RTL and flow at 652ba45, built with make from an empty build folder) reached its repaired global routes at -17.9 ps (TNS -0.09 ns) with hold at +27.6 ps (SS) and +5.3 ps (FF), and its detailed route was stopped after two of its nine iterations, since it would have run past this landing. Its tree stage showed a fault of the macro clock hook: one trunk buffer beside the tap drove the hook buffers of the twelve command and key banks over both arms of the L through 79.2 fF of wire, so that at FF those clock pins saw their edge up to 151 ps after their launching registers (late against early), where the hook aims at 45 ps before them, and hold repair met the macro inputs with delay cells, some on nets that setup paths share. Main's tree stage now puts one trunk buffer at the centroid of each cluster of about six hooks (7d915eb). On run 20's placement (a trial at four threads, branch hook21) the banks' clock pins then lie at 166.4 to 174.9 ps at FF (early; run 20: 214.5 to 302.2 ps), and the stage ends at -49.8 ps (TNS -1.17 ns) with 4,043 hold buffers, against run 20's -68.7 ps (-3.2 ns) and 4,602. Its global routes read -87.3 ps (TNS -20.8 ns) before their repair, against run 20's -149.0 ps (-26.6 ns), and -19.7 ps (TNS -0.035 ns, four endpoints) with hold at +18.0 ps (SS) and +9.4 ps (FF) and 4,260 hold buffers after it, against -17.9 ps (-0.09 ns), +27.6 and +5.3 ps and 4,784; it has not been routed.
 
 The layout of record is still run 13 with its ECO (`runs/eco_run13.rst`), built at 1baf355, under constraints that asked 58 ps of macro hold. Whole `signoff run`s of both workloads on it (flood at `-j 6`, shift at `-j 5`, side by side) closed hold in every mode and corner, output hold and the electrical limits, and passed rtl, equiv, gatesim, mutants, coverage, crossings, macros, power and IR. The flood run ended with SIGNOFF FAIL: setup at -156.5 ps at SS on 4,175 endpoints, clock slew at the reset synchronizer's two clock pins (115.8 ps at TT against 60 ps), 46 routing markers, 7 LVS shorts and the register files' M4 pin markers. The kernel's memory killer ended the shift run before its routing, clock, sdc, constrained and exception checks, so it has no verdict. Its macro inputs have not been read against 63 ps. The table gives the specification's targets against what has been measured, with the commit and run that gave each figure; a figure of run 13 was measured under the earlier constraints.
 
