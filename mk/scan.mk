@@ -48,11 +48,17 @@ define scan_bad_input
 	@if cmp -s $(2) $(3); then echo "$(1) left $(2) as it was"; exit 1; fi
 endef
 
+# A case fails as it must only with the benches' own verdict line; a bench
+# that did not build or a missing file prints FAIL without it.
+SCAN_FAIL_LINE := ^(SCAN|RESET) FAIL
+
 define scan_bad_run
 	@if $(SCAN_SIM) $(1) > $(SCAN_BAD)/$(2).out 2>&1; then \
 		cat $(SCAN_BAD)/$(2).out; echo "the check passed $(2)"; exit 1; \
 	fi; \
-	grep -m 3 "FAIL" $(SCAN_BAD)/$(2).out; echo "$(2) fails as it must"
+	grep -m 3 -E "$(SCAN_FAIL_LINE)" $(SCAN_BAD)/$(2).out || { tail -n 10 $(SCAN_BAD)/$(2).out; \
+		echo "$(2) failed without a simulation FAIL line"; exit 1; }; \
+	echo "$(2) fails as it must"
 endef
 
 # the two cases run side by side, about three minutes each

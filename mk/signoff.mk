@@ -138,7 +138,7 @@ define signoff_checks_miss
 		SCAN_CELLS=$(SCAN_CELLS) $(3) > $(SIGNOFF_CHECKS_BAD)/$(2).log 2>&1; then \
 		echo "the own checks passed $(2)"; exit 1; \
 	fi; \
-	grep -m 3 -E "^(SCAN|RESET) FAIL" $(SIGNOFF_CHECKS_BAD)/$(2).log || { tail -n 10 $(SIGNOFF_CHECKS_BAD)/$(2).log; \
+	grep -m 3 -E "$(SCAN_FAIL_LINE)" $(SIGNOFF_CHECKS_BAD)/$(2).log || { tail -n 10 $(SIGNOFF_CHECKS_BAD)/$(2).log; \
 		echo "the own checks failed on $(2) without a simulation FAIL line"; exit 1; }; \
 	echo "the own checks fail on $(2), as they must"
 endef
