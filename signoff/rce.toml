@@ -26,17 +26,6 @@ sdc = ["constraints/rce_shift.sdc"]
 name = "capture"
 sdc = ["constraints/rce_capture.sdc"]
 
-# A chain of group 3 can end on a ring flop, whose scan output the functional
-# constraints time against clk. Nothing samples scan_out while scan_en is low.
-# The entry stands ahead of the ring's qualified data, which would take the
-# path first.
-[[crossing]]
-scheme = "other"
-from = ["u_ring.*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "a scan chain end, which drives only its test output in functional mode"
-
 # ring and core crossing
 # The ring holds write flag, address and data while its request is high, and the
 # core holds error and read data while its acknowledge is high, so each side
