@@ -983,3 +983,25 @@ positive).
      - 14,173
      - 96,478
      - run20.rst
+   * - run 21, detailed route and finish (OpenROAD extraction)
+     - 7d915eb (built at 9a00cc5)
+     - main's tree at eight threads and the trial's global routes above, nine route iterations at 12 threads (10,443 s, 30.2 GB), fill and GDS; flow constraints
+     - -22.7
+     - -0.13
+     - -0.9 (SS), +5.5 (FF)
+     - 0
+     - 8 router markers
+     - 14,173
+     - 96,478
+     - run21.rst
+   * - run 21, ``signoff run`` flood
+     - 7d915eb (configuration of 9a00cc5)
+     - whole run at ``-j 11``; SIGNOFF FAIL (see run21.rst); hold met in every mode and corner
+     - -52.6
+     - -0.906
+     - +5.9 (FF), +25.7 (SS)
+     - ``-``
+     - 8 routing, 244 V1.S.3, no LVS short
+     - 14,173
+     - 96,478
+     - run21.rst
