@@ -155,6 +155,9 @@ The run took 6,229 s, its own process 15.2 GB at most.
   two rows and the entry removed (242002f), ``signoff run --only
   crossings,macros,lvs -j 3 --out build/signoff/r21-fixes`` passes all three
   (7 of 7, 9 of 9, 7 of 7 items).
+  ``signoff run --only slack,electrical -j 4 --out build/signoff/r21-rows``
+  with main's pending rows gives both OPEN (53 of 54 and 16 of 19 items,
+  every failing item under its row).
   ``signoff run --early build/pnr/place.odb`` (CI's early step) with the new
   pending rows gives SIGNOFF PARTIAL with lock, placement, sdc, constrained
   and exceptions passed.

@@ -45,7 +45,7 @@ Open, in the order of the next work:
 - Sign-off. `make signoff` runs `signoff` on both workloads and then the own checks (`make signoff-checks`: the macro check, the target checks, the scan shift simulation of every chain and the four-state reset simulation on the final netlist, each with its failing cases). `make signoff` as such has not run on run 21: the flood workload ran whole by hand and the shift workload only its power and IR checks. `make signoff-checks` on run 21 (35 min) passes every check and failing case but the clock report: the macro check (its failing case 58.0 and 50.0 ps), SLVT, hold buffers, utilization, pins, power sources, `SCAN PASS 16 chains in five passes, 16930 group shift cycles`, `RESET PASS 6 control outputs known after every reset`, and every case of `targets-bad`, `scan-sim-bad`, `reset-sim-bad` and `signoff-checks-bad`. A recorded run is due once the layout's failing classes are closed.
 - IR. Met for both workloads on run 21 (flood 1.45% and 1.16%, shift 0.68% and 0.71%, against 2.4%).
 - Mutants. Two survivors remain in the draw of the current RTL. The specification's Verification section argues mutant 91 equivalent and mutant 6 out of reach of any bench run, since it shows only at the 2^32nd ignored doorbell. Under load, signoff's proof of mutant 16 in `rce_regs` times out and counts it as a survivor, which stops the draw before the `rce_cq` survivor (flood run on run 13, a quick run on the allocate change, both quick runs on the predecoded set lines, and the flood run on run 21, where the check passed at 28 of 30 and 19 of 20).
-- Known weaknesses. Keyed completions meet the 11-cycle bound with no cycle to spare. Shift group 3 holds about half the flops of the others (chains of 527 against 988 to 1,136). `signoff`'s own `utilisation_pct` divides by the square core, so the project's check (`make place-check`) counts over the L. The synchronized core reset is one buffered net to every unit, about 1 ns of buffers at SS. Chains 12 and 13 switch between the ring root and the group 3 root several times. The case generator does not model the key barrier's re-entry delay, so a new test that leaves one pending can fail on correct RTL. The abstract's OVERLAP shape is dropped by OpenROAD, whose ASAP7 technology LEF has no OVERLAP layer (`make views-check` reads it with the layer restored), and M8 and M9 between the supply straps are not obstructed. The views' constraints pick their port reference registers at SS, while sign-off picks one at each corner. The clock report reads the shift mode with the scan enable's case analysis lifted, so its shift figures equal capture's. The IR report reads the instance power lists from the scripts that `signoff` writes, and would not notice a change of their form that still parses. The RC correlation stops when its two databases differ in cells or nets, but that stop has no committed failing case. The tree stage's threshold swaps still spend SLVT (603 new SLVT cells on run 12's tree), although the comment on `repair_cells` in `flow/stage.tcl` says that repair after the tree keeps to LVT and RVT. Run 12's placement report gives test_clk1 +203.2 ps where a fresh session on the same database reads -161.7 ps; not traced. The ECO's retry on a router stop at pin access has been tried on one logged message only. The allocate lockstep compares the table-write fields and `inc_queue` only from their first load, since neither register is reset. The table lockstep, like the allocate one, compares the data outputs only from their first load after the first reset, and gives both macro sets the same contents instead of leaving them unknown. It alone catches a set decode that ignores the queue head's own write enable, since no bench case checks an index whose allocate waits at the head while held, dropped or keyless (all twelve bench runs pass with the command table's head enable dropped). abc maps for a 1,000 ps target without the buffer trees, so it may deepen any path under that target to save area, and the depth moves from one netlist to the next with changes elsewhere. With the predecoded set lines it mapped the response's generation and queue-pair compare 12 gates deep where main's netlist has 7, which makes the clear into `cmd_valid` the worst path into the valid bits. The `stale` case now takes about 2.7 times the cycles it took (89,520), and the table lockstep and its failing cases add about 440 s to the lockstep steps that run beside synthesis in CI, so that group may outlast synthesis. CI has not been rehearsed with them. `scripts/setup_families.tcl` counts a path as allocate only when it starts in `u_alloc`, so an allocate path that starts at the key read word (`u_cmd_table.hit_key_index`) counts as other. The queue lockstep, like the allocate one, compares the outputs of registers without reset only from their first load, and its stimulus sends about 63% of doorbells to an error and posts directly in about 4% of cycles. The exchange lockstep also compares registers without reset only from their first load, keeps the staging buffer full in about a quarter of its cycles, sends about 28% of completions to a disabled queue and shows no freed key before the push that waits on it. A net with keep does not cut abc's mapping: abc keeps the net but maps its readers from the logic behind it, so the exchange change has no kept nets in `rce_stage`, and abc still merges `push_valid` into the link decodes (about 400 ps from the decision to a next pointer in synthesis timing, as on main). The worst path into `u_stage` in synthesis timing is now the drain pick from `u_cq`'s enable and full flags through `queue_open` into the per-queue list registers (+136.8 ps), which the change does not touch. Those families lose 4 to 40 ps against main's netlist although their logic is unchanged, because abc maps the whole design anew, and the synthesized area moves by tens to hundreds of um2 with a change of a few bits (`runs/exchange_push.rst`). The doorbell's queue decode sits ahead of the port register, against the specification's rule that inputs go straight to a port register; the specification states the exception, and the worst path into `full_if_held` is now the size check behind `db_head`. The register file view's measurement is the project's own geometric reading of a small routed case, not the kit's deck, and the router's end-of-line rule alone would allow a wire 24 nm from a widened pin's strip. Two whole `signoff run`s of this design side by side exceed the machine's memory: each run's own process holds about 15.5 GB, and the kernel ended the shift run on run 13's ECO when a 9.5 GB timing session started beside them. A `make` call on a build folder made with other make variables (`FINAL_STAGE`, `DRT_END_ITERATION`) reruns the stages that they change; one such call restarted run 13's route stage, which was stopped before it wrote a database. The five lockstep testbenches take their clock, run length, reset stimulus, mismatch count and end-of-run report from one include (`tb/rce_lockstep.svh`). Since commit d97442b the three that run the queue unit also share its inputs and queue choice (`tb/rce_lockstep_queue.svh`) and its connections (`tb/rce_lockstep_cq_ports.svh`), the queue and register map ones their random doorbell, `CQ_CONFIG`, completion and drain-pick stimulus (`tb/rce_lockstep_queue_random.svh`), and the exchange and register map ones the compare of their two pairs (`tb/rce_lockstep_compare.svh`), with the seed logs of seeds 1 to 4 unchanged in all three families. The two that run the allocate unit still repeat that unit's declarations, wiring and part of its stimulus. `duplicates` over the tree of commit d97442b finds 17 shared runs between the table and allocate testbenches and 6 between the exchange and queue ones, against 17 and 9 on commit 385f203. Against commit f2ab8b8, `duplicates --change` lists 6 identical runs in 2 pairs of lockstep files where it listed 40 runs in 7 pairs on commit 385f203, and the rest are runs alike in shape. It reads no `.svh` file, so a copy between one of the includes and a testbench would not be listed. The command and key tables repeat the set predecode, which is not shared yet. The setup repair without the reconvergence credit overshoots on paths inside one group, by their credit, and its iteration bound did not bound it.
+- Known weaknesses. The scan stitch orders chains by location, so which flop ends a chain changes with the placement; `signoff/rce.toml` holds no crossing entry for a chain that ends on a ring flop, since run 21's stitch has none and `signoff` fails an entry that matches nothing, and a later stitch that ends a chain in `u_ring` fails `crossings` until such an entry is restored. The flow's input budgets and `signoff`'s differ by 30 to 50 ps on the `db_data` and `key_ready` paths of run 21 (Setup, above). Keyed completions meet the 11-cycle bound with no cycle to spare. Shift group 3 holds about half the flops of the others (chains of 527 against 988 to 1,136). `signoff`'s own `utilisation_pct` divides by the square core, so the project's check (`make place-check`) counts over the L. The synchronized core reset is one buffered net to every unit, about 1 ns of buffers at SS. Chains 12 and 13 switch between the ring root and the group 3 root several times. The case generator does not model the key barrier's re-entry delay, so a new test that leaves one pending can fail on correct RTL. The abstract's OVERLAP shape is dropped by OpenROAD, whose ASAP7 technology LEF has no OVERLAP layer (`make views-check` reads it with the layer restored), and M8 and M9 between the supply straps are not obstructed. The views' constraints pick their port reference registers at SS, while sign-off picks one at each corner. The clock report reads the shift mode with the scan enable's case analysis lifted, so its shift figures equal capture's. The IR report reads the instance power lists from the scripts that `signoff` writes, and would not notice a change of their form that still parses. The RC correlation stops when its two databases differ in cells or nets, but that stop has no committed failing case. The tree stage's threshold swaps still spend SLVT (603 new SLVT cells on run 12's tree), although the comment on `repair_cells` in `flow/stage.tcl` says that repair after the tree keeps to LVT and RVT. Run 12's placement report gives test_clk1 +203.2 ps where a fresh session on the same database reads -161.7 ps; not traced. The ECO's retry on a router stop at pin access has been tried on one logged message only. The allocate lockstep compares the table-write fields and `inc_queue` only from their first load, since neither register is reset. The table lockstep, like the allocate one, compares the data outputs only from their first load after the first reset, and gives both macro sets the same contents instead of leaving them unknown. It alone catches a set decode that ignores the queue head's own write enable, since no bench case checks an index whose allocate waits at the head while held, dropped or keyless (all twelve bench runs pass with the command table's head enable dropped). abc maps for a 1,000 ps target without the buffer trees, so it may deepen any path under that target to save area, and the depth moves from one netlist to the next with changes elsewhere. With the predecoded set lines it mapped the response's generation and queue-pair compare 12 gates deep where main's netlist has 7, which makes the clear into `cmd_valid` the worst path into the valid bits. The `stale` case now takes about 2.7 times the cycles it took (89,520), and the table lockstep and its failing cases add about 440 s to the lockstep steps that run beside synthesis in CI, so that group may outlast synthesis. CI has not been rehearsed with them. `scripts/setup_families.tcl` counts a path as allocate only when it starts in `u_alloc`, so an allocate path that starts at the key read word (`u_cmd_table.hit_key_index`) counts as other. The queue lockstep, like the allocate one, compares the outputs of registers without reset only from their first load, and its stimulus sends about 63% of doorbells to an error and posts directly in about 4% of cycles. The exchange lockstep also compares registers without reset only from their first load, keeps the staging buffer full in about a quarter of its cycles, sends about 28% of completions to a disabled queue and shows no freed key before the push that waits on it. A net with keep does not cut abc's mapping: abc keeps the net but maps its readers from the logic behind it, so the exchange change has no kept nets in `rce_stage`, and abc still merges `push_valid` into the link decodes (about 400 ps from the decision to a next pointer in synthesis timing, as on main). The worst path into `u_stage` in synthesis timing is now the drain pick from `u_cq`'s enable and full flags through `queue_open` into the per-queue list registers (+136.8 ps), which the change does not touch. Those families lose 4 to 40 ps against main's netlist although their logic is unchanged, because abc maps the whole design anew, and the synthesized area moves by tens to hundreds of um2 with a change of a few bits (`runs/exchange_push.rst`). The doorbell's queue decode sits ahead of the port register, against the specification's rule that inputs go straight to a port register; the specification states the exception, and the worst path into `full_if_held` is now the size check behind `db_head`. The register file view's measurement is the project's own geometric reading of a small routed case, not the kit's deck, and the router's end-of-line rule alone would allow a wire 24 nm from a widened pin's strip. Two whole `signoff run`s of this design side by side exceed the machine's memory: each run's own process holds about 15.5 GB, and the kernel ended the shift run on run 13's ECO when a 9.5 GB timing session started beside them. A `make` call on a build folder made with other make variables (`FINAL_STAGE`, `DRT_END_ITERATION`) reruns the stages that they change; one such call restarted run 13's route stage, which was stopped before it wrote a database. The five lockstep testbenches take their clock, run length, reset stimulus, mismatch count and end-of-run report from one include (`tb/rce_lockstep.svh`). Since commit d97442b the three that run the queue unit also share its inputs and queue choice (`tb/rce_lockstep_queue.svh`) and its connections (`tb/rce_lockstep_cq_ports.svh`), the queue and register map ones their random doorbell, `CQ_CONFIG`, completion and drain-pick stimulus (`tb/rce_lockstep_queue_random.svh`), and the exchange and register map ones the compare of their two pairs (`tb/rce_lockstep_compare.svh`), with the seed logs of seeds 1 to 4 unchanged in all three families. The two that run the allocate unit still repeat that unit's declarations, wiring and part of its stimulus. `duplicates` over the tree of commit d97442b finds 17 shared runs between the table and allocate testbenches and 6 between the exchange and queue ones, against 17 and 9 on commit 385f203. Against commit f2ab8b8, `duplicates --change` lists 6 identical runs in 2 pairs of lockstep files where it listed 40 runs in 7 pairs on commit 385f203, and the rest are runs alike in shape. It reads no `.svh` file, so a copy between one of the includes and a testbench would not be listed. The command and key tables repeat the set predecode, which is not shared yet. The setup repair without the reconvergence credit overshoots on paths inside one group, by their credit, and its iteration bound did not bound it.
 
 ## Tools
 
