@@ -181,9 +181,10 @@ The run took 6,229 s, its own process 15.2 GB at most.
   218.4 ps at 137 ps of slew into four loads) to the select's AND4. The
   finish stage's timing on OpenROAD's extraction, under the flow's
   constraints, reads -22.7 ps, worst on the internal doorbell full test, and
-  no port path among its ten worst: the flow's input budgets and
-  ``signoff``'s differ by 30 to 50 ps on these ports, which the flow's
-  repair does not see. The cause (the reference register or its latency) is
+  no port path among its ten worst (the tenth at -3.6 ps), so the flow's
+  input budgets and ``signoff``'s differ on these ports by at least 49 ps
+  (``db_data``) and 37 ps (``key_ready``), which the flow's repair does not
+  see. The cause (the reference register or its latency) is
   not traced. Setup is met at TT and FF, and in shift and capture (+201.9 ps
   at SS).
 - Clocks: clock slew passes at every pin, so the pending row of run 13's
@@ -192,7 +193,8 @@ The run took 6,229 s, its own process 15.2 GB at most.
   ``u_regs.ring_rdata[15]_reg`` at 324.9 ps against a mean of 397.7 ps at SS
   in func (72.8 ps against 60.2 ps), 1 of 635 port registers, the last flop
   of scan chain 12 (``scan_out[12]``), clocked behind a clock gate; not
-  traced. Main's pending list replaces the slew row with a row for it.
+  traced. Main's pending list replaces the slew row with a row for it; no
+  run of the clocks check has read that row yet.
 - Record: ``runs/signoff.csv`` has no row, under its pending row.
 - Hold: met in every mode and corner; worst +5.9 ps at FF in func, +6.1 ps in
   shift and capture, +25.7 ps at SS.

@@ -38,14 +38,14 @@ The RTL was frozen at commit 24775b3. Four later changes each rest on a setup fa
 Open, in the order of the next work:
 
 - ECO on run 21. The ECO stage (`make eco THREADS=4 FINAL_STAGE=route DRT_END_ITERATION=8 ECO_DRT_END_ITERATION=8`, d058adc, `runs/eco_run13.rst`) repairs setup, hold and the electrical limits on the extracted route, then removes every signal and clock wire and routes the whole die again on the guides; on run 13 it took 9,852 s at 35.9 GB. It has not run on run 21, whose misses are its work: setup -52.6 ps on 62 endpoints and one slew pin. Then whole `signoff run`s of both workloads, one after the other (the flood run on run 21 took 6,229 s at `-j 11`, its own process 15.2 GB).
-- Setup. On run 21 `signoff` reads -52.6 ps at SS on 62 endpoints (TNS -0.906 ns). The two worst families start at input ports: `db_data` into `u_cq.db_select` (4 endpoints, -52.6 ps, through two hold buffers of 113.9 and 218.4 ps) and `key_ready` into `u_stage.head_ready` (34, -40.3 ps); the rest are the doorbell's full test into `u_cq.full_if_advanced` (-22.7 ps), `u_cq.next_slot`, `u_cq.ev_db_error` and `u_cq.tail`, and 18 link writes into `u_stage.link_next` (-6.3 ps). OpenROAD's extraction under the flow's constraints reads -22.7 ps with no port path among its ten worst, so the flow's input budgets and `signoff`'s differ by 30 to 50 ps on these ports, which the flow's repair does not see; the cause (the reference register or its latency) is not traced. On the routes of runs 17 and 18 the doorbell's full test failed by -87.8 and -94.6 ps: of its 1,198.6 ps of data path on run 18, the 48-way select of `next_slot`, the compare with `db_head` and the fanout of the one result back to the 48 queues take 775.6 ps, on nets in the crowded read-mux cluster (`runs/run18.rst`). A compare of each queue's own slots with the new head would shorten it, for about 96 compares of 16 bits against the 0.14 points of utilization left under the floorplan check's bound; not done. The RTL changes after the freeze are listed under RTL freeze with their records.
+- Setup. On run 21 `signoff` reads -52.6 ps at SS on 62 endpoints (TNS -0.906 ns). The two worst families start at input ports: `db_data` into `u_cq.db_select` (4 endpoints, -52.6 ps, through two hold buffers of 113.9 and 218.4 ps) and `key_ready` into `u_stage.head_ready` (34, -40.3 ps); the rest are the doorbell's full test into `u_cq.full_if_advanced` (-22.7 ps), `u_cq.next_slot`, `u_cq.ev_db_error` and `u_cq.tail`, and 18 link writes into `u_stage.link_next` (-6.3 ps). OpenROAD's extraction under the flow's constraints reads -22.7 ps with no port path among its ten worst, so the flow's input budgets and `signoff`'s differ on these ports by at least 49 ps (`db_data`) and 37 ps (`key_ready`) against the flow's tenth worst endpoint (-3.6 ps), which the flow's repair does not see; the cause (the reference register or its latency) is not traced. On the routes of runs 17 and 18 the doorbell's full test failed by -87.8 and -94.6 ps: of its 1,198.6 ps of data path on run 18, the 48-way select of `next_slot`, the compare with `db_head` and the fanout of the one result back to the 48 queues take 775.6 ps, on nets in the crowded read-mux cluster (`runs/run18.rst`). A compare of each queue's own slots with the new head would shorten it, for about 96 compares of 16 bits against the 0.14 points of utilization left under the floorplan check's bound; not done. The RTL changes after the freeze are listed under RTL freeze with their records.
 - Hold. Every macro input needs 63 ps at FF since 652ba45. On run 21 `signoff` meets hold in every mode and corner (worst +5.9 ps at FF), and a session read of the register-file inputs on the finish stage's parasitics gives +24.2 ps at FF over the 63 ps; 4,260 hold buffers, 3.07% of cell area. With the clustered hook trunks the banks' clock pins see their edge at 140.8 to 146.7 ps at FF. The tree stage's hold repair stays on one scan input for most of its iterations (-63.7 ps on `u_regs.counter[3][27]_reg/SI` in the hook trial), which is margin work inside its 12 ps target, not a stall (`runs/trial_run14.rst`).
 - Routing, DRC and LVS. Run 21, bounded at nine iterations, ended at 8 markers, which `signoff` finds too: four end-of-line markers on one M2 pair at (64.85, 56.04) um, in the cluster below, and three M3 spacings and one end-of-line keep-out between signal wires and supply M3 at (24.80, 42.64), (78.79, 57.24) and (80.24, 61.29) um; not traced. Its DRC (89 of 441 windows) finds only V1.S.3 (244, spread over the die, not traced) and its LVS no short; the register files' M4.S.2 and M4.W.5 markers of run 13 are gone with the flow's view of 48 nm pins. Before run 21, every route left its markers in the cluster of `u_cq`'s read muxes in the middle of the south arm, where 430 to 467 signal pins and 26 to 38 AO222 and OA222 cells sit in each 25 um2 at a cell density of only 0.43 to 0.53 (`make pin-density`): 50 on run 13, 2,076 on run 16 and 574 on run 17 (`runs/run17.rst`). Over the three runs the markers follow the density of upper-layer vias in the cluster, which the layer assignment by resistance raises (0.43, 1.16 and 0.52 nets with M7 guides a um2). A global route of run 17 without that assignment gave a hold miss of -188.4 ps at FF on the macro hook nets and was not routed, so the cause is not proven. A partial placement blockage only moved the cluster. M4.S.2 and M4.W.5 lie on the register files' pins: the kit draws each as a 24 nm square on M4, 24 nm from a supply strip on 52 of the 210 pins (M4.S.2), and the unwired ones stay bare squares under the 44 nm width (M4.W.5). The flow now reads a copy of the view with 48 nm pins and the strips moved to the obstruction's edge (`make macro-lef`, `runs/macro_pins.rst`), which a small routed case shows clean by the project's own measurement; run 21 is the first full layout routed with it, and `signoff`'s `macros` check passes on it. Run 18, routed for 17 iterations, ended at 95 markers, all but one in (70, 60) to (90, 75) um, with its last three iterations taking 14 to 23 minutes each for 102, 102 and 95. Run 19 (main's RTL with the status select, its global routes repaired to the margin), bounded at nine iterations, ended at 5: four in the cluster, three of them M3 spacing to the M3 pad of a grid via stack, and one M2 spacing to the notch's obstruction (`runs/run19.rst`); why its cluster routes so much more easily has not been traced. The markers that last sit beside the grid's via stacks from M1 to M5, which stand in a column every 1.35 um: 53 of run 18's 95 lie within 0.2 um of a column, where 30% would if they were spread evenly, 38 of them at the one column at x = 78.84 um. The markers of run 17 lie on the read muxes' OA222x2, OA22x2 and OA211x2 cells, on the fanout nets of the one-hot queue selects and on the outputs of `u_cq.tail`; those nets run on M2 to M5 with or without the layer assignment by resistance, so the upper-layer vias above are not their cause, and cell and pin density alone do not set the count (run 13's cluster was denser and left 50). The cause is not yet found (`runs/run18.rst`).
 - Clocks. The clock report (`make targets` on run 21's final database and parasitics) misses 10 targets: the latest sink 480.1 ps at SS (g1 func; 450 ps), 273.8 ps at FF (g0; 255 ps); skew up to 292.2 ps at SS (g0 shift; 60 ps), where g0's earliest sink reads 139.2 ps against a mean of 384.7 ps (not traced); slew 88.2 ps at SS on the command and key banks' clock pins (85 ps); group offsets up to 64.0 ps in func (g1 to g3; 20 ps); and g3 against the ring 148.3 ps in shift and capture (20 ps). Run 13 missed the same ten (g0's latest 489.0 ps, skew 96.3 ps, 177.6 ps of slew on g0's root net, offsets up to 37.0 ps, g3 against the ring 169.4 ps). The tree stage takes the tree builder's delay buffers out again until the group means meet, after the macro hook; it only removes delay buffers, so an early group stays early. `signoff`'s clocks check on run 21 passes clock slew at every pin (the reset synchronizer's pins now pass behind their own buffer) and fails port skew on one register, `u_regs.ring_rdata[15]` at 324.9 ps against a mean of 397.7 ps at SS (72.8 ps against 60.2 ps), the last flop of scan chain 12, clocked behind a clock gate; not traced.
 - Sign-off. `make signoff` runs `signoff` on both workloads and then the own checks (`make signoff-checks`: the macro check, the target checks, the scan shift simulation of every chain and the four-state reset simulation on the final netlist, each with its failing cases). `make signoff` as such has not run on run 21: the flood workload ran whole by hand and the shift workload only its power and IR checks. `make signoff-checks` on run 21 (35 min) passes every check and failing case but the clock report: the macro check (its failing case 58.0 and 50.0 ps), SLVT, hold buffers, utilization, pins, power sources, `SCAN PASS 16 chains in five passes, 16930 group shift cycles`, `RESET PASS 6 control outputs known after every reset`, and every case of `targets-bad`, `scan-sim-bad`, `reset-sim-bad` and `signoff-checks-bad`. A recorded run is due once the layout's failing classes are closed.
 - IR. Met for both workloads on run 21 (flood 1.45% and 1.16%, shift 0.68% and 0.71%, against 2.4%).
 - Mutants. Two survivors remain in the draw of the current RTL. The specification's Verification section argues mutant 91 equivalent and mutant 6 out of reach of any bench run, since it shows only at the 2^32nd ignored doorbell. Under load, signoff's proof of mutant 16 in `rce_regs` times out and counts it as a survivor, which stops the draw before the `rce_cq` survivor (flood run on run 13, a quick run on the allocate change, both quick runs on the predecoded set lines, and the flood run on run 21, where the check passed at 28 of 30 and 19 of 20).
-- Known weaknesses. The scan stitch orders chains by location, so which flop ends a chain changes with the placement; `signoff/rce.toml` holds no crossing entry for a chain that ends on a ring flop, since run 21's stitch has none and `signoff` fails an entry that matches nothing, and a later stitch that ends a chain in `u_ring` fails `crossings` until such an entry is restored. The flow's input budgets and `signoff`'s differ by 30 to 50 ps on the `db_data` and `key_ready` paths of run 21 (Setup, above). Keyed completions meet the 11-cycle bound with no cycle to spare. Shift group 3 holds about half the flops of the others (chains of 527 against 988 to 1,136). `signoff`'s own `utilisation_pct` divides by the square core, so the project's check (`make place-check`) counts over the L. The synchronized core reset is one buffered net to every unit, about 1 ns of buffers at SS. Chains 12 and 13 switch between the ring root and the group 3 root several times. The case generator does not model the key barrier's re-entry delay, so a new test that leaves one pending can fail on correct RTL. The abstract's OVERLAP shape is dropped by OpenROAD, whose ASAP7 technology LEF has no OVERLAP layer (`make views-check` reads it with the layer restored), and M8 and M9 between the supply straps are not obstructed. The views' constraints pick their port reference registers at SS, while sign-off picks one at each corner. The clock report reads the shift mode with the scan enable's case analysis lifted, so its shift figures equal capture's. The IR report reads the instance power lists from the scripts that `signoff` writes, and would not notice a change of their form that still parses. The RC correlation stops when its two databases differ in cells or nets, but that stop has no committed failing case. The tree stage's threshold swaps still spend SLVT (603 new SLVT cells on run 12's tree), although the comment on `repair_cells` in `flow/stage.tcl` says that repair after the tree keeps to LVT and RVT. Run 12's placement report gives test_clk1 +203.2 ps where a fresh session on the same database reads -161.7 ps; not traced. The ECO's retry on a router stop at pin access has been tried on one logged message only. The allocate lockstep compares the table-write fields and `inc_queue` only from their first load, since neither register is reset. The table lockstep, like the allocate one, compares the data outputs only from their first load after the first reset, and gives both macro sets the same contents instead of leaving them unknown. It alone catches a set decode that ignores the queue head's own write enable, since no bench case checks an index whose allocate waits at the head while held, dropped or keyless (all twelve bench runs pass with the command table's head enable dropped). abc maps for a 1,000 ps target without the buffer trees, so it may deepen any path under that target to save area, and the depth moves from one netlist to the next with changes elsewhere. With the predecoded set lines it mapped the response's generation and queue-pair compare 12 gates deep where main's netlist has 7, which makes the clear into `cmd_valid` the worst path into the valid bits. The `stale` case now takes about 2.7 times the cycles it took (89,520), and the table lockstep and its failing cases add about 440 s to the lockstep steps that run beside synthesis in CI, so that group may outlast synthesis. CI has not been rehearsed with them. `scripts/setup_families.tcl` counts a path as allocate only when it starts in `u_alloc`, so an allocate path that starts at the key read word (`u_cmd_table.hit_key_index`) counts as other. The queue lockstep, like the allocate one, compares the outputs of registers without reset only from their first load, and its stimulus sends about 63% of doorbells to an error and posts directly in about 4% of cycles. The exchange lockstep also compares registers without reset only from their first load, keeps the staging buffer full in about a quarter of its cycles, sends about 28% of completions to a disabled queue and shows no freed key before the push that waits on it. A net with keep does not cut abc's mapping: abc keeps the net but maps its readers from the logic behind it, so the exchange change has no kept nets in `rce_stage`, and abc still merges `push_valid` into the link decodes (about 400 ps from the decision to a next pointer in synthesis timing, as on main). The worst path into `u_stage` in synthesis timing is now the drain pick from `u_cq`'s enable and full flags through `queue_open` into the per-queue list registers (+136.8 ps), which the change does not touch. Those families lose 4 to 40 ps against main's netlist although their logic is unchanged, because abc maps the whole design anew, and the synthesized area moves by tens to hundreds of um2 with a change of a few bits (`runs/exchange_push.rst`). The doorbell's queue decode sits ahead of the port register, against the specification's rule that inputs go straight to a port register; the specification states the exception, and the worst path into `full_if_held` is now the size check behind `db_head`. The register file view's measurement is the project's own geometric reading of a small routed case, not the kit's deck, and the router's end-of-line rule alone would allow a wire 24 nm from a widened pin's strip. Two whole `signoff run`s of this design side by side exceed the machine's memory: each run's own process holds about 15.5 GB, and the kernel ended the shift run on run 13's ECO when a 9.5 GB timing session started beside them. A `make` call on a build folder made with other make variables (`FINAL_STAGE`, `DRT_END_ITERATION`) reruns the stages that they change; one such call restarted run 13's route stage, which was stopped before it wrote a database. The five lockstep testbenches take their clock, run length, reset stimulus, mismatch count and end-of-run report from one include (`tb/rce_lockstep.svh`). Since commit d97442b the three that run the queue unit also share its inputs and queue choice (`tb/rce_lockstep_queue.svh`) and its connections (`tb/rce_lockstep_cq_ports.svh`), the queue and register map ones their random doorbell, `CQ_CONFIG`, completion and drain-pick stimulus (`tb/rce_lockstep_queue_random.svh`), and the exchange and register map ones the compare of their two pairs (`tb/rce_lockstep_compare.svh`), with the seed logs of seeds 1 to 4 unchanged in all three families. The two that run the allocate unit still repeat that unit's declarations, wiring and part of its stimulus. `duplicates` over the tree of commit d97442b finds 17 shared runs between the table and allocate testbenches and 6 between the exchange and queue ones, against 17 and 9 on commit 385f203. Against commit f2ab8b8, `duplicates --change` lists 6 identical runs in 2 pairs of lockstep files where it listed 40 runs in 7 pairs on commit 385f203, and the rest are runs alike in shape. It reads no `.svh` file, so a copy between one of the includes and a testbench would not be listed. The command and key tables repeat the set predecode, which is not shared yet. The setup repair without the reconvergence credit overshoots on paths inside one group, by their credit, and its iteration bound did not bound it.
+- Known weaknesses. The scan stitch orders chains by location, so which flop ends a chain changes with the placement; `signoff/rce.toml` holds no crossing entry for a chain that ends on a ring flop, since run 21's stitch has none and `signoff` fails an entry that matches nothing, and a later stitch that ends a chain in `u_ring` fails `crossings` until such an entry is restored. The flow's input budgets and `signoff`'s differ on run 21's `db_data` and `key_ready` paths by at least 49 and 37 ps (Setup, above). Keyed completions meet the 11-cycle bound with no cycle to spare. Shift group 3 holds about half the flops of the others (chains of 527 against 988 to 1,136). `signoff`'s own `utilisation_pct` divides by the square core, so the project's check (`make place-check`) counts over the L. The synchronized core reset is one buffered net to every unit, about 1 ns of buffers at SS. Chains 12 and 13 switch between the ring root and the group 3 root several times. The case generator does not model the key barrier's re-entry delay, so a new test that leaves one pending can fail on correct RTL. The abstract's OVERLAP shape is dropped by OpenROAD, whose ASAP7 technology LEF has no OVERLAP layer (`make views-check` reads it with the layer restored), and M8 and M9 between the supply straps are not obstructed. The views' constraints pick their port reference registers at SS, while sign-off picks one at each corner. The clock report reads the shift mode with the scan enable's case analysis lifted, so its shift figures equal capture's. The IR report reads the instance power lists from the scripts that `signoff` writes, and would not notice a change of their form that still parses. The RC correlation stops when its two databases differ in cells or nets, but that stop has no committed failing case. The tree stage's threshold swaps still spend SLVT (603 new SLVT cells on run 12's tree), although the comment on `repair_cells` in `flow/stage.tcl` says that repair after the tree keeps to LVT and RVT. Run 12's placement report gives test_clk1 +203.2 ps where a fresh session on the same database reads -161.7 ps; not traced. The ECO's retry on a router stop at pin access has been tried on one logged message only. The allocate lockstep compares the table-write fields and `inc_queue` only from their first load, since neither register is reset. The table lockstep, like the allocate one, compares the data outputs only from their first load after the first reset, and gives both macro sets the same contents instead of leaving them unknown. It alone catches a set decode that ignores the queue head's own write enable, since no bench case checks an index whose allocate waits at the head while held, dropped or keyless (all twelve bench runs pass with the command table's head enable dropped). abc maps for a 1,000 ps target without the buffer trees, so it may deepen any path under that target to save area, and the depth moves from one netlist to the next with changes elsewhere. With the predecoded set lines it mapped the response's generation and queue-pair compare 12 gates deep where main's netlist has 7, which makes the clear into `cmd_valid` the worst path into the valid bits. The `stale` case now takes about 2.7 times the cycles it took (89,520), and the table lockstep and its failing cases add about 440 s to the lockstep steps that run beside synthesis in CI, so that group may outlast synthesis. CI has not been rehearsed with them. `scripts/setup_families.tcl` counts a path as allocate only when it starts in `u_alloc`, so an allocate path that starts at the key read word (`u_cmd_table.hit_key_index`) counts as other. The queue lockstep, like the allocate one, compares the outputs of registers without reset only from their first load, and its stimulus sends about 63% of doorbells to an error and posts directly in about 4% of cycles. The exchange lockstep also compares registers without reset only from their first load, keeps the staging buffer full in about a quarter of its cycles, sends about 28% of completions to a disabled queue and shows no freed key before the push that waits on it. A net with keep does not cut abc's mapping: abc keeps the net but maps its readers from the logic behind it, so the exchange change has no kept nets in `rce_stage`, and abc still merges `push_valid` into the link decodes (about 400 ps from the decision to a next pointer in synthesis timing, as on main). The worst path into `u_stage` in synthesis timing is now the drain pick from `u_cq`'s enable and full flags through `queue_open` into the per-queue list registers (+136.8 ps), which the change does not touch. Those families lose 4 to 40 ps against main's netlist although their logic is unchanged, because abc maps the whole design anew, and the synthesized area moves by tens to hundreds of um2 with a change of a few bits (`runs/exchange_push.rst`). The doorbell's queue decode sits ahead of the port register, against the specification's rule that inputs go straight to a port register; the specification states the exception, and the worst path into `full_if_held` is now the size check behind `db_head`. The register file view's measurement is the project's own geometric reading of a small routed case, not the kit's deck, and the router's end-of-line rule alone would allow a wire 24 nm from a widened pin's strip. Two whole `signoff run`s of this design side by side exceed the machine's memory: each run's own process holds about 15.5 GB, and the kernel ended the shift run on run 13's ECO when a 9.5 GB timing session started beside them. A `make` call on a build folder made with other make variables (`FINAL_STAGE`, `DRT_END_ITERATION`) reruns the stages that they change; one such call restarted run 13's route stage, which was stopped before it wrote a database. The five lockstep testbenches take their clock, run length, reset stimulus, mismatch count and end-of-run report from one include (`tb/rce_lockstep.svh`). Since commit d97442b the three that run the queue unit also share its inputs and queue choice (`tb/rce_lockstep_queue.svh`) and its connections (`tb/rce_lockstep_cq_ports.svh`), the queue and register map ones their random doorbell, `CQ_CONFIG`, completion and drain-pick stimulus (`tb/rce_lockstep_queue_random.svh`), and the exchange and register map ones the compare of their two pairs (`tb/rce_lockstep_compare.svh`), with the seed logs of seeds 1 to 4 unchanged in all three families. The two that run the allocate unit still repeat that unit's declarations, wiring and part of its stimulus. `duplicates` over the tree of commit d97442b finds 17 shared runs between the table and allocate testbenches and 6 between the exchange and queue ones, against 17 and 9 on commit 385f203. Against commit f2ab8b8, `duplicates --change` lists 6 identical runs in 2 pairs of lockstep files where it listed 40 runs in 7 pairs on commit 385f203, and the rest are runs alike in shape. It reads no `.svh` file, so a copy between one of the includes and a testbench would not be listed. The command and key tables repeat the set predecode, which is not shared yet. The setup repair without the reconvergence credit overshoots on paths inside one group, by their credit, and its iteration bound did not bound it.
 
 ## Tools
 
