@@ -2,6 +2,7 @@ set corner none
 source flow/common.tcl
 source flow/corners.tcl
 source flow/stage.tcl
+source flow/port_reference.tcl
 set_thread_count 8
 
 read_db $build/route.odb
@@ -12,6 +13,7 @@ set block [ord::get_db_block]
 # extracted parasitics
 define_process_corner -ext_model_index 0 X
 read_extracted $build/eco_route.spef
+apply_port_setup_reference {clk} SS $build/eco_ports.sdc
 report_stage route $build/eco_before.txt
 
 # pins of every net and place of every cell before the repair
