@@ -3,6 +3,7 @@ source flow/common.tcl
 source flow/corners.tcl
 source flow/stage.tcl
 source flow/port_reference.tcl
+source flow/port_skew.tcl
 set_thread_count 8
 
 read_db $build/route.odb
@@ -13,7 +14,7 @@ set block [ord::get_db_block]
 # extracted parasitics
 define_process_corner -ext_model_index 0 X
 read_extracted $build/eco_route.spef
-apply_port_setup_reference {clk} SS $build/eco_ports.sdc
+apply_port_setup_reference clk SS $build/eco_ports.sdc
 report_stage route $build/eco_before.txt
 
 # pins of every net and place of every cell before the repair
@@ -38,6 +39,8 @@ foreach inst [$block getInsts] {
 repair_cells
 set_routing_layers -signal M2-M7 -clock M2-M7
 global_route -start_incremental
+# port registers' clock arrival first, so that the repair sees the later clocks
+port_skew_mend clk SS FF 45 $build/eco_ports.sdc $build/eco_port_skew.txt
 # Routed wires are longer than placement estimated them: run 9's global route
 # had an INVx1 on 26.6 fF slewing 419 ps, so slew and load come first.
 repair_design
@@ -52,7 +55,7 @@ repair_slack $::env(SETUP_ITERATIONS)
 proc hold_misses {margin} {
     set pins {}
     foreach corner {SS FF} {
-        foreach path [find_timing_paths -path_delay min -corner $corner -slack_max [expr {$margin * 1e-12}] \
+        foreach path [find_timing_paths -path_delay min -corner $corner -slack_max [sta::time_sta_ui [expr {$margin * 1e-12}]] \
             -group_path_count 100000 -endpoint_path_count 1] {
             set pin [get_full_name [get_property $path endpoint]]
             if {[string match */* $pin]} {
@@ -69,7 +72,7 @@ for {set round 0} {$round < 4} {incr round} {
     foreach name [hold_misses 12] {
         set pin [get_pins $name]
         set setup [find_timing_paths -path_delay max -corner SS -to $pin]
-        if {[llength $setup] > 0 && [get_property [lindex $setup 0] slack] < 120e-12} {
+        if {[llength $setup] > 0 && [sta::time_ui_sta [get_property [lindex $setup 0] slack]] < 120e-12} {
             continue
         }
         set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
