@@ -98,10 +98,12 @@ proc port_skew_mend {clock corner fast_corner target_ps sdc_file report_file} {
                 lappend data $data_pin
             }
         }
+        # Path slack reads in the session's time unit, and a path is read
+        # before the next search, which frees it (reading it after crashed
+        # the session).
         set setup [find_timing_paths -path_delay max -corner $corner -to $data]
-        set hold [find_timing_paths -path_delay min -corner $fast_corner -to $data]
-        # path slack reads in the session's time unit
         set setup_slack [expr {[llength $setup] ? [sta::time_ui_sta [get_property [lindex $setup 0] slack]] : 1.0}]
+        set hold [find_timing_paths -path_delay min -corner $fast_corner -to $data]
         set hold_slack [expr {[llength $hold] ? [sta::time_ui_sta [get_property [lindex $hold 0] slack]] : 1.0}]
         if {$setup_slack < 100e-12 || $hold_slack < 30e-12} {
             puts $out [format "early %s %.1f ps: left, setup %.1f ps at %s, hold %.1f ps at %s" $cell_name \
