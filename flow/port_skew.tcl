@@ -13,12 +13,13 @@
 # SDC's at_mean_arrival, midway between early and late), and puts buffers in
 # front of the clock pin of a register that is earlier than the mean by more
 # than the target, one at a time, until it is within it or four are in. A
-# register whose data paths cannot pay for the later clock (setup slack at
-# the given corner under 100 ps, or hold slack at the fast corner under
-# 30 ps) is listed and left. A register later than the mean by more than the
-# target is listed: a buffer cannot make it earlier. Ports come from the
-# constraints as the timer holds them (write_sdc), those with an input or
-# output delay against the clock.
+# register whose paths cannot pay for the later clock (setup slack at the
+# given corner under 100 ps into it or from it) is listed and left. Hold into
+# it is left to the repair that follows in the stage; with a guard of 30 ps of
+# hold at FF, run 21's ECO left ring_rdata[15] (16.7 ps) unmended. A register
+# later than the mean by more than the target is listed: a buffer cannot make
+# it earlier. Ports come from the constraints as the timer holds them
+# (write_sdc), those with an input or output delay against the clock.
 proc port_skew_registers {clock sdc_file} {
     set ports {}
     set text [open $sdc_file]
@@ -103,11 +104,13 @@ proc port_skew_mend {clock corner fast_corner target_ps sdc_file report_file} {
         # the session).
         set setup [find_timing_paths -path_delay max -corner $corner -to $data]
         set setup_slack [expr {[llength $setup] ? [sta::time_ui_sta [get_property [lindex $setup 0] slack]] : 1.0}]
+        set launch [find_timing_paths -path_delay max -corner $corner -from $pin]
+        set launch_slack [expr {[llength $launch] ? [sta::time_ui_sta [get_property [lindex $launch 0] slack]] : 1.0}]
         set hold [find_timing_paths -path_delay min -corner $fast_corner -to $data]
         set hold_slack [expr {[llength $hold] ? [sta::time_ui_sta [get_property [lindex $hold 0] slack]] : 1.0}]
-        if {$setup_slack < 100e-12 || $hold_slack < 30e-12} {
-            puts $out [format "early %s %.1f ps: left, setup %.1f ps at %s, hold %.1f ps at %s" $cell_name \
-                [expr {$off * 1e12}] [expr {$setup_slack * 1e12}] $corner [expr {$hold_slack * 1e12}] $fast_corner]
+        if {$setup_slack < 100e-12 || $launch_slack < 100e-12} {
+            puts $out [format "early %s %.1f ps: left, setup %.1f ps into it and %.1f ps from it at %s" $cell_name \
+                [expr {$off * 1e12}] [expr {$setup_slack * 1e12}] [expr {$launch_slack * 1e12}] $corner]
             continue
         }
         set before $off
@@ -119,7 +122,8 @@ proc port_skew_mend {clock corner fast_corner target_ps sdc_file report_file} {
             incr mended
             set off [expr {[port_skew_arrival $name $pin $corner] - $mean}]
         }
-        puts $out [format "early %s %.1f ps: %d buffers, now %.1f ps" $cell_name [expr {$before * 1e12}] $added [expr {$off * 1e12}]]
+        puts $out [format "early %s %.1f ps: %d buffers, now %.1f ps (hold into it %.1f ps at %s before them)" $cell_name \
+            [expr {$before * 1e12}] $added [expr {$off * 1e12}] [expr {$hold_slack * 1e12}] $fast_corner]
         set worst [expr {max($worst, abs($off))}]
     }
     puts $out [format "registers %d, buffers %d, largest offset within the target %.1f ps" $registers $mended [expr {$worst * 1e12}]]
