@@ -4,6 +4,7 @@ source flow/corners.tcl
 source flow/stage.tcl
 source flow/port_reference.tcl
 source flow/port_skew.tcl
+source flow/hold_unwind.tcl
 set_thread_count 8
 
 read_db $build/route.odb
@@ -14,7 +15,7 @@ set block [ord::get_db_block]
 # extracted parasitics
 define_process_corner -ext_model_index 0 X
 read_extracted $build/eco_route.spef
-apply_port_setup_reference clk SS $build/eco_ports.sdc
+apply_port_reference {clk test_clk0 test_clk1 test_clk2 test_clk3} {SS FF} $build/eco_ports.sdc
 report_stage route $build/eco_before.txt
 
 # pins of every net and place of every cell before the repair
@@ -41,9 +42,13 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 global_route -start_incremental
 # port registers' clock arrival first, so that the repair sees the later clocks
 port_skew_mend clk SS FF 45 $build/eco_ports.sdc $build/eco_port_skew.txt
+# delay cells that failing setup paths carry and hold no longer needs
+unwind_hold_cells SS {SS FF} 12 $build/eco_hold_unwind.txt
 # Routed wires are longer than placement estimated them: run 9's global route
-# had an INVx1 on 26.6 fF slewing 419 ps, so slew and load come first.
-repair_design
+# had an INVx1 on 26.6 fF slewing 419 ps, so slew and load come first. The
+# whole die is routed again after the repair, so slew keeps a margin: run
+# 22's route left output27556/A at 323.0 ps against 320 ps at SS.
+repair_design -slew_margin 10
 repair_slack $::env(SETUP_ITERATIONS)
 
 # hold misses that repair_timing leaves
@@ -105,6 +110,18 @@ foreach inst [$block getInsts] {
     }
 }
 check_placement -verbose
+
+# With ECO_REPAIR_ONLY set, the stage stops here: it reports the repaired
+# database in its own view (extracted parasitics on the nets that the repair
+# left, none on those that it changed) and writes it, without the route, so
+# that a change to the repair can be judged in minutes instead of hours.
+if {[info exists ::env(ECO_REPAIR_ONLY)] && $::env(ECO_REPAIR_ONLY)} {
+    report_stage eco_repair $build/eco_repair_timing.txt
+    report_checks -path_delay max -group_path_count 10 -format end -scenes SS
+    report_checks -path_delay min -group_path_count 10 -format end -scenes FF
+    write_db $build/eco_repair.odb
+    exit
+}
 
 # Wires go from every net whose pins changed and from every net on a new,
 # resized or moved cell, and the router lays them again.

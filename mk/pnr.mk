@@ -196,7 +196,7 @@ $(PNR_DIR)/final.inputs: FORCE
 	@STAMP_EXTRA="$(FINAL_STAGE)" scripts/stamp.sh $@ $(PNR_COMMON) $(PNR_STAGE) flow/finish.tcl flow/port_reference.tcl scripts/stream_gds.py scripts/route_image.py $(PNR_SDC_FILES)
 
 $(PNR_DIR)/eco.inputs: FORCE
-	@STAMP_EXTRA="$(ECO_SETUP_ITERATIONS) $(ECO_DRT_END_ITERATION) $(DRT_THREADS)" scripts/stamp.sh $@ $(PNR_COMMON) $(PNR_STAGE) flow/eco.tcl flow/eco_route.tcl flow/port_reference.tcl flow/port_skew.tcl $(PNR_SDC_FILES)
+	@STAMP_EXTRA="$(ECO_SETUP_ITERATIONS) $(ECO_DRT_END_ITERATION) $(DRT_THREADS)" scripts/stamp.sh $@ $(PNR_COMMON) $(PNR_STAGE) flow/eco.tcl flow/eco_route.tcl flow/port_reference.tcl flow/port_skew.tcl flow/hold_unwind.tcl $(PNR_SDC_FILES)
 
 $(PNR_DIR)/cts.odb: $(PNR_DIR)/cts.inputs $(PNR_DIR)/repair.odb
 	$(PNR_ENV) SETUP_ITERATIONS=$(SETUP_ITERATIONS) $(TIMED) $(OPENROAD) flow/cts.tcl > $(PNR_DIR)/cts.log 2>&1 || { tail -n 20 $(PNR_DIR)/cts.log; exit 1; }
