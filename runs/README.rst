@@ -1005,3 +1005,47 @@ positive).
      - 14,173
      - 96,478
      - run21.rst
+   * - run 22, ECO on run 21's route and finish (OpenROAD extraction)
+     - fbb4953
+     - port budgets from sign-off's slow-corner register, 47 port-skew clock buffers, repair (254 resized, 114 hold buffers), whole die routed again in nine iterations at 12 threads (12,302 s for the stage, 36.8 GB); flow constraints, the finish stage's read
+     - -54.6
+     - -0.89
+     - +19.6 (SS), +8.7 (FF)
+     - 0
+     - 0 router markers
+     - 14,189
+     - 96,642
+     - run22.rst
+   * - run 22, ``signoff run`` flood
+     - fbb4953
+     - whole run at ``-j 11`` by ``make signoff``, beside trials (9,877 s); SIGNOFF FAIL (see run22.rst)
+     - -39.9
+     - -0.347
+     - +8.7 (FF), +25.6 (SS)
+     - ``-``
+     - 0 routing, 221 V1.S.3, no LVS short
+     - 14,189
+     - 96,642
+     - run22.rst
+   * - run 22, ECO repair only (trial on run 22's ECO database)
+     - branch work after fbb4953, the ``clk``-only form of the port move
+     - second ECO with ``ECO_REPAIR_ONLY=1``: six delay cells removed, 85 resized, 22 hold buffers; stage's view, changed nets without wires (1,026 s)
+     - -2.3
+     - -0.002
+     - +19.6 (SS), +12.0 (FF)
+     - ``-``
+     - ``-``
+     - 14,192
+     - 96,666
+     - run22.rst
+   * - run 22, ECO repair only (trial on run 21's route)
+     - branch work after fbb4953, the ``clk``-only form of the port move
+     - ``ECO_REPAIR_ONLY=1``: no delay cell removed, repair as run 22's; stage's view, changed nets without wires (1,239 s)
+     - +2.6
+     - 0
+     - +16.4 (SS), +12.0 (FF)
+     - ``-``
+     - ``-``
+     - 14,189
+     - 96,642
+     - run22.rst
