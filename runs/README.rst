@@ -1049,3 +1049,14 @@ positive).
      - 14,189
      - 96,642
      - run22.rst
+   * - run 22, ECO repair only (trial of the landed stage on run 21's route)
+     - 695fcce
+     - ``ECO_REPAIR_ONLY=1``: 1,593 input delays moved, no delay cell removed, 30 slew buffers, 268 resized, 116 hold buffers; stage's view, changed nets without wires (1,505 s)
+     - +2.6
+     - 0
+     - +16.4 (SS), +12.0 (FF)
+     - ``-``
+     - ``-``
+     - 14,191
+     - 96,671
+     - run22.rst
