@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 # extracted parasitics
 define_process_corner -ext_model_index 0 X
 read_extracted $build/eco_route.spef
-apply_port_reference {clk test_clk0 test_clk1 test_clk2 test_clk3} {SS FF} $build/eco_ports.sdc
+apply_port_reference [port_reference_clocks] {SS FF} $build/eco_ports.sdc
 report_stage route $build/eco_before.txt
 
 # pins of every net and place of every cell before the repair

@@ -40,7 +40,7 @@ close $netlist
 # extracted timing at both corners
 define_process_corner -ext_model_index 0 X
 read_extracted $finish/final.spef
-apply_port_reference {clk test_clk0 test_clk1 test_clk2 test_clk3} {SS FF} $finish/final_ports.sdc
+apply_port_reference [port_reference_clocks] {SS FF} $finish/final_ports.sdc
 report_stage final $finish/final_timing.txt
 report_checks -path_delay max -group_path_count 10 -format end -scenes SS
 report_checks -path_delay min -group_path_count 10 -format end -scenes FF

@@ -39,6 +39,14 @@ proc port_reference_time {clock pin corner side} {
 # {corner pin}: the register nearest the clock's mean arrival at each corner
 proc port_references {clock corners} {
     lassign [::clock_arrival::measure $clock] name pins means
+    # each register's upright rising arrival, read once for all corners
+    set rising {}
+    dict for {pin times} $pins {
+        set at [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {[dict exists $at $name]} {
+            lappend rising $pin [dict get $at $name]
+        }
+    }
     set found {}
     foreach corner $corners {
         if {![dict exists $means $corner]} {
@@ -46,10 +54,9 @@ proc port_references {clock corners} {
         }
         set mean [dict get $means $corner]
         set ranked {}
-        dict for {pin times} $pins {
-            set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-            if {[dict exists $rising $name $corner]} {
-                lappend ranked [list [expr {abs([dict get $rising $name $corner] - $mean)}] [sta::get_full_name $pin] $pin]
+        foreach {pin at} $rising {
+            if {[dict exists $at $corner]} {
+                lappend ranked [list [expr {abs([dict get $at $corner] - $mean)}] [sta::get_full_name $pin] $pin]
             }
         }
         if {![llength $ranked]} {
@@ -61,6 +68,13 @@ proc port_references {clock corners} {
         dict set found $corner $pin
     }
     return $found
+}
+
+# The clocks whose port budgets sign-off reads in a session of each corner:
+# the core clock in func and each scan phase's clock in shift and capture.
+# The ring's budgets leave more than 1 ns at SS and stay as they are.
+proc port_reference_clocks {} {
+    return {clk test_clk0 test_clk1 test_clk2 test_clk3}
 }
 
 # Each input delay against the clocks, read from the constraints as the
